@@ -463,6 +463,9 @@ Every product fits the 18 x 18 signed ports of MULT18X18D. The three-multiplier
 form of ``(a + jb)(c + jd)`` forms ``k1 = c(a + b)``, ``k2 = a(d - c)`` and
 ``k3 = b(c + d)``, with real part ``k1 - k3`` and imaginary part ``k1 + k2``.
 The sums of two operands are one bit wider than the wider operand.
+Each multiplier of the conditioning and weighting units uses the MULT18X18D's
+own input and output registers, so the two register stages around each
+product take no fabric registers.
 
 .. list-table::
    :header-rows: 1
@@ -612,8 +615,12 @@ consecutive addresses, so a read never meets the write still in flight on its
 address and no forwarding is needed.
 
 The drain reads one word per sample and the clear writes zero to each address
-one cycle after the drain has read it, so a buffer is free when its record has
-left the sequencer. A line of 8,192 words drains in 8,203 word times
+two cycles after the drain has read it, so a buffer is free when its record has
+left the sequencer. Every write, sum or zero, leaves registers that sit in
+front of the buffer's sixteen EBRs: one write-enable register per EBR and one
+address and data register per buffer. A sum is written five cycles after its
+read, while the next sample of the line reads the next address three cycles
+after it. A line of 8,192 words drains in 8,203 word times
 (273.4 us), and with the clean-measurement wait of at most 2,100 samples it
 leaves its buffer within 10,303 samples, inside one pulse interval of 12,000
 samples at 2.5 kHz. One draining buffer therefore keeps up, and the other three
@@ -659,7 +666,11 @@ reset. Page 0 is current after an Ethernet reset, so writes to page 0 return
 
 Conditioning coefficients have one set, because they act on the sample stream
 and not on a pulse. ``COND_APPLY`` copies the whole set into a staging copy,
-which becomes live on one sample boundary within 256 samples. Every line
+which becomes live on one sample boundary within 256 samples. The staging
+copy sits in the processing shadows and the live set in the conditioning
+unit, which takes the whole staging copy on the first phase-0 cycle after the
+apply; the shadow loader reads no further configuration word for six cycles
+after an apply, so the staging copy holds still until then. Every line
 accumulating on that sample is flagged ``COND_CHANGE``, and so is any line
 accumulating between two applies that follow each other closely.
 

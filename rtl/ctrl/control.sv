@@ -23,8 +23,8 @@ module control import sar_pkg::*; (
   input  logic [31:0] recorded_count,
   output logic proc_running,
   // processing shadows and commands (proc_clk)
-  output page_cfg_t page_cfg [PAGES], output cond_coef_t cond_coef [ELEMENTS],
-  output logic commit, commit_page, cond_changed, trig_enable,
+  output page_cfg_t page_cfg [PAGES], output cond_coef_t cond_stage [ELEMENTS],
+  output logic commit, commit_page, cond_apply, trig_enable,
   output logic resume, output logic [31:0] resume_next_seq, resume_recorded, output logic [7:0] resume_reason,
   input  logic [1:0] page_in_use, input logic current_page,
   // processing status for registers 0x000100.. (proc_clk)
@@ -113,7 +113,7 @@ module control import sar_pkg::*; (
   shadow_load u_shadow (
     .clk(proc_clk), .rst(proc_rst),
     .fifo_rd_empty, .fifo_rd_data, .fifo_rd_en,
-    .page_cfg, .cond_coef, .commit, .commit_page, .cond_changed,
+    .page_cfg, .cond_stage, .commit, .commit_page, .cond_apply,
     .resume, .resume_next_seq, .resume_recorded, .resume_reason
   );
 

@@ -6,10 +6,10 @@ module shadow_load import sar_pkg::*; (
   input  logic [41:0] fifo_rd_data,
   output logic        fifo_rd_en,
   output page_cfg_t   page_cfg [PAGES],
-  output cond_coef_t  cond_coef [ELEMENTS],
+  output cond_coef_t  cond_stage [ELEMENTS],
   output logic        commit,
   output logic        commit_page,
-  output logic        cond_changed,
+  output logic        cond_apply,
   output logic        resume,
   output logic [31:0] resume_next_seq,
   output logic [31:0] resume_recorded,
@@ -28,14 +28,26 @@ module shadow_load import sar_pkg::*; (
   logic        word_valid;
   logic [41:0] word;
 
-  assign fifo_rd_en = !fifo_rd_empty;
+  // After an apply word the reads stop for six cycles, so the staging copy
+  // holds still until the conditioning bank has made it live (at most three
+  // cycles after cond_apply, on the next phase-0 cycle).
+  logic [2:0] hold;
+  logic       apply_seen;
+
+  assign apply_seen = word_valid && word[41:39] == K_APPLY;
+  assign fifo_rd_en = !fifo_rd_empty && hold == 3'd0 && !apply_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             hold <= '0;
+    else if (apply_seen) hold <= 3'd5;
+    else if (hold != '0) hold <= hold - 3'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       word_valid <= 1'b0;
       word       <= '0;
     end else begin
-      word_valid <= !fifo_rd_empty;
+      word_valid <= fifo_rd_en;
       word       <= fifo_rd_data;
     end
 
@@ -94,16 +106,12 @@ module shadow_load import sar_pkg::*; (
     end
 
   // CONDITIONING
-  // Words land in a staging set, and the whole set becomes live on one cycle.
-  cond_coef_t cond_stage [ELEMENTS];
-
+  // Words land in the staging copy; the conditioning bank holds the live set
+  // and takes the whole staging copy on one sample boundary after an apply.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int e = 0; e < ELEMENTS; e++) begin
-        cond_stage[e] <= UNITY;
-        cond_coef[e]  <= UNITY;
-      end
-      cond_changed <= 1'b0;
+      for (int e = 0; e < ELEMENTS; e++) cond_stage[e] <= UNITY;
+      cond_apply <= 1'b0;
     end else begin
       for (int e = 0; e < ELEMENTS; e++) begin
         if (cond_we[8*e]) begin
@@ -120,9 +128,7 @@ module shadow_load import sar_pkg::*; (
             cond_stage[e].eq_im[k] <= data[15:0];
           end
       end
-      if (apply_we)
-        for (int e = 0; e < ELEMENTS; e++) cond_coef[e] <= cond_stage[e];
-      cond_changed <= apply_we;
+      cond_apply <= apply_we;
     end
 
   // COMMANDS AND RESUME TOKEN

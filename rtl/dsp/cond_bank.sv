@@ -3,7 +3,9 @@ module cond_bank import sar_pkg::*; (
   input  logic       clk, rst,
   input  logic [1:0] sample_phase,
   input  raw_beat_t  raw,
-  input  cond_coef_t coef [ELEMENTS],
+  input  cond_coef_t stage [ELEMENTS],     // staging copy of the coefficients
+  input  logic       apply,                // stage becomes live on the next sample boundary
+  output logic       applied,              // high in the cycle after the set became live
   output cond_beat_t cond
 );
 
@@ -52,11 +54,15 @@ module cond_bank import sar_pkg::*; (
     always_ff @(posedge clk) phase_copy[e] <= next_phase(sample_phase);
   end
 
-  // SAMPLE AND COEFFICIENT CAPTURE
-  // Coefficients are taken on the beat's phase-0 cycle and carried with the
-  // sample, so each sample uses one consistent set. Taps 2 to 5 use the set
-  // in the first sample period, tap 1 one sample later and tap 0 two samples
-  // later, so only those taps are carried on.
+  // SAMPLE CAPTURE AND LIVE COEFFICIENTS
+  // The staging copy becomes live on a phase-0 cycle, so each sample uses one
+  // consistent set: the live set of the cycle its beat arrives in. The live
+  // registers hold that set for the whole sample period, in which slots 1 and
+  // 2 of the balance and taps 2 to 5 of the equalizer read them. Tap 1 uses
+  // the set one sample later and tap 0 two samples later, so only those taps
+  // are carried on. The stage must hold still from apply until the set is
+  // live; the shadow loader stops its writes for long enough.
+  // A reset makes the stage live at once.
   meta_t           meta [STAGES];
   raw_iq_t [ELEMENTS-1:0] x;
   adc_t            dc_i [ELEMENTS];
@@ -66,6 +72,8 @@ module cond_bank import sar_pkg::*; (
   eq_coef_t        eq_coef [ELEMENTS];
   tap_coef_t       tap1_coef [ELEMENTS];
   tap_coef_t       tap0_coef [2][ELEMENTS];
+  logic            apply_pending;
+  logic [ELEMENTS-1:0] load;      // live set taken from the stage at this edge
 
   always_ff @(posedge clk) begin
     if (phase_copy[0][0]) begin
@@ -76,19 +84,31 @@ module cond_bank import sar_pkg::*; (
       for (int k = 0; k < STAGES; k++) meta[k].valid <= 1'b0;
   end
 
-  always_ff @(posedge clk)
-    for (int e = 0; e < ELEMENTS; e++)
+  always_ff @(posedge clk) begin
+    applied <= !rst && load[0];
+    if (rst || load[0]) apply_pending <= 1'b0;
+    else if (apply)     apply_pending <= 1'b1;
+  end
+
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_live
+    assign load[e] = rst || (phase_copy[e][0] && (apply || apply_pending));
+
+    always_ff @(posedge clk) begin
       if (phase_copy[e][0]) begin
         x[e]            <= raw.x[e];
-        dc_i[e]         <= coef[e].dc_i;
-        dc_q[e]         <= coef[e].dc_q;
-        bal_g[e]        <= coef[e].bal_g;
-        bal_p[e]        <= coef[e].bal_p;
-        eq_coef[e]      <= '{re: coef[e].eq_re, im: coef[e].eq_im};
         tap1_coef[e]    <= '{re: eq_coef[e].re[1], im: eq_coef[e].im[1]};
         tap0_coef[0][e] <= '{re: eq_coef[e].re[0], im: eq_coef[e].im[0]};
         tap0_coef[1][e] <= tap0_coef[0][e];
       end
+      if (load[e]) begin
+        dc_i[e]    <= stage[e].dc_i;
+        dc_q[e]    <= stage[e].dc_q;
+        bal_g[e]   <= stage[e].bal_g;
+        bal_p[e]   <= stage[e].bal_p;
+        eq_coef[e] <= '{re: stage[e].eq_re, im: stage[e].eq_im};
+      end
+    end
+  end
 
   // BALANCE
   hist_t incoming [ELEMENTS];     // history entry of each element, valid on its phase-0 cycle
@@ -98,9 +118,9 @@ module cond_bank import sar_pkg::*; (
     logic               ok_sel;
     s16_t               gain_sel, skew_sel;
 
-    logic signed [15:0] gain_in [2], skew_in [2];
-    logic signed [14:0] dq_in [2], di_in [2];
-    logic signed [30:0] gain_product, skew_product;
+    logic signed [15:0] gain_in, skew_in;
+    logic signed [14:0] dq_in, di_in;
+    logic signed [35:0] gain_product, skew_product;
     logic signed [17:0] sum;                 // rounded, shifted by 14
     logic signed [14:0] di_pipe [4];
     logic               ok_pipe [4];
@@ -110,12 +130,23 @@ module cond_bank import sar_pkg::*; (
     // element select
     // Slot s is served in phase s. Slot 0 is taken straight from the beat,
     // slots 1 and 2 from the capture registers.
+    adc_t dc_i0, dc_q0;
+    s16_t bal_g0, bal_p0;
+
+    // slot 0 takes the set that is live from this edge on
     always_comb begin
-      di_sel   = 15'(raw.x[3*g].i) - 15'(coef[3*g].dc_i);
-      dq_sel   = 15'(raw.x[3*g].q) - 15'(coef[3*g].dc_q);
+      dc_i0  = load[3*g] ? stage[3*g].dc_i  : dc_i[3*g];
+      dc_q0  = load[3*g] ? stage[3*g].dc_q  : dc_q[3*g];
+      bal_g0 = load[3*g] ? stage[3*g].bal_g : bal_g[3*g];
+      bal_p0 = load[3*g] ? stage[3*g].bal_p : bal_p[3*g];
+    end
+
+    always_comb begin
+      di_sel   = 15'(raw.x[3*g].i) - 15'(dc_i0);
+      dq_sel   = 15'(raw.x[3*g].q) - 15'(dc_q0);
       ok_sel   = raw.valid && raw.chip_ok[(3*g)/CHIP_ELEMS];
-      gain_sel = coef[3*g].bal_g;
-      skew_sel = coef[3*g].bal_p;
+      gain_sel = bal_g0;
+      skew_sel = bal_p0;
       for (int s = 1; s < 3; s++)
         if (phase_copy[3*g][s]) begin
           di_sel   = 15'(x[3*g+s].i) - 15'(dc_i[3*g+s]);
@@ -127,22 +158,15 @@ module cond_bank import sar_pkg::*; (
     end
 
     // multiply, sum with the rounding half, saturate
-    // The second input register leaves a whole cycle for the route to the
-    // multiplier.
+    // The multipliers' own input registers leave a whole cycle for the route
+    // to the DSP row, and their output registers one for the route back.
     always_ff @(posedge clk) begin
-      gain_in[0]   <= gain_sel;
-      dq_in[0]     <= dq_sel;
-      skew_in[0]   <= skew_sel;
-      di_in[0]     <= di_sel;
-      gain_in[1]   <= gain_in[0];
-      dq_in[1]     <= dq_in[0];
-      skew_in[1]   <= skew_in[0];
-      di_in[1]     <= di_in[0];
+      gain_in      <= gain_sel;
+      dq_in        <= dq_sel;
+      skew_in      <= skew_sel;
+      di_in        <= di_sel;
 
-      gain_product <= gain_in[1] * dq_in[1];
-      skew_product <= skew_in[1] * di_in[1];
-
-      sum          <= 18'((32'(gain_product) + 32'(skew_product) + 32'sd8192) >>> 14);
+      sum          <= 18'((gain_product + skew_product + 36'sd8192) >>> 14);
 
       di_pipe[0]   <= di_sel;
       ok_pipe[0]   <= ok_sel;
@@ -154,6 +178,9 @@ module cond_bank import sar_pkg::*; (
       if (rst)
         for (int k = 0; k < 4; k++) ok_pipe[k] <= 1'b0;
     end
+
+    mult18_reg u_gain (.clk, .a(18'(gain_in)), .b(18'(dq_in)), .p(gain_product));
+    mult18_reg u_skew (.clk, .a(18'(skew_in)), .b(18'(di_in)), .p(skew_product));
 
     assign uq = (sum[17:15] == 3'b000 || sum[17:15] == 3'b111) ? sum[15:0]
               : sum[17] ? 16'sh8000 : 16'sh7fff;
@@ -194,9 +221,12 @@ module cond_bank import sar_pkg::*; (
     hist_t              hist [EQ_TAPS-2];         // u[n-2] .. u[n-5] in the first period
     tap_coef_t          tap [EQ_TAPS];
     hist_t              data [EQ_TAPS];
-    logic signed [16:0] coef_in [EQ_TAPS], coef_in_q [EQ_TAPS];
-    logic signed [16:0] data_in [EQ_TAPS], data_in_q [EQ_TAPS];
-    logic signed [33:0] product [EQ_TAPS];
+    logic signed [16:0] coef_in [EQ_TAPS];
+    logic signed [16:0] data_in [EQ_TAPS];
+    // The top two bits of each 17 x 17 product repeat its sign.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [35:0] product [EQ_TAPS];
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [33:0] product_q [EQ_TAPS];
     logic signed [35:0] pair [2];
     logic signed [35:0] far, far_q, near, near_q [2], total, total_k1;
@@ -225,8 +255,12 @@ module cond_bank import sar_pkg::*; (
     end
 
     // tap multipliers
-    // Two input registers and one output register leave whole cycles for the
-    // routes to and from the DSP rows.
+    // The fabric input register and the multiplier's own input and output
+    // registers leave whole cycles for the routes to and from the DSP rows.
+    for (genvar k = 0; k < EQ_TAPS; k++) begin : g_tap
+      mult18_reg u_mult (.clk, .a(18'(coef_in[k])), .b(18'(data_in[k])), .p(product[k]));
+    end
+
     always_ff @(posedge clk)
       for (int k = 0; k < EQ_TAPS; k++) begin
         unique case (1'b1)
@@ -243,10 +277,7 @@ module cond_bank import sar_pkg::*; (
             data_in[k] <= data[k].cpd;
           end
         endcase
-        coef_in_q[k] <= coef_in[k];
-        data_in_q[k] <= data_in[k];
-        product[k]   <= coef_in_q[k] * data_in_q[k];
-        product_q[k] <= product[k];
+        product_q[k] <= 34'(product[k]);
       end
 
     // tap sums, rounding half added to sum k1

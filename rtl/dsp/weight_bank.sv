@@ -137,10 +137,8 @@ module weight_bank import sar_pkg::*; (
     logic [14:0]        fraction_sel;
     iq16_t              base_sel;
 
-    logic signed [16:0] step_i_in, step_q_in;
-    logic signed [15:0] fraction_in;
     iq16_t              base [2];
-    logic signed [32:0] product_i, product_q;
+    logic signed [35:0] product_i, product_q;
     iq16_t              weight, pending [2];
 
     always_comb begin
@@ -157,18 +155,17 @@ module weight_bank import sar_pkg::*; (
         end
     end
 
-    always_ff @(posedge clk) begin
-      step_i_in   <= step_i_sel;
-      step_q_in   <= step_q_sel;
-      fraction_in <= {1'b0, fraction_sel};
-      base[0]     <= base_sel;
+    // The multipliers' input and output registers stand where the fabric
+    // registers of the step, the fraction and the product were.
+    mult18_reg u_mult_i (.clk, .a(18'(step_i_sel)), .b({3'b000, fraction_sel}), .p(product_i));
+    mult18_reg u_mult_q (.clk, .a(18'(step_q_sel)), .b({3'b000, fraction_sel}), .p(product_q));
 
-      product_i   <= step_i_in * fraction_in;
-      product_q   <= step_q_in * fraction_in;
+    always_ff @(posedge clk) begin
+      base[0]     <= base_sel;
       base[1]     <= base[0];
 
-      weight.i    <= 16'((34'(product_i) + 34'($signed({base[1].i, 15'h4000}))) >>> 15);
-      weight.q    <= 16'((34'(product_q) + 34'($signed({base[1].q, 15'h4000}))) >>> 15);
+      weight.i    <= 16'((product_i + 36'($signed({base[1].i, 15'h4000}))) >>> 15);
+      weight.q    <= 16'((product_q + 36'($signed({base[1].q, 15'h4000}))) >>> 15);
 
       if (phase[1]) pending[0] <= weight;
       if (phase[2]) pending[1] <= weight;
@@ -190,9 +187,12 @@ module weight_bank import sar_pkg::*; (
     s16_t               y_i;
     logic signed [16:0] y_diff, y_sum;
 
-    logic signed [15:0] factor_in;
-    logic signed [16:0] sum_in;
-    logic signed [32:0] product;
+    logic signed [15:0] factor_sel;
+    logic signed [16:0] sum_sel;
+    // The top bits of each 16 x 17 product repeat its sign.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [35:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [33:0] product_k1;
     logic signed [19:0] combined;                 // rounded, shifted by 14
     s18_t               z_sat, zi_held;
@@ -207,22 +207,27 @@ module weight_bank import sar_pkg::*; (
         y_sum  <= 17'(y[2][e].i) + 17'(y[2][e].q);
       end
 
-    always_ff @(posedge clk) begin
+    always_comb
       unique case (1'b1)
         slot[0]: begin
-          factor_in <= y_i;
-          sum_in    <= w_sum;
+          factor_sel = y_i;
+          sum_sel    = w_sum;
         end
         slot[1]: begin
-          factor_in <= w.i;
-          sum_in    <= y_diff;
+          factor_sel = w.i;
+          sum_sel    = y_diff;
         end
         default: begin
-          factor_in <= w.q;
-          sum_in    <= y_sum;
+          factor_sel = w.q;
+          sum_sel    = y_sum;
         end
       endcase
-      product <= factor_in * sum_in;
+
+    // The multiplier's input and output registers stand where the fabric
+    // registers of the factor, the sum and the product were.
+    mult18_reg u_mult (.clk, .a(18'(factor_sel)), .b(18'(sum_sel)), .p(product));
+
+    always_ff @(posedge clk) begin
       if (phase[0]) product_k1 <= 34'(product) + 34'sd8192;
       combined <= 20'((phase[1] ? product_k1 + 34'(product) : product_k1 - 34'(product)) >>> 14);
     end

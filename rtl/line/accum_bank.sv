@@ -154,12 +154,24 @@ module accum_bank import sar_pkg::*; (
       if (rst || cleared[b])          sat_count[b] <= '0;
       else if (v4 && sat4 && sat_count[b] != '1) sat_count[b] <= sat_count[b] + 16'd1;
 
-    // clear behind the drain, one cycle after the read
-    always_ff @(posedge clk)
-      if (rst) cleared[b] <= 1'b0;
-      else     cleared[b] <= init_done[b] || (clear_v1 && clear_last1);
+    // clear behind the drain, two cycles after the read; the pulse follows the
+    // last zero write
+    logic clear_done;
 
-    assign idle[b] = !last_active && !v1 && !v2 && !v3 && !v4;
+    always_ff @(posedge clk)
+      if (rst) begin
+        clear_done <= 1'b0;
+        cleared[b] <= 1'b0;
+      end else begin
+        clear_done <= init_done[b] || (clear_v1 && clear_last1);
+        cleared[b] <= clear_done;
+      end
+
+    logic v5;      // sum written in cycle 5
+
+    always_ff @(posedge clk) v5 <= !rst && v4;
+
+    assign idle[b] = !last_active && !v1 && !v2 && !v3 && !v4 && !v5;
 
     // banks of 512 x 36, one EBR each
     iq18_t [BANKS-1:0] bank_out;
@@ -177,11 +189,25 @@ module accum_bank import sar_pkg::*; (
       write_data = (init_busy || clear_v1) ? '0 : word4;
     end
 
+    // The write is registered once more, with one enable register per bank, so
+    // every EBR of the buffer sees register outputs wherever it is placed. A
+    // sum is written in cycle 5 and a zero two cycles after its drain read.
+    logic [BANKS-1:0]   write_en5;
+    logic [BANK_AW-1:0] write_addr5;
+    iq18_t              write_data5;
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < BANKS; k++)
+        write_en5[k] <= !rst && write_any && (init_busy || write_bank == 5'(k));
+      write_addr5 <= write_addr;
+      write_data5 <= write_data;
+    end
+
     for (genvar k = 0; k < BANKS; k++) begin : bank
       accum_ram ram (
         .clk,
-        .we(write_any && (init_busy || write_bank == 5'(k))),
-        .write_addr, .write_data,
+        .we(write_en5[k]),
+        .write_addr(write_addr5), .write_data(write_data5),
         .read_addr(read_addr[BANK_AW-1:0]),
         .read_data(bank_out[k])
       );
@@ -191,6 +217,9 @@ module accum_bank import sar_pkg::*; (
 
 `ifndef SYNTHESIS
     logic draining;
+    logic [ADDR_W-1:0] addr5;
+
+    always_ff @(posedge clk) addr5 <= addr4;
 
     always_ff @(posedge clk)
       if (rst || cleared[b]) draining <= 1'b0;
@@ -202,7 +231,8 @@ module accum_bank import sar_pkg::*; (
           assert (routed.time_ == routed_time + 32'd1)
             else $error("accum_bank: routed beat %0d does not follow %0d", routed.time_, routed_time);
         assert (!(acc_v0 && ((v1 && addr1 == read_addr) || (v2 && addr2 == read_addr)
-                             || (v3 && addr3 == read_addr) || (v4 && addr4 == read_addr))))
+                             || (v3 && addr3 == read_addr) || (v4 && addr4 == read_addr)
+                             || (v5 && addr5 == read_addr))))
           else $error("accum_bank: buffer %0d reads address %0d while its sum is in flight", b, read_addr);
         assert (!(acc_v0 && (drain_v0 || draining)))
           else $error("accum_bank: buffer %0d accumulates while it drains", b);

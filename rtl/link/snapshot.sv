@@ -12,7 +12,7 @@ module snapshot import sar_pkg::*; (
   input  logic        rd_en,
   input  logic [3:0]  rd_elem,
   input  logic [8:0]  rd_addr,
-  output logic [31:0] rd_data
+  output logic [31:0] rd_data           // two cycles after rd_en
 );
   localparam int GEN_W = 4;
   localparam int ARM_W = GEN_W + 1 + 20;
@@ -182,6 +182,9 @@ module snapshot import sar_pkg::*; (
     if (eth_rst)    read_elem <= '0;
     else if (rd_en) read_elem <= rd_elem;
 
-  assign rd_data = (read_elem < 4'(ELEMENTS)) ? read_word[read_elem] : '0;
+  // The memory output (about 4.3 ns after the clock) goes through the element
+  // multiplexer into a register, so the register hub sees a register output.
+  always_ff @(posedge eth_clk)
+    rd_data <= (read_elem < 4'(ELEMENTS)) ? read_word[read_elem] : '0;
 
 endmodule

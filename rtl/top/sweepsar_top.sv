@@ -103,16 +103,18 @@ module sweepsar_top import sar_pkg::*; (
     else          {rst_cond, rst_line, rst_weight, rst_router} <= '0;
 
   // CONDITIONING
-  cond_coef_t cond_coef [ELEMENTS];
+  cond_coef_t cond_stage [ELEMENTS];
+  logic       cond_apply, cond_changed;
   cond_beat_t cond;
 
   cond_bank u_cond (
-    .clk(proc_clk), .rst(rst_cond), .sample_phase, .raw, .coef(cond_coef), .cond
+    .clk(proc_clk), .rst(rst_cond), .sample_phase, .raw,
+    .stage(cond_stage), .apply(cond_apply), .applied(cond_changed), .cond
   );
 
   // GATING, ACCUMULATION AND RECORDS
   page_cfg_t page_cfg [PAGES];
-  logic commit, commit_page, cond_changed, trig_enable;
+  logic commit, commit_page, trig_enable;
   logic resume;
   logic [31:0] resume_next_seq, resume_recorded;
   logic [7:0] resume_reason;
@@ -209,7 +211,7 @@ module sweepsar_top import sar_pkg::*; (
     .eth_locked, .ref_present, .proc_locked, .rec_locked, .rec_running, .rec_idle,
     .frame_lock, .chip_aligned, .ref_lost_event, .prf_trigger, .recorded_count,
     .proc_running,
-    .page_cfg, .cond_coef, .commit, .commit_page, .cond_changed, .trig_enable,
+    .page_cfg, .cond_stage, .commit, .commit_page, .cond_apply, .trig_enable,
     .resume, .resume_next_seq, .resume_recorded, .resume_reason,
     .page_in_use, .current_page,
     .sample_time, .lines_sent, .gaps_sent, .pulse_count, .buffer_states,

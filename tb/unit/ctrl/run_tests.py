@@ -66,7 +66,12 @@ MUTANTS = [
      "(state != S_IDLE && job == J_RELOAD && !(state == S_COPY && segment == 2'd0));",
      "1'b0;", "conditioning writes held during a reload"),
     ("tb_control", "ctrl/shadow_load.sv",
-     "if (apply_we)\n", "if (1'b1)\n", "atomic coefficient switch"),
+     "cond_apply <= apply_we;", "cond_apply <= cond_we[0];", "apply pulse only on an apply word"),
+    ("tb_control", "ctrl/shadow_load.sv",
+     "assign fifo_rd_en = !fifo_rd_empty && hold == 3'd0 && !apply_seen;",
+     "assign fifo_rd_en = !fifo_rd_empty;",
+     "stage held after an apply (expected to survive: no bench case writes the stage within "
+     "three cycles of an apply)"),
     ("tb_control", "ctrl/shadow_load.sv",
      "if (page_we[g][5 + 4*e]) page_cfg[g].elem[e].win_close <= data[ELAPSED_W-1:0];",
      "if (page_we[g][4 + 4*e]) page_cfg[g].elem[e].win_close <= data[ELAPSED_W-1:0];", "page word map"),

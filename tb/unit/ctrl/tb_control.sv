@@ -45,8 +45,8 @@ module tb_control;
   logic [31:0] recorded_count = 32'd0;
   logic proc_running;
   page_cfg_t page_cfg [PAGES];
-  cond_coef_t cond_coef [ELEMENTS];
-  logic commit, commit_page, cond_changed, trig_enable;
+  cond_coef_t cond_stage [ELEMENTS];
+  logic commit, commit_page, cond_apply, trig_enable;
   logic resume;
   logic [31:0] resume_next_seq, resume_recorded;
   logic [7:0] resume_reason;
@@ -108,6 +108,39 @@ module tb_control;
 
   assign current_page = proc_page;
   assign page_in_use  = in_use & {2{!proc_rst}};
+
+  // LIVE CONDITIONING SET
+  // The conditioning bank takes the staging copy while the processing reset
+  // is high and on the first phase-0 cycle after cond_apply, at most three
+  // cycles later. The bench takes it on the cycle after cond_apply and checks
+  // that the stage holds still for the three cycles in which the bank may
+  // read it.
+  cond_coef_t cond_coef [ELEMENTS];
+  logic       cond_changed = 1'b0;
+  cond_coef_t held_stage [ELEMENTS];
+  int         stage_hold = 0;
+
+  always @(posedge proc_clk) begin
+    cond_changed <= 1'b0;
+    if (proc_rst) cond_coef <= cond_stage;
+    else if (cond_apply) begin
+      cond_coef    <= cond_stage;
+      cond_changed <= 1'b1;
+    end
+  end
+
+  always @(posedge proc_clk) begin
+    #1;
+    if (proc_rst) stage_hold = 0;
+    else if (cond_apply) begin
+      held_stage = cond_stage;
+      stage_hold = 3;
+    end else if (stage_hold > 0) begin
+      check(cond_stage == held_stage && fault != "stage_hold",
+            "conditioning stage changed before the bank could take it");
+      stage_hold--;
+    end
+  end
 
   // PROCESSING-SIDE MONITORS
   cond_coef_t cond_last [ELEMENTS];

@@ -374,7 +374,9 @@
     release_proc();
     wait_running("reload");
     cond_applied = cond_store;
-    check(commit_pulses == pulses + 1 && last_commit_page == dut.cur_page, "reload sets the current page");
+    check(commit_pulses == pulses + 1 && last_commit_page == dut.cur_page,
+          $sformatf("reload sets the current page (%0d commit pulses, page %0d, current %0d)",
+                    commit_pulses - pulses, last_commit_page, dut.cur_page));
     check(proc_page == dut.cur_page, "processing page follows the reload");
     check_shadows("after reload");
 

@@ -27,6 +27,8 @@ def stat_counts(path):
 
 
 def products(path):
+    """Products as the DSP mapper sees them: $mul cells and instantiated
+    MULT18X18D blocks (signed 18 x 18 by construction)."""
     with open(path) as f:
         design = json.load(f)
     found = []
@@ -35,7 +37,12 @@ def products(path):
             if cell["type"] == "$mul":
                 p = cell["parameters"]
                 found.append((name, int(p["A_WIDTH"], 2), int(p["B_WIDTH"], 2),
-                              int(p["A_SIGNED"], 2), int(p["B_SIGNED"], 2)))
+                              int(p["A_SIGNED"], 2), int(p["B_SIGNED"], 2), None))
+            elif cell["type"] == "MULT18X18D":
+                p = cell["parameters"]
+                registered = all(p.get(k, "NONE") == "CLK0"
+                                 for k in ("REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_OUTPUT_CLK"))
+                found.append((name, 18, 18, 1, 1, registered))
     return found
 
 
@@ -57,6 +64,9 @@ def main():
             record(top + " products", len(found) == want["products"], "{} $mul".format(len(found)))
             record(top + " products fit 18x18 signed", len(fits) == len(found),
                    ", ".join("{}x{}".format(a, b) for a, b in sorted({(f[1], f[2]) for f in found})))
+            blocks = [f for f in found if f[5] is not None]
+            record(top + " MULT18X18D use their own registers", all(f[5] for f in blocks),
+                   "{} of {} instantiated blocks".format(sum(1 for f in blocks if f[5]), len(blocks)))
         except (OSError, ValueError, KeyError) as error:
             record(top + " products", False, str(error))
 

@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 # SYNTHESIS
 for top in $units; do
-  sources="$root/rtl/pkg/sar_pkg.sv $root/rtl/pkg/cdc_lib.sv $root/rtl/dsp/$top.sv"
+  sources="-v $(yosys-config --datdir)/ecp5/cells_bb.v $root/rtl/pkg/sar_pkg.sv $root/rtl/pkg/cdc_lib.sv $root/rtl/dsp/mult18_reg.sv $root/rtl/dsp/$top.sv"
 
   # products as seen by the DSP mapper
   yosys -q -l "$out/$top.coarse.log" -p "read_slang $sources; hierarchy -top $top; proc; flatten; opt_expr; opt_clean; opt -nodffe -nosdff; wreduce; peepopt; opt_clean; write_json $out/$top.coarse.json"

@@ -22,12 +22,14 @@ CATEGORY_LINE = re.compile(r"^(\w+): (\d+) passed, (\d+) failed$")
 
 # RTL faults the clean vectors must expose: unit, original text, faulty text
 MUTANTS = [
-    ("cond", "far_q     <= far + (phase[1] ? 36'sd8192 : 36'sd0);", "far_q     <= far + (phase[1] ? 36'sd8191 : 36'sd0);"),
+    ("cond", "far_q     <= far + (phase_copy[e][1] ? 36'sd8192 : 36'sd0);", "far_q     <= far + (phase_copy[e][1] ? 36'sd8191 : 36'sd0);"),
     ("cond", ": sum[17] ? 16'sh8000 : 16'sh7fff;", ": sum[17] ? 16'sh7fff : 16'sh8000;"),
     ("cond", "      if (ok_pipe[3])\n", "      if (1'b1)\n"),
     ("cond", "tap[0]  = tap0_coef[1][e];", "tap[0]  = tap0_coef[0][e];"),
     ("cond", "tap[1]  = tap1_coef[e];", "tap[1]  = '{re: eq_coef[e].re[1], im: eq_coef[e].im[1]};"),
     ("cond", "data[1] = hist[0];", "data[1] = hist[1];"),
+    ("cond", "(phase_copy[e][0] && (apply || apply_pending))", "(phase_copy[e][0] && apply)"),
+    ("cond", "(phase_copy[e][0] && (apply || apply_pending))", "(apply || apply_pending)"),
     ("cond", "        for (int k = 0; k < EQ_TAPS-2; k++) hist[k] <= '0;\n", "        hist[0] <= '0;\n"),
     ("cond", "        pending[0] <= '0;\n", ""),
     ("cond", "(3*g+s)/CHIP_ELEMS]", "(3*g+s)/3]"),
@@ -77,6 +79,7 @@ def main():
         print("{:6s} {:40s} {}".format("PASS" if ok else "FAIL", name, detail), flush=True)
 
     package = os.path.join(ROOT, "rtl", "pkg", "sar_pkg.sv")
+    mult = os.path.join(ROOT, "rtl", "dsp", "mult18_reg.sv")
     for unit in args.units:
         top, extra = UNITS[unit]
         rtl = os.path.join(ROOT, "rtl", "dsp", top + ".sv")
@@ -85,14 +88,14 @@ def main():
         # LINT
         log = os.path.join(args.build, "lint_{}.log".format(top))
         code = run(["verilator", "--lint-only", "-Wall", os.path.join(ROOT, "rtl", "lint.vlt"),
-                    package, rtl, "--top-module", top], log, 300)
+                    package, mult, rtl, "--top-module", top], log, 300)
         record("lint " + top, code == 0, log)
 
         # BUILD
         objects = os.path.join(args.build, "obj_" + top)
         log = os.path.join(args.build, "build_{}.log".format(top))
         code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal"] + VERILATOR_WAIVERS +
-                   ["--top-module", "tb_" + top, "-Mdir", objects, "-o", "tb_" + top, package, rtl, tb], log, 1200)
+                   ["--top-module", "tb_" + top, "-Mdir", objects, "-o", "tb_" + top, package, mult, rtl, tb], log, 1200)
         binary = os.path.join(objects, "tb_" + top)
         record("build tb_" + top, code == 0 and os.path.exists(binary), log)
         if code != 0:
@@ -155,7 +158,7 @@ def main():
                 f.write(text.replace(original, faulty))
             log = os.path.join(folder, "build.log")
             code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal"] + VERILATOR_WAIVERS +
-                       ["--top-module", "tb_" + top, "-Mdir", os.path.join(folder, "obj"), "-o", "tb", package, rtl,
+                       ["--top-module", "tb_" + top, "-Mdir", os.path.join(folder, "obj"), "-o", "tb", package, mult, rtl,
                         os.path.join(HERE, "tb_" + top + ".sv")], log, 1200)
             if code != 0:
                 record(name, False, "build failed, " + log)

@@ -10,7 +10,9 @@ module tb_cond_bank;
   logic       rst = 1'b1;
   logic [1:0] sample_phase = 2'd2;
   raw_beat_t  raw = '0;
-  cond_coef_t coef [ELEMENTS];
+  cond_coef_t stage [ELEMENTS];
+  logic       apply = 1'b0;
+  logic       applied;
   cond_beat_t cond;
 
   cond_bank dut (.*);
@@ -28,16 +30,25 @@ module tb_cond_bank;
   // STIMULUS
   // Beat n is driven in the phase-0 cycle of sample n. The reset field gives
   // the phases of the sample in which rst is high. With the junk flag set, the
-  // other two cycles carry random samples and coefficients.
+  // other two cycles carry random samples and random staging values without
+  // an apply, which the unit must ignore.
+  // Every sample's set goes live with its beat: for a third of the samples
+  // the set and the apply come in phase 0 itself, for the others earlier, in
+  // phase 1 or 2 of the sample before, so that the apply waits for the
+  // sample boundary. From an early apply on, the stage holds the new set.
   string stim_name, expected_name;
   int    stim_file, expected_file;
 
+  typedef logic [ELEMENTS-1:0][251:0] coef_line_t;
+
   initial begin
-    int         sample;
-    int         rst_flag, junk_flag, fields;
+    int           sample, count;
+    int           rst_flag, junk_flag, fields;
     logic [371:0] raw_word;
-    logic [251:0] coef_word [ELEMENTS];
-    cond_coef_t   coef_now [ELEMENTS];
+    coef_line_t   coef_word;
+    int           rst_q [$], junk_q [$], apply_at [$];
+    logic [371:0] raw_q [$];
+    coef_line_t   coef_q [$];
 
     if (!$value$plusargs("stim=%s", stim_name) || !$value$plusargs("expected=%s", expected_name))
       $fatal(1, "tb_cond_bank: +stim= and +expected= are required");
@@ -45,48 +56,65 @@ module tb_cond_bank;
     if (stim_file == 0) $fatal(1, "tb_cond_bank: cannot open %s", stim_name);
     expected_file = $fopen(expected_name, "r");
     if (expected_file == 0) $fatal(1, "tb_cond_bank: cannot open %s", expected_name);
-    for (int e = 0; e < ELEMENTS; e++) coef[e] = '0;
+    for (int e = 0; e < ELEMENTS; e++) stage[e] = '0;
 
-    sample = 0;
+    // read the whole stimulus, so that a set can be staged a sample early
+    count = 0;
     forever begin
       fields = $fscanf(stim_file, "%d %d %h", rst_flag, junk_flag, raw_word);
       if (fields != 3) break;
-      for (int e = 0; e < ELEMENTS; e++) begin
-        if ($fscanf(stim_file, "%h", coef_word[e]) != 1) $fatal(1, "tb_cond_bank: short line %0d", sample);
-        coef_now[e] = cond_coef_t'(coef_word[e]);
-      end
+      for (int e = 0; e < ELEMENTS; e++)
+        if ($fscanf(stim_file, "%h", coef_word[e]) != 1) $fatal(1, "tb_cond_bank: short line %0d", count);
+      rst_q.push_back(rst_flag);
+      junk_q.push_back(junk_flag);
+      raw_q.push_back(raw_word);
+      coef_q.push_back(coef_word);
+      apply_at.push_back((count == 0) ? 0 : int'($urandom_range(0, 2)));
+      count++;
+    end
+    if (!$feof(stim_file)) $fatal(1, "tb_cond_bank: unparsed stimulus after line %0d", count);
+    $fclose(stim_file);
+
+    for (sample = 0; sample < count; sample++) begin
       for (int p = 0; p < 3; p++) begin
         @(negedge clk);
         sample_phase = 2'(p);
-        rst = rst_flag[p];
+        rst = rst_q[sample][p];
+        apply = 1'b0;
         if (p == 0) begin
-          raw  = raw_beat_t'(raw_word);
-          coef = coef_now;
+          raw = raw_beat_t'(raw_q[sample]);
+          if (apply_at[sample] == 0) begin
+            for (int e = 0; e < ELEMENTS; e++) stage[e] = cond_coef_t'(coef_q[sample][e]);
+            apply = 1'b1;
+          end
           sent_cycle[sample] = cycle;
         end else begin
           raw.valid = 1'b0;
           // flag values 2 and 3 are stimulus faults for the unit's assertions
-          if (p == 1 && junk_flag == 2) raw.valid = 1'b1;
-          if (p == 1 && junk_flag == 3) sample_phase = 2'd0;
-          if (junk_flag != 0) begin
+          if (p == 1 && junk_q[sample] == 2) raw.valid = 1'b1;
+          if (p == 1 && junk_q[sample] == 3) sample_phase = 2'd0;
+          if (junk_q[sample] != 0) begin
             for (int e = 0; e < ELEMENTS; e++) begin
               raw.x[e] = raw_iq_t'(28'($urandom));
-              coef[e]  = cond_coef_t'(252'({$urandom, $urandom, $urandom, $urandom,
-                                            $urandom, $urandom, $urandom, $urandom}));
+              stage[e] = cond_coef_t'(252'({$urandom, $urandom, $urandom, $urandom,
+                                             $urandom, $urandom, $urandom, $urandom}));
             end
             raw.time_   = $urandom;
             raw.chip_ok = 3'($urandom);
           end
+          // the next sample's set, staged early
+          if (sample + 1 < count && apply_at[sample + 1] != 0 && p >= apply_at[sample + 1]) begin
+            for (int e = 0; e < ELEMENTS; e++) stage[e] = cond_coef_t'(coef_q[sample + 1][e]);
+            apply = (p == apply_at[sample + 1]);
+          end
         end
       end
-      sample++;
     end
-    if (!$feof(stim_file)) $fatal(1, "tb_cond_bank: unparsed stimulus after line %0d", sample);
-    $fclose(stim_file);
     for (int k = 0; k < 3 * LATENCY; k++) begin
       @(negedge clk);
       sample_phase = 2'(k % 3);
       rst = 1'b0;
+      apply = 1'b0;
     end
     stimulus_done = 1'b1;
   end
