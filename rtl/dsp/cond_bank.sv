@@ -223,14 +223,10 @@ module cond_bank import sar_pkg::*; (
     hist_t              data [EQ_TAPS];
     logic signed [16:0] coef_in [EQ_TAPS];
     logic signed [16:0] data_in [EQ_TAPS];
-    // The top two bits of each 17 x 17 product repeat its sign.
-    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] product [EQ_TAPS];
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [33:0] product_q [EQ_TAPS];
     logic signed [35:0] pair [2];
     logic signed [35:0] far, far_q, near, near_q [2], total, total_k1;
-    logic signed [21:0] combined;                 // rounded, shifted by 14
+    logic signed [21:0] combined, combined_q;     // rounded, shifted by 14
     s16_t               y_sat, y_i_out, y_q_out;
 
     // history, shifted on the phase-0 cycle
@@ -277,25 +273,28 @@ module cond_bank import sar_pkg::*; (
             data_in[k] <= data[k].cpd;
           end
         endcase
-        product_q[k] <= 34'(product[k]);
       end
 
     // tap sums, rounding half added to sum k1
+    // The sums take the products straight from the multipliers' output
+    // registers; the one register that this saves on each 34-bit product is
+    // spent on the 22-bit result instead, so the latency stays the same.
     always_ff @(posedge clk) begin
-      pair[0]   <= 36'(product_q[2]) + 36'(product_q[3]);
-      pair[1]   <= 36'(product_q[4]) + 36'(product_q[5]);
+      pair[0]   <= product[2] + product[3];
+      pair[1]   <= product[4] + product[5];
       far       <= pair[0] + pair[1];
-      far_q     <= far + (phase_copy[e][1] ? 36'sd8192 : 36'sd0);
-      near      <= far_q + 36'(product_q[1]);
+      far_q     <= far + (phase_copy[e][0] ? 36'sd8192 : 36'sd0);
+      near      <= far_q + product[1];
       near_q[0] <= near;
       near_q[1] <= near_q[0];
-      total     <= near_q[1] + 36'(product_q[0]);
-      if (phase_copy[e][0]) total_k1 <= total;
-      combined  <= 22'((phase_copy[e][1] ? total_k1 + total : total_k1 - total) >>> 14);
+      total     <= near_q[1] + product[0];
+      if (phase_copy[e][2]) total_k1 <= total;
+      combined  <= 22'((phase_copy[e][0] ? total_k1 + total : total_k1 - total) >>> 14);
+      combined_q <= combined;
     end
 
-    assign y_sat = (combined[21:15] == 7'h00 || combined[21:15] == 7'h7f) ? combined[15:0]
-                 : combined[21] ? 16'sh8000 : 16'sh7fff;
+    assign y_sat = (combined_q[21:15] == 7'h00 || combined_q[21:15] == 7'h7f) ? combined_q[15:0]
+                 : combined_q[21] ? 16'sh8000 : 16'sh7fff;
 
     always_ff @(posedge clk) begin
       if (phase_copy[e][2]) y_q_out <= y_sat;

@@ -22,7 +22,7 @@ CATEGORY_LINE = re.compile(r"^(\w+): (\d+) passed, (\d+) failed$")
 
 # RTL faults the clean vectors must expose: unit, original text, faulty text
 MUTANTS = [
-    ("cond", "far_q     <= far + (phase_copy[e][1] ? 36'sd8192 : 36'sd0);", "far_q     <= far + (phase_copy[e][1] ? 36'sd8191 : 36'sd0);"),
+    ("cond", "far_q     <= far + (phase_copy[e][0] ? 36'sd8192 : 36'sd0);", "far_q     <= far + (phase_copy[e][0] ? 36'sd8191 : 36'sd0);"),
     ("cond", ": sum[17] ? 16'sh8000 : 16'sh7fff;", ": sum[17] ? 16'sh7fff : 16'sh8000;"),
     ("cond", "      if (ok_pipe[3])\n", "      if (1'b1)\n"),
     ("cond", "tap[0]  = tap0_coef[1][e];", "tap[0]  = tap0_coef[0][e];"),
