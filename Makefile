@@ -19,11 +19,11 @@ SHORT_SCENES := $(sort $(wildcard tests/cases/*_short.json))
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
 .PHONY: ci lint pinplan model-test unit unit-link unit-eth unit-dsp unit-ctrl unit-align \
-        unit-line unit-frontend scenes sim synth pack pack-frontends mutants \
+        unit-line unit-frontend scenes sim synth fanout pack pack-frontends mutants \
         pnr seeds ooc full-scenes release clean
 
 # CI
-ci: lint pinplan model-test unit sim synth pack mutants
+ci: lint pinplan model-test unit sim synth fanout pack mutants
 
 lint:
 	verilator --lint-only -Wall $(WAIVERS) $(RTL) -v $(ECP5_CELLS) --top-module sweepsar_top
@@ -75,11 +75,15 @@ synth: $(BUILD)/synth/sweepsar.json
 
 $(BUILD)/synth/sweepsar.json: FORCE
 	mkdir -p $(BUILD)/synth
-	$(STAGE) $(BUILD)/synth/.stamp $(RTL) -- \
+	$(STAGE) $(BUILD)/synth/.stamp $(RTL) flow/keep_copies.ys -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log -p \
 	  "read_slang -v $(ECP5_CELLS) $(RTL) --top sweepsar_top; \
+	   script flow/keep_copies.ys; \
 	   synth_ecp5 -top sweepsar_top -nowidelut -json $@; \
 	   tee -o $(BUILD)/synth/stat.txt stat"
+
+fanout: synth
+	$(PYTHON) scripts/check_fanout.py $(BUILD)/synth/sweepsar.json
 
 pack: synth pack-frontends
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/sweepsar.json --lpf $(LPF) --pack-only \

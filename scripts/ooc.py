@@ -49,6 +49,7 @@ def run_unit(name, build, seed):
     datdir = subprocess.check_output(["yosys-config", "--datdir"], text=True).strip()
     netlist = os.path.join(folder, f"{name}.json")
     script = (f"read_slang -v {datdir}/ecp5/cells_bb.v {' '.join(rtl_files())} --top {top}; "
+              f"script {os.path.join(ROOT, 'flow', 'keep_copies.ys')}; "
               f"synth_ecp5 -top {top} -nowidelut -json {netlist}")
     result = subprocess.call(["yosys", "-q", "-l", os.path.join(folder, "yosys.log"), "-p", script])
     if result != 0:

@@ -39,8 +39,9 @@ module cond_bank import sar_pkg::*; (
   // The sample phase is free running, so the register predicts the phase of
   // the cycle it is read in.
   // Each element keeps its own copy of the phase register, because one copy
-  // would drive over ten thousand enables across the DSP rows.
-  (* keep *) logic [2:0] phase_copy [ELEMENTS];
+  // would drive over ten thousand enables across the DSP rows. Registers
+  // named dup_ are deliberate copies, which synthesis keeps apart.
+  logic [2:0] dup_phase [ELEMENTS];
 
   function automatic logic [2:0] next_phase(input logic [1:0] current);
     case (current)
@@ -50,8 +51,13 @@ module cond_bank import sar_pkg::*; (
     endcase
   endfunction
 
+  // One register variable per element, so that each copy is a cell of its own.
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_phase
-    always_ff @(posedge clk) phase_copy[e] <= next_phase(sample_phase);
+    logic [2:0] dup_phase_e;
+
+    always_ff @(posedge clk) dup_phase_e <= next_phase(sample_phase);
+
+    assign dup_phase[e] = dup_phase_e;
   end
 
   // SAMPLE CAPTURE AND LIVE COEFFICIENTS
@@ -76,7 +82,7 @@ module cond_bank import sar_pkg::*; (
   logic [ELEMENTS-1:0] load;      // live set taken from the stage at this edge
 
   always_ff @(posedge clk) begin
-    if (phase_copy[0][0]) begin
+    if (dup_phase[0][0]) begin
       meta[0] <= '{valid: raw.valid, time_: raw.time_, chip_ok: raw.chip_ok};
       for (int k = 1; k < STAGES; k++) meta[k] <= meta[k-1];
     end
@@ -91,10 +97,10 @@ module cond_bank import sar_pkg::*; (
   end
 
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_live
-    assign load[e] = rst || (phase_copy[e][0] && (apply || apply_pending));
+    assign load[e] = rst || (dup_phase[e][0] && (apply || apply_pending));
 
     always_ff @(posedge clk) begin
-      if (phase_copy[e][0]) begin
+      if (dup_phase[e][0]) begin
         x[e]            <= raw.x[e];
         tap1_coef[e]    <= '{re: eq_coef[e].re[1], im: eq_coef[e].im[1]};
         tap0_coef[0][e] <= '{re: eq_coef[e].re[0], im: eq_coef[e].im[0]};
@@ -148,7 +154,7 @@ module cond_bank import sar_pkg::*; (
       gain_sel = bal_g0;
       skew_sel = bal_p0;
       for (int s = 1; s < 3; s++)
-        if (phase_copy[3*g][s]) begin
+        if (dup_phase[3*g][s]) begin
           di_sel   = 15'(x[3*g+s].i) - 15'(dc_i[3*g+s]);
           dq_sel   = 15'(x[3*g+s].q) - 15'(dc_q[3*g+s]);
           ok_sel   = meta[0].valid && meta[0].chip_ok[(3*g+s)/CHIP_ELEMS];
@@ -196,8 +202,8 @@ module cond_bank import sar_pkg::*; (
 
     // slots 0 and 1 wait for slot 2
     always_ff @(posedge clk) begin
-      if (phase_copy[3*g][1]) pending[0] <= entry;
-      if (phase_copy[3*g][2]) pending[1] <= entry;
+      if (dup_phase[3*g][1]) pending[0] <= entry;
+      if (dup_phase[3*g][2]) pending[1] <= entry;
       if (rst) begin
         pending[0] <= '0;
         pending[1] <= '0;
@@ -233,7 +239,7 @@ module cond_bank import sar_pkg::*; (
     always_ff @(posedge clk)
       if (rst)
         for (int k = 0; k < EQ_TAPS-2; k++) hist[k] <= '0;
-      else if (phase_copy[e][0]) begin
+      else if (dup_phase[e][0]) begin
         hist[0] <= incoming[e];
         for (int k = 1; k < EQ_TAPS-2; k++) hist[k] <= hist[k-1];
       end
@@ -260,11 +266,11 @@ module cond_bank import sar_pkg::*; (
     always_ff @(posedge clk)
       for (int k = 0; k < EQ_TAPS; k++) begin
         unique case (1'b1)
-          phase_copy[e][1]: begin
+          dup_phase[e][1]: begin
             coef_in[k] <= 17'(tap[k].re) + 17'(tap[k].im);
             data_in[k] <= 17'(data[k].c);
           end
-          phase_copy[e][2]: begin
+          dup_phase[e][2]: begin
             coef_in[k] <= 17'(tap[k].re);
             data_in[k] <= data[k].dmc;
           end
@@ -283,13 +289,13 @@ module cond_bank import sar_pkg::*; (
       pair[0]   <= product[2] + product[3];
       pair[1]   <= product[4] + product[5];
       far       <= pair[0] + pair[1];
-      far_q     <= far + (phase_copy[e][0] ? 36'sd8192 : 36'sd0);
+      far_q     <= far + (dup_phase[e][0] ? 36'sd8192 : 36'sd0);
       near      <= far_q + product[1];
       near_q[0] <= near;
       near_q[1] <= near_q[0];
       total     <= near_q[1] + product[0];
-      if (phase_copy[e][2]) total_k1 <= total;
-      combined  <= 22'((phase_copy[e][0] ? total_k1 + total : total_k1 - total) >>> 14);
+      if (dup_phase[e][2]) total_k1 <= total;
+      combined  <= 22'((dup_phase[e][0] ? total_k1 + total : total_k1 - total) >>> 14);
       combined_q <= combined;
     end
 
@@ -297,8 +303,8 @@ module cond_bank import sar_pkg::*; (
                  : combined_q[21] ? 16'sh8000 : 16'sh7fff;
 
     always_ff @(posedge clk) begin
-      if (phase_copy[e][2]) y_q_out <= y_sat;
-      if (phase_copy[e][0]) y_i_out <= y_sat;
+      if (dup_phase[e][2]) y_q_out <= y_sat;
+      if (dup_phase[e][0]) y_i_out <= y_sat;
     end
 
     assign y[e] = '{i: y_i_out, q: y_q_out};
@@ -328,7 +334,7 @@ module cond_bank import sar_pkg::*; (
   // OUTPUT
   always_ff @(posedge clk) begin
     cond.valid <= 1'b0;
-    if (phase_copy[ELEMENTS-1][2]) begin
+    if (dup_phase[ELEMENTS-1][2]) begin
       cond.valid   <= meta[STAGES-1].valid;
       cond.time_   <= meta[STAGES-1].time_;
       cond.chip_ok <= meta[STAGES-1].chip_ok;

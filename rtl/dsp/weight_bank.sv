@@ -24,17 +24,23 @@ module weight_bank import sar_pkg::*; (
   // The sample phase is free running, so the register predicts the phase of
   // the cycle it is read in. Slot s of a three-element group is served in
   // phases 1, 2, 0 for s = 0, 1, 2.
-  logic [2:0] phase;
-  logic [2:0] slot;
+  // Each element has its own copy of the phase register, so no one register
+  // drives the enables of all twelve elements. Registers named dup_ are
+  // deliberate copies, which synthesis keeps apart.
+  logic [2:0] dup_phase [ELEMENTS];
 
-  always_ff @(posedge clk)
-    case (sample_phase)
-      2'd0:    phase <= 3'b010;
-      2'd1:    phase <= 3'b100;
-      default: phase <= 3'b001;
-    endcase
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_phase
+    logic [2:0] dup_phase_e;
 
-  assign slot = {phase[0], phase[2], phase[1]};
+    always_ff @(posedge clk)
+      case (sample_phase)
+        2'd0:    dup_phase_e <= 3'b010;
+        2'd1:    dup_phase_e <= 3'b100;
+        default: dup_phase_e <= 3'b001;
+      endcase
+
+    assign dup_phase[e] = dup_phase_e;
+  end
 
   // CAPTURE
   // An element of a chip that is out of alignment takes nothing.
@@ -46,25 +52,31 @@ module weight_bank import sar_pkg::*; (
   logic         page [ELEMENTS];
 
   always_ff @(posedge clk) begin
-    if (phase[0]) begin
+    if (dup_phase[0][0]) begin
       meta[0].valid       <= cond.valid && gate.valid;
       meta[0].time_       <= cond.time_;
       meta[0].buffer_info <= gate.buffer;
       for (int e = 0; e < ELEMENTS; e++) begin
         meta[0].take[e]   <= gate.valid && gate.elem[e].take && cond.chip_ok[e/CHIP_ELEMS];
         meta[0].buffer[e] <= gate.elem[e].buffer;
-        index_i[e]        <= gate.elem[e].pos[23:15];
-        index_j[e]        <= gate.elem[e].pos[23:15] == 9'd511 ? 9'd511 : gate.elem[e].pos[23:15] + 9'd1;
-        fraction[e]       <= gate.elem[e].pos[14:0];
-        page[e]           <= gate.elem[e].page;
-        y[0][e]           <= cond.y[e];
-        y[1][e]           <= y[0][e];
-        y[2][e]           <= y[1][e];
       end
       for (int k = 1; k < STAGES; k++) meta[k] <= meta[k-1];
     end
     if (rst)
       for (int k = 0; k < STAGES; k++) meta[k].valid <= 1'b0;
+  end
+
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_capture
+    always_ff @(posedge clk)
+      if (dup_phase[e][0]) begin
+        index_i[e]  <= gate.elem[e].pos[23:15];
+        index_j[e]  <= gate.elem[e].pos[23:15] == 9'd511 ? 9'd511 : gate.elem[e].pos[23:15] + 9'd1;
+        fraction[e] <= gate.elem[e].pos[14:0];
+        page[e]     <= gate.elem[e].page;
+        y[0][e]     <= cond.y[e];
+        y[1][e]     <= y[0][e];
+        y[2][e]     <= y[1][e];
+      end
   end
 
   // WEIGHT TABLES
@@ -85,7 +97,7 @@ module weight_bank import sar_pkg::*; (
       if (write_q.we && write_q.elem == 4'(t/2) && write_q.page == 1'(t%2))
         words[write_q.addr] <= write_q.data;
 
-    assign read_addr = phase[1] ? index_i[t/2] : index_j[t/2];
+    assign read_addr = dup_phase[t/2][1] ? index_i[t/2] : index_j[t/2];
 
     always_ff @(posedge clk) read_data <= words[read_addr];
 
@@ -108,11 +120,11 @@ module weight_bank import sar_pkg::*; (
 
     always_ff @(posedge clk) begin
       table_word <= page[e] ? table_out[2*e+1] : table_out[2*e];
-      if (phase[0]) begin
+      if (dup_phase[e][0]) begin
         base       <= table_word;
         fraction_e <= fraction[e];
       end
-      if (phase[1]) begin
+      if (dup_phase[e][1]) begin
         step_i_e <= step_i[e];
         step_q_e <= step_q[e];
       end
@@ -140,6 +152,9 @@ module weight_bank import sar_pkg::*; (
     iq16_t              base [2];
     logic signed [35:0] product_i, product_q;
     iq16_t              weight, pending [2];
+    logic [2:0]         slot_g;
+
+    assign slot_g = {dup_phase[3*g][0], dup_phase[3*g][2], dup_phase[3*g][1]};
 
     always_comb begin
       step_i_sel   = '0;
@@ -147,7 +162,7 @@ module weight_bank import sar_pkg::*; (
       fraction_sel = '0;
       base_sel     = '0;
       for (int s = 0; s < 3; s++)
-        if (slot[s]) begin
+        if (slot_g[s]) begin
           step_i_sel   = s == 0 ? step_i[3*g] : step_i_held[3*g+s];
           step_q_sel   = s == 0 ? step_q[3*g] : step_q_held[3*g+s];
           fraction_sel = fraction_held[3*g+s];
@@ -167,8 +182,8 @@ module weight_bank import sar_pkg::*; (
       weight.i    <= 16'((product_i + 36'($signed({base[1].i, 15'h4000}))) >>> 15);
       weight.q    <= 16'((product_q + 36'($signed({base[1].q, 15'h4000}))) >>> 15);
 
-      if (phase[1]) pending[0] <= weight;
-      if (phase[2]) pending[1] <= weight;
+      if (dup_phase[3*g][1]) pending[0] <= weight;
+      if (dup_phase[3*g][2]) pending[1] <= weight;
     end
 
     assign weight_in[3*g]   = pending[0];
@@ -199,7 +214,7 @@ module weight_bank import sar_pkg::*; (
     iq18_t              z_out;
 
     always_ff @(posedge clk)
-      if (phase[0]) begin
+      if (dup_phase[e][0]) begin
         w      <= weight_in[e];
         w_sum  <= 17'(weight_in[e].i) + 17'(weight_in[e].q);
         y_i    <= y[2][e].i;
@@ -209,11 +224,11 @@ module weight_bank import sar_pkg::*; (
 
     always_comb
       unique case (1'b1)
-        slot[0]: begin
+        dup_phase[e][1]: begin
           factor_sel = y_i;
           sum_sel    = w_sum;
         end
-        slot[1]: begin
+        dup_phase[e][2]: begin
           factor_sel = w.i;
           sum_sel    = y_diff;
         end
@@ -228,16 +243,16 @@ module weight_bank import sar_pkg::*; (
     mult18_reg u_mult (.clk, .a(18'(factor_sel)), .b(18'(sum_sel)), .p(product));
 
     always_ff @(posedge clk) begin
-      if (phase[0]) product_k1 <= 34'(product) + 34'sd8192;
-      combined <= 20'((phase[1] ? product_k1 + 34'(product) : product_k1 - 34'(product)) >>> 14);
+      if (dup_phase[e][0]) product_k1 <= 34'(product) + 34'sd8192;
+      combined <= 20'((dup_phase[e][1] ? product_k1 + 34'(product) : product_k1 - 34'(product)) >>> 14);
     end
 
     assign z_sat = (combined[19:17] == 3'b000 || combined[19:17] == 3'b111) ? combined[17:0]
                  : combined[19] ? 18'sh20000 : 18'sh1ffff;
 
     always_ff @(posedge clk) begin
-      if (phase[2]) zi_held <= z_sat;
-      if (phase[0]) z_out <= '{i: z_sat, q: zi_held};
+      if (dup_phase[e][2]) zi_held <= z_sat;
+      if (dup_phase[e][0]) z_out <= '{i: z_sat, q: zi_held};
     end
 
     assign z[e] = z_out;
@@ -270,7 +285,7 @@ module weight_bank import sar_pkg::*; (
   // OUTPUT
   always_ff @(posedge clk) begin
     weighted.valid <= 1'b0;
-    if (phase[2]) begin
+    if (dup_phase[ELEMENTS-1][2]) begin
       weighted.valid       <= meta[STAGES-1].valid;
       weighted.time_       <= meta[STAGES-1].time_;
       weighted.take        <= meta[STAGES-1].take;

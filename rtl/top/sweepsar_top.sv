@@ -96,11 +96,11 @@ module sweepsar_top import sar_pkg::*; (
   // reset, so no single net drives every register of the domain. The copies
   // assert with proc_rst and release one cycle after it, which no crossing can
   // see.
-  (* keep *) logic rst_cond, rst_line, rst_weight, rst_router;
+  logic dup_rst_cond, dup_rst_line, dup_rst_weight, dup_rst_router;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) {rst_cond, rst_line, rst_weight, rst_router} <= '1;
-    else          {rst_cond, rst_line, rst_weight, rst_router} <= '0;
+    if (proc_rst) {dup_rst_cond, dup_rst_line, dup_rst_weight, dup_rst_router} <= '1;
+    else          {dup_rst_cond, dup_rst_line, dup_rst_weight, dup_rst_router} <= '0;
 
   // CONDITIONING
   cond_coef_t cond_stage [ELEMENTS];
@@ -108,7 +108,7 @@ module sweepsar_top import sar_pkg::*; (
   cond_beat_t cond;
 
   cond_bank u_cond (
-    .clk(proc_clk), .rst(rst_cond), .sample_phase, .raw,
+    .clk(proc_clk), .rst(dup_rst_cond), .sample_phase, .raw,
     .stage(cond_stage), .apply(cond_apply), .applied(cond_changed), .cond
   );
 
@@ -130,7 +130,7 @@ module sweepsar_top import sar_pkg::*; (
   logic [31:0] lines_sent, gaps_sent;
 
   line_core u_line (
-    .clk(proc_clk), .rst(rst_line), .sample_phase, .sample_time,
+    .clk(proc_clk), .rst(dup_rst_line), .sample_phase, .sample_time,
     .cond_in(cond), .trig, .trig_enable, .page_cfg,
     .resume, .resume_next_seq, .resume_recorded, .resume_reason,
     .commit, .commit_page, .cond_changed,
@@ -146,13 +146,13 @@ module sweepsar_top import sar_pkg::*; (
   weighted_beat_t weighted;
 
   weight_bank u_weight (
-    .clk(proc_clk), .rst(rst_weight), .sample_phase,
+    .clk(proc_clk), .rst(dup_rst_weight), .sample_phase,
     .cond(cond_gated), .gate, .weighted,
     .eth_clk, .wt_write
   );
 
   router_bank u_router (
-    .clk(proc_clk), .rst(rst_router), .weighted, .routed
+    .clk(proc_clk), .rst(dup_rst_router), .weighted, .routed
   );
 
   // RECORDER LINK

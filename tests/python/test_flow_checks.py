@@ -109,3 +109,41 @@ def test_pnr_report_missed_clock_fails(tmp_path):
 
 def test_pnr_report_missing_section_fails(tmp_path):
     assert write_run(tmp_path, 95.0, sections=("utilization",)) != 0
+
+
+# LOAD COUNT CHECK (scripts/check_fanout.py)
+def fanout_netlist(tmp_path, loads, name):
+    """A netlist of one register driving `loads` LUT inputs on net `name`."""
+    cells = {"src": {"type": "TRELLIS_FF", "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
+                     "connections": {"CLK": [2], "DI": [3], "Q": [4]}}}
+    for k in range(loads):
+        cells[f"lut{k}"] = {"type": "LUT4", "port_directions": {"A": "input", "Z": "output"},
+                            "connections": {"A": [4], "Z": [10 + k]}}
+    netnames = {"clk": {"bits": [2]}, "d": {"bits": [3]}, name: {"bits": [4]}}
+    path = tmp_path / "netlist.json"
+    path.write_text(json.dumps({"modules": {"sweepsar_top": {"cells": cells, "netnames": netnames}}}))
+    return str(path)
+
+
+def run_fanout(path):
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_fanout.py"), path, "--limit", "50"],
+                          capture_output=True, text=True)
+
+
+def test_fanout_within_limit_passes(tmp_path):
+    assert run_fanout(fanout_netlist(tmp_path, 50, "u_cond.dup_phase")).returncode == 0
+
+
+def test_fanout_merged_copy_fails(tmp_path):
+    result = run_fanout(fanout_netlist(tmp_path, 51, "u_cond.dup_phase"))
+    assert result.returncode == 1 and "FAIL u_cond.dup_phase" in result.stdout
+
+
+def test_fanout_reset_is_exempt(tmp_path):
+    assert run_fanout(fanout_netlist(tmp_path, 500, "proc_rst")).returncode == 0
+
+
+def test_fanout_unreadable_netlist_fails(tmp_path):
+    path = tmp_path / "broken.json"
+    path.write_text("{")
+    assert run_fanout(str(path)).returncode == 1

@@ -14,7 +14,7 @@ for top in $units; do
   # products as seen by the DSP mapper
   yosys -q -l "$out/$top.coarse.log" -p "read_slang $sources; hierarchy -top $top; proc; flatten; opt_expr; opt_clean; opt -nodffe -nosdff; wreduce; peepopt; opt_clean; write_json $out/$top.coarse.json"
 
-  yosys -q -l "$out/$top.synth.log" -p "read_slang $sources; synth_ecp5 -top $top -json $out/$top.json; tee -q -o $out/$top.stat stat"
+  yosys -q -l "$out/$top.synth.log" -p "read_slang $sources; script $root/flow/keep_copies.ys; synth_ecp5 -top $top -json $out/$top.json; tee -q -o $out/$top.stat stat"
 done
 
 # PLACE AND ROUTE

@@ -22,14 +22,14 @@ CATEGORY_LINE = re.compile(r"^(\w+): (\d+) passed, (\d+) failed$")
 
 # RTL faults the clean vectors must expose: unit, original text, faulty text
 MUTANTS = [
-    ("cond", "far_q     <= far + (phase_copy[e][0] ? 36'sd8192 : 36'sd0);", "far_q     <= far + (phase_copy[e][0] ? 36'sd8191 : 36'sd0);"),
+    ("cond", "far_q     <= far + (dup_phase[e][0] ? 36'sd8192 : 36'sd0);", "far_q     <= far + (dup_phase[e][0] ? 36'sd8191 : 36'sd0);"),
     ("cond", ": sum[17] ? 16'sh8000 : 16'sh7fff;", ": sum[17] ? 16'sh7fff : 16'sh8000;"),
     ("cond", "      if (ok_pipe[3])\n", "      if (1'b1)\n"),
     ("cond", "tap[0]  = tap0_coef[1][e];", "tap[0]  = tap0_coef[0][e];"),
     ("cond", "tap[1]  = tap1_coef[e];", "tap[1]  = '{re: eq_coef[e].re[1], im: eq_coef[e].im[1]};"),
     ("cond", "data[1] = hist[0];", "data[1] = hist[1];"),
-    ("cond", "(phase_copy[e][0] && (apply || apply_pending))", "(phase_copy[e][0] && apply)"),
-    ("cond", "(phase_copy[e][0] && (apply || apply_pending))", "(apply || apply_pending)"),
+    ("cond", "(dup_phase[e][0] && (apply || apply_pending))", "(dup_phase[e][0] && apply)"),
+    ("cond", "(dup_phase[e][0] && (apply || apply_pending))", "(apply || apply_pending)"),
     ("cond", "        for (int k = 0; k < EQ_TAPS-2; k++) hist[k] <= '0;\n", "        hist[0] <= '0;\n"),
     ("cond", "        pending[0] <= '0;\n", ""),
     ("cond", "(3*g+s)/CHIP_ELEMS]", "(3*g+s)/3]"),
