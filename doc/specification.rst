@@ -57,7 +57,7 @@ running through a reference loss, so a processing reset never loses it.
      - 4
      - 8,192 words of 36 bits each, one read-add-write per sample, clear behind the drain, record sequencer
      - 2,800
-     - 64
+     - 72
      - 0
    * - Recorder link framer
      - 1
@@ -81,12 +81,16 @@ running through a reference loss, so a processing reset never loses it.
      -
      -
      - 42,600
-     - 117
+     - 125
      - 100
 
 The LUT figures are the customer's estimates. The EBR total is
-3 + 4 + 24 + 64 + 4 + 6 + 12 = 117. The multiplier count is derived under
-Rates and the accumulator EBRs under Lines and buffers.
+3 + 4 + 24 + 72 + 4 + 6 + 12 = 125. The multiplier count is derived under
+Rates and the accumulator EBRs under Lines and buffers. The plan counted 64
+accumulator EBRs of 512 x 36; the design uses 72 of 8,192 x 2 (Line
+lifecycle), eight more, because the 16-to-1 read multiplexers of the 512 x 36
+arrangement were the largest single source of routing congestion in the full
+device.
 
 .. list-table::
    :header-rows: 1
@@ -100,9 +104,9 @@ Rates and the accumulator EBRs under Lines and buffers.
      - 83,640
      - 51 %
    * - EBR (DP16KD)
-     - 117
+     - 125
      - 208
-     - 56 %
+     - 60 %
    * - MULT18X18D
      - 100
      - 156
@@ -128,9 +132,10 @@ pack-only run of the four front ends recorded under ``runs/`` shows the four
 dividers placed this way.
 
 The field upgrade adds the quick-look path (7,500 LUT4, 22 EBR, 16 multipliers),
-giving 50,100 LUT4 (60 %), 139 EBR (67 %) and 116 multipliers (74 %). The wide
-swath needs 17 EBRs per accumulator instead of 16, so four more, 143 EBR (69 %)
-with the quick-look. Addresses are 14 bits wide from the first release.
+giving 50,100 LUT4 (60 %), 147 EBR (71 %) and 116 multipliers (74 %). The wide
+swath needs 19 EBRs per accumulator instead of 18 (the words above 8,191 in one
+more EBR of 512 x 36 behind a two-way multiplexer), so four more, 151 EBR
+(73 %) with the quick-look. Addresses are 14 bits wide from the first release.
 
 Clocks
 ------
@@ -607,8 +612,9 @@ Line lifecycle
 ~~~~~~~~~~~~~~
 
 A line is free, accumulating, complete, then draining and clearing
-(``PULSES`` bits 15:8). Each accumulator is 8,192 words of 36 bits in 16
-DP16KD of 512 x 36, so 64 EBRs for four. The three chip partial sums of one
+(``PULSES`` bits 15:8). Each accumulator is 8,192 words of 36 bits in 18
+DP16KD of 8,192 x 2, each holding two bits of every word, so 72 EBRs for four
+and no read multiplexer across EBRs. The three chip partial sums of one
 sample are added at full width in the pipeline and written once, so each
 buffer sees one read-add-write per sample. Consecutive samples of a line sit at
 consecutive addresses, so a read never meets the write still in flight on its
@@ -617,8 +623,8 @@ address and no forwarding is needed.
 The drain reads one word per sample and the clear writes zero to each address
 two cycles after the drain has read it, so a buffer is free when its record has
 left the sequencer. Every write, sum or zero, leaves registers that sit in
-front of the buffer's sixteen EBRs: one write-enable register per EBR and one
-address and data register per buffer. A sum is written five cycles after its
+front of the buffer's eighteen EBRs: one write-enable, address and data
+register per buffer. A sum is written five cycles after its
 read, while the next sample of the line reads the next address three cycles
 after it. A line of 8,192 words drains in 8,203 word times
 (273.4 us), and with the clean-measurement wait of at most 2,100 samples it
@@ -629,8 +635,8 @@ can accumulate. A line accumulates from its first open window until
 time stays below three pulse intervals (36,000 samples, 1.2 ms).
 
 After a processing reset all four buffers are cleared before use. The budget
-is 8,192 cycles (91 us) and overlaps chip alignment. This release clears the
-16 banks of every buffer in parallel in 512 cycles (5.7 us).
+is 8,192 cycles (91 us) and overlaps chip alignment. This release writes zero
+to every address of the four buffers in parallel, 8,192 cycles (91 us).
 
 Pulse table
 ~~~~~~~~~~~

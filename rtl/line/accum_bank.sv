@@ -13,8 +13,8 @@ module accum_bank import sar_pkg::*; (
   output logic [BUFFERS-1:0] idle                 // no sample of the buffer in flight
 );
 
-  localparam int BANKS   = (LINE_MAX + 511) / 512;
-  localparam int BANK_AW = 9;
+  localparam int SLICES   = 18;                 // EBRs of 8,192 x 2 per buffer
+  localparam int DEPTH_AW = $clog2(LINE_MAX);
 
   typedef logic signed [21:0] s22_t;
   typedef logic signed [22:0] s23_t;
@@ -37,9 +37,10 @@ module accum_bank import sar_pkg::*; (
 `endif
 
   // RESET CLEAR
-  // Every bank of every buffer is written with zero in parallel, 512 cycles in all.
-  logic               init_busy;
-  logic [BANK_AW-1:0] init_addr;
+  // Every address of every buffer is written with zero, all buffers in
+  // parallel, 8,192 cycles in all.
+  logic                init_busy;
+  logic [DEPTH_AW-1:0] init_addr;
   logic [BUFFERS-1:0] init_done;
 
   always_ff @(posedge clk)
@@ -59,7 +60,7 @@ module accum_bank import sar_pkg::*; (
     end
 
   // DRAIN OUTPUT
-  iq18_t [BUFFERS-1:0] bank_word;             // registered bank output of the word read two cycles ago
+  iq18_t [BUFFERS-1:0] bank_word;             // registered memory output of the word read two cycles ago
   iq18_t [BUFFERS-1:0] old_word;              // the same, one cycle later
   logic [2:0][1:0] drain_buf;
   logic [2:0]      drain_v;
@@ -95,12 +96,11 @@ module accum_bank import sar_pkg::*; (
     // until it is cleared, so no read ever names an address whose sum is still in flight.
     logic              v1, v2, v3, v4;
     logic [ADDR_W-1:0] addr1, addr2, addr3, addr4;
-    logic [$clog2(BANKS)-1:0] bank1, bank2;
     s22_t              sum_i1, sum_q1, sum_i2, sum_q2, sum_i3, sum_q3;
     s20_t              part_ci1, part_cq1;
     s23_t              total_i4, total_q4;
     logic              clear_v1, clear_last1;
-    logic [ADDR_W-1:0] clear_addr1;
+    logic [DEPTH_AW-1:0] clear_addr1;
     logic              last_active;
 
     always_ff @(posedge clk) begin
@@ -117,16 +117,14 @@ module accum_bank import sar_pkg::*; (
         if (routed.valid) last_active <= routed.buffer_info[b].active;
       end
       addr1    <= read_addr;
-      bank1    <= $clog2(BANKS)'(read_addr >> BANK_AW);
       sum_i1   <= s22_t'(part_a.i) + s22_t'(part_b.i);
       sum_q1   <= s22_t'(part_a.q) + s22_t'(part_b.q);
       part_ci1 <= part_c.i;
       part_cq1 <= part_c.q;
-      clear_addr1 <= drain_addr;
+      clear_addr1 <= DEPTH_AW'(drain_addr);
       clear_last1 <= drain_last;
 
       addr2  <= addr1;
-      bank2  <= bank1;
       sum_i2 <= sum_i1 + s22_t'(part_ci1);
       sum_q2 <= sum_q1 + s22_t'(part_cq1);
 
@@ -173,47 +171,45 @@ module accum_bank import sar_pkg::*; (
 
     assign idle[b] = !last_active && !v1 && !v2 && !v3 && !v4 && !v5;
 
-    // banks of 512 x 36, one EBR each
-    iq18_t [BANKS-1:0] bank_out;
+    // Eighteen EBRs of 8,192 x 2 bits, each holding two bits of every word,
+    // so a word needs no multiplexer across EBRs.
+    logic [35:0] memory_out;
 
     // write port, shared by the reset clear, the clear behind the drain and accumulation
-    logic               write_any;
-    logic [4:0]         write_bank;
-    logic [BANK_AW-1:0] write_addr;
-    iq18_t              write_data;
+    logic                write_any;
+    logic [DEPTH_AW-1:0] write_addr;
+    iq18_t               write_data;
 
     always_comb begin
       write_any  = init_busy || clear_v1 || v4;
-      write_bank = clear_v1 ? 5'(clear_addr1 >> BANK_AW) : 5'(addr4 >> BANK_AW);
-      write_addr = init_busy ? init_addr : clear_v1 ? clear_addr1[BANK_AW-1:0] : addr4[BANK_AW-1:0];
+      write_addr = init_busy ? init_addr : clear_v1 ? clear_addr1 : DEPTH_AW'(addr4);
       write_data = (init_busy || clear_v1) ? '0 : word4;
     end
 
-    // The write is registered once more, with one enable register per bank, so
-    // every EBR of the buffer sees register outputs wherever it is placed. A
-    // sum is written in cycle 5 and a zero two cycles after its drain read.
-    logic [BANKS-1:0]   write_en5;
-    logic [BANK_AW-1:0] write_addr5;
-    iq18_t              write_data5;
+    // The write is registered once more, so the eighteen EBRs of the buffer
+    // see register outputs wherever they are placed. A sum is written in
+    // cycle 5 and a zero two cycles after its drain read.
+    logic                write_en5;
+    logic [DEPTH_AW-1:0] write_addr5;
+    logic [35:0]         write_data5;
 
     always_ff @(posedge clk) begin
-      for (int k = 0; k < BANKS; k++)
-        write_en5[k] <= !rst && write_any && (init_busy || write_bank == 5'(k));
+      write_en5   <= !rst && write_any;
       write_addr5 <= write_addr;
       write_data5 <= write_data;
     end
 
-    for (genvar k = 0; k < BANKS; k++) begin : bank
+    for (genvar k = 0; k < SLICES; k++) begin : slice
       accum_ram ram (
         .clk,
-        .we(write_en5[k]),
-        .write_addr(write_addr5), .write_data(write_data5),
-        .read_addr(read_addr[BANK_AW-1:0]),
-        .read_data(bank_out[k])
+        .we(write_en5),
+        .write_addr(write_addr5), .write_data(write_data5[2*k +: 2]),
+        .read_addr(DEPTH_AW'(read_addr)),
+        .read_data(memory_out[2*k +: 2])
       );
     end
 
-    assign bank_word[b] = bank_out[bank2];
+    assign bank_word[b] = iq18_t'(memory_out);
 
 `ifndef SYNTHESIS
     logic draining;
@@ -246,23 +242,24 @@ module accum_bank import sar_pkg::*; (
 
 endmodule
 
-// One 512 x 36 accumulator bank with a registered output. Read and write never meet on an
-// address (see above), so the collision behaviour is left open and Yosys adds no bypass.
+// Two bits of every word of one accumulator, 8,192 x 2, one EBR, with a
+// registered output. Read and write never meet on an address (see above), so
+// the collision behaviour is left open and Yosys adds no bypass.
 module accum_ram import sar_pkg::*; (
-  input  logic       clk,
-  input  logic       we,
-  input  logic [8:0] write_addr,
-  input  iq18_t      write_data,
-  input  logic [8:0] read_addr,
-  output iq18_t      read_data
+  input  logic                        clk,
+  input  logic                        we,
+  input  logic [$clog2(LINE_MAX)-1:0] write_addr,
+  input  logic [1:0]                  write_data,
+  input  logic [$clog2(LINE_MAX)-1:0] read_addr,
+  output logic [1:0]                  read_data
 );
-  (* no_rw_check *) iq18_t mem [512];
+  (* no_rw_check *) logic [1:0] mem [LINE_MAX];
 
   always_ff @(posedge clk)
     if (we) mem[write_addr] <= write_data;
 
   // the second register keeps the EBR output path short
-  iq18_t read_q;
+  logic [1:0] read_q;
 
   always_ff @(posedge clk) begin
     read_q    <= mem[read_addr];

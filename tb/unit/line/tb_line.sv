@@ -16,6 +16,7 @@ module tb_line;
 
   logic [1:0]  sample_phase;
   logic [31:0] sample_time;
+  logic        time_run = 1'b0;      // sample time held at zero until the buffers are clear
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -23,7 +24,7 @@ module tb_line;
       sample_time  <= 32'd0;
     end else begin
       sample_phase <= (sample_phase == 2'd2) ? 2'd0 : sample_phase + 2'd1;
-      if (sample_phase == 2'd2) sample_time <= sample_time + 32'd1;
+      if (sample_phase == 2'd2 && time_run) sample_time <= sample_time + 32'd1;
     end
 
   // DUT
@@ -390,7 +391,11 @@ module tb_line;
 
     repeat (10) @(posedge clk);
     rst <= 1'b0;
-    repeat (700) @(posedge clk);     // buffer clear after reset
+    // Buffer clear after reset: 8,192 cycles in the specification. The sample
+    // time starts once it is over, so the cases keep their sample numbers.
+    repeat (8300) @(posedge clk);
+    time_run <= 1'b1;
+    repeat (700) @(posedge clk);
 
     run_case(name);
 
