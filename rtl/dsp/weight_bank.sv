@@ -45,7 +45,7 @@ module weight_bank import sar_pkg::*; (
   // CAPTURE
   // An element of a chip that is out of alignment takes nothing.
   meta_t        meta [STAGES];
-  iq16_t        y [3][ELEMENTS];
+  iq16_t        y_late [ELEMENTS];             // the sample captured three samples before
   logic [8:0]   index_i [ELEMENTS];
   logic [8:0]   index_j [ELEMENTS];
   logic [14:0]  fraction [ELEMENTS];
@@ -73,10 +73,21 @@ module weight_bank import sar_pkg::*; (
         index_j[e]  <= gate.elem[e].pos[23:15] == 9'd511 ? 9'd511 : gate.elem[e].pos[23:15] + 9'd1;
         fraction[e] <= gate.elem[e].pos[14:0];
         page[e]     <= gate.elem[e].page;
-        y[0][e]     <= cond.y[e];
-        y[1][e]     <= y[0][e];
-        y[2][e]     <= y[1][e];
       end
+
+    // The samples wait three sample periods for their weights in a
+    // four-entry LUT RAM ring: the sample of edge k is written to entry
+    // k mod 4 and read on edge k + 3, which writes entry (k + 3) mod 4.
+    iq16_t      y_ring [4];
+    logic [1:0] y_wr;
+
+    always_ff @(posedge clk)
+      if (dup_phase[e][0]) begin
+        y_ring[y_wr] <= cond.y[e];
+        y_wr         <= y_wr + 2'd1;
+      end
+
+    assign y_late[e] = y_ring[y_wr + 2'd1];
   end
 
   // WEIGHT TABLES
@@ -217,9 +228,9 @@ module weight_bank import sar_pkg::*; (
       if (dup_phase[e][0]) begin
         w      <= weight_in[e];
         w_sum  <= 17'(weight_in[e].i) + 17'(weight_in[e].q);
-        y_i    <= y[2][e].i;
-        y_diff <= 17'(y[2][e].q) - 17'(y[2][e].i);
-        y_sum  <= 17'(y[2][e].i) + 17'(y[2][e].q);
+        y_i    <= y_late[e].i;
+        y_diff <= 17'(y_late[e].q) - 17'(y_late[e].i);
+        y_sum  <= 17'(y_late[e].i) + 17'(y_late[e].q);
       end
 
     always_comb

@@ -55,15 +55,45 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
     else     stage <= {stage[10:0], st0};
 
   // BEAT PIPELINE
-  cond_beat_t beat_a, beat_b, beat_c, beat_d;
+  // The meta fields of a beat move through registers; its samples, which the
+  // scheduler only delays, wait in a four-entry LUT RAM ring: beat n is
+  // written in its stage 0 to entry n mod 4 and read in its stage 9, when beat
+  // n+3 is being written to another entry.
+  typedef struct packed {
+    logic              valid;
+    logic [TIME_W-1:0] time_;
+    logic [CHIPS-1:0]  chip_ok;
+  } beat_meta_t;
+
+  beat_meta_t beat_a, beat_b, beat_c;
+  cond_beat_t beat_d;
   logic [EL_W-1:0]   time_done;                  // last sample whose allocation is written
 
+  iq16_t [ELEMENTS-1:0] sample_ring [4];
+  logic [1:0]           ring_wr, ring_rd;
+
   always_ff @(posedge clk) begin
-    if (st0) beat_a <= cond_in;
+    if (st0) beat_a <= '{valid: cond_in.valid, time_: cond_in.time_, chip_ok: cond_in.chip_ok};
     if (st3) beat_b <= beat_a;
     if (st6) beat_c <= beat_b;
-    if (st9) beat_d <= beat_c;
+    if (st9) begin
+      beat_d.valid   <= beat_c.valid;
+      beat_d.time_   <= beat_c.time_;
+      beat_d.chip_ok <= beat_c.chip_ok;
+      beat_d.y       <= sample_ring[ring_rd];
+    end
     if (st8) time_done <= beat_c.time_[EL_W-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (st0) sample_ring[ring_wr] <= cond_in.y;
+    if (rst) begin
+      ring_wr <= 2'd0;
+      ring_rd <= 2'd0;
+    end else begin
+      if (st0) ring_wr <= ring_wr + 2'd1;
+      if (st9) ring_rd <= ring_rd + 2'd1;
+    end
   end
 
   wire [EL_W-1:0] time_a = beat_a.time_[EL_W-1:0];
