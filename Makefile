@@ -106,7 +106,7 @@ pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(STAGE) $(BUILD)/pnr/seed$(SEED)/.stamp $(BUILD)/synth/sweepsar.json $(LPF) -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/sweepsar.json --lpf $(LPF) \
-	  --placer static --seed $(SEED) \
+	  --placer static --router router2 --seed $(SEED) \
 	  --textcfg $(BUILD)/pnr/seed$(SEED)/sweepsar.config \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	  --write $(BUILD)/pnr/seed$(SEED)/placed.json \

@@ -9,8 +9,9 @@ phase register into one register. The design keeps such copies apart
 (registers named dup_, see flow/keep_copies.ys). This check fails when any
 net other than a clock or a reset drives more than the limit (2,000 loads by
 default), and when the netlist cannot be read. It prints the ten largest nets.
-Clocks are nets that reach a CLK port; resets are nets named proc_rst,
-eth_rst, rec_rst or dup_rst_*, which drive only reset pins and trees.
+Clocks are nets that reach a CLK port, global nets are driven by a DCCA
+(a global clock network carries them), and resets are nets named proc_rst,
+eth_rst, rec_rst or dup_rst_*.
 """
 
 import json
@@ -39,6 +40,8 @@ def main(argv):
     clocks = set()
     for cell in module["cells"].values():
         for port, bits in cell["connections"].items():
+            if cell["type"] == "DCCA" and port == "CLKO":
+                clocks.update(bit for bit in bits if isinstance(bit, int))
             if cell["port_directions"].get(port) != "input":
                 continue
             for bit in bits:

@@ -58,6 +58,11 @@ module shadow_load import sar_pkg::*; (
   logic [COND_WORDS-1:0] cond_we;
   logic        apply_we, commit_we, seq_we, recorded_we, resume_we;
   logic [31:0] data;
+  // Copies of the data word for the page shadows and for each group of three
+  // elements of the conditioning stage, which sit beside their units across
+  // the die (dup_ registers are kept apart in synthesis).
+  logic [31:0] dup_data_page [PAGES];
+  logic [31:0] dup_data_cond [ELEMENTS/3];
 
   assign kind  = word[41:39];
   assign index = word[38:32];
@@ -86,21 +91,42 @@ module shadow_load import sar_pkg::*; (
       data        <= word[31:0];
     end
 
+  // One register variable per copy, so that each copy is a cell of its own.
+  for (genvar g = 0; g < PAGES; g++) begin : g_data_page
+    logic [31:0] dup_data_q;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) dup_data_q <= '0;
+      else     dup_data_q <= word[31:0];
+
+    assign dup_data_page[g] = dup_data_q;
+  end
+
+  for (genvar c = 0; c < ELEMENTS/3; c++) begin : g_data_cond
+    logic [31:0] dup_data_q;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) dup_data_q <= '0;
+      else     dup_data_q <= word[31:0];
+
+    assign dup_data_cond[c] = dup_data_q;
+  end
+
   // PAGE SHADOWS
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int g = 0; g < PAGES; g++) page_cfg[g] <= '0;
     end else begin
       for (int g = 0; g < PAGES; g++) begin
-        if (page_we[g][0]) page_cfg[g].line_start   <= data[ELAPSED_W-1:0];
-        if (page_we[g][1]) page_cfg[g].line_samples <= data[ADDR_W-1:0];
-        if (page_we[g][2]) page_cfg[g].line_span    <= data[ELAPSED_W-1:0];
-        if (page_we[g][3]) page_cfg[g].elem_enable  <= data[ELEMENTS-1:0];
+        if (page_we[g][0]) page_cfg[g].line_start   <= dup_data_page[g][ELAPSED_W-1:0];
+        if (page_we[g][1]) page_cfg[g].line_samples <= dup_data_page[g][ADDR_W-1:0];
+        if (page_we[g][2]) page_cfg[g].line_span    <= dup_data_page[g][ELAPSED_W-1:0];
+        if (page_we[g][3]) page_cfg[g].elem_enable  <= dup_data_page[g][ELEMENTS-1:0];
         for (int e = 0; e < ELEMENTS; e++) begin
-          if (page_we[g][4 + 4*e]) page_cfg[g].elem[e].win_open  <= data[ELAPSED_W-1:0];
-          if (page_we[g][5 + 4*e]) page_cfg[g].elem[e].win_close <= data[ELAPSED_W-1:0];
-          if (page_we[g][6 + 4*e]) page_cfg[g].elem[e].wt_start  <= data[23:0];
-          if (page_we[g][7 + 4*e]) page_cfg[g].elem[e].wt_step   <= data[23:0];
+          if (page_we[g][4 + 4*e]) page_cfg[g].elem[e].win_open  <= dup_data_page[g][ELAPSED_W-1:0];
+          if (page_we[g][5 + 4*e]) page_cfg[g].elem[e].win_close <= dup_data_page[g][ELAPSED_W-1:0];
+          if (page_we[g][6 + 4*e]) page_cfg[g].elem[e].wt_start  <= dup_data_page[g][23:0];
+          if (page_we[g][7 + 4*e]) page_cfg[g].elem[e].wt_step   <= dup_data_page[g][23:0];
         end
       end
     end
@@ -115,17 +141,17 @@ module shadow_load import sar_pkg::*; (
     end else begin
       for (int e = 0; e < ELEMENTS; e++) begin
         if (cond_we[8*e]) begin
-          cond_stage[e].dc_i <= data[29:16];
-          cond_stage[e].dc_q <= data[13:0];
+          cond_stage[e].dc_i <= dup_data_cond[e/3][29:16];
+          cond_stage[e].dc_q <= dup_data_cond[e/3][13:0];
         end
         if (cond_we[8*e + 1]) begin
-          cond_stage[e].bal_g <= data[31:16];
-          cond_stage[e].bal_p <= data[15:0];
+          cond_stage[e].bal_g <= dup_data_cond[e/3][31:16];
+          cond_stage[e].bal_p <= dup_data_cond[e/3][15:0];
         end
         for (int k = 0; k < EQ_TAPS; k++)
           if (cond_we[8*e + 2 + k]) begin
-            cond_stage[e].eq_re[k] <= data[31:16];
-            cond_stage[e].eq_im[k] <= data[15:0];
+            cond_stage[e].eq_re[k] <= dup_data_cond[e/3][31:16];
+            cond_stage[e].eq_im[k] <= dup_data_cond[e/3][15:0];
           end
       end
       cond_apply <= apply_we;

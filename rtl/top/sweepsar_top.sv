@@ -40,6 +40,7 @@ module sweepsar_top import sar_pkg::*; (
   // CLOCKS AND RESETS
   logic proc_clk, ref_phase_clk, rec_eclk_pll, eth_clk;
   logic proc_rst, eth_rst, rec_rst_req;
+  logic proc_rst_src, eth_rst_src;
   logic [2:0] adc_rst_req;
   logic proc_reset_hold, rec_reset_hold;
   logic [2:0] adc_reset_hold;
@@ -48,10 +49,17 @@ module sweepsar_top import sar_pkg::*; (
   clock_reset u_clocks (
     .ref_clk, .clk_25m,
     .proc_clk, .ref_phase_clk, .rec_eclk_pll, .eth_clk,
-    .eth_rst, .proc_rst, .rec_rst_req, .adc_rst_req,
+    .eth_rst(eth_rst_src), .proc_rst(proc_rst_src), .rec_rst_req, .adc_rst_req,
     .proc_reset_hold, .rec_reset_hold, .adc_reset_hold,
     .eth_locked, .ref_present, .proc_locked, .rec_locked, .ref_lost_event
   );
+
+  // The domain resets reach their thousands of registers over global clock
+  // networks, which keeps them off the general routing. The buffers add no
+  // logic: a reset still asserts at once and releases on a clock edge of its
+  // domain, a global-network delay later.
+  DCCA u_proc_rst_global (.CLKI(proc_rst_src), .CE(1'b1), .CLKO(proc_rst));
+  DCCA u_eth_rst_global  (.CLKI(eth_rst_src),  .CE(1'b1), .CLKO(eth_rst));
 
   // REGISTER BUS
   rb_req_t eth_req, fe_req, flash_req;
@@ -97,10 +105,14 @@ module sweepsar_top import sar_pkg::*; (
   // assert with proc_rst and release one cycle after it, which no crossing can
   // see.
   logic dup_rst_cond, dup_rst_line, dup_rst_weight, dup_rst_router;
+  logic rst_cond, rst_line;                  // the two largest copies, on global networks
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) {dup_rst_cond, dup_rst_line, dup_rst_weight, dup_rst_router} <= '1;
     else          {dup_rst_cond, dup_rst_line, dup_rst_weight, dup_rst_router} <= '0;
+
+  DCCA u_rst_cond_global (.CLKI(dup_rst_cond), .CE(1'b1), .CLKO(rst_cond));
+  DCCA u_rst_line_global (.CLKI(dup_rst_line), .CE(1'b1), .CLKO(rst_line));
 
   // CONDITIONING
   cond_coef_t cond_stage [ELEMENTS];
@@ -108,7 +120,7 @@ module sweepsar_top import sar_pkg::*; (
   cond_beat_t cond;
 
   cond_bank u_cond (
-    .clk(proc_clk), .rst(dup_rst_cond), .sample_phase, .raw,
+    .clk(proc_clk), .rst(rst_cond), .sample_phase, .raw,
     .stage(cond_stage), .apply(cond_apply), .applied(cond_changed), .cond
   );
 
@@ -130,7 +142,7 @@ module sweepsar_top import sar_pkg::*; (
   logic [31:0] lines_sent, gaps_sent;
 
   line_core u_line (
-    .clk(proc_clk), .rst(dup_rst_line), .sample_phase, .sample_time,
+    .clk(proc_clk), .rst(rst_line), .sample_phase, .sample_time,
     .cond_in(cond), .trig, .trig_enable, .page_cfg,
     .resume, .resume_next_seq, .resume_recorded, .resume_reason,
     .commit, .commit_page, .cond_changed,

@@ -147,3 +147,14 @@ def test_fanout_unreadable_netlist_fails(tmp_path):
     path = tmp_path / "broken.json"
     path.write_text("{")
     assert run_fanout(str(path)).returncode == 1
+
+
+def test_fanout_global_network_is_exempt(tmp_path):
+    path = fanout_netlist(tmp_path, 500, "rst_cond")
+    design = json.loads(open(path).read())
+    module = design["modules"]["sweepsar_top"]
+    module["cells"]["src"] = {"type": "DCCA", "port_directions": {"CLKI": "input", "CE": "input", "CLKO": "output"},
+                              "connections": {"CLKI": [3], "CE": ["1"], "CLKO": [4]}}
+    open(path, "w").write(json.dumps(design))
+    assert run_fanout(path).returncode == 0
+    assert run_fanout(fanout_netlist(tmp_path, 500, "rst_cond")).returncode == 1
