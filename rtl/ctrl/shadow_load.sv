@@ -91,25 +91,20 @@ module shadow_load import sar_pkg::*; (
       data        <= word[31:0];
     end
 
-  // One register variable per copy, so that each copy is a cell of its own.
-  for (genvar g = 0; g < PAGES; g++) begin : g_data_page
+  // One register variable per copy, so that each copy is a cell of its own:
+  // copies 0 and 1 serve the pages, the others the element groups.
+  for (genvar c = 0; c < PAGES + ELEMENTS/3; c++) begin : g_data
     logic [31:0] dup_data_q;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) dup_data_q <= '0;
       else     dup_data_q <= word[31:0];
 
-    assign dup_data_page[g] = dup_data_q;
-  end
-
-  for (genvar c = 0; c < ELEMENTS/3; c++) begin : g_data_cond
-    logic [31:0] dup_data_q;
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) dup_data_q <= '0;
-      else     dup_data_q <= word[31:0];
-
-    assign dup_data_cond[c] = dup_data_q;
+    if (c < PAGES) begin : g_page
+      assign dup_data_page[c] = dup_data_q;
+    end else begin : g_cond
+      assign dup_data_cond[c - PAGES] = dup_data_q;
+    end
   end
 
   // PAGE SHADOWS
