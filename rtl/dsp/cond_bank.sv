@@ -229,7 +229,17 @@ module cond_bank import sar_pkg::*; (
     hist_t              data [EQ_TAPS];
     logic signed [16:0] coef_in [EQ_TAPS];
     logic signed [16:0] data_in [EQ_TAPS];
+    // A 17 x 17 product has 34 bits; the multiplier's two top outputs repeat
+    // its sign and are left unconnected, so each product is taken as a signed
+    // 34-bit value.
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [35:0] product [EQ_TAPS];
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [33:0] product34 [EQ_TAPS];
+
+    for (genvar k = 0; k < EQ_TAPS; k++) begin : g_p34
+      assign product34[k] = product[k][33:0];
+    end
     logic signed [35:0] pair [2];
     logic signed [35:0] far, far_q, near, near_q [2], total, total_k1;
     logic signed [21:0] combined, combined_q;     // rounded, shifted by 14
@@ -286,14 +296,14 @@ module cond_bank import sar_pkg::*; (
     // registers; the one register that this saves on each 34-bit product is
     // spent on the 22-bit result instead, so the latency stays the same.
     always_ff @(posedge clk) begin
-      pair[0]   <= product[2] + product[3];
-      pair[1]   <= product[4] + product[5];
+      pair[0]   <= 36'(product34[2]) + 36'(product34[3]);
+      pair[1]   <= 36'(product34[4]) + 36'(product34[5]);
       far       <= pair[0] + pair[1];
       far_q     <= far + (dup_phase[e][0] ? 36'sd8192 : 36'sd0);
-      near      <= far_q + product[1];
+      near      <= far_q + 36'(product34[1]);
       near_q[0] <= near;
       near_q[1] <= near_q[0];
-      total     <= near_q[1] + product[0];
+      total     <= near_q[1] + 36'(product34[0]);
       if (dup_phase[e][2]) total_k1 <= total;
       combined  <= 22'((dup_phase[e][0] ? total_k1 + total : total_k1 - total) >>> 14);
       combined_q <= combined;
