@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 BUILD   ?= build
 PYTHON  ?= python3
-SEED    ?= 1
+SEED    ?= 2
 SEEDS   ?= 1 2 3 4
 STAGE   := $(PYTHON) scripts/stage.py
 
@@ -106,7 +106,7 @@ pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(STAGE) $(BUILD)/pnr/seed$(SEED)/.stamp $(BUILD)/synth/sweepsar.json $(LPF) -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/sweepsar.json --lpf $(LPF) \
-	  --placer static --router router2 --seed $(SEED) \
+	  --placer static --no-tmdriv --router router1 --seed $(SEED) \
 	  --textcfg $(BUILD)/pnr/seed$(SEED)/sweepsar.config \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	  --write $(BUILD)/pnr/seed$(SEED)/placed.json \

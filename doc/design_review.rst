@@ -12,7 +12,8 @@ A test named in the last column exists in the repository. "Planned" names a
 scene or testbench that does not exist yet. The model tests of this table pass
 (``make model-test``), and so do the thirteen short scenes at top level and the
 unit testbenches (``make ci``). Rows U1 to U6 were found when the units were
-put together and run.
+put together and run, and rows U7 and U8 when the full device was placed and
+routed.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +184,18 @@ put together and run.
      - The full design does not route at 61 % LUT and 75 % register use
      - Three full runs placed the design (51,188 logic cells, 63,001 registers, 111 EBR, 101 multipliers) but router1 and router2 were still far from a legal routing after more than an hour. The netlist holds nets with over 10,000 loads (``proc_rst``, the conditioning phase register).
      - high
-     - Reset and phase fan-out split (third run). Still open: fewer registers (coefficient copies in conditioning and shadows, weighting pipelines), and routing the result.
-     - ``runs/`` records of the three full runs
+     - Multipliers use their own registers, the live conditioning set sits in the bank (one copy), accumulators use EBRs of 8,192 x 2 without read multiplexers, sample delays sit in LUT RAM, and resets ride global networks: 47,978 registers. The design then routed with router1 in 932 s and 766 s (two netlists); proc_clk and eth_clk still miss their targets.
+     - ``runs/2026-12-26-full-place-route.md``
+   * - U7
+     - Yosys folds deliberate register copies into one
+     - The twelve per-element phase registers of the conditioning bank and the four per-unit reset copies were identical registers, and Yosys merged them: the phase nets carried 7,154 and 5,067 loads and led the router2 congestion list.
+     - high
+     - Copies are named ``dup_`` and kept in a variable of their own each; ``flow/keep_copies.ys`` marks their cells keep before ``synth_ecp5``.
+     - ``scripts/check_fanout.py`` in ``make ci`` (fails above 2,000 loads on any net but clocks, resets and global nets; seen to fail on the earlier netlist with seven nets)
+   * - U8
+     - The gate scheduler's decision path limits proc_clk in the full device
+     - Routed, the stage-B path from the elapsed-time registers through the window-end compare into the lane flags takes 14.7 to 15.0 ns, about 12 ns of it routing across the die; the unit alone reaches 122.4 MHz against its 120 MHz target.
+     - high
+     - Not yet fixed: a register between the compare and the lane decision, and the lanes' logic kept together.
+     - ``runs/2026-12-26-full-place-route.md``; ``make ooc``
 

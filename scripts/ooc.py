@@ -31,6 +31,11 @@ UNITS = {
 }
 MARGIN = 4.0 / 3.0
 
+# The static placer is used for every unit but the weighting bank, whose EBRs
+# it did not legalize out of context (69,000 iterations at 50 % RAM overlap);
+# that unit uses nextpnr's default heap placer.
+PLACER = {"weight_bank": "heap"}
+
 
 def rtl_files():
     package = os.path.join(ROOT, "rtl", "pkg", "sar_pkg.sv")
@@ -57,7 +62,7 @@ def run_unit(name, build, seed):
     report = os.path.join(folder, "report.json")
     result = subprocess.call([
         "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--out-of-context",
-        "--json", netlist, "--freq", f"{target:.1f}", "--seed", str(seed), "--placer", "static",
+        "--json", netlist, "--freq", f"{target:.1f}", "--seed", str(seed), "--placer", PLACER.get(name, "static"),
         "--report", report, "--log", os.path.join(folder, "nextpnr.log"), "--timing-allow-fail",
     ], stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
     if result != 0 or not os.path.isfile(report):

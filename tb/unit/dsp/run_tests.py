@@ -36,7 +36,7 @@ MUTANTS = [
     ("weight", "== 9'd511 ? 9'd511 :", "== 9'd511 ? 9'd0 :"),
     ("weight", "base[1].i, 15'h4000", "base[1].i, 15'h0000"),
     ("weight", " && cond.chip_ok[e/CHIP_ELEMS]", ""),
-    ("weight", "if (phase[0]) product_k1 <= 34'(product) + 34'sd8192;", "if (phase[0]) product_k1 <= 34'(product);"),
+    ("weight", "if (dup_phase[e][0]) product_k1 <= 34'(product) + 34'sd8192;", "if (dup_phase[e][0]) product_k1 <= 34'(product);"),
     ("weight", ": combined[19] ? 18'sh20000 : 18'sh1ffff;", ": combined[19] ? 18'sh20000 : 18'sh1fffe;"),
     ("weight", "table_word <= page[e] ? table_out[2*e+1] : table_out[2*e];", "table_word <= table_out[2*e];"),
     ("router", "== 2'(b);", "== 2'(b ^ 1);"),

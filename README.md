@@ -43,25 +43,29 @@ Other entry points:
 
 ## Status
 
-Figures below come from commit e8153bd (CI run of `make -j4 ci` on a clean clone: all checks passed in 12 minutes) and the runs recorded in `runs/`.
+Figures below come from commits 243bb21 and e0622b1 (synthesis and the routed runs in `runs/2026-12-26-full-place-route.md`), from the unit and scene runs named in each line, and from a clean-clone run of `.ci/run` on commit e0622b1. Later commits up to the one that carries this README change the generate structure of the shadow data copies (cd4ca6f), leave two multiplier outputs unconnected (e0622b1) and change only documentation, flow scripts and this file.
 
 Met:
 
-- Every unit exists at full count and width, lint clean, and the whole design synthesizes with Yosys (31,490 LUT4, 7,283 CCU2C, 63,001 registers, 111 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF) and packs with nextpnr-ecp5 against the project LPF. Every port has its pin, bank and I/O standard (`scripts/pinplan.py` checks them against the Trellis database).
+- Every unit exists at full count and width, lint clean, and the whole design synthesizes with Yosys (29,844 LUT4, 7,284 CCU2C, 47,978 registers, 533 DPR16X4, 119 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 5 DCCA). Every port has its pin, bank and I/O standard (`scripts/pinplan.py` checks them against the Trellis database).
+- The full design is placed and routed on the LFE5U-85F, speed grade 8, CABGA756, with the project LPF, on the netlists of 243bb21 and e0622b1: 61 % logic cells, 57 % registers, 57 % EBR, 65 % multipliers, router1 in 932 s and 766 s, 23 and 26 minutes in all (`runs/2026-12-26-full-place-route.md`, placement pictures beside it). rec_sclk (165.7 MHz) and ADC A (107.5 MHz) meet their targets in the second run.
 - The four edge-clock users pack onto edge clocks 0 and 1 of banks 3 and 6 (`runs/2026-12-25-pack-frontends.md`).
-- All thirteen short scenes pass bit-exactly against the reference model at top level: points, overlap, close_open, straddle, random_phase (three skews), ref_dropout, frame_loss, commit, no_buffer, saturation, slip. The thirteen full-length forms (8,192-sample lines at 2.5 kHz) pass too (`runs/2026-12-25-full-scenes.md`).
-- Unit testbenches: recorder link 14/14, Ethernet 29/29, conditioning and weighting 28/28, control 2/2 benches with every planted fault but one caught, chip alignment 22/22 (full sweep 298/298), line 28/28, front end 14/14.
-- Unit timing out of context a third above each clock, for every unit but the recorder link (`runs/2026-12-25-unit-timing.md`).
-- CI plants six faults (two in constraints, four in RTL) and catches each.
+- All thirteen short scenes pass bit-exactly against the reference model at top level on e0622b1: points, overlap, close_open, straddle, random_phase (three skews), ref_dropout, frame_loss, commit, no_buffer, saturation, slip.
+- Unit testbenches: recorder link 14/14, Ethernet 29/29, conditioning, weighting and adder trees 28/28 (with 11 of 11 planted conditioning faults caught by `--mutants`), control 2/2 benches with every planted fault caught but two listed survivors, chip alignment 22/22 (full sweep 298/298 on e8153bd), line 28/28, front end 14/14.
+- Unit timing out of context a third above 90 MHz (120 MHz): conditioning 137.6 MHz, weighting 169.4, gate scheduler 122.4 on e0622b1; accumulators 180.2 (before their change to 8,192 x 2 EBRs, not rerun), record sequencer 154.1, adder trees 383.3 on 6bdbd7b (`runs/2026-12-26-unit-timing.md`).
+- CI plants six faults (two in constraints, four in RTL) and catches each, and fails on any net other than a clock, reset or global net with more than 2,000 loads (`scripts/check_fanout.py`).
 
 Open:
 
-- The full design places but has not been routed: three runs were stopped with the routers far from a legal routing (`runs/2026-12-25-full-place-route.md`). No routed Fmax, hold figure, bitstream or routed crossing delay exists yet. Placement estimates: proc_clk 58.9 MHz (target 90), eth_clk 78.0 (125), rec_sclk 96.1 (150), adc_sclk 97.8 (105).
-- The design is about 40 % above the customer's 42,600-LUT estimate and uses 75 % of the registers.
-- The recorder link alone reaches 182 to 191 MHz for rec_sclk against the 200 MHz unit target.
+- Routed timing misses on proc_clk (66.7 and 68.1 MHz against 90), eth_clk (87.7 and 90.8 against 125) and ADC B and C (79.6 to 97.4 against 105); rec_sclk and ADC A missed in the first run and met in the second. The proc_clk limit is the gate scheduler's stage-B decision path (14.7 to 15.0 ns, about 12 ns of it routing, placed without timing weights); eth_clk is a flash-controller path between lane LUT RAMs (run 1) and the snapshot read multiplexer (run 2); the ADC clocks are the word-alignment training logic. Hold is not reported by this nextpnr and is unchecked; the routed crossing delays are not yet compared with the specification's bounds; no bitstream has been written.
+- router2 does not finish on this design (best 2,306 overused wires); the place-and-route target uses router1.
+- The gate scheduler alone meets its 120 MHz unit target by 2 % only (122.4 MHz; 114.1 MHz on 6bdbd7b), and the recorder link reaches 182 to 191 MHz against 200 (`runs/2026-12-25-unit-timing.md`).
+- nextpnr counts 47,610 LUT4 after packing, 12 % above the customer's 42,600-LUT estimate (Yosys: 29,844 LUT4 plus 7,284 two-LUT carry cells, 44,412), and 57 % of the registers; the gate scheduler and weighting together are well above their 8,400-LUT share.
 - Not built yet: the quick-look range compression, the boot-selection records, BOOT_CONFIRM and the watchdog of the flash update, and the reboot request on `reconfig_n`. The flash controller refuses program and erase in every image slot until the selection records are read at start-up.
-- Line coverage of the RTL over the thirteen short scenes is 80.2 % (2,844 of 3,546 lines; `scripts/run_scene.py --coverage`) against the 90 % release target. The gaps are the Ethernet path (the scenes load registers over the internal bus), the flash controller, the snapshot readout and the front-end registers.
+- Line coverage of the RTL over the thirteen short scenes was 80.2 % on 344cf58 against the 90 % release target. The gaps are the Ethernet path (the scenes load registers over the internal bus), the flash controller, the snapshot readout and the front-end registers.
 - Not run yet: the smoke test on the synthesized netlist, the four-state run in Icarus (the control unit does not compile in Icarus 13), the release runs on four seeds, the bitstream.
+- The control bench has no case that writes the conditioning stage within three cycles of an apply, so the planted fault that removes the shadow loader's six-cycle pause survives; the pause is argued in the specification, not shown by a test.
+- Simulation uses a behavioural model of the registered multiplier (`rtl/dsp/mult18_reg.sv`); the MULT18X18D instance with its register settings is exercised only by synthesis and place and route until the netlist smoke test exists.
 - The ECP5 PLL lock time is assumed (15 ms) and makes the ten-pulse recovery after a reference loss impossible to guarantee by the device; the specification gives the arithmetic.
 - A line waiting for a clean measurement is released without a flag when its chip drops out (design review T6).
 - The boot scheme rests on an assumed configuration-engine jump (design review T5).

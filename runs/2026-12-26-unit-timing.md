@@ -1,0 +1,24 @@
+# Unit timing out of context after the register cuts
+
+`scripts/ooc.py` synthesizes each unit alone (`flow/keep_copies.ys`, `synth_ecp5 -nowidelut`) and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1`, at a third above the 90 MHz processing clock (120 MHz).
+
+First pass, RTL of commit 6bdbd7b (registered multipliers, live conditioning set in the bank, phase copies kept apart; accumulators still in 512 x 36 EBRs):
+
+| Unit | Target MHz | Fmax MHz | Result | Resources |
+|---|---|---|---|---|
+| accum_bank | 120 | 180.2 | met | TRELLIS_COMB 3709, TRELLIS_FF 3951, DP16KD 64 |
+| cond_bank | 120 | 132.1 | met | TRELLIS_COMB 11878, TRELLIS_FF 15174, MULT18X18D 80 |
+| gate_sched | 120 | 114.1 | MISSED | TRELLIS_COMB 12709, TRELLIS_FF 9781, DP16KD 2 |
+| record_seq | 120 | 154.1 | met | TRELLIS_COMB 1034, TRELLIS_FF 495 |
+| router_bank | 120 | 383.3 | met | TRELLIS_COMB 3519, TRELLIS_FF 2199 |
+| weight_bank | 120 | - | FAILED | the static placer did not legalize the unit's EBRs (69,000 iterations at 50 % RAM overlap); stopped |
+
+Second pass, RTL of commit e0622b1 (sample delays in LUT RAM, 34-bit products), with the heap placer for `weight_bank` only:
+
+| Unit | Target MHz | Fmax MHz | Result | Resources |
+|---|---|---|---|---|
+| weight_bank | 120 | 169.4 | met | TRELLIS_COMB 5978, TRELLIS_FF 6222, DP16KD 24, MULT18X18D 20 |
+| gate_sched | 120 | 122.4 | met, 2 % margin | TRELLIS_COMB 13280, TRELLIS_FF 8633, DP16KD 2 |
+| cond_bank | 120 | 137.6 | met | TRELLIS_COMB 11878, TRELLIS_FF 15150, MULT18X18D 80 |
+
+The accumulators, record sequencer and adder trees were not rerun on e0622b1; the accumulators changed to EBRs of 8,192 x 2 after the first pass, so their figure above is of the older arrangement. The conditioning bank's own flow (`tb/unit/dsp/flow.sh`, heap placer) gave 134.0 MHz for it and 156.4 MHz for the weighting bank on commit b9dc5dc.
