@@ -48,9 +48,9 @@ Figures below come from commits 243bb21 and e0622b1 (synthesis and the routed ru
 Met:
 
 - Every unit exists at full count and width, lint clean, and the whole design synthesizes with Yosys (29,844 LUT4, 7,284 CCU2C, 47,978 registers, 533 DPR16X4, 119 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 5 DCCA). Every port has its pin, bank and I/O standard (`scripts/pinplan.py` checks them against the Trellis database).
-- The full design is placed and routed on the LFE5U-85F, speed grade 8, CABGA756, with the project LPF, on the netlists of 243bb21 and e0622b1: 61 % logic cells, 57 % registers, 57 % EBR, 65 % multipliers, router1 in 932 s and 766 s, 23 and 26 minutes in all (`runs/2026-12-26-full-place-route.md`, placement pictures beside it). rec_sclk (165.7 MHz) and ADC A (107.5 MHz) meet their targets in the second run.
+- The full design is placed and routed on the LFE5U-85F, speed grade 8, CABGA756, with the project LPF, on the netlists of 243bb21 and e0622b1: 61 % logic cells, 57 % registers, 57 % EBR, 65 % multipliers, router1 in 932 s and 766 s, 23 and 26 minutes in all (`runs/2026-12-26-full-place-route.md`, placement pictures beside it). rec_sclk (165.7 MHz) and ADC A (107.5 MHz) meet their targets in the second run; a third run (seed 4) routed as well.
 - The four edge-clock users pack onto edge clocks 0 and 1 of banks 3 and 6 (`runs/2026-12-25-pack-frontends.md`).
-- All thirteen short scenes pass bit-exactly against the reference model at top level on e0622b1: points, overlap, close_open, straddle, random_phase (three skews), ref_dropout, frame_loss, commit, no_buffer, saturation, slip.
+- All thirteen short scenes pass bit-exactly against the reference model at top level on e0622b1: points, overlap, close_open, straddle, random_phase (three skews), ref_dropout, frame_loss, commit, no_buffer, saturation, slip. The thirteen full-length forms (8,192-sample lines at 2.5 kHz) pass too on e0622b1 (`runs/2026-12-26-full-scenes.md`).
 - Unit testbenches: recorder link 14/14, Ethernet 29/29, conditioning, weighting and adder trees 28/28 (with 11 of 11 planted conditioning faults caught by `--mutants`), control 2/2 benches with every planted fault caught but two listed survivors, chip alignment 22/22 (full sweep 298/298 on e8153bd), line 28/28, front end 14/14.
 - Unit timing out of context a third above 90 MHz (120 MHz): conditioning 137.6 MHz, weighting 169.4, gate scheduler 122.4 on e0622b1; accumulators 180.2 (before their change to 8,192 x 2 EBRs, not rerun), record sequencer 154.1, adder trees 383.3 on 6bdbd7b (`runs/2026-12-26-unit-timing.md`).
 - CI plants six faults (two in constraints, four in RTL) and catches each, and fails on any net other than a clock, reset or global net with more than 2,000 loads (`scripts/check_fanout.py`).

@@ -69,7 +69,7 @@ Earlier full runs placed but never routed (`2026-12-25-full-place-route.md`). ne
 | Scheduler and weighting sample delays in LUT RAM | 47,834 | 19,178 (with `--no-tmdriv`) |
 | Domain and unit resets on global networks, shadow data copies | 47,978 | 17,133 |
 
-With the last two netlists router1 finished in 932 s and 766 s (seed 2 both times); on seed 4 it had 6,629 arcs left after 906 s when this record was written, and runs with timing-driven placement were still going. router2 did not finish on any netlist: on this one its best was 6,129 overused wires (seed 2, iteration 12), and on the next commit's netlist (e0622b1, two multiplier outputs fewer per product) 2,306 (iteration 17); both then rose again or stalled, with and without `--router2-alt-weights`. The project's place-and-route target therefore uses router1 with `--no-tmdriv`, and its default seed is 2.
+With the last two netlists router1 finished in 932 s and 766 s (seed 2 both times). On the e0622b1 netlist seed 4 routed too (router1 967 s): proc_clk 65.9 MHz, eth_clk 68.3, rec_sclk 134.4, ADC A 109.1, B 94.7, C 101.0, eth_rxc 210.8; so the rec_sclk and ADC A passes of run 2 depend on the seed. router2 did not finish on any netlist: on this one its best was 6,129 overused wires (seed 2, iteration 12), and on the next commit's netlist (e0622b1, two multiplier outputs fewer per product) 2,306 (iteration 17); both then rose again or stalled, with and without `--router2-alt-weights`. The project's place-and-route target therefore uses router1 with `--no-tmdriv`, and its default seed is 2.
 
 ## What failed or is open
 
