@@ -67,7 +67,7 @@ module reg_hub import sar_pkg::*; (
   } class_t;
 
   typedef enum logic [3:0] {
-    S_IDLE, S_DECODE, S_EXEC, S_STORE_WAIT, S_STORE_READ, S_STORE_WRITE, S_SNAP_WAIT, S_SNAP_HOLD, S_SNAP_DATA,
+    S_IDLE, S_DECODE, S_EXEC, S_STORE_WAIT, S_STORE_READ, S_STORE_WRITE, S_SNAP_WAIT, S_SNAP_HOLD, S_SNAP_HOLD2, S_SNAP_DATA,
     S_PSTAT_WAIT, S_SLAVE_WAIT, S_RESPOND
   } state_t;
 
@@ -396,11 +396,15 @@ module reg_hub import sar_pkg::*; (
             done_data   <= '0;
           end
 
-        // the snapshot memory's output and its read multiplexer are registered
+        // the snapshot memory's output, a register beside each memory and the
+        // read multiplexer's register: data three cycles after the request
         S_SNAP_WAIT:
           state <= S_SNAP_HOLD;
 
         S_SNAP_HOLD:
+          state <= S_SNAP_HOLD2;
+
+        S_SNAP_HOLD2:
           state <= S_SNAP_DATA;
 
         S_SNAP_DATA: begin

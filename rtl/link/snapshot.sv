@@ -12,7 +12,7 @@ module snapshot import sar_pkg::*; (
   input  logic        rd_en,
   input  logic [3:0]  rd_elem,
   input  logic [8:0]  rd_addr,
-  output logic [31:0] rd_data           // two cycles after rd_en
+  output logic [31:0] rd_data           // three cycles after rd_en
 );
   localparam int GEN_W = 4;
   localparam int ARM_W = GEN_W + 1 + 20;
@@ -182,9 +182,16 @@ module snapshot import sar_pkg::*; (
     if (eth_rst)    read_elem <= '0;
     else if (rd_en) read_elem <= rd_elem;
 
-  // The memory output (about 4.3 ns after the clock) goes through the element
-  // multiplexer into a register, so the register hub sees a register output.
-  always_ff @(posedge eth_clk)
-    rd_data <= (read_elem < 4'(ELEMENTS)) ? read_word[read_elem] : '0;
+  // Each memory output (about 4.3 ns after the clock) is registered beside its
+  // EBR, and the element multiplexer feeds one more register, so neither the
+  // memories spread over the die nor the register hub see a long path.
+  logic [ELEMENTS-1:0][31:0] read_q;
+  logic [3:0]                read_elem_q;
+
+  always_ff @(posedge eth_clk) begin
+    read_q      <= read_word;
+    read_elem_q <= read_elem;
+    rd_data     <= (read_elem_q < 4'(ELEMENTS)) ? read_q[read_elem_q] : '0;
+  end
 
 endmodule

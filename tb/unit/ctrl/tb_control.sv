@@ -244,9 +244,14 @@ module tb_control;
     end
   end
 
-  // Snapshot memory with one cycle of read latency
-  always @(posedge eth_clk)
-    if (snap_rd_en) snap_rd_data <= {7'h5A, snap_rd_elem, 12'd0, snap_rd_addr};
+  // Snapshot memory with the snapshot unit's three cycles of read latency
+  logic [31:0] snap_word, snap_word_q;
+
+  always @(posedge eth_clk) begin
+    if (snap_rd_en) snap_word <= {7'h5A, snap_rd_elem, 12'd0, snap_rd_addr};
+    snap_word_q  <= snap_word;
+    snap_rd_data <= snap_word_q;
+  end
 
   // Weight-table writes
   int wt_writes = 0;

@@ -103,6 +103,7 @@ module tb_snapshot;
     rd_en   = 1'b0;
     rd_elem = 4'(15 - e);      // the output must hold after the read
     rd_addr = 9'(511 - a);
+    @(negedge eth_clk);          // the data leaves three cycles after the request
     @(negedge eth_clk);
     value = rd_data;
   endtask
