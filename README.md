@@ -43,7 +43,7 @@ Other entry points:
 
 ## Status
 
-Figures below come from commits 243bb21 and e0622b1 (synthesis and the routed runs in `runs/2026-12-26-full-place-route.md`), from the unit and scene runs named in each line, and from a clean-clone run of `.ci/run` on commit e0622b1. Later commits up to the one that carries this README change the generate structure of the shadow data copies (cd4ca6f), leave two multiplier outputs unconnected (e0622b1) and change only documentation, flow scripts and this file.
+Figures below come from commits 243bb21 and e0622b1 (synthesis and the routed runs in `runs/2026-12-26-full-place-route.md`), from the unit and scene runs named in each line, and from a clean-clone run of `.ci/run` on commit e0622b1. Later commits change the generate structure of the shadow data copies (cd4ca6f), leave two multiplier outputs unconnected (e0622b1), register each snapshot memory output before the element multiplexer, which adds one cycle to a snapshot register read (1edf380, after the routed runs; short scenes, link and control benches pass on it), and change documentation, flow scripts and this file.
 
 Met:
 
