@@ -57,13 +57,13 @@ Met:
 
 Open:
 
-- Routed timing misses on proc_clk (66.7 and 68.1 MHz against 90), eth_clk (87.7 and 90.8 against 125) and ADC B and C (79.6 to 97.4 against 105); rec_sclk and ADC A missed in the first run and met in the second. The proc_clk limit is the gate scheduler's stage-B decision path (14.7 to 15.0 ns, about 12 ns of it routing, placed without timing weights); eth_clk is a flash-controller path between lane LUT RAMs (run 1) and the snapshot read multiplexer (run 2); the ADC clocks are the word-alignment training logic. Hold is not reported by this nextpnr and is unchecked; the routed crossing delays are not yet compared with the specification's bounds; no bitstream has been written.
+- Routed timing misses on proc_clk (66.7 and 68.1 MHz against 90), eth_clk (87.7 and 90.8 against 125) and ADC B and C (79.6 to 97.4 against 105); rec_sclk and ADC A missed in the first run and met in the second. The proc_clk limit is the gate scheduler's stage-B decision path (14.7 to 15.0 ns, about 12 ns of it routing, placed without timing weights); eth_clk is a flash-controller path between lane LUT RAMs (run 1) and the snapshot read multiplexer (run 2); the ADC clocks are the word-alignment training logic. Hold is not reported by this nextpnr and is unchecked; the routed crossing delays are not yet compared with the specification's bounds. `ecppack` packs run 2 into a bitstream (not committed, not for hardware while the clocks miss).
 - router2 does not finish on this design (best 2,306 overused wires); the place-and-route target uses router1.
 - The gate scheduler alone meets its 120 MHz unit target by 2 % only (122.4 MHz; 114.1 MHz on 6bdbd7b), and the recorder link reaches 182 to 191 MHz against 200 (`runs/2026-12-25-unit-timing.md`).
 - nextpnr counts 47,610 LUT4 after packing, 12 % above the customer's 42,600-LUT estimate (Yosys: 29,844 LUT4 plus 7,284 two-LUT carry cells, 44,412), and 57 % of the registers; the gate scheduler and weighting together are well above their 8,400-LUT share.
 - Not built yet: the quick-look range compression, the boot-selection records, BOOT_CONFIRM and the watchdog of the flash update, and the reboot request on `reconfig_n`. The flash controller refuses program and erase in every image slot until the selection records are read at start-up.
 - Line coverage of the RTL over the thirteen short scenes was 80.2 % on 344cf58 against the 90 % release target. The gaps are the Ethernet path (the scenes load registers over the internal bus), the flash controller, the snapshot readout and the front-end registers.
-- Not run yet: the smoke test on the synthesized netlist, the four-state run in Icarus (the control unit does not compile in Icarus 13), the release runs on four seeds, the bitstream.
+- Not run yet: the smoke test on the synthesized netlist, the four-state run in Icarus (the control unit does not compile in Icarus 13), the release runs on four seeds without allow-fail (they fail while the clocks miss).
 - The control bench has no case that writes the conditioning stage within three cycles of an apply, so the planted fault that removes the shadow loader's six-cycle pause survives; the pause is argued in the specification, not shown by a test.
 - Simulation uses a behavioural model of the registered multiplier (`rtl/dsp/mult18_reg.sv`); the MULT18X18D instance with its register settings is exercised only by synthesis and place and route until the netlist smoke test exists.
 - The ECP5 PLL lock time is assumed (15 ms) and makes the ten-pulse recovery after a reference loss impossible to guarantee by the device; the specification gives the arithmetic.

@@ -75,4 +75,4 @@ With the last two netlists router1 finished in 932 s and 766 s (seed 2 both time
 
 - proc_clk, eth_clk and two or three of the ADC clocks miss their targets (table above). The proc_clk miss is the gate scheduler's stage-B decision path; the unit alone reaches 122.4 MHz out of context on e0622b1 against its 120 MHz target, so the loss is in the spread of the full device.
 - The routed design was not checked for hold, and the crossing delays were not compared with the specification's bounds.
-- No bitstream was written for either run.
+- `ecppack --compress` packs run 2's configuration into a 1,525,325-byte bitstream in 2 s. It is not committed and not meant for hardware: the design misses its clocks.
