@@ -48,7 +48,7 @@ Figures below come from commits 243bb21 and e0622b1 (synthesis and the routed ru
 Met:
 
 - Every unit exists at full count and width, lint clean, and the whole design synthesizes with Yosys (29,844 LUT4, 7,284 CCU2C, 47,978 registers, 533 DPR16X4, 119 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 5 DCCA). Every port has its pin, bank and I/O standard (`scripts/pinplan.py` checks them against the Trellis database).
-- The full design is placed and routed on the LFE5U-85F, speed grade 8, CABGA756, with the project LPF, on the netlists of 243bb21 and e0622b1: 61 % logic cells, 57 % registers, 57 % EBR, 65 % multipliers, router1 in 932 s and 766 s, 23 and 26 minutes in all (`runs/2026-12-26-full-place-route.md`, placement pictures beside it). rec_sclk (165.7 MHz) and ADC A (107.5 MHz) meet their targets in the second run; a third run (seed 4) routed as well.
+- The full design is placed and routed on the LFE5U-85F, speed grade 8, CABGA756, with the project LPF, on the netlists of 243bb21 and e0622b1: 61 % logic cells, 57 % registers, 57 % EBR, 65 % multipliers, router1 in 932 s and 766 s, 23 and 26 minutes in all (`runs/2026-12-26-full-place-route.md`, placement pictures beside it). rec_sclk (165.7 MHz) and ADC A (107.5 MHz) meet their targets in the second run; seed 4 routed as well, and a third run with timing-driven placement routed in 60 minutes with the best proc_clk so far, 81.6 MHz (eth_clk 98.4, rec_sclk 158.5).
 - The four edge-clock users pack onto edge clocks 0 and 1 of banks 3 and 6 (`runs/2026-12-25-pack-frontends.md`).
 - All thirteen short scenes pass bit-exactly against the reference model at top level on e0622b1: points, overlap, close_open, straddle, random_phase (three skews), ref_dropout, frame_loss, commit, no_buffer, saturation, slip. The thirteen full-length forms (8,192-sample lines at 2.5 kHz) pass too on e0622b1 (`runs/2026-12-26-full-scenes.md`).
 - Unit testbenches: recorder link 14/14, Ethernet 29/29, conditioning, weighting and adder trees 28/28 (with 11 of 11 planted conditioning faults caught by `--mutants`), control 2/2 benches with every planted fault caught but two listed survivors, chip alignment 22/22 (full sweep 298/298 on e8153bd), line 28/28, front end 14/14.
@@ -57,7 +57,7 @@ Met:
 
 Open:
 
-- Routed timing misses on proc_clk (66.7 and 68.1 MHz against 90), eth_clk (87.7 and 90.8 against 125) and ADC B and C (79.6 to 97.4 against 105); rec_sclk and ADC A missed in the first run and met in the second. The proc_clk limit is the gate scheduler's stage-B decision path (14.7 to 15.0 ns, about 12 ns of it routing, placed without timing weights); eth_clk is a flash-controller path between lane LUT RAMs (run 1) and the snapshot read multiplexer (run 2); the ADC clocks are the word-alignment training logic. Hold is not reported by this nextpnr and is unchecked; the routed crossing delays are not yet compared with the specification's bounds. `ecppack` packs run 2 into a bitstream (not committed, not for hardware while the clocks miss).
+- Routed timing misses on proc_clk (66.7 and 68.1 MHz against 90, 81.6 with timing-driven placement), eth_clk (87.7, 90.8 and 98.4 against 125) and ADC B and C (79.6 to 97.4 against 105); rec_sclk and ADC A missed in the first run and met in the second. The proc_clk limit is the gate scheduler's stage-B decision path (14.7 to 15.0 ns, about 12 ns of it routing, placed without timing weights); eth_clk is a flash-controller path between lane LUT RAMs (run 1) and the snapshot read multiplexer (run 2); the ADC clocks are the word-alignment training logic. Hold is not reported by this nextpnr and is unchecked; the routed crossing delays are not yet compared with the specification's bounds. `ecppack` packs run 2 into a bitstream (not committed, not for hardware while the clocks miss).
 - router2 does not finish on this design (best 2,306 overused wires); the place-and-route target uses router1.
 - The gate scheduler alone meets its 120 MHz unit target by 2 % only (122.4 MHz; 114.1 MHz on 6bdbd7b), and the recorder link reaches 182 to 191 MHz against 200 (`runs/2026-12-25-unit-timing.md`).
 - nextpnr counts 47,610 LUT4 after packing, 12 % above the customer's 42,600-LUT estimate (Yosys: 29,844 LUT4 plus 7,284 two-LUT carry cells, 44,412), and 57 % of the registers; the gate scheduler and weighting together are well above their 8,400-LUT share.

@@ -56,6 +56,22 @@ nextpnr 0.11.1 reports no hold figure; hold is unchecked. Clock-to-clock paths a
 | rec_sclk | 2 | framer `start_ok` into `publish_next` | 6.04 ns | 4.92 ns | met |
 | ADC sclk | both | word-alignment training: `lane_index` through the run-length memory and compare | 9.3 to 12.6 ns | 7.5 to 10.7 ns | Training logic of each chip spread far from its pins. |
 
+## Run 3: timing-driven placement
+
+The same e0622b1 netlist with timing-driven placement (the command above without `--no-tmdriv`, seed 1) also routed: annealing refinement 478 s, Router1 2,548 s, 60 minutes wall with other jobs on the machine. Placement picture: `2026-12-26-full-route3-placement.png`.
+
+| Clock | Target MHz | Run 3 Fmax MHz | Result |
+|---|---|---|---|
+| proc_clk | 90.0 | 81.6 | MISSED |
+| eth_clk | 125.0 | 98.4 | MISSED |
+| rec_sclk | 150.0 | 158.5 | met |
+| ADC A sclk | 105.0 | 82.9 | MISSED |
+| ADC B sclk | 105.0 | 104.3 | MISSED |
+| ADC C sclk | 105.0 | 75.4 | MISSED |
+| eth_rxc | 125.0 | 260.0 | met |
+
+Its proc_clk path is now the pulse table's `head` register into the pulse `count` (12.26 ns, 10.03 ns routing), and its eth_clk path runs inside the register hub's store index logic (10.16 ns, 8.33 ns routing). The same placement on seed 2 was still routing (19,579 arcs left after 2,782 s) when this record was written. The make target keeps `--no-tmdriv`, which routed on both seeds tried in about 15 minutes of routing; timing-driven placement gives the better proc_clk and takes three times as long to route.
+
 ## What made routing possible
 
 Earlier full runs placed but never routed (`2026-12-25-full-place-route.md`). nextpnr's router2 congestion maps (`--router2-heatmap`) showed which nets carried the overuse; each change below removed a cause, and the router2 overuse after four iterations fell accordingly (same placer, different seeds):
