@@ -185,7 +185,7 @@ routed.
      - Three full runs placed the design (51,188 logic cells, 63,001 registers, 111 EBR, 101 multipliers) but router1 and router2 were still far from a legal routing after more than an hour. The netlist holds nets with over 10,000 loads (``proc_rst``, the conditioning phase register).
      - high
      - Multipliers use their own registers, the live conditioning set sits in the bank (one copy), accumulators use EBRs of 8,192 x 2 without read multiplexers, sample delays sit in LUT RAM, and resets ride global networks: 47,978 registers. The design then routed with router1 in 932 s and 766 s (two netlists); proc_clk and eth_clk still miss their targets.
-     - ``runs/2026-12-26-full-place-route.md``
+     - run record *First routed full device* under ``runs/``
    * - U7
      - Yosys folds deliberate register copies into one
      - The twelve per-element phase registers of the conditioning bank and the four per-unit reset copies were identical registers, and Yosys merged them: the phase nets carried 7,154 and 5,067 loads and led the router2 congestion list.
@@ -197,5 +197,5 @@ routed.
      - Routed, the stage-B path from the elapsed-time registers through the window-end compare into the lane flags takes 14.7 to 15.0 ns, about 12 ns of it routing across the die; the unit alone reaches 122.4 MHz against its 120 MHz target.
      - high
      - Not yet fixed: a register between the compare and the lane decision, and the lanes' logic kept together.
-     - ``runs/2026-12-26-full-place-route.md``; ``make ooc``
+     - run record *First routed full device* under ``runs/``; ``make ooc``
 
