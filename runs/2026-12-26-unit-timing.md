@@ -21,4 +21,10 @@ Second pass, RTL of commit e0622b1 (sample delays in LUT RAM, 34-bit products), 
 | gate_sched | 120 | 122.4 | met, 2 % margin | TRELLIS_COMB 13280, TRELLIS_FF 8633, DP16KD 2 |
 | cond_bank | 120 | 137.6 | met | TRELLIS_COMB 11878, TRELLIS_FF 15150, MULT18X18D 80 |
 
-The accumulators, record sequencer and adder trees were not rerun on e0622b1; the accumulators changed to EBRs of 8,192 x 2 after the first pass, so their figure above is of the older arrangement. The conditioning bank's own flow (`tb/unit/dsp/flow.sh`, heap placer) gave 134.0 MHz for it and 156.4 MHz for the weighting bank on commit b9dc5dc.
+Third pass, RTL of commit 0aa3212 (the accumulators in EBRs of 8,192 x 2; these three units are unchanged since e0622b1):
+
+| Unit | Target MHz | Fmax MHz | Result | Resources |
+|---|---|---|---|---|
+| accum_bank | 120 | 174.2 | met | TRELLIS_COMB 1762, TRELLIS_FF 1734, DP16KD 72 |
+| record_seq | 120 | 154.1 | met | TRELLIS_COMB 1034, TRELLIS_FF 495 |
+| router_bank | 120 | 383.3 | met | TRELLIS_COMB 3519, TRELLIS_FF 2199 | The conditioning bank's own flow (`tb/unit/dsp/flow.sh`, heap placer) gave 134.0 MHz for it and 156.4 MHz for the weighting bank on commit b9dc5dc.
