@@ -106,8 +106,10 @@ $(BUILD)/synth/sweepsar.json: FORCE
 	mkdir -p $(BUILD)/synth
 	$(STAGE) $(BUILD)/synth/.stamp $(RTL) flow/keep_copies.ys -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log -p \
-	  "$(call SYNTH_READ) -json $@; \
+	  "$(call SYNTH_READ) -json $(BUILD)/synth/mapped.json; \
 	   tee -o $(BUILD)/synth/stat.txt stat"
+	$(STAGE) $(BUILD)/synth/.stamp-globals $(BUILD)/synth/mapped.json scripts/order_globals.py -- \
+	  $(PYTHON) scripts/order_globals.py $(BUILD)/synth/mapped.json $@
 
 # The golden image is the same RTL with GOLDEN set, packed with the launch sector as its next address
 synth-golden: $(BUILD)/synth-golden/sweepsar.json
@@ -116,8 +118,10 @@ $(BUILD)/synth-golden/sweepsar.json: FORCE
 	mkdir -p $(BUILD)/synth-golden
 	$(STAGE) $(BUILD)/synth-golden/.stamp $(RTL) flow/keep_copies.ys -- \
 	  yosys -q -l $(BUILD)/synth-golden/yosys.log -p \
-	  "$(call SYNTH_READ,-G GOLDEN=1) -json $@; \
+	  "$(call SYNTH_READ,-G GOLDEN=1) -json $(BUILD)/synth-golden/mapped.json; \
 	   tee -o $(BUILD)/synth-golden/stat.txt stat"
+	$(STAGE) $(BUILD)/synth-golden/.stamp-globals $(BUILD)/synth-golden/mapped.json scripts/order_globals.py -- \
+	  $(PYTHON) scripts/order_globals.py $(BUILD)/synth-golden/mapped.json $@
 
 fanout: synth
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/synth/sweepsar.json

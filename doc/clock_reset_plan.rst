@@ -12,9 +12,9 @@ clock, and the release of every domain except Ethernet is sequenced from
 
 The settings below come from the RTL and the LPF. Sites were read from the
 log and placement of run H (ba7141d, seed 4), the run of *Full device, second
-round of cuts: committed seed and one other clean*. The global networks and
-reset copies are those of the RTL after run H, and no routed run of them is
-quoted here.
+round of cuts: committed seed and one other clean*. The global networks are
+those of the RTL after run K, and the routed figures of that RTL are in its
+run record.
 
 PLLs
 ----
@@ -152,8 +152,9 @@ is not checked in CI.
 Global networks
 ---------------
 
-The RTL instantiates one DCCA, ``u_proc_rst_global`` with ``CE`` tied high,
-and nextpnr inserts seven more for the clocks it promotes, eight in all.
+The RTL instantiates ten DCCAs, each with ``CE`` tied high, one for every
+clock and for each domain reset that reaches more than one unit. nextpnr then
+inserts none of its own.
 
 .. list-table::
    :header-rows: 1
@@ -165,62 +166,87 @@ and nextpnr inserts seven more for the clocks it promotes, eight in all.
      - Loads other than flip-flop, LUT RAM and I/O logic clocks
    * - ``proc_clk``
      - processing clock
-     - inserted by nextpnr
+     - ``u_clocks.u_proc_clk_global``
      - every ``proc_clk`` register, RAM and multiplier
      - EBR and multiplier clocks
    * - ``eth_clk``
      - Ethernet clock
-     - inserted by nextpnr
+     - ``u_clocks.u_eth_clk_global``
      - every ``eth_clk`` register and RAM
      - EBR clocks
    * - ``rec_sclk``
      - recorder divided clock
-     - inserted by nextpnr
+     - ``u_rec.u_rec_sclk_global``
      - drain FIFO read side, framer, ODDRX2F ``SCLK``
      - EBR read clocks of the drain FIFO
    * - ``proc_rst``
      - processing domain reset
-     - ``u_proc_rst_global``
-     - front end, drain FIFO write side, snapshots, control crossings and the copies listed under Per-unit copies
+     - ``u_clocks.u_proc_rst_global``
+     - every unit of the processing domain
+     - reset inputs
+   * - ``eth_rst``
+     - Ethernet domain reset
+     - ``u_clocks.u_eth_rst_global``
+     - every unit of the Ethernet domain
+     - reset inputs
+   * - ``rec_rst``
+     - recorder domain reset
+     - ``u_rec.u_rec_rst_global``
+     - drain FIFO read side, framer, status
      - reset inputs
    * - ``adc_sclk`` A, B, C
      - ADC divided clocks
-     - inserted by nextpnr
+     - ``u_frontend.g_chip[c].u_capture.u_sclk_global``
      - capture logic, sample FIFO write side, IDDRX2F ``SCLK``
      - none
    * - ``eth_rxc``
      - RGMII receive clock
-     - inserted by nextpnr
+     - ``u_eth_rxc_global`` (``eth_rxc_global``)
      - IDDRX1F and the receive FIFO write side
      - none
 
 nextpnr 0.11 puts a global network whose loads include any other pin (a reset
 input, an EBR or multiplier clock, a PLL input) only on networks 0 to 7 of
-the 16, and a clock-only network takes the lowest free network as well, in
+the 16, and a clock-only network takes the lowest free network of all 16, in
 the order the buffers are met. A buffer that finds none of networks 0 to 7
 free is passed over without a message, and its net is left with no routing.
-Eight networks in all therefore always route, whatever the order. Four of
-them carry loads other than clocks, so ``proc_rst`` is the only reset on a
-global network, and ``eth_rst``, ``rst_cond``, ``rst_line`` and the reference
-to the processing PLL are fabric nets. The field upgrade must stay within the
-eight (Receive Image Specification, Clocks).
+nextpnr meets the DCCA cells in the reverse of the order in which it read
+them, and it reads them in name order. ``scripts/order_globals.py`` runs after
+synthesis and renames the six buffers with other loads to
+``!global.fabric.<name>`` and the four clock-only buffers to
+``!global.clock.<name>``, so the six are met first and take networks 0 to 5.
+It fails when more than eight buffers have other loads, or when a net with
+five or more clock loads has no DCCA (nextpnr would add one and meet it
+first). ``tests/cases/global_order`` routes seven clock and eight reset
+buffers with and without the renaming in the flow tests, and without it
+``scripts/check_routed.py`` finds seven resets unrouted.
 
 ``make pnr`` runs ``scripts/check_routed.py`` on the routed result, which
 fails on any driven net that has loads and no routing. It also runs
-``scripts/reset_tree.py``, which fails on a fabric reset net of 32 or more
-flops whose routed delay plus 1.0 ns (assumed, for clock-to-output and reset
-setup) exceeds three quarters of its clock period. ``scripts/release_summary.py``
-fails on a buffered net that the log does not place on a network.
+``scripts/reset_tree.py``, which fails on a reset net of 32 or more flops
+whose routed delay plus 1.0 ns (assumed, for clock-to-output and reset setup)
+exceeds three quarters of its clock period. For a global net it takes the
+global route to the farthest load, and the route into the buffer is not in the
+report. ``scripts/release_summary.py`` fails on a buffered net that the log
+does not place on a network.
 
-Run H (ba7141d) had twelve buffered nets: the eight above and ``eth_rst``,
-``rst_cond``, ``rst_line`` and the reference (``u_clocks.ref_global``) on
-DCCAs of their own. nextpnr placed eight of them on networks 0 to 7 and passed over the rest. On
-seed 4 ``scripts/check_routed.py`` finds ``proc_rst`` (6,826 loads),
-``rst_cond`` (2,792), ``rst_line`` (2,432) and ``u_clocks.ref_global`` (2)
-without routing, and the timing report shows them at 0.00 ns from one corner
-of the die to the other. That routed design gives the processing PLL no input
-and leaves 12,050 reset loads unconnected, although nextpnr exits without
-error, so run H does not stand as a closure result (design review U16).
+Run H (ba7141d) had twelve buffered nets: the seven clocks, ``proc_rst``,
+``eth_rst``, ``rst_cond``, ``rst_line`` and the reference
+(``u_clocks.ref_global``). nextpnr met the seven clock buffers it had inserted
+first, and they took networks 0 to 6. It placed ``eth_rst`` on network 7 and
+passed over the rest. On seed 4 ``scripts/check_routed.py`` finds
+``proc_rst`` (6,826 loads), ``rst_cond`` (2,792), ``rst_line`` (2,432) and
+``u_clocks.ref_global`` (2) without routing, and the timing report shows them
+at 0.00 ns from one corner of the die to the other. That routed design gives
+the processing PLL no input and leaves 12,050 reset loads unconnected,
+although nextpnr exits without error, so run H does not stand as a closure
+result (design review U16). Run K (8ff77cb) kept to eight networks, with
+``proc_rst`` the only reset among them, and made every other reset a fabric
+net with registered copies per unit. Router1 then took 8,191 s on its only
+clean seed, three of its eight seeds were still routing after about 10,600 s
+(1,466 to 111,233 arcs left), and three finished seeds failed the reset-net
+bound, so the domain resets moved back onto global networks with the renaming
+above.
 
 Clocks
 ------
@@ -298,7 +324,7 @@ because the reference monitor and the ADC holds sit far apart on the die.
    * - Ethernet
      - Ethernet PLL not locked
      - ``u_eth_rst`` in ``eth_clk``, two cycles after lock
-     - ``eth_rst``, then a registered copy per unit
+     - ``eth_rst`` (global network)
    * - ``eth_rxc``
      - ``eth_rst``
      - registered copy ``fifo_rst``, then ``u_rx_reset`` in ``eth_rxc``
@@ -306,11 +332,11 @@ because the reference monitor and the ADC holds sit far apart on the die.
    * - recorder
      - recorder PLL not locked, reference missing, ``CONTROL`` bit 1, Ethernet reset; raw recorder lock ORed after the settle
      - edge-clock start-up in ``rec_link`` (``eth_clk``), then ``u_rec_rst`` in ``rec_sclk``
-     - ``rec_rst``
+     - ``rec_rst`` (global network)
    * - processing
      - processing PLL not locked, reference missing, ``CONTROL`` bit 0, recorder hold, Ethernet reset; raw processing lock ORed after the settle
      - ``u_proc_rst`` in ``proc_clk``
-     - ``proc_rst`` (DCCA, the only reset on a global network), then the registered copies
+     - ``proc_rst`` (global network)
    * - ADC c
      - reference missing, ``CONTROL`` bit 2 + c, Ethernet reset; no bit clock for 2.05 us in the start-up block
      - edge-clock start-up ``adc_clock_start`` (``eth_clk``), then ``u_sclk_rst`` in ``adc_sclk`` c
@@ -325,8 +351,7 @@ is set by ``eth_rst``, so an Ethernet reset holds every other domain, and the
 Power-up order
 ~~~~~~~~~~~~~~
 
-1. The Ethernet PLL locks and ``eth_rst`` releases, and the per-unit copies
-   one cycle later. The flash controller starts its selection scan, and
+1. The Ethernet PLL locks and ``eth_rst`` releases. The flash controller starts its selection scan, and
    ``eth_rst_n`` holds the PHY in reset for 1,250,000 cycles (10 ms).
 2. The monitor sees the reference, and the synchronized locks of the
    processing and recorder PLLs come up. The recorder hold and the three ADC
@@ -335,74 +360,23 @@ Power-up order
    later. Each ADC's start-up runs and its domain leaves reset after 2.05 us
    of live bit clock.
 4. The processing hold includes the recorder hold, so it releases 2.05 us
-   after it. ``proc_rst`` releases two ``proc_clk`` cycles later, the
-   per-unit copies one cycle after that, and the line core's three unit
-   copies one cycle after those. The shadows then reload and the
+   after it. ``proc_rst`` releases two ``proc_clk`` cycles later at every
+   unit of the domain. The shadows then reload and the
    resume token follows (Receive Image Specification, Sequence numbers after
    a reset).
 
 The order of the ADC and processing releases is not fixed, and nothing
 depends on it, because every crossing takes the resets of both its sides.
 
-Per-unit copies
-~~~~~~~~~~~~~~~
+Fabric resets
+~~~~~~~~~~~~~
 
-Every reset but ``proc_rst`` is a fabric net, and no single reset net drives
-a whole domain's registers. Each far unit takes a registered copy of its
-domain reset. The copies made from ``proc_rst``, ``eth_rst`` and ``rec_rst``
-assert with it, asynchronously, and release one cycle after it. The line
-core's three copies are made from ``rst_line`` in ``proc_clk`` and follow it
-by one more cycle on assertion and release. The three units reset synchronously, so the
-extra stage only moves their reset a cycle later.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Domain
-     - Made from
-     - Copies
-     - Reach
-     - Release after the domain reset (cycles)
-   * - processing
-     - ``proc_rst``, in ``sweepsar_top``
-     - ``dup_rst_cond`` (``rst_cond``)
-     - conditioning bank, common logic and output
-     - 1
-   * - processing
-     - ``proc_rst``, in ``sweepsar_top``
-     - ``g_rst_element`` (12)
-     - coefficient load and equalizer history of each element
-     - 1
-   * - processing
-     - ``proc_rst``, in ``sweepsar_top``
-     - ``g_rst_group`` (4)
-     - each balance group's pipeline
-     - 1
-   * - processing
-     - ``proc_rst``, in ``sweepsar_top``
-     - ``dup_rst_line`` (``rst_line``), ``dup_rst_weight``, ``dup_rst_router``
-     - line core, weighting, adder trees
-     - 1
-   * - processing
-     - ``rst_line``, in ``line_core``
-     - ``dup_rst_gate``, ``dup_rst_accum``, ``dup_rst_record``
-     - ``gate_sched``, ``accum_bank``, ``record_seq``
-     - 2
-   * - Ethernet
-     - ``eth_rst``, in ``sweepsar_top``
-     - ``dup_eth_rst_frontend``, ``_rec``, ``_snap``, ``_mac``, ``_control``, ``_flash``
-     - front end, recorder link, snapshot, MAC, control, flash controller
-     - 1
-   * - recorder
-     - ``rec_rst``, in ``rec_link``
-     - ``dup_rec_rst_fifo``, ``dup_rec_rst_framer``, ``dup_rec_rst_status``
-     - drain FIFO read side, framer, status
-     - 1
-
-The conditioning copies are made at the top level beside the other
-sample-path copies, so the whole bank leaves reset on the same cycle. The
-clock and reset unit uses ``eth_rst`` itself. The ``dup_`` prefix keeps the
-copies apart in synthesis (``flow/keep_copies.ys``).
+The domain resets ``proc_rst``, ``eth_rst`` and ``rec_rst`` reach every unit
+over their global networks, and no unit makes a copy of its own. The resets
+left on general routing each serve one unit: ``sclk_rst`` of each ADC domain
+(about 370 flops beside its bank), the receive FIFO's ``rx_rst`` and the
+synchronized resets inside the crossings, which reset one side of one
+crossing. ``scripts/reset_tree.py`` judges all of them in the routed design.
 
 Recorder start-up
 ~~~~~~~~~~~~~~~~~

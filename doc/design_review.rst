@@ -9,8 +9,8 @@ written. Rows U1 to U6 were found when the units were put together and run,
 rows U7 to U10 when the full device was placed and routed, row U11 while the
 ADC training was pipelined, rows U12 and U14 from the routed runs after it,
 row U13 by the bit-clock stop scene, row U15 while the Ethernet timing budget
-was worked through, and row U16 when the routed nets of run H were checked for
-routing. The fixes are in the specification unless the row says otherwise.
+was worked through, row U16 when the routed nets of run H were checked for
+routing, and row U17 from the router times and reset nets of run K. The fixes are in the specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -139,7 +139,7 @@ the plan against the routed shipping image, and their model tests are in
      - Recorder PLL fed through fabric
      - With the reference on the upper-right PLL input, the recorder PLL on the left side takes it through fabric and adds jitter to the 600 Mb/s link.
      - low
-     - Reference on the lower-left PLL input in bank 6 beside the recorder. The processing PLL, not the recorder's, now takes the reference over general routing, because every global network that the flow can route to a PLL input is in use (U16). It clocks only the fabric, where added jitter costs timing margin and not the eye of the link. The trigger budget counts the route at 1.0 to 5.0 ns (assumed) until it is read from a routed run.
+     - Reference on the lower-left PLL input in bank 6 beside the recorder. The processing PLL, not the recorder's, takes the reference over general routing. It clocks only the fabric, where added jitter costs timing margin and not the eye of the link. The trigger budget counts the route at 1.0 to 5.0 ns (assumed) until it is read from a routed run.
      - Budgets in Receive Image Specification, Recorder output timing and Trigger and reference inputs, which close with the recorder window, board skew, PLL jitter, duty cycle and reference route assumed. ``make pinplan`` in ``make ci`` checks the two lanes and ``rec_clk`` as true LVDS A/B pairs in bank 6 with free complement pads, and ``ref_clk`` on its PLL input pin (``test_plan_is_clean``, 7ff1a1f). Its failing cases are the flow tests ``test_lvds_output_on_cd_pair_fails``, ``test_complement_pad_in_use_fails`` and, for a clock pin off its function, ``test_clock_off_pclk_fails``. One bank-6 edge clock for the three ODDRX2F and the recorder PLL at the lower-left site were read by hand from the full-design pack log of 53e67c6. ``scripts/check_routed.py`` in ``make pnr`` fails if the reference net to the processing PLL has no routing. The results of runs J and K are in the run record *Full device, third round*.
    * - R9
      - Edge-clock dividers collide in the stock flow
@@ -253,7 +253,7 @@ the plan against the routed shipping image, and their model tests are in
      - The full design does not route at 61 % LUT and 75 % register use
      - Three full runs placed the design (51,188 logic cells, 63,001 registers, 111 EBR, 101 multipliers) but router1 and router2 were still far from a legal routing after more than an hour. The netlist holds nets with over 10,000 loads (``proc_rst``, the conditioning phase register).
      - high
-     - Multipliers use their own registers, the live conditioning set sits in the bank (one copy), accumulators use EBRs of 8,192 x 2 without read multiplexers, sample delays sit in LUT RAM, and resets rode global networks (only ``proc_rst`` does since U16): 47,978 registers. The design then routed with router1 in 932 s and 766 s (two netlists); proc_clk and eth_clk still miss their targets.
+     - Multipliers use their own registers, the live conditioning set sits in the bank (one copy), accumulators use EBRs of 8,192 x 2 without read multiplexers, sample delays sit in LUT RAM, and resets rode global networks (again since U17, for the three domain resets): 47,978 registers. The design then routed with router1 in 932 s and 766 s (two netlists); proc_clk and eth_clk still miss their targets.
      - Run record *First routed full device*. ``make pnr`` stops router1 after ``PNR_TIMEOUT`` and counts that seed as not clean, and ``scripts/check_routed.py`` in ``make pnr`` fails on a net left without routing. The results of runs J and K are in the run record *Full device, third round*.
    * - U7
      - Yosys folds deliberate register copies into one
@@ -313,8 +313,14 @@ the plan against the routed shipping image, and their model tests are in
      - Global buffers beyond eight left unrouted
      - nextpnr 0.11 routes at most eight global networks whose loads include pins other than flip-flop, LUT RAM and I/O logic clocks (a reset input, an EBR or multiplier clock, a PLL input) and skips any further buffer without a message, and the router then leaves its net alone. Run H (ba7141d) has twelve buffered nets. On seed 4 ``proc_rst`` (6,826 loads), ``rst_cond`` (2,792), ``rst_line`` (2,432) and ``u_clocks.ref_global`` (the reference to the processing PLL, 2 loads) have no routing at all. The timing report counts them at zero and the routed design gives the processing PLL no input, although nextpnr exits without error and reports every clock met, so run H does not stand as a closure result.
      - high
-     - Eight global networks in all. ``proc_clk``, ``eth_clk`` and ``rec_sclk`` (EBR and multiplier clocks) and ``proc_rst`` are the four with loads other than clocks, and ``eth_rxc`` and the three ``adc_sclk`` reach only flip-flop, LUT RAM and I/O logic clocks. The reference reaches the processing PLL over general routing, without a DCCA. ``rst_cond`` and ``rst_line`` are fabric nets from registered copies. The conditioning bank takes a copy per element and per balance group made at the top level, the line core gives each of its three units a copy one cycle behind its port, and every Ethernet-domain unit takes its own registered copy of ``eth_rst``. The cap on global networks stands for the field upgrade (Receive Image Specification, Clocks).
-     - ``scripts/check_routed.py`` in ``make pnr`` fails on any driven net with loads and no routing. Its failing cases are the flow tests ``test_unrouted_global_fails``, and ``test_routed_check_needs_a_routed_result`` for a result without routing (7ff1a1f), and run H seed 4 fails it with exit 1 on the four nets above. ``scripts/reset_tree.py`` in ``make pnr`` checks the routed delay of every fabric reset net of 32 or more flops (``test_reset_tree_long_recorder_reset_fails``, 7ff1a1f), and ``scripts/release_summary.py`` fails a seed whose log leaves a global net unrouted (``test_summary_unrouted_global_fails``, 7ff1a1f). The results of runs J and K are in the run record *Full device, third round*.
+     - Ten global networks, each from a DCCA in the RTL: ``proc_clk``, ``eth_clk``, ``rec_sclk`` (EBR and multiplier clocks) and the domain resets ``proc_rst``, ``eth_rst`` and ``rec_rst`` have loads other than clocks, and ``eth_rxc`` and the three ``adc_sclk`` reach only flip-flop, LUT RAM and I/O logic clocks. ``scripts/order_globals.py`` renames the buffers in the synthesized netlist so that nextpnr meets the six with other loads first, and they take networks 0 to 5. It fails on more than eight such buffers and on a clock net without a buffer. The reference reaches the processing PLL over general routing, without a DCCA. Run K's registered per-unit reset copies on general routing are gone (row U17). The cap of eight networks with other loads stands for the field upgrade, which can add two (Receive Image Specification, Clocks).
+     - ``scripts/check_routed.py`` in ``make pnr`` fails on any driven net with loads and no routing. Its failing cases are the flow tests ``test_unrouted_global_fails``, and ``test_routed_check_needs_a_routed_result`` for a result without routing (7ff1a1f), and run H seed 4 fails it with exit 1 on the four nets above. ``test_global_order_routes_every_buffer`` routes ``tests/cases/global_order`` (seven clock and eight reset buffers) after the renaming with every net routed, and ``test_global_order_without_renaming_leaves_resets_unrouted`` shows seven resets unrouted without it. ``test_order_globals_nine_fabric_buffers_fail`` and ``test_order_globals_unbuffered_clock_fails`` are the renaming's own failing cases. ``scripts/reset_tree.py`` in ``make pnr`` checks the routed delay of every reset net of 32 or more flops (``test_reset_tree_long_recorder_reset_fails``, ``test_reset_tree_long_global_reset_fails``), and ``scripts/release_summary.py`` fails a seed whose log leaves a global net unrouted (``test_summary_unrouted_global_fails``). The results of runs J and K are in the run record *Full device, third round*.
+   * - U17
+     - Fabric domain resets stall the router and miss their bound
+     - Run K (8ff77cb) kept ``proc_rst`` on the only free network and drove every other domain reset from registered copies over general routing, about 8,000 reset-pin arcs more than run H routed. Router1 took 8,191 s on the committed slot seed, three of the eight seeds were still routing after about 10,600 s (1,466 to 111,233 arcs left), and three finished seeds met every clock but failed the reset-net bound (the control hub's ``eth_rst`` copy at 5.18 ns against 5.00, the framer's recorder copy at 4.64 against 4.00, ADC C ``sclk_rst`` at 6.36 against 6.14, the flash controller's copy with 1,173 loads).
+     - high
+     - ``eth_rst`` and ``rec_rst`` join ``proc_rst`` on global networks, the clocks take networks 8 and up (row U16), and every registered per-unit copy of a domain reset is removed, so each unit of a domain leaves reset on the same edge. The ADC domain resets and the resets inside the crossings stay on general routing, each serving one unit.
+     - ``scripts/reset_tree.py`` and ``scripts/check_routed.py`` in ``make pnr`` on four seeds of each image (``make seeds-all``), and ``make sim``, ``make unit`` and the reset scenes (``reset_proc``, ``reset_eth``, ``reset_rec``, ``reset_adc_*``) on the new reset tree. The routed results are in the run record *Full device, fourth round*.
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.

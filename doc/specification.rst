@@ -274,7 +274,7 @@ would need a VCO at a common multiple of the two, and the least one is 900 MHz,
 so the recorder has its own PLL. The reference enters on the lower-left PLL
 input pair in bank 6, beside the recorder, because the 600 Mb/s link is the
 output most sensitive to jitter. The processing PLL takes the reference over
-general routing, because no global network is left for it (below). The
+general routing. The
 Ethernet PLL runs from its own oscillator, so ``eth_clk`` survives a reference
 loss. One PLL is spare.
 
@@ -283,39 +283,55 @@ loss. One PLL is spare.
 board and the converters, so every path between them is treated as a crossing.
 ``rec_sclk`` is locked to the reference too and is also crossed as unrelated.
 
-The design uses eight global networks. The RTL instantiates one DCCA, for
-``proc_rst``, and nextpnr promotes the seven clocks below. Four of the eight
-carry loads other than flip-flop, LUT RAM and I/O logic clocks.
+The design uses ten global networks, one for each clock and for each of the
+three domain resets that reach more than one unit. The RTL instantiates a DCCA
+for every one of them, so nextpnr adds no buffer of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Global network
+     - Buffer
      - Loads other than flip-flop, LUT RAM and I/O logic clocks
    * - ``proc_clk``
+     - ``u_clocks.u_proc_clk_global``
      - EBR and multiplier clocks
    * - ``eth_clk``
+     - ``u_clocks.u_eth_clk_global``
      - EBR clocks
    * - ``rec_sclk``
+     - ``u_rec.u_rec_sclk_global``
      - drain FIFO EBR read clocks
    * - ``proc_rst``
+     - ``u_clocks.u_proc_rst_global``
      - reset inputs of the processing domain
+   * - ``eth_rst``
+     - ``u_clocks.u_eth_rst_global``
+     - reset inputs of the Ethernet domain
+   * - ``rec_rst``
+     - ``u_rec.u_rec_rst_global``
+     - reset inputs of the recorder domain
    * - ``adc_sclk`` A, B, C
+     - ``u_frontend.g_chip[c].u_capture.u_sclk_global``
      - none
    * - ``eth_rxc``
+     - ``u_eth_rxc_global``
      - none
 
 The flow (nextpnr 0.11) puts a global network with such loads (a reset input,
 an EBR or multiplier clock, a PLL input) only on networks 0 to 7 of the 16,
-and a clock-only network takes the lowest free number as well. A buffer that
-finds none of the eight free is passed over without a message, and the router
-then leaves its net with no routing at all. The design is therefore capped at
-eight global networks with loads other than clocks, and it keeps to eight in
-all, so that the order in which nextpnr meets the buffers cannot push one out.
-The field upgrade must live with this cap. A clock or reset that it puts on a
-global network must take the place of one of the eight. ``make pnr`` runs
+and a clock-only network takes the lowest free number of all 16. nextpnr
+meets the buffers in the reverse of the order in which it read them, and it
+reads cells in name order. A buffer that finds none of the eight free is
+passed over without a message, and the router then leaves its net with no
+routing at all. ``scripts/order_globals.py`` therefore renames the DCCA cells
+of the synthesized netlist (``!global.clock.`` before ``!global.fabric.``),
+so that the six buffers with other loads are met first and take networks 0 to
+5, and the four clock-only buffers take 6 to 9. It fails when more than eight
+buffers have such loads, or when a net with five or more clock loads has no
+buffer, because nextpnr would add one and meet it first. ``make pnr`` runs
 ``scripts/check_routed.py``, which fails on any driven net that has loads and
-no routing.
+no routing. The field upgrade can add two buffers with such loads.
 
 Rates
 -----
@@ -927,8 +943,7 @@ Trigger and reference inputs
 LVDS with the 100 ohm termination. It feeds the recorder PLL directly, which
 nextpnr places beside it (``EHXPLL_LL``). The processing PLL (``EHXPLL_UR``
 in run H, seed 4) and the divider flop of the reference monitor take it over
-general routing, across the die, because every global network that the flow
-can route to a PLL input is in use (Clocks). Both PLLs feed back internally,
+general routing, across the die. Both PLLs feed back internally,
 so neither removes the delay of its input path or of its output clock tree.
 
 .. list-table::
@@ -1534,34 +1549,23 @@ once, so every IDDRX2F or ODDRX2F starts on the same edge-clock cycle as its
 divider. An ADC domain leaves reset only after its divided clock has toggled
 for 2 us, and a bit clock that is still missing then restarts the sequence.
 
-``proc_rst`` is the only reset on a global network. It has the most loads of
-any reset and reaches across the die, and the global networks that the flow
-can route to reset inputs are otherwise taken by clocks (Clocks). Every other
-reset is a fabric net, so a domain's synchronized reset drives its units
-through registered copies where the units lie apart:
+``proc_rst``, ``eth_rst`` and the recorder reset ``rec_rst`` reach their
+domains over global networks (Clocks), and every unit of a domain takes the
+buffered net itself. Each asserts at once and releases on an edge of its
+clock, a global-network delay after its synchronizer, at every register of the
+domain, so the units of a domain leave reset on the same cycle. The three ADC
+domain resets (``sclk_rst``, about 370 flops each), the reset synchronizers
+inside the crossings and the receive FIFO's ``eth_rxc`` reset stay on general
+routing, because each of them serves one unit and not a whole domain.
 
-* Processing domain. The top level registers one copy of ``proc_rst`` each
-  for the line core (``rst_line``), weighting and routing, and for the
-  conditioning bank one common copy (``rst_cond``), one per element
-  (``g_rst_element``) and one per balance group (``g_rst_group``). These
-  copies assert with ``proc_rst`` and all release one cycle after it.
-* Line core. The line core registers ``rst_line`` once more for each of
-  ``gate_sched``, ``accum_bank`` and ``record_seq``, so their resets assert a
-  cycle after ``proc_rst`` and release two cycles after it. All three reset
-  synchronously, so this only moves their reset one cycle later.
-* Ethernet domain. The front end, recorder link, snapshot, MAC, control and
-  flash controller each take their own registered copy of ``eth_rst``
-  (``dup_eth_rst_*``), which asserts with it and releases one cycle after it.
-  The clock and reset unit uses ``eth_rst`` itself.
-* Recorder domain. The drain FIFO read side, framer and status each take a
-  registered copy of the recorder reset, asserted with it and released one
-  cycle after it.
-
-Within a domain the copies release on the same cycle, except the line core's
-three, which release a cycle later. Every reset net of 32 or more flops must
-leave, after 1.0 ns for clock-to-output and reset setup (assumed), a quarter
-of its clock period unused in the routed design, as unit timing asks of data
-paths. ``scripts/reset_tree.py`` reads this from the routed report.
+Every reset net of 32 or more flops must leave, after 1.0 ns for
+clock-to-output and reset setup (assumed), a quarter of its clock period unused
+in the routed design, as unit timing asks of data paths.
+``scripts/reset_tree.py`` reads this from the routed report. For a net on a
+global network the figure is the global route to its farthest load, plus the
+route from the synchronizer into the buffer where the report times it.
+nextpnr 0.11 does not list the buffer input in its report, so that route (one
+fabric net from a flop to the buffer) is not timed.
 
 .. list-table::
    :header-rows: 1

@@ -22,6 +22,16 @@ module CLKDIVF #(
   assign CDIVX = CLKI;
 endmodule
 
+// The global buffer passes the clock through; out of context the unit's
+// clocks are routed like the rest of its nets.
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+  assign CLKO = CLKI;
+endmodule
+
 module DELAYF #(
   parameter DEL_MODE  = "USER_DEFINED",
   parameter DEL_VALUE = 0

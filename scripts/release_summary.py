@@ -16,15 +16,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Targets of the Receive Image Specification, Clocks. The report's constraint
 # must match the target, so a target eased in the LPF or a PLL setting is caught.
 CLOCKS = [
-    ("proc_clk", "$glbnet$proc_clk", 90.0),
-    ("eth_clk", "$glbnet$eth_clk", 125.0),
-    ("rec_sclk", "$glbnet$rec_sclk", 150.0),
-    ("adc_sclk A", "$glbnet$u_frontend.g_chip[0].u_capture.sclk", 105.0),
-    ("adc_sclk B", "$glbnet$u_frontend.g_chip[1].u_capture.sclk", 105.0),
-    ("adc_sclk C", "$glbnet$u_frontend.g_chip[2].u_capture.sclk", 105.0),
-    ("eth_rxc", "$glbnet$eth_rxc$TRELLIS_IO_IN", 125.0),
+    ("proc_clk", "proc_clk", 90.0),
+    ("eth_clk", "eth_clk", 125.0),
+    ("rec_sclk", "rec_sclk", 150.0),
+    ("adc_sclk A", "u_frontend.g_chip[0].u_capture.sclk", 105.0),
+    ("adc_sclk B", "u_frontend.g_chip[1].u_capture.sclk", 105.0),
+    ("adc_sclk C", "u_frontend.g_chip[2].u_capture.sclk", 105.0),
+    ("eth_rxc", "eth_rxc_global", 125.0),
     ("ref_phase_clk", "ref_phase_clk", 30.0),
-    ("ref_clk (monitor)", "u_clocks.ref_global", 30.0),
+    ("ref_clk (monitor)", "ref_clk$TRELLIS_IO_IN", 30.0),
 ]
 TARGET_TOLERANCE = 0.1                   # MHz; nextpnr derives 105.02 from the 210 MHz pin
 

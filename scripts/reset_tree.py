@@ -9,8 +9,9 @@ net (the RTL names each one with "rst") that reaches the reset input (LSR) of
 set and reset logic carry other names and are timed as data. A reset release is a path of its clock like
 any other, so its routed delay must leave the margin that unit timing asks
 for: the net delay plus an allowance for clock-to-output and reset setup must
-fit in three quarters of the clock period. Nets on the global networks
-(driven by a DCCA) are listed but not judged. Exits 1 when a net exceeds its
+fit in three quarters of the clock period. A net on a global network (driven
+by a DCCA) is judged on the route into its buffer, where the report times it,
+plus the global route to its farthest load. Exits 1 when a net exceeds its
 bound, and 2 when the report, its net timings or a clock period is missing.
 """
 
@@ -48,10 +49,21 @@ def clock_of(event):
     return None
 
 
+def buffer_inputs(nets):
+    """Map each global buffer (DCCA) to the routed delay of the net into its CLKI."""
+    inputs = {}
+    for net in nets:
+        for endpoint in net.get("endpoints", []):
+            if endpoint.get("port") == "CLKI":
+                inputs[endpoint["cell"]] = (net["net"], max(endpoint["delay"]))
+    return inputs
+
+
 def reset_nets(report):
     nets = report.get("detailed_net_timings")
     if nets is None:
         raise ValueError("report has no detailed_net_timings (run without --detailed-timing-report)")
+    inputs = buffer_inputs(nets)
     rows = []
     for net in nets:
         if "rst" not in net["net"].split(".")[-1]:
@@ -69,8 +81,16 @@ def reset_nets(report):
             by_clock.setdefault(clock, []).append(max(endpoint["delay"]))
         driver = net.get("driver", "")
         is_global = driver.endswith("_global") or "DCCA" in driver
+        # A net on a global network starts at its buffer; the route from the
+        # synchronizer to the buffer comes first and counts with it when the
+        # report times it. nextpnr 0.11 does not list the buffer input as an
+        # endpoint, so that route is then named as not timed.
+        feed = None
+        if is_global and driver in inputs:
+            feed = inputs[driver][1]
         for clock, delays in by_clock.items():
-            rows.append((clock, net["net"], len(delays), max(delays), is_global))
+            rows.append((clock, net["net"], len(delays), (feed or 0.0) + max(delays),
+                         "fabric" if not is_global else "global" if feed is not None else "global*"))
     return rows
 
 
@@ -90,17 +110,18 @@ def main(argv):
         return 2
 
     failed = 0
-    for clock, net, loads, delay, is_global in sorted(rows, key=lambda r: (r[0], -r[3])):
+    for clock, net, loads, delay, kind in sorted(rows, key=lambda r: (r[0], -r[3])):
         bound = SHARE * PERIODS_NS[clock] - ALLOWANCE_NS
-        if is_global:
-            verdict = "global"
-        elif delay <= bound:
+        if delay <= bound:
             verdict = "meets"
         else:
             verdict = "EXCEEDS"
             failed += 1
-        print("%-9s %5d loads  %5.2f ns  bound %4.2f  %-7s %s" % (clock, loads, delay, bound, verdict, net))
+        print("%-9s %5d loads  %5.2f ns  bound %4.2f  %-7s %-6s %s" % (clock, loads, delay, bound, verdict, kind, net))
     print("reset nets: %d listed, %d over their bound" % (len(rows), failed))
+    if any(row[4] == "global*" for row in rows):
+        print("global*: the report does not time the route from the synchronizer into the buffer; "
+              "the figure is the global route alone")
     return 1 if failed else 0
 
 

@@ -21,6 +21,7 @@ module clock_reset (
 
   logic eth_pll_lock, proc_pll_lock, rec_pll_lock;
   logic proc_feedback, rec_feedback, eth_feedback;
+  logic proc_clk_pll, eth_clk_pll, eth_rst_src, proc_rst_src;
   logic [3:0] proc_unused;
   logic [4:0] rec_unused, eth_unused;
 
@@ -45,7 +46,7 @@ module clock_reset (
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b1), .ENCLKOS3(1'b0),
-    .CLKOP(proc_clk), .CLKOS(proc_unused[0]), .CLKOS2(ref_phase_clk), .CLKOS3(proc_unused[1]),
+    .CLKOP(proc_clk_pll), .CLKOS(proc_unused[0]), .CLKOS2(ref_phase_clk), .CLKOS3(proc_unused[1]),
     .LOCK(proc_pll_lock), .INTLOCK(proc_unused[2]), .REFCLK(proc_unused[3])
   );
 
@@ -71,12 +72,24 @@ module clock_reset (
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(eth_clk), .CLKOS(eth_unused[0]), .CLKOS2(eth_unused[1]), .CLKOS3(eth_unused[2]),
+    .CLKOP(eth_clk_pll), .CLKOS(eth_unused[0]), .CLKOS2(eth_unused[1]), .CLKOS3(eth_unused[2]),
     .LOCK(eth_pll_lock), .INTLOCK(eth_unused[3]), .REFCLK(eth_unused[4])
   );
 
+  // GLOBAL NETWORKS
+  // Every clock and every domain-wide reset reaches its loads over a global
+  // network from a buffer named here, never over general routing. The flow
+  // (Receive Image Specification, Clocks and resets) gives the buffers whose
+  // loads include memory, multiplier or reset pins the eight networks that
+  // reach those pins, and the clock-only buffers the other eight.
+  DCCA u_proc_clk_global (.CLKI(proc_clk_pll), .CE(1'b1), .CLKO(proc_clk));
+  DCCA u_eth_clk_global  (.CLKI(eth_clk_pll),  .CE(1'b1), .CLKO(eth_clk));
+
   // ETHERNET RESET
-  cdc_reset u_eth_rst (.clk(eth_clk), .rst_in(!eth_pll_lock), .rst_out(eth_rst));
+  // Asserts at once and releases on an eth_clk edge, a global-network delay
+  // later, at every register of the domain.
+  cdc_reset u_eth_rst (.clk(eth_clk), .rst_in(!eth_pll_lock), .rst_out(eth_rst_src));
+  DCCA u_eth_rst_global (.CLKI(eth_rst_src), .CE(1'b1), .CLKO(eth_rst));
 
   // LOCK STATUS
   cdc_bit u_eth_lock  (.clk(eth_clk), .rst(eth_rst), .d(eth_pll_lock),  .q(eth_locked));
@@ -92,18 +105,10 @@ module clock_reset (
   initial ref_divider = 1'b0;
   always_ff @(posedge ref_global) ref_divider <= !ref_divider;
 
-  // The monitor sits by the reference pin, away from the reset synchronizer,
-  // so it takes its own registered copy of the reset.
-  logic dup_eth_rst_monitor;
+  cdc_bit #(.STAGES(3)) u_ref_sync (.clk(eth_clk), .rst(eth_rst), .d(ref_divider), .q(ref_toggle));
 
   always_ff @(posedge eth_clk or posedge eth_rst)
-    if (eth_rst) dup_eth_rst_monitor <= 1'b1;
-    else         dup_eth_rst_monitor <= 1'b0;
-
-  cdc_bit #(.STAGES(3)) u_ref_sync (.clk(eth_clk), .rst(dup_eth_rst_monitor), .d(ref_divider), .q(ref_toggle));
-
-  always_ff @(posedge eth_clk or posedge dup_eth_rst_monitor)
-    if (dup_eth_rst_monitor) begin
+    if (eth_rst) begin
       ref_last       <= 1'b0;
       ref_quiet      <= 8'(REF_TIMEOUT);
       ref_present    <= 1'b0;
@@ -142,15 +147,10 @@ module clock_reset (
 
   for (genvar d = 0; d < 5; d++) begin : g_hold
     logic [SETTLE_W-1:0] settle;
-    logic                dup_eth_rst_hold;  // the holds sit by the domains they release
     logic                held;
 
     always_ff @(posedge eth_clk or posedge eth_rst)
-      if (eth_rst) dup_eth_rst_hold <= 1'b1;
-      else         dup_eth_rst_hold <= 1'b0;
-
-    always_ff @(posedge eth_clk or posedge dup_eth_rst_hold)
-      if (dup_eth_rst_hold) begin
+      if (eth_rst) begin
         settle  <= '0;
         held    <= 1'b1;
       end else if (hold_cond[d]) begin
@@ -168,7 +168,8 @@ module clock_reset (
   // RESET REQUESTS
   // The raw lock is ORed in so that a lock loss resets the domain at once,
   // before its clock is gone.
-  cdc_reset u_proc_rst (.clk(proc_clk), .rst_in(hold[PROC] || !proc_pll_lock), .rst_out(proc_rst));
+  cdc_reset u_proc_rst (.clk(proc_clk), .rst_in(hold[PROC] || !proc_pll_lock), .rst_out(proc_rst_src));
+  DCCA u_proc_rst_global (.CLKI(proc_rst_src), .CE(1'b1), .CLKO(proc_rst));
 
   assign rec_rst_req = hold[REC] || !rec_pll_lock;
   assign adc_rst_req = hold[ADC+2:ADC];

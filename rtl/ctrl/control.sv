@@ -39,22 +39,9 @@ module control import sar_pkg::*; (
   logic [1:0] page_in_use_eth;
   logic       proc_page_eth;
 
-  // ETHERNET RESET COPIES
-  // The hub, the copy engine, the crossings and the page synchronizers lie
-  // apart, so each takes its own registered copy of the unit's reset. All
-  // release one cycle after it.
-  logic dup_eth_rst_sync, dup_eth_rst_hub, dup_eth_rst_copy, dup_eth_rst_fifo,
-        dup_eth_rst_status, dup_eth_rst_sequence;
-
-  always_ff @(posedge eth_clk or posedge eth_rst)
-    if (eth_rst) {dup_eth_rst_sync, dup_eth_rst_hub, dup_eth_rst_copy, dup_eth_rst_fifo,
-                  dup_eth_rst_status, dup_eth_rst_sequence} <= '1;
-    else         {dup_eth_rst_sync, dup_eth_rst_hub, dup_eth_rst_copy, dup_eth_rst_fifo,
-                  dup_eth_rst_status, dup_eth_rst_sequence} <= '0;
-
-  cdc_bit u_in_use0 (.clk(eth_clk), .rst(dup_eth_rst_sync), .d(page_in_use[0]), .q(page_in_use_eth[0]));
-  cdc_bit u_in_use1 (.clk(eth_clk), .rst(dup_eth_rst_sync), .d(page_in_use[1]), .q(page_in_use_eth[1]));
-  cdc_bit u_page    (.clk(eth_clk), .rst(dup_eth_rst_sync), .d(current_page),   .q(proc_page_eth));
+  cdc_bit u_in_use0 (.clk(eth_clk), .rst(eth_rst), .d(page_in_use[0]), .q(page_in_use_eth[0]));
+  cdc_bit u_in_use1 (.clk(eth_clk), .rst(eth_rst), .d(page_in_use[1]), .q(page_in_use_eth[1]));
+  cdc_bit u_page    (.clk(eth_clk), .rst(eth_rst), .d(current_page),   .q(proc_page_eth));
 
   // REGISTER HUB
   logic        trig_enable_eth;
@@ -74,7 +61,7 @@ module control import sar_pkg::*; (
                         2'd0, rec_running, proc_running, rec_locked, proc_locked, ref_present, eth_locked};
 
   reg_hub u_hub (
-    .clk(eth_clk), .rst(dup_eth_rst_hub),
+    .clk(eth_clk), .rst(eth_rst),
     .eth_req, .eth_rsp, .aux_req, .aux_rsp,
     .fe_req, .fe_rsp, .flash_req, .flash_rsp,
     .snap_rd_en, .snap_rd_elem, .snap_rd_addr, .snap_rd_data,
@@ -99,7 +86,7 @@ module control import sar_pkg::*; (
   logic [4:0]  fifo_wr_level;
 
   config_copy u_copy (
-    .clk(eth_clk), .rst(dup_eth_rst_copy),
+    .clk(eth_clk), .rst(eth_rst),
     .store_we, .store_addr, .store_wdata, .store_rdata, .store_ready,
     .commit_request, .cond_request,
     .proc_page(proc_page_eth), .cur_page, .commit_pending, .cond_hold, .copy_busy,
@@ -117,7 +104,7 @@ module control import sar_pkg::*; (
   logic [4:0]  fifo_unused_level;
 
   cdc_fifo #(.W(42), .DEPTH_LOG2(4)) u_fifo (
-    .wr_clk(eth_clk), .wr_rst(dup_eth_rst_fifo), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
+    .wr_clk(eth_clk), .wr_rst(eth_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
     .wr_full(fifo_unused_full), .wr_ready(fifo_wr_ready), .wr_level(fifo_wr_level),
     .rd_clk(proc_clk), .rd_rst(proc_rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
     .rd_empty(fifo_rd_empty), .rd_ready(fifo_unused_ready), .rd_level(fifo_unused_level)
@@ -135,7 +122,7 @@ module control import sar_pkg::*; (
 
   // PROCESSING STATUS REGISTERS
   status_crossing u_status (
-    .eth_clk, .eth_rst(dup_eth_rst_status), .proc_clk, .proc_rst,
+    .eth_clk, .eth_rst, .proc_clk, .proc_rst,
     .req(pstat_req), .req_index(pstat_index), .done(pstat_done), .done_status(pstat_status),
     .done_data(pstat_data), .ready(pstat_ready),
     .sample_time, .lines_sent, .gaps_sent, .pulse_count, .buffer_states,
@@ -144,7 +131,7 @@ module control import sar_pkg::*; (
 
   // SEQUENCE KEEPER
   sequence_keeper u_sequence (
-    .clk(eth_clk), .rst(dup_eth_rst_sequence),
+    .clk(eth_clk), .rst(eth_rst),
     .prf_trigger, .running(proc_running), .rec_idle, .ref_lost_event, .recorded_count,
     .trig_count,
     .token_valid, .token_next_seq, .token_recorded, .token_reason, .token_taken

@@ -1,8 +1,8 @@
 // DC removal, I/Q balance and six-tap complex equalizer for the twelve elements.
 module cond_bank import sar_pkg::*; (
   input  logic       clk, rst,
-  input  logic [ELEMENTS-1:0]   rst_element,  // registered copies of rst, one per element
-  input  logic [ELEMENTS/3-1:0] rst_group,    // and one per balance group
+  input  logic [ELEMENTS-1:0]   rst_element,  // rst for each element; the top level
+  input  logic [ELEMENTS/3-1:0] rst_group,    // ties both to its global reset
   input  logic [1:0] sample_phase,
   input  raw_beat_t  raw,
   input  cond_coef_t stage [ELEMENTS],     // staging copy of the coefficients

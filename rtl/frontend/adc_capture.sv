@@ -35,7 +35,7 @@ module adc_capture #(
 );
   localparam logic [13:0] FRAME_WORD = 14'b11111110000000;
 
-  logic eclk, sclk;
+  logic eclk, sclk_div, sclk;
   logic eclk_stop, div_rst, domain_rst, sclk_rst;
   logic sclk_alive;
 
@@ -46,7 +46,11 @@ module adc_capture #(
   );
 
   ECLKSYNCB u_eclk (.ECLKI(dco), .STOP(eclk_stop), .ECLKO(eclk));
-  CLKDIVF #(.DIV("2.0")) u_div (.CLKI(eclk), .RST(div_rst), .ALIGNWD(1'b0), .CDIVX(sclk));
+  CLKDIVF #(.DIV("2.0")) u_div (.CLKI(eclk), .RST(div_rst), .ALIGNWD(1'b0), .CDIVX(sclk_div));
+
+  // The divided clock reaches the IDDRX2F and the capture logic over a global
+  // network.
+  DCCA u_sclk_global (.CLKI(sclk_div), .CE(1'b1), .CLKO(sclk));
 
   always_ff @(posedge sclk or posedge div_rst)
     if (div_rst) sclk_alive <= 1'b0;

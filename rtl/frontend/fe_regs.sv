@@ -160,25 +160,29 @@ module fe_chip_read (
   localparam logic [5:0] OFF_STATUS = 6'h04;
   localparam logic [5:0] OFF_SPI    = 6'h30;
 
-  logic [3:0] lane_index;
-  logic       is_lane;
-  logic [5:0] dup_offset;                  // one copy beside each chip
-
-  always_ff @(posedge clk) dup_offset <= offset;
-
-  assign lane_index = 4'(dup_offset[5:2] - 4'd2);
-  assign is_lane    = dup_offset[1:0] == 2'd0 && dup_offset >= 6'h08 && dup_offset <= 6'h28;
+  // The offset arrives from across the die, so it is decoded on the way into
+  // registers beside the chip, and the word is an AND-OR of one-hot selects.
+  logic       dup_sel_ctrl, dup_sel_status, dup_sel_spi;
+  logic [8:0] dup_sel_lane;
 
   always_ff @(posedge clk) begin
-    hit <= 1'b1;
-    case (dup_offset)
-      OFF_CTRL:   word <= {30'd0, auto_train, 1'b0};
-      OFF_STATUS: word <= {20'd0, bit_slip, 6'd0, frame_lock, train_done};
-      OFF_SPI:    word <= '0;
-      default: begin
-        word <= {25'd0, lane_delay[lane_index]};
-        hit  <= is_lane;
-      end
-    endcase
+    dup_sel_ctrl   <= offset == OFF_CTRL;
+    dup_sel_status <= offset == OFF_STATUS;
+    dup_sel_spi    <= offset == OFF_SPI;
+    for (int l = 0; l < 9; l++) dup_sel_lane[l] <= offset == 6'(8 + 4 * l);
+  end
+
+  logic [31:0] selected;
+
+  always_comb begin
+    selected = ({32{dup_sel_ctrl}} & {30'd0, auto_train, 1'b0})
+             | ({32{dup_sel_status}} & {20'd0, bit_slip, 6'd0, frame_lock, train_done});
+    for (int l = 0; l < 9; l++)
+      selected = selected | ({32{dup_sel_lane[l]}} & {25'd0, lane_delay[l]});
+  end
+
+  always_ff @(posedge clk) begin
+    word <= selected;
+    hit  <= dup_sel_ctrl || dup_sel_status || dup_sel_spi || |dup_sel_lane;
   end
 endmodule

@@ -41,19 +41,8 @@ module line_core import sar_pkg::*; import gate_pkg::*; (
   logic [ADDR_W-1:0]         drain_addr;
   iq18_t                     drain_word;
 
-  // RESET COPIES
-  // Each of the three units takes its own registered copy, one cycle behind
-  // the port, so no single reset net spans them.
-  logic dup_rst_gate, dup_rst_accum, dup_rst_record;
-
-  always_ff @(posedge clk) begin
-    dup_rst_gate   <= rst;
-    dup_rst_accum  <= rst;
-    dup_rst_record <= rst;
-  end
-
   gate_sched gate_sched (
-    .clk, .rst(dup_rst_gate), .sample_phase, .sample_time, .cond_in, .trig, .trig_enable, .page_cfg,
+    .clk, .rst, .sample_phase, .sample_time, .cond_in, .trig, .trig_enable, .page_cfg,
     .resume, .resume_next_seq, .commit, .commit_page, .cond_changed,
     .meas_start, .meas_done, .meas_slip,
     .cond_out, .gate, .line_event, .line_ack,
@@ -63,13 +52,13 @@ module line_core import sar_pkg::*; import gate_pkg::*; (
   );
 
   accum_bank accum_bank (
-    .clk, .rst(dup_rst_accum), .routed,
+    .clk, .rst, .routed,
     .drain_en, .drain_buffer, .drain_addr, .drain_last, .drain_word,
     .cleared, .sat_count, .idle
   );
 
   record_seq record_seq (
-    .clk, .rst(dup_rst_record), .line_event, .line_ack,
+    .clk, .rst, .line_event, .line_ack,
     .accum_idle(idle), .sat_count,
     .accum_drain_en(drain_en), .accum_drain_buffer(drain_buffer),
     .accum_drain_addr(drain_addr), .accum_drain_last(drain_last), .accum_word(drain_word),

@@ -41,26 +41,21 @@ module rec_link import sar_pkg::*; #(
     end
 
   // CLOCKS
-  logic rec_eclk, rec_rst;
+  // The divided clock and the domain reset each reach their loads over a
+  // global network from the buffers below. The reset asserts at once and
+  // releases on a rec_sclk edge at every register of the domain.
+  logic rec_eclk, rec_sclk_div, rec_rst_src, rec_rst;
 
   ECLKSYNCB u_eclk_sync (.ECLKI(rec_eclk_pll), .STOP(eclk_stop), .ECLKO(rec_eclk));
 
   CLKDIVF #(.DIV("2.0")) u_eclk_div (
-    .CLKI(rec_eclk), .RST(div_rst), .ALIGNWD(1'b0), .CDIVX(rec_sclk)
+    .CLKI(rec_eclk), .RST(div_rst), .ALIGNWD(1'b0), .CDIVX(rec_sclk_div)
   );
 
-  cdc_reset u_rec_rst (.clk(rec_sclk), .rst_in(!rec_ready), .rst_out(rec_rst));
+  DCCA u_rec_sclk_global (.CLKI(rec_sclk_div), .CE(1'b1), .CLKO(rec_sclk));
 
-  // RECORDER RESET COPIES
-  // The FIFO read side, the framer and the status each take a registered copy
-  // of the recorder reset, so that no single net reaches from the output pins
-  // to the count that the Ethernet side reads. All copies release on the same
-  // cycle.
-  logic dup_rec_rst_fifo, dup_rec_rst_framer, dup_rec_rst_status;
-
-  always_ff @(posedge rec_sclk or posedge rec_rst)
-    if (rec_rst) {dup_rec_rst_fifo, dup_rec_rst_framer, dup_rec_rst_status} <= '1;
-    else         {dup_rec_rst_fifo, dup_rec_rst_framer, dup_rec_rst_status} <= '0;
+  cdc_reset u_rec_rst (.clk(rec_sclk), .rst_in(!rec_ready), .rst_out(rec_rst_src));
+  DCCA u_rec_rst_global (.CLKI(rec_rst_src), .CE(1'b1), .CLKO(rec_rst));
 
   // DRAIN FIFO
   // The sequencer drains one word per sample (30 M words/s) and the link
@@ -76,7 +71,7 @@ module rec_link import sar_pkg::*; #(
     .wr_clk(proc_clk), .wr_rst(proc_rst),
     .wr_en(drain_valid), .wr_data({drain.sop, drain.eop, drain.data}), .wr_last(drain.eop),
     .wr_full(full),
-    .rd_clk(rec_sclk), .rd_rst(dup_rec_rst_fifo),
+    .rd_clk(rec_sclk), .rd_rst(rec_rst),
     .rd_en(pop), .rd_data(head), .rd_empty(empty), .rd_level(level),
     .rd_last_pending(last_pending)
   );
@@ -89,7 +84,7 @@ module rec_link import sar_pkg::*; #(
   logic [31:0]     publish_count;
 
   rec_framer #(.PREFILL(PREFILL), .LEVEL_W(DEPTH_LOG2 + 1)) u_framer (
-    .clk(rec_sclk), .rst(dup_rec_rst_framer),
+    .clk(rec_sclk), .rst(rec_rst),
     .head(head), .empty(empty), .level(level), .last_pending(last_pending), .pop(pop),
     .lane_bits(lane_bits),
     .publish(publish), .publish_count(publish_count), .idle(framer_idle)
@@ -143,8 +138,8 @@ module rec_link import sar_pkg::*; #(
   // STATUS
   logic running, idle, running_eth, idle_eth;
 
-  always_ff @(posedge rec_sclk or posedge dup_rec_rst_status)
-    if (dup_rec_rst_status) begin
+  always_ff @(posedge rec_sclk or posedge rec_rst)
+    if (rec_rst) begin
       running <= 1'b0;
       idle    <= 1'b0;
     end else begin

@@ -175,13 +175,7 @@ module snapshot import sar_pkg::*; (
   assign address = (state == S_WAIT) ? 9'd0 : write_addr;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    // each group reads beside its own RAM, with its own copy of the reset
-    logic dup_eth_rst_group;
-
-    always_ff @(posedge eth_clk or posedge eth_rst)
-      if (eth_rst) dup_eth_rst_group <= 1'b1;
-      else         dup_eth_rst_group <= 1'b0;
-
+    // each group reads beside its own RAM
     logic       dup_read_en;                 // group request, one copy per group
     logic [8:0] dup_read_addr;
     logic [1:0] dup_read_elem;
@@ -190,8 +184,8 @@ module snapshot import sar_pkg::*; (
     logic [GROUP_ELEMS-1:0][31:0] read_q;
     logic [31:0] data_out;
 
-    always_ff @(posedge eth_clk or posedge dup_eth_rst_group)
-      if (dup_eth_rst_group) begin
+    always_ff @(posedge eth_clk or posedge eth_rst)
+      if (eth_rst) begin
         dup_read_en   <= 1'b0;
         dup_read_addr <= '0;
         dup_read_elem <= '0;
@@ -216,8 +210,8 @@ module snapshot import sar_pkg::*; (
       end
     end
 
-    always_ff @(posedge eth_clk or posedge dup_eth_rst_group)
-      if (dup_eth_rst_group) begin
+    always_ff @(posedge eth_clk or posedge eth_rst)
+      if (eth_rst) begin
         elem_late <= '0;
         elem_out  <= '0;
         hit_late  <= 1'b0;

@@ -43,7 +43,6 @@ module sweepsar_top import sar_pkg::*; #(
   // CLOCKS AND RESETS
   logic proc_clk, ref_phase_clk, rec_eclk_pll, eth_clk;
   logic proc_rst, eth_rst, rec_rst_req;
-  logic proc_rst_src;
   logic [2:0] adc_rst_req;
   logic proc_reset_hold, rec_reset_hold;
   logic [2:0] adc_reset_hold;
@@ -52,31 +51,13 @@ module sweepsar_top import sar_pkg::*; #(
   clock_reset u_clocks (
     .ref_clk, .clk_25m,
     .proc_clk, .ref_phase_clk, .rec_eclk_pll, .eth_clk,
-    .eth_rst, .proc_rst(proc_rst_src), .rec_rst_req, .adc_rst_req,
+    .eth_rst, .proc_rst, .rec_rst_req, .adc_rst_req,
     .proc_reset_hold, .rec_reset_hold, .adc_reset_hold,
     .eth_locked, .ref_present, .proc_locked, .rec_locked, .ref_lost_event
   );
 
-  // The processing reset reaches its thousands of registers over a global
-  // clock network, which keeps it off the general routing. The buffer adds no
-  // logic: the reset still asserts at once and releases on a proc_clk edge, a
-  // global-network delay later. It is the only reset on a global network,
-  // because the flow routes at most eight global networks with loads other
-  // than clocks and the clocks take the rest.
-  DCCA u_proc_rst_global (.CLKI(proc_rst_src), .CE(1'b1), .CLKO(proc_rst));
-
-  // ETHERNET-DOMAIN RESET COPIES
-  // Each unit takes its own registered copy of the Ethernet reset, so no single
-  // fabric net reaches across the die. The copies assert with eth_rst and all
-  // release one cycle after it.
-  logic dup_eth_rst_frontend, dup_eth_rst_rec, dup_eth_rst_snap, dup_eth_rst_mac,
-        dup_eth_rst_control, dup_eth_rst_flash;
-
-  always_ff @(posedge eth_clk or posedge eth_rst)
-    if (eth_rst) {dup_eth_rst_frontend, dup_eth_rst_rec, dup_eth_rst_snap, dup_eth_rst_mac,
-                  dup_eth_rst_control, dup_eth_rst_flash} <= '1;
-    else         {dup_eth_rst_frontend, dup_eth_rst_rec, dup_eth_rst_snap, dup_eth_rst_mac,
-                  dup_eth_rst_control, dup_eth_rst_flash} <= '0;
+  // proc_clk, eth_clk, proc_rst and eth_rst leave the clock unit on global
+  // networks, so each unit takes them directly.
 
   // REGISTER BUS
   rb_req_t eth_req, fe_req, flash_req;
@@ -107,7 +88,7 @@ module sweepsar_top import sar_pkg::*; #(
   frontend u_frontend (
     .adc_dco, .adc_fco, .adc_lane, .prf_trigger,
     .adc_spi_sclk, .adc_spi_mosi, .adc_spi_miso, .adc_spi_cs_n,
-    .ref_phase_clk, .proc_clk, .proc_rst, .eth_clk, .eth_rst(dup_eth_rst_frontend), .adc_rst_req,
+    .ref_phase_clk, .proc_clk, .proc_rst, .eth_clk, .eth_rst, .adc_rst_req,
     .rb_req(fe_req), .rb_rsp(fe_rsp),
     .adc_latency, .trig_delay, .align_anchor, .anchor_auto, .anchor_learned, .anchor_value,
     .frame_lock_eth(frame_lock), .chip_aligned_eth(chip_aligned),
@@ -116,52 +97,13 @@ module sweepsar_top import sar_pkg::*; #(
     .chip_phase_reg, .frame_loss_count
   );
 
-  // SAMPLE PATH RESETS
-  // Each sample-path unit takes its own registered copy of the processing
-  // reset, so no single net drives every register of the domain. The copies
-  // assert with proc_rst and release one cycle after it, which no crossing can
-  // see.
-  // The conditioning bank spans the die, so each of its elements and balance
-  // groups takes a copy of its own.
-  logic dup_rst_cond, dup_rst_line, dup_rst_weight, dup_rst_router;
-  logic rst_cond, rst_line;
-  logic [ELEMENTS-1:0]   rst_cond_element;
-  logic [ELEMENTS/3-1:0] rst_cond_group;
-
-  always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) {dup_rst_cond, dup_rst_line, dup_rst_weight, dup_rst_router} <= '1;
-    else          {dup_rst_cond, dup_rst_line, dup_rst_weight, dup_rst_router} <= '0;
-
-  for (genvar e = 0; e < ELEMENTS; e++) begin : g_rst_element
-    logic dup_rst;
-
-    always_ff @(posedge proc_clk or posedge proc_rst)
-      if (proc_rst) dup_rst <= 1'b1;
-      else          dup_rst <= 1'b0;
-
-    assign rst_cond_element[e] = dup_rst;
-  end
-
-  for (genvar g = 0; g < ELEMENTS/3; g++) begin : g_rst_group
-    logic dup_rst;
-
-    always_ff @(posedge proc_clk or posedge proc_rst)
-      if (proc_rst) dup_rst <= 1'b1;
-      else          dup_rst <= 1'b0;
-
-    assign rst_cond_group[g] = dup_rst;
-  end
-
-  assign rst_cond = dup_rst_cond;
-  assign rst_line = dup_rst_line;
-
   // CONDITIONING
   cond_coef_t cond_stage [ELEMENTS];
   logic       cond_apply, cond_changed;
   cond_beat_t cond;
 
   cond_bank u_cond (
-    .clk(proc_clk), .rst(rst_cond), .rst_element(rst_cond_element), .rst_group(rst_cond_group),
+    .clk(proc_clk), .rst(proc_rst), .rst_element({ELEMENTS{proc_rst}}), .rst_group({(ELEMENTS/3){proc_rst}}),
     .sample_phase, .raw,
     .stage(cond_stage), .apply(cond_apply), .applied(cond_changed), .cond
   );
@@ -184,7 +126,7 @@ module sweepsar_top import sar_pkg::*; #(
   logic [31:0] lines_sent, gaps_sent;
 
   line_core u_line (
-    .clk(proc_clk), .rst(rst_line), .sample_phase, .sample_time,
+    .clk(proc_clk), .rst(proc_rst), .sample_phase, .sample_time,
     .cond_in(cond), .trig, .trig_enable, .page_cfg,
     .resume, .resume_next_seq, .resume_recorded, .resume_reason,
     .commit, .commit_page, .cond_changed,
@@ -200,13 +142,13 @@ module sweepsar_top import sar_pkg::*; #(
   weighted_beat_t weighted;
 
   weight_bank u_weight (
-    .clk(proc_clk), .rst(dup_rst_weight), .sample_phase,
+    .clk(proc_clk), .rst(proc_rst), .sample_phase,
     .cond(cond_gated), .gate, .weighted,
     .eth_clk, .wt_write
   );
 
   router_bank u_router (
-    .clk(proc_clk), .rst(dup_rst_router), .weighted, .routed
+    .clk(proc_clk), .rst(proc_rst), .weighted, .routed
   );
 
   // RECORDER LINK
@@ -217,7 +159,7 @@ module sweepsar_top import sar_pkg::*; #(
     .proc_clk, .proc_rst, .drain, .drain_valid, .drain_ready,
     .rec_eclk_pll, .rec_rst_req, .rec_sclk,
     .rec_lane, .rec_clk,
-    .eth_clk, .eth_rst(dup_eth_rst_rec),
+    .eth_clk, .eth_rst,
     .recorded_count_eth(recorded_count), .rec_running_eth(rec_running), .rec_idle_eth(rec_idle)
   );
 
@@ -230,7 +172,7 @@ module sweepsar_top import sar_pkg::*; #(
 
   snapshot u_snap (
     .proc_clk, .proc_rst, .raw, .cond, .trig,
-    .eth_clk, .eth_rst(dup_eth_rst_snap),
+    .eth_clk, .eth_rst,
     .arm(snap_arm), .source(snap_source), .offset(snap_offset), .done_eth(snap_done),
     .rd_en(snap_rd_en), .rd_elem(snap_rd_elem), .rd_addr(snap_rd_addr), .rd_data(snap_rd_data)
   );
@@ -242,9 +184,15 @@ module sweepsar_top import sar_pkg::*; #(
   logic link_active;
   logic [31:0] frame_count [4];
 
+  // The receive clock reaches its input registers and the receive FIFO's
+  // write side over a global network; its pad is a dedicated clock input.
+  logic eth_rxc_global;
+
+  DCCA u_eth_rxc_global (.CLKI(eth_rxc), .CE(1'b1), .CLKO(eth_rxc_global));
+
   eth_top u_eth (
-    .clk(eth_clk), .rst(dup_eth_rst_mac),
-    .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
+    .clk(eth_clk), .rst(eth_rst),
+    .eth_rxc(eth_rxc_global), .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
     .eth_mdc, .eth_mdio, .eth_rst_n,
     .mac_addr, .ip_addr, .udp_port,
     .rb_req(eth_req), .rb_rsp(eth_rsp), .link_active, .frame_count
@@ -254,7 +202,7 @@ module sweepsar_top import sar_pkg::*; #(
   logic proc_running;
 
   control u_control (
-    .eth_clk, .eth_rst(dup_eth_rst_control), .proc_clk, .proc_rst,
+    .eth_clk, .eth_rst, .proc_clk, .proc_rst,
     .eth_req, .eth_rsp, .aux_req, .aux_rsp,
     .fe_req, .fe_rsp, .flash_req, .flash_rsp,
     .snap_rd_en, .snap_rd_elem, .snap_rd_addr, .snap_rd_data,
@@ -281,7 +229,7 @@ module sweepsar_top import sar_pkg::*; #(
 `endif
 
   flash_ctrl #(.GOLDEN(GOLDEN), .KICK_WIDTH(KICK_WIDTH)) u_flash (
-    .clk(eth_clk), .rst(dup_eth_rst_flash), .rb_req(flash_req), .rb_rsp(flash_rsp),
+    .clk(eth_clk), .rst(eth_rst), .rb_req(flash_req), .rb_rsp(flash_rsp),
     .flash_cs_n, .flash_mosi, .flash_miso, .reconfig_n, .supervisor_kick
   );
 

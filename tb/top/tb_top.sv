@@ -48,7 +48,7 @@ module tb_top;
   assign probe_delayed    = '0;
 `else
   assign probe_proc_rst = dut.proc_rst;
-  assign probe_rec_rst  = dut.u_rec.dup_rec_rst_framer;   // the copies release a cycle after rec_rst
+  assign probe_rec_rst  = dut.u_rec.rec_rst;
   assign probe_eth_rst  = dut.eth_rst;
   for (genvar c = 0; c < 3; c++) begin : g_probe
     assign probe_domain_rst[c] = dut.u_frontend.g_chip[c].u_capture.domain_rst;

@@ -1,5 +1,6 @@
 import json
 import os
+import shutil
 import subprocess
 import sys
 
@@ -12,6 +13,14 @@ import line_coverage  # noqa: E402
 import pinplan  # noqa: E402
 
 DB = os.environ.get("TRELLIS_DB", pinplan.DEFAULT_DB)
+
+
+def yosys_datdir():
+    assert shutil.which("yosys-config"), "yosys-config is not installed"
+    return subprocess.check_output(["yosys-config", "--datdir"], text=True).strip()
+
+
+CELLS_BB = os.path.join(yosys_datdir(), "ecp5", "cells_bb.v") if shutil.which("yosys-config") else "cells_bb.v"
 
 
 @pytest.fixture(scope="module")
@@ -585,7 +594,8 @@ def test_stale_clean_mark_without_log_is_not_run(tmp_path):
 
 
 # RESET TREE
-def reset_report(tmp_path, delay, clock="$glbnet$rec_sclk", drop_section=False, name="u_rec.rec_rst"):
+def reset_report(tmp_path, delay, clock="$glbnet$rec_sclk", drop_section=False, name="u_rec.rec_rst",
+                 global_delay=2.0, feed=None):
     endpoints = [{"cell": "u_rec.u_framer.state_TRELLIS_FF_Q_%d" % index, "port": "LSR",
                   "event": "posedge " + clock, "delay": [delay - 0.01 * index, delay - 0.01 * index]}
                  for index in range(40)]
@@ -593,7 +603,12 @@ def reset_report(tmp_path, delay, clock="$glbnet$rec_sclk", drop_section=False, 
              "endpoints": endpoints},
             {"net": "proc_rst", "driver": "u_proc_rst_global", "port": "CLKO", "event": "posedge $glbnet$proc_clk",
              "endpoints": [{"cell": "u_line.x_%d" % index, "port": "LSR", "event": "posedge $glbnet$proc_clk",
-                            "delay": [9.0, 9.0]} for index in range(40)]}]
+                            "delay": [global_delay, global_delay]} for index in range(40)]}]
+    if feed is not None:
+        nets.append({"net": "proc_rst_src", "driver": "proc_rst_src_TRELLIS_FF_Q", "port": "Q",
+                     "event": "posedge $glbnet$proc_clk",
+                     "endpoints": [{"cell": "u_proc_rst_global", "port": "CLKI", "event": "",
+                                    "delay": [feed, feed]}]})
     report = {"fmax": {}} if drop_section else {"fmax": {}, "detailed_net_timings": nets}
     (tmp_path / "report.json").write_text(json.dumps(report))
     return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "reset_tree.py"), str(tmp_path)],
@@ -606,9 +621,21 @@ def test_reset_tree_within_bound(tmp_path):
     assert "global" in result.stdout
 
 
+def test_reset_tree_long_global_reset_fails(tmp_path):
+    # proc_clk bound: 0.75 x 11.11 ns - 1.0 ns = 7.33 ns
+    result = reset_report(tmp_path, 3.9, global_delay=7.5)
+    assert result.returncode == 1 and "EXCEEDS global* proc_rst" in result.stdout
+
+
+def test_reset_tree_adds_the_route_into_the_buffer(tmp_path):
+    assert reset_report(tmp_path, 3.9, global_delay=5.0, feed=2.0).returncode == 0
+    result = reset_report(tmp_path, 3.9, global_delay=5.0, feed=2.5)
+    assert result.returncode == 1 and "7.50 ns" in result.stdout and "EXCEEDS global proc_rst" in result.stdout
+
+
 def test_reset_tree_long_recorder_reset_fails(tmp_path):
     result = reset_report(tmp_path, 4.47)
-    assert result.returncode == 1 and "EXCEEDS u_rec.rec_rst" in result.stdout
+    assert result.returncode == 1 and "EXCEEDS fabric u_rec.rec_rst" in result.stdout
 
 
 def test_reset_tree_needs_the_section_and_a_known_clock(tmp_path):
@@ -654,11 +681,11 @@ def test_routed_check_needs_a_routed_result(tmp_path):
     assert result.returncode == 2
 
 # RELEASE SUMMARY (scripts/release_summary.py)
-SUMMARY_CLOCKS = {"$glbnet$proc_clk": 90.0, "$glbnet$eth_clk": 125.0, "$glbnet$rec_sclk": 150.0,
-                  "$glbnet$u_frontend.g_chip[0].u_capture.sclk": 105.02,
-                  "$glbnet$u_frontend.g_chip[1].u_capture.sclk": 105.02,
-                  "$glbnet$u_frontend.g_chip[2].u_capture.sclk": 105.02,
-                  "$glbnet$eth_rxc$TRELLIS_IO_IN": 125.0, "ref_phase_clk": 30.0, "u_clocks.ref_global": 30.0}
+SUMMARY_CLOCKS = {"proc_clk": 90.0, "eth_clk": 125.0, "rec_sclk": 150.0,
+                  "u_frontend.g_chip[0].u_capture.sclk": 105.02,
+                  "u_frontend.g_chip[1].u_capture.sclk": 105.02,
+                  "u_frontend.g_chip[2].u_capture.sclk": 105.02,
+                  "eth_rxc_global": 125.0, "ref_phase_clk": 30.0, "ref_clk$TRELLIS_IO_IN": 30.0}
 SUMMARY_LOG = """Info: Device utilisation:
 Info: \t                DCCA:       2/     56     3%
 Info: \t        TRELLIS_COMB:     100/  83640     0%
@@ -668,11 +695,11 @@ Info: Promoting globals...
 Info:     promoting clock net proc_rst to global network
 Info:     promoting clock net proc_clk to global network
 Info: Routing globals...
-Info:     routing clock net $glbnet$proc_clk using global 0
-Info:     routing clock net proc_rst using global 1
+Info:     routing clock net proc_rst using global 0
+Info:     routing clock net proc_clk using global 1
 Info: Routing complete.
 Info: Router1 time 12.50s
-Info: Critical path report for clock '$glbnet$proc_clk' (posedge -> posedge):
+Info: Critical path report for clock 'proc_clk' (posedge -> posedge):
 Info: Program finished normally.
 """
 SUMMARY_STOPPED = """Info: Device utilisation:
@@ -725,7 +752,7 @@ def test_summary_missing_clock_fails(tmp_path):
     build = summary_build(tmp_path)
     report_path = build / "pnr" / "seed3" / "report.json"
     report = json.loads(report_path.read_text())
-    del report["fmax"]["$glbnet$rec_sclk"]
+    del report["fmax"]["rec_sclk"]
     report_path.write_text(json.dumps(report))
     result, out = run_summary(build)
     assert result.returncode == 1 and "clock rec_sclk" in result.stdout and not out.exists()
@@ -749,7 +776,7 @@ def test_summary_eased_target_fails(tmp_path):
     build = summary_build(tmp_path)
     report_path = build / "pnr" / "seed2" / "report.json"
     report = json.loads(report_path.read_text())
-    report["fmax"]["$glbnet$proc_clk"]["constraint"] = 80.0
+    report["fmax"]["proc_clk"]["constraint"] = 80.0
     report_path.write_text(json.dumps(report))
     result, _ = run_summary(build)
     assert result.returncode == 1 and "proc_clk constrained to 80.00 MHz" in result.stdout
@@ -758,7 +785,7 @@ def test_summary_eased_target_fails(tmp_path):
 def test_summary_unrouted_global_fails(tmp_path):
     build = summary_build(tmp_path)
     log_path = build / "pnr" / "seed4" / "nextpnr.log"
-    log_path.write_text(log_path.read_text().replace("Info:     routing clock net proc_rst using global 1\n", ""))
+    log_path.write_text(log_path.read_text().replace("Info:     routing clock net proc_rst using global 0\n", ""))
     result, out = run_summary(build)
     assert result.returncode == 1 and "global nets left without routing: proc_rst" in result.stdout
     assert "not routed" in out.read_text()
@@ -868,3 +895,90 @@ def test_flash_image_model_check_catches_bad_slot():
     flash.data[0x400000 + 1000] ^= 0x01
     with pytest.raises(flash_image.ImageError, match="fails its check"):
         flash_image.model_verdict(flash, record)
+
+
+# GLOBAL NETWORK ORDER (scripts/order_globals.py)
+def buffer_netlist(fabric=2, clock_only=1, unbuffered_clock=False):
+    cells, bit = {}, 10
+    for index in range(fabric + clock_only):
+        source, out = bit, bit + 1
+        bit += 2
+        cells[f"u_buffer_{index}"] = {"type": "DCCA", "port_directions": {"CLKI": "input", "CE": "input",
+                                                                         "CLKO": "output"},
+                                      "connections": {"CLKI": [source], "CE": ["1"], "CLKO": [out]}}
+        port = "LSR" if index < fabric else "CLK"
+        cells[f"flop_{index}"] = {"type": "TRELLIS_FF", "port_directions": {port: "input", "Q": "output"},
+                                  "connections": {port: [out], "Q": [bit]}}
+        bit += 1
+    if unbuffered_clock:
+        for index in range(5):
+            cells[f"raw_{index}"] = {"type": "TRELLIS_FF", "port_directions": {"CLK": "input", "Q": "output"},
+                                     "connections": {"CLK": [2], "Q": [bit]}}
+            bit += 1
+    module = {"attributes": {"top": "00000000000000000000000000000001"}, "ports": {}, "cells": cells,
+              "netnames": {}}
+    return {"modules": {"top": module}}
+
+
+def order_globals(tmp_path, netlist):
+    source, out = tmp_path / "mapped.json", tmp_path / "ordered.json"
+    source.write_text(json.dumps(netlist))
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "order_globals.py"), str(source),
+                             str(out)], capture_output=True, text=True)
+    return result, out
+
+
+def test_order_globals_puts_clock_only_buffers_first(tmp_path):
+    result, out = order_globals(tmp_path, buffer_netlist())
+    assert result.returncode == 0, result.stdout
+    names = list(json.loads(out.read_text())["modules"]["top"]["cells"])
+    assert names[:3] == ["!global.clock.u_buffer_2", "!global.fabric.u_buffer_0", "!global.fabric.u_buffer_1"]
+
+
+def test_order_globals_nine_fabric_buffers_fail(tmp_path):
+    result, out = order_globals(tmp_path, buffer_netlist(fabric=9))
+    assert result.returncode == 1 and "9 buffers drive more than clocks" in result.stdout
+    assert not out.exists()
+
+
+def test_order_globals_unbuffered_clock_fails(tmp_path):
+    result, _ = order_globals(tmp_path, buffer_netlist(unbuffered_clock=True))
+    assert result.returncode == 1 and "5 clock loads and no DCCA" in result.stdout
+
+
+def test_order_globals_needs_a_netlist(tmp_path):
+    (tmp_path / "mapped.json").write_text("{")
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "order_globals.py"),
+                             str(tmp_path / "mapped.json"), str(tmp_path / "ordered.json")],
+                            capture_output=True, text=True)
+    assert result.returncode == 2
+
+
+def place_global_case(tmp_path, rename):
+    """Route tests/cases/global_order with nextpnr and return check_routed's result."""
+    for tool in ("yosys", "nextpnr-ecp5"):
+        assert shutil.which(tool), f"{tool} is not installed"
+    mapped = tmp_path / "mapped.json"
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_slang -v {CELLS_BB} {os.path.join(ROOT, 'tests', 'cases', 'global_order', 'global_order.sv')}"
+                    f" --top global_order; synth_ecp5 -top global_order -json {mapped}"], check=True)
+    netlist = mapped
+    if rename:
+        netlist = tmp_path / "ordered.json"
+        subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "order_globals.py"), str(mapped),
+                        str(netlist)], check=True, capture_output=True)
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--json", str(netlist),
+                    "--lpf-allow-unconstrained", "--write", str(tmp_path / "placed.json"), "-q",
+                    "--log", str(tmp_path / "nextpnr.log")], check=True, capture_output=True)
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_routed.py"), str(tmp_path)],
+                          capture_output=True, text=True)
+
+
+def test_global_order_routes_every_buffer(tmp_path):
+    result = place_global_case(tmp_path, rename=True)
+    assert result.returncode == 0, result.stdout
+
+
+def test_global_order_without_renaming_leaves_resets_unrouted(tmp_path):
+    result = place_global_case(tmp_path, rename=False)
+    assert result.returncode == 1 and "UNROUTED rst_global" in result.stdout
