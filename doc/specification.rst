@@ -2899,6 +2899,132 @@ Crossings
      - the register crossing for processing status
      - as that crossing
 
+Units
+~~~~~
+
+The quick-look is built as the units below, in ``rtl/quicklook/``, each timed
+alone a third above its clock (120 MHz for ``proc_clk``, 167 MHz for
+``eth_clk``). Every port is in the clock named, and every unit resets
+synchronously on ``rst`` (``proc_rst`` or ``eth_rst``), as the sample path
+does.
+
+``ql_decimator`` (``proc_clk``) watches the drain FIFO's write port, takes or
+skips each line record, decimates it and writes the engine's input buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``tap_valid``
+     - 1
+     - in
+     - a word enters the drain FIFO this cycle (``drain_valid`` and ``drain_ready``)
+   * - ``tap_sop``, ``tap_eop``
+     - 1, 1
+     - in
+     - first and last word of a record
+   * - ``tap_data``
+     - 32
+     - in
+     - the word
+   * - ``tap_trig_delay``
+     - 6
+     - in
+     - ``TRIG_DELAY`` in force at the record's trigger, valid with ``tap_sop``
+   * - ``enable``
+     - 1
+     - in
+     - ``QL_CONTROL`` bit 0 as seen in ``proc_clk``
+   * - ``buffer_free``
+     - 1
+     - in
+     - a line record arriving now is taken (no decimated line waits for the engine, or the engine is idle)
+   * - ``buf_we``, ``buf_addr``, ``buf_re``, ``buf_im``
+     - 1, 12, 18, 18
+     - out
+     - input buffer write, ``d[j]`` at address ``j``
+   * - ``line_done``
+     - 1
+     - out
+     - pulse: the last ``d[j]`` of a taken line has been written
+   * - ``line_info``
+     - ``ql_line_t``
+     - out
+     - sequence number, trigger time, flags, page, ``LINE_SAMPLES``, ``LINE_START``, ``TRIG_DELAY``, ``L_d`` and the block size ``b`` of the written words, valid with ``line_done``
+   * - ``line_skipped``
+     - 1
+     - out
+     - pulse: a line record was skipped (header word 0 at the tap while ``buffer_free`` was low)
+   * - ``gap_seen``
+     - 1
+     - out
+     - pulse: header word 0 of a gap record reached the tap
+   * - ``busy``
+     - 1
+     - out
+     - a taken line is in decimation
+
+``ql_engine`` (``proc_clk``) holds the input buffer and the working memory,
+runs the forward transform, the spectrum product and the inverse transform,
+and gives the compressed bins in natural order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``buf_we``, ``buf_addr``, ``buf_re``, ``buf_im``
+     - 1, 12, 18, 18
+     - in
+     - input buffer write from the decimator
+   * - ``start``
+     - 1
+     - in
+     - pulse: the line in the input buffer is complete. The engine begins it at once when idle, and otherwise holds it and begins it after the last bin of the current line
+   * - ``length``, ``in_bits``
+     - 12, 5
+     - in
+     - ``L_d`` and ``b`` of that line, valid with ``start``
+   * - ``scale_shift``
+     - 6
+     - in
+     - ``S`` of ``QL_SCALE``, valid with ``start``
+   * - ``buffer_free``
+     - 1
+     - out
+     - no decimated line waits for the engine, or the engine is idle (Tap)
+   * - ``spec_addr``, ``spec_re``, ``spec_im``
+     - 12, 16, 16
+     - out, in, in
+     - chirp spectrum read, natural bin order, data two cycles after the address
+   * - ``out_valid``, ``out_bin``, ``out_i``, ``out_q``
+     - 1, 12, 16, 16
+     - out
+     - compressed bin ``out_bin`` (0 to ``L_d`` - 1 in order), ``I_k`` and ``Q_k``
+   * - ``out_last``
+     - 1
+     - out
+     - with the bin ``L_d`` - 1
+   * - ``exponent``
+     - 6
+     - out
+     - ``E`` of the line, valid with ``out_valid``
+   * - ``busy``
+     - 1
+     - out
+     - a line is in the engine or its bins are being given out
+
+``ql_line_t`` is declared in ``rtl/quicklook/ql_pkg.sv``. The engine may stall
+nothing: once started it gives every bin of the line, one per cycle or slower,
+within the engine-pass bound of Cycle budget and buffers. Each unit's bench
+compares its outputs with ``decimate`` and ``compress`` of the model,
+bit-exactly, on the lines of the model tests.
+
 What was run
 ~~~~~~~~~~~~
 
