@@ -34,11 +34,18 @@ module sequence_keeper import sar_pkg::*; (
     end
 
   // REFERENCE LOSS SINCE THE LAST TOKEN
-  logic ref_lost_since;
+  // The monitor sits by the reference pin across the die, so its event is
+  // registered here before any logic uses it. It acts a cycle later, still
+  // ahead of the processing reset that the same loss starts.
+  logic ref_lost, ref_lost_since;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ref_lost <= 1'b0;
+    else     ref_lost <= ref_lost_event;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)                           ref_lost_since <= 1'b0;
-    else if (ref_lost_event)           ref_lost_since <= 1'b1;
+    else if (ref_lost)                 ref_lost_since <= 1'b1;
     else if (token_valid && token_taken) ref_lost_since <= 1'b0;
 
   // TOKEN
@@ -53,7 +60,7 @@ module sequence_keeper import sar_pkg::*; (
       token_next_seq <= '0;
       token_recorded <= '0;
       token_reason   <= '0;
-    end else if (!running || ref_lost_event) begin
+    end else if (!running || ref_lost) begin
       state <= WAIT_EDGE;
     end else begin
       case (state)
