@@ -50,19 +50,19 @@ once the buffers are renamed (`tests/cases/global_order`, in the flow tests).
 | slot 3 | 109.6 | 125.7 | 161.2 | 163.8 / 162.3 / 147.9 | 1,842 s | none |
 | slot 4 | 91.7 | **117.3** | 192.1 | 162.4 / 159.8 / 139.0 | 1,680 s | none |
 | golden 1 | 102.1 | 135.9 | 166.8 | 156.5 / 151.5 / 168.6 | 1,478 s | none |
-| golden 2 | still routing, 10,493 arcs left after 3,156 s when read | | | | | |
+| golden 2 | 96.5 | 135.8 | 164.1 | 151.0 / 135.9 / 146.6 | 4,402 s | none |
 | golden 3 | 99.7 | **114.1** | 174.4 | 163.6 / 153.3 / 156.3 | 1,576 s | none |
-| golden 4 | still routing, 2,685 arcs left after 3,345 s when read | | | | | |
+| golden 4 | 97.6 | **123.3** | 217.5 | 142.1 / 152.2 / 158.8 | 3,539 s | none |
 
 Targets are proc_clk 90, eth_clk 125, rec_sclk 150 and the ADC clocks 105 MHz. Slot seeds 1, 2
-and 3 and golden seed 1 pass every check of `make pnr`. Every finished seed routes every net,
-has no hold violation and keeps the marker spread at 0.01 to 0.88 ns against 1.5. No reset net
+and 3 and golden seeds 1 and 2 pass every check of `make pnr`. Every seed routes every net, has
+no hold violation and keeps the marker spread at 0.01 to 0.88 ns against 1.5. No reset net
 is over its bound. The global resets reach their farthest loads in 1.3 to 2.1 ns (`eth_rst`,
 3,236 loads), and the tightest fabric reset is the control FIFO's write-side reset at 4.60 ns
 against 5.00.
 
-Router1 now takes 1,478 to 2,895 s on the finished seeds, against 8,191 s for the one clean
-seed of run K, and no seed stalled.
+Router1 now takes 1,478 to 4,402 s, against 8,191 s for the one clean seed of run K, and no
+seed stalled.
 
 The committed seeds (4 and 4) miss eth_clk, both on one path: the reference monitor's
 `ref_lost_event`, placed by the reference pin, crossing the die into the sequence keeper's
@@ -84,8 +84,6 @@ Placement picture of slot seed 3 by unit: `2026-12-26-closure-runl-slot3-units.p
 
 ## Not checked
 
-- Golden seeds 2 and 4 were still routing when this record was written; their result is not
-  part of it.
 - nextpnr's report does not time the route from a reset synchronizer into its global buffer
   as a reset path, so `scripts/reset_tree.py` judges the global resets on the global route
   alone. The same route appears in data paths (2.18 ns for `eth_rst_src` on slot seed 3).
