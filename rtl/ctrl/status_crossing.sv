@@ -50,7 +50,7 @@ module status_crossing import sar_pkg::*; (
   // ETHERNET SIDE
   logic proc_rst_at_eth;
   logic [4:0] settle;
-  logic waiting, pending;
+  logic waiting, pending, ready_now;
 
   cdc_reset u_proc_at_eth (.clk(eth_clk), .rst_in(proc_rst), .rst_out(proc_rst_at_eth));
 
@@ -59,9 +59,16 @@ module status_crossing import sar_pkg::*; (
     else if (proc_rst_at_eth) settle <= '0;
     else if (settle != 5'(SETTLE_CYCLES)) settle <= settle + 1'b1;
 
-  assign ready = (settle == 5'(SETTLE_CYCLES)) && !proc_rst_at_eth;
+  assign ready_now = (settle == 5'(SETTLE_CYCLES)) && !proc_rst_at_eth;
 
-  assign request_valid = pending && ready && request_ready;
+  // The control unit's running flag and the hub read ready across the unit,
+  // so they take it a cycle late from a register. The access logic below
+  // uses it as it is.
+  always_ff @(posedge eth_clk or posedge eth_rst)
+    if (eth_rst) ready <= 1'b0;
+    else         ready <= ready_now;
+
+  assign request_valid = pending && ready_now && request_ready;
 
   always_ff @(posedge eth_clk or posedge eth_rst)
     if (eth_rst) begin
@@ -76,7 +83,7 @@ module status_crossing import sar_pkg::*; (
       done      <= 1'b0;
       done_data <= '0;
       if (req) begin
-        if (!ready) begin
+        if (!ready_now) begin
           done        <= 1'b1;
           done_status <= RB_NOT_READY;
         end else begin
@@ -84,7 +91,7 @@ module status_crossing import sar_pkg::*; (
           pending_index <= req_index;
         end
       end else if (pending || waiting) begin
-        if (!ready) begin
+        if (!ready_now) begin
           pending     <= 1'b0;
           waiting     <= 1'b0;
           tag         <= tag + 1'b1;

@@ -170,6 +170,14 @@ module flash_ctrl import sar_pkg::*; #(
     end
 
   logic crc_checked;   // last command a CRC over a slot base, address and length unchanged since
+  logic range_written; // FLASH_ADDR or FLASH_LEN written while idle
+
+  // The bus side sits by the hub and the sequencer by the flash pins, so the
+  // write that clears crc_checked is registered on the bus side first. No
+  // command can be accepted in the cycle between.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) range_written <= 1'b0;
+    else     range_written <= !busy && !start && accept && known && rb_req.we && (hit_addr || hit_len);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -684,8 +692,7 @@ module flash_ctrl import sar_pkg::*; #(
       boot_reboot   <= 1'b0;
       last_position <= position == 11'd2047;
 
-      if (!busy && !start && accept && known && rb_req.we && (hit_addr || hit_len))
-        crc_checked <= 1'b0;
+      if (range_written) crc_checked <= 1'b0;
 
       // Commands
       if (task_state inside {T_SCAN, T_HOST, T_ERASE_OTHER, T_PROGRAM, T_READBACK, T_LAUNCH_READ,
