@@ -234,6 +234,10 @@ module sweepsar_top import sar_pkg::*; #(
   );
 
   // STATUS
-  assign status_led = {link_active, &chip_aligned, rec_running, proc_running};
+  // STATUS LEDS
+  // Registered, so that the pads do not pull the status logic towards them.
+  always_ff @(posedge eth_clk or posedge eth_rst)
+    if (eth_rst) status_led <= '0;
+    else         status_led <= {link_active, &chip_aligned, rec_running, proc_running};
 
 endmodule
