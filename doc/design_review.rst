@@ -10,7 +10,8 @@ rows U7 to U10 when the full device was placed and routed, row U11 while the
 ADC training was pipelined, rows U12 and U14 from the routed runs after it,
 row U13 by the bit-clock stop scene, row U15 while the Ethernet timing budget
 was worked through, row U16 when the routed nets of run H were checked for
-routing, and row U17 from the router times and reset nets of run K. The fixes are in the specification unless the row says otherwise.
+routing, row U17 from the router times and reset nets of run K, and row U18
+from the release run of 9914409 and run M. The fixes are in the specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -321,6 +322,12 @@ the plan against the routed shipping image, and their model tests are in
      - high
      - ``eth_rst`` and ``rec_rst`` join ``proc_rst`` on global networks, the clocks take networks 8 and up (row U16), and every registered per-unit copy of a domain reset is removed, so each unit of a domain leaves reset on the same edge. The ADC domain resets and the resets inside the crossings stay on general routing, each serving one unit.
      - ``scripts/reset_tree.py`` and ``scripts/check_routed.py`` in ``make pnr`` on four seeds of each image (``make seeds-all``), and ``make sim``, ``make unit`` and the reset scenes (``reset_proc``, ``reset_eth``, ``reset_rec``, ``reset_adc_*``) on the new reset tree. The routed results are in the run record *Full device, fourth round*.
+   * - U18
+     - Logic drawn across the die by a pad or a far reader
+     - With the resets on global networks, the worst eth_clk and rec_sclk paths are single nets that the placer stretches towards a pad or a reader on the other side. In the release run of 9914409 golden seed 4 misses eth_clk at 98.7 MHz, because the status LED pads drew the status crossing's processing-reset synchronizer to the bottom of the die and its request logic then crossed back to the control unit (4.6 ns of routing), and golden seed 3 misses rec_sclk at 148.0 MHz on the framer's record fields, placed by the published count near the Ethernet side (6.0 ns of routing). In run M slot seed 4 misses rec_sclk at 135.2 MHz on the same fields. Run L slot seeds 1 and 3 met eth_clk by 0.04 ns on the flash controller's accept fanned out to its sequencer.
+     - high
+     - The status crossing gives its far users a registered ``ready`` and keeps the direct one for its access logic, the flash controller registers an address or length write on its bus side before it clears ``crc_checked`` (ebcf65e), the status LEDs come from registers (566166f), and the framer takes its record fields a cycle later from registered copies of the word, its index and the take.
+     - ``make unit-ctrl`` with the answer-tag proofs and ``make unit-link`` pass on each change, and ``make sim`` on the framer change. Run M (566166f) in the run record *Full device, fifth round*. The framer change has not been placed and routed.
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.

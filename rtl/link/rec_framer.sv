@@ -127,8 +127,36 @@ module rec_framer import sar_pkg::*; #(
   assign crc_sent = ~crc;
   assign start_ok = idle_count == 2'd2 && next_valid && next_sop && enough;
 
+  // RECORD FIELDS
+  // The fields feed the published count, which sits by the Ethernet side, so
+  // they are taken a cycle after their word from registered copies of the
+  // word, its index and the take, not from the slot decision itself.
+  logic        field_take;
+  logic [1:0]  field_index;
+  logic [31:0] field_word;
+
+  always_ff @(posedge clk) begin
+    field_take  <= dup_slot_state && state == S_HIGH && !cut;
+    field_index <= word_index;
+    field_word  <= next_word;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      record_type  <= '0;
+      record_first <= '0;
+      record_count <= '0;
+    end else if (field_take) begin
+      unique case (field_index)
+        2'd0:    record_type  <= field_word[31:24];
+        2'd1:    record_first <= field_word;
+        2'd2:    record_count <= field_word;
+        default: ;
+      endcase
+    end
+
   // PUBLISHED COUNT
-  // Formed ahead of the end pair. The record fields settle at word 2 or 3,
+  // Formed ahead of the end pair. The record fields settle a cycle after word 2 or 3,
   // and the end pair is chosen three slots after the last word at least.
   logic [31:0] line_publish, gap_publish;
   logic        line_done, gap_done;
@@ -162,9 +190,6 @@ module rec_framer import sar_pkg::*; #(
       word_low     <= '0;
       word_last    <= 1'b0;
       crc          <= link_pkg::CRC_INIT;
-      record_type  <= '0;
-      record_first <= '0;
-      record_count <= '0;
       publish_wait <= '0;
     end else if (dup_slot_state) begin
       if (publish_wait != '0) publish_wait <= publish_wait - 1'b1;
@@ -189,12 +214,6 @@ module rec_framer import sar_pkg::*; #(
             word_last <= next_eop;
             crc       <= crc_from_crc ^ crc_from_data;
             if (word_index != 2'd3) word_index <= word_index + 1'b1;
-            unique case (word_index)
-              2'd0:    record_type  <= next_word[31:24];
-              2'd1:    record_first <= next_word;
-              2'd2:    record_count <= next_word;
-              default: ;
-            endcase
           end
 
         S_LOW: begin
