@@ -9,8 +9,10 @@ STAGE   := $(PYTHON) scripts/stage.py
 
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 ECP5_CELLS   := $(YOSYS_DATDIR)/ecp5/cells_bb.v
-PKG     := rtl/pkg/sar_pkg.sv $(filter-out rtl/pkg/sar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv))) rtl/pkg/cdc_lib.sv
-RTL     := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*/*.sv)))
+# The quick-look units are built and tested on their own until they enter the top level.
+QL_RTL  := $(sort $(wildcard rtl/quicklook/*.sv))
+PKG     := rtl/pkg/sar_pkg.sv $(filter-out rtl/pkg/sar_pkg.sv $(QL_RTL),$(sort $(wildcard rtl/*/*_pkg.sv))) rtl/pkg/cdc_lib.sv
+RTL     := $(PKG) $(filter-out $(PKG) $(QL_RTL),$(sort $(wildcard rtl/*/*.sv)))
 WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)))
 LPF     := constraints/sweepsar.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
