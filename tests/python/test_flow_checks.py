@@ -982,3 +982,31 @@ def test_global_order_routes_every_buffer(tmp_path):
 def test_global_order_without_renaming_leaves_resets_unrouted(tmp_path):
     result = place_global_case(tmp_path, rename=False)
     assert result.returncode == 1 and "UNROUTED rst_global" in result.stdout
+
+
+# QUICK-LOOK DECIMATOR BENCH
+
+QL_BENCH = os.path.join(ROOT, "tb", "unit", "quicklook")
+
+
+def test_quicklook_bench_without_its_unit_fails(tmp_path):
+    result = subprocess.run([sys.executable, os.path.join(QL_BENCH, "run_tests.py"), "--build", str(tmp_path),
+                             "--rtl", str(tmp_path / "ql_decimator.sv")], capture_output=True, text=True)
+    assert result.returncode == 1 and "is missing" in result.stdout
+
+
+def test_quicklook_log_without_summary_has_no_outcome(tmp_path):
+    sys.path.insert(0, QL_BENCH)
+    import run_tests
+    log = tmp_path / "sim.log"
+    log.write_text("data: 12 passed, 0 failed\nFAILED busy skip 3\n%Error: killed\n")
+    summaries, failing = run_tests.outcome(str(log))
+    assert "ql_decimator" not in summaries and failing == {("busy", "skip"): 3}
+
+
+def test_quicklook_vectors_missing_a_corner_fail(monkeypatch):
+    sys.path.insert(0, QL_BENCH)
+    import gen_decimator
+    monkeypatch.setattr(gen_decimator, "REQUIRED", gen_decimator.REQUIRED + ["block size 18"])
+    with pytest.raises(SystemExit, match="block size 18"):
+        gen_decimator.generate(1, None)
