@@ -1,0 +1,440 @@
+// Takes or skips each line record at the drain tap and decimates a taken line by four into the engine's input buffer.
+module ql_decimator import ql_pkg::*; (
+  input  logic        clk, rst,
+  // drain tap
+  input  logic        tap_valid,
+  input  logic        tap_sop, tap_eop,
+  input  logic [31:0] tap_data,
+  input  logic [5:0]  tap_trig_delay,
+  // take rule
+  input  logic        enable,
+  input  logic        buffer_free,
+  // input buffer
+  output logic        buf_we,
+  output logic [BINS_LOG2-1:0] buf_addr,
+  output logic signed [WORD_W-1:0] buf_re, buf_im,
+  output logic        line_done,
+  output ql_line_t    line_info,
+  // events
+  output logic        line_skipped,
+  output logic        gap_seen,
+  output logic        busy
+);
+
+  localparam logic [7:0] TYPE_LINE = 8'h4C;
+  localparam logic [7:0] TYPE_GAP  = 8'h47;
+  localparam int HISTORY   = 31;                 // x[n] back to x[n - 30]
+  localparam int FIFO_LOG2 = 4;
+
+  typedef logic signed [15:0] s16_t;
+  typedef logic signed [16:0] s17_t;
+  typedef logic signed [17:0] s18_t;
+  typedef logic signed [33:0] s34_t;
+
+  typedef struct packed {
+    logic [31:0] seq;
+    logic [31:0] trig_time;
+    logic [15:0] flags;
+    logic        page;
+    logic [13:0] line_samples;
+    logic [31:0] line_start;
+    logic [5:0]  trig_delay;
+  } header_t;
+
+  typedef struct packed {
+    logic        last;                         // last payload word of the line
+    logic        empty;                        // line without payload, data unused
+    logic [31:0] data;
+  } entry_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] cycle;                         // accumulator 0 to 2 of multipliers 0 and 1
+    logic       shift;                         // new output group: accumulators move down
+    logic       emit;                          // accumulator 0 completes an output
+    logic       finish;                        // last token of the line
+  } token_t;
+
+  // Filter taps h[k] for k = 0..15; h[30 - k] is the same.
+  function automatic s18_t pair_coef(input logic [1:0] phase, input logic [1:0] cycle);
+    case ({phase, cycle})
+      {2'd0, 2'd0}: return  18'sd32860;
+      {2'd1, 2'd0}: return -18'sd592;
+      {2'd1, 2'd1}: return  18'sd1852;
+      {2'd1, 2'd2}: return -18'sd5006;
+      {2'd2, 2'd0}: return -18'sd581;
+      {2'd2, 2'd1}: return  18'sd2029;
+      {2'd2, 2'd2}: return -18'sd5467;
+      {2'd3, 2'd0}: return -18'sd267;
+      {2'd3, 2'd1}: return  18'sd1095;
+      {2'd3, 2'd2}: return -18'sd3022;
+      default:      return  18'sd0;
+    endcase
+  endfunction
+
+  function automatic s18_t inner_coef(input logic [1:0] phase);
+    case (phase)
+      2'd1:    return 18'sd29393;
+      2'd2:    return 18'sd20378;
+      default: return 18'sd9294;
+    endcase
+  endfunction
+
+  function automatic logic [16:0] magnitude(input s18_t v);
+    return v[17] ? ~v[16:0] : v[16:0];
+  endfunction
+
+  function automatic logic [4:0] size_of(input logic [16:0] v);
+    logic [4:0] size;
+    size = '0;
+    for (int b = 0; b < 17; b++)
+      if (v[b]) size = 5'(b + 1);
+    return size;
+  endfunction
+
+  // INPUT REGISTERS
+  logic        in_valid, in_sop, in_eop, in_enable, in_free;
+  logic [31:0] in_data;
+  logic [5:0]  in_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) in_valid <= 1'b0;
+    else     in_valid <= tap_valid;
+    in_sop    <= tap_sop;
+    in_eop    <= tap_eop;
+    in_data   <= tap_data;
+    in_delay  <= tap_trig_delay;
+    in_enable <= enable;
+    in_free   <= buffer_free;
+  end
+
+  // TAKE OR SKIP
+  // The rule looks at header word 0 only, and the words of a skipped or
+  // ignored record pass by unread.
+  logic       taking;                          // the record in progress was taken
+  logic [3:0] word_index;                      // header index of the next word, 8 in the payload
+
+  wire head_word    = in_valid && in_sop;
+  wire line_header  = head_word && in_data[31:24] == TYPE_LINE && in_enable;
+  wire take         = line_header && in_free;
+  wire word_taken   = in_valid && (in_sop ? take : taking);
+  wire payload_word = !in_sop && word_index[3];
+  wire record_end   = word_taken && in_eop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taking       <= 1'b0;
+      line_skipped <= 1'b0;
+      gap_seen     <= 1'b0;
+    end else begin
+      line_skipped <= line_header && !in_free;
+      gap_seen     <= head_word && in_data[31:24] == TYPE_GAP;
+      if (in_valid) begin
+        if (in_sop)      taking <= take && !in_eop;
+        else if (in_eop) taking <= 1'b0;
+      end
+    end
+    if (in_valid) begin
+      if (in_sop)              word_index <= 4'd1;
+      else if (!word_index[3]) word_index <= word_index + 4'd1;
+    end
+  end
+
+  // HEADER CAPTURE
+  header_t head;
+
+  always_ff @(posedge clk)
+    if (word_taken) begin
+      if (in_sop) head.trig_delay <= in_delay;
+      else
+        case (word_index)
+          4'd1: head.seq       <= in_data;
+          4'd2: head.trig_time <= in_data;
+          4'd3: begin
+            head.flags <= in_data[31:16];
+            head.page  <= in_data[0];
+          end
+          4'd4: head.line_samples <= in_data[13:0];
+          4'd7: head.line_start   <= in_data;
+          default: ;
+        endcase
+    end
+
+  // Two headers are held: the line being finished and the one arriving behind it.
+  header_t info [2];
+  logic    info_push, info_wr, info_rd;
+  logic    finish_4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      info_push <= 1'b0;
+      info_wr   <= 1'b0;
+      info_rd   <= 1'b0;
+    end else begin
+      info_push <= record_end;
+      if (info_push) info_wr <= !info_wr;
+      if (finish_4)  info_rd <= !info_rd;
+    end
+    if (info_push) info[info_wr] <= head;
+  end
+
+  // SAMPLE FIFO
+  // The flush of one line can still hold the multipliers when the first
+  // payload words of the next arrive, so payload words wait here. A line
+  // of fewer than nine samples takes up to three cycles longer to decimate
+  // than to arrive, which the next line's flush inherits.
+  entry_t               fifo [2**FIFO_LOG2];
+  logic [FIFO_LOG2-1:0] fifo_wr, fifo_rd;
+  logic [FIFO_LOG2:0]   fifo_level;
+  logic                 fifo_pop;
+  entry_t               fifo_head;
+
+  wire fifo_push = word_taken && (payload_word || in_eop);
+
+  always_ff @(posedge clk)
+    if (fifo_push) fifo[fifo_wr] <= '{last: in_eop, empty: !payload_word, data: in_data};
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      fifo_wr    <= '0;
+      fifo_rd    <= '0;
+      fifo_level <= '0;
+    end else begin
+      if (fifo_push) fifo_wr <= fifo_wr + 1'b1;
+      if (fifo_pop)  fifo_rd <= fifo_rd + 1'b1;
+      fifo_level <= fifo_level + (FIFO_LOG2+1)'(fifo_push) - (FIFO_LOG2+1)'(fifo_pop);
+    end
+
+  assign fifo_head = fifo[fifo_rd];
+
+  // SAMPLE SEQUENCE
+  // Each sample x[n] is issued when it reaches hist[0], and pairs it with
+  // x[n - 30 + 2k] for the four taps k of its phase, one accumulator per
+  // output in flight. After the last payload word zeros are issued up to
+  // x[4J + 15] of the last output J, and the cycles of accumulators whose
+  // outputs lie beyond J are left out. line_done then follows the last
+  // payload word at the tap by 38 cycles at most (12.7 sample periods).
+  logic [HISTORY-1:0][31:0] hist;
+  logic        have;                           // hist[0] is being issued
+  logic [1:0]  cycle, cycle_last;
+  logic [14:0] sample;                         // n of hist[0]
+  logic        continuing;                     // the next payload word belongs to this line
+  logic        zeros_left;                     // zeros follow the sample being issued
+  logic [1:0]  zero_group;                     // output groups since the last payload word
+  logic        final_sample, empty_line;
+
+  wire sample_end  = have && cycle == cycle_last;
+  wire ready_next  = !have || sample_end;
+  wire take_zero   = ready_next && zeros_left;
+  assign fifo_pop  = ready_next && !zeros_left && fifo_level != '0;
+  wire take_word   = fifo_pop && !fifo_head.empty;
+
+  wire [14:0] next_sample = (take_word && !continuing) ? 15'd0 : sample + 15'd1;
+  wire [1:0]  next_phase  = next_sample[1:0];
+  wire [1:0]  next_group  = zero_group + 2'(next_phase == 2'd0);
+  wire        last_zero   = next_group == 2'd3 && next_phase == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      have       <= 1'b0;
+      continuing <= 1'b0;
+      zeros_left <= 1'b0;
+    end else begin
+      if (fifo_pop || take_zero) have <= 1'b1;
+      else if (sample_end)       have <= 1'b0;
+      if (take_word) begin
+        continuing <= !fifo_head.last;
+        zeros_left <= fifo_head.last;
+      end else if (take_zero && last_zero)
+        zeros_left <= 1'b0;
+    end
+
+    if (fifo_pop || take_zero) cycle <= 2'd0;
+    else if (have)             cycle <= cycle + 2'd1;
+
+    if (take_word) begin
+      sample       <= next_sample;
+      zero_group   <= 2'd0;
+      final_sample <= 1'b0;
+      empty_line   <= 1'b0;
+      cycle_last   <= (next_phase == 2'd0) ? 2'd0 : 2'd2;
+    end else if (fifo_pop) begin
+      final_sample <= 1'b1;
+      empty_line   <= 1'b1;
+      cycle_last   <= 2'd0;
+    end else if (take_zero) begin
+      sample       <= next_sample;
+      zero_group   <= next_group;
+      final_sample <= last_zero;
+      empty_line   <= 1'b0;
+      if (next_phase == 2'd0 || next_group == 2'd3) cycle_last <= 2'd0;
+      else if (next_group == 2'd2)                   cycle_last <= 2'd1;
+      else                                           cycle_last <= 2'd2;
+    end
+  end
+
+  // The history is cleared under the first sample of a line, so taps
+  // before address 0 read zero.
+  always_ff @(posedge clk)
+    if (take_word || take_zero) begin
+      hist[0] <= take_word ? fifo_head.data : 32'd0;
+      for (int i = 1; i < HISTORY; i++)
+        hist[i] <= (take_word && !continuing) ? 32'd0 : hist[i-1];
+    end
+
+  // ISSUE
+  // Phase 0 has the centre tap alone, and multipliers 0 and 1 take its I
+  // and Q for accumulator 3 in one cycle. Phases 1 to 3 take three cycles:
+  // multipliers 0 and 1 take I and Q of the pair for accumulator `cycle`,
+  // and multiplier 2 the innermost pair for accumulator 3, I in cycle 0 and
+  // Q in cycle 1.
+  wire [1:0] phase = sample[1:0];
+  logic [31:0] far_pair, far_inner;
+  token_t      token_1, token_2, token_3;
+  s17_t        pre_i, pre_q, pre_inner;
+  s18_t        coef_pair, coef_inner;
+
+  always_comb begin
+    case ({phase, cycle})
+      {2'd1, 2'd0}: far_pair = hist[26];
+      {2'd1, 2'd1}: far_pair = hist[18];
+      {2'd1, 2'd2}: far_pair = hist[10];
+      {2'd2, 2'd0}: far_pair = hist[28];
+      {2'd2, 2'd1}: far_pair = hist[20];
+      {2'd2, 2'd2}: far_pair = hist[12];
+      {2'd3, 2'd0}: far_pair = hist[30];
+      {2'd3, 2'd1}: far_pair = hist[22];
+      {2'd3, 2'd2}: far_pair = hist[14];
+      default:      far_pair = 32'd0;
+    endcase
+    case (phase)
+      2'd1:    far_inner = hist[2];
+      2'd2:    far_inner = hist[4];
+      default: far_inner = hist[6];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_1 <= '0;
+      token_2 <= '0;
+      token_3 <= '0;
+    end else begin
+      token_1.valid  <= have && !empty_line;
+      token_1.cycle  <= cycle;
+      token_1.shift  <= phase == 2'd0 && cycle == 2'd0;
+      token_1.emit   <= have && !empty_line && phase == 2'd3 && cycle == 2'd0 && sample[14:2] >= 13'd3;
+      token_1.finish <= have && final_sample && cycle == 2'd0;
+      token_2 <= token_1;
+      token_3 <= token_2;
+    end
+    pre_i <= 17'(s16_t'(hist[0][31:16])) + 17'(s16_t'(far_pair[31:16]));
+    pre_q <= 17'(s16_t'(hist[0][15:0]))  + 17'(s16_t'(far_pair[15:0]));
+    if (cycle[0])
+      pre_inner <= 17'(s16_t'(hist[0][15:0])) + 17'(s16_t'(far_inner[15:0]));
+    else
+      pre_inner <= 17'(s16_t'(hist[0][31:16])) + 17'(s16_t'(far_inner[31:16]));
+    coef_pair  <= pair_coef(phase, cycle);
+    coef_inner <= inner_coef(phase);
+  end
+
+  // MULTIPLIERS
+  // A product is below 2**31 in magnitude, so its top bits repeat the sign.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] product_i, product_q, product_inner;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  mult18_reg u_mult_i     (.clk, .a(18'(pre_i)),     .b(coef_pair),  .p(product_i));
+  mult18_reg u_mult_q     (.clk, .a(18'(pre_q)),     .b(coef_pair),  .p(product_q));
+  mult18_reg u_mult_inner (.clk, .a(18'(pre_inner)), .b(coef_inner), .p(product_inner));
+
+  // ACCUMULATE
+  // Accumulator m holds output q - 3 + m while group q is issued. The phase
+  // 0 token moves every accumulator down one place and opens accumulator 3
+  // with the centre product and 2**15, which makes the final shift by 16 a
+  // rounding one.
+  s34_t acc_i [4], acc_q [4];
+  s34_t next_i [4], next_q [4];
+  s34_t add_inner_i, add_inner_q;
+
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      next_i[m] = (token_3.shift ? acc_i[m+1] : acc_i[m])
+                  + ((!token_3.shift && token_3.cycle == 2'(m)) ? s34_t'(product_i[33:0]) : s34_t'(0));
+      next_q[m] = (token_3.shift ? acc_q[m+1] : acc_q[m])
+                  + ((!token_3.shift && token_3.cycle == 2'(m)) ? s34_t'(product_q[33:0]) : s34_t'(0));
+    end
+    if (token_3.shift) begin
+      add_inner_i = s34_t'(product_i[33:0]);
+      add_inner_q = s34_t'(product_q[33:0]);
+    end else begin
+      add_inner_i = (token_3.cycle == 2'd0) ? s34_t'(product_inner[33:0]) : s34_t'(0);
+      add_inner_q = (token_3.cycle == 2'd1) ? s34_t'(product_inner[33:0]) : s34_t'(0);
+    end
+    next_i[3] = (token_3.shift ? s34_t'(34'sd32768) : acc_i[3]) + add_inner_i;
+    next_q[3] = (token_3.shift ? s34_t'(34'sd32768) : acc_q[3]) + add_inner_q;
+  end
+
+  always_ff @(posedge clk)
+    if (token_3.valid) begin
+      acc_i <= next_i;
+      acc_q <= next_q;
+    end
+
+  // BUFFER WRITE
+  logic [BINS_LOG2-1:0] out_count;
+  logic [16:0]          size_bits;             // OR of the magnitudes written before this cycle
+  logic [16:0]          size_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buf_we    <= 1'b0;
+      finish_4  <= 1'b0;
+      line_done <= 1'b0;
+      out_count <= '0;
+      size_bits <= '0;
+    end else begin
+      buf_we    <= token_3.emit;
+      finish_4  <= token_3.finish;
+      line_done <= finish_4;
+      if (finish_4) begin
+        out_count <= '0;
+        size_bits <= '0;
+      end else begin
+        if (token_3.emit) out_count <= out_count + 1'b1;
+        size_bits <= size_line;
+      end
+    end
+    buf_addr <= out_count;
+    buf_re   <= next_i[0][33:16];
+    buf_im   <= next_q[0][33:16];
+  end
+
+  // LINE INFORMATION
+  // The last word of a line is written in the cycle that closes it, so
+  // its size is taken from the write port.
+  assign size_line = buf_we ? size_bits | magnitude(buf_re) | magnitude(buf_im) : size_bits;
+
+  always_ff @(posedge clk)
+    if (finish_4) begin
+      line_info.seq          <= info[info_rd].seq;
+      line_info.trig_time    <= info[info_rd].trig_time;
+      line_info.flags        <= info[info_rd].flags;
+      line_info.page         <= info[info_rd].page;
+      line_info.line_samples <= info[info_rd].line_samples;
+      line_info.line_start   <= info[info_rd].line_start;
+      line_info.trig_delay   <= info[info_rd].trig_delay;
+      line_info.length       <= out_count;
+      line_info.bits         <= size_of(size_line);
+    end
+
+  // BUSY
+  logic [1:0] lines_open;                      // taken and not yet done
+
+  always_ff @(posedge clk)
+    if (rst) lines_open <= '0;
+    else     lines_open <= lines_open + 2'(take) - 2'(line_done);
+
+  assign busy = lines_open != '0;
+
+endmodule
