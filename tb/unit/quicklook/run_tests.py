@@ -21,8 +21,21 @@ FAILED = re.compile(r"^FAILED (\w+) (\w+) (\d+)$")
 # LISTED MISSES
 # (check, case) pairs that fail on the RTL as it stands, with the reason. A clean run must fail
 # exactly these; once one passes it is taken off the list.
-LISTED = {
-}
+BUSY_LATE = ("busy rises one cycle after the edge that takes header word 0, because the tap, enable and "
+             "buffer_free pass an input register ahead of the take rule")
+LISTED = {("busy", case): BUSY_LATE
+          for case in ["back_to_back", "constant", "enable", "gap", "impulse", "reset", "short", "skip"]}
+
+
+# RTL FAULTS
+# (original text in ql_decimator, faulty text); with --mutants each must fail the clean vectors.
+MUTANTS = [
+    ("{2'd2, 2'd1}: return  18'sd2029;", "{2'd2, 2'd1}: return  18'sd2028;"),
+    ("(token_3.shift ? s34_t'(34'sd32768) : acc_i[3])", "(token_3.shift ? s34_t'(34'sd32767) : acc_i[3])"),
+    ("size_bits | magnitude(buf_re) | magnitude(buf_im)", "size_bits | magnitude(buf_re)"),
+    ("wire take         = line_header && in_free;", "wire take         = line_header;"),
+    ("line_info.line_start   <= info[info_rd].line_start;", "line_info.line_start   <= '0;"),
+]
 
 
 def run(command, log, timeout):
@@ -61,6 +74,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "quicklook", "ql_decimator.sv"),
                         help="another copy of the unit, for example one with a seeded fault")
+    parser.add_argument("--mutants", action="store_true", help="also build each RTL fault and require a failure")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
@@ -134,9 +148,42 @@ def main():
         record("plant {} caught by {}".format(kind, check), ok,
                "{} (failing: {})".format(log, describe({key: failing[key] for key in failing if key not in LISTED})))
 
+    # RTL FAULTS
+    if args.mutants:
+        with open(rtl) as f:
+            text = f.read()
+        clean = os.path.join(build, "clean")
+        for number, (original, faulty) in enumerate(MUTANTS):
+            name = "mutant {}".format(number)
+            if text.count(original) != 1:
+                record(name, False, "original text not found once: " + original)
+                continue
+            folder = os.path.join(build, "mutant_{}".format(number))
+            os.makedirs(folder, exist_ok=True)
+            source = os.path.join(folder, "ql_decimator.sv")
+            with open(source, "w") as f:
+                f.write(text.replace(original, faulty))
+            log = os.path.join(folder, "build.log")
+            code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
+                        "-Wno-style", "--top-module", "tb_ql_decimator", "-Mdir", os.path.join(folder, "obj"),
+                        "-o", "tb"] + packages + libraries + [source, os.path.join(HERE, "tb_ql_decimator.sv")],
+                       log, 1200)
+            if code != 0:
+                record(name, False, "build failed, " + log)
+                continue
+            log = os.path.join(folder, "sim.log")
+            code = run([os.path.join(folder, "obj", "tb"), "+stim={}/stim.txt".format(clean),
+                        "+expected={}/expected.txt".format(clean)], log, 300)
+            _, failing = outcome(log)
+            unlisted = {key: count for key, count in failing.items() if key not in LISTED}
+            record(name, code not in (0, None) and bool(unlisted), "{} (failing: {})".format(faulty, describe(unlisted)))
+
     print("LISTED MISSES")
+    reasons = {}
     for (check, case), reason in sorted(LISTED.items()):
-        print("  {} {}: {}".format(check, case, reason))
+        reasons.setdefault(reason, []).append("{} {}".format(check, case))
+    for reason, keys in reasons.items():
+        print("  {}: {}".format(", ".join(keys), reason))
     if not LISTED:
         print("  none")
     passed = sum(results)

@@ -127,6 +127,8 @@ module tb_ql_decimator;
   // CHECKS
   // Cycle n names the outputs after clock edge n, which took stimulus row n.
   int next_line, next_pulse [2];
+  int flush_least = 1 << 30, flush_most = -1;        // line_done after the last payload word
+  int pulse_least = 1 << 30, pulse_most = -1;        // line_skipped and gap_seen after header word 0
   int quiet_from;                          // busy must be low from here while no taken line is open
 
   function automatic string info_diff(ql_line_t got, ql_line_t want);
@@ -149,6 +151,8 @@ module tb_ql_decimator;
     if (pulse !== 1'b0) begin
       if (next < pulses[kind] && pulse_header[kind][next] <= cycle && cycle <= pulse_header[kind][next] + PULSE_LATE) begin
         tally(check, pulse === 1'b1, pulse_case[kind][next], cycle, "pulse unknown");
+        if (cycle - pulse_header[kind][next] < pulse_least) pulse_least = cycle - pulse_header[kind][next];
+        if (cycle - pulse_header[kind][next] > pulse_most)  pulse_most  = cycle - pulse_header[kind][next];
         next++;
       end else
         fail(check, case_at(cycle), cycle, "pulse with no record header in the last 3 cycles");
@@ -218,6 +222,8 @@ module tb_ql_decimator;
         tally("done", line_done === 1'b1 && cycle >= line_eop[next_line] + DONE_EARLY
               && cycle <= line_eop[next_line] + DONE_LATE, line_case[next_line], cycle,
               $sformatf("line entry %0d done %0d cycles after its last word", next_line, cycle - line_eop[next_line]));
+        if (cycle - line_eop[next_line] < flush_least) flush_least = cycle - line_eop[next_line];
+        if (cycle - line_eop[next_line] > flush_most)  flush_most  = cycle - line_eop[next_line];
         tally("info", line_info === line_want[next_line], line_case[next_line], cycle,
               $sformatf("line entry %0d %s", next_line, info_diff(line_info, line_want[next_line])));
         next_line++;
@@ -284,6 +290,8 @@ module tb_ql_decimator;
     end
     foreach (by_case[key]) $display("FAILED %s %0d", key, by_case[key]);
     $display("%0d cycles, %0d taken lines, %0d outputs", cycle + 1, lines, words);
+    $display("line_done %0d to %0d cycles after the last payload word, pulses %0d to %0d cycles after the header",
+             flush_least, flush_most, pulse_least, pulse_most);
     $display("ql_decimator: %0d passed, %0d failed", total_pass, total_fail);
     if (total_fail > 0) $fatal(1, "tb_ql_decimator: failed");
     $finish;
