@@ -5,11 +5,11 @@ We check `ql_decimator` against `decimate` and `TapLine` of the quick-look model
 ## Running
 
 ```
-make unit-quicklook
-python3 tb/unit/quicklook/run_tests.py --build DIR [--seed N] [--rtl FILE]
+make unit-quicklook                                     # about 17 s
+python3 tb/unit/quicklook/run_tests.py --build DIR [--seed N] [--rtl FILE] [--mutants]
 ```
 
-The runner lints the unit with `-Wall`, builds the bench with Verilator, runs the clean vectors and then each planted fault, and ends with an `N passed, N failed` line. A missing source, a failed build, a missing summary or a check that made no comparison counts as a failure. `--rtl` runs the same bench on another copy of the unit.
+The runner lints the unit with `-Wall`, builds the bench with Verilator, runs the clean vectors and then each planted fault, and ends with an `N passed, N failed` line. A missing source, a failed build, a missing summary or a check that made no comparison counts as a failure. `--rtl` runs the same bench on another copy of the unit, and `--mutants` adds five seeded RTL faults (about 40 s more).
 
 ## Stimulus
 
@@ -58,6 +58,8 @@ The specification leaves the following open, and the bench takes the reading of 
 - `gap_seen` does not depend on `enable`, because the model closes the group on every gap record.
 - `enable` and `buffer_free` are used as they are on the cycle of header word 0, with no register ahead of the decision. A line taken with `enable` high finishes if `enable` falls during it.
 - The bench requires the pulses within 3 cycles of the header, `busy` from the edge that takes the header, and `line_done` no sooner than one sample after the last word. None of these latencies is given by the specification.
+- `busy` must be high on the first cycle after the edge that takes a line. If the processing idle flag is formed from `busy` and `enable` as seen in `proc_clk`, a line taken just before `enable` falls must not leave the flag high for a cycle, because the Ethernet side could sample it there and accept a spectrum write.
+- A gap record right behind a line raises `gap_seen` about 30 cycles before that line's `line_done`. Whatever assigns lines to groups must therefore order them by their header, as the model does, and not by `line_done`.
 
 ## Planted faults
 
@@ -73,6 +75,16 @@ The runner regenerates the vectors with one fault planted and requires the named
 | skip | the first skipped line expected to raise no pulse | skip |
 | gap | the first gap record expected 20 cycles late | gap |
 
+## RTL faults
+
+With `--mutants` the runner builds five copies of the unit, each with one changed line, and requires the clean vectors to fail a check that is not a listed miss: coefficient 2,029 as 2,028, a rounding constant of 32,767, `b` formed from I alone, the take rule without `buffer_free`, and `LINE_START` dropped from `line_info`. The texts are matched in the RTL of 42f261d and a runner line fails if one is no longer found.
+
 ## Listed misses
 
-None.
+| Check | Cases | Cause |
+|---|---|---|
+| busy | back_to_back, constant, enable, gap, impulse, reset, short, skip | `busy` rises one cycle later than the bench requires, on every taken line that finds it low (29 of 101). The unit registers the tap, `enable` and `buffer_free` before the take rule, so the line is counted a cycle after the edge that takes its header. |
+
+## What was run
+
+On 27776cc (the unit of 42f261d), `make unit-quicklook` passes 10 of 10 in 17 s: lint, build, the clean run with its listed miss (214,641 comparisons passed, 29 failed, all in the listed miss), and each of the seven planted faults caught by its check. The clean run has 199,299 cycles, 101 taken lines and 15,203 outputs. `line_done` comes 30 to 38 cycles after the last payload word, and `line_skipped` and `gap_seen` one cycle after the edge that takes header word 0. With `--mutants` the five RTL faults fail too (15 of 15 in 56 s). Seeds 2 and 3 show no failure outside the listed miss. The listed pairs hold for seed 1, the default, and on seed 2 no back_to_back line finds `busy` low, so the runner reports that pair as passing there.
