@@ -30,6 +30,7 @@ ci: lint pinplan model-test unit sim sim-planted flash-update flash-image-standi
 
 lint:
 	verilator --lint-only -Wall $(WAIVERS) $(RTL) -v $(ECP5_CELLS) --top-module sweepsar_top
+	verilator --lint-only -Wall $(WAIVERS) rtl/dsp/mult18_reg.sv $(QL_RTL) -v $(ECP5_CELLS) --top-module ql_engine
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check-only

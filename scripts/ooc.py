@@ -40,6 +40,7 @@ UNITS = {
     "frontend": ("frontend", {"adc_dco[0]": 105.0, "adc_dco[1]": 105.0, "adc_dco[2]": 105.0,
                               "proc_clk": 90.0, "eth_clk": 125.0, "ref_phase_clk": 30.0}),
     "rec_link": ("rec_link", {"rec_eclk_pll": 150.0, "proc_clk": 90.0, "eth_clk": 125.0}),
+    "ql_engine": ("ql_engine", 90.0),
 }
 MARGIN = 4.0 / 3.0
 

@@ -982,3 +982,27 @@ def test_global_order_routes_every_buffer(tmp_path):
 def test_global_order_without_renaming_leaves_resets_unrouted(tmp_path):
     result = place_global_case(tmp_path, rename=False)
     assert result.returncode == 1 and "UNROUTED rst_global" in result.stdout
+
+
+def run_twiddles(*args):
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "ql_twiddles.py"), *args],
+                          cwd=ROOT, capture_output=True, text=True)
+
+
+def test_committed_twiddle_table_matches_model():
+    result = run_twiddles("--check", "rtl/quicklook/ql_twiddle_rom.sv")
+    assert result.returncode == 0, result.stderr
+
+
+def test_stale_twiddle_table_fails(tmp_path):
+    stale = tmp_path / "ql_twiddle_rom.sv"
+    text = open(os.path.join(ROOT, "rtl", "quicklook", "ql_twiddle_rom.sv")).read()
+    stale.write_text(text.replace("rom[1] = 36'h400000065;", "rom[1] = 36'h400000064;"))
+    assert stale.read_text() != text
+    result = run_twiddles("--check", str(stale))
+    assert result.returncode == 1 and "differs from" in result.stderr
+
+
+def test_missing_twiddle_table_fails(tmp_path):
+    result = run_twiddles("--check", str(tmp_path / "none.sv"))
+    assert result.returncode == 1 and "does not exist" in result.stderr
