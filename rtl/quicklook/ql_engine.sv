@@ -32,8 +32,9 @@ module ql_engine import ql_pkg::*; (
   localparam int         POINTS  = 1 << BINS_LOG2;
   localparam int         INPUT_MAX = 2176;       // words the input buffer holds
 
-  // A pass starts GAP + 1 cycles after the last read of the previous one, so
-  // its first read follows the last write of that pass (stage 3 to stage 14).
+  // The first item of a pass is issued GAP + 1 cycles after the last item of
+  // the previous pass, so it reads the banks (stage 4) after that item has
+  // written them (stage 15), whatever the order of the words.
   localparam logic [3:0] GAP = 4'd11;
 
   function automatic logic forward_order(input logic [3:0] pass);
@@ -169,7 +170,7 @@ module ql_engine import ql_pkg::*; (
     logic [3:0]       write_mask;
     logic [3:0]       zero;            // forward stage 0: lane reads as zero
     logic [3:0][9:0]  addr;            // address in each bank
-    logic [11:0]      pos;             // word index of a product or output pass
+    logic [11:0]      pos;             // base word of a butterfly, or the word of a product or output
   } meta_t;
 
   logic        valid_1, last_1, valid_2, last_2;
@@ -218,7 +219,8 @@ module ql_engine import ql_pkg::*; (
 
   // INPUT BUFFER
   // Bank m holds words 1,024 m to 1,024 m + 1,023, so forward stage 0 reads
-  // one word of each. Bank 2 holds the 128 words up to 2,175 and bank 3 none.
+  // one word of each. Bank 2 is a single EBR and keeps the 128 words up to
+  // 2,175; bank 3 is not built and reads as zero.
   logic        in_we_q;
   logic [11:0] in_addr_q;
   logic [35:0] in_data_q;
@@ -402,8 +404,9 @@ module ql_engine import ql_pkg::*; (
     end
 
   // BLOCK EXPONENT
-  // The top three magnitude bits of the words a pass writes give the shift of
-  // the next pass; the forward result feeds the product, which takes none.
+  // Bits 16 to 14 of the magnitudes a pass writes give the shift of the next
+  // pass. The product takes no shift and the last inverse stage has no next
+  // pass, so the shifts after forward stage 5 and inverse stage 5 are dropped.
   logic [2:0] magnitude, seen;
   logic [1:0] next_sigma;
   logic [5:0] exp_sum;
