@@ -10,7 +10,7 @@ STAGE   := $(PYTHON) scripts/stage.py
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 ECP5_CELLS   := $(YOSYS_DATDIR)/ecp5/cells_bb.v
 # The quick-look units are built and tested on their own until they enter the top level.
-QL_RTL  := $(sort $(wildcard rtl/quicklook/*.sv))
+QL_RTL  := rtl/quicklook/ql_pkg.sv $(filter-out rtl/quicklook/ql_pkg.sv,$(sort $(wildcard rtl/quicklook/*.sv)))
 PKG     := rtl/pkg/sar_pkg.sv $(filter-out rtl/pkg/sar_pkg.sv $(QL_RTL),$(sort $(wildcard rtl/*/*_pkg.sv))) rtl/pkg/cdc_lib.sv
 RTL     := $(PKG) $(filter-out $(PKG) $(QL_RTL),$(sort $(wildcard rtl/*/*.sv)))
 WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)))
@@ -31,6 +31,7 @@ ci: lint pinplan model-test unit sim sim-planted flash-update flash-image-standi
 lint:
 	verilator --lint-only -Wall $(WAIVERS) $(RTL) -v $(ECP5_CELLS) --top-module sweepsar_top
 	verilator --lint-only -Wall $(WAIVERS) rtl/dsp/mult18_reg.sv $(QL_RTL) -v $(ECP5_CELLS) --top-module ql_engine
+	verilator --lint-only -Wall $(WAIVERS) rtl/dsp/mult18_reg.sv $(QL_RTL) -v $(ECP5_CELLS) --top-module ql_decimator
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check-only

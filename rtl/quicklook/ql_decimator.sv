@@ -435,6 +435,8 @@ module ql_decimator import ql_pkg::*; (
     if (rst) lines_open <= '0;
     else     lines_open <= lines_open + 2'(take) - 2'(line_done);
 
-  assign busy = lines_open != '0;
+  // The take is decided on the registered tap, so it is ORed in to show a
+  // line as busy from the edge that takes its header.
+  assign busy = lines_open != '0 || take;
 
 endmodule

@@ -21,10 +21,7 @@ FAILED = re.compile(r"^FAILED (\w+) (\w+) (\d+)$")
 # LISTED MISSES
 # (check, case) pairs that fail on the RTL as it stands, with the reason. A clean run must fail
 # exactly these; once one passes it is taken off the list.
-BUSY_LATE = ("busy rises one cycle after the edge that takes header word 0, because the tap, enable and "
-             "buffer_free pass an input register ahead of the take rule")
-LISTED = {("busy", case): BUSY_LATE
-          for case in ["back_to_back", "constant", "enable", "gap", "impulse", "reset", "short", "skip"]}
+LISTED = {}
 
 
 # RTL FAULTS

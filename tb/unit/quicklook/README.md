@@ -81,10 +81,10 @@ With `--mutants` the runner builds five copies of the unit, each with one change
 
 ## Listed misses
 
-| Check | Cases | Cause |
-|---|---|---|
-| busy | back_to_back, constant, enable, gap, impulse, reset, short, skip | `busy` rises one cycle later than the bench requires, on every taken line that finds it low (29 of 101). The unit registers the tap, `enable` and `buffer_free` before the take rule, so the line is counted a cycle after the edge that takes its header. |
+None. `busy` rose one cycle late on the unit of 42f261d (29 of 101 taken lines), because the take rule works on the registered tap. The unit now ORs the take into `busy`, and the check passes.
 
 ## What was run
 
 On 27776cc (the unit of 42f261d), `make unit-quicklook` passes 10 of 10 in 17 s: lint, build, the clean run with its listed miss (214,641 comparisons passed, 29 failed, all in the listed miss), and each of the seven planted faults caught by its check. The clean run has 199,299 cycles, 101 taken lines and 15,203 outputs. `line_done` comes 30 to 38 cycles after the last payload word, and `line_skipped` and `gap_seen` one cycle after the edge that takes header word 0. With `--mutants` the five RTL faults fail too (15 of 15 in 56 s). Seeds 2 and 3 show no failure outside the listed miss. The listed pairs hold for seed 1, the default, and on seed 2 no back_to_back line finds `busy` low, so the runner reports that pair as passing there.
+
+After the `busy` fix, `make unit-quicklook` passes 10 of 10 in 18 s with no listed miss (214,670 comparisons).
