@@ -2767,9 +2767,9 @@ wide swath, since the upgrade must hold 8,704-sample lines.
    * - working memory, four banks
      - 4 x 1,024 x 36 (512 x 36)
      - 8
-   * - twiddles, one octant (513 values, the 45 degree value held as a constant), two copies for three reads a cycle
-     - 2 x 512 x 36
-     - 2
+   * - twiddles, one octant (513 values, the 45 degree value held as a constant), three copies for three reads a cycle
+     - 3 x 512 x 36
+     - 3
    * - chirp spectrum
      - 4,096 x 32 (4,096 x 4)
      - 8
@@ -2781,7 +2781,7 @@ wide swath, since the upgrade must hold 8,704-sample lines.
      - 3
    * - Total
      -
-     - 31
+     - 32
 
 The multipliers are three for the decimator and twelve for the three twiddle
 products of a butterfly, each in four-multiplier form because the 18-bit
@@ -2802,10 +2802,10 @@ product uses four of the twelve and the detection two, so the quick-look needs
    * - DP16KD
      - 117
      - 4
-     - 31
-     - 152
+     - 32
+     - 153
      - 208
-     - 73 %
+     - 74 %
    * - MULT18X18D
      - 101
      - 0
