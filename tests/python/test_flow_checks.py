@@ -982,3 +982,45 @@ def test_global_order_routes_every_buffer(tmp_path):
 def test_global_order_without_renaming_leaves_resets_unrouted(tmp_path):
     result = place_global_case(tmp_path, rename=False)
     assert result.returncode == 1 and "UNROUTED rst_global" in result.stdout
+
+
+# QUICK-LOOK ENGINE BENCH SUMMARY
+
+def engine_bench():
+    sys.path.insert(0, os.path.join(ROOT, "tb", "unit", "quicklook_engine"))
+    import run_tests
+    return run_tests
+
+
+def engine_summary(tmp_path, lines):
+    log = tmp_path / "sim.log"
+    log.write_text("\n".join(lines) + "\n")
+    return engine_bench().categories(str(log))
+
+
+ENGINE_CLEAN = ["data: 38 passed, 0 failed", "exponent: 38 passed, 0 failed", "order: 42 passed, 0 failed",
+                "bound: 37 passed, 0 failed", "handshake: 42 passed, 0 failed",
+                "schedule: 40 passed, 0 failed", "ql_engine: 42 passed, 0 failed"]
+
+
+def test_engine_summary_clean(tmp_path):
+    assert engine_bench().verdict(0, engine_summary(tmp_path, ENGINE_CLEAN)) == []
+
+
+def test_engine_summary_names_the_failed_check(tmp_path):
+    lines = [l.replace("bound: 37 passed, 0 failed", "bound: 36 passed, 1 failed") for l in ENGINE_CLEAN]
+    assert engine_bench().verdict(1, engine_summary(tmp_path, lines)) == ["bound"]
+
+
+def test_engine_summary_without_a_check_is_no_result(tmp_path):
+    lines = [l for l in ENGINE_CLEAN if not l.startswith("exponent")]
+    assert engine_bench().verdict(0, engine_summary(tmp_path, lines)) is None
+
+
+def test_engine_summary_of_an_empty_check_is_no_result(tmp_path):
+    lines = [l.replace("schedule: 40 passed", "schedule: 0 passed") for l in ENGINE_CLEAN]
+    assert engine_bench().verdict(0, engine_summary(tmp_path, lines)) is None
+
+
+def test_engine_run_that_timed_out_is_no_result(tmp_path):
+    assert engine_bench().verdict(None, engine_summary(tmp_path, ENGINE_CLEAN)) is None
