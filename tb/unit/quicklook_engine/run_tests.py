@@ -14,6 +14,22 @@ ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, HERE)
 import gen_vectors  # noqa: E402
 
+# RTL faults the clean schedule must expose: file, original text, faulty text
+MUTANTS = [
+    ("ql_rotate.sv", "if (r > 22'sd131071)       return 18'sd131071;", "if (1'b0) return 18'sd131071;"),
+    ("ql_butterfly.sv", "shifted = v >>> 1;  half = v[0];", "shifted = v >>> 1;  half = 1'b0;"),
+    ("ql_engine.sv", "sigma   <= headroom_shift(launch_bits);", "sigma   <= headroom_shift(in_bits);"),
+    ("ql_engine.sv", "launch_scale  = pending ? pend_scale  : scale_shift;", "launch_scale  = scale_shift;"),
+    ("ql_engine.sv", "out_shift > 8'sd0 ? 18'd1 << (out_shift - 8'sd1) : '0;", "'0;"),
+    ("ql_engine.sv", "if (v > 35'sd32767)       return 16'sd32767;", "if (1'b0) return 16'sd32767;"),
+    ("ql_engine.sv", "{2'(m), base_2[9:0]} >= length_q || ", ""),
+    ("ql_engine.sv", "localparam logic [3:0] GAP = 4'd11;", "localparam logic [3:0] GAP = 4'd2;"),
+    ("ql_engine.sv", "if (meta[14].pass != 4'd5 && meta[14].pass < 4'd12) begin",
+     "if (meta[14].pass < 4'd12) begin"),
+    ("ql_engine.sv", "assign buffer_free = !pending;", "assign buffer_free = 1'b1;"),
+    ("ql_engine.sv", "assign busy        = running || pending;", "assign busy        = (running && !out_last) || pending;"),
+    ("ql_engine.sv", "spec_addr <= digit_reverse(meta[5].pos);", "spec_addr <= meta[5].pos;"),
+]
 CATEGORY_LINE = re.compile(r"^(\w+): (\d+) passed, (\d+) failed$")
 TOP = "ql_engine"
 
@@ -50,16 +66,21 @@ def verdict(code, found):
     return sorted(c for c in gen_vectors.CATEGORIES if found[c][1] > 0)
 
 
+# the quick-look units share the registered multiplier of the sample path
+SHARED = [os.path.join(ROOT, "rtl", "dsp", "mult18_reg.sv")]
+
+
 def sources(rtl_dir):
     package = os.path.join(rtl_dir, "ql_pkg.sv")
     rest = sorted(f for f in glob.glob(os.path.join(rtl_dir, "*.sv")) if f != package)
-    return [package] + rest
+    return [package] + rest + SHARED
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "quicklook_engine"))
     parser.add_argument("--rtl-dir", default=os.path.join(ROOT, "rtl", "quicklook"))
+    parser.add_argument("--mutants", action="store_true", help="also build each RTL fault and require a failure")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
@@ -85,14 +106,18 @@ def main():
     record("lint " + TOP, code == 0, log)
 
     # BUILD
-    objects = os.path.join(build, "obj")
-    log = os.path.join(build, "build.log")
-    code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
-                "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "tb_" + TOP, "-Mdir", objects,
-                "-o", "tb_" + TOP] + files + [os.path.join(HERE, "tb_ql_engine.sv")], log, 1200)
-    binary = os.path.join(objects, "tb_" + TOP)
-    record("build tb_" + TOP, code == 0 and os.path.exists(binary), log)
-    if code != 0 or not os.path.exists(binary):
+    def compile_bench(folder, files):
+        log = os.path.join(folder, "build.log")
+        code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
+                    "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "tb_" + TOP, "-Mdir",
+                    os.path.join(folder, "obj"), "-o", "tb_" + TOP] + files +
+                   [os.path.join(HERE, "tb_ql_engine.sv")], log, 1200)
+        binary = os.path.join(folder, "obj", "tb_" + TOP)
+        return (binary if code == 0 and os.path.exists(binary) else None), log
+
+    binary, log = compile_bench(build, files)
+    record("build tb_" + TOP, binary is not None, log)
+    if binary is None:
         print("{} passed, {} failed".format(sum(results), len(results) - sum(results)))
         return 1
 
@@ -121,6 +146,34 @@ def main():
         failing = verdict(code, found)
         record("plant {} fails {}".format(plant, check), code not in (0, None) and failing == [check],
                "{} (failing checks: {})".format(log, "no summary" if failing is None else ", ".join(failing) or "none"))
+
+    # RTL FAULTS
+    # Each mutant runs the clean schedule and must fail.
+    if args.mutants:
+        vectors = os.path.join(build, "clean")
+        for number, (name, original, faulty) in enumerate(MUTANTS):
+            label = "mutant {} in {}".format(number, name)
+            source = os.path.join(os.path.abspath(args.rtl_dir), name)
+            with open(source) as f:
+                text = f.read()
+            if text.count(original) != 1:
+                record(label, False, "original text not found once: " + original)
+                continue
+            folder = os.path.join(build, "mutant_{}".format(number))
+            os.makedirs(folder, exist_ok=True)
+            changed = os.path.join(folder, name)
+            with open(changed, "w") as f:
+                f.write(text.replace(original, faulty))
+            mutant_binary, log = compile_bench(folder, [changed if f == source else f for f in files])
+            if mutant_binary is None:
+                record(label, False, "build failed, " + log)
+                continue
+            log = os.path.join(folder, "sim.log")
+            code = run([mutant_binary, "+vectors=" + vectors], log, 300)
+            failing = verdict(code, categories(log))
+            record(label, code not in (0, None) and bool(failing),
+                   "{} (failing checks: {})".format(faulty.strip()[:40] or "text removed",
+                                                    "no summary" if failing is None else ", ".join(failing) or "none"))
 
     passed = sum(results)
     failed = len(results) - passed

@@ -5,7 +5,8 @@ The bench plays the decimator and the chirp spectrum store around `ql_engine` an
 ## Running
 
 ```
-make unit-quicklook-engine      # lint, build, the full schedule and seven planted faults
+make unit-quicklook-engine                                      # lint, build, the schedule and seven planted faults
+python3 tb/unit/quicklook_engine/run_tests.py --mutants          # adds 12 RTL faults, about 2 min
 ```
 
 The runner (`run_tests.py`) writes under `build/unit/quicklook_engine/` and ends with an `N passed, N failed` line. A missing tool, file or summary line, a crash or a time-out counts as a failure.
@@ -61,6 +62,23 @@ We take the following where the specification leaves the cycle open:
 | a pass bound of 10,000 cycles | bound |
 | `buffer_free` expected high while a line is held | handshake |
 | an idle start expected to be held | schedule |
+
+With `--mutants` the runner builds the engine once with each of twelve seeded RTL faults and requires the clean schedule to fail: no upper limit in the spectrum product's saturation, a truncating butterfly shift, a held line's `b` or `S` taken from the inputs at its begin instead of its start, a truncating or unsaturated output scaling, stale words above `L_d` read back, a pass gap too short for the bank writes, a shift counted after the last forward stage, `buffer_free` tied high, `busy` low with the last bin, and the chirp store read in natural order.
+
+## Results
+
+On the RTL of 40500df (merged for the bench as 287545b), `make unit-quicklook-engine` passes 10 of 10: lint with `-Wall` is clean, all 42 entries of the schedule pass every check that applies to them (38 lines bit-exact in bins and `E`, 4 cut by the two resets), and each of the seven plants fails exactly its own check. It takes 15 s from an empty build folder, of which the Verilator build is about 10 s and the schedule (789,000 cycles) under 1 s. Every pass takes 16,538 + `L_d` cycles, 86 below the bound:
+
+| `L_d` | Pass, cycles | Bound |
+|---|---|---|
+| 1 | 16,539 | 16,625 |
+| 250 | 16,788 | 16,874 |
+| 512 | 17,050 | 17,136 |
+| 1,001 | 17,539 | 17,625 |
+| 2,048 | 18,586 | 18,672 |
+| 2,176 | 18,714 | 18,800 |
+
+With `--mutants` all twelve RTL faults fail the clean schedule (22 of 22 with the checks above, 127 s). The saturation fault of the spectrum product is caught by `extreme_constant_low` alone, and the held line's `b` and `S` faults by the held starts alone.
 
 ## Not covered
 
