@@ -67,7 +67,7 @@ With `--mutants` the runner builds the engine once with each of twelve seeded RT
 
 ## Results
 
-On the RTL of 40500df (merged for the bench as 287545b), `make unit-quicklook-engine` passes 10 of 10: lint with `-Wall` is clean, all 42 entries of the schedule pass every check that applies to them (38 lines bit-exact in bins and `E`, 4 cut by the two resets), and each of the seven plants fails exactly its own check. It takes 15 s from an empty build folder, of which the Verilator build is about 10 s and the schedule (789,000 cycles) under 1 s. Every pass takes 16,538 + `L_d` cycles, 86 below the bound:
+On the RTL of 40500df and again on that of 6f1cfec (merged for the bench as 287545b and c41e801), `make unit-quicklook-engine` passes 10 of 10: lint with `-Wall` is clean, all 42 entries of the schedule pass every check that applies to them (38 lines bit-exact in bins and `E`, 4 cut by the two resets), and each of the seven plants fails exactly its own check. It takes 15 s from an empty build folder, of which the Verilator build is about 10 s and the schedule (789,000 cycles) under 1 s. Every pass takes 16,538 + `L_d` cycles, 86 below the bound:
 
 | `L_d` | Pass, cycles | Bound |
 |---|---|---|
@@ -78,7 +78,7 @@ On the RTL of 40500df (merged for the bench as 287545b), `make unit-quicklook-en
 | 2,048 | 18,586 | 18,672 |
 | 2,176 | 18,714 | 18,800 |
 
-With `--mutants` all twelve RTL faults fail the clean schedule (22 of 22 with the checks above, 127 s). The saturation fault of the spectrum product is caught by `extreme_constant_low` alone, and the held line's `b` and `S` faults by the held starts alone.
+With `--mutants` all twelve RTL faults fail the clean schedule on both (22 of 22 with the checks above, 127 s on 40500df). The saturation fault of the spectrum product is caught by `extreme_constant_low` alone, and the held line's `b` and `S` faults by the held starts alone.
 
 ## Not covered
 
