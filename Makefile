@@ -21,7 +21,8 @@ SHORT_SCENES := $(sort $(wildcard tests/cases/*_short.json))
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
 .PHONY: ci lint pinplan model-test unit unit-link unit-eth unit-dsp unit-ctrl unit-align \
-        unit-line unit-frontend unit-cdc unit-quicklook scenes sim sim-planted flash-update four-state synth fanout pack \
+        unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine scenes sim sim-planted flash-update four-state \
+        synth fanout pack \
         pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all ooc full-scenes ref-lock flash-update-full netlist-smoke \
         coverage release release-summary align-full clean
 
@@ -43,7 +44,8 @@ model-test:
 	$(PYTHON) -m pytest -p no:cacheprovider model/tests tests/python
 
 # UNIT TESTBENCHES
-unit: unit-link unit-eth unit-dsp unit-ctrl unit-align unit-line unit-frontend unit-cdc
+unit: unit-link unit-eth unit-dsp unit-ctrl unit-align unit-line unit-frontend unit-cdc unit-quicklook \
+      unit-quicklook-engine
 
 unit-link:
 	OUT=$(abspath $(BUILD))/unit/link bash tb/unit/link/run.sh
@@ -69,9 +71,12 @@ unit-frontend:
 unit-cdc:
 	$(PYTHON) tb/unit/cdc/run.py --build $(BUILD)/unit/cdc
 
-# Quick-look units, kept out of unit and ci until they enter the top level
+# The quick-look units of the field upgrade, on their own until they enter the top level
 unit-quicklook:
 	$(PYTHON) tb/unit/quicklook/run_tests.py --build $(BUILD)/unit/quicklook
+
+unit-quicklook-engine:
+	$(PYTHON) tb/unit/quicklook_engine/run_tests.py --build $(BUILD)/unit/quicklook_engine
 
 scenes:
 	for scene in $(SHORT_SCENES); do \
