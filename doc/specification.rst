@@ -3025,6 +3025,128 @@ within the engine-pass bound of Cycle budget and buffers. Each unit's bench
 compares its outputs with ``decimate`` and ``compress`` of the model,
 bit-exactly, on the lines of the model tests.
 
+``ql_regs`` (``eth_clk`` and ``proc_clk``) answers the quick-look window of the
+register bus, holds the registers of the Receive Image Interface, Quick-look
+registers, sends the settings to ``proc_clk``, counts the processing events and
+holds the chirp spectrum store. Its ``eth_clk`` side resets on ``eth_rst`` and
+its ``proc_clk`` side on ``proc_rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Meaning
+   * - ``eth_clk``, ``eth_rst``
+     - 1, 1
+     - in
+     -
+     - Ethernet clock and its reset
+   * - ``proc_clk``, ``proc_rst``
+     - 1, 1
+     - in
+     -
+     - processing clock and its reset
+   * - ``rb_req``
+     - ``rb_req_t``
+     - in
+     - ``eth_clk``
+     - register bus request, held until the acknowledge and dropped on the cycle after it, which the unit ignores
+   * - ``rb_rsp``
+     - ``rb_rsp_t``
+     - out
+     - ``eth_clk``
+     - acknowledge for one cycle, with the status and the read data
+   * - ``dest_mac``, ``dest_ip``, ``dest_port``
+     - 48, 32, 16
+     - out
+     - ``eth_clk``
+     - ``QL_DEST_MAC_HI`` and ``QL_DEST_MAC_LO`` (bits 47:32 and 31:0), ``QL_DEST_IP``, ``QL_DEST_PORT``
+   * - ``groups_sent``, ``datagrams_sent``
+     - 32, 32
+     - in
+     - ``eth_clk``
+     - the sender's counts, read as ``QL_GROUPS_SENT`` and ``QL_DATAGRAMS_SENT``
+   * - ``sender_busy``
+     - 1
+     - in
+     - ``eth_clk``
+     - the sender owns the output buffer, read as ``QL_STATUS`` bit 1
+   * - ``enable``
+     - 1
+     - out
+     - ``proc_clk``
+     - ``QL_CONTROL`` bit 0
+   * - ``looks``, ``bins_log2``
+     - 8, 2
+     - out
+     - ``proc_clk``
+     - ``N`` and the bin field of ``QL_MULTILOOK`` (bits 7:0 and 9:8)
+   * - ``scale_shift``, ``out_shift``
+     - 6, 6
+     - out
+     - ``proc_clk``
+     - ``S`` and ``OS`` of ``QL_SCALE`` (bits 5:0 and 13:8)
+   * - ``settings_changed``
+     - 1
+     - out
+     - ``proc_clk``
+     - pulse on the cycle that ``looks`` to ``out_shift`` take a received word whose ``QL_MULTILOOK`` or ``QL_SCALE`` differs from the one they held
+   * - ``idle``
+     - 1
+     - in
+     - ``proc_clk``
+     - no line in decimation, in the engine or waiting to be scaled, low at the latest one cycle after the edge that takes a line
+   * - ``line_taken``, ``line_skipped``, ``group_dropped``
+     - 1, 1, 1
+     - in
+     - ``proc_clk``
+     - pulses counted into ``QL_LINES_TAKEN``, ``QL_LINES_SKIPPED`` and ``QL_GROUPS_DROPPED``
+   * - ``spec_addr``
+     - 12
+     - in
+     - ``proc_clk``
+     - chirp spectrum read address, the bin in natural order
+   * - ``spec_re``, ``spec_im``
+     - 16, 16
+     - out
+     - ``proc_clk``
+     - I and Q of the bin, two cycles after the address
+
+The unit decodes the whole 24-bit address. An address that holds no register
+of the window, an address with bits 1:0 set, a write to a read-only register
+and a read of ``QL_SPECTRUM`` are answered with ``DECODE`` and zero read data.
+An ``eth_clk`` register is answered within four cycles of the request, and a
+``proc_clk`` counter within 64 ``eth_clk`` cycles while the processing domain
+runs. The counters answer ``NOT_READY`` while ``proc_rst`` is seen in
+``eth_clk`` and for 16 ``eth_clk`` cycles after its release, as the processing
+status reads do. They restart with ``proc_rst`` and stop at 2\ :sup:`32` - 1.
+Reserved bits read as zero, and a write that is refused changes nothing.
+
+The settings cross as one 23-bit word (``QL_CONTROL`` bit 0, ``QL_MULTILOOK``
+bits 9:0 and ``QL_SCALE`` bits 13:8 and 5:0), sent again as soon as a transfer
+completes, so a write reaches the ``proc_clk`` outputs within 64 ``eth_clk``
+cycles. Writes closer together than one transfer can reach ``proc_clk`` as
+their last value alone. After ``proc_rst`` the outputs hold the reset values of
+the registers, with ``enable`` low, until the first word arrives, and that word
+raises no ``settings_changed``.
+
+A spectrum write is accepted, and ``QL_STATUS`` bit 0 reads one, while
+``QL_CONTROL`` bit 0 is clear and either ``proc_rst`` is seen in ``eth_clk`` or
+both of the following hold since the last ``QL_CONTROL`` write:
+
+* a transfer that left after that write has completed its handshake, and
+* the ``idle`` flag, taken through two flops starting three cycles after that
+  completion, has read one.
+
+A write of ``QL_CONTROL`` with any value starts the rule again. A processing
+reset that ends while bit 0 stays clear leaves writes accepted, because
+``enable`` stays low until a word carrying the clear arrives. An accepted
+write lands in the store on the cycle of its acknowledge. The store holds zero
+after configuration and keeps its content through both resets.
+
 What was run
 ~~~~~~~~~~~~
 
