@@ -42,6 +42,7 @@ UNITS = {
     "rec_link": ("rec_link", {"rec_eclk_pll": 150.0, "proc_clk": 90.0, "eth_clk": 125.0}),
     "ql_decimator": ("ql_decimator", 90.0),
     "ql_engine": ("ql_engine", 90.0),
+    "ql_regs": ("ql_regs", {"eth_clk": 125.0, "proc_clk": 90.0}),
 }
 MARGIN = 4.0 / 3.0
 

@@ -14,7 +14,7 @@ module ql_spectrum (
 
   // zero after configuration
   initial
-    for (int k = 0; k < 4096; k++) mem[k] = '0;
+    mem = '{default: '0};
 
   always_ff @(posedge write_clk)
     if (write_en) mem[write_addr] <= write_data;
