@@ -66,14 +66,16 @@ def verdict(code, found):
     return sorted(c for c in gen_vectors.CATEGORIES if found[c][1] > 0)
 
 
-# the quick-look units share the registered multiplier of the sample path
-SHARED = [os.path.join(ROOT, "rtl", "dsp", "mult18_reg.sv")]
+# the quick-look units share the registered multiplier of the sample path, and the register
+# block the bus types and the crossing cells
+PACKAGES = [os.path.join(ROOT, "rtl", "pkg", "sar_pkg.sv")]
+SHARED = [os.path.join(ROOT, "rtl", "dsp", "mult18_reg.sv"), os.path.join(ROOT, "rtl", "pkg", "cdc_lib.sv")]
 
 
 def sources(rtl_dir):
     package = os.path.join(rtl_dir, "ql_pkg.sv")
     rest = sorted(f for f in glob.glob(os.path.join(rtl_dir, "*.sv")) if f != package)
-    return [package] + rest + SHARED
+    return PACKAGES + [package] + rest + SHARED
 
 
 def main():
