@@ -39,6 +39,7 @@ module ql_regs import sar_pkg::*; (
   logic        control_field;
   logic [9:0]  multilook_field;
   logic [13:0] scale_field;              // bits 7:6 stay zero
+  logic        settings_dirty;           // changed since the last word left
   logic        store_open;
 
   // DECODE
@@ -118,6 +119,7 @@ module ql_regs import sar_pkg::*; (
       store_addr      <= '0;
       store_wdata     <= '0;
       control_field   <= 1'b0;
+      settings_dirty  <= 1'b0;
       multilook_field <= 10'h001;
       scale_field     <= 14'h0E20;
       dest_mac        <= '0;
@@ -128,6 +130,7 @@ module ql_regs import sar_pkg::*; (
       control_write <= 1'b0;
       count_req     <= 1'b0;
       store_we      <= 1'b0;
+      if (settings_ready) settings_dirty <= 1'b0;
 
       case (access)
         A_IDLE:
@@ -144,11 +147,20 @@ module ql_regs import sar_pkg::*; (
                 control_write <= 1'b1;
               end
               K_MULTILOOK:
-                if (looks_ok_q) multilook_field <= rb_req.wdata[9:0];
-                else            rb_rsp.status   <= RB_RANGE;
+                if (!looks_ok_q) begin
+                  rb_rsp.status <= RB_RANGE;
+                end else begin
+                  multilook_field <= rb_req.wdata[9:0];
+                  if (rb_req.wdata[9:0] != multilook_field) settings_dirty <= 1'b1;
+                end
               K_SCALE:
-                if (out_shift_ok_q) scale_field   <= {rb_req.wdata[13:8], 2'd0, rb_req.wdata[5:0]};
-                else                rb_rsp.status <= RB_RANGE;
+                if (!out_shift_ok_q) begin
+                  rb_rsp.status <= RB_RANGE;
+                end else begin
+                  scale_field <= {rb_req.wdata[13:8], 2'd0, rb_req.wdata[5:0]};
+                  if ({rb_req.wdata[13:8], rb_req.wdata[5:0]} != {scale_field[13:8], scale_field[5:0]})
+                    settings_dirty <= 1'b1;
+                end
               K_MAC_HI: dest_mac[47:32] <= rb_req.wdata[15:0];
               K_MAC_LO: dest_mac[31:0]  <= rb_req.wdata;
               K_IP:     dest_ip         <= rb_req.wdata;
@@ -189,13 +201,15 @@ module ql_regs import sar_pkg::*; (
 
   // SETTINGS INTO PROC_CLK
   // The word is sent again as soon as each transfer completes, so a change
-  // arrives within two transfers.
+  // arrives within two transfers. The dirty bit marks a word that follows a
+  // change, so a change that a later write undoes before the word leaves
+  // still closes the open group.
   logic        settings_ready, settings_valid;
-  logic [22:0] settings_word, settings_received;
+  logic [23:0] settings_word, settings_received;
 
-  assign settings_word = {control_field, multilook_field, scale_field[13:8], scale_field[5:0]};
+  assign settings_word = {settings_dirty, control_field, multilook_field, scale_field[13:8], scale_field[5:0]};
 
-  cdc_word #(.W(23)) u_settings (
+  cdc_word #(.W(24)) u_settings (
     .src_clk(eth_clk), .src_rst(eth_rst), .src_valid(1'b1),
     .src_data(settings_word), .src_ready(settings_ready),
     .dst_clk(proc_clk), .dst_rst(proc_rst), .dst_valid(settings_valid), .dst_data(settings_received)
@@ -218,9 +232,9 @@ module ql_regs import sar_pkg::*; (
       settings_changed <= 1'b0;
       if (settings_valid) begin
         have_word <= 1'b1;
-        {enable, bins_log2, looks, out_shift, scale_shift} <= settings_received;
-        settings_changed <= have_word &&
-                            settings_received[21:0] != {bins_log2, looks, out_shift, scale_shift};
+        {enable, bins_log2, looks, out_shift, scale_shift} <= settings_received[22:0];
+        settings_changed <= have_word && (settings_received[23] ||
+                            settings_received[21:0] != {bins_log2, looks, out_shift, scale_shift});
       end
     end
 
