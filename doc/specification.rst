@@ -2880,7 +2880,7 @@ Crossings
      - Bound on routed delay
    * - ``QL_CONTROL``, ``QL_MULTILOOK``, ``QL_SCALE``
      - ``eth_clk``, ``proc_clk``
-     - handshake on a 23-bit held word, resent continuously, as the front-end configuration
+     - handshake on a 24-bit held word, resent continuously, as the front-end configuration
      - held word route below request route plus one destination period
    * - idle flag
      - ``proc_clk``, ``eth_clk``
@@ -3093,7 +3093,7 @@ its ``proc_clk`` side on ``proc_rst``.
      - 1
      - out
      - ``proc_clk``
-     - pulse on the cycle that ``looks`` to ``out_shift`` take a received word whose ``QL_MULTILOOK`` or ``QL_SCALE`` differs from the one they held
+     - pulse on the cycle that ``looks`` to ``out_shift`` take a received word that follows a write changing ``QL_MULTILOOK`` or ``QL_SCALE``
    * - ``idle``
      - 1
      - in
@@ -3125,12 +3125,16 @@ runs. The counters answer ``NOT_READY`` while ``proc_rst`` is seen in
 status reads do. They restart with ``proc_rst`` and stop at 2\ :sup:`32` - 1.
 Reserved bits read as zero, and a write that is refused changes nothing.
 
-The settings cross as one 23-bit word (``QL_CONTROL`` bit 0, ``QL_MULTILOOK``
-bits 9:0 and ``QL_SCALE`` bits 13:8 and 5:0), sent again as soon as a transfer
-completes, so a write reaches the ``proc_clk`` outputs within 64 ``eth_clk``
-cycles. Writes closer together than one transfer can reach ``proc_clk`` as
-their last value alone. After ``proc_rst`` the outputs hold the reset values of
-the registers, with ``enable`` low, until the first word arrives, and that word
+The settings cross as one 24-bit word (a change bit, ``QL_CONTROL`` bit 0,
+``QL_MULTILOOK`` bits 9:0 and ``QL_SCALE`` bits 13:8 and 5:0), sent again as
+soon as a transfer completes, so a write reaches the ``proc_clk`` outputs
+within 64 ``eth_clk`` cycles. Writes closer together than one transfer can
+reach ``proc_clk`` as their last value alone. The change bit is set by a write
+that changes ``QL_MULTILOOK`` or ``QL_SCALE`` and cleared when a word leaves,
+so a change that a later write undoes still raises ``settings_changed`` once,
+as the write closes the open group (Groups). A write of the value already held
+raises nothing. After ``proc_rst`` the outputs hold the reset values of the
+registers, with ``enable`` low, until the first word arrives, and that word
 raises no ``settings_changed``.
 
 A spectrum write is accepted, and ``QL_STATUS`` bit 0 reads one, while
