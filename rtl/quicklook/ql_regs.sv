@@ -40,6 +40,7 @@ module ql_regs import sar_pkg::*; (
   logic [9:0]  multilook_field;
   logic [13:0] scale_field;              // bits 7:6 stay zero
   logic        settings_dirty;           // changed since the last word left
+  logic        settings_ready;           // a word leaves this cycle
   logic        store_open;
 
   // DECODE
@@ -204,7 +205,7 @@ module ql_regs import sar_pkg::*; (
   // arrives within two transfers. The dirty bit marks a word that follows a
   // change, so a change that a later write undoes before the word leaves
   // still closes the open group.
-  logic        settings_ready, settings_valid;
+  logic        settings_valid;
   logic [23:0] settings_word, settings_received;
 
   assign settings_word = {settings_dirty, control_field, multilook_field, scale_field[13:8], scale_field[5:0]};
