@@ -3182,8 +3182,14 @@ Each of these checks fails on its own planted fault in the model, 24 in all
 saturation, a missing ``RANGE`` refusal, a first line that adds, a group
 across pages and an enable-only ``BUSY`` rule.
 
-No RTL of the quick-look exists yet, so no top-level scene, synthesis or place
-and route has run for it, and the cycle and resource figures are budgets.
+The quick-look has not entered the top level, so no top-level scene, full
+synthesis or place and route has run for it, and the cycle and resource
+figures are budgets.
+
+``ql_regs`` of 23ca560 passes ``make lint`` and meets its clocks out of context
+on seed 1, at 182.3 MHz in ``eth_clk`` against 167 and 194.1 MHz in
+``proc_clk`` against 120, with 609 LUTs, 637 flip-flops and the eight DP16KD
+of the spectrum store. No unit bench has run on it yet.
 
 Known limitations
 -----------------
