@@ -2954,6 +2954,10 @@ skips each line record, decimates it and writes the engine's input buffer.
      - ``ql_line_t``
      - out
      - sequence number, trigger time, flags, page, ``LINE_SAMPLES``, ``LINE_START``, ``TRIG_DELAY``, ``L_d`` and the block size ``b`` of the written words, valid with ``line_done``
+   * - ``line_taken``
+     - 1
+     - out
+     - pulse: a line record was taken (header word 0 at the tap while ``buffer_free`` was high), in the cycle ``line_skipped`` would have been given
    * - ``line_skipped``
      - 1
      - out
@@ -3021,9 +3025,186 @@ and gives the compressed bins in natural order.
 
 ``ql_line_t`` is declared in ``rtl/quicklook/ql_pkg.sv``. The engine may stall
 nothing: once started it gives every bin of the line, one per cycle or slower,
-within the engine-pass bound of Cycle budget and buffers. Each unit's bench
-compares its outputs with ``decimate`` and ``compress`` of the model,
-bit-exactly, on the lines of the model tests.
+within the engine-pass bound of Cycle budget and buffers.
+
+``ql_group`` (``proc_clk``, with the read port of the output buffer in
+``eth_clk``) places every taken line in its group, starts the engine on it,
+detects and sums its bins, scales a finished group into the output buffer and
+hands it to the sender.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``enable``
+     - 1
+     - in
+     - ``QL_CONTROL`` bit 0 as seen in ``proc_clk``, the decimator's ``enable``
+   * - ``looks``, ``bins_log2``
+     - 8, 2
+     - in
+     - ``N`` and ``QL_MULTILOOK`` bits 9:8 as seen in ``proc_clk``
+   * - ``scale_shift``, ``out_shift``
+     - 6, 6
+     - in
+     - ``S`` and ``OS`` of ``QL_SCALE`` as seen in ``proc_clk``
+   * - ``line_taken``, ``line_skipped``, ``gap_seen``
+     - 1, 1, 1
+     - in
+     - the decimator's pulses
+   * - ``line_done``, ``line_info``
+     - 1, ``ql_line_t``
+     - in
+     - the decimator's end of line and its information
+   * - ``dec_busy``
+     - 1
+     - in
+     - the decimator's ``busy``
+   * - ``buffer_free``
+     - 1
+     - out
+     - to the decimator: the engine is idle, or no line has been taken that the engine has not begun
+   * - ``engine_start``
+     - 1
+     - out
+     - pulse: the engine's ``start``, at most four cycles after ``line_done``
+   * - ``engine_length``, ``engine_bits``, ``engine_shift``
+     - 12, 5, 6
+     - out
+     - the engine's ``length``, ``in_bits`` and ``scale_shift``: ``L_d`` and ``b`` of the line and ``S`` of its group, valid with ``engine_start``
+   * - ``engine_free``, ``engine_busy``
+     - 1, 1
+     - in
+     - the engine's ``buffer_free`` and ``busy``
+   * - ``out_valid``, ``out_bin``, ``out_i``, ``out_q``, ``out_last``
+     - 1, 12, 16, 16, 1
+     - in
+     - the engine's compressed bins
+   * - ``header``
+     - ``ql_header_t``
+     - out
+     - fields of the group's datagram header, held from a flip of ``handover`` to the next
+   * - ``handover``
+     - 1
+     - out
+     - toggle: a group is handed to the sender, which owns the output buffer from here
+   * - ``release``
+     - 1
+     - in, ``eth_clk``
+     - toggle: the sender returns the output buffer after the last frame of the group
+   * - ``eth_clk``
+     - 1
+     - in
+     - clock of the output buffer's read port and of ``release``
+   * - ``read_addr``, ``read_data``
+     - 12, 16
+     - in, out, ``eth_clk``
+     - output buffer read, output bin ``read_addr``, data two cycles after the address
+   * - ``lines_taken``, ``lines_skipped``, ``groups_dropped``
+     - 32, 32, 32
+     - out
+     - ``QL_LINES_TAKEN``, ``QL_LINES_SKIPPED`` and ``QL_GROUPS_DROPPED``, saturating
+   * - ``idle``
+     - 1
+     - out
+     - the enable is clear and has acted, no line is in decimation, waits for the engine, is in the engine or waits to be summed, and no group is open or waits for the sender
+
+The unit keeps the lines and the group events in tap order. A line is placed
+in a group when its ``line_done`` arrives, and a skip, gap, settings change or
+enable clear that came after its ``line_taken`` acts after it, so a group closed
+by such an event still holds the line. ``enable`` and the four settings pass
+two registers before they are compared with their previous values, so a
+change on the inputs in cycle ``c`` acts in cycle ``c + 2``, after a
+``line_taken`` of the same cycle. A line that opens a group takes the settings
+in force before that change. A change of ``looks``, ``bins_log2``,
+``scale_shift`` or ``out_shift`` closes the open group (reason 4), and a fall of
+``enable`` closes it with reason 5.
+
+The power of bin ``out_bin`` is added into output bin ``out_bin / B`` of the
+sums RAM, written by the group's first line and added to by the others, with
+``B`` of the line's group. A group is ready when it is closed and the last bin
+of its last line is summed. If the sender does not own the buffer, the unit
+writes ``min(65,535, rnd(sum, OS))`` of every output bin into the output
+buffer, sets ``header`` and then flips ``handover``, at most output bins + 16
+cycles after the group became ready. The sender owns the buffer from a flip of
+``handover`` until it flips ``release``. A group that becomes ready while the
+sender owns the buffer waits at most output bins + 32 cycles for ``release``.
+It is then scaled and handed over, or dropped and counted in
+``groups_dropped`` if ``release`` has not come. The model decides between
+sending and dropping at the hand-over, and this wait puts the decision inside
+the hand-over bound of Cycle budget and buffers.
+
+``rst`` drops the open group, every line not yet summed and every group not
+handed over, and clears the counters. It leaves ``handover``, ``header`` and
+the synchronizer of ``release`` alone, so a group handed over before a
+processing reset stays the sender's until it flips ``release``. The sender
+sets ``release`` to ``handover`` as it sees it on its own reset. Both toggles
+are zero after configuration. The sums RAM and the output buffer hold 2,176
+output bins, so lines of up to 8,704 samples.
+
+``ql_header_t`` in ``rtl/quicklook/ql_pkg.sv`` holds the header fields of
+Receive Image Interface, Quick-look datagrams, that the processing side knows.
+The sender adds word 0, the group number and the segment fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Header word, bits
+   * - ``seq``
+     - 32
+     - 1, 31:0
+   * - ``trig_time``
+     - 32
+     - 2, 31:0
+   * - ``flags``
+     - 16
+     - 3, 31:16
+   * - ``reason``
+     - 3
+     - 3, 11:8
+   * - ``page``
+     - 1
+     - 3, 0
+   * - ``lines``
+     - 8
+     - 4, 31:16
+   * - ``skipped``
+     - 16
+     - 4, 15:0
+   * - ``line_start``
+     - 32
+     - 6, 31:0
+   * - ``line_samples``
+     - 14
+     - 7, 29:16
+   * - ``trig_delay``
+     - 6
+     - 7, 5:0
+   * - ``bins``
+     - 12
+     - 8, 31:16
+   * - ``looks``
+     - 8
+     - 8, 15:8
+   * - ``bins_log2``
+     - 2
+     - 8, 7:0 as ``B = 2**bins_log2``
+   * - ``shift``
+     - 6
+     - 9, 21:16
+   * - ``out_shift``
+     - 6
+     - 9, 5:0
+
+Each unit's bench compares its outputs with the model, bit-exactly, on the
+lines of the model tests: ``decimate`` and ``compress`` for the decimator and
+the engine, and ``detect``, ``accumulate_powers``, ``scale_sums`` and
+``header_words`` with the group rules of ``QuickLook`` for ``ql_group``.
 
 What was run
 ~~~~~~~~~~~~
