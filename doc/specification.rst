@@ -3185,7 +3185,7 @@ The sender adds word 0, the group number and the segment fields.
    * - ``trig_delay``
      - 6
      - 7, 5:0
-   * - ``bins``
+   * - ``bin_count``
      - 12
      - 8, 31:16
    * - ``looks``

@@ -28,7 +28,7 @@ package ql_pkg;
     logic [31:0] line_start;               // word 6
     logic [13:0] line_samples;             // word 7, bits 29:16
     logic [5:0]  trig_delay;               // word 7, bits 5:0
-    logic [11:0] bins;                     // word 8, bits 31:16
+    logic [11:0] bin_count;                // word 8, bits 31:16
     logic [7:0]  looks;                    // word 8, bits 15:8
     logic [1:0]  bins_log2;                // word 8, bits 7:0 hold 2**bins_log2
     logic [5:0]  shift;                    // word 9, bits 21:16
