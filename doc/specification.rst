@@ -3091,14 +3091,14 @@ hands it to the sender.
      - 1
      - out
      - toggle: a group is handed to the sender, which owns the output buffer from here
-   * - ``release``
+   * - ``handback``
      - 1
      - in, ``eth_clk``
      - toggle: the sender returns the output buffer after the last frame of the group
    * - ``eth_clk``
      - 1
      - in
-     - clock of the output buffer's read port and of ``release``
+     - clock of the output buffer's read port and of ``handback``
    * - ``read_addr``, ``read_data``
      - 12, 16
      - in, out, ``eth_clk``
@@ -3125,23 +3125,25 @@ in force before that change. A change of ``looks``, ``bins_log2``,
 
 The power of bin ``out_bin`` is added into output bin ``out_bin / B`` of the
 sums RAM, written by the group's first line and added to by the others, with
-``B`` of the line's group. A group is ready when it is closed and the last bin
-of its last line is summed. If the sender does not own the buffer, the unit
+``B`` of the line's group. A group is ready once it is closed and its last line
+has been summed. We count from the later of the ``out_last`` of its last line
+and the cycle its close acts. If the sender does not own the buffer, the unit
 writes ``min(65,535, rnd(sum, OS))`` of every output bin into the output
-buffer, sets ``header`` and then flips ``handover``, at most output bins + 16
-cycles after the group became ready. The sender owns the buffer from a flip of
-``handover`` until it flips ``release``. A group that becomes ready while the
-sender owns the buffer waits at most output bins + 32 cycles for ``release``.
-It is then scaled and handed over, or dropped and counted in
-``groups_dropped`` if ``release`` has not come. The model decides between
-sending and dropping at the hand-over, and this wait puts the decision inside
-the hand-over bound of Cycle budget and buffers.
+buffer, sets ``header`` and then flips ``handover``, at most output bins + 24
+cycles after that point. The sender owns the buffer from a flip of
+``handover`` until it flips ``handback``. A group that becomes ready while the
+sender owns the buffer waits for ``handback``. It is scaled and handed over if
+``handback`` flips within output bins + 16 cycles of that point, and dropped
+and counted in ``groups_dropped`` if it has not flipped within output bins +
+48 cycles (``proc_clk`` cycles, the synchronizer included). The model decides
+between sending and dropping at the hand-over, and this wait puts the decision
+inside the hand-over bound of Cycle budget and buffers.
 
 ``rst`` drops the open group, every line not yet summed and every group not
 handed over, and clears the counters. It leaves ``handover``, ``header`` and
-the synchronizer of ``release`` alone, so a group handed over before a
-processing reset stays the sender's until it flips ``release``. The sender
-sets ``release`` to ``handover`` as it sees it on its own reset. Both toggles
+the synchronizer of ``handback`` alone, so a group handed over before a
+processing reset stays the sender's until it flips ``handback``. The sender
+sets ``handback`` to ``handover`` as it sees it on its own reset. Both toggles
 are zero after configuration. The sums RAM and the output buffer hold 2,176
 output bins, so lines of up to 8,704 samples.
 
