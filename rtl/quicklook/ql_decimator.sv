@@ -16,6 +16,7 @@ module ql_decimator import ql_pkg::*; (
   output logic        line_done,
   output ql_line_t    line_info,
   // events
+  output logic        line_taken,
   output logic        line_skipped,
   output logic        gap_seen,
   output logic        busy
@@ -124,9 +125,11 @@ module ql_decimator import ql_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) begin
       taking       <= 1'b0;
+      line_taken   <= 1'b0;
       line_skipped <= 1'b0;
       gap_seen     <= 1'b0;
     end else begin
+      line_taken   <= take;
       line_skipped <= line_header && !in_free;
       gap_seen     <= head_word && in_data[31:24] == TYPE_GAP;
       if (in_valid) begin
