@@ -2958,6 +2958,10 @@ skips each line record, decimates it and writes the engine's input buffer.
      - 1
      - out
      - pulse: a line record was taken (header word 0 at the tap while ``buffer_free`` was high), in the cycle ``line_skipped`` would have been given
+   * - ``setup_valid``, ``line_setup``
+     - 1, ``ql_setup_t``
+     - out
+     - pulse: header word 7 of a taken line has been kept, with the line's page, ``LINE_SAMPLES``, ``LINE_START`` and ``TRIG_DELAY``
    * - ``line_skipped``
      - 1
      - out
@@ -3023,9 +3027,9 @@ and gives the compressed bins in natural order.
      - out
      - a line is in the engine or its bins are being given out
 
-``ql_line_t`` is declared in ``rtl/quicklook/ql_pkg.sv``. The engine may stall
-nothing: once started it gives every bin of the line, one per cycle or slower,
-within the engine-pass bound of Cycle budget and buffers.
+``ql_line_t`` and ``ql_setup_t`` are declared in ``rtl/quicklook/ql_pkg.sv``.
+The engine may stall nothing: once started it gives every bin of the line, one
+per cycle or slower, within the engine-pass bound of Cycle budget and buffers.
 
 ``ql_group`` (``proc_clk``, with the read port of the output buffer in
 ``eth_clk``) places every taken line in its group, starts the engine on it,
@@ -3055,6 +3059,10 @@ hands it to the sender.
      - 1, 1, 1
      - in
      - the decimator's pulses
+   * - ``setup_valid``, ``line_setup``
+     - 1, ``ql_setup_t``
+     - in
+     - the decimator's setup of the line taken last
    * - ``line_done``, ``line_info``
      - 1, ``ql_line_t``
      - in
@@ -3115,7 +3123,10 @@ hands it to the sender.
 The unit keeps the lines and the group events in tap order. A line is placed
 in a group when its ``line_done`` arrives, and a skip, gap, settings change or
 enable clear that came after its ``line_taken`` acts after it, so a group closed
-by such an event still holds the line. ``enable`` and the four settings pass
+by such an event still holds the line. The setup of a line is compared with the
+open group's when ``setup_valid`` arrives, so a group closed by the next line's
+setup (reason 1) does not wait for that line's decimation. A line whose
+``line_done`` comes first is compared on ``line_info``. ``enable`` and the four settings pass
 two registers before they are compared with their previous values, so a
 change on the inputs in cycle ``c`` acts in cycle ``c + 2``, after a
 ``line_taken`` of the same cycle. A line that opens a group takes the settings

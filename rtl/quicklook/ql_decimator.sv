@@ -17,6 +17,8 @@ module ql_decimator import ql_pkg::*; (
   output ql_line_t    line_info,
   // events
   output logic        line_taken,
+  output logic        setup_valid,
+  output ql_setup_t   line_setup,
   output logic        line_skipped,
   output logic        gap_seen,
   output logic        busy
@@ -162,6 +164,14 @@ module ql_decimator import ql_pkg::*; (
           default: ;
         endcase
     end
+
+  // The setup of a taken line is complete with header word 7.
+  always_ff @(posedge clk)
+    if (rst) setup_valid <= 1'b0;
+    else     setup_valid <= word_taken && !in_sop && word_index == 4'd7;
+
+  assign line_setup = '{page: head.page, line_samples: head.line_samples,
+                        line_start: head.line_start, trig_delay: head.trig_delay};
 
   // Two headers are held: the line being finished and the one arriving behind it.
   header_t info [2];

@@ -16,6 +16,14 @@ package ql_pkg;
     logic [4:0]  bits;                     // b of the written words
   } ql_line_t;
 
+  // Fields that must match for two lines to share a group
+  typedef struct packed {
+    logic        page;
+    logic [13:0] line_samples;
+    logic [31:0] line_start;
+    logic [5:0]  trig_delay;
+  } ql_setup_t;
+
   // Datagram header fields known in proc_clk
   typedef struct packed {
     logic [31:0] seq;                      // word 1
