@@ -33,6 +33,7 @@ lint:
 	verilator --lint-only -Wall $(WAIVERS) $(RTL) -v $(ECP5_CELLS) --top-module sweepsar_top
 	verilator --lint-only -Wall $(WAIVERS) rtl/dsp/mult18_reg.sv $(QL_RTL) -v $(ECP5_CELLS) --top-module ql_engine
 	verilator --lint-only -Wall $(WAIVERS) rtl/dsp/mult18_reg.sv $(QL_RTL) -v $(ECP5_CELLS) --top-module ql_decimator
+	verilator --lint-only -Wall $(WAIVERS) rtl/dsp/mult18_reg.sv rtl/pkg/cdc_lib.sv $(QL_RTL) -v $(ECP5_CELLS) --top-module ql_group
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check-only
