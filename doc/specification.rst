@@ -3110,7 +3110,7 @@ hands it to the sender.
    * - ``read_addr``, ``read_data``
      - 12, 16
      - in, out, ``eth_clk``
-     - output buffer read, output bin ``read_addr``, data two cycles after the address
+     - output buffer read, output bin ``read_addr``, data three cycles after the address
    * - ``lines_taken``, ``lines_skipped``, ``groups_dropped``
      - 32, 32, 32
      - out
