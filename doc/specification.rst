@@ -3138,7 +3138,8 @@ The power of bin ``out_bin`` is added into output bin ``out_bin / B`` of the
 sums RAM, written by the group's first line and added to by the others, with
 ``B`` of the line's group. A group is ready once it is closed and its last line
 has been summed. We count from the later of the ``out_last`` of its last line
-and the cycle its close acts. If the sender does not own the buffer, the unit
+and the cycle its close acts, which for reason 1 is the ``setup_valid`` of the
+next line. If the sender does not own the buffer, the unit
 writes ``min(65,535, rnd(sum, OS))`` of every output bin into the output
 buffer, sets ``header`` and then flips ``handover``, at most output bins + 24
 cycles after that point. The sender owns the buffer from a flip of
