@@ -42,6 +42,7 @@ UNITS = {
     "rec_link": ("rec_link", {"rec_eclk_pll": 150.0, "proc_clk": 90.0, "eth_clk": 125.0}),
     "ql_decimator": ("ql_decimator", 90.0),
     "ql_engine": ("ql_engine", 90.0),
+    "ql_group": ("ql_group", {"clk": 90.0, "eth_clk": 125.0}),
 }
 MARGIN = 4.0 / 3.0
 
@@ -51,10 +52,12 @@ MARGIN = 4.0 / 3.0
 # are not timed.
 STANDINS = {"adc_capture", "frontend", "rec_link"}
 
-# The static placer is used for every unit but the weighting bank, whose EBRs
-# it did not legalize out of context (69,000 iterations at 50 % RAM overlap);
-# that unit uses nextpnr's default heap placer.
-PLACER = {"weight_bank": "heap"}
+# The static placer is used for every unit but the weighting bank and the
+# quick-look group unit, whose EBRs and multipliers it did not legalize out of
+# context (weighting bank 69,000 iterations at 50 % RAM overlap, group unit
+# 19,000 iterations at 37.5 % RAM and 50 % multiplier overlap); those units use
+# nextpnr's default heap placer.
+PLACER = {"weight_bank": "heap", "ql_group": "heap"}
 
 
 def rtl_files():
