@@ -1,3 +1,4 @@
+import importlib.util
 import json
 import os
 import shutil
@@ -989,6 +990,15 @@ def test_global_order_without_renaming_leaves_resets_unrouted(tmp_path):
 QL_BENCH = os.path.join(ROOT, "tb", "unit", "quicklook")
 
 
+def bench_runner(folder, name):
+    # Both quick-look benches name their runner run_tests.py, so each is loaded under its own name.
+    sys.path.insert(0, folder)
+    spec = importlib.util.spec_from_file_location(name, os.path.join(folder, "run_tests.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
 def test_quicklook_bench_without_its_unit_fails(tmp_path):
     result = subprocess.run([sys.executable, os.path.join(QL_BENCH, "run_tests.py"), "--build", str(tmp_path),
                              "--rtl", str(tmp_path / "ql_decimator.sv")], capture_output=True, text=True)
@@ -996,8 +1006,7 @@ def test_quicklook_bench_without_its_unit_fails(tmp_path):
 
 
 def test_quicklook_log_without_summary_has_no_outcome(tmp_path):
-    sys.path.insert(0, QL_BENCH)
-    import run_tests
+    run_tests = bench_runner(QL_BENCH, "decimator_run_tests")
     log = tmp_path / "sim.log"
     log.write_text("data: 12 passed, 0 failed\nFAILED busy skip 3\n%Error: killed\n")
     summaries, failing = run_tests.outcome(str(log))
@@ -1037,9 +1046,7 @@ def test_missing_twiddle_table_fails(tmp_path):
 # QUICK-LOOK ENGINE BENCH SUMMARY
 
 def engine_bench():
-    sys.path.insert(0, os.path.join(ROOT, "tb", "unit", "quicklook_engine"))
-    import run_tests
-    return run_tests
+    return bench_runner(os.path.join(ROOT, "tb", "unit", "quicklook_engine"), "engine_run_tests")
 
 
 def engine_summary(tmp_path, lines):
