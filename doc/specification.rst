@@ -3251,8 +3251,15 @@ Each of these checks fails on its own planted fault in the model, 24 in all
 saturation, a missing ``RANGE`` refusal, a first line that adds, a group
 across pages and an enable-only ``BUSY`` rule.
 
-No RTL of the quick-look exists yet, so no top-level scene, synthesis or place
-and route has run for it, and the cycle and resource figures are budgets.
+The quick-look units are not yet in the top level, so no top-level scene,
+synthesis or place and route has run for them, and the cycle and resource
+figures are budgets.
+
+On the RTL of f3fbb65 ``ql_group`` is lint clean and meets unit timing out of
+context with the heap placer, at 131.6 MHz in ``proc_clk`` (120 MHz target) and
+197.0 MHz in ``eth_clk`` (167 MHz). It takes 1,860 LUT and carry cells, 1,495
+flip-flops, 8 DP16KD (five for the sums, three for the output buffer) and 2
+MULT18X18D. Its unit bench has not run.
 
 Known limitations
 -----------------
