@@ -3257,9 +3257,9 @@ figures are budgets.
 
 On the RTL of f3fbb65 ``ql_group`` is lint clean and meets unit timing out of
 context with the heap placer, at 131.6 MHz in ``proc_clk`` (120 MHz target) and
-197.0 MHz in ``eth_clk`` (167 MHz). It takes 1,860 LUT and carry cells, 1,495
-flip-flops, 8 DP16KD (five for the sums, three for the output buffer) and 2
-MULT18X18D. Its unit bench has not run.
+197.0 MHz in ``eth_clk`` (167 MHz). It takes 1,860 logic cells (LUTs, carries
+and distributed RAM), 1,495 flip-flops, 8 DP16KD (five for the sums, three for
+the output buffer) and 2 MULT18X18D. Its unit bench has not run.
 
 Known limitations
 -----------------
