@@ -3120,36 +3120,36 @@ hands it to the sender.
      - out
      - the enable is clear and has acted, no line is in decimation, waits for the engine, is in the engine or waits to be summed, and no group is open or waits for the sender
 
-The unit keeps the lines and the group events in tap order. A line is placed
-in a group when its ``line_done`` arrives, and a skip, gap, settings change or
-enable clear that came after its ``line_taken`` acts after it, so a group closed
-by such an event still holds the line. The setup of a line is compared with the
-open group's when ``setup_valid`` arrives, so a group closed by the next line's
-setup (reason 1) does not wait for that line's decimation. A line whose
-``line_done`` comes first is compared on ``line_info``. ``enable`` and the four settings pass
-two registers before they are compared with their previous values, so a
-change on the inputs in cycle ``c`` acts in cycle ``c + 2``, after a
-``line_taken`` of the same cycle. A line that opens a group takes the settings
-in force before that change. A change of ``looks``, ``bins_log2``,
-``scale_shift`` or ``out_shift`` closes the open group (reason 4), and a fall of
-``enable`` closes it with reason 5.
+The unit keeps the lines and the group events in tap order. A line is placed in
+a group when its ``line_done`` arrives, and a skip, gap, settings change or
+enable clear that came after its ``line_taken`` acts after it, so a group
+closed by such an event still holds the line. The setup of a line is compared
+with the open group's when ``setup_valid`` arrives, so a group closed by the
+next line's setup (reason 1) does not wait for that line's decimation. A line
+whose ``line_done`` comes first is compared on ``line_info``. ``enable`` and
+the four settings pass two registers before they are compared with their
+previous values, so a change on the inputs in cycle ``c`` acts in cycle
+``c + 2``, after a ``line_taken`` of the same cycle. A line that opens a group
+takes the settings in force before that change. A change of ``looks``,
+``bins_log2``, ``scale_shift`` or ``out_shift`` closes the open group (reason
+4), and a fall of ``enable`` closes it with reason 5.
 
 The power of bin ``out_bin`` is added into output bin ``out_bin / B`` of the
 sums RAM, written by the group's first line and added to by the others, with
 ``B`` of the line's group. A group is ready once it is closed and its last line
 has been summed. We count from the later of the ``out_last`` of its last line
 and the cycle its close acts, which for reason 1 is the ``setup_valid`` of the
-next line. If the sender does not own the buffer, the unit
-writes ``min(65,535, rnd(sum, OS))`` of every output bin into the output
-buffer, sets ``header`` and then flips ``handover``, at most output bins + 24
-cycles after that point. The sender owns the buffer from a flip of
-``handover`` until it flips ``handback``. A group that becomes ready while the
-sender owns the buffer waits for ``handback``. It is scaled and handed over if
-``handback`` flips within output bins + 16 cycles of that point, and dropped
-and counted in ``groups_dropped`` if it has not flipped within output bins +
-48 cycles (``proc_clk`` cycles, the synchronizer included). The model decides
-between sending and dropping at the hand-over, and this wait puts the decision
-inside the hand-over bound of Cycle budget and buffers.
+next line. If the sender does not own the buffer, the unit writes
+``min(65,535, rnd(sum, OS))`` of every output bin into the output buffer, sets
+``header`` and then flips ``handover``, at most output bins + 24 cycles after
+that point. The sender owns the buffer from a flip of ``handover`` until it
+flips ``handback``. A group that becomes ready while the sender owns the buffer
+waits for ``handback``. It is scaled and handed over if ``handback`` flips
+within output bins + 16 cycles of that point, and dropped and counted in
+``groups_dropped`` if it has not flipped within output bins + 48 cycles
+(``proc_clk`` cycles, the synchronizer included). The model decides between
+sending and dropping at the hand-over, and this wait puts the decision inside
+the hand-over bound of Cycle budget and buffers.
 
 ``rst`` drops the open group, every line not yet summed and every group not
 handed over, and clears the counters. It leaves ``handover``, ``header`` and
