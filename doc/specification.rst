@@ -2635,9 +2635,9 @@ Datagrams and the Ethernet share
 A group is sent as ``ceil(bins / 512)`` UDP datagrams, each with a 40-byte
 header and up to 512 output bins of two bytes, at most 1,064 bytes of payload
 against the 1,472 of an unfragmented datagram. The sender owns the output
-buffer from the hand-over until its last frame has left. A group that is ready
-while the sender still owns the buffer is dropped and counted in
-``QL_GROUPS_DROPPED``. The sender waits for no one beyond the transmit path,
+buffer from the hand-over until its last frame has left. A group whose
+hand-over falls while the sender still owns the buffer is dropped and counted
+in ``QL_GROUPS_DROPPED``. The sender waits for no one beyond the transmit path,
 so a host that does not read its socket loses datagrams at the host only,
 which the group numbers and sequence numbers show.
 
@@ -2865,7 +2865,7 @@ the drain.
      - None beyond the flags it sets on the lines.
    * - host not reading
      - Nothing changes in the image.
-   * - sender still busy when a group is ready
+   * - sender still busy when a group is to be handed over
      - The group is dropped and counted in ``QL_GROUPS_DROPPED``. The sums are overwritten by the next group.
 
 Crossings
@@ -3317,6 +3317,6 @@ Known limitations
   quick-look, which counts them but cannot recover them.
 * Quick-look datagrams carry a zero UDP checksum and are neither acknowledged
   nor repeated.
-* The quick-look exists as a specification and a bit-exact model only. Its
-  cycle, EBR and multiplier figures are budgets, and its logic figure is an
-  estimate.
+* The quick-look units are built and timed on their own but are not in the top
+  level. Its cycle, EBR and multiplier figures are budgets, and its logic
+  figure is an estimate.
