@@ -35,6 +35,7 @@ lint:
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_engine
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_decimator
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_regs
+	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_group
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check-only

@@ -2635,9 +2635,9 @@ Datagrams and the Ethernet share
 A group is sent as ``ceil(bins / 512)`` UDP datagrams, each with a 40-byte
 header and up to 512 output bins of two bytes, at most 1,064 bytes of payload
 against the 1,472 of an unfragmented datagram. The sender owns the output
-buffer from the hand-over until its last frame has left. A group that is ready
-while the sender still owns the buffer is dropped and counted in
-``QL_GROUPS_DROPPED``. The sender waits for no one beyond the transmit path,
+buffer from the hand-over until its last frame has left. A group whose
+hand-over falls while the sender still owns the buffer is dropped and counted
+in ``QL_GROUPS_DROPPED``. The sender waits for no one beyond the transmit path,
 so a host that does not read its socket loses datagrams at the host only,
 which the group numbers and sequence numbers show.
 
@@ -2865,7 +2865,7 @@ the drain.
      - None beyond the flags it sets on the lines.
    * - host not reading
      - Nothing changes in the image.
-   * - sender still busy when a group is ready
+   * - sender still busy when a group is to be handed over
      - The group is dropped and counted in ``QL_GROUPS_DROPPED``. The sums are overwritten by the next group.
 
 Crossings
@@ -2954,6 +2954,14 @@ skips each line record, decimates it and writes the engine's input buffer.
      - ``ql_line_t``
      - out
      - sequence number, trigger time, flags, page, ``LINE_SAMPLES``, ``LINE_START``, ``TRIG_DELAY``, ``L_d`` and the block size ``b`` of the written words, valid with ``line_done``
+   * - ``line_taken``
+     - 1
+     - out
+     - pulse: a line record was taken (header word 0 at the tap while ``buffer_free`` was high), in the cycle ``line_skipped`` would have been given
+   * - ``setup_valid``, ``line_setup``
+     - 1, ``ql_setup_t``
+     - out
+     - pulse: header word 7 of a taken line has been kept, with the line's page, ``LINE_SAMPLES``, ``LINE_START`` and ``TRIG_DELAY``
    * - ``line_skipped``
      - 1
      - out
@@ -3019,11 +3027,198 @@ and gives the compressed bins in natural order.
      - out
      - a line is in the engine or its bins are being given out
 
-``ql_line_t`` is declared in ``rtl/quicklook/ql_pkg.sv``. The engine may stall
-nothing: once started it gives every bin of the line, one per cycle or slower,
-within the engine-pass bound of Cycle budget and buffers. Each unit's bench
-compares its outputs with ``decimate`` and ``compress`` of the model,
-bit-exactly, on the lines of the model tests.
+``ql_line_t`` and ``ql_setup_t`` are declared in ``rtl/quicklook/ql_pkg.sv``.
+The engine may stall nothing: once started it gives every bin of the line, one
+per cycle or slower, within the engine-pass bound of Cycle budget and buffers.
+
+``ql_group`` (``proc_clk``, with the read port of the output buffer in
+``eth_clk``) places every taken line in its group, starts the engine on it,
+detects and sums its bins, scales a finished group into the output buffer and
+hands it to the sender.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``enable``
+     - 1
+     - in
+     - ``QL_CONTROL`` bit 0 as seen in ``proc_clk``, the decimator's ``enable``
+   * - ``looks``, ``bins_log2``
+     - 8, 2
+     - in
+     - ``N`` and ``QL_MULTILOOK`` bits 9:8 as seen in ``proc_clk``
+   * - ``scale_shift``, ``out_shift``
+     - 6, 6
+     - in
+     - ``S`` and ``OS`` of ``QL_SCALE`` as seen in ``proc_clk``
+   * - ``line_taken``, ``line_skipped``, ``gap_seen``
+     - 1, 1, 1
+     - in
+     - the decimator's pulses
+   * - ``setup_valid``, ``line_setup``
+     - 1, ``ql_setup_t``
+     - in
+     - the decimator's setup of the line taken last
+   * - ``line_done``, ``line_info``
+     - 1, ``ql_line_t``
+     - in
+     - the decimator's end of line and its information
+   * - ``dec_busy``
+     - 1
+     - in
+     - the decimator's ``busy``
+   * - ``buffer_free``
+     - 1
+     - out
+     - to the decimator: the engine is idle, or no line has been taken that the engine has not begun
+   * - ``engine_start``
+     - 1
+     - out
+     - pulse: the engine's ``start``, at most four cycles after ``line_done``
+   * - ``engine_length``, ``engine_bits``, ``engine_shift``
+     - 12, 5, 6
+     - out
+     - the engine's ``length``, ``in_bits`` and ``scale_shift``: ``L_d`` and ``b`` of the line and ``S`` of its group, valid with ``engine_start``
+   * - ``engine_free``, ``engine_busy``
+     - 1, 1
+     - in
+     - the engine's ``buffer_free`` and ``busy``
+   * - ``out_valid``, ``out_bin``, ``out_i``, ``out_q``, ``out_last``
+     - 1, 12, 16, 16, 1
+     - in
+     - the engine's compressed bins
+   * - ``header``
+     - ``ql_header_t``
+     - out
+     - fields of the group's datagram header, held from a flip of ``handover`` to the next
+   * - ``handover``
+     - 1
+     - out
+     - toggle: a group is handed to the sender, which owns the output buffer from here
+   * - ``handback``
+     - 1
+     - in, ``eth_clk``
+     - toggle: the sender returns the output buffer after the last frame of the group
+   * - ``eth_clk``
+     - 1
+     - in
+     - clock of the output buffer's read port and of ``handback``
+   * - ``read_addr``, ``read_data``
+     - 12, 16
+     - in, out, ``eth_clk``
+     - output buffer read, output bin ``read_addr``, data three cycles after the address
+   * - ``lines_taken``, ``lines_skipped``, ``groups_dropped``
+     - 32, 32, 32
+     - out
+     - ``QL_LINES_TAKEN``, ``QL_LINES_SKIPPED`` and ``QL_GROUPS_DROPPED``, saturating
+   * - ``idle``
+     - 1
+     - out
+     - the enable is clear and has acted, no line is in decimation, waits for the engine, is in the engine or waits to be summed, and no group is open or waits for the sender
+
+The unit keeps the lines and the group events in tap order. A line is placed in
+a group when its ``line_done`` arrives, and a skip, gap, settings change or
+enable clear that came after its ``line_taken`` acts after it, so a group
+closed by such an event still holds the line. The setup of a line is compared
+with the open group's when ``setup_valid`` arrives, so a group closed by the
+next line's setup (reason 1) does not wait for that line's decimation. A line
+whose ``line_done`` comes first is compared on ``line_info``. ``enable`` and
+the four settings pass two registers before they are compared with their
+previous values, so a change on the inputs in cycle ``c`` acts in cycle
+``c + 2``, after a ``line_taken`` of the same cycle. A line that opens a group
+takes the settings in force before that change. A change of ``looks``,
+``bins_log2``, ``scale_shift`` or ``out_shift`` closes the open group (reason
+4), and a fall of ``enable`` closes it with reason 5.
+
+The power of bin ``out_bin`` is added into output bin ``out_bin / B`` of the
+sums RAM, written by the group's first line and added to by the others, with
+``B`` of the line's group. A group is ready once it is closed and its last line
+has been summed. We count from the later of the ``out_last`` of its last line
+and the cycle its close acts, which for reason 1 is the ``setup_valid`` of the
+next line. If the sender does not own the buffer, the unit writes
+``min(65,535, rnd(sum, OS))`` of every output bin into the output buffer, sets
+``header`` and then flips ``handover``, at most output bins + 24 cycles after
+that point. The sender owns the buffer from a flip of ``handover`` until it
+flips ``handback``. A group that becomes ready while the sender owns the buffer
+waits for ``handback``. It is scaled and handed over if ``handback`` flips
+within output bins + 16 cycles of that point, and dropped and counted in
+``groups_dropped`` if it has not flipped within output bins + 48 cycles
+(``proc_clk`` cycles, the synchronizer included). The model decides between
+sending and dropping at the hand-over, and this wait puts the decision inside
+the hand-over bound of Cycle budget and buffers.
+
+``rst`` drops the open group, every line not yet summed and every group not
+handed over, and clears the counters. It leaves ``handover``, ``header`` and
+the synchronizer of ``handback`` alone, so a group handed over before a
+processing reset stays the sender's until it flips ``handback``. The sender
+sets ``handback`` to ``handover`` as it sees it on its own reset. Both toggles
+are zero after configuration. The sums RAM and the output buffer hold 2,176
+output bins, so lines of up to 8,704 samples.
+
+``ql_header_t`` in ``rtl/quicklook/ql_pkg.sv`` holds the header fields of
+Receive Image Interface, Quick-look datagrams, that the processing side knows.
+The sender adds word 0, the group number and the segment fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Header word, bits
+   * - ``seq``
+     - 32
+     - 1, 31:0
+   * - ``trig_time``
+     - 32
+     - 2, 31:0
+   * - ``flags``
+     - 16
+     - 3, 31:16
+   * - ``reason``
+     - 3
+     - 3, 11:8
+   * - ``page``
+     - 1
+     - 3, 0
+   * - ``lines``
+     - 8
+     - 4, 31:16
+   * - ``skipped``
+     - 16
+     - 4, 15:0
+   * - ``line_start``
+     - 32
+     - 6, 31:0
+   * - ``line_samples``
+     - 14
+     - 7, 29:16
+   * - ``trig_delay``
+     - 6
+     - 7, 5:0
+   * - ``bin_count``
+     - 12
+     - 8, 31:16
+   * - ``looks``
+     - 8
+     - 8, 15:8
+   * - ``bins_log2``
+     - 2
+     - 8, 7:0 as ``B = 2**bins_log2``
+   * - ``shift``
+     - 6
+     - 9, 21:16
+   * - ``out_shift``
+     - 6
+     - 9, 5:0
+
+Each unit's bench compares its outputs with the model, bit-exactly, on the
+lines of the model tests: ``decimate`` and ``compress`` for the decimator and
+the engine, and ``detect``, ``accumulate_powers``, ``scale_sums`` and
+``header_words`` with the group rules of ``QuickLook`` for ``ql_group``.
 
 ``ql_regs`` (``eth_clk`` and ``proc_clk``) answers the quick-look window of the
 register bus, holds the registers of the Receive Image Interface, Quick-look
@@ -3182,14 +3377,48 @@ Each of these checks fails on its own planted fault in the model, 24 in all
 saturation, a missing ``RANGE`` refusal, a first line that adds, a group
 across pages and an enable-only ``BUSY`` rule.
 
-The quick-look has not entered the top level, so no top-level scene, full
-synthesis or place and route has run for it, and the cycle and resource
-figures are budgets.
+The quick-look units are not yet in the top level, so no top-level scene,
+full synthesis or place and route has run for them, and the cycle and resource
+figures are budgets. Each unit has been timed alone, seed 1:
 
-``ql_regs`` of 23ca560 passes ``make lint`` and meets its clocks out of context
-on seed 1, at 182.3 MHz in ``eth_clk`` against 167 and 194.1 MHz in
-``proc_clk`` against 120, with 609 LUTs, 637 flip-flops and the eight DP16KD
-of the spectrum store. No unit bench has run on it yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (RTL)
+     - ``proc_clk`` (target 120 MHz)
+     - ``eth_clk`` (target 167 MHz)
+     - Logic cells
+     - DP16KD
+     - MULT18X18D
+   * - ``ql_decimator`` (4cc2f7e)
+     - 134.8
+     -
+     - 1,720
+     - 0
+     - 3
+   * - ``ql_engine`` (6f1cfec)
+     - 148.8
+     -
+     - 4,153
+     - 16
+     - 12
+   * - ``ql_group`` (f3fbb65, heap placer)
+     - 131.6
+     - 197.0
+     - 1,860
+     - 8
+     - 2
+   * - ``ql_regs`` (23ca560)
+     - 194.1
+     - 182.3
+     - 609 LUTs
+     - 8
+     - 0
+
+The unit benches of the decimator and the engine (``make unit-quicklook``,
+``make unit-quicklook-engine``) compare every output with the model bit-exactly
+and catch their planted faults. The benches of ``ql_group`` and ``ql_regs`` have
+not run yet.
 
 Known limitations
 -----------------
@@ -3247,6 +3476,6 @@ Known limitations
   quick-look, which counts them but cannot recover them.
 * Quick-look datagrams carry a zero UDP checksum and are neither acknowledged
   nor repeated.
-* The quick-look exists as a specification and a bit-exact model only. Its
-  cycle, EBR and multiplier figures are budgets, and its logic figure is an
-  estimate.
+* The quick-look units are built and timed on their own but are not in the top
+  level. Its cycle, EBR and multiplier figures are budgets, and its logic
+  figure is an estimate.

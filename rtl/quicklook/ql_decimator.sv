@@ -16,6 +16,9 @@ module ql_decimator import ql_pkg::*; (
   output logic        line_done,
   output ql_line_t    line_info,
   // events
+  output logic        line_taken,
+  output logic        setup_valid,
+  output ql_setup_t   line_setup,
   output logic        line_skipped,
   output logic        gap_seen,
   output logic        busy
@@ -124,9 +127,11 @@ module ql_decimator import ql_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) begin
       taking       <= 1'b0;
+      line_taken   <= 1'b0;
       line_skipped <= 1'b0;
       gap_seen     <= 1'b0;
     end else begin
+      line_taken   <= take;
       line_skipped <= line_header && !in_free;
       gap_seen     <= head_word && in_data[31:24] == TYPE_GAP;
       if (in_valid) begin
@@ -159,6 +164,14 @@ module ql_decimator import ql_pkg::*; (
           default: ;
         endcase
     end
+
+  // The setup of a taken line is complete with header word 7.
+  always_ff @(posedge clk)
+    if (rst) setup_valid <= 1'b0;
+    else     setup_valid <= word_taken && !in_sop && word_index == 4'd7;
+
+  assign line_setup = '{page: head.page, line_samples: head.line_samples,
+                        line_start: head.line_start, trig_delay: head.trig_delay};
 
   // Two headers are held: the line being finished and the one arriving behind it.
   header_t info [2];

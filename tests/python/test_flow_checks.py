@@ -990,6 +990,15 @@ def test_global_order_without_renaming_leaves_resets_unrouted(tmp_path):
 QL_BENCH = os.path.join(ROOT, "tb", "unit", "quicklook")
 
 
+def bench_runner(folder, name):
+    # Both quick-look benches name their runner run_tests.py, so each is loaded under its own name.
+    sys.path.insert(0, folder)
+    spec = importlib.util.spec_from_file_location(name, os.path.join(folder, "run_tests.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
 def test_quicklook_bench_without_its_unit_fails(tmp_path):
     result = subprocess.run([sys.executable, os.path.join(QL_BENCH, "run_tests.py"), "--build", str(tmp_path),
                              "--rtl", str(tmp_path / "ql_decimator.sv")], capture_output=True, text=True)
