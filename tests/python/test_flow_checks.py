@@ -1,3 +1,4 @@
+import importlib.util
 import json
 import os
 import shutil
@@ -995,9 +996,18 @@ def test_quicklook_bench_without_its_unit_fails(tmp_path):
     assert result.returncode == 1 and "is missing" in result.stdout
 
 
+def bench_module(folder, name):
+    """A bench script loaded under a name of its own, because every bench has a run_tests.py."""
+    path = os.path.join(ROOT, "tb", "unit", folder, name + ".py")
+    sys.path.insert(0, os.path.dirname(path))
+    spec = importlib.util.spec_from_file_location(folder + "_" + name, path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
 def test_quicklook_log_without_summary_has_no_outcome(tmp_path):
-    sys.path.insert(0, QL_BENCH)
-    import run_tests
+    run_tests = bench_module("quicklook", "run_tests")
     log = tmp_path / "sim.log"
     log.write_text("data: 12 passed, 0 failed\nFAILED busy skip 3\n%Error: killed\n")
     summaries, failing = run_tests.outcome(str(log))
@@ -1037,9 +1047,7 @@ def test_missing_twiddle_table_fails(tmp_path):
 # QUICK-LOOK ENGINE BENCH SUMMARY
 
 def engine_bench():
-    sys.path.insert(0, os.path.join(ROOT, "tb", "unit", "quicklook_engine"))
-    import run_tests
-    return run_tests
+    return bench_module("quicklook_engine", "run_tests")
 
 
 def engine_summary(tmp_path, lines):
@@ -1074,3 +1082,75 @@ def test_engine_summary_of_an_empty_check_is_no_result(tmp_path):
 
 def test_engine_run_that_timed_out_is_no_result(tmp_path):
     assert engine_bench().verdict(None, engine_summary(tmp_path, ENGINE_CLEAN)) is None
+
+
+# QUICK-LOOK GROUP BENCH
+
+GROUP_CHECKS = ["data", "header", "groups", "start", "free", "counters", "bound", "idle", "owner"]
+GROUP_CLEAN = ["%s: 24 passed, 0 failed" % check for check in GROUP_CHECKS] + ["ql_group: 24 passed, 0 failed"]
+
+
+def group_summary(tmp_path, lines):
+    log = tmp_path / "sim.log"
+    log.write_text("\n".join(lines) + "\n")
+    return bench_module("quicklook_group", "run_tests").outcome(str(log))
+
+
+def test_group_bench_without_its_unit_fails(tmp_path):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "tb", "unit", "quicklook_group", "run_tests.py"),
+                             "--build", str(tmp_path / "build"), "--rtl-dir", str(tmp_path)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1 and "missing" in result.stdout
+
+
+def test_group_summary_clean(tmp_path):
+    runner = bench_module("quicklook_group", "run_tests")
+    assert runner.verdict(0, *group_summary(tmp_path, GROUP_CLEAN)) == set()
+
+
+def test_group_summary_names_the_failed_case(tmp_path):
+    lines = [l.replace("idle: 24 passed, 0 failed", "idle: 23 passed, 1 failed") for l in GROUP_CLEAN]
+    lines += ["FAILED idle drop 3"]
+    runner = bench_module("quicklook_group", "run_tests")
+    assert runner.verdict(1, *group_summary(tmp_path, lines)) == {("idle", "drop")}
+
+
+def test_group_summary_without_a_check_is_no_result(tmp_path):
+    lines = [l for l in GROUP_CLEAN if not l.startswith("owner")]
+    runner = bench_module("quicklook_group", "run_tests")
+    assert runner.verdict(0, *group_summary(tmp_path, lines)) is None
+
+
+def test_group_summary_with_a_lost_failure_line_is_no_result(tmp_path):
+    lines = [l.replace("data: 24 passed, 0 failed", "data: 23 passed, 1 failed") for l in GROUP_CLEAN]
+    runner = bench_module("quicklook_group", "run_tests")
+    assert runner.verdict(1, *group_summary(tmp_path, lines)) is None
+
+
+def test_group_run_that_timed_out_is_no_result(tmp_path):
+    runner = bench_module("quicklook_group", "run_tests")
+    assert runner.verdict(None, *group_summary(tmp_path, GROUP_CLEAN)) is None
+
+
+def test_group_schedule_reaches_every_corner():
+    generator = bench_module("quicklook_group", "gen_group")
+    generator.Schedule().check_corners()
+
+
+def test_group_schedule_missing_a_corner_fails(monkeypatch):
+    generator = bench_module("quicklook_group", "gen_group")
+    monkeypatch.setattr(generator, "REQUIRED", ["group dropped", "reason 3"])
+    with pytest.raises(SystemExit, match="misses: reason 3$"):
+        generator.Schedule(["drop"]).check_corners()
+
+
+def test_group_scene_with_a_release_at_a_handover_is_refused():
+    # the sender gives the first group's buffer back as the second group is handed over
+    scenes = bench_module("quicklook_group", "group_scene")
+    scene = scenes.schedule(["drop"])
+    scene.holds.clear()
+    sends = [t for t, kind, _ in scenes.run(scene).log if kind == "send"]
+    first = next(e[2].seq for e in scene.events if e[1] == "line")
+    scene.holds[first] = sends[1] - sends[0] + 50
+    with pytest.raises(scenes.ql.TimingError, match="from the sender's release"):
+        scenes.run(scene)

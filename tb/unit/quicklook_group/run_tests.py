@@ -12,7 +12,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, HERE)
-import gen_vectors  # noqa: E402
+import gen_group  # noqa: E402
 
 TOP = "ql_group"
 SUMMARY = re.compile(r"^(\w+): (\d+) passed, (\d+) failed$")
@@ -61,9 +61,9 @@ def verdict(code, summaries, failing):
     """Failing (check, case) pairs, or None when the run gave no complete summary."""
     if code is None or TOP not in summaries:
         return None
-    if any(c not in summaries or sum(summaries[c]) == 0 for c in gen_vectors.CHECKS):
+    if any(c not in summaries or sum(summaries[c]) == 0 for c in gen_group.CHECKS):
         return None
-    if sum(summaries[c][1] for c in gen_vectors.CHECKS) != len(failing):
+    if sum(summaries[c][1] for c in gen_group.CHECKS) != len(failing):
         return None
     return set(failing)
 
@@ -129,7 +129,7 @@ def main():
 
     def generate(folder, plant):
         log = folder + ".gen.log"
-        command = [sys.executable, os.path.join(HERE, "gen_vectors.py"), folder, "--seed", str(args.seed)]
+        command = [sys.executable, os.path.join(HERE, "gen_group.py"), folder, "--seed", str(args.seed)]
         if plant:
             command += ["--plant", plant]
         return run(command, log, 300) == 0, log
@@ -163,7 +163,7 @@ def main():
 
     # PLANTED FAULTS
     # Each must fail its own check in a case, and nothing else beyond the listed misses.
-    for plant, check in sorted(gen_vectors.PLANTS.items()):
+    for plant, check in sorted(gen_group.PLANTS.items()):
         folder = os.path.join(build, "plant_" + plant)
         ok, log = generate(folder, plant)
         if not ok:

@@ -555,7 +555,7 @@ module tb_ql_group;
 
   function automatic bit cut_line(int l);
     foreach (reset_cycles[r])
-      if (reset_cycles[r] >= ln_done[l] && reset_cycles[r] <= ln_done[l] + FIRST_BIN + 2 * ln_length[l] + 64)
+      if (reset_cycles[r] >= ln_done[l] && reset_cycles[r] <= ln_done[l] + 2 * (FIRST_BIN + 2176) + 64)
         return 1'b1;
     return 1'b0;
   endfunction

@@ -10,8 +10,8 @@ import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-import scene  # noqa: E402
-from scene import ql  # noqa: E402
+import group_scene as scene  # noqa: E402
+from group_scene import ql  # noqa: E402
 
 BASE = 200                 # proc_clk cycles before sample 0
 FLUSH = (3, 48)            # cycles from the last payload word to line_done (1 to 16 samples)
@@ -19,7 +19,7 @@ SET_DELAY = 768            # cycles the register crossing may take (256 samples)
 FIRST_BIN = 16500          # cycles from a line's begin in the engine to its first bin
 STALLS = 40                # one-cycle gaps in the bins of every third line
 PASS_BOUND = 16624         # engine pass bound less L_d (Cycle budget and buffers, late)
-HANDOVER_EXTRA = 64        # hand-over within output bins + 64 cycles of the group being ready
+HANDOVER_EXTRA = 24        # hand-over within output bins + 24 cycles of the group being ready
 NS_PER_SAMPLE = 100.0 / 3
 
 CHECKS = ["data", "header", "groups", "start", "free", "counters", "bound", "idle", "owner"]
@@ -36,7 +36,7 @@ PLANTS = {
     "reason": "header",             # one group expected with reason 5 instead of 4
     "engine_shift": "start",        # S of one line expected one too high
     "dropped": "counters",          # one dropped group more expected at a checkpoint
-    "bound": "bound",               # hand-over expected within 10 cycles
+    "bound": "bound",               # hand-over expected within output bins + 0 cycles
     "free": "free",                 # one taken line expected to meet buffer_free low
 }
 PLANT_CASES = ["out_shift_clamp", "settings", "drop", "reset_in_group"]
@@ -150,8 +150,8 @@ class Schedule:
                 job = model.jobs[line.seq]
                 index = len(self.lines)
                 d_i, d_q = decimated(line.words)
-                out_i, out_q, _ = ql.compress_line(line.words, scene.SPECTRUM[0], scene.SPECTRUM[1],
-                                                   job.group.shift)
+                out_i, out_q, _ = scene.compress(line.words, scene.SPECTRUM[0], scene.SPECTRUM[1],
+                                                 job.group.shift)
                 stalled = STALLS if index % 3 == 2 and len(out_i) > STALLS else 0
                 self.lines.append(dict(line=line, job=job, out_i=out_i, out_q=out_q, bits=ql.block_bits(d_i, d_q),
                                        stalls=stalled, case=self.case_at(t), done=done, header=header))
@@ -327,8 +327,8 @@ class Schedule:
             self.rows[rows[-1]] = (cycle, order, kind, args[:2] + (args[2] + 1,))
             return "last checkpoint expects %d dropped" % (args[2] + 1)
         if name == "bound":
-            self.bound_extra = 10 - HANDOVER_EXTRA
-            return "hand-over bound of output bins + 10 cycles"
+            self.bound_extra = 0
+            return "hand-over bound of output bins + 0 cycles"
         if name == "free":
             rows = [i for i, row in enumerate(self.rows) if row[2] == HEADER and row[3] == (1,)]
             cycle, order, kind, args = self.rows[rows[0]]

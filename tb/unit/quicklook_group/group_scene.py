@@ -16,19 +16,17 @@ SETTLE = 300                   # samples after a register write, beyond the 256 
 MARGIN = 400                   # samples kept between a hand-over decision and the sender's release
 EMPTY = 0x0100                 # line flag of a line with no element selected
 
-# Compressing a line is the slow part of the model, and most lines repeat their words.
+# Compressing a line is the slow part of the model, and most lines repeat their words. The
+# cache is keyed by the word list, which it keeps alive, and by S, and holds one spectrum.
 _compressed = {}
-_compress = ql.compress_line
+_compress_line = ql.compress_line
 
 
-def cached_compress(words, c_re, c_im, shift):
+def compress(words, c_re, c_im, shift):
     key = (id(words), shift)
     if key not in _compressed:
-        _compressed[key] = (words, _compress(words, c_re, c_im, shift))
+        _compressed[key] = (words, _compress_line(words, c_re, c_im, shift))
     return _compressed[key][1]
-
-
-ql.compress_line = cached_compress
 
 _words = {}
 
@@ -123,6 +121,13 @@ class BenchModel(ql.QuickLook):
         if self.group is not None:
             self.groups_cut.append(self.group)
         super()._reset(t, domain, duration)
+
+    def _product(self, when):
+        ql.compress_line = compress
+        try:
+            super()._product(when)
+        finally:
+            ql.compress_line = _compress_line
 
     def _line(self, t, line):
         taken = self.taken
@@ -281,6 +286,7 @@ def reset_in_group(s):
     s.line(words(8192, [(2000, 8000, 0.0)]), spacing=12000)
     s.line(words(8192, [(2000, 8000, 0.0)]), spacing=16000)
     s.read_counters()
+    s.wait(100)
     s.reset()
     s.read_counters()
     s.gap(500)
