@@ -78,7 +78,7 @@ unit-quicklook:
 unit-quicklook-engine:
 	$(PYTHON) tb/unit/quicklook_engine/run_tests.py --build $(BUILD)/unit/quicklook_engine
 
-# Not yet in unit: the group unit's RTL is still being written
+# Kept out of unit and ci while ql_group is on its own branch
 unit-quicklook-group:
 	$(PYTHON) tb/unit/quicklook_group/run_tests.py --build $(BUILD)/unit/quicklook_group
 

@@ -31,12 +31,12 @@ SENT, DROPPED, CUT = range(3)
 # planted faults and the one check each must fail
 PLANTS = {
     "first_line_adds": "data",      # expected sums of a group's first line added to stale sums
-    "no_clamp": "data",             # expected values not limited to 65,535
+    "no_clamp": "data",             # expected values wrapped to 16 bits instead of limited to 65,535
     "served_bin": "data",           # one bin served to the unit one count off, expected from the clean bin
     "reason": "header",             # one group expected with reason 5 instead of 4
     "engine_shift": "start",        # S of one line expected one too high
     "dropped": "counters",          # one dropped group more expected at a checkpoint
-    "bound": "bound",               # hand-over expected within output bins + 0 cycles
+    "bound": "bound",               # hand-over expected in the cycle the group is ready
     "free": "free",                 # one taken line expected to meet buffer_free low
 }
 PLANT_CASES = ["out_shift_clamp", "settings", "drop", "reset_in_group"]
@@ -49,7 +49,8 @@ REQUIRED = [
     "sum of 31 full-scale powers", "output bins 1", "output bins 2,176", "last output bin short",
     "OS 0", "OS 35", "value clamped", "rounding tie", "group dropped", "line skipped",
     "line taken before the previous line_done", "gap before its line's line_done",
-    "settings change in decimation", "enable cleared in decimation", "setting rewritten unchanged",
+    "settings change in decimation", "settings change in the engine", "enable cleared in decimation",
+    "setting rewritten unchanged",
     "reset with handover 0", "reset with handover 1", "reset while the sender owns the buffer",
     "reset in decimation", "reset in the engine", "reset cuts a group after two summed lines",
     "page change", "LINE_START change", "TRIG_DELAY change", "LINE_SAMPLES change",
@@ -268,6 +269,9 @@ class Schedule:
                         found.add("enable cleared in decimation")
                     else:
                         found.add("settings change in decimation")
+            for t, cycle in self.set_cycle.items():
+                if line["done"] + FIRST_BIN // 2 < cycle < line["done"] + FIRST_BIN:
+                    found.add("settings change in the engine")
         handovers = 0
         for cycle, kind, args in events:
             if kind == RESET:
@@ -327,22 +331,35 @@ class Schedule:
             self.rows[rows[-1]] = (cycle, order, kind, args[:2] + (args[2] + 1,))
             return "last checkpoint expects %d dropped" % (args[2] + 1)
         if name == "bound":
-            self.bound_extra = 0
-            return "hand-over bound of output bins + 0 cycles"
+            self.bound_extra = None
+            return "hand-over expected in the cycle the group is ready"
         if name == "free":
             rows = [i for i, row in enumerate(self.rows) if row[2] == HEADER and row[3] == (1,)]
             cycle, order, kind, args = self.rows[rows[0]]
             self.rows[rows[0]] = (cycle, order, kind, (0,))
             return "first taken line expected to meet buffer_free low"
         if name == "served_bin":
-            for line in self.lines:
-                peak = int(np.argmax(np.abs(line["out_i"])))
-                if abs(int(line["out_i"][peak])) < 32767:
-                    line["served_i"] = line["out_i"].copy()
-                    line["served_i"][peak] += 1
-                    return "line %d bin %d served one count off" % (line["line"].seq, peak)
-            raise SystemExit("no bin to spoil")
+            return self.spoil_bin()
         raise SystemExit("plant %s is applied to the model" % name)
+
+    def spoil_bin(self):
+        """Serve one bin of I one count off where that changes an output value below the limit."""
+        for entry in self.sent_order:
+            group = entry["group"]
+            for job in group.jobs:
+                line = self.lines[self.line_index[job.line.seq]]
+                out_i, out_q = line["out_i"], line["out_q"]
+                for k in np.argsort(-np.abs(out_i))[:64]:
+                    if abs(int(out_i[k])) >= 32767:
+                        continue
+                    delta = (int(out_i[k]) + 1) ** 2 - int(out_i[k]) ** 2
+                    total = int(group.sums[k >> group.bins_log2])
+                    before, after = (int(ql.scale_sums([v], group.out_shift)[0]) for v in (total, total + delta))
+                    if before != after and after < ql.OUT_MAX:
+                        line["served_i"] = out_i.copy()
+                        line["served_i"][k] += 1
+                        return "line %d bin %d served with I %d" % (job.line.seq, k, out_i[k] + 1)
+        raise SystemExit("no bin changes an output value")
 
     # FILES
 
@@ -386,7 +403,7 @@ class Schedule:
                     values.write(hex_word(v, 16) + "\n")
                 f.write(" ".join(str(int(v)) for v in [entry["fate"]] + fields + [
                     offset, int(round(entry["hold"])), entry["close"], entry["last_line"], group.bins,
-                    extra, entry["case"]]) + "\n")
+                    -group.bins if extra is None else extra, entry["case"]]) + "\n")
                 offset += len(entry["values"])
 
 
@@ -407,8 +424,8 @@ def model_plant(name):
         ql.accumulate_powers = lambda sums, powers, first: add(sums, powers, False)
         return "first line of a group adds"
     if name == "no_clamp":
-        ql.OUT_MAX = 1 << 40
-        return "values not limited to 65,535"
+        ql.scale_sums = lambda sums, out_shift: ql.rshift(np.asarray(sums, dtype=np.int64), out_shift) & ql.OUT_MAX
+        return "values wrapped to 16 bits instead of limited to 65,535"
     return None
 
 

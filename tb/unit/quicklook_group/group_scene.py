@@ -164,7 +164,7 @@ class BenchModel(ql.QuickLook):
 
 
 def outline(model):
-    return [(kind, detail) for _, kind, detail in model.log]
+    return [(kind, detail) for _, kind, detail in model.log if kind in ("take", "skip", "drop", "reset")]
 
 
 def run(scene):
@@ -339,6 +339,18 @@ def settings(s):
     s.gap()
 
 
+def settings_in_engine(s):
+    # B, N and OS change after the group has closed complete, while its last line is still in
+    # the engine, so that line is summed and the group scaled with the values of its group
+    s.setup(2, 0, out_shift=13)
+    target = words(8192, [(3000, 8000, 0.0)], noise=300, seed=20)
+    s.line(target, spacing=9000)
+    s.line(target, spacing=11700)
+    s.setup(3, 1, out_shift=15, settle=3000)
+    for _ in range(3):
+        s.line(target, spacing=9000)
+
+
 def disable(s):
     # the enable is cleared while the second line is in decimation, the lines after it are not
     # taken, and the next enable opens a new group
@@ -404,7 +416,8 @@ CASES += [("full_scale_%dx%d" % (looks, 1 << bins_log2), largest_looks(looks, bi
 CASES += [("out_shift_0", out_shift_0), ("out_shift_1", out_shift_1), ("out_shift_35", out_shift_35),
           ("out_shift_clamp", out_shift_clamp), ("single_bin", single_bin), ("commit_page", commit_page),
           ("setup_changes", setup_changes), ("reset_in_group", reset_in_group), ("gap", gap), ("skip", skip),
-          ("settings", settings), ("disable", disable), ("drop", drop), ("reset_sender_busy", reset_sender_busy),
+          ("settings", settings),
+          ("settings_in_engine", settings_in_engine), ("disable", disable), ("drop", drop), ("reset_sender_busy", reset_sender_busy),
           ("reset_in_flight", reset_in_flight), ("header_fields", header_fields)]
 HOLD_CASES = {"drop": 24000, "reset_sender_busy": 24000}    # cases whose sender keeps a buffer long
 

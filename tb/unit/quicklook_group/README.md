@@ -1,0 +1,84 @@
+# Quick-look group testbench
+
+The bench plays the decimator, the transform engine and the sender around `ql_group` and compares every group the unit hands over with the quick-look model, bit-exactly: the output bins read back through the `eth_clk` port, the header fields, the groups the model drops, the engine starts and the three counters. The checks are written from the Receive Image Specification (Quick-look path: Detection and multilook, Groups, Datagrams and the Ethernet share, Mode changes and resets, Units) and the Receive Image Interface (Quick-look datagrams), not from the RTL.
+
+`group_scene.py` writes one scene of line records, gap records, register writes and processing resets in samples and runs it on `QuickLook` at both ends of every timing bound. The two runs must give the same datagrams, counter reads, takes, skips and drops, and no hand-over decision may lie within 400 samples of the sender's release, so the outcome does not depend on where the unit falls inside the bounds. `gen_group.py` turns the scene into `proc_clk` cycles, computes the bins the engine gives for each line with the S of its group, and writes the expected groups. It stops if the scene misses one of its listed corners.
+
+## Running
+
+```
+make unit-quicklook-group                                      # lint, build, the scene and eight planted faults
+python3 tb/unit/quicklook_group/run_tests.py --mutants         # adds the RTL faults
+```
+
+The runner writes under `build/unit/quicklook_group/` and ends with an `N passed, N failed` line. A missing source, tool or summary line, a crash, a time-out or a check without a comparison counts as a failure. The target is kept out of `make unit` and `make ci`.
+
+## Stimulus
+
+A line record's header word 0 at sample `t` is cycle `200 + 3t`. The bench gives `line_taken` or `line_skipped` one cycle later, `setup_valid` with the line's page, `LINE_SAMPLES`, `LINE_START` and `TRIG_DELAY` 22 cycles after it (one cycle after header word 7), and `line_done` with `line_info` 3 to 48 cycles after the last payload word. `gap_seen` follows a gap record's header by one cycle. A register write reaches `enable`, `looks`, `bins_log2`, `scale_shift` and `out_shift` after a random 0 to 768 cycles (the 256 samples of the control bound). `line_info`, `line_setup` and the engine's bins carry noise outside their valid cycles.
+
+The engine stand-in begins a started line at once when idle and holds one start otherwise, as `ql_engine` does, and gives the line's bins from 16,500 cycles after its begin, one a cycle. Every third line has 40 one-cycle gaps in its bins, which stays inside the engine-pass bound of 16,624 + `L_d` cycles. The sender stand-in synchronizes `handover` into `eth_clk` with two flops, reads the header and every output bin, keeps the buffer for the frame time of the model's datagrams (or longer where a case holds it), reads both again and sets `handback` to the `handover` it took.
+
+| Case | Lines and events |
+|---|---|
+| `looks_1_bins_1` to `looks_1_bins_8` | `N` = 1 at each `B`, on lines of 8,704, 8,192 and 8,700 samples (2,176 output bins at `B` = 1, a short last bin at `B` = 8) and a line of 3 samples |
+| `full_scale_31x1` to `full_scale_3x8` | design review Q1: the largest legal `N` at each `B`, back-to-back lines whose peak saturates I and Q at -32,768 (`S` = 28, `OS` = 20), so the sum reaches 31 x 2**31 |
+| `out_shift_0`, `out_shift_1`, `out_shift_35`, `out_shift_clamp` | `OS` of 0 (raw sums and the 65,535 limit), 1 (rounding ties), 35 and a clamped full-scale peak at `OS` = 14 |
+| `single_bin` | lines of 3 and 5 samples at `B` = 8, one output bin |
+| `commit_page` | design review Q2: `N` = 4, a commit after line 2 moves `LINE_START` and the target 1,200 samples, two groups (reasons 1 and 0) |
+| `setup_changes` | `TRIG_DELAY`, `LINE_START` and `LINE_SAMPLES` change in turn every two lines (reason 1 three times, then a gap) |
+| `reset_in_group` | design review Q4: `N` = 4, a processing reset after both lines of a group are summed, the PROC_RESET gap record, then a group of four that must carry its own sums only |
+| `gap` | a gap after a line, a gap that reaches the unit before its line's `line_done`, a gap with no group open |
+| `skip` | lines of 2,048 samples drained back to back: three skipped, reason 3 and the skipped counts in the next headers |
+| `settings` | `N` and `OS` changed inside groups (reason 4), `QL_SCALE` rewritten with its own value, and `S` changed while the group's only line is in decimation, so that line keeps the old `S` |
+| `settings_in_engine` | `B`, `N` and `OS` changed after a group has closed complete, while its last line is in the engine, so that line is summed and the group scaled with its own values |
+| `disable` | the enable cleared while line 2 is in decimation (reason 5), lines not taken while disabled, a new group after the enable |
+| `drop` | the sender keeps a buffer 22,000 samples, so two groups are dropped and the next is sent with its own line alone |
+| `reset_sender_busy` | a processing reset while the sender owns the buffer, then a group dropped because the sender still owns it and one sent |
+| `reset_in_flight` | a processing reset with a line in decimation and one with a line in the engine |
+| `header_fields` | flags ORed over three lines, an `EMPTY` line of zeros, page 0, `LINE_START` 0x89ABCDEF, `TRIG_DELAY` -3, sequence numbers that wrap |
+
+The 25 cases take 5.1 million `proc_clk` cycles. 137 lines reach `line_done` and 54 groups close, of which the model sends 49, drops 3 and loses 2 to resets, and the reset of `reset_in_group` cuts an open group of two summed lines. The resets fall with `handover` at 0 and at 1.
+
+## Checks
+
+Each case passes or fails each check that made a comparison in it.
+
+| Check | Compared |
+|---|---|
+| data | every output bin read through `read_addr` and `read_data` (two cycles) against `scale_sums` of the model's sums |
+| header | every field of `header` at the hand-over against `header_words` of the model |
+| groups | the hand-overs in the model's order, none missing and none extra |
+| start | one `engine_start` per `line_done`, at most four cycles after it, with `L_d`, `b` and the `S` of the line's group, and none while a start is held |
+| free | `buffer_free` at every header word 0 of a line the model takes (high) or skips (low) |
+| counters | `lines_taken`, `lines_skipped` and `groups_dropped` at the model's reads at the end of each case and around the resets |
+| bound | `handover` flips at most output bins + 24 cycles after the later of the group's last `out_last` and two cycles after the event that closed it, and never before its last bin |
+| idle | low while `enable` has been high for five cycles, a line is in decimation, waits for or is in the engine, or a closed group waits for the sender, and high after eight quiet cycles |
+| owner | no flip of `handover` while the sender owns the buffer, and the header and every output bin unchanged from the hand-over to the return |
+
+## Readings of the specification
+
+* The model closes a group for reason 1 at the next line's header word 0. The unit learns the setup from `setup_valid`, so we count its close from there, and the scene keeps every sender release clear of both.
+* The bound counts from two cycles after the event that closed the group (the two input registers of the settings, taken for the pulses as well) or from the last `out_last`, whichever is later.
+* The model tests the sender at the hand-over, after scaling, while the unit must test it before it writes the output buffer. The scene keeps each release at least 400 samples from both, so the readings agree.
+* The counters of `proc_clk` are read only outside a processing reset, where the model answers `NOT_READY`.
+* A group that the model drops may hold `idle` low until its decision, output bins + 48 cycles after it is ready.
+
+## Planted faults
+
+`run_tests.py` regenerates the four cases `out_shift_clamp`, `settings`, `drop` and `reset_in_group` with one fault and requires that the named check fails in some case and no other check fails beyond the listed misses.
+
+| Plant | Fault | Check |
+|---|---|---|
+| `first_line_adds` | expected sums of a group's first line added to the stale sums | data |
+| `no_clamp` | expected values wrapped to 16 bits instead of limited to 65,535 | data |
+| `served_bin` | one bin of one line served one count off where that changes an output value, expected from the clean bin | data |
+| `reason` | one group closed by a settings change expected with reason 5 | header |
+| `engine_shift` | `S` of one line expected one too high | start |
+| `dropped` | one more dropped group expected at the last counter read | counters |
+| `bound` | hand-over expected in the cycle the group is ready | bound |
+| `free` | the first taken line expected to meet `buffer_free` low | free |
+
+## Not covered
+
+The counters and the skipped count in the header are not driven to saturation, and an Ethernet reset of the sender is outside the bench. A line whose `line_done` comes before its `setup_valid` cannot occur with the decimator's timing and is not driven.
