@@ -51,6 +51,7 @@ REQUIRED = [
     "line taken before the previous line_done", "gap before its line's line_done",
     "settings change in decimation", "settings change in the engine", "enable cleared in decimation",
     "setting rewritten unchanged",
+    "group waits for the sender", "release soon after a drop",
     "reset with handover 0", "reset with handover 1", "reset while the sender owns the buffer",
     "reset in decimation", "reset in the engine", "reset cuts a group after two summed lines",
     "page change", "LINE_START change", "TRIG_DELAY change", "LINE_SAMPLES change",
@@ -277,12 +278,27 @@ class Schedule:
             if kind == RESET:
                 sent = [g for g in self.sent_order if self.handover_estimate(g) < cycle]
                 found.add("reset with handover %d" % (len(sent) % 2))
-                if sent and self.handover_estimate(sent[-1]) + sent[-1]["hold"] / 11.111 > cycle:
+                if sent and self.handover_estimate(sent[-1]) + sent[-1]["hold"] * 0.09 > cycle:
                     found.add("reset while the sender owns the buffer")
                 for line in self.lines:
                     begin = line["done"]
                     if begin < cycle < begin + FIRST_BIN + len(line["out_i"]):
                         found.add("reset in the engine")
+        owner = None
+        for entry in self.groups:
+            if entry["fate"] == CUT or entry["last_line"] < 0:
+                continue
+            line = self.lines[entry["last_line"]]
+            last_bin = line["done"] + FIRST_BIN + len(line["out_i"]) + line["stalls"]
+            if owner is not None:
+                release = self.handover_estimate(owner) + owner["hold"] * 0.09
+                bins = entry["group"].bins
+                if entry["fate"] == SENT and last_bin < release < last_bin + bins:
+                    found.add("group waits for the sender")
+                if entry["fate"] == DROPPED and last_bin + bins + 48 < release < last_bin + bins + 3000:
+                    found.add("release soon after a drop")
+            if entry["fate"] == SENT:
+                owner = entry
         for group in self.model.groups_cut:
             if sum(job.powers is not None for job in group.jobs) >= 2:
                 found.add("reset cuts a group after two summed lines")
@@ -312,8 +328,9 @@ class Schedule:
         return found
 
     def handover_estimate(self, entry):
+        """Cycle of a hand-over with no wait for the sender, give or take a few dozen cycles."""
         line = self.lines[entry["last_line"]]
-        return line["done"] + FIRST_BIN + len(line["out_i"]) + entry["group"].bins
+        return line["done"] + FIRST_BIN + len(line["out_i"]) + line["stalls"] + entry["group"].bins
 
     # PLANTED FAULTS
 

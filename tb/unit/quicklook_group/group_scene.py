@@ -116,6 +116,7 @@ class BenchModel(ql.QuickLook):
         self.groups_closed = []
         self.durations = {}
         self.groups_cut = []
+        self.owner_lag = 0.0
 
     def _reset(self, t, domain, duration):
         if self.group is not None:
@@ -152,15 +153,18 @@ class BenchModel(ql.QuickLook):
         free = self.sender_free
         sent = self.groups_sent
         super()._handover(when)
-        latest = when
-        if getattr(group, "unit_close", None) is not None:
-            ready = max([group.unit_close] + [job.done for job in group.jobs])
-            latest = max(when, ready + (group.bins + 64) / ql.SAMPLE_CYCLES)
-        self.decisions.append((when, latest, free, group))
+        ready = max([getattr(group, "unit_close", None) or group.closed] + [job.done for job in group.jobs])
+        latest = max(when, ready + (group.bins + 64) / ql.SAMPLE_CYCLES)
+        self.decisions.append((when, latest, free, free + self.owner_lag, group))
         if self.groups_sent > sent:
             if group.first.seq in self.holds:
                 self.sender_free = when + self.holds[group.first.seq]
             self.durations[group.first.seq] = self.sender_free - when
+            # a group that waits for the buffer is scaled after it comes back, so the unit may
+            # hand it over, and the sender return it, this much later than the model
+            if free > ready:
+                latest = max(latest, free + self.owner_lag + (group.bins + 64) / ql.SAMPLE_CYCLES)
+            self.owner_lag = latest - when
 
 
 def outline(model):
@@ -178,8 +182,8 @@ def run(scene):
     if outline(early) != outline(late):
         raise ql.TimingError("takes, skips, drops or resets depend on timing inside a bound")
     for model in (early, late):
-        for when, latest, free, group in model.decisions:
-            if when - MARGIN < free < latest + MARGIN:
+        for when, latest, free, free_latest, group in model.decisions:
+            if free_latest > when - MARGIN and free < latest + MARGIN:
                 raise ql.TimingError("group of line %d ready %.0f samples from the sender's release"
                                      % (group.first.seq, when - free))
     return early
@@ -376,6 +380,20 @@ def drop(s):
         s.line(words(8192, [(address, 8000, 0.0)]), spacing=9000)
 
 
+def release_timing(s):
+    # 2,176 output bins take 725 samples to scale. The first group's buffer comes back 100
+    # samples after the second is ready, so that group waits for it and is sent. The second
+    # group's comes back 600 samples after the third is decided, so the third is dropped.
+    s.setup(1)
+    spacing = 9000
+    first = s.line(words(8704, [(1000, 8000, 0.0)]), spacing=spacing)
+    second = s.line(words(8704, [(2000, 8000, 0.0)]), spacing=spacing)
+    s.holds[first.seq] = spacing - 625
+    s.holds[second.seq] = spacing + 600
+    for address in (3000, 4000):
+        s.line(words(8704, [(address, 8000, 0.0)]), spacing=spacing)
+
+
 def reset_sender_busy(s):
     s.setup(1)
     first = s.line(words(8192, [(1500, 8000, 0.0)]), spacing=16000)
@@ -417,9 +435,10 @@ CASES += [("out_shift_0", out_shift_0), ("out_shift_1", out_shift_1), ("out_shif
           ("out_shift_clamp", out_shift_clamp), ("single_bin", single_bin), ("commit_page", commit_page),
           ("setup_changes", setup_changes), ("reset_in_group", reset_in_group), ("gap", gap), ("skip", skip),
           ("settings", settings),
-          ("settings_in_engine", settings_in_engine), ("disable", disable), ("drop", drop), ("reset_sender_busy", reset_sender_busy),
+          ("settings_in_engine", settings_in_engine), ("disable", disable), ("drop", drop), ("release_timing", release_timing),
+          ("reset_sender_busy", reset_sender_busy),
           ("reset_in_flight", reset_in_flight), ("header_fields", header_fields)]
-HOLD_CASES = {"drop": 24000, "reset_sender_busy": 24000}    # cases whose sender keeps a buffer long
+HOLD_CASES = {"drop": 24000, "release_timing": 20000, "reset_sender_busy": 24000}    # cases whose sender keeps a buffer long
 
 
 def schedule(names=None):

@@ -14,6 +14,7 @@ module tb_ql_group;
   localparam int ACT_LAG     = 2;             // a close acts this many cycles after its event
   localparam int IDLE_LAG    = 8;             // quiet cycles after which idle must be high
   localparam int DROP_WAIT   = 48;            // a group ready while owned is dropped within bins + 48
+  localparam int SYNC_LAG    = 3;             // handback through the unit's two-flop synchronizer
   localparam int SHOWN       = 4;             // mismatches printed per case and check
 
   localparam int HEADER = 0, TAKE = 1, SKIP = 2, GAP = 3, DONE = 4, SET = 5, RESET = 6, COUNT = 7, END = 8,
@@ -347,9 +348,11 @@ module tb_ql_group;
 
   // HAND-OVER IN PROC_CLK
   // Every flip of handover must be the next group the model sends, must come while the sender
-  // does not own the buffer, and must come within output bins + 24 cycles of the later of the
-  // group's last out_last and the cycle its close acts.
+  // does not own the buffer, and must come within output bins + 24 cycles of the latest of the
+  // group's last out_last, the cycle its close acts and the return of the buffer.
   logic   handover_seen = 1'b0;
+  logic   handback_seen = 1'b0;
+  longint returned = 0;                       // cycle the unit can first see the last handback flip
   int     proc_next = 0;                      // next group the model sends, in groups.txt order
   longint flip_cycle [MAX_GROUPS];
   bit     flipped [MAX_GROUPS];
@@ -373,9 +376,18 @@ module tb_ql_group;
     return gr_last[g] >= 0 && last_bin_cycle[gr_last[g]] != 0 && last_bin_cycle[gr_last[g]] <= cycle;
   endfunction
 
+  function automatic longint due(int g);
+    longint from;
+    from = ready_cycle(g);
+    if (returned > from) from = returned;
+    return from + gr_bins[g] + gr_extra[g];
+  endfunction
+
   always @(posedge clk) begin
     int g;
     g = next_sent(proc_next);
+    if (handback !== handback_seen) returned = cycle + SYNC_LAG;
+    handback_seen <= handback;
     if (handover !== handover_seen) begin
       if (handback !== handover_seen)
         fail(now_case, OWNER, "handover flipped while the sender owns the buffer");
@@ -392,18 +404,24 @@ module tb_ql_group;
             if (gr_fate[k] == SENT) fail(gr_case[k], GROUPS, $sformatf("group of line %0d not handed over", gr_field[k][0]));
           flipped[match] = 1'b1;
           flip_cycle[match] = cycle;
+          if (summed(match))
+            $display("handover line %0d: %0d cycles after ready, %0d bins", gr_field[match][0],
+                     cycle - (returned > ready_cycle(match) ? returned : ready_cycle(match)), gr_bins[match]);
           compared(gr_case[match], BOUND);
           if (!summed(match))
             fail(gr_case[match], BOUND, $sformatf("group of line %0d handed over before its last bin", gr_field[match][0]));
-          else if (cycle > ready_cycle(match) + gr_bins[match] + gr_extra[match])
-            fail(gr_case[match], BOUND, $sformatf("group of line %0d handed over %0d cycles after it was ready, %0d bins",
-                 gr_field[match][0], cycle - ready_cycle(match), gr_bins[match]));
+          else if (cycle > due(match))
+            fail(gr_case[match], BOUND, $sformatf("group of line %0d handed over %0d cycles late, %0d bins",
+                 gr_field[match][0], cycle - due(match), gr_bins[match]));
+          else if (cycle < last_bin_cycle[gr_last[match]] + gr_bins[match])
+            fail(gr_case[match], BOUND, $sformatf("group of line %0d handed over %0d cycles after its last bin, %0d bins",
+                 gr_field[match][0], cycle - last_bin_cycle[gr_last[match]], gr_bins[match]));
           proc_next = match + 1;
         end
       end
       handover_seen <= handover;
-    end else if (g < groups && summed(g) && !late_flagged[g] &&
-                 cycle > ready_cycle(g) + gr_bins[g] + gr_extra[g] + DROP_WAIT) begin
+    end else if (g < groups && summed(g) && !late_flagged[g] && handback === handover_seen &&
+                 cycle > due(g) + DROP_WAIT) begin
       // the model sends this group, so a hand-over this late is a drop or a stall
       late_flagged[g] = 1'b1;
       fail(gr_case[g], BOUND, $sformatf("no hand-over of line %0d %0d cycles after it was ready", gr_field[g][0],

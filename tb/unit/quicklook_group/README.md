@@ -52,7 +52,7 @@ Each case passes or fails each check that made a comparison in it.
 | start | one `engine_start` per `line_done`, at most four cycles after it, with `L_d`, `b` and the `S` of the line's group, and none while a start is held |
 | free | `buffer_free` at every header word 0 of a line the model takes (high) or skips (low) |
 | counters | `lines_taken`, `lines_skipped` and `groups_dropped` at the model's reads at the end of each case and around the resets |
-| bound | `handover` flips at most output bins + 24 cycles after the later of the group's last `out_last` and two cycles after the event that closed it, and never before its last bin |
+| bound | `handover` flips at most output bins + 24 cycles after the latest of the group's last `out_last`, two cycles after the event that closed it and three cycles after a `handback` flip it waited for, and no sooner than output bins cycles after its last bin (the early end of the model's bound) |
 | idle | low while `enable` has been high for five cycles, a line is in decimation, waits for or is in the engine, or a closed group waits for the sender, and high after eight quiet cycles |
 | owner | no flip of `handover` while the sender owns the buffer, and the header and every output bin unchanged from the hand-over to the return |
 
