@@ -1087,7 +1087,7 @@ def test_engine_run_that_timed_out_is_no_result(tmp_path):
 # QUICK-LOOK GROUP BENCH
 
 GROUP_CHECKS = ["data", "header", "groups", "start", "free", "counters", "bound", "idle", "owner"]
-GROUP_CLEAN = ["%s: 26 passed, 0 failed" % check for check in GROUP_CHECKS] + ["ql_group: 26 passed, 0 failed"]
+GROUP_CLEAN = ["%s: 27 passed, 0 failed" % check for check in GROUP_CHECKS] + ["ql_group: 27 passed, 0 failed"]
 
 
 def group_summary(tmp_path, lines):
@@ -1109,7 +1109,7 @@ def test_group_summary_clean(tmp_path):
 
 
 def test_group_summary_names_the_failed_case(tmp_path):
-    lines = [l.replace("idle: 26 passed, 0 failed", "idle: 25 passed, 1 failed") for l in GROUP_CLEAN]
+    lines = [l.replace("idle: 27 passed, 0 failed", "idle: 26 passed, 1 failed") for l in GROUP_CLEAN]
     lines += ["FAILED idle drop 3"]
     runner = bench_module("quicklook_group", "run_tests")
     assert runner.verdict(1, *group_summary(tmp_path, lines)) == {("idle", "drop")}
@@ -1122,7 +1122,7 @@ def test_group_summary_without_a_check_is_no_result(tmp_path):
 
 
 def test_group_summary_with_a_lost_failure_line_is_no_result(tmp_path):
-    lines = [l.replace("data: 26 passed, 0 failed", "data: 25 passed, 1 failed") for l in GROUP_CLEAN]
+    lines = [l.replace("data: 27 passed, 0 failed", "data: 26 passed, 1 failed") for l in GROUP_CLEAN]
     runner = bench_module("quicklook_group", "run_tests")
     assert runner.verdict(1, *group_summary(tmp_path, lines)) is None
 

@@ -51,7 +51,7 @@ REQUIRED = [
     "line taken before the previous line_done", "gap before its line's line_done",
     "settings change in decimation", "settings change in the engine", "enable cleared in decimation",
     "setting rewritten unchanged",
-    "group waits for the sender", "release soon after a drop",
+    "group waits for the sender", "group waits for the sender while disabled", "release soon after a drop",
     "reset with handover 0", "reset with handover 1", "reset while the sender owns the buffer",
     "reset in decimation", "reset in the engine", "reset cuts a group after two summed lines",
     "page change", "LINE_START change", "TRIG_DELAY change", "LINE_SAMPLES change",
@@ -295,6 +295,8 @@ class Schedule:
                 bins = entry["group"].bins
                 if entry["fate"] == SENT and last_bin < release < last_bin + bins:
                     found.add("group waits for the sender")
+                    if not self.enable_at(last_bin):
+                        found.add("group waits for the sender while disabled")
                 if entry["fate"] == DROPPED and last_bin + bins + 48 < release < last_bin + bins + 3000:
                     found.add("release soon after a drop")
             if entry["fate"] == SENT:
@@ -326,6 +328,10 @@ class Schedule:
         if values and rewrites:
             found.add("setting rewritten unchanged")
         return found
+
+    def enable_at(self, cycle):
+        rows = [row for row in self.rows if row[2] == SET and row[0] <= cycle]
+        return bool(rows and rows[-1][3][0])
 
     def handover_estimate(self, entry):
         """Cycle of a hand-over with no wait for the sender, give or take a few dozen cycles."""

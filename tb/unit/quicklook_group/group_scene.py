@@ -394,6 +394,19 @@ def release_timing(s):
         s.line(words(8704, [(address, 8000, 0.0)]), spacing=spacing)
 
 
+def disable_waiting(s):
+    # the enable is cleared while the second line is in decimation, and its group then waits
+    # for the first group's buffer, so idle must stay low until it is handed over
+    s.setup(1)
+    spacing = 9000
+    first = s.line(words(8704, [(1500, 8000, 0.0)]), spacing=spacing)
+    s.holds[first.seq] = spacing - 625
+    s.line(words(8704, [(2500, 8000, 0.0)]), spacing=1000)
+    s.write(ql.QL_CONTROL, 0, 20000)
+    s.write(ql.QL_CONTROL, 1)
+    s.line(words(8704, [(3500, 8000, 0.0)]), spacing=9000)
+
+
 def reset_sender_busy(s):
     s.setup(1)
     first = s.line(words(8192, [(1500, 8000, 0.0)]), spacing=16000)
@@ -436,6 +449,7 @@ CASES += [("out_shift_0", out_shift_0), ("out_shift_1", out_shift_1), ("out_shif
           ("setup_changes", setup_changes), ("reset_in_group", reset_in_group), ("gap", gap), ("skip", skip),
           ("settings", settings),
           ("settings_in_engine", settings_in_engine), ("disable", disable), ("drop", drop), ("release_timing", release_timing),
+          ("disable_waiting", disable_waiting),
           ("reset_sender_busy", reset_sender_busy),
           ("reset_in_flight", reset_in_flight), ("header_fields", header_fields)]
 HOLD_CASES = {"drop": 24000, "release_timing": 20000, "reset_sender_busy": 24000}    # cases whose sender keeps a buffer long

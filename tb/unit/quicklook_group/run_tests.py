@@ -28,7 +28,28 @@ LISTED = {
 
 # RTL FAULTS
 # file, original text, faulty text; with --mutants each must fail the clean schedule.
-MUTANTS = []
+MUTANTS = [
+    ("ql_group.sv", "wire owned = handover != handback_seen;", "wire owned = 1'b0;"),
+    ("ql_group.sv", "if (hand == H_HAND)   handover <= !handover;",
+     "if (rst) handover <= 1'b0; else if (hand == H_HAND) handover <= !handover;"),
+    ("ql_group.sv", "localparam logic [12:0] WAIT_EXTRA = 13'd22;", "localparam logic [12:0] WAIT_EXTRA = 13'd3000;"),
+    ("ql_group.sv", "result.skips  = old.skips + 16'(skip && old.skips != 16'hFFFF);", "result.skips  = old.skips;"),
+    ("ql_group.sv", "group.flags <= group.flags | line.flags;", "group.flags <= line.flags;"),
+    ("ql_group.sv", "wire enable_clear    = enable_3 && !enable_2;", "wire enable_clear    = 1'b0;"),
+    ("ql_group.sv", "differs <= head_setup != group_setup;", "differs <= head_setup.page != group_setup.page;"),
+    ("ql_group.sv", "line_attr[line_tail] <= {line_bins_log2, opening};", "line_attr[line_tail] <= {line_bins_log2, 1'b0};"),
+    ("ql_group.sv", "engine_shift  <= line_scale_shift;", "engine_shift  <= settings_3.scale_shift;"),
+    ("ql_group.sv", "      lines_taken   <= '0;\n", ""),
+    ("ql_group.sv", "buffer_free <= !engine_busy || !line_waits;", "buffer_free <= 1'b1;"),
+    ("ql_group.sv", "closed_count == '0\n                     && hand == H_IDLE", "1'b1\n                     && 1'b1"),
+    ("ql_group.sv", "group.shift        <= head_settings.scale_shift;", "group.shift        <= settings_3.scale_shift;"),
+    ("ql_multilook.sv", "buf_data <= fine[36:16] != '0 ? 16'hFFFF : fine[15:0];", "buf_data <= fine[15:0];"),
+    ("ql_multilook.sv", "half       <= scale_out_shift == '0 ? '0 : 36'd1 << (scale_out_shift - 6'd1);", "half       <= '0;"),
+    ("ql_multilook.sv", "if (tag_p.valid) bin_sum <= (bin_offset == '0 ? 35'd0 : bin_sum) + 35'(power);",
+     "if (tag_p.valid) bin_sum <= 35'(power);"),
+    ("ql_multilook.sv", "write_data <= update_2.first ? 36'(update_2.sum) : sums_read_data + 36'(update_2.sum);",
+     "write_data <= update_2.first ? 36'(update_2.sum) : 36'(32'(sums_read_data + 36'(update_2.sum)));"),
+]
 
 
 def run(command, log, timeout):
@@ -202,7 +223,7 @@ def main():
             code, log, summaries, failing = simulate(mutant, vectors, "mutant_{}".format(number))
             extra = None if failing is None else failing - listed
             record(label, code not in (0, None) and bool(extra),
-                   "{} (failing: {})".format(faulty.strip()[:40] or "text removed",
+                   "{} (failing: {})".format(" ".join(faulty.split())[:40] or "text removed",
                                              "no summary" if extra is None else describe(extra)))
 
     return finish()
