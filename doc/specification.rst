@@ -2635,9 +2635,9 @@ Datagrams and the Ethernet share
 A group is sent as ``ceil(bins / 512)`` UDP datagrams, each with a 40-byte
 header and up to 512 output bins of two bytes, at most 1,064 bytes of payload
 against the 1,472 of an unfragmented datagram. The sender owns the output
-buffer from the hand-over until its last frame has left. A group that is ready
-while the sender still owns the buffer is dropped and counted in
-``QL_GROUPS_DROPPED``. The sender waits for no one beyond the transmit path,
+buffer from the hand-over until its last frame has left. A group whose
+hand-over falls while the sender still owns the buffer is dropped and counted
+in ``QL_GROUPS_DROPPED``. The sender waits for no one beyond the transmit path,
 so a host that does not read its socket loses datagrams at the host only,
 which the group numbers and sequence numbers show.
 
@@ -2865,7 +2865,7 @@ the drain.
      - None beyond the flags it sets on the lines.
    * - host not reading
      - Nothing changes in the image.
-   * - sender still busy when a group is ready
+   * - sender still busy when a group is to be handed over
      - The group is dropped and counted in ``QL_GROUPS_DROPPED``. The sums are overwritten by the next group.
 
 Crossings
@@ -3110,7 +3110,7 @@ hands it to the sender.
    * - ``read_addr``, ``read_data``
      - 12, 16
      - in, out, ``eth_clk``
-     - output buffer read, output bin ``read_addr``, data two cycles after the address
+     - output buffer read, output bin ``read_addr``, data three cycles after the address
    * - ``lines_taken``, ``lines_skipped``, ``groups_dropped``
      - 32, 32, 32
      - out
@@ -3120,35 +3120,36 @@ hands it to the sender.
      - out
      - the enable is clear and has acted, no line is in decimation, waits for the engine, is in the engine or waits to be summed, and no group is open or waits for the sender
 
-The unit keeps the lines and the group events in tap order. A line is placed
-in a group when its ``line_done`` arrives, and a skip, gap, settings change or
-enable clear that came after its ``line_taken`` acts after it, so a group closed
-by such an event still holds the line. The setup of a line is compared with the
-open group's when ``setup_valid`` arrives, so a group closed by the next line's
-setup (reason 1) does not wait for that line's decimation. A line whose
-``line_done`` comes first is compared on ``line_info``. ``enable`` and the four settings pass
-two registers before they are compared with their previous values, so a
-change on the inputs in cycle ``c`` acts in cycle ``c + 2``, after a
-``line_taken`` of the same cycle. A line that opens a group takes the settings
-in force before that change. A change of ``looks``, ``bins_log2``,
-``scale_shift`` or ``out_shift`` closes the open group (reason 4), and a fall of
-``enable`` closes it with reason 5.
+The unit keeps the lines and the group events in tap order. A line is placed in
+a group when its ``line_done`` arrives, and a skip, gap, settings change or
+enable clear that came after its ``line_taken`` acts after it, so a group
+closed by such an event still holds the line. The setup of a line is compared
+with the open group's when ``setup_valid`` arrives, so a group closed by the
+next line's setup (reason 1) does not wait for that line's decimation. A line
+whose ``line_done`` comes first is compared on ``line_info``. ``enable`` and
+the four settings pass two registers before they are compared with their
+previous values, so a change on the inputs in cycle ``c`` acts in cycle
+``c + 2``, after a ``line_taken`` of the same cycle. A line that opens a group
+takes the settings in force before that change. A change of ``looks``,
+``bins_log2``, ``scale_shift`` or ``out_shift`` closes the open group (reason
+4), and a fall of ``enable`` closes it with reason 5.
 
 The power of bin ``out_bin`` is added into output bin ``out_bin / B`` of the
 sums RAM, written by the group's first line and added to by the others, with
 ``B`` of the line's group. A group is ready once it is closed and its last line
 has been summed. We count from the later of the ``out_last`` of its last line
-and the cycle its close acts. If the sender does not own the buffer, the unit
-writes ``min(65,535, rnd(sum, OS))`` of every output bin into the output
-buffer, sets ``header`` and then flips ``handover``, at most output bins + 24
-cycles after that point. The sender owns the buffer from a flip of
-``handover`` until it flips ``handback``. A group that becomes ready while the
-sender owns the buffer waits for ``handback``. It is scaled and handed over if
-``handback`` flips within output bins + 16 cycles of that point, and dropped
-and counted in ``groups_dropped`` if it has not flipped within output bins +
-48 cycles (``proc_clk`` cycles, the synchronizer included). The model decides
-between sending and dropping at the hand-over, and this wait puts the decision
-inside the hand-over bound of Cycle budget and buffers.
+and the cycle its close acts, which for reason 1 is the ``setup_valid`` of the
+next line. If the sender does not own the buffer, the unit writes
+``min(65,535, rnd(sum, OS))`` of every output bin into the output buffer, sets
+``header`` and then flips ``handover``, at most output bins + 24 cycles after
+that point. The sender owns the buffer from a flip of ``handover`` until it
+flips ``handback``. A group that becomes ready while the sender owns the buffer
+waits for ``handback``. It is scaled and handed over if ``handback`` flips
+within output bins + 16 cycles of that point, and dropped and counted in
+``groups_dropped`` if it has not flipped within output bins + 48 cycles
+(``proc_clk`` cycles, the synchronizer included). The model decides between
+sending and dropping at the hand-over, and this wait puts the decision inside
+the hand-over bound of Cycle budget and buffers.
 
 ``rst`` drops the open group, every line not yet summed and every group not
 handed over, and clears the counters. It leaves ``handover``, ``header`` and
@@ -3250,8 +3251,15 @@ Each of these checks fails on its own planted fault in the model, 24 in all
 saturation, a missing ``RANGE`` refusal, a first line that adds, a group
 across pages and an enable-only ``BUSY`` rule.
 
-No RTL of the quick-look exists yet, so no top-level scene, synthesis or place
-and route has run for it, and the cycle and resource figures are budgets.
+The quick-look units are not yet in the top level, so no top-level scene,
+synthesis or place and route has run for them, and the cycle and resource
+figures are budgets.
+
+On the RTL of f3fbb65 ``ql_group`` is lint clean and meets unit timing out of
+context with the heap placer, at 131.6 MHz in ``proc_clk`` (120 MHz target) and
+197.0 MHz in ``eth_clk`` (167 MHz). It takes 1,860 logic cells (LUTs, carries
+and distributed RAM), 1,495 flip-flops, 8 DP16KD (five for the sums, three for
+the output buffer) and 2 MULT18X18D. Its unit bench has not run.
 
 Known limitations
 -----------------
@@ -3309,6 +3317,6 @@ Known limitations
   quick-look, which counts them but cannot recover them.
 * Quick-look datagrams carry a zero UDP checksum and are neither acknowledged
   nor repeated.
-* The quick-look exists as a specification and a bit-exact model only. Its
-  cycle, EBR and multiplier figures are budgets, and its logic figure is an
-  estimate.
+* The quick-look units are built and timed on their own but are not in the top
+  level. Its cycle, EBR and multiplier figures are budgets, and its logic
+  figure is an estimate.

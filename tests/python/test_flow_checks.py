@@ -990,24 +990,23 @@ def test_global_order_without_renaming_leaves_resets_unrouted(tmp_path):
 QL_BENCH = os.path.join(ROOT, "tb", "unit", "quicklook")
 
 
+def bench_runner(folder, name):
+    # Both quick-look benches name their runner run_tests.py, so each is loaded under its own name.
+    sys.path.insert(0, folder)
+    spec = importlib.util.spec_from_file_location(name, os.path.join(folder, "run_tests.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
 def test_quicklook_bench_without_its_unit_fails(tmp_path):
     result = subprocess.run([sys.executable, os.path.join(QL_BENCH, "run_tests.py"), "--build", str(tmp_path),
                              "--rtl", str(tmp_path / "ql_decimator.sv")], capture_output=True, text=True)
     assert result.returncode == 1 and "is missing" in result.stdout
 
 
-def bench_module(folder, name):
-    """A bench script loaded under a name of its own, because every bench has a run_tests.py."""
-    path = os.path.join(ROOT, "tb", "unit", folder, name + ".py")
-    sys.path.insert(0, os.path.dirname(path))
-    spec = importlib.util.spec_from_file_location(folder + "_" + name, path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
-
 def test_quicklook_log_without_summary_has_no_outcome(tmp_path):
-    run_tests = bench_module("quicklook", "run_tests")
+    run_tests = bench_runner(QL_BENCH, "decimator_run_tests")
     log = tmp_path / "sim.log"
     log.write_text("data: 12 passed, 0 failed\nFAILED busy skip 3\n%Error: killed\n")
     summaries, failing = run_tests.outcome(str(log))
@@ -1047,7 +1046,7 @@ def test_missing_twiddle_table_fails(tmp_path):
 # QUICK-LOOK ENGINE BENCH SUMMARY
 
 def engine_bench():
-    return bench_module("quicklook_engine", "run_tests")
+    return bench_runner(os.path.join(ROOT, "tb", "unit", "quicklook_engine"), "engine_run_tests")
 
 
 def engine_summary(tmp_path, lines):
@@ -1090,10 +1089,20 @@ GROUP_CHECKS = ["data", "header", "groups", "start", "free", "counters", "bound"
 GROUP_CLEAN = ["%s: 27 passed, 0 failed" % check for check in GROUP_CHECKS] + ["ql_group: 27 passed, 0 failed"]
 
 
+def group_module(name):
+    """A script of the group bench, loaded under a name of its own like the other runners."""
+    folder = os.path.join(ROOT, "tb", "unit", "quicklook_group")
+    sys.path.insert(0, folder)
+    spec = importlib.util.spec_from_file_location("group_" + name, os.path.join(folder, name + ".py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
 def group_summary(tmp_path, lines):
     log = tmp_path / "sim.log"
     log.write_text("\n".join(lines) + "\n")
-    return bench_module("quicklook_group", "run_tests").outcome(str(log))
+    return group_module("run_tests").outcome(str(log))
 
 
 def test_group_bench_without_its_unit_fails(tmp_path):
@@ -1104,41 +1113,41 @@ def test_group_bench_without_its_unit_fails(tmp_path):
 
 
 def test_group_summary_clean(tmp_path):
-    runner = bench_module("quicklook_group", "run_tests")
+    runner = group_module("run_tests")
     assert runner.verdict(0, *group_summary(tmp_path, GROUP_CLEAN)) == set()
 
 
 def test_group_summary_names_the_failed_case(tmp_path):
     lines = [l.replace("idle: 27 passed, 0 failed", "idle: 26 passed, 1 failed") for l in GROUP_CLEAN]
     lines += ["FAILED idle drop 3"]
-    runner = bench_module("quicklook_group", "run_tests")
+    runner = group_module("run_tests")
     assert runner.verdict(1, *group_summary(tmp_path, lines)) == {("idle", "drop")}
 
 
 def test_group_summary_without_a_check_is_no_result(tmp_path):
     lines = [l for l in GROUP_CLEAN if not l.startswith("owner")]
-    runner = bench_module("quicklook_group", "run_tests")
+    runner = group_module("run_tests")
     assert runner.verdict(0, *group_summary(tmp_path, lines)) is None
 
 
 def test_group_summary_with_a_lost_failure_line_is_no_result(tmp_path):
     lines = [l.replace("data: 27 passed, 0 failed", "data: 26 passed, 1 failed") for l in GROUP_CLEAN]
-    runner = bench_module("quicklook_group", "run_tests")
+    runner = group_module("run_tests")
     assert runner.verdict(1, *group_summary(tmp_path, lines)) is None
 
 
 def test_group_run_that_timed_out_is_no_result(tmp_path):
-    runner = bench_module("quicklook_group", "run_tests")
+    runner = group_module("run_tests")
     assert runner.verdict(None, *group_summary(tmp_path, GROUP_CLEAN)) is None
 
 
 def test_group_schedule_reaches_every_corner():
-    generator = bench_module("quicklook_group", "gen_group")
+    generator = group_module("gen_group")
     generator.Schedule().check_corners()
 
 
 def test_group_schedule_missing_a_corner_fails(monkeypatch):
-    generator = bench_module("quicklook_group", "gen_group")
+    generator = group_module("gen_group")
     monkeypatch.setattr(generator, "REQUIRED", ["group dropped", "reason 3"])
     with pytest.raises(SystemExit, match="misses: reason 3$"):
         generator.Schedule(["drop"]).check_corners()
@@ -1146,7 +1155,7 @@ def test_group_schedule_missing_a_corner_fails(monkeypatch):
 
 def test_group_scene_with_a_release_at_a_handover_is_refused():
     # the sender gives the first group's buffer back as the second group is handed over
-    scenes = bench_module("quicklook_group", "group_scene")
+    scenes = group_module("group_scene")
     scene = scenes.schedule(["drop"])
     scene.holds.clear()
     sends = [t for t, kind, _ in scenes.run(scene).log if kind == "send"]

@@ -435,8 +435,8 @@ module tb_ql_group;
   // model's frame time, reads both again and then returns the buffer.
   logic [1:0]  handover_sync = '0;
   logic        acknowledged = 1'b0;           // handover value of the last group taken
-  logic [11:0] addr_1 = '0, addr_2 = '0;
-  logic        reading = 1'b0, valid_1 = 1'b0, valid_2 = 1'b0;
+  logic [11:0] addr_1 = '0, addr_2 = '0, addr_3 = '0;
+  logic        reading = 1'b0, valid_1 = 1'b0, valid_2 = 1'b0, valid_3 = 1'b0;
   int          eth_next = 0;
   int          sending = -1;                  // groups.txt index of the group the sender owns
   int          pass = 0;                      // 1 first read, 2 second read
@@ -461,21 +461,23 @@ module tb_ql_group;
     next_read = 1'b0;
     handover_sync <= {handover_sync[0], handover};
 
-    // READ DATA, two cycles after its address
-    if (valid_2 && sending >= 0 && sending < groups) begin
+    // READ DATA, three cycles after its address
+    if (valid_3 && sending >= 0 && sending < groups) begin
       int g;
       g = sending;
       if (pass == 1) begin
-        first_read[addr_2] = read_data;
+        first_read[addr_3] = read_data;
         compared(gr_case[g], DATA);
-        if (read_data !== value_word[gr_values[g] + int'(addr_2)])
-          fail(gr_case[g], DATA, $sformatf("group of line %0d bin %0d: %0d, expected %0d", gr_field[g][0], addr_2,
-                                           read_data, value_word[gr_values[g] + int'(addr_2)]));
-      end else if (read_data !== first_read[addr_2])
+        if (read_data !== value_word[gr_values[g] + int'(addr_3)])
+          fail(gr_case[g], DATA, $sformatf("group of line %0d bin %0d: %0d, expected %0d", gr_field[g][0], addr_3,
+                                           read_data, value_word[gr_values[g] + int'(addr_3)]));
+      end else if (read_data !== first_read[addr_3])
         fail(gr_case[g], OWNER, $sformatf("group of line %0d bin %0d changed from %0d to %0d while owned",
-                                          gr_field[g][0], addr_2, first_read[addr_2], read_data));
+                                          gr_field[g][0], addr_3, first_read[addr_3], read_data));
       reads_back++;
     end
+    valid_3 <= valid_2;
+    addr_3  <= addr_2;
     valid_2 <= valid_1;
     addr_2  <= addr_1;
     valid_1 <= reading;

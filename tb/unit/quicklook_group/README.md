@@ -46,7 +46,7 @@ Each case passes or fails each check that made a comparison in it.
 
 | Check | Compared |
 |---|---|
-| data | every output bin read through `read_addr` and `read_data` (two cycles) against `scale_sums` of the model's sums |
+| data | every output bin read through `read_addr` and `read_data` (three `eth_clk` cycles) against `scale_sums` of the model's sums |
 | header | every field of `header` at the hand-over against `header_words` of the model |
 | groups | the hand-overs in the model's order, none missing and none extra |
 | start | one `engine_start` per `line_done`, at most four cycles after it, with `L_d`, `b` and the `S` of the line's group, and none while a start is held |
