@@ -326,13 +326,13 @@ the plan against the routed shipping image, and their model tests are in
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.
      - high
      - I and Q are rounded and saturated to 16 bits before squaring, so a power is at most 2**31, and ``QL_MULTILOOK`` refuses looks times summed bins above 31 with ``RANGE`` (Receive Image Specification, Detection and multilook).
-     - ``test_full_scale_at_largest_multilook`` (31 x 1, 15 x 2, 7 x 4 and 3 x 8 with I and Q saturated at the peak, against sums in unlimited integers) and ``test_next_larger_multilook_is_refused``; both fail with the saturation or the refusal taken out (``test_planted_fault_is_caught``). Top-level scene: planned.
+     - ``test_full_scale_at_largest_multilook`` (31 x 1, 15 x 2, 7 x 4 and 3 x 8 with I and Q saturated at the peak, against sums in unlimited integers) and ``test_next_larger_multilook_is_refused``; both fail with the saturation or the refusal taken out (``test_planted_fault_is_caught``). The ``ql_group`` unit bench runs the four largest products at full scale and compares the sums bit-exactly (cases ``full_scale_*``), and fails with the RTL's sums cut to 32 bits (``--mutants``). Top-level scene: planned.
    * - Q2
      - A commit inside a multilook group sums lines registered differently
      - With eight looks, a commit after the fourth line moves ``LINE_START`` 1,200 samples later. A target at bin 1,500 of the first lines is at bin 1,200 of the others, the datagram shows two weaker targets, and its header cannot tell why. A ``TRIG_DELAY`` or ``LINE_SAMPLES`` change does the same.
      - high
      - A group ends before a line whose page, ``LINE_START``, ``LINE_SAMPLES`` or ``TRIG_DELAY`` differs from its first line's, and the header names all four.
-     - ``test_commit_inside_group_gives_two_datagrams``, ``test_line_parameter_change_ends_group``, ``test_line_samples_change_ends_group``, each failing when the group ignores the change. The commit scene with the quick-look on: planned.
+     - ``test_commit_inside_group_gives_two_datagrams``, ``test_line_parameter_change_ends_group``, ``test_line_samples_change_ends_group``, each failing when the group ignores the change. The ``ql_group`` unit bench runs the commit and each of the other three changes inside a group (cases ``commit_page`` and ``setup_changes``), and fails with the RTL comparing the page alone (``--mutants``). The commit scene with the quick-look on: planned.
    * - Q3
      - The chirp spectrum can change under a line in flight
      - The host clears the enable during the drain of line ``k + 1`` and reloads the spectrum at once. The enable is off and the writes land, but the spectrum products of lines ``k`` and ``k + 1`` run tens and hundreds of microseconds later against a half-written table.
@@ -344,7 +344,7 @@ the plan against the routed shipping image, and their model tests are in
      - With four looks, a processing reset after the second line clears the group's sequence number, count and flags in ``proc_clk``, while the sums RAM keeps two lines of power. The next datagram then holds six lines under a header that says four.
      - medium
      - The reset drops the cut group without a datagram, and the first line of every group writes its powers instead of adding them.
-     - ``test_processing_reset_drops_cut_group`` (no datagram for the cut group and the next group equal to the model of its own lines), which fails when the first line adds. Scene ``reset_proc`` with the quick-look on: planned.
+     - ``test_processing_reset_drops_cut_group`` (no datagram for the cut group and the next group equal to the model of its own lines), which fails when the first line adds. The ``ql_group`` unit bench resets after two summed lines of four and compares the next group bit-exactly (case ``reset_in_group``), and fails with a planted first line that adds and with the RTL's first line adding (``--mutants``). Scene ``reset_proc`` with the quick-look on: planned.
    * - Q5
      - The quick-look budget starts from the estimate, not the built image
      - The shipping image routed at 53,797 logic cells, 1.26 times its estimate, and closes on two seeds of four. At that ratio the quick-look takes about 9,450 cells and the upgrade about 63,000 (76 %), and a 2,048-point transform is not a radix-4 size.

@@ -3259,7 +3259,11 @@ On the RTL of f3fbb65 ``ql_group`` is lint clean and meets unit timing out of
 context with the heap placer, at 131.6 MHz in ``proc_clk`` (120 MHz target) and
 197.0 MHz in ``eth_clk`` (167 MHz). It takes 1,860 logic cells (LUTs, carries
 and distributed RAM), 1,495 flip-flops, 8 DP16KD (five for the sums, three for
-the output buffer) and 2 MULT18X18D. Its unit bench has not run.
+the output buffer) and 2 MULT18X18D. Its unit bench (``make
+unit-quicklook-group``, outside ``make ci``) passes 26 of its 27 cases on
+the RTL of fbb7585 with the output buffer of f3fbb65. In the other case
+``idle`` falls for one cycle after a settings change while the enable is
+clear and no group is open, which the model does not do.
 
 Known limitations
 -----------------

@@ -50,7 +50,7 @@ REQUIRED = [
     "OS 0", "OS 35", "value clamped", "rounding tie", "group dropped", "line skipped",
     "line taken before the previous line_done", "gap before its line's line_done",
     "settings change in decimation", "settings change in the engine", "enable cleared in decimation",
-    "setting rewritten unchanged",
+    "setting rewritten unchanged in a group",
     "group waits for the sender", "group waits for the sender while disabled", "release soon after a drop",
     "reset with handover 0", "reset with handover 1", "reset while the sender owns the buffer",
     "reset in decimation", "reset in the engine", "reset cuts a group after two summed lines",
@@ -97,7 +97,6 @@ class Schedule:
         taken = {seq: t for t, kind, seq in model.log if kind == "take"}
         skipped = {seq: t for t, kind, seq in model.log if kind == "skip"}
         resets = [(self.cycle(e[0]), self.cycle(e[0] + e[3])) for e in self.scene.events if e[1] == "reset"]
-        self.resets = resets
         regs = dict(ql.RESET_VALUES)
         writes = {}
         for event in self.scene.events:
@@ -116,7 +115,6 @@ class Schedule:
         self.gap_cycle = {}
         self.skip_cycle = {}
         self.setup_cycle = {}
-        stall = 0
         for event in self.scene.events:
             t, kind = event[0], event[1]
             header = self.cycle(t)
@@ -255,8 +253,7 @@ class Schedule:
     def order_corners(self):
         found = set()
         events = sorted((row[0], row[2], row[3]) for row in self.rows)
-        last_done = {}
-        for index, line in enumerate(self.lines):
+        for line in self.lines:
             later = [other for other in self.lines if line["header"] < other["header"] < line["done"]]
             if later:
                 found.add("line taken before the previous line_done")
@@ -273,7 +270,6 @@ class Schedule:
             for t, cycle in self.set_cycle.items():
                 if line["done"] + FIRST_BIN // 2 < cycle < line["done"] + FIRST_BIN:
                     found.add("settings change in the engine")
-        handovers = 0
         for cycle, kind, args in events:
             if kind == RESET:
                 sent = [g for g in self.sent_order if self.handover_estimate(g) < cycle]
@@ -317,16 +313,14 @@ class Schedule:
                         found.add(name)
         if any(kind == "skip" for _, kind, _ in self.model.log):
             found.add("line skipped")
-        rewrites = [t for t in self.set_cycle if t > 0]
-        values = []
         regs = dict(ql.RESET_VALUES)
+        taken_at = {e[2].seq: e[0] for e in self.scene.events if e[1] == "line"}
         for event in self.scene.events:
             if event[1] == "wr":
-                if regs[event[2]] == event[3] and event[2] != ql.QL_CONTROL and event[0] > 0:
-                    values.append(event[0])
+                if regs[event[2]] == event[3] and any(taken_at[g.first.seq] < event[0] < g.closed
+                                                      for g in self.model.groups_closed):
+                    found.add("setting rewritten unchanged in a group")
                 regs[event[2]] = event[3]
-        if values and rewrites:
-            found.add("setting rewritten unchanged")
         return found
 
     def enable_at(self, cycle):

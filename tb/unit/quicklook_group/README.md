@@ -34,11 +34,13 @@ The engine stand-in begins a started line at once when idle and holds one start 
 | `settings_in_engine` | `B`, `N` and `OS` changed after a group has closed complete, while its last line is in the engine, so that line is summed and the group scaled with its own values |
 | `disable` | the enable cleared while line 2 is in decimation (reason 5), lines not taken while disabled, a new group after the enable |
 | `drop` | the sender keeps a buffer 22,000 samples, so two groups are dropped and the next is sent with its own line alone |
+| `release_timing` | groups of 2,176 output bins whose buffer comes back 100 samples after the next group is ready, so that group waits and is sent, and 600 samples after the next is decided, so that one is dropped |
+| `disable_waiting` | the enable cleared while a group's line is in decimation, after which the group waits for the sender with the enable clear |
 | `reset_sender_busy` | a processing reset while the sender owns the buffer, then a group dropped because the sender still owns it and one sent |
 | `reset_in_flight` | a processing reset with a line in decimation and one with a line in the engine |
 | `header_fields` | flags ORed over three lines, an `EMPTY` line of zeros, page 0, `LINE_START` 0x89ABCDEF, `TRIG_DELAY` -3, sequence numbers that wrap |
 
-The 25 cases take 5.1 million `proc_clk` cycles. 137 lines reach `line_done` and 54 groups close, of which the model sends 49, drops 3 and loses 2 to resets, and the reset of `reset_in_group` cuts an open group of two summed lines. The resets fall with `handover` at 0 and at 1.
+The 27 cases take 5.4 million `proc_clk` cycles. 144 lines reach `line_done` and 61 groups close, of which the model sends 55, drops 4 and loses 2 to resets, and the reset of `reset_in_group` cuts an open group of two summed lines. The resets fall with `handover` at 0 and at 1.
 
 ## Checks
 
@@ -58,10 +60,12 @@ Each case passes or fails each check that made a comparison in it.
 
 ## Readings of the specification
 
-* The model closes a group for reason 1 at the next line's header word 0. The unit learns the setup from `setup_valid`, so we count its close from there, and the scene keeps every sender release clear of both.
-* The bound counts from two cycles after the event that closed the group (the two input registers of the settings, taken for the pulses as well) or from the last `out_last`, whichever is later.
-* The model tests the sender at the hand-over, after scaling, while the unit must test it before it writes the output buffer. The scene keeps each release at least 400 samples from both, so the readings agree.
-* The counters of `proc_clk` are read only outside a processing reset, where the model answers `NOT_READY`.
+* The model closes a group for reason 1 at the next line's header word 0, and the unit at that line's `setup_valid`, which the bench gives 22 cycles after the header. The specification does not say how long after header word 7 the decimator gives `setup_valid`.
+* The specification gives the cycle in which a close acts only for the settings (two cycles after the input changes). The bench allows the same two cycles after a gap, skip or `setup_valid` pulse.
+* The specification bounds the hand-over of a group that waits for `handback` only through the drop rule. The bench counts output bins + 24 cycles from three cycles after the `handback` flip (the unit's synchronizer), and requires no hand-over sooner than output bins after the last bin, the early end of the model's bound, because the scene's sender timing assumes it.
+* The model tests the sender at the hand-over, while the unit waits up to output bins + 48 cycles for `handback`. The scene keeps every release at least 400 samples from the model's decision at both ends of the bounds, widened by how late the unit may hand over a group that waited, so the two agree.
+* A settings change and a `line_taken` of the same cycle are ordered differently by the model (change first) and the unit (take first). The scene keeps every change hundreds of cycles from a take.
+* The counters of `proc_clk` are read only outside a processing reset, where the model answers `NOT_READY` and the unit's ports are not specified.
 * A group that the model drops may hold `idle` low until its decision, output bins + 48 cycles after it is ready.
 
 ## Planted faults
@@ -79,6 +83,20 @@ Each case passes or fails each check that made a comparison in it.
 | `bound` | hand-over expected in the cycle the group is ready | bound |
 | `free` | the first taken line expected to meet `buffer_free` low | free |
 
+## RTL faults
+
+With `--mutants` the runner builds the unit 17 times, each with one changed line of `ql_group.sv` or `ql_multilook.sv`, and requires the clean scene to fail a check that is not a listed miss: ownership ignored, `handover` reset by `rst`, a wait of 3,000 cycles for `handback`, skips not counted into the header, flags of the last line only, no close on a disable, setups compared on the page alone, every line adding to the sums, `S` of the engine and of the header taken from the current settings, `lines_taken` kept through a reset, `buffer_free` tied high, `idle` blind to closed groups, no clamp at 65,535, a truncating output shift, no sum over adjacent bins and sums cut to 32 bits. The texts are matched in the RTL of fbb7585, and a fault whose text is no longer found fails its line.
+
+## Results
+
+On the RTL of fbb7585 with the output buffer of f3fbb65 (merged here as ec98b1c), `make unit-quicklook-group` passes 11 of 11 in 30 s from an empty build folder: lint with `-Wall` is clean, 26 of the 27 cases pass every check, the one failing pair is the listed miss below, and each plant fails its own check. The scene is generated in under 2 s and simulated in about 10 s. Every hand-over comes 20 cycles after the output bins (10 and 11 for the groups counted from a `handback`), 4 cycles inside the bound. With `--mutants` all 17 RTL faults fail the clean scene (28 of 28, about 5 minutes), on fbb7585 alone and again with the new output buffer.
+
+| Check, case | Expected | Got |
+|---|---|---|
+| idle, `disable` | `idle` high throughout, because the enable is clear, no line is in flight and no group is open when `looks` changes from 4 to 2 | `idle` low for one cycle, four cycles after the change (cycle 4,216,022 with seed 1): the change is taken as a close with no group to close |
+
+The miss is listed in `run_tests.py` and stays there until the unit is changed. A low `idle` only delays a spectrum write, so the fault is harmless, but it departs from the flag's definition.
+
 ## Not covered
 
-The counters and the skipped count in the header are not driven to saturation, and an Ethernet reset of the sender is outside the bench. A line whose `line_done` comes before its `setup_valid` cannot occur with the decimator's timing and is not driven.
+The counters and the skipped count in the header are not driven to saturation, and an Ethernet reset of the sender is outside the bench. A line whose `line_done` comes before its `setup_valid` cannot occur with the decimator's timing and is not driven. The decimator and the engine are stand-ins driven from the model, so their own timing is covered by their benches only.
