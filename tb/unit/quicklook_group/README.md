@@ -89,7 +89,7 @@ With `--mutants` the runner builds the unit 17 times, each with one changed line
 
 ## Results
 
-On the RTL of fbb7585 with the output buffer of f3fbb65 (merged here as ec98b1c), `make unit-quicklook-group` passes 11 of 11 in 30 s from an empty build folder: lint with `-Wall` is clean, 26 of the 27 cases pass every check, the one failing pair is the listed miss below, and each plant fails its own check. The scene is generated in under 2 s and simulated in about 10 s. Every hand-over comes 20 cycles after the output bins (10 and 11 for the groups counted from a `handback`), 4 cycles inside the bound. With `--mutants` all 17 RTL faults fail the clean scene (28 of 28, about 5 minutes), on fbb7585 alone and again with the new output buffer.
+On the RTL of fbb7585 with the output buffer of f3fbb65, with the bench of 070a504, `make unit-quicklook-group` passes 11 of 11 in 31 s from an empty build folder: lint with `-Wall` is clean, 26 of the 27 cases pass every check, the one failing pair is the listed miss below, and each plant fails its own check. The scene is generated in under 2 s and simulated in about 10 s. Every hand-over comes 20 cycles after the output bins (10 and 11 for the groups counted from a `handback`), 4 cycles inside the bound. With `--mutants` all 17 RTL faults fail the clean scene (28 of 28, about 5 minutes), on fbb7585 alone (4436e65) and again with the new output buffer (ec98b1c).
 
 | Check, case | Expected | Got |
 |---|---|---|
