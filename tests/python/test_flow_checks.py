@@ -1089,3 +1089,85 @@ def test_engine_summary_of_an_empty_check_is_no_result(tmp_path):
 
 def test_engine_run_that_timed_out_is_no_result(tmp_path):
     assert engine_bench().verdict(None, engine_summary(tmp_path, ENGINE_CLEAN)) is None
+
+
+# QUICK-LOOK GROUP BENCH
+
+GROUP_CHECKS = ["data", "header", "groups", "start", "free", "counters", "bound", "idle", "owner"]
+GROUP_CLEAN = ["%s: 27 passed, 0 failed" % check for check in GROUP_CHECKS] + ["ql_group: 27 passed, 0 failed"]
+
+
+def group_module(name):
+    """A script of the group bench, loaded under a name of its own like the other runners."""
+    folder = os.path.join(ROOT, "tb", "unit", "quicklook_group")
+    sys.path.insert(0, folder)
+    spec = importlib.util.spec_from_file_location("group_" + name, os.path.join(folder, name + ".py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def group_summary(tmp_path, lines):
+    log = tmp_path / "sim.log"
+    log.write_text("\n".join(lines) + "\n")
+    return group_module("run_tests").outcome(str(log))
+
+
+def test_group_bench_without_its_unit_fails(tmp_path):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "tb", "unit", "quicklook_group", "run_tests.py"),
+                             "--build", str(tmp_path / "build"), "--rtl-dir", str(tmp_path)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1 and "missing" in result.stdout
+
+
+def test_group_summary_clean(tmp_path):
+    runner = group_module("run_tests")
+    assert runner.verdict(0, *group_summary(tmp_path, GROUP_CLEAN)) == set()
+
+
+def test_group_summary_names_the_failed_case(tmp_path):
+    lines = [l.replace("idle: 27 passed, 0 failed", "idle: 26 passed, 1 failed") for l in GROUP_CLEAN]
+    lines += ["FAILED idle drop 3"]
+    runner = group_module("run_tests")
+    assert runner.verdict(1, *group_summary(tmp_path, lines)) == {("idle", "drop")}
+
+
+def test_group_summary_without_a_check_is_no_result(tmp_path):
+    lines = [l for l in GROUP_CLEAN if not l.startswith("owner")]
+    runner = group_module("run_tests")
+    assert runner.verdict(0, *group_summary(tmp_path, lines)) is None
+
+
+def test_group_summary_with_a_lost_failure_line_is_no_result(tmp_path):
+    lines = [l.replace("data: 27 passed, 0 failed", "data: 26 passed, 1 failed") for l in GROUP_CLEAN]
+    runner = group_module("run_tests")
+    assert runner.verdict(1, *group_summary(tmp_path, lines)) is None
+
+
+def test_group_run_that_timed_out_is_no_result(tmp_path):
+    runner = group_module("run_tests")
+    assert runner.verdict(None, *group_summary(tmp_path, GROUP_CLEAN)) is None
+
+
+def test_group_schedule_reaches_every_corner():
+    generator = group_module("gen_group")
+    generator.Schedule().check_corners()
+
+
+def test_group_schedule_missing_a_corner_fails(monkeypatch):
+    generator = group_module("gen_group")
+    monkeypatch.setattr(generator, "REQUIRED", ["group dropped", "reason 3"])
+    with pytest.raises(SystemExit, match="misses: reason 3$"):
+        generator.Schedule(["drop"]).check_corners()
+
+
+def test_group_scene_with_a_release_at_a_handover_is_refused():
+    # the sender gives the first group's buffer back as the second group is handed over
+    scenes = group_module("group_scene")
+    scene = scenes.schedule(["drop"])
+    scene.holds.clear()
+    sends = [t for t, kind, _ in scenes.run(scene).log if kind == "send"]
+    first = next(e[2].seq for e in scene.events if e[1] == "line")
+    scene.holds[first] = sends[1] - sends[0] + 50
+    with pytest.raises(scenes.ql.TimingError, match="from the sender's release"):
+        scenes.run(scene)
