@@ -3418,10 +3418,10 @@ figures are budgets. Each unit has been timed alone, seed 1:
 The unit benches of the decimator and the engine (``make unit-quicklook``,
 ``make unit-quicklook-engine``) compare every output with the model bit-exactly
 and catch their planted faults. The bench of ``ql_group`` (``make
-unit-quicklook-group``) passes 26 of its 27 cases on the RTL of fbb7585 with
-the output buffer of f3fbb65. In the other case ``idle`` falls for one cycle
-after a settings change while the enable is clear and no group is open, which
-the model does not do. The bench of ``ql_regs`` has not run yet.
+unit-quicklook-group``) found ``idle`` falling for one cycle after a settings
+change while the enable was clear and no group was open, which the model does
+not do. ``idle`` now ignores a close with no group open, and the bench passes
+all 27 cases. The bench of ``ql_regs`` has not run yet.
 
 Known limitations
 -----------------

@@ -426,6 +426,7 @@ module ql_group import ql_pkg::*; (
   // TAKE RULE AND IDLE
   // A line waits for the engine from its take until the engine begins it,
   // and another line is taken only while none waits or the engine is idle.
+  // A loose close with no group open leaves nothing to do, so idle ignores it.
   wire line_waits = dec_busy || take_count != '0 || state != IDLE || !engine_free;
 
   always_ff @(posedge clk)
@@ -435,7 +436,7 @@ module ql_group import ql_pkg::*; (
     end else begin
       buffer_free <= !engine_busy || !line_waits;
       idle        <= !(enable || enable_1 || enable_2 || enable_3) && !line_waits && !engine_busy
-                     && !loose_any && !done_waiting && !group_open && closed_count == '0
+                     && !done_waiting && !group_open && closed_count == '0
                      && hand == H_IDLE && placed == summed;
     end
 

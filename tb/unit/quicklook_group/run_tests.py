@@ -21,10 +21,7 @@ FAILED = re.compile(r"^FAILED (\w+) (\w+) (\d+)$")
 # LISTED MISSES
 # (check, case) pairs that fail on the RTL as it stands, with the reason. A clean run must fail
 # exactly these, and a pair that passes is taken off the list.
-LISTED = {
-    ("idle", "disable"): "idle falls for one cycle four cycles after looks changes with the enable clear and no "
-                         "group open, and the model stays idle (ql_group of fbb7585)",
-}
+LISTED = {}
 
 # RTL FAULTS
 # file, original text, faulty text; with --mutants each must fail the clean schedule.
@@ -99,9 +96,10 @@ def describe(pairs):
 def sources(rtl_dir):
     package = os.path.join(rtl_dir, "ql_pkg.sv")
     rest = sorted(f for f in glob.glob(os.path.join(rtl_dir, "*.sv")) if f != package)
-    # the quick-look units share the registered multiplier and the synchronizers of the image
-    return [package] + rest + [os.path.join(ROOT, "rtl", "dsp", "mult18_reg.sv"),
-                               os.path.join(ROOT, "rtl", "pkg", "cdc_lib.sv")]
+    # the quick-look units share the registered multiplier and the synchronizers of the image,
+    # and the register block the bus types
+    return [os.path.join(ROOT, "rtl", "pkg", "sar_pkg.sv"), package] + rest + [
+        os.path.join(ROOT, "rtl", "dsp", "mult18_reg.sv"), os.path.join(ROOT, "rtl", "pkg", "cdc_lib.sv")]
 
 
 def main():

@@ -89,13 +89,9 @@ With `--mutants` the runner builds the unit 17 times, each with one changed line
 
 ## Results
 
-On the RTL of fbb7585 with the output buffer of f3fbb65, with the bench of 070a504, `make unit-quicklook-group` passes 11 of 11 in 31 s from an empty build folder: lint with `-Wall` is clean, 26 of the 27 cases pass every check, the one failing pair is the listed miss below, and each plant fails its own check. The scene is generated in under 2 s and simulated in about 10 s. Every hand-over comes 20 cycles after the output bins (10 and 11 for the groups counted from a `handback`), 4 cycles inside the bound. With `--mutants` all 17 RTL faults fail the clean scene (28 of 28, about 5 minutes), on fbb7585 alone (4436e65) and again with the new output buffer (ec98b1c).
+On the RTL of fbb7585 with the output buffer of f3fbb65, with the bench of 070a504, `make unit-quicklook-group` passes 11 of 11 in 31 s from an empty build folder: lint with `-Wall` is clean, 26 of the 27 cases passed every check, the one failing pair was the listed miss below, and each plant failed its own check. The scene is generated in under 2 s and simulated in about 10 s. Every hand-over comes 20 cycles after the output bins (10 and 11 for the groups counted from a `handback`), 4 cycles inside the bound. With `--mutants` all 17 RTL faults fail the clean scene (28 of 28, about 5 minutes), on fbb7585 alone (4436e65) and again with the new output buffer (ec98b1c).
 
-| Check, case | Expected | Got |
-|---|---|---|
-| idle, `disable` | `idle` high throughout, because the enable is clear, no line is in flight and no group is open when `looks` changes from 4 to 2 | `idle` low for one cycle, four cycles after the change (cycle 4,216,022 with seed 1): the change is taken as a close with no group to close |
-
-The miss is listed in `run_tests.py` and stays there until the unit is changed. A low `idle` only delays a spectrum write, so the fault is harmless, but it departs from the flag's definition.
+The unit then showed one miss: in the `disable` case `idle` fell for one cycle, four cycles after `looks` changed from 4 to 2 with the enable clear and no group open, because the change was taken as a close with no group to close. `idle` now ignores such a loose close, and the bench passes 27 of 27 cases with no listed miss (11 of 11 steps, 35 s).
 
 ## Not covered
 
