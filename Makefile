@@ -48,7 +48,7 @@ model-test:
 
 # UNIT TESTBENCHES
 unit: unit-link unit-eth unit-dsp unit-ctrl unit-align unit-line unit-frontend unit-cdc unit-quicklook \
-      unit-quicklook-engine
+      unit-quicklook-engine unit-quicklook-group
 
 unit-link:
 	OUT=$(abspath $(BUILD))/unit/link bash tb/unit/link/run.sh
