@@ -206,6 +206,7 @@ module tb_ql_regs;
   bit     clear_through_reset = 1'b0;      // proc_rst came while QL_CONTROL bit 0 was clear
 
   task automatic proc_reset_assert();
+    clear_pending_t = -1;
     proc_rst      = 1'b1;
     proc_assert_t = $time;
     clear_through_reset = !sh_control[0];
@@ -223,8 +224,11 @@ module tb_ql_regs;
   endtask
 
   // Every domain is held by the Ethernet reset, as the clock and reset unit does.
+  int eth_resets = 0;
+
   task automatic eth_reset_assert();
     eth_rst = 1'b1;
+    eth_resets++;
     proc_reset_assert();
     clear_through_reset = 1'b0;
     shadow_reset();
@@ -317,9 +321,10 @@ module tb_ql_regs;
     `CHECK("crossing", found, $sformatf("outputs %h were never held by the Ethernet side after entry %0d (%h)",
           word, hist_index, hist_word[hist_index]))
 
-    // reach: the last word acknowledged REACH cycles ago or later
-    if (set_t - release_edge_t >= REACH * ETH_PS) begin
-      want = hist_reach(set_t - REACH * ETH_PS);
+    // reach: up to the end of this cycle the outputs show the last word acknowledged REACH cycles
+    // before, or a later one
+    if (edge_t[0] - release_edge_t >= REACH * ETH_PS) begin
+      want = hist_reach(edge_t[0] - REACH * ETH_PS);
       if (hist_index < want) begin
         found = 1'b0;
         for (int i = want; i < hist_word.size() && !found; i++)
@@ -327,8 +332,8 @@ module tb_ql_regs;
             hist_index = i;
             found      = 1'b1;
           end
-        `CHECK("crossing", found, $sformatf("outputs %h still, entry %0d (%h) acknowledged %0d cycles ago",
-              word, want, hist_word[want], (set_t - hist_ack[want]) / ETH_PS))
+        `CHECK("crossing", found, $sformatf("outputs %h until %0t, entry %0d (%h) acknowledged %0d ps before",
+              word, edge_t[0], want, hist_word[want], edge_t[0] - hist_ack[want]))
       end
     end
 
@@ -541,7 +546,8 @@ module tb_ql_regs;
             "%s accepted with QL_CONTROL %0d, a line in flight %0d, enable in proc_clk %b",
             what, sh_control[0], in_flight, enable))
       last_accept_t = ack_t;
-      if (clear_pending_t >= 0) begin
+      // the polled phases only, where the first acceptance is close to the rule's own delay
+      if (clear_pending_t >= 0 && (phase == "quick" || phase == "in_flight")) begin
         ready_t = ctrl_ack_t > idle_since_t ? ctrl_ack_t : idle_since_t;
         if (req_t - ready_t > accept_wait_most) accept_wait_most = req_t - ready_t;
         clear_pending_t = -1;
@@ -579,11 +585,11 @@ module tb_ql_regs;
                             output logic [2:0] status, output logic [31:0] rdata, input int model_status = -1,
                             input logic [31:0] model_data = '0);
     kind_t       kind = classify(we, address);
-    int          cycles, index, hist_entry = -1;
+    int          cycles, index, resets, hist_entry = -1;
     bit          cut;
     logic [2:0]  want;
     longint      low [3], index_count;
-    logic [31:0] before;
+    logic [31:0] previous;
 
     // ahead of the access
     if (we && address == A_CONTROL) begin
@@ -592,13 +598,13 @@ module tb_ql_regs;
       if (wdata[0]) last_set_start_t = $time;
     end
     if (kind == K_SETTINGS && we && write_status(address, wdata) == RB_OK) begin
-      before = shadow_of(address);
+      previous = shadow_of(address);
       shadow_write(address, wdata);
       hist_word.push_back(settings_word());
       hist_start.push_back($time);
       hist_ack.push_back(NEVER);
       hist_entry = hist_word.size() - 1;
-      shadow_write(address, before);
+      shadow_write(address, previous);
     end
     if (kind == K_DEST && we) dest_writing = 1'b1;
     for (int k = 0; k < 3; k++) begin
@@ -606,7 +612,10 @@ module tb_ql_regs;
       count_peak[k] = counts[k];
     end
 
+    // An Ethernet reset in the cycle after the acknowledge also undoes the access.
+    resets = eth_resets;
     access(we, address, wdata, status, rdata, cycles, cut);
+    cut |= eth_resets != resets;
     if (hist_entry >= 0) hist_ack[hist_entry] = cut ? proc_assert_t : ack_t;
     if (cut) begin
       dest_writing = 1'b0;
@@ -705,16 +714,44 @@ module tb_ql_regs;
     endcase
   endtask
 
+  // One process makes every access, so that the checks above are built once and not at each call.
+  bit          op_valid = 1'b0, op_done = 1'b0, op_we;
+  logic [23:0] op_address;
+  logic [31:0] op_wdata, op_rdata, op_model_data;
+  logic [2:0]  op_status;
+  int          op_model_status;
+
+  initial forever begin
+    wait (op_valid);
+    op_valid = 1'b0;
+    reg_access(op_we, op_address, op_wdata, op_status, op_rdata, op_model_status, op_model_data);
+    op_done = 1'b1;
+  end
+
+  task automatic bus(input bit we, input logic [23:0] address, input logic [31:0] wdata, output logic [2:0] status,
+                     output logic [31:0] rdata, input int model_status = -1, input logic [31:0] model_data = '0);
+    op_we           = we;
+    op_address      = address;
+    op_wdata        = wdata;
+    op_model_status = model_status;
+    op_model_data   = model_data;
+    op_valid        = 1'b1;
+    wait (op_done);
+    op_done = 1'b0;
+    status  = op_status;
+    rdata   = op_rdata;
+  endtask
+
   task automatic write(logic [23:0] address, logic [31:0] data);
     logic [2:0]  status;
     logic [31:0] rdata;
-    reg_access(1'b1, address, data, status, rdata);
+    bus(1'b1, address, data, status, rdata);
   endtask
 
   task automatic read(logic [23:0] address);
     logic [2:0]  status;
     logic [31:0] rdata;
-    reg_access(1'b0, address, 32'h0, status, rdata);
+    bus(1'b0, address, 32'h0, status, rdata);
   endtask
 
   task automatic eth_cycles(int count);
@@ -739,10 +776,10 @@ module tb_ql_regs;
     logic [31:0] rdata;
     for (int i = 0; i < limit && row < 3; i++) begin
       if ($urandom_range(3) == 0) begin
-        reg_access(1'b0, A_STATUS, 32'h0, status, rdata);
+        bus(1'b0, A_STATUS, 32'h0, status, rdata);
         row = rdata[0] ? row + 1 : 0;
       end else begin
-        reg_access(1'b1, A_SPECTRUM + 24'($urandom_range(POINTS - 1)) * 4, $urandom, status, rdata);
+        bus(1'b1, A_SPECTRUM + 24'($urandom_range(POINTS - 1)) * 4, $urandom, status, rdata);
         row = status == RB_OK ? row + 1 : 0;
       end
       eth_cycles($urandom_range(3));
@@ -795,7 +832,7 @@ module tb_ql_regs;
           if ($time < issued_t + (at - previous_at)) #(issued_t + (at - previous_at) - $time);
           issued_t    = $time;
           previous_at = at;
-          reg_access(1'(we), address, data, status, rdata, status_want, data_want);
+          bus(1'(we), address, data, status, rdata, status_want, data_want);
           count++;
         end
         "assert": begin
@@ -990,10 +1027,10 @@ module tb_ql_regs;
         end
       join_none
       case ($urandom_range(3))
-        0: reg_access(1'b0, A_TAKEN, 32'h0, status, rdata);
-        1: reg_access(1'b1, A_MULTILOOK, random_multilook(), status, rdata);
-        2: reg_access(1'b1, A_SPECTRUM + 24'($urandom_range(POINTS - 1)) * 4, $urandom, status, rdata);
-        default: reg_access(1'b1, A_IP, $urandom, status, rdata);
+        0: bus(1'b0, A_TAKEN, 32'h0, status, rdata);
+        1: bus(1'b1, A_MULTILOOK, random_multilook(), status, rdata);
+        2: bus(1'b1, A_SPECTRUM + 24'($urandom_range(POINTS - 1)) * 4, $urandom, status, rdata);
+        default: bus(1'b1, A_IP, $urandom, status, rdata);
       endcase
       wait (eth_rst);
       eth_cycles($urandom_range(40, 16));
@@ -1106,10 +1143,10 @@ module tb_ql_regs;
     foreach (corners[name]) $display("corner %0d x %s", corners[name], name);
     $display("%0d proc_clk cycles, %0d lines taken, %0d enable rises, spectrum writes %0d accepted and %0d refused",
              pcycle, takes, enable_rises, spectrum_writes_ok, spectrum_writes_busy);
-    $display("settings reached proc_clk %0d to %0d eth_clk cycles after their acknowledge",
-             reach_least / ETH_PS, reach_most / ETH_PS);
-    $display("spectrum writes accepted at most %0d eth_clk cycles after the later of the clear and idle",
-             accept_wait_most / ETH_PS);
+    $display("settings reached proc_clk %0.1f to %0.1f ns after their acknowledge (bound %0d ns)",
+             real'(reach_least) / 1000.0, real'(reach_most) / 1000.0, REACH * ETH_PS / 1000);
+    $display("first spectrum write accepted at most %0.1f ns after the later of the clear and idle, polling included",
+             real'(accept_wait_most) / 1000.0);
     $display("ql_regs: %0d passed, %0d failed", total_pass, total_fail);
     if (total_fail > 0) $fatal(1, "tb_ql_regs: failed");
     $finish;
