@@ -36,7 +36,28 @@ LISTED = {}
 
 # RTL FAULTS
 # (file in rtl/quicklook, original text, faulty text); with --mutants each must fail the clean run.
-MUTANTS = []
+MUTANTS = [
+    ("ql_regs.sv", "assign store_open = !control_field && (proc_down || idle_seen);",
+     "assign store_open = !control_field;"),
+    ("ql_regs.sv", "    end else if (control_write) begin", "    end else if (1'b0) begin"),
+    ("ql_regs.sv", "      idle_seen   <= !control_field;", "      idle_seen   <= 1'b0;"),
+    ("ql_regs.sv", "look_bins <= 11'(LOOK_BINS_MAX);", "look_bins < 11'(LOOK_BINS_MAX);"),
+    ("ql_regs.sv", "rb_req.wdata[7:0] != 8'd0 && ", ""),
+    ("ql_regs.sv", "<= 6'(OUT_SHIFT_MAX);", "< 6'(OUT_SHIFT_MAX);"),
+    ("ql_regs.sv", "scale_field   <= {rb_req.wdata[13:8], 2'd0, rb_req.wdata[5:0]};",
+     "scale_field   <= rb_req.wdata[13:0];"),
+    ("ql_regs.sv", "if (addr[23:14] == 10'h0C2)", "if (addr[15:14] == 2'b10)"),
+    ("ql_regs.sv", "return (addr[7:2] <= 6'd2) ? K_COUNTER : K_NONE;", "return K_COUNTER;"),
+    ("ql_regs.sv", "          access        <= A_GAP;\n          rb_rsp.ack    <= 1'b1;\n          rb_rsp.status <= RB_OK;",
+     "          access        <= A_IDLE;\n          rb_rsp.ack    <= 1'b1;\n          rb_rsp.status <= RB_OK;"),
+    ("ql_regs.sv", "settings_received[21:0] != {bins_log2, looks, out_shift, scale_shift};",
+     "settings_received != {enable, bins_log2, looks, out_shift, scale_shift};"),
+    ("ql_regs.sv", "settings_changed <= have_word &&", "settings_changed <="),
+    ("ql_counters.sv", "localparam int SETTLE_CYCLES = 16;", "localparam int SETTLE_CYCLES = 8;"),
+    ("ql_counters.sv", "if (line_skipped && skipped != '1)  skipped <= skipped + 1'b1;",
+     "if (line_skipped && skipped != '1)  skipped <= skipped + 1'b1;\n      if (line_taken) skipped <= skipped + 1'b1;"),
+    ("ql_spectrum.sv", "read_data <= read_q;", "read_data <= mem[read_addr];"),
+]
 
 
 def unit_sources(rtl):

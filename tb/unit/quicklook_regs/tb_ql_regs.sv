@@ -310,7 +310,9 @@ module tb_ql_regs;
     found = 1'b0;
     for (int i = hist_index; i < hist_word.size() && !found; i++)
       if (hist_word[i] == word && hist_start[i] <= set_t) begin
-        if (moved && i != hist_index && hist_ack[i] != NEVER) begin
+        // the figure is taken only where the word can belong to no later write
+        if (moved && i != hist_index && hist_ack[i] != NEVER && hist_ack[i] > release_edge_t
+            && (i + 1 == hist_word.size() || hist_start[i + 1] > set_t)) begin
           if (set_t - hist_ack[i] > reach_most)  reach_most  = set_t - hist_ack[i];
           if (set_t - hist_ack[i] < reach_least) reach_least = set_t - hist_ack[i];
         end
