@@ -22,7 +22,7 @@ SHORT_SCENES := $(sort $(wildcard tests/cases/*_short.json))
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
 .PHONY: ci lint pinplan model-test unit unit-link unit-eth unit-dsp unit-ctrl unit-align \
-        unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine scenes sim sim-planted flash-update four-state \
+        unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-regs scenes sim sim-planted flash-update four-state \
         synth fanout pack \
         pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all ooc full-scenes ref-lock flash-update-full netlist-smoke \
         coverage release release-summary align-full clean
@@ -79,6 +79,10 @@ unit-quicklook:
 
 unit-quicklook-engine:
 	$(PYTHON) tb/unit/quicklook_engine/run_tests.py --build $(BUILD)/unit/quicklook_engine
+
+# Not yet in unit or ci
+unit-quicklook-regs:
+	$(PYTHON) tb/unit/quicklook_regs/run_tests.py --build $(BUILD)/unit/quicklook_regs
 
 scenes:
 	for scene in $(SHORT_SCENES); do \

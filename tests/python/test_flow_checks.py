@@ -1080,3 +1080,77 @@ def test_engine_summary_of_an_empty_check_is_no_result(tmp_path):
 
 def test_engine_run_that_timed_out_is_no_result(tmp_path):
     assert engine_bench().verdict(None, engine_summary(tmp_path, ENGINE_CLEAN)) is None
+
+
+# QUICK-LOOK REGISTER BENCH
+
+QL_REGS_BENCH = os.path.join(ROOT, "tb", "unit", "quicklook_regs")
+REGISTER_CHECKS = ["model", "store", "access", "fields", "crossing", "settings", "counters", "busy_hazard",
+                   "busy_release", "reset_accept", "status", "cover"]
+
+
+def register_vectors():
+    spec = importlib.util.spec_from_file_location("register_vectors", os.path.join(QL_REGS_BENCH, "gen_regs.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def register_summary(tmp_path, lines):
+    log = tmp_path / "sim.log"
+    log.write_text("\n".join(lines) + "\n")
+    return bench_runner(QL_REGS_BENCH, "register_run_tests").outcome(str(log))
+
+
+def register_clean():
+    return ["{}: 10 passed, 0 failed".format(check) for check in REGISTER_CHECKS] + ["ql_regs: 120 passed, 0 failed"]
+
+
+def test_register_bench_without_its_unit_fails(tmp_path):
+    result = subprocess.run([sys.executable, os.path.join(QL_REGS_BENCH, "run_tests.py"), "--build", str(tmp_path),
+                             "--rtl", str(tmp_path / "ql_regs.sv")], capture_output=True, text=True)
+    assert result.returncode == 1 and "is missing" in result.stdout
+
+
+def test_register_summary_clean_is_complete(tmp_path):
+    summaries, failing = register_summary(tmp_path, register_clean())
+    assert bench_runner(QL_REGS_BENCH, "register_run_tests").complete(summaries) and failing == {}
+
+
+def test_register_summary_without_a_check_is_incomplete(tmp_path):
+    summaries, _ = register_summary(tmp_path, [l for l in register_clean() if not l.startswith("busy_hazard")])
+    assert not bench_runner(QL_REGS_BENCH, "register_run_tests").complete(summaries)
+
+
+def test_register_summary_of_an_empty_check_is_incomplete(tmp_path):
+    lines = [l.replace("crossing: 10 passed", "crossing: 0 passed") for l in register_clean()]
+    summaries, _ = register_summary(tmp_path, lines)
+    assert not bench_runner(QL_REGS_BENCH, "register_run_tests").complete(summaries)
+
+
+def test_register_log_cut_short_has_no_total(tmp_path):
+    lines = register_clean()[:3] + ["FAILED busy_hazard quick 2", "%Error: killed"]
+    summaries, failing = register_summary(tmp_path, lines)
+    assert "ql_regs" not in summaries and failing == {("busy_hazard", "quick"): 2}
+
+
+def test_register_vectors_missing_a_corner_fail(monkeypatch):
+    vectors = register_vectors()
+    monkeypatch.setattr(vectors, "REQUIRED", vectors.REQUIRED + ["multilook 32 x 1"])
+    with pytest.raises(SystemExit, match="multilook 32 x 1"):
+        vectors.generate(1, None)
+
+
+def test_register_vectors_inside_a_timing_bound_are_refused(monkeypatch):
+    vectors = register_vectors()
+    monkeypatch.setattr(vectors, "SETTLE", 1)
+    with pytest.raises(vectors.ql.TimingError):
+        vectors.generate(1, None)
+
+
+def test_register_plant_that_changes_nothing_fails(monkeypatch):
+    vectors = register_vectors()
+    monkeypatch.setattr(vectors, "REQUIRED", [])
+    monkeypatch.setattr(vectors.Vectors, "decode", lambda self: None)
+    with pytest.raises(SystemExit, match="plant hole found no access"):
+        vectors.generate(1, "hole")

@@ -110,7 +110,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "quicklook_regs"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--proc-half", type=int, default=5556, help="half period of proc_clk in ps")
+    parser.add_argument("--proc-half", type=int, nargs="+", default=[5556, 4167],
+                        help="half periods of proc_clk in ps for the clean runs; the plants use the first")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "quicklook", TOP + ".sv"),
                         help="another copy of the unit, for example one with a seeded fault")
     parser.add_argument("--mutants", action="store_true", help="also build each RTL fault and require a failure")
@@ -165,9 +166,9 @@ def main():
         code = run(command, folder + ".gen.log", 300)
         return folder if code == 0 else None
 
-    def simulate(program, folder, log, plant=None):
+    def simulate(program, folder, log, plant=None, half=args.proc_half[0]):
         command = [program, "+accesses={}/accesses.txt".format(folder), "+store={}/store.txt".format(folder),
-                   "+verilator+seed+{}".format(args.seed), "+proc_half={}".format(args.proc_half)]
+                   "+verilator+seed+{}".format(args.seed), "+proc_half={}".format(half)]
         if plant:
             command.append("+plant=" + plant)
         code = run(command, log, 300)
@@ -179,18 +180,19 @@ def main():
     if clean is None:
         record("vectors", False, os.path.join(build, "clean.gen.log"))
         return finish()
-    log = os.path.join(build, "clean.sim.log")
-    code, summaries, failing = simulate(binary, clean, log)
-    total = summaries.get(TOP)
-    unlisted = {key: count for key, count in failing.items() if key not in LISTED}
-    missing = [key for key in LISTED if key not in failing]
-    ok = code is not None and complete(summaries) and not unlisted and not missing and (code == 0) == (not failing)
-    detail = "{} ({}; unlisted failures: {}; listed but passing: {})".format(
-        log, "{} passed, {} failed".format(*total) if total else "no summary", describe(unlisted),
-        ", ".join("{} {}".format(*key) for key in missing) or "none")
-    if total and not complete(summaries):
-        detail += "; a check made no comparison"
-    record("simulate " + TOP, ok, detail)
+    for number, half in enumerate(args.proc_half):
+        log = os.path.join(build, "clean.sim.log" if number == 0 else "clean_{}ps.sim.log".format(half))
+        code, summaries, failing = simulate(binary, clean, log, half=half)
+        total = summaries.get(TOP)
+        unlisted = {key: count for key, count in failing.items() if key not in LISTED}
+        missing = [key for key in LISTED if key not in failing]
+        ok = code is not None and complete(summaries) and not unlisted and not missing and (code == 0) == (not failing)
+        detail = "{} ({}; unlisted failures: {}; listed but passing: {})".format(
+            log, "{} passed, {} failed".format(*total) if total else "no summary", describe(unlisted),
+            ", ".join("{} {}".format(*key) for key in missing) or "none")
+        if total and not complete(summaries):
+            detail += "; a check made no comparison"
+        record("simulate {} at {:.1f} MHz".format(TOP, 1e6 / (2 * half)), ok, detail)
 
     # PLANTED FAULTS
     # Each must fail its own check on a case that is not a listed miss.
