@@ -582,6 +582,7 @@ module tb_ql_regs;
   // REGISTER ACCESS WITH ITS CHECKS
   // model_status and model_data, when given, are the model's outcome for the access.
   int spectrum_writes_ok = 0, spectrum_writes_busy = 0;
+  int answer_most = 0, counter_answer_most = 0;
 
   task automatic reg_access(input bit we, input logic [23:0] address, input logic [31:0] wdata,
                             output logic [2:0] status, output logic [31:0] rdata, input int model_status = -1,
@@ -639,6 +640,9 @@ module tb_ql_regs;
     end
 
     // answer time
+    if (kind == K_COUNTER) begin
+      if (status == RB_OK && cycles > counter_answer_most) counter_answer_most = cycles;
+    end else if (cycles > answer_most) answer_most = cycles;
     if (kind == K_COUNTER)
       `CHECK("access", cycles <= PROC_ANSWER, $sformatf("counter %h answered in %0d cycles", address, cycles))
     else
@@ -1145,6 +1149,7 @@ module tb_ql_regs;
     foreach (corners[name]) $display("corner %0d x %s", corners[name], name);
     $display("%0d proc_clk cycles, %0d lines taken, %0d enable rises, spectrum writes %0d accepted and %0d refused",
              pcycle, takes, enable_rises, spectrum_writes_ok, spectrum_writes_busy);
+    $display("answers within %0d cycles, counter reads with OK within %0d", answer_most, counter_answer_most);
     $display("settings reached proc_clk %0.1f to %0.1f ns after their acknowledge (bound %0d ns)",
              real'(reach_least) / 1000.0, real'(reach_most) / 1000.0, REACH * ETH_PS / 1000);
     $display("first spectrum write accepted at most %0.1f ns after the later of the clear and idle, polling included",
