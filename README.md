@@ -28,6 +28,7 @@ Other entry points:
 | `make unit-<unit>` | one unit's own testbench (link, eth, dsp, ctrl, align, line, frontend); ctrl also runs the SBY proof of the status crossing's answer tag and its planted case (`tb/unit/ctrl/README.md`) |
 | `make unit-cdc` | the crossing FIFO at its three sizes on drawn clocks, with resets of either side in traffic and while full, and six planted faults that must fail |
 | `make unit-quicklook`, `make unit-quicklook-engine` | the quick-look decimator and transform engine of the field upgrade against the model's `decimate` and `compress`, bit-exactly, with planted faults that must fail (`tb/unit/quicklook/README.md`, `tb/unit/quicklook_engine/README.md`); both run in `make unit` |
+| `make unit-quicklook-regs` | the quick-look register block on drifting `eth_clk` and `proc_clk`: register outcomes of the model, the settings crossing, the spectrum `BUSY` rule of design review Q3, counters and the chirp store, with planted faults that must fail (`tb/unit/quicklook_regs/README.md`). It is not yet in `make unit` |
 | `make align-full` | the full chip-alignment sweep (316 points, about 25 minutes) |
 | `make sim-planted` | the reset, eye, converter set-up and bit-clock stop checks on scenes with planted wrong expectations, the receive counters after the Ethernet reset (over Ethernet), and the bit-clock stop scene on the clock start-up of c81d779 (`tests/cases/plants`), which must fail |
 | `make flash-update`, `make flash-update-full` | the flash update at top level, cut after one SPI command of each kind or after every one, with the boot model and the golden build on each cut and `supervisor_kick` checked at its pin (`--bus eth` on `scripts/flash_update.py` for the Ethernet path) |
