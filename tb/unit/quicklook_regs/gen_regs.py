@@ -21,12 +21,12 @@ RO = [ql.QL_STATUS, ql.QL_GROUPS_SENT, ql.QL_DATAGRAMS_SENT, ql.QL_LINES_TAKEN, 
 WINDOW = (0x300000, 0x30C000)
 SPECTRUM_END = ql.QL_SPECTRUM + 4 * ql.POINTS
 
-# planted faults in the expected outcomes: the case each one must fail
+# planted faults in the expected outcomes, each of which the model check must catch
 PLANTS = {
-    "range_edge": "multilook",         # N x B = 31 expected to be refused, as if the bound were N x B > 30
-    "scale_edge": "scale",             # OS = 35 expected to be refused
-    "mask": "fields",                  # QL_DEST_PORT expected to keep bit 16
-    "hole": "decode",                  # a hole of the window expected to answer OK
+    "range_edge": "N x B = 31 expected to be refused",
+    "scale_edge": "OS = 35 expected to be refused",
+    "mask": "QL_DEST_PORT expected to read back bit 16",
+    "hole": "a read of 0x300028 expected to answer OK",
 }
 
 # corners every run must reach
