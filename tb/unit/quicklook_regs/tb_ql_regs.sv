@@ -56,6 +56,7 @@ module tb_ql_regs;
 
   initial begin
     void'($value$plusargs("proc_half=%d", proc_half));
+    left_before = 4 * 2 * longint'(proc_half + DRIFT + JITTER) + 2 * ETH_PS;
     forever begin
       #(proc_half + drift + int'($urandom_range(2 * JITTER)) - JITTER);
       proc_clk = !proc_clk;
@@ -146,15 +147,25 @@ module tb_ql_regs;
     endcase
   endfunction
 
+  function automatic logic [31:0] masked(logic [23:0] address, logic [31:0] data);
+    case (address)
+      A_CONTROL:        return data & 32'h1;
+      A_MULTILOOK:      return data & 32'h3FF;
+      A_SCALE:          return data & 32'h3F3F;
+      A_MAC_HI, A_PORT: return data & 32'hFFFF;
+      default:          return data;
+    endcase
+  endfunction
+
   task automatic shadow_write(logic [23:0] address, logic [31:0] data);
     case (address)
-      A_CONTROL:   sh_control   = data & 32'h1;
-      A_MULTILOOK: sh_multilook = data & 32'h3FF;
-      A_SCALE:     sh_scale     = data & 32'h3F3F;
-      A_MAC_HI:    sh_mac_hi    = data & 32'hFFFF;
+      A_CONTROL:   sh_control   = masked(address, data);
+      A_MULTILOOK: sh_multilook = masked(address, data);
+      A_SCALE:     sh_scale     = masked(address, data);
+      A_MAC_HI:    sh_mac_hi    = masked(address, data);
       A_MAC_LO:    sh_mac_lo    = data;
       A_IP:        sh_ip        = data;
-      A_PORT:      sh_port      = data & 32'hFFFF;
+      A_PORT:      sh_port      = masked(address, data);
       default: ;
     endcase
   endtask
@@ -201,6 +212,22 @@ module tb_ql_regs;
   longint clear_pending_t = -1;
   bit     planted_busy = 1'b0;
 
+  // CHANGING WRITES
+  // Each write that changes QL_MULTILOOK or QL_SCALE must raise settings_changed once, from its
+  // request to REACH cycles after its acknowledge, and several may share one pulse. A pulse covers
+  // every pending change acknowledged before the word it comes with can have left, and may cover
+  // the later ones (maybe).
+  longint change_start [$], change_ack [$];
+  bit     change_maybe [$];
+
+  function automatic void changes_drop(longint t);
+    while (change_start.size() > 0 && change_start[0] <= t) begin
+      void'(change_start.pop_front());
+      void'(change_ack.pop_front());
+      void'(change_maybe.pop_front());
+    end
+  endfunction
+
   // RESETS
   longint proc_assert_t = 0, proc_release_t = 0, eth_release_t = 0;
   bit     clear_through_reset = 1'b0;      // proc_rst came while QL_CONTROL bit 0 was clear
@@ -236,6 +263,7 @@ module tb_ql_regs;
     hist_start.push_back($time);
     hist_ack.push_back($time);
     accepted_state = 1'b0;
+    changes_drop(NEVER);
   endtask
 
   task automatic eth_reset_release();
@@ -261,7 +289,8 @@ module tb_ql_regs;
   bit      idle_drop_next = 1'b0;
   int      takes = 0;
   logic [22:0] word_q = RESET_WORD;
-  bit      changed_q = 1'b0;
+  bit      changed_q = 1'b0, pulse_q = 1'b0;
+  longint  left_before;            // a word taken on an edge left at least this long before it
   int      hist_index = 0;
   bit      first_pending = 1'b1;
   longint  release_edge_t = 0;
@@ -285,7 +314,7 @@ module tb_ql_regs;
   logic [11:0] addr_q [2];
 
   function automatic void check_outputs(logic [22:0] word);
-    bit     changed, moved, found;
+    bit     changed, moved, found, pulse;
     longint set_t = edge_t[1];
     int     want;
 
@@ -295,6 +324,8 @@ module tb_ql_regs;
       `CHECK("settings", settings_changed === 1'b0, "settings_changed in reset")
       first_pending = 1'b1;
       changed_q     = 1'b0;
+      pulse_q       = 1'b0;
+      changes_drop(set_t);
       return;
     end
     if (rst_at[2]) begin
@@ -339,16 +370,40 @@ module tb_ql_regs;
       end
     end
 
-    // settings_changed with the outputs that take a changed word, and never on the first word
-    if (first_pending && moved) begin
-      `CHECK("settings", settings_changed === 1'b0, "settings_changed on the first word after the reset")
-      first_pending = 1'b0;
-      if (changed) corner("first word after a reset changes the settings");
+    // settings_changed: never on the first word after a reset, which takes every change before it,
+    // with every visible change, only with a change pending, and for every change in time
+    pulse = plant == "pulse" ? pulse_q : settings_changed;
+    pulse_q = settings_changed;
+    if (first_pending) begin
+      `CHECK("settings", pulse === 1'b0, "settings_changed on the first word after the reset")
+      changes_drop(set_t);
+      if (moved) begin
+        first_pending = 1'b0;
+        if (changed) corner("first word after a reset changes the settings");
+      end
     end else begin
-      bit want_pulse = plant == "pulse" ? changed_q : changed;
-      `CHECK("settings", settings_changed === want_pulse, $sformatf("settings_changed %b, outputs %h after %h",
-            settings_changed, word, word_q))
-      if (changed) corner("settings_changed");
+      if (changed)
+        `CHECK("settings", pulse === 1'b1, $sformatf("outputs %h after %h with no settings_changed", word, word_q))
+      if (pulse === 1'b1) begin
+        `CHECK("settings", change_start.size() > 0 && change_start[0] <= set_t,
+               "settings_changed with no changing write pending")
+        while (change_start.size() > 0 && change_ack[0] <= set_t - left_before) begin
+          void'(change_start.pop_front());
+          void'(change_ack.pop_front());
+          void'(change_maybe.pop_front());
+        end
+        foreach (change_start[i]) if (change_start[i] <= set_t) change_maybe[i] = 1'b1;
+        corner("settings_changed");
+        if (!changed) corner("settings_changed for a change undone before proc_clk");
+      end else if (pulse !== 1'b0)
+        `CHECK("settings", 1'b0, "settings_changed unknown")
+      while (change_start.size() > 0 && change_ack[0] + REACH * ETH_PS < edge_t[0]) begin
+        `CHECK("settings", change_maybe[0], $sformatf("no settings_changed for the change acknowledged at %0t",
+               change_ack[0]))
+        void'(change_start.pop_front());
+        void'(change_ack.pop_front());
+        void'(change_maybe.pop_front());
+      end
     end
     changed_q = changed;
     if (word[22] && !word_q[22]) begin
@@ -588,7 +643,7 @@ module tb_ql_regs;
                             output logic [2:0] status, output logic [31:0] rdata, input int model_status = -1,
                             input logic [31:0] model_data = '0);
     kind_t       kind = classify(we, address);
-    int          cycles, index, resets, hist_entry = -1;
+    int          cycles, index, resets, hist_entry = -1, change_entry = -1;
     bit          cut;
     logic [2:0]  want;
     longint      low [3], index_count;
@@ -602,6 +657,12 @@ module tb_ql_regs;
     end
     if (kind == K_SETTINGS && we && write_status(address, wdata) == RB_OK) begin
       previous = shadow_of(address);
+      if (address != A_CONTROL && masked(address, wdata) != previous) begin
+        change_start.push_back($time);
+        change_ack.push_back(NEVER);
+        change_maybe.push_back(1'b0);
+        change_entry = change_start.size() - 1;
+      end
       shadow_write(address, wdata);
       hist_word.push_back(settings_word());
       hist_start.push_back($time);
@@ -620,6 +681,8 @@ module tb_ql_regs;
     access(we, address, wdata, status, rdata, cycles, cut);
     cut |= eth_resets != resets;
     if (hist_entry >= 0) hist_ack[hist_entry] = cut ? proc_assert_t : ack_t;
+    if (change_entry >= 0 && change_entry < change_start.size() && change_ack[change_entry] == NEVER)
+      change_ack[change_entry] = cut ? proc_assert_t : ack_t;
     if (cut) begin
       dest_writing = 1'b0;
       if (kind == K_SPECTRUM) begin
@@ -886,11 +949,21 @@ module tb_ql_regs;
     repeat (500) begin
       int gap = $urandom_range(9);
       eth_cycles(gap < 4 ? 0 : gap < 7 ? $urandom_range(20, 1) : $urandom_range(150, 20));
-      case ($urandom_range(9))
+      case ($urandom_range(10))
         0, 1:    write(A_CONTROL, $urandom);
         2, 3, 4: write(A_MULTILOOK, random_multilook());
         5, 6, 7: write(A_SCALE, random_scale());
-        8:       write(A_MULTILOOK, sh_multilook | ($urandom & 32'hFFFF_FC00));
+        // A change undone at once, with no other change for long enough that a later pulse
+        // cannot stand for the missing one.
+        8: begin
+          logic [31:0] kept = sh_scale;
+          eth_cycles(REACH + 16);
+          write(A_SCALE, random_scale());
+          eth_cycles($urandom_range(3));
+          write(A_SCALE, kept | ($urandom & 32'hFFFF_C0C0));
+          eth_cycles(REACH + 16);
+        end
+        9:       write(A_MULTILOOK, sh_multilook | ($urandom & 32'hFFFF_FC00));
         default: read($urandom_range(1) ? A_MULTILOOK : A_SCALE);
       endcase
     end
@@ -1089,7 +1162,7 @@ module tb_ql_regs;
     int    total_pass, total_fail;
     string checks [12] = '{"model", "store", "access", "fields", "crossing", "settings", "counters",
                            "busy_hazard", "busy_release", "reset_accept", "status", "cover"};
-    string required [11] = '{"settings_changed", "RANGE refusal", "spectrum write accepted in a processing reset",
+    string required [12] = '{"settings_changed for a change undone before proc_clk", "settings_changed", "RANGE refusal", "spectrum write accepted in a processing reset",
                              "spectrum write refused with a line in flight after the clear",
                              "quick set and clear merged before proc_clk", "quick set and clear seen in proc_clk",
                              "counter NOT_READY after the release", "counter read of a count",
