@@ -3189,7 +3189,10 @@ figures are budgets.
 ``ql_regs`` of 23ca560 passes ``make lint`` and meets its clocks out of context
 on seed 1, at 182.3 MHz in ``eth_clk`` against 167 and 194.1 MHz in
 ``proc_clk`` against 120, with 609 LUTs, 637 flip-flops and the eight DP16KD
-of the spectrum store. No unit bench has run on it yet.
+of the spectrum store. Its unit bench (``make unit-quicklook-regs``, outside
+``make unit``) passes on the RTL of 23ca560 at 90 and 120 MHz ``proc_clk``
+against 125 MHz ``eth_clk``, with eight planted faults and eighteen RTL faults
+that fail it.
 
 Known limitations
 -----------------

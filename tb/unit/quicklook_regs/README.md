@@ -23,7 +23,7 @@ The processing side takes a line on an edge where `enable` is high, raises `line
 |---|---|
 | configuration | every bin read before any write |
 | model | 6,863 accesses from `gen_regs.py` with the model's outcome each: reset values, all 1,024 values of `QL_MULTILOOK` bits 9:0 and all 64 of the `OS` field with noise in the other bits, masks, every read-only register written, every hole from 0x300000 to 0x3001FC, random holes, spectrum reads, addresses below and above the window, addresses one bit away from a register or bin, unaligned addresses, the whole table written while disabled and refused while enabled, a processing reset and an Ethernet reset; then the store compared with the model's |
-| settings | 500 writes of `QL_CONTROL`, `QL_MULTILOOK` and `QL_SCALE`, legal and refused, back to back or up to 150 cycles apart |
+| settings | 500 writes of `QL_CONTROL`, `QL_MULTILOOK` and `QL_SCALE`, legal and refused, back to back or up to 150 cycles apart, and changes of `QL_SCALE` undone 0 to 3 cycles later with no other change for 80 cycles either side |
 | quick | 250 enables set and cleared 0 to 60 cycles apart, then spectrum writes and status reads until three in a row are accepted |
 | in_flight | 30 enables held 50 to 3,000 cycles with lines of 100 to 4,000 `proc_clk` cycles, cleared, then polled until accepted |
 | proc_reset | 24 processing resets with lines in flight, the enable cleared before, during or after the reset, settings written during it, and writes and counter reads across the release |
@@ -39,7 +39,7 @@ The processing side takes a line on an edge where `enable` is high, raises `line
 | fields | RW registers keep their masked value, `RANGE` leaves them unchanged, `DECODE` with zero data for holes, read-only writes, spectrum reads, unaligned and outside addresses, `QL_GROUPS_SENT` and `QL_DATAGRAMS_SENT` show a value their inputs held during the access, and `dest_mac`, `dest_ip` and `dest_port` follow the registers |
 | access | one acknowledge per request, none on the cycle after it while the request is still high, none without a request, within 4 cycles for `eth_clk` registers and 64 for counters |
 | crossing | the `proc_clk` outputs are the reset values during `proc_rst`, always show a word the Ethernet side held, never an older one than already shown, and by the end of every `proc_clk` cycle show the last word acknowledged 64 `eth_clk` cycles earlier |
-| settings | `settings_changed` is high exactly on the cycles where `looks` to `out_shift` first show a changed value, never on an enable change alone and never for the first word after `proc_rst` |
+| settings | every write that changes `QL_MULTILOOK` or `QL_SCALE` raises `settings_changed` between its request and 64 cycles after its acknowledge, several may share one pulse, a pulse comes only with such a write pending and with every change the outputs show, never on an enable change alone and never for the first word after `proc_rst`, which takes the changes before it |
 | counters | `NOT_READY` with zero data while `proc_rst` has been high for 4 cycles and for 16 cycles after its release, `OK` from 21 cycles after the release with a count between the bench's count at the request and at the acknowledge, and restart at each reset |
 | busy_hazard | an accepted spectrum write or a status bit 0 of one finds `QL_CONTROL` bit 0 clear, no line in flight and `enable` low in `proc_clk`, and `enable` does not rise in `proc_clk` after an accepted write until the host sets it again (design review Q3) |
 | busy_release | with the enable clear, `enable` low and the processing side idle, writes are accepted from 80 cycles after the `QL_CONTROL` acknowledge and 8 cycles after `idle` rose, and once accepted they stay accepted until the next `QL_CONTROL` write |
@@ -48,7 +48,7 @@ The processing side takes a line on an edge where `enable` is high, raises `line
 | store | `spec_re` and `spec_im` show the bin addressed two cycles earlier as last written, either value where a write lands within two cycles of the read |
 | cover | every listed corner was reached (below) |
 
-The corners are a `settings_changed` pulse, a `RANGE` refusal, a write accepted in a processing reset, a write refused with a line in flight after the clear, a quick set and clear that never reached `proc_clk` and one that did, `NOT_READY` after a release, a counter read of a nonzero count, an access cut by an Ethernet reset, a first word after a reset that changes the settings, and a write just after a release with the enable clear.
+The corners are a `settings_changed` pulse, a pulse for a change undone before `proc_clk` saw it, a `RANGE` refusal, a write accepted in a processing reset, a write refused with a line in flight after the clear, a quick set and clear that never reached `proc_clk` and one that did, `NOT_READY` after a release, a counter read of a nonzero count, an access cut by an Ethernet reset, a first word after a reset that changes the settings, and a write just after a release with the enable clear.
 
 Each failure is counted against its check and its phase, and the bench prints one `FAILED check phase count` line for each pair.
 
@@ -57,9 +57,10 @@ Each failure is counted against its check and its phase, and the bench prints on
 - `QL_SPECTRUM` is write only, and the general rule for WO registers gives reads zero with `OK`. The quick-look text and the port section say `DECODE`, and so does the model, so the bench expects `DECODE`.
 - The register table gives `QL_STATUS` a reset value of zero, but bit 0 reads one whenever writes are accepted, which includes a processing reset and the time after it while the enable is clear. The bench follows the rule, as the model does.
 - `settings_changed` is taken to be high in the cycle in which the new values first show, not in the cycle whose edge loads them.
+- A pulse is taken to cover every pending change acknowledged more than four `proc_clk` cycles and two `eth_clk` cycles before it, because the word it comes with cannot have left earlier. A change acknowledged closer to the pulse may belong to it or to the next.
 - "A processing reset that ends while bit 0 stays clear leaves writes accepted" is read literally, also for a reset that cut lines in flight before the clear was acknowledged. The unit does this.
 - The specification bounds the settings crossing (64 `eth_clk` cycles) but not the time from the clear and idle to an accepted write. The bench allows 80 and 8 cycles (busy_release) and reports the time it sees.
-- Two writes closer than one transfer can reach `proc_clk` as the last value alone, so a change undone within one transfer may raise no `settings_changed` and close no group. The model applies every change after its control bound and closes the group. The bench follows the port section, and no datagram scene covers the difference yet.
+- Two writes closer than one transfer can reach `proc_clk` as the last value alone. Until ff375fc the port section raised `settings_changed` only for a value that differs, so a change undone within one transfer closed no group, while the model closes it. The specification now adds a change bit to the word, and the bench checks that rule.
 - The unit decodes the whole address, so the bench sends it addresses outside 0x300000 to 0x30BFFF and expects `DECODE`, although the hub routes none there.
 - `line_taken`, `line_skipped` and `group_dropped` are counted once per high cycle. The bench keeps pulses of one input at least two cycles apart.
 - `S` in `QL_SCALE` bits 5:0 takes every value. Only `OS` above 35 is refused.
@@ -81,9 +82,9 @@ Each must fail the check named.
 
 ## RTL faults
 
-With `--mutants` the runner builds the unit once with each fault and requires the clean run at 90 MHz to fail: a store open on the clear enable alone, the write rule not restarted by a `QL_CONTROL` write (the stale idle flag of design review Q3), the store closed after a processing reset, the `N x B` bound one too low, `N = 0` accepted, the `OS` bound one too low, reserved bits of `QL_SCALE` kept, the spectrum decode on two address bits, every address in 0x3001xx a counter, no gap cycle after the acknowledge, a pulse on an enable change, a pulse on the first word after a reset, 8 cycles of `NOT_READY` after a release, `line_taken` counted into `QL_LINES_SKIPPED`, and a store read with one cycle of latency. The texts are matched in the RTL of f8e3d1f, and a runner line fails if one is no longer found.
+With `--mutants` the runner builds the unit once with each fault and requires the clean run at 90 MHz to fail: a store open on the clear enable alone, the write rule not restarted by a `QL_CONTROL` write (the stale idle flag of design review Q3), the store closed after a processing reset, the `N x B` bound one too low, `N = 0` accepted, the `OS` bound one too low, reserved bits of `QL_SCALE` kept, the spectrum decode on two address bits, every address in 0x3001xx a counter, no gap cycle after the acknowledge, a pulse on an enable change, the change bit ignored, the change bit set by a write of the held value, the change bit never cleared, a pulse on the first word after a reset, 8 cycles of `NOT_READY` after a release, `line_taken` counted into `QL_LINES_SKIPPED`, and a store read with one cycle of latency. The texts are matched in the RTL of 23ca560, and a runner line fails if one is no longer found.
 
-Three further faults were tried once and pass the bench: the idle flag without the term that waits a cycle after the enable falls, no wait between the completed transfer and the idle sample, and a completed transfer counted without checking that it left after the last `QL_CONTROL` write. In each case the full four-phase handshake, with its four synchronizer stages, has already held the clear in `proc_clk` for tens of nanoseconds before the idle flag is sampled, so the fault is not visible. They are not in the list.
+Three further faults were tried on the RTL of f8e3d1f and of 23ca560 and pass the bench: the idle flag without the term that waits a cycle after the enable falls, no wait between the completed transfer and the idle sample, and a completed transfer counted without checking that it left after the last `QL_CONTROL` write. In each case the full four-phase handshake, with its four synchronizer stages, has already held the clear in `proc_clk` for tens of nanoseconds before the idle flag is sampled, so the fault is not visible. They are not in the list.
 
 ## Listed misses
 
@@ -95,13 +96,13 @@ The counters saturate at 2^32 - 1, which would take 4.3 x 10^9 pulses, so the li
 
 ## What was run
 
-On 5606a72 (the RTL of f8e3d1f), `make unit-quicklook-regs` passes 12 of 12 in 22 s from an empty build folder, of which the Verilator build is about 15 s and each simulation about 1 s. The clean run at 90 MHz makes 1,164,718 comparisons with none failed, over 227,031 `proc_clk` cycles, 2,111 lines taken, 5,145 spectrum writes accepted and 19,219 refused. The run at 120 MHz makes 1,223,090 with none failed. Every plant fails its check, and with `--mutants` every one of the fifteen RTL faults fails the clean run (27 of 27 in 217 s). Seeds 2 and 3 pass 12 of 12 as well.
+On 819fc72 (the RTL of 23ca560), `make unit-quicklook-regs` passes 12 of 12 in 23 s from an empty build folder, of which the Verilator build is about 15 s and each simulation about 1 s. The clean run at 90 MHz makes 925,168 comparisons with none failed, over 223,317 `proc_clk` cycles, 2,123 lines taken, 5,065 spectrum writes accepted and 17,996 refused. The run at 120 MHz makes 1,007,484 with none failed. Every plant fails its check, and with `--mutants` every one of the eighteen RTL faults fails the clean run (30 of 30 in 263 s). Seeds 2 and 3 pass 12 of 12 as well. The earlier RTL of f8e3d1f passed the bench as it stood then, whose settings check followed the previous rule.
 
 | Figure | 90 MHz | 120 MHz | Bound |
 |---|---|---|---|
 | answer of an `eth_clk` register, cycles | 2 | 2 | 4 |
 | answer of a counter read with `OK`, cycles | 16 | 14 | 64 |
-| settings write to the `proc_clk` outputs | 40.9 to 156.5 ns | 32.6 to 119.8 ns | 512 ns |
-| first accepted write after the later of the clear and idle, polling included | 272 ns | 256 ns | none given |
+| settings write to the `proc_clk` outputs | 41.2 to 156.7 ns | 32.9 to 118.3 ns | 512 ns |
+| first accepted write after the later of the clear and idle, polling included | 288 ns | 256 ns | none given |
 
-Quick sets and clears reached `proc_clk` in 170 of 250 cases and merged before it in 80 at 90 MHz.
+At 90 MHz, quick sets and clears reached `proc_clk` in 186 of 250 cases and merged before it in 64, and 19 changes undone before `proc_clk` raised their pulse.
