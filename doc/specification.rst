@@ -3421,7 +3421,9 @@ and catch their planted faults. The bench of ``ql_group`` (``make
 unit-quicklook-group``) found ``idle`` falling for one cycle after a settings
 change while the enable was clear and no group was open, which the model does
 not do. ``idle`` now ignores a close with no group open, and the bench passes
-all 27 cases. The bench of ``ql_regs`` has not run yet.
+all 27 cases. The bench of ``ql_regs`` (``make unit-quicklook-regs``) passes
+on the RTL of 23ca560 at 90 and 120 MHz ``proc_clk`` against 125 MHz
+``eth_clk``, with eight planted faults and eighteen RTL faults that fail it.
 
 Known limitations
 -----------------
