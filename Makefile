@@ -9,8 +9,11 @@ STAGE   := $(PYTHON) scripts/stage.py
 
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 ECP5_CELLS   := $(YOSYS_DATDIR)/ecp5/cells_bb.v
-PKG     := rtl/pkg/sar_pkg.sv $(filter-out rtl/pkg/sar_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv))) rtl/pkg/cdc_lib.sv
-RTL     := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*/*.sv)))
+# The quick-look units are built and tested on their own until they enter the top level.
+QL_RTL  := rtl/quicklook/ql_pkg.sv $(filter-out rtl/quicklook/ql_pkg.sv,$(sort $(wildcard rtl/quicklook/*.sv)))
+PKG     := rtl/pkg/sar_pkg.sv $(filter-out rtl/pkg/sar_pkg.sv $(QL_RTL),$(sort $(wildcard rtl/*/*_pkg.sv))) rtl/pkg/cdc_lib.sv
+RTL     := $(PKG) $(filter-out $(PKG) $(QL_RTL),$(sort $(wildcard rtl/*/*.sv)))
+QL_LINT := rtl/pkg/sar_pkg.sv rtl/pkg/cdc_lib.sv rtl/dsp/mult18_reg.sv $(QL_RTL)
 WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)))
 LPF     := constraints/sweepsar.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
@@ -19,7 +22,9 @@ SHORT_SCENES := $(sort $(wildcard tests/cases/*_short.json))
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
 .PHONY: ci lint pinplan model-test unit unit-link unit-eth unit-dsp unit-ctrl unit-align \
-        unit-line unit-frontend unit-cdc scenes sim sim-planted flash-update four-state synth fanout pack \
+        unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs \
+        scenes sim sim-planted flash-update four-state \
+        synth fanout pack \
         pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all ooc full-scenes ref-lock flash-update-full netlist-smoke \
         coverage release release-summary align-full clean
 
@@ -28,6 +33,10 @@ ci: lint pinplan model-test unit sim sim-planted flash-update flash-image-standi
 
 lint:
 	verilator --lint-only -Wall $(WAIVERS) $(RTL) -v $(ECP5_CELLS) --top-module sweepsar_top
+	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_engine
+	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_decimator
+	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_regs
+	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_group
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check-only
@@ -39,7 +48,8 @@ model-test:
 	$(PYTHON) -m pytest -p no:cacheprovider model/tests tests/python
 
 # UNIT TESTBENCHES
-unit: unit-link unit-eth unit-dsp unit-ctrl unit-align unit-line unit-frontend unit-cdc
+unit: unit-link unit-eth unit-dsp unit-ctrl unit-align unit-line unit-frontend unit-cdc unit-quicklook \
+      unit-quicklook-engine unit-quicklook-group unit-quicklook-regs
 
 unit-link:
 	OUT=$(abspath $(BUILD))/unit/link bash tb/unit/link/run.sh
@@ -64,6 +74,19 @@ unit-frontend:
 
 unit-cdc:
 	$(PYTHON) tb/unit/cdc/run.py --build $(BUILD)/unit/cdc
+
+# The quick-look units of the field upgrade, on their own until they enter the top level
+unit-quicklook:
+	$(PYTHON) tb/unit/quicklook/run_tests.py --build $(BUILD)/unit/quicklook
+
+unit-quicklook-engine:
+	$(PYTHON) tb/unit/quicklook_engine/run_tests.py --build $(BUILD)/unit/quicklook_engine
+
+unit-quicklook-group:
+	$(PYTHON) tb/unit/quicklook_group/run_tests.py --build $(BUILD)/unit/quicklook_group
+
+unit-quicklook-regs:
+	$(PYTHON) tb/unit/quicklook_regs/run_tests.py --build $(BUILD)/unit/quicklook_regs
 
 scenes:
 	for scene in $(SHORT_SCENES); do \

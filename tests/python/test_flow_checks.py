@@ -1,3 +1,4 @@
+import importlib.util
 import json
 import os
 import shutil
@@ -982,3 +983,265 @@ def test_global_order_routes_every_buffer(tmp_path):
 def test_global_order_without_renaming_leaves_resets_unrouted(tmp_path):
     result = place_global_case(tmp_path, rename=False)
     assert result.returncode == 1 and "UNROUTED rst_global" in result.stdout
+
+
+# QUICK-LOOK DECIMATOR BENCH
+
+QL_BENCH = os.path.join(ROOT, "tb", "unit", "quicklook")
+
+
+def bench_runner(folder, name):
+    # Both quick-look benches name their runner run_tests.py, so each is loaded under its own name.
+    sys.path.insert(0, folder)
+    spec = importlib.util.spec_from_file_location(name, os.path.join(folder, "run_tests.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_quicklook_bench_without_its_unit_fails(tmp_path):
+    result = subprocess.run([sys.executable, os.path.join(QL_BENCH, "run_tests.py"), "--build", str(tmp_path),
+                             "--rtl", str(tmp_path / "ql_decimator.sv")], capture_output=True, text=True)
+    assert result.returncode == 1 and "is missing" in result.stdout
+
+
+def bench_runner(folder, name):
+    # Both quick-look benches name their runner run_tests.py, so each is loaded under its own name.
+    spec = importlib.util.spec_from_file_location(name, os.path.join(folder, "run_tests.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_quicklook_log_without_summary_has_no_outcome(tmp_path):
+    run_tests = bench_runner(QL_BENCH, "decimator_run_tests")
+    log = tmp_path / "sim.log"
+    log.write_text("data: 12 passed, 0 failed\nFAILED busy skip 3\n%Error: killed\n")
+    summaries, failing = run_tests.outcome(str(log))
+    assert "ql_decimator" not in summaries and failing == {("busy", "skip"): 3}
+
+
+def test_quicklook_vectors_missing_a_corner_fail(monkeypatch):
+    sys.path.insert(0, QL_BENCH)
+    import gen_decimator
+    monkeypatch.setattr(gen_decimator, "REQUIRED", gen_decimator.REQUIRED + ["block size 18"])
+    with pytest.raises(SystemExit, match="block size 18"):
+        gen_decimator.generate(1, None)
+
+def run_twiddles(*args):
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "ql_twiddles.py"), *args],
+                          cwd=ROOT, capture_output=True, text=True)
+
+
+def test_committed_twiddle_table_matches_model():
+    result = run_twiddles("--check", "rtl/quicklook/ql_twiddle_rom.sv")
+    assert result.returncode == 0, result.stderr
+
+
+def test_stale_twiddle_table_fails(tmp_path):
+    stale = tmp_path / "ql_twiddle_rom.sv"
+    text = open(os.path.join(ROOT, "rtl", "quicklook", "ql_twiddle_rom.sv")).read()
+    stale.write_text(text.replace("rom[1] = 36'h400000065;", "rom[1] = 36'h400000064;"))
+    assert stale.read_text() != text
+    result = run_twiddles("--check", str(stale))
+    assert result.returncode == 1 and "differs from" in result.stderr
+
+
+def test_missing_twiddle_table_fails(tmp_path):
+    result = run_twiddles("--check", str(tmp_path / "none.sv"))
+    assert result.returncode == 1 and "does not exist" in result.stderr
+
+# QUICK-LOOK ENGINE BENCH SUMMARY
+
+def engine_bench():
+    return bench_runner(os.path.join(ROOT, "tb", "unit", "quicklook_engine"), "engine_run_tests")
+
+
+def engine_summary(tmp_path, lines):
+    log = tmp_path / "sim.log"
+    log.write_text("\n".join(lines) + "\n")
+    return engine_bench().categories(str(log))
+
+
+ENGINE_CLEAN = ["data: 38 passed, 0 failed", "exponent: 38 passed, 0 failed", "order: 42 passed, 0 failed",
+                "bound: 37 passed, 0 failed", "handshake: 42 passed, 0 failed",
+                "schedule: 40 passed, 0 failed", "ql_engine: 42 passed, 0 failed"]
+
+
+def test_engine_summary_clean(tmp_path):
+    assert engine_bench().verdict(0, engine_summary(tmp_path, ENGINE_CLEAN)) == []
+
+
+def test_engine_summary_names_the_failed_check(tmp_path):
+    lines = [l.replace("bound: 37 passed, 0 failed", "bound: 36 passed, 1 failed") for l in ENGINE_CLEAN]
+    assert engine_bench().verdict(1, engine_summary(tmp_path, lines)) == ["bound"]
+
+
+def test_engine_summary_without_a_check_is_no_result(tmp_path):
+    lines = [l for l in ENGINE_CLEAN if not l.startswith("exponent")]
+    assert engine_bench().verdict(0, engine_summary(tmp_path, lines)) is None
+
+
+def test_engine_summary_of_an_empty_check_is_no_result(tmp_path):
+    lines = [l.replace("schedule: 40 passed", "schedule: 0 passed") for l in ENGINE_CLEAN]
+    assert engine_bench().verdict(0, engine_summary(tmp_path, lines)) is None
+
+
+def test_engine_run_that_timed_out_is_no_result(tmp_path):
+    assert engine_bench().verdict(None, engine_summary(tmp_path, ENGINE_CLEAN)) is None
+
+
+# QUICK-LOOK GROUP BENCH
+
+GROUP_CHECKS = ["data", "header", "groups", "start", "free", "counters", "bound", "idle", "owner"]
+GROUP_CLEAN = ["%s: 27 passed, 0 failed" % check for check in GROUP_CHECKS] + ["ql_group: 27 passed, 0 failed"]
+
+
+def group_module(name):
+    """A script of the group bench, loaded under a name of its own like the other runners."""
+    folder = os.path.join(ROOT, "tb", "unit", "quicklook_group")
+    sys.path.insert(0, folder)
+    spec = importlib.util.spec_from_file_location("group_" + name, os.path.join(folder, name + ".py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def group_summary(tmp_path, lines):
+    log = tmp_path / "sim.log"
+    log.write_text("\n".join(lines) + "\n")
+    return group_module("run_tests").outcome(str(log))
+
+
+def test_group_bench_without_its_unit_fails(tmp_path):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "tb", "unit", "quicklook_group", "run_tests.py"),
+                             "--build", str(tmp_path / "build"), "--rtl-dir", str(tmp_path)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1 and "missing" in result.stdout
+
+
+def test_group_summary_clean(tmp_path):
+    runner = group_module("run_tests")
+    assert runner.verdict(0, *group_summary(tmp_path, GROUP_CLEAN)) == set()
+
+
+def test_group_summary_names_the_failed_case(tmp_path):
+    lines = [l.replace("idle: 27 passed, 0 failed", "idle: 26 passed, 1 failed") for l in GROUP_CLEAN]
+    lines += ["FAILED idle drop 3"]
+    runner = group_module("run_tests")
+    assert runner.verdict(1, *group_summary(tmp_path, lines)) == {("idle", "drop")}
+
+
+def test_group_summary_without_a_check_is_no_result(tmp_path):
+    lines = [l for l in GROUP_CLEAN if not l.startswith("owner")]
+    runner = group_module("run_tests")
+    assert runner.verdict(0, *group_summary(tmp_path, lines)) is None
+
+
+def test_group_summary_with_a_lost_failure_line_is_no_result(tmp_path):
+    lines = [l.replace("data: 27 passed, 0 failed", "data: 26 passed, 1 failed") for l in GROUP_CLEAN]
+    runner = group_module("run_tests")
+    assert runner.verdict(1, *group_summary(tmp_path, lines)) is None
+
+
+def test_group_run_that_timed_out_is_no_result(tmp_path):
+    runner = group_module("run_tests")
+    assert runner.verdict(None, *group_summary(tmp_path, GROUP_CLEAN)) is None
+
+
+def test_group_schedule_reaches_every_corner():
+    generator = group_module("gen_group")
+    generator.Schedule().check_corners()
+
+
+def test_group_schedule_missing_a_corner_fails(monkeypatch):
+    generator = group_module("gen_group")
+    monkeypatch.setattr(generator, "REQUIRED", ["group dropped", "reason 3"])
+    with pytest.raises(SystemExit, match="misses: reason 3$"):
+        generator.Schedule(["drop"]).check_corners()
+
+
+def test_group_scene_with_a_release_at_a_handover_is_refused():
+    # the sender gives the first group's buffer back as the second group is handed over
+    scenes = group_module("group_scene")
+    scene = scenes.schedule(["drop"])
+    scene.holds.clear()
+    sends = [t for t, kind, _ in scenes.run(scene).log if kind == "send"]
+    first = next(e[2].seq for e in scene.events if e[1] == "line")
+    scene.holds[first] = sends[1] - sends[0] + 50
+    with pytest.raises(scenes.ql.TimingError, match="from the sender's release"):
+        scenes.run(scene)
+
+
+# QUICK-LOOK REGISTER BENCH
+
+QL_REGS_BENCH = os.path.join(ROOT, "tb", "unit", "quicklook_regs")
+REGISTER_CHECKS = ["model", "store", "access", "fields", "crossing", "settings", "counters", "busy_hazard",
+                   "busy_release", "reset_accept", "status", "cover"]
+
+
+def register_vectors():
+    spec = importlib.util.spec_from_file_location("register_vectors", os.path.join(QL_REGS_BENCH, "gen_regs.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def register_summary(tmp_path, lines):
+    log = tmp_path / "sim.log"
+    log.write_text("\n".join(lines) + "\n")
+    return bench_runner(QL_REGS_BENCH, "register_run_tests").outcome(str(log))
+
+
+def register_clean():
+    return ["{}: 10 passed, 0 failed".format(check) for check in REGISTER_CHECKS] + ["ql_regs: 120 passed, 0 failed"]
+
+
+def test_register_bench_without_its_unit_fails(tmp_path):
+    result = subprocess.run([sys.executable, os.path.join(QL_REGS_BENCH, "run_tests.py"), "--build", str(tmp_path),
+                             "--rtl", str(tmp_path / "ql_regs.sv")], capture_output=True, text=True)
+    assert result.returncode == 1 and "is missing" in result.stdout
+
+
+def test_register_summary_clean_is_complete(tmp_path):
+    summaries, failing = register_summary(tmp_path, register_clean())
+    assert bench_runner(QL_REGS_BENCH, "register_run_tests").complete(summaries) and failing == {}
+
+
+def test_register_summary_without_a_check_is_incomplete(tmp_path):
+    summaries, _ = register_summary(tmp_path, [l for l in register_clean() if not l.startswith("busy_hazard")])
+    assert not bench_runner(QL_REGS_BENCH, "register_run_tests").complete(summaries)
+
+
+def test_register_summary_of_an_empty_check_is_incomplete(tmp_path):
+    lines = [l.replace("crossing: 10 passed", "crossing: 0 passed") for l in register_clean()]
+    summaries, _ = register_summary(tmp_path, lines)
+    assert not bench_runner(QL_REGS_BENCH, "register_run_tests").complete(summaries)
+
+
+def test_register_log_cut_short_has_no_total(tmp_path):
+    lines = register_clean()[:3] + ["FAILED busy_hazard quick 2", "%Error: killed"]
+    summaries, failing = register_summary(tmp_path, lines)
+    assert "ql_regs" not in summaries and failing == {("busy_hazard", "quick"): 2}
+
+
+def test_register_vectors_missing_a_corner_fail(monkeypatch):
+    vectors = register_vectors()
+    monkeypatch.setattr(vectors, "REQUIRED", vectors.REQUIRED + ["multilook 32 x 1"])
+    with pytest.raises(SystemExit, match="multilook 32 x 1"):
+        vectors.generate(1, None)
+
+
+def test_register_vectors_inside_a_timing_bound_are_refused(monkeypatch):
+    vectors = register_vectors()
+    monkeypatch.setattr(vectors, "SETTLE", 1)
+    with pytest.raises(vectors.ql.TimingError):
+        vectors.generate(1, None)
+
+
+def test_register_plant_that_changes_nothing_fails(monkeypatch):
+    vectors = register_vectors()
+    monkeypatch.setattr(vectors, "REQUIRED", [])
+    monkeypatch.setattr(vectors.Vectors, "decode", lambda self: None)
+    with pytest.raises(SystemExit, match="plant hole found no access"):
+        vectors.generate(1, "hole")
