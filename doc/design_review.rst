@@ -25,58 +25,57 @@ its section. The test sets stand as follows.
    * - Target
      - Runs in
      - Last passed
-   * - ``make unit`` (eight unit testbenches, 28 points in ``unit-align``, ``unit-cdc`` with no listed miss, the answer-tag proofs in ``unit-ctrl``)
+   * - ``make unit`` (twelve unit testbenches with the four of the quick-look units, 28 points in ``unit-align``, ``unit-cdc`` with no listed miss, the answer-tag proofs in ``unit-ctrl``)
      - ``make ci``
-     - f930f20 in a clean-clone CI run
+     - 9914409 in the release run's CI stage (eight benches), and the RTL of 566166f with the quick-look units in a full ``make ci``
    * - ``make sim`` (23 short scenes and the Ethernet runs of ``tests/cases/eth_runs.txt``, 30 runs)
      - ``make ci``
-     - f930f20 in a clean-clone CI run
+     - 9914409 in the release run's CI stage, 566166f in a full ``make ci``, and 30f125f
    * - ``make model-test`` (model tests and flow tests)
      - ``make ci``
-     - f930f20 in a clean-clone CI run
+     - 9914409 in the release run's CI stage, and 566166f with the quick-look units
    * - ``make pinplan``
      - ``make ci``
-     - f930f20 in a clean-clone CI run, with its failing cases in the flow tests
+     - 9914409 in the release run's CI stage, with its failing cases in the flow tests
    * - ``make sim-planted``, ``make flash-update``, ``make four-state``, ``make fanout``, ``make pack`` (with ``make pack-frontends``) and ``make mutants``
      - ``make ci``
-     - f930f20 in a clean-clone CI run
+     - 9914409 in the release run's CI stage, and 566166f with the quick-look units
    * - ``make flash-image-standin``
      - ``make ci`` since 181ab89
-     - f930f20 in a clean-clone CI run
+     - 9914409 in the release run's CI stage
    * - ``make full-scenes``
      - release
-     - 23 of 23 on the RTL of 8ff77cb
+     - 23 of 23 on 9914409 (release run)
    * - ``make align-full`` (``tb/unit/align/run.py --full``)
      - release
-     - 316 of 316 points on e45e32a
+     - 316 of 316 points on e45e32a; the release run of 9914409 did not reach it
    * - ``make flash-update-full``
      - release
-     - 773 of 773 cases on d8587ee
+     - 777 of 777 cases on 9914409 (release run)
    * - ``make ref-lock``
      - release
-     - 2 of 2 on the RTL of 8ff77cb
+     - 2 of 2 on 9914409 (release run)
    * - ``make netlist-smoke``
      - release
-     - the netlist of 8ff77cb
+     - the netlist of 9914409 (release run), with its planted fault failing
    * - ``make coverage``
      - release
-     - 95.6 % on d8587ee
+     - 95.6 % on d8587ee; the release run of 9914409 was still measuring it when this table was written
    * - ``make flash-image-sim``
      - release
      - 4 of 4 on 181ab89, with run H's slot configuration packed as both images
    * - ``make ooc``
      - release
-     - 16 of 16 units on the RTL of 8ff77cb (run record *Full device, third round*)
+     - 16 of 16 units on 9914409 (release run)
    * - ``make pnr`` (``pnr_report.py``, ``check_routed.py``, ``marker_skew.py``, ``reset_tree.py``, ``check_eclk.py --full``)
      - release (``make seeds-all``)
-     - no seed has passed every check; runs J (7ff1a1f) and K (8ff77cb) in the run record *Full device, third round*
+     - slot seeds 1, 2 and 4 of 9914409 (release run), golden seeds 3 and 4 and slot seed 3 of 566166f (run M); run records *Release run of 9914409* and *Full device, fifth round*
 
-No release-only run has been repeated on the RTL of 7ff1a1f or later. Run H
-(ba7141d) no longer stands as a closure result, because four of its global nets
-have no routing (U16). Runs J (7ff1a1f) and K (8ff77cb) route every net, and
-their figures are in the run record *Full device, third round: unrouted
-globals, reset copies and the golden image*; a row covered by a routed check
-names the check and leaves the figures to that record. Rows about timing budgets name the budget section of the
+The release run of 9914409 is the first release-only run on the RTL after run H.
+Run H (ba7141d) no longer stands as a closure result, because four of its global
+nets have no routing (U16). The routed figures of runs J to M and of the release
+run are in their run records; a row covered by a routed check names the check
+and leaves the figures to those records. Rows about timing budgets name the budget section of the
 Receive Image Specification and, where one exists, the pin-plan check of
 ``make pinplan`` with its failing case. The open flow does not analyse input
 or clock-to-output timing, so no routed run checks these budgets.
@@ -327,7 +326,7 @@ the plan against the routed shipping image, and their model tests are in
      - With the resets on global networks, the worst eth_clk and rec_sclk paths are single nets that the placer stretches towards a pad or a reader on the other side. In the release run of 9914409 golden seed 4 misses eth_clk at 98.7 MHz, because the status LED pads drew the status crossing's processing-reset synchronizer to the bottom of the die and its request logic then crossed back to the control unit (4.6 ns of routing), and golden seed 3 misses rec_sclk at 148.0 MHz on the framer's record fields, placed by the published count near the Ethernet side (6.0 ns of routing). In run M slot seed 4 misses rec_sclk at 135.2 MHz on the same fields. Run L slot seeds 1 and 3 met eth_clk by 0.04 ns on the flash controller's accept fanned out to its sequencer.
      - high
      - The status crossing gives its far users a registered ``ready`` and keeps the direct one for its access logic, the flash controller registers an address or length write on its bus side before it clears ``crc_checked`` (ebcf65e), the status LEDs come from registers (566166f), and the framer takes its record fields a cycle later from registered copies of the word, its index and the take.
-     - ``make unit-ctrl`` with the answer-tag proofs and ``make unit-link`` pass on each change, and ``make sim`` on the framer change. Run M (566166f) in the run record *Full device, fifth round*. The framer change has not been placed and routed.
+     - ``make unit-ctrl`` with the answer-tag proofs and ``make unit-link`` pass on each change, and ``make sim`` on the framer change. Runs M (566166f) and N (30f125f, committed seeds only) in the run record *Full device, fifth round*: run N's slot seed 4 meets rec_sclk at 162.8 MHz on the framer path.
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.
@@ -356,5 +355,5 @@ the plan against the routed shipping image, and their model tests are in
      - The quick-look budget starts from the estimate, not the built image
      - The shipping image routed at 53,797 logic cells, 1.26 times its estimate, and closes on two seeds of four. At that ratio the quick-look takes about 9,450 cells and the upgrade about 63,000 (76 %), and a 2,048-point transform is not a radix-4 size.
      - high
-     - Counted again from the built image with the 4,096-point radix-4 engine and the wide-swath RAMs: 152 DP16KD and 116 MULT18X18D (Receive Image Specification, Quick-look path, Resources). The quick-look is to be placed and routed in the full image as soon as its units synthesize.
-     - four-seed place and route of the upgrade image: planned (no quick-look RTL yet)
+     - Counted again from the built image with the 4,096-point radix-4 engine and the wide-swath RAMs: 153 DP16KD and 116 MULT18X18D (Receive Image Specification, Quick-look path, Resources; the twiddle table takes three EBRs). The quick-look is to be placed and routed in the full image as soon as its units synthesize.
+     - Unit timing of the four quick-look units built so far (Receive Image Specification, Quick-look path, What was run: about 8,300 logic cells and 32 DP16KD between them, without the sender). Four-seed place and route of the upgrade image: planned, because the sender and the top-level integration are not built.

@@ -19,15 +19,14 @@ What is met
 -----------
 
 * Every unit exists at full count and width, lints clean and synthesizes
-  with Yosys. On 8ff77cb that gives 31,814 LUT4, 7,587 CCU2C, 51,565
+  with Yosys. On 9914409 that gives 31,763 LUT4, 7,587 CCU2C, 51,528
   registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF and
-  1 DCCA. Every port has a pin, bank and I/O standard that ``make pinplan``
+  10 DCCA. Every port has a pin, bank and I/O standard that ``make pinplan``
   checks against the Trellis database.
 * Every unit meets its out-of-context target, a third above each of its
-  clocks, on the RTL of 8ff77cb (*Full device, third round*, Unit timing).
+  clocks, on 9914409 (*Release run of 9914409*).
 * The twenty-three short scenes pass bit-exactly at top level in CI, and all
-  twenty-three full-length scenes pass on the RTL of 8ff77cb (*Full device,
-  third round*, Full-length scenes). They include resets of each of the six
+  twenty-three full-length scenes pass on 9914409 (*Release run of 9914409*). They include resets of each of the six
   clock domains in traffic, a converter's bit clock stopping, slips, frame
   loss, reference dropout and saturation.
 * Registers, snapshots and fault frames are served over RGMII. Three short
@@ -38,10 +37,10 @@ What is met
 * Flash update and boot are built: selection records in two alternating
   sectors, ``BOOT_TRIAL``, ``BOOT_CONFIRM``, ``REBOOT`` on ``reconfig_n``,
   slot guards and a golden build that applies the boot rules.
-  ``make flash-update-full`` cuts power after every one of the 309 SPI
-  commands of an update and the 65 of an update into a full sector, and after
-  each cut the boot model and the golden build select the previous confirmed
-  image (773 of 773 cases on d8587ee). ``supervisor_kick`` is checked at its
+  ``make flash-update-full`` cuts power after every SPI command of an update
+  and of an update into a full sector, and after each cut the boot model and
+  the golden build select the previous confirmed image (777 of 777 cases on
+  9914409, release run). ``supervisor_kick`` is checked at its
   pin.
 * Design review U11 is fixed. All 316 points of the full alignment sweep pass
   (e45e32a). U13 is fixed: an ADC domain leaves reset only after 2 us of live
@@ -50,9 +49,10 @@ What is met
   with 0.253 ns of setup margin and 0.087 ns of hold margin.
 * ``ADC_LATENCY`` above 19 returns ``RANGE`` (design review T1). A reference
   loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock
-  time and at pulse 40 with the assumed 15 ms (``make ref-lock`` on 8093baf).
+  time and at pulse 40 with the assumed 15 ms (``make ref-lock`` on 9914409,
+  release run).
 * ``points_short`` passes on the synthesized netlist with the ECP5 cell
-  models, 11 of 11 records (fae9f24 on the netlist of ba7141d), and a planted
+  models, 11 of 11 records (9914409, release run), and a planted
   multiplier fault fails it. No output of ``sweepsar_top`` is X or Z after
   reset in Icarus. Line coverage of ``rtl/`` over the CI tests is 95.6 % on
   d8587ee (4,013 of 4,199 lines, release bar 90 %).
@@ -63,24 +63,18 @@ What is met
 Place and route
 ---------------
 
-Run H (ba7141d), the routed run of *Full device, second round of cuts:
-committed seed and one other clean*, does not stand as a closure result. Its
-routed design left four nets with no routing at all: ``proc_rst``,
-``rst_cond``, ``rst_line`` and the reference to the processing PLL. nextpnr
-placed eight of its twelve global buffers on networks and passed over the
-other four without a message, so the timing report counts those nets at zero
-delay and the processing PLL of that design has no input (design review U16).
-Run H's Fmax, hold, cross-domain and marker-delay figures therefore do not
-stand, although nextpnr exited without error on seeds 2 and 4.
-
-The RTL now keeps to eight global networks. ``proc_rst`` is the only reset on
-one, the reference reaches the processing PLL over general routing, and
-``make pnr`` fails on any net that has loads and no routing. The closure
-figures come from the next routed run of this RTL. They are given in the
-Status section of the README and in the record of that run under ``runs/``,
-not in this draft. The release run's figures, for the slot and the golden
-image, are generated into the Resource and Timing Summary by
-``scripts/release_summary.py``.
+Every clock and the three domain resets reach their loads over ten global
+networks, and the flow names the buffers so that nextpnr gives each one a
+network (design review U16 and U17). The release run of 9914409 met the release
+bar for the slot image: its committed seed 4 and seeds 1 and 2 pass every check
+of ``make pnr``, seed 4 with proc_clk at 99.7 MHz, eth_clk at 135.1, rec_sclk at
+167.7 and the ADC clocks at 129.0 to 158.2 MHz. It did not meet the bar for the
+golden image, whose committed seed missed eth_clk at 98.7 MHz (*Release run of
+9914409*). The fixes are in 566166f and 30f125f (design review U18). On 566166f
+the golden image meets the bar in run M (*Full device, fifth round*), and the
+slot image's committed seed misses rec_sclk on the path that 30f125f changes.
+The release needs a release run of one commit that meets the bar for both
+images.
 
 Building and programming
 ------------------------
@@ -112,20 +106,16 @@ Programming, and the clocks and resets in the Clock and Reset Plan.
 Known limitations
 -----------------
 
-* This draft quotes no routed closure result. Run H's figures do not stand
-  (Place and route), and the routed run of the RTL after it is not quoted
-  here.
-* The image uses all eight global networks that the flow can route with loads
-  other than clocks, and the field upgrade must live within them (Receive
-  Image Specification, Clocks).
+* No single commit has yet met the release bar for both images in one release
+  run (Place and route).
+* The image uses six of the eight global networks that the flow can route with
+  loads other than clocks, so the field upgrade can add two (Receive Image
+  Specification, Clocks).
 * The reference reaches the processing PLL over general routing. The trigger
   budget assumes 1.0 to 5.0 ns for that route until it is read from a routed
   run, and the jitter the route adds at the PLL input is not bounded.
-* Timing margins were thin on the structure of run H. A netlist with one more
-  flip-flop (run I, 127c3d4) missed ``eth_clk`` on all three seeds that
-  finished, so the
-  crossing FIFO refuses a write on the first cycle of ``wr_ready``, a miss its
-  bench lists. No writer in the design writes on that cycle.
+* eth_clk and rec_sclk margins are thin on some seeds, where a single net is
+  drawn across the die by a pad or a far reader (design review U18).
 * nextpnr models no clock insertion delay and no clock-to-output timing. The
   left-right insertion part of the alignment budget and the recorder output
   budget are not read from the routed design, and the recorder budget rests on

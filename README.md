@@ -54,37 +54,38 @@ Other entry points:
 
 ## Status
 
-The figures below name the commit of each run. The routed run of record is run K (RTL of 8ff77cb, the RTL of main) in `runs/2026-12-26-closure-third-round.md`, and the CI figure is a clean-clone run of `.ci/run` on f930f20 (later commits change only documents, run records and this README). No release run has been made: main is not Release 1.0.
+The figures below name the commit of each run. Main is not Release 1.0. The release run of 9914409 from a clean clone (`runs/2026-12-27-release-run-9914409.md`) met the release bar for the slot image but not for the golden image, whose committed seed missed eth_clk. The fixes for that miss are in 566166f and 30f125f, routed as runs M and N (`runs/2026-12-27-closure-fifth-round.md`); no release run of them has been made. The routed run before it is run L (03fb856, `runs/2026-12-26-closure-fourth-round.md`). The CI figure is a clean-clone run of `.ci/run` on f930f20 and the release run's CI stage on 9914409.
 
 Met:
 
-- Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (8ff77cb: 31,814 LUT4, 7,587 CCU2C, 51,565 registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 1 DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
-- Run K (8ff77cb) routes every net of both images on every finished seed (`scripts/check_routed.py`), with no hold violation, a marker spread of 0.06 to 0.83 ns against the 1.5 ns of the chip-alignment budget and the edge clocks and dividers as planned (`scripts/check_eclk.py --full`). The committed seed of the slot image (seed 4) passes every check of `make pnr`: proc_clk 93.2 MHz (90), eth_clk 128.6 (125), rec_sclk 172.1 (150), ADC A, B and C 161.1, 151.4 and 147.7 (105), router1 8,191 s. Golden seeds 1 and 2 and slot seed 3 meet every clock too but fail the reset-net check (below).
-- Every unit meets its out-of-context target, a third above each of its clocks (`make ooc`, 16 of 16 units on the RTL of 8ff77cb; the tightest are rec_link's rec_sclk at 220.5 MHz against 200 and the front end's chip B clock at 149.1 against 140).
-- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (30 of 30 on 8ff77cb, and in CI), and the twenty-three full-length scenes pass on the RTL of 8ff77cb (`make full-scenes`, 23 of 23). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
+- Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (9914409: 31,763 LUT4, 7,587 CCU2C, 51,528 registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 10 DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
+- Every clock and the three domain resets (`proc_rst`, `eth_rst`, `rec_rst`) reach their loads over ten global networks from DCCAs in the RTL, and `scripts/order_globals.py` names the buffers so that nextpnr 0.11 gives each one a network (design review U16, U17; `tests/cases/global_order` shows seven resets unrouted without it). Router1 now finishes in 1,405 to 5,076 s where run K took 8,191 s on its one clean seed and stalled on three. Every finished seed of runs L, M and N and of the release run routes every net, has no hold violation and keeps the marker spread within 0.01 to 0.91 ns of the 1.5 ns bound.
+- The slot image meets the release bar in the release run of 9914409: the committed seed 4 and seeds 1 and 2 pass every check of `make pnr` (seed 4: proc_clk 99.7 MHz against 90, eth_clk 135.1 against 125, rec_sclk 167.7 against 150, ADC A, B and C 129.0, 143.5 and 158.2 against 105, router1 2,275 s).
+- Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` in the release run, 16 of 16 units on 9914409; the tightest are flash_ctrl at 181.1 MHz against 167, cond_bank at 131.5 against 120 and reg_hub at 184.0 against 167).
+- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in the release run's CI stage on 9914409), and the twenty-three full-length scenes pass on 9914409 (`make full-scenes` in the release run, 23 of 23, 1,456 s). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
 - Registers, snapshots and fault frames over RGMII: four short scenes run over Ethernet through the PHY model with ARP, IPv4 and UDP at a clock offset, bit-exact; thirty-nine kinds of bad or odd frame are dropped or answered as the interface says, and the four receive counters match the count the testbench makes from the interface's rules, before and after the Ethernet-domain reset of `reset_eth` (a planted case that expects the counts to survive the reset fails).
-- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 773 of 773 cases on d8587ee. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image passed 4 of 4 on 181ab89 with run H's slot configuration packed as both images).
-- A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 on the RTL of 8ff77cb).
+- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 777 of 777 cases on 9914409 in the release run. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image passed 4 of 4 on 181ab89 with run H's slot configuration packed as both images).
+- `points_short` passes on the synthesized netlist of 9914409 with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` in the release run).
+- A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 on 9914409 in the release run).
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
-- The quick-look path of the field upgrade is specified (specification, Quick-look path; interface, Quick-look) and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, 56 model tests including design review Q1 to Q5 and R7).
-- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. A clean-clone `.ci/run` passed in 15 min 41 s on f930f20.
+- The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Four of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over) and the register block with the chirp spectrum store. Each meets its out-of-context target and passes its own bench, written from the specification, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, all in `make unit`).
+- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. A clean-clone `.ci/run` passed in 15 min 41 s on f930f20, and the CI stage of the release run passed on 9914409.
 
 Open:
 
-- Closure. Neither image meets the release bar of the committed seed and one other. In the slot image only seed 4 passes every check: seed 2 misses eth_clk at 122.6 MHz, seed 3 fails the reset-net check, and seed 1 was still routing when this status was written (120,000 arcs left after 8,300 s). No golden seed passes: seeds 1 and 2 fail the reset-net check, and the committed seed 4 and seed 3 were still routing (19,000 and 12,000 arcs left). The reset-net check (`scripts/reset_tree.py`, a fabric reset net of 32 or more flops must leave a quarter of its period after 1.0 ns) fails by 0.18 to 1.48 ns on a few nets of slot seed 3 and golden seeds 1 and 2: the control unit's hub copy and the flash controller's copy (5.18 ns against 5.0 on golden seed 1), the recorder FIFO's read reset (4.39 against 4.0), and the front end's Ethernet copy and chip C's clock start-up reset (5.90 and 6.48 on golden seed 2), chip C's sample-clock reset and the recorder framer's copy (6.36 against 6.14 and 4.64 against 4.0 on slot seed 3). These need further copies inside those units. eth_clk is thin on the per-chip register read (slot seed 2: 122.6 MHz on chip C's lane-delay multiplexer, 3.4 ns of routing from the local offset copy).
-- Run H (ba7141d), the earlier run of record, left four global nets without routing (design review U16), so none of its figures stand. The flow can route only eight global networks, all now used.
-- Routability: router1 made no progress on slot seed 1 in runs J and K for its first thousands of iterations. On run H's netlist the stall came from the recorder reset placed far from its loads and, at the end, from the packer's single constant driver (2,987 loads); `runs/2026-12-26-router-stall.md` has the analysis. Per-unit reset copies are built; the constant driver is not split.
-- Not re-run on the RTL of 8ff77cb: `make flash-update-full` (d8587ee), `make align-full` (316 of 316 on e45e32a) and line coverage. The netlist smoke test was re-run: `points_short` passes on the netlist of 8ff77cb (11 of 11 records), and its planted multiplier fault fails as it must. Coverage was last measured on the RTL of d8587ee with the tests of a42b990: 99.0 % (4,159 of 4,199 lines), with every uncovered line classed in `tests/cases/coverage_causes.csv` (146 lines reached by tests new to the coverage run, 16 fault paths no test drives, 7 unreachable defaults, 17 lines Verilator does not count; `runs/2026-12-26-line-coverage-causes.md`). `make coverage` fails on a stale or missing row, so the rows of the changed RTL files must be redone when it runs on the current RTL. The 16 misses are lane-training retries in `adc_train`, the receive-crossing overrun, a `LINE_SAMPLES` write above 8,192 (the interface names no result) and a selection record that reads back wrong.
-- The release run (`make release` from a clean clone), the release record and the generated resource and timing summary (`doc/resource_timing.rst`) do not exist yet; the release note in `doc/` is a draft.
+- Release 1.0. The release run of 9914409 does not meet the bar for the golden image: its committed seed 4 misses eth_clk at 98.7 MHz and fails the reset-net check on the control FIFO's write reset (6.32 ns against 5.00), and seed 3 misses rec_sclk at 148.0 MHz; seeds 1 and 2 and slot seed 3 were stopped in router1's tail (171 to 651 arcs left after 4,207 to 4,395 s) to let the rest of the run go on. The causes (design review U18) are fixed in ebcf65e and 566166f, and run M routes 566166f: the golden image meets the bar there (committed seed 4 at eth_clk 146.5 MHz, and seeds 2 and 3 clean), and the slot image does not (committed seed 4 misses rec_sclk at 135.2 MHz on the framer, seeds 1 and 3 are clean, and seed 2 fails the reset-net check on the control FIFO's write reset, 5.16 ns against 5.00). The framer fix for run M's rec_sclk miss is in 30f125f. Run N routed only the committed seeds of 30f125f: slot seed 4 passes every check (proc_clk 111.2, eth_clk 140.3, rec_sclk 162.8 MHz), and golden seed 4 meets every clock but fails the reset-net check on the control FIFO's write reset (5.44 ns against 5.00). A release run of a commit that meets the bar for both images is the next step.
+- The release run of 9914409 had not finished coverage, the full alignment sweep or its third group of stages when this status was written, so no packed bitstream, production flash image, full-size flash image simulation or resource and timing summary (`doc/resource_timing.rst`) of it exists; the release note in `doc/` is a draft.
+- eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die. The crossing FIFO's combined resets, each a LUT of the two sides' resets, fail the reset-net bound on some seeds: the control FIFO's write reset (140 loads) at 5.16, 5.44 and 6.32 ns against 5.00 and the recorder FIFO's read reset at 4.61 against 4.00. Registering them inside the crossing FIFO is not built.
+- Router1's tail is slow on some seeds (hundreds of arcs left after an hour, 80 to 300 s per thousand iterations); the packer's single constant driver (about 3,000 loads) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split.
 - RGMII receive timing closes only for an `eth_rxc` insertion delay of 0.905 to 2.803 ns with the PHY strapped without receive delay; at the assumed 3.0 ns hold is 0.197 ns short (design review U15). The `eth_txc` duty cycle can leave the RGMII 45 to 55 % by 1.25 % on assumed PLL and driver figures. nextpnr models no clock insertion.
-- The reference reaches the processing PLL over general routing, so the jitter it adds is not bounded, and the trigger budget assumes 1.0 to 5.0 ns for that route.
+- The reference reaches the processing PLL over general routing, so the jitter it adds is not bounded, and the trigger budget assumes 1.0 to 5.0 ns for that route. nextpnr does not report the route from a reset synchronizer into its global buffer as a reset path.
 - The boot scheme rests on an assumed configuration-engine jump and launch-sector layout (design review T5), the configuration engine is not simulated, and the 0.54 s supervisor period of the real build is not simulated.
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- Not built: the quick-look RTL and the wide-swath lines (design review Q1 to Q5 and R7 have model tests; their scenes are planned).
+- The quick-look sender (datagrams and the Ethernet share), the top-level integration, its scenes, its closure and the wide-swath lines are not built (design review Q1 to Q5 and R7 have model and unit tests; their top-level scenes are planned). The four quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`); both are to be shared before the units enter the top level.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
