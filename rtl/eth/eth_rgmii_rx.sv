@@ -14,10 +14,10 @@ module eth_rgmii_rx (
   logic [4:0] pins, rise, fall;
   logic       dv, er, dv_last, overrun;
   logic [7:0] data;
-  logic       wr_en, wr_full;
+  logic       wr_en, wr_full, wr_ready;
   logic [9:0] wr_data, rd_data;
   logic       rd_empty;
-  logic       unused_wr_ready, unused_rd_ready;
+  logic       unused_rd_ready;
   logic [3:0] unused_wr_level, unused_rd_level;
 
   // The crossing takes a registered copy of rst, because it uses the reset
@@ -51,13 +51,16 @@ module eth_rgmii_rx (
       else if (wr_en && !dv)  overrun <= 1'b0;
     end
 
-  // A lost FIFO entry marks the frame bad on its end entry.
-  assign wr_en   = dv || dv_last;
+  // A lost FIFO entry marks the frame bad on its end entry. Nothing is written
+  // until the FIFO shows ready after a reset of either side, so bytes that
+  // arrive meanwhile are dropped rather than counted as an overrun; the
+  // parser discards a frame that starts without its preamble and SFD.
+  assign wr_en   = (dv || dv_last) && wr_ready;
   assign wr_data = dv ? {1'b0, er, data} : {1'b1, overrun, 8'h00};
 
   cdc_fifo #(.W(10), .DEPTH_LOG2(3)) u_fifo (
     .wr_clk(rxc), .wr_rst(rx_rst), .wr_en(wr_en), .wr_data(wr_data),
-    .wr_full(wr_full), .wr_ready(unused_wr_ready), .wr_level(unused_wr_level),
+    .wr_full(wr_full), .wr_ready(wr_ready), .wr_level(unused_wr_level),
     .rd_clk(clk), .rd_rst(fifo_rst), .rd_en(!rd_empty), .rd_data(rd_data),
     .rd_empty(rd_empty), .rd_ready(unused_rd_ready), .rd_level(unused_rd_level)
   );

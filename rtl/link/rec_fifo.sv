@@ -19,7 +19,7 @@ module rec_fifo #(
 );
   localparam int PW = DEPTH_LOG2 + 1;
 
-  logic wr_rst_all, rd_rst_all, rd_rst_at_wr, wr_rst_at_rd;
+  logic wr_rst_all, rd_rst_all;
   logic [PW-1:0] wr_bin, wr_gray, rd_gray;
   logic [PW-1:0] last_bin, last_gray, taken_bin;
   logic [PW-1:0] rd_gray_at_wr, wr_gray_at_rd, last_gray_at_rd;
@@ -29,10 +29,8 @@ module rec_fifo #(
   endfunction
 
   // RESETS FROM BOTH SIDES
-  cdc_reset u_rd_at_wr (.clk(wr_clk), .rst_in(rd_rst), .rst_out(rd_rst_at_wr));
-  cdc_reset u_wr_at_rd (.clk(rd_clk), .rst_in(wr_rst), .rst_out(wr_rst_at_rd));
-  assign wr_rst_all = wr_rst | rd_rst_at_wr;
-  assign rd_rst_all = rd_rst | wr_rst_at_rd;
+  cdc_reset_join u_wr_join (.clk(wr_clk), .own_rst(wr_rst), .far_rst(rd_rst), .rst_out(wr_rst_all));
+  cdc_reset_join u_rd_join (.clk(rd_clk), .own_rst(rd_rst), .far_rst(wr_rst), .rst_out(rd_rst_all));
 
   // WRITE SIDE
   // Full when the Gray pointers differ in exactly their two top bits

@@ -35,6 +35,32 @@ module cdc_reset (
   assign rst_out = chain[1];
 endmodule
 
+// JOINED RESET
+// One side's reset joined with the other side's, which comes in through a
+// reset synchronizer. The result is a flop that asserts at once with either
+// reset and releases on the first clock edge after both have fallen, so a
+// register placed among the side's reset loads drives them, not a gate fed
+// from a global network and a synchronizer. The flop is named as a dup_
+// copy, so synthesis keeps one for each crossing instead of folding the
+// crossings of one clock pair into a single register.
+module cdc_reset_join (
+  input  logic clk,
+  input  logic own_rst,
+  input  logic far_rst,
+  output logic rst_out
+);
+  logic far_at_clk, any_rst, dup_rst;
+
+  cdc_reset u_far (.clk(clk), .rst_in(far_rst), .rst_out(far_at_clk));
+  assign any_rst = own_rst | far_at_clk;
+
+  always_ff @(posedge clk or posedge any_rst)
+    if (any_rst) dup_rst <= 1'b1;
+    else         dup_rst <= 1'b0;
+
+  assign rst_out = dup_rst;
+endmodule
+
 // PULSE CROSSING
 // A source pulse flips a toggle. Pulses closer than about three destination
 // cycles merge, so callers space them.
@@ -81,15 +107,12 @@ module cdc_word #(
   output logic [W-1:0] dst_data
 );
   logic src_rst_all, dst_rst_all;
-  logic dst_rst_at_src, src_rst_at_dst;
   logic req, ack_sync, req_sync, ack;
   logic [W-1:0] hold;
 
   // RESETS FROM BOTH SIDES
-  cdc_reset u_dst_at_src (.clk(src_clk), .rst_in(dst_rst), .rst_out(dst_rst_at_src));
-  cdc_reset u_src_at_dst (.clk(dst_clk), .rst_in(src_rst), .rst_out(src_rst_at_dst));
-  assign src_rst_all = src_rst | dst_rst_at_src;
-  assign dst_rst_all = dst_rst | src_rst_at_dst;
+  cdc_reset_join u_src_join (.clk(src_clk), .own_rst(src_rst), .far_rst(dst_rst), .rst_out(src_rst_all));
+  cdc_reset_join u_dst_join (.clk(dst_clk), .own_rst(dst_rst), .far_rst(src_rst), .rst_out(dst_rst_all));
 
   // SOURCE
   always_ff @(posedge src_clk or posedge src_rst_all)
@@ -153,16 +176,14 @@ module cdc_fifo #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PW = DEPTH_LOG2 + 1;
 
-  logic wr_rst_all, rd_rst_all, rd_rst_at_wr, wr_rst_at_rd;
+  logic wr_rst_all, rd_rst_all;
   logic [PW-1:0] wr_bin, wr_gray, rd_bin, rd_gray;
   logic [PW-1:0] rd_gray_at_wr, wr_gray_at_rd;
   logic [W-1:0] mem [DEPTH];
 
   // RESETS FROM BOTH SIDES
-  cdc_reset u_rd_at_wr (.clk(wr_clk), .rst_in(rd_rst), .rst_out(rd_rst_at_wr));
-  cdc_reset u_wr_at_rd (.clk(rd_clk), .rst_in(wr_rst), .rst_out(wr_rst_at_rd));
-  assign wr_rst_all = wr_rst | rd_rst_at_wr;
-  assign rd_rst_all = rd_rst | wr_rst_at_rd;
+  cdc_reset_join u_wr_join (.clk(wr_clk), .own_rst(wr_rst), .far_rst(rd_rst), .rst_out(wr_rst_all));
+  cdc_reset_join u_rd_join (.clk(rd_clk), .own_rst(rd_rst), .far_rst(wr_rst), .rst_out(rd_rst_all));
 
   function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
     return b ^ (b >> 1);

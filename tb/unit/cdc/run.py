@@ -32,9 +32,11 @@ PLANTS = [
      "always_ff @(posedge rd_clk or posedge rd_rst_all) if (rd_rst_all) wr_gray_at_rd[k] <= 1'b0; "
      "else wr_gray_at_rd[k] <= wr_gray[k];"),
     ("read side blind to the write reset",
-     "assign rd_rst_all = rd_rst | wr_rst_at_rd;", "assign rd_rst_all = rd_rst;"),
+     "cdc_reset_join u_rd_join (.clk(rd_clk), .own_rst(rd_rst), .far_rst(wr_rst), .rst_out(rd_rst_all));",
+     "cdc_reset_join u_rd_join (.clk(rd_clk), .own_rst(rd_rst), .far_rst(1'b0), .rst_out(rd_rst_all));"),
     ("write side blind to the read reset",
-     "assign wr_rst_all = wr_rst | rd_rst_at_wr;", "assign wr_rst_all = wr_rst;"),
+     "cdc_reset_join u_wr_join (.clk(wr_clk), .own_rst(wr_rst), .far_rst(rd_rst), .rst_out(wr_rst_all));",
+     "cdc_reset_join u_wr_join (.clk(wr_clk), .own_rst(wr_rst), .far_rst(1'b0), .rst_out(wr_rst_all));"),
     ("read while empty moves the pointer",
      "end else if (rd_en && !rd_empty) begin", "end else if (rd_en) begin"),
     ("write while full is stored",
