@@ -169,10 +169,12 @@ mutants:
 # Timing-driven static placement; the run records under runs/ compare it with the other placers.
 # PLACE AND ROUTE
 # IMAGE=golden routes the golden image into $(BUILD)/pnr-golden. A seed that router1 has not
-# finished after PNR_TIMEOUT seconds is stopped and counts as not clean.
+# finished after PNR_TIMEOUT seconds is stopped and counts as not clean. Finished seeds of the
+# full design took 1,450 to 5,100 s of router1 plus about 20 minutes to place, so 9,000 s bounds
+# the release run without stopping a seed that routes at the usual pace.
 IMAGE       ?= slot
 GOLDEN_SEED ?= 4
-PNR_TIMEOUT ?= 14400
+PNR_TIMEOUT ?= 9000
 PNR_DIR     = $(BUILD)/pnr$(if $(filter golden,$(IMAGE)),-golden)/seed$(SEED)
 NETLIST     = $(BUILD)/synth$(if $(filter golden,$(IMAGE)),-golden)/sweepsar.json
 
@@ -287,9 +289,10 @@ flash-image: bitstreams
 	cd $(RELEASE) && sha256sum sweepsar_slot.bit sweepsar_golden.bit sweepsar_flash.bin
 
 # The golden build at top level checks slot 1 at 35 eth_clk cycles a byte, so the four cases on
-# a 1.6 MB slot take about 40 minutes on three cores.
+# a 1.6 MB slot take about 40 minutes on three cores. It builds in a folder of its own, so that it
+# can run while the flash update runs.
 flash-image-sim: flash-image
-	$(PYTHON) scripts/flash_image_sim.py --build $(BUILD)/flash --image $(RELEASE)/sweepsar_flash.bin
+	$(PYTHON) scripts/flash_image_sim.py --build $(BUILD)/flash-image --image $(RELEASE)/sweepsar_flash.bin
 
 # The same runs on an image of small stand-in parts; it shares the golden build of flash-update.
 flash-image-standin:

@@ -3,12 +3,17 @@
 
     release_run.py [--build DIR] [--only STAGE ...]
 
-Stages run as make targets in three groups: CI first, then place and route
-of both images beside the long simulations, then the files made from the
-routed results. Within the second group the place and route takes eight
-cores and the simulations share the rest, one after another. A stage that
-fails is recorded and the others go on; the run exits 1 if any stage failed
-and 2 if the table cannot be written. The table is BUILD/release/stages.md.
+Stages run as make targets in four chains side by side, each chain one stage
+after another: CI with the full alignment sweep; place and route of both
+images followed by the files made from the routed results (bitstreams, flash
+image and its simulation, resource summary); the flash update cut after every
+command; and unit timing with the scenes, the netlist run and coverage.
+Place and route takes eight cores and each other chain one to four. CI runs
+in a build folder of its own (DIR/ci), so that its synthesis, scenes and
+flash update share no files with the other chains, and the other chains
+write to folders of their own. A stage that fails is
+recorded and the others go on; the run exits 1 if any stage failed and 2 if
+the table cannot be written. The table is DIR/release/stages.md.
 """
 
 import argparse
@@ -19,12 +24,14 @@ import subprocess
 import sys
 import time
 
-GROUPS = [
-    [["ci"]],
-    [["seeds-all"],
-     ["ooc", "full-scenes", "flash-update-full", "ref-lock", "netlist-smoke", "coverage COVERAGE_MIN=90",
-      "align-full"]],
-    [["bitstreams", "flash-image", "flash-image-sim", "release-summary"]],
+# Each chain is a list of (make target with its settings, build subfolder or None).
+CHAINS = [
+    [("ci", "ci"), ("align-full", None)],
+    [("seeds-all", None), ("bitstreams", None), ("flash-image", None), ("flash-image-sim", None),
+     ("release-summary", None)],
+    [("flash-update-full", None)],
+    [("ooc", None), ("full-scenes", None), ("ref-lock", None), ("netlist-smoke", None),
+     ("coverage COVERAGE_MIN=90", None)],
 ]
 
 
@@ -39,10 +46,10 @@ def run_stage(target, build, log_dir):
 
 def run_chain(chain, build, log_dir, wanted):
     rows = []
-    for target in chain:
+    for target, folder in chain:
         if wanted and target.split()[0] not in wanted:
             continue
-        rows.append(run_stage(target, build, log_dir))
+        rows.append(run_stage(target, os.path.join(build, folder) if folder else build, log_dir))
         name, code, seconds, _ = rows[-1]
         print("%-28s %s  %6.0f s" % (name, "pass" if code == 0 else "FAIL (%d)" % code, seconds), flush=True)
     return rows
@@ -62,11 +69,10 @@ def main():
     started = datetime.datetime.now(datetime.timezone.utc)
 
     rows = []
-    for group in GROUPS:
-        with concurrent.futures.ThreadPoolExecutor(max_workers=len(group)) as pool:
-            futures = [pool.submit(run_chain, chain, args.build, log_dir, set(args.only)) for chain in group]
-            for future in futures:
-                rows.extend(future.result())
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(CHAINS)) as pool:
+        futures = [pool.submit(run_chain, chain, args.build, log_dir, set(args.only)) for chain in CHAINS]
+        for future in futures:
+            rows.extend(future.result())
 
     lines = ["Release run of %s%s, started %s UTC" % (commit or "unknown commit",
                                                      " with uncommitted changes" if dirty else "",

@@ -16,7 +16,7 @@ Full-size results are rebuilt from committed files by
 
     make release
 
-which runs `scripts/release_run.py`: CI, then place and route of the slot and golden images on four seeds each beside unit timing out of context, the full-length scenes, the flash update cut after every SPI command, the reference loss at both PLL lock times, the full alignment sweep, the points scene on the synthesized netlist and line coverage with its 90 % bar and its list of causes, then both packed bitstreams with their settings read back, the production flash image, the golden build on it and the resource and timing summary. Each stage's result and run time go to `build/release/stages.md`. `build/` may be a link to a cache folder; each stage is redone only when the content of its inputs changes.
+which runs `scripts/release_run.py` in four chains side by side: CI (in a build folder of its own) with the alignment sweep; place and route of the slot and golden images on four seeds each, then the files made from them; the flash update; and unit timing out of context with the scenes, the netlist run and coverage. Together they run the full-length scenes, the flash update cut after every SPI command, the reference loss at both PLL lock times, the full alignment sweep, the points scene on the synthesized netlist and line coverage with its 90 % bar and its list of causes, then both packed bitstreams with their settings read back, the production flash image, the golden build on it and the resource and timing summary. Each stage's result and run time go to `build/release/stages.md`. `build/` may be a link to a cache folder; each stage is redone only when the content of its inputs changes.
 
 Other entry points:
 
