@@ -3346,6 +3346,120 @@ reset that ends while bit 0 stays clear leaves writes accepted, because
 write lands in the store on the cycle of its acknowledge. The store holds zero
 after configuration and keeps its content through both resets.
 
+``ql_sender`` (``eth_clk``) takes a group from the output buffer when
+``ql_group`` hands it over, sends it as the datagrams of Receive Image
+Interface, Quick-look datagrams, through the transmit share, and returns the
+buffer. It resets synchronously on ``eth_rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``handover``
+     - 1
+     - in, ``proc_clk``
+     - ``ql_group``'s toggle, taken through two flops
+   * - ``header``
+     - ``ql_header_t``
+     - in, ``proc_clk``
+     - the group's header fields, held by ``ql_group`` from a flip of ``handover`` to the next
+   * - ``handback``
+     - 1
+     - out
+     - toggle: the output buffer is returned
+   * - ``read_addr``, ``read_data``
+     - 12, 16
+     - out, in
+     - output buffer read, output bin ``read_addr``, data three cycles after the address
+   * - ``src_mac``, ``src_ip``, ``src_port``
+     - 48, 32, 16
+     - in
+     - ``MAC_HI`` and ``MAC_LO``, ``IP_ADDR`` and ``UDP_PORT`` of the register hub
+   * - ``dest_mac``, ``dest_ip``, ``dest_port``
+     - 48, 32, 16
+     - in
+     - ``ql_regs``' destination
+   * - ``tx_want``
+     - 1
+     - out
+     - a datagram is ready to start
+   * - ``tx_go``
+     - 1
+     - in
+     - pulse from the transmit share: start the datagram; given only while ``tx_want`` is high
+   * - ``tx_en``, ``tx_data``
+     - 1, 8
+     - out
+     - the frame, from the first preamble byte to the last FCS byte, one byte a cycle without a break, the first on the cycle after ``tx_go``
+   * - ``tx_busy``
+     - 1
+     - out
+     - high from the cycle after ``tx_go`` to the twelfth cycle after the last FCS byte (the interframe gap)
+   * - ``groups_sent``, ``datagrams_sent``
+     - 32, 32
+     - out
+     - ``QL_GROUPS_SENT`` and ``QL_DATAGRAMS_SENT``, saturating
+   * - ``sender_busy``
+     - 1
+     - out
+     - the sender owns the output buffer (``QL_STATUS`` bit 1)
+
+The sender owns the buffer while ``handback`` differs from ``handover`` as
+it sees it. On seeing a flip it takes the header, the destination and the
+station fields (all held while it owns the buffer, so a register write
+during a group acts on the next one) and the group number,
+``groups_sent`` modulo 2\ :sup:`16`. The header is held by ``ql_group``
+from before the flip until the next flip, which cannot come before
+``handback``, so it is stable when taken two or more cycles after the flip
+reaches ``eth_clk``.
+
+Segment ``s`` of a group of ``bins`` output bins (1 to 2,176) carries
+``n = min(512, bins - 512s)`` bins, and the group has
+``ceil(bins / 512)`` segments. Its frame is, byte by byte:
+
+* seven bytes 0x55 and the SFD 0xD5,
+* ``dest_mac``, ``src_mac`` and the type 0x0800, most significant byte
+  first,
+* the IPv4 header: 0x45, 0x00, total length ``68 + 2n``, identification 0,
+  0x4000 (don't fragment), TTL 64, protocol 17, the header checksum (the
+  ones' complement of the ones' complement sum of the header's ten 16-bit
+  words with the checksum field zero), ``src_ip`` and ``dest_ip``,
+* the UDP header: ``src_port``, ``dest_port``, length ``48 + 2n`` and
+  checksum 0,
+* the ten header words of the interface, each most significant byte first,
+  with word 0 0x514C010A, word 5 the group number, ``s`` and the segment
+  count, and the other words from ``header`` as the table of ``ql_header_t``
+  gives,
+* bins ``512s`` to ``512s + n - 1`` of the buffer, each most significant
+  byte first,
+* the FCS, the CRC-32 of the frame from the first MAC byte, least
+  significant byte first, as in the register replies.
+
+No frame is shorter than 60 bytes before the FCS (``n`` is at least 1, so
+84 bytes), so none is padded. ``tx_want`` rises when the next frame of the
+owned group can start and falls on ``tx_go``. After the last FCS byte of a
+segment ``datagrams_sent`` counts one. After the last FCS byte of the last
+segment ``groups_sent`` counts one and ``handback`` flips on the same cycle,
+so the group number of the next group follows. The sender does not wait for
+a host, and it never holds a frame once started.
+
+``rst`` cuts a frame in progress (``tx_en`` falls on the next cycle, and the
+host drops the frame on its FCS), drops the rest of the group, clears the
+counters and ``tx_want``, and sets ``handback`` to ``handover`` as the
+synchronizer sees it, so that a group handed over before or during the reset
+is returned unsent and ``ql_group`` can hand over the next.
+
+The transmit share (``eth_tx_share`` in ``rtl/eth/``, in the shipping image
+once the quick-look enters it) gives ``tx_go`` only while the register reply
+framer is between frames, has no ARP or register reply waiting and has passed
+its interframe gap, and holds the framer from starting while ``tx_busy`` is
+high. So a reply waits for at most one datagram, and ``tx_en`` and
+``tx_data`` reach the RGMII transmitter through a two-way multiplexer chosen
+by ``tx_busy``.
+
 What was run
 ~~~~~~~~~~~~
 
