@@ -40,6 +40,7 @@ lint:
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check-only
+	mkdir -p $(BUILD)
 	$(PYTHON) scripts/pinplan.py --out $(BUILD)/pinplan.lpf
 	diff -u $(LPF) $(BUILD)/pinplan.lpf
 	$(PYTHON) scripts/pinplan.py --check-table doc/pin_plan.rst

@@ -38,6 +38,7 @@ CHAINS = [
 def run_stage(target, build, log_dir):
     words = target.split()
     log = os.path.join(log_dir, words[0] + ".log")
+    os.makedirs(build, exist_ok=True)
     start = time.time()
     with open(log, "w") as handle:
         result = subprocess.run(["make", "BUILD=" + build] + words, stdout=handle, stderr=subprocess.STDOUT)
