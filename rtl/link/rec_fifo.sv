@@ -19,7 +19,7 @@ module rec_fifo #(
 );
   localparam int PW = DEPTH_LOG2 + 1;
 
-  logic wr_rst_all, rd_rst_all;
+  logic wr_rst_all, rd_rst_join, rd_rst_all;
   logic [PW-1:0] wr_bin, wr_gray, rd_gray;
   logic [PW-1:0] last_bin, last_gray, taken_bin;
   logic [PW-1:0] rd_gray_at_wr, wr_gray_at_rd, last_gray_at_rd;
@@ -30,7 +30,12 @@ module rec_fifo #(
 
   // RESETS FROM BOTH SIDES
   cdc_reset_join u_wr_join (.clk(wr_clk), .own_rst(wr_rst), .far_rst(rd_rst), .rst_out(wr_rst_all));
-  cdc_reset_join u_rd_join (.clk(rd_clk), .own_rst(rd_rst), .far_rst(wr_rst), .rst_out(rd_rst_all));
+  cdc_reset_join u_rd_join (.clk(rd_clk), .own_rst(rd_rst), .far_rst(wr_rst), .rst_out(rd_rst_join));
+
+  // The read side's 168 reset loads lie between the block RAMs and the
+  // framer, and a fabric net from the join flop took 5.25 ns to reach them
+  // against the 4.00 ns bound, so the reset takes a global network.
+  DCCA u_rd_rst_global (.CLKI(rd_rst_join), .CE(1'b1), .CLKO(rd_rst_all));
 
   // WRITE SIDE
   // Full when the Gray pointers differ in exactly their two top bits
