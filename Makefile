@@ -22,7 +22,8 @@ SHORT_SCENES := $(sort $(wildcard tests/cases/*_short.json))
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
 .PHONY: ci lint pinplan model-test unit unit-link unit-eth unit-dsp unit-ctrl unit-align \
-        unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs \
+        unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs unit-quicklook-sender \
+        unit-quicklook-sender-long \
         scenes sim sim-planted flash-update four-state \
         synth fanout pack \
         pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all ooc full-scenes ref-lock flash-update-full netlist-smoke \
@@ -49,7 +50,7 @@ model-test:
 
 # UNIT TESTBENCHES
 unit: unit-link unit-eth unit-dsp unit-ctrl unit-align unit-line unit-frontend unit-cdc unit-quicklook \
-      unit-quicklook-engine unit-quicklook-group unit-quicklook-regs
+      unit-quicklook-engine unit-quicklook-group unit-quicklook-regs unit-quicklook-sender
 
 unit-link:
 	OUT=$(abspath $(BUILD))/unit/link bash tb/unit/link/run.sh
@@ -87,6 +88,13 @@ unit-quicklook-group:
 
 unit-quicklook-regs:
 	$(PYTHON) tb/unit/quicklook_regs/run_tests.py --build $(BUILD)/unit/quicklook_regs
+
+unit-quicklook-sender:
+	$(PYTHON) tb/unit/quicklook_sender/run_tests.py --build $(BUILD)/unit/quicklook_sender
+
+# Release only: 400 random groups, the group number past 2**16 and four proc_clk ratios (about 4 min)
+unit-quicklook-sender-long:
+	$(PYTHON) tb/unit/quicklook_sender/run_tests.py --long --build $(BUILD)/unit/quicklook_sender_long
 
 scenes:
 	for scene in $(SHORT_SCENES); do \

@@ -4,7 +4,7 @@
     release_run.py [--build DIR] [--only STAGE ...]
 
 Stages run as make targets in four chains side by side, each chain one stage
-after another: CI with the full alignment sweep; place and route of both
+after another: CI with the full alignment sweep and the long sender bench; place and route of both
 images followed by the files made from the routed results (bitstreams, flash
 image and its simulation, resource summary); the flash update cut after every
 command; and unit timing with the scenes, the netlist run and coverage.
@@ -26,7 +26,7 @@ import time
 
 # Each chain is a list of (make target with its settings, build subfolder or None).
 CHAINS = [
-    [("ci", "ci"), ("align-full", None)],
+    [("ci", "ci"), ("align-full", None), ("unit-quicklook-sender-long", None)],
     [("seeds-all", None), ("bitstreams", None), ("flash-image", None), ("flash-image-sim", None),
      ("release-summary", None)],
     [("flash-update-full", None)],

@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+"""Lint ql_sender, run its testbench on frames built from the model and require every planted fault to fail."""
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, HERE)
+import gen_sender  # noqa: E402
+
+TOP = "ql_sender"
+SUMMARY = re.compile(r"^(\w+): (\d+) passed, (\d+) failed$")
+FAILED = re.compile(r"^FAILED (\w+) (\w+) (\d+)$")
+
+# planted faults in the bench and the check each must fail
+BENCH_PLANTS = {
+    "read_off": "frame",           # the output buffer answers the bin after the one addressed
+    "handback_early": "handback",  # handback shown flipped when the frame before the last of a group ends
+    "busy_gap": "busy",            # tx_busy shown low in the interframe gap
+    "number_late": "number",       # group number expected from groups_sent after the group
+    "counters_kept": "counters",   # counters expected to survive eth_rst
+    "start_late": "start",         # first byte expected two cycles after tx_go
+}
+
+# LISTED MISSES
+# (check, case) pairs that fail on the RTL as it stands, with the reason. A clean run must fail
+# exactly these, and a pair that passes is taken off the list.
+LISTED = {}
+
+
+def run(command, log, timeout):
+    with open(log, "w") as f:
+        try:
+            result = subprocess.run(command, stdout=f, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
+        except subprocess.TimeoutExpired:
+            f.write("\ntimed out after {} s\n".format(timeout))
+            return None
+        except OSError as error:
+            f.write("\ncannot run {}: {}\n".format(command[0], error))
+            return None
+    return result.returncode
+
+
+def outcome(log):
+    """Check summaries and failing (check, case) pairs of one simulation log."""
+    summaries = {}
+    failing = {}
+    with open(log) as f:
+        for line in f:
+            line = line.strip()
+            match = SUMMARY.match(line)
+            if match:
+                summaries[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+            match = FAILED.match(line)
+            if match:
+                failing[(match.group(1), match.group(2))] = int(match.group(3))
+    return summaries, failing
+
+
+def verdict(code, summaries, failing):
+    """Failing (check, case) pairs, or None when the run gave no complete summary."""
+    if code is None or TOP not in summaries:
+        return None
+    if any(c not in summaries or sum(summaries[c]) == 0 for c in gen_sender.CHECKS):
+        return None
+    if sum(summaries[c][1] for c in gen_sender.CHECKS) != len(failing):
+        return None
+    return set(failing)
+
+
+def describe(pairs, shown=4):
+    pairs = sorted(pairs)
+    text = ", ".join("{} {}".format(check, case) for check, case in pairs[:shown]) or "none"
+    return text + (" and {} more".format(len(pairs) - shown) if len(pairs) > shown else "")
+
+
+def sources(rtl):
+    folder = os.path.join(ROOT, "rtl", "quicklook")
+    package = os.path.join(folder, "ql_pkg.sv")
+    rest = sorted(f for f in glob.glob(os.path.join(folder, "*.sv"))
+                  if f != package and os.path.basename(f) != TOP + ".sv")
+    # the quick-look files share the registered multiplier, the synchronizers and the bus types,
+    # and the sender may use the CRC cell of the register replies
+    return [os.path.join(ROOT, "rtl", "pkg", "sar_pkg.sv"), os.path.join(ROOT, "rtl", "pkg", "cdc_lib.sv"),
+            package] + rest + [os.path.join(ROOT, "rtl", "dsp", "mult18_reg.sv"),
+                               os.path.join(ROOT, "rtl", "eth", "eth_crc_byte.sv"), rtl]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "quicklook_sender"))
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "quicklook", TOP + ".sv"),
+                        help="another copy of the unit, for example one with a seeded fault")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--proc-half", type=int, nargs="+", default=[5556, 4167],
+                        help="half periods of proc_clk in ps for the clean runs; the plants use the first")
+    parser.add_argument("--long", action="store_true",
+                        help="add 400 random groups and 65,540 one-bin groups past the group number wrap, "
+                             "at 40 and 150 MHz proc_clk as well (about 4 min)")
+    args = parser.parse_args()
+    build = os.path.abspath(args.build)
+    os.makedirs(build, exist_ok=True)
+    began = time.time()
+    results = []
+
+    def record(name, ok, detail):
+        results.append(ok)
+        print("{:6s} {:34s} {}".format("PASS" if ok else "FAIL", name, detail), flush=True)
+
+    def finish():
+        print("LISTED MISSES")
+        for (check, case), reason in sorted(LISTED.items()):
+            print("  {} {}: {}".format(check, case, reason))
+        if not LISTED:
+            print("  none")
+        passed = sum(results)
+        print("{} passed, {} failed in {:.0f} s".format(passed, len(results) - passed, time.time() - began))
+        return 0 if passed == len(results) and passed > 0 else 1
+
+    files = sources(os.path.abspath(args.rtl))
+    missing = [f for f in files if not os.path.exists(f)]
+    if missing:
+        record("sources", False, "missing " + ", ".join(missing))
+        return finish()
+
+    # LINT
+    log = os.path.join(build, "lint.log")
+    code = run(["verilator", "--lint-only", "-Wall", os.path.join(ROOT, "rtl", "lint.vlt")] + files +
+               ["--top-module", TOP], log, 300)
+    record("lint " + TOP, code == 0, log)
+
+    # BUILD
+    log = os.path.join(build, "build.log")
+    code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                "-Wno-TIMESCALEMOD", "--top-module", "tb_" + TOP, "-Mdir", os.path.join(build, "obj"),
+                "-o", "tb_" + TOP] + files + [os.path.join(HERE, "tb_ql_sender.sv")], log, 1200)
+    binary = os.path.join(build, "obj", "tb_" + TOP)
+    record("build tb_" + TOP, code == 0 and os.path.exists(binary), log)
+    if code != 0 or not os.path.exists(binary):
+        return finish()
+
+    def generate(folder, plant=None, long_form=False):
+        log = folder + ".gen.log"
+        command = [sys.executable, os.path.join(HERE, "gen_sender.py"), folder, "--seed", str(args.seed)]
+        if plant:
+            command += ["--plant", plant]
+        if long_form:
+            command.append("--long")
+        return run(command, log, 600) == 0, log
+
+    def simulate(folder, name, half, plant=None, timeout=300):
+        log = os.path.join(build, name + ".sim.log")
+        command = [binary, "+vectors=" + folder, "+proc_half={}".format(half),
+                   "+verilator+seed+{}".format(args.seed)]
+        if plant:
+            command.append("+plant=" + plant)
+        code = run(command, log, timeout)
+        summaries, failing = outcome(log)
+        return code, log, summaries, verdict(code, summaries, failing)
+
+    def clean_run(folder, name, half, timeout=300):
+        code, log, summaries, failing = simulate(folder, name, half, timeout=timeout)
+        total = summaries.get(TOP)
+        detail = "{} ({})".format(log, "{} passed, {} failed".format(*total) if total else "no summary")
+        label = "simulate {} at {:.0f} MHz".format(name, 1e6 / (2 * half))
+        if failing is None:
+            record(label, False, detail + ", incomplete summary")
+            return
+        listed = set(LISTED)
+        unlisted = failing - listed
+        fixed = listed - failing
+        record(label, not unlisted and not fixed and (code == 0) == (not failing),
+               detail + ", unlisted: {}; listed but passing: {}".format(describe(unlisted), describe(fixed)))
+        for pair in sorted(failing & listed):
+            print("       listed miss {} {}: {}".format(pair[0], pair[1], LISTED[pair]))
+
+    # CLEAN RUNS
+    # proc_clk at each ratio; each must fail exactly the listed misses.
+    vectors = os.path.join(build, "clean")
+    ok, log = generate(vectors)
+    if not ok:
+        record("vectors", False, log)
+        return finish()
+    for half in args.proc_half:
+        clean_run(vectors, "clean" if half == args.proc_half[0] else "clean_{}ps".format(half), half)
+
+    # PLANTED FAULTS
+    # Each must fail its own check in a case that is not a listed miss.
+    plants = [(name, check, False) for name, check in sorted(BENCH_PLANTS.items())]
+    plants += [(name, check, True) for name, check in sorted(gen_sender.PLANTS.items())]
+    for name, check, generated in plants:
+        folder = vectors
+        if generated:
+            folder = os.path.join(build, "plant_" + name)
+            ok, log = generate(folder, plant=name)
+            if not ok:
+                record("plant {} fails {}".format(name, check), False, log)
+                continue
+        code, log, summaries, failing = simulate(folder, "plant_" + name, args.proc_half[0],
+                                                 None if generated else name)
+        extra = None if failing is None else failing - set(LISTED)
+        caught = extra is not None and any(c == check for c, _ in extra)
+        record("plant {} fails {}".format(name, check), caught and code not in (0, None),
+               "{} (failing: {})".format(log, "no summary" if extra is None else describe(extra)))
+
+    # LONG FORM
+    if args.long:
+        folder = os.path.join(build, "long")
+        ok, log = generate(folder, long_form=True)
+        if not ok:
+            record("long vectors", False, log)
+            return finish()
+        for half in sorted(set(args.proc_half + [12500, 3333])):
+            clean_run(folder, "long_{}ps".format(half), half, timeout=1200)
+
+    return finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
