@@ -13,7 +13,7 @@ ECP5_CELLS   := $(YOSYS_DATDIR)/ecp5/cells_bb.v
 QL_RTL  := rtl/quicklook/ql_pkg.sv $(filter-out rtl/quicklook/ql_pkg.sv,$(sort $(wildcard rtl/quicklook/*.sv)))
 PKG     := rtl/pkg/sar_pkg.sv $(filter-out rtl/pkg/sar_pkg.sv $(QL_RTL),$(sort $(wildcard rtl/*/*_pkg.sv))) rtl/pkg/cdc_lib.sv
 RTL     := $(PKG) $(filter-out $(PKG) $(QL_RTL),$(sort $(wildcard rtl/*/*.sv)))
-QL_LINT := rtl/pkg/sar_pkg.sv rtl/pkg/cdc_lib.sv rtl/dsp/mult18_reg.sv $(QL_RTL)
+QL_LINT := rtl/pkg/sar_pkg.sv rtl/pkg/cdc_lib.sv rtl/dsp/mult18_reg.sv rtl/eth/eth_crc_byte.sv $(QL_RTL)
 WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)))
 LPF     := constraints/sweepsar.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
@@ -37,6 +37,7 @@ lint:
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_decimator
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_regs
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_group
+	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_sender
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check-only

@@ -1,0 +1,324 @@
+// Sends each group that ql_group hands over as quick-look datagrams and returns the output buffer.
+module ql_sender import ql_pkg::*; (
+  input  logic        clk, rst,
+  // group hand-over
+  input  logic        handover,
+  input  ql_header_t  header,
+  output logic        handback,
+  output logic [11:0] read_addr,
+  input  logic [15:0] read_data,
+  // station and destination
+  input  logic [47:0] src_mac,
+  input  logic [31:0] src_ip,
+  input  logic [15:0] src_port,
+  input  logic [47:0] dest_mac,
+  input  logic [31:0] dest_ip,
+  input  logic [15:0] dest_port,
+  // transmit share
+  output logic        tx_want,
+  input  logic        tx_go,
+  output logic        tx_en,
+  output logic [7:0]  tx_data,
+  output logic        tx_busy,
+  // status
+  output logic [31:0] groups_sent, datagrams_sent,
+  output logic        sender_busy
+);
+  localparam logic [31:0] WORD0        = 32'h514C010A;   // magic, format 1, ten header words
+  localparam logic [11:0] SEGMENT_BINS = 12'd512;
+  localparam logic [10:0] HEADER_LAST  = 11'd81;         // last byte before the bins, counted from the first MAC byte
+  localparam logic [3:0]  GAP_BYTES    = 4'd12;
+
+  // Frame from the first MAC byte to the last header word, first byte on top
+  typedef struct packed {
+    logic [47:0] dest_mac;
+    logic [47:0] src_mac;
+    logic [15:0] ether_type;
+    logic [15:0] ip_version;               // version, header length, service
+    logic [15:0] ip_length;
+    logic [31:0] ip_fragment;              // identification, flags, offset
+    logic [15:0] ip_protocol;              // TTL, protocol
+    logic [15:0] ip_checksum;
+    logic [31:0] src_ip;
+    logic [31:0] dest_ip;
+    logic [15:0] src_port;
+    logic [15:0] dest_port;
+    logic [15:0] udp_length;
+    logic [15:0] udp_checksum;
+    logic [31:0] word0;
+    logic [31:0] seq;
+    logic [31:0] trig_time;
+    logic [31:0] word3;
+    logic [31:0] word4;
+    logic [15:0] number;
+    logic [7:0]  segment;
+    logic [7:0]  segments;
+    logic [31:0] line_start;
+    logic [31:0] word7;
+    logic [31:0] word8;
+    logic [31:0] word9;
+  } frame_header_t;
+
+  localparam int RING_W = $bits(frame_header_t);
+
+  typedef enum logic [2:0] {S_IDLE, S_PREAMBLE, S_HEADER, S_BINS, S_FCS, S_GAP} state_t;
+
+  // HAND-OVER
+  // The synchronizer is not reset, so the sender can return on its own reset
+  // a group handed over before or during it.
+  logic handover_seen;
+  logic active;                            // a group is taken and not yet returned
+
+  initial handback = 1'b0;
+
+  cdc_bit u_handover (.clk, .rst(1'b0), .d(handover), .q(handover_seen));
+
+  assign sender_busy = handback != handover_seen;
+
+  wire take = sender_busy && !active;
+
+  // SEGMENT SET-UP
+  // Runs after the take and, for the next segment, while the FCS and the gap
+  // go out, so the checksum is in the header ring before tx_want rises.
+  state_t        state;
+  frame_header_t ring;
+  logic [11:0]   left;                     // bins of this segment and the ones after it
+  logic [7:0]    segment;
+  logic [4:0]    prep;
+  logic [9:0]    seg_bins;
+  logic          seg_last, sending_last;
+  logic [15:0]   ip_length, udp_length;
+  logic [10:0]   bins_end;                 // byte before the last bin byte
+  logic [16:0]   sum_src;
+  logic [17:0]   sum_dest;
+  logic [18:0]   sum_all;
+  logic [16:0]   sum_fold;
+  logic          frame_ready;
+  logic          bins_last, fcs_done;
+
+  wire go           = tx_go && tx_want;
+  wire next_segment = state == S_BINS && bins_last && !sending_last;
+  wire finish       = (fcs_done && sending_last) || (prep[0] && left == '0);
+
+  always_ff @(posedge clk) begin
+    seg_bins   <= left > SEGMENT_BINS ? 10'd512 : left[9:0];
+    seg_last   <= left <= SEGMENT_BINS;
+    ip_length  <= 16'd68 + {5'd0, seg_bins, 1'b0};
+    udp_length <= 16'd48 + {5'd0, seg_bins, 1'b0};
+    bins_end   <= 11'd80 + {seg_bins, 1'b0};
+    sum_src    <= {1'b0, ring.src_ip[31:16]} + {1'b0, ring.src_ip[15:0]};
+    sum_dest   <= {2'd0, ring.dest_ip[31:16]} + {2'd0, ring.dest_ip[15:0]} + 18'h0C511;
+    sum_all    <= {2'd0, sum_src} + {1'b0, sum_dest} + {3'd0, ip_length};
+    sum_fold   <= {1'b0, sum_all[15:0]} + {14'd0, sum_all[18:16]};
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      handback       <= handover_seen;
+      active         <= 1'b0;
+      prep           <= '0;
+      frame_ready    <= 1'b0;
+      groups_sent    <= '0;
+      datagrams_sent <= '0;
+    end else begin
+      prep <= {prep[3:1], prep[0] && left != '0, take || next_segment};
+      if (take) begin
+        active  <= 1'b1;
+        segment <= '0;
+        left    <= header.bin_count;
+      end
+      if (next_segment) begin
+        segment <= segment + 8'd1;
+        left    <= left - SEGMENT_BINS;
+      end
+      if (prep[4])  frame_ready <= 1'b1;
+      else if (go)  frame_ready <= 1'b0;
+
+      if (fcs_done && datagrams_sent != '1) datagrams_sent <= datagrams_sent + 1'b1;
+      if (finish) begin
+        active   <= 1'b0;
+        handback <= !handback;
+        if (groups_sent != '1) groups_sent <= groups_sent + 1'b1;
+      end
+    end
+
+  // HEADER RING
+  // The header bytes leave through a ring that turns one byte a cycle and is
+  // back in place after the last header word, because a byte multiplexer over
+  // 82 bytes does not meet timing. The fields that change with the segment
+  // are written into it while it stands.
+  logic ring_step;
+
+  always_ff @(posedge clk)
+    if (take) begin
+      ring <= '{
+        dest_mac:     dest_mac,
+        src_mac:      src_mac,
+        ether_type:   16'h0800,
+        ip_version:   16'h4500,
+        ip_length:    16'h0000,
+        ip_fragment:  32'h0000_4000,
+        ip_protocol:  16'h4011,
+        ip_checksum:  16'h0000,
+        src_ip:       src_ip,
+        dest_ip:      dest_ip,
+        src_port:     src_port,
+        dest_port:    dest_port,
+        udp_length:   16'h0000,
+        udp_checksum: 16'h0000,
+        word0:        WORD0,
+        seq:          header.seq,
+        trig_time:    header.trig_time,
+        word3:        {header.flags, 5'd0, header.reason, 7'd0, header.page},
+        word4:        {8'd0, header.lines, header.skipped},
+        number:       groups_sent[15:0],
+        segment:      8'd0,
+        segments:     {4'd0, 4'(header.bin_count[11:9]) + 4'(header.bin_count[8:0] != '0)},
+        line_start:   header.line_start,
+        word7:        {2'd0, header.line_samples, 10'd0, header.trig_delay},
+        word8:        {4'd0, header.bin_count, header.looks, 8'd1 << header.bins_log2},
+        word9:        {10'd0, header.shift, 10'd0, header.out_shift}
+      };
+    end else if (ring_step) begin
+      ring <= {ring[RING_W-9:0], ring[RING_W-1 -: 8]};
+    end else if (prep[4]) begin
+      ring.ip_length   <= ip_length;
+      ring.ip_checksum <= ~(sum_fold[15:0] + {15'd0, sum_fold[16]});
+      ring.udp_length  <= udp_length;
+      ring.segment     <= segment;
+    end
+
+  // FRAME SEQUENCE
+  // Byte positions are counted from the first MAC byte. The compares are
+  // registered one byte ahead, and the bin reads are addressed three bytes
+  // ahead of use to cover the buffer latency.
+  logic [10:0] pos;
+  logic [3:0]  gap_count;
+  logic        head_fetch, head_last;
+  logic [7:0]  bin_low;
+
+  // pipeline stage ahead of the output register
+  logic        s1_en, s1_data, s1_sfd, s1_fcs, s1_fcs_last;
+  logic [7:0]  s1_byte;
+  logic [1:0]  s1_fcs_index;
+
+  always_ff @(posedge clk) begin
+    head_fetch <= state == S_HEADER && pos == HEADER_LAST - 11'd2;
+    head_last  <= state == S_HEADER && pos == HEADER_LAST - 11'd1;
+    bins_last  <= state == S_BINS && pos == bins_end;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state        <= S_IDLE;
+      tx_want      <= 1'b0;
+      tx_busy      <= 1'b0;
+      ring_step    <= 1'b0;
+      s1_en        <= 1'b0;
+      s1_data      <= 1'b0;
+      s1_sfd       <= 1'b0;
+      s1_fcs       <= 1'b0;
+      s1_fcs_last  <= 1'b0;
+    end else begin
+      s1_en       <= 1'b0;
+      s1_data     <= 1'b0;
+      s1_sfd      <= 1'b0;
+      s1_fcs      <= 1'b0;
+      s1_fcs_last <= 1'b0;
+      s1_byte     <= 8'h55;
+      pos         <= pos + 11'd1;
+
+      case (state)
+        S_IDLE:
+          if (frame_ready) tx_want <= 1'b1;
+
+        S_PREAMBLE: begin
+          s1_en <= 1'b1;
+          if (pos[2:0] == 3'd7) begin
+            s1_byte   <= 8'hD5;
+            s1_sfd    <= 1'b1;
+            pos       <= '0;
+            ring_step <= 1'b1;
+            state     <= S_HEADER;
+          end
+        end
+
+        S_HEADER: begin
+          s1_en   <= 1'b1;
+          s1_data <= 1'b1;
+          s1_byte <= ring[RING_W-1 -: 8];
+          if (head_last) begin
+            ring_step <= 1'b0;
+            state     <= S_BINS;
+          end
+        end
+
+        S_BINS: begin
+          s1_en   <= 1'b1;
+          s1_data <= 1'b1;
+          s1_byte <= pos[0] ? bin_low : read_data[15:8];
+          if (!pos[0]) bin_low <= read_data[7:0];
+          if (bins_last) begin
+            pos   <= '0;
+            state <= S_FCS;
+          end
+        end
+
+        S_FCS: begin
+          s1_en        <= 1'b1;
+          s1_fcs       <= 1'b1;
+          s1_fcs_index <= pos[1:0];
+          s1_fcs_last  <= pos[1:0] == 2'd3;
+          if (pos[1:0] == 2'd3) begin
+            gap_count <= '0;
+            state     <= S_GAP;
+          end
+        end
+
+        // The next frame may be started on the last cycle of tx_busy, so its
+        // first byte follows exactly twelve idle bytes.
+        default: begin
+          gap_count <= gap_count + 4'd1;
+          if (gap_count == GAP_BYTES && frame_ready) tx_want <= 1'b1;
+          if (gap_count == GAP_BYTES + 4'd1) begin
+            tx_busy <= 1'b0;
+            state   <= S_IDLE;
+          end
+        end
+      endcase
+
+      // The first preamble byte is already in s1_byte when tx_go arrives.
+      if (go) begin
+        tx_want      <= 1'b0;
+        tx_busy      <= 1'b1;
+        s1_en        <= 1'b1;
+        sending_last <= seg_last;
+        pos          <= 11'd2;
+        state        <= S_PREAMBLE;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (go)                                           read_addr <= {segment[2:0], 9'd0};
+    else if (head_fetch || (state == S_BINS && !pos[0])) read_addr <= read_addr + 12'd1;
+
+  // OUTPUT AND FCS
+  logic [31:0] crc, crc_next;
+
+  eth_crc_byte u_crc (.crc_in(crc), .data(s1_byte), .crc_out(crc_next));
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      tx_en    <= 1'b0;
+      tx_data  <= '0;
+      fcs_done <= 1'b0;
+      crc      <= '1;
+    end else begin
+      tx_en    <= go || s1_en;
+      tx_data  <= s1_fcs ? ~crc[8 * int'(s1_fcs_index) +: 8] : go || s1_en ? s1_byte : 8'h00;
+      fcs_done <= s1_fcs_last;
+      if (s1_sfd)       crc <= '1;
+      else if (s1_data) crc <= crc_next;
+    end
+
+endmodule
