@@ -44,6 +44,7 @@ UNITS = {
     "ql_engine": ("ql_engine", 90.0),
     "ql_regs": ("ql_regs", {"eth_clk": 125.0, "proc_clk": 90.0}),
     "ql_group": ("ql_group", {"clk": 90.0, "eth_clk": 125.0}),
+    "ql_sender": ("ql_sender", 125.0),
 }
 MARGIN = 4.0 / 3.0
 
