@@ -143,10 +143,10 @@ module ql_sender import ql_pkg::*; (
     end
 
   // HEADER RING
-  // The header bytes leave through a ring that turns one byte a cycle and is
-  // back in place after the last header word, because a byte multiplexer over
-  // 82 bytes does not meet timing. The fields that change with the segment
-  // are written into it while it stands.
+  // The header bytes leave through a ring that turns one byte a cycle and
+  // stands in place again after the last header word, which keeps a
+  // multiplexer over 82 bytes off the byte path. The fields that change with
+  // the segment are written into it while it stands.
   logic ring_step;
 
   always_ff @(posedge clk)
