@@ -3438,19 +3438,29 @@ Segment ``s`` of a group of ``bins`` output bins (1 to 2,176) carries
 * the FCS, the CRC-32 of the frame from the first MAC byte, least
   significant byte first, as in the register replies.
 
-No frame is shorter than 60 bytes before the FCS (``n`` is at least 1, so
-84 bytes), so none is padded. ``tx_want`` rises when the next frame of the
-owned group can start and falls on ``tx_go``. After the last FCS byte of a
-segment ``datagrams_sent`` counts one. After the last FCS byte of the last
-segment ``groups_sent`` counts one and ``handback`` flips on the same cycle,
-so the group number of the next group follows. The sender does not wait for
-a host, and it never holds a frame once started.
+No frame is shorter than 60 bytes before the FCS (``n`` is at least 1, so 84
+bytes), so none is padded. ``tx_want`` rises when the next frame of the owned
+group can start. That is a few cycles after the take, once the first segment's
+checksum is in place, and after a frame the last cycle of ``tx_busy``, because
+the next segment is prepared while the FCS and the gap go out. A ``tx_go``
+given at once then leaves exactly twelve idle byte times between two
+quick-look frames, the gap that the 66 byte times of Datagrams and the
+Ethernet share count. ``tx_want`` is low from the cycle after ``tx_go``, and
+``tx_data`` is zero while ``tx_en`` is low. ``datagrams_sent`` is one higher
+from the cycle after the last FCS byte of a segment. On that same cycle after
+the last segment, ``groups_sent`` is one higher and ``handback`` has flipped,
+so the group number of the next group follows. A header with no output bins
+sends nothing, and the group is counted in ``groups_sent`` and returned at
+once, as in the model. The sender does not wait for a host, and it never holds
+a frame once started.
 
 ``rst`` cuts a frame in progress (``tx_en`` falls on the next cycle, and the
 host drops the frame on its FCS), drops the rest of the group, clears the
 counters and ``tx_want``, and sets ``handback`` to ``handover`` as the
 synchronizer sees it, so that a group handed over before or during the reset
-is returned unsent and ``ql_group`` can hand over the next.
+is returned unsent and ``ql_group`` can hand over the next. The synchronizer
+of ``handover`` is not reset, because it must follow ``handover`` through the
+reset for this.
 
 The transmit share (``eth_tx_share`` in ``rtl/eth/``, in the shipping image
 once the quick-look enters it) gives ``tx_go`` only while the register reply
