@@ -3538,6 +3538,12 @@ figures are budgets. Each unit has been timed alone, seed 1:
      - 609 LUTs
      - 8
      - 0
+   * - ``ql_sender`` (40e4342)
+     -
+     - 213.0
+     - 1,023
+     - 0
+     - 0
 
 The unit benches of the decimator and the engine (``make unit-quicklook``,
 ``make unit-quicklook-engine``) compare every output with the model bit-exactly
@@ -3548,6 +3554,12 @@ not do. ``idle`` now ignores a close with no group open, and the bench passes
 all 27 cases. The bench of ``ql_regs`` (``make unit-quicklook-regs``) passes
 on the RTL of 23ca560 at 90 and 120 MHz ``proc_clk`` against 125 MHz
 ``eth_clk``, with eight planted faults and eighteen RTL faults that fail it.
+
+``ql_sender`` of 40e4342 meets 167 MHz alone at 213.0 MHz with seed 1 and
+237.2 MHz with seed 2, in 1,023 logic cells and 965 flip-flops. The worst path
+of seed 1 runs from the ``handover`` synchronizer through the take to the
+clock enable of the segment registers, and the byte path with the CRC has more
+slack. Its unit bench has not yet run on it.
 
 Known limitations
 -----------------
