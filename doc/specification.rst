@@ -3446,12 +3446,14 @@ the next segment is prepared while the FCS and the gap go out. A ``tx_go``
 given at once then leaves exactly twelve idle byte times between two
 quick-look frames, the gap that the 66 byte times of Datagrams and the
 Ethernet share count. ``tx_want`` is low from the cycle after ``tx_go``, and
-``tx_data`` is zero while ``tx_en`` is low. ``datagrams_sent`` is one higher
-from the cycle after the last FCS byte of a segment. On that same cycle after
-the last segment, ``groups_sent`` is one higher and ``handback`` has flipped,
-so the group number of the next group follows. A header with no output bins
-sends nothing, and the group is counted in ``groups_sent`` and returned at
-once, as in the model. The sender does not wait for a host, and it never holds
+``tx_data`` is zero while ``tx_en`` is low. ``groups_sent`` counts the
+groups handed to the sender, as ``QL_GROUPS_SENT`` does: it is one higher
+from the cycle after the take, which numbers the group with the count before
+it, so the group numbers follow one another. ``datagrams_sent`` is one higher
+from the cycle after the last FCS byte of a segment, and ``handback`` flips on
+the cycle after the last FCS byte of the last segment. A header with no
+output bins sends nothing, and the group is counted and returned at once, as
+in the model. The sender does not wait for a host, and it never holds
 a frame once started.
 
 ``rst`` cuts a frame in progress (``tx_en`` falls on the next cycle, and the

@@ -134,11 +134,11 @@ module ql_sender import ql_pkg::*; (
       if (prep[4])  frame_ready <= 1'b1;
       else if (go)  frame_ready <= 1'b0;
 
+      if (take && groups_sent != '1)         groups_sent    <= groups_sent + 1'b1;
       if (fcs_done && datagrams_sent != '1) datagrams_sent <= datagrams_sent + 1'b1;
       if (finish) begin
         active   <= 1'b0;
         handback <= !handback;
-        if (groups_sent != '1) groups_sent <= groups_sent + 1'b1;
       end
     end
 
