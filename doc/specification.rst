@@ -3438,19 +3438,31 @@ Segment ``s`` of a group of ``bins`` output bins (1 to 2,176) carries
 * the FCS, the CRC-32 of the frame from the first MAC byte, least
   significant byte first, as in the register replies.
 
-No frame is shorter than 60 bytes before the FCS (``n`` is at least 1, so
-84 bytes), so none is padded. ``tx_want`` rises when the next frame of the
-owned group can start and falls on ``tx_go``. After the last FCS byte of a
-segment ``datagrams_sent`` counts one. After the last FCS byte of the last
-segment ``groups_sent`` counts one and ``handback`` flips on the same cycle,
-so the group number of the next group follows. The sender does not wait for
-a host, and it never holds a frame once started.
+No frame is shorter than 60 bytes before the FCS (``n`` is at least 1, so 84
+bytes), so none is padded. ``tx_want`` rises when the next frame of the owned
+group can start. That is a few cycles after the take, once the first segment's
+checksum is in place, and after a frame the last cycle of ``tx_busy``, because
+the next segment is prepared while the FCS and the gap go out. A ``tx_go``
+given at once then leaves exactly twelve idle byte times between two
+quick-look frames, the gap that the 66 byte times of Datagrams and the
+Ethernet share count. ``tx_want`` is low from the cycle after ``tx_go``, and
+``tx_data`` is zero while ``tx_en`` is low. ``groups_sent`` counts the
+groups handed to the sender, as ``QL_GROUPS_SENT`` does: it is one higher
+from the cycle after the take, which numbers the group with the count before
+it, so the group numbers follow one another. ``datagrams_sent`` is one higher
+from the cycle after the last FCS byte of a segment, and ``handback`` flips on
+the cycle after the last FCS byte of the last segment. A header with no
+output bins sends nothing, and the group is counted and returned at once, as
+in the model. The sender does not wait for a host, and it never holds
+a frame once started.
 
 ``rst`` cuts a frame in progress (``tx_en`` falls on the next cycle, and the
 host drops the frame on its FCS), drops the rest of the group, clears the
 counters and ``tx_want``, and sets ``handback`` to ``handover`` as the
 synchronizer sees it, so that a group handed over before or during the reset
-is returned unsent and ``ql_group`` can hand over the next.
+is returned unsent and ``ql_group`` can hand over the next. The synchronizer
+of ``handover`` is not reset, because it must follow ``handover`` through the
+reset for this.
 
 The transmit share (``eth_tx_share`` in ``rtl/eth/``, in the shipping image
 once the quick-look enters it) gives ``tx_go`` only while the register reply
@@ -3528,6 +3540,12 @@ figures are budgets. Each unit has been timed alone, seed 1:
      - 609 LUTs
      - 8
      - 0
+   * - ``ql_sender`` (40e4342)
+     -
+     - 213.0
+     - 1,023
+     - 0
+     - 0
 
 The unit benches of the decimator and the engine (``make unit-quicklook``,
 ``make unit-quicklook-engine``) compare every output with the model bit-exactly
@@ -3538,6 +3556,12 @@ not do. ``idle`` now ignores a close with no group open, and the bench passes
 all 27 cases. The bench of ``ql_regs`` (``make unit-quicklook-regs``) passes
 on the RTL of 23ca560 at 90 and 120 MHz ``proc_clk`` against 125 MHz
 ``eth_clk``, with eight planted faults and eighteen RTL faults that fail it.
+
+``ql_sender`` of 40e4342 meets 167 MHz alone at 213.0 MHz with seed 1 and
+237.2 MHz with seed 2, in 1,023 logic cells and 965 flip-flops. The worst path
+of seed 1 runs from the ``handover`` synchronizer through the take to the
+clock enable of the segment registers, and the byte path with the CRC has more
+slack. Its unit bench has not yet run on it.
 
 Known limitations
 -----------------
