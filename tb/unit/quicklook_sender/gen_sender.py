@@ -14,7 +14,7 @@ sys.path.insert(0, ROOT)
 from model import quicklook as ql  # noqa: E402
 
 CHECKS = ["frame", "start", "gap", "busy", "want", "read", "handback", "counters", "number", "owner", "reset",
-          "progress"]
+          "progress", "idle"]
 
 SENT, CUT_FRAME, CUT_WAITING, CUT_AT_GO, FLIP_IN_RESET = range(5)
 NEVER = 1 << 30            # a go delay that the bench never reaches
@@ -68,6 +68,8 @@ class Spec:
         self.bins = bins
         self.bins_log2 = bins_log2
         width = 1 << bins_log2
+        if samples is None and bins == 0:
+            samples = 0
         if samples is None:
             samples = rng.choice([s for s in range(max(1, 4 * width * (bins - 1) + 1), 4 * width * bins + 1)
                                   if s <= 8704])
@@ -213,6 +215,8 @@ def cases(rng, long_form):
     idle[1].pre_reset = 1
     idle[2].pre_reset = 12
     add("reset_idle", idle)
+
+    add("empty_group", [Spec(rng, 0, 0), Spec(rng, 0, 0), Spec(rng, 5, 0)])
 
     flipped = Spec(rng, 800, 0)
     flipped.fate = FLIP_IN_RESET

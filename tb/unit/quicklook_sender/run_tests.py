@@ -30,8 +30,14 @@ BENCH_PLANTS = {
 
 # LISTED MISSES
 # (check, case) pairs that fail on the RTL as it stands, with the reason. A clean run must fail
-# exactly these, and a pair that passes is taken off the list.
-LISTED = {}
+# exactly those of its cases, and a pair that passes is taken off the list.
+READ_PAST = ("the sender reads the two output bins after the last bin of every segment, which lie outside "
+             "the group after its last segment (bins and bins + 1, 2,176 and 2,177 in a group of 2,176)")
+LISTED = {("read", case): READ_PAST for case in (
+    "bins_1", "bins_511", "bins_512", "bins_513", "bins_1024", "bins_2048", "bins_2176", "odd_b2", "odd_b4",
+    "odd_b8", "back_to_back", "held_off", "fields_change", "checksum_edges", "reset_in_frame", "reset_first_byte",
+    "reset_last_fcs", "reset_in_preamble", "reset_waiting", "reset_at_go", "reset_idle", "empty_group",
+    "reset_handover", "random", "number_wrap")}
 
 
 def run(command, log, timeout):
@@ -115,8 +121,11 @@ def main():
 
     def finish():
         print("LISTED MISSES")
+        reasons = {}
         for (check, case), reason in sorted(LISTED.items()):
-            print("  {} {}: {}".format(check, case, reason))
+            reasons.setdefault((check, reason), []).append(case)
+        for (check, reason), names in reasons.items():
+            print("  {} in {}: {}".format(check, ", ".join(names), reason))
         if not LISTED:
             print("  none")
         passed = sum(results)
@@ -164,21 +173,26 @@ def main():
         summaries, failing = outcome(log)
         return code, log, summaries, verdict(code, summaries, failing)
 
+    def case_names(folder):
+        with open(os.path.join(folder, "cases.txt")) as f:
+            return {line.split()[0] for line in f if line.strip()}
+
     def clean_run(folder, name, half, timeout=300):
         code, log, summaries, failing = simulate(folder, name, half, timeout=timeout)
+        names = case_names(folder)
         total = summaries.get(TOP)
         detail = "{} ({})".format(log, "{} passed, {} failed".format(*total) if total else "no summary")
         label = "simulate {} at {:.0f} MHz".format(name, 1e6 / (2 * half))
         if failing is None:
             record(label, False, detail + ", incomplete summary")
             return
-        listed = set(LISTED)
+        listed = {key for key in LISTED if key[1] in names}
         unlisted = failing - listed
         fixed = listed - failing
         record(label, not unlisted and not fixed and (code == 0) == (not failing),
                detail + ", unlisted: {}; listed but passing: {}".format(describe(unlisted), describe(fixed)))
-        for pair in sorted(failing & listed):
-            print("       listed miss {} {}: {}".format(pair[0], pair[1], LISTED[pair]))
+        if failing & listed:
+            print("       {} listed misses failed as listed".format(len(failing & listed)))
 
     # CLEAN RUNS
     # proc_clk at each ratio; each must fail exactly the listed misses.

@@ -11,7 +11,9 @@ module tb_ql_sender;
   localparam int     COLUMNS    = 45;         // numbers per row of groups.txt
   localparam longint ETH_PS     = 8000;       // 125 MHz
   localparam int     GAP        = 12;         // interframe gap, cycles
-  localparam int     WANT_BOUND = 2048;       // take or gap end to tx_want, room for a segment read ahead
+  localparam int     WANT_BOUND = 64;         // take to the first tx_want of a group
+  localparam int     TAKE_BOUND = 8;          // flip out of the bench's two flops to the take
+  localparam int     EMPTY_BOUND = 16;        // flip out of the two flops to the return of a group of no bins
   localparam int     STALL      = 100000;     // cycles without a frame byte or a return before the run stops
   localparam int     SHOWN      = 4;          // failures printed per case and check
   localparam int     NEVER      = 1 << 30;
@@ -19,8 +21,8 @@ module tb_ql_sender;
 
   localparam int SENT = 0, CUT_FRAME = 1, CUT_WAITING = 2, CUT_AT_GO = 3, FLIP_IN_RESET = 4;
   localparam int FRAME = 0, START = 1, GAP_CHECK = 2, BUSY = 3, WANT = 4, READ = 5, HANDBACK = 6, COUNTERS = 7,
-                 NUMBER = 8, OWNER = 9, RESET = 10, PROGRESS = 11;
-  localparam int CHECKS = 12;
+                 NUMBER = 8, OWNER = 9, RESET = 10, PROGRESS = 11, IDLE = 12;
+  localparam int CHECKS = 13;
 
   string plant = "";
   bit    trace = 1'b0;
@@ -90,7 +92,7 @@ module tb_ql_sender;
   int    errors [MAX_CASES][CHECKS];
   int    compares [MAX_CASES][CHECKS];
   string check_name [CHECKS] = '{"frame", "start", "gap", "busy", "want", "read", "handback", "counters", "number",
-                                 "owner", "reset", "progress"};
+                                 "owner", "reset", "progress", "idle"};
   longint cycle = 0;
   int     now_case = 0;
 
@@ -275,8 +277,10 @@ module tb_ql_sender;
   longint last_rst = -1000;
   longint release_cycle = -1;
   longint exp_groups = 0, exp_datagrams = 0;
-  longint groups_due = -1, datagrams_due = -1; // deadline of a pending count, or -1
+  longint groups_due = -1;                    // last cycle groups_sent may count the take, or -1
+  longint datagrams_due = -1;                 // cycle datagrams_sent must count a frame, or -1
   longint return_from = -1;                   // first cycle handback may flip for the owned group
+  longint want_at = -1;                       // cycle tx_want must rise for the next segment, or -1
   int     want_wait = 0;
   logic   want_late_flagged = 1'b0;
   int     rst_count = 8;
@@ -323,6 +327,7 @@ module tb_ql_sender;
       groups_due = -1;
       datagrams_due = -1;
       return_from = -1;
+      want_at = -1;
       if (cur >= 0) begin
         closing = cur;
         cur = -1;
@@ -407,11 +412,9 @@ module tb_ql_sender;
       if (complete && cur >= 0) begin
         done_frames++;
         busy_to = c - 1 + GAP;
-        datagrams_due = c - 1 + GAP;
-        if (done_frames == gr[cur][G_SEGMENTS]) begin
-          groups_due = c - 1 + GAP;
-          return_from = c;
-        end
+        datagrams_due = c;
+        if (done_frames == gr[cur][G_SEGMENTS]) return_from = c;
+        else want_at = c - 1 + GAP;
         if (plant == "busy_gap") gap_mask <= 1'b1;
         if (plant == "handback_early" && done_frames == gr[cur][G_SEGMENTS] - 1) begin
           early_active <= 1'b1;
@@ -423,6 +426,9 @@ module tb_ql_sender;
     end
     if (plant == "busy_gap" && c >= busy_to) gap_mask <= 1'b0;
     if (early_active && handback_dut == early_value) early_active <= 1'b0;
+
+    // IDLE BYTES
+    if (!tx_en && finished != -2) check(IDLE, tx_data == 8'h00, $sformatf("tx_data %02x while tx_en is low", tx_data));
 
     // TX_GO GIVEN IN THIS CYCLE
     if (tx_go) begin
@@ -453,13 +459,20 @@ module tb_ql_sender;
         if (!want_1 && tx_go) corner_want_same_cycle++;
       end
       if (want_1 && !tx_want && !go_1) check(WANT, 1'b0, "tx_want fell without tx_go");
-      if (cur >= 0 && started < gr[cur][G_SEGMENTS] && !in_frame && !tx_want && c > busy_to && c > take_cycle) begin
+      if (want_at >= 0 && c < want_at && tx_want)
+        check(WANT, 1'b0, $sformatf("tx_want %0d cycles after the last FCS byte, before the last cycle of tx_busy",
+                                    c - want_at + GAP));
+      if (want_at >= 0 && c == want_at) begin
+        check(WANT, tx_want, "tx_want low in the last cycle of tx_busy with a segment to send");
+        want_at = -1;
+      end
+      if (cur >= 0 && started == 0 && gr[cur][G_SEGMENTS] > 0 && !tx_want && c > take_cycle) begin
         want_wait++;
         if (want_wait > WANT_BOUND && !want_late_flagged) begin
-          check(PROGRESS, 1'b0, $sformatf("no tx_want %0d cycles after the take or the gap", WANT_BOUND));
+          check(PROGRESS, 1'b0, $sformatf("no tx_want %0d cycles after the take", WANT_BOUND));
           want_late_flagged = 1'b1;
         end
-      end else if (tx_want) begin
+      end else if (tx_want && started == 0) begin
         if (want_wait > want_latency_max) want_latency_max = want_wait;
         if (!want_late_flagged && !want_1) check(PROGRESS, 1'b1, "");
         want_wait = 0;
@@ -480,36 +493,44 @@ module tb_ql_sender;
       if (rst_1)
         check(HANDBACK, handback == sync_1, "handback flipped in eth_rst away from the synchronized handover");
       else if (cur >= 0 && return_from >= 0) begin
-        check(HANDBACK, c >= return_from && c <= return_from + GAP - 1,
-              $sformatf("handback %0d cycles after the last FCS byte", c - return_from + 1));
-        check(HANDBACK, groups_sent != groups_1, "handback flipped without groups_sent counting");
-        if (c - return_from + 1 < return_lag_min) return_lag_min = int'(c - return_from + 1);
-        if (c - return_from + 1 > return_lag_max) return_lag_max = int'(c - return_from + 1);
+        if (gr[cur][G_SEGMENTS] == 0)
+          check(HANDBACK, c <= take_cycle + EMPTY_BOUND,
+                $sformatf("group of no bins returned %0d cycles after the flip", c - take_cycle));
+        else
+          check(HANDBACK, c == return_from, $sformatf("handback %0d cycles after the last FCS byte",
+                                                      c - return_from + 1));
+        if (gr[cur][G_SEGMENTS] != 0) begin
+          if (c - return_from + 1 < return_lag_min) return_lag_min = int'(c - return_from + 1);
+          if (c - return_from + 1 > return_lag_max) return_lag_max = int'(c - return_from + 1);
+        end
         finished = cur;
         cur = -1;
         return_from = -1;
       end else
         check(HANDBACK, 1'b0, "handback flipped with the group not finished");
-    end else if (cur >= 0 && return_from >= 0 && c == return_from + GAP - 1 && !rst_now)
-      check(HANDBACK, 1'b0, $sformatf("no handback within %0d cycles of the last FCS byte", GAP));
+    end else if (cur >= 0 && return_from >= 0 && !rst_now &&
+                 c == (gr[cur][G_SEGMENTS] == 0 ? take_cycle + EMPTY_BOUND : return_from))
+      check(HANDBACK, 1'b0, gr[cur][G_SEGMENTS] == 0 ? "group of no bins not returned"
+                                                      : "no handback the cycle after the last FCS byte");
 
     // COUNTERS
     if (!rst_1 && !rst_now) begin
-      if (datagrams_sent == 32'(exp_datagrams + 1) && datagrams_due >= 0) begin
+      if (datagrams_due == c) begin
         exp_datagrams++;
         datagrams_due = -1;
       end
       if (groups_sent == 32'(exp_groups + 1) && groups_due >= 0) begin
         exp_groups++;
         groups_due = -1;
-        check(COUNTERS, handback != back_1 || plant == "handback_early", "groups_sent counted without handback");
       end
-      check(COUNTERS, datagrams_sent == 32'(exp_datagrams) || (datagrams_due >= 0 && c <= datagrams_due),
+      check(COUNTERS, datagrams_sent == 32'(exp_datagrams),
             $sformatf("datagrams_sent %0d, expected %0d", datagrams_sent, exp_datagrams));
-      check(COUNTERS, groups_sent == 32'(exp_groups) || (groups_due >= 0 && c <= groups_due),
+      check(COUNTERS, groups_sent == 32'(exp_groups) || (groups_due >= 0 && c < groups_due),
             $sformatf("groups_sent %0d, expected %0d", groups_sent, exp_groups));
-      if (datagrams_due >= 0 && c > datagrams_due) datagrams_due = -1;
-      if (groups_due >= 0 && c > groups_due) groups_due = -1;
+      if (groups_due >= 0 && c >= groups_due) begin
+        exp_groups++;
+        groups_due = -1;
+      end
     end
 
     // READ ADDRESSES
@@ -535,8 +556,10 @@ module tb_ql_sender;
         done_frames = 0;
         want_wait = 0;
         want_late_flagged = 1'b0;
+        groups_due = c + TAKE_BOUND;
+        if (gr[cur][G_SEGMENTS] == 0) return_from = c + 1;
         check(COUNTERS, groups_sent == 32'(exp_groups) || plant == "counters_kept",
-              "groups_sent at the take differs from the groups sent");
+              "groups_sent at the take differs from the groups taken");
       end
     end
     if (cur >= 0 && c == take_cycle + gr[cur][G_CHANGE_AT]) changed_group = cur;

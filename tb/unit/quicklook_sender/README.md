@@ -1,12 +1,12 @@
 # Quick-look sender testbench
 
-The bench plays `ql_group` and the transmit share around `ql_sender` and compares every frame on `tx_en` and `tx_data` byte for byte with a frame built in Python from the quick-look model. The payload is `datagram_payloads` of `model/quicklook.py` for a `Group` with the header fields of the case. `gen_sender.py` wraps it in the preamble, the SFD, the Ethernet, IPv4 and UDP headers and the FCS, with its own ones' complement checksum and `zlib.crc32`. The timing checks come from the Receive Image Specification (Quick-look path: Datagrams and the Ethernet share, Mode changes and resets, Units) and the Receive Image Interface (Quick-look datagrams). The bench was written from these and the port table before the RTL was read.
+The bench plays `ql_group` and the transmit share around `ql_sender` and compares every frame on `tx_en` and `tx_data` byte for byte with a frame built in Python from the quick-look model. The payload is `datagram_payloads` of `model/quicklook.py` for a `Group` with the header fields of the case. `gen_sender.py` wraps it in the preamble, the SFD, the Ethernet, IPv4 and UDP headers and the FCS, with its own ones' complement checksum and `zlib.crc32`. The timing checks come from the Receive Image Specification (Quick-look path: Datagrams and the Ethernet share, Mode changes and resets, Units) and the Receive Image Interface (Quick-look datagrams). The bench was written from these and the port table before the RTL was read, and its counter, hand-back, `tx_want` and idle-byte rules were then brought to the revised Units section of 22d71e5.
 
 ## Running
 
 ```
 make unit-quicklook-sender                                   # lint, build, two proc_clk ratios and ten plants, about 20 s
-make unit-quicklook-sender-long                              # release only: adds the long form, about 4 min
+make unit-quicklook-sender-long                              # release only: adds the long form, about 2.5 min
 python3 tb/unit/quicklook_sender/run_tests.py --build DIR [--seed N] [--proc-half PS ...] [--rtl FILE] [--long]
 ```
 
@@ -35,9 +35,10 @@ Every group has its own station and destination. From 8 to about 600 cycles per 
 | `reset_waiting` | `eth_rst` while segment 0 and, in a later group, segment 2 waits for a `tx_go` that does not come |
 | `reset_at_go` | `eth_rst` in the cycle of the `tx_go` of segment 1 |
 | `reset_idle` | `eth_rst` of 1 and 12 cycles with no group owned |
+| `empty_group` | two groups with a header of no output bins (`LINE_SAMPLES` 0), then a group of 5 bins |
 | `reset_handover` | `handover` flips while `eth_rst` is held for 40 cycles or more |
 
-The CI form holds 48 groups and 83 frames (60,303 bytes) in about 130,000 `eth_clk` cycles. The resets release with `handover` at 0 and at 1.
+The CI form holds 51 groups and 84 frames (60,407 bytes) in about 103,000 `eth_clk` cycles. The resets release with `handover` at 0 and at 1.
 
 ## Checks
 
@@ -49,27 +50,27 @@ Each case passes or fails each check that made a comparison in it.
 | start | the first byte comes exactly the cycle after `tx_go`, and never without one |
 | gap | at least 12 idle cycles between the last FCS byte of a frame and the first byte of the next, unless a reset came between |
 | busy | `tx_busy` high from the cycle after `tx_go` to the twelfth cycle after the last FCS byte, low otherwise |
-| want | `tx_want` high only while a group is owned, has a segment not yet started and no frame is running; low the cycle after `tx_go`; never falling without `tx_go` or a reset |
+| want | `tx_want` high only while a group is owned, has a segment not yet started and no frame is running; after a frame with a segment left, high exactly from the last cycle of `tx_busy` (the twelfth after the last FCS byte); low the cycle after `tx_go`; never falling without `tx_go` or a reset |
 | read | every change of `read_addr` while the buffer is owned lies inside the group's bins |
-| handback | one flip per group, 1 to 12 cycles after the last FCS byte of its last segment and in the same cycle as `groups_sent` counts; in `eth_rst` only towards the synchronized `handover` |
-| counters | `datagrams_sent` counts once per whole frame and `groups_sent` once per group, each within 12 cycles of the last FCS byte and steady otherwise; both zero the cycle after `eth_rst` |
+| handback | one flip per group, in the cycle after the last FCS byte of its last segment, or for a group of no bins within 16 cycles of the flip leaving the bench's two flops; in `eth_rst` only towards the synchronized `handover` |
+| counters | `datagrams_sent` one higher from the cycle after the last FCS byte of every whole frame, `groups_sent` one higher within 8 cycles of the flip leaving the bench's two flops, both steady otherwise and zero the cycle after `eth_rst` |
 | number | header word 5 bits 31:16 of every frame equal `groups_sent` modulo 2^16 at the take |
 | owner | `sender_busy` equals `handback` differing from `handover` through the bench's own two flops, rising at most one cycle later and falling with `handback` |
 | reset | `tx_en` and `tx_want` low the cycle after `eth_rst`, and `handback` equal to the synchronized `handover` at the release |
-| progress | `tx_want` within 2,048 cycles of the take or of the end of the previous gap, and no stretch of 100,000 cycles without a frame byte or a return |
+| progress | the first `tx_want` of a group within 64 cycles of the flip leaving the bench's two flops, and no stretch of 100,000 cycles without a frame byte or a return |
+| idle | `tx_data` zero while `tx_en` is low |
 
 ## Readings of the specification
 
 - The port table names no clock or reset. The bench connects `clk` and `rst`, as the other quick-look units name them.
-- The first `tx_go` of a segment may come in the first cycle of `tx_want`, so the bench drives it combinationally. "Falls on `tx_go`" is read as low in the cycle after it.
-- The specification does not say which side keeps the interframe gap between two quick-look frames. The share gives `tx_go` as soon as `tx_want` allows, so the bench requires 12 idle cycles between frames, which forbids `tx_want` before the twelfth cycle of the gap.
-- "After the last FCS byte" is read as within the gap, 1 to 12 cycles after it, for `datagrams_sent`, `groups_sent` and `handback`. The bench prints the lag it saw.
-- The take ("on seeing a flip") is taken to be at most 8 cycles after the flip leaves two flops on `handover`. The fields change 8 cycles after that at the earliest.
+- The first `tx_go` of a segment may come in the first cycle of `tx_want`, so the bench drives it combinationally.
+- `groups_sent` counts at the take, as in the model, whose `QuickLook` counts a group when it is handed over. The take ("on seeing a flip") is taken to be at most 8 cycles after the flip leaves two flops on `handover`, so `groups_sent` must count by then and the fields change 8 cycles after that at the earliest.
+- The first `tx_want` of a group comes "a few cycles after the take". The bench allows 64 cycles and prints the longest wait it saw.
+- A group of no bins is "counted and returned at once". The bench allows 16 cycles from the flip leaving its two flops.
 - `tx_busy` is not given for a reset. The bench does not check it from the first `eth_rst` cycle to 13 cycles after the last, and requires it low afterwards until the next `tx_go`.
 - A `tx_go` in a cycle of `eth_rst` starts nothing, because the reset takes priority.
 - No interframe gap is required across a reset, because the reset leaves the sender no memory of the cut frame.
 - `handover` is held steady for at least 16 cycles before the release of a reset, so the outcome of a flip still in the synchronizer at the release is not tested.
-- `tx_want` has no bound in the specification. The bench allows 2,048 cycles, room to read a whole segment ahead, and prints the longest wait it saw.
 - `read_addr` is checked where it changes while the buffer is owned, because an address held from the previous group reads nothing that is used.
 
 ## Planted faults
@@ -91,7 +92,9 @@ Each must fail the check named.
 
 ## Listed misses
 
-None.
+| Check | Cases | Failure |
+|---|---|---|
+| read | every case | At the end of every segment the sender reads the two output bins after the segment's last bin. After the last segment these lie outside the group (bins 1 and 2 of a group of one bin, 2,176 and 2,177 of a group of 2,176, which are outside the 2,176-word buffer). Their data reach no frame, so every frame still matches, but the reads break the rule that every read lies inside the group's bins. |
 
 ## Not covered
 
