@@ -93,7 +93,7 @@ unit-quicklook-regs:
 unit-quicklook-sender:
 	$(PYTHON) tb/unit/quicklook_sender/run_tests.py --build $(BUILD)/unit/quicklook_sender
 
-# Release only: 400 random groups, the group number past 2**16 and four proc_clk ratios (about 4 min)
+# Release only: 400 random groups, the group number past 2**16 and four proc_clk ratios (about 3 min)
 unit-quicklook-sender-long:
 	$(PYTHON) tb/unit/quicklook_sender/run_tests.py --long --build $(BUILD)/unit/quicklook_sender_long
 

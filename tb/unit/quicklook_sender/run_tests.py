@@ -108,7 +108,7 @@ def main():
                         help="half periods of proc_clk in ps for the clean runs; the plants use the first")
     parser.add_argument("--long", action="store_true",
                         help="add 400 random groups and 65,540 one-bin groups past the group number wrap, "
-                             "at 40 and 150 MHz proc_clk as well (about 4 min)")
+                             "at 40 and 150 MHz proc_clk as well (about 3 min)")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
