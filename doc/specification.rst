@@ -3561,7 +3561,29 @@ on the RTL of 23ca560 at 90 and 120 MHz ``proc_clk`` against 125 MHz
 237.2 MHz with seed 2, in 1,023 logic cells and 965 flip-flops. The worst path
 of seed 1 runs from the ``handover`` synchronizer through the take to the
 clock enable of the segment registers, and the byte path with the CRC has more
-slack. Its unit bench has not yet run on it.
+slack.
+
+The bench of ``ql_sender`` (``make unit-quicklook-sender``, in ``make unit``)
+was written from this section and the model before the RTL was read. It
+compares every frame byte for byte with one built around ``datagram_payloads``
+with its own IPv4 checksum and CRC, and checks ``tx_busy``, ``tx_want``,
+``handback``, both counters, the group number, ``sender_busy``, idle
+``tx_data`` and the read addresses. Its 23 cases cover 1 to 2,176 bins, odd
+counts at ``B`` of 2, 4 and 8, groups back to back, ``tx_go`` in the first
+cycle of ``tx_want`` and held off up to 8,000 cycles, station and destination
+changed inside a group, a header checksum of zero, a group of no bins and
+``eth_rst`` in a frame, at ``tx_go``, while a segment waits, with no group and
+across a flip. On the RTL of 22d71e5, with the bench of 2e1a849, the 84 frames
+of 51 groups match at 90 and 120 MHz ``proc_clk`` against 125 MHz
+``eth_clk``, and every check passes except one, kept as a listed miss in all
+cases. At the end of every segment the sender reads the two output bins after
+the segment's last bin, so after the last segment it reads bins ``bins`` and
+``bins + 1``, outside the group (2,176 and 2,177, outside the buffer, for
+2,176 bins). Their data reach no frame. Ten planted faults each fail their own
+check. The release-only ``make unit-quicklook-sender-long`` adds 400 random
+groups and 65,540 one-bin groups past the wrap of the group number, at 40, 90,
+120 and 150 MHz ``proc_clk``, and finds the same miss alone (184 s on
+2e1a849). The counters' limit of 2\ :sup:`32` - 1 is not reached.
 
 Known limitations
 -----------------
