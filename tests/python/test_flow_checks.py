@@ -4,6 +4,7 @@ import os
 import shutil
 import subprocess
 import sys
+import zlib
 
 import pytest
 
@@ -1245,3 +1246,75 @@ def test_register_plant_that_changes_nothing_fails(monkeypatch):
     monkeypatch.setattr(vectors.Vectors, "decode", lambda self: None)
     with pytest.raises(SystemExit, match="plant hole found no access"):
         vectors.generate(1, "hole")
+
+
+# QUICK-LOOK SENDER BENCH
+
+QL_SENDER_BENCH = os.path.join(ROOT, "tb", "unit", "quicklook_sender")
+
+
+def sender_frames():
+    spec = importlib.util.spec_from_file_location("sender_frames", os.path.join(QL_SENDER_BENCH, "gen_sender.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def sender_verdict(tmp_path, lines, code=0):
+    log = tmp_path / "sim.log"
+    log.write_text("\n".join(lines) + "\n")
+    runner = bench_runner(QL_SENDER_BENCH, "sender_run_tests")
+    summaries, failing = runner.outcome(str(log))
+    return runner.verdict(code, summaries, failing)
+
+
+def sender_clean():
+    checks = sender_frames().CHECKS
+    return ["{}: 23 passed, 0 failed".format(check) for check in checks] + ["ql_sender: 23 passed, 0 failed"]
+
+
+def test_sender_bench_without_its_unit_fails(tmp_path):
+    result = subprocess.run([sys.executable, os.path.join(QL_SENDER_BENCH, "run_tests.py"), "--build", str(tmp_path),
+                             "--rtl", str(tmp_path / "ql_sender.sv")], capture_output=True, text=True)
+    assert result.returncode == 1 and "missing" in result.stdout
+
+
+def test_sender_summary_clean_is_complete(tmp_path):
+    assert sender_verdict(tmp_path, sender_clean()) == set()
+
+
+def test_sender_summary_without_a_check_is_incomplete(tmp_path):
+    assert sender_verdict(tmp_path, [l for l in sender_clean() if not l.startswith("idle")]) is None
+
+
+def test_sender_summary_of_an_empty_check_is_incomplete(tmp_path):
+    lines = [l.replace("reset: 23 passed", "reset: 0 passed") for l in sender_clean()]
+    assert sender_verdict(tmp_path, lines) is None
+
+
+def test_sender_failures_must_match_the_summary(tmp_path):
+    lines = [l.replace("read: 23 passed, 0 failed", "read: 21 passed, 2 failed") for l in sender_clean()]
+    assert sender_verdict(tmp_path, lines + ["FAILED read bins_1 2"], code=1) is None
+    assert sender_verdict(tmp_path, lines + ["FAILED read bins_1 2", "FAILED read bins_2176 2"],
+                          code=1) == {("read", "bins_1"), ("read", "bins_2176")}
+
+
+def test_sender_log_cut_short_has_no_verdict(tmp_path):
+    assert sender_verdict(tmp_path, sender_clean()[:3] + ["FAILED frame bins_1 1", "%Error: killed"], code=1) is None
+
+
+def test_sender_ip_checksum_of_a_known_header():
+    header = bytes.fromhex("450000730000400040110000c0a80001c0a800c7")
+    assert sender_frames().ip_checksum(header) == 0xB861
+    assert sender_frames().ip_checksum(header[:10] + bytes.fromhex("b861") + header[12:]) == 0
+
+
+def test_sender_frame_carries_the_ethernet_residue():
+    frames = sender_frames()
+    payload = bytes(range(40)) + bytes(2)
+    good = frames.frame(payload, (0x020000000001, 0x0A000001, 0x514C), (0x020000000002, 0x0A000002, 0x514C))
+    swapped = frames.frame(payload, (0x020000000001, 0x0A000001, 0x514C), (0x020000000002, 0x0A000002, 0x514C),
+                           plant="fcs_order")
+    assert good[:8] == bytes([0x55] * 7 + [0xD5]) and len(good) == 8 + 14 + 20 + 8 + len(payload) + 4
+    assert zlib.crc32(good[8:]) == 0x2144DF1C
+    assert zlib.crc32(swapped[8:]) != 0x2144DF1C
