@@ -275,7 +275,6 @@ module tb_ql_sender;
   logic   reset_since_frame = 1'b1;
   longint busy_from = NEVER, busy_to = -1;
   longint last_rst = -1000;
-  longint release_cycle = -1;
   longint exp_groups = 0, exp_datagrams = 0;
   longint groups_due = -1;                    // last cycle groups_sent may count the take, or -1
   longint datagrams_due = -1;                 // cycle datagrams_sent must count a frame, or -1
@@ -292,7 +291,6 @@ module tb_ql_sender;
 
   logic [7:0]  last_data = '0;
   logic        en_1 = 1'b0, want_1 = 1'b0, go_1 = 1'b0, rst_1 = 1'b0, back_1 = 1'b0, own_1 = 1'b0, sync_1 = 1'b0;
-  logic [31:0] groups_1 = '0;
   logic [11:0] addr_1 = '0;
 
   function automatic int go_delay_of(int g, int segment);
@@ -340,7 +338,6 @@ module tb_ql_sender;
     if (trace && rst_now && !rst_1) $display("%0t eth cycle %0d eth_rst", $time, c);
     if (trace && handback != back_1) $display("%0t eth cycle %0d handback %0d", $time, c, handback);
     if (!rst_now && rst_1) begin
-      release_cycle = c;
       check(RESET, handback == synced, "handback differs from the synchronized handover after eth_rst");
       corner_reset_handover[synced]++;
       if (finished == -2) finished = -1;
@@ -609,7 +606,6 @@ module tb_ql_sender;
     back_1   <= handback;
     own_1    <= own;
     sync_1   <= synced;
-    groups_1 <= groups_sent;
     addr_1   <= read_addr;
     if (tx_en || handback != back_1) idle_since = c;
     if (c > idle_since + STALL && !ended) begin
