@@ -143,6 +143,19 @@ def checksum_zero(spec):
     spec.destination = (dest_mac, (dest_ip & 0xFFFF0000) | low, dest_port)
 
 
+def checksum_carry(spec):
+    """Choose the destination IP so that the first fold of the header sum carries again."""
+    src_mac, src_ip, src_port = spec.station
+    dest_mac, dest_ip, dest_port = spec.destination
+    length = 20 + 8 + 40 + 2 * min(spec.bins, ql.SEGMENT_BINS)
+    words = [0x4500, length, 0, 0x4000, 64 << 8 | 17, src_ip >> 16, src_ip & 0xFFFF, 0xFFFF]
+    low = (0xFFFF - sum(words)) & 0xFFFF
+    total = sum(words) + low
+    if total & 0xFFFF != 0xFFFF or total >> 16 == 0:
+        raise AssertionError("header sum %x does not carry on its first fold" % total)
+    spec.destination = (dest_mac, 0xFFFF0000 | low, dest_port)
+
+
 def cases(rng, long_form):
     """Named cases, each a list of Spec."""
     result = []
@@ -178,7 +191,10 @@ def cases(rng, long_form):
     checksum_zero(spec)
     spec.station = (0xFFFFFFFFFFFF, 0xFFFFFFFF, 0xFFFF)
     checksum_zero(spec)
-    add("checksum_edges", [spec, Spec(rng, 5, 0)])
+    carry = Spec(rng, 77, 0)
+    carry.station = (carry.station[0], 0xFFFFFFFF, carry.station[2])
+    checksum_carry(carry)
+    add("checksum_edges", [spec, carry, Spec(rng, 5, 0)])
 
     for name, segment, point in (("reset_in_frame", 1, 517), ("reset_first_byte", 0, 0),
                                  ("reset_last_fcs", 1, None), ("reset_in_preamble", 2, 3)):

@@ -40,6 +40,28 @@ LISTED = {("read", case): READ_PAST for case in (
     "reset_handover", "random", "number_wrap")}
 
 
+# RTL FAULTS
+# original text, faulty text in ql_sender.sv; with --mutants each must fail the clean run.
+MUTANTS = [
+    ("      handback       <= handover_seen;", "      handback       <= handback;"),
+    ("if (take && groups_sent != '1)", "if (finish && groups_sent != '1)"),
+    ("        number:       groups_sent[15:0],", "        number:       groups_sent[15:0] + 16'd1,"),
+    ("ring.ip_checksum <= ~(sum_fold[15:0] + {15'd0, sum_fold[16]});", "ring.ip_checksum <= ~sum_fold[15:0];"),
+    ("~crc[8 * int'(s1_fcs_index) +: 8]", "~crc[8 * (3 - int'(s1_fcs_index)) +: 8]"),
+    ("if (gap_count == GAP_BYTES && frame_ready)", "if (gap_count == GAP_BYTES - 4'd1 && frame_ready)"),
+    ("if (gap_count == GAP_BYTES + 4'd1) begin", "if (gap_count == GAP_BYTES) begin"),
+    ("wire finish       = (fcs_done && sending_last) || (prep[0] && left == '0);",
+     "wire finish       = fcs_done && sending_last;"),
+    ("go || s1_en ? s1_byte : 8'h00;", "s1_byte;"),
+    ("      ring.segment     <= segment;", "      ring.segment     <= '0;"),
+    (" + 4'(header.bin_count[8:0] != '0)}", "}"),
+    ("read_addr <= {segment[2:0], 9'd0};", "read_addr <= {segment[2:0], 9'd1};"),
+    ("      tx_en    <= go || s1_en;", "      tx_en    <= s1_en;"),
+    ("      state        <= S_IDLE;\n      tx_want      <= 1'b0;", "      state        <= S_IDLE;"),
+    ("        src_mac:      src_mac,", "        src_mac:      dest_mac,"),
+]
+
+
 def run(command, log, timeout):
     with open(log, "w") as f:
         try:
@@ -106,6 +128,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--proc-half", type=int, nargs="+", default=[5556, 4167],
                         help="half periods of proc_clk in ps for the clean runs; the plants use the first")
+    parser.add_argument("--mutants", action="store_true", help="also build each RTL fault and require a failure")
     parser.add_argument("--long", action="store_true",
                         help="add 400 random groups and 65,540 one-bin groups past the group number wrap, "
                              "at 40 and 150 MHz proc_clk as well (about 3 min)")
@@ -145,13 +168,18 @@ def main():
     record("lint " + TOP, code == 0, log)
 
     # BUILD
-    log = os.path.join(build, "build.log")
-    code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                "-Wno-TIMESCALEMOD", "--top-module", "tb_" + TOP, "-Mdir", os.path.join(build, "obj"),
-                "-o", "tb_" + TOP] + files + [os.path.join(HERE, "tb_ql_sender.sv")], log, 1200)
-    binary = os.path.join(build, "obj", "tb_" + TOP)
-    record("build tb_" + TOP, code == 0 and os.path.exists(binary), log)
-    if code != 0 or not os.path.exists(binary):
+    def compile_bench(folder, sources):
+        log = os.path.join(folder, "build.log")
+        code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
+                    "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "tb_" + TOP, "-Mdir",
+                    os.path.join(folder, "obj"), "-o", "tb_" + TOP] + sources +
+                   [os.path.join(HERE, "tb_ql_sender.sv")], log, 1200)
+        binary = os.path.join(folder, "obj", "tb_" + TOP)
+        return (binary if code == 0 and os.path.exists(binary) else None), log
+
+    binary, log = compile_bench(build, files)
+    record("build tb_" + TOP, binary is not None, log)
+    if binary is None:
         return finish()
 
     def generate(folder, plant=None, long_form=False):
@@ -163,9 +191,9 @@ def main():
             command.append("--long")
         return run(command, log, 600) == 0, log
 
-    def simulate(folder, name, half, plant=None, timeout=300):
+    def simulate(folder, name, half, plant=None, timeout=300, program=None):
         log = os.path.join(build, name + ".sim.log")
-        command = [binary, "+vectors=" + folder, "+proc_half={}".format(half),
+        command = [program or binary, "+vectors=" + folder, "+proc_half={}".format(half),
                    "+verilator+seed+{}".format(args.seed)]
         if plant:
             command.append("+plant=" + plant)
@@ -222,6 +250,37 @@ def main():
         caught = extra is not None and any(c == check for c, _ in extra)
         record("plant {} fails {}".format(name, check), caught and code not in (0, None),
                "{} (failing: {})".format(log, "no summary" if extra is None else describe(extra)))
+
+    # RTL FAULTS
+    # Each mutant runs the clean vectors and must fail a check that is not a listed miss.
+    if args.mutants:
+        source = os.path.abspath(args.rtl)
+        with open(source) as f:
+            text = f.read()
+        for number, (original, faulty) in enumerate(MUTANTS):
+            label = "mutant {}".format(number)
+            if text.count(original) != 1:
+                record(label, False, "original text not found once: " + original)
+                continue
+            folder = os.path.join(build, "mutant_{}".format(number))
+            os.makedirs(folder, exist_ok=True)
+            changed = os.path.join(folder, TOP + ".sv")
+            with open(changed, "w") as f:
+                f.write(text.replace(original, faulty))
+            mutant, log = compile_bench(folder, [changed if f == source else f for f in files])
+            if mutant is None:
+                record(label, False, "build failed, " + log)
+                continue
+            code, log, summaries, failing = simulate(vectors, "mutant_{}".format(number), args.proc_half[0],
+                                                     program=mutant)
+            # A run stopped for want of progress reports no comparison for some checks, and still
+            # counts as caught when the bench's own total shows failed cases.
+            extra = None if failing is None else failing - set(LISTED)
+            stopped = failing is None and TOP in summaries and summaries[TOP][1] > 0
+            record(label, code not in (0, None) and (bool(extra) or stopped),
+                   "{} (failing: {})".format(" ".join(faulty.split())[:40] or "text removed",
+                                             "run stopped, {} cases failed".format(summaries[TOP][1]) if stopped
+                                             else "no summary" if extra is None else describe(extra)))
 
     # LONG FORM
     if args.long:

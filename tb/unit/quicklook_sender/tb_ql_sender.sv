@@ -643,8 +643,10 @@ module tb_ql_sender;
     $display("frames %0d, bytes %0d, eth cycles %0d", frames_seen, bytes_seen, cycle);
     $display("tx_want to tx_go in the same cycle %0d times, longest wait for tx_want %0d cycles", corner_want_same_cycle,
              want_latency_max);
-    $display("handback %0d to %0d cycles after the last FCS byte, sender_busy one cycle after the flip %0d times",
-             return_lag_min, return_lag_max, corner_busy_lag);
+    if (return_lag_min == NEVER) $display("no return after a frame, sender_busy one cycle after the flip %0d times",
+                                          corner_busy_lag);
+    else $display("handback %0d to %0d cycles after the last FCS byte, sender_busy one cycle after the flip %0d times",
+                  return_lag_min, return_lag_max, corner_busy_lag);
     $display("resets released with handover 0: %0d, with handover 1: %0d", corner_reset_handover[0],
              corner_reset_handover[1]);
     for (int k = 0; k < CHECKS; k++)

@@ -7,10 +7,10 @@ The bench plays `ql_group` and the transmit share around `ql_sender` and compare
 ```
 make unit-quicklook-sender                                   # lint, build, two proc_clk ratios and ten plants, about 20 s
 make unit-quicklook-sender-long                              # release only: adds the long form, about 3 min
-python3 tb/unit/quicklook_sender/run_tests.py --build DIR [--seed N] [--proc-half PS ...] [--rtl FILE] [--long]
+python3 tb/unit/quicklook_sender/run_tests.py --build DIR [--seed N] [--proc-half PS ...] [--rtl FILE] [--long] [--mutants]
 ```
 
-The runner lints the unit with `-Wall`, builds the bench, writes the vectors with `gen_sender.py`, runs them with `proc_clk` at 90 and 120 MHz, runs each planted fault and ends with an `N passed, N failed` line. A missing source, a failed build, a generator error, a missing summary line, a check without a comparison, a crash or a time-out counts as a failure. `+trace` on the simulation prints the flips, takes, `tx_go`, frame ends, returns and resets. `--long` adds 400 random groups (random sizes, `B`, delays and resets) and 65,540 one-bin groups sent back to back, so that `groups_sent` passes 2^16 and the group number wraps, and runs them at 40, 90, 120 and 150 MHz `proc_clk`.
+The runner lints the unit with `-Wall`, builds the bench, writes the vectors with `gen_sender.py`, runs them with `proc_clk` at 90 and 120 MHz, runs each planted fault and ends with an `N passed, N failed` line. A missing source, a failed build, a generator error, a missing summary line, a check without a comparison, a crash or a time-out counts as a failure. `+trace` on the simulation prints the flips, takes, `tx_go`, frame ends, returns and resets. `--long` adds 400 random groups (random sizes, `B`, delays and resets) and 65,540 one-bin groups sent back to back, so that `groups_sent` passes 2^16 and the group number wraps, and runs them at 40, 90, 120 and 150 MHz `proc_clk`. `--mutants` adds fifteen RTL faults (about 2.5 min).
 
 ## Stimulus
 
@@ -30,7 +30,7 @@ Every group has its own station and destination. From 8 to about 600 cycles per 
 | `back_to_back` | six groups of 1 to 2,176 bins, each handed over as soon as the last returns, every `tx_go` in the first cycle of `tx_want` |
 | `held_off` | three groups with every `tx_go` held off 2,000 to 8,000 cycles |
 | `fields_change` | the station and destination changed 8, 48 and 88 cycles after the flip shows |
-| `checksum_edges` | an all-ones source address and a destination IP chosen so that the header sums to 0xFFFF and the checksum is 0x0000 |
+| `checksum_edges` | an all-ones source address and a destination IP chosen so that the header sums to 0xFFFF and the checksum is 0x0000, and a header whose sum (0x3FFFF) carries again on its first fold |
 | `reset_in_frame`, `reset_first_byte`, `reset_in_preamble`, `reset_last_fcs` | `eth_rst` for 1 to 16 cycles in the cycle of byte 517 of segment 1, byte 0 of segment 0, byte 3 of segment 2 and the last FCS byte of segment 1 of a group of 1,100 bins, then two groups sent normally |
 | `reset_waiting` | `eth_rst` while segment 0 and, in a later group, segment 2 waits for a `tx_go` that does not come |
 | `reset_at_go` | `eth_rst` in the cycle of the `tx_go` of segment 1 |
@@ -38,7 +38,7 @@ Every group has its own station and destination. From 8 to about 600 cycles per 
 | `empty_group` | two groups with a header of no output bins (`LINE_SAMPLES` 0), then a group of 5 bins |
 | `reset_handover` | `handover` flips while `eth_rst` is held for 40 cycles or more |
 
-The CI form holds 51 groups and 84 frames (60,407 bytes) in about 103,000 `eth_clk` cycles. The resets release with `handover` at 0 and at 1.
+The CI form holds 52 groups and 85 frames (60,655 bytes) in about 103,000 `eth_clk` cycles. The resets release with `handover` at 0 and at 1.
 
 ## Checks
 
@@ -89,6 +89,10 @@ Each must fail the check named.
 | `ip_checksum` | the low byte of the IPv4 header checksum expected one higher | frame |
 | `fields_late` | the changed station and destination expected in the frames after the change | frame |
 | `udp_length` | the UDP length expected without its 8 header bytes | frame |
+
+## RTL faults
+
+With `--mutants` the runner builds the unit 15 times, each with one changed line of `ql_sender.sv`, and requires the clean vectors at 90 MHz to fail a check that is not a listed miss, or to stop for want of progress with failed cases: `handback` kept on reset, `groups_sent` counted at the return, the group number one high, the header checksum folded once, the FCS most significant byte first, `tx_want` a cycle early in the gap, `tx_busy` a cycle short, a group of no bins never returned, `tx_data` not cleared between frames, the segment field left at 0, the segment count rounded down, the first bin of a segment read one off, the first byte a cycle after `tx_go`, `tx_want` kept on reset, and the destination MAC sent as the source. The texts are matched in the RTL of 22d71e5, and a fault whose text is no longer found fails its line. The header checksum folded once fails only on the header of `checksum_edges` whose sum carries again.
 
 ## Listed misses
 
