@@ -3571,19 +3571,21 @@ with its own IPv4 checksum and CRC, and checks ``tx_busy``, ``tx_want``,
 ``tx_data`` and the read addresses. Its 23 cases cover 1 to 2,176 bins, odd
 counts at ``B`` of 2, 4 and 8, groups back to back, ``tx_go`` in the first
 cycle of ``tx_want`` and held off up to 8,000 cycles, station and destination
-changed inside a group, a header checksum of zero, a group of no bins and
+changed inside a group, a header checksum of zero, a header sum that carries
+again on its first fold, a group of no bins and
 ``eth_rst`` in a frame, at ``tx_go``, while a segment waits, with no group and
-across a flip. On the RTL of 22d71e5, with the bench of 2e1a849, the 84 frames
-of 51 groups match at 90 and 120 MHz ``proc_clk`` against 125 MHz
+across a flip. On the RTL of 22d71e5, with the bench of db0558a, the 85 frames
+of 52 groups match at 90 and 120 MHz ``proc_clk`` against 125 MHz
 ``eth_clk``, and every check passes except one, kept as a listed miss in all
 cases. At the end of every segment the sender reads the two output bins after
 the segment's last bin, so after the last segment it reads bins ``bins`` and
 ``bins + 1``, outside the group (2,176 and 2,177, outside the buffer, for
 2,176 bins). Their data reach no frame. Ten planted faults each fail their own
-check. The release-only ``make unit-quicklook-sender-long`` adds 400 random
-groups and 65,540 one-bin groups past the wrap of the group number, at 40, 90,
-120 and 150 MHz ``proc_clk``, and finds the same miss alone (184 s on
-2e1a849). The counters' limit of 2\ :sup:`32` - 1 is not reached.
+check, and so do fifteen one-line faults of the RTL (``--mutants``). The
+release-only ``make unit-quicklook-sender-long`` adds 400 random groups and
+65,540 one-bin groups past the wrap of the group number, at 40, 90, 120 and
+150 MHz ``proc_clk``, and finds the same miss alone (179 s on db0558a). The
+counters' limit of 2\ :sup:`32` - 1 is not reached.
 
 Known limitations
 -----------------
