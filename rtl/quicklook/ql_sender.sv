@@ -298,9 +298,19 @@ module ql_sender import ql_pkg::*; (
       end
     end
 
+  // BUFFER READ
+  // The address stops at the segment's last bin, so the reads that run ahead
+  // of the byte path never leave the group.
+  logic [9:0] reads_left;
+
   always_ff @(posedge clk)
-    if (go)                                           read_addr <= {segment[2:0], 9'd0};
-    else if (head_fetch || (state == S_BINS && !pos[0])) read_addr <= read_addr + 12'd1;
+    if (go) begin
+      read_addr  <= {segment[2:0], 9'd0};
+      reads_left <= seg_bins - 10'd1;
+    end else if ((head_fetch || (state == S_BINS && !pos[0])) && reads_left != '0) begin
+      read_addr  <= read_addr + 12'd1;
+      reads_left <= reads_left - 10'd1;
+    end
 
   // OUTPUT AND FCS
   logic [31:0] crc, crc_next;
