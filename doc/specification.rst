@@ -3574,18 +3574,17 @@ cycle of ``tx_want`` and held off up to 8,000 cycles, station and destination
 changed inside a group, a header checksum of zero, a header sum that carries
 again on its first fold, a group of no bins and
 ``eth_rst`` in a frame, at ``tx_go``, while a segment waits, with no group and
-across a flip. On the RTL of 22d71e5, with the bench of db0558a, the 85 frames
-of 52 groups match at 90 and 120 MHz ``proc_clk`` against 125 MHz
-``eth_clk``, and every check passes except one, kept as a listed miss in all
-cases. At the end of every segment the sender reads the two output bins after
-the segment's last bin, so after the last segment it reads bins ``bins`` and
-``bins + 1``, outside the group (2,176 and 2,177, outside the buffer, for
-2,176 bins). Their data reach no frame. Ten planted faults each fail their own
-check, and so do fifteen one-line faults of the RTL (``--mutants``). The
-release-only ``make unit-quicklook-sender-long`` adds 400 random groups and
-65,540 one-bin groups past the wrap of the group number, at 40, 90, 120 and
-150 MHz ``proc_clk``, and finds the same miss alone (179 s on db0558a). The
-counters' limit of 2\ :sup:`32` - 1 is not reached.
+across a flip. On the RTL of 22d71e5 the 85 frames of 52 groups matched at
+90 and 120 MHz ``proc_clk`` against 125 MHz ``eth_clk``, and the read check
+failed in every case, because the sender read the two output bins after each
+segment's last bin (2,176 and 2,177, outside the buffer, for 2,176 bins).
+78dafba stops the address at the segment's last bin, and on it the bench
+passes every check with no listed miss (14 runs). Ten planted faults each fail
+their own check, and so do sixteen one-line faults of the RTL (``--mutants``,
+30 of 30 runs). The release-only ``make unit-quicklook-sender-long`` adds 400
+random groups and 65,540 one-bin groups past the wrap of the group number, at
+40, 90, 120 and 150 MHz ``proc_clk``, and passes on 78dafba (18 of 18 runs,
+162 s). The counters' limit of 2\ :sup:`32` - 1 is not reached.
 
 Known limitations
 -----------------

@@ -31,13 +31,7 @@ BENCH_PLANTS = {
 # LISTED MISSES
 # (check, case) pairs that fail on the RTL as it stands, with the reason. A clean run must fail
 # exactly those of its cases, and a pair that passes is taken off the list.
-READ_PAST = ("the sender reads the two output bins after the last bin of every segment, which lie outside "
-             "the group after its last segment (bins and bins + 1, 2,176 and 2,177 in a group of 2,176)")
-LISTED = {("read", case): READ_PAST for case in (
-    "bins_1", "bins_511", "bins_512", "bins_513", "bins_1024", "bins_2048", "bins_2176", "odd_b2", "odd_b4",
-    "odd_b8", "back_to_back", "held_off", "fields_change", "checksum_edges", "reset_in_frame", "reset_first_byte",
-    "reset_last_fcs", "reset_in_preamble", "reset_waiting", "reset_at_go", "reset_idle", "empty_group",
-    "reset_handover", "random", "number_wrap")}
+LISTED = {}
 
 
 # RTL FAULTS
@@ -55,7 +49,8 @@ MUTANTS = [
     ("go || s1_en ? s1_byte : 8'h00;", "s1_byte;"),
     ("      ring.segment     <= segment;", "      ring.segment     <= '0;"),
     (" + 4'(header.bin_count[8:0] != '0)}", "}"),
-    ("read_addr <= {segment[2:0], 9'd0};", "read_addr <= {segment[2:0], 9'd1};"),
+    ("read_addr  <= {segment[2:0], 9'd0};", "read_addr  <= {segment[2:0], 9'd1};"),
+    ("(state == S_BINS && !pos[0])) && reads_left != '0) begin", "(state == S_BINS && !pos[0]))) begin"),
     ("      tx_en    <= go || s1_en;", "      tx_en    <= s1_en;"),
     ("      state        <= S_IDLE;\n      tx_want      <= 1'b0;", "      state        <= S_IDLE;"),
     ("        src_mac:      src_mac,", "        src_mac:      dest_mac,"),

@@ -92,13 +92,11 @@ Each must fail the check named.
 
 ## RTL faults
 
-With `--mutants` the runner builds the unit 15 times, each with one changed line of `ql_sender.sv`, and requires the clean vectors at 90 MHz to fail a check that is not a listed miss, or to stop for want of progress with failed cases: `handback` kept on reset, `groups_sent` counted at the return, the group number one high, the header checksum folded once, the FCS most significant byte first, `tx_want` a cycle early in the gap, `tx_busy` a cycle short, a group of no bins never returned, `tx_data` not cleared between frames, the segment field left at 0, the segment count rounded down, the first bin of a segment read one off, the first byte a cycle after `tx_go`, `tx_want` kept on reset, and the destination MAC sent as the source. The texts are matched in the RTL of 22d71e5, and a fault whose text is no longer found fails its line. The header checksum folded once fails only on the header of `checksum_edges` whose sum carries again.
+With `--mutants` the runner builds the unit 16 times, each with one changed line of `ql_sender.sv`, and requires the clean vectors at 90 MHz to fail a check that is not a listed miss, or to stop for want of progress with failed cases: `handback` kept on reset, `groups_sent` counted at the return, the group number one high, the header checksum folded once, the FCS most significant byte first, `tx_want` a cycle early in the gap, `tx_busy` a cycle short, a group of no bins never returned, `tx_data` not cleared between frames, the segment field left at 0, the segment count rounded down, the first bin of a segment read one off, the read address not stopped at the segment's last bin, the first byte a cycle after `tx_go`, `tx_want` kept on reset, and the destination MAC sent as the source. The texts are matched in the RTL of 78dafba, and a fault whose text is no longer found fails its line. The header checksum folded once fails only on the header of `checksum_edges` whose sum carries again.
 
 ## Listed misses
 
-| Check | Cases | Failure |
-|---|---|---|
-| read | every case | At the end of every segment the sender reads the two output bins after the segment's last bin. After the last segment these lie outside the group (bins 1 and 2 of a group of one bin, 2,176 and 2,177 of a group of 2,176, which are outside the 2,176-word buffer). Their data reach no frame, so every frame still matches, but the reads break the rule that every read lies inside the group's bins. |
+None. On 22d71e5 the sender read the two output bins after the last bin of every segment, which after the last segment lie outside the group (2,176 and 2,177 of a group of 2,176, outside the buffer). The read check failed in every case and the miss was listed until 78dafba stopped the address at the segment's last bin.
 
 ## Not covered
 
@@ -106,9 +104,9 @@ The counters saturate at 2^32 - 1, which takes 4.3 x 10^9 datagrams, so the limi
 
 ## What was run
 
-On db0558a (the RTL of 22d71e5), `make unit-quicklook-sender` passes 14 of 14 in 18 s from an empty build folder, of which the Verilator build is about 12 s and each simulation under a second. Lint with `-Wall` is clean. At 90 and 120 MHz `proc_clk` all 85 frames of the 52 groups match byte for byte, and every check passes in every case except the listed read miss. Each of the ten plants fails its own check. The sender asks for its first segment at most 6 cycles after the flip leaves two flops (7 in one long run), `handback` and the counts come in the cycle after the last FCS byte, and `sender_busy` follows ownership in the same cycle. With `--mutants` all fifteen RTL faults fail (29 of 29 in 131 s).
+On db0558a (the RTL of 22d71e5), `make unit-quicklook-sender` passed 14 of 14 in 18 s from an empty build folder, of which the Verilator build is about 12 s and each simulation under a second. Lint with `-Wall` is clean. At 90 and 120 MHz `proc_clk` all 85 frames of the 52 groups matched byte for byte, and every check passed in every case except the read miss, then listed. Each of the ten plants fails its own check. The sender asks for its first segment at most 6 cycles after the flip leaves two flops (7 in one long run), `handback` and `datagrams_sent` come in the cycle after the last FCS byte, and `sender_busy` follows ownership in the same cycle. With `--mutants` all fifteen RTL faults failed (29 of 29 in 131 s). `make unit-quicklook-sender-long` on the same commit passed 18 of 18 in 179 s. At 40, 90, 120 and 150 MHz `proc_clk` the 66,364 frames (6.96 MB) of 65,992 groups matched, including the group number as it wraps past 65,535, and the resets released 42 times with `handover` at 0 and 34 times at 1. Only the read miss failed, in each of the 25 cases.
 
-`make unit-quicklook-sender-long` on the same commit passes 18 of 18 in 179 s. At 40, 90, 120 and 150 MHz `proc_clk` the 66,364 frames (6.96 MB) of 65,992 groups match, including the group number as it wraps past 65,535, and the resets release 42 times with `handover` at 0 and 34 times at 1. Only the listed read miss fails, in each of the 25 cases.
+On the RTL of 78dafba, with the read address stopped at the segment's last bin and no listed miss, `make unit-quicklook-sender` passes 14 of 14, `--mutants` passes 30 of 30 (the sixteenth fault, the address not stopped, fails the read check) in 54 s, and `make unit-quicklook-sender-long` passes 18 of 18 in 162 s.
 
 The first figures, on 2e1a849 before the carry case, were the same apart from one group and one frame fewer.
 
