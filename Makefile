@@ -13,7 +13,7 @@ ECP5_CELLS   := $(YOSYS_DATDIR)/ecp5/cells_bb.v
 QL_RTL  := rtl/quicklook/ql_pkg.sv $(filter-out rtl/quicklook/ql_pkg.sv,$(sort $(wildcard rtl/quicklook/*.sv)))
 PKG     := rtl/pkg/sar_pkg.sv $(filter-out rtl/pkg/sar_pkg.sv $(QL_RTL),$(sort $(wildcard rtl/*/*_pkg.sv))) rtl/pkg/cdc_lib.sv
 RTL     := $(PKG) $(filter-out $(PKG) $(QL_RTL),$(sort $(wildcard rtl/*/*.sv)))
-QL_LINT := rtl/pkg/sar_pkg.sv rtl/pkg/cdc_lib.sv rtl/dsp/mult18_reg.sv $(QL_RTL)
+QL_LINT := rtl/pkg/sar_pkg.sv rtl/pkg/cdc_lib.sv rtl/dsp/mult18_reg.sv rtl/eth/eth_crc_byte.sv $(QL_RTL)
 WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)))
 LPF     := constraints/sweepsar.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
@@ -22,7 +22,8 @@ SHORT_SCENES := $(sort $(wildcard tests/cases/*_short.json))
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
 .PHONY: ci lint pinplan model-test unit unit-link unit-eth unit-dsp unit-ctrl unit-align \
-        unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs \
+        unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs unit-quicklook-sender \
+        unit-quicklook-sender-long \
         scenes sim sim-planted flash-update four-state \
         synth fanout pack \
         pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all ooc full-scenes ref-lock flash-update-full netlist-smoke \
@@ -37,6 +38,7 @@ lint:
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_decimator
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_regs
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_group
+	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_sender
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check-only
@@ -50,7 +52,7 @@ model-test:
 
 # UNIT TESTBENCHES
 unit: unit-link unit-eth unit-dsp unit-ctrl unit-align unit-line unit-frontend unit-cdc unit-quicklook \
-      unit-quicklook-engine unit-quicklook-group unit-quicklook-regs
+      unit-quicklook-engine unit-quicklook-group unit-quicklook-regs unit-quicklook-sender
 
 unit-link:
 	OUT=$(abspath $(BUILD))/unit/link bash tb/unit/link/run.sh
@@ -88,6 +90,13 @@ unit-quicklook-group:
 
 unit-quicklook-regs:
 	$(PYTHON) tb/unit/quicklook_regs/run_tests.py --build $(BUILD)/unit/quicklook_regs
+
+unit-quicklook-sender:
+	$(PYTHON) tb/unit/quicklook_sender/run_tests.py --build $(BUILD)/unit/quicklook_sender
+
+# Release only: 400 random groups, the group number past 2**16 and four proc_clk ratios (about 3 min)
+unit-quicklook-sender-long:
+	$(PYTHON) tb/unit/quicklook_sender/run_tests.py --long --build $(BUILD)/unit/quicklook_sender_long
 
 scenes:
 	for scene in $(SHORT_SCENES); do \
