@@ -152,9 +152,10 @@ is not checked in CI.
 Global networks
 ---------------
 
-The RTL instantiates ten DCCAs, each with ``CE`` tied high, one for every
-clock and for each domain reset that reaches more than one unit. nextpnr then
-inserts none of its own.
+The RTL instantiates eleven DCCAs, each with ``CE`` tied high, one for every
+clock, for each domain reset that reaches more than one unit and for the
+recorder FIFO's read-side reset (a934717). nextpnr then inserts none of its
+own.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +195,11 @@ inserts none of its own.
      - ``u_rec.u_rec_rst_global``
      - drain FIFO read side, framer, status
      - reset inputs
+   * - ``rd_rst_all``
+     - drain FIFO read-side reset
+     - ``u_rec.u_fifo.u_rd_rst_global``
+     - the drain FIFO's read pointers, output queue control, level and synchronizers (168)
+     - reset inputs
    * - ``adc_sclk`` A, B, C
      - ADC divided clocks
      - ``u_frontend.g_chip[c].u_capture.u_sclk_global``
@@ -212,9 +218,9 @@ the order the buffers are met. A buffer that finds none of networks 0 to 7
 free is passed over without a message, and its net is left with no routing.
 nextpnr meets the DCCA cells in the reverse of the order in which it read
 them, and it reads them in name order. ``scripts/order_globals.py`` runs after
-synthesis and renames the six buffers with other loads to
+synthesis and renames the seven buffers with other loads to
 ``!global.fabric.<name>`` and the four clock-only buffers to
-``!global.clock.<name>``, so the six are met first and take networks 0 to 5.
+``!global.clock.<name>``, so the seven are met first and take networks 0 to 6.
 It fails when more than eight buffers have other loads, or when a net with
 five or more clock loads has no DCCA (nextpnr would add one and meet it
 first). ``tests/cases/global_order`` routes seven clock and eight reset
@@ -454,7 +460,11 @@ Crossings
 The handshake and FIFO cells of ``rtl/pkg/cdc_lib.sv`` (``cdc_word``,
 ``cdc_fifo``) and the drain FIFO (``rec_fifo``) take the reset of each side
 through a ``cdc_reset`` into the other side's clock and OR it with that
-side's own reset. A FIFO is emptied from both ends when either
+side's own reset in ``cdc_reset_join``. The OR sets a flop at once, and the
+flop releases on the first edge after both resets have fallen, so a register
+kept for each crossing drives the side's reset loads, one cycle after the
+later reset (cbfbac6). The drain FIFO's read side takes that flop through a
+global network. A FIFO is emptied from both ends when either
 side resets, and a handshake reports ready only when both sides are out of
 reset. The status crossing takes ``proc_rst`` into ``eth_clk`` the same way
 (``u_proc_at_eth``). The reset of each domain and what it clears are given in

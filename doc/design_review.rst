@@ -10,8 +10,9 @@ rows U7 to U10 when the full device was placed and routed, row U11 while the
 ADC training was pipelined, rows U12 and U14 from the routed runs after it,
 row U13 by the bit-clock stop scene, row U15 while the Ethernet timing budget
 was worked through, row U16 when the routed nets of run H were checked for
-routing, row U17 from the router times and reset nets of run K, and row U18
-from the release run of 9914409 and run M. The fixes are in the specification unless the row says otherwise.
+routing, row U17 from the router times and reset nets of run K, row U18
+from the release run of 9914409 and run M, and row U19 from runs M and N and
+the release run of 4bf057c. The fixes are in the specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -327,6 +328,12 @@ the plan against the routed shipping image, and their model tests are in
      - high
      - The status crossing gives its far users a registered ``ready`` and keeps the direct one for its access logic, the flash controller registers an address or length write on its bus side before it clears ``crc_checked`` (ebcf65e), the status LEDs come from registers (566166f), and the framer takes its record fields a cycle later from registered copies of the word, its index and the take.
      - ``make unit-ctrl`` with the answer-tag proofs and ``make unit-link`` pass on each change, and ``make sim`` on the framer change. Runs M (566166f) and N (30f125f, committed seeds only) in the run record *Full device, fifth round*: run N's slot seed 4 meets rec_sclk at 162.8 MHz on the framer path.
+   * - U19
+     - A crossing's reset built as a gate of two resets
+     - Each side of the crossing FIFOs and word crossings took its reset as a LUT of its own domain reset, from a global network, and the other side's synchronized reset. That LUT drove every reset load of the side, so its net started wherever the placer put it: the control FIFO's write reset (140 loads) took 5.16 to 6.32 ns against the 5.00 ns bound in the release run of 9914409 and runs M and N, and the recorder FIFO's read reset 4.61 ns against 4.00. With a flop after the gate, the recorder FIFO's read reset (168 loads) still took 5.25 ns on slot seed 4 of the release run of 4bf057c.
+     - high
+     - ``cdc_reset_join`` puts a flop after the gate, set at once by either reset and released on the next edge, and named as a ``dup_`` copy so that synthesis keeps one per crossing (cbfbac6). The RGMII receive side writes only while its FIFO shows ready, because the later release counted the first frame after the PHY reset as an overrun. The recorder FIFO's read reset drives a global network (a934717).
+     - ``make unit-cdc`` with the reset plants edited to the join (cbfbac6), ``make sim`` with the Ethernet runs (cbfbac6, a934717). Release run of 4bf057c: no reset net over its bound on seven of eight seeds, slot seed 4 over on the recorder FIFO's read reset. The routed result of a934717 is in the run record *Release run of 4bf057c*.
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.

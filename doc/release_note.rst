@@ -19,14 +19,14 @@ What is met
 -----------
 
 * Every unit exists at full count and width, lints clean and synthesizes
-  with Yosys. On 9914409 that gives 31,763 LUT4, 7,587 CCU2C, 51,528
+  with Yosys. On 4bf057c that gives 31,794 LUT4, 7,587 CCU2C, 51,604
   registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF and
-  10 DCCA. Every port has a pin, bank and I/O standard that ``make pinplan``
+  10 DCCA, and a934717 adds one DCCA. Every port has a pin, bank and I/O standard that ``make pinplan``
   checks against the Trellis database.
 * Every unit meets its out-of-context target, a third above each of its
-  clocks, on 9914409 (*Release run of 9914409*).
+  clocks, on 4bf057c (*Release run of 4bf057c*, 20 of 20 units).
 * The twenty-three short scenes pass bit-exactly at top level in CI, and all
-  twenty-three full-length scenes pass on 9914409 (*Release run of 9914409*). They include resets of each of the six
+  twenty-three full-length scenes pass on 4bf057c (*Release run of 4bf057c*). They include resets of each of the six
   clock domains in traffic, a converter's bit clock stopping, slips, frame
   loss, reference dropout and saturation.
 * Registers, snapshots and fault frames are served over RGMII. Three short
@@ -40,41 +40,39 @@ What is met
   ``make flash-update-full`` cuts power after every SPI command of an update
   and of an update into a full sector, and after each cut the boot model and
   the golden build select the previous confirmed image (777 of 777 cases on
-  9914409, release run). ``supervisor_kick`` is checked at its
+  4bf057c, release run). ``supervisor_kick`` is checked at its
   pin.
 * Design review U11 is fixed. All 316 points of the full alignment sweep pass
-  (e45e32a). U13 is fixed: an ADC domain leaves reset only after 2 us of live
+  (4bf057c, release run). U13 is fixed: an ADC domain leaves reset only after 2 us of live
   bit clock.
 * The recorder output timing budget closes on data-sheet and assumed figures,
   with 0.253 ns of setup margin and 0.087 ns of hold margin.
 * ``ADC_LATENCY`` above 19 returns ``RANGE`` (design review T1). A reference
   loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock
-  time and at pulse 40 with the assumed 15 ms (``make ref-lock`` on 9914409,
+  time and at pulse 40 with the assumed 15 ms (``make ref-lock`` on 4bf057c,
   release run).
 * ``points_short`` passes on the synthesized netlist with the ECP5 cell
-  models, 11 of 11 records (9914409, release run), and a planted
+  models, 11 of 11 records (4bf057c, release run), and a planted
   multiplier fault fails it. No output of ``sweepsar_top`` is X or Z after
-  reset in Icarus. Line coverage of ``rtl/`` over the CI tests is 95.6 % on
-  d8587ee (4,013 of 4,199 lines, release bar 90 %).
+  reset in Icarus. Line coverage of ``rtl/`` is 99.1 % on 4bf057c (4,202 of
+  4,242 lines, release bar 90 %), with every uncovered line classified.
 * CI plants six faults and catches each, and every check of the top-level
   testbench, the crossing FIFO bench and the marker check has a planted case
-  that must fail. A clean-clone run of ``.ci/run`` passed on 3ae7d3d.
+  that must fail. The CI stage of the release run passed on 4bf057c.
 
 Place and route
 ---------------
 
 Every clock and the three domain resets reach their loads over ten global
 networks, and the flow names the buffers so that nextpnr gives each one a
-network (design review U16 and U17). The release run of 9914409 met the release
-bar for the slot image: its committed seed 4 and seeds 1 and 2 pass every check
-of ``make pnr``, seed 4 with proc_clk at 99.7 MHz, eth_clk at 135.1, rec_sclk at
-167.7 and the ADC clocks at 129.0 to 158.2 MHz. It did not meet the bar for the
-golden image, whose committed seed missed eth_clk at 98.7 MHz (*Release run of
-9914409*). The fixes are in 566166f and 30f125f (design review U18). On 566166f
-the golden image meets the bar in run M (*Full device, fifth round*), and the
-slot image's committed seed misses rec_sclk on the path that 30f125f changes.
-The release needs a release run of one commit that meets the bar for both
-images.
+network (design review U16 and U17). The release run of 4bf057c met the release
+bar for the golden image: its committed seed 4 and seed 2 pass every check of
+``make pnr``, seed 4 with proc_clk at 98.4 MHz, eth_clk at 136.4, rec_sclk at
+187.4 and the ADC clocks at 155.0 to 177.7 MHz. Every clock of the slot image
+is met on all four seeds, but its committed seed 4 fails the reset-net check
+on the recorder FIFO's read reset, 5.25 ns against 4.00 (*Release run of
+4bf057c*, design review U19). a934717 puts that reset on a global network. The
+release needs a release run of one commit that meets the bar for both images.
 
 Building and programming
 ------------------------
@@ -108,9 +106,9 @@ Known limitations
 
 * No single commit has yet met the release bar for both images in one release
   run (Place and route).
-* The image uses six of the eight global networks that the flow can route with
-  loads other than clocks, so the field upgrade can add two (Receive Image
-  Specification, Clocks).
+* The image uses seven of the eight global networks that the flow can route
+  with loads other than clocks (a934717), so the field upgrade can add one
+  (Receive Image Specification, Clocks).
 * The reference reaches the processing PLL over general routing. The trigger
   budget assumes 1.0 to 5.0 ns for that route until it is read from a routed
   run, and the jitter the route adds at the PLL input is not bounded.
@@ -144,11 +142,8 @@ Known limitations
   the drain FIFO's DP16KD, which only the netlist smoke test exercises as
   primitives. The four-state run uses the Yosys elaboration, and line coverage
   counts procedural statements only.
-* The receive counters are not read after an Ethernet-domain reset, a byte
-  lost in the receive crossing is not reached, and the testbench does not
-  predict which request finds the ring full. MDIO is held in tristate,
+* A byte lost in the receive crossing is not reached, and the testbench does
+  not predict which request finds the ring full. MDIO is held in tristate,
   because the PHYs are strapped.
-* The alignment bench sees a measurement's first marker on sample 17 where
-  the specification names slot 16. The control bench's planted fault in the
-  status crossing's answer tag survives. ``scripts/check_eclk.py`` reads only
-  the pack-only log of the front ends.
+* Router1 took up to 6,795 s on one seed of the release run of 4bf057c, and a
+  seed not finished after 9,000 s counts as not clean.

@@ -283,9 +283,10 @@ loss. One PLL is spare.
 board and the converters, so every path between them is treated as a crossing.
 ``rec_sclk`` is locked to the reference too and is also crossed as unrelated.
 
-The design uses ten global networks, one for each clock and for each of the
-three domain resets that reach more than one unit. The RTL instantiates a DCCA
-for every one of them, so nextpnr adds no buffer of its own.
+The design uses eleven global networks, one for each clock, for each of the
+three domain resets that reach more than one unit and for the read-side reset
+of the recorder FIFO. The RTL instantiates a DCCA for every one of them, so
+nextpnr adds no buffer of its own.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +312,9 @@ for every one of them, so nextpnr adds no buffer of its own.
    * - ``rec_rst``
      - ``u_rec.u_rec_rst_global``
      - reset inputs of the recorder domain
+   * - recorder FIFO read reset
+     - ``u_rec.u_fifo.u_rd_rst_global``
+     - reset inputs of the FIFO's read side (168), from the flop that joins ``rec_rst`` with the processing reset
    * - ``adc_sclk`` A, B, C
      - ``u_frontend.g_chip[c].u_capture.u_sclk_global``
      - none
@@ -326,12 +330,12 @@ reads cells in name order. A buffer that finds none of the eight free is
 passed over without a message, and the router then leaves its net with no
 routing at all. ``scripts/order_globals.py`` therefore renames the DCCA cells
 of the synthesized netlist (``!global.clock.`` before ``!global.fabric.``),
-so that the six buffers with other loads are met first and take networks 0 to
-5, and the four clock-only buffers take 6 to 9. It fails when more than eight
+so that the seven buffers with other loads are met first and take networks 0
+to 6, and the four clock-only buffers take 7 to 10. It fails when more than eight
 buffers have such loads, or when a net with five or more clock loads has no
 buffer, because nextpnr would add one and meet it first. ``make pnr`` runs
 ``scripts/check_routed.py``, which fails on any driven net that has loads and
-no routing. The field upgrade can add two buffers with such loads.
+no routing. The field upgrade can add one buffer with such loads.
 
 Rates
 -----

@@ -54,38 +54,38 @@ Other entry points:
 
 ## Status
 
-The figures below name the commit of each run. Main is not Release 1.0. The release run of 9914409 from a clean clone (`runs/2026-12-27-release-run-9914409.md`) met the release bar for the slot image but not for the golden image, whose committed seed missed eth_clk. The fixes for that miss are in 566166f and 30f125f, routed as runs M and N (`runs/2026-12-27-closure-fifth-round.md`); no release run of them has been made. The routed run before it is run L (03fb856, `runs/2026-12-26-closure-fourth-round.md`). The CI figure is a clean-clone run of `.ci/run` on f930f20 and the release run's CI stage on 9914409.
+The figures below name the commit of each run. Main is not Release 1.0. The release run of 4bf057c from a clean clone (`runs/2026-12-27-release-run-4bf057c.md`) passed every stage except place and route, where the golden image met the release bar (committed seed 4 and seed 2 clean) and the slot image did not: its committed seed 4 met every clock but failed the reset-net check on the recorder FIFO's read reset (5.25 ns against 4.00), with seeds 1 to 3 clean. a934717 puts that reset on a global network; it passed `make ci`, and its place and route on four seeds of both images was running when this status was written. The CI figure is the release run's CI stage on 4bf057c.
 
 Met:
 
-- Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (9914409: 31,763 LUT4, 7,587 CCU2C, 51,528 registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 10 DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
+- Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (4bf057c: 31,794 LUT4, 7,587 CCU2C, 51,604 registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 10 DCCA; a934717 adds one DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
 - Every clock and the three domain resets (`proc_rst`, `eth_rst`, `rec_rst`) reach their loads over ten global networks from DCCAs in the RTL, and `scripts/order_globals.py` names the buffers so that nextpnr 0.11 gives each one a network (design review U16, U17; `tests/cases/global_order` shows seven resets unrouted without it). Router1 now finishes in 1,405 to 5,076 s where run K took 8,191 s on its one clean seed and stalled on three. Every finished seed of runs L, M and N and of the release run routes every net, has no hold violation and keeps the marker spread within 0.01 to 0.91 ns of the 1.5 ns bound.
-- The slot image meets the release bar in the release run of 9914409: the committed seed 4 and seeds 1 and 2 pass every check of `make pnr` (seed 4: proc_clk 99.7 MHz against 90, eth_clk 135.1 against 125, rec_sclk 167.7 against 150, ADC A, B and C 129.0, 143.5 and 158.2 against 105, router1 2,275 s).
-- Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` in the release run, 16 of 16 units on 9914409; the tightest are flash_ctrl at 181.1 MHz against 167, cond_bank at 131.5 against 120 and reg_hub at 184.0 against 167).
-- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in the release run's CI stage on 9914409), and the twenty-three full-length scenes pass on 9914409 (`make full-scenes` in the release run, 23 of 23, 1,456 s). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
+- The golden image meets the release bar in the release run of 4bf057c: the committed seed 4 and seed 2 pass every check of `make pnr` (seed 4: proc_clk 98.4 MHz against 90, eth_clk 136.4 against 125, rec_sclk 187.4 against 150, ADC A, B and C 155.0, 177.7 and 172.0 against 105, router1 6,098 s). Every clock of the slot image is met on all four seeds (committed seed 4: 98.8, 141.6, 180.7 and 144.0 / 167.3 / 156.0 MHz), and no reset net is over its bound on seven of the eight seeds since the crossing resets are joined in a kept flop (design review U19).
+- Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` in the release run, 20 of 20 units on 4bf057c, the four quick-look units among them; the tightest are ql_group at 129.0 MHz against 120, rec_link's rec_sclk at 216.4 against 200, cond_bank at 131.5 against 120 and reg_hub at 184.0 against 167).
+- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in the release run's CI stage on 4bf057c), and the twenty-three full-length scenes pass on 4bf057c (`make full-scenes` in the release run, 23 of 23). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
 - Registers, snapshots and fault frames over RGMII: four short scenes run over Ethernet through the PHY model with ARP, IPv4 and UDP at a clock offset, bit-exact; thirty-nine kinds of bad or odd frame are dropped or answered as the interface says, and the four receive counters match the count the testbench makes from the interface's rules, before and after the Ethernet-domain reset of `reset_eth` (a planted case that expects the counts to survive the reset fails).
-- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 777 of 777 cases on 9914409 in the release run. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image passed 4 of 4 on 181ab89 with run H's slot configuration packed as both images).
-- `points_short` passes on the synthesized netlist of 9914409 with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` in the release run).
-- A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 on 9914409 in the release run).
+- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 777 of 777 cases on 4bf057c in the release run. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image of the release run of 4bf057c passed 4 of 4 in `make flash-image-sim`, with a corrupted slot and a planted write check failing).
+- `points_short` passes on the synthesized netlist of 4bf057c with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` in the release run). Line coverage of `rtl/` is 99.1 % on 4bf057c (4,202 of 4,242 lines, bar 90 %, every uncovered line classified), and all 316 points of the full alignment sweep pass (release run).
+- A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 on 4bf057c in the release run).
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
-- The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Four of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over) and the register block with the chirp spectrum store. Each meets its out-of-context target and passes its own bench, written from the specification, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, all in `make unit`).
-- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. A clean-clone `.ci/run` passed in 15 min 41 s on f930f20, and the CI stage of the release run passed on 9914409.
+- The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Five of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store, and the datagram sender (header ring, segments, IPv4 checksum, FCS and hand-back; 213.0 MHz alone against 167 on 40e4342). Each meets its out-of-context target and passes its own bench, written from the specification independently of the RTL, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). The sender's bench found it reading two bins past every segment, fixed in 78dafba.
+- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run passed on 4bf057c (66 min 50 s beside place and route and the long simulations), and `make ci` passed on a934717.
 
 Open:
 
-- Release 1.0. The release run of 9914409 does not meet the bar for the golden image: its committed seed 4 misses eth_clk at 98.7 MHz and fails the reset-net check on the control FIFO's write reset (6.32 ns against 5.00), and seed 3 misses rec_sclk at 148.0 MHz; seeds 1 and 2 and slot seed 3 were stopped in router1's tail (171 to 651 arcs left after 4,207 to 4,395 s) to let the rest of the run go on. The causes (design review U18) are fixed in ebcf65e and 566166f, and run M routes 566166f: the golden image meets the bar there (committed seed 4 at eth_clk 146.5 MHz, and seeds 2 and 3 clean), and the slot image does not (committed seed 4 misses rec_sclk at 135.2 MHz on the framer, seeds 1 and 3 are clean, and seed 2 fails the reset-net check on the control FIFO's write reset, 5.16 ns against 5.00). The framer fix for run M's rec_sclk miss is in 30f125f. Run N routed only the committed seeds of 30f125f: slot seed 4 passes every check (proc_clk 111.2, eth_clk 140.3, rec_sclk 162.8 MHz), and golden seed 4 meets every clock but fails the reset-net check on the control FIFO's write reset (5.44 ns against 5.00). A release run of a commit that meets the bar for both images is the next step.
-- The release run of 9914409 had not finished coverage, the full alignment sweep or its third group of stages when this status was written, so no packed bitstream, production flash image, full-size flash image simulation or resource and timing summary (`doc/resource_timing.rst`) of it exists; the release note in `doc/` is a draft.
-- eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die. The crossing FIFO's combined resets, each a LUT of the two sides' resets, fail the reset-net bound on some seeds: the control FIFO's write reset (140 loads) at 5.16, 5.44 and 6.32 ns against 5.00 and the recorder FIFO's read reset at 4.61 against 4.00. Registering them inside the crossing FIFO is not built.
-- Router1's tail is slow on some seeds (hundreds of arcs left after an hour, 80 to 300 s per thousand iterations); the packer's single constant driver (about 3,000 loads) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split.
+- Release 1.0. No commit has yet passed a release run with both images at the bar. In the release run of 4bf057c the slot image's committed seed 4 fails the reset-net check on the recorder FIFO's read reset (5.25 ns against 4.00); a934717 moves it to a global network, and its place and route had not finished when this status was written. Golden seeds 1 and 3 miss ADC C at 98.6 MHz and proc_clk at 86.8 MHz, both through a converter's 121-bit LUT-RAM capture FIFO spread between its pins and the aligner (write enable fanned out across the die, and a same-cycle read decision in the aligner); these paths are not changed.
+- The packed slot bitstream and the production flash image of the release run of 4bf057c come from slot seed 4, which fails the reset-net check, so they are not release files; the release note in `doc/` stays a draft.
+- eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die.
+- Router1's tail is slow: in the release run of 4bf057c router1 took 1,811 to 6,795 s, and seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
 - RGMII receive timing closes only for an `eth_rxc` insertion delay of 0.905 to 2.803 ns with the PHY strapped without receive delay; at the assumed 3.0 ns hold is 0.197 ns short (design review U15). The `eth_txc` duty cycle can leave the RGMII 45 to 55 % by 1.25 % on assumed PLL and driver figures. nextpnr models no clock insertion.
 - The reference reaches the processing PLL over general routing, so the jitter it adds is not bounded, and the trigger budget assumes 1.0 to 5.0 ns for that route. nextpnr does not report the route from a reset synchronizer into its global buffer as a reset path.
 - The boot scheme rests on an assumed configuration-engine jump and launch-sector layout (design review T5), the configuration engine is not simulated, and the 0.54 s supervisor period of the real build is not simulated.
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The quick-look sender (datagrams and the Ethernet share), the top-level integration, its scenes, its closure and the wide-swath lines are not built (design review Q1 to Q5 and R7 have model and unit tests; their top-level scenes are planned). The four quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`); both are to be shared before the units enter the top level.
+- The quick-look sender is built and passes its own bench (below), but the quick-look does not enter the top level before Release 1.0. Its top-level integration (drain tap, `TRIG_DELAY` stamp, register window, transmit share, datagram check at the PHY model and the scenes of design review Q2 to Q4) is on the branch `upgrade` and has not been merged; its closure and the wide-swath lines are not built. The quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`).
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
