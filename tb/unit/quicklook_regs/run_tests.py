@@ -2,22 +2,16 @@
 """Lint ql_regs, run its testbench on the model's register outcomes and require every planted fault to fail."""
 
 import argparse
-import glob
 import os
-import re
-import subprocess
 import sys
-import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-sys.path.insert(0, HERE)
+sys.path[:0] = [HERE, os.path.dirname(HERE)]
+import bench_runner  # noqa: E402
 import gen_regs  # noqa: E402
+from bench_runner import ROOT, Bench, describe, outcome, quicklook_sources, run  # noqa: E402
 
 TOP = "ql_regs"
-PACKAGES = ["rtl/pkg/sar_pkg.sv", "rtl/pkg/cdc_lib.sv", "rtl/quicklook/ql_pkg.sv"]
-SUMMARY = re.compile(r"^(\w+): (\d+) passed, (\d+) failed$")
-FAILED = re.compile(r"^FAILED (\w+) (\w+) (\d+)$")
 CHECKS = ["model", "store", "access", "fields", "crossing", "settings", "counters", "busy_hazard", "busy_release",
           "reset_accept", "status", "cover"]
 
@@ -64,50 +58,9 @@ MUTANTS = [
 ]
 
 
-def unit_sources(rtl):
-    """The packages, the quick-look files other than the package and the unit, then the unit."""
-    folder = os.path.join(ROOT, "rtl", "quicklook")
-    rest = sorted(f for f in glob.glob(os.path.join(folder, "*.sv"))
-                  if os.path.basename(f) not in ("ql_pkg.sv", TOP + ".sv"))
-    return [os.path.join(ROOT, p) for p in PACKAGES] + rest + [rtl]
-
-
-def run(command, log, timeout):
-    with open(log, "w") as f:
-        try:
-            result = subprocess.run(command, stdout=f, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
-        except subprocess.TimeoutExpired:
-            f.write("\ntimed out after {} s\n".format(timeout))
-            return None
-        except OSError as error:
-            f.write("\ncannot run {}: {}\n".format(command[0], error))
-            return None
-    return result.returncode
-
-
-def outcome(log):
-    """Check summaries and the failing (check, case) pairs of one simulation log."""
-    summaries = {}
-    failing = {}
-    with open(log) as f:
-        for line in f:
-            line = line.strip()
-            match = SUMMARY.match(line)
-            if match:
-                summaries[match.group(1)] = (int(match.group(2)), int(match.group(3)))
-            match = FAILED.match(line)
-            if match:
-                failing[(match.group(1), match.group(2))] = int(match.group(3))
-    return summaries, failing
-
-
 def complete(summaries):
     """Every check reported and made at least one comparison, and the total line is there."""
-    return TOP in summaries and all(sum(summaries.get(check, (0, 0))) > 0 for check in CHECKS)
-
-
-def describe(failing):
-    return ", ".join("{} {} x{}".format(check, case, count) for (check, case), count in sorted(failing.items())) or "none"
+    return bench_runner.complete(summaries, TOP, CHECKS)
 
 
 def main():
@@ -120,55 +73,26 @@ def main():
                         help="another copy of the unit, for example one with a seeded fault")
     parser.add_argument("--mutants", action="store_true", help="also build each RTL fault and require a failure")
     args = parser.parse_args()
-    build = os.path.abspath(args.build)
-    os.makedirs(build, exist_ok=True)
-    began = time.time()
-    results = []
-
-    def record(name, ok, detail):
-        results.append(ok)
-        print("{:6s} {:34s} {}".format("PASS" if ok else "FAIL", name, detail), flush=True)
-
-    def finish():
-        passed = sum(results)
-        failed = len(results) - passed
-        print("{} passed, {} failed in {:.0f} s".format(passed, failed, time.time() - began))
-        return 0 if failed == 0 and passed > 0 else 1
+    bench = Bench(HERE, TOP, args.build, LISTED)
 
     rtl = os.path.abspath(args.rtl)
-    if not os.path.exists(rtl):
-        record(TOP + " source", False, rtl + " is missing")
-        return finish()
-    sources = unit_sources(rtl)
-    shared = [os.path.join(ROOT, "rtl", "dsp", "mult18_reg.sv")]
+    if not bench.unit_present(rtl):
+        return bench.finish()
+    sources = quicklook_sources(top=TOP, unit=rtl)
 
     # LINT
-    log = os.path.join(build, "lint.log")
-    code = run(["verilator", "--lint-only", "-Wall", os.path.join(ROOT, "rtl", "lint.vlt")] + shared + sources +
-               ["--top-module", TOP], log, 300)
-    record("lint " + TOP, code == 0, log)
+    bench.lint(sources)
 
     # BUILD
-    def compile_bench(folder, files):
-        log = os.path.join(folder, "build.log")
-        code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
-                    "-Wno-style", "--top-module", "tb_" + TOP, "-Mdir", os.path.join(folder, "obj"),
-                    "-o", "tb_" + TOP] + shared + files + [os.path.join(HERE, "tb_ql_regs.sv")], log, 1200)
-        binary = os.path.join(folder, "obj", "tb_" + TOP)
-        return (binary if code == 0 and os.path.exists(binary) else None), log
-
-    binary, log = compile_bench(build, sources)
-    record("build tb_" + TOP, binary is not None, log)
+    binary = bench.build_binary(sources)
     if binary is None:
-        return finish()
+        return bench.finish()
 
     def vectors(name, plant):
-        folder = os.path.join(build, name)
-        command = [sys.executable, os.path.join(HERE, "gen_regs.py"), folder, "--seed", str(args.seed)]
-        if plant:
-            command += ["--plant", plant]
-        code = run(command, folder + ".gen.log", 300)
-        return folder if code == 0 else None
+        folder = os.path.join(bench.build, name)
+        options = ["--seed", str(args.seed)] + (["--plant", plant] if plant else [])
+        ok, _ = bench.generate("gen_regs.py", folder, options)
+        return folder if ok else None
 
     def simulate(program, folder, log, plant=None, half=args.proc_half[0]):
         command = [program, "+accesses={}/accesses.txt".format(folder), "+store={}/store.txt".format(folder),
@@ -182,21 +106,13 @@ def main():
     # CLEAN RUN
     clean = vectors("clean", None)
     if clean is None:
-        record("vectors", False, os.path.join(build, "clean.gen.log"))
-        return finish()
+        bench.record("vectors", False, os.path.join(bench.build, "clean.gen.log"))
+        return bench.finish()
     for number, half in enumerate(args.proc_half):
-        log = os.path.join(build, "clean.sim.log" if number == 0 else "clean_{}ps.sim.log".format(half))
+        log = os.path.join(bench.build, "clean.sim.log" if number == 0 else "clean_{}ps.sim.log".format(half))
         code, summaries, failing = simulate(binary, clean, log, half=half)
-        total = summaries.get(TOP)
-        unlisted = {key: count for key, count in failing.items() if key not in LISTED}
-        missing = [key for key in LISTED if key not in failing]
-        ok = code is not None and complete(summaries) and not unlisted and not missing and (code == 0) == (not failing)
-        detail = "{} ({}; unlisted failures: {}; listed but passing: {})".format(
-            log, "{} passed, {} failed".format(*total) if total else "no summary", describe(unlisted),
-            ", ".join("{} {}".format(*key) for key in missing) or "none")
-        if total and not complete(summaries):
-            detail += "; a check made no comparison"
-        record("simulate {} at {:.1f} MHz".format(TOP, 1e6 / (2 * half)), ok, detail)
+        bench.clean_counts("simulate {} at {:.1f} MHz".format(TOP, 1e6 / (2 * half)), code, log, summaries, failing,
+                           CHECKS)
 
     # PLANTED FAULTS
     # Each must fail its own check on a case that is not a listed miss.
@@ -205,46 +121,26 @@ def main():
     for name, check, generated in plants:
         folder = vectors("plant_" + name, generated) if generated else clean
         if folder is None:
-            record("plant {} caught by {}".format(name, check), False, "no vectors")
+            bench.record("plant {} caught by {}".format(name, check), False, "no vectors")
             continue
-        log = os.path.join(build, "plant_{}.sim.log".format(name))
+        log = os.path.join(bench.build, "plant_{}.sim.log".format(name))
         code, summaries, failing = simulate(binary, folder, log, None if generated else name)
-        caught = [key for key in failing if key[0] == check and key not in LISTED]
-        record("plant {} caught by {}".format(name, check), code not in (0, None) and TOP in summaries and bool(caught),
-               "{} (failing: {})".format(log, describe({k: v for k, v in failing.items() if k not in LISTED})))
+        bench.plant_counts("plant {} caught by {}".format(name, check), check, code, log, summaries, failing)
 
     # RTL FAULTS
     if args.mutants:
-        for number, (file_name, original, faulty) in enumerate(MUTANTS):
-            name = "mutant {} in {}".format(number, file_name)
-            target = next((f for f in sources if os.path.basename(f) == file_name), None)
-            text = open(target).read() if target else ""
-            if text.count(original) != 1:
-                record(name, False, "original text not found once: " + original)
-                continue
-            folder = os.path.join(build, "mutant_{}".format(number))
-            os.makedirs(folder, exist_ok=True)
-            source = os.path.join(folder, file_name)
-            with open(source, "w") as f:
-                f.write(text.replace(original, faulty))
-            mutant, log = compile_bench(folder, [source if f == target else f for f in sources])
-            if mutant is None:
-                record(name, False, "build failed, " + log)
-                continue
-            log = os.path.join(folder, "sim.log")
-            code, summaries, failing = simulate(mutant, clean, log)
-            unlisted = {key: count for key, count in failing.items() if key not in LISTED}
-            record(name, code not in (0, None) and bool(unlisted), "{} (failing: {})".format(faulty, describe(unlisted)))
+        def judge(number, program, folder):
+            code, _, failing = simulate(program, clean, os.path.join(folder, "sim.log"))
+            unlisted = bench.unlisted(failing)
+            return code not in (0, None) and bool(unlisted), "{} (failing: {})".format(
+                MUTANTS[number][2], describe(unlisted))
 
-    print("LISTED MISSES")
-    reasons = {}
-    for key, reason in sorted(LISTED.items()):
-        reasons.setdefault(reason, []).append("{} {}".format(*key))
-    for reason, keys in reasons.items():
-        print("  {}: {}".format(", ".join(keys), reason))
-    if not LISTED:
-        print("  none")
-    return finish()
+        named = {os.path.basename(f): f for f in sources}
+        bench.mutants([(named.get(name, name), original, faulty) for name, original, faulty in MUTANTS],
+                      sources, judge)
+
+    bench.list_misses()
+    return bench.finish()
 
 
 if __name__ == "__main__":

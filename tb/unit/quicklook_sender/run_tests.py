@@ -2,21 +2,16 @@
 """Lint ql_sender, run its testbench on frames built from the model and require every planted fault to fail."""
 
 import argparse
-import glob
 import os
-import re
-import subprocess
 import sys
-import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-sys.path.insert(0, HERE)
+sys.path[:0] = [HERE, os.path.dirname(HERE)]
+import bench_runner  # noqa: E402
 import gen_sender  # noqa: E402
+from bench_runner import ETH_CRC, MULT18, ROOT, Bench, describe, outcome, quicklook_sources, run  # noqa: E402
 
 TOP = "ql_sender"
-SUMMARY = re.compile(r"^(\w+): (\d+) passed, (\d+) failed$")
-FAILED = re.compile(r"^FAILED (\w+) (\w+) (\d+)$")
 
 # planted faults in the bench and the check each must fail
 BENCH_PLANTS = {
@@ -57,62 +52,9 @@ MUTANTS = [
 ]
 
 
-def run(command, log, timeout):
-    with open(log, "w") as f:
-        try:
-            result = subprocess.run(command, stdout=f, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
-        except subprocess.TimeoutExpired:
-            f.write("\ntimed out after {} s\n".format(timeout))
-            return None
-        except OSError as error:
-            f.write("\ncannot run {}: {}\n".format(command[0], error))
-            return None
-    return result.returncode
-
-
-def outcome(log):
-    """Check summaries and failing (check, case) pairs of one simulation log."""
-    summaries = {}
-    failing = {}
-    with open(log) as f:
-        for line in f:
-            line = line.strip()
-            match = SUMMARY.match(line)
-            if match:
-                summaries[match.group(1)] = (int(match.group(2)), int(match.group(3)))
-            match = FAILED.match(line)
-            if match:
-                failing[(match.group(1), match.group(2))] = int(match.group(3))
-    return summaries, failing
-
-
 def verdict(code, summaries, failing):
     """Failing (check, case) pairs, or None when the run gave no complete summary."""
-    if code is None or TOP not in summaries:
-        return None
-    if any(c not in summaries or sum(summaries[c]) == 0 for c in gen_sender.CHECKS):
-        return None
-    if sum(summaries[c][1] for c in gen_sender.CHECKS) != len(failing):
-        return None
-    return set(failing)
-
-
-def describe(pairs, shown=4):
-    pairs = sorted(pairs)
-    text = ", ".join("{} {}".format(check, case) for check, case in pairs[:shown]) or "none"
-    return text + (" and {} more".format(len(pairs) - shown) if len(pairs) > shown else "")
-
-
-def sources(rtl):
-    folder = os.path.join(ROOT, "rtl", "quicklook")
-    package = os.path.join(folder, "ql_pkg.sv")
-    rest = sorted(f for f in glob.glob(os.path.join(folder, "*.sv"))
-                  if f != package and os.path.basename(f) != TOP + ".sv")
-    # the quick-look files share the registered multiplier, the synchronizers and the bus types,
-    # and the sender may use the CRC cell of the register replies
-    return [os.path.join(ROOT, "rtl", "pkg", "sar_pkg.sv"), os.path.join(ROOT, "rtl", "pkg", "cdc_lib.sv"),
-            package] + rest + [os.path.join(ROOT, "rtl", "dsp", "mult18_reg.sv"),
-                               os.path.join(ROOT, "rtl", "eth", "eth_crc_byte.sv"), rtl]
+    return bench_runner.verdict(code, summaries, failing, TOP, gen_sender.CHECKS)
 
 
 def main():
@@ -128,66 +70,32 @@ def main():
                         help="add 400 random groups and 65,540 one-bin groups past the group number wrap, "
                              "at 40 and 150 MHz proc_clk as well (about 3 min)")
     args = parser.parse_args()
-    build = os.path.abspath(args.build)
-    os.makedirs(build, exist_ok=True)
-    began = time.time()
-    results = []
-
-    def record(name, ok, detail):
-        results.append(ok)
-        print("{:6s} {:34s} {}".format("PASS" if ok else "FAIL", name, detail), flush=True)
+    bench = Bench(HERE, TOP, args.build, LISTED, warnings=["-Wno-TIMESCALEMOD"])
 
     def finish():
-        print("LISTED MISSES")
-        reasons = {}
-        for (check, case), reason in sorted(LISTED.items()):
-            reasons.setdefault((check, reason), []).append(case)
-        for (check, reason), names in reasons.items():
-            print("  {} in {}: {}".format(check, ", ".join(names), reason))
-        if not LISTED:
-            print("  none")
-        passed = sum(results)
-        print("{} passed, {} failed in {:.0f} s".format(passed, len(results) - passed, time.time() - began))
-        return 0 if passed == len(results) and passed > 0 else 1
+        bench.list_misses(by_check=True)
+        return bench.finish()
 
-    files = sources(os.path.abspath(args.rtl))
-    missing = [f for f in files if not os.path.exists(f)]
-    if missing:
-        record("sources", False, "missing " + ", ".join(missing))
+    # the sender may use the CRC cell of the register replies
+    rtl = os.path.abspath(args.rtl)
+    files = quicklook_sources(cells=[MULT18, ETH_CRC], top=TOP, unit=rtl)
+    if not bench.sources_present(files):
         return finish()
 
     # LINT
-    log = os.path.join(build, "lint.log")
-    code = run(["verilator", "--lint-only", "-Wall", os.path.join(ROOT, "rtl", "lint.vlt")] + files +
-               ["--top-module", TOP], log, 300)
-    record("lint " + TOP, code == 0, log)
+    bench.lint(files)
 
     # BUILD
-    def compile_bench(folder, sources):
-        log = os.path.join(folder, "build.log")
-        code = run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
-                    "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "tb_" + TOP, "-Mdir",
-                    os.path.join(folder, "obj"), "-o", "tb_" + TOP] + sources +
-                   [os.path.join(HERE, "tb_ql_sender.sv")], log, 1200)
-        binary = os.path.join(folder, "obj", "tb_" + TOP)
-        return (binary if code == 0 and os.path.exists(binary) else None), log
-
-    binary, log = compile_bench(build, files)
-    record("build tb_" + TOP, binary is not None, log)
+    binary = bench.build_binary(files)
     if binary is None:
         return finish()
 
     def generate(folder, plant=None, long_form=False):
-        log = folder + ".gen.log"
-        command = [sys.executable, os.path.join(HERE, "gen_sender.py"), folder, "--seed", str(args.seed)]
-        if plant:
-            command += ["--plant", plant]
-        if long_form:
-            command.append("--long")
-        return run(command, log, 600) == 0, log
+        options = ["--seed", str(args.seed)] + (["--plant", plant] if plant else []) + (["--long"] if long_form else [])
+        return bench.generate("gen_sender.py", folder, options, 600)
 
     def simulate(folder, name, half, plant=None, timeout=300, program=None):
-        log = os.path.join(build, name + ".sim.log")
+        log = os.path.join(bench.build, name + ".sim.log")
         command = [program or binary, "+vectors=" + folder, "+proc_half={}".format(half),
                    "+verilator+seed+{}".format(args.seed)]
         if plant:
@@ -203,26 +111,18 @@ def main():
     def clean_run(folder, name, half, timeout=300):
         code, log, summaries, failing = simulate(folder, name, half, timeout=timeout)
         names = case_names(folder)
-        total = summaries.get(TOP)
-        detail = "{} ({})".format(log, "{} passed, {} failed".format(*total) if total else "no summary")
-        label = "simulate {} at {:.0f} MHz".format(name, 1e6 / (2 * half))
-        if failing is None:
-            record(label, False, detail + ", incomplete summary")
-            return
         listed = {key for key in LISTED if key[1] in names}
-        unlisted = failing - listed
-        fixed = listed - failing
-        record(label, not unlisted and not fixed and (code == 0) == (not failing),
-               detail + ", unlisted: {}; listed but passing: {}".format(describe(unlisted), describe(fixed)))
-        if failing & listed:
-            print("       {} listed misses failed as listed".format(len(failing & listed)))
+        label = "simulate {} at {:.0f} MHz".format(name, 1e6 / (2 * half))
+        failed_as_listed = bench.clean_pairs(label, code, log, failing, summaries, listed, shown=4)
+        if failed_as_listed:
+            print("       {} listed misses failed as listed".format(len(failed_as_listed)))
 
     # CLEAN RUNS
     # proc_clk at each ratio; each must fail exactly the listed misses.
-    vectors = os.path.join(build, "clean")
+    vectors = os.path.join(bench.build, "clean")
     ok, log = generate(vectors)
     if not ok:
-        record("vectors", False, log)
+        bench.record("vectors", False, log)
         return finish()
     for half in args.proc_half:
         clean_run(vectors, "clean" if half == args.proc_half[0] else "clean_{}ps".format(half), half)
@@ -234,55 +134,41 @@ def main():
     for name, check, generated in plants:
         folder = vectors
         if generated:
-            folder = os.path.join(build, "plant_" + name)
+            folder = os.path.join(bench.build, "plant_" + name)
             ok, log = generate(folder, plant=name)
             if not ok:
-                record("plant {} fails {}".format(name, check), False, log)
+                bench.record("plant {} fails {}".format(name, check), False, log)
                 continue
         code, log, summaries, failing = simulate(folder, "plant_" + name, args.proc_half[0],
                                                  None if generated else name)
         extra = None if failing is None else failing - set(LISTED)
         caught = extra is not None and any(c == check for c, _ in extra)
-        record("plant {} fails {}".format(name, check), caught and code not in (0, None),
-               "{} (failing: {})".format(log, "no summary" if extra is None else describe(extra)))
+        bench.record("plant {} fails {}".format(name, check), caught and code not in (0, None),
+                     "{} (failing: {})".format(log, "no summary" if extra is None else describe(extra, 4)))
 
     # RTL FAULTS
     # Each mutant runs the clean vectors and must fail a check that is not a listed miss.
     if args.mutants:
-        source = os.path.abspath(args.rtl)
-        with open(source) as f:
-            text = f.read()
-        for number, (original, faulty) in enumerate(MUTANTS):
-            label = "mutant {}".format(number)
-            if text.count(original) != 1:
-                record(label, False, "original text not found once: " + original)
-                continue
-            folder = os.path.join(build, "mutant_{}".format(number))
-            os.makedirs(folder, exist_ok=True)
-            changed = os.path.join(folder, TOP + ".sv")
-            with open(changed, "w") as f:
-                f.write(text.replace(original, faulty))
-            mutant, log = compile_bench(folder, [changed if f == source else f for f in files])
-            if mutant is None:
-                record(label, False, "build failed, " + log)
-                continue
+        def judge(number, program, folder):
             code, log, summaries, failing = simulate(vectors, "mutant_{}".format(number), args.proc_half[0],
-                                                     program=mutant)
+                                                     program=program)
             # A run stopped for want of progress reports no comparison for some checks, and still
             # counts as caught when the bench's own total shows failed cases.
             extra = None if failing is None else failing - set(LISTED)
             stopped = failing is None and TOP in summaries and summaries[TOP][1] > 0
-            record(label, code not in (0, None) and (bool(extra) or stopped),
-                   "{} (failing: {})".format(" ".join(faulty.split())[:40] or "text removed",
-                                             "run stopped, {} cases failed".format(summaries[TOP][1]) if stopped
-                                             else "no summary" if extra is None else describe(extra)))
+            return code not in (0, None) and (bool(extra) or stopped), "{} (failing: {})".format(
+                " ".join(MUTANTS[number][1].split())[:40] or "text removed",
+                "run stopped, {} cases failed".format(summaries[TOP][1]) if stopped
+                else "no summary" if extra is None else describe(extra, 4))
+
+        bench.mutants([(rtl, original, faulty) for original, faulty in MUTANTS], files, judge, named=False)
 
     # LONG FORM
     if args.long:
-        folder = os.path.join(build, "long")
+        folder = os.path.join(bench.build, "long")
         ok, log = generate(folder, long_form=True)
         if not ok:
-            record("long vectors", False, log)
+            bench.record("long vectors", False, log)
             return finish()
         for half in sorted(set(args.proc_half + [12500, 3333])):
             clean_run(folder, "long_{}ps".format(half), half, timeout=1200)
