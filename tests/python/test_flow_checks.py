@@ -1318,3 +1318,28 @@ def test_sender_frame_carries_the_ethernet_residue():
     assert good[:8] == bytes([0x55] * 7 + [0xD5]) and len(good) == 8 + 14 + 20 + 8 + len(payload) + 4
     assert zlib.crc32(good[8:]) == 0x2144DF1C
     assert zlib.crc32(swapped[8:]) != 0x2144DF1C
+
+
+# QUICK-LOOK BENCH HARNESS
+
+def harness():
+    spec = importlib.util.spec_from_file_location("quicklook_bench_runner",
+                                                  os.path.join(ROOT, "tb", "unit", "bench_runner.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_harness_tool_that_cannot_start_is_no_result(tmp_path):
+    log = tmp_path / "tool.log"
+    assert harness().run([str(tmp_path / "no_such_tool")], str(log), 10) is None
+    assert "cannot run" in log.read_text()
+
+
+def test_harness_mutant_whose_text_is_gone_fails(tmp_path, capsys):
+    source = tmp_path / "ql_unit.sv"
+    source.write_text("assign a = b;\n")
+    bench = harness().Bench(str(tmp_path), "ql_unit", str(tmp_path / "build"))
+    bench.mutants([(str(source), "assign a = c;", "assign a = 1'b0;")], [str(source)], lambda *unused: (True, ""))
+    assert bench.results == [False] and "original text not found once" in capsys.readouterr().out
+    assert bench.finish() == 1
