@@ -192,11 +192,10 @@ class Bench:
             self.record(label, *judge(number, binary, folder))
 
     # VERDICTS
-    def clean_counts(self, label, code, log, summaries, failing, checks):
-        """Clean run judged on failure counts: exactly the listed misses fail and every check compared."""
+    def clean_counts(self, label, code, log, summaries, failing, whole):
+        """Clean run judged on failure counts: exactly the listed misses fail, and whole says every check compared."""
         unlisted = self.unlisted(failing)
         fixed = [key for key in self.listed if key not in failing]
-        whole = complete(summaries, self.top, checks)
         ok = code is not None and whole and not unlisted and not fixed and (code == 0) == (not failing)
         passing = ", ".join("{} {}".format(*key) for key in fixed) or "none"
         detail = "{} ({}; unlisted failures: {}; listed but passing: {})".format(

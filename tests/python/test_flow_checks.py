@@ -1022,6 +1022,15 @@ def test_quicklook_log_without_summary_has_no_outcome(tmp_path):
     assert "ql_decimator" not in summaries and failing == {("busy", "skip"): 3}
 
 
+def test_quicklook_check_that_never_passed_is_incomplete():
+    run_tests = bench_runner(QL_BENCH, "decimator_run_tests")
+    summaries = {check: (5, 0) for check in run_tests.gen_decimator.CHECKS}
+    summaries["ql_decimator"] = (5, 0)
+    assert run_tests.complete(summaries)
+    summaries["data"] = (0, 5)
+    assert not run_tests.complete(summaries)
+
+
 def test_quicklook_vectors_missing_a_corner_fail(monkeypatch):
     sys.path.insert(0, QL_BENCH)
     import gen_decimator

@@ -31,6 +31,11 @@ MUTANTS = [
 ]
 
 
+def complete(summaries):
+    """The total line is there and every check passed at least one comparison."""
+    return TOP in summaries and all(summaries.get(check, (0, 0))[0] > 0 for check in gen_decimator.CHECKS)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="/var/cache/sweepsar/quicklook/tests")
@@ -71,7 +76,7 @@ def main():
 
     # CLEAN RUN
     code, log, summaries, failing = generate_and_simulate("clean", None)
-    bench.clean_counts("simulate " + TOP, code, log, summaries, failing, gen_decimator.CHECKS)
+    bench.clean_counts("simulate " + TOP, code, log, summaries, failing, complete(summaries))
 
     # PLANTED FAULTS
     # Each must fail its own check on a case that is not a listed miss.

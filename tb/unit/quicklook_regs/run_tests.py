@@ -112,7 +112,7 @@ def main():
         log = os.path.join(bench.build, "clean.sim.log" if number == 0 else "clean_{}ps.sim.log".format(half))
         code, summaries, failing = simulate(binary, clean, log, half=half)
         bench.clean_counts("simulate {} at {:.1f} MHz".format(TOP, 1e6 / (2 * half)), code, log, summaries, failing,
-                           CHECKS)
+                           complete(summaries))
 
     # PLANTED FAULTS
     # Each must fail its own check on a case that is not a listed miss.
