@@ -85,7 +85,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The quick-look sender is built and passes its own bench (below), but the quick-look does not enter the top level before Release 1.0. Its top-level integration (drain tap, `TRIG_DELAY` stamp, register window, transmit share, datagram check at the PHY model and the scenes of design review Q2 to Q4) is on the branch `upgrade` and has not been merged; its closure and the wide-swath lines are not built. The quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`).
+- The quick-look sender is built and passes its own bench (below), but the quick-look does not enter the top level before Release 1.0. Its top-level integration (drain tap, `TRIG_DELAY` stamp, register window, transmit share, datagram check at the PHY model and the scenes of design review Q2 to Q4) is on the branch `upgrade` and has not been merged; its closure and the wide-swath lines are not built. The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
