@@ -323,21 +323,24 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   end
 
   // The head entry is read into a register, so the sequencer sees no RAM output delay. A
-  // write to the entry being read goes around the RAM.
-  logic [70:0] order_head;
+  // write to the entry being read goes around the RAM. The register is named kept_, because
+  // Yosys otherwise moves it to the LUT RAM's read address and the RAM read and the bypass
+  // come back in front of the sequencer (9.7 ns of routing into the record header on slot
+  // seed 4 of a934717).
+  logic [70:0] kept_order_head;
 
   assign order_rd_next = order_rd + ORDER_W'(line_ack.pop && order_rd != order_wr);
 
   always_ff @(posedge clk)
-    order_head <= (order_we_r && order_wr == order_rd_next) ? order_wdata_r : order_mem[order_rd_next];
+    kept_order_head <= (order_we_r && order_wr == order_rd_next) ? order_wdata_r : order_mem[order_rd_next];
 
   always_comb begin
     line_event.order.valid    = order_rd != order_wr;
-    line_event.order.is_run   = order_head[70];
-    line_event.order.disabled = order_head[69];
-    line_event.order.slot     = order_head[68:64];
-    line_event.order.first    = order_head[63:32];
-    line_event.order.count    = order_head[31:0];
+    line_event.order.is_run   = kept_order_head[70];
+    line_event.order.disabled = kept_order_head[69];
+    line_event.order.slot     = kept_order_head[68:64];
+    line_event.order.first    = kept_order_head[63:32];
+    line_event.order.count    = kept_order_head[31:0];
   end
 
   // WINDOW POINTERS

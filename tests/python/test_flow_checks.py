@@ -346,6 +346,28 @@ def test_fanout_global_network_is_exempt(tmp_path):
     assert run_fanout(fanout_netlist(tmp_path, 500, "rst_cond")).returncode == 1
 
 
+# KEPT LUT RAM READ REGISTER
+# Yosys moves a register on a LUT RAM's read data to the read address. A
+# register named kept_ must stay on the data, and the same source with the
+# register renamed shows the move that the rule stops.
+def kept_read_registers(tmp_path, name):
+    source = open(os.path.join(ROOT, "tests", "cases", "kept_read", "kept_read.sv")).read()
+    path = tmp_path / f"{name}.sv"
+    path.write_text(source.replace("kept_head", name))
+    netlist = tmp_path / f"{name}.json"
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_slang {path} --top kept_read; script {os.path.join(ROOT, 'flow', 'keep_copies.ys')}; "
+                    f"synth_ecp5 -top kept_read -nowidelut -json {netlist}"],
+                   check=True, env=dict(os.environ, TMPDIR="/tmp"))
+    cells = json.loads(netlist.read_text())["modules"]["kept_read"]["cells"].values()
+    return sum(1 for cell in cells if cell["type"] == "TRELLIS_FF")
+
+
+def test_kept_read_register_stays_on_the_data(tmp_path):
+    assert kept_read_registers(tmp_path, "kept_head") >= 71
+    assert kept_read_registers(tmp_path, "head_register") < 71
+
+
 # HOLD ANALYSIS
 # nextpnr prints a hold count only when it is above zero, so a clean log has
 # no hold line. This case must violate, which shows that the analysis runs on
