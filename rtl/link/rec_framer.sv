@@ -251,20 +251,27 @@ module rec_framer import sar_pkg::*; #(
 
   // The count is published six slots after the end pair is chosen, which is
   // after its last bit has left the gearbox and the output register.
+  logic publish_early;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      publish <= 1'b0;
-      idle    <= 1'b0;
+      publish_early <= 1'b0;
+      publish       <= 1'b0;
+      idle          <= 1'b0;
     end else begin
-      publish <= slot && publish_wait == 3'd1;
-      idle    <= state == S_IDLE && idle_count == 2'd2 && empty &&
-                 publish_wait == '0 && !publish;
+      publish_early <= slot && publish_wait == 3'd1;
+      publish       <= publish_early;
+      idle          <= state == S_IDLE && idle_count == 2'd2 && empty &&
+                       publish_wait == '0 && !publish_early && !publish;
     end
 
   // The published count is read only with publish, so it takes no reset and
-  // may sit by the Ethernet side away from the reset net.
+  // may sit by the Ethernet side away from the reset net. Its load enable is
+  // a register, because the slot logic sits by the output pins and the count
+  // by the reader (6.2 ns of routing into the enable on golden seed 4 of
+  // a934717).
   always_ff @(posedge clk)
-    if (slot && publish_wait == 3'd1) publish_count <= publish_next;
+    if (publish_early) publish_count <= publish_next;
 
   // ENCODE
   // The pair is encoded for both starting disparities over the two cycles
