@@ -11,8 +11,9 @@ ADC training was pipelined, rows U12 and U14 from the routed runs after it,
 row U13 by the bit-clock stop scene, row U15 while the Ethernet timing budget
 was worked through, row U16 when the routed nets of run H were checked for
 routing, row U17 from the router times and reset nets of run K, row U18
-from the release run of 9914409 and run M, and row U19 from runs M and N and
-the release run of 4bf057c. The fixes are in the specification unless the row says otherwise.
+from the release run of 9914409 and run M, row U19 from runs M and N and
+the release run of 4bf057c, and rows U20 and U21 from the seeds of 4bf057c and
+a934717. The fixes are in the specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -334,6 +335,18 @@ the plan against the routed shipping image, and their model tests are in
      - high
      - ``cdc_reset_join`` puts a flop after the gate, set at once by either reset and released on the next edge, and named as a ``dup_`` copy so that synthesis keeps one per crossing (cbfbac6). The RGMII receive side writes only while its FIFO shows ready, because the later release counted the first frame after the PHY reset as an overrun. The recorder FIFO's read reset drives a global network (a934717).
      - ``make unit-cdc`` with the reset plants edited to the join (cbfbac6), ``make sim`` with the Ethernet runs (cbfbac6, a934717). Release run of 4bf057c: no reset net over its bound on seven of eight seeds, slot seed 4 over on the recorder FIFO's read reset. The routed result of a934717 is in the run record *Release run of 4bf057c*.
+   * - U20
+     - A LUT RAM's read register moved to its address by synthesis
+     - The gate scheduler reads its order queue head into a register so that the record sequencer sees no RAM delay. Yosys (memory_dff) moved that register to the LUT RAM's read address, so the RAM read, its bank multiplexer and the write bypass sat in front of the sequencer again: slot seed 4 of a934717 missed proc_clk at 85.8 MHz with 9.72 ns of routing on that path.
+     - high
+     - ``flow/keep_copies.ys`` marks registers named ``kept_`` keep after ``proc``, which stops the move, and the head register is ``kept_order_head`` (5b5ead2). On the same seed the framer's published count took its load enable across the die (golden seed 4, rec_sclk 148.4 MHz); the enable is now a register (69db135).
+     - Flow test ``test_kept_read_register_stays_on_the_data`` on ``tests/cases/kept_read`` (71 data flops kept, fewer when the register is renamed), ``make ci`` (69db135). Place and route: planned.
+   * - U21
+     - Sample FIFO read decided in the cycle of the LUT RAM read
+     - The aligner decides each sample FIFO's read enable from the head word's tag in the cycle of the LUT RAM read, and the placer spreads the 121-bit RAM between the converter's pins and the aligner. Proc_clk missed at 85.5 to 89.2 MHz on four of eighteen seeds (golden seed 3 of the release run of 4bf057c, slot and golden seed 3 of a934717, golden seed 1 of the write-stage change on the branch ``capfifo``), with 9.9 to 10.6 ns of routing.
+     - high
+     - Open. A read stage in ``cdc_fifo`` (the head word from a register, with its own fetch pointer) passed ``make unit-cdc`` with a planted fault but made ``slip_a_at_slot_auto`` and ``slip_a_4_before_slot_auto`` of the alignment bench drop chip A, so the aligner's slip handling must take the extra cycle first.
+     - ``make unit-align`` cases named in the fix column (planned with the change).
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.

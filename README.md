@@ -54,7 +54,7 @@ Other entry points:
 
 ## Status
 
-The figures below name the commit of each run. Main is not Release 1.0. The release run of 4bf057c from a clean clone (`runs/2026-12-27-release-run-4bf057c.md`) passed every stage except place and route, where the golden image met the release bar (committed seed 4 and seed 2 clean) and the slot image did not: its committed seed 4 met every clock but failed the reset-net check on the recorder FIFO's read reset (5.25 ns against 4.00), with seeds 1 to 3 clean. a934717 puts that reset on a global network; it passed `make ci`, and its place and route on four seeds of both images was running when this status was written. The CI figure is the release run's CI stage on 4bf057c.
+The figures below name the commit of each run. Main is not Release 1.0. The release run of 4bf057c from a clean clone (`runs/2026-12-27-release-run-4bf057c.md`) passed every stage except place and route, where the golden image met the release bar (committed seed 4 and seed 2 clean) and the slot image did not: its committed seed 4 met every clock but failed the reset-net check on the recorder FIFO's read reset (5.25 ns against 4.00), with seeds 1 to 3 clean. a934717 puts that reset on a global network (2.12 ns on the same seed), and its own four seeds of both images (not a release run, in the same record) miss on other single stretched paths: slot seed 4 proc_clk at 85.8 MHz on the gate scheduler's order queue head, whose register Yosys had moved to the LUT RAM's read address (kept on the data since 5b5ead2), and golden seed 4 rec_sclk at 148.4 MHz on the framer's published-count enable (registered since 69db135). The CI figure is the release run's CI stage on 4bf057c.
 
 Met:
 
@@ -75,7 +75,7 @@ Met:
 
 Open:
 
-- Release 1.0. No commit has yet passed a release run with both images at the bar. In the release run of 4bf057c the slot image's committed seed 4 fails the reset-net check on the recorder FIFO's read reset (5.25 ns against 4.00); a934717 moves it to a global network, and its place and route had not finished when this status was written. Golden seeds 1 and 3 miss ADC C at 98.6 MHz and proc_clk at 86.8 MHz, both through a converter's 121-bit LUT-RAM capture FIFO spread between its pins and the aligner (write enable fanned out across the die, and a same-cycle read decision in the aligner); these paths are not changed.
+- Release 1.0. No commit has yet passed a release run with both images at the bar. In the release run of 4bf057c the slot image's committed seed 4 fails the reset-net check on the recorder FIFO's read reset (5.25 ns against 4.00); a934717 moves it to a global network. On a934717's own seeds the committed seeds of both images miss one path each (slot proc_clk 85.8 MHz on the order queue head, golden rec_sclk 148.4 MHz on the framer's published count), fixed in 5b5ead2 and 69db135, which no place and route has run yet. The most frequent miss is now the converters' sample FIFO read into the aligner, which decides the read enable in the cycle of the LUT RAM read (proc_clk 85.5 to 89.2 MHz on four of eighteen seeds); a read stage that would remove it breaks two slip cases of the alignment bench and is not in the design. A write stage for the same FIFO (ADC C at 98.6 MHz on one seed) is on the branch `capfifo`, tested but not merged. Router1 tails decide the run time (up to 6,795 s).
 - The packed slot bitstream and the production flash image of the release run of 4bf057c come from slot seed 4, which fails the reset-net check, so they are not release files; the release note in `doc/` stays a draft.
 - eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die.
 - Router1's tail is slow: in the release run of 4bf057c router1 took 1,811 to 6,795 s, and seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
@@ -85,7 +85,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The quick-look sender is built and passes its own bench (below), but the quick-look does not enter the top level before Release 1.0. Its top-level integration (drain tap, `TRIG_DELAY` stamp, register window, transmit share, datagram check at the PHY model and the scenes of design review Q2 to Q4) is on the branch `upgrade` and has not been merged; its closure and the wide-swath lines are not built. The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
+- The quick-look does not enter the top level before Release 1.0. Its integration is on the branch `upgrade` (not merged): drain tap, `TRIG_DELAY` stamp, register window, transmit share, the datagram check at the PHY model, the scenes of design review Q1 to Q4, a flagged group, and 21 of 22 shipping short scenes with the quick-look on (`commit_short` with it on is a listed miss, a line inside the model's timing bound; `reset_eth_short` is not run with it). Its place and route (design review Q5) has not finished: after packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D; seed 1 still had 149,686 arcs to route after 5,300 s of router1, and seed 4's static placement had not legalised after 100 minutes. Its closure and the wide-swath lines are not built. The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.

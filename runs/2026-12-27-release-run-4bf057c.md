@@ -87,6 +87,66 @@ constant net caused in the router-stall record.
 
 Placement picture of slot seed 4 by unit: `2026-12-27-release-4bf057c-slot4-units.png`.
 
+## Four seeds of a934717
+
+`make seeds-all` on a934717 (the recorder FIFO's read reset on a global network) ran from 07:03
+UTC in the main checkout, beside two seeds of the upgrade image, two golden seeds of a capture
+FIFO change and testbench work. It is not a release run.
+
+| Image, seed | proc_clk | eth_clk | rec_sclk | ADC A / B / C | Router1 | Reset nets over bound (ns) |
+|---|---|---|---|---|---|---|
+| slot 1 | 102.5 | 136.9 | **149.1** | 158.9 / 165.5 / 162.6 | 4,159 s | none |
+| slot 2 | 105.1 | 132.0 | 164.0 | 164.8 / 153.6 / 158.3 | 2,671 s | none |
+| slot 3 | **86.9** | 131.1 | 167.9 | 172.9 / 156.3 / 158.2 | 5,321 s | none |
+| slot 4 (committed) | **85.8** | 134.8 | 160.1 | 141.8 / 178.6 / 151.8 | 2,617 s | none |
+| golden 1 | 109.2 | 139.8 | 178.7 | 144.3 / 149.4 / 171.5 | 2,638 s | none |
+| golden 2 | 98.4 | 140.8 | 169.3 | 162.3 / 155.3 / 151.1 | 3,326 s | none |
+| golden 3 | **89.2** | 146.5 | **147.4** | 165.3 / 154.4 / 165.1 | 5,327 s | none |
+| golden 4 (committed) | 106.1 | 132.5 | **148.4** | 169.2 / 150.8 / 158.5 | 3,907 s | none |
+
+The recorder FIFO's read reset now reaches its 168 loads in 2.12 ns on slot seed 4 (5.25 ns
+in the release run), and no reset net of a finished seed is over its bound. The committed
+seeds miss other paths, each a single hop that the placer stretched:
+
+- Slot seed 4, proc_clk 85.8 MHz: the gate scheduler's order queue head. Yosys had moved the
+  head register of the order LUT RAM to its read address (memory_dff), so the RAM read, its
+  bank multiplexer and the write bypass sat in front of the record sequencer:
+
+      routing   1.93  2.33 Net u_line.gate_sched.order_rd_next_TRELLIS_FF_DI_Q[1] (21,47) -> (27,65)
+      routing   2.23  6.47 Net u_line.gate_sched.order_mem.0.0_DO_LUT4_C_Z[3] (28,61) -> (45,40)
+      routing   1.42 11.37 Net ...record_seq.issue_..._LUT4_D_Z (56,13) -> (56,31)
+      1.94 ns logic, 9.72 ns routing
+
+  5b5ead2 keeps the register on the data: `flow/keep_copies.ys` marks registers named
+  `kept_` keep, and the head is `kept_order_head` (71 flops; `tests/cases/kept_read` and a
+  flow test show them kept, and moved when the register is renamed).
+- Golden seed 4, rec_sclk 148.4 MHz: the framer's published count, placed by the Ethernet
+  side's reader, took its load enable from the slot logic by the output pins (6.16 ns of
+  routing). The enable is now a register (`publish_early`), and `publish` follows it a cycle
+  later, with the count loaded.
+- Slot seed 1, rec_sclk 149.1 MHz: the framer's end-of-record flag into `publish_load`,
+  which the placer drew towards the same count registers (5.59 ns of routing). Not changed.
+- Slot seed 3 (86.9 MHz) and golden seed 3 (89.2 MHz), proc_clk: the aligner's read of chip
+  B's sample FIFO, as on golden seed 3 of the release run. The aligner decides the read enable
+  in the cycle of the LUT RAM read and its tag subtraction (9.9 to 10.6 ns of routing). Golden
+  seed 3 also misses rec_sclk at 147.4 MHz on the framer into the drain FIFO's read logic.
+
+The sample FIFO's read side is now the most frequent miss: three of the sixteen seeds of 4bf057c
+and a934717 and one of the two golden seeds of the write-stage change below. A read stage (the
+head word offered from a register, with a fetch pointer of its own) passed the crossing FIFO
+bench with a planted fault for it, but made two slip cases of the alignment bench drop a chip
+(`slip_a_at_slot_auto`, `slip_a_4_before_slot_auto`), so it is not in the design.
+
+A write stage for the sample FIFO (the LUT RAM written from registers a cycle after the take,
+with the read side's pointer moving on that same edge) is on the branch `capfifo` (fa32275),
+for the write-enable fan-out of golden seed 1 of the release run. It passes `make unit-cdc`
+with a seventh planted fault, `make unit-frontend`, `make unit-align`, `make align-full`
+(316 of 316) and the 30 short runs of `make sim`. Golden seeds 1 and 3 of it were routed: seed 3
+passes every check (proc_clk 96.2, ADC C 149.3 MHz), and seed 1 misses proc_clk at 85.5 MHz on
+the sample FIFO's read side, with ADC C at 171.2 MHz. It is not merged, because the read side
+decides these seeds and the change has had no release run.
+
+
 ## Packed files
 
 | File | SHA-256 |
