@@ -71,7 +71,7 @@ Met:
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Five of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store, and the datagram sender (header ring, segments, IPv4 checksum, FCS and hand-back; 213.0 MHz alone against 167 on 40e4342). Each meets its out-of-context target and passes its own bench, written from the specification independently of the RTL, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). The sender's bench found it reading two bins past every segment, fixed in 78dafba.
-- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run passed on 4bf057c (66 min 50 s beside place and route and the long simulations), and `make ci` passed on a934717.
+- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run passed on 4bf057c (66 min 50 s beside place and route and the long simulations), and `make ci` passed on a934717 and on 69db135.
 
 Open:
 
@@ -85,7 +85,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The quick-look does not enter the top level before Release 1.0. Its integration is on the branch `upgrade` (not merged): drain tap, `TRIG_DELAY` stamp, register window, transmit share, the datagram check at the PHY model, the scenes of design review Q1 to Q4, a flagged group, and 21 of 22 shipping short scenes with the quick-look on (`commit_short` with it on is a listed miss, a line inside the model's timing bound; `reset_eth_short` is not run with it). Its place and route (design review Q5) has not finished: after packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D; seed 1 still had 149,686 arcs to route after 5,300 s of router1, and seed 4's static placement had not legalised after 100 minutes. Its closure and the wide-swath lines are not built. The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
+- The quick-look does not enter the top level before Release 1.0. Its integration is on the branch `upgrade` (not merged): drain tap, `TRIG_DELAY` stamp, register window, transmit share, the datagram check at the PHY model, the scenes of design review Q1 to Q4, a flagged group, and 21 of 22 shipping short scenes with the quick-look on (`commit_short` with it on is a listed miss, a line inside the model's timing bound; `reset_eth_short` is not run with it). Its place and route (design review Q5) has not finished: after packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D; seed 1 still had 147,941 arcs to route after 5,883 s of router1, and seed 4's static placement had not legalised after 110 minutes, when both were stopped. Its closure and the wide-swath lines are not built. The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
