@@ -245,7 +245,7 @@ module adc_capture #(
   assign fifo_wr_data = {word[8] == FRAME_WORD, word_count,
                          word[7], word[6], word[5], word[4], word[3], word[2], word[1], word[0]};
 
-  cdc_fifo #(.W(121), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
+  cdc_fifo #(.W(121), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .WRITE_STAGE(1'b1)) u_fifo (
     .wr_clk(sclk), .wr_rst(sclk_rst), .wr_en(word_valid && streaming), .wr_data(fifo_wr_data),
     .wr_full(), .wr_ready(), .wr_level(),
     .rd_clk(proc_clk), .rd_rst(proc_rst), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),

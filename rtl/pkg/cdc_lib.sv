@@ -156,7 +156,8 @@ endmodule
 // as seen from that side.
 module cdc_fifo #(
   parameter int W = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit WRITE_STAGE = 1'b0      // RAM write and published pointer a cycle late
 ) (
   input  logic         wr_clk,
   input  logic         wr_rst,
@@ -222,8 +223,41 @@ module cdc_fifo #(
       wr_ready <= 1'b1;
     end
 
-  always_ff @(posedge wr_clk)
-    if (wr_take) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  // RAM WRITE
+  // With the write stage, the RAM is written from registers a cycle after the
+  // take, and the pointer that the read side sees moves on that same edge, as
+  // it does without the stage. A wide LUT RAM that the placer spreads across
+  // the die then has one flop, not the enable logic, driving its write
+  // enables.
+  logic [PW-1:0] wr_gray_out;
+
+  if (WRITE_STAGE) begin : g_write_stage
+    logic                  stage_take;
+    logic [DEPTH_LOG2-1:0] stage_addr;
+    logic [W-1:0]          stage_data;
+
+    always_ff @(posedge wr_clk or posedge wr_rst_all)
+      if (wr_rst_all) begin
+        stage_take  <= 1'b0;
+        wr_gray_out <= '0;
+      end else begin
+        stage_take  <= wr_take;
+        wr_gray_out <= wr_gray;
+      end
+
+    always_ff @(posedge wr_clk) begin
+      stage_addr <= wr_bin[DEPTH_LOG2-1:0];
+      stage_data <= wr_data;
+    end
+
+    always_ff @(posedge wr_clk)
+      if (stage_take) mem[stage_addr] <= stage_data;
+  end else begin : g_write_direct
+    assign wr_gray_out = wr_gray;
+
+    always_ff @(posedge wr_clk)
+      if (wr_take) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  end
 
   always_ff @(posedge wr_clk or posedge wr_rst_all)
     if (wr_rst_all) begin
@@ -256,6 +290,6 @@ module cdc_fifo #(
     end
 
   for (genvar k = 0; k < PW; k++) begin : g_wr_to_rd
-    cdc_bit u_sync (.clk(rd_clk), .rst(rd_rst_all), .d(wr_gray[k]), .q(wr_gray_at_rd[k]));
+    cdc_bit u_sync (.clk(rd_clk), .rst(rd_rst_all), .d(wr_gray_out[k]), .q(wr_gray_at_rd[k]));
   end
 endmodule

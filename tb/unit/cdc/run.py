@@ -28,9 +28,11 @@ PLANTS = [
      "{~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]}",
      "{~rd_gray_at_wr[PW-1], rd_gray_at_wr[PW-2:0]}"),
     ("one synchronizer stage on the write pointer",
-     "cdc_bit u_sync (.clk(rd_clk), .rst(rd_rst_all), .d(wr_gray[k]), .q(wr_gray_at_rd[k]));",
+     "cdc_bit u_sync (.clk(rd_clk), .rst(rd_rst_all), .d(wr_gray_out[k]), .q(wr_gray_at_rd[k]));",
      "always_ff @(posedge rd_clk or posedge rd_rst_all) if (rd_rst_all) wr_gray_at_rd[k] <= 1'b0; "
-     "else wr_gray_at_rd[k] <= wr_gray[k];"),
+     "else wr_gray_at_rd[k] <= wr_gray_out[k];"),
+    ("write stage writes on the take instead of a cycle after it",
+     "      if (stage_take) mem[stage_addr] <= stage_data;", "      if (wr_take) mem[stage_addr] <= stage_data;"),
     ("read side blind to the write reset",
      "cdc_reset_join u_rd_join (.clk(rd_clk), .own_rst(rd_rst), .far_rst(wr_rst), .rst_out(rd_rst_all));",
      "cdc_reset_join u_rd_join (.clk(rd_clk), .own_rst(rd_rst), .far_rst(1'b0), .rst_out(rd_rst_all));"),
@@ -62,7 +64,7 @@ def planted_source(path):
         copies.append(copy)
 
     count = len(PLANTS) + 1
-    lines = ["module cdc_fifo_planted #(parameter int W = 32, parameter int DEPTH_LOG2 = 4) (",
+    lines = ["module cdc_fifo_planted #(parameter int W = 32, parameter int DEPTH_LOG2 = 4, parameter bit WRITE_STAGE = 1'b0) (",
              "  input logic wr_clk, wr_rst, wr_en, rd_clk, rd_rst, rd_en,",
              "  input logic [W-1:0] wr_data,",
              "  input int plant,"]
@@ -75,7 +77,7 @@ def planted_source(path):
         ports = ", ".join([f".{name}({name})" for name in ["wr_clk", "wr_rst", "wr_en", "wr_data",
                                                              "rd_clk", "rd_rst", "rd_en"]] +
                           [f".{port}({port}_of[{number}])" for port, _ in OUTPUTS])
-        lines.append(f"  {module_name} #(.W(W), .DEPTH_LOG2(DEPTH_LOG2)) u_{number} ({ports});")
+        lines.append(f"  {module_name} #(.W(W), .DEPTH_LOG2(DEPTH_LOG2), .WRITE_STAGE(WRITE_STAGE)) u_{number} ({ports});")
     for port, _ in OUTPUTS:
         lines.append(f"  assign {port} = {port}_of[plant];")
     lines.append("endmodule")

@@ -49,6 +49,7 @@ endmodule
 module fifo_bench #(
   parameter int W = 10,
   parameter int DEPTH_LOG2 = 3,
+  parameter bit WRITE_STAGE = 1'b0,
   parameter int INDEX = 0
 );
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -117,9 +118,9 @@ module fifo_bench #(
 `ifdef PLANTED
   int plant;
   initial if (!$value$plusargs("plant=%d", plant)) plant = 0;
-  cdc_fifo_planted #(.W(W), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  cdc_fifo_planted #(.W(W), .DEPTH_LOG2(DEPTH_LOG2), .WRITE_STAGE(WRITE_STAGE)) dut (.*);
 `else
-  cdc_fifo #(.W(W), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  cdc_fifo #(.W(W), .DEPTH_LOG2(DEPTH_LOG2), .WRITE_STAGE(WRITE_STAGE)) dut (.*);
 `endif
 
   // SCOREBOARD
@@ -536,7 +537,7 @@ endmodule
 module tb_cdc_fifo;
   fifo_bench #(.W(10),  .DEPTH_LOG2(3), .INDEX(0)) u_rgmii ();
   fifo_bench #(.W(42),  .DEPTH_LOG2(4), .INDEX(1)) u_copy ();
-  fifo_bench #(.W(121), .DEPTH_LOG2(5), .INDEX(2)) u_sample ();
+  fifo_bench #(.W(121), .DEPTH_LOG2(5), .WRITE_STAGE(1'b1), .INDEX(2)) u_sample ();
 
   initial begin
     int total;

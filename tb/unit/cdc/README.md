@@ -6,7 +6,7 @@
 |---|---|---|---|
 | `u_rgmii` | 10 | 8 | RGMII receive FIFO |
 | `u_copy` | 42 | 16 | configuration copy |
-| `u_sample` | 121 | 32 | sample FIFO |
+| `u_sample` | 121 | 32 | sample FIFO, with `WRITE_STAGE` set |
 
 ## Stimulus
 
@@ -51,16 +51,17 @@ None at present. The first-cycle write check failed on 148bcfc and on the routed
 
 ## Planted faults
 
-The runner copies `cdc_fifo` from the crossing library six times, changes one line in each, and builds the copies into the same bench behind a wrapper selected by `+plant`. Every fault must fail at least one check that is not a listed miss in every clock mode, and `+plant=0` (the unchanged module) must behave like the clean build.
+The runner copies `cdc_fifo` from the crossing library seven times, changes one line in each, and builds the copies into the same bench behind a wrapper selected by `+plant`. Every fault must fail at least one check that is not a listed miss in every clock mode, and `+plant=0` (the unchanged module) must behave like the clean build.
 
 | Plant | Fault |
 |---|---|
 | 1 | full compares the read pointer with only its top Gray bit inverted |
 | 2 | the write pointer crosses through one flop |
-| 3 | the read side does not take the write reset |
-| 4 | the write side does not take the read reset |
-| 5 | a read while empty moves the read pointer |
-| 6 | a write while full is stored |
+| 3 | the write stage writes the RAM on the take, from the registers of the previous take (caught by `u_sample`) |
+| 4 | the read side does not take the write reset |
+| 5 | the write side does not take the read reset |
+| 6 | a read while empty moves the read pointer |
+| 7 | a write while full is stored |
 
 ## Not covered
 
@@ -69,3 +70,4 @@ The runner copies `cdc_fifo` from the crossing library six times, changes one li
 - There is no lower bound on how soon `wr_full` falls after a read.
 - The read side reports ready as soon as it sees both resets low, two write cycles before the write side does after a read reset. The FIFO is empty then, so nothing is checked beyond the readies themselves.
 - Exactly equal clocks are not drawn (the `near` mode comes within 0.02 %).
+- With `WRITE_STAGE` the read side's pointer moves a write cycle later, which the lag bound above absorbs (it allows two source registers and three destination registers). A stage that published its pointer on the take, a cycle before its RAM write, was caught only with the reader more than twice as fast as the writer (`fast_reader`, `random`), so it is not kept as a plant.
