@@ -54,12 +54,34 @@ module chip_aligner import sar_pkg::*; #(
   // is registered from the offset the chip will have next, so it never lags a
   // new offset. On phase 0 it lags the sample time, which only delays a drop
   // by a cycle.
+  //
+  // The read decision of each chip is a loop from the FIFO's read pointer
+  // through the LUT RAM and the tag compare back to the pointer, and it reads
+  // registers only: the frame count due, a copy of the read phase and a copy
+  // of the chip's state, one of each per chip (dup_, kept apart in
+  // synthesis). Everything else that the decision feeds takes it from a
+  // register beside the FIFO (take_q, fail_q, stage_ok), so the placer can
+  // keep the loop by the RAM and no path crosses the die between the RAM read
+  // and a register. The chip's state therefore follows a take or a failed
+  // read one cycle later than the read. In that cycle the read phase is over,
+  // so an aligned chip does not read, and a chip still aligning finds the
+  // next entry at the head, which is one frame newer than the one due and is
+  // not dropped; a chip that failed starts draining one cycle later.
   logic [31:0] next_time;
   logic [2:0][7:0] expected, tag_diff;
-  logic [2:0] head_older, head_match, head_frame_ok, read_now, read_fail, take;
+  logic [2:0] head_older, head_match, head_frame_ok, take, read_fail;
+  logic [2:0] dup_read_now;            // read phase, one copy per chip
+  chip_state_t dup_rd_state [3];       // state, one copy per chip
+  chip_state_t state_next [3];
+  logic [2:0] take_q, fail_q;
 
   assign next_time = sample_time + 1'b1;
-  assign read_now  = {3{locked && sample_phase == 2'd1}};
+
+  // The timebase moves from phase 0 to phase 1 only while locked, so this is
+  // locked && sample_phase == 1 a cycle early.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) dup_read_now <= '0;
+    else     dup_read_now <= {3{locked && sample_phase == 2'd0}};
 
   logic [2:0][7:0] offset_next;
 
@@ -73,13 +95,22 @@ module chip_aligner import sar_pkg::*; #(
       head_older[c]    = !fifo_rd_empty[c] && tag_diff[c][7];
       head_match[c]    = !fifo_rd_empty[c] && fifo_rd_data[c][119:112] == expected[c];
       head_frame_ok[c] = fifo_rd_data[c][120];
-      take[c]          = read_now[c] && head_match[c] && state[c] != C_OUT;
-      read_fail[c]     = read_now[c] && state[c] == C_ALIGNED && !head_match[c];
-      case (state[c])
+      take[c]          = dup_read_now[c] && head_match[c] && dup_rd_state[c] != C_OUT;
+      read_fail[c]     = dup_read_now[c] && dup_rd_state[c] == C_ALIGNED && !head_match[c];
+      case (dup_rd_state[c])
         C_OUT:      fifo_rd_en[c] = !fifo_rd_empty[c];
         C_ALIGNING: fifo_rd_en[c] = head_older[c] || take[c];
         default:    fifo_rd_en[c] = take[c];
       endcase
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      take_q <= '0;
+      fail_q <= '0;
+    end else begin
+      take_q <= take;
+      fail_q <= read_fail;
     end
 
   logic [2:0] sample_ok, stage_ok;
@@ -91,21 +122,23 @@ module chip_aligner import sar_pkg::*; #(
 
   assign sample_ok = take & head_frame_ok & streaming;
 
+  // stage_ok is loaded only on the read phase, so it is one of the registers
+  // beside the FIFO.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stage_ok <= '0;
+    else for (int c = 0; c < 3; c++) if (dup_read_now[c]) stage_ok[c] <= sample_ok[c];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       stage_valid <= 1'b0;
       stage_time  <= '0;
-      stage_ok    <= '0;
       beat_valid  <= 1'b0;
       beat_time   <= '0;
       beat_ok     <= '0;
     end else begin
-      stage_valid <= read_now[0];
+      stage_valid <= dup_read_now[0];
       beat_valid  <= stage_valid;
-      if (read_now[0]) begin
-        stage_time <= next_time;
-        stage_ok   <= sample_ok;
-      end
+      if (dup_read_now[0]) stage_time <= next_time;
       if (stage_valid) begin
         beat_time <= stage_time;
         beat_ok   <= stage_ok;
@@ -116,7 +149,7 @@ module chip_aligner import sar_pkg::*; #(
   // synchronous reset. They carry no meaning while valid is low, so they take no reset.
   always_ff @(posedge clk)
     for (int c = 0; c < 3; c++) begin
-      if (read_now[0]) stage_x[c] <= fifo_rd_data[c][111:0];
+      if (dup_read_now[c]) stage_x[c] <= fifo_rd_data[c][111:0];
       for (int e = 0; e < 4; e++)
         if (stage_valid && !stage_ok[c]) beat_x[4*c + e] <= '0;
         else if (stage_valid)            beat_x[4*c + e] <= {stage_x[c][28*e +: 14], stage_x[c][28*e + 14 +: 14]};
@@ -312,21 +345,42 @@ module chip_aligner import sar_pkg::*; #(
     else
       for (int c = 0; c < 3; c++)
         if (slip_seen[c])                   hold_left[c] <= 6'(HOLD_SAMPLES);
-        else if (holding[c] && read_now[c]) hold_left[c] <= hold_left[c] - 1'b1;
+        else if (holding[c] && locked && sample_phase == 2'd1) hold_left[c] <= hold_left[c] - 1'b1;
+
+  always_comb
+    for (int c = 0; c < 3; c++)
+      if (!streaming[c] || !locked || slip_seen[c])
+        state_next[c] = C_OUT;
+      else if (decide[c] && sel_valid && !holding[c] && state[c] != C_ALIGNED)
+        state_next[c] = C_ALIGNING;
+      else if (decide[c] && !sel_valid && state[c] == C_ALIGNED)
+        state_next[c] = C_OUT;
+      else if (fail_q[c])
+        state_next[c] = C_OUT;
+      else if (state[c] == C_ALIGNING && take_q[c])
+        state_next[c] = C_ALIGNED;
+      else
+        state_next[c] = state[c];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int c = 0; c < 3; c++) state[c] <= C_OUT;
+      for (int c = 0; c < 3; c++) begin
+        state[c]        <= C_OUT;
+        dup_rd_state[c] <= C_OUT;
+      end
       read_offset <= '0;
       phase       <= '0;
       slips       <= '0;
       suspect     <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
+        state[c]        <= state_next[c];
+        dup_rd_state[c] <= state_next[c];
+
         // An aligned chip that misses its entry while streaming, and not
         // because its FIFO is being reset, may have slipped
-        if (read_fail[c] && streaming[c] && fifo_rd_ready[c]) suspect[c] <= 1'b1;
-        else if (decide[c])               suspect[c] <= 1'b0;
+        if (fail_q[c] && streaming[c] && fifo_rd_ready[c]) suspect[c] <= 1'b1;
+        else if (decide[c])                                suspect[c] <= 1'b0;
 
         if (decide[c]) begin
           if (sel_valid) begin
@@ -335,17 +389,6 @@ module chip_aligner import sar_pkg::*; #(
           end
           if (slip_now && slips[c] != 8'hFF) slips[c] <= slips[c] + 1'b1;
         end
-
-        if (!streaming[c] || !locked || slip_seen[c])
-          state[c] <= C_OUT;
-        else if (decide[c] && sel_valid && !holding[c] && state[c] != C_ALIGNED)
-          state[c] <= C_ALIGNING;
-        else if (decide[c] && !sel_valid && state[c] == C_ALIGNED)
-          state[c] <= C_OUT;
-        else if (read_fail[c])
-          state[c] <= C_OUT;
-        else if (state[c] == C_ALIGNING && take[c])
-          state[c] <= C_ALIGNED;
       end
     end
 

@@ -232,18 +232,25 @@ module rec_framer import sar_pkg::*; #(
       endcase
     end
 
-  // The next count is loaded a cycle after the end pair is chosen, from a local
-  // flag, because the count registers sit by the Ethernet side and the record
-  // state by the output pins. It is needed only six slots later.
-  logic publish_load, publish_line;
+  // The next count is loaded two cycles after the end pair is chosen, through
+  // two registers, because the count registers sit by the Ethernet side and
+  // the record state by the output pins (5.6 ns of routing into a single
+  // load register on slot seed 1 of a934717). It is needed only six slots
+  // later, and the fields it is formed from change only with the next
+  // record's second word.
+  logic publish_end, publish_end_line, publish_load, publish_line;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      publish_load <= 1'b0;
-      publish_line <= 1'b0;
+      publish_end      <= 1'b0;
+      publish_end_line <= 1'b0;
+      publish_load     <= 1'b0;
+      publish_line     <= 1'b0;
     end else begin
-      publish_load <= dup_slot_state && state == S_END && (line_done || gap_done);
-      publish_line <= line_done;
+      publish_end      <= dup_slot_state && state == S_END && (line_done || gap_done);
+      publish_end_line <= line_done;
+      publish_load     <= publish_end;
+      publish_line     <= publish_end_line;
     end
 
   always_ff @(posedge clk)
