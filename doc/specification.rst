@@ -177,10 +177,13 @@ The signals between a capture and the middle of the device are these:
      - in
      - registered levels from ``eth_clk``
 
-The sample FIFO read is the only path inside one clock that spans a capture
-and the middle. The read address leaves the aligner and the head word returns
-to its tag check and read enable within one ``proc_clk`` cycle (11.1 ns).
-The flow does not yet constrain placement by side.
+The sample FIFO read stays beside its capture. Each chip's read decision (the
+FIFO's read pointer, the LUT RAM read, the tag check and the read enable back
+to the pointer) reads only registers: the frame count due, and a copy per chip
+of the read phase and of the chip's alignment state. The aligner's state, the
+beat and the measurement logic in the middle take the decision from registers
+beside the FIFO, so the chip's state follows a read one ``proc_clk`` cycle
+later (Chip alignment). The flow does not constrain placement by side.
 
 The field upgrade adds the quick-look path (7,500 LUT4, 22 EBR, 16 multipliers),
 giving 50,100 LUT4 (60 %), 147 EBR (71 %) and 116 multipliers (74 %). The wide
@@ -1148,7 +1151,8 @@ The budget for the rounding is half a sample, 16.7 ns:
 
 After alignment, every read checks that the entry at the head of the chip's
 FIFO carries exactly the expected frame count and a good frame word. A
-mismatch takes the chip out at once. The frame-count check cannot see a
+mismatch takes the chip out at once: its state changes on the cycle after the
+read, which is not a read cycle, and the FIFO is drained from then on. The frame-count check cannot see a
 converter that misses one sample-clock edge, because the converter keeps its
 frame pattern and its frame count sequence and only sends every later sample
 one sample late. The continuous re-measurement sees it instead: a measurement
