@@ -12,8 +12,8 @@ row U13 by the bit-clock stop scene, row U15 while the Ethernet timing budget
 was worked through, row U16 when the routed nets of run H were checked for
 routing, row U17 from the router times and reset nets of run K, row U18
 from the release run of 9914409 and run M, row U19 from runs M and N and
-the release run of 4bf057c, and rows U20 and U21 from the seeds of 4bf057c and
-a934717. The fixes are in the specification unless the row says otherwise.
+the release run of 4bf057c, rows U20 and U21 from the seeds of 4bf057c and
+a934717, and row U22 from the release run of facee4f. The fixes are in the specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -347,6 +347,12 @@ the plan against the routed shipping image, and their model tests are in
      - high
      - Each chip's read decision reads registers only: the frame count due, and a copy per chip of the read phase and of the alignment state (``dup_read_now``, ``dup_rd_state``, kept apart in synthesis). The state machine takes the take and the failed read from registers a cycle later, and the beat's ok flag is loaded on the read phase, so no path runs from the LUT RAM read to a register in the middle of the die. The sample FIFO also writes its LUT RAM from a register stage, so the converter's write enable drives one flop, not the RAM's enables (golden seed 1 of the release run of 4bf057c, ADC C 98.6 MHz). A read stage in ``cdc_fifo`` (the head word from a register) was tried first: it delays every entry by a cycle, and a slipped chip at ``ADC_LATENCY`` 19, whose next entry is due with no margin in the sample FIFO budget of Memory, was then taken out by its failed read (``slip_a_at_slot_auto``, ``slip_a_4_before_slot_auto``), so it is not in the design.
      - ``make unit-align`` (28 points, with ``slip_a_at_slot_auto`` and ``slip_a_4_before_slot_auto``), ``make align-full`` (316 points), ``make unit-frontend``, ``make unit-cdc`` with a seventh plant for the write stage, and the frontend out of context at 136.3 MHz proc_clk (129.4 before), all on 91408bb. Place and route: the release run of this change.
+   * - U22
+     - Snapshot memory read into a register placed by the multiplexer
+     - Each snapshot memory's output (4.26 ns after the clock in the timing model) went to one register, and the placer put that register by the group's multiplexer. On committed slot seed 4 of the release run of facee4f it sat 50 columns from its EBR, and eth_clk missed at 115.8 MHz with 4.38 ns of routing on that net. The same seed met every other clock.
+     - high
+     - Two registers follow each memory, so the first can stay beside the EBR and the distance to the multiplexer is split over two cycles. A snapshot read takes six cycles from the request in the unit and eleven in the hub (Receive Image Specification, Register access).
+     - ``make unit-link`` (``tb_snapshot`` reads six cycles after the request), ``make unit-ctrl`` (the hub's snapshot model at six cycles), ``snapshot_short`` over Ethernet and its two planted runs in ``make sim``, on the commit that adds the register. Place and route: the next release run.
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.

@@ -1922,8 +1922,10 @@ acknowledge, and the answer comes back through a second stage register. Far
 register fields and weight-table writes leave through output registers, and a
 write to them is acknowledged once its output register holds the new value.
 The twelve snapshot memories are read through a request register per group of
-four (one group per chip), a register beside each memory, a registered
-multiplexer per group and a registered OR at the root.
+four (one group per chip), two registers after each memory, a registered
+multiplexer per group and a registered OR at the root. The EBR's data leave
+4.3 ns after the clock, so the first register must stay beside its memory,
+and the second lets the placer keep it there when the multiplexer is far.
 
 The hub's latency in ``eth_clk`` cycles, from the cycle the request is raised
 to the acknowledge, is:
@@ -1940,7 +1942,7 @@ to the acknowledge, is:
    * - conditioning or page word, write / read
      - 5 / 6
    * - snapshot read
-     - 10
+     - 11
    * - front-end or flash register
      - 7 plus the unit's own answer time (8 for a front-end register)
    * - processing status

@@ -270,7 +270,7 @@ module reg_hub import sar_pkg::*; (
   end
 
   // ACCESS SEQUENCE
-  localparam int SNAP_READ_CYCLES = 5;     // snap_rd_en to snap_rd_data
+  localparam int SNAP_READ_CYCLES = 6;     // snap_rd_en to snap_rd_data
 
   logic        pick;
   assign pick = (eth_req.req && aux_req.req) ? !last_master : aux_req.req;

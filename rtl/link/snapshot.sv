@@ -12,7 +12,7 @@ module snapshot import sar_pkg::*; (
   input  logic        rd_en,
   input  logic [3:0]  rd_elem,
   input  logic [8:0]  rd_addr,
-  output logic [31:0] rd_data           // five cycles after rd_en
+  output logic [31:0] rd_data           // six cycles after rd_en
 );
   localparam int GEN_W = 4;
   localparam int ARM_W = GEN_W + 1 + 20;
@@ -163,7 +163,7 @@ module snapshot import sar_pkg::*; (
 
   // SAMPLE MEMORIES
   // Memories are read through a tree in three groups of four, one group per
-  // chip: a request register per group, an output register beside each
+  // chip: a request register per group, two output registers after each
   // memory, a registered multiplexer per group and a registered OR at the
   // root. A group that is not addressed passes zero.
   localparam int GROUPS = CHIPS;
@@ -179,8 +179,8 @@ module snapshot import sar_pkg::*; (
     logic       dup_read_en;                 // group request, one copy per group
     logic [8:0] dup_read_addr;
     logic [1:0] dup_read_elem;
-    logic [1:0] elem_late, elem_out;
-    logic       hit_late, hit_out;
+    logic [1:0] elem_late, elem_held, elem_out;
+    logic       hit_late, hit_held, hit_out;
     logic [GROUP_ELEMS-1:0][31:0] read_q;
     logic [31:0] data_out;
 
@@ -202,26 +202,35 @@ module snapshot import sar_pkg::*; (
       always_ff @(posedge proc_clk)
         if (write_en) ram[address] <= beat_word[g * GROUP_ELEMS + m];
 
-      // The memory output (about 4.3 ns after the clock) is registered
-      // beside its EBR.
+      // The memory output comes about 4.3 ns after the clock, so the first
+      // register after it must sit by its EBR. A second register lets the
+      // placer keep it there when the group's multiplexer is far away (on
+      // slot seed 4 of facee4f a single register took 4.38 ns of routing).
+      logic [31:0] read_near;
+
       always_ff @(posedge eth_clk) begin
         if (dup_read_en) read_word <= ram[dup_read_addr];
-        read_q[m] <= read_word;
+        read_near <= read_word;
+        read_q[m] <= read_near;
       end
     end
 
     always_ff @(posedge eth_clk or posedge eth_rst)
       if (eth_rst) begin
         elem_late <= '0;
+        elem_held <= '0;
         elem_out  <= '0;
         hit_late  <= 1'b0;
+        hit_held  <= 1'b0;
         hit_out   <= 1'b0;
         data_out  <= '0;
       end else begin
         elem_late <= dup_read_elem;
-        elem_out  <= elem_late;
+        elem_held <= elem_late;
+        elem_out  <= elem_held;
         hit_late  <= dup_read_en;
-        hit_out   <= hit_late;
+        hit_held  <= hit_late;
+        hit_out   <= hit_held;
         data_out  <= hit_out ? read_q[elem_out] : '0;
       end
 

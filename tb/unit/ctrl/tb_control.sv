@@ -249,13 +249,13 @@ module tb_control;
     end
   end
 
-  // Snapshot memory with the snapshot unit's five cycles of read latency
-  logic [31:0] snap_word, snap_late [3];
+  // Snapshot memory with the snapshot unit's six cycles of read latency
+  logic [31:0] snap_word, snap_late [4];
 
   always @(posedge eth_clk) begin
     if (snap_rd_en) snap_word <= {7'h5A, snap_rd_elem, 12'd0, snap_rd_addr};
-    snap_late    <= '{snap_word, snap_late[0], snap_late[1]};
-    snap_rd_data <= snap_late[2];
+    snap_late    <= '{snap_word, snap_late[0], snap_late[1], snap_late[2]};
+    snap_rd_data <= snap_late[3];
   end
 
   // Weight-table writes

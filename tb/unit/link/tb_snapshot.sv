@@ -103,7 +103,7 @@ module tb_snapshot;
     rd_en   = 1'b0;
     rd_elem = 4'(15 - e);      // the output must hold after the read
     rd_addr = 9'(511 - a);
-    repeat (4) @(negedge eth_clk);   // the data leaves five cycles after the request
+    repeat (5) @(negedge eth_clk);   // the data leaves six cycles after the request
     value = rd_data;
   endtask
 
