@@ -71,8 +71,13 @@ bar for the golden image: its committed seed 4 and seed 2 pass every check of
 187.4 and the ADC clocks at 155.0 to 177.7 MHz. Every clock of the slot image
 is met on all four seeds, but its committed seed 4 fails the reset-net check
 on the recorder FIFO's read reset, 5.25 ns against 4.00 (*Release run of
-4bf057c*, design review U19). a934717 puts that reset on a global network. The
-release needs a release run of one commit that meets the bar for both images.
+4bf057c*, design review U19). a934717 puts that reset on a global network. In
+the release run of facee4f the golden image met the bar again and the slot
+image's committed seed missed eth_clk at 115.8 MHz on a snapshot memory's
+output register (design review U22, fixed in be3566e). The release run of
+be3566e was lost to a full disk, but its timing reports show every clock met
+on the committed seeds of both images (*Release run of be3566e*). The release
+needs a release run of one commit that meets the bar for both images.
 
 Building and programming
 ------------------------

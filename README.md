@@ -54,7 +54,7 @@ Other entry points:
 
 ## Status
 
-The figures below name the commit of each run. Main is not Release 1.0. The release run of 4bf057c from a clean clone (`runs/2026-12-27-release-run-4bf057c.md`) passed every stage except place and route, where the golden image met the release bar (committed seed 4 and seed 2 clean) and the slot image did not: its committed seed 4 met every clock but failed the reset-net check on the recorder FIFO's read reset (5.25 ns against 4.00), with seeds 1 to 3 clean. a934717 puts that reset on a global network (2.12 ns on the same seed), and its own four seeds of both images (not a release run, in the same record) miss on other single stretched paths: slot seed 4 proc_clk at 85.8 MHz on the gate scheduler's order queue head, whose register Yosys had moved to the LUT RAM's read address (kept on the data since 5b5ead2), and golden seed 4 rec_sclk at 148.4 MHz on the framer's published-count enable (registered since 69db135). The CI figure is the release run's CI stage on 4bf057c.
+The figures below name the commit of each run. Main is not Release 1.0. Two release runs ran on 2026-12-27 after the one of 4bf057c. The release run of facee4f (`runs/2026-12-27-release-run-facee4f.md`) met the bar for the golden image (committed seed 4 and seed 3 clean), and U21's read decision kept proc_clk at 94.3 to 105.4 MHz on every finished seed, but the slot image's committed seed 4 missed eth_clk at 115.8 MHz on a snapshot memory's output register placed 50 columns from its EBR (design review U22). be3566e puts two registers after each memory. Its release run (`runs/2026-12-27-release-run-be3566e.md`) was lost to a full disk part way: CI, the flash update and the full scenes failed on writes, and the seeds' logs were cut, so the log-based checks of `make pnr` (hold, edge clocks) could not run. Its timing reports show every clock met on both committed seeds (slot seed 4: proc_clk 97.6, eth_clk 135.7, rec_sclk 189.1 MHz; golden seed 4: 104.5, 131.2, 152.8 MHz) and on slot seeds 2 and 3 and golden seeds 1 and 3, with no reset net over its bound. The stages the full disk had failed passed when repeated in the same clone (CI, the full alignment sweep, the flash update with 777 of 777 cases, the full scenes, the reference loss and coverage at 99.1 %). Main after be3566e changes only scripts and documents, so that the next release run routes the same netlist. The CI figure is the release run's CI stage on 4bf057c.
 
 Met:
 
@@ -71,12 +71,12 @@ Met:
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Five of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store, and the datagram sender (header ring, segments, IPv4 checksum, FCS and hand-back; 213.0 MHz alone against 167 on 40e4342). Each meets its out-of-context target and passes its own bench, written from the specification independently of the RTL, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). The sender's bench found it reading two bins past every segment, fixed in 78dafba.
-- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run passed on 4bf057c (66 min 50 s beside place and route and the long simulations), and `make ci` passed on a934717 and on 69db135; a clean-clone `.ci/run` with an empty HOME passed on 8afecc8 in 18 min 24 s.
+- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run passed on 4bf057c (66 min 50 s beside place and route and the long simulations), and `make ci` passed on a934717, 69db135, 91408bb, be3566e (stages repeated after the release run's full disk) and bdaf46a (21 min 1 s); a clean-clone `.ci/run` with an empty HOME passed on 8afecc8 in 18 min 24 s.
 
 Open:
 
-- Release 1.0. No commit has yet passed a release run with both images at the bar. In the release run of 4bf057c the slot image's committed seed 4 fails the reset-net check on the recorder FIFO's read reset (5.25 ns against 4.00); a934717 moves it to a global network. On a934717's own seeds the committed seeds of both images miss one path each (slot proc_clk 85.8 MHz on the order queue head, golden rec_sclk 148.4 MHz on the framer's published count), fixed in 5b5ead2 and 69db135, which no place and route has run yet. The most frequent miss is now the converters' sample FIFO read into the aligner, which decides the read enable in the cycle of the LUT RAM read (proc_clk 85.5 to 89.2 MHz on four of eighteen seeds); a read stage that would remove it breaks two slip cases of the alignment bench and is not in the design. A write stage for the same FIFO (ADC C at 98.6 MHz on one seed) is on the branch `capfifo`, tested but not merged. Router1 tails decide the run time (up to 6,795 s).
-- The packed slot bitstream and the production flash image of the release run of 4bf057c come from slot seed 4, which fails the reset-net check, so they are not release files; the release note in `doc/` stays a draft.
+- Release 1.0. No commit has yet passed a release run with both images at the bar. The release run of be3566e must be repeated from a clean clone with the disk clear (`scripts/release_run.py` now refuses to start with less than 30 GB free). The flash update runner kept every case's 16 MB flash images and was stopped by the kernel for memory after 764 cases in the release run of facee4f; it now drops them. Design review U23 (the clock start-up's reset synchronizer drawn to its set's driver, 5.45 ns against 5.00 on slot seed 1 of facee4f) has its fix on the branch `resetfix`, held back until Release 1.0 because it changes the netlist. Margins that decide the next runs: eth_clk 125.4 MHz on slot seed 3 and rec_sclk 151.7 and 152.8 MHz on golden seeds 3 and 4 of be3566e. Router1 took up to 6,975 s, and golden seed 1 of facee4f made no progress after its first 16,000 iterations for an hour, for no cause found.
+- No packed bitstream or flash image of a release run is a release file yet, and the release note in `doc/` stays a draft.
 - eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die.
 - Router1's tail is slow: in the release run of 4bf057c router1 took 1,811 to 6,795 s, and seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
 - RGMII receive timing closes only for an `eth_rxc` insertion delay of 0.905 to 2.803 ns with the PHY strapped without receive delay; at the assumed 3.0 ns hold is 0.197 ns short (design review U15). The `eth_txc` duty cycle can leave the RGMII 45 to 55 % by 1.25 % on assumed PLL and driver figures. nextpnr models no clock insertion.
@@ -85,7 +85,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The quick-look does not enter the top level before Release 1.0. Its integration is on the branch `upgrade` (not merged): drain tap, `TRIG_DELAY` stamp, register window, transmit share, the datagram check at the PHY model, the scenes of design review Q1 to Q4, a flagged group, and 21 of 22 shipping short scenes with the quick-look on (`commit_short` with it on is a listed miss, a line inside the model's timing bound; `reset_eth_short` is not run with it). Its place and route (design review Q5) has not finished: after packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D; seed 1 still had 147,941 arcs to route after 5,883 s of router1, and seed 4's static placement had not legalised after 110 minutes, when both were stopped. Its closure and the wide-swath lines are not built. The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
+- The quick-look does not enter the top level before Release 1.0. Its integration is on the branch `upgrade`, merged onto facee4f as `upgrade2` (not in main): drain tap, `TRIG_DELAY` stamp, register window, transmit share, the datagram check at the PHY model, the scenes of design review Q1 to Q4, a flagged group, and 21 of 22 shipping short scenes with the quick-look on (`commit_short` with it on is a listed miss, a line inside the model's timing bound; `reset_eth_short` is not run with it). On the branch `qlslim` (f7188a6, 2b760b6) the quick-look units hold their history, accumulators, stage fields and rings in LUT RAM: 2,486 registers and 912 LUT4 fewer, every unit bench and `--mutants` run passing, and a new group bench case for two taken lines waiting at once that catches a queue reading the wrong line's events. Its upgrade image packs to 62,587 logic cells (75 %) and 57,536 registers (69 %), and both placed seeds now legalise (seed 4 did not before), but its wirelength is still 22 to 32 % above the shipping image's and the placer's estimates are far below (`runs/2026-12-27-upgrade-placement.md`). No routing of the upgrade has finished. On the branch `shipslim` (631818d, from `upgrade2`) the conditioning coefficients and the element schedules of both pages live in LUT RAM banks instead of registers, with `COND_APPLY` taking effect on the same sample boundary and every short scene bit-exact; the upgrade image then packs to 60,369 logic cells (72 %) and 50,035 registers (59 %). The two branches are not yet merged with each other or placed together. Closure and the wide-swath lines are not built. `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
