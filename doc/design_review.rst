@@ -346,7 +346,7 @@ the plan against the routed shipping image, and their model tests are in
      - The aligner decides each sample FIFO's read enable from the head word's tag in the cycle of the LUT RAM read, and the placer spreads the 121-bit RAM between the converter's pins and the aligner. Proc_clk missed at 85.5 to 89.2 MHz on four of eighteen seeds (golden seed 3 of the release run of 4bf057c, slot and golden seed 3 of a934717, golden seed 1 of the write-stage change on the branch ``capfifo``), with 9.9 to 10.6 ns of routing.
      - high
      - Each chip's read decision reads registers only: the frame count due, and a copy per chip of the read phase and of the alignment state (``dup_read_now``, ``dup_rd_state``, kept apart in synthesis). The state machine takes the take and the failed read from registers a cycle later, and the beat's ok flag is loaded on the read phase, so no path runs from the LUT RAM read to a register in the middle of the die. The sample FIFO also writes its LUT RAM from a register stage, so the converter's write enable drives one flop, not the RAM's enables (golden seed 1 of the release run of 4bf057c, ADC C 98.6 MHz). A read stage in ``cdc_fifo`` (the head word from a register) was tried first: it delays every entry by a cycle, and a slipped chip at ``ADC_LATENCY`` 19, whose next entry is due with no margin in the sample FIFO budget of Memory, was then taken out by its failed read (``slip_a_at_slot_auto``, ``slip_a_4_before_slot_auto``), so it is not in the design.
-     - ``make unit-align`` (28 points, with ``slip_a_at_slot_auto`` and ``slip_a_4_before_slot_auto``), ``make align-full`` (316 points), ``make unit-frontend``, ``make unit-cdc`` with a seventh plant for the write stage, and the frontend out of context at 136.3 MHz proc_clk (129.4 before), all on 91408bb. Release run of facee4f: proc_clk 94.3 to 105.4 MHz on its five finished seeds, and no proc_clk path from a sample FIFO's RAM into the aligner in their reports; be3566e 97.6 to 104.5 MHz in the timing reports of six seeds.
+     - ``make unit-align`` (28 points, with ``slip_a_at_slot_auto`` and ``slip_a_4_before_slot_auto``), ``make align-full`` (316 points), ``make unit-frontend``, ``make unit-cdc`` with a seventh plant for the write stage, and the frontend out of context at 136.3 MHz proc_clk (129.4 before), all on 91408bb. Release run of facee4f: proc_clk 94.3 to 105.4 MHz on its five finished seeds, and the worst proc_clk path of none of them runs through a sample FIFO; be3566e 97.6 to 104.5 MHz in the timing reports of six seeds.
    * - U22
      - Snapshot memory read into a register placed by the multiplexer
      - Each snapshot memory's output (4.26 ns after the clock in the timing model) went to one register, and the placer put that register by the group's multiplexer. On committed slot seed 4 of the release run of facee4f it sat 50 columns from its EBR, and eth_clk missed at 115.8 MHz with 4.38 ns of routing on that net. The same seed met every other clock.

@@ -39,7 +39,7 @@ Both images, four seeds each, static placer, router1, no allow-fail option.
 Targets are 90, 125, 150 and 105 MHz. The finished seeds have no hold violation and a marker
 spread of 0.04 to 0.34 ns against 1.5. The golden image meets the bar (committed seed 4 and
 seed 3 clean). The read decision of U21 did what it was for: proc_clk is 94.3 to 105.4 MHz on
-the five finished seeds, and no proc_clk path runs from a sample FIFO's RAM into the aligner.
+the five finished seeds, and the worst proc_clk path of none of them runs through a sample FIFO.
 
 The slot image misses the bar on its committed seed. eth_clk fails at 115.8 MHz on a snapshot
 memory's output register, which the placer put 50 columns from its EBR:
