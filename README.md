@@ -71,7 +71,7 @@ Met:
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Five of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store, and the datagram sender (header ring, segments, IPv4 checksum, FCS and hand-back; 213.0 MHz alone against 167 on 40e4342). Each meets its out-of-context target and passes its own bench, written from the specification independently of the RTL, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). The sender's bench found it reading two bins past every segment, fixed in 78dafba.
-- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run passed on 4bf057c (66 min 50 s beside place and route and the long simulations), and `make ci` passed on a934717, 69db135, 91408bb, be3566e (stages repeated after the release run's full disk) and bdaf46a (21 min 1 s); a clean-clone `.ci/run` with an empty HOME passed on 8afecc8 in 18 min 24 s.
+- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run passed on 4bf057c (66 min 50 s beside place and route and the long simulations), and `make ci` passed on a934717, 69db135, 91408bb, be3566e (stages repeated after the release run's full disk) and bdaf46a (21 min 1 s); a clean-clone `.ci/run` with an empty HOME passed on 6d335c9 in 17 min 37 s (later commits change only documents).
 
 Open:
 
