@@ -54,7 +54,7 @@ Other entry points:
 
 ## Status
 
-The figures below name the commit of each run. Main is not Release 1.0. Two release runs ran on 2026-12-27 after the one of 4bf057c. The release run of facee4f (`runs/2026-12-27-release-run-facee4f.md`) met the bar for the golden image (committed seed 4 and seed 3 clean), and U21's read decision kept proc_clk at 94.3 to 105.4 MHz on every finished seed, but the slot image's committed seed 4 missed eth_clk at 115.8 MHz on a snapshot memory's output register placed 50 columns from its EBR (design review U22). be3566e puts two registers after each memory. Its release run (`runs/2026-12-27-release-run-be3566e.md`) was lost to a full disk part way: CI, the flash update and the full scenes failed on writes, and the seeds' logs were cut, so the log-based checks of `make pnr` (hold, edge clocks) could not run. Its timing reports show every clock met on both committed seeds (slot seed 4: proc_clk 97.6, eth_clk 135.7, rec_sclk 189.1 MHz; golden seed 4: 104.5, 131.2, 152.8 MHz) and on slot seeds 2 and 3 and golden seeds 1 and 3, with no reset net over its bound. The stages the full disk had failed passed when repeated in the same clone (CI, the full alignment sweep, the flash update with 777 of 777 cases, the full scenes, the reference loss and coverage at 99.1 %). Main after be3566e changes only scripts and documents, so that the next release run routes the same netlist. The CI figure is the release run's CI stage on 4bf057c.
+The figures below name the commit of each run. Main is not Release 1.0. Two release runs ran on 2026-12-27 after the one of 4bf057c. The release run of facee4f (`runs/2026-12-27-release-run-facee4f.md`) met the bar for the golden image (committed seed 4 and seed 3 clean), and U21's read decision kept proc_clk at 94.3 to 105.4 MHz on every finished seed, but the slot image's committed seed 4 missed eth_clk at 115.8 MHz on a snapshot memory's output register placed 50 columns from its EBR (design review U22). be3566e puts two registers after each memory. Its release run (`runs/2026-12-27-release-run-be3566e.md`) was lost to a full disk part way: CI, the flash update and the full scenes failed on writes, and the seeds' logs were cut, so the log-based checks of `make pnr` (hold, edge clocks) could not run. Its timing reports show every clock met on both committed seeds (slot seed 4: proc_clk 97.6, eth_clk 135.7, rec_sclk 189.1 MHz; golden seed 4: 104.5, 131.2, 152.8 MHz) and on slot seeds 2 and 3 and golden seeds 1 and 3, with no reset net over its bound. The stages the full disk had failed passed when repeated in the same clone (CI, the full alignment sweep, the flash update with 777 of 777 cases, the full scenes, the reference loss, coverage at 99.1 % and the netlist smoke test), and the golden build booted slot 1 from the full-size flash image packed from the committed seeds (4 of 4). Main after be3566e changes only scripts and documents, so that the next release run routes the same netlist. The CI figure is the release run's CI stage on 4bf057c.
 
 Met:
 

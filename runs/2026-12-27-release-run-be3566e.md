@@ -18,7 +18,8 @@ time, edge clocks) could not run and failed each seed. This is not a release.
 | 1 | `make align-full`, `make unit-quicklook-sender-long` | fail, not started (disk full) | 0 s |
 | 2 | `make seeds-all` | fail: clocks read from the timing report, the log-based checks cannot run (below) | 161 min 46 s |
 | 2 | `make bitstreams`, `make flash-image` | pass (from the committed seeds, which are not clean, so not release files) | 17 s |
-| 2 | `make flash-image-sim`, `make release-summary` | still running when this record was written | - |
+| 2 | `make flash-image-sim` | pass, 4 of 4 on the full-size image (not a release file) | 36 min 44 s |
+| 2 | `make release-summary` | fail: it reads hold from the cut logs (`build/pnr/seed2/nextpnr.log: no routed timing report`) | 0 s |
 | 3 | `make flash-update-full` | fail, disk full | 71 min 26 s |
 | 4 | `make ooc` | pass, 21 of 21 units | 9 min 59 s |
 | 4 | `make full-scenes` | fail, disk full | 63 min 38 s |
@@ -70,7 +71,7 @@ part of a release run.
 | `make full-scenes` | pass, 23 of 23 | 13:40 |
 | `make ref-lock` | pass, 2 of 2 | 13:53 |
 | `make coverage COVERAGE_MIN=90` | pass, 4,242 of 4,282 lines of `rtl/` (99.1 %), every uncovered line classified | 14:18 |
-| `make netlist-smoke` | still running when this record was written | |
+| `make netlist-smoke` | pass, `points_short` 11 of 11 on the netlist, planted multiplier fault fails | 15:09 |
 | `make unit-quicklook-sender-long` | not repeated | |
 
 ## Changes after this run
