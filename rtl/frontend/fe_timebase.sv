@@ -63,7 +63,9 @@ module fe_timebase import sar_pkg::*; #(
   logic [6:0] wait_samples;            // whole samples between the sample found and the sample stamped, less one
   logic [3:0] slot_busy;
   logic [3:0][6:0] slot_left;
+  logic [3:0][5:0] slot_delay;         // TRIG_DELAY at the rise, for the quick-look tap
   logic fire;
+  logic [5:0] fire_delay;
   logic [1:0] free_slot;
   logic any_free;
 
@@ -74,9 +76,13 @@ module fe_timebase import sar_pkg::*; #(
   always_ff @(posedge clk) trig_sampled <= prf_trigger;
 
   always_comb begin
-    fire = 1'b0;
-    for (int s = 0; s < 4; s++)
-      if (slot_busy[s] && slot_left[s] == '0) fire = 1'b1;
+    fire       = 1'b0;
+    fire_delay = trig_delay;
+    for (int s = 3; s >= 0; s--)
+      if (slot_busy[s] && slot_left[s] == '0) begin
+        fire       = 1'b1;
+        fire_delay = slot_delay[s];
+      end
     if (trig_rise && wait_samples == '0) fire = 1'b1;
     any_free  = 1'b0;
     free_slot = '0;
@@ -102,6 +108,7 @@ module fe_timebase import sar_pkg::*; #(
         trig_last  <= trig_sampled;
         trig.valid <= fire;
         trig.time_ <= sample_time + 1'b1;
+        trig.delay <= fire_delay;
         for (int s = 0; s < 4; s++)
           if (slot_busy[s]) begin
             if (slot_left[s] == '0) slot_busy[s] <= 1'b0;
@@ -113,4 +120,8 @@ module fe_timebase import sar_pkg::*; #(
         end
       end
     end
+
+  always_ff @(posedge clk)
+    if (locked && sample_phase == 2'd2 && trig_rise && wait_samples != '0 && any_free)
+      slot_delay[free_slot] <= trig_delay;
 endmodule

@@ -26,6 +26,7 @@ package gate_pkg;
     logic              ready;     // span ended and every element left the pulse
     logic [ADDR_W:0]   samples;   // LINE_SAMPLES of the page, limited to 1 .. LINE_MAX
     logic [ELAPSED_W-1:0] line_start;
+    logic [5:0]        trig_delay;
   } pulse_info_t;
 
   // LINE STATE OF ONE BUFFER

@@ -137,6 +137,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   // enters the table in stage 1. Whether it is numbered and accepted is decided on the
   // way in, from the guard and the count that stage 1 will see.
   logic [TIME_W-1:0] trig_time;
+  logic [5:0]        trig_delay;
   logic              trig_page, trig_enable_r, numbered, accept;
   logic [5:0]        count_next;
 
@@ -144,6 +145,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
     logic counted;
     counted       = !rst && trig.valid && resumed && (guard == '0 || (st0 && guard == 8'd1));
     trig_time     <= trig.time_;
+    trig_delay    <= trig.delay;
     trig_page     <= current_page;
     trig_enable_r <= trig_enable;
     numbered      <= counted;
@@ -174,6 +176,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   logic [PAGES-1:0]               last_v;
   logic [PAGES-1:0][SLOT_W-1:0]   last_slot;
   logic [63:0]       slot_mem  [PULSES];               // time and sequence number
+  logic [5:0]        delay_mem [PULSES];               // TRIG_DELAY, for the quick-look tap only
 
   wire lose = numbered && !accept;
 
@@ -196,6 +199,9 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
 
   always_ff @(posedge clk)
     if (accept) slot_mem[tail] <= {trig_time, seq_next};
+
+  always_ff @(posedge clk)
+    if (accept) delay_mem[tail] <= trig_delay;
 
   always_ff @(posedge clk) begin
     release_page <= slot_page[head];
@@ -1231,6 +1237,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   // time and the span, the result.
   logic [SLOT_W-1:0]        q_slot;
   logic [63:0]              q_mem;
+  logic [5:0]               q_delay;
   logic                     q_page, q_pending, q_left;
   logic [PTR_LANES-1:0]     q_named;
   logic [PTR_LANES-1:0][SLOT_W-1:0] dup_query_slot;     // one copy per lane
@@ -1241,6 +1248,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   always_ff @(posedge clk) begin
     q_slot    <= line_ack.query_slot;
     q_mem     <= slot_mem[q_slot];
+    q_delay   <= delay_mem[q_slot];
     q_page    <= slot_page[q_slot];
     q_pending <= (accept && tail == q_slot) || (ins_delay[0] && cap_slot == q_slot)
                  || (ins_active && ins_slot == q_slot);
@@ -1260,6 +1268,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
 
     line_event.pulse.time_      <= q_mem[63:32];
     line_event.pulse.seq        <= q_mem[31:0];
+    line_event.pulse.trig_delay <= q_delay;
     line_event.pulse.page       <= q_page;
     line_event.pulse.opened     <= opened[q_slot];
     line_event.pulse.lost       <= lost[q_slot];

@@ -23,6 +23,7 @@ module line_core import sar_pkg::*; import gate_pkg::*; (
   output drain_word_t  drain,
   output logic         drain_valid,
   input  logic         drain_ready,
+  output logic [5:0]   drain_trig_delay,
   // status
   output logic [1:0]   page_in_use,
   output logic         current_page,
@@ -63,7 +64,7 @@ module line_core import sar_pkg::*; import gate_pkg::*; (
     .accum_drain_en(drain_en), .accum_drain_buffer(drain_buffer),
     .accum_drain_addr(drain_addr), .accum_drain_last(drain_last), .accum_word(drain_word),
     .resume, .resume_next_seq, .resume_recorded, .resume_reason,
-    .drain, .drain_valid, .drain_ready, .lines_sent, .gaps_sent
+    .drain, .drain_valid, .drain_ready, .drain_trig_delay, .lines_sent, .gaps_sent
   );
 
 endmodule

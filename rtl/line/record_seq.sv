@@ -21,6 +21,7 @@ module record_seq import sar_pkg::*; import gate_pkg::*; (
   output drain_word_t drain,
   output logic        drain_valid,
   input  logic        drain_ready,
+  output logic [5:0]  drain_trig_delay,         // TRIG_DELAY of the line, with its first word
   output logic [31:0] lines_sent, gaps_sent
 );
 
@@ -48,6 +49,7 @@ module record_seq import sar_pkg::*; import gate_pkg::*; (
   logic              from_order;                // not the resume gap
   logic [1:0]        buffer;
   logic [31:0]       gap_count;
+  logic [5:0]        trig_delay;
   logic [ADDR_W+1:0] word_index, word_total;
 
   // ISSUE PACING
@@ -140,6 +142,7 @@ module record_seq import sar_pkg::*; import gate_pkg::*; (
               header[1]   <= line_event.pulse.seq;
               header[2]   <= line_event.pulse.time_;
               header[7]   <= 32'(line_event.pulse.line_start);
+              trig_delay  <= line_event.pulse.trig_delay;
               header_len  <= 4'd8;
               is_line     <= 1'b1;
               from_buffer <= pulse_buffered;
@@ -226,6 +229,7 @@ module record_seq import sar_pkg::*; import gate_pkg::*; (
 
   // OUTPUT FIFO
   drain_word_t out_mem [OUT_DEPTH];
+  logic [5:0]  out_delay [OUT_DEPTH];
   logic [1:0]  out_wr, out_rd;
   drain_word_t out_word;
 
@@ -238,7 +242,10 @@ module record_seq import sar_pkg::*; import gate_pkg::*; (
   end
 
   always_ff @(posedge clk)
-    if (pipe_v[READ_LATENCY-1]) out_mem[out_wr] <= out_word;
+    if (pipe_v[READ_LATENCY-1]) begin
+      out_mem[out_wr]   <= out_word;
+      out_delay[out_wr] <= trig_delay;
+    end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -251,7 +258,8 @@ module record_seq import sar_pkg::*; import gate_pkg::*; (
       out_count <= out_count + 3'(pipe_v[READ_LATENCY-1]) - 3'(drain_valid && drain_ready);
     end
 
-  assign drain       = out_mem[out_rd];
+  assign drain            = out_mem[out_rd];
+  assign drain_trig_delay = out_delay[out_rd];
   assign drain_valid = out_count != '0;
 
 endmodule

@@ -3,7 +3,9 @@ module snapshot import sar_pkg::*; (
   input  logic        proc_clk, proc_rst,
   input  raw_beat_t   raw,
   input  cond_beat_t  cond,
-  input  trig_t       trig,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  trig_t       trig,                // its TRIG_DELAY stamp is for the quick-look only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        eth_clk, eth_rst,
   input  logic        arm,
   input  logic        source,

@@ -52,6 +52,7 @@ package sar_pkg;
   typedef struct packed {
     logic              valid;
     logic [TIME_W-1:0] time_;                 // stamped sample time, includes TRIG_DELAY
+    logic [5:0]        delay;                 // TRIG_DELAY in force when the trigger was found
   } trig_t;
 
   // CONFIGURATION SHADOWS (proc_clk)

@@ -18,6 +18,7 @@ NEGATIVE = [
     ("basic", ["+bad_beat_phase"], "beat off sample phase 0"),
     ("basic", ["+bad_trig_phase"], "trigger off the beat cycle"),
     ("basic", ["+bad_trig_age"], "out of elapsed range"),
+    ("basic", ["+bad_trig_delay"], "came with TRIG_DELAY stamp"),
     ("basic", ["+bad_route_addr"], "while its sum is in flight"),
     ("basic", ["+bad_route_early"], "used before its reset clear"),
     ("basic", ["+bad_route_skip"], "does not follow"),

@@ -40,6 +40,7 @@ module tb_line;
   routed_beat_t routed;
   drain_word_t  drain;
   logic         drain_valid, drain_ready;
+  logic [5:0]   drain_trig_delay;
   logic [1:0]   page_in_use;
   logic         current_page;
   logic [5:0]   pulse_count;
@@ -49,7 +50,7 @@ module tb_line;
   line_core dut (.*);
 
   // BAD INPUTS, for the runs that must trip an assertion
-  bit bad_beat_phase, bad_trig_phase, bad_route_addr, bad_route_early, bad_route_skip, bad_route_active;
+  bit bad_beat_phase, bad_trig_phase, bad_trig_delay, bad_route_addr, bad_route_early, bad_route_skip, bad_route_active;
 
   // CONDITIONED STREAM
   logic [CHIPS-1:0] chip_down;        // driven by the cases, in conditioned sample time
@@ -71,6 +72,7 @@ module tb_line;
         && trig_queue[0] == int'(sample_time) + 1) begin
       trig.valid <= 1'b1;
       trig.time_ <= sample_time + 32'd1 + 32'(trig_stamp_offset);
+      trig.delay <= 6'(sample_time * 7 + 32'd3) ^ 6'(bad_trig_delay);
       void'(trig_queue.pop_front());
     end
   end
@@ -165,8 +167,18 @@ module tb_line;
     else     drain_ready <= !stall_drain && (stall_state[1:0] != 2'b00 || !stall_random);
   end
 
+  // The TRIG_DELAY stamp of a trigger is drawn from its stamped time, so the
+  // delay that comes with a line record's first word must match its word 2.
+  logic [5:0] sop_delay;
+
   always_ff @(posedge clk)
     if (drain_valid && drain_ready) begin
+      if (drain.sop) sop_delay <= drain_trig_delay;
+      if (current.size() == 2 && current[0][31:24] == REC_LINE
+          && sop_delay != 6'((drain.data - 32'd1 - 32'(trig_stamp_offset)) * 7 + 32'd3)) begin
+        $display("ERROR: line %0d came with TRIG_DELAY stamp %0d", current[1], sop_delay);
+        errors++;
+      end
       if (drain.sop && current.size() != 0) begin
         $display("ERROR: record cut off after %0d words", current.size());
         errors++;
@@ -383,6 +395,7 @@ module tb_line;
     if ($test$plusargs("stall")) stall_random = 1'b1;
     bad_beat_phase  = $test$plusargs("bad_beat_phase");
     bad_trig_phase  = $test$plusargs("bad_trig_phase");
+    bad_trig_delay  = $test$plusargs("bad_trig_delay");
     bad_route_addr  = $test$plusargs("bad_route_addr");
     bad_route_early = $test$plusargs("bad_route_early");
     bad_route_skip  = $test$plusargs("bad_route_skip");
