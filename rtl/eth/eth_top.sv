@@ -20,7 +20,13 @@ module eth_top import sar_pkg::*; (
   output rb_req_t     rb_req,
   input  rb_rsp_t     rb_rsp,
   output logic        link_active,
-  output logic [31:0] frame_count [4]      // accepted, damaged, ignored, ring full
+  output logic [31:0] frame_count [4],     // accepted, damaged, ignored, ring full
+  // quick-look sender
+  input  logic        ql_tx_want,
+  output logic        ql_tx_go,
+  input  logic        ql_tx_en,
+  input  logic [7:0]  ql_tx_data,
+  input  logic        ql_tx_busy
 );
 `ifdef SIMULATION
   localparam int PHY_RESET_CYCLES = 1_250;         // 10 us
@@ -47,6 +53,8 @@ module eth_top import sar_pkg::*; (
   logic [31:0] reply_dst_ip, reply_src_ip;
   logic [15:0] reply_dst_port, reply_src_port;
   logic [8:0]  reply_words;
+  logic        frame_idle, frame_hold, frame_tx_en;
+  logic [7:0]  frame_tx_data;
   logic        tx_en;
   logic [7:0]  tx_data;
   logic [20:0] phy_reset_count;
@@ -126,6 +134,14 @@ module eth_top import sar_pkg::*; (
     .reply_ready, .reply_dst_mac, .reply_dst_ip, .reply_dst_port,
     .reply_src_mac, .reply_src_ip, .reply_src_port, .reply_words, .reply_sent,
     .reply_raddr, .reply_rdata,
+    .hold(frame_hold), .idle(frame_idle),
+    .tx_en(frame_tx_en), .tx_data(frame_tx_data)
+  );
+
+  eth_tx_share u_share (
+    .clk, .rst,
+    .frame_idle, .frame_hold, .frame_tx_en, .frame_tx_data,
+    .ql_tx_want, .ql_tx_go, .ql_tx_en, .ql_tx_data, .ql_tx_busy,
     .tx_en, .tx_data
   );
 

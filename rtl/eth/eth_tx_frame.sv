@@ -20,6 +20,9 @@ module eth_tx_frame (
   output logic        reply_sent,
   output logic [8:0]  reply_raddr,
   input  logic [31:0] reply_rdata,
+  // transmit share
+  input  logic        hold,                // start no frame
+  output logic        idle,                // between frames, past the gap, nothing waiting
   // byte stream to the PHY
   output logic        tx_en,
   output logic [7:0]  tx_data
@@ -132,7 +135,7 @@ module eth_tx_frame (
       case (state)
         T_IDLE: begin
           pos <= '0;
-          if (arp_pending) begin
+          if (!hold && arp_pending) begin
             arp_pending  <= 1'b0;
             is_arp       <= 1'b1;
             arp_dst_mac  <= pend_peer_mac;
@@ -142,7 +145,7 @@ module eth_tx_frame (
             payload_early <= '1;
             data_early    <= 11'(MIN_DATA - 2);
             state        <= T_PREAMBLE;
-          end else if (reply_ready && !reply_taken) begin
+          end else if (!hold && reply_ready && !reply_taken) begin
             reply_taken  <= 1'b1;
             is_arp       <= 1'b0;
             payload_early <= reply_payload_early;
@@ -215,6 +218,8 @@ module eth_tx_frame (
         pend_station_ip  <= arp_station_ip;
       end
     end
+
+  assign idle = state == T_IDLE && !arp_pending && !(reply_ready && !reply_taken);
 
   // OUTPUT AND FCS
   eth_crc_byte u_crc (.crc_in(crc), .data(s1_byte), .crc_out(crc_next));

@@ -17,6 +17,7 @@ OTHER_MAC = 0x02000000BEEF
 OTHER_IP = 0xC0A80177
 OTHER_PORT = 1234
 MIN_IFG = 12
+QL_PORT = 0x514C
 
 
 # BUS SLAVE MODEL
@@ -51,6 +52,7 @@ class Vectors:
         self.stim = []
         self.arp = []
         self.udp = []
+        self.ql = []
         self.station = (STATION_MAC, STATION_IP, STATION_PORT)
         self.tag = 0x100
 
@@ -79,6 +81,17 @@ class Vectors:
 
     def hold(self, value):
         self.stim.append(f"hold {value}")
+
+    # A quick-look datagram handed to the transmit share at once, or once a reply frame is on the wire
+    def datagram(self, bins, seed, when="now"):
+        mac, ip, port = self.station
+        payload = bytes((seed * 131 + 7 * k) & 0xFF for k in range(40 + 2 * bins))
+        frame = rc.udp_frame(HOST_MAC, mac, ip, HOST_IP, port, QL_PORT, payload)
+        self.ql.append(frame)
+        self.stim.append(f"datagram {when} {frame.hex()}")
+
+    def ql_sync(self):
+        self.stim.append(f"ql_sync {len(self.ql)}")
 
     def set_station(self, mac, ip, port):
         self.station = (mac, ip, port)
@@ -308,6 +321,27 @@ def build(mutate=None):
     v.request([rc.read(0x000040)])
     v.sync()
 
+    # TRANSMIT SHARE
+    v.comment("a reply ready while a full datagram is sent waits for it alone")
+    v.datagram(512, 1)
+    v.request([rc.read(0x000044)])
+    v.datagram(512, 2)
+    v.datagram(512, 3)
+    v.request([rc.read_block(0x000200, 4)])
+    v.sync()
+    v.ql_sync()
+    v.comment("datagrams waiting while replies flow, the largest reply among them")
+    v.request([rc.read_block(0x030000, 255), rc.read_block(0x040000, 108)])
+    v.datagram(512, 4, when="reply")
+    for k in range(4):
+        v.request([rc.write(0x000300 + 4 * k, k), rc.read(0x000300 + 4 * k)])
+    v.datagram(1, 5, when="reply")
+    v.datagram(136, 6)
+    v.arp_request()
+    v.request([rc.read_block(0x000300, 4)])
+    v.sync()
+    v.ql_sync()
+
     v.comment("no traffic: link activity must fall")
     v.idle(7000)
     v.link(0)
@@ -325,8 +359,9 @@ def main():
     (args.out / "stim.txt").write_text("\n".join(v.stim + ["end"]) + "\n")
     (args.out / "arp.hex").write_text("".join(f.hex() + "\n" for f in v.arp))
     (args.out / "udp.hex").write_text("".join(f.hex() + "\n" for f in v.udp))
+    (args.out / "ql.hex").write_text("".join(f.hex() + "\n" for f in v.ql))
     (args.out / "bus.txt").write_text("".join(line + "\n" for line in v.slave.log))
-    print(f"{len(v.stim)} stimulus lines, {len(v.arp)} ARP and {len(v.udp)} UDP replies, "
+    print(f"{len(v.stim)} stimulus lines, {len(v.arp)} ARP and {len(v.udp)} UDP replies, {len(v.ql)} datagrams, "
           f"{len(v.slave.log)} bus accesses")
 
 

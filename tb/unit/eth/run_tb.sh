@@ -76,9 +76,9 @@ expect_fail "UDP reply byte"      "UDP reply 1 differs"              +vectors="$
 expect_fail "ARP reply byte"      "ARP reply 1 differs"              +vectors="$out/vec" +mutate=arp_byte
 expect_fail "extra reply"         "unexpected UDP frame"             +vectors="$out/vec" +mutate=extra_frame
 expect_fail "extra ARP reply"     "unexpected ARP reply"             +vectors="$out/vec" +mutate=extra_arp
-expect_fail "missing ARP replies" "of 5 ARP replies"                 +vectors="$out/vec" +mutate=extra_expect
-expect_fail "missing UDP replies" "of 29 UDP replies"                +vectors="$out/vec" +mutate=extra_expect
-expect_fail "missing bus access"  "of 1909 bus accesses"             +vectors="$out/vec" +mutate=extra_expect
+expect_fail "missing ARP replies" "of 6 ARP replies"                 +vectors="$out/vec" +mutate=extra_expect
+expect_fail "missing UDP replies" "of 37 UDP replies"                +vectors="$out/vec" +mutate=extra_expect
+expect_fail "missing bus access"  "of 2289 bus accesses"             +vectors="$out/vec" +mutate=extra_expect
 expect_fail "verdict count"       "verdicts for one frame"           +vectors="$out/vec" +mutate=verdicts
 expect_fail "bus access data"     "bus access 2 is"                  +vectors="$out/vec" +mutate=bus_data
 expect_fail "bus request dropped" "request dropped before its ack"   +vectors="$out/vec" +mutate=bus_drop
@@ -97,6 +97,9 @@ expect_fail "stimulus parse"      "unknown stimulus line"            +vectors="$
 expect_fail "drop reason"         "not refused for ipsum"            +vectors="$out/vec_reason"
 expect_fail "preamble refusal"    "verdict on a frame without"       +vectors="$out/vec_preamble"
 expect_fail "frame refused"       "frame [0-9]* refused"             +vectors="$out/vec_accept"
+expect_fail "datagram byte"       "datagram reply 1 differs"         +vectors="$out/vec" +mutate=ql_byte
+expect_fail "sender without go"   "differs from byte\|unexpected"    +vectors="$out/vec" +mutate=ql_nogo
+expect_fail "reply wait"          "a reply waited for 1 datagrams"   +vectors="$out/vec" +mutate=ql_wait
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

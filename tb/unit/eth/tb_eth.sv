@@ -23,10 +23,14 @@ module tb_eth;
   rb_req_t     rb_req;
   rb_rsp_t     rb_rsp;
   logic        link_active;
+  logic        ql_tx_want = 1'b0, ql_tx_en = 1'b0, ql_tx_busy = 1'b0;
+  logic [7:0]  ql_tx_data = '0;
+  logic        ql_tx_go;
 
   eth_top dut (
     .clk, .rst, .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
-    .eth_mdc, .eth_mdio, .eth_rst_n, .mac_addr, .ip_addr, .udp_port, .rb_req, .rb_rsp, .link_active
+    .eth_mdc, .eth_mdio, .eth_rst_n, .mac_addr, .ip_addr, .udp_port, .rb_req, .rb_rsp, .link_active,
+    .frame_count(), .ql_tx_want, .ql_tx_go, .ql_tx_en, .ql_tx_data, .ql_tx_busy
   );
 
   always #(CLK_HALF) clk = ~clk;
@@ -54,8 +58,10 @@ module tb_eth;
   string       arp_expect[$];
   string       udp_expect[$];
   string       bus_expect[$];
+  string       ql_expect[$];
   int          arp_seen = 0;
   int          udp_seen = 0;
+  int          ql_seen = 0;
   int          bus_seen = 0;
 
   task automatic load_lines(input string path, inout string lines[$]);
@@ -167,6 +173,13 @@ module tb_eth;
         return;
       end
       expect_text = arp_expect[arp_seen++];
+    end else if (tx_bytes.size() >= 46 && {tx_bytes[44], tx_bytes[45]} == 16'h514C) begin
+      kind = "datagram";
+      if (ql_seen >= ql_expect.size()) begin
+        check(0, "unexpected datagram");
+        return;
+      end
+      expect_text = ql_expect[ql_seen++];
     end else begin
       kind = "UDP";
       if (udp_seen >= udp_expect.size()) begin
@@ -181,7 +194,7 @@ module tb_eth;
       if (k >= expect_text.len() / 2 || tx_bytes[8 + k] != hex_byte(expect_text, k)) first_bad = k;
     if (first_bad < 0 && length != expect_text.len() / 2) first_bad = length;
     check(first_bad < 0, $sformatf("%s reply %0d differs from byte %0d (%0d bytes, expected %0d)",
-                                   kind, kind == "ARP" ? arp_seen : udp_seen, first_bad,
+                                   kind, kind == "ARP" ? arp_seen : kind == "UDP" ? udp_seen : ql_seen, first_bad,
                                    length, expect_text.len() / 2));
   endtask
 
@@ -294,6 +307,66 @@ module tb_eth;
     end
   end
 
+  // QUICK-LOOK SENDER
+  // Sends each queued datagram as the sender's ports give it: want until go,
+  // the first byte on the cycle after go, busy until the twelfth cycle after
+  // the last FCS byte. +mutate=ql_nogo starts without waiting for go.
+  string ql_queue[$];
+  string ql_frame;
+  int    ql_pos = -1;
+  int    ql_gap = 0;
+
+  always @(posedge clk) begin
+    if (ql_pos < 0 && ql_gap == 0 && ql_queue.size() != 0 && !ql_tx_want) ql_tx_want <= 1'b1;
+    if (ql_tx_want && (ql_tx_go || (mutate == "ql_nogo" && !ql_tx_busy))) begin
+      ql_tx_want <= 1'b0;
+      ql_tx_busy <= 1'b1;
+      ql_frame   = {"55555555555555d5", ql_queue.pop_front()};
+      ql_pos     = 0;
+    end else if (ql_pos >= 0) begin
+      ql_tx_en   <= 1'b1;
+      ql_tx_data <= hex_byte(ql_frame, ql_pos);
+      ql_pos++;
+      if (ql_pos == ql_frame.len() / 2) begin
+        ql_pos = -1;
+        ql_gap = 13;
+      end
+    end else begin
+      ql_tx_en   <= 1'b0;
+      ql_tx_data <= '0;
+      if (ql_gap != 0) begin
+        ql_gap--;
+        if (ql_gap == 0) ql_tx_busy <= 1'b0;
+      end
+    end
+  end
+
+  // TRANSMIT SHARE
+  // A datagram starts only while the framer is idle with nothing waiting, and
+  // a waiting reply or ARP reply sees at most one datagram start before its
+  // own. Both waits must occur at least once.
+  int reply_waits = 0, datagram_waits = 0, starts_seen = 0;
+  int starts_allowed;
+  bit framer_waiting = 0, was_waiting = 0;
+
+  initial starts_allowed = $test$plusargs("mutate=ql_wait") ? 0 : 1;
+
+  always @(posedge clk)
+    if (!rst) begin
+      framer_waiting = dut.u_frame.state == 3'd0 && !dut.u_frame.idle;
+      if (ql_tx_go) check(!framer_waiting, "datagram started while a reply waits");
+      if (ql_tx_want && !dut.u_frame.idle) datagram_waits++;
+      if (framer_waiting && !was_waiting) begin
+        starts_seen = int'(ql_tx_busy || ql_tx_go);
+        reply_waits += starts_seen;
+      end else if (framer_waiting && ql_tx_go) begin
+        starts_seen++;
+      end
+      if (was_waiting && !framer_waiting)
+        check(starts_seen <= starts_allowed, $sformatf("a reply waited for %0d datagrams", starts_seen));
+      was_waiting = framer_waiting;
+    end
+
   // PHY RESET AND MANAGEMENT
   initial begin
     int cycles;
@@ -324,12 +397,15 @@ module tb_eth;
     load_lines({dir, "/arp.hex"}, arp_expect);
     load_lines({dir, "/udp.hex"}, udp_expect);
     load_lines({dir, "/bus.txt"}, bus_expect);
+    load_lines({dir, "/ql.hex"}, ql_expect);
 
     // Bad inputs that each check must catch.
     if (mutate == "reply_byte") udp_expect[0] = {udp_expect[0].substr(0, 59), "ff",
                                                  udp_expect[0].substr(62, udp_expect[0].len() - 1)};
     if (mutate == "arp_byte")   arp_expect[0] = {arp_expect[0].substr(0, 59), "ff",
                                                  arp_expect[0].substr(62, arp_expect[0].len() - 1)};
+    if (mutate == "ql_byte")    ql_expect[0] = {ql_expect[0].substr(0, 99), "00",
+                                                ql_expect[0].substr(102, ql_expect[0].len() - 1)};
     if (mutate == "extra_frame") void'(udp_expect.pop_back());
     if (mutate == "extra_arp")   void'(arp_expect.pop_back());
     if (mutate == "bus_data")    bus_expect[2] = "W 000044 cafef00e";
@@ -393,6 +469,27 @@ module tb_eth;
           void'($sscanf(line, "%s %d", command, value));
           hold = mutate == "timeout" ? 1'b1 : value[0];
         end
+        "datagram": begin
+          void'($sscanf(line, "%s %s %s", command, drop, text));
+          if (drop == "reply") begin
+            waited = 0;
+            while (dut.u_frame.state == 3'd0 && waited < SYNC_TIMEOUT) begin
+              @(posedge clk);
+              waited++;
+            end
+            check(waited < SYNC_TIMEOUT, "timed out waiting for a reply frame");
+          end
+          ql_queue.push_back(text);
+        end
+        "ql_sync": begin
+          void'($sscanf(line, "%s %d", command, n_udp));
+          waited = 0;
+          while (ql_seen < n_udp && waited < SYNC_TIMEOUT) begin
+            @(posedge clk);
+            waited++;
+          end
+          check(waited < SYNC_TIMEOUT, $sformatf("timed out waiting for %0d datagrams (seen %0d)", n_udp, ql_seen));
+        end
         "station": begin
           void'($sscanf(line, "%s %h %h %h", command, new_mac, new_ip, new_port));
           @(posedge clk);
@@ -410,6 +507,9 @@ module tb_eth;
     check(arp_seen == arp_expect.size(), $sformatf("%0d of %0d ARP replies", arp_seen, arp_expect.size()));
     check(udp_seen == udp_expect.size(), $sformatf("%0d of %0d UDP replies", udp_seen, udp_expect.size()));
     check(bus_seen == bus_expect.size(), $sformatf("%0d of %0d bus accesses", bus_seen, bus_expect.size()));
+    check(ql_seen == ql_expect.size(), $sformatf("%0d of %0d datagrams", ql_seen, ql_expect.size()));
+    check(reply_waits != 0 || ql_expect.size() == 0, "no reply waited for a datagram");
+    check(datagram_waits != 0 || ql_expect.size() == 0, "no datagram waited for a reply");
     $display("eth_top: %0d passed, %0d failed", passed, failed);
     $finish;
   end
