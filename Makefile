@@ -9,10 +9,9 @@ STAGE   := $(PYTHON) scripts/stage.py
 
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 ECP5_CELLS   := $(YOSYS_DATDIR)/ecp5/cells_bb.v
-# The quick-look units are built and tested on their own until they enter the top level.
 QL_RTL  := rtl/quicklook/ql_pkg.sv $(filter-out rtl/quicklook/ql_pkg.sv,$(sort $(wildcard rtl/quicklook/*.sv)))
 PKG     := rtl/pkg/sar_pkg.sv $(filter-out rtl/pkg/sar_pkg.sv $(QL_RTL),$(sort $(wildcard rtl/*/*_pkg.sv))) rtl/pkg/cdc_lib.sv
-RTL     := $(PKG) $(filter-out $(PKG) $(QL_RTL),$(sort $(wildcard rtl/*/*.sv)))
+RTL     := $(PKG) rtl/quicklook/ql_pkg.sv $(filter-out $(PKG) rtl/quicklook/ql_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 QL_LINT := rtl/pkg/sar_pkg.sv rtl/pkg/cdc_lib.sv rtl/dsp/mult18_reg.sv rtl/eth/eth_crc_byte.sv $(QL_RTL)
 WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)))
 LPF     := constraints/sweepsar.lpf

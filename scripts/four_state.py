@@ -15,9 +15,8 @@ PLANT_TEXT = "      eth_rst_n       <= 1'b0;\n"
 
 def rtl_files(root):
     first = [root / "rtl/pkg/sar_pkg.sv", root / "rtl/line/gate_pkg.sv", root / "rtl/link/link_pkg.sv",
-             root / "rtl/pkg/cdc_lib.sv"]
-    # The quick-look sources are not part of the shipping image
-    return first + sorted(p for p in root.glob("rtl/*/*.sv") if p not in first and p.parent.name != "quicklook")
+             root / "rtl/pkg/cdc_lib.sv", root / "rtl/quicklook/ql_pkg.sv"]
+    return first + sorted(p for p in root.glob("rtl/*/*.sv") if p not in first)
 
 
 def step(command, log):

@@ -18,9 +18,8 @@ ROOT = Path(__file__).resolve().parent.parent
 
 
 def rtl_sources():
-    first = [ROOT / "rtl/pkg/sar_pkg.sv", ROOT / "rtl/pkg/cdc_lib.sv"]
-    # The quick-look sources are not part of the shipping image
-    rest = sorted(p for p in ROOT.glob("rtl/*/*.sv") if p not in first and p.parent.name != "quicklook")
+    first = [ROOT / "rtl/pkg/sar_pkg.sv", ROOT / "rtl/pkg/cdc_lib.sv", ROOT / "rtl/quicklook/ql_pkg.sv"]
+    rest = sorted(p for p in ROOT.glob("rtl/*/*.sv") if p not in first)
     return first + rest
 
 

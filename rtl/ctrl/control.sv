@@ -7,6 +7,7 @@ module control import sar_pkg::*; (
   // slaves in other units (eth_clk)
   output rb_req_t fe_req,   input  rb_rsp_t fe_rsp,
   output rb_req_t flash_req, input rb_rsp_t flash_rsp,
+  output rb_req_t ql_req,    input rb_rsp_t ql_rsp,
   output logic snap_rd_en, output logic [3:0] snap_rd_elem, output logic [8:0] snap_rd_addr, input logic [31:0] snap_rd_data,
   output wt_write_t wt_write,
   // register fields (eth_clk)
@@ -63,7 +64,7 @@ module control import sar_pkg::*; (
   reg_hub u_hub (
     .clk(eth_clk), .rst(eth_rst),
     .eth_req, .eth_rsp, .aux_req, .aux_rsp,
-    .fe_req, .fe_rsp, .flash_req, .flash_rsp,
+    .fe_req, .fe_rsp, .flash_req, .flash_rsp, .ql_req, .ql_rsp,
     .snap_rd_en, .snap_rd_elem, .snap_rd_addr, .snap_rd_data,
     .wt_write,
     .proc_reset_hold, .rec_reset_hold, .adc_reset_hold, .trig_enable(trig_enable_eth),

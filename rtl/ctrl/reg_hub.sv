@@ -14,6 +14,8 @@ module reg_hub import sar_pkg::*; (
   input  rb_rsp_t     fe_rsp,
   output rb_req_t     flash_req,
   input  rb_rsp_t     flash_rsp,
+  output rb_req_t     ql_req,
+  input  rb_rsp_t     ql_rsp,
   output logic        snap_rd_en,
   output logic [3:0]  snap_rd_elem,
   output logic [8:0]  snap_rd_addr,
@@ -64,7 +66,7 @@ module reg_hub import sar_pkg::*; (
   input  logic [31:0] pstat_data
 );
   typedef enum logic [3:0] {
-    C_DECODE, C_GLOBAL, C_PSTAT, C_FE, C_COND, C_PAGE, C_WEIGHT, C_SNAP, C_FLASH
+    C_DECODE, C_GLOBAL, C_PSTAT, C_FE, C_COND, C_PAGE, C_WEIGHT, C_SNAP, C_FLASH, C_QL
   } class_t;
 
   typedef enum logic [3:0] {
@@ -132,7 +134,7 @@ module reg_hub import sar_pkg::*; (
   assign cond_elem    = acc_addr[9:6];
   assign global_index = acc_addr[7:2];
 
-  logic aligned_q, top_zero_q, top_weight_q, top_snap_q, top_flash_q;
+  logic aligned_q, top_zero_q, top_weight_q, top_snap_q, top_flash_q, top_ql_q;
   logic mid_global_q, mid_pstat_q, mid_fe_q, mid_cond_q, mid_page_q, table_q, snap_elem_q;
 
   always_ff @(posedge clk) begin
@@ -141,6 +143,7 @@ module reg_hub import sar_pkg::*; (
     top_weight_q <= acc_addr[23:16] == 8'h01;
     top_snap_q   <= acc_addr[23:16] == 8'h10;
     top_flash_q  <= acc_addr[23:20] == 4'h2;
+    top_ql_q     <= acc_addr[23:16] == 8'h30 && acc_addr[15:14] != 2'b11;
     mid_global_q <= acc_addr[15:8] == 8'h00;
     mid_pstat_q  <= acc_addr[15:8] == 8'h01;
     mid_fe_q     <= acc_addr[15:8] == 8'h02;
@@ -162,6 +165,7 @@ module reg_hub import sar_pkg::*; (
     else if (top_weight_q && table_q)      access_class = acc_we ? C_WEIGHT : C_DECODE;
     else if (top_snap_q && snap_elem_q)    access_class = acc_we ? C_DECODE : C_SNAP;
     else if (top_flash_q)                  access_class = C_FLASH;
+    else if (top_ql_q)                     access_class = C_QL;
   end
 
   // Page words 0 to 3 are the line registers, 0x40 to 0x6F the element
@@ -232,20 +236,25 @@ module reg_hub import sar_pkg::*; (
   end
 
   // UNIT SLAVES
-  // Slave 0 is the front end, slave 1 the flash controller. The hub's own
-  // request and the slave's answer each pass one stage register on their way.
-  localparam int SLAVES = 2;
+  // Slave 0 is the front end, slave 1 the flash controller, slave 2 the
+  // quick-look. The hub's own request and the slave's answer each pass one
+  // stage register on their way.
+  localparam int SLAVES = 3;
 
   rb_req_t     hub_req [SLAVES];
   rb_rsp_t     stage_rsp [SLAVES];
   rb_req_t     unit_req [SLAVES];
   rb_rsp_t     unit_rsp [SLAVES];
-  logic        slave_q;
+  logic [1:0]  slave_q;
+  logic [1:0]  slave_of;
 
   assign fe_req      = unit_req[0];
   assign flash_req   = unit_req[1];
+  assign ql_req      = unit_req[2];
   assign unit_rsp[0] = fe_rsp;
   assign unit_rsp[1] = flash_rsp;
+  assign unit_rsp[2] = ql_rsp;
+  assign slave_of    = class_q == C_QL ? 2'd2 : class_q == C_FLASH ? 2'd1 : 2'd0;
 
   // The stage drops its request on the cycle after the slave's ack, as the
   // slaves require, and issues no other until the hub's request has fallen.
@@ -309,7 +318,7 @@ module reg_hub import sar_pkg::*; (
       snap_rd_addr      <= '0;
       snap_wait         <= '0;
       hub_req           <= '{default: '0};
-      slave_q           <= 1'b0;
+      slave_q           <= '0;
       pstat_req         <= 1'b0;
       pstat_index       <= '0;
       commit_request    <= 1'b0;
@@ -395,10 +404,10 @@ module reg_hub import sar_pkg::*; (
                 state       <= S_PSTAT_WAIT;
               end
 
-            C_FE, C_FLASH: begin
-              slave_q                     <= class_q == C_FLASH;
-              hub_req[class_q == C_FLASH] <= {1'b1, acc_we, acc_addr, acc_wdata};
-              state                       <= S_SLAVE_WAIT;
+            C_FE, C_FLASH, C_QL: begin
+              slave_q           <= slave_of;
+              hub_req[slave_of] <= {1'b1, acc_we, acc_addr, acc_wdata};
+              state             <= S_SLAVE_WAIT;
             end
 
             C_COND, C_PAGE:

@@ -60,8 +60,8 @@ module sweepsar_top import sar_pkg::*; #(
   // networks, so each unit takes them directly.
 
   // REGISTER BUS
-  rb_req_t eth_req, fe_req, flash_req;
-  rb_rsp_t eth_rsp, fe_rsp, flash_rsp;
+  rb_req_t eth_req, fe_req, flash_req, ql_req;
+  rb_rsp_t eth_rsp, fe_rsp, flash_rsp, ql_rsp;
 
   // Second bus master for the testbench, which forces it. Tied off here.
   rb_req_t aux_req /* verilator public_flat_rw */;
@@ -119,6 +119,7 @@ module sweepsar_top import sar_pkg::*; #(
   routed_beat_t routed;
   drain_word_t drain;
   logic drain_valid, drain_ready;
+  logic [5:0] drain_trig_delay;
   logic [1:0] page_in_use;
   logic current_page;
   logic [5:0] pulse_count;
@@ -132,7 +133,7 @@ module sweepsar_top import sar_pkg::*; #(
     .commit, .commit_page, .cond_changed,
     .meas_start, .meas_done, .meas_slip,
     .cond_out(cond_gated), .gate, .routed,
-    .drain, .drain_valid, .drain_ready,
+    .drain, .drain_valid, .drain_ready, .drain_trig_delay,
     .page_in_use, .current_page, .pulse_count, .table_full_count, .no_buffer_count,
     .lines_sent, .gaps_sent, .buffer_states
   );
@@ -183,6 +184,8 @@ module sweepsar_top import sar_pkg::*; #(
   logic [15:0] udp_port;
   logic link_active;
   logic [31:0] frame_count [4];
+  logic ql_tx_want, ql_tx_go, ql_tx_en, ql_tx_busy;
+  logic [7:0] ql_tx_data;
 
   // The receive clock reaches its input registers and the receive FIFO's
   // write side over a global network; its pad is a dedicated clock input.
@@ -195,7 +198,20 @@ module sweepsar_top import sar_pkg::*; #(
     .eth_rxc(eth_rxc_global), .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
     .eth_mdc, .eth_mdio, .eth_rst_n,
     .mac_addr, .ip_addr, .udp_port,
-    .rb_req(eth_req), .rb_rsp(eth_rsp), .link_active, .frame_count
+    .rb_req(eth_req), .rb_rsp(eth_rsp), .link_active, .frame_count,
+    .ql_tx_want, .ql_tx_go, .ql_tx_en, .ql_tx_data, .ql_tx_busy
+  );
+
+  // QUICK-LOOK
+  // The tap only watches the drain FIFO's write port, so the recorded lines
+  // are the same with the quick-look on or off.
+  quicklook u_quicklook (
+    .proc_clk, .proc_rst, .eth_clk, .eth_rst,
+    .tap_valid(drain_valid && drain_ready), .tap_sop(drain.sop), .tap_eop(drain.eop),
+    .tap_data(drain.data), .tap_trig_delay(drain_trig_delay),
+    .rb_req(ql_req), .rb_rsp(ql_rsp),
+    .src_mac(mac_addr), .src_ip(ip_addr), .src_port(udp_port),
+    .tx_want(ql_tx_want), .tx_go(ql_tx_go), .tx_en(ql_tx_en), .tx_data(ql_tx_data), .tx_busy(ql_tx_busy)
   );
 
   // REGISTERS AND CONFIGURATION
@@ -204,7 +220,7 @@ module sweepsar_top import sar_pkg::*; #(
   control u_control (
     .eth_clk, .eth_rst, .proc_clk, .proc_rst,
     .eth_req, .eth_rsp, .aux_req, .aux_rsp,
-    .fe_req, .fe_rsp, .flash_req, .flash_rsp,
+    .fe_req, .fe_rsp, .flash_req, .flash_rsp, .ql_req, .ql_rsp,
     .snap_rd_en, .snap_rd_elem, .snap_rd_addr, .snap_rd_data,
     .wt_write,
     .proc_reset_hold, .rec_reset_hold, .adc_reset_hold,

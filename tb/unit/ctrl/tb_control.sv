@@ -18,8 +18,8 @@ module tb_control;
   // DUT PORTS
   rb_req_t eth_req = '0, aux_req = '0;
   rb_rsp_t eth_rsp, aux_rsp;
-  rb_req_t fe_req, flash_req;
-  rb_rsp_t fe_rsp = '0, flash_rsp = '0;
+  rb_req_t fe_req, flash_req, ql_req;
+  rb_rsp_t fe_rsp = '0, flash_rsp = '0, ql_rsp = '0;
   logic snap_rd_en;
   logic [3:0] snap_rd_elem;
   logic [8:0] snap_rd_addr;
@@ -197,10 +197,10 @@ module tb_control;
   // UNIT SLAVES
   // The front end and the flash answer after a few cycles with a status that
   // depends on the address, and read data that names the address.
-  int fe_writes = 0, flash_writes = 0;
-  int fe_accesses = 0, flash_accesses = 0;
-  logic [23:0] fe_last_addr, flash_last_addr;
-  logic [31:0] fe_last_wdata, flash_last_wdata;
+  int fe_writes = 0, flash_writes = 0, ql_writes = 0;
+  int fe_accesses = 0, flash_accesses = 0, ql_accesses = 0;
+  logic [23:0] fe_last_addr, flash_last_addr, ql_last_addr;
+  logic [31:0] fe_last_wdata, flash_last_wdata, ql_last_wdata;
 
   function automatic logic [2:0] slave_status(input logic [23:0] addr);
     return (addr[7:2] == 6'h3F) ? RB_NOT_READY : (addr[7:2] == 6'h3E) ? RB_DECODE : RB_OK;
@@ -246,6 +246,28 @@ module tb_control;
       @(posedge eth_clk);
       #1;
       flash_rsp.ack = 1'b0;
+    end
+  end
+
+  initial forever begin
+    @(posedge eth_clk);
+    #1;
+    ql_rsp.ack = 1'b0;
+    if (ql_req.req) begin
+      repeat (3) @(posedge eth_clk);
+      #1;
+      ql_accesses++;
+      ql_rsp = '{ack: 1'b1, status: slave_status(ql_req.addr),
+                 rdata: (ql_req.we || slave_status(ql_req.addr) != RB_OK) ? 32'd0 : {8'h51, ql_req.addr}};
+      if (ql_req.we) begin
+        ql_writes++;
+        ql_last_addr  = ql_req.addr;
+        ql_last_wdata = ql_req.wdata;
+      end
+      @(posedge eth_clk);
+      #1;
+      ql_rsp.ack = 1'b0;
+      check(!ql_req.req, "quick-look request held after its ack");
     end
   end
 

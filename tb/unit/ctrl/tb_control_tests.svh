@@ -10,8 +10,8 @@
     24'h00002C, 24'h00003C, 24'h000060, 24'h0000FC, 24'h000001, 24'h000006,
     24'h001020, 24'h00103C, 24'h001300, 24'h001FFC, 24'h002010, 24'h0020FC,
     24'h0021C0, 24'h002200, 24'h002410, 24'h0027FC, 24'h002800, 24'h003000,
-    24'h00FFFC, 24'h01C000, 24'h020000, 24'h106000, 24'h0FFFFC, 24'h300000,
-    24'hFFFFFC, 24'h00011C, 24'h000124, 24'h0001FC
+    24'h00FFFC, 24'h01C000, 24'h020000, 24'h106000, 24'h0FFFFC, 24'h30C000,
+    24'h30FFFC, 24'h310000, 24'h2FFFFE, 24'h300002, 24'hFFFFFC, 24'h00011C, 24'h000124, 24'h0001FC
   };
 
   task automatic test_decode();
@@ -191,9 +191,19 @@
     read_reg(24'h2000FC, 32'd0, RB_NOT_READY, "flash status relayed");
     read_reg(24'h100000 + 24'h800 * 5 + 24'd4 * 77, {7'h5A, 4'd5, 12'd0, 9'd77}, RB_OK, "snapshot read");
     read_reg(24'h100000 + 24'h800 * 11 + 24'd4 * 511, {7'h5A, 4'd11, 12'd0, 9'd511}, RB_OK, "snapshot read", 1);
+    ql_writes = 0;
+    ql_accesses = 0;
+    write_reg(24'h300004, 32'h0000_0104, RB_OK, "quick-look write");
+    check(ql_writes == 1 && ql_last_addr == 24'h300004 && ql_last_wdata == 32'h0000_0104,
+          "quick-look write forwarded");
+    read_reg(24'h300000, {8'h51, 24'h300000}, RB_OK, "quick-look read, first word");
+    read_reg(24'h30BFF0, {8'h51, 24'h30BFF0}, RB_OK, "quick-look read, last bins");
+    read_reg(24'h30BFFC, 32'd0, RB_NOT_READY, "quick-look status relayed");
+    read_reg(24'h3000F8, 32'd0, RB_DECODE, "quick-look status relayed");
     eth_cycles(16);
-    check(fe_accesses == 5 && flash_accesses == 3,
-          $sformatf("%0d front-end and %0d flash accesses for 5 and 3 bus accesses", fe_accesses, flash_accesses));
+    check(fe_accesses == 5 && flash_accesses == 3 && ql_accesses == 5,
+          $sformatf("%0d front-end, %0d flash and %0d quick-look accesses for 5, 3 and 5 bus accesses",
+                    fe_accesses, flash_accesses, ql_accesses));
   endtask
 
   // CONFIGURATION STORE
