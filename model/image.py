@@ -218,8 +218,9 @@ class Model:
         heapq.heappush(self.heap, (time, order, self.counter, kind, payload))
 
     def run(self):
+        # Quick-look accesses are answered by model.quicklook; they only take bus time here.
         order = dict(trig=0, ref_loss=2, reset=2, wr=3, rd=3, fco_loss=5, slip=5, sclk_stop=5, end=6,
-                     first=6, cut=6)
+                     first=6, cut=6, ql_wr=3, ql_rd=3, ql_spectrum=3)
         last = -1
         for index, event in enumerate(self.events):
             sample, kind = event[0], event[1]
@@ -253,7 +254,7 @@ class Model:
         return self
 
     def _check_bus_spacing(self):
-        bus = [e[0] for e in self.events if e[1] in ("wr", "rd")]
+        bus = [e[0] for e in self.events if e[1] in ("wr", "rd", "ql_wr", "ql_rd", "ql_spectrum")]
         bus += resets.bus_samples(self.events)
         bus.sort()
         for a, b in zip(bus, bus[1:]):

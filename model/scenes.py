@@ -4,7 +4,8 @@
     python3 -m model.scenes expand tests/cases/points_short.json build/scenes/points_short
 
 make writes tests/cases/<scene>_<form>.json and checks each scene with the model.
-expand turns one scene file into samples.hex, events.txt, expected.txt, snapshots.txt and adc.txt.
+expand turns one scene file into samples.hex, events.txt, expected.txt, snapshots.txt and adc.txt,
+and a scene with quick-look events also into ql_expected.txt.
 
 Rules that every scene keeps, so that its records are certain:
 
@@ -20,6 +21,9 @@ Rules that every scene keeps, so that its records are certain:
 * A buffer allocation, a pulse table test, a page write and a commit are decided by
   buffers, pulses and pages that are certainly busy or certainly free.
 * A reference loss starts while the recorder is idle.
+* Quick-look accesses (ql_wr, ql_rd, ql_spectrum) are answered by model.quicklook, which runs
+  with every record at the tap at both ends of its drain bounds and at both ends of its own
+  bounds; a scene whose datagrams or register outcomes differ between them is rejected.
 * Where lines wait for a chip to realign, a later line may find every buffer in an
   uncertain state. The frame-loss scene then leaves out that trigger, as a radar that
   pauses would, rather than guess which way the hardware goes.
@@ -29,11 +33,13 @@ import argparse
 import json
 import math
 import os
+import struct
 import sys
 
 import numpy as np
 
 from . import arith
+from . import quicklook as ql
 from .gate import ELEMENTS
 from .image import (ADC_LATENCY_MAX, TIMING, Model, SceneError, compare, parse_chip, sclk_fault_bounds,
                     sclk_hold_bounds)
@@ -44,6 +50,7 @@ A_CONTROL = 0x00C
 A_COMMIT = 0x010
 A_ADC_LATENCY = 0x020
 A_COND_APPLY = 0x024
+A_TRIG_DELAY = 0x028
 A_ID = 0x000
 A_VERSION = 0x004
 A_STATUS = 0x008
@@ -901,6 +908,145 @@ def scene_sclk_stop(form):
     return b
 
 
+# QUICK-LOOK
+
+QL_WINDOW = (0x300000, 0x30C000)
+QL_SPECTRUM_SAMPLES = 6      # bus time of one spectrum write on the auxiliary port, with room to spare
+QL_FLAGS_HEADER_ONLY = 0x000F  # CHIP_A to CHIP_C and COND_CHANGE in a line's flags
+STATION = (0x02005A520001, 0xC0A80164, 0x5A52)
+
+
+def ql_replica(chirp):
+    """Decimated-rate replica of the scene's chirp, as the host would compute it."""
+    length, bandwidth = int(chirp["length"]), float(chirp["bandwidth"])
+    tau = np.arange(length)
+    pulse = np.exp(1j * math.pi * bandwidth / length * (tau - length / 2.0) ** 2)
+    return ql.reference_decimate(pulse.real, pulse.imag)
+
+
+def ql_spectrum_writes(chirp):
+    re, im = ql.host_spectrum(ql_replica(chirp))
+    return [(ql.QL_SPECTRUM + 4 * k, (int(re[k]) & 0xFFFF) << 16 | (int(im[k]) & 0xFFFF))
+            for k in range(ql.POINTS)]
+
+
+def ql_events(scene, model, late):
+    """The quick-look's view of the scene, each record at the tap at the early or the late end of
+    its drain bounds, with the scene event each access comes from."""
+    if model.records_before or any(e[1] == "reset" for e in scene["events"]):
+        raise SceneError("the quick-look expectation does not cover domain resets")
+    events, origin = [], []
+    for index, event in enumerate(scene["events"]):
+        if event[1] == "wr" and 0x040 <= event[2] <= 0x04C:
+            raise SceneError("quick-look scene changes the station address at %d" % event[0])
+        if event[1] == "ql_wr":
+            events.append((event[0], "wr", event[2], event[3]))
+            origin.append(index)
+        elif event[1] == "ql_rd":
+            events.append((event[0], "rd", event[2]))
+            origin.append(index)
+        elif event[1] == "ql_spectrum":
+            for address, data in ql_spectrum_writes(dict(length=event[2], bandwidth=event[3])):
+                events.append((event[0], "wr", address, data))
+                origin.append(index)
+    for unit, record in zip(model.units, model.records):
+        t = unit.end[1] - unit.words if late else unit.start[0]
+        if unit.kind == "G":
+            events.append((t, "gap"))
+        elif record.mode != "full":
+            raise SceneError("quick-look needs the payload of line %d" % unit.first)
+        else:
+            delay = (unit.pulse.time - unit.pulse.entry) & 0x3F
+            events.append((t, "line", ql.TapLine.from_record(record.words, delay)))
+        origin.append(None)
+    return events, origin
+
+
+def ql_frame(datagram):
+    """The datagram's frame as it leaves the image, without its FCS."""
+    mac, ip, port = STATION
+    payload = datagram["payload"]
+    udp = struct.pack(">HHHH", port, datagram["port"], 8 + len(payload), 0) + payload
+    header = bytearray(struct.pack(">BBHHHBBHII", 0x45, 0, 20 + len(udp), 0, 0x4000, 64, 17, 0, ip,
+                                   datagram["ip"]))
+    total = sum(struct.unpack(">10H", bytes(header)))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    header[10:12] = struct.pack(">H", ~total & 0xFFFF)
+    return (datagram["mac"].to_bytes(6, "big") + mac.to_bytes(6, "big") + b"\x08\x00" + bytes(header) + udp)
+
+
+def ql_expect(scene, model):
+    """Datagrams and quick-look bus outcomes, the same at both ends of every bound."""
+    runs = []
+    for late in (False, True):
+        events, origin = ql_events(scene, model, late)
+        try:
+            runs.append((ql.run_quicklook(events), origin))
+        except (ql.TimingError, ql.Hazard) as error:
+            raise SceneError("quick-look: %s" % error)
+    (early, origin), (other, _) = runs
+    if [d["payload"] for d in early.datagrams] != [d["payload"] for d in other.datagrams]:
+        raise SceneError("quick-look datagrams depend on when the records reach the tap")
+    if early.bus_results() != other.bus_results():
+        raise SceneError("quick-look register outcomes depend on when the records reach the tap")
+    results = {}
+    for ql_index, (data, status) in sorted(early.bus_results().items()):
+        results.setdefault(origin[ql_index], []).append((data, status))
+    frames = []
+    for datagram in early.datagrams:
+        mode = "header" if datagram["group"].flags & QL_FLAGS_HEADER_ONLY else "full"
+        frames.append((mode, ql_frame(datagram)))
+    return results, frames
+
+
+def scene_quicklook(form):
+    """Two point targets through the quick-look, two groups of one look and one of four."""
+    b = Builder("quicklook", form, 41)
+    sizes = form_sizes(form)
+    line = sizes["line"]
+    if form == "short":
+        start, step, width, pri, scale = 2000, 36, 72, 6600, 0x0E1A
+    else:
+        start, step, width, pri, scale = 24000, 600, 1200, 24000, 0x0E20
+    first_open = start + (line - (11 * step + width)) // 2
+    cfg = sweep(start, line, first_open, step, width, start + line + 64, b.steer)
+    b.signal["beams"] = beams_of(cfg)
+    b.signal["chirp"] = dict(length=4 * (line // 16), bandwidth=0.16)
+    add_targets(b, [first_open + 0.2 * line, first_open + 0.55 * line], [2400, 1200])
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    b.bus("wr", A_TRIG_DELAY, 5)
+
+    config = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
+              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, scale), (ql.QL_MULTILOOK, 1)]
+    for address, data in config:
+        b.event(b.cursor, "ql_wr", address, data)
+        b.cursor += BUS_SPACING
+    b.event(b.cursor, "ql_spectrum", b.signal["chirp"]["length"], b.signal["chirp"]["bandwidth"])
+    b.cursor += ql.POINTS * QL_SPECTRUM_SAMPLES
+    b.event(b.cursor, "ql_wr", ql.QL_CONTROL, 1)
+    b.cursor += BUS_SPACING
+    b.event(b.cursor, "ql_rd", ql.QL_STATUS)
+    b.cursor += BUS_SPACING
+    first = max(cursor, b.cursor + 512)
+
+    # The first trigger gives a gap record. A line reaches the tap 2,600 to 4,800 samples after its
+    # trigger, so the change of looks is placed between the taps of lines 2 and 3.
+    triggers = [first + k * pri for k in range(7)]
+    for trigger in triggers:
+        b.trig(trigger)
+    b.event(triggers[2] + 6700, "ql_wr", ql.QL_MULTILOOK, 4)
+    b.event(triggers[2] + 6700 + BUS_SPACING, "ql_rd", ql.QL_MULTILOOK)
+    done = triggers[-1] + 3 * pri
+    for k, (kind, address) in enumerate([("ql_rd", ql.QL_LINES_TAKEN), ("ql_rd", ql.QL_LINES_SKIPPED),
+                                          ("ql_rd", ql.QL_GROUPS_DROPPED), ("ql_rd", ql.QL_GROUPS_SENT),
+                                          ("ql_rd", ql.QL_DATAGRAMS_SENT), ("ql_wr", ql.QL_CONTROL)]):
+        b.event(done + k * BUS_SPACING, kind, address, *([0] if kind == "ql_wr" else []))
+    b.event(done + 6 * BUS_SPACING + 512, "ql_rd", ql.QL_STATUS)
+    b.plusargs.append("ql_port=%d" % 0x7A51)
+    return b
+
+
 SCENES = {
     "points": scene_points,
     "overlap": scene_overlap,
@@ -925,6 +1071,11 @@ SCENES = {
     "snapshot": scene_snapshot,
     "slip_glitch": scene_slip_glitch,
     "sclk_stop": scene_sclk_stop,
+}
+
+# Quick-look scenes of the field upgrade, short form only
+QUICKLOOK_SCENES = {
+    "quicklook": scene_quicklook,
 }
 
 
@@ -1017,7 +1168,9 @@ def finish_once(builder):
     scene["events"].append([at + 100, "end"])
     scene["samples"] = at + 101
     scene["events"].sort(key=lambda e: e[0])
-    check_with(scene, *synthesize(scene))
+    model = check_with(scene, *synthesize(scene))
+    if any(e[1].startswith("ql_") for e in scene["events"]):
+        ql_expect(scene, model)
     return scene
 
 
@@ -1033,7 +1186,9 @@ def make(names, forms, out):
     written = []
     for name in names:
         for form in forms:
-            builder = dict(SCENES, **RELEASE_SCENES)[name](form)
+            if name in QUICKLOOK_SCENES and form != "short":
+                continue
+            builder = dict(SCENES, **RELEASE_SCENES, **QUICKLOOK_SCENES)[name](form)
             scene = finish(builder, drop_triggers=getattr(builder, "drop_triggers", False))
             path = os.path.join(out, scene["scene"] + ".json")
             with open(path, "w") as handle:
@@ -1059,12 +1214,21 @@ def write_samples(path, xi, xq):
         handle.write(text.tobytes())
 
 
-def event_lines(scene, model):
+def event_lines(scene, model, ql_results=None):
     results = model.bus_results()
     lines = []
     for index, event in enumerate(scene["events"]):
         sample, kind = event[0], event[1]
-        if kind == "wr":
+        if kind == "ql_wr":
+            lines.append("%d wr %06x %08x %x" % (sample, event[2], event[3], ql_results[index][0][1]))
+        elif kind == "ql_rd":
+            data, status = ql_results[index][0]
+            lines.append("%d rd %06x %08x %x" % (sample, event[2], data, status))
+        elif kind == "ql_spectrum":
+            writes = ql_spectrum_writes(dict(length=event[2], bandwidth=event[3]))
+            for (address, data), (_, status) in zip(writes, ql_results[index]):
+                lines.append("%d wr %06x %08x %x" % (sample, address, data, status))
+        elif kind == "wr":
             data, status = results[index]
             lines.append("%d wr %06x %08x %x" % (sample, event[2], data, status))
         elif kind == "rd":
@@ -1095,9 +1259,18 @@ def expand(scene_path, folder):
     os.makedirs(folder, exist_ok=True)
     xi, xq = synthesize(scene)
     model = check_with(scene, xi, xq)
+    ql_results = None
+    expected_path = os.path.join(folder, "ql_expected.txt")
+    if any(e[1].startswith("ql_") for e in scene["events"]):
+        ql_results, frames = ql_expect(scene, model)
+        with open(expected_path, "w") as handle:
+            for mode, frame in frames:
+                handle.write("%s %s\n" % (mode, frame.hex()))
+    elif os.path.exists(expected_path):
+        os.remove(expected_path)
     write_samples(os.path.join(folder, "samples.hex"), xi, xq)
     with open(os.path.join(folder, "events.txt"), "w") as handle:
-        handle.write("\n".join(event_lines(scene, model)) + "\n")
+        handle.write("\n".join(event_lines(scene, model, ql_results)) + "\n")
     with open(os.path.join(folder, "expected.txt"), "w") as handle:
         for record in model.records:
             handle.write(record.line() + "\n")
@@ -1139,7 +1312,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     if args.command == "make":
-        names = args.names or list(RELEASE_SCENES if args.form == "release" else SCENES)
+        names = args.names or list(RELEASE_SCENES if args.form == "release" else dict(SCENES, **QUICKLOOK_SCENES))
         forms = ("short", "full") if args.form == "all" else (args.form,)
         try:
             make(names, forms, args.out)

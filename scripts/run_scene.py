@@ -118,6 +118,59 @@ def coverage_summary(dat_files, out_dir):
     return rows, sum(row[1] for row in rows), sum(row[2] for row in rows)
 
 
+# QUICK-LOOK DATAGRAMS
+# A frame of ql_expected.txt marked "header" holds a line flagged CHIP_A to CHIP_C or COND_CHANGE,
+# whose payload the model does not predict, so only its Ethernet, IPv4, UDP and datagram headers
+# (82 bytes) and its length are compared. The image counts trigger time from its own start, so
+# header word 2 is compared with word 2 of the recorded line of the same sequence number.
+QL_HEADER_BYTES = 14 + 20 + 8 + 40
+QL_SEQ_AT = 14 + 20 + 8 + 4
+QL_TIME_AT = QL_SEQ_AT + 4
+
+
+def check_datagrams(scene, out):
+    """None when the frames the PHY captured match the expected ones, else the first difference."""
+    expected_path, received_path = scene / "ql_expected.txt", out / "ql_received.txt"
+    if not received_path.is_file():
+        return "no ql_received.txt from the PHY model"
+    received = []
+    for number, line in enumerate(received_path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2:
+            return f"ql_received.txt line {number} does not parse"
+        received.append(bytes.fromhex(fields[1]))
+    expected = []
+    if expected_path.is_file():
+        for number, line in enumerate(expected_path.read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 2 or fields[0] not in ("full", "header"):
+                return f"ql_expected.txt line {number} does not parse"
+            expected.append((fields[0], bytes.fromhex(fields[1])))
+    recorded = {}
+    if expected:
+        records_path = out / "records.txt"
+        if not records_path.is_file():
+            return "no records.txt to take the trigger times from"
+        for line in records_path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) > 4 and fields[0] == "L":
+                recorded[int(fields[3], 16)] = bytes.fromhex(fields[4])
+    for index, ((mode, want), got) in enumerate(zip(expected, received)):
+        seq = int.from_bytes(want[QL_SEQ_AT:QL_SEQ_AT + 4], "big")
+        if seq not in recorded:
+            return f"datagram {index + 1} starts with line {seq}, which was not recorded"
+        want = want[:QL_TIME_AT] + recorded[seq] + want[QL_TIME_AT + 4:]
+        if len(got) != len(want):
+            return f"datagram {index + 1} has {len(got)} bytes, expected {len(want)}"
+        limit = QL_HEADER_BYTES if mode == "header" else len(want)
+        diff = next((k for k in range(limit) if got[k] != want[k]), None)
+        if diff is not None:
+            return f"datagram {index + 1} differs from byte {diff} ({got[diff]:02x}, expected {want[diff]:02x})"
+    if len(received) != len(expected):
+        return f"{len(received)} datagrams received, {len(expected)} expected"
+    return None
+
+
 # UNIT TESTS OF THE MODELS
 UNIT_CASES = [
     ("adc_capture_tb", [], "pass"),
@@ -410,6 +463,11 @@ def main():
         if args.coverage:
             plusargs.append(f"+verilator+coverage+file+{out / 'coverage.dat'}")
         ok, verdict, seconds, text = run(binary, plusargs, out, args.timeout)
+        datagrams = check_datagrams(scene, out)
+        if datagrams is not None:
+            ok, verdict = False, f"{verdict}, but {datagrams}"
+        elif (scene / "ql_expected.txt").is_file():
+            verdict = f"{verdict}, datagrams {len((scene / 'ql_expected.txt').read_text().splitlines())}"
         if case["want"] == "fail":
             errors = [line for line in text.splitlines() if "ERROR" in line]
             missing = [t for t in case["texts"] if not any(t in line for line in errors)]

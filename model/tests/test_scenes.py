@@ -280,6 +280,11 @@ def test_committed_cases_match_generator(tmp_path):
             fresh = (tmp_path / ("%s_%s.json" % (name, form))).read_text()
             with open(os.path.join(CASES, "%s_%s.json" % (name, form))) as handle:
                 assert fresh == handle.read(), name
+    scenes.make(list(scenes.QUICKLOOK_SCENES), ("short",), str(tmp_path))
+    for name in scenes.QUICKLOOK_SCENES:
+        fresh = (tmp_path / ("%s_short.json" % name)).read_text()
+        with open(os.path.join(CASES, "%s_short.json" % name)) as handle:
+            assert fresh == handle.read(), name
     scenes.make(list(scenes.RELEASE_SCENES), ("release",), str(tmp_path))
     for name in scenes.RELEASE_SCENES:
         fresh = (tmp_path / ("%s_release.json" % name)).read_text()

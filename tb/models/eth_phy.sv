@@ -37,6 +37,12 @@ module eth_phy (
   bit     verbose;
   int     frames_sent, frames_received;
 
+  // QUICK-LOOK DATAGRAMS
+  // UDP frames to the quick-look port go to ql_received.txt in the run folder, one frame a line
+  // without its FCS, and never to the register host.
+  logic [15:0] ql_port;
+  int          ql_file, ql_frames;
+
   initial begin
     tx_sample = longint'(arg_int("rgmii_tx_sample_ps", 2000));
     if (tx_sample < 1 || tx_sample >= 2 * QUARTER)
@@ -47,6 +53,9 @@ module eth_phy (
     tx_sampled = -1_000_000;
     ip_ident = 16'h1000;
     next_tag = 16'h0001;
+    ql_port = 16'(arg_int("ql_port", 16'h514C));
+    ql_file = $fopen("ql_received.txt", "w");
+    if (ql_file == 0) $fatal(1, "cannot open ql_received.txt");
   end
 
   always @(posedge rst_n or negedge rst_n) note($sformatf("PHY reset %s", rst_n ? "released" : "asserted"));
@@ -192,9 +201,18 @@ module eth_phy (
       fail("image sent a frame with a bad FCS");
     for (int i = start; i < tx_bytes.size() - 4; i++) frame.push_back(tx_bytes[i]);
     if (verbose) note($sformatf("PHY: %0d byte frame from the image, type %04h", frame.size(), get16(frame, 12)));
+    tx_bytes.delete();
+    if (frame.size() >= 42 && get16(frame, 12) == 16'h0800 && frame[23] == 8'd17 && get16(frame, 36) == ql_port) begin
+      string text;
+      text = "";
+      foreach (frame[i]) text = {text, $sformatf("%02x", frame[i])};
+      $fdisplay(ql_file, "%0d %s", $time, text);
+      $fflush(ql_file);
+      ql_frames++;
+      return;
+    end
     received.push_back(frame);
     frames_received++;
-    tx_bytes.delete();
   endfunction
 
   // FRAME FUNCTIONS

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 import line_coverage  # noqa: E402
 import pinplan  # noqa: E402
+import run_scene  # noqa: E402
 
 DB = os.environ.get("TRELLIS_DB", pinplan.DEFAULT_DB)
 
@@ -1245,3 +1246,73 @@ def test_register_plant_that_changes_nothing_fails(monkeypatch):
     monkeypatch.setattr(vectors.Vectors, "decode", lambda self: None)
     with pytest.raises(SystemExit, match="plant hole found no access"):
         vectors.generate(1, "hole")
+
+
+# QUICK-LOOK DATAGRAM CHECK OF THE SCENE RUNNER
+
+
+def datagram_case(tmp_path, expected, received):
+    scene, out = tmp_path / "scene", tmp_path / "out"
+    scene.mkdir(parents=True)
+    out.mkdir(parents=True)
+    if expected is not None:
+        (scene / "ql_expected.txt").write_text("".join(f"{mode} {frame.hex()}\n" for mode, frame in expected))
+    if received is not None:
+        (out / "ql_received.txt").write_text("".join(f"{1000 * k} {frame.hex()}\n" for k, frame in enumerate(received)))
+    records = {frame[46:50].hex(): frame[50:54].hex() for _, frame in expected or []}
+    (out / "records.txt").write_text("G full 47010004 00000000 00000001 00000004 7c73190d\n" +
+                                     "".join(f"L full 4c010008 {seq} {time} 00000001\n" for seq, time in records.items()))
+    return run_scene.check_datagrams(scene, out)
+
+
+FRAME = bytes(range(82)) + bytes(200)
+
+
+def test_datagrams_matching_pass(tmp_path):
+    assert datagram_case(tmp_path, [("full", FRAME), ("full", FRAME[::-1])], [FRAME, FRAME[::-1]]) is None
+
+
+def test_no_datagrams_expected_or_received_pass(tmp_path):
+    assert datagram_case(tmp_path, None, []) is None
+
+
+def test_datagram_byte_fails(tmp_path):
+    bad = FRAME[:100] + b"\x01" + FRAME[101:]
+    assert "differs from byte 100" in datagram_case(tmp_path, [("full", FRAME)], [bad])
+
+
+def test_flagged_datagram_payload_ignored_but_header_fails(tmp_path):
+    payload = FRAME[:100] + b"\x01" + FRAME[101:]
+    assert datagram_case(tmp_path / "payload", [("header", FRAME)], [payload]) is None
+    header = FRAME[:60] + b"\xff" + FRAME[61:]
+    assert "differs from byte 60" in datagram_case(tmp_path / "header", [("header", FRAME)], [header])
+
+
+def test_missing_and_extra_datagrams_fail(tmp_path):
+    assert "1 datagrams received, 2 expected" in datagram_case(tmp_path, [("full", FRAME)] * 2, [FRAME])
+
+
+def test_unexpected_datagram_fails(tmp_path):
+    assert "1 datagrams received, 0 expected" in datagram_case(tmp_path, None, [FRAME])
+
+
+def test_datagram_length_fails(tmp_path):
+    assert "has 281 bytes" in datagram_case(tmp_path, [("full", FRAME)], [FRAME[:-1]])
+
+
+def test_trigger_time_taken_from_the_recorded_line(tmp_path):
+    later = FRAME[:50] + (int.from_bytes(FRAME[50:54], "big") + 1594).to_bytes(4, "big") + FRAME[54:]
+    assert "differs from byte 52" in datagram_case(tmp_path / "model", [("full", FRAME)], [later])
+    assert datagram_case(tmp_path / "recorded", [("full", later)], [later]) is None
+
+
+def test_datagram_of_an_unrecorded_line_fails(tmp_path):
+    other = FRAME[:46] + bytes(4) + FRAME[50:]
+    scene, out = tmp_path / "scene", tmp_path / "out"
+    datagram_case(tmp_path, [("full", FRAME)], [FRAME])
+    (scene / "ql_expected.txt").write_text(f"full {other.hex()}\n")
+    assert "which was not recorded" in run_scene.check_datagrams(scene, out)
+
+
+def test_missing_capture_file_fails(tmp_path):
+    assert "no ql_received.txt" in datagram_case(tmp_path, [("full", FRAME)], None)
