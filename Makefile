@@ -17,12 +17,15 @@ WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rt
 LPF     := constraints/sweepsar.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
 
-SHORT_SCENES := $(sort $(wildcard tests/cases/*_short.json))
+# The quick-look commit and reset scenes (design review Q2 and Q4) take about two minutes each, so
+# they run in the release and in sim-quicklook, and quicklook_short alone runs in CI.
+QL_SCENES    := tests/cases/quicklook_commit_short.json tests/cases/quicklook_reset_short.json
+SHORT_SCENES := $(filter-out $(QL_SCENES),$(sort $(wildcard tests/cases/*_short.json)))
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
 .PHONY: ci lint pinplan model-test unit unit-link unit-eth unit-dsp unit-ctrl unit-align \
         unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs \
-        scenes sim sim-planted flash-update four-state \
+        scenes sim sim-planted sim-quicklook flash-update four-state \
         synth fanout pack \
         pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all ooc full-scenes ref-lock flash-update-full netlist-smoke \
         coverage release release-summary align-full clean
@@ -109,6 +112,14 @@ sim-planted: scenes
 	  --planted $(BUILD)/scenes/sclk_stop_short:clock_start_c81d779 \
 	  --planted $(BUILD)/scenes/adc_setup_short:eye_margin,setup_writes \
 	  --planted $(BUILD)/scenes/reset_eth_short:counts_kept
+
+sim-quicklook:
+	for scene in $(QL_SCENES); do \
+	  name=$$(basename $$scene .json); \
+	  $(PYTHON) -m model.scenes expand $$scene $(BUILD)/scenes/$$name; \
+	done
+	$(PYTHON) scripts/run_scene.py --build $(BUILD)/sim --parallel 2 \
+	  $(foreach s,$(QL_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s))))
 
 flash-update:
 	$(PYTHON) scripts/flash_update.py --cuts ci --build $(BUILD)/flash

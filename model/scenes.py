@@ -933,10 +933,16 @@ def ql_spectrum_writes(chirp):
 def ql_events(scene, model, late):
     """The quick-look's view of the scene, each record at the tap at the early or the late end of
     its drain bounds, with the scene event each access comes from."""
-    if model.records_before or any(e[1] == "reset" for e in scene["events"]):
-        raise SceneError("the quick-look expectation does not cover domain resets")
+    if model.records_before or any(e[1] == "reset" and e[2] not in ("proc", "rec") for e in scene["events"]):
+        raise SceneError("the quick-look expectation covers processing and recorder resets only")
+    margin = model.timing["bus_margin"]
     events, origin = [], []
     for index, event in enumerate(scene["events"]):
+        if event[1] == "reset":
+            # the CONTROL write lands within bus_margin samples, and the recorder reset holds
+            # the processing domain with it
+            events.append((event[0] + (margin if late else 0), "reset", "proc", int(event[3])))
+            origin.append(None)
         if event[1] == "wr" and 0x040 <= event[2] <= 0x04C:
             raise SceneError("quick-look scene changes the station address at %d" % event[0])
         if event[1] == "ql_wr":
@@ -1047,6 +1053,93 @@ def scene_quicklook(form):
     return b
 
 
+def quicklook_base(name, seed, looks):
+    """Short lines of two point targets at 6,600 samples, the quick-look set up and enabled.
+    Returns the builder, the page configuration and the first free sample."""
+    b = Builder(name, "short", seed)
+    line, start, step, width = 512, 2000, 36, 72
+    first_open = start + (line - (11 * step + width)) // 2
+    cfg = sweep(start, line, first_open, step, width, start + line + 64, b.steer)
+    b.signal["beams"] = beams_of(cfg)
+    b.signal["chirp"] = dict(length=128, bandwidth=0.16)
+    add_targets(b, [first_open + 0.2 * line, first_open + 0.55 * line], [2400, 1200])
+    return b, cfg, looks
+
+
+def quicklook_setup(b, looks, cursor):
+    config = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
+              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, 0x0E1A), (ql.QL_MULTILOOK, looks)]
+    b.cursor = max(b.cursor, cursor)
+    for address, data in config:
+        b.event(b.cursor, "ql_wr", address, data)
+        b.cursor += BUS_SPACING
+    b.event(b.cursor, "ql_spectrum", b.signal["chirp"]["length"], b.signal["chirp"]["bandwidth"])
+    b.cursor += ql.POINTS * QL_SPECTRUM_SAMPLES
+    b.event(b.cursor, "ql_wr", ql.QL_CONTROL, 1)
+    b.cursor += BUS_SPACING
+    b.plusargs.append("ql_port=%d" % 0x7A51)
+    return b.cursor + 512
+
+
+def quicklook_counters(b, at):
+    for k, address in enumerate([ql.QL_LINES_TAKEN, ql.QL_LINES_SKIPPED, ql.QL_GROUPS_DROPPED,
+                                 ql.QL_GROUPS_SENT, ql.QL_DATAGRAMS_SENT]):
+        b.event(at + k * BUS_SPACING, "ql_rd", address)
+
+
+def scene_quicklook_commit(form):
+    """A commit inside a group of four moves LINE_START 16 samples earlier, the windows staying
+    where they are, so the targets move by four range bins (design review Q2)."""
+    b, cfg, looks = quicklook_base("quicklook_commit", 43, 4)
+    other = shifted(cfg, 0)
+    other["line_start"] -= 16
+    cursor = b.startup(cfg, random_conditioning(b.rng), other_page=other)
+    first = quicklook_setup(b, looks, cursor)
+    pri = 6600
+    triggers = [first + k * pri for k in range(8)]
+    for trigger in triggers:
+        b.trig(trigger)
+    # lines 1 and 2 on page 1, the rest on page 0; the disable closes the group of line 7
+    b.bus("wr", A_COMMIT, 1, at=triggers[2] + pri // 2)
+    b.event(triggers[-1] + 2 * pri, "ql_wr", ql.QL_CONTROL, 0)
+    quicklook_counters(b, triggers[-1] + 3 * pri)
+    return b
+
+
+def scene_quicklook_reset(form):
+    """A processing reset cuts the third line of a group of four (design review Q4)."""
+    b, cfg, looks = quicklook_base("quicklook_reset", 47, 4)
+    coefs = random_conditioning(b.rng)
+    cursor = b.startup(cfg, coefs)
+    first = quicklook_setup(b, looks, cursor)
+    pri = 6600
+    timing = timing_of(b)
+    triggers = [first + k * pri for k in range(9)]
+
+    # the reset is made 64 words into the record of the third line
+    scene = b.scene()
+    scene["events"] = sorted(scene["events"] + [[t, "trig"] for t in triggers], key=lambda e: e[0])
+    scene["samples"] = triggers[-1] + 100001
+    scene["events"].append([scene["samples"] - 1, "end"])
+    model = Model(scene["events"], *synthesize(scene), timing, "wide").run()
+    record = [u for u in model.units if u.kind == "L"][2]
+    wait, duration = 64, 400
+    at = record.start[0] + wait
+    late = record.start[1] + timing["drain_margin"] + wait + timing["bus_margin"]
+    band = (at + duration + timing["reset_resume_min"], late + duration + timing["reset_resume_max"])
+    margin = timing["edge_margin"] + 8
+    for trigger in triggers:
+        if clear_of_band([trigger], band, margin):
+            b.trig(trigger)
+    b.event(at, "reset", "proc", duration, record.first, wait)
+    b.event(at, "cut", "proc", "rd", 0x000104)
+    b.event(at + duration, "first", "proc", "rd", 0x000104)
+    b.event(at + duration, "first", "proc", "rd", A_RECORDED_COUNT)
+    b.event(at + duration, "first", "proc", "wr", page_base(0), 0x100)
+    quicklook_counters(b, triggers[-1] + 3 * pri)
+    return b
+
+
 SCENES = {
     "points": scene_points,
     "overlap": scene_overlap,
@@ -1076,6 +1169,8 @@ SCENES = {
 # Quick-look scenes of the field upgrade, short form only
 QUICKLOOK_SCENES = {
     "quicklook": scene_quicklook,
+    "quicklook_commit": scene_quicklook_commit,
+    "quicklook_reset": scene_quicklook_reset,
 }
 
 
