@@ -35,6 +35,7 @@ UNITS = {
     "eth_rx_parse": ("eth_rx_parse", 125.0),
     "eth_exec": ("eth_exec", 125.0),
     "eth_tx_frame": ("eth_tx_frame", 125.0),
+    "eth_tx_share": ("eth_tx_share", 125.0),
     "flash_ctrl": ("flash_ctrl", 125.0),
     "adc_capture": ("adc_capture", {"dco": 105.0, "proc_clk": 90.0, "eth_clk": 125.0}),
     "frontend": ("frontend", {"adc_dco[0]": 105.0, "adc_dco[1]": 105.0, "adc_dco[2]": 105.0,
