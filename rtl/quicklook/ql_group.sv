@@ -7,6 +7,7 @@ module ql_group import ql_pkg::*; (
   input  logic [1:0]         bins_log2,
   input  logic [5:0]         scale_shift,
   input  logic [5:0]         out_shift,
+  input  logic               settings_changed,
   // decimator
   input  logic               line_taken, line_skipped, gap_seen,
   input  logic               setup_valid,
@@ -84,9 +85,12 @@ module ql_group import ql_pkg::*; (
   endfunction
 
   // SETTINGS AND ENABLE
-  // Two registers put a change behind a take decided on the same inputs.
+  // Two registers put a change behind a take decided on the same inputs. A
+  // change that a later write undid before the word crossed arrives as
+  // settings_changed with the old values, and closes the group all the same.
   settings_t settings_in, settings_1, settings_2, settings_3;
   logic      enable_1, enable_2, enable_3;
+  logic      changed_1, changed_2;
 
   assign settings_in = '{looks: looks, bins_log2: bins_log2, scale_shift: scale_shift, out_shift: out_shift};
 
@@ -94,11 +98,16 @@ module ql_group import ql_pkg::*; (
     settings_1 <= settings_in;
     settings_2 <= settings_1;
     settings_3 <= settings_2;
-    if (rst) {enable_1, enable_2, enable_3} <= '0;
-    else     {enable_1, enable_2, enable_3} <= {enable, enable_1, enable_2};
+    if (rst) begin
+      {enable_1, enable_2, enable_3} <= '0;
+      {changed_1, changed_2}         <= '0;
+    end else begin
+      {enable_1, enable_2, enable_3} <= {enable, enable_1, enable_2};
+      {changed_1, changed_2}         <= {settings_changed, changed_1};
+    end
   end
 
-  wire settings_change = settings_2 != settings_3;
+  wire settings_change = settings_2 != settings_3 || changed_2;
   wire enable_clear    = enable_3 && !enable_2;
 
   // EVENTS OF THIS CYCLE

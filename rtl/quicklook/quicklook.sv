@@ -27,10 +27,8 @@ module quicklook import sar_pkg::*; import ql_pkg::*; (
   logic [7:0] looks;
   logic [1:0] bins_log2;
   logic [5:0] scale_shift, out_shift;
+  logic       settings_changed;
   logic       idle;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic       settings_changed;            // the group unit finds a change by comparing the values
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // DECIMATOR
   logic                        buf_we;
@@ -84,7 +82,7 @@ module quicklook import sar_pkg::*; import ql_pkg::*; (
 
   ql_group u_group (
     .clk(proc_clk), .rst(proc_rst),
-    .enable, .looks, .bins_log2, .scale_shift, .out_shift,
+    .enable, .looks, .bins_log2, .scale_shift, .out_shift, .settings_changed,
     .line_taken, .line_skipped, .gap_seen, .setup_valid, .line_setup, .line_done, .line_info,
     .dec_busy, .buffer_free,
     .engine_start, .engine_length, .engine_bits, .engine_shift, .engine_free, .engine_busy,

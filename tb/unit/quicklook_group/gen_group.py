@@ -103,14 +103,20 @@ class Schedule:
             if event[1] == "wr":
                 writes.setdefault(event[0], []).append(event)
         self.set_cycle = {}
+        masks = {ql.QL_MULTILOOK: 0x3FF, ql.QL_SCALE: 0x3F3F}
         for t in sorted(writes):
+            # ql_regs raises settings_changed for a write that changes QL_MULTILOOK or QL_SCALE,
+            # also when a later write of the same word undoes it
+            changed = 0
             for _, _, address, value in writes[t]:
+                if address in masks and value & masks[address] != regs[address] & masks[address]:
+                    changed = 1
                 regs[address] = value
             looks, bins_log2 = ql.multilook_fields(regs[ql.QL_MULTILOOK])
             shift, out_shift = ql.scale_fields(regs[ql.QL_SCALE])
             at = self.cycle(t) + self.rng.randint(0, SET_DELAY)
             self.set_cycle[t] = at
-            self.add(at, SET, regs[ql.QL_CONTROL] & 1, looks, bins_log2, shift, out_shift)
+            self.add(at, SET, regs[ql.QL_CONTROL] & 1, looks, bins_log2, shift, out_shift, changed)
 
         self.gap_cycle = {}
         self.skip_cycle = {}
@@ -387,7 +393,7 @@ class Schedule:
                 f.write("%s %d %d\n" % (name, self.cycle(first), self.cycle(last)))
         with open(os.path.join(folder, "events.txt"), "w") as f:
             for cycle, _, kind, args in self.rows:
-                fields = list(args) + [0] * (5 - len(args))
+                fields = list(args) + [0] * (6 - len(args))
                 f.write("%d %d %s\n" % (cycle, kind, " ".join(str(int(v)) for v in fields)))
         offset = 0
         with open(os.path.join(folder, "lines.txt"), "w") as f, open(os.path.join(folder, "bins.hex"), "w") as bins:

@@ -343,6 +343,19 @@ def settings(s):
     s.gap()
 
 
+def settings_undone(s):
+    # a change of N that a second write undoes before the word crosses still closes the group
+    # of two lines (reason 4), and the next four lines make a group of their own
+    s.setup(4)
+    target = words(8192, [(4000, 8000, 0.0)])
+    for _ in range(2):
+        s.line(target, spacing=9000)
+    s.write(ql.QL_MULTILOOK, 3, 0)
+    s.write(ql.QL_MULTILOOK, 4)
+    for _ in range(4):
+        s.line(target, spacing=9000)
+
+
 def settings_in_engine(s):
     # B, N and OS change after the group has closed complete, while its last line is still in
     # the engine, so that line is summed and the group scaled with the values of its group
@@ -447,7 +460,7 @@ CASES += [("full_scale_%dx%d" % (looks, 1 << bins_log2), largest_looks(looks, bi
 CASES += [("out_shift_0", out_shift_0), ("out_shift_1", out_shift_1), ("out_shift_35", out_shift_35),
           ("out_shift_clamp", out_shift_clamp), ("single_bin", single_bin), ("commit_page", commit_page),
           ("setup_changes", setup_changes), ("reset_in_group", reset_in_group), ("gap", gap), ("skip", skip),
-          ("settings", settings),
+          ("settings", settings), ("settings_undone", settings_undone),
           ("settings_in_engine", settings_in_engine), ("disable", disable), ("drop", drop), ("release_timing", release_timing),
           ("disable_waiting", disable_waiting),
           ("reset_sender_busy", reset_sender_busy),

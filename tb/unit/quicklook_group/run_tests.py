@@ -33,6 +33,8 @@ MUTANTS = [
     ("ql_group.sv", "result.skips  = old.skips + 16'(skip && old.skips != 16'hFFFF);", "result.skips  = old.skips;"),
     ("ql_group.sv", "group.flags <= group.flags | line.flags;", "group.flags <= line.flags;"),
     ("ql_group.sv", "wire enable_clear    = enable_3 && !enable_2;", "wire enable_clear    = 1'b0;"),
+    ("ql_group.sv", "wire settings_change = settings_2 != settings_3 || changed_2;",
+     "wire settings_change = settings_2 != settings_3;"),
     ("ql_group.sv", "differs <= head_setup != group_setup;", "differs <= head_setup.page != group_setup.page;"),
     ("ql_group.sv", "line_attr[line_tail] <= {line_bins_log2, opening};", "line_attr[line_tail] <= {line_bins_log2, 1'b0};"),
     ("ql_group.sv", "engine_shift  <= line_scale_shift;", "engine_shift  <= settings_3.scale_shift;"),

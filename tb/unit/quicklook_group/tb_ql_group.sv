@@ -39,6 +39,7 @@ module tb_ql_group;
   logic [7:0]         looks = 8'd1;
   logic [1:0]         bins_log2 = '0;
   logic [5:0]         scale_shift = 6'd32, out_shift = 6'd14;
+  logic               settings_changed = 1'b0;
   logic               line_taken = 1'b0, line_skipped = 1'b0, gap_seen = 1'b0;
   logic               setup_valid = 1'b0;
   ql_setup_t          line_setup;
@@ -68,7 +69,7 @@ module tb_ql_group;
   // SCHEDULE
   longint ev_cycle [MAX_EVENTS];
   int     ev_kind [MAX_EVENTS];
-  longint ev_arg [MAX_EVENTS][5];
+  longint ev_arg [MAX_EVENTS][6];
   int     events;
 
   longint ln_seq [MAX_LINES], ln_trig_time [MAX_LINES], ln_line_start [MAX_LINES], ln_done [MAX_LINES];
@@ -130,6 +131,7 @@ module tb_ql_group;
     int   l, s;
     take = 1'b0; skip = 1'b0; gap = 1'b0; l = -1; s = -1;
     free_row <= 1'b0;
+    settings_changed <= 1'b0;
     count_row <= -1;
     while (next_event < events && ev_cycle[next_event] == cycle + 1) begin
       int e;
@@ -147,6 +149,7 @@ module tb_ql_group;
           bins_log2   <= 2'(ev_arg[e][2]);
           scale_shift <= 6'(ev_arg[e][3]);
           out_shift   <= 6'(ev_arg[e][4]);
+          settings_changed <= ev_arg[e][5] != 0;
         end
         RESET:  rst_until = cycle + 1 + ev_arg[e][0];
         COUNT:  count_row <= e;
@@ -604,10 +607,11 @@ module tb_ql_group;
     if (file == 0) $fatal(1, "tb_ql_group: cannot open events.txt");
     events = 0;
     forever begin
-      fields = $fscanf(file, "%d %d %d %d %d %d %d", ev_cycle[events], ev_kind[events], ev_arg[events][0],
-                       ev_arg[events][1], ev_arg[events][2], ev_arg[events][3], ev_arg[events][4]);
+      fields = $fscanf(file, "%d %d %d %d %d %d %d %d", ev_cycle[events], ev_kind[events], ev_arg[events][0],
+                       ev_arg[events][1], ev_arg[events][2], ev_arg[events][3], ev_arg[events][4],
+                       ev_arg[events][5]);
       if (fields <= 0) break;
-      if (fields != 7) $fatal(1, "tb_ql_group: unparsed line %0d of events.txt", events + 1);
+      if (fields != 8) $fatal(1, "tb_ql_group: unparsed line %0d of events.txt", events + 1);
       events++;
     end
     $fclose(file);

@@ -15,7 +15,7 @@ The runner writes under `build/unit/quicklook_group/` and ends with an `N passed
 
 ## Stimulus
 
-A line record's header word 0 at sample `t` is cycle `200 + 3t`. The bench gives `line_taken` or `line_skipped` one cycle later, `setup_valid` with the line's page, `LINE_SAMPLES`, `LINE_START` and `TRIG_DELAY` 22 cycles after it (one cycle after header word 7), and `line_done` with `line_info` 3 to 48 cycles after the last payload word. `gap_seen` follows a gap record's header by one cycle. A register write reaches `enable`, `looks`, `bins_log2`, `scale_shift` and `out_shift` after a random 0 to 768 cycles (the 256 samples of the control bound). `line_info`, `line_setup` and the engine's bins carry noise outside their valid cycles.
+A line record's header word 0 at sample `t` is cycle `200 + 3t`. The bench gives `line_taken` or `line_skipped` one cycle later, `setup_valid` with the line's page, `LINE_SAMPLES`, `LINE_START` and `TRIG_DELAY` 22 cycles after it (one cycle after header word 7), and `line_done` with `line_info` 3 to 48 cycles after the last payload word. `gap_seen` follows a gap record's header by one cycle. A register write reaches `enable`, `looks`, `bins_log2`, `scale_shift` and `out_shift` after a random 0 to 768 cycles (the 256 samples of the control bound), with `settings_changed` high in the cycle the values show if a write of that sample changed `QL_MULTILOOK` or `QL_SCALE`, as `ql_regs` gives it. `line_info`, `line_setup` and the engine's bins carry noise outside their valid cycles.
 
 The engine stand-in begins a started line at once when idle and holds one start otherwise, as `ql_engine` does, and gives the line's bins from 16,500 cycles after its begin, one a cycle. Every third line has 40 one-cycle gaps in its bins, which stays inside the engine-pass bound of 16,624 + `L_d` cycles. The sender stand-in synchronizes `handover` into `eth_clk` with two flops, reads the header and every output bin, keeps the buffer for the frame time of the model's datagrams (or longer where a case holds it), reads both again and sets `handback` to the `handover` it took.
 
@@ -31,6 +31,7 @@ The engine stand-in begins a started line at once when idle and holds one start 
 | `gap` | a gap after a line, a gap that reaches the unit before its line's `line_done`, a gap with no group open |
 | `skip` | lines of 2,048 samples drained back to back: three skipped, reason 3 and the skipped counts in the next headers |
 | `settings` | `N` and `OS` changed inside groups (reason 4), `QL_SCALE` rewritten with its own value, and `S` changed while the group's only line is in decimation, so that line keeps the old `S` |
+| `settings_undone` | `N` changed from 4 to 3 and back by two writes of one sample, which reach the unit as one word with the old values and `settings_changed`: the group of two lines closes (reason 4) and the next four lines make their own |
 | `settings_in_engine` | `B`, `N` and `OS` changed after a group has closed complete, while its last line is in the engine, so that line is summed and the group scaled with its own values |
 | `disable` | the enable cleared while line 2 is in decimation (reason 5), lines not taken while disabled, a new group after the enable |
 | `drop` | the sender keeps a buffer 22,000 samples, so two groups are dropped and the next is sent with its own line alone |
@@ -40,7 +41,7 @@ The engine stand-in begins a started line at once when idle and holds one start 
 | `reset_in_flight` | a processing reset with a line in decimation and one with a line in the engine |
 | `header_fields` | flags ORed over three lines, an `EMPTY` line of zeros, page 0, `LINE_START` 0x89ABCDEF, `TRIG_DELAY` -3, sequence numbers that wrap |
 
-The 27 cases take 5.4 million `proc_clk` cycles. 144 lines reach `line_done` and 61 groups close, of which the model sends 55, drops 4 and loses 2 to resets, and the reset of `reset_in_group` cuts an open group of two summed lines. The resets fall with `handover` at 0 and at 1.
+The 28 cases take 5.6 million `proc_clk` cycles. 150 lines reach `line_done` and 63 groups close, of which the model sends 57, drops 4 and loses 2 to resets, and the reset of `reset_in_group` cuts an open group of two summed lines. The resets fall with `handover` at 0 and at 1.
 
 ## Checks
 
@@ -85,7 +86,7 @@ Each case passes or fails each check that made a comparison in it.
 
 ## RTL faults
 
-With `--mutants` the runner builds the unit 17 times, each with one changed line of `ql_group.sv` or `ql_multilook.sv`, and requires the clean scene to fail a check that is not a listed miss: ownership ignored, `handover` reset by `rst`, a wait of 3,000 cycles for `handback`, skips not counted into the header, flags of the last line only, no close on a disable, setups compared on the page alone, every line adding to the sums, `S` of the engine and of the header taken from the current settings, `lines_taken` kept through a reset, `buffer_free` tied high, `idle` blind to closed groups, no clamp at 65,535, a truncating output shift, no sum over adjacent bins and sums cut to 32 bits. The texts are matched in the RTL of fbb7585, and a fault whose text is no longer found fails its line.
+With `--mutants` the runner builds the unit 18 times, each with one changed line of `ql_group.sv` or `ql_multilook.sv`, and requires the clean scene to fail a check that is not a listed miss: ownership ignored, `handover` reset by `rst`, a wait of 3,000 cycles for `handback`, skips not counted into the header, flags of the last line only, no close on a disable, `settings_changed` ignored, setups compared on the page alone, every line adding to the sums, `S` of the engine and of the header taken from the current settings, `lines_taken` kept through a reset, `buffer_free` tied high, `idle` blind to closed groups, no clamp at 65,535, a truncating output shift, no sum over adjacent bins and sums cut to 32 bits. The texts are matched in the RTL of fbb7585, and a fault whose text is no longer found fails its line.
 
 ## Results
 
@@ -96,3 +97,5 @@ The unit then showed one miss: in the `disable` case `idle` fell for one cycle, 
 ## Not covered
 
 The counters and the skipped count in the header are not driven to saturation, and an Ethernet reset of the sender is outside the bench. A line whose `line_done` comes before its `setup_valid` cannot occur with the decimator's timing and is not driven. The decimator and the engine are stand-ins driven from the model, so their own timing is covered by their benches only.
+
+`ql_group` compared the settings it received and ignored `settings_changed`, so a change that a second write undid before the word crossed closed no group, while the model closes it. It now takes `settings_changed` two cycles later, with the values. On the RTL of this change, `run_tests.py --mutants` passes 29 of 29 in 340 s: 28 of 28 cases, each plant failing its own check, and all 18 RTL faults caught, the new one (`settings_changed` ignored) by `settings_undone` alone among the cases.
