@@ -338,7 +338,7 @@ the plan against the routed shipping image, and their model tests are in
      - With eight looks, a commit after the fourth line moves ``LINE_START`` 1,200 samples later. A target at bin 1,500 of the first lines is at bin 1,200 of the others, the datagram shows two weaker targets, and its header cannot tell why. A ``TRIG_DELAY`` or ``LINE_SAMPLES`` change does the same.
      - high
      - A group ends before a line whose page, ``LINE_START``, ``LINE_SAMPLES`` or ``TRIG_DELAY`` differs from its first line's, and the header names all four.
-     - ``test_commit_inside_group_gives_two_datagrams``, ``test_line_parameter_change_ends_group``, ``test_line_samples_change_ends_group``, each failing when the group ignores the change. The ``ql_group`` unit bench runs the commit and each of the other three changes inside a group (cases ``commit_page`` and ``setup_changes``), and fails with the RTL comparing the page alone (``--mutants``). The commit scene with the quick-look on: planned.
+     - ``test_commit_inside_group_gives_two_datagrams``, ``test_line_parameter_change_ends_group``, ``test_line_samples_change_ends_group``, each failing when the group ignores the change. The ``ql_group`` unit bench runs the commit and each of the other three changes inside a group (cases ``commit_page`` and ``setup_changes``), and fails with the RTL comparing the page alone (``--mutants``). At top level ``quicklook_commit_short`` (``make sim-quicklook``) commits a page with ``LINE_START`` 16 samples earlier after the second line of a group of four and matches the model's three datagrams byte for byte at the PHY (c82f60a).
    * - Q3
      - The chirp spectrum can change under a line in flight
      - The host clears the enable during the drain of line ``k + 1`` and reloads the spectrum at once. The enable is off and the writes land, but the spectrum products of lines ``k`` and ``k + 1`` run tens and hundreds of microseconds later against a half-written table.
@@ -350,10 +350,10 @@ the plan against the routed shipping image, and their model tests are in
      - With four looks, a processing reset after the second line clears the group's sequence number, count and flags in ``proc_clk``, while the sums RAM keeps two lines of power. The next datagram then holds six lines under a header that says four.
      - medium
      - The reset drops the cut group without a datagram, and the first line of every group writes its powers instead of adding them.
-     - ``test_processing_reset_drops_cut_group`` (no datagram for the cut group and the next group equal to the model of its own lines), which fails when the first line adds. The ``ql_group`` unit bench resets after two summed lines of four and compares the next group bit-exactly (case ``reset_in_group``), and fails with a planted first line that adds and with the RTL's first line adding (``--mutants``). Scene ``reset_proc`` with the quick-look on: planned.
+     - ``test_processing_reset_drops_cut_group`` (no datagram for the cut group and the next group equal to the model of its own lines), which fails when the first line adds. The ``ql_group`` unit bench resets after two summed lines of four and compares the next group bit-exactly (case ``reset_in_group``), and fails with a planted first line that adds and with the RTL's first line adding (``--mutants``). At top level ``quicklook_reset_short`` (``make sim-quicklook``) resets the processing domain 64 words into the third line of a group of four and matches the model's one datagram, from the next four lines (c82f60a). It is a scene of its own at 6,600 samples between triggers, because the 1,500 of ``reset_proc_short`` would make the quick-look skip lines at instants the model cannot fix.
    * - Q5
      - The quick-look budget starts from the estimate, not the built image
      - The shipping image routed at 53,797 logic cells, 1.26 times its estimate, and closes on two seeds of four. At that ratio the quick-look takes about 9,450 cells and the upgrade about 63,000 (76 %), and a 2,048-point transform is not a radix-4 size.
      - high
      - Counted again from the built image with the 4,096-point radix-4 engine and the wide-swath RAMs: 153 DP16KD and 116 MULT18X18D (Receive Image Specification, Quick-look path, Resources; the twiddle table takes three EBRs). The quick-look is to be placed and routed in the full image as soon as its units synthesize.
-     - Unit timing of the four quick-look units built so far (Receive Image Specification, Quick-look path, What was run: about 8,300 logic cells and 32 DP16KD between them, without the sender). Four-seed place and route of the upgrade image: planned, because the sender and the top-level integration are not built.
+     - Unit timing of the four quick-look units built so far (Receive Image Specification, Quick-look path, What was run: about 8,300 logic cells and 32 DP16KD between them, without the sender). The upgrade image with all five units synthesizes to 37,758 LUT4, 149 DP16KD and 118 MULT18X18D (3836b55, Receive Image Specification, Quick-look path, What was run). Place and route of the upgrade image has not run.

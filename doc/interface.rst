@@ -993,16 +993,17 @@ Quick-look
 ----------
 
 The upgrade image adds the quick-look registers and sends quick-look
-datagrams. The shipping image decodes none of these addresses and answers them
-with ``DECODE``. The processing behind them is in the Receive Image
-Specification, Quick-look path.
+datagrams. An image without the quick-look decodes none of these addresses and
+answers them with ``DECODE``. The processing behind them is in the Receive
+Image Specification, Quick-look path.
 
 Quick-look registers
 ~~~~~~~~~~~~~~~~~~~~
 
-The block takes 0x300000 to 0x30BFFF. The shipping hub decodes nothing above
-the flash controller's range, 0x200000 to 0x2FFFFF, so these addresses are
-free. The registers are in ``eth_clk`` unless the table says otherwise.
+The block takes 0x300000 to 0x30BFFF, above the flash controller's range
+(0x200000 to 0x2FFFFF). The hub passes every access in the block to the
+quick-look, which answers a hole with ``DECODE``, and answers ``DECODE`` itself
+from 0x30C000 up. The registers are in ``eth_clk`` unless the table says otherwise.
 ``BUSY`` and ``RANGE`` have their meaning of Register bus, and ``BUSY`` also
 answers a spectrum write while the quick-look is not idle.
 

@@ -3055,6 +3055,10 @@ hands it to the sender.
      - 6, 6
      - in
      - ``S`` and ``OS`` of ``QL_SCALE`` as seen in ``proc_clk``
+   * - ``settings_changed``
+     - 1
+     - in
+     - ``ql_regs``' pulse, with the values it comes with
    * - ``line_taken``, ``line_skipped``, ``gap_seen``
      - 1, 1, 1
      - in
@@ -3131,8 +3135,9 @@ the four settings pass two registers before they are compared with their
 previous values, so a change on the inputs in cycle ``c`` acts in cycle
 ``c + 2``, after a ``line_taken`` of the same cycle. A line that opens a group
 takes the settings in force before that change. A change of ``looks``,
-``bins_log2``, ``scale_shift`` or ``out_shift`` closes the open group (reason
-4), and a fall of ``enable`` closes it with reason 5.
+``bins_log2``, ``scale_shift`` or ``out_shift``, or ``settings_changed`` with
+the values unchanged, closes the open group (reason 4), and a fall of
+``enable`` closes it with reason 5.
 
 The power of bin ``out_bin`` is added into output bin ``out_bin / B`` of the
 sums RAM, written by the group's first line and added to by the others, with
@@ -3460,6 +3465,50 @@ high. So a reply waits for at most one datagram, and ``tx_en`` and
 ``tx_data`` reach the RGMII transmitter through a two-way multiplexer chosen
 by ``tx_busy``.
 
+Top level
+~~~~~~~~~
+
+``quicklook`` in ``rtl/quicklook/`` holds the five units and wires them as
+the port tables give. The decimator's ``buffer_free`` comes from ``ql_group``,
+which starts the engine and takes the engine's ``buffer_free`` and ``busy``.
+The sender reads the output buffer and returns it with ``handback``, and
+``ql_regs`` takes ``idle`` from ``ql_group``, the destination to the sender,
+and the sender's counts and ``sender_busy`` back. ``ql_regs`` counts the
+decimator's ``line_taken`` and ``line_skipped`` pulses, and a drop is passed to
+it as a pulse on each step of ``ql_group``'s ``groups_dropped``, so the group
+unit's own take and skip counts are left unused. ``ql_group`` takes
+``settings_changed`` as well as comparing the values, so a change that a later
+write undid before the word crossed still closes the group.
+
+``sweepsar_top`` connects the tap to the record sequencer's output as it
+enters the drain FIFO: ``tap_valid`` is ``drain_valid`` and ``drain_ready``,
+and ``tap_sop``, ``tap_eop`` and ``tap_data`` are the fields of ``drain``.
+The ``TRIG_DELAY`` stamp takes this path:
+
+* ``fe_timebase`` keeps the ``TRIG_DELAY`` of each waiting trigger beside its
+  count and gives it with ``trig`` (``trig_t.delay``),
+* ``gate_sched`` stores it per pulse in a small memory beside the pulse table
+  and returns it with the pulse state the record sequencer queries,
+* ``record_seq`` keeps it with each word in its four-word output FIFO and
+  gives it as ``drain_trig_delay``, valid with the first word of a record.
+
+No record word changes, and the recorder FIFO and link see the same words as
+before.
+
+The register hub passes every access from 0x300000 to 0x30BFFF to
+``ql_regs`` as its third unit slave, through the same stage registers as the
+front end and the flash controller, and answers ``DECODE`` from 0x30C000 up.
+
+``eth_tx_share`` registers ``tx_go``. It sets it one cycle after it sees the
+framer idle, nothing waiting in it, the sender wanting and ``tx_busy`` low, and
+it holds the framer from that cycle until ``tx_busy`` falls. The framer's
+bytes leave two cycles after its state, so the registered ``tx_go`` keeps the
+gap after a reply at twelve bytes (the framer reads as idle when eleven idle
+bytes have left). The bytes are chosen by ``tx_busy`` into a register,
+so the RGMII output cells are fed from flops as before and every frame leaves
+one cycle later than without the share. ``eth_tx_frame`` gains a ``hold`` input
+and an ``idle`` output for this.
+
 What was run
 ~~~~~~~~~~~~
 
@@ -3491,9 +3540,7 @@ Each of these checks fails on its own planted fault in the model, 24 in all
 saturation, a missing ``RANGE`` refusal, a first line that adds, a group
 across pages and an enable-only ``BUSY`` rule.
 
-The quick-look units are not yet in the top level, so no top-level scene,
-full synthesis or place and route has run for them, and the cycle and resource
-figures are budgets. Each unit has been timed alone, seed 1:
+Each unit has been timed alone, seed 1:
 
 .. list-table::
    :header-rows: 1
@@ -3534,10 +3581,68 @@ The unit benches of the decimator and the engine (``make unit-quicklook``,
 and catch their planted faults. The bench of ``ql_group`` (``make
 unit-quicklook-group``) found ``idle`` falling for one cycle after a settings
 change while the enable was clear and no group was open, which the model does
-not do. ``idle`` now ignores a close with no group open, and the bench passes
-all 27 cases. The bench of ``ql_regs`` (``make unit-quicklook-regs``) passes
+not do. ``idle`` now ignores a close with no group open. The unit also ignored
+``settings_changed`` until 053d467, where the bench passes all 28 cases,
+``settings_undone`` included, and catches 18 RTL faults. The bench of ``ql_regs`` (``make unit-quicklook-regs``) passes
 on the RTL of 23ca560 at 90 and 120 MHz ``proc_clk`` against 125 MHz
 ``eth_clk``, with eight planted faults and eighteen RTL faults that fail it.
+
+With the five units in the top level (3836b55, with ``ql_sender`` of
+4b2b3fc), the whole image synthesizes with Yosys to the figures below, against
+the same flow on 41a7ecd, the shipping image just before the upgrade. The
+difference holds the five units, the stamp path, the hub slave and the share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - 41a7ecd
+     - 3836b55
+     - Difference
+   * - LUT4
+     - 31,794
+     - 37,758
+     - 5,964
+   * - CCU2C
+     - 7,587
+     - 8,690
+     - 1,103
+   * - TRELLIS_FF
+     - 51,604
+     - 59,527
+     - 7,923
+   * - TRELLIS_DPR16X4
+     - 605
+     - 735
+     - 130
+   * - DP16KD
+     - 117
+     - 149
+     - 32
+   * - MULT18X18D
+     - 101
+     - 118
+     - 17
+
+The quick-look takes the 32 DP16KD of Resources and 17 MULT18X18D, two more
+than the 15 counted there, because ``ql_group`` detects with two multipliers
+of its own instead of sharing the engine's. With the four EBRs of the wide
+swath the upgrade needs 153 DP16KD (74 %) and 118 MULT18X18D (76 %). No
+place and route of the upgrade image has run, so its logic cells and timing
+are not known.
+
+At top level (a2f4a41 and c82f60a) ``quicklook_short`` loads the spectrum of a
+128-sample chirp, sets ``TRIG_DELAY`` to 5 and sends two point targets as two
+groups of one look and one of four. ``quicklook_commit_short`` commits a page
+with a ``LINE_START`` 16 samples earlier inside a group of four (design
+review Q2), and ``quicklook_reset_short`` resets the processing domain in the
+third line of a group of four (Q4). Every record and every datagram matches,
+3, 3 and 1 datagrams, compared byte for byte at the PHY model with header word
+2 taken from the recorded line. No flagged line occurs in them, so the
+header-only comparison has not run at top level. The other short scenes pass
+with the quick-look off, over the internal bus and over Ethernet. The
+Ethernet unit bench sends six datagrams through the transmit share between
+replies and checks every frame at the PHY (``make unit-eth``).
 
 Known limitations
 -----------------
@@ -3595,6 +3700,5 @@ Known limitations
   quick-look, which counts them but cannot recover them.
 * Quick-look datagrams carry a zero UDP checksum and are neither acknowledged
   nor repeated.
-* The quick-look units are built and timed on their own but are not in the top
-  level. Its cycle, EBR and multiplier figures are budgets, and its logic
-  figure is an estimate.
+* The quick-look is in the top level and synthesized, but the upgrade image has
+  not been placed and routed, so its logic cells and timing are not known.

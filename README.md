@@ -1,6 +1,6 @@
 # SweepSAR Receive Image
 
-Receive image of a spaceborne SweepSAR digital beamformer on a Lattice LFE5U-85F (speed grade 8, CABGA756), closed at 90 MHz. Twelve feed elements arrive from three octal ADCs over LVDS. Each element is conditioned, gated by a window on a host-loaded schedule, weighted and summed into range lines of up to 8,192 samples in four line accumulators. Lines leave on two 8b/10b recorder lanes, and Gigabit Ethernet carries the register bus, calibration snapshots and flash updates.
+Receive image of a spaceborne SweepSAR digital beamformer on a Lattice LFE5U-85F (speed grade 8, CABGA756), closed at 90 MHz. Twelve feed elements arrive from three octal ADCs over LVDS. Each element is conditioned, gated by a window on a host-loaded schedule, weighted and summed into range lines of up to 8,192 samples in four line accumulators. Lines leave on two 8b/10b recorder lanes, and Gigabit Ethernet carries the register bus, calibration snapshots and flash updates. The field upgrade adds a quick-look path that compresses, detects and sums the recorded lines and sends them to a host as UDP datagrams.
 
 The design is described in the Receive Image Specification and the Receive Image Interface, and the review findings with the tests that cover them are in the Design Review. The pin and bank table (generated from the LPF), the clock and reset plan, the flash layout and programming procedure and a draft release note are also in `doc/`.
 
@@ -10,7 +10,7 @@ The test command is
 
     make ci
 
-It lints the RTL, checks the pin plan against the Trellis database, runs the model and flow unit tests (including a small place and route that must show hold violations), runs every unit testbench, runs the short scenes through the top-level testbench in Verilator (four of them over Ethernet, with fault frames, receive counters, an Ethernet-domain reset and snapshot readout), runs the reset and set-up checks with planted wrong expectations, runs the flash update with power cuts, runs the golden build at top level on a production flash image made from small stand-in parts, checks in Icarus that no output of `sweepsar_top` is unknown after reset, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 and runs the planted-fault checks. `.ci/run` installs the Python packages and calls it.
+It lints the RTL, checks the pin plan against the Trellis database, runs the model and flow unit tests (including a small place and route that must show hold violations), runs every unit testbench, runs the short scenes through the top-level testbench in Verilator (four of them over Ethernet, with fault frames, receive counters, an Ethernet-domain reset and snapshot readout, and `quicklook_short` with its datagrams compared at the PHY), runs the reset and set-up checks with planted wrong expectations, runs the flash update with power cuts, runs the golden build at top level on a production flash image made from small stand-in parts, checks in Icarus that no output of `sweepsar_top` is unknown after reset, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 and runs the planted-fault checks. `.ci/run` installs the Python packages and calls it.
 
 Full-size results are rebuilt from committed files by
 
@@ -28,6 +28,7 @@ Other entry points:
 | `make unit-<unit>` | one unit's own testbench (link, eth, dsp, ctrl, align, line, frontend); ctrl also runs the SBY proof of the status crossing's answer tag and its planted case (`tb/unit/ctrl/README.md`) |
 | `make unit-cdc` | the crossing FIFO at its three sizes on drawn clocks, with resets of either side in traffic and while full, and six planted faults that must fail |
 | `make unit-quicklook`, `make unit-quicklook-engine`, `make unit-quicklook-group`, `make unit-quicklook-regs` | the quick-look decimator, transform engine, group unit and register block of the field upgrade against the model (`decimate`, `compress`, the groups, headers, drops and counters of `QuickLook`, and its register outcomes with the spectrum `BUSY` rule of design review Q3 on drifting clocks), bit-exactly, with planted faults that must fail and `--mutants` for one-line RTL faults (README of each bench under `tb/unit/`); all four run in `make unit` |
+| `make sim-quicklook` | the quick-look scenes of design review Q2 (a commit inside a group of four) and Q4 (a processing reset cutting a group of four), about two minutes each; `quicklook_short` runs in `make sim` |
 | `make align-full` | the full chip-alignment sweep (316 points, about 25 minutes) |
 | `make sim-planted` | the reset, eye, converter set-up and bit-clock stop checks on scenes with planted wrong expectations, the receive counters after the Ethernet reset (over Ethernet), and the bit-clock stop scene on the clock start-up of c81d779 (`tests/cases/plants`), which must fail |
 | `make flash-update`, `make flash-update-full` | the flash update at top level, cut after one SPI command of each kind or after every one, with the boot model and the golden build on each cut and `supervisor_kick` checked at its pin (`--bus eth` on `scripts/flash_update.py` for the Ethernet path) |
@@ -70,7 +71,8 @@ Met:
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
-- The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Four of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over) and the register block with the chirp spectrum store. Each meets its out-of-context target and passes its own bench, written from the specification, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, all in `make unit`).
+- The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Its five units are built in `rtl/quicklook/`: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store and the datagram sender. The first four meet their out-of-context targets and pass their own benches, written from the specification, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, all in `make unit`).
+- The quick-look is in the top level (`rtl/quicklook/quicklook.sv`): the tap beside the drain FIFO's write port with the `TRIG_DELAY` stamp carried from the trigger, the register window 0x300000 to 0x30BFFF on the hub, and the transmit share `eth_tx_share` between register replies and datagrams. The image synthesizes with it (3836b55: 37,758 LUT4, 8,690 CCU2C, 59,527 registers, 735 DPR16X4, 149 DP16KD, 118 MULT18X18D) and packs, and `eth_tx_share` meets 167 MHz out of context (1,073 MHz, seed 1). `quicklook_short` (in `make sim`) and the design review Q2 and Q4 scenes (`make sim-quicklook`) match every record and every datagram byte for byte at the PHY model, and every other short scene passes with the quick-look off (a2f4a41, c82f60a). The Ethernet unit bench checks replies and datagrams through the share at the PHY (`make unit-eth`).
 - CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. A clean-clone `.ci/run` passed in 15 min 41 s on f930f20, and the CI stage of the release run passed on 9914409.
 
 Open:
@@ -85,7 +87,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The quick-look sender (datagrams and the Ethernet share), the top-level integration, its scenes, its closure and the wide-swath lines are not built (design review Q1 to Q5 and R7 have model and unit tests; their top-level scenes are planned). The four quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`); both are to be shared before the units enter the top level.
+- The upgrade image with the quick-look has not been placed and routed, so its logic cells and timing are not known; the wide-swath lines are not built. The quick-look has no full-length scene, and no top-level scene yet for design review Q1 (full scale at the largest multilook) or Q3 (a spectrum reload after a disable), or for a flagged line in a group. The sender has no bench of its own on this branch. The four quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`).
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
