@@ -368,7 +368,10 @@ module ql_group import ql_pkg::*; (
   logic [12:0]        wait_count;
   logic [COUNT_W-1:0] lines_left;
 
+  // hand is known before the first reset edge as well, or a four-state run
+  // would take handover, which is never reset, to an unknown value.
   initial handover = 1'b0;
+  initial hand     = H_IDLE;
 
   cdc_bit u_handback (.clk, .rst(1'b0), .d(handback), .q(handback_seen));
 
