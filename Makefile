@@ -17,9 +17,10 @@ WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rt
 LPF     := constraints/sweepsar.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
 
-# The quick-look commit and reset scenes (design review Q2 and Q4) take about two minutes each, so
+# The quick-look commit, reload and reset scenes (design review Q2 to Q4) take about three minutes each, so
 # they run in the release and in sim-quicklook, and quicklook_short alone runs in CI.
-QL_SCENES    := tests/cases/quicklook_commit_short.json tests/cases/quicklook_reset_short.json
+QL_SCENES    := tests/cases/quicklook_commit_short.json tests/cases/quicklook_reload_short.json \
+                tests/cases/quicklook_reset_short.json
 SHORT_SCENES := $(filter-out $(QL_SCENES),$(sort $(wildcard tests/cases/*_short.json)))
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 

@@ -344,7 +344,7 @@ the plan against the routed shipping image, and their model tests are in
      - The host clears the enable during the drain of line ``k + 1`` and reloads the spectrum at once. The enable is off and the writes land, but the spectrum products of lines ``k`` and ``k + 1`` run tens and hundreds of microseconds later against a half-written table.
      - high
      - Spectrum writes return ``BUSY`` until the processing domain has acknowledged the cleared enable and has no line in decimation, in the engine or waiting to be scaled.
-     - ``test_spectrum_writes_busy_until_idle`` (writes at once after a disable are refused until the last line is handed over, which keeps the old table, and the next line uses the new one); it fails with a rule that looks at the enable alone. The ``ql_regs`` unit bench (``make unit-quicklook-regs``) sets and clears the enable 0 to 60 cycles apart against a processing side that takes a line on the first edge it sees the enable, and passes on the RTL of 23ca560. A store opened on the clear enable alone, or a rule that a ``QL_CONTROL`` write does not restart, fails it. Top-level scene: planned.
+     - ``test_spectrum_writes_busy_until_idle`` (writes at once after a disable are refused until the last line is handed over, which keeps the old table, and the next line uses the new one); it fails with a rule that looks at the enable alone. The ``ql_regs`` unit bench (``make unit-quicklook-regs``) sets and clears the enable 0 to 60 cycles apart against a processing side that takes a line on the first edge it sees the enable, and passes on the RTL of 23ca560. A store opened on the clear enable alone, or a rule that a ``QL_CONTROL`` write does not restart, fails it. At top level ``quicklook_reload_short`` (``make sim-quicklook``) clears the enable with a line in the engine, has a spectrum write 64 samples later refused with ``BUSY`` and ``QL_STATUS`` bit 0 read clear, then reads it set, reloads the table with another chirp and matches the model's four datagrams, the last two on the new table.
    * - Q4
      - A processing reset cannot report the group it cuts
      - With four looks, a processing reset after the second line clears the group's sequence number, count and flags in ``proc_clk``, while the sums RAM keeps two lines of power. The next datagram then holds six lines under a header that says four.

@@ -3631,14 +3631,17 @@ swath the upgrade needs 153 DP16KD (74 %) and 118 MULT18X18D (76 %). No
 place and route of the upgrade image has run, so its logic cells and timing
 are not known.
 
-At top level (a2f4a41 and c82f60a) ``quicklook_short`` loads the spectrum of a
-128-sample chirp, sets ``TRIG_DELAY`` to 5 and sends two point targets as two
-groups of one look and one of four. ``quicklook_commit_short`` commits a page
-with a ``LINE_START`` 16 samples earlier inside a group of four (design
-review Q2), and ``quicklook_reset_short`` resets the processing domain in the
-third line of a group of four (Q4). Every record and every datagram matches,
-3, 3 and 1 datagrams, compared byte for byte at the PHY model with header word
-2 taken from the recorded line. No flagged line occurs in them, so the
+At top level ``quicklook_short`` loads the spectrum of a 128-sample chirp,
+sets ``TRIG_DELAY`` to 5, reads a hole, a spectrum word, 0x30C000 and writes a
+read-only register (all ``DECODE``), and sends two point targets as two groups
+of one look and one of four. ``quicklook_commit_short`` commits a page with a
+``LINE_START`` 16 samples earlier inside a group of four (design review Q2),
+``quicklook_reload_short`` has a spectrum write refused after a disable and
+reloads the table with another chirp once idle (Q3), and
+``quicklook_reset_short`` resets the processing domain in the third line of a
+group of four (Q4). Every record, register outcome and datagram matches, 3, 3,
+4 and 1 datagrams, compared byte for byte at the PHY model with header word 2
+taken from the recorded line. No flagged line occurs in them, so the
 header-only comparison has not run at top level. The other short scenes pass
 with the quick-look off, over the internal bus and over Ethernet. The
 Ethernet unit bench sends six datagrams through the transmit share between

@@ -1034,6 +1034,13 @@ def scene_quicklook(form):
     b.cursor += BUS_SPACING
     b.event(b.cursor, "ql_rd", ql.QL_STATUS)
     b.cursor += BUS_SPACING
+
+    # DECODE: a hole, a read of the write-only spectrum, a write to a read-only register, and the
+    # first address above the window, which the hub answers itself
+    for kind, address in (("ql_rd", 0x300028), ("ql_rd", ql.QL_SPECTRUM + 0x10), ("ql_wr", ql.QL_GROUPS_SENT),
+                          ("ql_rd", 0x30C000)):
+        b.event(b.cursor, kind, address, *([0x1234] if kind == "ql_wr" else []))
+        b.cursor += BUS_SPACING
     first = max(cursor, b.cursor + 512)
 
     # The first trigger gives a gap record. A line reaches the tap 2,600 to 4,800 samples after its
@@ -1140,6 +1147,34 @@ def scene_quicklook_reset(form):
     return b
 
 
+def scene_quicklook_reload(form):
+    """The enable is cleared while a line is in the engine and the spectrum written at once, which
+    is refused, then reloaded with another chirp once the quick-look is idle (design review Q3)."""
+    b, cfg, looks = quicklook_base("quicklook_reload", 53, 1)
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    first = quicklook_setup(b, looks, cursor)
+    pri = 6600
+    for k in range(3):
+        b.trig(first + k * pri)
+
+    # Line 2 reaches the tap 2,600 to 4,800 samples after its trigger and is in the engine until
+    # about 11,400. The clear acts within 256 samples, so the write 64 samples after it is refused.
+    second = first + 2 * pri
+    disable = second + 5500
+    b.event(disable, "ql_wr", ql.QL_CONTROL, 0)
+    b.event(disable + BUS_SPACING, "ql_wr", ql.QL_SPECTRUM, 0x7FFF7FFF)
+    b.event(disable + 2 * BUS_SPACING, "ql_rd", ql.QL_STATUS)
+    b.event(second + 14000, "ql_rd", ql.QL_STATUS)
+    reload = second + 14000 + BUS_SPACING
+    b.event(reload, "ql_spectrum", 96, 0.12)
+    enable = reload + ql.POINTS * QL_SPECTRUM_SAMPLES
+    b.event(enable, "ql_wr", ql.QL_CONTROL, 1)
+    for k in range(2):
+        b.trig(enable + 512 + k * pri)
+    quicklook_counters(b, enable + 512 + 4 * pri)
+    return b
+
+
 SCENES = {
     "points": scene_points,
     "overlap": scene_overlap,
@@ -1171,6 +1206,7 @@ QUICKLOOK_SCENES = {
     "quicklook": scene_quicklook,
     "quicklook_commit": scene_quicklook_commit,
     "quicklook_reset": scene_quicklook_reset,
+    "quicklook_reload": scene_quicklook_reload,
 }
 
 
