@@ -72,7 +72,7 @@ Met:
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Its five units are built in `rtl/quicklook/`: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store and the datagram sender. The first four meet their out-of-context targets and pass their own benches, written from the specification, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, all in `make unit`).
-- The quick-look is in the top level (`rtl/quicklook/quicklook.sv`): the tap beside the drain FIFO's write port with the `TRIG_DELAY` stamp carried from the trigger, the register window 0x300000 to 0x30BFFF on the hub, and the transmit share `eth_tx_share` between register replies and datagrams. The image synthesizes with it (3836b55: 37,758 LUT4, 8,690 CCU2C, 59,527 registers, 735 DPR16X4, 149 DP16KD, 118 MULT18X18D) and packs, and `eth_tx_share` meets 167 MHz out of context (1,073 MHz, seed 1). `quicklook_short` (in `make sim`, with the window's `DECODE` answers) and the design review Q2, Q3 and Q4 scenes (`make sim-quicklook`) match every record, register outcome and datagram, the datagrams byte for byte at the PHY model, and every other short scene passes with the quick-look off. The Ethernet unit bench checks replies and datagrams through the share at the PHY (`make unit-eth`).
+- The quick-look is in the top level (`rtl/quicklook/quicklook.sv`): the tap beside the drain FIFO's write port with the `TRIG_DELAY` stamp carried from the trigger, the register window 0x300000 to 0x30BFFF on the hub, and the transmit share `eth_tx_share` between register replies and datagrams. The image synthesizes with it (3836b55: 37,758 LUT4, 8,690 CCU2C, 59,527 registers, 735 DPR16X4, 149 DP16KD, 118 MULT18X18D) and packs, and `eth_tx_share` meets 167 MHz out of context (1,073 MHz, seed 1). `quicklook_short` (in `make sim`, with the window's `DECODE` answers) and the design review Q2, Q3 and Q4 scenes (`make sim-quicklook`) match every record, register outcome and datagram, the datagrams byte for byte at the PHY model, and every other short scene passes with the quick-look off (`runs/2026-12-27-quicklook-top-level.md`). The Ethernet unit bench checks replies and datagrams through the share at the PHY (`make unit-eth`).
 - CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. A clean-clone `.ci/run` passed in 15 min 41 s on f930f20, and the CI stage of the release run passed on 9914409.
 
 Open:
@@ -87,7 +87,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The upgrade image with the quick-look has not been placed and routed, so its logic cells and timing are not known; the wide-swath lines are not built. The quick-look has no full-length scene, and no top-level scene yet for design review Q1 (full scale at the largest multilook) or for a flagged line in a group. The sender has no bench of its own on this branch. The four quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`).
+- The upgrade image with the quick-look has not been placed and routed, so its logic cells and timing are not known; the wide-swath lines are not built. The quick-look has no full-length scene, and no top-level scene yet for design review Q1 (full scale at the largest multilook) or for a flagged line in a group. The sender has no bench of its own on this branch. `make coverage` has not run with the quick-look in `rtl/`; its unit benches are not among the coverage units, so its lines count only from the scenes, and the 90 % bar may not hold. The four quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`).
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
