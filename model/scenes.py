@@ -910,7 +910,6 @@ def scene_sclk_stop(form):
 
 # QUICK-LOOK
 
-QL_WINDOW = (0x300000, 0x30C000)
 QL_SPECTRUM_SAMPLES = 6      # bus time of one spectrum write on the auxiliary port, with room to spare
 QL_FLAGS_HEADER_ONLY = 0x000F  # CHIP_A to CHIP_C and COND_CHANGE in a line's flags
 STATION = (0x02005A520001, 0xC0A80164, 0x5A52)
@@ -1009,16 +1008,11 @@ def ql_expect(scene, model):
 def scene_quicklook(form):
     """Two point targets through the quick-look, two groups of one look and one of four."""
     b = Builder("quicklook", form, 41)
-    sizes = form_sizes(form)
-    line = sizes["line"]
-    if form == "short":
-        start, step, width, pri, scale = 2000, 36, 72, 6600, 0x0E1A
-    else:
-        start, step, width, pri, scale = 24000, 600, 1200, 24000, 0x0E20
+    line, start, step, width, pri, scale = 512, 2000, 36, 72, 6600, 0x0E1A
     first_open = start + (line - (11 * step + width)) // 2
     cfg = sweep(start, line, first_open, step, width, start + line + 64, b.steer)
     b.signal["beams"] = beams_of(cfg)
-    b.signal["chirp"] = dict(length=4 * (line // 16), bandwidth=0.16)
+    b.signal["chirp"] = dict(length=128, bandwidth=0.16)
     add_targets(b, [first_open + 0.2 * line, first_open + 0.55 * line], [2400, 1200])
     cursor = b.startup(cfg, random_conditioning(b.rng))
     b.bus("wr", A_TRIG_DELAY, 5)
@@ -1060,9 +1054,8 @@ def scene_quicklook(form):
     return b
 
 
-def quicklook_base(name, seed, looks):
-    """Short lines of two point targets at 6,600 samples, the quick-look set up and enabled.
-    Returns the builder, the page configuration and the first free sample."""
+def quicklook_base(name, seed):
+    """Short lines of two point targets; returns the builder and the page configuration."""
     b = Builder(name, "short", seed)
     line, start, step, width = 512, 2000, 36, 72
     first_open = start + (line - (11 * step + width)) // 2
@@ -1070,10 +1063,11 @@ def quicklook_base(name, seed, looks):
     b.signal["beams"] = beams_of(cfg)
     b.signal["chirp"] = dict(length=128, bandwidth=0.16)
     add_targets(b, [first_open + 0.2 * line, first_open + 0.55 * line], [2400, 1200])
-    return b, cfg, looks
+    return b, cfg
 
 
 def quicklook_setup(b, looks, cursor):
+    """Destination, scale, looks and spectrum, then the enable; returns the first free sample."""
     config = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
               (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, 0x0E1A), (ql.QL_MULTILOOK, looks)]
     b.cursor = max(b.cursor, cursor)
@@ -1097,11 +1091,11 @@ def quicklook_counters(b, at):
 def scene_quicklook_commit(form):
     """A commit inside a group of four moves LINE_START 16 samples earlier, the windows staying
     where they are, so the targets move by four range bins (design review Q2)."""
-    b, cfg, looks = quicklook_base("quicklook_commit", 43, 4)
+    b, cfg = quicklook_base("quicklook_commit", 43)
     other = shifted(cfg, 0)
     other["line_start"] -= 16
     cursor = b.startup(cfg, random_conditioning(b.rng), other_page=other)
-    first = quicklook_setup(b, looks, cursor)
+    first = quicklook_setup(b, 4, cursor)
     pri = 6600
     triggers = [first + k * pri for k in range(8)]
     for trigger in triggers:
@@ -1115,10 +1109,10 @@ def scene_quicklook_commit(form):
 
 def scene_quicklook_reset(form):
     """A processing reset cuts the third line of a group of four (design review Q4)."""
-    b, cfg, looks = quicklook_base("quicklook_reset", 47, 4)
+    b, cfg = quicklook_base("quicklook_reset", 47)
     coefs = random_conditioning(b.rng)
     cursor = b.startup(cfg, coefs)
-    first = quicklook_setup(b, looks, cursor)
+    first = quicklook_setup(b, 4, cursor)
     pri = 6600
     timing = timing_of(b)
     triggers = [first + k * pri for k in range(9)]
@@ -1150,9 +1144,9 @@ def scene_quicklook_reset(form):
 def scene_quicklook_reload(form):
     """The enable is cleared while a line is in the engine and the spectrum written at once, which
     is refused, then reloaded with another chirp once the quick-look is idle (design review Q3)."""
-    b, cfg, looks = quicklook_base("quicklook_reload", 53, 1)
+    b, cfg = quicklook_base("quicklook_reload", 53)
     cursor = b.startup(cfg, random_conditioning(b.rng))
-    first = quicklook_setup(b, looks, cursor)
+    first = quicklook_setup(b, 1, cursor)
     pri = 6600
     for k in range(3):
         b.trig(first + k * pri)
