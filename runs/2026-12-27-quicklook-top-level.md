@@ -16,7 +16,9 @@ We put the five quick-look units into `sweepsar_top` behind the drain tap, the h
 | DP16KD | 117 | 149 | 32 |
 | MULT18X18D | 101 | 118 | 17 |
 
-The 17 multipliers are the decimator's three, the engine's twelve and the two of `ql_group`'s detection, two more than the resource table of the specification counts. `make fanout` finds no net above 2,000 loads (the decimator's `take_word` drives 1,007, `continuing` 976), and `make pack` finishes. Out of context on seed 1, `eth_tx_share` reaches 1,073 MHz and `eth_tx_frame` with its hold and idle 253.9 MHz, against 167.
+The RTL of 7b26f51 (the group unit's `settings_changed` and the initial `hand`) synthesizes to 37,708 LUT4, 8,691 CCU2C and 59,532 TRELLIS_FF, the memories and multipliers unchanged.
+
+The 17 multipliers are the decimator's three, the engine's twelve and the two of `ql_group`'s detection, two more than the resource table of the specification counts. `make fanout` finds no net above 2,000 loads (the decimator's `take_word` drives 1,007, `continuing` 976), and `make pack` finishes, on both commits. Out of context on seed 1, `eth_tx_share` reaches 1,073 MHz and `eth_tx_frame` with its hold and idle 253.9 MHz, against 167.
 
 ## Scenes
 
@@ -35,7 +37,7 @@ The first run of `quicklook_short` matched every bin of every datagram and faile
 
 The image counts trigger time from its own start, and the recorder check applies an epoch offset taken from the first line (1,594 samples here). The datagram check now takes the expected word 2 from the recorded line of the same sequence number, which is what a host can do.
 
-With the quick-look off, the other 23 short scenes and the seven Ethernet cases pass at `--parallel 2` on the RTL of 3836b55 (31 of 31 with `quicklook_short`, 32 s to 123 s each), and `make sim-planted` passes 6 of 6 on that of 053d467.
+With the quick-look off, the other 23 short scenes and the seven Ethernet cases pass at `--parallel 2`: 31 of 31 with `quicklook_short` on the RTL of 3836b55, and 34 of 34 with all four quick-look scenes on 06c2593 (30 s to 166 s each). `make sim-planted` passes 6 of 6 on the RTL of 053d467.
 
 ## Four-state run
 
