@@ -9,21 +9,24 @@ STAGE   := $(PYTHON) scripts/stage.py
 
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 ECP5_CELLS   := $(YOSYS_DATDIR)/ecp5/cells_bb.v
-# The quick-look units are built and tested on their own until they enter the top level.
 QL_RTL  := rtl/quicklook/ql_pkg.sv $(filter-out rtl/quicklook/ql_pkg.sv,$(sort $(wildcard rtl/quicklook/*.sv)))
 PKG     := rtl/pkg/sar_pkg.sv $(filter-out rtl/pkg/sar_pkg.sv $(QL_RTL),$(sort $(wildcard rtl/*/*_pkg.sv))) rtl/pkg/cdc_lib.sv
-RTL     := $(PKG) $(filter-out $(PKG) $(QL_RTL),$(sort $(wildcard rtl/*/*.sv)))
-QL_LINT := rtl/pkg/sar_pkg.sv rtl/pkg/cdc_lib.sv rtl/dsp/mult18_reg.sv $(QL_RTL)
+RTL     := $(PKG) rtl/quicklook/ql_pkg.sv $(filter-out $(PKG) rtl/quicklook/ql_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+QL_LINT := rtl/pkg/sar_pkg.sv rtl/pkg/cdc_lib.sv rtl/dsp/mult18_reg.sv rtl/eth/eth_crc_byte.sv $(QL_RTL)
 WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)))
 LPF     := constraints/sweepsar.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
 
-SHORT_SCENES := $(sort $(wildcard tests/cases/*_short.json))
+# The quick-look commit, reload and reset scenes (design review Q2 to Q4) take about three minutes each, so
+# they run in the release and in sim-quicklook, and quicklook_short alone runs in CI.
+QL_SCENES    := tests/cases/quicklook_commit_short.json tests/cases/quicklook_reload_short.json \
+                tests/cases/quicklook_reset_short.json
+SHORT_SCENES := $(filter-out $(QL_SCENES),$(sort $(wildcard tests/cases/*_short.json)))
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
 .PHONY: ci lint pinplan model-test unit unit-link unit-eth unit-dsp unit-ctrl unit-align \
         unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs \
-        scenes sim sim-planted flash-update four-state \
+        scenes sim sim-planted sim-quicklook flash-update four-state \
         synth fanout pack \
         pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all ooc full-scenes ref-lock flash-update-full netlist-smoke \
         coverage release release-summary align-full clean
@@ -37,6 +40,7 @@ lint:
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_decimator
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_regs
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_group
+	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_sender
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check-only
@@ -110,6 +114,14 @@ sim-planted: scenes
 	  --planted $(BUILD)/scenes/sclk_stop_short:clock_start_c81d779 \
 	  --planted $(BUILD)/scenes/adc_setup_short:eye_margin,setup_writes \
 	  --planted $(BUILD)/scenes/reset_eth_short:counts_kept
+
+sim-quicklook:
+	for scene in $(QL_SCENES); do \
+	  name=$$(basename $$scene .json); \
+	  $(PYTHON) -m model.scenes expand $$scene $(BUILD)/scenes/$$name; \
+	done
+	$(PYTHON) scripts/run_scene.py --build $(BUILD)/sim --parallel 2 \
+	  $(foreach s,$(QL_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s))))
 
 flash-update:
 	$(PYTHON) scripts/flash_update.py --cuts ci --build $(BUILD)/flash

@@ -4,7 +4,8 @@
     python3 -m model.scenes expand tests/cases/points_short.json build/scenes/points_short
 
 make writes tests/cases/<scene>_<form>.json and checks each scene with the model.
-expand turns one scene file into samples.hex, events.txt, expected.txt, snapshots.txt and adc.txt.
+expand turns one scene file into samples.hex, events.txt, expected.txt, snapshots.txt and adc.txt,
+and a scene with quick-look events also into ql_expected.txt.
 
 Rules that every scene keeps, so that its records are certain:
 
@@ -20,6 +21,9 @@ Rules that every scene keeps, so that its records are certain:
 * A buffer allocation, a pulse table test, a page write and a commit are decided by
   buffers, pulses and pages that are certainly busy or certainly free.
 * A reference loss starts while the recorder is idle.
+* Quick-look accesses (ql_wr, ql_rd, ql_spectrum) are answered by model.quicklook, which runs
+  with every record at the tap at both ends of its drain bounds and at both ends of its own
+  bounds; a scene whose datagrams or register outcomes differ between them is rejected.
 * Where lines wait for a chip to realign, a later line may find every buffer in an
   uncertain state. The frame-loss scene then leaves out that trigger, as a radar that
   pauses would, rather than guess which way the hardware goes.
@@ -29,11 +33,13 @@ import argparse
 import json
 import math
 import os
+import struct
 import sys
 
 import numpy as np
 
 from . import arith
+from . import quicklook as ql
 from .gate import ELEMENTS
 from .image import (ADC_LATENCY_MAX, TIMING, Model, SceneError, compare, parse_chip, sclk_fault_bounds,
                     sclk_hold_bounds)
@@ -44,6 +50,7 @@ A_CONTROL = 0x00C
 A_COMMIT = 0x010
 A_ADC_LATENCY = 0x020
 A_COND_APPLY = 0x024
+A_TRIG_DELAY = 0x028
 A_ID = 0x000
 A_VERSION = 0x004
 A_STATUS = 0x008
@@ -901,6 +908,267 @@ def scene_sclk_stop(form):
     return b
 
 
+# QUICK-LOOK
+
+QL_SPECTRUM_SAMPLES = 6      # bus time of one spectrum write on the auxiliary port, with room to spare
+QL_FLAGS_HEADER_ONLY = 0x000F  # CHIP_A to CHIP_C and COND_CHANGE in a line's flags
+STATION = (0x02005A520001, 0xC0A80164, 0x5A52)
+
+
+def ql_replica(chirp):
+    """Decimated-rate replica of the scene's chirp, as the host would compute it."""
+    length, bandwidth = int(chirp["length"]), float(chirp["bandwidth"])
+    tau = np.arange(length)
+    pulse = np.exp(1j * math.pi * bandwidth / length * (tau - length / 2.0) ** 2)
+    return ql.reference_decimate(pulse.real, pulse.imag)
+
+
+def ql_spectrum_writes(chirp):
+    re, im = ql.host_spectrum(ql_replica(chirp))
+    return [(ql.QL_SPECTRUM + 4 * k, (int(re[k]) & 0xFFFF) << 16 | (int(im[k]) & 0xFFFF))
+            for k in range(ql.POINTS)]
+
+
+def ql_events(scene, model, late):
+    """The quick-look's view of the scene, each record at the tap at the early or the late end of
+    its drain bounds, with the scene event each access comes from."""
+    if model.records_before or any(e[1] == "reset" and e[2] not in ("proc", "rec") for e in scene["events"]):
+        raise SceneError("the quick-look expectation covers processing and recorder resets only")
+    margin = model.timing["bus_margin"]
+    events, origin = [], []
+    for index, event in enumerate(scene["events"]):
+        if event[1] == "reset":
+            # the CONTROL write lands within bus_margin samples, and the recorder reset holds
+            # the processing domain with it
+            events.append((event[0] + (margin if late else 0), "reset", "proc", int(event[3])))
+            origin.append(None)
+        if event[1] == "wr" and 0x040 <= event[2] <= 0x04C:
+            raise SceneError("quick-look scene changes the station address at %d" % event[0])
+        if event[1] == "ql_wr":
+            events.append((event[0], "wr", event[2], event[3]))
+            origin.append(index)
+        elif event[1] == "ql_rd":
+            events.append((event[0], "rd", event[2]))
+            origin.append(index)
+        elif event[1] == "ql_spectrum":
+            for address, data in ql_spectrum_writes(dict(length=event[2], bandwidth=event[3])):
+                events.append((event[0], "wr", address, data))
+                origin.append(index)
+    for unit, record in zip(model.units, model.records):
+        t = unit.end[1] - unit.words if late else unit.start[0]
+        if unit.kind == "G":
+            events.append((t, "gap"))
+        elif record.mode != "full":
+            raise SceneError("quick-look needs the payload of line %d" % unit.first)
+        else:
+            delay = (unit.pulse.time - unit.pulse.entry) & 0x3F
+            events.append((t, "line", ql.TapLine.from_record(record.words, delay)))
+        origin.append(None)
+    return events, origin
+
+
+def ql_frame(datagram):
+    """The datagram's frame as it leaves the image, without its FCS."""
+    mac, ip, port = STATION
+    payload = datagram["payload"]
+    udp = struct.pack(">HHHH", port, datagram["port"], 8 + len(payload), 0) + payload
+    header = bytearray(struct.pack(">BBHHHBBHII", 0x45, 0, 20 + len(udp), 0, 0x4000, 64, 17, 0, ip,
+                                   datagram["ip"]))
+    total = sum(struct.unpack(">10H", bytes(header)))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    header[10:12] = struct.pack(">H", ~total & 0xFFFF)
+    return (datagram["mac"].to_bytes(6, "big") + mac.to_bytes(6, "big") + b"\x08\x00" + bytes(header) + udp)
+
+
+def ql_expect(scene, model):
+    """Datagrams and quick-look bus outcomes, the same at both ends of every bound."""
+    runs = []
+    for late in (False, True):
+        events, origin = ql_events(scene, model, late)
+        try:
+            runs.append((ql.run_quicklook(events), origin))
+        except (ql.TimingError, ql.Hazard) as error:
+            raise SceneError("quick-look: %s" % error)
+    (early, origin), (other, _) = runs
+    if [d["payload"] for d in early.datagrams] != [d["payload"] for d in other.datagrams]:
+        raise SceneError("quick-look datagrams depend on when the records reach the tap")
+    if early.bus_results() != other.bus_results():
+        raise SceneError("quick-look register outcomes depend on when the records reach the tap")
+    results = {}
+    for ql_index, (data, status) in sorted(early.bus_results().items()):
+        results.setdefault(origin[ql_index], []).append((data, status))
+    frames = []
+    for datagram in early.datagrams:
+        mode = "header" if datagram["group"].flags & QL_FLAGS_HEADER_ONLY else "full"
+        frames.append((mode, ql_frame(datagram)))
+    return results, frames
+
+
+def scene_quicklook(form):
+    """Two point targets through the quick-look, two groups of one look and one of four."""
+    b = Builder("quicklook", form, 41)
+    line, start, step, width, pri, scale = 512, 2000, 36, 72, 6600, 0x0E1A
+    first_open = start + (line - (11 * step + width)) // 2
+    cfg = sweep(start, line, first_open, step, width, start + line + 64, b.steer)
+    b.signal["beams"] = beams_of(cfg)
+    b.signal["chirp"] = dict(length=128, bandwidth=0.16)
+    add_targets(b, [first_open + 0.2 * line, first_open + 0.55 * line], [2400, 1200])
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    b.bus("wr", A_TRIG_DELAY, 5)
+
+    config = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
+              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, scale), (ql.QL_MULTILOOK, 1)]
+    for address, data in config:
+        b.event(b.cursor, "ql_wr", address, data)
+        b.cursor += BUS_SPACING
+    b.event(b.cursor, "ql_spectrum", b.signal["chirp"]["length"], b.signal["chirp"]["bandwidth"])
+    b.cursor += ql.POINTS * QL_SPECTRUM_SAMPLES
+    b.event(b.cursor, "ql_wr", ql.QL_CONTROL, 1)
+    b.cursor += BUS_SPACING
+    b.event(b.cursor, "ql_rd", ql.QL_STATUS)
+    b.cursor += BUS_SPACING
+
+    # DECODE: a hole, a read of the write-only spectrum, a write to a read-only register, and the
+    # first address above the window, which the hub answers itself
+    for kind, address in (("ql_rd", 0x300028), ("ql_rd", ql.QL_SPECTRUM + 0x10), ("ql_wr", ql.QL_GROUPS_SENT),
+                          ("ql_rd", 0x30C000)):
+        b.event(b.cursor, kind, address, *([0x1234] if kind == "ql_wr" else []))
+        b.cursor += BUS_SPACING
+    first = max(cursor, b.cursor + 512)
+
+    # The first trigger gives a gap record. A line reaches the tap 2,600 to 4,800 samples after its
+    # trigger, so the change of looks is placed between the taps of lines 2 and 3.
+    triggers = [first + k * pri for k in range(7)]
+    for trigger in triggers:
+        b.trig(trigger)
+    b.event(triggers[2] + 6700, "ql_wr", ql.QL_MULTILOOK, 4)
+    b.event(triggers[2] + 6700 + BUS_SPACING, "ql_rd", ql.QL_MULTILOOK)
+    done = triggers[-1] + 3 * pri
+    for k, (kind, address) in enumerate([("ql_rd", ql.QL_LINES_TAKEN), ("ql_rd", ql.QL_LINES_SKIPPED),
+                                          ("ql_rd", ql.QL_GROUPS_DROPPED), ("ql_rd", ql.QL_GROUPS_SENT),
+                                          ("ql_rd", ql.QL_DATAGRAMS_SENT), ("ql_wr", ql.QL_CONTROL)]):
+        b.event(done + k * BUS_SPACING, kind, address, *([0] if kind == "ql_wr" else []))
+    b.event(done + 6 * BUS_SPACING + 512, "ql_rd", ql.QL_STATUS)
+    b.plusargs.append("ql_port=%d" % 0x7A51)
+    return b
+
+
+def quicklook_base(name, seed):
+    """Short lines of two point targets; returns the builder and the page configuration."""
+    b = Builder(name, "short", seed)
+    line, start, step, width = 512, 2000, 36, 72
+    first_open = start + (line - (11 * step + width)) // 2
+    cfg = sweep(start, line, first_open, step, width, start + line + 64, b.steer)
+    b.signal["beams"] = beams_of(cfg)
+    b.signal["chirp"] = dict(length=128, bandwidth=0.16)
+    add_targets(b, [first_open + 0.2 * line, first_open + 0.55 * line], [2400, 1200])
+    return b, cfg
+
+
+def quicklook_setup(b, looks, cursor):
+    """Destination, scale, looks and spectrum, then the enable; returns the first free sample."""
+    config = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
+              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, 0x0E1A), (ql.QL_MULTILOOK, looks)]
+    b.cursor = max(b.cursor, cursor)
+    for address, data in config:
+        b.event(b.cursor, "ql_wr", address, data)
+        b.cursor += BUS_SPACING
+    b.event(b.cursor, "ql_spectrum", b.signal["chirp"]["length"], b.signal["chirp"]["bandwidth"])
+    b.cursor += ql.POINTS * QL_SPECTRUM_SAMPLES
+    b.event(b.cursor, "ql_wr", ql.QL_CONTROL, 1)
+    b.cursor += BUS_SPACING
+    b.plusargs.append("ql_port=%d" % 0x7A51)
+    return b.cursor + 512
+
+
+def quicklook_counters(b, at):
+    for k, address in enumerate([ql.QL_LINES_TAKEN, ql.QL_LINES_SKIPPED, ql.QL_GROUPS_DROPPED,
+                                 ql.QL_GROUPS_SENT, ql.QL_DATAGRAMS_SENT]):
+        b.event(at + k * BUS_SPACING, "ql_rd", address)
+
+
+def scene_quicklook_commit(form):
+    """A commit inside a group of four moves LINE_START 16 samples earlier, the windows staying
+    where they are, so the targets move by four range bins (design review Q2)."""
+    b, cfg = quicklook_base("quicklook_commit", 43)
+    other = shifted(cfg, 0)
+    other["line_start"] -= 16
+    cursor = b.startup(cfg, random_conditioning(b.rng), other_page=other)
+    first = quicklook_setup(b, 4, cursor)
+    pri = 6600
+    triggers = [first + k * pri for k in range(8)]
+    for trigger in triggers:
+        b.trig(trigger)
+    # lines 1 and 2 on page 1, the rest on page 0; the disable closes the group of line 7
+    b.bus("wr", A_COMMIT, 1, at=triggers[2] + pri // 2)
+    b.event(triggers[-1] + 2 * pri, "ql_wr", ql.QL_CONTROL, 0)
+    quicklook_counters(b, triggers[-1] + 3 * pri)
+    return b
+
+
+def scene_quicklook_reset(form):
+    """A processing reset cuts the third line of a group of four (design review Q4)."""
+    b, cfg = quicklook_base("quicklook_reset", 47)
+    coefs = random_conditioning(b.rng)
+    cursor = b.startup(cfg, coefs)
+    first = quicklook_setup(b, 4, cursor)
+    pri = 6600
+    timing = timing_of(b)
+    triggers = [first + k * pri for k in range(9)]
+
+    # the reset is made 64 words into the record of the third line
+    scene = b.scene()
+    scene["events"] = sorted(scene["events"] + [[t, "trig"] for t in triggers], key=lambda e: e[0])
+    scene["samples"] = triggers[-1] + 100001
+    scene["events"].append([scene["samples"] - 1, "end"])
+    model = Model(scene["events"], *synthesize(scene), timing, "wide").run()
+    record = [u for u in model.units if u.kind == "L"][2]
+    wait, duration = 64, 400
+    at = record.start[0] + wait
+    late = record.start[1] + timing["drain_margin"] + wait + timing["bus_margin"]
+    band = (at + duration + timing["reset_resume_min"], late + duration + timing["reset_resume_max"])
+    margin = timing["edge_margin"] + 8
+    for trigger in triggers:
+        if clear_of_band([trigger], band, margin):
+            b.trig(trigger)
+    b.event(at, "reset", "proc", duration, record.first, wait)
+    b.event(at, "cut", "proc", "rd", 0x000104)
+    b.event(at + duration, "first", "proc", "rd", 0x000104)
+    b.event(at + duration, "first", "proc", "rd", A_RECORDED_COUNT)
+    b.event(at + duration, "first", "proc", "wr", page_base(0), 0x100)
+    quicklook_counters(b, triggers[-1] + 3 * pri)
+    return b
+
+
+def scene_quicklook_reload(form):
+    """The enable is cleared while a line is in the engine and the spectrum written at once, which
+    is refused, then reloaded with another chirp once the quick-look is idle (design review Q3)."""
+    b, cfg = quicklook_base("quicklook_reload", 53)
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    first = quicklook_setup(b, 1, cursor)
+    pri = 6600
+    for k in range(3):
+        b.trig(first + k * pri)
+
+    # Line 2 reaches the tap 2,600 to 4,800 samples after its trigger and is in the engine until
+    # about 11,400. The clear acts within 256 samples, so the write 64 samples after it is refused.
+    second = first + 2 * pri
+    disable = second + 5500
+    b.event(disable, "ql_wr", ql.QL_CONTROL, 0)
+    b.event(disable + BUS_SPACING, "ql_wr", ql.QL_SPECTRUM, 0x7FFF7FFF)
+    b.event(disable + 2 * BUS_SPACING, "ql_rd", ql.QL_STATUS)
+    b.event(second + 14000, "ql_rd", ql.QL_STATUS)
+    reload = second + 14000 + BUS_SPACING
+    b.event(reload, "ql_spectrum", 96, 0.12)
+    enable = reload + ql.POINTS * QL_SPECTRUM_SAMPLES
+    b.event(enable, "ql_wr", ql.QL_CONTROL, 1)
+    for k in range(2):
+        b.trig(enable + 512 + k * pri)
+    quicklook_counters(b, enable + 512 + 4 * pri)
+    return b
+
+
 SCENES = {
     "points": scene_points,
     "overlap": scene_overlap,
@@ -925,6 +1193,14 @@ SCENES = {
     "snapshot": scene_snapshot,
     "slip_glitch": scene_slip_glitch,
     "sclk_stop": scene_sclk_stop,
+}
+
+# Quick-look scenes of the field upgrade, short form only
+QUICKLOOK_SCENES = {
+    "quicklook": scene_quicklook,
+    "quicklook_commit": scene_quicklook_commit,
+    "quicklook_reset": scene_quicklook_reset,
+    "quicklook_reload": scene_quicklook_reload,
 }
 
 
@@ -1017,7 +1293,9 @@ def finish_once(builder):
     scene["events"].append([at + 100, "end"])
     scene["samples"] = at + 101
     scene["events"].sort(key=lambda e: e[0])
-    check_with(scene, *synthesize(scene))
+    model = check_with(scene, *synthesize(scene))
+    if any(e[1].startswith("ql_") for e in scene["events"]):
+        ql_expect(scene, model)
     return scene
 
 
@@ -1033,7 +1311,9 @@ def make(names, forms, out):
     written = []
     for name in names:
         for form in forms:
-            builder = dict(SCENES, **RELEASE_SCENES)[name](form)
+            if name in QUICKLOOK_SCENES and form != "short":
+                continue
+            builder = dict(SCENES, **RELEASE_SCENES, **QUICKLOOK_SCENES)[name](form)
             scene = finish(builder, drop_triggers=getattr(builder, "drop_triggers", False))
             path = os.path.join(out, scene["scene"] + ".json")
             with open(path, "w") as handle:
@@ -1059,12 +1339,21 @@ def write_samples(path, xi, xq):
         handle.write(text.tobytes())
 
 
-def event_lines(scene, model):
+def event_lines(scene, model, ql_results=None):
     results = model.bus_results()
     lines = []
     for index, event in enumerate(scene["events"]):
         sample, kind = event[0], event[1]
-        if kind == "wr":
+        if kind == "ql_wr":
+            lines.append("%d wr %06x %08x %x" % (sample, event[2], event[3], ql_results[index][0][1]))
+        elif kind == "ql_rd":
+            data, status = ql_results[index][0]
+            lines.append("%d rd %06x %08x %x" % (sample, event[2], data, status))
+        elif kind == "ql_spectrum":
+            writes = ql_spectrum_writes(dict(length=event[2], bandwidth=event[3]))
+            for (address, data), (_, status) in zip(writes, ql_results[index]):
+                lines.append("%d wr %06x %08x %x" % (sample, address, data, status))
+        elif kind == "wr":
             data, status = results[index]
             lines.append("%d wr %06x %08x %x" % (sample, event[2], data, status))
         elif kind == "rd":
@@ -1095,9 +1384,18 @@ def expand(scene_path, folder):
     os.makedirs(folder, exist_ok=True)
     xi, xq = synthesize(scene)
     model = check_with(scene, xi, xq)
+    ql_results = None
+    expected_path = os.path.join(folder, "ql_expected.txt")
+    if any(e[1].startswith("ql_") for e in scene["events"]):
+        ql_results, frames = ql_expect(scene, model)
+        with open(expected_path, "w") as handle:
+            for mode, frame in frames:
+                handle.write("%s %s\n" % (mode, frame.hex()))
+    elif os.path.exists(expected_path):
+        os.remove(expected_path)
     write_samples(os.path.join(folder, "samples.hex"), xi, xq)
     with open(os.path.join(folder, "events.txt"), "w") as handle:
-        handle.write("\n".join(event_lines(scene, model)) + "\n")
+        handle.write("\n".join(event_lines(scene, model, ql_results)) + "\n")
     with open(os.path.join(folder, "expected.txt"), "w") as handle:
         for record in model.records:
             handle.write(record.line() + "\n")
@@ -1139,7 +1437,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     if args.command == "make":
-        names = args.names or list(RELEASE_SCENES if args.form == "release" else SCENES)
+        names = args.names or list(RELEASE_SCENES if args.form == "release" else dict(SCENES, **QUICKLOOK_SCENES))
         forms = ("short", "full") if args.form == "all" else (args.form,)
         try:
             make(names, forms, args.out)
