@@ -3443,19 +3443,31 @@ Segment ``s`` of a group of ``bins`` output bins (1 to 2,176) carries
 * the FCS, the CRC-32 of the frame from the first MAC byte, least
   significant byte first, as in the register replies.
 
-No frame is shorter than 60 bytes before the FCS (``n`` is at least 1, so
-84 bytes), so none is padded. ``tx_want`` rises when the next frame of the
-owned group can start and falls on ``tx_go``. After the last FCS byte of a
-segment ``datagrams_sent`` counts one. After the last FCS byte of the last
-segment ``groups_sent`` counts one and ``handback`` flips on the same cycle,
-so the group number of the next group follows. The sender does not wait for
-a host, and it never holds a frame once started.
+No frame is shorter than 60 bytes before the FCS (``n`` is at least 1, so 84
+bytes), so none is padded. ``tx_want`` rises when the next frame of the owned
+group can start. That is a few cycles after the take, once the first segment's
+checksum is in place, and after a frame the last cycle of ``tx_busy``, because
+the next segment is prepared while the FCS and the gap go out. A ``tx_go``
+given at once then leaves exactly twelve idle byte times between two
+quick-look frames, the gap that the 66 byte times of Datagrams and the
+Ethernet share count. ``tx_want`` is low from the cycle after ``tx_go``, and
+``tx_data`` is zero while ``tx_en`` is low. ``groups_sent`` counts the
+groups handed to the sender, as ``QL_GROUPS_SENT`` does: it is one higher
+from the cycle after the take, which numbers the group with the count before
+it, so the group numbers follow one another. ``datagrams_sent`` is one higher
+from the cycle after the last FCS byte of a segment, and ``handback`` flips on
+the cycle after the last FCS byte of the last segment. A header with no
+output bins sends nothing, and the group is counted and returned at once, as
+in the model. The sender does not wait for a host, and it never holds
+a frame once started.
 
 ``rst`` cuts a frame in progress (``tx_en`` falls on the next cycle, and the
 host drops the frame on its FCS), drops the rest of the group, clears the
 counters and ``tx_want``, and sets ``handback`` to ``handover`` as the
 synchronizer sees it, so that a group handed over before or during the reset
-is returned unsent and ``ql_group`` can hand over the next.
+is returned unsent and ``ql_group`` can hand over the next. The synchronizer
+of ``handover`` is not reset, because it must follow ``handover`` through the
+reset for this.
 
 The transmit share (``eth_tx_share`` in ``rtl/eth/``, in the shipping image
 once the quick-look enters it) gives ``tx_go`` only while the register reply
@@ -3575,6 +3587,12 @@ Each unit has been timed alone, seed 1:
      - 609 LUTs
      - 8
      - 0
+   * - ``ql_sender`` (40e4342)
+     -
+     - 213.0
+     - 1,023
+     - 0
+     - 0
 
 The unit benches of the decimator and the engine (``make unit-quicklook``,
 ``make unit-quicklook-engine``) compare every output with the model bit-exactly
@@ -3646,6 +3664,35 @@ header-only comparison has not run at top level. The other short scenes pass
 with the quick-look off, over the internal bus and over Ethernet. The
 Ethernet unit bench sends six datagrams through the transmit share between
 replies and checks every frame at the PHY (``make unit-eth``).
+
+``ql_sender`` of 40e4342 meets 167 MHz alone at 213.0 MHz with seed 1 and
+237.2 MHz with seed 2, in 1,023 logic cells and 965 flip-flops. The worst path
+of seed 1 runs from the ``handover`` synchronizer through the take to the
+clock enable of the segment registers, and the byte path with the CRC has more
+slack.
+
+The bench of ``ql_sender`` (``make unit-quicklook-sender``, in ``make unit``)
+was written from this section and the model before the RTL was read. It
+compares every frame byte for byte with one built around ``datagram_payloads``
+with its own IPv4 checksum and CRC, and checks ``tx_busy``, ``tx_want``,
+``handback``, both counters, the group number, ``sender_busy``, idle
+``tx_data`` and the read addresses. Its 23 cases cover 1 to 2,176 bins, odd
+counts at ``B`` of 2, 4 and 8, groups back to back, ``tx_go`` in the first
+cycle of ``tx_want`` and held off up to 8,000 cycles, station and destination
+changed inside a group, a header checksum of zero, a header sum that carries
+again on its first fold, a group of no bins and
+``eth_rst`` in a frame, at ``tx_go``, while a segment waits, with no group and
+across a flip. On the RTL of 22d71e5 the 85 frames of 52 groups matched at
+90 and 120 MHz ``proc_clk`` against 125 MHz ``eth_clk``, and the read check
+failed in every case, because the sender read the two output bins after each
+segment's last bin (2,176 and 2,177, outside the buffer, for 2,176 bins).
+78dafba stops the address at the segment's last bin, and on it the bench
+passes every check with no listed miss (14 runs). Ten planted faults each fail
+their own check, and so do sixteen one-line faults of the RTL (``--mutants``,
+30 of 30 runs). The release-only ``make unit-quicklook-sender-long`` adds 400
+random groups and 65,540 one-bin groups past the wrap of the group number, at
+40, 90, 120 and 150 MHz ``proc_clk``, and passes on 78dafba (18 of 18 runs,
+162 s). The counters' limit of 2\ :sup:`32` - 1 is not reached.
 
 Known limitations
 -----------------

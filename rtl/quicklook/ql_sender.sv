@@ -134,19 +134,19 @@ module ql_sender import ql_pkg::*; (
       if (prep[4])  frame_ready <= 1'b1;
       else if (go)  frame_ready <= 1'b0;
 
+      if (take && groups_sent != '1)         groups_sent    <= groups_sent + 1'b1;
       if (fcs_done && datagrams_sent != '1) datagrams_sent <= datagrams_sent + 1'b1;
       if (finish) begin
         active   <= 1'b0;
         handback <= !handback;
-        if (groups_sent != '1) groups_sent <= groups_sent + 1'b1;
       end
     end
 
   // HEADER RING
-  // The header bytes leave through a ring that turns one byte a cycle and is
-  // back in place after the last header word, because a byte multiplexer over
-  // 82 bytes does not meet timing. The fields that change with the segment
-  // are written into it while it stands.
+  // The header bytes leave through a ring that turns one byte a cycle and
+  // stands in place again after the last header word, which keeps a
+  // multiplexer over 82 bytes off the byte path. The fields that change with
+  // the segment are written into it while it stands.
   logic ring_step;
 
   always_ff @(posedge clk)
@@ -298,9 +298,19 @@ module ql_sender import ql_pkg::*; (
       end
     end
 
+  // BUFFER READ
+  // The address stops at the segment's last bin, so the reads that run ahead
+  // of the byte path never leave the group.
+  logic [9:0] reads_left;
+
   always_ff @(posedge clk)
-    if (go)                                           read_addr <= {segment[2:0], 9'd0};
-    else if (head_fetch || (state == S_BINS && !pos[0])) read_addr <= read_addr + 12'd1;
+    if (go) begin
+      read_addr  <= {segment[2:0], 9'd0};
+      reads_left <= seg_bins - 10'd1;
+    end else if ((head_fetch || (state == S_BINS && !pos[0])) && reads_left != '0) begin
+      read_addr  <= read_addr + 12'd1;
+      reads_left <= reads_left - 10'd1;
+    end
 
   // OUTPUT AND FCS
   logic [31:0] crc, crc_next;
