@@ -43,6 +43,7 @@ from . import quicklook as ql
 from .gate import ELEMENTS
 from .image import (ADC_LATENCY_MAX, TIMING, Model, SceneError, compare, parse_chip, sclk_fault_bounds,
                     sclk_hold_bounds)
+from . import resets
 from .resets import first_mask
 
 GENERATOR = "python3 -m model.scenes make"
@@ -64,6 +65,7 @@ A_SNAP_OFFSET = 0x034
 A_SNAP_STATUS = 0x038
 BUS_SPACING = 64
 TB_SAMPLE_NS = 33.6          # the testbench reference period, so that every derived clock is whole picoseconds
+TB_REF_OFFSET_PS = 16800     # the testbench's reference edge 0
 SNAP_READ_SAMPLES = 40000    # the testbench reads one snapshot over Ethernet in about 1.1 ms
 PRI_MIN = 300
 
@@ -929,15 +931,21 @@ def ql_spectrum_writes(chirp):
             for k in range(ql.POINTS)]
 
 
-def ql_events(scene, model, late):
+def ql_spectrum_of(chirp):
+    return ql.host_spectrum(ql_replica(chirp))
+
+
+def ql_events(scene, model, late, taps=None):
     """The quick-look's view of the scene, each record at the tap at the early or the late end of
-    its drain bounds, with the scene event each access comes from."""
-    if model.records_before or any(e[1] == "reset" and e[2] not in ("proc", "rec") for e in scene["events"]):
-        raise SceneError("the quick-look expectation covers processing and recorder resets only")
+    its drain bounds, or at the samples of taps, with the scene event each access comes from."""
+    if taps is not None and len(taps) != len(model.units):
+        raise SceneError("%d records reached the tap, the model has %d" % (len(taps), len(model.units)))
+    if model.records_before or any(e[1] == "reset" and e[2] == "eth" for e in scene["events"]):
+        raise SceneError("the quick-look expectation does not cover an Ethernet reset")
     margin = model.timing["bus_margin"]
     events, origin = [], []
     for index, event in enumerate(scene["events"]):
-        if event[1] == "reset":
+        if event[1] == "reset" and event[2] in ("proc", "rec"):
             # the CONTROL write lands within bus_margin samples, and the recorder reset holds
             # the processing domain with it
             events.append((event[0] + (margin if late else 0), "reset", "proc", int(event[3])))
@@ -954,12 +962,14 @@ def ql_events(scene, model, late):
             for address, data in ql_spectrum_writes(dict(length=event[2], bandwidth=event[3])):
                 events.append((event[0], "wr", address, data))
                 origin.append(index)
-    for unit, record in zip(model.units, model.records):
+    for number, (unit, record) in enumerate(zip(model.units, model.records)):
         t = unit.end[1] - unit.words if late else unit.start[0]
+        if taps is not None:
+            t = taps[number]
+        # A header-only record keeps the payload of the wide variant. Its line's flags make the
+        # datagram header-only too, and the payload changes no header or timing of the quick-look.
         if unit.kind == "G":
             events.append((t, "gap"))
-        elif record.mode != "full":
-            raise SceneError("quick-look needs the payload of line %d" % unit.first)
         else:
             delay = (unit.pulse.time - unit.pulse.entry) & 0x3F
             events.append((t, "line", ql.TapLine.from_record(record.words, delay)))
@@ -981,13 +991,15 @@ def ql_frame(datagram):
     return (datagram["mac"].to_bytes(6, "big") + mac.to_bytes(6, "big") + b"\x08\x00" + bytes(header) + udp)
 
 
-def ql_expect(scene, model):
+def ql_expect(scene, model, taps=None):
     """Datagrams and quick-look bus outcomes, the same at both ends of every bound."""
     runs = []
+    preload = scene.get("quicklook", {}).get("preload")
+    spectrum = ql_spectrum_of(preload) if preload else None
     for late in (False, True):
-        events, origin = ql_events(scene, model, late)
+        events, origin = ql_events(scene, model, late, taps)
         try:
-            runs.append((ql.run_quicklook(events), origin))
+            runs.append((ql.run_quicklook(events, spectrum), origin))
         except (ql.TimingError, ql.Hazard) as error:
             raise SceneError("quick-look: %s" % error)
     (early, origin), (other, _) = runs
@@ -1003,6 +1015,44 @@ def ql_expect(scene, model):
         mode = "header" if datagram["group"].flags & QL_FLAGS_HEADER_ONLY else "full"
         frames.append((mode, ql_frame(datagram)))
     return results, frames
+
+
+# The quick-look on in any scene: destination, scale and one look written in free bus slots
+# after the start-up commit, then the enable. The spectrum of the scene's chirp is preloaded into
+# the store by the testbench, because its 4,096 writes would hold the bus for 25,000 samples.
+QL_TAIL = 14000
+QL_DEFAULT = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
+              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, 0x0E1A), (ql.QL_MULTILOOK, 1), (ql.QL_CONTROL, 1)]
+
+
+def with_quicklook(scene):
+    scene = json.loads(json.dumps(scene))
+    events = scene["events"]
+    if any(e[1].startswith("ql_") for e in events):
+        raise SceneError("scene already sets up the quick-look")
+    busy = [e[0] for e in events if e[1] in ("wr", "rd")] + resets.bus_samples(events)
+    busy += [e[0] for e in events if e[1] in ("first", "cut")]
+    down = [(e[0], e[0] + int(e[3])) for e in events if e[1] == "reset"]
+    at = min(e[0] for e in events if e[1] == "wr" and e[2] == A_COMMIT) + BUS_SPACING
+    for address, data in QL_DEFAULT:
+        while any(abs(at - b) < BUS_SPACING for b in busy) or any(low <= at <= high for low, high in down):
+            at += 8
+        events.append([at, "ql_wr", address, data])
+        busy.append(at)
+
+    # The scene runs on until the last line can have left the engine and been sent. The counters
+    # are not read, because their values depend on the instants the lines reach the tap.
+    end = next(e for e in events if e[1] == "end")
+    end[0] += QL_TAIL
+    scene["noise_samples"] = scene["samples"]
+    scene["samples"] = end[0] + 1
+    events.sort(key=lambda e: e[0])
+    scene["scene"] += "_ql"
+    scene["quicklook"] = dict(preload=dict(length=scene["signal"]["chirp"]["length"],
+                                           bandwidth=scene["signal"]["chirp"]["bandwidth"]))
+    linger = math.ceil(QL_TAIL * TB_SAMPLE_NS / 1000.0) + 20
+    scene["plusargs"] = scene.get("plusargs", []) + ["ql_port=%d" % 0x7A51, "linger_us=%d" % linger]
+    return scene
 
 
 def scene_quicklook(form):
@@ -1066,10 +1116,10 @@ def quicklook_base(name, seed):
     return b, cfg
 
 
-def quicklook_setup(b, looks, cursor):
+def quicklook_setup(b, looks, cursor, scale=0x0E1A):
     """Destination, scale, looks and spectrum, then the enable; returns the first free sample."""
     config = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
-              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, 0x0E1A), (ql.QL_MULTILOOK, looks)]
+              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, scale), (ql.QL_MULTILOOK, looks)]
     b.cursor = max(b.cursor, cursor)
     for address, data in config:
         b.event(b.cursor, "ql_wr", address, data)
@@ -1169,6 +1219,59 @@ def scene_quicklook_reload(form):
     return b
 
 
+def scene_quicklook_fullscale(form):
+    """A target that saturates I and Q at -32,768 after compression, summed at the largest legal
+    products of looks and bins, 31 x 1 and then 3 x 8, with the next larger products refused
+    (design review Q1)."""
+    b, cfg = quicklook_base("quicklook_fullscale", 59)
+    line, start, step, width = 512, 2000, 36, 72
+    first_open = start + (line - (11 * step + width)) // 2
+    b.signal["targets"] = []
+    add_targets(b, [first_open + 0.4 * line], [7000])
+    b.signal["targets"][0]["phase"] = QL_FULLSCALE_PHASE
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    first = quicklook_setup(b, 31, cursor, scale=QL_FULLSCALE_SCALE)
+    pri = 6600
+    triggers = [first + k * pri for k in range(36)]
+    for trigger in triggers:
+        b.trig(trigger)
+
+    # The first trigger gives a gap record, so lines 1 to 31 fill the first group. The change
+    # lands between the taps of lines 31 and 32.
+    b.event(triggers[31] + 5200, "ql_wr", ql.QL_MULTILOOK, 3 << 8 | 3)
+    refuse = triggers[-1] + 2 * pri
+    for k, (looks, bins_log2) in enumerate([(32, 0), (16, 1), (8, 2), (4, 3), (0, 0)]):
+        b.event(refuse + k * BUS_SPACING, "ql_wr", ql.QL_MULTILOOK, bins_log2 << 8 | looks)
+    b.event(refuse + 5 * BUS_SPACING, "ql_rd", ql.QL_MULTILOOK)
+    quicklook_counters(b, refuse + 6 * BUS_SPACING)
+    return b
+
+
+def scene_quicklook_flag(form):
+    """A COND_APPLY during the second line of a group of four flags it COND_CHANGE, so the
+    group's datagram is compared by its header alone, and the next group in full."""
+    b, cfg = quicklook_base("quicklook_flag", 61)
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    first = quicklook_setup(b, 4, cursor)
+    pri = 6600
+    triggers = [first + k * pri for k in range(9)]
+    for trigger in triggers:
+        b.trig(trigger)
+
+    # The applied coefficients are the ones already in use, so only the flag changes. The line
+    # holds its buffer from 2,022 to 2,576 samples after its trigger, and the apply acts within
+    # 256 samples.
+    b.bus("wr", A_COND_APPLY, 1, at=triggers[2] + 2100)
+    quicklook_counters(b, triggers[-1] + 3 * pri)
+    return b
+
+
+# The target's phase puts the compressed peak at 225 degrees, so I and Q saturate together, and
+# a shift of 24 drives it 2.7 times past full scale. Each look then adds 2**31 at the peak.
+QL_FULLSCALE_PHASE = 3.9431
+QL_FULLSCALE_SCALE = 20 << 8 | 24
+
+
 SCENES = {
     "points": scene_points,
     "overlap": scene_overlap,
@@ -1201,6 +1304,8 @@ QUICKLOOK_SCENES = {
     "quicklook_commit": scene_quicklook_commit,
     "quicklook_reset": scene_quicklook_reset,
     "quicklook_reload": scene_quicklook_reload,
+    "quicklook_fullscale": scene_quicklook_fullscale,
+    "quicklook_flag": scene_quicklook_flag,
 }
 
 
@@ -1235,7 +1340,12 @@ def synthesize(scene):
             gain = np.where(np.abs(distance) < 1, np.cos(0.5 * math.pi * distance) ** 2, 0.0) + 0.02
             echo = target["amplitude"] * np.exp(1j * target["phase"]) * chirp[:last - first]
             acc[:, first:last] += gain * echo[None, :] * steer[:, None]
-    noise = rng.normal(0, signal["noise"], (2, ELEMENTS, count))
+    # a scene lengthened past its own end keeps its noise and draws the rest from another stream
+    own = min(count, scene.get("noise_samples", count))
+    noise = rng.normal(0, signal["noise"], (2, ELEMENTS, own))
+    if count > own:
+        extra = np.random.default_rng(scene["seed"] + 2000).normal(0, signal["noise"], (2, ELEMENTS, count - own))
+        noise = np.concatenate([noise, extra], axis=2)
     dc = np.asarray(signal["dc"], np.float64)
     xi = np.clip(np.round(acc.real + noise[0] + dc[:, 0:1]), -8192, 8191).astype(np.int64)
     xq = np.clip(np.round(acc.imag + noise[1] + dc[:, 1:2]), -8192, 8191).astype(np.int64)
@@ -1378,21 +1488,40 @@ def event_lines(scene, model, ql_results=None):
     return lines
 
 
-def expand(scene_path, folder):
+def expand(scene_path, folder, quicklook=False):
     with open(scene_path) as handle:
         scene = json.load(handle)
+    if quicklook:
+        scene = with_quicklook(scene)
     os.makedirs(folder, exist_ok=True)
     xi, xq = synthesize(scene)
     model = check_with(scene, xi, xq)
     ql_results = None
     expected_path = os.path.join(folder, "ql_expected.txt")
-    if any(e[1].startswith("ql_") for e in scene["events"]):
+    replay_path = os.path.join(folder, "ql_scene.json")
+    for path in (expected_path, replay_path):
+        if os.path.exists(path):
+            os.remove(path)
+    if quicklook:
+        # The default setup writes only, so its outcomes are known without the timeline, and its
+        # datagrams are predicted after the run from the samples at which the records reached
+        # the tap (replay).
+        ql_results = {index: [(0, ql.OK)] for index, e in enumerate(scene["events"]) if e[1] == "ql_wr"}
+        with open(replay_path, "w") as handle:
+            handle.write(dump(scene))
+    elif any(e[1].startswith("ql_") for e in scene["events"]):
         ql_results, frames = ql_expect(scene, model)
         with open(expected_path, "w") as handle:
             for mode, frame in frames:
                 handle.write("%s %s\n" % (mode, frame.hex()))
-    elif os.path.exists(expected_path):
-        os.remove(expected_path)
+    spectrum_path = os.path.join(folder, "ql_spectrum.hex")
+    preload = scene.get("quicklook", {}).get("preload")
+    if preload:
+        re, im = ql_spectrum_of(preload)
+        with open(spectrum_path, "w") as handle:
+            handle.write("".join("%04x%04x\n" % (int(a) & 0xFFFF, int(b) & 0xFFFF) for a, b in zip(re, im)))
+    elif os.path.exists(spectrum_path):
+        os.remove(spectrum_path)
     write_samples(os.path.join(folder, "samples.hex"), xi, xq)
     with open(os.path.join(folder, "events.txt"), "w") as handle:
         handle.write("\n".join(event_lines(scene, model, ql_results)) + "\n")
@@ -1415,6 +1544,20 @@ def expand(scene_path, folder):
     return model
 
 
+def replay(folder, taps_path, out_path):
+    """Expected datagrams of a default-setup scene from the tap samples of its run."""
+    with open(os.path.join(folder, "ql_scene.json")) as handle:
+        scene = json.load(handle)
+    with open(taps_path) as handle:
+        taps = [(int(line) - TB_REF_OFFSET_PS) / (TB_SAMPLE_NS * 1000.0) for line in handle if line.strip()]
+    model = check_with(scene, *synthesize(scene))
+    _, frames = ql_expect(scene, model, taps)
+    with open(out_path, "w") as handle:
+        for mode, frame in frames:
+            handle.write("%s %s\n" % (mode, frame.hex()))
+    return frames
+
+
 def check_with(scene, xi, xq):
     if not 0 <= scene["adc"]["latency"] <= ADC_LATENCY_MAX:
         raise SceneError("converter latency %d cannot be aligned" % scene["adc"]["latency"])
@@ -1434,6 +1577,8 @@ def main(argv=None):
     p_expand = sub.add_parser("expand")
     p_expand.add_argument("scene")
     p_expand.add_argument("folder", nargs="?")
+    p_expand.add_argument("--quicklook", action="store_true",
+                          help="turn the quick-look on with its default setup and preloaded spectrum")
     args = parser.parse_args(argv)
 
     if args.command == "make":
@@ -1450,7 +1595,7 @@ def main(argv=None):
     if folder is None:
         folder = os.path.join("build", "scenes", os.path.splitext(os.path.basename(args.scene))[0])
     try:
-        model = expand(args.scene, folder)
+        model = expand(args.scene, folder, args.quicklook)
     except SceneError as error:
         print("scene error: %s" % error, file=sys.stderr)
         return 1
