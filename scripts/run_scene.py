@@ -128,9 +128,30 @@ QL_SEQ_AT = 14 + 20 + 8 + 4
 QL_TIME_AT = QL_SEQ_AT + 4
 
 
+def replay_datagrams(scene, out):
+    """A default-setup scene's expected datagrams, from the tap samples of its run; None or an error."""
+    sys.path.insert(0, str(ROOT))
+    from model import scenes
+    taps = out / "ql_taps.txt"
+    if not taps.is_file():
+        return "no ql_taps.txt from the testbench"
+    try:
+        scenes.replay(scene, taps, out / "ql_expected.txt")
+    except scenes.SceneError as error:
+        return f"replay: {error}"
+    return None
+
+
 def check_datagrams(scene, out):
     """None when the frames the PHY captured match the expected ones, else the first difference."""
     expected_path, received_path = scene / "ql_expected.txt", out / "ql_received.txt"
+    if (scene / "ql_scene.json").is_file():
+        expected_path = out / "ql_expected.txt"
+        if expected_path.exists():
+            expected_path.unlink()
+        error = replay_datagrams(scene, out)
+        if error is not None:
+            return error
     if not received_path.is_file():
         return "no ql_received.txt from the PHY model"
     received = []
@@ -295,6 +316,33 @@ def plant_other_chip(folder):
     return None
 
 
+def plant_ql_header(folder):
+    """The expected header of the first header-only datagram loses its line flags."""
+    path = folder / "ql_expected.txt"
+    lines = path.read_text().splitlines() if path.is_file() else []
+    for number, line in enumerate(lines):
+        mode, frame = line.split()
+        if mode == "header":
+            flags = QL_SEQ_AT + 8
+            frame = bytearray.fromhex(frame)
+            frame[flags:flags + 2] = b"\0\0"
+            lines[number] = f"{mode} {frame.hex()}"
+            path.write_text("\n".join(lines) + "\n")
+            return f"datagram {number + 1} differs from byte {flags + 1}"
+    return None
+
+
+def plant_ql_spectrum(folder):
+    """The image gets another spectrum than the replay predicts with."""
+    path = folder / "ql_spectrum.hex"
+    if not path.is_file() or not (folder / "ql_scene.json").is_file():
+        return None
+    words = path.read_text().split()
+    words[1:4096:64] = ["7fff0000"] * len(words[1:4096:64])
+    path.write_text("\n".join(words) + "\n")
+    return "datagram 1 differs from byte"
+
+
 def plant_plusarg(folder, plusarg, signature):
     with open(folder / "plusargs.txt", "a") as handle:
         handle.write(plusarg + "\n")
@@ -309,6 +357,8 @@ PLANTS = {
     "first_masked": lambda folder: plant_first(folder, 0, first_data),
     "cut_status": lambda folder: plant_first(folder, 0, first_status, "cut"),
     "chip_flag": plant_chip_flag,
+    "ql_header": plant_ql_header,
+    "ql_spectrum": plant_ql_spectrum,
     "other_chip": plant_other_chip,
     "eye_margin": lambda folder: plant_plusarg(folder, "+eye_min_ps=1300", "below 1300 ps"),
     "setup_writes": lambda folder: plant_plusarg(folder, "+adc_setup_writes=2", "expected 2 and 00"),
@@ -369,9 +419,13 @@ def run_planted(binary, scene, names, build_dir, timeout, jobs):
     plusargs = scene_plusargs(folder)
     if not any(p.startswith("+bus=") for p in plusargs):
         plusargs.append("+bus=aux")
-    ok, verdict, seconds, text = run(binary, [f"+scene={folder.resolve()}"] + plusargs,
-                                     build_dir / "runs" / ("planted_" + scene.name), timeout)
+    out = build_dir / "runs" / ("planted_" + scene.name)
+    ok, verdict, seconds, text = run(binary, [f"+scene={folder.resolve()}"] + plusargs, out, timeout)
     errors = [line for line in text.splitlines() if " ERROR " in line]
+    datagrams = check_datagrams(folder, out)
+    if datagrams is not None:
+        ok, verdict = False, f"FAIL {datagrams}"
+        errors.append(datagrams)
     good = not ok and verdict.startswith("FAIL")
     for name, signature in signatures.items():
         seen = any(signature in line for line in errors)
@@ -468,6 +522,9 @@ def main():
             ok, verdict = False, f"{verdict}, but {datagrams}"
         elif (scene / "ql_expected.txt").is_file():
             verdict = f"{verdict}, datagrams {len((scene / 'ql_expected.txt').read_text().splitlines())}"
+        elif (out / "ql_expected.txt").is_file():
+            frames = [line.split()[0] for line in (out / "ql_expected.txt").read_text().splitlines()]
+            verdict = f"{verdict}, datagrams {len(frames)} on replay ({frames.count('header')} header only)"
         if case["want"] == "fail":
             errors = [line for line in text.splitlines() if "ERROR" in line]
             missing = [t for t in case["texts"] if not any(t in line for line in errors)]

@@ -86,6 +86,50 @@ module tb_top;
     load_scene(dir);
   end
 
+  // QUICK-LOOK SPECTRUM PRELOAD
+  // A scene that turns the quick-look on by default brings the store's contents in
+  // ql_spectrum.hex, written here after the store's own zero fill.
+  initial begin
+    int fd;
+    string path;
+    wait (scene_loaded);
+    path = {tb_pkg::scene_dir, "/ql_spectrum.hex"};
+    fd = $fopen(path, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      #1 $readmemh(path, dut.u_quicklook.u_regs.u_spectrum.mem);
+      note("chirp spectrum preloaded from ql_spectrum.hex");
+    end
+  end
+
+  // QUICK-LOOK TIMELINE
+  // The time of every record start at the tap goes to ql_taps.txt, from which the datagrams of a
+  // default-setup scene are predicted. +ql_log also notes each take, skip, engine start and
+  // engine release, in samples.
+  initial begin
+    int  taps;
+    bit  log;
+    taps = $fopen("ql_taps.txt", "w");
+    if (taps == 0) $fatal(1, "cannot open ql_taps.txt");
+    log = $test$plusargs("ql_log");
+    wait (scene_loaded);
+    forever begin
+      @(posedge dut.u_quicklook.proc_clk);
+      if (dut.u_quicklook.tap_valid && dut.u_quicklook.tap_sop) begin
+        $fdisplay(taps, "%0d", $time);
+        $fflush(taps);
+      end
+      if (!log) continue;
+      if (dut.u_quicklook.tap_valid && dut.u_quicklook.tap_sop)
+        note($sformatf("ql tap %0d", sample_at($time)));
+      if (dut.u_quicklook.line_taken) note($sformatf("ql take %0d", sample_at($time)));
+      if (dut.u_quicklook.line_skipped) note($sformatf("ql skip %0d", sample_at($time)));
+      if (dut.u_quicklook.engine_start) note($sformatf("ql start %0d", sample_at($time)));
+      if (dut.u_quicklook.line_done) note($sformatf("ql decimated %0d", sample_at($time)));
+      if (dut.u_quicklook.out_last) note($sformatf("ql engine done %0d", sample_at($time)));
+    end
+  end
+
   task automatic wait_until(longint t);
     if (t > longint'($time)) #(t - longint'($time));
   endtask

@@ -1318,6 +1318,35 @@ def test_datagram_of_an_unrecorded_line_fails(tmp_path):
 def test_missing_capture_file_fails(tmp_path):
     assert "no ql_received.txt" in datagram_case(tmp_path, [("full", FRAME)], None)
 
+
+def replay_case(tmp_path, taps):
+    from model import scenes
+    scene, out = tmp_path / "scene", tmp_path / "out"
+    scene.mkdir(parents=True)
+    out.mkdir(parents=True)
+    with open(os.path.join(ROOT, "tests", "cases", "points_short.json")) as handle:
+        (scene / "ql_scene.json").write_text(scenes.dump(scenes.with_quicklook(json.load(handle))))
+    (out / "ql_received.txt").write_text("")
+    (out / "records.txt").write_text("")
+    if taps is not None:
+        (out / "ql_taps.txt").write_text("".join(f"{t}\n" for t in taps))
+    return run_scene.check_datagrams(scene, out)
+
+
+def test_replay_without_tap_times_fails(tmp_path):
+    assert "no ql_taps.txt" in replay_case(tmp_path, None)
+
+
+def test_replay_with_a_record_missing_at_the_tap_fails(tmp_path):
+    assert "3 records reached the tap, the model has 11" in replay_case(tmp_path, [400_000_000, 500_000_000, 600_000_000])
+
+
+def test_default_setup_refuses_a_quicklook_scene():
+    from model import scenes
+    with open(os.path.join(ROOT, "tests", "cases", "quicklook_short.json")) as handle:
+        with pytest.raises(scenes.SceneError, match="already sets up"):
+            scenes.with_quicklook(json.load(handle))
+
 # QUICK-LOOK SENDER BENCH
 
 QL_SENDER_BENCH = os.path.join(ROOT, "tb", "unit", "quicklook_sender")
