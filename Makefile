@@ -17,17 +17,23 @@ WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rt
 LPF     := constraints/sweepsar.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
 
-# The quick-look commit, reload and reset scenes (design review Q2 to Q4) take about three minutes each, so
+# The quick-look scenes of design review Q1 to Q4 and the flagged group take three to ten minutes each, so
 # they run in the release and in sim-quicklook, and quicklook_short alone runs in CI.
 QL_SCENES    := tests/cases/quicklook_commit_short.json tests/cases/quicklook_reload_short.json \
-                tests/cases/quicklook_reset_short.json
+                tests/cases/quicklook_reset_short.json tests/cases/quicklook_fullscale_short.json \
+                tests/cases/quicklook_flag_short.json
 SHORT_SCENES := $(filter-out $(QL_SCENES),$(sort $(wildcard tests/cases/*_short.json)))
+
+# Shipping scenes run again with the quick-look on in its default setup. The expectation does not
+# follow an Ethernet reset, so reset_eth_short is left out.
+QL_ON_SCENES := $(filter-out tests/cases/quicklook_% tests/cases/reset_eth_short.json,$(SHORT_SCENES))
+QL_ON_SAMPLE := tests/cases/points_short.json tests/cases/slip_short.json
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
 .PHONY: ci lint pinplan model-test unit unit-link unit-eth unit-dsp unit-ctrl unit-align \
         unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs unit-quicklook-sender \
         unit-quicklook-sender-long \
-        scenes sim sim-planted sim-quicklook flash-update four-state \
+        scenes sim sim-planted sim-quicklook sim-quicklook-on flash-update four-state \
         synth fanout pack \
         pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all ooc full-scenes ref-lock flash-update-full netlist-smoke \
         coverage release release-summary align-full clean
@@ -123,13 +129,31 @@ sim-planted: scenes
 	  --planted $(BUILD)/scenes/adc_setup_short:eye_margin,setup_writes \
 	  --planted $(BUILD)/scenes/reset_eth_short:counts_kept
 
+# With two shipping scenes on the quick-look's default setup. The flagged group's expected header and
+# the preloaded spectrum of a default-setup scene are planted wrong, and each run must fail.
 sim-quicklook:
 	for scene in $(QL_SCENES); do \
 	  name=$$(basename $$scene .json); \
 	  $(PYTHON) -m model.scenes expand $$scene $(BUILD)/scenes/$$name; \
 	done
+	for scene in $(QL_ON_SAMPLE); do \
+	  name=$$(basename $$scene .json); \
+	  $(PYTHON) -m model.scenes expand --quicklook $$scene $(BUILD)/scenes/$${name}_ql; \
+	done
 	$(PYTHON) scripts/run_scene.py --build $(BUILD)/sim --parallel 2 \
-	  $(foreach s,$(QL_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s))))
+	  $(foreach s,$(QL_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s)))) \
+	  $(foreach s,$(QL_ON_SAMPLE),$(BUILD)/scenes/$(basename $(notdir $(s)))_ql) \
+	  --planted $(BUILD)/scenes/quicklook_flag_short:ql_header \
+	  --planted $(BUILD)/scenes/points_short_ql:ql_spectrum
+
+# Release only: every shipping short scene with the quick-look on (about 25 minutes at two at a time)
+sim-quicklook-on:
+	for scene in $(QL_ON_SCENES); do \
+	  name=$$(basename $$scene .json); \
+	  $(PYTHON) -m model.scenes expand --quicklook $$scene $(BUILD)/scenes/$${name}_ql; \
+	done
+	$(PYTHON) scripts/run_scene.py --build $(BUILD)/sim --parallel 2 \
+	  $(foreach s,$(QL_ON_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s)))_ql)
 
 flash-update:
 	$(PYTHON) scripts/flash_update.py --cuts ci --build $(BUILD)/flash

@@ -30,7 +30,7 @@ CHAINS = [
     [("seeds-all", None), ("bitstreams", None), ("flash-image", None), ("flash-image-sim", None),
      ("release-summary", None)],
     [("flash-update-full", None)],
-    [("ooc", None), ("full-scenes", None), ("sim-quicklook", None), ("ref-lock", None), ("netlist-smoke", None),
+    [("ooc", None), ("full-scenes", None), ("sim-quicklook", None), ("sim-quicklook-on", None), ("ref-lock", None), ("netlist-smoke", None),
      ("coverage COVERAGE_MIN=90", None)],
 ]
 
