@@ -950,6 +950,12 @@ def ql_events(scene, model, late, taps=None):
             # the processing domain with it
             events.append((event[0] + (margin if late else 0), "reset", "proc", int(event[3])))
             origin.append(None)
+        if event[1] == "ref_loss":
+            # the processing domain is held until its PLL relocks, which drops the quick-look's groups
+            # as a processing reset does
+            hold = int(event[2]) + model.timing["recovery_min"]
+            events.append((event[0] + (margin if late else 0), "reset", "proc", hold))
+            origin.append(None)
         if event[1] == "wr" and 0x040 <= event[2] <= 0x04C:
             raise SceneError("quick-look scene changes the station address at %d" % event[0])
         if event[1] == "ql_wr":

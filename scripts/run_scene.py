@@ -139,6 +139,8 @@ def replay_datagrams(scene, out):
         scenes.replay(scene, taps, out / "ql_expected.txt")
     except scenes.SceneError as error:
         return f"replay: {error}"
+    except Exception as error:  # a crash of the model fails the scene, it never passes it
+        return f"replay crashed: {type(error).__name__}: {error}"
     return None
 
 
