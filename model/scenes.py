@@ -938,8 +938,18 @@ def ql_spectrum_of(chirp):
 def ql_events(scene, model, late, taps=None):
     """The quick-look's view of the scene, each record at the tap at the early or the late end of
     its drain bounds, or at the samples of taps, with the scene event each access comes from."""
-    if taps is not None and len(taps) != len(model.units):
-        raise SceneError("%d records reached the tap, the model has %d" % (len(taps), len(model.units)))
+    # A reset placed inside a record cuts it at the tap, so its start is seen there but the model
+    # has no unit for it. The reset is then taken from that start and the words it waits.
+    resets_at = {}
+    if taps is not None:
+        taps = list(taps)
+        cuts = sorted((model.cut_places[index], index) for index, e in enumerate(scene["events"])
+                      if e[1] == "reset" and len(e) > 4)
+        if len(taps) != len(model.units) + len(cuts):
+            raise SceneError("%d records reached the tap, the model has %d and %d cut"
+                             % (len(taps), len(model.units), len(cuts)))
+        for place, index in cuts:
+            resets_at[index] = taps.pop(place) + int(scene["events"][index][5])
     if model.records_before or any(e[1] == "reset" and e[2] == "eth" for e in scene["events"]):
         raise SceneError("the quick-look expectation does not cover an Ethernet reset")
     margin = model.timing["bus_margin"]
@@ -948,7 +958,8 @@ def ql_events(scene, model, late, taps=None):
         if event[1] == "reset" and event[2] in ("proc", "rec"):
             # the CONTROL write lands within bus_margin samples, and the recorder reset holds
             # the processing domain with it
-            events.append((event[0] + (margin if late else 0), "reset", "proc", int(event[3])))
+            events.append((resets_at.get(index, event[0]) + (margin if late else 0), "reset", "proc",
+                           int(event[3])))
             origin.append(None)
         if event[1] == "ref_loss":
             # the processing domain is held until its PLL relocks, which drops the quick-look's groups

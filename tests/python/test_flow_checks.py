@@ -1338,7 +1338,7 @@ def test_replay_without_tap_times_fails(tmp_path):
 
 
 def test_replay_with_a_record_missing_at_the_tap_fails(tmp_path):
-    assert "3 records reached the tap, the model has 11" in replay_case(tmp_path, [400_000_000, 500_000_000, 600_000_000])
+    assert "3 records reached the tap, the model has 11 and 0 cut" in replay_case(tmp_path, [400_000_000, 500_000_000, 600_000_000])
 
 
 def test_default_setup_refuses_a_quicklook_scene():
