@@ -146,7 +146,7 @@ sim-quicklook:
 	  --planted $(BUILD)/scenes/quicklook_flag_short:ql_header \
 	  --planted $(BUILD)/scenes/points_short_ql:ql_spectrum
 
-# Release only: every shipping short scene with the quick-look on (about 25 minutes at two at a time)
+# Release only: every shipping short scene with the quick-look on (about 15 minutes at two at a time)
 sim-quicklook-on:
 	for scene in $(QL_ON_SCENES); do \
 	  name=$$(basename $$scene .json); \
@@ -270,13 +270,22 @@ golden-seed-%:
 ooc:
 	$(PYTHON) scripts/ooc.py --build $(BUILD)/ooc
 
+# Full-length lines give the quick-look four datagram segments a group, so three full scenes run again
+# with it on in its default setup.
+FULL_QL_ON := tests/cases/points_full.json tests/cases/slip_full.json tests/cases/commit_full.json
+
 full-scenes:
 	for scene in $(FULL_SCENES); do \
 	  name=$$(basename $$scene .json); \
 	  $(PYTHON) -m model.scenes expand $$scene $(BUILD)/scenes/$$name; \
 	done
+	for scene in $(FULL_QL_ON); do \
+	  name=$$(basename $$scene .json); \
+	  $(PYTHON) -m model.scenes expand --quicklook $$scene $(BUILD)/scenes/$${name}_ql; \
+	done
 	$(PYTHON) scripts/run_scene.py --build $(BUILD)/sim --parallel 4 --timeout 7200 \
-	  $(foreach s,$(FULL_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s))))
+	  $(foreach s,$(FULL_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s)))) \
+	  $(foreach s,$(FULL_QL_ON),$(BUILD)/scenes/$(basename $(notdir $(s)))_ql)
 
 # Reference loss at 2.5 kHz with the testbench relock time and with the assumed data-sheet maximum
 REF_LOCK := ref_lock_50us_release ref_lock_15000us_release

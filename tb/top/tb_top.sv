@@ -86,6 +86,9 @@ module tb_top;
     load_scene(dir);
   end
 
+  // The netlist smoke test has no hierarchy inside the image, so it has neither the preload nor
+  // the tap times.
+`ifndef NETLIST_SIM
   // QUICK-LOOK SPECTRUM PRELOAD
   // A scene that turns the quick-look on by default brings the store's contents in
   // ql_spectrum.hex, written here after the store's own zero fill.
@@ -129,6 +132,7 @@ module tb_top;
       if (dut.u_quicklook.out_last) note($sformatf("ql engine done %0d", sample_at($time)));
     end
   end
+`endif
 
   task automatic wait_until(longint t);
     if (t > longint'($time)) #(t - longint'($time));
