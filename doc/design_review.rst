@@ -332,7 +332,7 @@ the plan against the routed shipping image, and their model tests are in
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.
      - high
      - I and Q are rounded and saturated to 16 bits before squaring, so a power is at most 2**31, and ``QL_MULTILOOK`` refuses looks times summed bins above 31 with ``RANGE`` (Receive Image Specification, Detection and multilook).
-     - ``test_full_scale_at_largest_multilook`` (31 x 1, 15 x 2, 7 x 4 and 3 x 8 with I and Q saturated at the peak, against sums in unlimited integers) and ``test_next_larger_multilook_is_refused``; both fail with the saturation or the refusal taken out (``test_planted_fault_is_caught``). The ``ql_group`` unit bench runs the four largest products at full scale and compares the sums bit-exactly (cases ``full_scale_*``), and fails with the RTL's sums cut to 32 bits (``--mutants``). Top-level scene: planned.
+     - ``test_full_scale_at_largest_multilook`` (31 x 1, 15 x 2, 7 x 4 and 3 x 8 with I and Q saturated at the peak, against sums in unlimited integers) and ``test_next_larger_multilook_is_refused``; both fail with the saturation or the refusal taken out (``test_planted_fault_is_caught``). The ``ql_group`` unit bench runs the four largest products at full scale and compares the sums bit-exactly (cases ``full_scale_*``), and fails with the RTL's sums cut to 32 bits (``--mutants``). At top level ``quicklook_fullscale_short`` (``make sim-quicklook``) compresses a target to I = Q = -32,768, sums it over 31 lines of one bin and then 3 lines of eight bins, and matches the model's two datagrams byte for byte at the PHY, the first with 63,488 (31 x 2**31 >> 20) at the peak. The next larger products, 32 x 1, 16 x 2, 8 x 4 and 4 x 8, and zero looks are each refused with ``RANGE`` and ``QL_MULTILOOK`` reads back 3 x 8 (252bafd, the scene added in 11ab18a).
    * - Q2
      - A commit inside a multilook group sums lines registered differently
      - With eight looks, a commit after the fourth line moves ``LINE_START`` 1,200 samples later. A target at bin 1,500 of the first lines is at bin 1,200 of the others, the datagram shows two weaker targets, and its header cannot tell why. A ``TRIG_DELAY`` or ``LINE_SAMPLES`` change does the same.
@@ -356,4 +356,4 @@ the plan against the routed shipping image, and their model tests are in
      - The shipping image routed at 53,797 logic cells, 1.26 times its estimate, and closes on two seeds of four. At that ratio the quick-look takes about 9,450 cells and the upgrade about 63,000 (76 %), and a 2,048-point transform is not a radix-4 size.
      - high
      - Counted again from the built image with the 4,096-point radix-4 engine and the wide-swath RAMs: 153 DP16KD and 116 MULT18X18D (Receive Image Specification, Quick-look path, Resources; the twiddle table takes three EBRs). The quick-look is to be placed and routed in the full image as soon as its units synthesize.
-     - Unit timing of the four quick-look units built so far (Receive Image Specification, Quick-look path, What was run: about 8,300 logic cells and 32 DP16KD between them, without the sender). The upgrade image with all five units synthesizes to 37,758 LUT4, 149 DP16KD and 118 MULT18X18D (3836b55, Receive Image Specification, Quick-look path, What was run). Place and route of the upgrade image has not run.
+     - Unit timing of the four quick-look units built so far (Receive Image Specification, Quick-look path, What was run: about 8,300 logic cells and 32 DP16KD between them, without the sender). The upgrade image with all five units synthesizes to 37,758 LUT4, 149 DP16KD and 118 MULT18X18D (3836b55, Receive Image Specification, Quick-look path, What was run). Place and route of the upgrade image was still running when this row was written. After packing nextpnr counts 63,311 logic cells (75 %) against the 63,000 projected here, and no routed result exists yet (run record *Quick-look scenes at top level*).

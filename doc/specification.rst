@@ -3657,11 +3657,26 @@ of one look and one of four. ``quicklook_commit_short`` commits a page with a
 ``quicklook_reload_short`` has a spectrum write refused after a disable and
 reloads the table with another chirp once idle (Q3), and
 ``quicklook_reset_short`` resets the processing domain in the third line of a
-group of four (Q4). Every record, register outcome and datagram matches, 3, 3,
-4 and 1 datagrams, compared byte for byte at the PHY model with header word 2
-taken from the recorded line. No flagged line occurs in them, so the
-header-only comparison has not run at top level. The other short scenes pass
-with the quick-look off, over the internal bus and over Ethernet. The
+group of four (Q4). ``quicklook_fullscale_short`` sums a target saturated at
+I = Q = -32,768 over 31 x 1 and then 3 x 8 and has the next larger products
+refused (Q1), and ``quicklook_flag_short`` flags the second line of a group of
+four ``COND_CHANGE``, so that group is compared by its header alone. Every
+record, register outcome and datagram matches, 3, 3, 4, 1, 2 and 2 datagrams,
+compared byte for byte at the PHY model with header word 2 taken from the
+recorded line, and a wrong flag in the expected header fails. The other short
+scenes pass with the quick-look off, over the internal bus and over Ethernet.
+
+Every shipping short scene except ``reset_eth_short`` has also run with the
+quick-look on in a default setup (one look, its own chirp's spectrum
+preloaded, ``make sim-quicklook-on``). Its records are those of the scene
+without the quick-look. Its datagrams are predicted after the run from the
+samples at which the records reached the tap, because records that follow
+triggers 1,500 samples apart reach the tap up to 2,048 samples apart, which the
+early and late ends of the drain bounds do not cover. On 252bafd 21 of the 22
+scenes match every record and datagram, six of them with a flagged line in a
+group. In ``commit_short`` a line reaches the tap inside the engine's timing
+bound, so its datagrams cannot be predicted, and it is a listed miss. The run
+record *Quick-look scenes at top level* gives the runs. The
 Ethernet unit bench sends six datagrams through the transmit share between
 replies and checks every frame at the PHY (``make unit-eth``).
 

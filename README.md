@@ -28,7 +28,9 @@ Other entry points:
 | `make unit-<unit>` | one unit's own testbench (link, eth, dsp, ctrl, align, line, frontend); ctrl also runs the SBY proof of the status crossing's answer tag and its planted case (`tb/unit/ctrl/README.md`) |
 | `make unit-cdc` | the crossing FIFO at its three sizes on drawn clocks, with resets of either side in traffic and while full, and six planted faults that must fail |
 | `make unit-quicklook`, `make unit-quicklook-engine`, `make unit-quicklook-group`, `make unit-quicklook-regs`, `make unit-quicklook-sender` | the quick-look decimator, transform engine, group unit, register block and datagram sender of the field upgrade against the model (`decimate`, `compress`, the groups, headers, drops and counters of `QuickLook`, and its register outcomes with the spectrum `BUSY` rule of design review Q3 on drifting clocks), bit-exactly, with planted faults that must fail and `--mutants` for one-line RTL faults (README of each bench under `tb/unit/`); all five run in `make unit`, and `make unit-quicklook-sender-long` (release only) adds 66,000 sender groups past the group number wrap |
-| `make sim-quicklook` | the quick-look scenes of design review Q2 (a commit inside a group of four), Q3 (a spectrum write refused after a disable, then a reload with another chirp) and Q4 (a processing reset cutting a group of four), about three minutes each; `quicklook_short` runs in `make sim` |
+| `make sim-quicklook` | the quick-look scenes of design review Q1 (full scale at 31 x 1 and 3 x 8, about eight minutes), Q2 (a commit inside a group of four), Q3 (a spectrum write refused after a disable, then a reload with another chirp) and Q4 (a processing reset cutting a group of four) and a group holding a `COND_CHANGE` line, about three minutes each, `points_short` and `slip_short` with the quick-look on, and two plants that must fail (a wrong flag in a header-only datagram, another spectrum preloaded); `quicklook_short` runs in `make sim` |
+| `python3 -m model.scenes expand --quicklook tests/cases/points_short.json build/scenes/points_short_ql` | a scene with the quick-look on in its default setup (one look, the spectrum of its chirp preloaded by the testbench); its datagrams are predicted after the run from the tap times in `ql_taps.txt` |
+| `make sim-quicklook-on` | every shipping short scene but `reset_eth_short` with the quick-look on (release only, about 15 minutes) |
 | `make align-full` | the full chip-alignment sweep (316 points, about 25 minutes) |
 | `make sim-planted` | the reset, eye, converter set-up and bit-clock stop checks on scenes with planted wrong expectations, the receive counters after the Ethernet reset (over Ethernet), and the bit-clock stop scene on the clock start-up of c81d779 (`tests/cases/plants`), which must fail |
 | `make flash-update`, `make flash-update-full` | the flash update at top level, cut after one SPI command of each kind or after every one, with the boot model and the golden build on each cut and `supervisor_kick` checked at its pin (`--bus eth` on `scripts/flash_update.py` for the Ethernet path) |
@@ -72,7 +74,7 @@ Met:
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Its five units are built in `rtl/quicklook/`: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store and the datagram sender. The first four meet their out-of-context targets and pass their own benches, written from the specification, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, all in `make unit`).
-- The quick-look is in the top level (`rtl/quicklook/quicklook.sv`): the tap beside the drain FIFO's write port with the `TRIG_DELAY` stamp carried from the trigger, the register window 0x300000 to 0x30BFFF on the hub, and the transmit share `eth_tx_share` between register replies and datagrams. The image synthesizes with it (3836b55: 37,758 LUT4, 8,690 CCU2C, 59,527 registers, 735 DPR16X4, 149 DP16KD, 118 MULT18X18D) and packs, and `eth_tx_share` meets 167 MHz out of context (1,073 MHz, seed 1). `quicklook_short` (in `make sim`, with the window's `DECODE` answers) and the design review Q2, Q3 and Q4 scenes (`make sim-quicklook`) match every record, register outcome and datagram, the datagrams byte for byte at the PHY model, and every other short scene passes with the quick-look off (`runs/2026-12-27-quicklook-top-level.md`). The Ethernet unit bench checks replies and datagrams through the share at the PHY (`make unit-eth`).
+- The quick-look is in the top level (`rtl/quicklook/quicklook.sv`): the tap beside the drain FIFO's write port with the `TRIG_DELAY` stamp carried from the trigger, the register window 0x300000 to 0x30BFFF on the hub, and the transmit share `eth_tx_share` between register replies and datagrams. The image synthesizes with it (3836b55: 37,758 LUT4, 8,690 CCU2C, 59,527 registers, 735 DPR16X4, 149 DP16KD, 118 MULT18X18D) and packs, and `eth_tx_share` meets 167 MHz out of context (1,073 MHz, seed 1). `quicklook_short` (in `make sim`, with the window's `DECODE` answers), the design review Q1 to Q4 scenes and a group with a `COND_CHANGE` line, compared by its header (`make sim-quicklook`), match every record, register outcome and datagram, the datagrams byte for byte at the PHY model, and every other short scene passes with the quick-look off (`runs/2026-12-27-quicklook-top-level.md`). With the quick-look on in its default setup, 21 of the 22 other shipping short scenes match every record and datagram on 252bafd, six of them with a header-only group (`make sim-quicklook-on`, `runs/2026-12-27-quicklook-scenes.md`). The Ethernet unit bench checks replies and datagrams through the share at the PHY (`make unit-eth`).
 - CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. A clean-clone `.ci/run` passed in 15 min 41 s on f930f20, and the CI stage of the release run passed on 9914409.
 
 Open:
@@ -87,7 +89,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The upgrade image with the quick-look has not been placed and routed, so its logic cells and timing are not known; the wide-swath lines are not built. The quick-look has no full-length scene, and no top-level scene yet for design review Q1 (full scale at the largest multilook) or for a flagged line in a group. The sender has no bench of its own on this branch. `make coverage` has not run with the quick-look in `rtl/`; its unit benches are not among the coverage units, so its lines count only from the scenes, and the 90 % bar may not hold. The four quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`).
+- Place and route of the upgrade image with the quick-look has not finished, so its timing is not known. After packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D, close to the projection of design review Q5, and seed 1's estimate before routing misses proc_clk, eth_clk and rec_sclk (`runs/2026-12-27-quicklook-scenes.md`). The wide-swath lines are not built. The quick-look scene builders have no full-length form, and the quick-look runs at full length only in its default setup on `points_full`, `slip_full` and `commit_full` (in `make full-scenes`, 139 to 386 s each). `commit_short` with the quick-look on is a listed miss, because line 9 reaches the tap inside the engine's timing bound and the model cannot decide whether it is taken, and `reset_eth_short` is not run with it, because the expectation does not follow an Ethernet reset. `make coverage` has not run with the quick-look in `rtl/`; its unit benches are not among the coverage units, so its lines count only from the scenes, and the 90 % bar may not hold. The four quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`).
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.

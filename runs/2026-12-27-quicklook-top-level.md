@@ -54,4 +54,4 @@ With the quick-look off, the other 23 short scenes and the seven Ethernet cases 
 
 ## Not run
 
-Place and route of the upgrade image, the netlist smoke test, line coverage and the full-length scenes were not run. No quick-look scene has a flagged line, so the header-only comparison of the datagram check has run only in the flow tests.
+Place and route of the upgrade image, the netlist smoke test, line coverage and the full-length scenes were not run. No quick-look scene has a flagged line, so the header-only comparison of the datagram check has run only in the flow tests. The run record *Quick-look scenes at top level* adds such a scene, design review Q1 and the shipping scenes with the quick-look on.
