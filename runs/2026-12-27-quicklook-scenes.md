@@ -57,9 +57,11 @@ samples after line 1 and found the engine free (line 1's pass ended at 22,070), 
 the bounds put it 6,000 samples after line 1 and 24 samples before the pass could end. The early and
 late ends move every record together, which does not bound records that move apart, so the
 expectation of these scenes is made after the run from the tap samples that the testbench writes to
-`ql_taps.txt` (the replay), with the quick-look's own bounds at both ends as before. The four
-quick-look scenes keep their expectation from the expansion, because their lines are 6,600 samples
-apart and far from the engine's bounds.
+`ql_taps.txt` (the replay), with the quick-look's own bounds at both ends as before. The
+quick-look scenes keep their expectation from the expansion. Their lines are 6,600 samples apart,
+and a replay of the five of `make sim-quicklook` from the tap times of their runs on 252bafd gives
+the same datagrams and register outcomes as the expansion, but the expansion's corners alone do not
+prove that for a scene with other tap spacings.
 
 The 22 scenes ran two at a time on 1e2ee67 (the command of `make sim-quicklook-on`), 1,704 s of
 runs in about 15 minutes. The first pass gave 18 of 22, and two causes were in the expectation:
@@ -84,7 +86,7 @@ The three scenes and `commit_short_ql` were run again on 252bafd, and the three 
 
 With them, 21 of 22 pass, every record of all 22 matches, and `commit_short_ql` is the one miss.
 The simulations of the other 18 are those of the first pass, on the same testbench and RTL, and
-their replay gives the same datagrams on 252bafd.
+their replay passes again with the expectation of 000e750.
 
 | Scene | Records | Datagrams | Header only | Run | Commit |
 |---|---|---|---|---|---|
@@ -141,7 +143,7 @@ whole `make full-scenes` was not run with them.
 Place and route of the upgrade image (the log names no commit) was running on seeds 1 and 4 beside
 this work, and its logs were only read. Both seeds report the same packed design:
 
-| Cell | Used | Of | |
+| Cell | Used | Available | Share |
 |---|---|---|---|
 | TRELLIS_COMB | 63,311 | 83,640 | 75 % |
 | TRELLIS_FF | 59,542 | 83,640 | 71 % |
@@ -164,7 +166,7 @@ The shipping image's seed 1 in the release build of 4bf057c (53,816 TRELLIS_COMB
 66.90 MHz for proc_clk and 111.10 MHz for eth_clk after placement and routed at 95.97 and 144.53 MHz,
 so the proc_clk estimate is no worse than before, and the eth_clk estimate is 24.4 MHz lower.
 
-## sim-quicklook
+## The sim-quicklook target
 
     make sim-quicklook        # 252bafd, 14 min 23 s, 9 passed, 0 failed
 
@@ -174,8 +176,14 @@ they must:
     PASS  quicklook_flag_short planted ql_header (should fail, 168 s): seen: datagram 1 differs from byte 55
     PASS  points_short_ql planted ql_spectrum (should fail, 67 s): seen: datagram 1 differs from byte
 
+`make sim` passes 31 of 31 on 000e750 (11 min 17 s), with the testbench that writes the tap times
+and preloads a spectrum when a scene brings one, and `make model-test` passes 426 tests (81 s).
+
 ## Not run
 
-Full-length forms of the quick-look scene builders were not built. Coverage, the netlist
-smoke test and the four-state run were not run with these changes. The counters are not read in
+Full-length forms of the quick-look scene builders were not built, and the whole `make full-scenes`
+did not run with the three added runs. Coverage, the netlist smoke test (whose build now leaves out
+the preload and the tap times) and the four-state run were not run with these changes, nor was the
+whole `make ci`. The replay is not applied to the quick-look scenes' own runs in `make
+sim-quicklook`; they are checked against the expansion's expectation only. The counters are not read in
 the default setup, because their values depend on the instants the lines reach the tap.
