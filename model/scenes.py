@@ -1531,6 +1531,8 @@ def expand(scene_path, folder, quicklook=False):
         with open(expected_path, "w") as handle:
             for mode, frame in frames:
                 handle.write("%s %s\n" % (mode, frame.hex()))
+        with open(replay_path, "w") as handle:
+            handle.write(dump(scene))
     spectrum_path = os.path.join(folder, "ql_spectrum.hex")
     preload = scene.get("quicklook", {}).get("preload")
     if preload:
@@ -1562,7 +1564,7 @@ def expand(scene_path, folder, quicklook=False):
 
 
 def replay(folder, taps_path, out_path):
-    """Expected datagrams of a default-setup scene from the tap samples of its run."""
+    """Expected datagrams of a scene from the tap samples of its run."""
     with open(os.path.join(folder, "ql_scene.json")) as handle:
         scene = json.load(handle)
     with open(taps_path) as handle:

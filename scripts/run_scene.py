@@ -128,15 +128,15 @@ QL_SEQ_AT = 14 + 20 + 8 + 4
 QL_TIME_AT = QL_SEQ_AT + 4
 
 
-def replay_datagrams(scene, out):
-    """A default-setup scene's expected datagrams, from the tap samples of its run; None or an error."""
+def replay_datagrams(scene, out, path):
+    """The scene's expected datagrams from the tap samples of its run, written to path; None or an error."""
     sys.path.insert(0, str(ROOT))
     from model import scenes
     taps = out / "ql_taps.txt"
     if not taps.is_file():
         return "no ql_taps.txt from the testbench"
     try:
-        scenes.replay(scene, taps, out / "ql_expected.txt")
+        scenes.replay(scene, taps, path)
     except scenes.SceneError as error:
         return f"replay: {error}"
     except Exception as error:  # a crash of the model fails the scene, it never passes it
@@ -145,15 +145,33 @@ def replay_datagrams(scene, out):
 
 
 def check_datagrams(scene, out):
-    """None when the frames the PHY captured match the expected ones, else the first difference."""
+    """None when the frames the PHY captured match the expected ones, else the first difference.
+
+    A default-setup scene has only the replay. A quick-look scene is compared with the expectation
+    of its expansion, and that must then equal the replay from the same run's tap times."""
     expected_path, received_path = scene / "ql_expected.txt", out / "ql_received.txt"
+    replay_path = None
     if (scene / "ql_scene.json").is_file():
-        expected_path = out / "ql_expected.txt"
-        if expected_path.exists():
-            expected_path.unlink()
-        error = replay_datagrams(scene, out)
+        replay_path = out / ("ql_replay.txt" if expected_path.is_file() else "ql_expected.txt")
+        if replay_path.exists():
+            replay_path.unlink()
+        error = replay_datagrams(scene, out, replay_path)
         if error is not None:
             return error
+        if not expected_path.is_file():
+            expected_path, replay_path = replay_path, None
+    error = compare_datagrams(expected_path, received_path, out)
+    if error is None and replay_path is not None:
+        ours = expected_path.read_text().splitlines()
+        replayed = replay_path.read_text().splitlines()
+        differs = next((k for k in range(max(len(ours), len(replayed)))
+                        if ours[k:k + 1] != replayed[k:k + 1]), None)
+        if differs is not None:
+            return f"the replay from the tap times differs from the expansion at datagram {differs + 1}"
+    return error
+
+
+def compare_datagrams(expected_path, received_path, out):
     if not received_path.is_file():
         return "no ql_received.txt from the PHY model"
     received = []
@@ -524,6 +542,8 @@ def main():
             ok, verdict = False, f"{verdict}, but {datagrams}"
         elif (scene / "ql_expected.txt").is_file():
             verdict = f"{verdict}, datagrams {len((scene / 'ql_expected.txt').read_text().splitlines())}"
+            if (out / "ql_replay.txt").is_file():
+                verdict += ", equal to the replay"
         elif (out / "ql_expected.txt").is_file():
             frames = [line.split()[0] for line in (out / "ql_expected.txt").read_text().splitlines()]
             verdict = f"{verdict}, datagrams {len(frames)} on replay ({frames.count('header')} header only)"

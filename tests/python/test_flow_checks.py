@@ -1341,6 +1341,31 @@ def test_replay_with_a_record_missing_at_the_tap_fails(tmp_path):
     assert "3 records reached the tap, the model has 11 and 0 cut" in replay_case(tmp_path, [400_000_000, 500_000_000, 600_000_000])
 
 
+def static_and_replay_case(tmp_path, monkeypatch, replayed):
+    from model import scenes
+    datagram_case(tmp_path, [("full", FRAME)], [FRAME])
+    scene, out = tmp_path / "scene", tmp_path / "out"
+    (scene / "ql_scene.json").write_text("{}")
+    (out / "ql_taps.txt").write_text("0\n")
+
+    def replay(folder, taps, path):
+        path.write_text("".join(f"{mode} {frame.hex()}\n" for mode, frame in replayed))
+
+    monkeypatch.setattr(scenes, "replay", replay)
+    return run_scene.check_datagrams(scene, out)
+
+
+def test_expansion_equal_to_the_replay_passes(tmp_path, monkeypatch):
+    assert static_and_replay_case(tmp_path, monkeypatch, [("full", FRAME)]) is None
+
+
+def test_expansion_other_than_the_replay_fails(tmp_path, monkeypatch):
+    other = FRAME[:60] + b"\xff" + FRAME[61:]
+    assert "differs from the expansion at datagram 1" in static_and_replay_case(tmp_path, monkeypatch, [("full", other)])
+    assert "differs from the expansion at datagram 2" in static_and_replay_case(tmp_path / "more", monkeypatch,
+                                                                                [("full", FRAME)] * 2)
+
+
 def test_default_setup_refuses_a_quicklook_scene():
     from model import scenes
     with open(os.path.join(ROOT, "tests", "cases", "quicklook_short.json")) as handle:
