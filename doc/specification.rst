@@ -3672,7 +3672,8 @@ preloaded, ``make sim-quicklook-on``). Its records are those of the scene
 without the quick-look. Its datagrams are predicted after the run from the
 samples at which the records reached the tap, because records that follow
 triggers 1,500 samples apart reach the tap up to 2,048 samples apart, which the
-early and late ends of the drain bounds do not cover. On 252bafd 21 of the 22
+early and late ends of the drain bounds do not cover. The quick-look scenes
+above must match that replay of their own runs as well. On 252bafd 21 of the 22
 scenes match every record and datagram, six of them with a flagged line in a
 group. In ``commit_short`` a line reaches the tap inside the engine's timing
 bound, so its datagrams cannot be predicted, and it is a listed miss. The run

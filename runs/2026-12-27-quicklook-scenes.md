@@ -58,10 +58,12 @@ the bounds put it 6,000 samples after line 1 and 24 samples before the pass coul
 late ends move every record together, which does not bound records that move apart, so the
 expectation of these scenes is made after the run from the tap samples that the testbench writes to
 `ql_taps.txt` (the replay), with the quick-look's own bounds at both ends as before. The
-quick-look scenes keep their expectation from the expansion. Their lines are 6,600 samples apart,
-and a replay of the five of `make sim-quicklook` from the tap times of their runs on 252bafd gives
-the same datagrams and register outcomes as the expansion, but the expansion's corners alone do not
-prove that for a scene with other tap spacings.
+quick-look scenes keep their expectation from the expansion, and since 6bb9143 the replay from the
+tap times of the same run must equal it as well. Their lines are 6,600 samples apart, and a replay
+of the five of `make sim-quicklook` from their runs on 252bafd gave the same datagrams and register
+outcomes as the expansion, as `quicklook_short` does on 6bb9143:
+
+    PASS  quicklook_short (143 s): PASS records 7/7, datagrams 3, equal to the replay
 
 The 22 scenes ran two at a time on 1e2ee67 (the command of `make sim-quicklook-on`), 1,704 s of
 runs in about 15 minutes. The first pass gave 18 of 22, and two causes were in the expectation:
@@ -169,21 +171,27 @@ so the proc_clk estimate is no worse than before, and the eth_clk estimate is 24
 ## The sim-quicklook target
 
     make sim-quicklook        # 252bafd, 14 min 23 s, 9 passed, 0 failed
+    make sim-quicklook        # 6bb9143, 15 min 44 s, 9 passed, 0 failed
 
-Every scene of the target passes, `quicklook_fullscale_short` in 398 s, and both plants fail as
-they must:
+Every scene of the target passes on both commits, `quicklook_fullscale_short` in 398 and 465 s. On
+6bb9143 each of the five quick-look scenes is also equal to the replay of its run:
+
+    PASS  quicklook_fullscale_short (465 s): PASS records 36/36, datagrams 2, equal to the replay
+    PASS  quicklook_flag_short (178 s): PASS records 9/9, datagrams 2, equal to the replay
+
+Both plants fail as they must:
 
     PASS  quicklook_flag_short planted ql_header (should fail, 168 s): seen: datagram 1 differs from byte 55
     PASS  points_short_ql planted ql_spectrum (should fail, 67 s): seen: datagram 1 differs from byte
 
 `make sim` passes 31 of 31 on 000e750 (11 min 17 s), with the testbench that writes the tap times
 and preloads a spectrum when a scene brings one, and `make model-test` passes 426 tests (81 s).
+`make sim` was not run again on 6bb9143, which adds the replay to `quicklook_short`.
 
 ## Not run
 
 Full-length forms of the quick-look scene builders were not built, and the whole `make full-scenes`
 did not run with the three added runs. Coverage, the netlist smoke test (whose build now leaves out
 the preload and the tap times) and the four-state run were not run with these changes, nor was the
-whole `make ci`. The replay is not applied to the quick-look scenes' own runs in `make
-sim-quicklook`; they are checked against the expansion's expectation only. The counters are not read in
+whole `make ci`. The counters are not read in
 the default setup, because their values depend on the instants the lines reach the tap.
