@@ -1,11 +1,13 @@
 """Scene generator and expander.
 
     python3 -m model.scenes make [--form short|full|all] [--out tests/cases] [names...]
-    python3 -m model.scenes expand tests/cases/points_short.json build/scenes/points_short
+    python3 -m model.scenes expand [--quicklook] tests/cases/points_short.json build/scenes/points_short
 
 make writes tests/cases/<scene>_<form>.json and checks each scene with the model.
 expand turns one scene file into samples.hex, events.txt, expected.txt, snapshots.txt and adc.txt,
-and a scene with quick-look events also into ql_expected.txt.
+and a scene with quick-look events also into ql_expected.txt and ql_scene.json, from which the
+datagrams are predicted again after the run with the tap times of the run (replay). --quicklook
+turns the quick-look on in its default setup, with ql_spectrum.hex and the replay alone.
 
 Rules that every scene keeps, so that its records are certain:
 
@@ -23,7 +25,9 @@ Rules that every scene keeps, so that its records are certain:
 * A reference loss starts while the recorder is idle.
 * Quick-look accesses (ql_wr, ql_rd, ql_spectrum) are answered by model.quicklook, which runs
   with every record at the tap at both ends of its drain bounds and at both ends of its own
-  bounds; a scene whose datagrams or register outcomes differ between them is rejected.
+  bounds; a scene whose datagrams or register outcomes differ between them is rejected. The
+  early and late ends move every record together, which the shipping scenes do not, so the run's
+  datagrams must also match the replay.
 * Where lines wait for a chip to realign, a later line may find every buffer in an
   uncertain state. The frame-loss scene then leaves out that trigger, as a radar that
   pauses would, rather than guess which way the hardware goes.
