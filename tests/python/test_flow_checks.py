@@ -347,6 +347,28 @@ def test_fanout_global_network_is_exempt(tmp_path):
     assert run_fanout(fanout_netlist(tmp_path, 500, "rst_cond")).returncode == 1
 
 
+# KEPT LUT RAM READ REGISTER
+# Yosys moves a register on a LUT RAM's read data to the read address. A
+# register named kept_ must stay on the data, and the same source with the
+# register renamed shows the move that the rule stops.
+def kept_read_registers(tmp_path, name):
+    source = open(os.path.join(ROOT, "tests", "cases", "kept_read", "kept_read.sv")).read()
+    path = tmp_path / f"{name}.sv"
+    path.write_text(source.replace("kept_head", name))
+    netlist = tmp_path / f"{name}.json"
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_slang {path} --top kept_read; script {os.path.join(ROOT, 'flow', 'keep_copies.ys')}; "
+                    f"synth_ecp5 -top kept_read -nowidelut -json {netlist}"],
+                   check=True, env=dict(os.environ, TMPDIR="/tmp"))
+    cells = json.loads(netlist.read_text())["modules"]["kept_read"]["cells"].values()
+    return sum(1 for cell in cells if cell["type"] == "TRELLIS_FF")
+
+
+def test_kept_read_register_stays_on_the_data(tmp_path):
+    assert kept_read_registers(tmp_path, "kept_head") >= 71
+    assert kept_read_registers(tmp_path, "head_register") < 71
+
+
 # HOLD ANALYSIS
 # nextpnr prints a hold count only when it is above zero, so a clean log has
 # no hold line. This case must violate, which shows that the analysis runs on
@@ -1023,6 +1045,15 @@ def test_quicklook_log_without_summary_has_no_outcome(tmp_path):
     assert "ql_decimator" not in summaries and failing == {("busy", "skip"): 3}
 
 
+def test_quicklook_check_that_never_passed_is_incomplete():
+    run_tests = bench_runner(QL_BENCH, "decimator_run_tests")
+    summaries = {check: (5, 0) for check in run_tests.gen_decimator.CHECKS}
+    summaries["ql_decimator"] = (5, 0)
+    assert run_tests.complete(summaries)
+    summaries["data"] = (0, 5)
+    assert not run_tests.complete(summaries)
+
+
 def test_quicklook_vectors_missing_a_corner_fail(monkeypatch):
     sys.path.insert(0, QL_BENCH)
     import gen_decimator
@@ -1442,3 +1473,28 @@ def test_sender_frame_carries_the_ethernet_residue():
     assert good[:8] == bytes([0x55] * 7 + [0xD5]) and len(good) == 8 + 14 + 20 + 8 + len(payload) + 4
     assert zlib.crc32(good[8:]) == 0x2144DF1C
     assert zlib.crc32(swapped[8:]) != 0x2144DF1C
+
+
+# QUICK-LOOK BENCH HARNESS
+
+def harness():
+    spec = importlib.util.spec_from_file_location("quicklook_bench_runner",
+                                                  os.path.join(ROOT, "tb", "unit", "bench_runner.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_harness_tool_that_cannot_start_is_no_result(tmp_path):
+    log = tmp_path / "tool.log"
+    assert harness().run([str(tmp_path / "no_such_tool")], str(log), 10) is None
+    assert "cannot run" in log.read_text()
+
+
+def test_harness_mutant_whose_text_is_gone_fails(tmp_path, capsys):
+    source = tmp_path / "ql_unit.sv"
+    source.write_text("assign a = b;\n")
+    bench = harness().Bench(str(tmp_path), "ql_unit", str(tmp_path / "build"))
+    bench.mutants([(str(source), "assign a = c;", "assign a = 1'b0;")], [str(source)], lambda *unused: (True, ""))
+    assert bench.results == [False] and "original text not found once" in capsys.readouterr().out
+    assert bench.finish() == 1
