@@ -89,7 +89,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- Place and route of the upgrade image with the quick-look has not finished, so its timing is not known. After packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D, close to the projection of design review Q5, and seed 1's estimate before routing misses proc_clk, eth_clk and rec_sclk (`runs/2026-12-27-quicklook-scenes.md`). The wide-swath lines are not built. The quick-look scene builders have no full-length form, and the quick-look runs at full length only in its default setup on `points_full`, `slip_full` and `commit_full` (in `make full-scenes`, 139 to 386 s each). `commit_short` with the quick-look on is a listed miss, because line 9 reaches the tap inside the engine's timing bound and the model cannot decide whether it is taken, and `reset_eth_short` is not run with it, because the expectation does not follow an Ethernet reset. `make coverage` has not run with the quick-look in `rtl/`; its unit benches are not among the coverage units, so its lines count only from the scenes, and the 90 % bar may not hold. The four quick-look bench runners repeat much of their harness code, and `ql_counters` repeats the request logic of the status crossing (`duplicates`).
+- Place and route of the upgrade image (5bf1aab's RTL) has not finished, so its timing is not known. After packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D, close to the projection of design review Q5. On seed 1 the placer's estimate missed proc_clk (70.5 MHz), eth_clk (86.7) and rec_sclk (113.4), and router1 still had 149,686 arcs left after 5,300 s; seed 4's static placement had not legalised its 73,563 cells after 100 minutes. Both runs were stopped with the session. Routability of the upgrade at 75 % is the next problem of the upgrade (design review Q5).
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
