@@ -18,9 +18,8 @@ ROOT = Path(__file__).resolve().parent.parent
 
 
 def rtl_sources():
-    first = [ROOT / "rtl/pkg/sar_pkg.sv", ROOT / "rtl/pkg/cdc_lib.sv"]
-    # The quick-look sources are not part of the shipping image
-    rest = sorted(p for p in ROOT.glob("rtl/*/*.sv") if p not in first and p.parent.name != "quicklook")
+    first = [ROOT / "rtl/pkg/sar_pkg.sv", ROOT / "rtl/pkg/cdc_lib.sv", ROOT / "rtl/quicklook/ql_pkg.sv"]
+    rest = sorted(p for p in ROOT.glob("rtl/*/*.sv") if p not in first)
     return first + rest
 
 
@@ -117,6 +116,100 @@ def coverage_summary(dat_files, out_dir):
         return None
     rows = [(name, sum(1 for c in lines.values() if c > 0), len(lines)) for name, lines in sorted(counts.items())]
     return rows, sum(row[1] for row in rows), sum(row[2] for row in rows)
+
+
+# QUICK-LOOK DATAGRAMS
+# A frame of ql_expected.txt marked "header" holds a line flagged CHIP_A to CHIP_C or COND_CHANGE,
+# whose payload the model does not predict, so only its Ethernet, IPv4, UDP and datagram headers
+# (82 bytes) and its length are compared. The image counts trigger time from its own start, so
+# header word 2 is compared with word 2 of the recorded line of the same sequence number.
+QL_HEADER_BYTES = 14 + 20 + 8 + 40
+QL_SEQ_AT = 14 + 20 + 8 + 4
+QL_TIME_AT = QL_SEQ_AT + 4
+
+
+def replay_datagrams(scene, out, path):
+    """The scene's expected datagrams from the tap samples of its run, written to path; None or an error."""
+    sys.path.insert(0, str(ROOT))
+    from model import scenes
+    taps = out / "ql_taps.txt"
+    if not taps.is_file():
+        return "no ql_taps.txt from the testbench"
+    try:
+        scenes.replay(scene, taps, path)
+    except scenes.SceneError as error:
+        return f"replay: {error}"
+    except Exception as error:  # a crash of the model fails the scene, it never passes it
+        return f"replay crashed: {type(error).__name__}: {error}"
+    return None
+
+
+def check_datagrams(scene, out):
+    """None when the frames the PHY captured match the expected ones, else the first difference.
+
+    A default-setup scene has only the replay. A quick-look scene is compared with the expectation
+    of its expansion, and that must then equal the replay from the same run's tap times."""
+    expected_path, received_path = scene / "ql_expected.txt", out / "ql_received.txt"
+    replay_path = None
+    if (scene / "ql_scene.json").is_file():
+        replay_path = out / ("ql_replay.txt" if expected_path.is_file() else "ql_expected.txt")
+        if replay_path.exists():
+            replay_path.unlink()
+        error = replay_datagrams(scene, out, replay_path)
+        if error is not None:
+            return error
+        if not expected_path.is_file():
+            expected_path, replay_path = replay_path, None
+    error = compare_datagrams(expected_path, received_path, out)
+    if error is None and replay_path is not None:
+        ours = expected_path.read_text().splitlines()
+        replayed = replay_path.read_text().splitlines()
+        differs = next((k for k in range(max(len(ours), len(replayed)))
+                        if ours[k:k + 1] != replayed[k:k + 1]), None)
+        if differs is not None:
+            return f"the replay from the tap times differs from the expansion at datagram {differs + 1}"
+    return error
+
+
+def compare_datagrams(expected_path, received_path, out):
+    if not received_path.is_file():
+        return "no ql_received.txt from the PHY model"
+    received = []
+    for number, line in enumerate(received_path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2:
+            return f"ql_received.txt line {number} does not parse"
+        received.append(bytes.fromhex(fields[1]))
+    expected = []
+    if expected_path.is_file():
+        for number, line in enumerate(expected_path.read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 2 or fields[0] not in ("full", "header"):
+                return f"ql_expected.txt line {number} does not parse"
+            expected.append((fields[0], bytes.fromhex(fields[1])))
+    recorded = {}
+    if expected:
+        records_path = out / "records.txt"
+        if not records_path.is_file():
+            return "no records.txt to take the trigger times from"
+        for line in records_path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) > 4 and fields[0] == "L":
+                recorded[int(fields[3], 16)] = bytes.fromhex(fields[4])
+    for index, ((mode, want), got) in enumerate(zip(expected, received)):
+        seq = int.from_bytes(want[QL_SEQ_AT:QL_SEQ_AT + 4], "big")
+        if seq not in recorded:
+            return f"datagram {index + 1} starts with line {seq}, which was not recorded"
+        want = want[:QL_TIME_AT] + recorded[seq] + want[QL_TIME_AT + 4:]
+        if len(got) != len(want):
+            return f"datagram {index + 1} has {len(got)} bytes, expected {len(want)}"
+        limit = QL_HEADER_BYTES if mode == "header" else len(want)
+        diff = next((k for k in range(limit) if got[k] != want[k]), None)
+        if diff is not None:
+            return f"datagram {index + 1} differs from byte {diff} ({got[diff]:02x}, expected {want[diff]:02x})"
+    if len(received) != len(expected):
+        return f"{len(received)} datagrams received, {len(expected)} expected"
+    return None
 
 
 # UNIT TESTS OF THE MODELS
@@ -243,6 +336,33 @@ def plant_other_chip(folder):
     return None
 
 
+def plant_ql_header(folder):
+    """The expected header of the first header-only datagram loses its line flags."""
+    path = folder / "ql_expected.txt"
+    lines = path.read_text().splitlines() if path.is_file() else []
+    for number, line in enumerate(lines):
+        mode, frame = line.split()
+        if mode == "header":
+            flags = QL_SEQ_AT + 8
+            frame = bytearray.fromhex(frame)
+            frame[flags:flags + 2] = b"\0\0"
+            lines[number] = f"{mode} {frame.hex()}"
+            path.write_text("\n".join(lines) + "\n")
+            return f"datagram {number + 1} differs from byte {flags + 1}"
+    return None
+
+
+def plant_ql_spectrum(folder):
+    """The image gets another spectrum than the replay predicts with."""
+    path = folder / "ql_spectrum.hex"
+    if not path.is_file() or not (folder / "ql_scene.json").is_file():
+        return None
+    words = path.read_text().split()
+    words[1:4096:64] = ["7fff0000"] * len(words[1:4096:64])
+    path.write_text("\n".join(words) + "\n")
+    return "datagram 1 differs from byte"
+
+
 def plant_plusarg(folder, plusarg, signature):
     with open(folder / "plusargs.txt", "a") as handle:
         handle.write(plusarg + "\n")
@@ -257,6 +377,8 @@ PLANTS = {
     "first_masked": lambda folder: plant_first(folder, 0, first_data),
     "cut_status": lambda folder: plant_first(folder, 0, first_status, "cut"),
     "chip_flag": plant_chip_flag,
+    "ql_header": plant_ql_header,
+    "ql_spectrum": plant_ql_spectrum,
     "other_chip": plant_other_chip,
     "eye_margin": lambda folder: plant_plusarg(folder, "+eye_min_ps=1300", "below 1300 ps"),
     "setup_writes": lambda folder: plant_plusarg(folder, "+adc_setup_writes=2", "expected 2 and 00"),
@@ -317,9 +439,13 @@ def run_planted(binary, scene, names, build_dir, timeout, jobs):
     plusargs = scene_plusargs(folder)
     if not any(p.startswith("+bus=") for p in plusargs):
         plusargs.append("+bus=aux")
-    ok, verdict, seconds, text = run(binary, [f"+scene={folder.resolve()}"] + plusargs,
-                                     build_dir / "runs" / ("planted_" + scene.name), timeout)
+    out = build_dir / "runs" / ("planted_" + scene.name)
+    ok, verdict, seconds, text = run(binary, [f"+scene={folder.resolve()}"] + plusargs, out, timeout)
     errors = [line for line in text.splitlines() if " ERROR " in line]
+    datagrams = check_datagrams(folder, out)
+    if datagrams is not None:
+        ok, verdict = False, f"FAIL {datagrams}"
+        errors.append(datagrams)
     good = not ok and verdict.startswith("FAIL")
     for name, signature in signatures.items():
         seen = any(signature in line for line in errors)
@@ -411,6 +537,16 @@ def main():
         if args.coverage:
             plusargs.append(f"+verilator+coverage+file+{out / 'coverage.dat'}")
         ok, verdict, seconds, text = run(binary, plusargs, out, args.timeout)
+        datagrams = check_datagrams(scene, out)
+        if datagrams is not None:
+            ok, verdict = False, f"{verdict}, but {datagrams}"
+        elif (scene / "ql_expected.txt").is_file():
+            verdict = f"{verdict}, datagrams {len((scene / 'ql_expected.txt').read_text().splitlines())}"
+            if (out / "ql_replay.txt").is_file():
+                verdict += ", equal to the replay"
+        elif (out / "ql_expected.txt").is_file():
+            frames = [line.split()[0] for line in (out / "ql_expected.txt").read_text().splitlines()]
+            verdict = f"{verdict}, datagrams {len(frames)} on replay ({frames.count('header')} header only)"
         if case["want"] == "fail":
             errors = [line for line in text.splitlines() if "ERROR" in line]
             missing = [t for t in case["texts"] if not any(t in line for line in errors)]

@@ -1,6 +1,6 @@
 # SweepSAR Receive Image
 
-Receive image of a spaceborne SweepSAR digital beamformer on a Lattice LFE5U-85F (speed grade 8, CABGA756), closed at 90 MHz. Twelve feed elements arrive from three octal ADCs over LVDS. Each element is conditioned, gated by a window on a host-loaded schedule, weighted and summed into range lines of up to 8,192 samples in four line accumulators. Lines leave on two 8b/10b recorder lanes, and Gigabit Ethernet carries the register bus, calibration snapshots and flash updates.
+Receive image of a spaceborne SweepSAR digital beamformer on a Lattice LFE5U-85F (speed grade 8, CABGA756), closed at 90 MHz. Twelve feed elements arrive from three octal ADCs over LVDS. Each element is conditioned, gated by a window on a host-loaded schedule, weighted and summed into range lines of up to 8,192 samples in four line accumulators. Lines leave on two 8b/10b recorder lanes, and Gigabit Ethernet carries the register bus, calibration snapshots and flash updates. The field upgrade adds a quick-look path that compresses, detects and sums the recorded lines and sends them to a host as UDP datagrams.
 
 The design is described in the Receive Image Specification and the Receive Image Interface, and the review findings with the tests that cover them are in the Design Review. The pin and bank table (generated from the LPF), the clock and reset plan, the flash layout and programming procedure and a draft release note are also in `doc/`.
 
@@ -10,7 +10,7 @@ The test command is
 
     make ci
 
-It lints the RTL, checks the pin plan against the Trellis database, runs the model and flow unit tests (including a small place and route that must show hold violations), runs every unit testbench, runs the short scenes through the top-level testbench in Verilator (four of them over Ethernet, with fault frames, receive counters, an Ethernet-domain reset and snapshot readout), runs the reset and set-up checks with planted wrong expectations, runs the flash update with power cuts, runs the golden build at top level on a production flash image made from small stand-in parts, checks in Icarus that no output of `sweepsar_top` is unknown after reset, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 and runs the planted-fault checks. `.ci/run` installs the Python packages and calls it.
+It lints the RTL, checks the pin plan against the Trellis database, runs the model and flow unit tests (including a small place and route that must show hold violations), runs every unit testbench, runs the short scenes through the top-level testbench in Verilator (four of them over Ethernet, with fault frames, receive counters, an Ethernet-domain reset and snapshot readout, and `quicklook_short` with its datagrams compared at the PHY), runs the reset and set-up checks with planted wrong expectations, runs the flash update with power cuts, runs the golden build at top level on a production flash image made from small stand-in parts, checks in Icarus that no output of `sweepsar_top` is unknown after reset, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 and runs the planted-fault checks. `.ci/run` installs the Python packages and calls it.
 
 Full-size results are rebuilt from committed files by
 
@@ -28,6 +28,9 @@ Other entry points:
 | `make unit-<unit>` | one unit's own testbench (link, eth, dsp, ctrl, align, line, frontend); ctrl also runs the SBY proof of the status crossing's answer tag and its planted case (`tb/unit/ctrl/README.md`) |
 | `make unit-cdc` | the crossing FIFO at its three sizes on drawn clocks, with resets of either side in traffic and while full, and six planted faults that must fail |
 | `make unit-quicklook`, `make unit-quicklook-engine`, `make unit-quicklook-group`, `make unit-quicklook-regs`, `make unit-quicklook-sender` | the quick-look decimator, transform engine, group unit, register block and datagram sender of the field upgrade against the model (`decimate`, `compress`, the groups, headers, drops and counters of `QuickLook`, and its register outcomes with the spectrum `BUSY` rule of design review Q3 on drifting clocks), bit-exactly, with planted faults that must fail and `--mutants` for one-line RTL faults (README of each bench under `tb/unit/`); all five run in `make unit`, and `make unit-quicklook-sender-long` (release only) adds 66,000 sender groups past the group number wrap |
+| `make sim-quicklook` | the quick-look scenes of design review Q1 (full scale at 31 x 1 and 3 x 8, about eight minutes), Q2 (a commit inside a group of four), Q3 (a spectrum write refused after a disable, then a reload with another chirp) and Q4 (a processing reset cutting a group of four) and a group holding a `COND_CHANGE` line, about three minutes each, `points_short` and `slip_short` with the quick-look on, and two plants that must fail (a wrong flag in a header-only datagram, another spectrum preloaded); `quicklook_short` runs in `make sim` |
+| `python3 -m model.scenes expand --quicklook tests/cases/points_short.json build/scenes/points_short_ql` | a scene with the quick-look on in its default setup (one look, the spectrum of its chirp preloaded by the testbench); its datagrams are predicted after the run from the tap times in `ql_taps.txt` |
+| `make sim-quicklook-on` | every shipping short scene but `reset_eth_short` with the quick-look on (release only, about 15 minutes) |
 | `make align-full` | the full chip-alignment sweep (316 points, about 25 minutes) |
 | `make sim-planted` | the reset, eye, converter set-up and bit-clock stop checks on scenes with planted wrong expectations, the receive counters after the Ethernet reset (over Ethernet), and the bit-clock stop scene on the clock start-up of c81d779 (`tests/cases/plants`), which must fail |
 | `make flash-update`, `make flash-update-full` | the flash update at top level, cut after one SPI command of each kind or after every one, with the boot model and the golden build on each cut and `supervisor_kick` checked at its pin (`--bus eth` on `scripts/flash_update.py` for the Ethernet path) |
@@ -71,6 +74,7 @@ Met:
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Five of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store, and the datagram sender (header ring, segments, IPv4 checksum, FCS and hand-back; 213.0 MHz alone against 167 on 40e4342). Each meets its out-of-context target and passes its own bench, written from the specification independently of the RTL, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). The sender's bench found it reading two bins past every segment, fixed in 78dafba.
+- The quick-look is in the top level (`rtl/quicklook/quicklook.sv`): the tap beside the drain FIFO's write port with the `TRIG_DELAY` stamp carried from the trigger, the register window 0x300000 to 0x30BFFF on the hub, and the transmit share `eth_tx_share` between register replies and datagrams. The image synthesizes with it (3836b55: 37,758 LUT4, 8,690 CCU2C, 59,527 registers, 735 DPR16X4, 149 DP16KD, 118 MULT18X18D) and packs, and `eth_tx_share` meets 167 MHz out of context (1,073 MHz, seed 1). `quicklook_short` (in `make sim`, with the window's `DECODE` answers), the design review Q1 to Q4 scenes and a group with a `COND_CHANGE` line, compared by its header (`make sim-quicklook`), match every record, register outcome and datagram, the datagrams byte for byte at the PHY model, and every other short scene passes with the quick-look off (`runs/2026-12-27-quicklook-top-level.md`). With the quick-look on in its default setup, 21 of the 22 other shipping short scenes match every record and datagram on 252bafd, six of them with a header-only group (`make sim-quicklook-on`, `runs/2026-12-27-quicklook-scenes.md`). The Ethernet unit bench checks replies and datagrams through the share at the PHY (`make unit-eth`).
 - CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run passed on 4bf057c (66 min 50 s beside place and route and the long simulations), and `make ci` passed on a934717 and on 69db135; a clean-clone `.ci/run` with an empty HOME passed on 8afecc8 in 18 min 24 s.
 
 Open:
@@ -85,7 +89,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The quick-look does not enter the top level before Release 1.0. Its integration is on the branch `upgrade` (not merged): drain tap, `TRIG_DELAY` stamp, register window, transmit share, the datagram check at the PHY model, the scenes of design review Q1 to Q4, a flagged group, and 21 of 22 shipping short scenes with the quick-look on (`commit_short` with it on is a listed miss, a line inside the model's timing bound; `reset_eth_short` is not run with it). Its place and route (design review Q5) has not finished: after packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D; seed 1 still had 147,941 arcs to route after 5,883 s of router1, and seed 4's static placement had not legalised after 110 minutes, when both were stopped. Its closure and the wide-swath lines are not built. The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
+- Place and route of the upgrade image (5bf1aab's RTL) has not finished, so its timing is not known. After packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D, close to the projection of design review Q5. On seed 1 the placer's estimate missed proc_clk (70.5 MHz), eth_clk (86.7) and rec_sclk (113.4), and router1 still had 147,941 arcs left after 5,883 s; seed 4's static placement had not legalised its 73,563 cells after 110 minutes. Both runs were stopped with the session. Routability of the upgrade at 75 % is the next problem of the upgrade (design review Q5). The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`). With the quick-look on, `commit_short` is a listed miss (a line inside the model's timing bound) and `reset_eth_short` is not run. The wide-swath lines are not built.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
