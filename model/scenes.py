@@ -1,10 +1,13 @@
 """Scene generator and expander.
 
     python3 -m model.scenes make [--form short|full|all] [--out tests/cases] [names...]
-    python3 -m model.scenes expand tests/cases/points_short.json build/scenes/points_short
+    python3 -m model.scenes expand [--quicklook] tests/cases/points_short.json build/scenes/points_short
 
 make writes tests/cases/<scene>_<form>.json and checks each scene with the model.
-expand turns one scene file into samples.hex, events.txt, expected.txt, snapshots.txt and adc.txt.
+expand turns one scene file into samples.hex, events.txt, expected.txt, snapshots.txt and adc.txt,
+and a scene with quick-look events also into ql_expected.txt and ql_scene.json, from which the
+datagrams are predicted again after the run with the tap times of the run (replay). --quicklook
+turns the quick-look on in its default setup, with ql_spectrum.hex and the replay alone.
 
 Rules that every scene keeps, so that its records are certain:
 
@@ -20,6 +23,11 @@ Rules that every scene keeps, so that its records are certain:
 * A buffer allocation, a pulse table test, a page write and a commit are decided by
   buffers, pulses and pages that are certainly busy or certainly free.
 * A reference loss starts while the recorder is idle.
+* Quick-look accesses (ql_wr, ql_rd, ql_spectrum) are answered by model.quicklook, which runs
+  with every record at the tap at both ends of its drain bounds and at both ends of its own
+  bounds; a scene whose datagrams or register outcomes differ between them is rejected. The
+  early and late ends move every record together, which the shipping scenes do not, so the run's
+  datagrams must also match the replay.
 * Where lines wait for a chip to realign, a later line may find every buffer in an
   uncertain state. The frame-loss scene then leaves out that trigger, as a radar that
   pauses would, rather than guess which way the hardware goes.
@@ -29,14 +37,17 @@ import argparse
 import json
 import math
 import os
+import struct
 import sys
 
 import numpy as np
 
 from . import arith
+from . import quicklook as ql
 from .gate import ELEMENTS
 from .image import (ADC_LATENCY_MAX, TIMING, Model, SceneError, compare, parse_chip, sclk_fault_bounds,
                     sclk_hold_bounds)
+from . import resets
 from .resets import first_mask
 
 GENERATOR = "python3 -m model.scenes make"
@@ -44,6 +55,7 @@ A_CONTROL = 0x00C
 A_COMMIT = 0x010
 A_ADC_LATENCY = 0x020
 A_COND_APPLY = 0x024
+A_TRIG_DELAY = 0x028
 A_ID = 0x000
 A_VERSION = 0x004
 A_STATUS = 0x008
@@ -57,6 +69,7 @@ A_SNAP_OFFSET = 0x034
 A_SNAP_STATUS = 0x038
 BUS_SPACING = 64
 TB_SAMPLE_NS = 33.6          # the testbench reference period, so that every derived clock is whole picoseconds
+TB_REF_OFFSET_PS = 16800     # the testbench's reference edge 0
 SNAP_READ_SAMPLES = 40000    # the testbench reads one snapshot over Ethernet in about 1.1 ms
 PRI_MIN = 300
 
@@ -901,6 +914,385 @@ def scene_sclk_stop(form):
     return b
 
 
+# QUICK-LOOK
+
+QL_SPECTRUM_SAMPLES = 6      # bus time of one spectrum write on the auxiliary port, with room to spare
+QL_FLAGS_HEADER_ONLY = 0x000F  # CHIP_A to CHIP_C and COND_CHANGE in a line's flags
+STATION = (0x02005A520001, 0xC0A80164, 0x5A52)
+
+
+def ql_replica(chirp):
+    """Decimated-rate replica of the scene's chirp, as the host would compute it."""
+    length, bandwidth = int(chirp["length"]), float(chirp["bandwidth"])
+    tau = np.arange(length)
+    pulse = np.exp(1j * math.pi * bandwidth / length * (tau - length / 2.0) ** 2)
+    return ql.reference_decimate(pulse.real, pulse.imag)
+
+
+def ql_spectrum_writes(chirp):
+    re, im = ql.host_spectrum(ql_replica(chirp))
+    return [(ql.QL_SPECTRUM + 4 * k, (int(re[k]) & 0xFFFF) << 16 | (int(im[k]) & 0xFFFF))
+            for k in range(ql.POINTS)]
+
+
+def ql_spectrum_of(chirp):
+    return ql.host_spectrum(ql_replica(chirp))
+
+
+def ql_events(scene, model, late, taps=None):
+    """The quick-look's view of the scene, each record at the tap at the early or the late end of
+    its drain bounds, or at the samples of taps, with the scene event each access comes from."""
+    # A reset placed inside a record cuts it at the tap, so its start is seen there but the model
+    # has no unit for it. The reset is then taken from that start and the words it waits.
+    resets_at = {}
+    if taps is not None:
+        taps = list(taps)
+        cuts = sorted((model.cut_places[index], index) for index, e in enumerate(scene["events"])
+                      if e[1] == "reset" and len(e) > 4)
+        if len(taps) != len(model.units) + len(cuts):
+            raise SceneError("%d records reached the tap, the model has %d and %d cut"
+                             % (len(taps), len(model.units), len(cuts)))
+        for place, index in cuts:
+            resets_at[index] = taps.pop(place) + int(scene["events"][index][5])
+    if model.records_before or any(e[1] == "reset" and e[2] == "eth" for e in scene["events"]):
+        raise SceneError("the quick-look expectation does not cover an Ethernet reset")
+    margin = model.timing["bus_margin"]
+    events, origin = [], []
+    for index, event in enumerate(scene["events"]):
+        if event[1] == "reset" and event[2] in ("proc", "rec"):
+            # the CONTROL write lands within bus_margin samples, and the recorder reset holds
+            # the processing domain with it
+            events.append((resets_at.get(index, event[0]) + (margin if late else 0), "reset", "proc",
+                           int(event[3])))
+            origin.append(None)
+        if event[1] == "ref_loss":
+            # the processing domain is held until its PLL relocks, which drops the quick-look's groups
+            # as a processing reset does
+            hold = int(event[2]) + model.timing["recovery_min"]
+            events.append((event[0] + (margin if late else 0), "reset", "proc", hold))
+            origin.append(None)
+        if event[1] == "wr" and 0x040 <= event[2] <= 0x04C:
+            raise SceneError("quick-look scene changes the station address at %d" % event[0])
+        if event[1] == "ql_wr":
+            events.append((event[0], "wr", event[2], event[3]))
+            origin.append(index)
+        elif event[1] == "ql_rd":
+            events.append((event[0], "rd", event[2]))
+            origin.append(index)
+        elif event[1] == "ql_spectrum":
+            for address, data in ql_spectrum_writes(dict(length=event[2], bandwidth=event[3])):
+                events.append((event[0], "wr", address, data))
+                origin.append(index)
+    for number, (unit, record) in enumerate(zip(model.units, model.records)):
+        t = unit.end[1] - unit.words if late else unit.start[0]
+        if taps is not None:
+            t = taps[number]
+        # A header-only record keeps the payload of the wide variant. Its line's flags make the
+        # datagram header-only too, and the payload changes no header or timing of the quick-look.
+        if unit.kind == "G":
+            events.append((t, "gap"))
+        else:
+            delay = (unit.pulse.time - unit.pulse.entry) & 0x3F
+            events.append((t, "line", ql.TapLine.from_record(record.words, delay)))
+        origin.append(None)
+    return events, origin
+
+
+def ql_frame(datagram):
+    """The datagram's frame as it leaves the image, without its FCS."""
+    mac, ip, port = STATION
+    payload = datagram["payload"]
+    udp = struct.pack(">HHHH", port, datagram["port"], 8 + len(payload), 0) + payload
+    header = bytearray(struct.pack(">BBHHHBBHII", 0x45, 0, 20 + len(udp), 0, 0x4000, 64, 17, 0, ip,
+                                   datagram["ip"]))
+    total = sum(struct.unpack(">10H", bytes(header)))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    header[10:12] = struct.pack(">H", ~total & 0xFFFF)
+    return (datagram["mac"].to_bytes(6, "big") + mac.to_bytes(6, "big") + b"\x08\x00" + bytes(header) + udp)
+
+
+def ql_expect(scene, model, taps=None):
+    """Datagrams and quick-look bus outcomes, the same at both ends of every bound."""
+    runs = []
+    preload = scene.get("quicklook", {}).get("preload")
+    spectrum = ql_spectrum_of(preload) if preload else None
+    for late in (False, True):
+        events, origin = ql_events(scene, model, late, taps)
+        try:
+            runs.append((ql.run_quicklook(events, spectrum), origin))
+        except (ql.TimingError, ql.Hazard) as error:
+            raise SceneError("quick-look: %s" % error)
+    (early, origin), (other, _) = runs
+    if [d["payload"] for d in early.datagrams] != [d["payload"] for d in other.datagrams]:
+        raise SceneError("quick-look datagrams depend on when the records reach the tap")
+    if early.bus_results() != other.bus_results():
+        raise SceneError("quick-look register outcomes depend on when the records reach the tap")
+    results = {}
+    for ql_index, (data, status) in sorted(early.bus_results().items()):
+        results.setdefault(origin[ql_index], []).append((data, status))
+    frames = []
+    for datagram in early.datagrams:
+        mode = "header" if datagram["group"].flags & QL_FLAGS_HEADER_ONLY else "full"
+        frames.append((mode, ql_frame(datagram)))
+    return results, frames
+
+
+# The quick-look on in any scene: destination, scale and one look written in free bus slots
+# after the start-up commit, then the enable. The spectrum of the scene's chirp is preloaded into
+# the store by the testbench, because its 4,096 writes would hold the bus for 25,000 samples.
+QL_TAIL = 14000
+QL_DEFAULT = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
+              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, 0x0E1A), (ql.QL_MULTILOOK, 1), (ql.QL_CONTROL, 1)]
+
+
+def with_quicklook(scene):
+    scene = json.loads(json.dumps(scene))
+    events = scene["events"]
+    if any(e[1].startswith("ql_") for e in events):
+        raise SceneError("scene already sets up the quick-look")
+    busy = [e[0] for e in events if e[1] in ("wr", "rd")] + resets.bus_samples(events)
+    busy += [e[0] for e in events if e[1] in ("first", "cut")]
+    down = [(e[0], e[0] + int(e[3])) for e in events if e[1] == "reset"]
+    at = min(e[0] for e in events if e[1] == "wr" and e[2] == A_COMMIT) + BUS_SPACING
+    for address, data in QL_DEFAULT:
+        while any(abs(at - b) < BUS_SPACING for b in busy) or any(low <= at <= high for low, high in down):
+            at += 8
+        events.append([at, "ql_wr", address, data])
+        busy.append(at)
+
+    # The scene runs on until the last line can have left the engine and been sent. The counters
+    # are not read, because their values depend on the instants the lines reach the tap.
+    end = next(e for e in events if e[1] == "end")
+    end[0] += QL_TAIL
+    scene["noise_samples"] = scene["samples"]
+    scene["samples"] = end[0] + 1
+    events.sort(key=lambda e: e[0])
+    scene["scene"] += "_ql"
+    scene["quicklook"] = dict(preload=dict(length=scene["signal"]["chirp"]["length"],
+                                           bandwidth=scene["signal"]["chirp"]["bandwidth"]))
+    linger = math.ceil(QL_TAIL * TB_SAMPLE_NS / 1000.0) + 20
+    scene["plusargs"] = scene.get("plusargs", []) + ["ql_port=%d" % 0x7A51, "linger_us=%d" % linger]
+    return scene
+
+
+def scene_quicklook(form):
+    """Two point targets through the quick-look, two groups of one look and one of four."""
+    b = Builder("quicklook", form, 41)
+    line, start, step, width, pri, scale = 512, 2000, 36, 72, 6600, 0x0E1A
+    first_open = start + (line - (11 * step + width)) // 2
+    cfg = sweep(start, line, first_open, step, width, start + line + 64, b.steer)
+    b.signal["beams"] = beams_of(cfg)
+    b.signal["chirp"] = dict(length=128, bandwidth=0.16)
+    add_targets(b, [first_open + 0.2 * line, first_open + 0.55 * line], [2400, 1200])
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    b.bus("wr", A_TRIG_DELAY, 5)
+
+    config = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
+              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, scale), (ql.QL_MULTILOOK, 1)]
+    for address, data in config:
+        b.event(b.cursor, "ql_wr", address, data)
+        b.cursor += BUS_SPACING
+    b.event(b.cursor, "ql_spectrum", b.signal["chirp"]["length"], b.signal["chirp"]["bandwidth"])
+    b.cursor += ql.POINTS * QL_SPECTRUM_SAMPLES
+    b.event(b.cursor, "ql_wr", ql.QL_CONTROL, 1)
+    b.cursor += BUS_SPACING
+    b.event(b.cursor, "ql_rd", ql.QL_STATUS)
+    b.cursor += BUS_SPACING
+
+    # DECODE: a hole, a read of the write-only spectrum, a write to a read-only register, and the
+    # first address above the window, which the hub answers itself
+    for kind, address in (("ql_rd", 0x300028), ("ql_rd", ql.QL_SPECTRUM + 0x10), ("ql_wr", ql.QL_GROUPS_SENT),
+                          ("ql_rd", 0x30C000)):
+        b.event(b.cursor, kind, address, *([0x1234] if kind == "ql_wr" else []))
+        b.cursor += BUS_SPACING
+    first = max(cursor, b.cursor + 512)
+
+    # The first trigger gives a gap record. A line reaches the tap 2,600 to 4,800 samples after its
+    # trigger, so the change of looks is placed between the taps of lines 2 and 3.
+    triggers = [first + k * pri for k in range(7)]
+    for trigger in triggers:
+        b.trig(trigger)
+    b.event(triggers[2] + 6700, "ql_wr", ql.QL_MULTILOOK, 4)
+    b.event(triggers[2] + 6700 + BUS_SPACING, "ql_rd", ql.QL_MULTILOOK)
+    done = triggers[-1] + 3 * pri
+    for k, (kind, address) in enumerate([("ql_rd", ql.QL_LINES_TAKEN), ("ql_rd", ql.QL_LINES_SKIPPED),
+                                          ("ql_rd", ql.QL_GROUPS_DROPPED), ("ql_rd", ql.QL_GROUPS_SENT),
+                                          ("ql_rd", ql.QL_DATAGRAMS_SENT), ("ql_wr", ql.QL_CONTROL)]):
+        b.event(done + k * BUS_SPACING, kind, address, *([0] if kind == "ql_wr" else []))
+    b.event(done + 6 * BUS_SPACING + 512, "ql_rd", ql.QL_STATUS)
+    b.plusargs.append("ql_port=%d" % 0x7A51)
+    return b
+
+
+def quicklook_base(name, seed):
+    """Short lines of two point targets; returns the builder and the page configuration."""
+    b = Builder(name, "short", seed)
+    line, start, step, width = 512, 2000, 36, 72
+    first_open = start + (line - (11 * step + width)) // 2
+    cfg = sweep(start, line, first_open, step, width, start + line + 64, b.steer)
+    b.signal["beams"] = beams_of(cfg)
+    b.signal["chirp"] = dict(length=128, bandwidth=0.16)
+    add_targets(b, [first_open + 0.2 * line, first_open + 0.55 * line], [2400, 1200])
+    return b, cfg
+
+
+def quicklook_setup(b, looks, cursor, scale=0x0E1A):
+    """Destination, scale, looks and spectrum, then the enable; returns the first free sample."""
+    config = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.QL_DEST_IP, 0xC0A8010A),
+              (ql.QL_DEST_PORT, 0x7A51), (ql.QL_SCALE, scale), (ql.QL_MULTILOOK, looks)]
+    b.cursor = max(b.cursor, cursor)
+    for address, data in config:
+        b.event(b.cursor, "ql_wr", address, data)
+        b.cursor += BUS_SPACING
+    b.event(b.cursor, "ql_spectrum", b.signal["chirp"]["length"], b.signal["chirp"]["bandwidth"])
+    b.cursor += ql.POINTS * QL_SPECTRUM_SAMPLES
+    b.event(b.cursor, "ql_wr", ql.QL_CONTROL, 1)
+    b.cursor += BUS_SPACING
+    b.plusargs.append("ql_port=%d" % 0x7A51)
+    return b.cursor + 512
+
+
+def quicklook_counters(b, at):
+    for k, address in enumerate([ql.QL_LINES_TAKEN, ql.QL_LINES_SKIPPED, ql.QL_GROUPS_DROPPED,
+                                 ql.QL_GROUPS_SENT, ql.QL_DATAGRAMS_SENT]):
+        b.event(at + k * BUS_SPACING, "ql_rd", address)
+
+
+def scene_quicklook_commit(form):
+    """A commit inside a group of four moves LINE_START 16 samples earlier, the windows staying
+    where they are, so the targets move by four range bins (design review Q2)."""
+    b, cfg = quicklook_base("quicklook_commit", 43)
+    other = shifted(cfg, 0)
+    other["line_start"] -= 16
+    cursor = b.startup(cfg, random_conditioning(b.rng), other_page=other)
+    first = quicklook_setup(b, 4, cursor)
+    pri = 6600
+    triggers = [first + k * pri for k in range(8)]
+    for trigger in triggers:
+        b.trig(trigger)
+    # lines 1 and 2 on page 1, the rest on page 0; the disable closes the group of line 7
+    b.bus("wr", A_COMMIT, 1, at=triggers[2] + pri // 2)
+    b.event(triggers[-1] + 2 * pri, "ql_wr", ql.QL_CONTROL, 0)
+    quicklook_counters(b, triggers[-1] + 3 * pri)
+    return b
+
+
+def scene_quicklook_reset(form):
+    """A processing reset cuts the third line of a group of four (design review Q4)."""
+    b, cfg = quicklook_base("quicklook_reset", 47)
+    coefs = random_conditioning(b.rng)
+    cursor = b.startup(cfg, coefs)
+    first = quicklook_setup(b, 4, cursor)
+    pri = 6600
+    timing = timing_of(b)
+    triggers = [first + k * pri for k in range(9)]
+
+    # the reset is made 64 words into the record of the third line
+    scene = b.scene()
+    scene["events"] = sorted(scene["events"] + [[t, "trig"] for t in triggers], key=lambda e: e[0])
+    scene["samples"] = triggers[-1] + 100001
+    scene["events"].append([scene["samples"] - 1, "end"])
+    model = Model(scene["events"], *synthesize(scene), timing, "wide").run()
+    record = [u for u in model.units if u.kind == "L"][2]
+    wait, duration = 64, 400
+    at = record.start[0] + wait
+    late = record.start[1] + timing["drain_margin"] + wait + timing["bus_margin"]
+    band = (at + duration + timing["reset_resume_min"], late + duration + timing["reset_resume_max"])
+    margin = timing["edge_margin"] + 8
+    for trigger in triggers:
+        if clear_of_band([trigger], band, margin):
+            b.trig(trigger)
+    b.event(at, "reset", "proc", duration, record.first, wait)
+    b.event(at, "cut", "proc", "rd", 0x000104)
+    b.event(at + duration, "first", "proc", "rd", 0x000104)
+    b.event(at + duration, "first", "proc", "rd", A_RECORDED_COUNT)
+    b.event(at + duration, "first", "proc", "wr", page_base(0), 0x100)
+    quicklook_counters(b, triggers[-1] + 3 * pri)
+    return b
+
+
+def scene_quicklook_reload(form):
+    """The enable is cleared while a line is in the engine and the spectrum written at once, which
+    is refused, then reloaded with another chirp once the quick-look is idle (design review Q3)."""
+    b, cfg = quicklook_base("quicklook_reload", 53)
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    first = quicklook_setup(b, 1, cursor)
+    pri = 6600
+    for k in range(3):
+        b.trig(first + k * pri)
+
+    # Line 2 reaches the tap 2,600 to 4,800 samples after its trigger and is in the engine until
+    # about 11,400. The clear acts within 256 samples, so the write 64 samples after it is refused.
+    second = first + 2 * pri
+    disable = second + 5500
+    b.event(disable, "ql_wr", ql.QL_CONTROL, 0)
+    b.event(disable + BUS_SPACING, "ql_wr", ql.QL_SPECTRUM, 0x7FFF7FFF)
+    b.event(disable + 2 * BUS_SPACING, "ql_rd", ql.QL_STATUS)
+    b.event(second + 14000, "ql_rd", ql.QL_STATUS)
+    reload = second + 14000 + BUS_SPACING
+    b.event(reload, "ql_spectrum", 96, 0.12)
+    enable = reload + ql.POINTS * QL_SPECTRUM_SAMPLES
+    b.event(enable, "ql_wr", ql.QL_CONTROL, 1)
+    for k in range(2):
+        b.trig(enable + 512 + k * pri)
+    quicklook_counters(b, enable + 512 + 4 * pri)
+    return b
+
+
+def scene_quicklook_fullscale(form):
+    """A target that saturates I and Q at -32,768 after compression, summed at the largest legal
+    products of looks and bins, 31 x 1 and then 3 x 8, with the next larger products refused
+    (design review Q1)."""
+    b, cfg = quicklook_base("quicklook_fullscale", 59)
+    line, start, step, width = 512, 2000, 36, 72
+    first_open = start + (line - (11 * step + width)) // 2
+    b.signal["targets"] = []
+    add_targets(b, [first_open + 0.4 * line], [7000])
+    b.signal["targets"][0]["phase"] = QL_FULLSCALE_PHASE
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    first = quicklook_setup(b, 31, cursor, scale=QL_FULLSCALE_SCALE)
+    pri = 6600
+    triggers = [first + k * pri for k in range(36)]
+    for trigger in triggers:
+        b.trig(trigger)
+
+    # The first trigger gives a gap record, so lines 1 to 31 fill the first group. The change
+    # lands between the taps of lines 31 and 32.
+    b.event(triggers[31] + 5200, "ql_wr", ql.QL_MULTILOOK, 3 << 8 | 3)
+    refuse = triggers[-1] + 2 * pri
+    for k, (looks, bins_log2) in enumerate([(32, 0), (16, 1), (8, 2), (4, 3), (0, 0)]):
+        b.event(refuse + k * BUS_SPACING, "ql_wr", ql.QL_MULTILOOK, bins_log2 << 8 | looks)
+    b.event(refuse + 5 * BUS_SPACING, "ql_rd", ql.QL_MULTILOOK)
+    quicklook_counters(b, refuse + 6 * BUS_SPACING)
+    return b
+
+
+def scene_quicklook_flag(form):
+    """A COND_APPLY during the second line of a group of four flags it COND_CHANGE, so the
+    group's datagram is compared by its header alone, and the next group in full."""
+    b, cfg = quicklook_base("quicklook_flag", 61)
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    first = quicklook_setup(b, 4, cursor)
+    pri = 6600
+    triggers = [first + k * pri for k in range(9)]
+    for trigger in triggers:
+        b.trig(trigger)
+
+    # The applied coefficients are the ones already in use, so only the flag changes. The line
+    # holds its buffer from 2,022 to 2,576 samples after its trigger, and the apply acts within
+    # 256 samples.
+    b.bus("wr", A_COND_APPLY, 1, at=triggers[2] + 2100)
+    quicklook_counters(b, triggers[-1] + 3 * pri)
+    return b
+
+
+# The target's phase puts the compressed peak at 225 degrees, so I and Q saturate together, and
+# a shift of 24 drives it 2.7 times past full scale. Each look then adds 2**31 at the peak.
+QL_FULLSCALE_PHASE = 3.9431
+QL_FULLSCALE_SCALE = 20 << 8 | 24
+
+
 SCENES = {
     "points": scene_points,
     "overlap": scene_overlap,
@@ -925,6 +1317,16 @@ SCENES = {
     "snapshot": scene_snapshot,
     "slip_glitch": scene_slip_glitch,
     "sclk_stop": scene_sclk_stop,
+}
+
+# Quick-look scenes of the field upgrade, short form only
+QUICKLOOK_SCENES = {
+    "quicklook": scene_quicklook,
+    "quicklook_commit": scene_quicklook_commit,
+    "quicklook_reset": scene_quicklook_reset,
+    "quicklook_reload": scene_quicklook_reload,
+    "quicklook_fullscale": scene_quicklook_fullscale,
+    "quicklook_flag": scene_quicklook_flag,
 }
 
 
@@ -959,7 +1361,12 @@ def synthesize(scene):
             gain = np.where(np.abs(distance) < 1, np.cos(0.5 * math.pi * distance) ** 2, 0.0) + 0.02
             echo = target["amplitude"] * np.exp(1j * target["phase"]) * chirp[:last - first]
             acc[:, first:last] += gain * echo[None, :] * steer[:, None]
-    noise = rng.normal(0, signal["noise"], (2, ELEMENTS, count))
+    # a scene lengthened past its own end keeps its noise and draws the rest from another stream
+    own = min(count, scene.get("noise_samples", count))
+    noise = rng.normal(0, signal["noise"], (2, ELEMENTS, own))
+    if count > own:
+        extra = np.random.default_rng(scene["seed"] + 2000).normal(0, signal["noise"], (2, ELEMENTS, count - own))
+        noise = np.concatenate([noise, extra], axis=2)
     dc = np.asarray(signal["dc"], np.float64)
     xi = np.clip(np.round(acc.real + noise[0] + dc[:, 0:1]), -8192, 8191).astype(np.int64)
     xq = np.clip(np.round(acc.imag + noise[1] + dc[:, 1:2]), -8192, 8191).astype(np.int64)
@@ -1017,7 +1424,9 @@ def finish_once(builder):
     scene["events"].append([at + 100, "end"])
     scene["samples"] = at + 101
     scene["events"].sort(key=lambda e: e[0])
-    check_with(scene, *synthesize(scene))
+    model = check_with(scene, *synthesize(scene))
+    if any(e[1].startswith("ql_") for e in scene["events"]):
+        ql_expect(scene, model)
     return scene
 
 
@@ -1033,7 +1442,9 @@ def make(names, forms, out):
     written = []
     for name in names:
         for form in forms:
-            builder = dict(SCENES, **RELEASE_SCENES)[name](form)
+            if name in QUICKLOOK_SCENES and form != "short":
+                continue
+            builder = dict(SCENES, **RELEASE_SCENES, **QUICKLOOK_SCENES)[name](form)
             scene = finish(builder, drop_triggers=getattr(builder, "drop_triggers", False))
             path = os.path.join(out, scene["scene"] + ".json")
             with open(path, "w") as handle:
@@ -1059,12 +1470,21 @@ def write_samples(path, xi, xq):
         handle.write(text.tobytes())
 
 
-def event_lines(scene, model):
+def event_lines(scene, model, ql_results=None):
     results = model.bus_results()
     lines = []
     for index, event in enumerate(scene["events"]):
         sample, kind = event[0], event[1]
-        if kind == "wr":
+        if kind == "ql_wr":
+            lines.append("%d wr %06x %08x %x" % (sample, event[2], event[3], ql_results[index][0][1]))
+        elif kind == "ql_rd":
+            data, status = ql_results[index][0]
+            lines.append("%d rd %06x %08x %x" % (sample, event[2], data, status))
+        elif kind == "ql_spectrum":
+            writes = ql_spectrum_writes(dict(length=event[2], bandwidth=event[3]))
+            for (address, data), (_, status) in zip(writes, ql_results[index]):
+                lines.append("%d wr %06x %08x %x" % (sample, address, data, status))
+        elif kind == "wr":
             data, status = results[index]
             lines.append("%d wr %06x %08x %x" % (sample, event[2], data, status))
         elif kind == "rd":
@@ -1089,15 +1509,45 @@ def event_lines(scene, model):
     return lines
 
 
-def expand(scene_path, folder):
+def expand(scene_path, folder, quicklook=False):
     with open(scene_path) as handle:
         scene = json.load(handle)
+    if quicklook:
+        scene = with_quicklook(scene)
     os.makedirs(folder, exist_ok=True)
     xi, xq = synthesize(scene)
     model = check_with(scene, xi, xq)
+    ql_results = None
+    expected_path = os.path.join(folder, "ql_expected.txt")
+    replay_path = os.path.join(folder, "ql_scene.json")
+    for path in (expected_path, replay_path):
+        if os.path.exists(path):
+            os.remove(path)
+    if quicklook:
+        # The default setup writes only, so its outcomes are known without the timeline, and its
+        # datagrams are predicted after the run from the samples at which the records reached
+        # the tap (replay).
+        ql_results = {index: [(0, ql.OK)] for index, e in enumerate(scene["events"]) if e[1] == "ql_wr"}
+        with open(replay_path, "w") as handle:
+            handle.write(dump(scene))
+    elif any(e[1].startswith("ql_") for e in scene["events"]):
+        ql_results, frames = ql_expect(scene, model)
+        with open(expected_path, "w") as handle:
+            for mode, frame in frames:
+                handle.write("%s %s\n" % (mode, frame.hex()))
+        with open(replay_path, "w") as handle:
+            handle.write(dump(scene))
+    spectrum_path = os.path.join(folder, "ql_spectrum.hex")
+    preload = scene.get("quicklook", {}).get("preload")
+    if preload:
+        re, im = ql_spectrum_of(preload)
+        with open(spectrum_path, "w") as handle:
+            handle.write("".join("%04x%04x\n" % (int(a) & 0xFFFF, int(b) & 0xFFFF) for a, b in zip(re, im)))
+    elif os.path.exists(spectrum_path):
+        os.remove(spectrum_path)
     write_samples(os.path.join(folder, "samples.hex"), xi, xq)
     with open(os.path.join(folder, "events.txt"), "w") as handle:
-        handle.write("\n".join(event_lines(scene, model)) + "\n")
+        handle.write("\n".join(event_lines(scene, model, ql_results)) + "\n")
     with open(os.path.join(folder, "expected.txt"), "w") as handle:
         for record in model.records:
             handle.write(record.line() + "\n")
@@ -1115,6 +1565,20 @@ def expand(scene_path, folder):
         for key in keys:
             handle.write("%s %d\n" % (key, scene["adc"][key]))
     return model
+
+
+def replay(folder, taps_path, out_path):
+    """Expected datagrams of a scene from the tap samples of its run."""
+    with open(os.path.join(folder, "ql_scene.json")) as handle:
+        scene = json.load(handle)
+    with open(taps_path) as handle:
+        taps = [(int(line) - TB_REF_OFFSET_PS) / (TB_SAMPLE_NS * 1000.0) for line in handle if line.strip()]
+    model = check_with(scene, *synthesize(scene))
+    _, frames = ql_expect(scene, model, taps)
+    with open(out_path, "w") as handle:
+        for mode, frame in frames:
+            handle.write("%s %s\n" % (mode, frame.hex()))
+    return frames
 
 
 def check_with(scene, xi, xq):
@@ -1136,10 +1600,12 @@ def main(argv=None):
     p_expand = sub.add_parser("expand")
     p_expand.add_argument("scene")
     p_expand.add_argument("folder", nargs="?")
+    p_expand.add_argument("--quicklook", action="store_true",
+                          help="turn the quick-look on with its default setup and preloaded spectrum")
     args = parser.parse_args(argv)
 
     if args.command == "make":
-        names = args.names or list(RELEASE_SCENES if args.form == "release" else SCENES)
+        names = args.names or list(RELEASE_SCENES if args.form == "release" else dict(SCENES, **QUICKLOOK_SCENES))
         forms = ("short", "full") if args.form == "all" else (args.form,)
         try:
             make(names, forms, args.out)
@@ -1152,7 +1618,7 @@ def main(argv=None):
     if folder is None:
         folder = os.path.join("build", "scenes", os.path.splitext(os.path.basename(args.scene))[0])
     try:
-        model = expand(args.scene, folder)
+        model = expand(args.scene, folder, args.quicklook)
     except SceneError as error:
         print("scene error: %s" % error, file=sys.stderr)
         return 1
