@@ -26,23 +26,12 @@ module ql_decimator import ql_pkg::*; (
 
   localparam logic [7:0] TYPE_LINE = 8'h4C;
   localparam logic [7:0] TYPE_GAP  = 8'h47;
-  localparam int HISTORY   = 31;                 // x[n] back to x[n - 30]
   localparam int FIFO_LOG2 = 4;
 
   typedef logic signed [15:0] s16_t;
   typedef logic signed [16:0] s17_t;
   typedef logic signed [17:0] s18_t;
   typedef logic signed [33:0] s34_t;
-
-  typedef struct packed {
-    logic [31:0] seq;
-    logic [31:0] trig_time;
-    logic [15:0] flags;
-    logic        page;
-    logic [13:0] line_samples;
-    logic [31:0] line_start;
-    logic [5:0]  trig_delay;
-  } header_t;
 
   typedef struct packed {
     logic        last;                         // last payload word of the line
@@ -146,18 +135,31 @@ module ql_decimator import ql_pkg::*; (
   end
 
   // HEADER CAPTURE
-  header_t head;
+  // Each taken line has a slot of the line store from its header word 0 to
+  // its line_done. Four slots cover a line still in its flush, a short line
+  // behind it and the header of the next. Words 1 to 3 are written straight
+  // into the store, and the setup fields are kept in head until the record
+  // ends.
+  localparam int SLOTS_LOG2 = 2;
+
+  ql_setup_t             head;
+  logic [31:0]           store_seq   [2**SLOTS_LOG2];
+  logic [31:0]           store_time  [2**SLOTS_LOG2];
+  logic [15:0]           store_flags [2**SLOTS_LOG2];
+  ql_setup_t             store_setup [2**SLOTS_LOG2];
+  logic [SLOTS_LOG2-1:0] info_wr, info_rd;
+  logic                  info_push;
 
   always_ff @(posedge clk)
     if (word_taken) begin
       if (in_sop) head.trig_delay <= in_delay;
       else
         case (word_index)
-          4'd1: head.seq       <= in_data;
-          4'd2: head.trig_time <= in_data;
+          4'd1: store_seq[info_wr]   <= in_data;
+          4'd2: store_time[info_wr]  <= in_data;
           4'd3: begin
-            head.flags <= in_data[31:16];
-            head.page  <= in_data[0];
+            store_flags[info_wr] <= in_data[31:16];
+            head.page            <= in_data[0];
           end
           4'd4: head.line_samples <= in_data[13:0];
           4'd7: head.line_start   <= in_data;
@@ -170,25 +172,19 @@ module ql_decimator import ql_pkg::*; (
     if (rst) setup_valid <= 1'b0;
     else     setup_valid <= word_taken && !in_sop && word_index == 4'd7;
 
-  assign line_setup = '{page: head.page, line_samples: head.line_samples,
-                        line_start: head.line_start, trig_delay: head.trig_delay};
-
-  // Two headers are held: the line being finished and the one arriving behind it.
-  header_t info [2];
-  logic    info_push, info_wr, info_rd;
-  logic    finish_4;
+  assign line_setup = head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       info_push <= 1'b0;
-      info_wr   <= 1'b0;
-      info_rd   <= 1'b0;
+      info_wr   <= '0;
+      info_rd   <= '0;
     end else begin
       info_push <= record_end;
-      if (info_push) info_wr <= !info_wr;
-      if (finish_4)  info_rd <= !info_rd;
+      if (info_push) info_wr <= info_wr + 1'b1;
+      if (line_done) info_rd <= info_rd + 1'b1;
     end
-    if (info_push) info[info_wr] <= head;
+    if (info_push) store_setup[info_wr] <= head;
   end
 
   // SAMPLE FIFO
@@ -221,16 +217,16 @@ module ql_decimator import ql_pkg::*; (
   assign fifo_head = fifo[fifo_rd];
 
   // SAMPLE SEQUENCE
-  // Each sample x[n] is issued when it reaches hist[0], and pairs it with
+  // Each sample x[n] is issued when it reaches current, and pairs it with
   // x[n - 30 + 2k] for the four taps k of its phase, one accumulator per
   // output in flight. After the last payload word zeros are issued up to
   // x[4J + 15] of the last output J, and the cycles of accumulators whose
   // outputs lie beyond J are left out. line_done then follows the last
   // payload word at the tap by 38 cycles at most (12.7 sample periods).
-  logic [HISTORY-1:0][31:0] hist;
-  logic        have;                           // hist[0] is being issued
+  logic [31:0] current;                        // x[n]
+  logic        have;                           // current is being issued
   logic [1:0]  cycle, cycle_last;
-  logic [14:0] sample;                         // n of hist[0]
+  logic [14:0] sample;                         // n of current
   logic        continuing;                     // the next payload word belongs to this line
   logic        zeros_left;                     // zeros follow the sample being issued
   logic [1:0]  zero_group;                     // output groups since the last payload word
@@ -286,13 +282,19 @@ module ql_decimator import ql_pkg::*; (
     end
   end
 
-  // The history is cleared under the first sample of a line, so taps
-  // before address 0 read zero.
+  // HISTORY
+  // x[m] goes into LUT RAM at address m when x[m + 1] arrives, one copy for
+  // the outer taps and a shorter one for the inner taps. A tap before
+  // address 0 of the line reads zero, so nothing needs clearing between
+  // lines.
+  (* ram_style = "distributed" *) logic [31:0] outer [32];
+  (* ram_style = "distributed" *) logic [31:0] inner [16];
+
   always_ff @(posedge clk)
     if (take_word || take_zero) begin
-      hist[0] <= take_word ? fifo_head.data : 32'd0;
-      for (int i = 1; i < HISTORY; i++)
-        hist[i] <= (take_word && !continuing) ? 32'd0 : hist[i-1];
+      outer[sample[4:0]] <= current;
+      inner[sample[3:0]] <= current;
+      current            <= take_word ? fifo_head.data : 32'd0;
     end
 
   // ISSUE
@@ -302,30 +304,22 @@ module ql_decimator import ql_pkg::*; (
   // and multiplier 2 the innermost pair for accumulator 3, I in cycle 0 and
   // Q in cycle 1.
   wire [1:0] phase = sample[1:0];
+  logic [4:0]  pair_back, inner_back;          // k of x[n - k]
   logic [31:0] far_pair, far_inner;
   token_t      token_1, token_2, token_3;
   s17_t        pre_i, pre_q, pre_inner;
   s18_t        coef_pair, coef_inner;
 
   always_comb begin
-    case ({phase, cycle})
-      {2'd1, 2'd0}: far_pair = hist[26];
-      {2'd1, 2'd1}: far_pair = hist[18];
-      {2'd1, 2'd2}: far_pair = hist[10];
-      {2'd2, 2'd0}: far_pair = hist[28];
-      {2'd2, 2'd1}: far_pair = hist[20];
-      {2'd2, 2'd2}: far_pair = hist[12];
-      {2'd3, 2'd0}: far_pair = hist[30];
-      {2'd3, 2'd1}: far_pair = hist[22];
-      {2'd3, 2'd2}: far_pair = hist[14];
-      default:      far_pair = 32'd0;
-    endcase
-    case (phase)
-      2'd1:    far_inner = hist[2];
-      2'd2:    far_inner = hist[4];
-      default: far_inner = hist[6];
-    endcase
+    pair_back  = 5'd24 + {2'd0, phase, 1'b0} - {cycle, 3'd0};
+    inner_back = phase == 2'd0 ? 5'd6 : {2'd0, phase, 1'b0};
   end
+
+  wire pair_zero  = phase == 2'd0 || cycle == 2'd3 || (sample[14:5] == '0 && sample[4:0] < pair_back);
+  wire inner_zero = sample[14:5] == '0 && sample[4:0] < inner_back;
+
+  assign far_pair  = pair_zero  ? 32'd0 : outer[sample[4:0] - pair_back];
+  assign far_inner = inner_zero ? 32'd0 : inner[sample[3:0] - inner_back[3:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -341,12 +335,12 @@ module ql_decimator import ql_pkg::*; (
       token_2 <= token_1;
       token_3 <= token_2;
     end
-    pre_i <= 17'(s16_t'(hist[0][31:16])) + 17'(s16_t'(far_pair[31:16]));
-    pre_q <= 17'(s16_t'(hist[0][15:0]))  + 17'(s16_t'(far_pair[15:0]));
+    pre_i <= 17'(s16_t'(current[31:16])) + 17'(s16_t'(far_pair[31:16]));
+    pre_q <= 17'(s16_t'(current[15:0]))  + 17'(s16_t'(far_pair[15:0]));
     if (cycle[0])
-      pre_inner <= 17'(s16_t'(hist[0][15:0])) + 17'(s16_t'(far_inner[15:0]));
+      pre_inner <= 17'(s16_t'(current[15:0])) + 17'(s16_t'(far_inner[15:0]));
     else
-      pre_inner <= 17'(s16_t'(hist[0][31:16])) + 17'(s16_t'(far_inner[31:16]));
+      pre_inner <= 17'(s16_t'(current[31:16])) + 17'(s16_t'(far_inner[31:16]));
     coef_pair  <= pair_coef(phase, cycle);
     coef_inner <= inner_coef(phase);
   end
@@ -398,6 +392,7 @@ module ql_decimator import ql_pkg::*; (
   logic [BINS_LOG2-1:0] out_count;
   logic [16:0]          size_bits;             // OR of the magnitudes written before this cycle
   logic [16:0]          size_line;
+  logic                 finish_4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -428,18 +423,22 @@ module ql_decimator import ql_pkg::*; (
   // its size is taken from the write port.
   assign size_line = buf_we ? size_bits | magnitude(buf_re) | magnitude(buf_im) : size_bits;
 
+  logic [BINS_LOG2-1:0] done_length;
+  logic [4:0]           done_bits;
+  ql_setup_t            done_setup;
+
   always_ff @(posedge clk)
     if (finish_4) begin
-      line_info.seq          <= info[info_rd].seq;
-      line_info.trig_time    <= info[info_rd].trig_time;
-      line_info.flags        <= info[info_rd].flags;
-      line_info.page         <= info[info_rd].page;
-      line_info.line_samples <= info[info_rd].line_samples;
-      line_info.line_start   <= info[info_rd].line_start;
-      line_info.trig_delay   <= info[info_rd].trig_delay;
-      line_info.length       <= out_count;
-      line_info.bits         <= size_of(size_line);
+      done_length <= out_count;
+      done_bits   <= size_of(size_line);
     end
+
+  // line_info is read from the store and holds only in the cycle of line_done.
+  assign done_setup = store_setup[info_rd];
+  assign line_info  = '{seq: store_seq[info_rd], trig_time: store_time[info_rd], flags: store_flags[info_rd],
+                        page: done_setup.page, line_samples: done_setup.line_samples,
+                        line_start: done_setup.line_start, trig_delay: done_setup.trig_delay,
+                        length: done_length, bits: done_bits};
 
   // BUSY
   logic [1:0] lines_open;                      // taken and not yet done

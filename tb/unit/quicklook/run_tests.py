@@ -27,7 +27,7 @@ MUTANTS = [
     ("(token_3.shift ? s34_t'(34'sd32768) : acc_i[3])", "(token_3.shift ? s34_t'(34'sd32767) : acc_i[3])"),
     ("size_bits | magnitude(buf_re) | magnitude(buf_im)", "size_bits | magnitude(buf_re)"),
     ("wire take         = line_header && in_free;", "wire take         = line_header;"),
-    ("line_info.line_start   <= info[info_rd].line_start;", "line_info.line_start   <= '0;"),
+    ("line_start: done_setup.line_start", "line_start: '0"),
 ]
 
 
