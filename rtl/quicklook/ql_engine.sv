@@ -217,6 +217,42 @@ module ql_engine import ql_pkg::*; (
       for (int k = 4; k <= 14; k++) meta[k].valid <= 1'b0;
   end
 
+  // LATE FIELDS
+  // The bank addresses, write mask and write turn are next used in stage 13
+  // and the position in stage 10, so they wait in LUT RAM written from
+  // stage 3 every cycle, not in the stage registers, which keep them only
+  // for the hazard check. The registers that take these reads are named
+  // kept_, because Yosys would otherwise move them to the read address and
+  // put the RAM read in front of the bank write address and out_bin.
+  typedef struct packed {
+    logic [1:0]      write_turn;
+    logic [3:0]      write_mask;
+    logic [3:0][9:0] addr;
+  } late_t;
+
+  (* ram_style = "distributed" *) late_t       late_mem [16];
+  (* ram_style = "distributed" *) logic [11:0] pos_mem [16];
+  logic [3:0]  slot, late_rd, pos_rd;
+  late_t       late_13;
+  logic [11:0] pos_10;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot    <= 4'd0;
+      late_rd <= -4'd10;
+      pos_rd  <= -4'd7;
+    end else begin
+      slot    <= slot + 4'd1;
+      late_rd <= late_rd + 4'd1;
+      pos_rd  <= pos_rd + 4'd1;
+    end
+    late_mem[slot] <= '{write_turn: meta[3].write_turn, write_mask: meta[3].write_mask, addr: meta[3].addr};
+    pos_mem[slot]  <= meta[3].pos;
+  end
+
+  assign late_13 = late_mem[late_rd];
+  assign pos_10  = pos_mem[pos_rd];
+
   // INPUT BUFFER
   // Bank m holds words 1,024 m to 1,024 m + 1,023, so forward stage 0 reads
   // one word of each. Bank 2 is a single EBR and keeps the 128 words up to
@@ -248,7 +284,7 @@ module ql_engine import ql_pkg::*; (
 
   // WORKING MEMORY
   logic        bank_we [4];
-  logic [9:0]  bank_waddr [4];
+  logic [9:0]  kept_bank_waddr [4];
   logic [35:0] bank_wdata [4];
   logic [35:0] bank_word [4];
 
@@ -256,7 +292,7 @@ module ql_engine import ql_pkg::*; (
     ql_ram #(.DEPTH(1024), .WIDTH(36)) u_ram (
       .clk,
       .we(bank_we[b]),
-      .write_addr(bank_waddr[b]),
+      .write_addr(kept_bank_waddr[b]),
       .write_data(bank_wdata[b]),
       .read_addr(meta[3].addr[b]),
       .read_data(bank_word[b])
@@ -327,7 +363,6 @@ module ql_engine import ql_pkg::*; (
   word_t rot_in_re [4], rot_in_im [4];
   word_t rot_re [4], rot_im [4];
   word_t bf_re [4], bf_im [4];
-  word_t delay_re [3], delay_im [3];
 
   always_comb begin
     forward_9  = meta[9].valid && forward_order(meta[9].pass);
@@ -340,16 +375,20 @@ module ql_engine import ql_pkg::*; (
     end
   end
 
+  // Lane 0 waits the four cycles of a twiddle product, three of them in LUT RAM.
+  (* ram_style = "distributed" *) logic [35:0] lane0_mem [16];
+  logic [3:0]  lane0_rd;
+  logic [35:0] kept_lane0;
+
   always_ff @(posedge clk) begin
-    delay_re[0] <= rot_in_re[0];
-    delay_im[0] <= rot_in_im[0];
-    for (int k = 1; k < 3; k++) begin
-      delay_re[k] <= delay_re[k-1];
-      delay_im[k] <= delay_im[k-1];
-    end
-    rot_re[0] <= delay_re[2];
-    rot_im[0] <= delay_im[2];
+    if (rst) lane0_rd <= -4'd3;
+    else     lane0_rd <= lane0_rd + 4'd1;
+    lane0_mem[slot] <= {rot_in_re[0], rot_in_im[0]};
+    kept_lane0      <= lane0_mem[lane0_rd];
   end
+
+  assign rot_re[0] = kept_lane0[35:18];
+  assign rot_im[0] = kept_lane0[17:0];
 
   for (genvar m = 1; m < 4; m++) begin : rotate
     word_t c, s;
@@ -398,9 +437,9 @@ module ql_engine import ql_pkg::*; (
 
   always_ff @(posedge clk)
     for (int b = 0; b < 4; b++) begin
-      bank_we[b]    <= !rst && meta[13].valid && meta[13].write_mask[b];
-      bank_waddr[b] <= meta[13].addr[b];
-      bank_wdata[b] <= result[2'(b) - meta[13].write_turn];
+      bank_we[b]         <= !rst && meta[13].valid && late_13.write_mask[b];
+      kept_bank_waddr[b] <= late_13.addr[b];
+      bank_wdata[b]      <= result[2'(b) - late_13.write_turn];
     end
 
   // BLOCK EXPONENT
@@ -463,6 +502,7 @@ module ql_engine import ql_pkg::*; (
   typedef logic signed [34:0] wide_t;
 
   logic signed [18:0] rounded_re, rounded_im;
+  logic [11:0]        kept_out_bin;
   wide_t              coarse_re, coarse_im, medium_re, medium_im, fine_re, fine_im;
 
   function automatic logic signed [15:0] sat16(input wide_t v);
@@ -482,8 +522,10 @@ module ql_engine import ql_pkg::*; (
     fine_im    <= medium_im >>> amount[1:0];
     out_i      <= sat16(fine_re);
     out_q      <= sat16(fine_im);
-    out_bin    <= meta[10].pos;
+    kept_out_bin <= pos_10;
   end
+
+  assign out_bin = kept_out_bin;
 
   always_ff @(posedge clk)
     if (rst) begin
