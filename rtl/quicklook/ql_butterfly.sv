@@ -49,14 +49,18 @@ module ql_butterfly (
   end
 
   // SHIFT
+  // The shift is taken by one and then by two places, two LUTs a bit where
+  // a four-way choice takes three.
   function automatic logic signed [17:0] rnd(input s20_t v, input logic [1:0] sigma);
-    s20_t shifted;
+    s20_t by_one, shifted;
     logic half;
+    by_one  = sigma[0] ? v >>> 1 : v;
+    shifted = sigma[1] ? by_one >>> 2 : by_one;
     case (sigma)
-      2'd0:    begin shifted = v;        half = 1'b0; end
-      2'd1:    begin shifted = v >>> 1;  half = v[0]; end
-      2'd2:    begin shifted = v >>> 2;  half = v[1]; end
-      default: begin shifted = v >>> 3;  half = v[2]; end
+      2'd0:    half = 1'b0;
+      2'd1:    half = v[0];
+      2'd2:    half = v[1];
+      default: half = v[2];
     endcase
     shifted = shifted + s20_t'($unsigned(half));
     return shifted[17:0];

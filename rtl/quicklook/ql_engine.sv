@@ -195,9 +195,17 @@ module ql_engine import ql_pkg::*; (
       word_addr_2[m] <= 10'((base_1 | (12'(m) << (2 * int'(span_digit(pass_1))))) >> 2);
   end
 
-  logic single_2;
+  logic       single_2;
+  logic [9:0] addr_half_2 [4], addr_turned_2 [4];
 
-  assign single_2 = pass_2 == PRODUCT || pass_2 == OUTPUT;
+  // the addresses turned by one bank and then by two, as the lanes are
+  always_comb begin
+    single_2 = pass_2 == PRODUCT || pass_2 == OUTPUT;
+    for (int b = 0; b < 4; b++)
+      addr_half_2[b] = turn_2[0] ? word_addr_2[2'(b - 1)] : word_addr_2[b];
+    for (int b = 0; b < 4; b++)
+      addr_turned_2[b] = turn_2[1] ? addr_half_2[2'(b - 2)] : addr_half_2[b];
+  end
 
   always_ff @(posedge clk) begin
     meta[3].valid      <= !rst && valid_2;
@@ -209,7 +217,7 @@ module ql_engine import ql_pkg::*; (
     for (int m = 0; m < 4; m++)
       meta[3].zero[m] <= {2'(m), base_2[9:0]} >= length_q || {2'(m), base_2[9:0]} >= 12'(INPUT_MAX);
     for (int b = 0; b < 4; b++)
-      meta[3].addr[b] <= single_2 ? word_addr_2[0] : word_addr_2[2'(b) - turn_2];
+      meta[3].addr[b] <= single_2 ? word_addr_2[0] : addr_turned_2[b];
     meta[3].pos <= base_2;
 
     for (int k = 4; k <= 14; k++) meta[k] <= meta[k-1];
@@ -300,18 +308,24 @@ module ql_engine import ql_pkg::*; (
   end
 
   // LANES
-  // Stage 6: bank words turned into butterfly order
+  // Stage 6: bank words turned into butterfly order, by one bank and then
+  // by two, which takes two LUTs a bit where a four-way choice takes three
   word_t       lane_re [4], lane_im [4];
-  logic [35:0] lane_word [4];
+  logic [35:0] lane_word [4], bank_half [4], bank_turned [4];
 
-  always_comb
+  always_comb begin
+    for (int m = 0; m < 4; m++)
+      bank_half[m] = meta[5].read_turn[0] ? bank_word[2'(m + 1)] : bank_word[m];
+    for (int m = 0; m < 4; m++)
+      bank_turned[m] = meta[5].read_turn[1] ? bank_half[2'(m + 2)] : bank_half[m];
     for (int m = 0; m < 4; m++)
       if (meta[5].pass == '0)
         lane_word[m] = meta[5].zero[m] ? '0 : in_word[m < 3 ? m : 0];
       else if ((meta[5].pass == PRODUCT || meta[5].pass == OUTPUT) && m != 0)
         lane_word[m] = '0;
       else
-        lane_word[m] = bank_word[2'(m) + meta[5].read_turn];
+        lane_word[m] = bank_turned[m];
+  end
 
   always_ff @(posedge clk)
     for (int m = 0; m < 4; m++) begin
@@ -429,17 +443,22 @@ module ql_engine import ql_pkg::*; (
 
   // WRITE BACK
   // Stage 14: results turned back into banks, written at the next edge
-  logic [35:0] result [4];
+  logic [35:0] result [4], result_half [4], result_turned [4];
 
-  always_comb
+  always_comb begin
     for (int m = 0; m < 4; m++)
       result[m] = inverse_13 ? {bf_re[m], bf_im[m]} : {rot_re[m], rot_im[m]};
+    for (int b = 0; b < 4; b++)
+      result_half[b] = late_13.write_turn[0] ? result[2'(b - 1)] : result[b];
+    for (int b = 0; b < 4; b++)
+      result_turned[b] = late_13.write_turn[1] ? result_half[2'(b - 2)] : result_half[b];
+  end
 
   always_ff @(posedge clk)
     for (int b = 0; b < 4; b++) begin
       bank_we[b]         <= !rst && meta[13].valid && late_13.write_mask[b];
       kept_bank_waddr[b] <= late_13.addr[b];
-      bank_wdata[b]      <= result[2'(b) - late_13.write_turn];
+      bank_wdata[b]      <= result_turned[b];
     end
 
   // BLOCK EXPONENT

@@ -13,7 +13,7 @@ from bench_runner import ROOT, Bench, complete, outcome, quicklook_sources, run,
 # RTL faults the clean schedule must expose: file, original text, faulty text
 MUTANTS = [
     ("ql_rotate.sv", "if (r > 22'sd131071)       return 18'sd131071;", "if (1'b0) return 18'sd131071;"),
-    ("ql_butterfly.sv", "shifted = v >>> 1;  half = v[0];", "shifted = v >>> 1;  half = 1'b0;"),
+    ("ql_butterfly.sv", "2'd1:    half = v[0];", "2'd1:    half = 1'b0;"),
     ("ql_engine.sv", "sigma   <= headroom_shift(launch_bits);", "sigma   <= headroom_shift(in_bits);"),
     ("ql_engine.sv", "launch_scale  = pending ? pend_scale  : scale_shift;", "launch_scale  = scale_shift;"),
     ("ql_engine.sv", "out_shift > 8'sd0 ? 18'd1 << (out_shift - 8'sd1) : '0;", "'0;"),
