@@ -27,39 +27,23 @@ module ql_sender import ql_pkg::*; (
   localparam logic [31:0] WORD0        = 32'h514C010A;   // magic, format 1, ten header words
   localparam logic [11:0] SEGMENT_BINS = 12'd512;
   localparam logic [10:0] HEADER_LAST  = 11'd81;         // last byte before the bins, counted from the first MAC byte
+  localparam logic [6:0]  WORDS_FIRST  = 7'd42;          // first byte of header word 0
   localparam logic [3:0]  GAP_BYTES    = 4'd12;
 
-  // Frame from the first MAC byte to the last header word, first byte on top
+  // Bytes of the Ethernet, IPv4 and UDP headers that are not constant, first byte on top
   typedef struct packed {
     logic [47:0] dest_mac;
     logic [47:0] src_mac;
-    logic [15:0] ether_type;
-    logic [15:0] ip_version;               // version, header length, service
     logic [15:0] ip_length;
-    logic [31:0] ip_fragment;              // identification, flags, offset
-    logic [15:0] ip_protocol;              // TTL, protocol
     logic [15:0] ip_checksum;
     logic [31:0] src_ip;
     logic [31:0] dest_ip;
     logic [15:0] src_port;
     logic [15:0] dest_port;
     logic [15:0] udp_length;
-    logic [15:0] udp_checksum;
-    logic [31:0] word0;
-    logic [31:0] seq;
-    logic [31:0] trig_time;
-    logic [31:0] word3;
-    logic [31:0] word4;
-    logic [15:0] number;
-    logic [7:0]  segment;
-    logic [7:0]  segments;
-    logic [31:0] line_start;
-    logic [31:0] word7;
-    logic [31:0] word8;
-    logic [31:0] word9;
-  } frame_header_t;
+  } ring_t;
 
-  localparam int RING_W = $bits(frame_header_t);
+  localparam int RING_W = $bits(ring_t);
 
   typedef enum logic [2:0] {S_IDLE, S_PREAMBLE, S_HEADER, S_BINS, S_FCS, S_GAP} state_t;
 
@@ -81,7 +65,8 @@ module ql_sender import ql_pkg::*; (
   // Runs after the take and, for the next segment, while the FCS and the gap
   // go out, so the checksum is in the header ring before tx_want rises.
   state_t        state;
-  frame_header_t ring;
+  ring_t         ring;
+  logic [15:0]   number;                   // group number, groups_sent at the take
   logic [11:0]   left;                     // bins of this segment and the ones after it
   logic [7:0]    segment;
   logic [4:0]    prep;
@@ -126,6 +111,7 @@ module ql_sender import ql_pkg::*; (
         active  <= 1'b1;
         segment <= '0;
         left    <= header.bin_count;
+        number  <= groups_sent[15:0];
       end
       if (next_segment) begin
         segment <= segment + 8'd1;
@@ -143,41 +129,25 @@ module ql_sender import ql_pkg::*; (
     end
 
   // HEADER RING
-  // The header bytes leave through a ring that turns one byte a cycle and
-  // stands in place again after the last header word, which keeps a
-  // multiplexer over 82 bytes off the byte path. The fields that change with
-  // the segment are written into it while it stands.
+  // The station, destination and segment bytes leave through a ring that
+  // turns one byte a cycle as they go out and stands in place again after
+  // the UDP header, which keeps a multiplexer over 30 bytes off the byte
+  // path. The fields that change with the segment are written into it while
+  // it stands. The constant bytes in between come from the byte position.
   logic ring_step;
 
   always_ff @(posedge clk)
     if (take) begin
       ring <= '{
-        dest_mac:     dest_mac,
-        src_mac:      src_mac,
-        ether_type:   16'h0800,
-        ip_version:   16'h4500,
-        ip_length:    16'h0000,
-        ip_fragment:  32'h0000_4000,
-        ip_protocol:  16'h4011,
-        ip_checksum:  16'h0000,
-        src_ip:       src_ip,
-        dest_ip:      dest_ip,
-        src_port:     src_port,
-        dest_port:    dest_port,
-        udp_length:   16'h0000,
-        udp_checksum: 16'h0000,
-        word0:        WORD0,
-        seq:          header.seq,
-        trig_time:    header.trig_time,
-        word3:        {header.flags, 5'd0, header.reason, 7'd0, header.page},
-        word4:        {8'd0, header.lines, header.skipped},
-        number:       groups_sent[15:0],
-        segment:      8'd0,
-        segments:     {4'd0, 4'(header.bin_count[11:9]) + 4'(header.bin_count[8:0] != '0)},
-        line_start:   header.line_start,
-        word7:        {2'd0, header.line_samples, 10'd0, header.trig_delay},
-        word8:        {4'd0, header.bin_count, header.looks, 8'd1 << header.bins_log2},
-        word9:        {10'd0, header.shift, 10'd0, header.out_shift}
+        dest_mac:    dest_mac,
+        src_mac:     src_mac,
+        ip_length:   16'h0000,
+        ip_checksum: 16'h0000,
+        src_ip:      src_ip,
+        dest_ip:     dest_ip,
+        src_port:    src_port,
+        dest_port:   dest_port,
+        udp_length:  16'h0000
       };
     end else if (ring_step) begin
       ring <= {ring[RING_W-9:0], ring[RING_W-1 -: 8]};
@@ -185,8 +155,31 @@ module ql_sender import ql_pkg::*; (
       ring.ip_length   <= ip_length;
       ring.ip_checksum <= ~(sum_fold[15:0] + {15'd0, sum_fold[16]});
       ring.udp_length  <= udp_length;
-      ring.segment     <= segment;
     end
+
+  // HEADER WORDS
+  // The ten header words are read from header, which ql_group holds while
+  // the sender owns the buffer, and shift out of a word register loaded
+  // every four bytes.
+  logic [9:0]  word_select;                // one-hot, word 0 in bit 0
+  logic [31:0] word_next, head_word;
+  logic [31:0] words [10];
+  logic [3:0]  segments;
+
+  always_comb begin
+    segments = 4'(header.bin_count[11:9]) + 4'(header.bin_count[8:0] != '0);
+    words = '{WORD0, header.seq, header.trig_time,
+              {header.flags, 5'd0, header.reason, 7'd0, header.page},
+              {8'd0, header.lines, header.skipped},
+              {number, segment, 4'd0, segments},
+              header.line_start,
+              {2'd0, header.line_samples, 10'd0, header.trig_delay},
+              {4'd0, header.bin_count, header.looks, 8'd1 << header.bins_log2},
+              {10'd0, header.shift, 10'd0, header.out_shift}};
+    word_next = '0;
+    for (int w = 0; w < 10; w++)
+      word_next = word_next | (words[w] & {32{word_select[w]}});
+  end
 
   // FRAME SEQUENCE
   // Byte positions are counted from the first MAC byte. The compares are
@@ -194,13 +187,36 @@ module ql_sender import ql_pkg::*; (
   // ahead of use to cover the buffer latency.
   logic [10:0] pos;
   logic [3:0]  gap_count;
-  logic        head_fetch, head_last;
+  logic        head_fetch, head_last, word_step;
   logic [7:0]  bin_low;
 
   // pipeline stage ahead of the output register
   logic        s1_en, s1_data, s1_sfd, s1_fcs, s1_fcs_last;
   logic [7:0]  s1_byte;
   logic [1:0]  s1_fcs_index;
+
+  // constant bytes of the Ethernet, IPv4 and UDP headers
+  function automatic logic [7:0] fixed_byte(input logic [6:0] k);
+    case (k)
+      7'd12:   return 8'h08;                // type 0x0800
+      7'd14:   return 8'h45;                // version 4, five words
+      7'd20:   return 8'h40;                // don't fragment
+      7'd22:   return 8'h40;                // TTL 64
+      7'd23:   return 8'h11;                // UDP
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  // each header word is loaded on the byte before its first
+  always_ff @(posedge clk)
+    if (go) begin
+      word_select <= 10'd1;
+    end else if (state == S_HEADER && (word_step || pos[6:0] == WORDS_FIRST - 7'd1) && pos[1:0] == 2'd1) begin
+      head_word   <= word_next;
+      word_select <= word_select << 1;
+    end else begin
+      head_word   <= head_word << 8;
+    end
 
   always_ff @(posedge clk) begin
     head_fetch <= state == S_HEADER && pos == HEADER_LAST - 11'd2;
@@ -214,6 +230,7 @@ module ql_sender import ql_pkg::*; (
       tx_want      <= 1'b0;
       tx_busy      <= 1'b0;
       ring_step    <= 1'b0;
+      word_step    <= 1'b0;
       s1_en        <= 1'b0;
       s1_data      <= 1'b0;
       s1_sfd       <= 1'b0;
@@ -239,16 +256,25 @@ module ql_sender import ql_pkg::*; (
             s1_sfd    <= 1'b1;
             pos       <= '0;
             ring_step <= 1'b1;
+            word_step <= 1'b0;
             state     <= S_HEADER;
           end
         end
 
         S_HEADER: begin
-          s1_en   <= 1'b1;
-          s1_data <= 1'b1;
-          s1_byte <= ring[RING_W-1 -: 8];
+          s1_en     <= 1'b1;
+          s1_data   <= 1'b1;
+          s1_byte   <= ring_step ? ring[RING_W-1 -: 8] : word_step ? head_word[31:24] : fixed_byte(pos[6:0]);
+          // The ring stands under the constant bytes 12 to 15, 18 to 23 and
+          // 40 to 41, so each step is set on the byte before it is needed.
+          case (pos[6:0])
+            7'd11, 7'd17, 7'd39: ring_step <= 1'b0;
+            7'd15, 7'd23:        ring_step <= 1'b1;
+            WORDS_FIRST - 7'd1:  word_step <= 1'b1;
+            default: ;
+          endcase
           if (head_last) begin
-            ring_step <= 1'b0;
+            word_step <= 1'b0;
             state     <= S_BINS;
           end
         end

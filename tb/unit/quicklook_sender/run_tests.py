@@ -34,7 +34,7 @@ LISTED = {}
 MUTANTS = [
     ("      handback       <= handover_seen;", "      handback       <= handback;"),
     ("if (take && groups_sent != '1)", "if (finish && groups_sent != '1)"),
-    ("        number:       groups_sent[15:0],", "        number:       groups_sent[15:0] + 16'd1,"),
+    ("number  <= groups_sent[15:0];", "number  <= groups_sent[15:0] + 16'd1;"),
     ("ring.ip_checksum <= ~(sum_fold[15:0] + {15'd0, sum_fold[16]});", "ring.ip_checksum <= ~sum_fold[15:0];"),
     ("~crc[8 * int'(s1_fcs_index) +: 8]", "~crc[8 * (3 - int'(s1_fcs_index)) +: 8]"),
     ("if (gap_count == GAP_BYTES && frame_ready)", "if (gap_count == GAP_BYTES - 4'd1 && frame_ready)"),
@@ -42,13 +42,13 @@ MUTANTS = [
     ("wire finish       = (fcs_done && sending_last) || (prep[0] && left == '0);",
      "wire finish       = fcs_done && sending_last;"),
     ("go || s1_en ? s1_byte : 8'h00;", "s1_byte;"),
-    ("      ring.segment     <= segment;", "      ring.segment     <= '0;"),
-    (" + 4'(header.bin_count[8:0] != '0)}", "}"),
+    ("{number, segment, 4'd0, segments}", "{number, 8'd0, 4'd0, segments}"),
+    (" + 4'(header.bin_count[8:0] != '0);", ";"),
     ("read_addr  <= {segment[2:0], 9'd0};", "read_addr  <= {segment[2:0], 9'd1};"),
     ("(state == S_BINS && !pos[0])) && reads_left != '0) begin", "(state == S_BINS && !pos[0]))) begin"),
     ("      tx_en    <= go || s1_en;", "      tx_en    <= s1_en;"),
     ("      state        <= S_IDLE;\n      tx_want      <= 1'b0;", "      state        <= S_IDLE;"),
-    ("        src_mac:      src_mac,", "        src_mac:      dest_mac,"),
+    ("        src_mac:     src_mac,", "        src_mac:     dest_mac,"),
 ]
 
 

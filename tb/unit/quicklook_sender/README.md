@@ -92,7 +92,7 @@ Each must fail the check named.
 
 ## RTL faults
 
-With `--mutants` the runner builds the unit 16 times, each with one changed line of `ql_sender.sv`, and requires the clean vectors at 90 MHz to fail a check that is not a listed miss, or to stop for want of progress with failed cases: `handback` kept on reset, `groups_sent` counted at the return, the group number one high, the header checksum folded once, the FCS most significant byte first, `tx_want` a cycle early in the gap, `tx_busy` a cycle short, a group of no bins never returned, `tx_data` not cleared between frames, the segment field left at 0, the segment count rounded down, the first bin of a segment read one off, the read address not stopped at the segment's last bin, the first byte a cycle after `tx_go`, `tx_want` kept on reset, and the destination MAC sent as the source. The texts are matched in the RTL of 78dafba, and a fault whose text is no longer found fails its line. The header checksum folded once fails only on the header of `checksum_edges` whose sum carries again.
+With `--mutants` the runner builds the unit 16 times, each with one changed line of `ql_sender.sv`, and requires the clean vectors at 90 MHz to fail a check that is not a listed miss, or to stop for want of progress with failed cases: `handback` kept on reset, `groups_sent` counted at the return, the group number one high, the header checksum folded once, the FCS most significant byte first, `tx_want` a cycle early in the gap, `tx_busy` a cycle short, a group of no bins never returned, `tx_data` not cleared between frames, the segment field left at 0, the segment count rounded down, the first bin of a segment read one off, the read address not stopped at the segment's last bin, the first byte a cycle after `tx_go`, `tx_want` kept on reset, and the destination MAC sent as the source. The texts are matched in the RTL of 78dafba, those of the group number, the segment field and count and the source MAC in the lines that replaced the full header ring, and a fault whose text is no longer found fails its line. The header checksum folded once fails only on the header of `checksum_edges` whose sum carries again.
 
 ## Listed misses
 
