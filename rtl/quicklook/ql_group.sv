@@ -126,11 +126,14 @@ module ql_group import ql_pkg::*; (
   // TAKE QUEUE
   // Each taken line waits here with the settings of its take and the events
   // that followed it, until it is placed. Events while no line waits are
-  // loose and act at once.
+  // loose and act at once. The events after the newest line gather in a
+  // register and enter the queue when the next line is taken, because a
+  // read and write back of the queue's LUT RAM in one cycle missed 120 MHz.
   typedef enum logic [2:0] {IDLE, COMPARE, SPLIT, PLACE, FINISH} place_t;
 
   settings_t             take_settings [2**TAKES_LOG2];
   events_t               take_after    [2**TAKES_LOG2];
+  events_t               newest_after;
   ql_setup_t             take_setup    [2**TAKES_LOG2];
   logic [2**TAKES_LOG2-1:0] take_known;  // setup kept from header word 7
   logic [TAKES_LOG2-1:0] take_head, take_tail, take_newest;
@@ -167,9 +170,10 @@ module ql_group import ql_pkg::*; (
 
     if (line_taken) begin
       take_settings[take_tail] <= settings_3;
-      take_after[take_tail]    <= merge('0, event_close, event_reason, 1'b0);
+      take_after[take_newest]  <= newest_after;
+      newest_after             <= merge('0, event_close, event_reason, 1'b0);
     end else if (take_left != '0) begin
-      take_after[take_newest]  <= merge(take_after[take_newest], event_close, event_reason, line_skipped);
+      newest_after             <= merge(newest_after, event_close, event_reason, line_skipped);
     end
     if (setup_valid) take_setup[take_newest] <= line_setup;
   end
@@ -194,7 +198,7 @@ module ql_group import ql_pkg::*; (
   wire to_place   = may_place && compared && done_any;
 
   assign head_settings = take_settings[take_head];
-  assign head_after    = take_after[take_head];
+  assign head_after    = take_count == (TAKES_LOG2+1)'(1) ? newest_after : take_after[take_head];
   assign setup_of_line = '{page: line.page, line_samples: line.line_samples,
                            line_start: line.line_start, trig_delay: line.trig_delay};
   assign head_setup    = take_known[take_head] ? take_setup[take_head] : setup_of_line;

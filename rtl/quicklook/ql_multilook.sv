@@ -48,6 +48,7 @@ module ql_multilook (
   mult18_reg u_square_q (.clk, .a(18'(in_q)), .b(18'(in_q)), .p(square_q));
 
   tag_t        tag_1, tag_2, tag_p;
+  logic [11:0] addr_2, addr_p;             // output bin of tag_2 and tag_p
   logic [31:0] power;
 
   always_ff @(posedge clk) begin
@@ -66,7 +67,9 @@ module ql_multilook (
     tag_1.first     <= first;
     {tag_2.last, tag_2.bin, tag_2.bins_log2, tag_2.first} <= {tag_1.last, tag_1.bin, tag_1.bins_log2, tag_1.first};
     {tag_p.last, tag_p.bin, tag_p.bins_log2, tag_p.first} <= {tag_2.last, tag_2.bin, tag_2.bins_log2, tag_2.first};
-    power <= square_i[31:0] + square_q[31:0];
+    addr_2 <= tag_1.bin >> tag_1.bins_log2;
+    addr_p <= addr_2;
+    power  <= square_i[31:0] + square_q[31:0];
   end
 
   // SUM OF ADJACENT BINS
@@ -83,24 +86,27 @@ module ql_multilook (
     if (tag_p.valid) bin_sum <= (bin_offset == '0 ? 35'd0 : bin_sum) + 35'(power);
     update.last  <= tag_p.last;
     update.first <= tag_p.first;
-    update.addr  <= tag_p.bin >> tag_p.bins_log2;
+    update.addr  <= addr_p;
   end
 
   assign update.sum = bin_sum;
 
   // SUMS RAM
-  // The first line of a group writes its sums and the others add theirs. A
-  // line's bins are in ascending order, so no read meets its own write in
-  // flight, and the scaling pass never overlaps the summing of a line.
+  // The first line of a group writes its sums and the others add theirs. The
+  // sum of an output bin is read at the address of tag_2, so that it meets
+  // the update two cycles later. A line's bins are in ascending order, so no
+  // read meets its own write in flight, and the scaling pass never overlaps
+  // the summing of a line. line_summed waits two cycles more, where the
+  // update used to wait for the read.
   logic        scaling;
   logic [11:0] scale_addr, sums_read_addr;
   logic [35:0] sums_read_data;
   logic        write_en, write_last;
   logic [11:0] write_addr;
   logic [35:0] write_data;
-  update_t     update_1, update_2;
+  logic [1:0]  summed_wait;
 
-  assign sums_read_addr = scaling ? scale_addr : update.addr;
+  assign sums_read_addr = scaling ? scale_addr : addr_2;
 
   ql_ram #(.DEPTH(BINS_MAX), .WIDTH(36)) u_sums (
     .clk, .we(write_en), .write_addr, .write_data,
@@ -109,21 +115,17 @@ module ql_multilook (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      update_1.valid <= 1'b0;
-      update_2.valid <= 1'b0;
-      write_en       <= 1'b0;
-      line_summed    <= 1'b0;
+      write_en    <= 1'b0;
+      summed_wait <= '0;
+      line_summed <= 1'b0;
     end else begin
-      update_1.valid <= update.valid;
-      update_2.valid <= update_1.valid;
-      write_en       <= update_2.valid;
-      line_summed    <= write_en && write_last;
+      write_en    <= update.valid;
+      summed_wait <= {summed_wait[0], write_en && write_last};
+      line_summed <= summed_wait[1];
     end
-    write_last <= update_2.last;
-    {update_1.last, update_1.first, update_1.addr, update_1.sum} <= {update.last, update.first, update.addr, update.sum};
-    {update_2.last, update_2.first, update_2.addr, update_2.sum} <= {update_1.last, update_1.first, update_1.addr, update_1.sum};
-    write_addr <= update_2.addr;
-    write_data <= update_2.first ? 36'(update_2.sum) : sums_read_data + 36'(update_2.sum);
+    write_last <= update.last;
+    write_addr <= update.addr;
+    write_data <= update.first ? 36'(update.sum) : sums_read_data + 36'(update.sum);
   end
 
   // SCALING
@@ -132,12 +134,13 @@ module ql_multilook (
   // k + 1 cycles after its read address.
   localparam int STAGES = 6;               // address, RAM, RAM, rounded, coarse, fine
 
-  logic [11:0]       scale_last;
+  logic [11:0]       scale_last, out_addr;
   logic [5:0]        shift;
   logic [35:0]       half;
   logic [STAGES-1:0] stage_valid, stage_final;
-  logic [11:0]       stage_addr [STAGES];
   logic [36:0]       rounded, coarse, fine;
+
+  assign half = shift == '0 ? '0 : 36'd1 << (shift - 6'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -151,7 +154,6 @@ module ql_multilook (
       scale_addr <= '0;
       scale_last <= scale_count - 12'd1;
       shift      <= scale_out_shift;
-      half       <= scale_out_shift == '0 ? '0 : 36'd1 << (scale_out_shift - 6'd1);
     end else if (scaling) begin
       scale_addr <= scale_addr + 12'd1;
     end
@@ -167,8 +169,8 @@ module ql_multilook (
       stage_final <= {stage_final[STAGES-2:0], scaling && scale_addr == scale_last};
       scale_done  <= stage_valid[STAGES-1] && stage_final[STAGES-1];
     end
-    stage_addr[0] <= scale_addr;
-    for (int k = 1; k < STAGES; k++) stage_addr[k] <= stage_addr[k-1];
+    if (scale_start)  out_addr <= '0;
+    else if (buf_we)  out_addr <= out_addr + 12'd1;
     rounded  <= 37'(sums_read_data) + 37'(half);
     coarse   <= rounded >> {shift[5:3], 3'b0};
     fine     <= coarse >> shift[2:0];
@@ -176,6 +178,6 @@ module ql_multilook (
   end
 
   assign buf_we   = stage_valid[STAGES-1];
-  assign buf_addr = stage_addr[STAGES-1];
+  assign buf_addr = out_addr;
 
 endmodule

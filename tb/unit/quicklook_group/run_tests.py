@@ -38,11 +38,11 @@ MUTANTS = [
     ("ql_group.sv", "closed_count == '0\n                     && hand == H_IDLE", "1'b1\n                     && 1'b1"),
     ("ql_group.sv", "group.shift        <= head_settings.scale_shift;", "group.shift        <= settings_3.scale_shift;"),
     ("ql_multilook.sv", "buf_data <= fine[36:16] != '0 ? 16'hFFFF : fine[15:0];", "buf_data <= fine[15:0];"),
-    ("ql_multilook.sv", "half       <= scale_out_shift == '0 ? '0 : 36'd1 << (scale_out_shift - 6'd1);", "half       <= '0;"),
+    ("ql_multilook.sv", "assign half = shift == '0 ? '0 : 36'd1 << (shift - 6'd1);", "assign half = '0;"),
     ("ql_multilook.sv", "if (tag_p.valid) bin_sum <= (bin_offset == '0 ? 35'd0 : bin_sum) + 35'(power);",
      "if (tag_p.valid) bin_sum <= 35'(power);"),
-    ("ql_multilook.sv", "write_data <= update_2.first ? 36'(update_2.sum) : sums_read_data + 36'(update_2.sum);",
-     "write_data <= update_2.first ? 36'(update_2.sum) : 36'(32'(sums_read_data + 36'(update_2.sum)));"),
+    ("ql_multilook.sv", "write_data <= update.first ? 36'(update.sum) : sums_read_data + 36'(update.sum);",
+     "write_data <= update.first ? 36'(update.sum) : 36'(32'(sums_read_data + 36'(update.sum)));"),
 ]
 
 
