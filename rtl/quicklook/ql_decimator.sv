@@ -359,18 +359,21 @@ module ql_decimator import ql_pkg::*; (
   // Accumulator m holds output q - 3 + m while group q is issued. The phase
   // 0 token moves every accumulator down one place and opens accumulator 3
   // with the centre product and 2**15, which makes the final shift by 16 a
-  // rounding one.
-  s34_t acc_i [4], acc_q [4];
-  s34_t next_i [4], next_q [4];
-  s34_t add_inner_i, add_inner_q;
+  // rounding one. Accumulators 0 to 2 are LUT RAM at base + m, so the move
+  // steps base and writes accumulator 3, a register because the inner
+  // products add to it in the same cycles, into the RAM behind them. The
+  // address of a token's accumulator is registered a stage ahead.
+  (* ram_style = "distributed" *) s34_t pair_i [4], pair_q [4];
+  s34_t       acc3_i, acc3_q;
+  s34_t       sum_i, sum_q;                    // accumulator token_3.cycle and its product
+  s34_t       add_inner_i, add_inner_q;
+  logic [1:0] base, acc_addr;
+
+  wire step = token_3.valid && token_3.shift;
 
   always_comb begin
-    for (int m = 0; m < 3; m++) begin
-      next_i[m] = (token_3.shift ? acc_i[m+1] : acc_i[m])
-                  + ((!token_3.shift && token_3.cycle == 2'(m)) ? s34_t'(product_i[33:0]) : s34_t'(0));
-      next_q[m] = (token_3.shift ? acc_q[m+1] : acc_q[m])
-                  + ((!token_3.shift && token_3.cycle == 2'(m)) ? s34_t'(product_q[33:0]) : s34_t'(0));
-    end
+    sum_i = pair_i[acc_addr] + s34_t'(product_i[33:0]);
+    sum_q = pair_q[acc_addr] + s34_t'(product_q[33:0]);
     if (token_3.shift) begin
       add_inner_i = s34_t'(product_i[33:0]);
       add_inner_q = s34_t'(product_q[33:0]);
@@ -378,15 +381,19 @@ module ql_decimator import ql_pkg::*; (
       add_inner_i = (token_3.cycle == 2'd0) ? s34_t'(product_inner[33:0]) : s34_t'(0);
       add_inner_q = (token_3.cycle == 2'd1) ? s34_t'(product_inner[33:0]) : s34_t'(0);
     end
-    next_i[3] = (token_3.shift ? s34_t'(34'sd32768) : acc_i[3]) + add_inner_i;
-    next_q[3] = (token_3.shift ? s34_t'(34'sd32768) : acc_q[3]) + add_inner_q;
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (rst)       base <= '0;
+    else if (step) base <= base + 2'd1;
+    acc_addr <= base + 2'(step) + token_2.cycle;
     if (token_3.valid) begin
-      acc_i <= next_i;
-      acc_q <= next_q;
+      pair_i[token_3.shift ? base - 2'd1 : acc_addr] <= token_3.shift ? acc3_i : sum_i;
+      pair_q[token_3.shift ? base - 2'd1 : acc_addr] <= token_3.shift ? acc3_q : sum_q;
+      acc3_i <= (token_3.shift ? s34_t'(34'sd32768) : acc3_i) + add_inner_i;
+      acc3_q <= (token_3.shift ? s34_t'(34'sd32768) : acc3_q) + add_inner_q;
     end
+  end
 
   // BUFFER WRITE
   logic [BINS_LOG2-1:0] out_count;
@@ -414,8 +421,8 @@ module ql_decimator import ql_pkg::*; (
       end
     end
     buf_addr <= out_count;
-    buf_re   <= next_i[0][33:16];
-    buf_im   <= next_q[0][33:16];
+    buf_re   <= sum_i[33:16];
+    buf_im   <= sum_q[33:16];
   end
 
   // LINE INFORMATION

@@ -24,7 +24,7 @@ LISTED = {}
 # (original text in ql_decimator, faulty text); with --mutants each must fail the clean vectors.
 MUTANTS = [
     ("{2'd2, 2'd1}: return  18'sd2029;", "{2'd2, 2'd1}: return  18'sd2028;"),
-    ("(token_3.shift ? s34_t'(34'sd32768) : acc_i[3])", "(token_3.shift ? s34_t'(34'sd32767) : acc_i[3])"),
+    ("(token_3.shift ? s34_t'(34'sd32768) : acc3_i)", "(token_3.shift ? s34_t'(34'sd32767) : acc3_i)"),
     ("size_bits | magnitude(buf_re) | magnitude(buf_im)", "size_bits | magnitude(buf_re)"),
     ("wire take         = line_header && in_free;", "wire take         = line_header;"),
     ("line_start: done_setup.line_start", "line_start: '0"),

@@ -77,7 +77,7 @@ The runner regenerates the vectors with one fault planted and requires the named
 
 ## RTL faults
 
-With `--mutants` the runner builds five copies of the unit, each with one changed line, and requires the clean vectors to fail a check that is not a listed miss: coefficient 2,029 as 2,028, a rounding constant of 32,767, `b` formed from I alone, the take rule without `buffer_free`, and `LINE_START` dropped from `line_info`. The texts are matched in the RTL of 42f261d, the last one in the line store that replaced the `line_info` register, and a runner line fails if one is no longer found.
+With `--mutants` the runner builds five copies of the unit, each with one changed line, and requires the clean vectors to fail a check that is not a listed miss: coefficient 2,029 as 2,028, a rounding constant of 32,767, `b` formed from I alone, the take rule without `buffer_free`, and `LINE_START` dropped from `line_info`. The texts are matched in the RTL of 42f261d, the rounding constant in the accumulator 3 register and `LINE_START` in the line store that replaced the `line_info` register, and a runner line fails if one is no longer found.
 
 ## Listed misses
 
