@@ -62,6 +62,42 @@ module ql_group import ql_pkg::*; (
     logic [5:0] out_shift;
   } settings_t;
 
+  // Fields of the open group that placing and closing use; the rest of its
+  // header goes into the closed-group store at the opening.
+  typedef struct packed {
+    logic [15:0] flags;
+    logic [7:0]  lines;
+    logic [7:0]  looks;
+    logic [1:0]  bins_log2;
+    logic [5:0]  shift;
+    logic        page;
+    logic [13:0] line_samples;
+    logic [31:0] line_start;
+    logic [5:0]  trig_delay;
+  } open_t;
+
+  // Header fields fixed when a group opens, and those known at its close
+  typedef struct packed {
+    logic [31:0] seq;
+    logic [31:0] trig_time;
+    logic        page;
+    logic [15:0] skipped;
+    logic [31:0] line_start;
+    logic [13:0] line_samples;
+    logic [5:0]  trig_delay;
+    logic [11:0] bin_count;
+    logic [7:0]  looks;
+    logic [1:0]  bins_log2;
+    logic [5:0]  shift;
+    logic [5:0]  out_shift;
+  } opened_t;
+
+  typedef struct packed {
+    logic [15:0] flags;
+    logic [2:0]  reason;
+    logic [7:0]  lines;
+  } closed_t;
+
   // Events between two takes: the first close and the skips.
   typedef struct packed {
     logic        close;
@@ -184,7 +220,7 @@ module ql_group import ql_pkg::*; (
   // full group and applies the events after the line.
   ql_line_t            line;
   logic                done_waiting, compared, differs;
-  ql_header_t          group;               // the open group
+  open_t               group;               // the open group, as far as placing needs it
   logic                group_open;
   logic [15:0]         skips;               // lines skipped since a group last opened
   logic [COUNT_W-1:0]  placed, summed;
@@ -245,17 +281,18 @@ module ql_group import ql_pkg::*; (
     close_now = close_now && group_open;
   end
 
-  ql_header_t               closed_header [2**CLOSED_LOG2];
-  logic [COUNT_W-1:0]       closed_mark   [2**CLOSED_LOG2];  // lines placed at the close
-  logic [CLOSED_LOG2-1:0]   closed_head, closed_tail;
+  // A group's slot in the store is closed_tail from its opening. The fields
+  // fixed at the opening are written then, and the rest at the close. The
+  // open group takes a slot beyond the closed ones, so the store has twice
+  // as many as may wait.
+  opened_t                  store_opened [2**(CLOSED_LOG2+1)];
+  closed_t                  store_closed [2**(CLOSED_LOG2+1)];
+  logic [COUNT_W-1:0]       closed_mark  [2**(CLOSED_LOG2+1)];  // lines placed at the close
+  logic [CLOSED_LOG2:0]     closed_head, closed_tail;
   logic [CLOSED_LOG2:0]     closed_count;
   logic                     closed_pop;
-  ql_header_t               closing;
-
-  always_comb begin
-    closing        = group;
-    closing.reason = close_reason;
-  end
+  opened_t                  head_opened;
+  closed_t                  head_closed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,10 +305,13 @@ module ql_group import ql_pkg::*; (
       if (closed_pop) closed_head <= closed_head + 1'b1;
     end
     if (close_now) begin
-      closed_header[closed_tail] <= closing;
-      closed_mark[closed_tail]   <= placed;
+      store_closed[closed_tail] <= '{flags: group.flags, reason: close_reason, lines: group.lines};
+      closed_mark[closed_tail]  <= placed;
     end
   end
+
+  assign head_opened = store_opened[closed_head];
+  assign head_closed = store_closed[closed_head];
 
   // GROUP
   logic [LINES_LOG2-1:0] line_head, line_tail;
@@ -310,21 +350,29 @@ module ql_group import ql_pkg::*; (
       engine_bits   <= line.bits;
       engine_shift  <= line_scale_shift;
       if (opening) begin
-        group.seq          <= line.seq;
-        group.trig_time    <= line.trig_time;
         group.flags        <= line.flags;
-        group.reason       <= COMPLETE;
-        group.page         <= line.page;
         group.lines        <= 8'd1;
-        group.skipped      <= skips;
+        group.page         <= line.page;
         group.line_start   <= line.line_start;
         group.line_samples <= line.line_samples;
         group.trig_delay   <= line.trig_delay;
-        group.bin_count    <= 12'((13'(line.length) + bins_round) >> head_settings.bins_log2);
         group.looks        <= head_settings.looks;
         group.bins_log2    <= head_settings.bins_log2;
         group.shift        <= head_settings.scale_shift;
-        group.out_shift    <= head_settings.out_shift;
+        store_opened[closed_tail] <= '{
+          seq:          line.seq,
+          trig_time:    line.trig_time,
+          page:         line.page,
+          skipped:      skips,
+          line_start:   line.line_start,
+          line_samples: line.line_samples,
+          trig_delay:   line.trig_delay,
+          bin_count:    12'((13'(line.length) + bins_round) >> head_settings.bins_log2),
+          looks:        head_settings.looks,
+          bins_log2:    head_settings.bins_log2,
+          shift:        head_settings.scale_shift,
+          out_shift:    head_settings.out_shift
+        };
       end else begin
         group.lines <= group.lines + 8'd1;
         group.flags <= group.flags | line.flags;
@@ -352,8 +400,8 @@ module ql_group import ql_pkg::*; (
     .in_valid(out_valid), .in_bin(out_bin), .in_i(out_i), .in_q(out_q), .in_last(out_last),
     .bins_log2(line_attr[line_head][2:1]), .first(line_attr[line_head][0]),
     .line_summed,
-    .scale_start, .scale_count(closed_header[closed_head].bin_count),
-    .scale_out_shift(closed_header[closed_head].out_shift), .scale_done,
+    .scale_start, .scale_count(head_opened.bin_count),
+    .scale_out_shift(head_opened.out_shift), .scale_done,
     .buf_we, .buf_addr, .buf_data
   );
 
@@ -420,12 +468,18 @@ module ql_group import ql_pkg::*; (
           hand <= H_IDLE;
       endcase
     end
-    if (hand == H_IDLE) wait_count <= 13'(closed_header[closed_head].bin_count) + WAIT_EXTRA;
+    if (hand == H_IDLE) wait_count <= 13'(head_opened.bin_count) + WAIT_EXTRA;
     else if (hand == H_WAIT) wait_count <= wait_count - 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (hand == H_HEADER) header <= closed_header[closed_head];
+    if (hand == H_HEADER)
+      header <= '{seq: head_opened.seq, trig_time: head_opened.trig_time, flags: head_closed.flags,
+                  reason: head_closed.reason, page: head_opened.page, lines: head_closed.lines,
+                  skipped: head_opened.skipped, line_start: head_opened.line_start,
+                  line_samples: head_opened.line_samples, trig_delay: head_opened.trig_delay,
+                  bin_count: head_opened.bin_count, looks: head_opened.looks, bins_log2: head_opened.bins_log2,
+                  shift: head_opened.shift, out_shift: head_opened.out_shift};
     if (hand == H_HAND)   handover <= !handover;
   end
 

@@ -36,7 +36,7 @@ MUTANTS = [
     ("ql_group.sv", "      lines_taken   <= '0;\n", ""),
     ("ql_group.sv", "buffer_free <= !engine_busy || !line_waits;", "buffer_free <= 1'b1;"),
     ("ql_group.sv", "closed_count == '0\n                     && hand == H_IDLE", "1'b1\n                     && 1'b1"),
-    ("ql_group.sv", "group.shift        <= head_settings.scale_shift;", "group.shift        <= settings_3.scale_shift;"),
+    ("ql_group.sv", "shift:        head_settings.scale_shift,", "shift:        settings_3.scale_shift,"),
     ("ql_multilook.sv", "buf_data <= fine[36:16] != '0 ? 16'hFFFF : fine[15:0];", "buf_data <= fine[15:0];"),
     ("ql_multilook.sv", "assign half = shift == '0 ? '0 : 36'd1 << (shift - 6'd1);", "assign half = '0;"),
     ("ql_multilook.sv", "if (tag_p.valid) bin_sum <= (bin_offset == '0 ? 35'd0 : bin_sum) + 35'(power);",

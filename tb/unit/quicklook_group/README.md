@@ -86,7 +86,7 @@ Each case passes or fails each check that made a comparison in it.
 
 ## RTL faults
 
-With `--mutants` the runner builds the unit 18 times, each with one changed line of `ql_group.sv` or `ql_multilook.sv`, and requires the clean scene to fail a check that is not a listed miss: ownership ignored, `handover` reset by `rst`, a wait of 3,000 cycles for `handback`, skips not counted into the header, flags of the last line only, no close on a disable, `settings_changed` ignored, setups compared on the page alone, every line adding to the sums, `S` of the engine and of the header taken from the current settings, `lines_taken` kept through a reset, `buffer_free` tied high, `idle` blind to closed groups, no clamp at 65,535, a truncating output shift, no sum over adjacent bins and sums cut to 32 bits. The texts are matched in the RTL of fbb7585, the rounding half and the sums write in the lines that replaced the half register and the two update stages, and a fault whose text is no longer found fails its line.
+With `--mutants` the runner builds the unit 18 times, each with one changed line of `ql_group.sv` or `ql_multilook.sv`, and requires the clean scene to fail a check that is not a listed miss: ownership ignored, `handover` reset by `rst`, a wait of 3,000 cycles for `handback`, skips not counted into the header, flags of the last line only, no close on a disable, `settings_changed` ignored, setups compared on the page alone, every line adding to the sums, `S` of the engine and of the header taken from the current settings, `lines_taken` kept through a reset, `buffer_free` tied high, `idle` blind to closed groups, no clamp at 65,535, a truncating output shift, no sum over adjacent bins and sums cut to 32 bits. The texts are matched in the RTL of fbb7585, the rounding half and the sums write in the lines that replaced the half register and the two update stages, and the header's `S` in the opening write of the closed-group store, and a fault whose text is no longer found fails its line.
 
 ## Results
 
