@@ -25,6 +25,7 @@ NS_PER_SAMPLE = 100.0 / 3
 CHECKS = ["data", "header", "groups", "start", "free", "counters", "bound", "idle", "owner"]
 
 SETUP_DELAY = 22           # cycles from header word 0 to setup_valid, one after word 7
+DONE_SPACING = 12          # cycles between two line_done pulses, one decimated output
 HEADER, TAKE, SKIP, GAP, DONE, SET, RESET, COUNT, END, SETUP = range(10)
 SENT, DROPPED, CUT = range(3)
 
@@ -56,6 +57,8 @@ REQUIRED = [
     "reset in decimation", "reset in the engine", "reset cuts a group after two summed lines",
     "page change", "LINE_START change", "TRIG_DELAY change", "LINE_SAMPLES change",
     "sequence number wraps", "EMPTY line", "flags ORed", "bins stalled",
+    "events after both of two waiting lines", "events after the older of two waiting lines alone",
+    "events after the newer of two waiting lines alone",
 ]
 
 
@@ -121,6 +124,7 @@ class Schedule:
         self.gap_cycle = {}
         self.skip_cycle = {}
         self.setup_cycle = {}
+        last_done = 0
         for event in self.scene.events:
             t, kind = event[0], event[1]
             header = self.cycle(t)
@@ -144,7 +148,14 @@ class Schedule:
                     continue
                 self.add(header, HEADER, 1)
                 self.add(header + 1, TAKE)
-                done = header + ql.SAMPLE_CYCLES * (8 + line.line_samples - 1) + self.rng.randint(*FLUSH)
+                last_word = header + ql.SAMPLE_CYCLES * (8 + line.line_samples - 1)
+                done = last_word + self.rng.randint(*FLUSH)
+                if line.seq in self.scene.late_done:
+                    done = last_word + FLUSH[1]
+                # the decimator finishes its lines in tap order, one output period apart
+                done = max(done, last_done + DONE_SPACING)
+                if done > last_word + FLUSH[1]:
+                    raise SystemExit("line %d cannot finish after the line before it" % line.seq)
                 cut = min([first for first, _ in resets if header < first <= done], default=None)
                 if cut is None or header + SETUP_DELAY < cut:
                     self.setup_cycle[line.seq] = header + SETUP_DELAY
@@ -153,6 +164,7 @@ class Schedule:
                 if cut is not None:
                     self.corners.add("reset in decimation")
                     continue
+                last_done = done
                 job = model.jobs[line.seq]
                 index = len(self.lines)
                 d_i, d_q = decimated(line.words)
@@ -276,6 +288,7 @@ class Schedule:
             for t, cycle in self.set_cycle.items():
                 if line["done"] + FIRST_BIN // 2 < cycle < line["done"] + FIRST_BIN:
                     found.add("settings change in the engine")
+        found |= self.waiting_corners(events)
         for cycle, kind, args in events:
             if kind == RESET:
                 sent = [g for g in self.sent_order if self.handover_estimate(g) < cycle]
@@ -327,6 +340,31 @@ class Schedule:
                                                       for g in self.model.groups_closed):
                     found.add("setting rewritten unchanged in a group")
                 regs[event[2]] = event[3]
+        return found
+
+    def waiting_corners(self, events):
+        """Two taken lines before the older one's line_done, and the events that follow each."""
+        found = set()
+        marks = []
+        settings = None
+        for cycle, kind, args in events:
+            if kind in (GAP, SKIP):
+                marks.append((cycle, kind))
+            elif kind == SET:
+                if args[5] or (settings is not None and args[:5] != settings):
+                    marks.append((cycle, SET))
+                settings = args[:5]
+        for older, newer in zip(self.lines, self.lines[1:]):
+            if newer["header"] >= older["done"]:
+                continue
+            after_older = {kind for cycle, kind in marks if older["header"] < cycle <= newer["header"]}
+            after_newer = {kind for cycle, kind in marks if newer["header"] < cycle < older["done"]}
+            if after_older and after_newer and after_older != after_newer:
+                found.add("events after both of two waiting lines")
+            elif after_older and not after_newer:
+                found.add("events after the older of two waiting lines alone")
+            elif after_newer and not after_older:
+                found.add("events after the newer of two waiting lines alone")
         return found
 
     def enable_at(self, cycle):

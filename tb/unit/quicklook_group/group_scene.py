@@ -52,6 +52,7 @@ class Scene:
     cases: list = field(default_factory=list)      # (name, first sample, last sample)
     holds: dict = field(default_factory=dict)      # first sequence number: samples the sender keeps the buffer
     checkpoints: list = field(default_factory=list)
+    late_done: set = field(default_factory=set)    # sequence numbers whose line_done comes at the late end
     t: float = 0.0
     seq: int = 1
     case: str = None
@@ -82,7 +83,7 @@ class Scene:
         self.write(ql.QL_SCALE, out_shift << 8 | shift, settle)
 
     def line(self, payload, spacing=None, seq=None, trig_time=None, flags=0, page=1, line_start=100,
-             trig_delay=0):
+             trig_delay=0, late_done=False):
         seq = self.seq if seq is None else seq
         self.seq = seq + 1
         trig_time = (0x9E3779B9 * seq + 0x1234) & 0xFFFFFFFF if trig_time is None else trig_time
@@ -90,6 +91,8 @@ class Scene:
                          line_start=line_start, line_samples=len(payload), words=payload,
                          trig_delay=trig_delay)
         self.events.append((self.t, "line", tap))
+        if late_done:
+            self.late_done.add(tap.seq)
         self.t += 8 + len(payload) if spacing is None else spacing
         return tap
 
@@ -453,6 +456,59 @@ def header_fields(s):
     s.line(words(8704, [(4096, 8000, 0.7)]), spacing=9000, flags=0x8000, **fields)
 
 
+# TWO LINES WAITING
+# The first line of each pair gives its line_done 16 samples after its last payload word, so the
+# next line is taken, and a gap record after a line of one sample arrives, before it.
+
+def queue_reasons(s):
+    s.setup(4)
+    long_line = words(8192, [(3000, 8000, 0.0)], noise=100, seed=21)
+    short = words(1, [(0, 20000, 0.5)])
+
+    # settings change after the long line, gap after the short one
+    s.line(long_line, spacing=1000, late_done=True)
+    s.write(ql.QL_SCALE, 13 << 8 | model_tests.SHIFT, 7200)
+    s.line(short)
+    s.gap(12000)
+
+    # enable cleared and set again after the long line, gap after the short one
+    s.line(long_line, spacing=1000, late_done=True)
+    s.write(ql.QL_CONTROL, 0, 500)
+    s.write(ql.QL_CONTROL, 1, 6700)
+    s.line(short)
+    s.gap(12000)
+
+    # the short line's setup closes the long line's group, gap after the short one
+    s.line(long_line, late_done=True)
+    s.line(short)
+    s.gap(12000)
+
+
+def queue_boundaries(s):
+    s.setup(4)
+    long_line = words(8192, [(3500, 8000, 0.0)], noise=100, seed=22)
+    short = words(1, [(0, 20000, 1.5)])
+
+    # nothing after the first short line, gap after the second, one group
+    s.line(short, late_done=True)
+    s.line(short)
+    s.gap(12000)
+
+    # gap after the first short line and nothing after the second, which opens a group of four
+    s.line(short, late_done=True)
+    s.gap(4)
+    for _ in range(4):
+        s.line(short, spacing=7000)
+    s.gap(5000)
+
+    # settings change after the first long line and nothing after the second, which opens a group
+    s.line(long_line, spacing=1000, late_done=True)
+    s.write(ql.QL_SCALE, 15 << 8 | model_tests.SHIFT, 7200)
+    for _ in range(2):
+        s.line(long_line, spacing=9000)
+    s.gap()
+
+
 CASES = [("looks_1_bins_1", looks_1_bins_1), ("looks_1_bins_2", looks_1_bins_2),
          ("looks_1_bins_4", looks_1_bins_4), ("looks_1_bins_8", looks_1_bins_8)]
 CASES += [("full_scale_%dx%d" % (looks, 1 << bins_log2), largest_looks(looks, bins_log2))
@@ -464,7 +520,8 @@ CASES += [("out_shift_0", out_shift_0), ("out_shift_1", out_shift_1), ("out_shif
           ("settings_in_engine", settings_in_engine), ("disable", disable), ("drop", drop), ("release_timing", release_timing),
           ("disable_waiting", disable_waiting),
           ("reset_sender_busy", reset_sender_busy),
-          ("reset_in_flight", reset_in_flight), ("header_fields", header_fields)]
+          ("reset_in_flight", reset_in_flight), ("queue_reasons", queue_reasons),
+          ("queue_boundaries", queue_boundaries), ("header_fields", header_fields)]
 HOLD_CASES = {"drop": 24000, "release_timing": 20000, "reset_sender_busy": 24000}    # cases whose sender keeps a buffer long
 
 

@@ -11,11 +11,11 @@ make unit-quicklook-group                                      # lint, build, th
 python3 tb/unit/quicklook_group/run_tests.py --mutants         # adds the RTL faults
 ```
 
-The runner writes under `build/unit/quicklook_group/` and ends with an `N passed, N failed` line. A missing source, tool or summary line, a crash, a time-out or a check without a comparison counts as a failure. The target is kept out of `make unit` and `make ci`.
+The runner writes under `build/unit/quicklook_group/` and ends with an `N passed, N failed` line. A missing source, tool or summary line, a crash, a time-out or a check without a comparison counts as a failure. The target is kept out of `make unit` and `make ci`. On a heavily loaded machine the generator's OpenBLAS threads slowed two plant schedules past their 300 s time-out, and the runs recorded here were made with `OPENBLAS_NUM_THREADS=1`.
 
 ## Stimulus
 
-A line record's header word 0 at sample `t` is cycle `200 + 3t`. The bench gives `line_taken` or `line_skipped` one cycle later, `setup_valid` with the line's page, `LINE_SAMPLES`, `LINE_START` and `TRIG_DELAY` 22 cycles after it (one cycle after header word 7), and `line_done` with `line_info` 3 to 48 cycles after the last payload word. `gap_seen` follows a gap record's header by one cycle. A register write reaches `enable`, `looks`, `bins_log2`, `scale_shift` and `out_shift` after a random 0 to 768 cycles (the 256 samples of the control bound), with `settings_changed` high in the cycle the values show if a write of that sample changed `QL_MULTILOOK` or `QL_SCALE`, as `ql_regs` gives it. `line_info`, `line_setup` and the engine's bins carry noise outside their valid cycles.
+A line record's header word 0 at sample `t` is cycle `200 + 3t`. The bench gives `line_taken` or `line_skipped` one cycle later, `setup_valid` with the line's page, `LINE_SAMPLES`, `LINE_START` and `TRIG_DELAY` 22 cycles after it (one cycle after header word 7), and `line_done` with `line_info` 3 to 48 cycles after the last payload word, in tap order and at least 12 cycles after the previous `line_done` (one decimated output). A line that the scene marks gives its `line_done` at 48 cycles, so that the next record can be taken, and a short one followed by a gap record, before it reaches the unit. `gap_seen` follows a gap record's header by one cycle. A register write reaches `enable`, `looks`, `bins_log2`, `scale_shift` and `out_shift` after a random 0 to 768 cycles (the 256 samples of the control bound), with `settings_changed` high in the cycle the values show if a write of that sample changed `QL_MULTILOOK` or `QL_SCALE`, as `ql_regs` gives it. `line_info`, `line_setup` and the engine's bins carry noise outside their valid cycles.
 
 The engine stand-in begins a started line at once when idle and holds one start otherwise, as `ql_engine` does, and gives the line's bins from 16,500 cycles after its begin, one a cycle. Every third line has 40 one-cycle gaps in its bins, which stays inside the engine-pass bound of 16,624 + `L_d` cycles. The sender stand-in synchronizes `handover` into `eth_clk` with two flops, reads the header and every output bin, keeps the buffer for the frame time of the model's datagrams (or longer where a case holds it), reads both again and sets `handback` to the `handover` it took.
 
@@ -39,9 +39,11 @@ The engine stand-in begins a started line at once when idle and holds one start 
 | `disable_waiting` | the enable cleared while a group's line is in decimation, after which the group waits for the sender with the enable clear |
 | `reset_sender_busy` | a processing reset while the sender owns the buffer, then a group dropped because the sender still owns it and one sent |
 | `reset_in_flight` | a processing reset with a line in decimation and one with a line in the engine |
+| `queue_reasons` | `N` = 4, three times a line of 8,192 samples followed at once by a line of one sample and a gap record, all before the long line's `line_done`: after the long line comes an `OS` change (reason 4), the enable cleared and set again (reason 5), or nothing but the short line's setup (reason 1), and after the short line the gap (reason 2) |
+| `queue_boundaries` | `N` = 4, two lines of one sample waiting at once: nothing after the first and a gap after the second (one group of two), then a gap after the first and nothing after the second (a group of one, then a group of four); a line of 8,192 samples with an `OS` change after it and the next one waiting with nothing after it (a group of one, then a group of two) |
 | `header_fields` | flags ORed over three lines, an `EMPTY` line of zeros, page 0, `LINE_START` 0x89ABCDEF, `TRIG_DELAY` -3, sequence numbers that wrap |
 
-The 28 cases take 5.6 million `proc_clk` cycles. 150 lines reach `line_done` and 63 groups close, of which the model sends 57, drops 4 and loses 2 to resets, and the reset of `reset_in_group` cuts an open group of two summed lines. The resets fall with `handover` at 0 and at 1.
+The 30 cases take 6.1 million `proc_clk` cycles. 166 lines reach `line_done` and 74 groups close, of which the model sends 68, drops 4 and loses 2 to resets, and the reset of `reset_in_group` cuts an open group of two summed lines. The resets fall with `handover` at 0 and at 1.
 
 ## Checks
 
@@ -68,6 +70,7 @@ Each case passes or fails each check that made a comparison in it.
 * A settings change and a `line_taken` of the same cycle are ordered differently by the model (change first) and the unit (take first). The scene keeps every change hundreds of cycles from a take.
 * The counters of `proc_clk` are read only outside a processing reset, where the model answers `NOT_READY` and the unit's ports are not specified.
 * A group that the model drops may hold `idle` low until its decision, output bins + 48 cycles after it is ready.
+* The specification gives no least spacing between two `line_done` pulses. The bench keeps them 12 cycles apart, the decimator's output period (Decimation), and the model's flush bound of 1 to 16 samples would otherwise allow the second to come in the same cycle or even first. With a spacing of 2 cycles in the two `queue_` cases the unit missed the four-cycle `engine_start` bound once, and with 1 cycle its own assertion (`line_done before the previous line was placed`) stopped the simulation. From 3 cycles both cases passed.
 
 ## Planted faults
 
@@ -86,13 +89,23 @@ Each case passes or fails each check that made a comparison in it.
 
 ## RTL faults
 
-With `--mutants` the runner builds the unit 18 times, each with one changed line of `ql_group.sv` or `ql_multilook.sv`, and requires the clean scene to fail a check that is not a listed miss: ownership ignored, `handover` reset by `rst`, a wait of 3,000 cycles for `handback`, skips not counted into the header, flags of the last line only, no close on a disable, `settings_changed` ignored, setups compared on the page alone, every line adding to the sums, `S` of the engine and of the header taken from the current settings, `lines_taken` kept through a reset, `buffer_free` tied high, `idle` blind to closed groups, no clamp at 65,535, a truncating output shift, no sum over adjacent bins and sums cut to 32 bits. The texts are matched in the RTL of fbb7585, the rounding half and the sums write in the lines that replaced the half register and the two update stages, and the header's `S` in the opening write of the closed-group store, and a fault whose text is no longer found fails its line.
+With `--mutants` the runner builds the unit 20 times, each with one changed line of `ql_group.sv` or `ql_multilook.sv`, and requires the clean scene to fail a check that is not a listed miss: ownership ignored, `handover` reset by `rst`, a wait of 3,000 cycles for `handback`, skips not counted into the header, flags of the last line only, no close on a disable, `settings_changed` ignored, setups compared on the page alone, every line adding to the sums, `S` of the engine and of the header taken from the current settings, `lines_taken` kept through a reset, `buffer_free` tied high, `idle` blind to closed groups, no clamp at 65,535, a truncating output shift, no sum over adjacent bins, sums cut to 32 bits, and the line at the head of the take queue closing on the events after the newest taken line, either those gathering in the register or those of the newest queue entry. The texts are matched in the RTL of fbb7585, the rounding half and the sums write in the lines that replaced the half register and the two update stages, the header's `S` in the opening write of the closed-group store, and the take queue's events in the RTL of f7188a6, and a fault whose text is no longer found fails its line.
 
 ## Results
 
 On the RTL of fbb7585 with the output buffer of f3fbb65, with the bench of 070a504, `make unit-quicklook-group` passes 11 of 11 in 31 s from an empty build folder: lint with `-Wall` is clean, 26 of the 27 cases passed every check, the one failing pair was the listed miss below, and each plant failed its own check. The scene is generated in under 2 s and simulated in about 10 s. Every hand-over comes 20 cycles after the output bins (10 and 11 for the groups counted from a `handback`), 4 cycles inside the bound. With `--mutants` all 17 RTL faults fail the clean scene (28 of 28, about 5 minutes), on fbb7585 alone (4436e65) and again with the new output buffer (ec98b1c).
 
 The unit then showed one miss: in the `disable` case `idle` fell for one cycle, four cycles after `looks` changed from 4 to 2 with the enable clear and no group open, because the change was taken as a close with no group to close. `idle` now ignores such a loose close, and the bench passes 27 of 27 cases with no listed miss (11 of 11 steps, 35 s).
+
+Before `queue_reasons` and `queue_boundaries`, no scene had two taken lines waiting for the unit at once with events after each, and both take-queue faults passed the bench. We ran the scene of f7188a6 and the new scene on the unchanged RTL and on each fault.
+
+| RTL | Scene of f7188a6 (28 cases) | With the two `queue_` cases (30 cases) |
+|---|---|---|
+| unchanged | 28 passed | 30 passed |
+| head reads the events after the newest line | 28 passed | 28 passed, 2 failed |
+| head reads the newest queue entry | 28 passed | 28 passed, 2 failed |
+
+With either fault, `queue_reasons` fails its header check (the three long lines' groups close with reason 2 or 1 instead of 4, 5 and 1), and `queue_boundaries` fails the data, header, groups and bound checks (the group of two closes after its first line, and the settings change is lost, so the next line joins the old group). On the RTL of f7188a6, `make unit-quicklook-group` then passes 11 of 11 in 37 s (30 of 30 cases, each plant failing its own check), and `run_tests.py --mutants` passes 31 of 31 in 352 s with all 20 RTL faults caught. Both take-queue faults fail `queue_reasons` and `queue_boundaries` only, and the disable and setup faults now also fail `queue_reasons`.
 
 ## Not covered
 
