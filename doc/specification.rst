@@ -37,7 +37,7 @@ running through a reference loss, so a processing reset never loses it.
      - 0
    * - Element conditioning
      - 12
-     - DC removal, I/Q balance and the six-tap complex equalizer. Three elements share one pair of balance multipliers.
+     - DC removal, I/Q balance and the six-tap complex equalizer. Three elements share one pair of balance multipliers. The coefficients sit in 420 DPR16X4 of LUT RAM, each tap's as its three multiplier operands, read straight into the multiplier (Configuration pages).
      - 16,800
      - 4
      - 80
@@ -1435,14 +1435,19 @@ reset. Page 0 is current after an Ethernet reset, so writes to page 0 return
 ``BUSY`` until a commit moves to page 1.
 
 Conditioning coefficients have one set, because they act on the sample stream
-and not on a pulse. ``COND_APPLY`` copies the whole set into a staging copy,
-which becomes live on one sample boundary within 256 samples. The staging
-copy sits in the processing shadows and the live set in the conditioning
-unit, which takes the whole staging copy on the first phase-0 cycle after the
-apply; the shadow loader reads no further configuration word for six cycles
-after an apply, so the staging copy holds still until then. Every line
-accumulating on that sample is flagged ``COND_CHANGE``, and so is any line
-accumulating between two applies that follow each other closely.
+and not on a pulse. ``COND_APPLY`` copies the whole set into the conditioning
+unit, where it becomes live on one sample boundary within 256 samples. The
+unit holds every coefficient in LUT RAM with three banks. Banks 0 and 1 take
+turns. The copy writes all 96 words into the bank that is not live, and the
+apply makes that bank live from the first phase-0 cycle after it. Bank 2 holds
+the reset values (``BAL.G`` and ``EQ0.re`` at 1.0), is never written and is
+live after a processing reset until the reload's apply. Because an apply
+switches banks as they stand, every apply follows a copy of the whole set,
+which the copy engine always sends. Tap 0 of the equalizer reads the bank it
+leaves for two more samples, so the shadow loader reads no further
+configuration word for eight cycles after an apply. Every line accumulating on
+that sample is flagged ``COND_CHANGE``, and so is any line accumulating between
+two applies that follow each other closely.
 
 Buffer sizes
 ------------

@@ -5,30 +5,23 @@ module cond_bank import sar_pkg::*; (
   input  logic [ELEMENTS/3-1:0] rst_group,    // ties both to its global reset
   input  logic [1:0] sample_phase,
   input  raw_beat_t  raw,
-  input  cond_coef_t stage [ELEMENTS],     // staging copy of the coefficients
-  input  logic       apply,                // stage becomes live on the next sample boundary
+  input  logic       coef_we,              // coefficient word, at most one in three cycles
+  input  logic [6:0] coef_index,           // 8 * element + word
+  input  logic [31:0] coef_data,
+  input  logic       apply,                // written set live from the next phase-0 cycle after this one
   output logic       applied,              // high in the cycle after the set became live
   output cond_beat_t cond
 );
 
   localparam int GROUPS = ELEMENTS / 3;    // elements sharing one pair of balance multipliers
   localparam int STAGES = 6;               // latency in samples
+  localparam logic [1:0] UNITY_BANK = 2'd2;
 
   typedef struct packed {
     logic              valid;
     logic [TIME_W-1:0] time_;
     logic [CHIPS-1:0]  chip_ok;
   } meta_t;
-
-  typedef struct packed {
-    s16_t [EQ_TAPS-1:0] re;
-    s16_t [EQ_TAPS-1:0] im;
-  } eq_coef_t;
-
-  typedef struct packed {
-    s16_t re;
-    s16_t im;
-  } tap_coef_t;
 
   // History entry: ui with the two pre-adds the equalizer multipliers take
   typedef struct packed {
@@ -62,26 +55,100 @@ module cond_bank import sar_pkg::*; (
     assign dup_phase[e] = dup_phase_e;
   end
 
-  // SAMPLE CAPTURE AND LIVE COEFFICIENTS
-  // The staging copy becomes live on a phase-0 cycle, so each sample uses one
-  // consistent set: the live set of the cycle its beat arrives in. The live
-  // registers hold that set for the whole sample period, in which slots 1 and
-  // 2 of the balance and taps 2 to 5 of the equalizer read them. Tap 1 uses
-  // the set one sample later and tap 0 two samples later, so only those taps
-  // are carried on. The stage must hold still from apply until the set is
-  // live; the shadow loader stops its writes for long enough.
-  // A reset makes the stage live at once.
+  // COEFFICIENT MEMORIES
+  // Each coefficient lives in a LUT RAM that is read the way the arithmetic
+  // uses it: per balance group one RAM of DC words and one of balance words,
+  // read by slot, and per equalizer tap one RAM of its three multiplier
+  // operands, read by phase straight into the multiplier's input register.
+  // Every RAM holds three banks. Banks 0 and 1 take turns as the set being
+  // written and the live set, and bank 2 holds the reset values (BAL.G and
+  // EQ0.re at 1.0), is never written and is live after a reset.
+  // An apply makes the written bank live as it stands, so each apply must
+  // follow a write of all 96 words. The copy engine sends the whole set with
+  // every apply, and the shadow loader holds the next set back until taps 0
+  // have left the bank it goes into.
+
+  // WRITES
+  // Word w of element e: 0 DC, 1 balance, 2 to 7 taps 0 to 5. DC and balance
+  // words are written on the next cycle. A tap word is written as three
+  // operands on three cycles: re + im to slot 1, re to slot 2 and im to slot
+  // 0, the slots of the phases that read them. Taps k and k + 3 share one of
+  // three write paths, so words can come one a cycle in index order, as the
+  // copy engine sends them, while two words of one path come at least three
+  // cycles apart.
+  logic [1:0]  live_bank, write_bank;
+  logic        bal_we, bal_kind;           // kind 1: balance word
+  logic [3:0]  bal_elem;
+  logic [31:0] bal_word;
+
+  logic [2:0][2:0]  path_step;             // operand for slot 1, 2, 0
+  logic [2:0][31:0] path_word;
+  logic [2:0][3:0]  path_elem;
+  logic [2:0]       path_high;             // word of tap k + 3
+  logic [2:0][16:0] path_operand;
+  logic [2:0][1:0]  path_slot;
+  logic [2:0]       path_hit;
+
+  assign write_bank = (live_bank == 2'd0) ? 2'd1 : 2'd0;
+
+  always_comb
+    for (int b = 0; b < 3; b++)
+      path_hit[b] = coef_we && (coef_index[2:0] == 3'(b + 2) || coef_index[2:0] == 3'(b + 5));
+
+  always_ff @(posedge clk) begin
+    bal_we <= !rst && coef_we && coef_index[2:1] == 2'b00;
+    if (coef_we) begin
+      bal_word <= coef_data;
+      bal_elem <= coef_index[6:3];
+      bal_kind <= coef_index[0];
+    end
+    for (int b = 0; b < 3; b++) begin
+      path_step[b] <= rst ? 3'b000 : {path_step[b][1:0], path_hit[b]};
+      if (path_hit[b]) begin
+        path_word[b] <= coef_data;
+        path_elem[b] <= coef_index[6:3];
+        path_high[b] <= coef_index[2:0] == 3'(b + 5);
+      end
+    end
+  end
+
+  always_comb
+    for (int b = 0; b < 3; b++)
+      if (path_step[b][0]) begin
+        path_operand[b] = 17'($signed(path_word[b][31:16])) + 17'($signed(path_word[b][15:0]));
+        path_slot[b]    = 2'd1;
+      end else if (path_step[b][1]) begin
+        path_operand[b] = 17'($signed(path_word[b][31:16]));
+        path_slot[b]    = 2'd2;
+      end else begin
+        path_operand[b] = 17'($signed(path_word[b][15:0]));
+        path_slot[b]    = 2'd0;
+      end
+
+  // APPLY
+  // The apply is taken on the cycle before the next phase-0 cycle, so each
+  // sample uses one consistent set: from the phase-0 cycle on the balance
+  // slots read the new bank, taps 2 to 5 one cycle later, tap 1 one sample
+  // later and tap 0 two samples later, as each tap reaches the first sample
+  // of the set.
+  logic apply_pending, take;       // take: this phase-0 cycle is the first of the new set
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_pending <= 1'b0;
+      take          <= 1'b0;
+      live_bank     <= UNITY_BANK;
+    end else begin
+      take          <= dup_phase[0][2] && (apply || apply_pending);
+      apply_pending <= (apply || apply_pending) && !dup_phase[0][2];
+      if (take) live_bank <= write_bank;
+    end
+    applied <= !rst && take;
+  end
+
+  // SAMPLE CAPTURE
   meta_t           meta [STAGES];
   raw_iq_t [ELEMENTS-1:0] x;
-  adc_t            dc_i [ELEMENTS];
-  adc_t            dc_q [ELEMENTS];
-  s16_t            bal_g [ELEMENTS];
-  s16_t            bal_p [ELEMENTS];
-  eq_coef_t        eq_coef [ELEMENTS];
-  tap_coef_t       tap1_coef [ELEMENTS];
-  tap_coef_t       tap0_coef [2][ELEMENTS];
-  logic            apply_pending;
-  logic [ELEMENTS-1:0] load;      // live set taken from the stage at this edge
 
   always_ff @(posedge clk) begin
     if (dup_phase[0][0]) begin
@@ -92,43 +159,102 @@ module cond_bank import sar_pkg::*; (
       for (int k = 0; k < STAGES; k++) meta[k].valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    applied <= !rst && load[0];
-    if (rst || load[0]) apply_pending <= 1'b0;
-    else if (apply)     apply_pending <= 1'b1;
-  end
-
-  for (genvar e = 0; e < ELEMENTS; e++) begin : g_live
-
-    assign load[e] = rst_element[e] || (dup_phase[e][0] && (apply || apply_pending));
-
-    always_ff @(posedge clk) begin
-      if (dup_phase[e][0]) begin
-        x[e]            <= raw.x[e];
-        tap1_coef[e]    <= '{re: eq_coef[e].re[1], im: eq_coef[e].im[1]};
-        tap0_coef[0][e] <= '{re: eq_coef[e].re[0], im: eq_coef[e].im[0]};
-        tap0_coef[1][e] <= tap0_coef[0][e];
-      end
-      if (load[e]) begin
-        dc_i[e]    <= stage[e].dc_i;
-        dc_q[e]    <= stage[e].dc_q;
-        bal_g[e]   <= stage[e].bal_g;
-        bal_p[e]   <= stage[e].bal_p;
-        eq_coef[e] <= '{re: stage[e].eq_re, im: stage[e].eq_im};
-      end
-    end
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_capture
+    always_ff @(posedge clk)
+      if (dup_phase[e][0]) x[e] <= raw.x[e];
   end
 
   // BALANCE
-  hist_t incoming [ELEMENTS];     // history entry of each element, valid on its phase-0 cycle
+  hist_t           incoming [ELEMENTS];     // history entry of each element, valid on its phase-0 cycle
+  logic [1:0]      bal_bank [GROUPS];       // bank the balance slots read this cycle
+  logic [2:0][16:0] group_operand [GROUPS]; // tap operand of each write path, for the group's taps
+  logic [2:0][3:0]  group_tap_addr [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_balance
 
+    // writes: DC and balance from the word register, tap operands through
+    // registers of the group's own (dup_ copies are kept apart in synthesis)
+    logic [2:0][16:0] dup_operand;
+    logic [2:0][3:0]  dup_tap_addr;
+    logic [3:0]       slot_addr;
+    logic             in_group, dc_we, gain_we;
+
+    assign in_group  = bal_elem == 4'(3*g) || bal_elem == 4'(3*g + 1) || bal_elem == 4'(3*g + 2);
+    assign dc_we     = bal_we && !bal_kind && in_group;
+    assign gain_we   = bal_we && bal_kind && in_group;
+    assign slot_addr = {write_bank, 2'(bal_elem - 4'(3*g))};
+
+    always_ff @(posedge clk)
+      for (int b = 0; b < 3; b++) begin
+        dup_operand[b]  <= path_operand[b];
+        dup_tap_addr[b] <= {write_bank, path_slot[b]};
+      end
+
+    assign group_operand[g]  = dup_operand;
+    assign group_tap_addr[g] = dup_tap_addr;
+
+    (* ram_style = "distributed" *) logic [27:0] dc_mem [16];
+    (* ram_style = "distributed" *) logic [31:0] gain_mem [16];
+
+    initial
+      for (int a = 0; a < 16; a++) begin
+        dc_mem[a]   = '0;
+        gain_mem[a] = (a / 4 == int'(UNITY_BANK)) ? 32'h4000_0000 : '0;
+      end
+
+    always_ff @(posedge clk) begin
+      if (dc_we)   dc_mem[slot_addr]   <= {bal_word[29:16], bal_word[13:0]};
+      if (gain_we) gain_mem[slot_addr] <= bal_word;
+    end
+
+    // reads: slot s in phase s, the multipliers' operands a cycle later
+    logic [3:0] dc_addr, gain_addr;
+    adc_t       dc_i, dc_q;
+    s16_t       gain, skew;
+
+    always_ff @(posedge clk) begin
+      dc_addr[1:0] <= dup_phase[3*g][2] ? 2'd0 : dup_phase[3*g][0] ? 2'd1 : 2'd2;
+      if (rst_group[g])
+        dc_addr[3:2] <= UNITY_BANK;
+      else if (dup_phase[3*g][2] && (apply || apply_pending))
+        dc_addr[3:2] <= write_bank;
+      gain_addr <= dc_addr;
+    end
+
+    assign {dc_i, dc_q} = dc_mem[dc_addr];
+    assign {gain, skew} = gain_mem[gain_addr];
+    assign bal_bank[g]  = dc_addr[3:2];
+
+`ifndef SYNTHESIS
+    // as for the taps below, with the DC and the balance reads
+    logic [3:0] reader [2];
+    logic [1:0] reader_bank [2];
+    logic [2:0] seen [2], seen_now [2];
+
+    assign reader = '{dc_addr, gain_addr};
+
+    always_comb
+      for (int r = 0; r < 2; r++)
+        seen_now[r] = ((reader[r][3:2] == reader_bank[r]) ? seen[r] : 3'b000) | 3'(1 << reader[r][1:0]);
+
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < 2; r++) begin
+        reader_bank[r] <= reader[r][3:2];
+        seen[r]        <= seen_now[r];
+      end
+      if (dc_we)
+        assert (!(dc_addr[3:2] == slot_addr[3:2] && seen_now[0][slot_addr[1:0]]))
+          else $error("cond_bank: DC word of group %0d written into a bank it reads", g);
+      if (gain_we)
+        assert (!(gain_addr[3:2] == slot_addr[3:2] && seen_now[1][slot_addr[1:0]]))
+          else $error("cond_bank: balance word of group %0d written into a bank it reads", g);
+    end
+`endif
+
+    raw_iq_t            x_sel;
     logic signed [14:0] di_sel, dq_sel;
     logic               ok_sel;
-    s16_t               gain_sel, skew_sel;
 
-    logic signed [15:0] gain_in, skew_in;
     logic signed [14:0] dq_in, di_in;
     logic signed [35:0] gain_product, skew_product;
     logic signed [17:0] sum;                 // rounded, shifted by 14
@@ -140,40 +266,24 @@ module cond_bank import sar_pkg::*; (
     // element select
     // Slot s is served in phase s. Slot 0 is taken straight from the beat,
     // slots 1 and 2 from the capture registers.
-    adc_t dc_i0, dc_q0;
-    s16_t bal_g0, bal_p0;
-
-    // slot 0 takes the set that is live from this edge on
     always_comb begin
-      dc_i0  = load[3*g] ? stage[3*g].dc_i  : dc_i[3*g];
-      dc_q0  = load[3*g] ? stage[3*g].dc_q  : dc_q[3*g];
-      bal_g0 = load[3*g] ? stage[3*g].bal_g : bal_g[3*g];
-      bal_p0 = load[3*g] ? stage[3*g].bal_p : bal_p[3*g];
-    end
-
-    always_comb begin
-      di_sel   = 15'(raw.x[3*g].i) - 15'(dc_i0);
-      dq_sel   = 15'(raw.x[3*g].q) - 15'(dc_q0);
-      ok_sel   = raw.valid && raw.chip_ok[(3*g)/CHIP_ELEMS];
-      gain_sel = bal_g0;
-      skew_sel = bal_p0;
+      x_sel  = raw.x[3*g];
+      ok_sel = raw.valid && raw.chip_ok[(3*g)/CHIP_ELEMS];
       for (int s = 1; s < 3; s++)
         if (dup_phase[3*g][s]) begin
-          di_sel   = 15'(x[3*g+s].i) - 15'(dc_i[3*g+s]);
-          dq_sel   = 15'(x[3*g+s].q) - 15'(dc_q[3*g+s]);
-          ok_sel   = meta[0].valid && meta[0].chip_ok[(3*g+s)/CHIP_ELEMS];
-          gain_sel = bal_g[3*g+s];
-          skew_sel = bal_p[3*g+s];
+          x_sel  = x[3*g+s];
+          ok_sel = meta[0].valid && meta[0].chip_ok[(3*g+s)/CHIP_ELEMS];
         end
+      di_sel = 15'(x_sel.i) - 15'(dc_i);
+      dq_sel = 15'(x_sel.q) - 15'(dc_q);
     end
 
     // multiply, sum with the rounding half, saturate
-    // The multipliers' own input registers leave a whole cycle for the route
-    // to the DSP row, and their output registers one for the route back.
+    // The data take a fabric register and the multipliers' own input
+    // registers, the balance words come from their RAM into the input
+    // registers, and the output registers leave a cycle for the route back.
     always_ff @(posedge clk) begin
-      gain_in      <= gain_sel;
       dq_in        <= dq_sel;
-      skew_in      <= skew_sel;
       di_in        <= di_sel;
 
       sum          <= 18'((gain_product + skew_product + 36'sd8192) >>> 14);
@@ -189,8 +299,8 @@ module cond_bank import sar_pkg::*; (
         for (int k = 0; k < 4; k++) ok_pipe[k] <= 1'b0;
     end
 
-    mult18_reg u_gain (.clk, .a(18'(gain_in)), .b(18'(dq_in)), .p(gain_product));
-    mult18_reg u_skew (.clk, .a(18'(skew_in)), .b(18'(di_in)), .p(skew_product));
+    mult18_reg u_gain (.clk, .a(18'(gain)), .b(18'(dq_in)), .p(gain_product));
+    mult18_reg u_skew (.clk, .a(18'(skew)), .b(18'(di_in)), .p(skew_product));
 
     assign uq = (sum[17:15] == 3'b000 || sum[17:15] == 3'b111) ? sum[15:0]
               : sum[17] ? 16'sh8000 : 16'sh7fff;
@@ -230,9 +340,7 @@ module cond_bank import sar_pkg::*; (
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_equalizer
 
     hist_t              hist [EQ_TAPS-2];         // u[n-2] .. u[n-5] in the first period
-    tap_coef_t          tap [EQ_TAPS];
     hist_t              data [EQ_TAPS];
-    logic signed [16:0] coef_in [EQ_TAPS];
     logic signed [16:0] data_in [EQ_TAPS];
     // A 17 x 17 product has 34 bits; the multiplier's two top outputs repeat
     // its sign and are left unconnected, so each product is taken as a signed
@@ -259,42 +367,105 @@ module cond_bank import sar_pkg::*; (
         for (int k = 1; k < EQ_TAPS-2; k++) hist[k] <= hist[k-1];
       end
 
-    // operands of each tap
     always_comb begin
-      tap[0]  = tap0_coef[1][e];
-      tap[1]  = tap1_coef[e];
       data[0] = hist[0];
       data[1] = hist[0];
-      for (int k = 2; k < EQ_TAPS; k++) begin
-        tap[k]  = '{re: eq_coef[e].re[k], im: eq_coef[e].im[k]};
-        data[k] = hist[k-2];
+      for (int k = 2; k < EQ_TAPS; k++) data[k] = hist[k-2];
+    end
+
+    // coefficient banks
+    // Taps 2 to 5 use the set of the slots' bank one cycle later, tap 1 the
+    // set of one sample before and tap 0 that of two samples before. Each
+    // operand is read with the phase of the cycle before, the cycle its data
+    // operand is formed in.
+    logic [1:0] eq_bank, tap1_bank, tap0_bank_q, tap0_bank, slot;
+    logic [3:0] eq_addr, tap1_addr, tap0_addr;
+    logic [EQ_TAPS-1:0] tap_we;
+
+    assign slot = dup_phase[e][1] ? 2'd1 : dup_phase[e][2] ? 2'd2 : 2'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst_element[e]) begin
+        eq_bank     <= UNITY_BANK;
+        tap1_bank   <= UNITY_BANK;
+        tap0_bank_q <= UNITY_BANK;
+        tap0_bank   <= UNITY_BANK;
+      end else begin
+        eq_bank <= bal_bank[e/3];
+        if (dup_phase[e][0]) begin
+          tap1_bank   <= eq_bank;
+          tap0_bank_q <= eq_bank;
+          tap0_bank   <= tap0_bank_q;
+        end
       end
+      eq_addr   <= {eq_bank, slot};
+      tap1_addr <= {tap1_bank, slot};
+      tap0_addr <= {tap0_bank, slot};
+      for (int k = 0; k < EQ_TAPS; k++)
+        tap_we[k] <= !rst && path_step[k % 3] != '0 && path_elem[k % 3] == 4'(e) && path_high[k % 3] == (k >= 3);
     end
 
     // tap multipliers
-    // The fabric input register and the multiplier's own input and output
-    // registers leave whole cycles for the routes to and from the DSP rows.
+    // The data take a fabric register and the multipliers' own input
+    // registers, the coefficient operands come from their RAM into the input
+    // registers, and the output registers leave a cycle for the route back.
     for (genvar k = 0; k < EQ_TAPS; k++) begin : g_tap
-      mult18_reg u_mult (.clk, .a(18'(coef_in[k])), .b(18'(data_in[k])), .p(product[k]));
+      (* ram_style = "distributed" *) logic [16:0] operand_mem [16];
+      logic [3:0]         read_addr;
+      logic signed [16:0] coef;
+
+      initial
+        for (int a = 0; a < 16; a++)
+          operand_mem[a] = (k == 0 && a / 4 == int'(UNITY_BANK) && a % 4 != 0) ? 17'h4000 : '0;
+
+      always_ff @(posedge clk)
+        if (tap_we[k]) operand_mem[group_tap_addr[e/3][k % 3]] <= group_operand[e/3][k % 3];
+
+      assign read_addr = (k == 0) ? tap0_addr : (k == 1) ? tap1_addr : eq_addr;
+      assign coef      = operand_mem[read_addr];
+
+      mult18_reg u_mult (.clk, .a(18'(coef)), .b(18'(data_in[k])), .p(product[k]));
     end
 
-    always_ff @(posedge clk)
-      for (int k = 0; k < EQ_TAPS; k++) begin
-        unique case (1'b1)
-          dup_phase[e][1]: begin
-            coef_in[k] <= 17'(tap[k].re) + 17'(tap[k].im);
-            data_in[k] <= 17'(data[k].c);
-          end
-          dup_phase[e][2]: begin
-            coef_in[k] <= 17'(tap[k].re);
-            data_in[k] <= data[k].dmc;
-          end
-          default: begin
-            coef_in[k] <= 17'(tap[k].im);
-            data_in[k] <= data[k].cpd;
-          end
-        endcase
+`ifndef SYNTHESIS
+    // No word may reach a slot that a reader has already read from the bank
+    // the word goes into since the reader moved to that bank, because from
+    // then on the reader takes the bank as live. Each reader keeps the slots
+    // it has read since its bank last changed.
+    logic [3:0] reader [3];
+    logic [1:0] reader_bank [3];
+    logic [2:0] seen [3], seen_now [3];
+
+    assign reader = '{eq_addr, tap1_addr, tap0_addr};
+
+    always_comb
+      for (int r = 0; r < 3; r++)
+        seen_now[r] = ((reader[r][3:2] == reader_bank[r]) ? seen[r] : 3'b000) | 3'(1 << reader[r][1:0]);
+
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < 3; r++) begin
+        reader_bank[r] <= reader[r][3:2];
+        seen[r]        <= seen_now[r];
       end
+      for (int k = 0; k < EQ_TAPS; k++)
+        if (tap_we[k]) begin : check_tap
+          logic [1:0] r;
+          logic [3:0] target;
+          r = (k >= 2) ? 2'd0 : (k == 1) ? 2'd1 : 2'd2;
+          target = group_tap_addr[e/3][k % 3];
+          assert (!(reader[r][3:2] == target[3:2] && seen_now[r][target[1:0]]))
+            else $error("cond_bank: tap %0d of element %0d written into a bank it reads", k, e);
+        end
+    end
+`endif
+
+    always_ff @(posedge clk)
+      for (int k = 0; k < EQ_TAPS; k++)
+        unique case (1'b1)
+          dup_phase[e][1]: data_in[k] <= 17'(data[k].c);
+          dup_phase[e][2]: data_in[k] <= data[k].dmc;
+          default:         data_in[k] <= data[k].cpd;
+        endcase
 
     // tap sums, rounding half added to sum k1
     // The sums take the products straight from the multipliers' output
@@ -343,6 +514,23 @@ module cond_bank import sar_pkg::*; (
       if (raw.valid)
         assert (sample_phase == 2'd0) else $error("cond_bank: raw beat on sample phase %0d", sample_phase);
     end
+  end
+
+  // A set goes live only once all 96 of its words have been written, and two
+  // words of one tap write path come at least three cycles apart.
+  logic [8*ELEMENTS-1:0] written;
+
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int b = 0; b < 3; b++)
+        assert (!(path_hit[b] && path_step[b][1:0] != '0))
+          else $error("cond_bank: tap words of write path %0d less than three cycles apart", b);
+
+  always_ff @(posedge clk) begin
+    if (rst || take) written <= '0;
+    if (coef_we) written[coef_index] <= 1'b1;
+    if (!rst && take)
+      assert (&written) else $error("cond_bank: set made live before all its words were written");
   end
 `endif
 

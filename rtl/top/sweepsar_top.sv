@@ -98,14 +98,16 @@ module sweepsar_top import sar_pkg::*; #(
   );
 
   // CONDITIONING
-  cond_coef_t cond_stage [ELEMENTS];
-  logic       cond_apply, cond_changed;
+  logic        cond_write, cond_apply, cond_changed;
+  logic [6:0]  cond_index;
+  logic [31:0] cond_data;
   cond_beat_t cond;
 
   cond_bank u_cond (
     .clk(proc_clk), .rst(proc_rst), .rst_element({ELEMENTS{proc_rst}}), .rst_group({(ELEMENTS/3){proc_rst}}),
     .sample_phase, .raw,
-    .stage(cond_stage), .apply(cond_apply), .applied(cond_changed), .cond
+    .coef_we(cond_write), .coef_index(cond_index), .coef_data(cond_data),
+    .apply(cond_apply), .applied(cond_changed), .cond
   );
 
   // GATING, ACCUMULATION AND RECORDS
@@ -230,7 +232,7 @@ module sweepsar_top import sar_pkg::*; #(
     .eth_locked, .ref_present, .proc_locked, .rec_locked, .rec_running, .rec_idle,
     .frame_lock, .chip_aligned, .ref_lost_event, .prf_trigger, .recorded_count, .frame_count,
     .proc_running,
-    .page_cfg, .cond_stage, .commit, .commit_page, .cond_apply, .trig_enable,
+    .page_cfg, .cond_write, .cond_index, .cond_data, .commit, .commit_page, .cond_apply, .trig_enable,
     .resume, .resume_next_seq, .resume_recorded, .resume_reason,
     .page_in_use, .current_page,
     .sample_time, .lines_sent, .gaps_sent, .pulse_count, .buffer_states,

@@ -29,7 +29,8 @@ FAULTS = [
     ("tb_control", name) for name in
     ["decode", "masters", "units", "store", "pages", "commit", "cond", "reload", "sequence",
      "pstat", "copy", "first", "commit_shadow", "reload_shadow", "copy_shadow",
-     "cond_monitor", "ack_monitor", "guard", "access_time", "collision", "pause", "stage_hold"]
+     "cond_monitor", "ack_monitor", "guard", "access_time", "collision", "pause", "stage_hold",
+     "word_spacing", "whole_set"]
 ] + [
     ("tb_clock_reset", name) for name in
     ["every domain held at power-up", "ref_phase_clk in phase with the reference",
@@ -82,11 +83,15 @@ MUTANTS = [
      "(state != S_IDLE && job == J_RELOAD && !(state == S_COPY && segment == 2'd0));",
      "1'b0;", "conditioning writes held during a reload"),
     ("tb_control", "ctrl/shadow_load.sv",
-     "cond_apply <= apply_we;", "cond_apply <= cond_we[0];", "apply pulse only on an apply word"),
+     "cond_apply  <= word_valid && kind == K_APPLY;", "cond_apply  <= word_valid && kind == K_COND;",
+     "apply pulse only on an apply word"),
     ("tb_control", "ctrl/shadow_load.sv",
      "assign fifo_rd_en = !fifo_rd_empty && hold == 3'd0 && !apply_seen;",
      "assign fifo_rd_en = !fifo_rd_empty;",
-     "stage held after an apply"),
+     "words held after an apply"),
+    ("tb_control", "ctrl/shadow_load.sv",
+     "else if (apply_seen) hold <= 3'd7;", "else if (apply_seen) hold <= 3'd5;",
+     "hold after an apply covers the bank's tap 0"),
     ("tb_control", "ctrl/shadow_load.sv",
      "if (page_we[g][5 + 4*e]) page_cfg[g].elem[e].win_close <= dup_data_page[g][ELAPSED_W-1:0];",
      "if (page_we[g][4 + 4*e]) page_cfg[g].elem[e].win_close <= dup_data_page[g][ELAPSED_W-1:0];", "page word map"),

@@ -47,7 +47,9 @@ module tb_control;
   logic [31:0] frame_count [4] = '{default: 32'd0};
   logic proc_running;
   page_cfg_t page_cfg [PAGES];
-  cond_coef_t cond_stage [ELEMENTS];
+  logic cond_write;
+  logic [6:0] cond_index;
+  logic [31:0] cond_data;
   logic commit, commit_page, cond_apply, trig_enable;
   logic resume;
   logic [31:0] resume_next_seq, resume_recorded;
@@ -112,35 +114,69 @@ module tb_control;
   assign page_in_use  = in_use & {2{!proc_rst}};
 
   // LIVE CONDITIONING SET
-  // The conditioning bank takes the staging copy while the processing reset
-  // is high and on the first phase-0 cycle after cond_apply, at most three
-  // cycles later. The bench takes it on the cycle after cond_apply and checks
-  // that the stage holds still for the three cycles in which the bank may
-  // read it.
+  // The bench gathers the conditioning words into the set being written and
+  // makes it live on cond_apply, as the conditioning bank does on the next
+  // phase-0 cycle, and a processing reset makes the unity set live. It checks
+  // what the bank relies on: each apply follows a write of all 96 words, the
+  // words of taps k and k + 3 (one write path of the bank, three operands a
+  // word) come at least three cycles apart, and no word comes in the eight
+  // cycles after an apply, while the bank's taps 0 may still read the bank
+  // the next set goes into.
   cond_coef_t cond_coef [ELEMENTS];
+  cond_coef_t cond_next [ELEMENTS];
+  logic [8*ELEMENTS-1:0] cond_written;
   logic       cond_changed = 1'b0;
-  cond_coef_t held_stage [ELEMENTS];
-  int         stage_hold = 0;
+  int         since_path [3] = '{99, 99, 99};
+  int         since_apply = 99;
+
+  function automatic cond_coef_t unity_coef();
+    cond_coef_t coef;
+    coef = '0;
+    coef.bal_g = 16'h4000;
+    coef.eq_re[0] = 16'h4000;
+    return coef;
+  endfunction
 
   always @(posedge proc_clk) begin
     cond_changed <= 1'b0;
-    if (proc_rst) cond_coef <= cond_stage;
-    else if (cond_apply) begin
-      cond_coef    <= cond_stage;
-      cond_changed <= 1'b1;
-    end
-  end
-
-  always @(posedge proc_clk) begin
-    #1;
-    if (proc_rst) stage_hold = 0;
-    else if (cond_apply) begin
-      held_stage = cond_stage;
-      stage_hold = 3;
-    end else if (stage_hold > 0) begin
-      check(cond_stage == held_stage && fault != "stage_hold",
-            "conditioning stage changed before the bank could take it");
-      stage_hold--;
+    if (proc_rst) begin
+      for (int e = 0; e < ELEMENTS; e++) cond_coef[e] <= unity_coef();
+      cond_written <= '0;
+      since_path = '{99, 99, 99};
+      since_apply = 99;
+    end else begin
+      if (cond_write) begin
+        if (cond_index % 8 >= 2) begin
+          check(since_path[(cond_index % 8 - 2) % 3] >= 3 && fault != "word_spacing",
+                "tap words of one write path less than three cycles apart");
+          since_path[(cond_index % 8 - 2) % 3] = 0;
+        end
+        check(since_apply >= 8 && fault != "stage_hold", "conditioning word within eight cycles of COND_APPLY");
+        case (cond_index % 8)
+          0: begin
+            cond_next[cond_index / 8].dc_i <= cond_data[29:16];
+            cond_next[cond_index / 8].dc_q <= cond_data[13:0];
+          end
+          1: begin
+            cond_next[cond_index / 8].bal_g <= cond_data[31:16];
+            cond_next[cond_index / 8].bal_p <= cond_data[15:0];
+          end
+          default: begin
+            cond_next[cond_index / 8].eq_re[cond_index % 8 - 2] <= cond_data[31:16];
+            cond_next[cond_index / 8].eq_im[cond_index % 8 - 2] <= cond_data[15:0];
+          end
+        endcase
+        cond_written[cond_index] <= 1'b1;
+      end
+      if (cond_apply) begin
+        check(&cond_written && fault != "whole_set", "COND_APPLY without a write of all 96 words");
+        cond_coef    <= cond_next;
+        cond_changed <= 1'b1;
+        cond_written <= '0;
+        since_apply = 0;
+      end
+      for (int b = 0; b < 3; b++) since_path[b]++;
+      since_apply++;
     end
   end
 

@@ -8,11 +8,12 @@ import sys
 
 TARGET_MHZ = 120.0
 
-# products, MULT18X18D and EBR each unit must map to
+# products, MULT18X18D, EBR and LUT RAM each unit must map to
+# cond_bank: 4 groups x (7 + 8) for the DC and balance words, 72 taps x 5 for the operands
 EXPECTED = {
-    "cond_bank": {"products": 80, "MULT18X18D": 80, "DP16KD": 0},
-    "weight_bank": {"products": 20, "MULT18X18D": 20, "DP16KD": 24},
-    "router_bank": {"products": 0, "MULT18X18D": 0, "DP16KD": 0},
+    "cond_bank": {"products": 80, "MULT18X18D": 80, "DP16KD": 0, "TRELLIS_DPR16X4": 420},
+    "weight_bank": {"products": 20, "MULT18X18D": 20, "DP16KD": 24, "TRELLIS_DPR16X4": 0},
+    "router_bank": {"products": 0, "MULT18X18D": 0, "DP16KD": 0, "TRELLIS_DPR16X4": 0},
 }
 
 
@@ -73,11 +74,9 @@ def main():
         # CELLS AFTER SYNTHESIS
         try:
             counts = stat_counts(os.path.join(out, top + ".stat"))
-            for cell in ("MULT18X18D", "DP16KD"):
+            for cell in ("MULT18X18D", "DP16KD", "TRELLIS_DPR16X4"):
                 record("{} {}".format(top, cell), counts.get(cell, 0) == want[cell],
                        "{} (expected {})".format(counts.get(cell, 0), want[cell]))
-            record(top + " no LUT RAM", counts.get("TRELLIS_DPR16X4", 0) == 0,
-                   "{} TRELLIS_DPR16X4".format(counts.get("TRELLIS_DPR16X4", 0)))
             print("       {} LUT4 {}, CCU2C {}, PFUMX {}, FF {}".format(
                 top, counts.get("LUT4", 0), counts.get("CCU2C", 0), counts.get("PFUMX", 0),
                 counts.get("TRELLIS_FF", 0)))

@@ -11,6 +11,7 @@ ELEMENTS = model.ELEMENTS
 CHIPS = model.CHIPS
 BUFFERS = model.BUFFERS
 COND_LATENCY = 6      # samples
+SET_GAP = 112         # samples between two applies, or a reset and an apply
 WEIGHT_LATENCY = 6
 
 # Corners each run must reach. Weighting cannot saturate low, because
@@ -27,10 +28,12 @@ REQUIRED = {
 # spoil the stimulus, so that an assertion of the unit fires
 # with the text the assertion must print
 STIMULUS_FAULTS = {"gate_time": "with conditioned time", "beat_phase": "beat on sample phase",
-                   "phase_break": "sample phase 0 after 0"}
+                   "phase_break": "sample phase 0 after 0",
+                   "apply_short": "before all its words were written", "write_live": "written into a bank",
+                   "path_close": "less than three cycles apart"}
 
 CORRUPTIONS = {
-    "cond": ["y", "meta", "timing", "count", "beat_phase", "phase_break"],
+    "cond": ["y", "meta", "timing", "count", "beat_phase", "phase_break", "apply_short", "write_live", "path_close"],
     "weight": ["z", "take", "meta", "timing", "count", "gate_time", "beat_phase", "phase_break"],
     "router": ["sum", "has", "meta", "timing", "count"],
 }
@@ -86,52 +89,56 @@ def coef_extreme(rng):
 
 
 def cond_samples(rng):
+    """Samples with the live set of each. A set is made live by an apply, at
+    most once in SET_GAP samples, because the testbench writes its 96 words
+    one every three cycles before the apply. A reset makes the unity set live
+    and starts the gap again."""
     samples = []
     time = rng.randint(0, 1 << 32)
     coef = [coef_default() for _ in range(ELEMENTS)]
+    since = 0
 
-    def add(count, x_of, valid=lambda: True, chip_ok=lambda: 7, junk=False, coef_change=None, rst=False):
-        nonlocal time, coef
+    def add(count, x_of, valid=lambda: True, chip_ok=lambda: 7, junk=False, new_set=None, rst=False):
+        nonlocal time, coef, since
         for _ in range(count):
-            if coef_change is not None:
-                coef = coef_change(coef)
-            samples.append({"rst": reset_mask(rng, rst), "junk": junk, "valid": valid(), "time": time & 0xFFFFFFFF,
+            take = new_set is not None and since >= SET_GAP and rng.random() < 0.2
+            if take:
+                coef = new_set()
+                since = 0
+            mask = reset_mask(rng, rst)
+            if mask:
+                coef = [coef_default() for _ in range(ELEMENTS)]
+                since = 0
+            samples.append({"rst": mask, "junk": junk, "take": take, "valid": valid(), "time": time & 0xFFFFFFFF,
                             "chip_ok": chip_ok(), "x": [x_of() for _ in range(ELEMENTS)],
                             "coef": [dict(c, eq_re=list(c["eq_re"]), eq_im=list(c["eq_im"])) for c in coef]})
             time += 1
+            since += 1
 
     full = lambda: (srand(rng, 14), srand(rng, 14))
     edge = lambda: (extreme(rng, 14), extreme(rng, 14))
     small = lambda: (rng.randint(-8, 8), rng.choice([-8192, -4096, 4096, 2048, 1, -1, 0]))
+    random_set = lambda: [coef_random(rng) for _ in range(ELEMENTS)]
 
     # reset, then the reset coefficient values
     add(4, full, valid=lambda: False, rst=7)
-    add(60, full)
-    # one random set held
-    coef = [coef_random(rng) for _ in range(ELEMENTS)]
-    add(200, full)
-    # a new set on every sample, junk on the other phases
-    add(300, full, junk=True, coef_change=lambda c: [coef_random(rng) for _ in range(ELEMENTS)])
-    # occasional changes
-    add(300, full, junk=True,
-        coef_change=lambda c: [coef_random(rng) for _ in range(ELEMENTS)] if rng.random() < 0.05 else c)
+    add(SET_GAP, full)
+    # random sets, junk on the write port between the words
+    add(1500, full, junk=True, new_set=random_set)
     # full-scale inputs and extreme coefficients, every stage saturates
-    add(300, edge, junk=True,
-        coef_change=lambda c: [coef_extreme(rng) for _ in range(ELEMENTS)] if rng.random() < 0.1 else c)
+    add(1500, edge, junk=True, new_set=lambda: [coef_extreme(rng) for _ in range(ELEMENTS)])
     # rounding ties
-    add(300, small, coef_change=lambda c: [coef_random(rng, small=True) for _ in range(ELEMENTS)]
-        if rng.random() < 0.1 else c)
+    add(1500, small, new_set=lambda: [coef_random(rng, small=True) for _ in range(ELEMENTS)])
     # chips dropping out, invalid beats
-    coef = [coef_random(rng) for _ in range(ELEMENTS)]
-    add(300, full, valid=lambda: rng.random() < 0.9, chip_ok=lambda: rng.choice([7, 7, 7, 6, 5, 3, 0]))
-    # resets of one cycle in each phase, of one sample, and longer
+    add(600, full, valid=lambda: rng.random() < 0.9, chip_ok=lambda: rng.choice([7, 7, 7, 6, 5, 3, 0]),
+        new_set=random_set)
+    # resets of one cycle in each phase, of one sample, and longer, each after a set of its own
     for mask in (1, 2, 4, 6, 3, 7):
+        add(SET_GAP + 40, full, junk=True, new_set=random_set)
         add(1, full, rst=mask)
-        add(12 if mask in (1, 2) else 40, full, junk=True,
-            coef_change=lambda c: [coef_random(rng) for _ in range(ELEMENTS)] if rng.random() < 0.2 else c)
+        add(12 if mask in (1, 2) else 40, full, junk=True)
     add(3, full, rst=True)
-    add(200, full, junk=True,
-        coef_change=lambda c: [coef_random(rng) for _ in range(ELEMENTS)] if rng.random() < 0.1 else c)
+    add(600, full, junk=True, new_set=random_set)
     # idle tail so the last beats leave the pipeline
     add(COND_LATENCY + 2, full, valid=lambda: False)
     return samples
@@ -164,8 +171,8 @@ def write_cond(rng, folder, corrupt):
     corrupt = stimulus_fault(samples, corrupt)
     with open(os.path.join(folder, "stim.txt"), "w") as f:
         for s in samples:
-            f.write("{} {} {} {}\n".format(int(s["rst"]), int(s["junk"]), raw_hex(s),
-                                          " ".join(coef_hex(c) for c in s["coef"])))
+            f.write("{} {} {} {} {}\n".format(int(s["rst"]), int(s["junk"]), int(s["take"]), raw_hex(s),
+                                             " ".join(coef_hex(c) for c in s["coef"])))
     corrupt_expected(rng, expected, corrupt)
     with open(os.path.join(folder, "expected.txt"), "w") as f:
         for b in expected:
@@ -385,6 +392,11 @@ def stimulus_fault(samples, kind):
     elif kind == "phase_break":
         # phase 0 repeated where phase 1 is due
         victim["junk"] = 3
+    elif kind in ("apply_short", "write_live", "path_close"):
+        # a set applied with one word missing, a word written into the set just made live, or two
+        # words of one tap write path on neighbouring cycles
+        takes = [s for s in samples if s.get("take")]
+        takes[len(takes) // 2]["junk"] = {"apply_short": 4, "write_live": 5, "path_close": 6}[kind]
     else:
         return kind
     return None

@@ -20,18 +20,22 @@ UNITS = {
 VERILATOR_WAIVERS = ["-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND", "-Wno-TIMESCALEMOD"]    # testbench only
 CATEGORY_LINE = re.compile(r"^(\w+): (\d+) passed, (\d+) failed$")
 
-# RTL faults the clean vectors must expose: unit, original text, faulty text
+# RTL faults the clean vectors must expose (a failed check or an assertion of the unit): unit,
+# original text, faulty text, and "survives" for a fault the unit's contract hides
 MUTANTS = [
     ("cond", "far_q     <= far + (dup_phase[e][0] ? 36'sd8192 : 36'sd0);", "far_q     <= far + (dup_phase[e][0] ? 36'sd8191 : 36'sd0);"),
     ("cond", ": sum[17] ? 16'sh8000 : 16'sh7fff;", ": sum[17] ? 16'sh7fff : 16'sh8000;"),
     ("cond", "      if (ok_pipe[3])\n", "      if (1'b1)\n"),
-    ("cond", "tap[0]  = tap0_coef[1][e];", "tap[0]  = tap0_coef[0][e];"),
-    ("cond", "tap[1]  = tap1_coef[e];", "tap[1]  = '{re: eq_coef[e].re[1], im: eq_coef[e].im[1]};"),
+    ("cond", "tap0_bank   <= tap0_bank_q;", "tap0_bank   <= eq_bank;"),
+    ("cond", "tap1_bank   <= eq_bank;", "tap1_bank   <= bal_bank[e/3];"),
     ("cond", "data[1] = hist[0];", "data[1] = hist[1];"),
-    ("cond", "(dup_phase[e][0] && (apply || apply_pending))", "(dup_phase[e][0] && apply)"),
-    ("cond", "(dup_phase[e][0] && (apply || apply_pending))", "(apply || apply_pending)"),
-    ("cond", "        for (int k = 0; k < EQ_TAPS-2; k++) hist[k] <= '0;\n", "        hist[0] <= '0;\n"),
-    ("cond", "        pending[0] <= '0;\n", ""),
+    ("cond", "else if (dup_phase[3*g][2] && (apply || apply_pending))", "else if (dup_phase[3*g][2] && apply)"),
+    ("cond", "else if (dup_phase[3*g][2] && (apply || apply_pending))", "else if (apply || apply_pending)"),
+    ("cond", "path_operand[b] = 17'($signed(path_word[b][31:16]));", "path_operand[b] = 17'($signed(path_word[b][15:0]));"),
+    # A reset makes the unity set live, which reads u[n] alone, and no other set can go live before
+    # 96 words have been written after the reset, so these two resets of the history are not seen.
+    ("cond", "        for (int k = 0; k < EQ_TAPS-2; k++) hist[k] <= '0;\n", "        hist[0] <= '0;\n", "survives"),
+    ("cond", "        pending[0] <= '0;\n", "", "survives"),
     ("cond", "(3*g+s)/CHIP_ELEMS]", "(3*g+s)/3]"),
     ("weight", "== 9'd511 ? 9'd511 :", "== 9'd511 ? 9'd0 :"),
     ("weight", "base[1].i, 15'h4000", "base[1].i, 15'h0000"),
@@ -141,7 +145,7 @@ def main():
     # RTL FAULTS
     # Each mutant runs the clean vectors and must fail.
     if args.mutants:
-        for number, (unit, original, faulty) in enumerate(MUTANTS):
+        for number, (unit, original, faulty, *survives) in enumerate(MUTANTS):
             if unit not in args.units:
                 continue
             top, extra = UNITS[unit]
@@ -169,8 +173,15 @@ def main():
             log = os.path.join(folder, "sim.log")
             code = run([os.path.join(folder, "obj", "tb")] + plusargs, log, 600)
             total = categories(log).get(top)
-            record(name, code not in (0, None) and total is not None and total[1] > 0,
-                   "{} ({})".format(faulty.strip()[:40] or "line removed", "{} failed".format(total[1]) if total else "no summary"))
+            with open(log) as f:
+                asserted = "Assertion failed" in f.read()
+            if survives:
+                ok = code == 0 and total is not None and total[1] == 0
+                name += " (expected to survive)"
+            else:
+                ok = code not in (0, None) and ((total is not None and total[1] > 0) or asserted)
+            outcome = "{} failed".format(total[1]) if total else ("assertion" if asserted else "no summary")
+            record(name, ok, "{} ({})".format(faulty.strip()[:40] or "line removed", outcome))
 
     passed = sum(results)
     failed = len(results) - passed

@@ -10,7 +10,9 @@ module tb_cond_bank;
   logic       rst = 1'b1;
   logic [1:0] sample_phase = 2'd2;
   raw_beat_t  raw = '0;
-  cond_coef_t stage [ELEMENTS];
+  logic       coef_we = 1'b0;
+  logic [6:0] coef_index = '0;
+  logic [31:0] coef_data = '0;
   logic       apply = 1'b0;
   logic       applied;
   cond_beat_t cond;
@@ -36,26 +38,38 @@ module tb_cond_bank;
 
   // STIMULUS
   // Beat n is driven in the phase-0 cycle of sample n. The reset field gives
-  // the phases of the sample in which rst is high. With the junk flag set, the
-  // other two cycles carry random samples and random staging values without
-  // an apply, which the unit must ignore.
-  // Every sample's set goes live with its beat: for a third of the samples
-  // the set and the apply come in phase 0 itself, for the others earlier, in
-  // phase 1 or 2 of the sample before, so that the apply waits for the
-  // sample boundary. From an early apply on, the stage holds the new set.
+  // the phases of the sample in which rst is high. With the junk flag set,
+  // cycles without a write carry random index and data on the write port.
+  // A set that goes live on sample m is written word by word from four
+  // samples after the last set change or reset, either in index order at up
+  // to one word a cycle, as the copy engine sends it, or in random order
+  // three or four cycles apart. It is applied in a random phase of sample
+  // m - 1. Junk values 2 and 3 on a sample, and 4 to 6 on a sample that
+  // takes a set, are stimulus faults for the unit's assertions.
   string stim_name, expected_name;
   int    stim_file, expected_file;
 
   typedef logic [ELEMENTS-1:0][251:0] coef_line_t;
 
+  function automatic logic [31:0] coef_word(input cond_coef_t c, input int w);
+    case (w)
+      0:       return {2'b00, c.dc_i, 2'b00, c.dc_q};
+      1:       return {c.bal_g, c.bal_p};
+      default: return {c.eq_re[w-2], c.eq_im[w-2]};
+    endcase
+  endfunction
+
   initial begin
-    int           sample, count;
-    int           rst_flag, junk_flag, fields;
+    int           sample, count, last_change;
+    int           rst_flag, junk_flag, take_flag, fields;
     logic [371:0] raw_word;
-    coef_line_t   coef_word;
-    int           rst_q [$], junk_q [$], apply_at [$];
+    coef_line_t   coef_line;
+    int           rst_q [$], junk_q [$], take_q [$];
     logic [371:0] raw_q [$];
     coef_line_t   coef_q [$];
+    int           write_word [int];        // word index and data by cycle
+    logic [31:0]  write_data [int];
+    bit           apply_cycle [int];
 
     if (!$value$plusargs("stim=%s", stim_name) || !$value$plusargs("expected=%s", expected_name))
       $fatal(1, "tb_cond_bank: +stim= and +expected= are required");
@@ -63,37 +77,78 @@ module tb_cond_bank;
     if (stim_file == 0) $fatal(1, "tb_cond_bank: cannot open %s", stim_name);
     expected_file = $fopen(expected_name, "r");
     if (expected_file == 0) $fatal(1, "tb_cond_bank: cannot open %s", expected_name);
-    for (int e = 0; e < ELEMENTS; e++) stage[e] = '0;
 
-    // read the whole stimulus, so that a set can be staged a sample early
     count = 0;
     forever begin
-      fields = $fscanf(stim_file, "%d %d %h", rst_flag, junk_flag, raw_word);
-      if (fields != 3) break;
+      fields = $fscanf(stim_file, "%d %d %d %h", rst_flag, junk_flag, take_flag, raw_word);
+      if (fields != 4) break;
       for (int e = 0; e < ELEMENTS; e++)
-        if ($fscanf(stim_file, "%h", coef_word[e]) != 1) $fatal(1, "tb_cond_bank: short line %0d", count);
+        if ($fscanf(stim_file, "%h", coef_line[e]) != 1) $fatal(1, "tb_cond_bank: short line %0d", count);
       rst_q.push_back(rst_flag);
       junk_q.push_back(junk_flag);
+      take_q.push_back(take_flag);
       raw_q.push_back(raw_word);
-      coef_q.push_back(coef_word);
-      apply_at.push_back((count == 0) ? 0 : int'($urandom_range(0, 2)));
+      coef_q.push_back(coef_line);
       count++;
     end
     if (!$feof(stim_file)) $fatal(1, "tb_cond_bank: unparsed stimulus after line %0d", count);
     $fclose(stim_file);
 
+    // write and apply schedule, by cycle (cycle 3n + p is phase p of sample n)
+    last_change = 0;
+    for (int m = 0; m < count; m++) begin
+      if (rst_q[m] != 0) last_change = m;
+      if (take_q[m] != 0) begin
+        int order [ELEMENTS*8];
+        int cycle, apply_at;
+        bit in_order;
+        in_order = $urandom_range(0, 1) == 1 || junk_q[m] == 6;
+        for (int i = 0; i < ELEMENTS*8; i++) order[i] = i;
+        if (!in_order) order.shuffle();
+        cycle = 3 * (last_change + 4) + int'($urandom_range(0, 2));
+        apply_at = 3 * (m - 1) + int'($urandom_range(0, 2));
+        for (int i = 0; i < ELEMENTS*8; i++) begin
+          if (junk_q[m] == 4 && i == ELEMENTS*8 - 1) break;
+          write_word[cycle] = order[i];
+          write_data[cycle] = coef_word(cond_coef_t'(coef_q[m][order[i] / 8]), order[i] % 8);
+          if (in_order) cycle += ($urandom_range(0, 9) == 0) ? 2 : 1;
+          else          cycle += ($urandom_range(0, 4) == 0) ? 4 : 3;
+          // tap 0 of element 0 again right behind its tap 3, on the same write path
+          if (junk_q[m] == 6 && order[i] == 5) begin
+            write_word[cycle] = 2;
+            write_data[cycle] = coef_word(cond_coef_t'(coef_q[m][0]), 2);
+            cycle++;
+          end
+        end
+        if (cycle > apply_at) $fatal(1, "tb_cond_bank: set of sample %0d written too late", m);
+        apply_cycle[apply_at] = 1'b1;
+        // tap 0 of element 0, which still reads the bank just left
+        if (junk_q[m] == 5) begin
+          write_word[3 * m + 2] = 2;
+          write_data[3 * m + 2] = '0;
+        end
+        last_change = m;
+      end
+    end
+
     for (sample = 0; sample < count; sample++) begin
       for (int p = 0; p < 3; p++) begin
+        int at;
+        at = 3 * sample + p;
         @(negedge clk);
         sample_phase = 2'(p);
         rst = rst_q[sample][p];
-        apply = 1'b0;
+        apply = apply_cycle.exists(at);
+        coef_we = write_word.exists(at);
+        if (coef_we) begin
+          coef_index = 7'(write_word[at]);
+          coef_data  = write_data[at];
+        end else if (junk_q[sample] != 0) begin
+          coef_index = 7'($urandom);
+          coef_data  = $urandom;
+        end
         if (p == 0) begin
           raw = raw_beat_t'(raw_q[sample]);
-          if (apply_at[sample] == 0) begin
-            for (int e = 0; e < ELEMENTS; e++) stage[e] = cond_coef_t'(coef_q[sample][e]);
-            apply = 1'b1;
-          end
           sent_cycle[sample] = cycle;
         end else begin
           raw.valid = 1'b0;
@@ -101,18 +156,9 @@ module tb_cond_bank;
           if (p == 1 && junk_q[sample] == 2) raw.valid = 1'b1;
           if (p == 1 && junk_q[sample] == 3) sample_phase = 2'd0;
           if (junk_q[sample] != 0) begin
-            for (int e = 0; e < ELEMENTS; e++) begin
-              raw.x[e] = raw_iq_t'(28'($urandom));
-              stage[e] = cond_coef_t'(252'({$urandom, $urandom, $urandom, $urandom,
-                                             $urandom, $urandom, $urandom, $urandom}));
-            end
+            for (int e = 0; e < ELEMENTS; e++) raw.x[e] = raw_iq_t'(28'($urandom));
             raw.time_   = $urandom;
             raw.chip_ok = 3'($urandom);
-          end
-          // the next sample's set, staged early
-          if (sample + 1 < count && apply_at[sample + 1] != 0 && p >= apply_at[sample + 1]) begin
-            for (int e = 0; e < ELEMENTS; e++) stage[e] = cond_coef_t'(coef_q[sample + 1][e]);
-            apply = (p == apply_at[sample + 1]);
           end
         end
       end
@@ -122,6 +168,7 @@ module tb_cond_bank;
       sample_phase = 2'(k % 3);
       rst = 1'b0;
       apply = 1'b0;
+      coef_we = 1'b0;
     end
     stimulus_done = 1'b1;
   end
