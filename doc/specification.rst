@@ -43,7 +43,7 @@ running through a reference loss, so a processing reset never loses it.
      - 80
    * - Gate scheduler, weight interpolation, phase weighting
      - 12
-     - Pulse table, two waiting pointers per element, buffer allocation and line flags, weight tables of both pages, interpolation and complex weighting
+     - Pulse table, two waiting pointers per element, buffer allocation and line flags, weight tables of both pages, interpolation and complex weighting. The element schedules of both pages sit in 176 DPR16X4 of LUT RAM beside the pointer lanes that read them (Configuration pages).
      - 8,400
      - 24
      - 20
@@ -1421,7 +1421,11 @@ Configuration pages
 Schedules, line parameters and weight tables have two pages. The host writes
 the page that is neither current nor in use, then writes ``COMMIT``. The
 commit copies that page into the processing shadows and then makes it current,
-so triggers stamped from then on use it. It takes effect on a sample boundary
+so triggers stamped from then on use it. The line parameters and the enables
+of a page are registers of the shadow loader. Its element schedules
+(``WIN_OPEN``, ``WIN_CLOSE``, ``WT_START``, ``WT_STEP``) go to the gate
+scheduler, which keeps them in LUT RAM, one memory per pointer lane and field,
+because each lane reads one element at a time. It takes effect on a sample boundary
 within 256 samples, and ``STATUS`` bit 19 is set until then. Pulses already in
 flight keep the page stamped at their trigger.
 

@@ -26,7 +26,7 @@ module control import sar_pkg::*; (
   output logic proc_running,
   // processing shadows and commands (proc_clk)
   output page_cfg_t page_cfg [PAGES],
-  output logic cond_write, output logic [6:0] cond_index, output logic [31:0] cond_data,
+  output logic cond_write, sched_write, sched_page, output logic [6:0] word_index, output logic [31:0] word_data,
   output logic commit, commit_page, cond_apply, trig_enable,
   output logic resume, output logic [31:0] resume_next_seq, resume_recorded, output logic [7:0] resume_reason,
   input  logic [1:0] page_in_use, input logic current_page,
@@ -116,7 +116,8 @@ module control import sar_pkg::*; (
   shadow_load u_shadow (
     .clk(proc_clk), .rst(proc_rst),
     .fifo_rd_empty, .fifo_rd_data, .fifo_rd_en,
-    .page_cfg, .cond_write, .cond_index, .cond_data, .commit, .commit_page, .cond_apply,
+    .page_cfg, .cond_write, .sched_write, .sched_page, .word_index, .word_data,
+    .commit, .commit_page, .cond_apply,
     .resume, .resume_next_seq, .resume_recorded, .resume_reason
   );
 

@@ -7,8 +7,10 @@ module shadow_load import sar_pkg::*; (
   output logic        fifo_rd_en,
   output page_cfg_t   page_cfg [PAGES],
   output logic        cond_write,          // conditioning word, index 8 * element + word
-  output logic [6:0]  cond_index,
-  output logic [31:0] cond_data,
+  output logic        sched_write,         // element schedule word of page sched_page, index 4 to 51
+  output logic        sched_page,
+  output logic [6:0]  word_index,
+  output logic [31:0] word_data,
   output logic        commit,
   output logic        commit_page,
   output logic        cond_apply,
@@ -19,7 +21,6 @@ module shadow_load import sar_pkg::*; (
 );
   localparam logic [2:0] K_PAGE0 = 3'd0, K_PAGE1 = 3'd1, K_COND = 3'd2, K_APPLY = 3'd3,
                          K_COMMIT = 3'd4, K_SEQ = 3'd5, K_RECORDED = 3'd6, K_RESUME = 3'd7;
-  localparam int PAGE_WORDS = 4 + 4 * ELEMENTS;
 
   // READ
   logic        word_valid;
@@ -51,24 +52,25 @@ module shadow_load import sar_pkg::*; (
     end
 
   // DECODE
+  // Page words 0 to 3 load the page registers here, the element schedules
+  // and the conditioning words go to the units that hold them.
   logic [2:0]  kind;
   logic [6:0]  index;
-  logic [PAGE_WORDS-1:0] page_we [PAGES];
+  logic [3:0]  page_we [PAGES];
   logic        commit_we, seq_we, recorded_we, resume_we;
   logic [31:0] data;
-  // Copies of the data word for the page shadows, which sit beside the gate
-  // scheduler across the die (dup_ registers are kept apart in synthesis).
-  logic [31:0] dup_data_page [PAGES];
 
-  assign kind      = word[41:39];
-  assign index     = word[38:32];
-  assign cond_data = data;
+  assign kind       = word[41:39];
+  assign index      = word[38:32];
+  assign word_data  = data;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int g = 0; g < PAGES; g++) page_we[g] <= '0;
       cond_write  <= 1'b0;
-      cond_index  <= '0;
+      sched_write <= 1'b0;
+      sched_page  <= 1'b0;
+      word_index  <= '0;
       cond_apply  <= 1'b0;
       commit_we   <= 1'b0;
       seq_we      <= 1'b0;
@@ -77,10 +79,12 @@ module shadow_load import sar_pkg::*; (
       data        <= '0;
     end else begin
       for (int g = 0; g < PAGES; g++)
-        for (int i = 0; i < PAGE_WORDS; i++)
+        for (int i = 0; i < 4; i++)
           page_we[g][i] <= word_valid && kind == ((g == 0) ? K_PAGE0 : K_PAGE1) && index == 7'(i);
       cond_write  <= word_valid && kind == K_COND;
-      cond_index  <= index;
+      sched_write <= word_valid && (kind == K_PAGE0 || kind == K_PAGE1) && index >= 7'd4;
+      sched_page  <= kind == K_PAGE1;
+      word_index  <= index;
       cond_apply  <= word_valid && kind == K_APPLY;
       commit_we   <= word_valid && kind == K_COMMIT;
       seq_we      <= word_valid && kind == K_SEQ;
@@ -89,33 +93,16 @@ module shadow_load import sar_pkg::*; (
       data        <= word[31:0];
     end
 
-  // One register variable per copy, so that each copy is a cell of its own.
-  for (genvar c = 0; c < PAGES; c++) begin : g_data
-    logic [31:0] dup_data_q;
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) dup_data_q <= '0;
-      else     dup_data_q <= word[31:0];
-
-    assign dup_data_page[c] = dup_data_q;
-  end
-
   // PAGE SHADOWS
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int g = 0; g < PAGES; g++) page_cfg[g] <= '0;
     end else begin
       for (int g = 0; g < PAGES; g++) begin
-        if (page_we[g][0]) page_cfg[g].line_start   <= dup_data_page[g][ELAPSED_W-1:0];
-        if (page_we[g][1]) page_cfg[g].line_samples <= dup_data_page[g][ADDR_W-1:0];
-        if (page_we[g][2]) page_cfg[g].line_span    <= dup_data_page[g][ELAPSED_W-1:0];
-        if (page_we[g][3]) page_cfg[g].elem_enable  <= dup_data_page[g][ELEMENTS-1:0];
-        for (int e = 0; e < ELEMENTS; e++) begin
-          if (page_we[g][4 + 4*e]) page_cfg[g].elem[e].win_open  <= dup_data_page[g][ELAPSED_W-1:0];
-          if (page_we[g][5 + 4*e]) page_cfg[g].elem[e].win_close <= dup_data_page[g][ELAPSED_W-1:0];
-          if (page_we[g][6 + 4*e]) page_cfg[g].elem[e].wt_start  <= dup_data_page[g][23:0];
-          if (page_we[g][7 + 4*e]) page_cfg[g].elem[e].wt_step   <= dup_data_page[g][23:0];
-        end
+        if (page_we[g][0]) page_cfg[g].line_start   <= data[ELAPSED_W-1:0];
+        if (page_we[g][1]) page_cfg[g].line_samples <= data[ADDR_W-1:0];
+        if (page_we[g][2]) page_cfg[g].line_span    <= data[ELAPSED_W-1:0];
+        if (page_we[g][3]) page_cfg[g].elem_enable  <= data[ELEMENTS-1:0];
       end
     end
 

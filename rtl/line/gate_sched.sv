@@ -7,6 +7,10 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   input  trig_t       trig,
   input  logic        trig_enable,
   input  page_cfg_t   page_cfg [PAGES],
+  input  logic        sched_write,         // element schedule word, index 4 to 51 of page sched_page
+  input  logic        sched_page,
+  input  logic [6:0]  sched_index,
+  input  logic [31:0] sched_data,
   input  logic        resume,
   input  logic [31:0] resume_next_seq,
   input  logic        commit,
@@ -421,17 +425,74 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
     else     c_active <= (phase == 2'd2 && stage[1]) || (phase == 2'd0 && stage[2])
                          || (phase == 2'd1 && stage[3]);
 
+  // ELEMENT SCHEDULES
+  // WIN_OPEN, WIN_CLOSE, WT_START and WT_STEP sit in LUT RAM beside the lane
+  // that reads them: lane (g, j) holds elements j, j + 4 and j + 8 of page g
+  // at addresses 0 to 2. A word is written a cycle after the shadow loader
+  // gives it. Each lane reads the element of its stage A, which is also the
+  // element stage P takes a cycle later, so the bounds pass a register first.
+  logic [PAGES-1:0]                    sched_we;
+  logic [PAGES-1:0][5:0]               sched_slot;      // 4 * element + word
+  logic [PAGES-1:0][31:0]              dup_sched_data;  // one copy per page
+  logic [PTR_LANES-1:0][1:0]           sched_addr;      // element of stage A, one copy per lane
+  logic [PTR_LANES-1:0][23:0]          a_start, a_step;
+  logic [PTR_LANES-1:0][ELAPSED_W-1:0] w_open, w_close;
+  logic [PTR_LANES-1:0]                w_first;         // WIN_CLOSE ends the window, not LINE_SPAN
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < PAGES; g++) begin
+      sched_we[g]       <= sched_write && sched_page == g[0];
+      sched_slot[g]     <= 6'(sched_index - 7'd4);
+      dup_sched_data[g] <= sched_data;
+    end
+
+  for (genvar l = 0; l < PTR_LANES; l++) begin : g_lane
+    localparam int G = l / CHIP_ELEMS;
+
+    (* ram_style = "distributed" *) logic [ELAPSED_W-1:0] open_mem [4];
+    (* ram_style = "distributed" *) logic [ELAPSED_W-1:0] close_mem [4];
+    (* ram_style = "distributed" *) logic [23:0]          start_mem [4];
+    (* ram_style = "distributed" *) logic [23:0]          step_mem [4];
+    logic                 hit;
+    logic [ELAPSED_W-1:0] close;
+
+    initial
+      for (int a = 0; a < 4; a++) begin
+        open_mem[a]  = '0;
+        close_mem[a] = '0;
+        start_mem[a] = '0;
+        step_mem[a]  = '0;
+      end
+
+    assign hit = sched_we[G] && sched_slot[G][3:2] == 2'(l % CHIP_ELEMS);
+
+    always_ff @(posedge clk)
+      if (hit)
+        case (sched_slot[G][1:0])
+          2'd0:    open_mem[sched_slot[G][5:4]]  <= dup_sched_data[G][ELAPSED_W-1:0];
+          2'd1:    close_mem[sched_slot[G][5:4]] <= dup_sched_data[G][ELAPSED_W-1:0];
+          2'd2:    start_mem[sched_slot[G][5:4]] <= dup_sched_data[G][23:0];
+          default: step_mem[sched_slot[G][5:4]]  <= dup_sched_data[G][23:0];
+        endcase
+
+    assign close      = close_mem[sched_addr[l]];
+    assign a_start[l] = start_mem[sched_addr[l]];
+    assign a_step[l]  = step_mem[sched_addr[l]];
+
+    // the element of stage A follows the sample phase by one cycle
+    always_ff @(posedge clk) begin
+      sched_addr[l] <= phase;
+      w_open[l]     <= open_mem[sched_addr[l]];
+      w_close[l]    <= close;
+      w_first[l]    <= close < page_cfg[G].line_span;
+    end
+  end
+
   // WINDOW BOUNDS
   // A window test is the sign of by - T, where by = t - bound is formed for each lane in
   // stage P, the cycle before stage A, from bounds picked in the cycle before that.
   // The elapsed time t - T of a named pulse lies in [-2**20, 2**21) (checked below) and
   // every bound in [0, 2**20), so t - bound - T never leaves the signed EL_W range.
-  logic [PAGES-1:0][ELEMENTS-1:0] close_first;        // WIN_CLOSE ends the window, not LINE_SPAN
-
-  always_ff @(posedge clk)
-    for (int g = 0; g < PAGES; g++)
-      for (int e = 0; e < ELEMENTS; e++)
-        close_first[g][e] <= page_cfg[g].elem[e].win_close < page_cfg[g].line_span;
 
   // stage P serves the element phase of the sample phase, so its bounds are picked a cycle ahead
   logic [1:0]                          phase_next;
@@ -444,11 +505,12 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
 
   always_ff @(posedge clk)
     for (int l = 0; l < PTR_LANES; l++) begin : bounds
-      int g, e;
-      g = l / CHIP_ELEMS;
-      e = CHIP_ELEMS * phase_next + l % CHIP_ELEMS;
-      p_open[l]   <= page_cfg[g].elem[e].win_open;
-      p_end[l]    <= close_first[g][e] ? page_cfg[g].elem[e].win_close : page_cfg[g].line_span;
+      logic       g;
+      logic [3:0] e;
+      g = 1'(l / CHIP_ELEMS);
+      e = 4'(CHIP_ELEMS * phase_next + l % CHIP_ELEMS);
+      p_open[l]   <= w_open[l];
+      p_end[l]    <= w_first[l] ? w_close[l] : page_cfg[g].line_span;
       p_enable[l] <= page_cfg[g].elem_enable[e];
       open_by[l]  <= time_p - EL_W'(p_open[l]);
       end_by[l]   <= time_p - EL_W'(p_end[l]);
@@ -462,7 +524,6 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   endfunction
 
   // stage A: window tests, weight step and pulse ages
-  elem_sched_t [PTR_LANES-1:0]       a_sched;
   logic [PTR_LANES-1:0]              a_enable;
   logic [PTR_LANES-1:0]              leave, in_cur, in_nxt, exact_cur, exact_nxt;
   logic [PTR_LANES-1:0]              win_full, chip_ok;
@@ -470,7 +531,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   logic [PTR_LANES-1:0][24:0]        pos_sum;
 
   always_comb
-    for (int l = 0; l < PTR_LANES; l++) pos_sum[l] = {1'b0, ring[l][0].pos} + {1'b0, a_sched[l].wt_step};
+    for (int l = 0; l < PTR_LANES; l++) pos_sum[l] = {1'b0, ring[l][0].pos} + {1'b0, a_step[l]};
   logic [CHIP_ELEMS-1:0][3:0]        older_a;      // page 1 older, for each choice of cur or next
 
   // The ages are taken against head a cycle late. A release moves head by one at most every
@@ -479,10 +540,8 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   logic [SLOT_W-1:0]                 age_head;
 
   always_comb
-    for (int l = 0; l < PTR_LANES; l++) begin
-      a_sched[l]  = page_cfg[l / CHIP_ELEMS].elem[CHIP_ELEMS * phase_a + l % CHIP_ELEMS];
+    for (int l = 0; l < PTR_LANES; l++)
       a_enable[l] = page_cfg[l / CHIP_ELEMS].elem_enable[CHIP_ELEMS * phase_a + l % CHIP_ELEMS];
-    end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < PTR_LANES; l++) begin
@@ -494,7 +553,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
       exact_cur[l] <= open_by[l] == ring[l][0].cur_time;
       exact_nxt[l] <= open_by[l] == ring[l][0].nxt_time;
       win_full[l]  <= p_full[l];
-      wt_start[l]  <= a_sched[l].wt_start;
+      wt_start[l]  <= a_start[l];
       pos_step[l]  <= pos_sum[l][24] ? '1 : pos_sum[l][23:0];
       chip_ok[l]   <= beat_a.chip_ok[phase_a];
     end

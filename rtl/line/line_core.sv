@@ -7,6 +7,10 @@ module line_core import sar_pkg::*; import gate_pkg::*; (
   input  trig_t        trig,
   input  logic         trig_enable,
   input  page_cfg_t    page_cfg [PAGES],
+  input  logic         sched_write,        // element schedule word, index 4 to 51 of page sched_page
+  input  logic         sched_page,
+  input  logic [6:0]   sched_index,
+  input  logic [31:0]  sched_data,
   input  logic         resume,
   input  logic [31:0]  resume_next_seq,
   input  logic [31:0]  resume_recorded,
@@ -44,6 +48,7 @@ module line_core import sar_pkg::*; import gate_pkg::*; (
 
   gate_sched gate_sched (
     .clk, .rst, .sample_phase, .sample_time, .cond_in, .trig, .trig_enable, .page_cfg,
+    .sched_write, .sched_page, .sched_index, .sched_data,
     .resume, .resume_next_seq, .commit, .commit_page, .cond_changed,
     .meas_start, .meas_done, .meas_slip,
     .cond_out, .gate, .line_event, .line_ack,

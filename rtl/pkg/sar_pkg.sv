@@ -72,12 +72,13 @@ package sar_pkg;
     logic [23:0]          wt_step;
   } elem_sched_t;
 
+  // The element schedules of a page (page words 4 to 51) are not here: the
+  // gate scheduler keeps them in LUT RAM, written from the shadow loader.
   typedef struct packed {
     logic [ELAPSED_W-1:0]       line_start;
     logic [ADDR_W-1:0]          line_samples;
     logic [ELAPSED_W-1:0]       line_span;
     logic [ELEMENTS-1:0]        elem_enable;
-    elem_sched_t [ELEMENTS-1:0] elem;
   } page_cfg_t;
 
   // GATE TO WEIGHTING (proc_clk, one beat per sample)

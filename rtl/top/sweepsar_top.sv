@@ -99,14 +99,15 @@ module sweepsar_top import sar_pkg::*; #(
 
   // CONDITIONING
   logic        cond_write, cond_apply, cond_changed;
-  logic [6:0]  cond_index;
-  logic [31:0] cond_data;
+  logic        sched_write, sched_page;
+  logic [6:0]  word_index;
+  logic [31:0] word_data;
   cond_beat_t cond;
 
   cond_bank u_cond (
     .clk(proc_clk), .rst(proc_rst), .rst_element({ELEMENTS{proc_rst}}), .rst_group({(ELEMENTS/3){proc_rst}}),
     .sample_phase, .raw,
-    .coef_we(cond_write), .coef_index(cond_index), .coef_data(cond_data),
+    .coef_we(cond_write), .coef_index(word_index), .coef_data(word_data),
     .apply(cond_apply), .applied(cond_changed), .cond
   );
 
@@ -131,6 +132,7 @@ module sweepsar_top import sar_pkg::*; #(
   line_core u_line (
     .clk(proc_clk), .rst(proc_rst), .sample_phase, .sample_time,
     .cond_in(cond), .trig, .trig_enable, .page_cfg,
+    .sched_write, .sched_page, .sched_index(word_index), .sched_data(word_data),
     .resume, .resume_next_seq, .resume_recorded, .resume_reason,
     .commit, .commit_page, .cond_changed,
     .meas_start, .meas_done, .meas_slip,
@@ -232,7 +234,8 @@ module sweepsar_top import sar_pkg::*; #(
     .eth_locked, .ref_present, .proc_locked, .rec_locked, .rec_running, .rec_idle,
     .frame_lock, .chip_aligned, .ref_lost_event, .prf_trigger, .recorded_count, .frame_count,
     .proc_running,
-    .page_cfg, .cond_write, .cond_index, .cond_data, .commit, .commit_page, .cond_apply, .trig_enable,
+    .page_cfg, .cond_write, .sched_write, .sched_page, .word_index, .word_data,
+    .commit, .commit_page, .cond_apply, .trig_enable,
     .resume, .resume_next_seq, .resume_recorded, .resume_reason,
     .page_in_use, .current_page,
     .sample_time, .lines_sent, .gaps_sent, .pulse_count, .buffer_states,

@@ -47,9 +47,9 @@ module tb_control;
   logic [31:0] frame_count [4] = '{default: 32'd0};
   logic proc_running;
   page_cfg_t page_cfg [PAGES];
-  logic cond_write;
-  logic [6:0] cond_index;
-  logic [31:0] cond_data;
+  logic cond_write, sched_write, sched_page;
+  logic [6:0] word_index;
+  logic [31:0] word_data;
   logic commit, commit_page, cond_apply, trig_enable;
   logic resume;
   logic [31:0] resume_next_seq, resume_recorded;
@@ -113,6 +113,33 @@ module tb_control;
   assign current_page = proc_page;
   assign page_in_use  = in_use & {2{!proc_rst}};
 
+  // ELEMENT SCHEDULES
+  // The gate scheduler keeps page words 4 to 51 in LUT RAM, written from the
+  // shadow loader's word stream, so the bench keeps the same copy and checks
+  // it with the page registers.
+  typedef struct packed {
+    page_cfg_t                  line;
+    elem_sched_t [ELEMENTS-1:0] elem;
+  } page_view_t;
+
+  elem_sched_t [ELEMENTS-1:0] sched_model [PAGES];
+
+  always @(posedge proc_clk)
+    if (sched_write) begin
+      int e;
+      e = (int'(word_index) - 4) / 4;
+      case ((int'(word_index) - 4) % 4)
+        0:       sched_model[sched_page][e].win_open  <= word_data[19:0];
+        1:       sched_model[sched_page][e].win_close <= word_data[19:0];
+        2:       sched_model[sched_page][e].wt_start  <= word_data[23:0];
+        default: sched_model[sched_page][e].wt_step   <= word_data[23:0];
+      endcase
+    end
+
+  function automatic page_view_t page_view(input int g);
+    return '{line: page_cfg[g], elem: sched_model[g]};
+  endfunction
+
   // LIVE CONDITIONING SET
   // The bench gathers the conditioning words into the set being written and
   // makes it live on cond_apply, as the conditioning bank does on the next
@@ -146,27 +173,27 @@ module tb_control;
       since_apply = 99;
     end else begin
       if (cond_write) begin
-        if (cond_index % 8 >= 2) begin
-          check(since_path[(cond_index % 8 - 2) % 3] >= 3 && fault != "word_spacing",
+        if (word_index % 8 >= 2) begin
+          check(since_path[(word_index % 8 - 2) % 3] >= 3 && fault != "word_spacing",
                 "tap words of one write path less than three cycles apart");
-          since_path[(cond_index % 8 - 2) % 3] = 0;
+          since_path[(word_index % 8 - 2) % 3] = 0;
         end
         check(since_apply >= 8 && fault != "stage_hold", "conditioning word within eight cycles of COND_APPLY");
-        case (cond_index % 8)
+        case (word_index % 8)
           0: begin
-            cond_next[cond_index / 8].dc_i <= cond_data[29:16];
-            cond_next[cond_index / 8].dc_q <= cond_data[13:0];
+            cond_next[word_index / 8].dc_i <= word_data[29:16];
+            cond_next[word_index / 8].dc_q <= word_data[13:0];
           end
           1: begin
-            cond_next[cond_index / 8].bal_g <= cond_data[31:16];
-            cond_next[cond_index / 8].bal_p <= cond_data[15:0];
+            cond_next[word_index / 8].bal_g <= word_data[31:16];
+            cond_next[word_index / 8].bal_p <= word_data[15:0];
           end
           default: begin
-            cond_next[cond_index / 8].eq_re[cond_index % 8 - 2] <= cond_data[31:16];
-            cond_next[cond_index / 8].eq_im[cond_index % 8 - 2] <= cond_data[15:0];
+            cond_next[word_index / 8].eq_re[word_index % 8 - 2] <= word_data[31:16];
+            cond_next[word_index / 8].eq_im[word_index % 8 - 2] <= word_data[15:0];
           end
         endcase
-        cond_written[cond_index] <= 1'b1;
+        cond_written[word_index] <= 1'b1;
       end
       if (cond_apply) begin
         check(&cond_written && fault != "whole_set", "COND_APPLY without a write of all 96 words");
@@ -447,12 +474,12 @@ module tb_control;
       for (int i = 0; i < 52; i++) page_store[g][i] = '0;
   endtask
 
-  function automatic page_cfg_t expected_page(input int g);
-    page_cfg_t cfg;
-    cfg.line_start   = page_store[g][0][19:0];
-    cfg.line_samples = page_store[g][1][13:0];
-    cfg.line_span    = page_store[g][2][19:0];
-    cfg.elem_enable  = page_store[g][3][11:0];
+  function automatic page_view_t expected_page(input int g);
+    page_view_t cfg;
+    cfg.line.line_start   = page_store[g][0][19:0];
+    cfg.line.line_samples = page_store[g][1][13:0];
+    cfg.line.line_span    = page_store[g][2][19:0];
+    cfg.line.elem_enable  = page_store[g][3][11:0];
     for (int e = 0; e < ELEMENTS; e++) begin
       cfg.elem[e].win_open  = page_store[g][4 + 4*e][19:0];
       cfg.elem[e].win_close = page_store[g][5 + 4*e][19:0];
@@ -476,9 +503,9 @@ module tb_control;
   endfunction
 
   task automatic check_shadows(input string what);
-    page_cfg_t observed;
+    page_view_t observed;
     for (int g = 0; g < PAGES; g++) begin
-      observed = page_cfg[g];
+      observed = page_view(g);
       if (fault == {current_test, "_shadow"} && g == 1) observed.elem[3].wt_step ^= 24'h1;
       check(observed == expected_page(g), $sformatf("%s: page %0d shadow differs from the store", what, g));
     end

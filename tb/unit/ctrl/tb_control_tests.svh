@@ -274,16 +274,16 @@
     bit shadow_ok, old_ok;
     logic [31:0] data;
     logic [2:0] status;
-    page_cfg_t old_page;
+    page_view_t old_page;
     target = !dut.cur_page;
     pulses = commit_pulses;
-    old_page = page_cfg[!target];
+    old_page = page_view(!target);
     fork
       write_reg(A_COMMIT, 32'h1, RB_OK, what);
       begin
         wait (commit_pulses != pulses);
-        shadow_ok = (page_cfg[target] == expected_page(target));
-        old_ok = (page_cfg[!target] == old_page);
+        shadow_ok = (page_view(target) == expected_page(target));
+        old_ok = (page_view(!target) == old_page);
       end
     join
     wait (commit_pulses != pulses);

@@ -32,6 +32,9 @@ module tb_line;
   trig_t        trig;
   logic         trig_enable;
   page_cfg_t    page_cfg [PAGES];
+  logic         sched_write = 1'b0, sched_page = 1'b0;
+  logic [6:0]   sched_index = '0;
+  logic [31:0]  sched_data = '0;
   logic         resume, commit, commit_page, cond_changed;
   logic [31:0]  resume_next_seq, resume_recorded;
   logic [7:0]   resume_reason;
@@ -322,12 +325,20 @@ module tb_line;
     page_cfg[g].line_span    = 20'(span);
   endtask
 
+  // The element schedule goes in as the shadow loader sends it, one page word a cycle.
   task automatic set_window(int g, int e, int open, int close, int start = 0, int step = 0);
-    page_cfg[g].elem_enable[e]   = 1'b1;
-    page_cfg[g].elem[e].win_open  = 20'(open);
-    page_cfg[g].elem[e].win_close = 20'(close);
-    page_cfg[g].elem[e].wt_start  = 24'(start);
-    page_cfg[g].elem[e].wt_step   = 24'(step);
+    int value [4];
+    page_cfg[g].elem_enable[e] = 1'b1;
+    value = '{open, close, start, step};
+    for (int w = 0; w < 4; w++) begin
+      @(negedge clk);
+      sched_write = 1'b1;
+      sched_page  = g[0];
+      sched_index = 7'(4 + 4 * e + w);
+      sched_data  = 32'(value[w]);
+    end
+    @(negedge clk);
+    sched_write = 1'b0;
   endtask
 
   task automatic wait_sample(int t);
