@@ -12,8 +12,9 @@ row U13 by the bit-clock stop scene, row U15 while the Ethernet timing budget
 was worked through, row U16 when the routed nets of run H were checked for
 routing, row U17 from the router times and reset nets of run K, row U18
 from the release run of 9914409 and run M, row U19 from runs M and N and
-the release run of 4bf057c, and rows U20 and U21 from the seeds of 4bf057c and
-a934717. The fixes are in the specification unless the row says otherwise.
+the release run of 4bf057c, rows U20 and U21 from the seeds of 4bf057c and
+a934717, and row U22 from the packed upgrade image. The fixes are in the
+specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -347,6 +348,12 @@ the plan against the routed shipping image, and their model tests are in
      - high
      - Each chip's read decision reads registers only: the frame count due, and a copy per chip of the read phase and of the alignment state (``dup_read_now``, ``dup_rd_state``, kept apart in synthesis). The state machine takes the take and the failed read from registers a cycle later, and the beat's ok flag is loaded on the read phase, so no path runs from the LUT RAM read to a register in the middle of the die. The sample FIFO also writes its LUT RAM from a register stage, so the converter's write enable drives one flop, not the RAM's enables (golden seed 1 of the release run of 4bf057c, ADC C 98.6 MHz). A read stage in ``cdc_fifo`` (the head word from a register) was tried first: it delays every entry by a cycle, and a slipped chip at ``ADC_LATENCY`` 19, whose next entry is due with no margin in the sample FIFO budget of Memory, was then taken out by its failed read (``slip_a_at_slot_auto``, ``slip_a_4_before_slot_auto``), so it is not in the design.
      - ``make unit-align`` (28 points, with ``slip_a_at_slot_auto`` and ``slip_a_4_before_slot_auto``), ``make align-full`` (316 points), ``make unit-frontend``, ``make unit-cdc`` with a seventh plant for the write stage, and the frontend out of context at 136.3 MHz proc_clk (129.4 before), all on 91408bb. Place and route: the release run of this change.
+   * - U22
+     - Upgrade image too full to place and route
+     - The upgrade image (the shipping image with the quick-look at top level) packed to 63,311 logic cells (75 %) and 59,542 registers (71 %). On seed 4 nextpnr's static placer had not legalised the cells after 110 minutes, and on seed 1 router1 still had 147,941 arcs left after 5,883 s. The largest register groups of the shipping units were configuration kept in registers and read through multiplexers: the shadow loader's staging copy of the conditioning set (2,784 registers), the conditioning bank's live set with its tap 0 and tap 1 copies (3,072 more, beside the adders and multiplexers that formed each tap's operands) and the element schedules of both pages (2,112, read by three-way multiplexers in each of the 24 pointer lanes).
+     - high
+     - The conditioning coefficients sit in LUT RAM in the conditioning bank, three banks per RAM (two that take turns as the written and the live set, one with the reset values). The copy engine's words go straight to the bank that is not live, each tap's three multiplier operands are stored ready and read into the multiplier's own input register, and ``COND_APPLY`` switches banks on the same sample boundary as before (6c1d447). The element schedules sit in LUT RAM beside the gate scheduler's pointer lanes (631818d). The pointer ring and the event shift register stay in registers: every word of the ring is read in all three pointer stages and by the pulse query every cycle, and the event registers of all 24 lanes are read at once in stage 6, so LUT RAM would need a copy per reader and add cells. The upgrade image now packs to 60,369 logic cells (72 %) and 50,035 registers (59 %) on 631818d (run record *Register stores of the shipping units*).
+     - ``make unit-dsp`` with three planted stimulus faults for the bank contract (a set applied with a word missing, a word written into a bank still read, two words of one write path on neighbouring cycles), ``make unit-ctrl`` (the bench keeps the banks and schedules from the word stream and checks the word timing, with ``--faults`` and ``--mutants``), ``make unit-line``, ``make lint``, ``make sim`` (31 of 31), ``make mutants``, ``make netlist-smoke``, ``make four-state`` and out-of-context runs of ``cond_bank``, ``gate_sched`` and ``control``, all on 631818d. Place and route: not run.
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.

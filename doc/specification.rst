@@ -1421,13 +1421,13 @@ Configuration pages
 Schedules, line parameters and weight tables have two pages. The host writes
 the page that is neither current nor in use, then writes ``COMMIT``. The
 commit copies that page into the processing shadows and then makes it current,
-so triggers stamped from then on use it. The line parameters and the enables
-of a page are registers of the shadow loader. Its element schedules
-(``WIN_OPEN``, ``WIN_CLOSE``, ``WT_START``, ``WT_STEP``) go to the gate
-scheduler, which keeps them in LUT RAM, one memory per pointer lane and field,
-because each lane reads one element at a time. It takes effect on a sample boundary
+so triggers stamped from then on use it. It takes effect on a sample boundary
 within 256 samples, and ``STATUS`` bit 19 is set until then. Pulses already in
-flight keep the page stamped at their trigger.
+flight keep the page stamped at their trigger. The line parameters and the
+enables of a page are registers of the shadow loader. Its element schedules
+(``WIN_OPEN``, ``WIN_CLOSE``, ``WT_START``, ``WT_STEP``) go on to the gate
+scheduler, which keeps them in LUT RAM, one memory per pointer lane and field,
+because each lane reads one element at a time.
 
 A page is in use while a pulse stamped with it is in the pulse table, at most
 12.8 ms at 2.5 kHz. Writes to the current page, to a page in use, and to the

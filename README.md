@@ -89,7 +89,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- Place and route of the upgrade image (5bf1aab's RTL) has not finished, so its timing is not known. After packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D, close to the projection of design review Q5. On seed 1 the placer's estimate missed proc_clk (70.5 MHz), eth_clk (86.7) and rec_sclk (113.4), and router1 still had 147,941 arcs left after 5,883 s; seed 4's static placement had not legalised its 73,563 cells after 110 minutes. Both runs were stopped with the session. Routability of the upgrade at 75 % is the next problem of the upgrade (design review Q5). The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`). With the quick-look on, `commit_short` is a listed miss (a line inside the model's timing bound) and `reset_eth_short` is not run. The wide-swath lines are not built.
+- Place and route of the upgrade image (5bf1aab's RTL) has not finished, so its timing is not known. After packing nextpnr counts 63,311 logic cells (75 %), 149 DP16KD and 118 MULT18X18D, close to the projection of design review Q5. On seed 1 the placer's estimate missed proc_clk (70.5 MHz), eth_clk (86.7) and rec_sclk (113.4), and router1 still had 147,941 arcs left after 5,883 s; seed 4's static placement had not legalised its 73,563 cells after 110 minutes. Both runs were stopped with the session. Routability of the upgrade at 75 % is the next problem of the upgrade (design review Q5). On 631818d the conditioning coefficients and the element schedules sit in LUT RAM, and the image packs to 60,369 logic cells (72 %) and 50,035 registers (59 %) (design review U22, `runs/2026-12-27-register-stores.md`); no place and route has run on it. The five quick-look bench runners share one harness (`tb/unit/bench_runner.py`); `ql_counters` still repeats the request logic of the status crossing (`duplicates`). With the quick-look on, `commit_short` is a listed miss (a line inside the model's timing bound) and `reset_eth_short` is not run. The wide-swath lines are not built.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
