@@ -26,7 +26,16 @@ module adc_clock_start #(
 
   cdc_reset u_rst (.clk(eth_clk), .rst_in(rst_req), .rst_out(rst_sync));
 
-  cdc_bit u_alive (.clk(eth_clk), .rst(rst_sync), .d(sclk_alive), .q(alive_sync));
+  // The synchronizer sits by the reset controller that drives its set, so
+  // one register more carries the reset to this unit's flops, which sit by
+  // the converter's pins (5.45 ns of routing from the synchronizer on slot
+  // seed 1 of facee4f). Assertion is a cycle late, which only delays a
+  // restart.
+  logic dup_rst_local = 1'b1;
+
+  always_ff @(posedge eth_clk) dup_rst_local <= rst_sync;
+
+  cdc_bit u_alive (.clk(eth_clk), .rst(dup_rst_local), .d(sclk_alive), .q(alive_sync));
 
   assign step_done  = wait_count == STEP_CYCLES[$bits(wait_count)-1:0];
   assign clock_live = live == LIVE_CYCLES[$bits(live)-1:0];
@@ -37,8 +46,8 @@ module adc_clock_start #(
   // The domain stays in reset in S_START until the divided clock has toggled
   // for LIVE_CYCLES, and a bit clock that is still missing there starts the
   // sequence again.
-  always_ff @(posedge eth_clk or posedge rst_sync)
-    if (rst_sync) begin
+  always_ff @(posedge eth_clk or posedge dup_rst_local)
+    if (dup_rst_local) begin
       state      <= S_HOLD;
       wait_count <= '0;
       quiet      <= '0;
@@ -67,8 +76,8 @@ module adc_clock_start #(
     end
 
   // Registered so that no state change can glitch STOP or the divider reset
-  always_ff @(posedge eth_clk or posedge rst_sync)
-    if (rst_sync) begin
+  always_ff @(posedge eth_clk or posedge dup_rst_local)
+    if (dup_rst_local) begin
       eclk_stop  <= 1'b0;
       div_rst    <= 1'b1;
       domain_rst <= 1'b1;
