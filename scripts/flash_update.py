@@ -432,6 +432,10 @@ class Runner:
             print(f"{'PASS' if case.passed else 'FAIL'}  {case.name} (should {case.expect}, {case.seconds:.0f} s): "
                   f"{verdict}", flush=True)
             self.results.append(case)
+        # A flash image is 16 MB and a full run keeps about 2,400 cases, so a
+        # finished case drops its images; its input stays in flash_in.txt.
+        case.flash = None
+        case.check = None
         return case
 
     # A golden run on the flash a case left follows that case in the same worker.
@@ -714,9 +718,11 @@ def plan(runner):
         print("SKIP  golden: sweepsar_top has no GOLDEN parameter, the boot model is not compared with a golden build")
     elif never:
 
-        def unchanged_check(folder, expected=never[0].flash):
+        start = boot.Flash.load(runner.out / never[0].name / "flash_in.txt")
+
+        def unchanged_check(folder, expected=start):
             return expect_same(dump_of(folder), expected, "golden image")
-        runner.run_all([Case("golden_compare_catches_wrong_model", never[0].script, never[0].flash,
+        runner.run_all([Case("golden_compare_catches_wrong_model", never[0].script, start,
                              never[0].plusargs, golden=True, expect="fail", reason="differs",
                              check=unchanged_check)])
 
