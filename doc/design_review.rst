@@ -13,7 +13,7 @@ was worked through, row U16 when the routed nets of run H were checked for
 routing, row U17 from the router times and reset nets of run K, row U18
 from the release run of 9914409 and run M, row U19 from runs M and N and
 the release run of 4bf057c, rows U20 and U21 from the seeds of 4bf057c and
-a934717, and row U22 from the release run of facee4f. The fixes are in the specification unless the row says otherwise.
+a934717, and rows U22 and U23 from the release run of facee4f. The fixes are in the specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -353,6 +353,12 @@ the plan against the routed shipping image, and their model tests are in
      - high
      - Two registers follow each memory, so the first can stay beside the EBR and the distance to the multiplexer is split over two cycles. A snapshot read takes six cycles from the request in the unit and eleven in the hub (Receive Image Specification, Register access).
      - ``make unit-link`` (``tb_snapshot`` reads six cycles after the request), ``make unit-ctrl`` (the hub's snapshot model at six cycles), ``snapshot_short`` over Ethernet and its two planted runs in ``make sim``, on the commit that adds the register. Place and route: the next release run.
+   * - U23
+     - A reset synchronizer placed by the driver of its set
+     - The clock start-up of each converter resets its eth_clk flops from a two-flop synchronizer whose set comes from the reset controller. The placer drew the synchronizer to its set's driver: on slot seed 1 of the release run of facee4f it sat at X9/Y91 and its 33 loads by chip A's pins at X118 to X124, with 5.45 ns of routing against the 5.00 ns bound of the reset-net check.
+     - medium
+     - A plain register after the synchronizer drives the start-up's flops (``dup_rst_local``), so the long hop is a timed data path of one load and the reset net stays among its loads. Assertion comes a cycle later, which only delays a restart (9a55ac4).
+     - ``make unit-frontend`` (14 of 14), ``sclk_stop_short``, ``reset_adc_a_short`` and ``adc_setup_short`` on 9a55ac4; ``scripts/reset_tree.py`` in ``make pnr`` on the next routed run.
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.
