@@ -20,6 +20,7 @@ import argparse
 import concurrent.futures
 import datetime
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -60,7 +61,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--only", nargs="*", default=[])
+    parser.add_argument("--min-free-gb", type=float, default=30.0,
+                        help="free space the build folder's disk must have at the start")
     args = parser.parse_args()
+
+    # A full run writes about 13 GB, and a disk that fills part way fails every chain at once.
+    os.makedirs(args.build, exist_ok=True)
+    free_gb = shutil.disk_usage(args.build).free / 1e9
+    if free_gb < args.min_free_gb:
+        print("release_run: %.1f GB free under %s, %.0f GB needed" % (free_gb, args.build, args.min_free_gb))
+        return 2
 
     log_dir = os.path.join(args.build, "release", "logs")
     os.makedirs(log_dir, exist_ok=True)

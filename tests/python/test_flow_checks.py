@@ -1374,3 +1374,14 @@ def test_harness_mutant_whose_text_is_gone_fails(tmp_path, capsys):
     bench.mutants([(str(source), "assign a = c;", "assign a = 1'b0;")], [str(source)], lambda *unused: (True, ""))
     assert bench.results == [False] and "original text not found once" in capsys.readouterr().out
     assert bench.finish() == 1
+
+
+# RELEASE RUN
+def test_release_run_refuses_a_disk_without_room(tmp_path):
+    build = tmp_path / "build"
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "release_run.py"),
+                             "--build", str(build), "--min-free-gb", "1e9"],
+                            capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 2
+    assert "GB needed" in result.stdout
+    assert not (build / "release" / "logs").exists()
