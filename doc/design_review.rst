@@ -357,8 +357,8 @@ the plan against the routed shipping image, and their model tests are in
      - A reset synchronizer placed by the driver of its set
      - The clock start-up of each converter resets its eth_clk flops from a two-flop synchronizer whose set comes from the reset controller. The placer drew the synchronizer to its set's driver: on slot seed 1 of the release run of facee4f it sat at X9/Y91 and its 33 loads by chip A's pins at X118 to X124, with 5.45 ns of routing against the 5.00 ns bound of the reset-net check.
      - medium
-     - Open in the release image. A plain register after the synchronizer, among the start-up's flops, makes the long hop a timed data path of one load; assertion comes a cycle later, which only delays a restart. The change is on the branch ``resetfix`` (9a55ac4) and enters main after Release 1.0, so that the release run repeats the routed netlist of be3566e, whose finished seeds have no reset net over its bound.
-     - ``make unit-frontend`` (14 of 14), ``sclk_stop_short``, ``reset_adc_a_short`` and ``adc_setup_short`` on 9a55ac4. ``scripts/reset_tree.py`` on the finished seeds of be3566e (none over its bound).
+     - A plain register after the synchronizer drives the start-up's flops (``dup_rst_local``), so the long hop is a timed data path of one load and the reset net stays among its loads. Assertion comes a cycle later, which only delays a restart (9a55ac4).
+     - ``make unit-frontend`` (14 of 14), ``sclk_stop_short``, ``reset_adc_a_short`` and ``adc_setup_short`` on 9a55ac4; ``scripts/reset_tree.py`` in ``make pnr`` on the next routed run; the finished seeds of be3566e (before the change) have none over its bound.
    * - U24
      - Upgrade image too full to place and route
      - The upgrade image (the shipping image with the quick-look at top level) packed to 63,311 logic cells (75 %) and 59,542 registers (71 %). On seed 4 nextpnr's static placer had not legalised the cells after 110 minutes, and on seed 1 router1 still had 147,941 arcs left after 5,883 s. The largest register groups of the shipping units were configuration kept in registers and read through multiplexers: the shadow loader's staging copy of the conditioning set (2,784 registers), the conditioning bank's live set with its tap 0 and tap 1 copies (3,072 more, beside the adders and multiplexers that formed each tap's operands) and the element schedules of both pages (2,112, read by three-way multiplexers in each of the 24 pointer lanes).
