@@ -393,5 +393,5 @@ the plan against the routed shipping image, and their model tests are in
      - The quick-look budget starts from the estimate, not the built image
      - The shipping image routed at 53,797 logic cells, 1.26 times its estimate, and closes on two seeds of four. At that ratio the quick-look takes about 9,450 cells and the upgrade about 63,000 (76 %), and a 2,048-point transform is not a radix-4 size.
      - high
-     - Counted again from the built image with the 4,096-point radix-4 engine and the wide-swath RAMs: 153 DP16KD and 116 MULT18X18D (Receive Image Specification, Quick-look path, Resources; the twiddle table takes three EBRs). The quick-look is to be placed and routed in the full image as soon as its units synthesize.
+     - Counted again from the built image with the 4,096-point radix-4 engine and the wide-swath RAMs: 153 DP16KD and 118 MULT18X18D (Receive Image Specification, Quick-look path, Resources; the twiddle table takes three EBRs, detection two multipliers of its own). The quick-look is to be placed and routed in the full image as soon as its units synthesize.
      - Unit timing of the four quick-look units built so far (Receive Image Specification, Quick-look path, What was run: about 8,300 logic cells and 32 DP16KD between them, without the sender). The upgrade image with all five units synthesizes to 37,758 LUT4, 149 DP16KD and 118 MULT18X18D (3836b55, Receive Image Specification, Quick-look path, What was run). Place and route of the upgrade image was still running when this row was written. After packing nextpnr counts 63,311 logic cells (75 %) against the 63,000 projected here, and no routed result exists yet (run record *Quick-look scenes at top level*).

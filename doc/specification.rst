@@ -2802,11 +2802,13 @@ wide swath, since the upgrade must hold 8,704-sample lines.
      -
      - 32
 
-The multipliers are three for the decimator and twelve for the three twiddle
-products of a butterfly, each in four-multiplier form because the 18-bit
-parts would need 19-bit sums in the three-multiplier form. The spectrum
-product uses four of the twelve and the detection two, so the quick-look needs
-15.
+The multipliers are three for the decimator, twelve for the three twiddle
+products of a butterfly and two for detection. Each twiddle product takes the
+four-multiplier form because the 18-bit parts would need 19-bit sums in the
+three-multiplier form, and the spectrum product uses four of the twelve.
+Detection squares I and Q in the group unit beside the sums, with two
+multipliers of its own, so the quick-look needs 17 (synthesis of the upgrade
+image counts 118 against 101 for the shipping image).
 
 .. list-table::
    :header-rows: 1
@@ -2828,10 +2830,10 @@ product uses four of the twelve and the detection two, so the quick-look needs
    * - MULT18X18D
      - 101
      - 0
-     - 15
-     - 116
+     - 17
+     - 118
      - 156
-     - 74 %
+     - 76 %
    * - logic cells
      - 53,797
      -
@@ -3432,13 +3434,14 @@ buffer. It resets synchronously on ``eth_rst``.
      - the sender owns the output buffer (``QL_STATUS`` bit 1)
 
 The sender owns the buffer while ``handback`` differs from ``handover`` as
-it sees it. On seeing a flip it takes the header, the destination and the
-station fields (all held while it owns the buffer, so a register write
-during a group acts on the next one) and the group number,
-``groups_sent`` modulo 2\ :sup:`16`. The header is held by ``ql_group``
-from before the flip until the next flip, which cannot come before
-``handback``, so it is stable when taken two or more cycles after the flip
-reaches ``eth_clk``.
+it sees it. On seeing a flip it takes the destination and the station fields
+(held while it owns the buffer, so a register write during a group acts on
+the next one) and the group number, ``groups_sent`` modulo 2\ :sup:`16`. It
+reads the header words from ``header`` itself while each frame goes out, and
+keeps no copy. ``ql_group`` holds the header from before the flip until the
+next flip, which cannot come before ``handback``, so the header is stable
+from two cycles after the flip reaches ``eth_clk`` until the sender returns
+the buffer, and every read falls in that window.
 
 Segment ``s`` of a group of ``bins`` output bins (1 to 2,176) carries
 ``n = min(512, bins - 512s)`` bins, and the group has
@@ -3661,9 +3664,7 @@ difference holds the five units, the stamp path, the hub slave and the share.
      - 118
      - 17
 
-The quick-look takes the 32 DP16KD of Resources and 17 MULT18X18D, two more
-than the 15 counted there, because ``ql_group`` detects with two multipliers
-of its own instead of sharing the engine's. With the four EBRs of the wide
+The quick-look takes the 32 DP16KD and 17 MULT18X18D of Resources. With the four EBRs of the wide
 swath the upgrade needs 153 DP16KD (74 %) and 118 MULT18X18D (76 %). No
 place and route of the upgrade image has run, so its logic cells and timing
 are not known.

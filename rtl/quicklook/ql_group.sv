@@ -522,6 +522,8 @@ module ql_group import ql_pkg::*; (
         else $error("ql_group: line_done before the previous line was placed");
       assert (!(state == PLACE && COUNT_W'(placed - summed) >= COUNT_W'(2**LINES_LOG2)))
         else $error("ql_group: more than %0d lines placed and not summed", 2**LINES_LOG2);
+      assert (!(hand == H_HEADER && owned))
+        else $error("ql_group: header loaded while the sender reads it");
     end
 `endif
 

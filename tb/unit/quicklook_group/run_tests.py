@@ -47,7 +47,18 @@ MUTANTS = [
      "if (tag_p.valid) bin_sum <= 35'(power);"),
     ("ql_multilook.sv", "write_data <= update.first ? 36'(update.sum) : sums_read_data + 36'(update.sum);",
      "write_data <= update.first ? 36'(update.sum) : 36'(32'(sums_read_data + 36'(update.sum)));"),
+    ("ql_group.sv", "          if (ready) begin\n            if (!owned) begin",
+     "          if (ready) begin\n            if (1'b1) begin"),
 ]
+
+
+# A unit's own assertion stops the run before its summary, which counts as a catch for a mutant.
+def assertion_fired(log):
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            if "Assertion failed in tb_ql_group.dut" in line:
+                return line.split("ql_group: ", 1)[-1].strip()
+    return None
 
 
 def verdict(code, summaries, failing):
@@ -119,6 +130,9 @@ def main():
         def judge(number, program, folder):
             code, log, summaries, failing = simulate(program, vectors, "mutant_{}".format(number))
             extra = None if failing is None else failing - listed
+            fired = assertion_fired(log)
+            if fired and code not in (0, None):
+                return True, "{} (assertion: {})".format(" ".join(MUTANTS[number][2].split())[:40], fired)
             return code not in (0, None) and bool(extra), "{} (failing: {})".format(
                 " ".join(MUTANTS[number][2].split())[:40] or "text removed",
                 "no summary" if extra is None else describe(extra))

@@ -89,7 +89,7 @@ Each case passes or fails each check that made a comparison in it.
 
 ## RTL faults
 
-With `--mutants` the runner builds the unit 20 times, each with one changed line of `ql_group.sv` or `ql_multilook.sv`, and requires the clean scene to fail a check that is not a listed miss: ownership ignored, `handover` reset by `rst`, a wait of 3,000 cycles for `handback`, skips not counted into the header, flags of the last line only, no close on a disable, `settings_changed` ignored, setups compared on the page alone, every line adding to the sums, `S` of the engine and of the header taken from the current settings, `lines_taken` kept through a reset, `buffer_free` tied high, `idle` blind to closed groups, no clamp at 65,535, a truncating output shift, no sum over adjacent bins, sums cut to 32 bits, and the line at the head of the take queue closing on the events after the newest taken line, either those gathering in the register or those of the newest queue entry. The texts are matched in the RTL of fbb7585, the rounding half and the sums write in the lines that replaced the half register and the two update stages, the header's `S` in the opening write of the closed-group store, and the take queue's events in the RTL of f7188a6, and a fault whose text is no longer found fails its line.
+With `--mutants` the runner builds the unit 21 times, each with one changed line of `ql_group.sv` or `ql_multilook.sv`, and requires the clean scene to fail a check that is not a listed miss: ownership ignored, `handover` reset by `rst`, a wait of 3,000 cycles for `handback`, skips not counted into the header, flags of the last line only, no close on a disable, `settings_changed` ignored, setups compared on the page alone, every line adding to the sums, `S` of the engine and of the header taken from the current settings, `lines_taken` kept through a reset, `buffer_free` tied high, `idle` blind to closed groups, no clamp at 65,535, a truncating output shift, no sum over adjacent bins, sums cut to 32 bits, and the line at the head of the take queue closing on the events after the newest taken line, either those gathering in the register or those of the newest queue entry, and a hand-over that starts while the sender still owns the buffer. The last is caught by the unit's assertion that the header is never loaded while the sender owns the buffer, which stops the run before its summary and counts as a catch. The texts are matched in the RTL of fbb7585, the rounding half and the sums write in the lines that replaced the half register and the two update stages, the header's `S` in the opening write of the closed-group store, and the take queue's events in the RTL of f7188a6, and a fault whose text is no longer found fails its line.
 
 ## Results
 
@@ -112,3 +112,5 @@ With either fault, `queue_reasons` fails its header check (the three long lines'
 The counters and the skipped count in the header are not driven to saturation, and an Ethernet reset of the sender is outside the bench. A line whose `line_done` comes before its `setup_valid` cannot occur with the decimator's timing and is not driven. The decimator and the engine are stand-ins driven from the model, so their own timing is covered by their benches only.
 
 `ql_group` compared the settings it received and ignored `settings_changed`, so a change that a second write undid before the word crossed closed no group, while the model closes it. It now takes `settings_changed` two cycles later, with the values. On the RTL of this change, `run_tests.py --mutants` passes 29 of 29 in 340 s: 28 of 28 cases, each plant failing its own check, and all 18 RTL faults caught, the new one (`settings_changed` ignored) by `settings_undone` alone among the cases.
+
+The sender reads the header words from `header` while it sends, so `ql_group` must not load the header while the sender owns the buffer. An assertion in `ql_group` checks it. A mutant that starts the hand-over without waiting for `handback` fires it, and on the RTL of this change `run_tests.py --mutants` passes 32 of 32 in 232 s with all 21 RTL faults caught (the new one by the assertion).
