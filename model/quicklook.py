@@ -1,6 +1,7 @@
 import math
 import struct
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 import numpy as np
 
@@ -458,19 +459,63 @@ def scale_fields(value):
 SAMPLE_CYCLES = 3
 BYTE_SAMPLES = 0.24            # 8 ns of eth_clk wire time in 33.3 ns samples
 
-# Bounds on hardware timing. The early variant takes the first value of each pair, the late
-# variant the second.
+# Hardware timing. The early variant takes the first value of each pair, the late variant the
+# second. The passes in proc_clk from the tap on take an exact number of cycles, so both ends
+# are the same; the crossings and the register traffic are only bounded.
 TIMING = dict(
     header_words=8,            # line record header ahead of the payload at the sequencer
-    flush=(1, 16),             # last payload word to the last decimated sample, in samples
-    forward=(6144, 6240),      # engine cycles of the forward transform
-    product=(4096, 4112),      # engine cycles of the spectrum product
-    engine_extra=(0, 240),     # turnaround cycles of the whole engine pass
-    scaling=(0, 64),           # cycles over the output bins for the scaling pass
+    take_lag=(2, 2),           # the take rule sees the engine as it was this many cycles before header word 0
+    decimation=(None, None),   # last payload word to line_done, cycles; None is the decimator's own schedule
+    place=(2, 2),              # line_done to engine_start, cycles
+    forward=(6217, 6217),      # launch to the first spectrum read of the product, cycles
+    product=(4096, 4096),      # spectrum reads of the product, cycles
+    engine_extra=(154, 154),   # launch to out_last less 16,384 + L_d, cycles
+    summed=(9, 9),             # out_last of a group's last line to the group seen ready, cycles
+    close_ready=(4, 4),        # gap, skip or settings change to the group seen ready, cycles
+    setup_ready=(27, 27),      # next line's header word 0 to a group closed on its setup seen ready, cycles
+    scaling=(11, 11),          # ready to the hand-over over the output bins, cycles
+    owner_wait=(16, 48),       # ready to the latest handback that still sends, over the output bins, cycles
     control=(0, 256),          # QL_CONTROL, QL_MULTILOOK and QL_SCALE reach proc_clk, samples
     idle_lag=(0, 4),           # processing idle seen in eth_clk, samples
     reply=(0, 1538),           # wire bytes of a register reply sent ahead of each datagram
 )
+
+ENGINE_PASSES = 16384          # 12 x 1,024 butterflies and 4,096 products, one a cycle
+
+
+def cycles(count):
+    return Fraction(count, SAMPLE_CYCLES)
+
+
+def sample_cost(index):
+    """Cycles the decimator spends on input sample index of a line: phase 0 has the centre tap alone."""
+    return 1 if index % DECIMATION == 0 else 3
+
+
+def decimation_schedule(word_cycles, free=-math.inf):
+    """line_done of a taken line and the first cycle the decimator can take the next line's
+    samples, from the tap cycles of its payload words and the decimator's own free cycle.
+
+    A word can leave the sample FIFO two cycles after its tap cycle. After the last sample,
+    zeros run up to x[4J + 15] of the last output J, and the zero samples of outputs beyond J
+    are shortened."""
+    pop = free
+    count = 0
+    for count, at in enumerate(word_cycles, 1):
+        if count > 1:
+            pop += sample_cost(count - 2)
+        pop = max(pop, at + 2)
+    if count == 0:
+        raise ValueError("line without a tap cycle")
+    full = DECIMATION * decimated_length(count)
+    last_zero = pop + sample_cost(count - 1) + 3 * (full - count) + 20
+    return last_zero + 6, last_zero + 1
+
+
+def empty_line_schedule(last_word, free=-math.inf):
+    """A line without payload ends on its last header word, which is a single pop."""
+    pop = max(free, last_word + 2)
+    return pop + 6, pop + 1
 
 
 class TimingError(Exception):
@@ -486,7 +531,9 @@ class Job:
     line: TapLine
     group: Group
     first: bool
-    dec_done: float
+    line_done: object           # line_done of the decimator, samples
+    dec_done: object            # engine_start of the group unit, samples
+    cut: object = None          # processing reset that dropped the line, samples
     start: float = None
     product: float = None
     done: float = None
@@ -507,25 +554,41 @@ class QuickLook:
             self.spec_im[:] = spectrum[1]
         self.sums = np.zeros(BINS_MAX, np.int64)
         self.datagrams = []
+        self.cut_frames = []
         self.bus = []
         self.log = []
         self.product_passes = []
-        self._reset_eth(0.0)
+        self.all_jobs = []
+        self.handovers = []
+        self._reset_eth(0)
 
     # STATE
 
     def _bound(self, name):
         return self.timing[name][self.late]
 
+    def _cycles(self, name):
+        return cycles(self._bound(name))
+
     def _reset_eth(self, t):
         self.regs = dict(RESET_VALUES)
         self.groups_sent = 0
         self.datagrams_sent = 0
-        self.sender_free = t
         self.control_written = -math.inf
+        # The sender stops at once: a frame on the wire is cut, and the rest of its group is not sent.
+        kept = []
+        for datagram in self.datagrams:
+            if datagram["end"] <= t:
+                kept.append(datagram)
+            elif datagram["start"] < t:
+                self.cut_frames.append(datagram)
+        self.datagrams = kept
+        self.sender_free = t
         self._reset_proc(t, t)
 
     def _reset_proc(self, t, release):
+        for job in getattr(self, "pending", []) + ([self.engine] if getattr(self, "engine", None) else []):
+            job.cut = t
         self.down = (t, release)
         self.view = self._eth_view()
         self.changes = [(release + self._bound("control"), key, value)
@@ -535,6 +598,7 @@ class QuickLook:
         self.pending = []
         self.engine = None
         self.engine_free = release
+        self.decimator_free = -math.inf
         self.idle_since = release
         self.taken = 0
         self.skipped = 0
@@ -550,13 +614,20 @@ class QuickLook:
 
     # RUN
 
+    def _event_time(self, event):
+        """A line's take is decided on the engine as it was take_lag cycles before its tap."""
+        t = Fraction(event[0])
+        if event[1] == "line":
+            return t - self._cycles("take_lag")
+        return t
+
     def run(self, events):
-        order = sorted(range(len(events)), key=lambda index: (events[index][0], index))
+        order = sorted(range(len(events)), key=lambda index: (self._event_time(events[index]), index))
         for index in order:
             event = events[index]
-            t = float(event[0])
+            t = Fraction(event[0])
             kind = event[1]
-            self._advance(t)
+            self._advance(self._event_time(event))
             if kind == "line":
                 self._line(t, event[2])
             elif kind == "gap":
@@ -567,7 +638,7 @@ class QuickLook:
                 data, status = self._read(t, event[2])
                 self.bus.append((index, data, status))
             elif kind == "reset":
-                self._reset(t, event[2], float(event[3]))
+                self._reset(t, event[2], Fraction(event[3]))
             elif kind == "end":
                 pass
             else:
@@ -592,9 +663,9 @@ class QuickLook:
             elif job.done <= t and (best is None or job.done < best[0]):
                 best = (job.done, "done", None)
         if self.closed:
-            handover = self._handover_time(self.closed[0])
-            if handover is not None and handover <= t and (best is None or handover < best[0]):
-                best = (handover, "handover", None)
+            plan = self._handover_plan(self.closed[0])
+            if plan is not None and plan[0] <= t and (best is None or plan[0] < best[0]):
+                best = (plan[0], "handover", None)
         return best
 
     def _advance(self, t):
@@ -652,14 +723,28 @@ class QuickLook:
             self.skipped_since = 0
         group = self.group
         self.taken += 1
-        last_word = t + self.timing["header_words"] + line.line_samples - 1
-        job = Job(line, group, group.lines == 0, last_word + self._bound("flush"))
+        job = Job(line, group, group.lines == 0, *self._decimation(t, line))
         add_line(group, line)
         group.jobs.append(job)
+        self.all_jobs.append(job)
         self.pending.append(job)
         self.log.append((t, "take", line.seq))
         if group.lines >= group.looks:
             self._close(t, REASON_COMPLETE)
+
+    def _decimation(self, t, line):
+        """line_done and engine_start of a taken line whose header word 0 is at the tap at t."""
+        first = SAMPLE_CYCLES * (t + self.timing["header_words"])
+        fixed = self._bound("decimation")
+        if line.line_samples == 0:
+            done, self.decimator_free = empty_line_schedule(first - SAMPLE_CYCLES, self.decimator_free)
+        elif fixed is None:
+            words = (first + SAMPLE_CYCLES * n for n in range(line.line_samples))
+            done, self.decimator_free = decimation_schedule(words, self.decimator_free)
+        else:
+            done = first + SAMPLE_CYCLES * (line.line_samples - 1) + fixed
+        done = Fraction(done, SAMPLE_CYCLES)
+        return done, done + self._cycles("place")
 
     def _gap(self, t):
         if not self._proc_down(t):
@@ -668,6 +753,9 @@ class QuickLook:
     def _close(self, t, reason):
         if self.group is None:
             return
+        lag = {REASON_COMPLETE: 0, REASON_LINE_SETUP: self._bound("setup_ready")}.get(
+            reason, self._bound("close_ready"))
+        self.group.ready_from = t + cycles(lag)
         self.group.reason = reason
         self.group.closed = t
         self.closed.append(self.group)
@@ -676,16 +764,15 @@ class QuickLook:
     def _start(self, when):
         job = self.pending.pop(0)
         job.start = when
-        job.product = when + self._bound("forward") / SAMPLE_CYCLES
+        job.product = when + self._cycles("forward")
         length = decimated_length(job.line.line_samples)
-        cycles = 16384 + length + self._bound("engine_extra")
-        job.done = when + cycles / SAMPLE_CYCLES
+        job.done = when + cycles(ENGINE_PASSES + length + self._bound("engine_extra"))
         self.engine = job
         self.engine_free = job.done
 
     def _product(self, when):
         job = self.engine
-        pass_end = when + self._bound("product") / SAMPLE_CYCLES
+        pass_end = when + self._cycles("product")
         self.product_passes.append((when, pass_end, job.line.seq))
         shift = job.group.shift
         out_i, out_q, _ = compress_line(job.line.words, self.spec_re, self.spec_im, shift)
@@ -700,18 +787,29 @@ class QuickLook:
             raise Hazard("sums of line %d written before an earlier group was scaled"
                          % job.line.seq)
         accumulate_powers(self.sums, job.powers, job.first)
-        self.idle_since = max(self.idle_since, when)
+        self.idle_since = max(self.idle_since, when + self._cycles("summed") + cycles(1))
         self.log.append((when, "done", job.line.seq))
 
-    def _handover_time(self, group):
+    def _handover_plan(self, group):
+        """Time and outcome of the hand-over: at once when the sender has returned the buffer by
+        the time the group is ready, after the return when it comes within the wait, else a drop
+        at the end of the wait."""
         if any(job.done is None or job.powers is None for job in group.jobs):
             return None
-        ready = max([group.closed] + [job.done for job in group.jobs])
-        return ready + (group.bins + self._bound("scaling")) / SAMPLE_CYCLES
+        ready = max([group.ready_from] + [job.done + self._cycles("summed") for job in group.jobs])
+        wait_end = ready + cycles(group.bins + self._bound("owner_wait"))
+        if self.sender_free <= ready:
+            return ready + cycles(group.bins + self._bound("scaling")), True
+        if self.sender_free <= wait_end:
+            return self.sender_free + cycles(group.bins + self._bound("scaling")), True
+        return wait_end, False
 
     def _handover(self, when):
-        group = self.closed.pop(0)
-        if when < self.sender_free:
+        group = self.closed[0]
+        _, send = self._handover_plan(group)
+        self.closed.pop(0)
+        self.idle_since = max(self.idle_since, when + cycles(1))
+        if not send:
             self.dropped += 1
             self.log.append((when, "drop", group.first.seq))
             return
@@ -719,14 +817,16 @@ class QuickLook:
         payloads = datagram_payloads(group, values, self.groups_sent)
         self.groups_sent += 1
         self.datagrams_sent += len(payloads)
+        self.handovers.append((when, group.first.seq))
         mac = self.regs[QL_DEST_MAC_HI] << 32 | self.regs[QL_DEST_MAC_LO]
-        duration = 0.0
+        start = when
         for payload in payloads:
-            duration += (wire_bytes(len(payload)) + self._bound("reply")) * BYTE_SAMPLES
-            self.datagrams.append(dict(time=when, payload=payload, group=group, values=values,
-                                       mac=mac, ip=self.regs[QL_DEST_IP],
+            end = start + (wire_bytes(len(payload)) + self._bound("reply")) * BYTE_SAMPLES
+            self.datagrams.append(dict(time=when, start=start, end=end, payload=payload, group=group,
+                                       values=values, mac=mac, ip=self.regs[QL_DEST_IP],
                                        port=self.regs[QL_DEST_PORT]))
-        self.sender_free = when + duration
+            start = end
+        self.sender_free = start
         self.log.append((when, "send", group.first.seq))
 
     # RESETS
@@ -813,11 +913,25 @@ class QuickLook:
     def headers(self):
         return [parse_datagram(d["payload"]) for d in self.datagrams]
 
+    def timeline(self):
+        """The pulses of the processing side that the top-level testbench records, in samples."""
+        events = []
+        for job in self.all_jobs:
+            seq = job.line.seq
+            if job.cut is None or job.line_done < job.cut:
+                events.append((job.line_done, "decimated", seq))
+            if job.cut is None or job.dec_done < job.cut:
+                events.append((job.dec_done, "start", seq))
+            if job.powers is not None and job.cut is None:
+                events.append((job.done, "done", seq))
+        events += [(when, "handover", seq) for when, seq in self.handovers]
+        return sorted(events, key=lambda e: (e[0], e[1]))
+
     def bus_results(self):
         return {index: (data, status) for index, data, status in self.bus}
 
 
-def run_quicklook(events, spectrum=None, timing=None):
+def run_both(events, spectrum=None, timing=None):
     """Both ends of every timing bound must give the same datagrams and register outcomes."""
     early = QuickLook(spectrum, "early", timing).run(events)
     late = QuickLook(spectrum, "late", timing).run(events)
@@ -825,4 +939,8 @@ def run_quicklook(events, spectrum=None, timing=None):
         raise TimingError("datagrams depend on timing inside a bound")
     if early.bus_results() != late.bus_results():
         raise TimingError("register outcome depends on timing inside a bound")
-    return early
+    return early, late
+
+
+def run_quicklook(events, spectrum=None, timing=None):
+    return run_both(events, spectrum, timing)[0]

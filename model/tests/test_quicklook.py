@@ -424,6 +424,86 @@ def test_busy_sender_drops_group():
     check_dropped()
 
 
+# CYCLE COUNTS
+# Taken from the Cycle budget and buffers of the specification, which the unit benches and the
+# top-level timeline hold the RTL to.
+
+FLUSH = {0: 31, 1: 38, 2: 37, 3: 34}        # last payload word at the tap to line_done, by L mod 4
+
+
+def check_decimation_timing():
+    for samples in (256, 257, 258, 259, 8192, 8703):
+        words = range(1000, 1000 + 3 * samples, 3)
+        done, free = ql.decimation_schedule(words)
+        assert done - words[-1] == FLUSH[samples % 4]
+        assert free == done - 5
+    # a line whose first words wait for the flush of the line before catches up within 20 samples
+    _, free = ql.decimation_schedule(range(0, 3 * 258, 3))
+    words = range(free - 6, free - 6 + 3 * 64, 3)
+    late, _ = ql.decimation_schedule(words, free)
+    assert late == ql.decimation_schedule(words)[0]
+
+
+def test_decimation_cycles():
+    check_decimation_timing()
+
+
+def timing_case(line_c_after):
+    # lines of 1,024 samples: line 2 waits for the engine while line 1 is in it, and line 3
+    # reaches the tap line_c_after cycles after line 1's out_last
+    words = line_words(1024, [(512, 8000, 0.0)])
+    lines = [tap_line(seq, words) for seq in (1, 2, 3)]
+    events = settings(1) + [(1000, "line", lines[0]), (2100, "line", lines[1])]
+    first = ql.QuickLook(SPECTRUM).run(events)
+    done = first.all_jobs[0].done
+    assert done == first.all_jobs[0].start + ql.cycles(16538 + 256)
+    events.append((done + ql.cycles(line_c_after), "line", lines[2]))
+    return ql.QuickLook(SPECTRUM).run(events)
+
+
+def check_take_lag():
+    assert [kind for _, kind, _ in timing_case(1).log if kind in ("take", "skip")] == ["take", "take", "skip"]
+    assert [kind for _, kind, _ in timing_case(2).log if kind in ("take", "skip")] == ["take", "take", "take"]
+
+
+def test_take_rule_sees_the_engine_two_cycles_back():
+    check_take_lag()
+
+
+def check_handover_cycles():
+    model = timing_case(2)
+    job = model.all_jobs[0]
+    assert model.handovers[0] == (job.done + ql.cycles(20 + 256), 1)
+    assert job.dec_done == job.line_done + ql.cycles(2)
+
+
+def test_handover_twenty_cycles_after_the_bins():
+    check_handover_cycles()
+
+
+def ethernet_reset_case(after_handover):
+    # one group of an 8,704-sample line leaves as five frames, and an Ethernet reset falls
+    # after_handover samples after its hand-over
+    line = tap_line(1, line_words(8704, [(4096, 8000, 0.0)]))
+    events = settings(1) + [(1000, "line", line)]
+    handover = ql.QuickLook(SPECTRUM).run(events).handovers[0][0]
+    return ql.QuickLook(SPECTRUM).run(events + [(handover + after_handover, "reset", "eth", 400)])
+
+
+def check_ethernet_reset_frames():
+    # each frame of 1,064 bytes takes 1,130 byte times, 271.2 samples
+    model = ethernet_reset_case(600)
+    assert [len(d["payload"]) for d in model.datagrams] == [1064, 1064]
+    assert len(model.cut_frames) == 1
+    line_in_engine = ql.QuickLook(SPECTRUM).run(settings(1) + [(1000, "line", target_lines(1, 1)[0]),
+                                                                (3000, "reset", "eth", 400)])
+    assert line_in_engine.datagrams == [] and line_in_engine.all_jobs[0].cut == 3000
+
+
+def test_ethernet_reset_cuts_the_frame_on_the_wire():
+    check_ethernet_reset_frames()
+
+
 # SPECTRUM RELOAD (design review Q3)
 # Lines at 2.5 kHz with N = 1. The enable is cleared 10 us into the drain of line 3 and
 # spectrum writes follow at once, one every 500 samples. Line 3 is handed to the sender at
@@ -512,6 +592,16 @@ def method(name, value):
     return lambda patch: patch.setattr(ql.QuickLook, name, value)
 
 
+RESET_ETH = ql.QuickLook._reset_eth
+
+
+def reset_keeps_frames(self, t):
+    frames = list(self.datagrams)
+    RESET_ETH(self, t)
+    self.datagrams = frames
+    self.cut_frames = []
+
+
 ADD = ql.accumulate_powers
 PRODUCT = ql.spectrum_product
 ROTATE = ql.rotate
@@ -561,6 +651,14 @@ PLANTS = [
     ("enable-only BUSY rule", check_reload,
      method("spectrum_write_allowed", lambda self, t: not self.regs[ql.QL_CONTROL] & 1)),
     ("segments of 544 bins", check_datagram_layout, plant("SEGMENT_BINS", 544)),
+    ("decimator without the shortened zeros", check_decimation_timing,
+     plant("sample_cost", lambda index: 1 if index % ql.DECIMATION == 0 else 2)),
+    ("take rule on the engine at the tap", check_take_lag,
+     plant("TIMING", dict(ql.TIMING, take_lag=(0, 0)))),
+    ("hand-over from the last bin", check_handover_cycles,
+     plant("TIMING", dict(ql.TIMING, summed=(0, 0)))),
+    ("Ethernet reset lets the sender finish", check_ethernet_reset_frames,
+     method("_reset_eth", reset_keeps_frames)),
     ("no interframe gap", check_ethernet_load,
      plant("wire_bytes", lambda payload_bytes: payload_bytes + 54)),
 ]

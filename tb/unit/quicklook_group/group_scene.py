@@ -108,11 +108,18 @@ class Scene:
         self.t += samples
 
 
+# The decimator and engine of the bench are stand-ins that vary within these bounds, and the
+# hand-over is decided at the end of the scaling bound, so the scene keeps the bounds that the
+# model carried before its figures were made exact.
+STAND_IN_TIMING = dict(take_lag=(0, 2), decimation=(3, 48), place=(0, 4), forward=(6144, 6240),
+                       product=(4096, 4112), engine_extra=(0, 240), summed=(0, 0), scaling=(0, 64))
+
+
 class BenchModel(ql.QuickLook):
     """The model with the sender of the bench, which keeps the buffer longer for some groups."""
 
     def __init__(self, holds, variant):
-        super().__init__(SPECTRUM, variant)
+        super().__init__(SPECTRUM, variant, STAND_IN_TIMING)
         self.holds = holds
         self.decisions = []
         self.jobs = {}
@@ -149,6 +156,13 @@ class BenchModel(ql.QuickLook):
         if self.group is not None:
             self.groups_closed.append(self.group)
         super()._close(t, reason)
+
+    def _handover_plan(self, group):
+        if any(job.done is None or job.powers is None for job in group.jobs):
+            return None
+        ready = max([group.closed] + [job.done for job in group.jobs])
+        when = ready + ql.cycles(group.bins + self._bound("scaling"))
+        return when, when >= self.sender_free
 
     def _handover(self, when):
         group = self.closed[0]
