@@ -31,6 +31,7 @@ CORRUPTIONS = {
     "bits": "info",            # expected b one too large on one line
     "skip": "skip",            # one skipped line expected to raise no pulse
     "gap": "gap",              # one gap record expected 20 cycles late
+    "flush": "done",           # one line_done expected a cycle after the model's
 }
 
 # corners every run must reach
@@ -84,7 +85,9 @@ class Bench:
         self.seq = self.rng.getrandbits(32)
         self.last_eop = None
         self.last_taken = None     # last-word cycle of the last taken line
+        self.decimator_free = -np.inf
         self.spoiled = False
+        self.flush_planted = False
 
     # CYCLES
 
@@ -114,9 +117,11 @@ class Bench:
         return 2 + self.rng.randint(1, 7)
 
     def send(self, words, trig_delay, enable, free, stretch, cut=None):
-        """Header cycle, last-word cycle and reset cycle of one record."""
+        """Header cycle, last-word cycle and reset cycle of one record; the cycles of the
+        payload words go to self.payload_rows."""
         header = len(self.rows)
         eop = None
+        self.payload_rows = []
         if self.last_eop is not None and header == self.last_eop + 3:
             self.corners.add("header 3 cycles after the previous line")
         for index, word in enumerate(words):
@@ -124,10 +129,13 @@ class Bench:
                 start = len(self.rows)
                 for _ in range(RESET_CYCLES):
                     self.row(rst=1)
+                self.decimator_free = -np.inf
                 return header, None, start
             last = int(index == len(words) - 1)
             if last:
                 eop = len(self.rows)
+            if index >= 8:
+                self.payload_rows.append(len(self.rows))
             if index == 0:
                 self.row(valid=1, sop=1, eop=last, data=word, trig=trig_delay, enable=enable, free=free)
             else:
@@ -173,8 +181,15 @@ class Bench:
                 self.corners.add("skip during the previous line's flush")
             self.expected.append("skip %s %d" % (self.name, header))
             return
+        done = -1
         if eop is not None:
             self.last_taken = eop
+            # row r is on the tap in the cycle before edge r, and the bench names line_done by its edge
+            done, self.decimator_free = ql.decimation_schedule([r - 1 for r in self.payload_rows],
+                                                               self.decimator_free)
+            if self.corrupt == "flush" and not self.flush_planted:
+                done += 1
+                self.flush_planted = True
         d_i, d_q = ql.decimate(i, q)
         length = ql.decimated_length(samples)
         bits = ql.block_bits(d_i, d_q)
@@ -184,8 +199,8 @@ class Bench:
         info = pack([(tap.seq, 32), (tap.trig_time, 32), (tap.flags, 16), (tap.page, 1),
                      (tap.line_samples, 14), (tap.line_start, 32), (tap.trig_delay, 6),
                      (length, 12), (bits, 5)])
-        self.expected.append("line %s %d %d %d %s" % (self.name, header, -1 if eop is None else eop,
-                                                      0 if reset is None else reset, info))
+        self.expected.append("line %s %d %d %d %d %s" % (self.name, header, -1 if eop is None else eop,
+                                                         done, 0 if reset is None else reset, info))
         self.expected.extend("%d %d" % (a, b) for a, b in zip(d_i, d_q))
 
     def gap(self, enable=None, free=None, stretch="tight"):

@@ -8,8 +8,7 @@ module tb_ql_decimator;
   localparam int MAX_PULSES = 64;
   localparam int MAX_CASES  = 32;
   localparam int PULSE_LATE = 3;           // cycles from header word 0 to line_skipped or gap_seen
-  localparam int DONE_EARLY = 3;           // cycles from the last payload word to line_done, 1 to 16 samples
-  localparam int DONE_LATE  = 48;
+  localparam int DONE_LATE  = 48;           // cycles from the last payload word to a missing line_done
   localparam int SHOWN      = 6;             // failures printed per check
 
   logic clk = 1'b0;
@@ -34,6 +33,7 @@ module tb_ql_decimator;
   // EXPECTED
   int       lines, words;
   int       line_header [MAX_LINES], line_eop [MAX_LINES], line_cut [MAX_LINES], line_base [MAX_LINES];
+  int       line_done_at [MAX_LINES];                  // the model's line_done
   ql_line_t line_want [MAX_LINES];
   string    line_case [MAX_LINES];
   int       want_re [MAX_WORDS], want_im [MAX_WORDS];
@@ -45,7 +45,7 @@ module tb_ql_decimator;
   string    case_name [MAX_CASES];
 
   task automatic load(input string name);
-    int    file, count, header, eop, cut, re, im, start;
+    int    file, count, header, eop, done, cut, re, im, start;
     string kind, label;
     logic [$bits(ql_line_t)-1:0] info;
 
@@ -63,11 +63,12 @@ module tb_ql_decimator;
           cases++;
         end
         "line": begin
-          if ($fscanf(file, "%s %d %d %d %h", label, header, eop, cut, info) != 5 || lines == MAX_LINES)
+          if ($fscanf(file, "%s %d %d %d %d %h", label, header, eop, done, cut, info) != 6 || lines == MAX_LINES)
             $fatal(1, "tb_ql_decimator: bad line entry %0d", lines);
           line_case[lines]   = label;
           line_header[lines] = header;
           line_eop[lines]    = eop;
+          line_done_at[lines] = done;
           line_cut[lines]    = cut;
           line_want[lines]   = ql_line_t'(info);
           line_base[lines]   = words;
@@ -219,9 +220,9 @@ module tb_ql_decimator;
         for (int j = 0; j < count; j++) missing += !written[line_base[next_line] + j];
         tally("cover", missing == 0, line_case[next_line], cycle,
               $sformatf("line entry %0d done with %0d of %0d addresses unwritten", next_line, missing, count));
-        tally("done", line_done === 1'b1 && cycle >= line_eop[next_line] + DONE_EARLY
-              && cycle <= line_eop[next_line] + DONE_LATE, line_case[next_line], cycle,
-              $sformatf("line entry %0d done %0d cycles after its last word", next_line, cycle - line_eop[next_line]));
+        tally("done", line_done === 1'b1 && cycle == line_done_at[next_line], line_case[next_line], cycle,
+              $sformatf("line entry %0d done %0d cycles after its last word, the model has %0d", next_line,
+                        cycle - line_eop[next_line], line_done_at[next_line] - line_eop[next_line]));
         if (cycle - line_eop[next_line] < flush_least) flush_least = cycle - line_eop[next_line];
         if (cycle - line_eop[next_line] > flush_most)  flush_most  = cycle - line_eop[next_line];
         tally("info", line_info === line_want[next_line], line_case[next_line], cycle,
@@ -229,7 +230,9 @@ module tb_ql_decimator;
         next_line++;
         quiet_from = cycle + 2;
       end
-    end else if (open && line_eop[next_line] >= 0 && cycle > line_eop[next_line] + DONE_LATE) begin
+    end else if (open && line_eop[next_line] >= 0
+                 && cycle > (line_done_at[next_line] > line_eop[next_line] + DONE_LATE ? line_done_at[next_line]
+                                                                                       : line_eop[next_line] + DONE_LATE)) begin
       fail("done", line_case[next_line], cycle, $sformatf("no line_done for line entry %0d", next_line));
       next_line++;
       quiet_from = cycle + 2;

@@ -17,7 +17,9 @@ DEPTH = ql.BINS_MAX               # input buffer words
 PACE = 12                         # cycles between decimated outputs, four samples of three cycles
 FIRST_WRITE = 24                  # cycles from an idle start to the next line's first word
 FIRST_WRITE_HELD = 72             # cycles from a held line's begin to the next line's first word
-PASS_EXTRA = 16624                # engine pass bound less L_d (Cycle budget and buffers, late)
+PASS_EXTRA = ql.ENGINE_PASSES + ql.TIMING["engine_extra"][1]   # engine pass less L_d, exact
+PRODUCT_FROM = ql.TIMING["forward"][1]     # launch to the first spectrum read of the product
+PRODUCT_CYCLES = ql.TIMING["product"][1]
 
 IDLE, FOLLOW = 0, 1
 LINE, RESET = 0, 1
@@ -33,6 +35,9 @@ PLANTS = {
     "exponent": "exponent",        # expected E of one line one too high
     "extra_bin": "order",          # one more bin expected than the line gives
     "bound": "bound",              # pass bound of 10,000 cycles
+    "pass_long": "bound",          # pass expected one cycle longer than the model's
+    "product_late": "data",        # spectrum answered from one cycle after the model's first product read
+    "product_early": "data",       # and up to one cycle before its last
     "buffer_free": "handshake",    # buffer_free expected high while a line is held
     "held": "schedule",            # an idle start expected to be held
 }
@@ -286,6 +291,11 @@ def apply_plant(name, entries, tables):
     if name == "bound":
         lines[0].bound = 10000
         return "%s bound 10,000 cycles" % lines[0].name
+    if name == "pass_long":
+        lines[0].bound = PASS_EXTRA + lines[0].length + 1
+        return "%s pass of %d cycles" % (lines[0].name, lines[0].bound)
+    if name in ("product_late", "product_early"):
+        return "product reads answered from %d to %d cycles after the launch" % window(name)
     if name == "buffer_free":
         held = next(e for e in lines if e.held)
         held.predict_free = 1
@@ -302,8 +312,19 @@ def hex18(value):
     return int(value) & 0x3FFFF
 
 
-def write(folder, entries, tables):
+def window(plant=None):
+    if plant == "product_late":
+        return PRODUCT_FROM + 1, PRODUCT_FROM + PRODUCT_CYCLES
+    if plant == "product_early":
+        return PRODUCT_FROM - 1, PRODUCT_FROM + PRODUCT_CYCLES - 1
+    return PRODUCT_FROM, PRODUCT_FROM + PRODUCT_CYCLES
+
+
+def write(folder, entries, tables, plant=None):
     os.makedirs(folder, exist_ok=True)
+    first, end = window(plant)
+    with open(os.path.join(folder, "window.txt"), "w") as f:
+        f.write("%d %d\n" % (first, end - first))
     with open(os.path.join(folder, "tables.hex"), "w") as f:
         for re, im in tables:
             for a, b in zip(re, im):
@@ -358,7 +379,7 @@ def main():
     tables = [t[1] for t in TABLES]
     if args.plant:
         print("plant %s: %s" % (args.plant, apply_plant(args.plant, entries, tables)))
-    write(args.folder, entries, tables)
+    write(args.folder, entries, tables, args.plant)
     for entry in entries:
         if entry.kind == LINE:
             e = entry.expected

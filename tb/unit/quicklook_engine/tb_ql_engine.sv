@@ -80,14 +80,23 @@ module tb_ql_engine;
   endfunction
 
   // CHIRP STORE
-  // Data of an address come two cycles after it, as from the registered EBR output.
+  // Data of an address come two cycles after it, as from the registered EBR output. Only an
+  // address given inside the model's product window, counted from the line's launch, is
+  // answered from the table; any other read gets noise, so a product read outside the
+  // window changes the bins.
   int          served = 0;
+  int          product_from, product_cycles;
+  longint      launch_at = -(longint'(1) << 40);
   logic [11:0] spec_addr_q;
+  logic        spec_live;
   logic [31:0] spec_word;
+  logic [63:0] noise;
 
   always @(posedge clk) begin
     spec_addr_q <= spec_addr;
-    spec_word   <= table_word[served * POINTS + int'(spec_addr_q)];
+    spec_live   <= cycle - launch_at >= longint'(product_from)
+                   && cycle - launch_at < longint'(product_from + product_cycles);
+    spec_word   <= spec_live ? table_word[served * POINTS + int'(spec_addr_q)] : noise[63:32];
   end
   assign spec_re = spec_word[31:16];
   assign spec_im = spec_word[15:0];
@@ -98,7 +107,7 @@ module tb_ql_engine;
   logic [11:0] drv_addr;
   logic [35:0] drv_word;
   int          drv_entry = -1, armed_entry = -1;
-  logic [63:0] noise = 64'h9e37_79b9_7f4a_7c15;
+  initial noise = 64'h9e37_79b9_7f4a_7c15;
 
   always @(negedge clk) noise <= noise ^ (noise << 13) ^ (noise >> 7) ^ (noise << 17);
 
@@ -200,8 +209,8 @@ module tb_ql_engine;
           if (out_last) begin
             done[e] = 1'b1;
             pass_cycles[e] = cycle - count_from[e];
-            if (pass_cycles[e] > bound[e] && !bound_flagged[e])
-              fail(e, BOUND, $sformatf("pass of %0d cycles, bound %0d", pass_cycles[e], bound[e]));
+            if (pass_cycles[e] != bound[e] && !bound_flagged[e])
+              fail(e, BOUND, $sformatf("pass of %0d cycles, the model has %0d", pass_cycles[e], bound[e]));
             if (bins_seen[e] != expect_count[e])
               fail(e, ORDER, $sformatf("%0d bins given, %0d expected", bins_seen[e], expect_count[e]));
             void'(flight.pop_front());
@@ -209,6 +218,7 @@ module tb_ql_engine;
             if (held_pending) begin
               ahead_done = 1'b1;
               count_from[held_entry] = cycle;
+              launch_at = cycle;
             end
           end
         end
@@ -245,11 +255,15 @@ module tb_ql_engine;
           begun[e] = 1'b1;
           begin_at[e] = cycle;
           count_from[e] = cycle;
+          launch_at = cycle;
         end else begin
           held_pending = 1'b1;
           held_entry = e;
           ahead_done = flight.size() == 1;
-          if (ahead_done) count_from[e] = cycle;
+          if (ahead_done) begin
+            count_from[e] = cycle;
+            launch_at = cycle;
+          end
         end
       end
     end
@@ -420,6 +434,11 @@ module tb_ql_engine;
     $readmemh({folder, "/expected.hex"}, expected_word);
     $readmemh({folder, "/tables.hex"}, table_word);
     $readmemh({folder, "/junk.hex"}, junk_word);
+    file = $fopen({folder, "/window.txt"}, "r");
+    if (file == 0) $fatal(1, "tb_ql_engine: cannot open %s/window.txt", folder);
+    if ($fscanf(file, "%d %d", product_from, product_cycles) != 2)
+      $fatal(1, "tb_ql_engine: unparsed window.txt");
+    $fclose(file);
     file = $fopen({folder, "/lines.txt"}, "r");
     if (file == 0) $fatal(1, "tb_ql_engine: cannot open %s/lines.txt", folder);
     entries = 0;
