@@ -24,9 +24,8 @@ QL_SCENES    := tests/cases/quicklook_commit_short.json tests/cases/quicklook_re
                 tests/cases/quicklook_flag_short.json
 SHORT_SCENES := $(filter-out $(QL_SCENES),$(sort $(wildcard tests/cases/*_short.json)))
 
-# Shipping scenes run again with the quick-look on in its default setup. The expectation does not
-# follow an Ethernet reset, so reset_eth_short is left out.
-QL_ON_SCENES := $(filter-out tests/cases/quicklook_% tests/cases/reset_eth_short.json,$(SHORT_SCENES))
+# Shipping scenes run again with the quick-look on in its default setup
+QL_ON_SCENES := $(filter-out tests/cases/quicklook_%,$(SHORT_SCENES))
 QL_ON_SAMPLE := tests/cases/points_short.json tests/cases/slip_short.json
 FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
 
@@ -129,8 +128,9 @@ sim-planted: scenes
 	  --planted $(BUILD)/scenes/adc_setup_short:eye_margin,setup_writes \
 	  --planted $(BUILD)/scenes/reset_eth_short:counts_kept
 
-# With two shipping scenes on the quick-look's default setup. The flagged group's expected header and
-# the preloaded spectrum of a default-setup scene are planted wrong, and each run must fail.
+# With two shipping scenes on the quick-look's default setup. The flagged group's expected header, the
+# preloaded spectrum of a default-setup scene, and the engine pass and the hand-over that the replay
+# predicts with are planted wrong, and each run must fail.
 sim-quicklook:
 	for scene in $(QL_SCENES); do \
 	  name=$$(basename $$scene .json); \
@@ -144,16 +144,20 @@ sim-quicklook:
 	  $(foreach s,$(QL_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s)))) \
 	  $(foreach s,$(QL_ON_SAMPLE),$(BUILD)/scenes/$(basename $(notdir $(s)))_ql) \
 	  --planted $(BUILD)/scenes/quicklook_flag_short:ql_header \
-	  --planted $(BUILD)/scenes/points_short_ql:ql_spectrum
+	  --planted $(BUILD)/scenes/points_short_ql:ql_spectrum \
+	  --planted $(BUILD)/scenes/points_short_ql:ql_engine_pass \
+	  --planted $(BUILD)/scenes/slip_short_ql:ql_handover
 
-# Release only: every shipping short scene with the quick-look on (about 15 minutes at two at a time)
+# Release only: every shipping short scene with the quick-look on (about 17 minutes at two at a time),
+# and the Ethernet reset planted away from the expectation, which must fail
 sim-quicklook-on:
 	for scene in $(QL_ON_SCENES); do \
 	  name=$$(basename $$scene .json); \
 	  $(PYTHON) -m model.scenes expand --quicklook $$scene $(BUILD)/scenes/$${name}_ql; \
 	done
 	$(PYTHON) scripts/run_scene.py --build $(BUILD)/sim --parallel 2 \
-	  $(foreach s,$(QL_ON_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s)))_ql)
+	  $(foreach s,$(QL_ON_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s)))_ql) \
+	  --planted $(BUILD)/scenes/reset_eth_short_ql:ql_eth_reset
 
 flash-update:
 	$(PYTHON) scripts/flash_update.py --cuts ci --build $(BUILD)/flash

@@ -140,6 +140,7 @@ class Model:
         self._init_state()
         self._init_faults()
         self.records_before = []          # records of the image before an Ethernet reset
+        self.units_before = []            # and their units
         self.cut_places = {}              # event index: records sent before a reset's cut record
 
     # STATE

@@ -73,6 +73,7 @@ def restart_image(model, s, recorded, origin):
     model._stop_processing(s, ("reset", origin, origin), origin, recorded)
     model._condition()
     before = model.records_before + [model._record(unit) for unit in model.units]
+    units_before = model.units_before + list(model.units)
     keep = dict(bus=model.bus, heap=model.heap, counter=model.counter, epoch=model.epoch)
     model._init_state()
     for name, value in keep.items():
@@ -80,6 +81,7 @@ def restart_image(model, s, recorded, origin):
     model.epoch += 1
     model.outages = [(s, origin)]
     model.records_before = before
+    model.units_before = units_before
     model.down = ("startup", origin, origin)
 
 

@@ -39,6 +39,7 @@ import math
 import os
 import struct
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -70,6 +71,7 @@ A_SNAP_STATUS = 0x038
 BUS_SPACING = 64
 TB_SAMPLE_NS = 33.6          # the testbench reference period, so that every derived clock is whole picoseconds
 TB_REF_OFFSET_PS = 16800     # the testbench's reference edge 0
+TB_SAMPLE_PS = 33600
 SNAP_READ_SAMPLES = 40000    # the testbench reads one snapshot over Ethernet in about 1.1 ms
 PRI_MIN = 300
 
@@ -944,25 +946,29 @@ def ql_events(scene, model, late, taps=None):
     its drain bounds, or at the samples of taps, with the scene event each access comes from."""
     # A reset placed inside a record cuts it at the tap, so its start is seen there but the model
     # has no unit for it. The reset is then taken from that start and the words it waits.
+    # An Ethernet reset restarts the image, so the records before it are those of units_before.
+    units = model.units_before + model.units
     resets_at = {}
     if taps is not None:
         taps = list(taps)
         cuts = sorted((model.cut_places[index], index) for index, e in enumerate(scene["events"])
                       if e[1] == "reset" and len(e) > 4)
-        if len(taps) != len(model.units) + len(cuts):
+        if len(taps) != len(units) + len(cuts):
             raise SceneError("%d records reached the tap, the model has %d and %d cut"
-                             % (len(taps), len(model.units), len(cuts)))
+                             % (len(taps), len(units), len(cuts)))
         for place, index in cuts:
             resets_at[index] = taps.pop(place) + int(scene["events"][index][5])
-    if model.records_before or any(e[1] == "reset" and e[2] == "eth" for e in scene["events"]):
-        raise SceneError("the quick-look expectation does not cover an Ethernet reset")
+    if len(units) != len(model.records):
+        raise SceneError("the model has %d records of %d units" % (len(model.records), len(units)))
     margin = model.timing["bus_margin"]
+    ignored = scene.get("quicklook", {}).get("ignored_resets", [])    # planted wrong expectations only
     events, origin = [], []
     for index, event in enumerate(scene["events"]):
-        if event[1] == "reset" and event[2] in ("proc", "rec"):
-            # the CONTROL write lands within bus_margin samples, and the recorder reset holds
-            # the processing domain with it
-            events.append((resets_at.get(index, event[0]) + (margin if late else 0), "reset", "proc",
+        if event[1] == "reset" and event[2] in ("proc", "rec", "eth") and event[2] not in ignored:
+            # the CONTROL write lands within bus_margin samples, the recorder reset holds the
+            # processing domain with it, and an Ethernet reset holds every domain
+            domain = "eth" if event[2] == "eth" else "proc"
+            events.append((resets_at.get(index, event[0]) + (margin if late else 0), "reset", domain,
                            int(event[3])))
             origin.append(None)
         if event[1] == "ref_loss":
@@ -983,7 +989,7 @@ def ql_events(scene, model, late, taps=None):
             for address, data in ql_spectrum_writes(dict(length=event[2], bandwidth=event[3])):
                 events.append((event[0], "wr", address, data))
                 origin.append(index)
-    for number, (unit, record) in enumerate(zip(model.units, model.records)):
+    for number, (unit, record) in enumerate(zip(units, model.records)):
         t = unit.end[1] - unit.words if late else unit.start[0]
         if taps is not None:
             t = taps[number]
@@ -1013,21 +1019,26 @@ def ql_frame(datagram):
 
 
 def ql_expect(scene, model, taps=None):
-    """Datagrams and quick-look bus outcomes, the same at both ends of every bound."""
+    """Datagrams and quick-look bus outcomes, the same at both ends of every bound, and the
+    models of every end."""
     runs = []
-    preload = scene.get("quicklook", {}).get("preload")
-    spectrum = ql_spectrum_of(preload) if preload else None
+    setup = scene.get("quicklook", {})
+    spectrum = ql_spectrum_of(setup["preload"]) if setup.get("preload") else None
     for late in (False, True):
         events, origin = ql_events(scene, model, late, taps)
         try:
-            runs.append((ql.run_quicklook(events, spectrum), origin))
+            runs.append((ql.run_both(events, spectrum, setup.get("timing")), origin))
         except (ql.TimingError, ql.Hazard) as error:
             raise SceneError("quick-look: %s" % error)
-    (early, origin), (other, _) = runs
+    ((early, _), origin), ((other, _), _) = runs
     if [d["payload"] for d in early.datagrams] != [d["payload"] for d in other.datagrams]:
         raise SceneError("quick-look datagrams depend on when the records reach the tap")
     if early.bus_results() != other.bus_results():
         raise SceneError("quick-look register outcomes depend on when the records reach the tap")
+    models = [quick for pair, _ in runs for quick in pair]
+    if any(quick.cut_frames for quick in models):
+        raise SceneError("a quick-look frame may be on the wire at the Ethernet reset, and the PHY "
+                         "model takes no cut frame")
     results = {}
     for ql_index, (data, status) in sorted(early.bus_results().items()):
         results.setdefault(origin[ql_index], []).append((data, status))
@@ -1035,7 +1046,49 @@ def ql_expect(scene, model, taps=None):
     for datagram in early.datagrams:
         mode = "header" if datagram["group"].flags & QL_FLAGS_HEADER_ONLY else "full"
         frames.append((mode, ql_frame(datagram)))
-    return results, frames
+    return results, frames, models
+
+
+QL_PULSES = {"decimated": "line_done", "start": "engine_start", "done": "out_last", "handover": "hand-over"}
+
+
+def ql_timeline(path):
+    """The pulses of ql_timeline.txt that the model predicts, in samples, by kind."""
+    pulses = {kind: [] for kind in QL_PULSES}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) < 2 or not fields[0].isdigit():
+                raise SceneError("ql_timeline.txt line %d does not parse" % number)
+            if fields[1] in pulses:
+                pulses[fields[1]].append(Fraction(int(fields[0]) - TB_REF_OFFSET_PS, TB_SAMPLE_PS))
+    return pulses
+
+
+def check_timeline(models, pulses):
+    """Every pulse at the model's cycle, or between the ends of the bounds where a crossing moves it."""
+    misses = []
+    for kind, what in QL_PULSES.items():
+        predicted = [[(t, seq) for t, k, seq in quick.timeline() if k == kind] for quick in models]
+        counts = {len(p) for p in predicted}
+        if len(counts) != 1:
+            raise SceneError("the number of %s pulses depends on timing inside a bound" % what)
+        seen = pulses[kind]
+        if len(seen) != counts.pop():
+            misses.append("%d %s pulses, the model has %d" % (len(seen), what, len(predicted[0])))
+            continue
+        for index, at in enumerate(seen):
+            ends = [p[index][0] for p in predicted]
+            if not min(ends) <= at <= max(ends):
+                low, high = float(min(ends)), float(max(ends))
+                model_at = "%.2f" % low if low == high else "%.2f to %.2f" % (low, high)
+                misses.append("%s of line %d at %.2f, the model has %s (%+d cycles)"
+                              % (what, predicted[0][index][1], float(at), model_at,
+                                 round(ql.SAMPLE_CYCLES * (at - min(ends) if at < min(ends) else at - max(ends)))))
+                break
+    if misses:
+        raise SceneError("quick-look timeline: " + "; ".join(misses))
+    return sum(len(v) for v in pulses.values())
 
 
 # The quick-look on in any scene: destination, scale and one look written in free bus slots
@@ -1531,7 +1584,7 @@ def expand(scene_path, folder, quicklook=False):
         with open(replay_path, "w") as handle:
             handle.write(dump(scene))
     elif any(e[1].startswith("ql_") for e in scene["events"]):
-        ql_results, frames = ql_expect(scene, model)
+        ql_results, frames, _ = ql_expect(scene, model)
         with open(expected_path, "w") as handle:
             for mode, frame in frames:
                 handle.write("%s %s\n" % (mode, frame.hex()))
@@ -1567,18 +1620,25 @@ def expand(scene_path, folder, quicklook=False):
     return model
 
 
-def replay(folder, taps_path, out_path):
-    """Expected datagrams of a scene from the tap samples of its run."""
+def replay(folder, taps_path, out_path, timeline_path=None):
+    """Expected datagrams of a scene from the tap samples of its run, and, when its timeline
+    is given, the first differences of the run's pulses from the model's cycle counts."""
     with open(os.path.join(folder, "ql_scene.json")) as handle:
         scene = json.load(handle)
     with open(taps_path) as handle:
-        taps = [(int(line) - TB_REF_OFFSET_PS) / (TB_SAMPLE_NS * 1000.0) for line in handle if line.strip()]
+        taps = [Fraction(int(line) - TB_REF_OFFSET_PS, TB_SAMPLE_PS) for line in handle if line.strip()]
     model = check_with(scene, *synthesize(scene))
-    _, frames = ql_expect(scene, model, taps)
+    _, frames, models = ql_expect(scene, model, taps)
     with open(out_path, "w") as handle:
         for mode, frame in frames:
             handle.write("%s %s\n" % (mode, frame.hex()))
-    return frames
+    differences = None
+    if timeline_path is not None:
+        try:
+            check_timeline(models, ql_timeline(timeline_path))
+        except SceneError as error:
+            differences = str(error)
+    return frames, differences
 
 
 def check_with(scene, xi, xq):

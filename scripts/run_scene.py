@@ -2,6 +2,7 @@
 import argparse
 import fcntl
 import hashlib
+import json
 import os
 import re
 import shlex
@@ -126,36 +127,40 @@ def coverage_summary(dat_files, out_dir):
 QL_HEADER_BYTES = 14 + 20 + 8 + 40
 QL_SEQ_AT = 14 + 20 + 8 + 4
 QL_TIME_AT = QL_SEQ_AT + 4
+QL_SEGMENT_AT = QL_SEQ_AT + 18
 
 
 def replay_datagrams(scene, out, path):
-    """The scene's expected datagrams from the tap samples of its run, written to path; None or an error."""
+    """The scene's expected datagrams from the tap samples of its run, written to path, and the
+    run's processing pulses against the model's cycle counts: (error, timeline error)."""
     sys.path.insert(0, str(ROOT))
     from model import scenes
-    taps = out / "ql_taps.txt"
-    if not taps.is_file():
-        return "no ql_taps.txt from the testbench"
+    taps, timeline = out / "ql_taps.txt", out / "ql_timeline.txt"
+    for path_needed in (taps, timeline):
+        if not path_needed.is_file():
+            return f"no {path_needed.name} from the testbench", None
     try:
-        scenes.replay(scene, taps, path)
+        _, differences = scenes.replay(scene, taps, path, timeline)
     except scenes.SceneError as error:
-        return f"replay: {error}"
+        return f"replay: {error}", None
     except Exception as error:  # a crash of the model fails the scene, it never passes it
-        return f"replay crashed: {type(error).__name__}: {error}"
-    return None
+        return f"replay crashed: {type(error).__name__}: {error}", None
+    return None, differences
 
 
 def check_datagrams(scene, out):
-    """None when the frames the PHY captured match the expected ones, else the first difference.
+    """None when the frames the PHY captured match the expected ones and the run's processing
+    pulses match the model's cycle counts, else the first difference of each.
 
     A default-setup scene has only the replay. A quick-look scene is compared with the expectation
     of its expansion, and that must then equal the replay from the same run's tap times."""
     expected_path, received_path = scene / "ql_expected.txt", out / "ql_received.txt"
-    replay_path = None
+    replay_path = timeline_error = None
     if (scene / "ql_scene.json").is_file():
         replay_path = out / ("ql_replay.txt" if expected_path.is_file() else "ql_expected.txt")
         if replay_path.exists():
             replay_path.unlink()
-        error = replay_datagrams(scene, out, replay_path)
+        error, timeline_error = replay_datagrams(scene, out, replay_path)
         if error is not None:
             return error
         if not expected_path.is_file():
@@ -167,8 +172,9 @@ def check_datagrams(scene, out):
         differs = next((k for k in range(max(len(ours), len(replayed)))
                         if ours[k:k + 1] != replayed[k:k + 1]), None)
         if differs is not None:
-            return f"the replay from the tap times differs from the expansion at datagram {differs + 1}"
-    return error
+            error = f"the replay from the tap times differs from the expansion at datagram {differs + 1}"
+    errors = [e for e in (error, timeline_error) if e is not None]
+    return "; ".join(errors) if errors else None
 
 
 def compare_datagrams(expected_path, received_path, out):
@@ -187,7 +193,9 @@ def compare_datagrams(expected_path, received_path, out):
             if len(fields) != 2 or fields[0] not in ("full", "header"):
                 return f"ql_expected.txt line {number} does not parse"
             expected.append((fields[0], bytes.fromhex(fields[1])))
-    recorded = {}
+    # Sequence numbers start again after an Ethernet reset, so the first segment of a group takes
+    # the first recorded line of its number after the line of the group before it.
+    recorded = []
     if expected:
         records_path = out / "records.txt"
         if not records_path.is_file():
@@ -195,12 +203,16 @@ def compare_datagrams(expected_path, received_path, out):
         for line in records_path.read_text().splitlines():
             fields = line.split()
             if len(fields) > 4 and fields[0] == "L":
-                recorded[int(fields[3], 16)] = bytes.fromhex(fields[4])
+                recorded.append((int(fields[3], 16), bytes.fromhex(fields[4])))
+    cursor = 0
     for index, ((mode, want), got) in enumerate(zip(expected, received)):
         seq = int.from_bytes(want[QL_SEQ_AT:QL_SEQ_AT + 4], "big")
-        if seq not in recorded:
+        first = cursor + 1 if index and want[QL_SEGMENT_AT] == 0 else cursor
+        found = next((k for k in range(first, len(recorded)) if recorded[k][0] == seq), None)
+        if found is None:
             return f"datagram {index + 1} starts with line {seq}, which was not recorded"
-        want = want[:QL_TIME_AT] + recorded[seq] + want[QL_TIME_AT + 4:]
+        cursor = found
+        want = want[:QL_TIME_AT] + recorded[found][1] + want[QL_TIME_AT + 4:]
         if len(got) != len(want):
             return f"datagram {index + 1} has {len(got)} bytes, expected {len(want)}"
         limit = QL_HEADER_BYTES if mode == "header" else len(want)
@@ -363,6 +375,33 @@ def plant_ql_spectrum(folder):
     return "datagram 1 differs from byte"
 
 
+def plant_ql_timing(folder, name, change, signature):
+    """The replay predicts with one cycle count of the quick-look changed."""
+    path = folder / "ql_scene.json"
+    if not path.is_file():
+        return None
+    scene = json.loads(path.read_text())
+    sys.path.insert(0, str(ROOT))
+    from model import quicklook
+    timing = scene.setdefault("quicklook", {}).setdefault("timing", {})
+    timing[name] = [value + change for value in quicklook.TIMING[name]]
+    path.write_text(json.dumps(scene))
+    return signature
+
+
+def plant_ql_eth_reset(folder):
+    """The replay ignores the Ethernet reset, so it sends the group in flight and takes later lines."""
+    path = folder / "ql_scene.json"
+    if not path.is_file():
+        return None
+    scene = json.loads(path.read_text())
+    if not any(e[1] == "reset" and e[2] == "eth" for e in scene["events"]):
+        return None
+    scene.setdefault("quicklook", {})["ignored_resets"] = ["eth"]
+    path.write_text(json.dumps(scene))
+    return "0 datagrams received"
+
+
 def plant_plusarg(folder, plusarg, signature):
     with open(folder / "plusargs.txt", "a") as handle:
         handle.write(plusarg + "\n")
@@ -379,6 +418,9 @@ PLANTS = {
     "chip_flag": plant_chip_flag,
     "ql_header": plant_ql_header,
     "ql_spectrum": plant_ql_spectrum,
+    "ql_engine_pass": lambda folder: plant_ql_timing(folder, "engine_extra", 1, "out_last of line"),
+    "ql_handover": lambda folder: plant_ql_timing(folder, "scaling", 1, "hand-over of line"),
+    "ql_eth_reset": plant_ql_eth_reset,
     "other_chip": plant_other_chip,
     "eye_margin": lambda folder: plant_plusarg(folder, "+eye_min_ps=1300", "below 1300 ps"),
     "setup_writes": lambda folder: plant_plusarg(folder, "+adc_setup_writes=2", "expected 2 and 00"),

@@ -107,21 +107,40 @@ module tb_top;
 
   // QUICK-LOOK TIMELINE
   // The time of every record start at the tap goes to ql_taps.txt, from which the datagrams of a
-  // default-setup scene are predicted. +ql_log also notes each take, skip, engine start and
-  // engine release, in samples.
+  // default-setup scene are predicted. ql_timeline.txt has the proc_clk edge, in ps, of every
+  // record's first and last word at the tap and of the pulses of each taken line, which the
+  // replay compares with the model's cycle counts. +ql_log also notes each take, skip, engine
+  // start and engine release, in samples.
   initial begin
-    int  taps;
-    bit  log;
+    int  taps, timeline;
+    bit  log, handover_seen, reset_seen;
     taps = $fopen("ql_taps.txt", "w");
     if (taps == 0) $fatal(1, "cannot open ql_taps.txt");
+    timeline = $fopen("ql_timeline.txt", "w");
+    if (timeline == 0) $fatal(1, "cannot open ql_timeline.txt");
     log = $test$plusargs("ql_log");
     wait (scene_loaded);
+    handover_seen = dut.u_quicklook.handover;
+    reset_seen = dut.u_quicklook.proc_rst;
     forever begin
       @(posedge dut.u_quicklook.proc_clk);
       if (dut.u_quicklook.tap_valid && dut.u_quicklook.tap_sop) begin
         $fdisplay(taps, "%0d", $time);
         $fflush(taps);
+        $fdisplay(timeline, "%0d tap %02x", $time, dut.u_quicklook.tap_data[31:24]);
       end
+      if (dut.u_quicklook.tap_valid && dut.u_quicklook.tap_eop)
+        $fdisplay(timeline, "%0d eop", $time);
+      if (dut.u_quicklook.line_taken) $fdisplay(timeline, "%0d take", $time);
+      if (dut.u_quicklook.line_skipped) $fdisplay(timeline, "%0d skip", $time);
+      if (dut.u_quicklook.line_done) $fdisplay(timeline, "%0d decimated", $time);
+      if (dut.u_quicklook.engine_start) $fdisplay(timeline, "%0d start", $time);
+      if (dut.u_quicklook.out_last) $fdisplay(timeline, "%0d done", $time);
+      if (dut.u_quicklook.handover != handover_seen) $fdisplay(timeline, "%0d handover", $time);
+      if (dut.u_quicklook.proc_rst != reset_seen)
+        $fdisplay(timeline, "%0d %s", $time, dut.u_quicklook.proc_rst ? "reset" : "release");
+      handover_seen = dut.u_quicklook.handover;
+      reset_seen = dut.u_quicklook.proc_rst;
       if (!log) continue;
       if (dut.u_quicklook.tap_valid && dut.u_quicklook.tap_sop)
         note($sformatf("ql tap %0d", sample_at($time)));

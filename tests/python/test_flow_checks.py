@@ -1350,7 +1350,7 @@ def test_missing_capture_file_fails(tmp_path):
     assert "no ql_received.txt" in datagram_case(tmp_path, [("full", FRAME)], None)
 
 
-def replay_case(tmp_path, taps):
+def replay_case(tmp_path, taps, timeline=""):
     from model import scenes
     scene, out = tmp_path / "scene", tmp_path / "out"
     scene.mkdir(parents=True)
@@ -1361,11 +1361,17 @@ def replay_case(tmp_path, taps):
     (out / "records.txt").write_text("")
     if taps is not None:
         (out / "ql_taps.txt").write_text("".join(f"{t}\n" for t in taps))
+    if timeline is not None:
+        (out / "ql_timeline.txt").write_text(timeline)
     return run_scene.check_datagrams(scene, out)
 
 
 def test_replay_without_tap_times_fails(tmp_path):
     assert "no ql_taps.txt" in replay_case(tmp_path, None)
+
+
+def test_replay_without_a_timeline_fails(tmp_path):
+    assert "no ql_timeline.txt" in replay_case(tmp_path, [400_000_000], None)
 
 
 def test_replay_with_a_record_missing_at_the_tap_fails(tmp_path):
@@ -1378,9 +1384,11 @@ def static_and_replay_case(tmp_path, monkeypatch, replayed):
     scene, out = tmp_path / "scene", tmp_path / "out"
     (scene / "ql_scene.json").write_text("{}")
     (out / "ql_taps.txt").write_text("0\n")
+    (out / "ql_timeline.txt").write_text("")
 
-    def replay(folder, taps, path):
+    def replay(folder, taps, path, timeline):
         path.write_text("".join(f"{mode} {frame.hex()}\n" for mode, frame in replayed))
+        return replayed, None
 
     monkeypatch.setattr(scenes, "replay", replay)
     return run_scene.check_datagrams(scene, out)
@@ -1395,6 +1403,75 @@ def test_expansion_other_than_the_replay_fails(tmp_path, monkeypatch):
     assert "differs from the expansion at datagram 1" in static_and_replay_case(tmp_path, monkeypatch, [("full", other)])
     assert "differs from the expansion at datagram 2" in static_and_replay_case(tmp_path / "more", monkeypatch,
                                                                                 [("full", FRAME)] * 2)
+
+
+def test_trigger_time_of_a_line_numbered_again_after_an_ethernet_reset(tmp_path):
+    # line 1 is recorded before the reset and again after it, and each datagram takes its own
+    first_segment = FRAME[:64] + bytes(1) + FRAME[65:]
+    before = first_segment[:46] + (1).to_bytes(4, "big") + (5000).to_bytes(4, "big") + first_segment[54:]
+    after = first_segment[:46] + (1).to_bytes(4, "big") + (700).to_bytes(4, "big") + first_segment[54:]
+    scene, out = tmp_path / "scene", tmp_path / "out"
+    datagram_case(tmp_path, [("full", before)], [before])
+    (scene / "ql_expected.txt").write_text(f"full {before.hex()}\nfull {before.hex()}\n")
+    (out / "ql_received.txt").write_text(f"0 {before.hex()}\n1000 {after.hex()}\n")
+    (out / "records.txt").write_text("L full 4c010008 00000001 00001388 00000001\n"
+                                     "L full 4c010008 00000001 000002bc 00000001\n")
+    assert run_scene.check_datagrams(scene, out) is None
+
+
+class Timeline:
+    def __init__(self, events):
+        self.events = events
+
+    def timeline(self):
+        return self.events
+
+
+def timeline_case(tmp_path, pulses, early, late=None):
+    """pulses and the model's events in proc_clk cycles from the testbench's reference edge 0."""
+    from fractions import Fraction
+    from model import scenes
+    tmp_path.mkdir(parents=True, exist_ok=True)
+    path = tmp_path / "ql_timeline.txt"
+    path.write_text("".join(f"{16800 + 11200 * c} {kind}\n" for c, kind in pulses))
+    models = [Timeline([(Fraction(c, 3), kind, seq) for c, kind, seq in ends]) for ends in (early, late or early)]
+    return scenes.check_timeline(models, scenes.ql_timeline(path))
+
+
+PULSES = [(900, "tap"), (1731, "decimated"), (1733, "start"), (19527, "done"), (19867, "handover")]
+MODEL = [(1731, "decimated", 4), (1733, "start", 4), (19527, "done", 4), (19867, "handover", 4)]
+
+
+def test_timeline_at_the_models_cycles_passes(tmp_path):
+    assert timeline_case(tmp_path, PULSES, MODEL) == 4
+
+
+def test_timeline_pulse_a_cycle_late_fails(tmp_path):
+    from model import scenes
+    late = [(c + (kind == "done"), kind) for c, kind in PULSES]
+    with pytest.raises(scenes.SceneError, match=r"out_last of line 4 at .*\(\+1 cycles\)$"):
+        timeline_case(tmp_path, late, MODEL)
+
+
+def test_timeline_missing_pulse_fails(tmp_path):
+    from model import scenes
+    with pytest.raises(scenes.SceneError, match="0 hand-over pulses, the model has 1"):
+        timeline_case(tmp_path, PULSES[:-1], MODEL)
+
+
+def test_timeline_between_the_ends_of_a_bound_passes_and_outside_fails(tmp_path):
+    from model import scenes
+    waited = MODEL[:3] + [(19900, "handover", 4)]
+    assert timeline_case(tmp_path, PULSES[:-1] + [(19880, "handover")], MODEL, waited) == 4
+    with pytest.raises(scenes.SceneError, match=r"the model has .* to .* \(\+1 cycles\)"):
+        timeline_case(tmp_path / "after", PULSES[:-1] + [(19901, "handover")], MODEL, waited)
+
+
+def test_timeline_line_that_does_not_parse_fails(tmp_path):
+    from model import scenes
+    (tmp_path / "ql_timeline.txt").write_text("1000 done\nstart 1200\n")
+    with pytest.raises(scenes.SceneError, match="line 2 does not parse"):
+        scenes.ql_timeline(tmp_path / "ql_timeline.txt")
 
 
 def test_default_setup_refuses_a_quicklook_scene():
