@@ -148,7 +148,7 @@ sim-quicklook:
 	  --planted $(BUILD)/scenes/points_short_ql:ql_engine_pass \
 	  --planted $(BUILD)/scenes/slip_short_ql:ql_handover
 
-# Release only: every shipping short scene with the quick-look on (about 17 minutes at two at a time),
+# Release only: every shipping short scene with the quick-look on (about 18 minutes at two at a time),
 # and the Ethernet reset planted away from the expectation, which must fail
 sim-quicklook-on:
 	for scene in $(QL_ON_SCENES); do \

@@ -2427,7 +2427,9 @@ are:
 Coefficients 3, 7 and 11 and their mirrors are zero, so an output needs 13
 products for I and 13 for Q. Three multipliers give 36 products in the 12
 cycles between outputs. After the last payload word the outputs that wait for
-samples beyond the line end are formed from zeros within 16 sample periods.
+samples beyond the line end are formed from zeros, and ``line_done`` follows
+the last payload word by the cycles of Cycle budget and buffers (at most 38,
+12.7 sample periods).
 The next record cannot give the 16 samples of its own first output sooner
 than 24 sample periods after its header word 0, so the two lines never compete
 for the multipliers.
@@ -2699,30 +2701,109 @@ complex twiddle products, and one complex spectrum product per cycle. Word
 ``n`` sits in bank (sum of the base-4 digits of ``n``) mod 4, so the four words
 of every butterfly lie in four banks.
 
+Every pass from the tap to the hand-over runs in ``proc_clk`` without a
+crossing, so it takes an exact number of cycles for a given line. The engine
+issues one item a cycle and waits 11 cycles after each of its 13 passes before
+the 14th, the output of the bins, so that the first read of a pass comes after
+the last write of the one before (``GAP`` in ``ql_engine``):
+
 .. list-table::
    :header-rows: 1
 
    * - Pass
-     - Cycles at 2,048 bins
-     - Cycles at 2,176 bins
-   * - forward transform, 6 x 1,024 butterflies
-     - 6,144
-     - 6,144
-   * - spectrum product, 4,096 bins
-     - 4,096
-     - 4,096
-   * - inverse transform, 6 x 1,024 butterflies
-     - 6,144
-     - 6,144
-   * - detection and sum, one bin per cycle
+     - Cycles
+     - At 2,048 bins
+     - At 2,176 bins
+   * - forward transform, 6 x (1,024 butterflies + 11)
+     - 6,210
+     - 6,210
+     - 6,210
+   * - spectrum product, 4,096 bins + 11
+     - 4,107
+     - 4,107
+     - 4,107
+   * - inverse transform, 6 x (1,024 butterflies + 11)
+     - 6,210
+     - 6,210
+     - 6,210
+   * - output of the bins, one per cycle
+     - ``L_d``
      - 2,048
      - 2,176
-   * - pipeline turnarounds, at most
-     - 240
-     - 240
-   * - total, at most
-     - 18,672 (52 %)
-     - 18,800 (52 %)
+   * - issue and pipeline, launch to ``out_last``
+     - 11
+     - 11
+     - 11
+   * - engine pass, launch to ``out_last``
+     - 16,538 + ``L_d``
+     - 18,586 (52 %)
+     - 18,714 (52 %)
+   * - detection and sum, after ``out_last``
+     - 9
+     - 9
+     - 9
+   * - scaling and hand-over, group ready to ``handover``
+     - output bins + 11
+     - 2,059
+     - 2,187
+
+The figures below are counted in ``proc_clk`` cycles between the cycles in
+which the signals named are high, and a word is counted in the cycle it is on
+the tap (``tap_valid``). The engine launches a line in the cycle of
+``engine_start`` when it is idle, and otherwise in the cycle of the
+``out_last`` of the line ahead. They are read from the RTL and measured in the
+decimator and engine benches on 150d213 and in the top-level scenes on 4d901ca
+(What was run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - last payload word
+     - ``line_done``
+     - 31, 38, 37 or 34 for ``LINE_SAMPLES`` mod 4 of 0, 1, 2 or 3
+   * - ``line_done``
+     - ``engine_start``
+     - 2
+   * - launch
+     - first read of the chirp spectrum store for the product (``spec_addr``)
+     - 6,217, then one read a cycle for 4,096 cycles
+   * - launch
+     - ``out_last``
+     - 16,538 + ``L_d``
+   * - ``out_last`` of the group's last line
+     - group ready
+     - 9
+   * - header word 0 of a gap record or of a skipped line, closing the group
+     - group ready
+     - 4
+   * - header word 0 of the line whose setup closes the group (reason 1)
+     - group ready
+     - 27
+   * - ``QL_MULTILOOK``, ``QL_SCALE`` or ``QL_CONTROL`` changed at ``ql_group``
+     - group ready
+     - 4
+   * - group ready, sender not owning the buffer
+     - ``handover`` flips
+     - output bins + 11
+
+A group is ready at the later of its two points, so a group of one look whose
+line finishes in the engine is handed over output bins + 20 cycles after the
+``out_last``. The decimator can still be flushing the line before when the
+first samples of a line arrive, but a sample of phase 0 takes one cycle against
+the three of its arrival, so it catches up within five samples. The flush
+figure therefore holds for every line of six or more samples, and a shorter
+line that follows another at once can end up to 4 cycles later, as the
+decimator's schedule in the model (``decimation_schedule``) gives.
+
+A line record is taken when its header word 0 is on the tap 2 or more cycles
+after the ``out_last`` of the line in the engine, or whenever no taken line
+waits to begin. A line that waits behind the engine begins in the cycle of
+that ``out_last``. Because ``buffer_free`` and the decimator's input are both
+registered, the decision in the cycle after the header sees the engine as it
+was in the cycle before the header.
 
 The decimator writes line ``k + 1`` into the input buffer while the engine works
 on line ``k`` in working memory, so the input is double-buffered across the
@@ -2731,16 +2812,17 @@ two memories. The first forward stage reads the input buffer (words from
 free from the cycle the engine starts the line. A line record of 8,192 samples
 occupies the tap for 8,200 sample periods (24,600 cycles), more than an engine
 pass, so the engine is idle whenever a full-length line has been decimated,
-even when records follow each other at once. Shorter lines can be skipped. An
-engine pass and the decimator's flush together take at most 18,800 / 3 + 16 =
-6,283 sample periods, so every line is taken when line records start at least
-6,300 samples apart, and a line that the previous one follows closer than
-that finds the input buffer still full.
+even when records follow each other at once. Shorter lines can be skipped.
+Lines of one length begin one engine pass apart at the closest, so every line
+is taken when their header words come at least (16,538 + ``L_d``) / 3 sample
+periods apart, 6,196 at 8,192 samples and 6,238 at 8,704. A line that follows
+closer finds the input buffer still full.
 
-The model carries these bounds and runs each scene at both ends of them. A
-scene whose datagrams or register outcomes differ between the ends is
-rejected. The last row is an assumption about the scene's register traffic,
-not a property of the image.
+The model carries these figures, and the bounds below where a crossing or the
+register traffic leaves the instant open, and runs each scene at both ends of
+the bounds. A scene whose datagrams or register outcomes differ between the
+ends is rejected. The last row is an assumption about the scene's register
+traffic, not a property of the image.
 
 .. list-table::
    :header-rows: 1
@@ -2748,15 +2830,9 @@ not a property of the image.
    * - Bound
      - Early
      - Late
-   * - last payload word to the last decimated output, samples
-     - 1
-     - 16
-   * - engine pass, cycles
-     - 16,384 + ``L_d``
-     - 16,624 + ``L_d``
-   * - last line detected to hand-over, cycles
-     - output bins
-     - output bins + 64
+   * - ``handback`` seen after the group is ready, latest to still send it, cycles
+     - output bins + 16
+     - output bins + 48
    * - ``QL_CONTROL``, ``QL_MULTILOOK`` and ``QL_SCALE`` to ``proc_clk``, samples
      - 0
      - 256
@@ -2766,6 +2842,10 @@ not a property of the image.
    * - register reply sent ahead of each quick-look frame, byte times
      - 0
      - 1,538
+
+A group that finds the sender owning the buffer is handed over output bins +
+11 cycles after the sender returns it, if that return lies within the wait,
+and dropped otherwise.
 
 Resources
 ~~~~~~~~~
@@ -2879,7 +2959,7 @@ the drain.
    * - recorder reset
      - The processing domain is reset with it, as above.
    * - Ethernet reset
-     - Every domain is held. The quick-look registers return to their reset values, so the quick-look is disabled, the sender stops and a frame in progress is cut (the host drops it on its FCS). The spectrum store keeps its content.
+     - Every domain is held, so the open group, the lines in decimation or in the engine and the closed groups not handed over are dropped, as in a processing reset. The quick-look registers return to their reset values, so the quick-look is disabled. The sender stops, a frame in progress is cut (the host drops it on its FCS) and the rest of its group is not sent. ``QL_GROUPS_SENT``, ``QL_DATAGRAMS_SENT`` and the group numbers start again from zero. The spectrum store keeps its content.
    * - ADC domain reset
      - None beyond the flags it sets on the lines.
    * - host not reading
@@ -3048,7 +3128,7 @@ and gives the compressed bins in natural order.
 
 ``ql_line_t`` and ``ql_setup_t`` are declared in ``rtl/quicklook/ql_pkg.sv``.
 The engine may stall nothing: once started it gives every bin of the line, one
-per cycle or slower, within the engine-pass bound of Cycle budget and buffers.
+per cycle, in the engine pass of Cycle budget and buffers.
 
 ``ql_group`` (``proc_clk``, with the read port of the output buffer in
 ``eth_clk``) places every taken line in its group, starts the engine on it,
@@ -3615,7 +3695,13 @@ Each unit has been timed alone, seed 1:
 
 The unit benches of the decimator and the engine (``make unit-quicklook``,
 ``make unit-quicklook-engine``) compare every output with the model bit-exactly
-and catch their planted faults. The bench of ``ql_group`` (``make
+and catch their planted faults. On 150d213 they also hold the RTL to the cycle
+counts of Cycle budget and buffers: each of the decimator's 99 ``line_done``
+pulses comes in the model's cycle for the cycles its words were sent in, every
+one of the 37 lines the engine finishes takes 16,538 + ``L_d`` cycles, and it
+reads the chirp spectrum store for the product in exactly its 4,096-cycle
+window, because the bench answers reads outside it with noise and a window
+moved by one cycle either way fails the bins. The bench of ``ql_group`` (``make
 unit-quicklook-group``) found ``idle`` falling for one cycle after a settings
 change while the enable was clear and no group was open, which the model does
 not do. ``idle`` now ignores a close with no group open. The unit also ignored
@@ -3685,17 +3771,21 @@ compared byte for byte at the PHY model with header word 2 taken from the
 recorded line, and a wrong flag in the expected header fails. The other short
 scenes pass with the quick-look off, over the internal bus and over Ethernet.
 
-Every shipping short scene except ``reset_eth_short`` has also run with the
-quick-look on in a default setup (one look, its own chirp's spectrum
-preloaded, ``make sim-quicklook-on``). Its records are those of the scene
-without the quick-look. Its datagrams are predicted after the run from the
-samples at which the records reached the tap, because records that follow
-triggers 1,500 samples apart reach the tap up to 2,048 samples apart, which the
-early and late ends of the drain bounds do not cover. The quick-look scenes
-above must match that replay of their own runs as well. On 252bafd 21 of the 22
-scenes match every record and datagram, six of them with a flagged line in a
-group. In ``commit_short`` a line reaches the tap inside the engine's timing
-bound, so its datagrams cannot be predicted, and it is a listed miss. The run
+Every shipping short scene has also run with the quick-look on in a default
+setup (one look, its own chirp's spectrum preloaded, ``make
+sim-quicklook-on``). Its records are those of the scene without the
+quick-look. Its datagrams are predicted after the run from the samples at
+which the records reached the tap, because records that follow triggers 1,500
+samples apart reach the tap up to 2,048 samples apart, which the early and late
+ends of the drain bounds do not cover. The quick-look scenes above must match
+that replay of their own runs as well. Every ``line_done``, ``engine_start``,
+``out_last`` and hand-over of a run must also come in the cycle that the model
+gives from the figures of Cycle budget and buffers. On 4d901ca all 23 scenes
+match every record and datagram, six of them with a flagged line in a group,
+and all 328 of their pulses come in the model's cycle. ``commit_short``, whose
+line 9 reached the tap inside the engine-pass bound that the model carried
+before, is decided and passes, and ``reset_eth_short`` sends nothing, because
+the Ethernet reset drops the line in the engine and clears the enable. The run
 record *Quick-look scenes at top level* gives the runs. The
 Ethernet unit bench sends six datagrams through the transmit share between
 replies and checks every frame at the PHY (``make unit-eth``).
@@ -3781,8 +3871,9 @@ Known limitations
 * The image does not check the chirp length against the transform. A replica
   longer than ``4,097 - L_d`` decimated samples (2,049 at 8,192 line samples,
   1,921 at 8,704) wraps its correlation, and only the host can prevent it.
-* Line records that start fewer than 6,300 samples apart can be skipped by the
-  quick-look, which counts them but cannot recover them.
+* Line records that start less than one engine pass apart, (16,538 + ``L_d``) / 3
+  samples (6,238 at most), can be skipped by the quick-look, which counts them
+  but cannot recover them.
 * Quick-look datagrams carry a zero UDP checksum and are neither acknowledged
   nor repeated.
 * The quick-look is in the top level and synthesized, but the upgrade image has

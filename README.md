@@ -28,9 +28,9 @@ Other entry points:
 | `make unit-<unit>` | one unit's own testbench (link, eth, dsp, ctrl, align, line, frontend); ctrl also runs the SBY proof of the status crossing's answer tag and its planted case (`tb/unit/ctrl/README.md`) |
 | `make unit-cdc` | the crossing FIFO at its three sizes on drawn clocks, with resets of either side in traffic and while full, and six planted faults that must fail |
 | `make unit-quicklook`, `make unit-quicklook-engine`, `make unit-quicklook-group`, `make unit-quicklook-regs`, `make unit-quicklook-sender` | the quick-look decimator, transform engine, group unit, register block and datagram sender of the field upgrade against the model (`decimate`, `compress`, the groups, headers, drops and counters of `QuickLook`, and its register outcomes with the spectrum `BUSY` rule of design review Q3 on drifting clocks), bit-exactly, with planted faults that must fail and `--mutants` for one-line RTL faults (README of each bench under `tb/unit/`); all five run in `make unit`, and `make unit-quicklook-sender-long` (release only) adds 66,000 sender groups past the group number wrap |
-| `make sim-quicklook` | the quick-look scenes of design review Q1 (full scale at 31 x 1 and 3 x 8, about eight minutes), Q2 (a commit inside a group of four), Q3 (a spectrum write refused after a disable, then a reload with another chirp) and Q4 (a processing reset cutting a group of four) and a group holding a `COND_CHANGE` line, about three minutes each, `points_short` and `slip_short` with the quick-look on, and two plants that must fail (a wrong flag in a header-only datagram, another spectrum preloaded); `quicklook_short` runs in `make sim` |
-| `python3 -m model.scenes expand --quicklook tests/cases/points_short.json build/scenes/points_short_ql` | a scene with the quick-look on in its default setup (one look, the spectrum of its chirp preloaded by the testbench); its datagrams are predicted after the run from the tap times in `ql_taps.txt` |
-| `make sim-quicklook-on` | every shipping short scene but `reset_eth_short` with the quick-look on (release only, about 15 minutes) |
+| `make sim-quicklook` | the quick-look scenes of design review Q1 (full scale at 31 x 1 and 3 x 8, about eight minutes), Q2 (a commit inside a group of four), Q3 (a spectrum write refused after a disable, then a reload with another chirp) and Q4 (a processing reset cutting a group of four) and a group holding a `COND_CHANGE` line, about three minutes each, `points_short` and `slip_short` with the quick-look on, and four plants that must fail (a wrong flag in a header-only datagram, another spectrum preloaded, an engine pass and a hand-over one cycle longer than the RTL's); `quicklook_short` runs in `make sim` |
+| `python3 -m model.scenes expand --quicklook tests/cases/points_short.json build/scenes/points_short_ql` | a scene with the quick-look on in its default setup (one look, the spectrum of its chirp preloaded by the testbench); its datagrams are predicted after the run from the tap times in `ql_taps.txt`, and each `line_done`, `engine_start`, `out_last` and hand-over in `ql_timeline.txt` must come in the model's cycle |
+| `make sim-quicklook-on` | every shipping short scene with the quick-look on, and the Ethernet reset of `reset_eth_short` planted away from the expectation, which must fail (release only, about 18 minutes) |
 | `make align-full` | the full chip-alignment sweep (316 points, about 25 minutes) |
 | `make sim-planted` | the reset, eye, converter set-up and bit-clock stop checks on scenes with planted wrong expectations, the receive counters after the Ethernet reset (over Ethernet), and the bit-clock stop scene on the clock start-up of c81d779 (`tests/cases/plants`), which must fail |
 | `make flash-update`, `make flash-update-full` | the flash update at top level, cut after one SPI command of each kind or after every one, with the boot model and the golden build on each cut and `supervisor_kick` checked at its pin (`--bus eth` on `scripts/flash_update.py` for the Ethernet path) |
@@ -88,7 +88,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The quick-look does not enter the top level before Release 1.0. Its integration is on the branch `upgrade`, merged onto facee4f as `upgrade2` (not in main): drain tap, `TRIG_DELAY` stamp, register window, transmit share, the datagram check at the PHY model, the scenes of design review Q1 to Q4, a flagged group, and 21 of 22 shipping short scenes with the quick-look on (`commit_short` with it on is a listed miss, a line inside the model's timing bound; `reset_eth_short` is not run with it). On the branch `qlslim` (f7188a6, 2b760b6) the quick-look units hold their history, accumulators, stage fields and rings in LUT RAM: 2,486 registers and 912 LUT4 fewer, every unit bench and `--mutants` run passing, and a new group bench case for two taken lines waiting at once that catches a queue reading the wrong line's events. Its upgrade image packs to 62,587 logic cells (75 %) and 57,536 registers (69 %), and both placed seeds now legalise (seed 4 did not before), but its wirelength is still 22 to 32 % above the shipping image's and the placer's estimates are far below (`runs/2026-12-27-upgrade-placement.md`). No routing of the upgrade has finished. On the branch `shipslim` (631818d, from `upgrade2`) the conditioning coefficients and the element schedules of both pages live in LUT RAM banks instead of registers, with `COND_APPLY` taking effect on the same sample boundary and every short scene bit-exact; the upgrade image then packs to 60,369 logic cells (72 %) and 50,035 registers (59 %). The two branches are not yet merged with each other or placed together. Closure and the wide-swath lines are not built. `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
+- The quick-look does not enter the top level before Release 1.0. Its integration is on the branch `upgrade`, merged onto facee4f as `upgrade2` (not in main): drain tap, `TRIG_DELAY` stamp, register window, transmit share, the datagram check at the PHY model, the scenes of design review Q1 to Q4, a flagged group, and all 23 shipping short scenes with the quick-look on. On the branch `qltiming` (4d901ca) the model counts the passes from the tap to the hand-over in exact `proc_clk` cycles, which the unit benches and a timeline of every top-level run hold the RTL to, so `commit_short` with the quick-look on is decided and passes, and the model follows the image through the Ethernet reset of `reset_eth_short`, which now runs with the quick-look on as well. On the branch `qlslim` (f7188a6, 2b760b6) the quick-look units hold their history, accumulators, stage fields and rings in LUT RAM: 2,486 registers and 912 LUT4 fewer, every unit bench and `--mutants` run passing, and a new group bench case for two taken lines waiting at once that catches a queue reading the wrong line's events. Its upgrade image packs to 62,587 logic cells (75 %) and 57,536 registers (69 %), and both placed seeds now legalise (seed 4 did not before), but its wirelength is still 22 to 32 % above the shipping image's and the placer's estimates are far below (`runs/2026-12-27-upgrade-placement.md`). No routing of the upgrade has finished. On the branch `shipslim` (631818d, from `upgrade2`) the conditioning coefficients and the element schedules of both pages live in LUT RAM banks instead of registers, with `COND_APPLY` taking effect on the same sample boundary and every short scene bit-exact; the upgrade image then packs to 60,369 logic cells (72 %) and 50,035 registers (59 %). The two branches are not yet merged with each other or placed together. Closure and the wide-swath lines are not built. `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.

@@ -118,11 +118,99 @@ their replay passes again with the expectation of 000e750.
 Six scenes put a flagged line into a group (the three ADC resets, `sclk_stop`, `slip` and
 `slip_glitch`), so the header-only comparison ran in each.
 
-`commit_short_ql` is a listed miss. Its records pass, but line 9 reaches the tap at 32,369, between
-the early end (32,334) and the late end (32,509) of line 2's engine pass, which followed line 1's
-without a pause, so the model cannot say whether it is taken. `reset_eth_short` is left out of the
-sweep, because the expectation does not follow the image through an Ethernet reset (the model keeps
-no tap times of the records before it).
+`commit_short_ql` was a listed miss on 252bafd. Its records passed, but line 9 reached the tap at
+32,369, between the early end (32,334) and the late end (32,509) of line 2's engine pass, which
+followed line 1's without a pause, so the model could not say whether it is taken. `reset_eth_short`
+was left out of the sweep, because the expectation did not follow the image through an Ethernet
+reset (the model kept no tap times of the records before it). Both are settled in the next section.
+
+## Exact engine timing and the Ethernet reset
+
+`commit_short_ql` was undecided because the model bounded passes that the RTL runs in `proc_clk`
+alone, from the tap to the hand-over. Line 2 waited behind line 1, and the flush (1 to 16 samples)
+and the engine pass (16,384 to 16,624 + `L_d` cycles) of both lines put line 2's release between
+32,334 and 32,509, with line 9 at the tap at 32,368.67. We read the cycle counts from
+`ql_decimator`, `ql_group` and `ql_engine`, made the model use them (b7b856f) and left the
+crossings bounded: the settings, the idle flag, the sender's return and the register replies.
+The testbench now writes `ql_timeline.txt` with the `proc_clk` edge of each record's first and
+last word at the tap and of each `line_done`, `engine_start`, `out_last` and `handover`, and the
+replay requires every pulse in the model's cycle (4d901ca). The first line of `commit_short_ql`
+(256 samples, 64 bins) in cycles:
+
+    63314 tap 4c   64103 eop   64134 decimated   64136 start   80738 done   80822 handover
+
+That is 31 cycles from the last word to `line_done`, 2 more to `engine_start`, 16,602 = 16,538 +
+64 to `out_last` and 84 = 64 + 20 to the hand-over.
+
+| Figure | Before, early to late | Now, exact |
+|---|---|---|
+| last payload word to the engine's start | 3 to 48 cycles | 33, 40, 39 or 36 cycles for `LINE_SAMPLES` mod 4 of 0 to 3 |
+| launch to `out_last` | 16,384 to 16,624 + `L_d` | 16,538 + `L_d` |
+| launch to the first spectrum read of the product | 6,144 to 6,240, then 4,096 to 4,112 | 6,217, then 4,096 |
+| last `out_last` of a group to `handover` | output bins to output bins + 64 | output bins + 20 |
+| take rule | the engine at the header | the engine two cycles before the header |
+
+The decimator bench now expects each `line_done` in the cycle of the model's schedule for the
+cycles its words were sent in, and the engine bench requires the pass to equal the model's and
+answers chirp-store reads with noise outside the model's product window (150d213). Every new plant
+fails its own check:
+
+    PASS   plant flush caught by done         (failing: done impulse x1)
+    PASS   plant pass_long fails bound        (failing checks: bound)
+    PASS   plant product_early fails data     (failing checks: data)
+    PASS   plant product_late fails data      (failing checks: data)
+    PASS  points_short_ql planted ql_engine_pass (should fail, 72 s): seen: out_last of line
+    PASS  slip_short_ql planted ql_handover (should fail, 88 s): seen: hand-over of line
+
+The two scene plants predict with an engine pass or a hand-over one cycle long, and their runs
+report `out_last of line 1 at 22070.00, the model has 22070.33 (-1 cycles)` and `hand-over of
+line 1 at 27418.33, the model has 27418.67 (-1 cycles)`.
+
+With the exact pass, line 2's `out_last` comes at 32,446.67 samples in the model and in the run,
+so line 9 is skipped 78 samples (234 cycles) before the engine comes free, and `commit_short_ql`
+passes with its five datagrams.
+
+The expectation now follows an Ethernet reset. The model keeps the units of the records before
+the reset, so the replay has their tap times, and the quick-look takes the reset as the
+specification's table of events gives it: every domain is held, so the lines and groups in
+flight are dropped, the registers return to their reset values, which disables the quick-look,
+and the sender stops, cutting a frame on the wire and dropping the rest of its group. In
+`reset_eth_short_ql` the first line is in the engine and the second in decimation when the reset
+cuts record 2 at the tap, so nothing is sent and no line is taken afterwards. A plant that leaves
+the reset out of the expectation predicts three datagrams and fails:
+
+    PASS  reset_eth_short_ql (81 s): PASS records 6/6, datagrams 0 on replay (0 header only)
+    PASS  reset_eth_short_ql planted ql_eth_reset (should fail, 88 s): seen: 0 datagrams received
+
+Sequence numbers start again after an Ethernet reset, so the datagram check now takes the trigger
+time of each group from the first recorded line of its number after the previous group's line.
+
+`make sim-quicklook-on` on 4d901ca passed 24 of 24 (the 23 scenes and the plant) in 18 min 26 s,
+1,966 s of runs, and all 328 pulses of the 23 runs (84 `line_done`, 84 `engine_start`, 80
+`out_last` and 80 hand-overs) came in the model's cycle.
+
+| Scene | Records | Datagrams | Header only | Run |
+|---|---|---|---|---|
+| `commit_short` | 16/16 | 5 | 0 | 114 s |
+| `reset_eth_short` | 6/6 | 0 | 0 | 81 s |
+| the other 21 | as in the table above | as above | as above | 47 to 147 s |
+
+`make sim-quicklook` on 4d901ca passed 11 of 11 in 16 min 34 s, the four plants among them, with
+every pulse of its seven runs in the model's cycle as well. The close of a group on the next line's
+setup decides a hand-over in `quicklook_commit_short` (27 cycles after that line's header, 194
+cycles after the last line's ready point), and the disable of that scene one within the control
+bound.
+
+Not checked to the cycle:
+
+- The take rule's two cycles are read from the RTL. The closest header to an `out_last` in these
+  runs is 176 cycles away, so no run decides a take to the cycle.
+- No run hands over a group whose close came after its last line for a gap, a skip or a settings
+  change (4 cycles), and no group waited for the sender's return.
+- No scene cuts a frame with the Ethernet reset. The PHY model fails a cut frame on its FCS, so the
+  replay rejects a scene in which a frame may be on the wire at the reset.
+- A line without payload is modelled but not run, and `--mutants` of the three benches was not run
+  again.
 
 ## Full-length scenes
 

@@ -43,7 +43,7 @@ Cycle `n` names the outputs after the clock edge that took stimulus row `n`.
 | data | every `buf_re` and `buf_im` written equals `d[buf_addr]` of the model |
 | cover | every address below `L_d` is written exactly once before `line_done`, and nothing is written outside a taken line |
 | info | `line_info` equals the header fields, the stamped `TRIG_DELAY`, `L_d` and `b` with `line_done` |
-| done | one `line_done` per taken line, 3 to 48 cycles (1 to 16 samples) after its last payload word, and none for a line cut by reset |
+| done | one `line_done` per taken line, in the cycle that `decimation_schedule` of the model gives for the cycles its payload words were sent in, and none for a line cut by reset |
 | skip | one `line_skipped` per line whose header word 0 met `enable` high and `buffer_free` low, at most 3 cycles after it |
 | gap | one `gap_seen` per gap record, at most 3 cycles after its header word 0, whatever `enable` and `buffer_free` are |
 | busy | high from the header word 0 of a taken line through its `line_done`, and low from two cycles after `line_done` or reset while no taken line is open |
@@ -57,7 +57,7 @@ The specification leaves the following open, and the bench takes the reading of 
 - A line whose header word 0 meets `enable` low is neither taken nor skipped, so it gives no `line_skipped` even with `buffer_free` low. The port table describes `line_skipped` by `buffer_free` alone.
 - `gap_seen` does not depend on `enable`, because the model closes the group on every gap record.
 - `enable` and `buffer_free` are used as they are on the cycle of header word 0, with no register ahead of the decision. A line taken with `enable` high finishes if `enable` falls during it.
-- The bench requires the pulses within 3 cycles of the header, `busy` from the edge that takes the header, and `line_done` no sooner than one sample after the last word. None of these latencies is given by the specification.
+- The bench requires the pulses within 3 cycles of the header and `busy` from the edge that takes the header. Neither latency is given by the specification. The `line_done` cycle is the model's, which Cycle budget and buffers states for a decimator that has caught up with the tap.
 - `busy` must be high on the first cycle after the edge that takes a line. If the processing idle flag is formed from `busy` and `enable` as seen in `proc_clk`, a line taken just before `enable` falls must not leave the flag high for a cycle, because the Ethernet side could sample it there and accept a spectrum write.
 - A gap record right behind a line raises `gap_seen` about 30 cycles before that line's `line_done`. Whatever assigns lines to groups must therefore order them by their header, as the model does, and not by `line_done`.
 
@@ -74,6 +74,7 @@ The runner regenerates the vectors with one fault planted and requires the named
 | bits | `b` of the 8,704-sample lines one too large | info |
 | skip | the first skipped line expected to raise no pulse | skip |
 | gap | the first gap record expected 20 cycles late | gap |
+| flush | the first taken line's `line_done` expected one cycle after the model's | done |
 
 ## RTL faults
 
@@ -88,3 +89,5 @@ None. `busy` rose one cycle late on the unit of 42f261d (29 of 101 taken lines),
 On 27776cc (the unit of 42f261d), `make unit-quicklook` passes 10 of 10 in 17 s: lint, build, the clean run with its listed miss (214,641 comparisons passed, 29 failed, all in the listed miss), and each of the seven planted faults caught by its check. The clean run has 199,299 cycles, 101 taken lines and 15,203 outputs. `line_done` comes 30 to 38 cycles after the last payload word, and `line_skipped` and `gap_seen` one cycle after the edge that takes header word 0. With `--mutants` the five RTL faults fail too (15 of 15 in 56 s). Seeds 2 and 3 show no failure outside the listed miss. The listed pairs hold for seed 1, the default, and on seed 2 no back_to_back line finds `busy` low, so the runner reports that pair as passing there.
 
 After the `busy` fix, `make unit-quicklook` passes 10 of 10 in 18 s with no listed miss (214,670 comparisons).
+
+With the done check made exact (bench commit 150d213, unit of 66cdab6), `make unit-quicklook` passes 11 of 11 in 21 s: every one of the 99 `line_done` pulses of the clean run comes in the model's cycle, including the lines sent with random idle cycles between words and those whose first words wait for the previous line's flush, and the new plant fails the done check. `--mutants` was not run again.

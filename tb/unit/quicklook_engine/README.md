@@ -20,11 +20,11 @@ Each line of the schedule is passed or failed on every check that applies to it:
 | data | `out_i` and `out_q` of every bin against the model |
 | exponent | `exponent` on every bin against the model's `E` |
 | order | `out_bin` runs 0 to `L_d` - 1 with no gap or repeat, `out_last` comes with bin `L_d` - 1 only, no bin is given with no line started or after a reset |
-| bound | the last bin comes within 16,624 + `L_d` cycles of the cycle the line could begin (Cycle budget and buffers, late bound) |
+| bound | the last bin comes exactly 16,538 + `L_d` cycles after the cycle the line could begin, the model's engine pass (Cycle budget and buffers), and no later than that while it runs |
 | handshake | `buffer_free` low from the cycle after a held start through the last bin of the line ahead and high whenever no line waits, `busy` high from the cycle after a line begins through its last bin and low once the last bin has gone, no bin of a held line before `buffer_free` rises, `busy` low and `buffer_free` high after a reset |
 | schedule | each start finds the engine busy or idle as the case intends, and no start comes while a line waits |
 
-Outside their valid cycles `buf_addr`, `buf_re`, `buf_im`, `length`, `in_bits` and `scale_shift` carry noise. The chirp store returns the word of `spec_addr` two cycles later, like the registered EBR output.
+Outside their valid cycles `buf_addr`, `buf_re`, `buf_im`, `length`, `in_bits` and `scale_shift` carry noise. The chirp store returns the word of `spec_addr` two cycles later, like the registered EBR output, but only for an address given inside the model's product window, 6,217 to 10,312 cycles after the line could begin (`window.txt` from the model's `forward` and `product`). Every other read returns noise, so a product read outside the window changes the bins and fails the data check.
 
 ## Stimulus
 
@@ -46,7 +46,7 @@ Lines started on an idle engine are written at one word per cycle, after noise w
 We take the following where the specification leaves the cycle open:
 
 * A held line begins after the cycle of the last bin, so `buffer_free` stays low in that cycle too. A start in the cycle after the last bin finds the engine idle and is begun at once.
-* The pass bound counts from the start cycle on an idle engine and from the cycle of the last bin of the line ahead for a held line, to the cycle of the line's last bin.
+* The pass counts from the start cycle on an idle engine and from the cycle of the last bin of the line ahead for a held line, to the cycle of the line's last bin. The product window counts from the same cycle.
 * `busy` covers the cycle of the last bin and is low in the next one unless a held line is begun.
 
 ## Planted faults
@@ -60,6 +60,9 @@ We take the following where the specification leaves the cycle open:
 | the expected `E` of a line one too high | exponent |
 | one more bin expected than the line has | order |
 | a pass bound of 10,000 cycles | bound |
+| a pass expected one cycle longer than the model's | bound |
+| the product window starting one cycle after the model's | data |
+| the product window ending one cycle before the model's | data |
 | `buffer_free` expected high while a line is held | handshake |
 | an idle start expected to be held | schedule |
 
@@ -79,6 +82,8 @@ On the RTL of 40500df and again on that of 6f1cfec (merged for the bench as 2875
 | 2,176 | 18,714 | 18,800 |
 
 With `--mutants` all twelve RTL faults fail the clean schedule on both (22 of 22 with the checks above, 127 s on 40500df). The saturation fault of the spectrum product is caught by `extreme_constant_low` alone, and the held line's `b` and `S` faults by the held starts alone.
+
+The bound check became exact and the chirp store gained the product window on the RTL of 66cdab6 (bench commit 150d213). `make unit-quicklook-engine` then passes 13 of 13 in 19 s: all 42 entries pass every check, each of the 37 finished passes equals 16,538 + `L_d`, and each of the ten plants fails exactly its own check. The two window plants show that the engine reads the store for the product in exactly the 4,096 cycles of the window, no sooner and no later. `--mutants` was not run again.
 
 ## Not covered
 

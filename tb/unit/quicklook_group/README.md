@@ -4,6 +4,8 @@ The bench plays the decimator, the transform engine and the sender around `ql_gr
 
 `group_scene.py` writes one scene of line records, gap records, register writes and processing resets in samples and runs it on `QuickLook` at both ends of every timing bound. The two runs must give the same datagrams, counter reads, takes, skips and drops, and no hand-over decision may lie within 400 samples of the sender's release, so the outcome does not depend on where the unit falls inside the bounds. `gen_group.py` turns the scene into `proc_clk` cycles, computes the bins the engine gives for each line with the S of its group, and writes the expected groups. It stops if the scene misses one of its listed corners.
 
+The model's own figures for the decimator, the engine and the hand-over are exact cycle counts of the RTL. The stand-ins of this bench vary within wider bounds, so `group_scene.py` runs the model with the bounds it had before those figures were made exact (`STAND_IN_TIMING`: `line_done` 3 to 48 cycles after the last word, `engine_start` up to 4 cycles later, the engine pass 16,384 to 16,624 + `L_d` cycles, and the hand-over decided at output bins to output bins + 64 cycles after the later of the close and the last line's end).
+
 ## Running
 
 ```
@@ -106,6 +108,8 @@ Before `queue_reasons` and `queue_boundaries`, no scene had two taken lines wait
 | head reads the newest queue entry | 28 passed | 28 passed, 2 failed |
 
 With either fault, `queue_reasons` fails its header check (the three long lines' groups close with reason 2 or 1 instead of 4, 5 and 1), and `queue_boundaries` fails the data, header, groups and bound checks (the group of two closes after its first line, and the settings change is lost, so the next line joins the old group). On the RTL of f7188a6, `make unit-quicklook-group` then passes 11 of 11 in 37 s (30 of 30 cases, each plant failing its own check), and `run_tests.py --mutants` passes 31 of 31 in 352 s with all 20 RTL faults caught. Both take-queue faults fail `queue_reasons` and `queue_boundaries` only, and the disable and setup faults now also fail `queue_reasons`.
+
+With the stand-in bounds carried by the scene (150d213), `make unit-quicklook-group` passes 11 of 11 in 31 s, with the same 30 cases and plants as before. `--mutants` was not run again.
 
 ## Not covered
 
