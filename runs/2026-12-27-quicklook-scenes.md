@@ -148,7 +148,7 @@ That is 31 cycles from the last word to `line_done`, 2 more to `engine_start`, 1
 | launch to `out_last` | 16,384 to 16,624 + `L_d` | 16,538 + `L_d` |
 | launch to the first spectrum read of the product | 6,144 to 6,240, then 4,096 to 4,112 | 6,217, then 4,096 |
 | last `out_last` of a group to `handover` | output bins to output bins + 64 | output bins + 20 |
-| take rule | the engine at the header | the engine two cycles before the header |
+| take rule | the engine as the header reaches the tap | the engine in the cycle before the header, so a line is taken 2 or more cycles after an `out_last` |
 
 The decimator bench now expects each `line_done` in the cycle of the model's schedule for the
 cycles its words were sent in, and the engine bench requires the pass to equal the model's and
@@ -176,8 +176,8 @@ specification's table of events gives it: every domain is held, so the lines and
 flight are dropped, the registers return to their reset values, which disables the quick-look,
 and the sender stops, cutting a frame on the wire and dropping the rest of its group. In
 `reset_eth_short_ql` the first line is in the engine and the second in decimation when the reset
-cuts record 2 at the tap, so nothing is sent and no line is taken afterwards. A plant that leaves
-the reset out of the expectation predicts three datagrams and fails:
+cuts the second line's record at the tap, so nothing is sent and no line is taken afterwards. A
+plant that leaves the reset out of the expectation predicts three datagrams and fails:
 
     PASS  reset_eth_short_ql (81 s): PASS records 6/6, datagrams 0 on replay (0 header only)
     PASS  reset_eth_short_ql planted ql_eth_reset (should fail, 88 s): seen: 0 datagrams received
@@ -193,13 +193,13 @@ time of each group from the first recorded line of its number after the previous
 |---|---|---|---|---|
 | `commit_short` | 16/16 | 5 | 0 | 114 s |
 | `reset_eth_short` | 6/6 | 0 | 0 | 81 s |
-| the other 21 | as in the table above | as above | as above | 47 to 147 s |
+| the other 21 | as in the table above | as above | as above | 47 to 147 s each |
 
 `make sim-quicklook` on 4d901ca passed 11 of 11 in 16 min 34 s, the four plants among them, with
 every pulse of its seven runs in the model's cycle as well. The close of a group on the next line's
 setup decides a hand-over in `quicklook_commit_short` (27 cycles after that line's header, 194
-cycles after the last line's ready point), and the disable of that scene one within the control
-bound.
+cycles after the last line's ready point). The disable that closes its last group leaves that
+hand-over open by the control bound, and the run falls between the two ends.
 
 Not checked to the cycle:
 
@@ -276,10 +276,19 @@ Both plants fail as they must:
 and preloads a spectrum when a scene brings one, and `make model-test` passes 426 tests (81 s).
 `make sim` was not run again on 6bb9143, which adds the replay to `quicklook_short`.
 
+    make sim-quicklook        # 4d901ca, 16 min 34 s, 11 passed, 0 failed
+
+With the timeline check and the exact figures, the scenes and runner of `make sim` passed 31 of 31
+on 4d901ca, run two at a time instead of three (16 min 46 s), `quicklook_short` equal to the replay
+with its pulses in the model's cycle. On 34e4ebd, whose code is that of 4d901ca, `make sim-planted`
+passed 6 of 6 (6 min 14 s), `make model-test` 448 tests (104 s), and `make unit-quicklook`,
+`unit-quicklook-engine`, `unit-quicklook-group`, `unit-quicklook-regs` and `unit-quicklook-sender`
+11, 13, 11, 12 and 14 of their steps with no failure.
+
 ## Not run
 
 Full-length forms of the quick-look scene builders were not built, and the whole `make full-scenes`
-did not run with the three added runs. Coverage, the netlist smoke test (whose build now leaves out
+did not run with the three added runs, nor did those three run with the timeline check. Coverage, the netlist smoke test (whose build now leaves out
 the preload and the tap times) and the four-state run were not run with these changes, nor was the
 whole `make ci`. The counters are not read in
 the default setup, because their values depend on the instants the lines reach the tap.
