@@ -15,6 +15,7 @@ RTL     := $(PKG) rtl/quicklook/ql_pkg.sv $(filter-out $(PKG) rtl/quicklook/ql_p
 QL_LINT := rtl/pkg/sar_pkg.sv rtl/pkg/cdc_lib.sv rtl/dsp/mult18_reg.sv rtl/eth/eth_crc_byte.sv $(QL_RTL)
 WAIVERS := rtl/lint.vlt $(filter-out rtl/lint.vlt,$(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)))
 LPF     := constraints/sweepsar.lpf
+BLOCKS  := constraints/quicklook_blocks.txt
 DEVICE  := --85k --package CABGA756 --speed 8
 
 # The quick-look scenes of design review Q1 to Q4 and the flagged group take three to ten minutes each, so
@@ -182,6 +183,10 @@ $(BUILD)/synth/sweepsar.json: FORCE
 	   tee -o $(BUILD)/synth/stat.txt stat"
 	$(STAGE) $(BUILD)/synth/.stamp-globals $(BUILD)/synth/mapped.json scripts/order_globals.py -- \
 	  $(PYTHON) scripts/order_globals.py $(BUILD)/synth/mapped.json $@
+	$(STAGE) $(BUILD)/synth/.stamp-blocks $@ $(BLOCKS) scripts/place_blocks.py -- \
+	  $(PYTHON) scripts/place_blocks.py $@ $(BLOCKS) $(BUILD)/synth/sweepsar_blocks.json
+
+$(BUILD)/synth/sweepsar_blocks.json: $(BUILD)/synth/sweepsar.json ;
 
 # The golden image is the same RTL with GOLDEN set, packed with the launch sector as its next address
 synth-golden: $(BUILD)/synth-golden/sweepsar.json
@@ -225,7 +230,7 @@ IMAGE       ?= slot
 GOLDEN_SEED ?= 4
 PNR_TIMEOUT ?= 9000
 PNR_DIR     = $(BUILD)/pnr$(if $(filter golden,$(IMAGE)),-golden)/seed$(SEED)
-NETLIST     = $(BUILD)/synth$(if $(filter golden,$(IMAGE)),-golden)/sweepsar.json
+NETLIST     = $(if $(filter golden,$(IMAGE)),$(BUILD)/synth-golden/sweepsar.json,$(BUILD)/synth/sweepsar_blocks.json)
 
 pnr: $(NETLIST)
 	mkdir -p $(PNR_DIR)

@@ -1586,3 +1586,44 @@ def test_release_run_refuses_a_disk_without_room(tmp_path):
     assert result.returncode == 2
     assert "GB needed" in result.stdout
     assert not (build / "release" / "logs").exists()
+
+
+# HARD BLOCK SITES (scripts/place_blocks.py)
+def blocks_netlist():
+    cells = {"u_a.mem": {"type": "DP16KD", "attributes": {}, "connections": {}},
+             "u_a.mult": {"type": "MULT18X18D", "attributes": {}, "connections": {}},
+             "u_a.lut": {"type": "LUT4", "attributes": {}, "connections": {}}}
+    return {"modules": {"top": {"attributes": {"top": "1"}, "cells": cells, "netnames": {}}}}
+
+
+def place_blocks(tmp_path, lines):
+    source, blocks, out = tmp_path / "in.json", tmp_path / "blocks.txt", tmp_path / "out.json"
+    source.write_text(json.dumps(blocks_netlist()))
+    blocks.write_text("\n".join(lines) + "\n")
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "place_blocks.py"), str(source),
+                             str(blocks), str(out)], capture_output=True, text=True)
+    return result, out
+
+
+def test_place_blocks_sets_sites(tmp_path):
+    result, out = place_blocks(tmp_path, ["# label", "u_a.mem X15/Y70/EBR1", "u_a.mult X27/Y58/MULT18_5"])
+    assert result.returncode == 0, result.stdout
+    cells = json.loads(out.read_text())["modules"]["top"]["cells"]
+    assert cells["u_a.mem"]["attributes"]["BEL"] == "X15/Y70/EBR1"
+    assert cells["u_a.mult"]["attributes"]["BEL"] == "X27/Y58/MULT18_5"
+
+
+@pytest.mark.parametrize("lines, message", [
+    (["u_a.mem X13/Y70/EBR0", "u_b.mem X22/Y70/EBR0"], "no cell u_b.mem"),
+    (["u_a.mem X13/Y70/EBR0", "u_a.mult X13/Y70/EBR0"], "not a MULT18X18D site"),
+    (["u_a.mem X13/Y58/EBR0"], "not on the device"),
+    (["u_a.mem X14/Y70/EBR0"], "not on the device"),
+    (["u_a.mem X13/Y70/EBR0", "u_a.mem X22/Y70/EBR0"], "listed again"),
+    (["u_a.mem X13/Y70/EBR0", "u_a.mult X13/Y70/EBR0"], "given twice"),
+    (["u_a.lut X13/Y70/EBR0"], "is a LUT4"),
+    (["u_a.mem X13/Y70/EBR0 extra"], "expected a cell and a site"),
+    (["# nothing"], "lists no cell"),
+])
+def test_place_blocks_fails(tmp_path, lines, message):
+    result, out = place_blocks(tmp_path, lines)
+    assert result.returncode == 1 and message in result.stdout and not out.exists(), result.stdout
