@@ -13,7 +13,7 @@ was worked through, row U16 when the routed nets of run H were checked for
 routing, row U17 from the router times and reset nets of run K, row U18
 from the release run of 9914409 and run M, row U19 from runs M and N and
 the release run of 4bf057c, rows U20 and U21 from the seeds of 4bf057c and
-a934717, and rows U22 and U23 from the release run of facee4f, and row U24 from the packed upgrade image. The fixes are in the specification unless the row says otherwise.
+a934717, and rows U22 and U23 from the release run of facee4f, and row U25 from the packed upgrade image. The fixes are in the specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -359,7 +359,7 @@ the plan against the routed shipping image, and their model tests are in
      - medium
      - A plain register after the synchronizer drives the start-up's flops (``dup_rst_local``), so the long hop is a timed data path of one load and the reset net stays among its loads. Assertion comes a cycle later, which only delays a restart (9a55ac4).
      - ``make unit-frontend`` (14 of 14), ``sclk_stop_short``, ``reset_adc_a_short`` and ``adc_setup_short`` on 9a55ac4; ``scripts/reset_tree.py`` in ``make pnr`` on the next routed run; the finished seeds of be3566e (before the change) have none over its bound.
-   * - U24
+   * - U25
      - Upgrade image too full to place and route
      - The upgrade image (the shipping image with the quick-look at top level) packed to 63,311 logic cells (75 %) and 59,542 registers (71 %). On seed 4 nextpnr's static placer had not legalised the cells after 110 minutes, and on seed 1 router1 still had 147,941 arcs left after 5,883 s. The largest register groups of the shipping units were configuration kept in registers and read through multiplexers: the shadow loader's staging copy of the conditioning set (2,784 registers), the conditioning bank's live set with its tap 0 and tap 1 copies (3,072 more, beside the adders and multiplexers that formed each tap's operands) and the element schedules of both pages (2,112, read by three-way multiplexers in each of the 24 pointer lanes).
      - high

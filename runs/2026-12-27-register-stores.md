@@ -1,7 +1,7 @@
 # Register stores of the shipping units
 
 The upgrade image packed to 63,311 logic cells (75 %) and 59,542 registers (71 %), and neither
-placement nor routing finished on the two seeds tried (design review U24). The largest register
+placement nor routing finished on the two seeds tried (design review U25). The largest register
 groups of the shipping units were configuration that is written rarely and read through
 multiplexers and adders. We moved two of those stores into LUT RAM and left the gate scheduler's
 pointer ring and event registers as they were.
