@@ -33,7 +33,7 @@ module ql_regs import sar_pkg::*; (
     K_GROUPS, K_DATAGRAMS, K_COUNTER, K_SPECTRUM
   } kind_t;
 
-  typedef enum logic [1:0] {A_IDLE, A_EXEC, A_COUNT, A_GAP} access_t;
+  typedef enum logic [2:0] {A_IDLE, A_DECODE, A_EXEC, A_COUNT, A_GAP} access_t;
 
   // REGISTER FIELDS (eth_clk)
   logic        control_field;
@@ -45,7 +45,8 @@ module ql_regs import sar_pkg::*; (
 
   // DECODE
   // The request is held until the acknowledge, so the address is decoded
-  // straight from the bus and registered with the read word.
+  // straight from the bus into a register, and the read word is selected
+  // from that register a cycle later.
   function automatic kind_t decode(input logic [23:0] addr);
     if (addr[1:0] != 2'b00)
       return K_NONE;
@@ -79,7 +80,7 @@ module ql_regs import sar_pkg::*; (
   assign look_bins = {3'd0, rb_req.wdata[7:0]} << rb_req.wdata[9:8];
 
   always_comb
-    case (kind)
+    case (kind_q)
       K_CONTROL:   read_word = {31'd0, control_field};
       K_MULTILOOK: read_word = {22'd0, multilook_field};
       K_SCALE:     read_word = {18'd0, scale_field};
@@ -135,7 +136,17 @@ module ql_regs import sar_pkg::*; (
 
       case (access)
         A_IDLE:
-          if (rb_req.req) access <= A_EXEC;
+          if (rb_req.req) access <= A_DECODE;
+
+        // a counter read leaves from here, so its NOT_READY window counts
+        // from the request as the status reads' does
+        A_DECODE:
+          if (!rb_req.we && kind_q == K_COUNTER) begin
+            count_req <= 1'b1;
+            access    <= A_COUNT;
+          end else begin
+            access <= A_EXEC;
+          end
 
         A_EXEC: begin
           access        <= A_GAP;
@@ -176,10 +187,6 @@ module ql_regs import sar_pkg::*; (
                 end
               default: rb_rsp.status <= RB_DECODE;
             endcase
-          end else if (kind_q == K_COUNTER) begin
-            rb_rsp.ack <= 1'b0;
-            count_req  <= 1'b1;
-            access     <= A_COUNT;
           end else if (kind_q == K_NONE || kind_q == K_SPECTRUM) begin
             rb_rsp.status <= RB_DECODE;
           end else begin
