@@ -1,0 +1,72 @@
+# Upgrade image: place and route with the quick-look's memories and multipliers at fixed sites
+
+The upgrade image is the shipping image of Release 1.0 with the quick-look at top level, the
+register stores of the shipping units and of the quick-look in LUT RAM, and the clock start-up's
+local reset register (design review U23). It synthesizes to 32,538 LUT4, 7,733 CCU2C, 47,946
+registers, 1,392 DPR16X4, 149 DP16KD and 118 MULT18X18D, and nextpnr packs it into 59,652 logic
+cells (71 %). The LPF is the one of Release 1.0, unchanged.
+
+## Placement without constraints
+
+On the netlist of the merge (c4433e5's RTL), the static placer left the quick-look's hard
+blocks wherever the shipping units had left room. The engine's twelve multipliers went to all
+three multiplier rows (Y10, Y34, Y58), each rotation's four over two or three rows, and its
+twiddle tables to three of the four EBR rows, while the group unit sat at the opposite corner.
+The longest quick-look nets ran 100 to 143 tiles (engine outputs into the detection
+multipliers, the decimator's `line_done` with 160 loads, the engine's own write metadata into
+its LUT RAM). The placer estimated proc_clk at 54.2 and 49.1 MHz (the shipping image's
+placements estimate 73 to 77 MHz and route to 97 to 104), and router1 still had 100,231 and
+120,016 arcs left after 3,450 s and 3,380 s. Both seeds were stopped.
+
+## Fixed sites
+
+`constraints/quicklook_blocks.txt` places the 32 EBRs and 17 multipliers of the quick-look, and
+`scripts/place_blocks.py` writes them as fixed sites into the slot image's netlist before
+place and route (the golden image has no quick-look). Both are in `make pnr`. The engine takes
+one block of four multipliers a rotation in row Y58 (columns 4 to 27), the decimator and
+detection multipliers beside them, and its working memory, input buffer and twiddle tables in
+the first sixteen EBRs of row Y70, twelve rows away. The multilook sums follow in Y70. The
+shipping image's closed placements leave EBR row Y82 and much of Y70 empty and have 43 free
+multipliers in Y10, so the conditioning unit's multipliers move up, not the other way.
+
+Two layouts were tried on seeds 1 and 4 side by side, the second after the first's estimates
+showed eth_clk short:
+
+| Layout | Seed | HPWL after legalise | Estimate proc / eth (MHz) | Routed proc / eth / rec (MHz) | Router1 |
+|---|---|---|---|---|---|
+| none | 1 | 847,701 | 54.2 / 102.0 | stopped, 100,231 arcs left | 3,450 s |
+| none | 4 | 857,548 | 49.1 / 93.1 | stopped, 120,016 arcs left | 3,380 s |
+| spectrum in Y82 left, output buffer in Y70 right | 1 | n/a | 67.2 / 75.8 | stopped | |
+| spectrum in Y82 left, output buffer in Y70 right | 4 | 652,000 | 75.4 / 79.9 | 103.3 / **118.8** / 216.7 | 3,767 s |
+| committed: spectrum in Y70 right, output buffer in Y46 | 1 | 690,742 | 69.1 / 93.9 | 97.5 / 127.7 / 157.4 | 2,783 s |
+| committed | 4 | PIN2_SEED4 | 71.5 / 88.2 | PIN2_SEED4_ROUTED | PIN2_SEED4_TIME |
+
+Fixing the sites cut the placed wirelength by a fifth and lets router1 finish faster than on the
+shipping image. Seed 1 of the committed layout passes every check of `make pnr`: every clock
+met (ADC A, B and C 154.9, 155.3 and 154.2 MHz), no hold violation, every net routed, marker
+spread 0.199 ns, none of its 30 reset nets over its bound, and the planned edge clocks.
+
+Both routed seeds have the same eth_clk worst path: the quick-look register block decoded the
+hub's address through range compares and selected the read word in the same cycle, five to
+seven LUT levels (7.83 ns of 8.00 on seed 1, 8.42 ns on the first layout's seed 4). 0556f23
+registers the decode and selects the read word a cycle later; an `eth_clk` register still
+answers within four cycles, and a counter read still leaves on the request's second cycle, so
+its `NOT_READY` window is unchanged (`make unit-quicklook-regs` 12 of 12 and `--mutants` 30 of
+30, `ql_regs` alone 195.6 MHz eth_clk against 167).
+
+On seed 1 the worst proc_clk path (10.26 ns, 97.5 MHz) runs from the record sequencer's state
+through its issue logic, placed 52 rows down by the quick-look's tap, into the line accumulator's
+drain and back. A register stage on the tap would keep that logic by the sequencer; it moves
+every quick-look time by a cycle against the model and is not made.
+
+## Four seeds of 0556f23
+
+SEEDS_0556F23
+
+Placement picture of the committed layout, seed 1, by unit (quick-look in dark grey):
+`2026-12-27-upgrade-blocks-seed1-units.png`.
+
+## Not checked
+
+- The golden image was not placed or routed on this branch.
+- The hand-placed sites are not searched or compared with other layouts beyond the two above.
