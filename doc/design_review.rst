@@ -13,7 +13,7 @@ was worked through, row U16 when the routed nets of run H were checked for
 routing, row U17 from the router times and reset nets of run K, row U18
 from the release run of 9914409 and run M, row U19 from runs M and N and
 the release run of 4bf057c, rows U20 and U21 from the seeds of 4bf057c and
-a934717, and rows U22 and U23 from the release run of facee4f. The fixes are in the specification unless the row says otherwise.
+a934717, rows U22 and U23 from the release run of facee4f, and row U24 from the release run of 42fb76f. The fixes are in the specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -346,19 +346,25 @@ the plan against the routed shipping image, and their model tests are in
      - The aligner decides each sample FIFO's read enable from the head word's tag in the cycle of the LUT RAM read, and the placer spreads the 121-bit RAM between the converter's pins and the aligner. Proc_clk missed at 85.5 to 89.2 MHz on four of eighteen seeds (golden seed 3 of the release run of 4bf057c, slot and golden seed 3 of a934717, golden seed 1 of the write-stage change on the branch ``capfifo``), with 9.9 to 10.6 ns of routing.
      - high
      - Each chip's read decision reads registers only: the frame count due, and a copy per chip of the read phase and of the alignment state (``dup_read_now``, ``dup_rd_state``, kept apart in synthesis). The state machine takes the take and the failed read from registers a cycle later, and the beat's ok flag is loaded on the read phase, so no path runs from the LUT RAM read to a register in the middle of the die. The sample FIFO also writes its LUT RAM from a register stage, so the converter's write enable drives one flop, not the RAM's enables (golden seed 1 of the release run of 4bf057c, ADC C 98.6 MHz). A read stage in ``cdc_fifo`` (the head word from a register) was tried first: it delays every entry by a cycle, and a slipped chip at ``ADC_LATENCY`` 19, whose next entry is due with no margin in the sample FIFO budget of Memory, was then taken out by its failed read (``slip_a_at_slot_auto``, ``slip_a_4_before_slot_auto``), so it is not in the design.
-     - ``make unit-align`` (28 points, with ``slip_a_at_slot_auto`` and ``slip_a_4_before_slot_auto``), ``make align-full`` (316 points), ``make unit-frontend``, ``make unit-cdc`` with a seventh plant for the write stage, and the frontend out of context at 136.3 MHz proc_clk (129.4 before), all on 91408bb. Release run of facee4f: proc_clk 94.3 to 105.4 MHz on its five finished seeds, and the worst proc_clk path of none of them runs through a sample FIFO; be3566e 97.6 to 104.5 MHz in the timing reports of six seeds.
+     - ``make unit-align`` (28 points, with ``slip_a_at_slot_auto`` and ``slip_a_4_before_slot_auto``), ``make align-full`` (316 points), ``make unit-frontend``, ``make unit-cdc`` with a seventh plant for the write stage, and the frontend out of context at 136.3 MHz proc_clk (129.4 before), all on 91408bb. Release run of facee4f: proc_clk 94.3 to 105.4 MHz on its five finished seeds, and the worst proc_clk path of none of them runs through a sample FIFO; release run of 42fb76f (the RTL of be3566e): 97.6 to 109.6 MHz on all eight seeds.
    * - U22
      - Snapshot memory read into a register placed by the multiplexer
      - Each snapshot memory's output (4.26 ns after the clock in the timing model) went to one register, and the placer put that register by the group's multiplexer. On committed slot seed 4 of the release run of facee4f it sat 50 columns from its EBR, and eth_clk missed at 115.8 MHz with 4.38 ns of routing on that net. The same seed met every other clock.
      - high
      - Two registers follow each memory, so the first can stay beside the EBR and the distance to the multiplexer is split over two cycles. A snapshot read takes six cycles from the request in the unit and eleven in the hub (Receive Image Specification, Register access).
-     - ``make unit-link`` (``tb_snapshot`` reads six cycles after the request), ``make unit-ctrl`` (the hub's snapshot model at six cycles), ``snapshot_short`` over Ethernet and its two planted runs in ``make sim``, on be3566e. In the release run of be3566e, whose logs a full disk cut short, the committed slot seed 4 meets eth_clk at 135.7 MHz (timing report).
+     - ``make unit-link`` (``tb_snapshot`` reads six cycles after the request), ``make unit-ctrl`` (the hub's snapshot model at six cycles), ``snapshot_short`` over Ethernet and its two planted runs in ``make sim``, on be3566e. In the release run of 42fb76f (the RTL of be3566e) the committed slot seed 4 meets eth_clk at 135.7 MHz and passes every check of ``make pnr``.
    * - U23
      - A reset synchronizer placed by the driver of its set
      - The clock start-up of each converter resets its eth_clk flops from a two-flop synchronizer whose set comes from the reset controller. The placer drew the synchronizer to its set's driver: on slot seed 1 of the release run of facee4f it sat at X9/Y91 and its 33 loads by chip A's pins at X118 to X124, with 5.45 ns of routing against the 5.00 ns bound of the reset-net check.
      - medium
      - Open in the release image. A plain register after the synchronizer, among the start-up's flops, makes the long hop a timed data path of one load; assertion comes a cycle later, which only delays a restart. The change is on the branch ``resetfix`` (9a55ac4) and enters main after Release 1.0, so that the release run repeats the routed netlist of be3566e, whose finished seeds have no reset net over its bound.
-     - ``make unit-frontend`` (14 of 14), ``sclk_stop_short``, ``reset_adc_a_short`` and ``adc_setup_short`` on 9a55ac4. ``scripts/reset_tree.py`` on the finished seeds of be3566e (none over its bound).
+     - ``make unit-frontend`` (14 of 14), ``sclk_stop_short``, ``reset_adc_a_short`` and ``adc_setup_short`` on 9a55ac4. ``scripts/reset_tree.py`` on all eight seeds of the release run of 42fb76f, the release image without the change (none over its bound).
+   * - U24
+     - The status crossing decides its request from the synchronizer's output in the same cycle
+     - ``ready_now`` in the status crossing is formed from the last flop of the processing reset's synchronizer and the settle count, and the request, the pending access and the answer tag's enable take it through three to five LUTs in the same eth_clk cycle. On slot seed 1 of the release run of 42fb76f the synchronizer sat at (24, 55) and the request logic at (79, 62), and eth_clk missed at 118.8 MHz (8.42 ns, 3.06 ns of it on one hop). The other seven seeds of that run meet eth_clk.
+     - medium
+     - Open in the Release 1.0 image, which meets the release bar without it. ``ready_now`` is to be taken from a register loaded a cycle ahead from the settle count and the synchronizer chain, with the reset's assertion still cutting an access in the cycle it arrives, and the answer tag's proof repeated on the new form. The quick-look's counter crossing repeats this logic and is to share the changed crossing.
+     - Release run of 42fb76f (slot seed 1 routed, eth_clk missed on this path; the other three slot seeds clean).
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.

@@ -1,5 +1,5 @@
-Release 1.0 of the Receive Image (draft)
-========================================
+Release 1.0 of the Receive Image
+================================
 
 Release 1.0 is the first shipping receive image of the SweepSAR digital
 beamformer on the LFE5U-85F (speed grade 8, CABGA756). It captures twelve feed
@@ -10,74 +10,113 @@ recorder lanes at 600 Mb/s. Gigabit Ethernet carries the register bus,
 calibration snapshots and flash updates, and a golden image in flash boots the
 confirmed slot.
 
-This draft quotes the runs of record named below. Every figure names its run
-and commit, and the figures of the release run replace them in the final
-note. The quick-look range compression and the wide-swath lines of the field
-upgrade are not part of this release.
+Release 1.0 is commit 42fb76f. Its figures come from the release run of
+that commit (run record *Release run of 42fb76f: Release 1.0*), which rebuilt
+every result from committed files in a clean clone. The quick-look range
+compression and the wide-swath lines of the field upgrade are not part of
+this release.
 
 What is met
 -----------
 
 * Every unit exists at full count and width, lints clean and synthesizes
-  with Yosys. On 4bf057c that gives 31,794 LUT4, 7,587 CCU2C, 51,604
-  registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF and
-  10 DCCA, and a934717 adds one DCCA. Every port has a pin, bank and I/O standard that ``make pinplan``
-  checks against the Trellis database.
+  with Yosys (31,732 LUT4, 7,586 CCU2C, 52,478 registers, 605 DPR16X4, 117
+  DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF and 11 DCCA). Every port has a
+  pin, bank and I/O standard that ``make pinplan`` checks against the Trellis
+  database.
+* Both images meet the release bar: the committed seed 4 and at least one
+  other seed of each pass every check of ``make pnr`` (every clock, hold,
+  every net routed, marker spread, reset nets, edge clocks). Slot seeds 4, 2
+  and 3 and golden seeds 4, 1, 2 and 3 are clean.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - Target (MHz)
+       - Slot seed 4
+       - Golden seed 4
+       - Worst clean seed
+     * - ``proc_clk``
+       - 90
+       - 97.6
+       - 104.5
+       - 97.6
+     * - ``eth_clk``
+       - 125
+       - 135.7
+       - 131.2
+       - 125.4
+     * - ``rec_sclk``
+       - 150
+       - 189.1
+       - 152.8
+       - 151.7
+     * - ADC A, B, C
+       - 105
+       - 159.5, 169.9, 153.6
+       - 172.2, 171.1, 168.1
+       - 143.4
+
 * Every unit meets its out-of-context target, a third above each of its
-  clocks, on 4bf057c (*Release run of 4bf057c*, 20 of 20 units).
+  clocks (21 of 21 units).
 * The twenty-three short scenes pass bit-exactly at top level in CI, and all
-  twenty-three full-length scenes pass on 4bf057c (*Release run of 4bf057c*). They include resets of each of the six
+  twenty-three full-length scenes pass. They include resets of each of the six
   clock domains in traffic, a converter's bit clock stopping, slips, frame
   loss, reference dropout and saturation.
-* Registers, snapshots and fault frames are served over RGMII. Three short
+* Registers, snapshots and fault frames are served over RGMII. Four short
   scenes run over Ethernet bit-exactly, thirty-nine kinds of bad or odd frame are
   dropped or answered as the Receive Image Interface gives, the four receive
-  counters match the testbench's count, and all twelve snapshots match the
-  model.
+  counters match the testbench's count before and after an Ethernet-domain
+  reset, and all twelve snapshots match the model.
 * Flash update and boot are built: selection records in two alternating
   sectors, ``BOOT_TRIAL``, ``BOOT_CONFIRM``, ``REBOOT`` on ``reconfig_n``,
   slot guards and a golden build that applies the boot rules.
   ``make flash-update-full`` cuts power after every SPI command of an update
   and of an update into a full sector, and after each cut the boot model and
-  the golden build select the previous confirmed image (777 of 777 cases on
-  4bf057c, release run). ``supervisor_kick`` is checked at its
-  pin.
-* Design review U11 is fixed. All 316 points of the full alignment sweep pass
-  (4bf057c, release run). U13 is fixed: an ADC domain leaves reset only after 2 us of live
-  bit clock.
+  the golden build select the previous confirmed image (777 of 777 cases).
+  The golden build at top level boots slot 1 from the production flash image
+  of this release without writing it, and a corrupted slot 1 is caught (4 of
+  4).
+* All 316 points of the full alignment sweep pass (design review U11). An ADC
+  domain leaves reset only after 2 us of live bit clock (U13).
 * The recorder output timing budget closes on data-sheet and assumed figures,
   with 0.253 ns of setup margin and 0.087 ns of hold margin.
 * ``ADC_LATENCY`` above 19 returns ``RANGE`` (design review T1). A reference
   loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock
-  time and at pulse 40 with the assumed 15 ms (``make ref-lock`` on 4bf057c,
-  release run).
+  time and at pulse 40 with the assumed 15 ms (2 of 2).
 * ``points_short`` passes on the synthesized netlist with the ECP5 cell
-  models, 11 of 11 records (4bf057c, release run), and a planted
-  multiplier fault fails it. No output of ``sweepsar_top`` is X or Z after
-  reset in Icarus. Line coverage of ``rtl/`` is 99.1 % on 4bf057c (4,202 of
-  4,242 lines, release bar 90 %), with every uncovered line classified.
+  models, 11 of 11 records, and a planted multiplier fault fails it. No output
+  of ``sweepsar_top`` is X or Z after reset in Icarus. Line coverage of
+  ``rtl/`` is 99.1 % (4,242 of 4,282 lines, release bar 90 %), with every
+  uncovered line classified.
 * CI plants six faults and catches each, and every check of the top-level
   testbench, the crossing FIFO bench and the marker check has a planted case
-  that must fail. The CI stage of the release run passed on 4bf057c.
+  that must fail.
 
-Place and route
----------------
+Packed files
+------------
 
-Every clock and the three domain resets reach their loads over ten global
-networks, and the flow names the buffers so that nextpnr gives each one a
-network (design review U16 and U17). The release run of 4bf057c met the release
-bar for the golden image: its committed seed 4 and seed 2 pass every check of
-``make pnr``, seed 4 with proc_clk at 98.4 MHz, eth_clk at 136.4, rec_sclk at
-187.4 and the ADC clocks at 155.0 to 177.7 MHz. Every clock of the slot image
-is met on all four seeds, but its committed seed 4 fails the reset-net check
-on the recorder FIFO's read reset, 5.25 ns against 4.00 (*Release run of
-4bf057c*, design review U19). a934717 puts that reset on a global network. In
-the release run of facee4f the golden image met the bar again and the slot
-image's committed seed missed eth_clk at 115.8 MHz on a snapshot memory's
-output register (design review U22, fixed in be3566e). The release run of
-be3566e was lost to a full disk, but its timing reports show every clock met
-on the committed seeds of both images (*Release run of be3566e*). The release
-needs a release run of one commit that meets the bar for both images.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - SHA-256
+   * - ``sweepsar_golden.bit``
+     - golden seed 4, next address 0xC20000
+     - ``91e3ab523b36fcdfa6be05eab179cddb27a0fde2337f9f99aafc10d02b258fb6``
+   * - ``sweepsar_slot.bit``
+     - slot seed 4, next address 0
+     - ``4fcfebd92246fa4c9ca0239f1b881eea9700ba4bb6bb0832f8f054c7f7f663db``
+   * - ``sweepsar_flash.bin``
+     - golden image, slot 1, selection records, launch sector
+     - ``d5fad8f1abc2985c4b16ae4c704fd27c911e26a8a8450895e83759c1a69e318e``
+
+Both bitstreams are compressed and set for fast read at a 38.8 MHz master
+clock, and ``scripts/check_bitstream.py`` reads these settings and the next
+address back from each file. ``make release`` on 42fb76f rebuilds the same
+files, because nextpnr is deterministic for a given netlist, seed and version.
 
 Building and programming
 ------------------------
@@ -109,8 +148,16 @@ Programming, and the clocks and resets in the Clock and Reset Plan.
 Known limitations
 -----------------
 
-* No single commit has yet met the release bar for both images in one release
-  run (Place and route).
+* Slot seed 1 misses eth_clk at 118.8 MHz on the status crossing's request
+  decision (design review U24). The clock start-up's reset synchronizer can
+  be drawn to the driver of its set, which put one reset net over its bound
+  on a seed of an earlier netlist (U23); no seed of this release has one.
+  Both fixes change the netlist and follow this release.
+* RGMII receive timing closes only for an ``eth_rxc`` insertion delay of
+  0.905 to 2.803 ns with the PHY strapped without receive delay. At the
+  assumed 3.0 ns, hold is 0.197 ns short (design review U15). The
+  ``eth_txc`` duty cycle can leave the RGMII 45 to 55 % window by 1.25 % on
+  assumed PLL and driver figures.
 * The image uses seven of the eight global networks that the flow can route
   with loads other than clocks (a934717), so the field upgrade can add one
   (Receive Image Specification, Clocks).
@@ -150,5 +197,5 @@ Known limitations
 * A byte lost in the receive crossing is not reached, and the testbench does
   not predict which request finds the ring full. MDIO is held in tristate,
   because the PHYs are strapped.
-* Router1 took up to 6,795 s on one seed of the release run of 4bf057c, and a
-  seed not finished after 9,000 s counts as not clean.
+* Router1 took up to 7,435 s on a seed of this release, and a seed not
+  finished after 9,000 s counts as not clean.

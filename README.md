@@ -2,7 +2,7 @@
 
 Receive image of a spaceborne SweepSAR digital beamformer on a Lattice LFE5U-85F (speed grade 8, CABGA756), closed at 90 MHz. Twelve feed elements arrive from three octal ADCs over LVDS. Each element is conditioned, gated by a window on a host-loaded schedule, weighted and summed into range lines of up to 8,192 samples in four line accumulators. Lines leave on two 8b/10b recorder lanes, and Gigabit Ethernet carries the register bus, calibration snapshots and flash updates.
 
-The design is described in the Receive Image Specification and the Receive Image Interface, and the review findings with the tests that cover them are in the Design Review. The pin and bank table (generated from the LPF), the clock and reset plan, the flash layout and programming procedure and a draft release note are also in `doc/`.
+The design is described in the Receive Image Specification and the Receive Image Interface, and the review findings with the tests that cover them are in the Design Review. The pin and bank table (generated from the LPF), the clock and reset plan, the flash layout and programming procedure, the Release 1.0 note and the resource and timing summary of its release run are also in `doc/`.
 
 ## Build and test
 
@@ -54,38 +54,37 @@ Other entry points:
 
 ## Status
 
-The figures below name the commit of each run. Main is not Release 1.0. Two release runs ran on 2026-12-27 after the one of 4bf057c. The release run of facee4f (`runs/2026-12-27-release-run-facee4f.md`) met the bar for the golden image (committed seed 4 and seed 3 clean), and U21's read decision kept proc_clk at 94.3 to 105.4 MHz on every finished seed, but the slot image's committed seed 4 missed eth_clk at 115.8 MHz on a snapshot memory's output register placed 50 columns from its EBR (design review U22). be3566e puts two registers after each memory. Its release run (`runs/2026-12-27-release-run-be3566e.md`) was lost to a full disk part way: CI, the flash update and the full scenes failed on writes, and the seeds' logs were cut, so the log-based checks of `make pnr` (hold, edge clocks) could not run. Its timing reports show every clock met on both committed seeds (slot seed 4: proc_clk 97.6, eth_clk 135.7, rec_sclk 189.1 MHz; golden seed 4: 104.5, 131.2, 152.8 MHz) and on slot seeds 2 and 3 and golden seeds 1 and 3, with no reset net over its bound. The stages the full disk had failed passed when repeated in the same clone (CI, the full alignment sweep, the flash update with 777 of 777 cases, the full scenes, the reference loss, coverage at 99.1 % and the netlist smoke test), and the golden build booted slot 1 from the full-size flash image packed from the committed seeds (4 of 4). Main after be3566e changes only scripts and documents, so that the next release run routes the same netlist. The CI figure is the release run's CI stage on 4bf057c.
+Release 1.0 is commit 42fb76f. Its release run (`runs/2026-12-27-release-run-42fb76f.md`, `make release` from a clean clone with an empty build folder, 2026-12-27) passed every stage, and both images meet the release bar: slot seeds 4 (committed), 2 and 3 and golden seeds 4 (committed), 1, 2 and 3 pass every check of `make pnr`. The release note is `doc/release_note.rst`, and the resource and timing summary of the run is `doc/resource_timing.rst`. The figures below come from that run unless another commit is named. Later commits change only documents until the field upgrade enters main.
 
 Met:
 
-- Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (4bf057c: 31,794 LUT4, 7,587 CCU2C, 51,604 registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 10 DCCA; a934717 adds one DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
+- Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (31,732 LUT4, 7,586 CCU2C, 52,478 registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 11 DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
 - Every clock and the three domain resets (`proc_rst`, `eth_rst`, `rec_rst`) reach their loads over ten global networks from DCCAs in the RTL, and `scripts/order_globals.py` names the buffers so that nextpnr 0.11 gives each one a network (design review U16, U17; `tests/cases/global_order` shows seven resets unrouted without it). Router1 now finishes in 1,405 to 5,076 s where run K took 8,191 s on its one clean seed and stalled on three. Every finished seed of runs L, M and N and of the release run routes every net, has no hold violation and keeps the marker spread within 0.01 to 0.91 ns of the 1.5 ns bound.
-- The golden image meets the release bar in the release run of 4bf057c: the committed seed 4 and seed 2 pass every check of `make pnr` (seed 4: proc_clk 98.4 MHz against 90, eth_clk 136.4 against 125, rec_sclk 187.4 against 150, ADC A, B and C 155.0, 177.7 and 172.0 against 105, router1 6,098 s). Every clock of the slot image is met on all four seeds (committed seed 4: 98.8, 141.6, 180.7 and 144.0 / 167.3 / 156.0 MHz), and no reset net is over its bound on seven of the eight seeds since the crossing resets are joined in a kept flop (design review U19).
-- Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` in the release run, 20 of 20 units on 4bf057c, the four quick-look units among them; the tightest are ql_group at 129.0 MHz against 120, rec_link's rec_sclk at 216.4 against 200, cond_bank at 131.5 against 120 and reg_hub at 184.0 against 167).
-- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in the release run's CI stage on 4bf057c), and the twenty-three full-length scenes pass on 4bf057c (`make full-scenes` in the release run, 23 of 23). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
+- Both images meet the release bar in the release run of 42fb76f. Committed slot seed 4: proc_clk 97.6 MHz against 90, eth_clk 135.7 against 125, rec_sclk 189.1 against 150, ADC A, B and C 159.5, 169.9 and 153.6 against 105; committed golden seed 4: 104.5, 131.2, 152.8 and 172.2 / 171.1 / 168.1 MHz. Worst figures over the clean seeds: proc_clk 97.6, eth_clk 125.4, rec_sclk 151.7, ADC 143.4 MHz. Every seed of the run holds, routes every net and has no reset net over its bound; slot seed 1 misses eth_clk (below). Both bitstreams and the production flash image are packed from the committed seeds with their SHA-256 in the run record.
+- Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` in the release run, 21 of 21 units, the quick-look units among them).
+- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in the release run's CI stage), and the twenty-three full-length scenes pass (`make full-scenes` in the release run, 23 of 23). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
 - Registers, snapshots and fault frames over RGMII: four short scenes run over Ethernet through the PHY model with ARP, IPv4 and UDP at a clock offset, bit-exact; thirty-nine kinds of bad or odd frame are dropped or answered as the interface says, and the four receive counters match the count the testbench makes from the interface's rules, before and after the Ethernet-domain reset of `reset_eth` (a planted case that expects the counts to survive the reset fails).
-- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 777 of 777 cases on 4bf057c in the release run. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image of the release run of 4bf057c passed 4 of 4 in `make flash-image-sim`, with a corrupted slot and a planted write check failing).
-- `points_short` passes on the synthesized netlist of 4bf057c with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` in the release run). Line coverage of `rtl/` is 99.1 % on 4bf057c (4,202 of 4,242 lines, bar 90 %, every uncovered line classified), and all 316 points of the full alignment sweep pass (release run).
-- A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 on 4bf057c in the release run).
+- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 777 of 777 cases in the release run. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image of the release run passed 4 of 4 in `make flash-image-sim`, with a corrupted slot and a planted write check failing).
+- `points_short` passes on the synthesized netlist with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` in the release run). Line coverage of `rtl/` is 99.1 % (4,242 of 4,282 lines, bar 90 %, every uncovered line classified), and all 316 points of the full alignment sweep pass (release run).
+- A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 in the release run).
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Five of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store, and the datagram sender (header ring, segments, IPv4 checksum, FCS and hand-back; 213.0 MHz alone against 167 on 40e4342). Each meets its out-of-context target and passes its own bench, written from the specification independently of the RTL, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). The sender's bench found it reading two bins past every segment, fixed in 78dafba.
-- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run passed on 4bf057c (66 min 50 s beside place and route and the long simulations), and `make ci` passed on a934717, 69db135, 91408bb, be3566e (stages repeated after the release run's full disk) and bdaf46a (21 min 1 s); a clean-clone `.ci/run` with an empty HOME passed on 6d335c9 in 17 min 37 s (later commits change only documents).
+- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run of 42fb76f passed (72 min 25 s beside place and route and the long simulations); a clean-clone `.ci/run` with an empty HOME passed on 6d335c9 in 17 min 37 s (later commits change only scripts and documents).
 
 Open:
 
-- Release 1.0. No commit has yet passed a release run with both images at the bar. The release run of be3566e must be repeated from a clean clone with the disk clear (`scripts/release_run.py` now refuses to start with less than 30 GB free). The flash update runner kept every case's 16 MB flash images and was stopped by the kernel for memory after 764 cases in the release run of facee4f; it now drops them. Design review U23 (the clock start-up's reset synchronizer drawn to its set's driver, 5.45 ns against 5.00 on slot seed 1 of facee4f) has its fix on the branch `resetfix`, held back until Release 1.0 because it changes the netlist. Margins that decide the next runs: eth_clk 125.4 MHz on slot seed 3 and rec_sclk 151.7 and 152.8 MHz on golden seeds 3 and 4 of be3566e. Router1 took up to 6,975 s, and golden seed 1 of facee4f made no progress after its first 16,000 iterations for an hour, for no cause found.
-- No packed bitstream or flash image of a release run is a release file yet, and the release note in `doc/` stays a draft.
+- Slot seed 1 of the release run misses eth_clk at 118.8 MHz: the status crossing decides its request from the processing reset's synchronizer and a settle count through three to five LUTs in one cycle, and that seed placed the synchronizer 55 columns from the request logic (design review U24). The clock start-up's reset synchronizer can be drawn to its set's driver (U23, 5.45 ns against 5.00 on a seed of facee4f; no seed of 42fb76f is over its bound). The U23 fix is on the branch `resetfix`; both change the netlist and follow Release 1.0. Router1 took up to 7,435 s.
 - eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die.
-- Router1's tail is slow: in the release run of 4bf057c router1 took 1,811 to 6,795 s, and seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
+- Router1's tail is slow: in the release run of 42fb76f router1 took 3,474 to 7,435 s, and in that of 4bf057c seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
 - RGMII receive timing closes only for an `eth_rxc` insertion delay of 0.905 to 2.803 ns with the PHY strapped without receive delay; at the assumed 3.0 ns hold is 0.197 ns short (design review U15). The `eth_txc` duty cycle can leave the RGMII 45 to 55 % by 1.25 % on assumed PLL and driver figures. nextpnr models no clock insertion.
 - The reference reaches the processing PLL over general routing, so the jitter it adds is not bounded, and the trigger budget assumes 1.0 to 5.0 ns for that route. nextpnr does not report the route from a reset synchronizer into its global buffer as a reset path.
 - The boot scheme rests on an assumed configuration-engine jump and launch-sector layout (design review T5), the configuration engine is not simulated, and the 0.54 s supervisor period of the real build is not simulated.
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The quick-look does not enter the top level before Release 1.0. Its integration is on the branch `upgrade`, merged onto facee4f as `upgrade2` (not in main): drain tap, `TRIG_DELAY` stamp, register window, transmit share, the datagram check at the PHY model, the scenes of design review Q1 to Q4, a flagged group, and 21 of 22 shipping short scenes with the quick-look on (`commit_short` with it on is a listed miss, a line inside the model's timing bound; `reset_eth_short` is not run with it). On the branch `qlslim` (f7188a6, 2b760b6) the quick-look units hold their history, accumulators, stage fields and rings in LUT RAM: 2,486 registers and 912 LUT4 fewer, every unit bench and `--mutants` run passing, and a new group bench case for two taken lines waiting at once that catches a queue reading the wrong line's events. Its upgrade image packs to 62,587 logic cells (75 %) and 57,536 registers (69 %), and both placed seeds now legalise (seed 4 did not before), but its wirelength is still 22 to 32 % above the shipping image's and the placer's estimates are far below (`runs/2026-12-27-upgrade-placement.md`). No routing of the upgrade has finished. On the branch `shipslim` (631818d, from `upgrade2`) the conditioning coefficients and the element schedules of both pages live in LUT RAM banks instead of registers, with `COND_APPLY` taking effect on the same sample boundary and every short scene bit-exact; the upgrade image then packs to 60,369 logic cells (72 %) and 50,035 registers (59 %). The two branches are not yet merged with each other or placed together. Closure and the wide-swath lines are not built. `ql_counters` still repeats the request logic of the status crossing (`duplicates`), which a shared crossing can remove only by changing the shipping image's status crossing, so it waits for the upgrade.
+- The field upgrade (the quick-look at top level) is not in Release 1.0. It is on the branch `upgrade3`: the top-level integration, the register stores of the shipping units and of the quick-look in LUT RAM, the exact engine timing in the model (so `commit_short` with the quick-look on is decided and passes) and `reset_eth_short` with the quick-look on, the U23 fix, and the quick-look's memories and multipliers placed at fixed sites. Its place and route has not finished on any seed, and the wide-swath lines are not built.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
