@@ -1,6 +1,6 @@
 # SweepSAR Receive Image
 
-Receive image of a spaceborne SweepSAR digital beamformer on a Lattice LFE5U-85F (speed grade 8, CABGA756), closed at 90 MHz. Twelve feed elements arrive from three octal ADCs over LVDS. Each element is conditioned, gated by a window on a host-loaded schedule, weighted and summed into range lines of up to 8,192 samples in four line accumulators. Lines leave on two 8b/10b recorder lanes, and Gigabit Ethernet carries the register bus, calibration snapshots and flash updates.
+Receive image of a spaceborne SweepSAR digital beamformer on a Lattice LFE5U-85F (speed grade 8, CABGA756), closed at 90 MHz. Twelve feed elements arrive from three octal ADCs over LVDS. Each element is conditioned, gated by a window on a host-loaded schedule, weighted and summed into range lines of up to 8,192 samples in four line accumulators. Lines leave on two 8b/10b recorder lanes, and Gigabit Ethernet carries the register bus, calibration snapshots and flash updates. The field upgrade adds a quick-look path that compresses, detects and sums the recorded lines and sends them to a host as UDP datagrams.
 
 The design is described in the Receive Image Specification and the Receive Image Interface, and the review findings with the tests that cover them are in the Design Review. The pin and bank table (generated from the LPF), the clock and reset plan, the flash layout and programming procedure, the Release 1.0 note and the resource and timing summary of its release run are also in `doc/`.
 
@@ -10,7 +10,7 @@ The test command is
 
     make ci
 
-It lints the RTL, checks the pin plan against the Trellis database, runs the model and flow unit tests (including a small place and route that must show hold violations), runs every unit testbench, runs the short scenes through the top-level testbench in Verilator (four of them over Ethernet, with fault frames, receive counters, an Ethernet-domain reset and snapshot readout), runs the reset and set-up checks with planted wrong expectations, runs the flash update with power cuts, runs the golden build at top level on a production flash image made from small stand-in parts, checks in Icarus that no output of `sweepsar_top` is unknown after reset, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 and runs the planted-fault checks. `.ci/run` installs the Python packages and calls it.
+It lints the RTL, checks the pin plan against the Trellis database, runs the model and flow unit tests (including a small place and route that must show hold violations), runs every unit testbench, runs the short scenes through the top-level testbench in Verilator (four of them over Ethernet, with fault frames, receive counters, an Ethernet-domain reset and snapshot readout, and `quicklook_short` with its datagrams compared at the PHY), runs the reset and set-up checks with planted wrong expectations, runs the flash update with power cuts, runs the golden build at top level on a production flash image made from small stand-in parts, checks in Icarus that no output of `sweepsar_top` is unknown after reset, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 and runs the planted-fault checks. `.ci/run` installs the Python packages and calls it.
 
 Full-size results are rebuilt from committed files by
 
@@ -30,6 +30,9 @@ Other entry points:
 | `make unit-quicklook`, `make unit-quicklook-engine`, `make unit-quicklook-group`, `make unit-quicklook-regs`, `make unit-quicklook-sender` | the quick-look decimator, transform engine, group unit, register block and datagram sender of the field upgrade against the model (`decimate`, `compress`, the groups, headers, drops and counters of `QuickLook`, and its register outcomes with the spectrum `BUSY` rule of design review Q3 on drifting clocks), bit-exactly, with planted faults that must fail and `--mutants` for one-line RTL faults (README of each bench under `tb/unit/`); all five run in `make unit`, and `make unit-quicklook-sender-long` (release only) adds 66,000 sender groups past the group number wrap |
 | `make align-full` | the full chip-alignment sweep (316 points, about 25 minutes) |
 | `make sim-planted` | the reset, eye, converter set-up and bit-clock stop checks on scenes with planted wrong expectations, the receive counters after the Ethernet reset (over Ethernet), and the bit-clock stop scene on the clock start-up of c81d779 (`tests/cases/plants`), which must fail |
+| `make sim-quicklook` | the quick-look scenes of design review Q1 (full scale at 31 x 1 and 3 x 8, about eight minutes), Q2 (a commit inside a group of four), Q3 (a spectrum write refused after a disable, then a reload with another chirp) and Q4 (a processing reset cutting a group of four) and a group holding a `COND_CHANGE` line, about three minutes each, `points_short` and `slip_short` with the quick-look on, and four plants that must fail (a wrong flag in a header-only datagram, another spectrum preloaded, an engine pass and a hand-over one cycle longer than the RTL's); `quicklook_short` runs in `make sim` |
+| `python3 -m model.scenes expand --quicklook tests/cases/points_short.json build/scenes/points_short_ql` | a scene with the quick-look on in its default setup (one look, the spectrum of its chirp preloaded by the testbench); its datagrams are predicted after the run from the tap times in `ql_taps.txt`, and each `line_done`, `engine_start`, `out_last` and hand-over in `ql_timeline.txt` must come in the model's cycle |
+| `make sim-quicklook-on` | every shipping short scene with the quick-look on, and the Ethernet reset of `reset_eth_short` planted away from the expectation, which must fail (release only, about 18 minutes) |
 | `make flash-update`, `make flash-update-full` | the flash update at top level, cut after one SPI command of each kind or after every one, with the boot model and the golden build on each cut and `supervisor_kick` checked at its pin (`--bus eth` on `scripts/flash_update.py` for the Ethernet path) |
 | `make ref-lock` | a reference loss at 2.5 kHz with the testbench and the assumed data-sheet PLL relock time (about 10 minutes) |
 | `make four-state` | Icarus run of `sweepsar_top` from reset that fails on an unknown output, with its planted fault |
