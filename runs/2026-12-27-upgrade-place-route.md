@@ -39,32 +39,41 @@ showed eth_clk short:
 | spectrum in Y82 left, output buffer in Y70 right | 1 | n/a | 67.2 / 75.8 | stopped | |
 | spectrum in Y82 left, output buffer in Y70 right | 4 | 652,000 | 75.4 / 79.9 | 103.3 / **118.8** / 216.7 | 3,767 s |
 | committed: spectrum in Y70 right, output buffer in Y46 | 1 | 690,742 | 69.1 / 93.9 | 97.5 / 127.7 / 157.4 | 2,783 s |
-| committed | 4 | PIN2_SEED4 | 71.5 / 88.2 | PIN2_SEED4_ROUTED | PIN2_SEED4_TIME |
+| committed | 4 | 695,205 | 71.5 / 88.2 | 100.3 / 129.3 / 215.5 | 6,320 s |
 
-Fixing the sites cut the placed wirelength by a fifth and lets router1 finish faster than on the
-shipping image. Seed 1 of the committed layout passes every check of `make pnr`: every clock
-met (ADC A, B and C 154.9, 155.3 and 154.2 MHz), no hold violation, every net routed, marker
-spread 0.199 ns, none of its 30 reset nets over its bound, and the planned edge clocks.
+Fixing the sites cut the placed wirelength by a fifth, and router1 finished in 2,783 to 6,320 s
+(3,474 to 7,435 s for the shipping image in the release run of 42fb76f). Both seeds of the
+committed layout (9ab4ad0's netlist) pass every check of `make pnr`, so the slot image of the
+upgrade met the release bar on that netlist (the committed seed 4 and seed 1 clean, the only
+two seeds run):
 
-Both routed seeds have the same eth_clk worst path: the quick-look register block decoded the
+| Seed | proc_clk | eth_clk | rec_sclk | ADC A / B / C | Hold | Marker spread | Reset nets over bound |
+|---|---|---|---|---|---|---|---|
+| 1 | 97.5 | 127.7 | 157.4 | 154.9 / 155.3 / 154.2 | none | 0.199 ns | none of 30 |
+| 4 (committed) | 100.3 | 129.3 | 215.5 | 153.4 / 168.2 / 146.9 | none | 0.637 ns | none of 30 |
+
+Every net is routed and the edge clocks and dividers are the planned ones on both.
+
+Every routed seed has the same eth_clk worst path: the quick-look register block decoded the
 hub's address through range compares and selected the read word in the same cycle, five to
-seven LUT levels (7.83 ns of 8.00 on seed 1, 8.42 ns on the first layout's seed 4). 0556f23
+seven LUT levels (7.83 and 7.74 ns of 8.00 on the committed layout, 8.42 ns on the first layout's seed 4). 0556f23
 registers the decode and selects the read word a cycle later; an `eth_clk` register still
 answers within four cycles, and a counter read still leaves on the request's second cycle, so
 its `NOT_READY` window is unchanged (`make unit-quicklook-regs` 12 of 12 and `--mutants` 30 of
 30, `ql_regs` alone 195.6 MHz eth_clk against 167).
 
-On seed 1 the worst proc_clk path (10.26 ns, 97.5 MHz) runs from the record sequencer's state
-through its issue logic, placed 52 rows down by the quick-look's tap, into the line accumulator's
-drain and back. A register stage on the tap would keep that logic by the sequencer; it moves
-every quick-look time by a cycle against the model and is not made.
+On both seeds the worst proc_clk path runs from the record sequencer's state into its line
+acknowledge through the line accumulator's drain (10.26 and 9.97 ns against 11.11). On seed 1
+the sequencer's issue logic sat 52 rows below the sequencer, drawn towards the quick-look's tap.
+A register stage on the tap would keep that logic by the sequencer. It moves every quick-look
+time by a cycle against the model and is not made.
 
 ## Four seeds of 0556f23
 
 SEEDS_0556F23
 
-Placement picture of the committed layout, seed 1, by unit (quick-look in dark grey):
-`2026-12-27-upgrade-blocks-seed1-units.png`.
+Placement picture of the committed layout, seed 4, by unit (quick-look in dark grey):
+`2026-12-27-upgrade-blocks-seed4-units.png`.
 
 ## Not checked
 
