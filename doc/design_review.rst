@@ -13,7 +13,7 @@ was worked through, row U16 when the routed nets of run H were checked for
 routing, row U17 from the router times and reset nets of run K, row U18
 from the release run of 9914409 and run M, row U19 from runs M and N and
 the release run of 4bf057c, rows U20 and U21 from the seeds of 4bf057c and
-a934717, rows U22 and U23 from the release run of facee4f, row U24 from the release run of 42fb76f and row U25 from the packed upgrade image. The fixes are in the specification unless the row says otherwise.
+a934717, rows U22 and U23 from the release run of facee4f, row U24 from the release run of 42fb76f, row U25 from the packed upgrade image and row U26 from its placement. The fixes are in the specification unless the row says otherwise.
 
 The last column names every test, run and check that covers the row, the make
 target that runs it and, in parentheses, the commit on which it last passed.
@@ -358,7 +358,7 @@ the plan against the routed shipping image, and their model tests are in
      - The clock start-up of each converter resets its eth_clk flops from a two-flop synchronizer whose set comes from the reset controller. The placer drew the synchronizer to its set's driver: on slot seed 1 of the release run of facee4f it sat at X9/Y91 and its 33 loads by chip A's pins at X118 to X124, with 5.45 ns of routing against the 5.00 ns bound of the reset-net check.
      - medium
      - A plain register after the synchronizer drives the start-up's flops (``dup_rst_local``), so the long hop is a timed data path of one load and the reset net stays among its loads. Assertion comes a cycle later, which only delays a restart (9a55ac4).
-     - ``make unit-frontend`` (14 of 14), ``sclk_stop_short``, ``reset_adc_a_short`` and ``adc_setup_short`` on 9a55ac4; ``scripts/reset_tree.py`` in ``make pnr`` on the next routed run; the finished seeds of be3566e (before the change) have none over its bound.
+     - ``make unit-frontend`` (14 of 14), ``sclk_stop_short``, ``reset_adc_a_short`` and ``adc_setup_short`` on 9a55ac4; ``scripts/reset_tree.py`` in ``make pnr`` on seeds 1 and 4 of the upgrade netlist of 9ab4ad0, which has the change (none of 30 reset nets over its bound), and on all eight seeds of the release run of 42fb76f, without it.
    * - U24
      - The status crossing decides its request from the synchronizer's output in the same cycle
      - ``ready_now`` in the status crossing is formed from the last flop of the processing reset's synchronizer and the settle count, and the request, the pending access and the answer tag's enable take it through three to five LUTs in the same eth_clk cycle. On slot seed 1 of the release run of 42fb76f the synchronizer sat at (24, 55) and the request logic at (79, 62), and eth_clk missed at 118.8 MHz (8.42 ns, 3.06 ns of it on one hop). The other seven seeds of that run meet eth_clk.
@@ -371,6 +371,12 @@ the plan against the routed shipping image, and their model tests are in
      - high
      - The conditioning coefficients sit in LUT RAM in the conditioning bank, three banks per RAM (two that take turns as the written and the live set, one with the reset values). The copy engine's words go straight to the bank that is not live, each tap's three multiplier operands are stored ready and read into the multiplier's own input register, and ``COND_APPLY`` switches banks on the same sample boundary as before (6c1d447). The element schedules sit in LUT RAM beside the gate scheduler's pointer lanes (631818d). The pointer ring and the event shift register stay in registers: every word of the ring is read in all three pointer stages and by the pulse query every cycle, and the event registers of all 24 lanes are read at once in stage 6, so LUT RAM would need a copy per reader and add cells. The upgrade image now packs to 60,369 logic cells (72 %) and 50,035 registers (59 %) on 631818d (run record *Register stores of the shipping units*).
      - ``make unit-dsp`` with three planted stimulus faults for the bank contract (a set applied with a word missing, a word written into a bank still read, two words of one write path on neighbouring cycles), ``make unit-ctrl`` (the bench keeps the banks and schedules from the word stream and checks the word timing, with ``--faults`` and ``--mutants``), ``make unit-line``, ``make lint``, ``make sim`` (31 of 31), ``make mutants``, ``make netlist-smoke``, ``make four-state`` and out-of-context runs of ``cond_bank``, ``gate_sched`` and ``control``, all on 631818d. Place and route: not run.
+   * - U26
+     - The quick-look's memories and multipliers spread over the die
+     - Without placement constraints nextpnr's static placer put the quick-look's hard blocks wherever the shipping units left room: the engine's twelve multipliers over all three multiplier rows, each rotation's four over two or three rows, its twiddle tables in three of the four EBR rows and the group unit at the far corner. The longest quick-look nets ran 100 to 143 tiles, the placer estimated proc_clk at 49 to 54 MHz, and router1 had over 100,000 arcs left after 3,400 s on both seeds tried.
+     - high
+     - ``constraints/quicklook_blocks.txt`` fixes the quick-look's 32 EBRs and 17 multipliers: one block of four multipliers a rotation in row Y58 with the engine's memories twelve rows away in Y70, the decimator and detection multipliers beside them, the chirp spectrum store by the register block and the output buffer towards the sender. ``scripts/place_blocks.py`` writes the sites into the slot image's netlist in ``make synth``, and ``make pnr`` routes that netlist. The quick-look register block registers its address decode (0556f23), which was the worst eth_clk path with the sites fixed.
+     - ``tests/python/test_flow_checks.py`` (the sites set, and nine failing cases: a missing cell, a site of the wrong kind or off the device, a cell or site listed twice, a cell of another type, a bad line, an empty list) in ``make ci``; ``make pnr`` on seeds 1 and 4 of 9ab4ad0's netlist, both clean (run record *Upgrade image: place and route with the quick-look's memories and multipliers at fixed sites*).
    * - Q1
      - Multilook sums wrap on a bright target
      - A target that compresses to I = Q = 65,536 on 18 bits has a power of 2**33. Eight looks make 2**36, which a 36-bit sum holds as zero, so the brightest pixel of the image is black.

@@ -2922,6 +2922,15 @@ image counts 118 against 101 for the shipping image).
      - 83,640
      - 76 %
 
+The quick-look's 32 EBRs and 17 multipliers are placed at fixed sites
+(``constraints/quicklook_blocks.txt``). The engine takes one block of four
+multipliers a rotation in multiplier row Y58, columns 4 to 27, and its working
+memory, input buffer and twiddle tables the first sixteen EBRs of row Y70,
+twelve rows away. The decimator and detection multipliers follow in Y58 and
+the multilook sums in Y70. The chirp spectrum store sits in Y70 by the
+register block, and the output buffer in Y46 towards the sender. The sites
+are in the slot image's netlist only, and the LPF is unchanged.
+
 The logic figure scales the customer's 7,500-LUT estimate by 1.26, the ratio
 of the shipping image's logic cells to its estimate, and is no more than an
 estimate. The EBR count is above the customer's 22, because the input buffer,

@@ -57,7 +57,9 @@ Other entry points:
 
 ## Status
 
-Release 1.0 is commit 42fb76f. Its release run (`runs/2026-12-27-release-run-42fb76f.md`, `make release` from a clean clone with an empty build folder, 2026-12-27) passed every stage, and both images meet the release bar: slot seeds 4 (committed), 2 and 3 and golden seeds 4 (committed), 1, 2 and 3 pass every check of `make pnr`. The release note is `doc/release_note.rst`, and the resource and timing summary of the run is `doc/resource_timing.rst`. The figures below come from that run unless another commit is named. Later commits change only documents until the field upgrade enters main.
+Main carries the field upgrade: the shipping image of Release 1.0 with the quick-look range compression at its top level. The upgrade's figures below name their commits; it has not had a release run.
+
+Release 1.0 is commit 42fb76f. Its release run (`runs/2026-12-27-release-run-42fb76f.md`, `make release` from a clean clone with an empty build folder, 2026-12-27) passed every stage, and both images meet the release bar: slot seeds 4 (committed), 2 and 3 and golden seeds 4 (committed), 1, 2 and 3 pass every check of `make pnr`. The release note is `doc/release_note.rst`, and the resource and timing summary of the run is `doc/resource_timing.rst`. Figures of the shipping image below come from that run unless another commit is named.
 
 Met:
 
@@ -73,12 +75,13 @@ Met:
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
-- The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7). Five of its units are built in `rtl/quicklook/`, outside the top level: the decimator, the transform engine, the group unit (detection, multilook sums, groups, output buffer and hand-over), the register block with the chirp spectrum store, and the datagram sender (header ring, segments, IPv4 checksum, FCS and hand-back; 213.0 MHz alone against 167 on 40e4342). Each meets its out-of-context target and passes its own bench, written from the specification independently of the RTL, bit-exactly against the model with planted faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). The sender's bench found it reading two bins past every segment, fixed in 78dafba.
+- The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7), and its five units (decimator, transform engine, group unit, register block with the chirp spectrum store, datagram sender) each pass their own bench bit-exactly against the model with planted faults and one-line RTL faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). At top level the quick-look taps the drain FIFO's write port, answers the register window 0x300000 to 0x30BFFF and shares the transmitter with the register replies. The specification and the model give every proc_clk pass of the quick-look to the cycle, and the testbench checks each `line_done`, engine start, `out_last` and hand-over against the model. The scenes of design review Q1 to Q4 and a flagged group match every record, register outcome and datagram (`make sim-quicklook`, 11 of 11 with its plants, SLQ_RESULT), and so does every shipping short scene with the quick-look on, `commit_short` and `reset_eth_short` among them (`make sim-quicklook-on`, 24 of 24 with its plant, on 4d901ca; `runs/2026-12-27-quicklook-scenes.md`).
+- The upgrade image places and routes with the LPF of Release 1.0 unchanged. With the quick-look's 32 EBRs and 17 multipliers at fixed sites (`constraints/quicklook_blocks.txt`, design review U26), both seeds run of 9ab4ad0's netlist pass every check of `make pnr`: committed seed 4 at proc_clk 100.3 MHz, eth_clk 129.3 and rec_sclk 215.5, seed 1 at 97.5, 127.7 and 157.4, ADC clocks 146.9 to 168.2 (`runs/2026-12-27-upgrade-place-route.md`). It packs to 59,652 logic cells (71 %), 149 DP16KD and 118 MULT18X18D. The shipping units' conditioning coefficients and element schedules and the quick-look's histories, accumulators and rings sit in LUT RAM (design review U25).
 - CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run of 42fb76f passed (72 min 25 s beside place and route and the long simulations); a clean-clone `.ci/run` with an empty HOME passed on 6d335c9 in 17 min 37 s (later commits change only scripts and documents).
 
 Open:
 
-- Slot seed 1 of the release run misses eth_clk at 118.8 MHz: the status crossing decides its request from the processing reset's synchronizer and a settle count through three to five LUTs in one cycle, and that seed placed the synchronizer 55 columns from the request logic (design review U24). The clock start-up's reset synchronizer can be drawn to its set's driver (U23, 5.45 ns against 5.00 on a seed of facee4f; no seed of 42fb76f is over its bound). The U23 fix is on the branch `resetfix`; both change the netlist and follow Release 1.0. Router1 took up to 7,435 s.
+- Slot seed 1 of the release run misses eth_clk at 118.8 MHz: the status crossing decides its request from the processing reset's synchronizer and a settle count through three to five LUTs in one cycle, and that seed placed the synchronizer 55 columns from the request logic (design review U24). The clock start-up's reset synchronizer can be drawn to its set's driver (U23, 5.45 ns against 5.00 on a seed of facee4f; no seed of 42fb76f is over its bound). The U23 fix is in main since Release 1.0 (with the upgrade); U24 is open. Router1 took up to 7,435 s.
 - eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die.
 - Router1's tail is slow: in the release run of 42fb76f router1 took 3,474 to 7,435 s, and in that of 4bf057c seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
 - RGMII receive timing closes only for an `eth_rxc` insertion delay of 0.905 to 2.803 ns with the PHY strapped without receive delay; at the assumed 3.0 ns hold is 0.197 ns short (design review U15). The `eth_txc` duty cycle can leave the RGMII 45 to 55 % by 1.25 % on assumed PLL and driver figures. nextpnr models no clock insertion.
@@ -87,7 +90,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- The field upgrade (the quick-look at top level) is not in Release 1.0. It is on the branch `upgrade3`: the top-level integration, the register stores of the shipping units and of the quick-look in LUT RAM, the exact engine timing in the model (so `commit_short` with the quick-look on is decided and passes) and `reset_eth_short` with the quick-look on, the U23 fix, and the quick-look's memories and multipliers placed at fixed sites. Its place and route has not finished on any seed, and the wide-swath lines are not built.
+- Upgrade: SEEDS_0556F23 The golden build of main still carries the quick-look; the branch `qlfield` (7058e2b) leaves it out of the golden build and runs the field update of the upgrade bitstream into slot 2 with the golden build at top level booting the trial, the confirmed and the unconfirmed slot (7 of 7 at full size), but it renames the quick-look's cells and so needs the block list changed and a new place and route before it merges. No release run of the upgrade has run, its golden image has not been placed, and the wide-swath lines are not built. The worst proc_clk path of both upgrade seeds runs through the record sequencer's line acknowledge (9.97 and 10.26 ns against 11.11), whose logic the quick-look's tap draws away from the sequencer. `ql_counters` repeats the request logic of the status crossing, which U24 is to change, so they are to share it.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
