@@ -90,7 +90,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- Upgrade: SEEDS_0556F23 The golden build of main still carries the quick-look; the branch `qlfield` (7058e2b) leaves it out of the golden build and runs the field update of the upgrade bitstream into slot 2 with the golden build at top level booting the trial, the confirmed and the unconfirmed slot (7 of 7 at full size), but it renames the quick-look's cells and so needs the block list changed and a new place and route before it merges. No release run of the upgrade has run, its golden image has not been placed, and the wide-swath lines are not built. The worst proc_clk path of both upgrade seeds runs through the record sequencer's line acknowledge (9.97 and 10.26 ns against 11.11), whose logic the quick-look's tap draws away from the sequencer. `ql_counters` repeats the request logic of the status crossing, which U24 is to change, so they are to share it.
+- Upgrade closure: on 0556f23, whose register block registers its address decode (the worst eth_clk path of every earlier routed seed), seed 3 routed with eth_clk at 130.4 MHz but missed proc_clk at 79.4 on the record sequencer (buffer flag, accumulator buffer state, settle logic and a header reset, 12.60 ns with hops of 1.6 to 3.4 ns), and seeds 1, 2 and 4 were stopped unfinished (4,573 arcs left on seed 4) when the work was landed, so the bar is met only on 9ab4ad0's netlist. The next change is to register the tap by the sequencer and take the sequencer's header and settle decisions from registers. The golden build of main still carries the quick-look; the branch `qlfield` (7058e2b) leaves it out of the golden build and runs the field update of the upgrade bitstream into slot 2 with the golden build at top level booting the trial, the confirmed and the unconfirmed slot (7 of 7 at full size), but it renames the quick-look's cells and so needs the block list changed and a new place and route before it merges. No release run of the upgrade has run, its golden image has not been placed, and the wide-swath lines are not built. The worst proc_clk path of both upgrade seeds runs through the record sequencer's line acknowledge (9.97 and 10.26 ns against 11.11), whose logic the quick-look's tap draws away from the sequencer. `ql_counters` repeats the request logic of the status crossing, which U24 is to change, so they are to share it.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.

@@ -70,12 +70,33 @@ time by a cycle against the model and is not made.
 
 ## Four seeds of 0556f23
 
-SEEDS_0556F23
+`make seeds` on 0556f23's netlist (the register block's decode registered), four seeds side by
+side from 18:50 UTC, beside a clean-clone CI run and the quick-look scenes:
+
+| Seed | HPWL after legalise | Estimate proc / eth (MHz) | Routed proc / eth / rec (MHz) | Router1 | Result |
+|---|---|---|---|---|---|
+| 1 | 753,870 | 86.3 / 85.5 | not finished | 88,822 arcs left after 7,133 s | stopped at 20:51 to land |
+| 2 | 742,112 | 58.5 / 97.1 | not finished | 39,557 arcs left after 7,239 s | stopped at 20:51 to land |
+| 3 | 705,766 | 57.7 / 96.0 | **79.4** / 130.4 / 208.3 | 5,194 s | proc_clk missed |
+| 4 (committed) | 728,080 | 56.0 / 92.1 | not finished | 4,573 arcs left after 7,167 s | stopped at 20:51 to land |
+
+The register block's path is gone from the worst eth_clk paths (130.4 MHz on seed 3). Seed 3
+misses proc_clk on the record sequencer: from its buffer flag at (106, 43) through the line
+accumulator's buffer state at (106, 19), the settle logic at (65, 19) and back to a header
+register's reset at (51, 8), 12.60 ns with hops of 1.6 to 3.4 ns. It is the sequencer path that
+limits both clean seeds of 9ab4ad0 as well, stretched further here. The sequencer's logic sits
+between the drain FIFO, the line accumulators, the recorder and now the quick-look's tap, and
+the next change is to register the tap by the sequencer and to take the sequencer's header and
+settle decisions from registers.
 
 Placement picture of the committed layout, seed 4, by unit (quick-look in dark grey):
 `2026-12-27-upgrade-blocks-seed4-units.png`.
+
+No seed of 0556f23 is clean. Router1 ran slower than on 9ab4ad0's two seeds with three other
+long jobs beside it, and three seeds were stopped unfinished when the work was landed.
 
 ## Not checked
 
 - The golden image was not placed or routed on this branch.
 - The hand-placed sites are not searched or compared with other layouts beyond the two above.
+- Seeds 2 and 3 of 9ab4ad0's netlist were not run, so its bar is met on the only two seeds run.
