@@ -27,7 +27,9 @@ module eth_rgmii_rx (
   cdc_reset u_rx_reset (.clk(rxc), .rst_in(fifo_rst), .rst_out(rx_rst));
 
   // DDR CAPTURE
-  // The PHY delays rxc into the data eye (RGMII-ID), so no input delay is set here.
+  // The PHY is strapped RGMII-TXID, so rxc and the data change together at the pins. The
+  // global network's insertion delay puts the capture edge in the data eye, and no input
+  // delay is set here.
   assign pins = {rx_ctl, rxd};
 
   for (genvar k = 0; k < 5; k++) begin : g_iddr

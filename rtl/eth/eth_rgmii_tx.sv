@@ -8,7 +8,7 @@ module eth_rgmii_tx (
   output logic [3:0] txd
 );
   // The forwarded clock is edge-aligned with the data, because the PHY adds
-  // the transmit clock delay (RGMII-ID).
+  // the transmit clock delay (RGMII-TXID).
   ODDRX1F u_clock (.SCLK(clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc));
 
   ODDRX1F u_ctl (.SCLK(clk), .RST(1'b0), .D0(tx_en), .D1(tx_en), .Q(tx_ctl));
