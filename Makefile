@@ -34,8 +34,8 @@ FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
         unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs unit-quicklook-sender \
         unit-quicklook-sender-long \
         scenes sim sim-planted sim-quicklook sim-quicklook-on flash-update four-state \
-        synth fanout pack \
-        pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all ooc full-scenes ref-lock flash-update-full netlist-smoke \
+        synth synth-upgrade fanout pack \
+        pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all seeds-upgrade ooc full-scenes ref-lock flash-update-full netlist-smoke \
         coverage release release-summary align-full clean
 
 # CI
@@ -43,6 +43,7 @@ ci: lint pinplan model-test unit sim sim-planted flash-update flash-image-standi
 
 lint:
 	verilator --lint-only -Wall $(WAIVERS) $(RTL) -v $(ECP5_CELLS) --top-module sweepsar_top
+	verilator --lint-only -Wall $(WAIVERS) $(RTL) -v $(ECP5_CELLS) --top-module sweepsar_top -GQUICKLOOK=1
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_engine
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_decimator
 	verilator --lint-only -Wall $(WAIVERS) $(QL_LINT) -v $(ECP5_CELLS) --top-module ql_regs
@@ -183,10 +184,6 @@ $(BUILD)/synth/sweepsar.json: FORCE
 	   tee -o $(BUILD)/synth/stat.txt stat"
 	$(STAGE) $(BUILD)/synth/.stamp-globals $(BUILD)/synth/mapped.json scripts/order_globals.py -- \
 	  $(PYTHON) scripts/order_globals.py $(BUILD)/synth/mapped.json $@
-	$(STAGE) $(BUILD)/synth/.stamp-blocks $@ $(BLOCKS) scripts/place_blocks.py -- \
-	  $(PYTHON) scripts/place_blocks.py $@ $(BLOCKS) $(BUILD)/synth/sweepsar_blocks.json
-
-$(BUILD)/synth/sweepsar_blocks.json: $(BUILD)/synth/sweepsar.json ;
 
 # The golden image is the same RTL with GOLDEN set, packed with the launch sector as its next address
 synth-golden: $(BUILD)/synth-golden/sweepsar.json
@@ -199,6 +196,21 @@ $(BUILD)/synth-golden/sweepsar.json: FORCE
 	   tee -o $(BUILD)/synth-golden/stat.txt stat"
 	$(STAGE) $(BUILD)/synth-golden/.stamp-globals $(BUILD)/synth-golden/mapped.json scripts/order_globals.py -- \
 	  $(PYTHON) scripts/order_globals.py $(BUILD)/synth-golden/mapped.json $@
+
+# The field upgrade is the slot image with QUICKLOOK set, its quick-look memories and multipliers
+# at the sites of the block list
+synth-upgrade: $(BUILD)/synth-upgrade/sweepsar_blocks.json
+
+$(BUILD)/synth-upgrade/sweepsar_blocks.json: FORCE
+	mkdir -p $(BUILD)/synth-upgrade
+	$(STAGE) $(BUILD)/synth-upgrade/.stamp $(RTL) flow/keep_copies.ys -- \
+	  yosys -q -l $(BUILD)/synth-upgrade/yosys.log -p \
+	  "$(call SYNTH_READ,-G QUICKLOOK=1) -json $(BUILD)/synth-upgrade/mapped.json; \
+	   tee -o $(BUILD)/synth-upgrade/stat.txt stat"
+	$(STAGE) $(BUILD)/synth-upgrade/.stamp-globals $(BUILD)/synth-upgrade/mapped.json scripts/order_globals.py -- \
+	  $(PYTHON) scripts/order_globals.py $(BUILD)/synth-upgrade/mapped.json $(BUILD)/synth-upgrade/sweepsar.json
+	$(STAGE) $(BUILD)/synth-upgrade/.stamp-blocks $(BUILD)/synth-upgrade/sweepsar.json $(BLOCKS) scripts/place_blocks.py -- \
+	  $(PYTHON) scripts/place_blocks.py $(BUILD)/synth-upgrade/sweepsar.json $(BLOCKS) $@
 
 fanout: synth
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/synth/sweepsar.json
@@ -222,15 +234,16 @@ mutants:
 # PLACE AND ROUTE (outside CI)
 # Timing-driven static placement; the run records under runs/ compare it with the other placers.
 # PLACE AND ROUTE
-# IMAGE=golden routes the golden image into $(BUILD)/pnr-golden. A seed that router1 has not
+# IMAGE=golden routes the golden image into $(BUILD)/pnr-golden, IMAGE=upgrade the field upgrade
+# into $(BUILD)/pnr-upgrade. A seed that router1 has not
 # finished after PNR_TIMEOUT seconds is stopped and counts as not clean. Finished seeds of the
 # full design took 1,450 to 5,100 s of router1 plus about 20 minutes to place, so 9,000 s bounds
 # the release run without stopping a seed that routes at the usual pace.
 IMAGE       ?= slot
 GOLDEN_SEED ?= 4
 PNR_TIMEOUT ?= 9000
-PNR_DIR     = $(BUILD)/pnr$(if $(filter golden,$(IMAGE)),-golden)/seed$(SEED)
-NETLIST     = $(if $(filter golden,$(IMAGE)),$(BUILD)/synth-golden/sweepsar.json,$(BUILD)/synth/sweepsar_blocks.json)
+PNR_DIR     = $(BUILD)/pnr$(if $(filter-out slot,$(IMAGE)),-$(IMAGE))/seed$(SEED)
+NETLIST     = $(BUILD)/$(if $(filter golden,$(IMAGE)),synth-golden/sweepsar.json,$(if $(filter upgrade,$(IMAGE)),synth-upgrade/sweepsar_blocks.json,synth/sweepsar.json))
 
 pnr: $(NETLIST)
 	mkdir -p $(PNR_DIR)
@@ -270,8 +283,16 @@ seeds-all: synth synth-golden
 	$(PYTHON) scripts/seed_verdict.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 	$(PYTHON) scripts/seed_verdict.py --committed $(GOLDEN_SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr-golden/seed$(s))
 
+# The field upgrade on four seeds (outside the release of the shipping images)
+seeds-upgrade: synth-upgrade
+	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),upgrade-seed-$(s))
+	$(PYTHON) scripts/seed_verdict.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr-upgrade/seed$(s))
+
 seed-%:
 	$(MAKE) pnr SEED=$*
+
+upgrade-seed-%:
+	$(MAKE) pnr IMAGE=upgrade SEED=$*
 
 golden-seed-%:
 	$(MAKE) pnr IMAGE=golden SEED=$*

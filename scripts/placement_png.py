@@ -46,7 +46,7 @@ UNITS = [
     ("u_control", (250, 190, 212)),
     ("u_snap", (170, 255, 195)),
     ("u_flash", (255, 215, 180)),
-    ("u_quicklook", (64, 64, 64)),
+    ("g_quicklook.u_quicklook", (64, 64, 64)),
 ]
 
 

@@ -446,12 +446,20 @@ def plant_rtl(name, folder, build_dir, jobs):
         return None, f"no planted file {replacement}"
     sources = [old if p == ROOT / path else p for p in rtl_sources()]
     binary, error = build(build_dir / f"obj_{name}", "tb_top", sources + tb_sources() + [ROOT / "tb/top/tb_top.sv"],
-                          ["SIMULATION"], False, False, jobs, build_dir / f"build_{name}.log")
+                          build_defines(needs_quicklook(folder)), False, False, jobs, build_dir / f"build_{name}.log")
     if binary is None:
         return None, error
     with open(folder / "plusargs.txt", "a") as handle:
         handle.write("+stop_on_error\n")
     return binary, signature
+
+
+def needs_quicklook(folder):
+    return (folder / "ql_scene.json").is_file()
+
+
+def build_defines(quicklook):
+    return ["SIMULATION", "TB_QUICKLOOK"] if quicklook else ["SIMULATION"]
 
 
 def scene_plusargs(folder):
@@ -554,14 +562,22 @@ def main():
     variant = "cov" if args.coverage else "trace" if args.trace else "plain"
     # The Ethernet unit shortens its PHY reset and link hold under SIMULATION. Every run gets it,
     # because a case list can put one scene on Ethernet while the others use the internal bus.
-    defines = ["SIMULATION"]
-    binary, error = build(build_dir / f"obj_{variant}", "tb_top", rtl_sources() + tb_sources()
-                          + [ROOT / "tb/top/tb_top.sv"], defines, args.coverage, args.trace, args.jobs,
-                          build_dir / f"build_{variant}.log")
+    # A scene with the quick-look on (ql_scene.json in its folder) runs on the upgrade build, every
+    # other scene on the shipping build, which has no quick-look.
+    kinds = {needs_quicklook(case["scene"]) for case in cases}
+    kinds |= {needs_quicklook(Path(item.partition(":")[0])) for item in args.planted}
+    def build_kind(quicklook):
+        name = variant + ("_ql" if quicklook else "")
+        return build(build_dir / f"obj_{name}", "tb_top", rtl_sources() + tb_sources() + [ROOT / "tb/top/tb_top.sv"],
+                     build_defines(quicklook), args.coverage, args.trace, args.jobs, build_dir / f"build_{name}.log")
+
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        binaries = dict(zip(sorted(kinds), pool.map(build_kind, sorted(kinds))))
     runs_dir = build_dir / "runs"
 
     def run_case(case):
         scene = case["scene"]
+        binary, error = binaries[needs_quicklook(scene)]
         if binary is None:
             return False, error, 0
         missing = [f for f in ("samples.hex", "events.txt", "expected.txt", "adc.txt") if not (scene / f).is_file()]
@@ -617,6 +633,7 @@ def main():
             dat_files.append(out / "coverage.dat")
     for item in args.planted:
         folder, _, names = item.partition(":")
+        binary, _ = binaries[needs_quicklook(Path(folder))]
         if binary is None or not run_planted(binary, Path(folder), names.split(","), build_dir, args.timeout,
                                                args.jobs):
             failed += 1

@@ -1,6 +1,7 @@
 // Receive image top level: pins, clocks and the units of the sample path.
 module sweepsar_top import sar_pkg::*; #(
-  parameter bit GOLDEN = 1'b0   // golden image build
+  parameter bit GOLDEN    = 1'b0,  // golden image build
+  parameter bit QUICKLOOK = 1'b0   // field upgrade: quick-look range compression
 ) (
   // RADAR REFERENCE AND TRIGGER
   input  logic        ref_clk,
@@ -208,15 +209,32 @@ module sweepsar_top import sar_pkg::*; #(
 
   // QUICK-LOOK
   // The tap only watches the drain FIFO's write port, so the recorded lines
-  // are the same with the quick-look on or off.
-  quicklook u_quicklook (
-    .proc_clk, .proc_rst, .eth_clk, .eth_rst,
-    .tap_valid(drain_valid && drain_ready), .tap_sop(drain.sop), .tap_eop(drain.eop),
-    .tap_data(drain.data), .tap_trig_delay(drain_trig_delay),
-    .rb_req(ql_req), .rb_rsp(ql_rsp),
-    .src_mac(mac_addr), .src_ip(ip_addr), .src_port(udp_port),
-    .tx_want(ql_tx_want), .tx_go(ql_tx_go), .tx_en(ql_tx_en), .tx_data(ql_tx_data), .tx_busy(ql_tx_busy)
-  );
+  // are the same with the quick-look on or off. Without it the register
+  // window answers DECODE and the transmitter is never asked for.
+  if (QUICKLOOK) begin : g_quicklook
+    quicklook u_quicklook (
+      .proc_clk, .proc_rst, .eth_clk, .eth_rst,
+      .tap_valid(drain_valid && drain_ready), .tap_sop(drain.sop), .tap_eop(drain.eop),
+      .tap_data(drain.data), .tap_trig_delay(drain_trig_delay),
+      .rb_req(ql_req), .rb_rsp(ql_rsp),
+      .src_mac(mac_addr), .src_ip(ip_addr), .src_port(udp_port),
+      .tx_want(ql_tx_want), .tx_go(ql_tx_go), .tx_en(ql_tx_en), .tx_data(ql_tx_data), .tx_busy(ql_tx_busy)
+    );
+  end else begin : g_no_quicklook
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_ports;
+    assign unused_ports = ^{ql_req.we, ql_req.addr, ql_req.wdata, drain_trig_delay, ql_tx_go};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign ql_tx_want = 1'b0;
+    assign ql_tx_en   = 1'b0;
+    assign ql_tx_data = '0;
+    assign ql_tx_busy = 1'b0;
+
+    always_ff @(posedge eth_clk or posedge eth_rst)
+      if (eth_rst) ql_rsp <= '0;
+      else         ql_rsp <= '{ack: ql_req.req && !ql_rsp.ack, status: RB_DECODE, rdata: '0};
+  end
 
   // REGISTERS AND CONFIGURATION
   logic proc_running;

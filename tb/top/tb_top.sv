@@ -26,6 +26,8 @@ module tb_top;
 
 `ifdef TB_GOLDEN
   sweepsar_top #(.GOLDEN(1)) dut (.*);
+`elsif TB_QUICKLOOK
+  sweepsar_top #(.QUICKLOOK(1)) dut (.*);
 `else
   sweepsar_top dut (.*);
 `endif
@@ -87,7 +89,8 @@ module tb_top;
   end
 
   // The netlist smoke test has no hierarchy inside the image, so it has neither the preload nor
-  // the tap times.
+  // the tap times. Both need the quick-look build.
+`ifdef TB_QUICKLOOK
 `ifndef NETLIST_SIM
   // QUICK-LOOK SPECTRUM PRELOAD
   // A scene that turns the quick-look on by default brings the store's contents in
@@ -100,7 +103,7 @@ module tb_top;
     fd = $fopen(path, "r");
     if (fd != 0) begin
       $fclose(fd);
-      #1 $readmemh(path, dut.u_quicklook.u_regs.u_spectrum.mem);
+      #1 $readmemh(path, dut.g_quicklook.u_quicklook.u_regs.u_spectrum.mem);
       note("chirp spectrum preloaded from ql_spectrum.hex");
     end
   end
@@ -120,37 +123,38 @@ module tb_top;
     if (timeline == 0) $fatal(1, "cannot open ql_timeline.txt");
     log = $test$plusargs("ql_log");
     wait (scene_loaded);
-    handover_seen = dut.u_quicklook.handover;
-    reset_seen = dut.u_quicklook.proc_rst;
+    handover_seen = dut.g_quicklook.u_quicklook.handover;
+    reset_seen = dut.g_quicklook.u_quicklook.proc_rst;
     forever begin
-      @(posedge dut.u_quicklook.proc_clk);
-      if (dut.u_quicklook.tap_valid && dut.u_quicklook.tap_sop) begin
+      @(posedge dut.g_quicklook.u_quicklook.proc_clk);
+      if (dut.g_quicklook.u_quicklook.tap_valid && dut.g_quicklook.u_quicklook.tap_sop) begin
         $fdisplay(taps, "%0d", $time);
         $fflush(taps);
-        $fdisplay(timeline, "%0d tap %02x", $time, dut.u_quicklook.tap_data[31:24]);
+        $fdisplay(timeline, "%0d tap %02x", $time, dut.g_quicklook.u_quicklook.tap_data[31:24]);
       end
-      if (dut.u_quicklook.tap_valid && dut.u_quicklook.tap_eop)
+      if (dut.g_quicklook.u_quicklook.tap_valid && dut.g_quicklook.u_quicklook.tap_eop)
         $fdisplay(timeline, "%0d eop", $time);
-      if (dut.u_quicklook.line_taken) $fdisplay(timeline, "%0d take", $time);
-      if (dut.u_quicklook.line_skipped) $fdisplay(timeline, "%0d skip", $time);
-      if (dut.u_quicklook.line_done) $fdisplay(timeline, "%0d decimated", $time);
-      if (dut.u_quicklook.engine_start) $fdisplay(timeline, "%0d start", $time);
-      if (dut.u_quicklook.out_last) $fdisplay(timeline, "%0d done", $time);
-      if (dut.u_quicklook.handover != handover_seen) $fdisplay(timeline, "%0d handover", $time);
-      if (dut.u_quicklook.proc_rst != reset_seen)
-        $fdisplay(timeline, "%0d %s", $time, dut.u_quicklook.proc_rst ? "reset" : "release");
-      handover_seen = dut.u_quicklook.handover;
-      reset_seen = dut.u_quicklook.proc_rst;
+      if (dut.g_quicklook.u_quicklook.line_taken) $fdisplay(timeline, "%0d take", $time);
+      if (dut.g_quicklook.u_quicklook.line_skipped) $fdisplay(timeline, "%0d skip", $time);
+      if (dut.g_quicklook.u_quicklook.line_done) $fdisplay(timeline, "%0d decimated", $time);
+      if (dut.g_quicklook.u_quicklook.engine_start) $fdisplay(timeline, "%0d start", $time);
+      if (dut.g_quicklook.u_quicklook.out_last) $fdisplay(timeline, "%0d done", $time);
+      if (dut.g_quicklook.u_quicklook.handover != handover_seen) $fdisplay(timeline, "%0d handover", $time);
+      if (dut.g_quicklook.u_quicklook.proc_rst != reset_seen)
+        $fdisplay(timeline, "%0d %s", $time, dut.g_quicklook.u_quicklook.proc_rst ? "reset" : "release");
+      handover_seen = dut.g_quicklook.u_quicklook.handover;
+      reset_seen = dut.g_quicklook.u_quicklook.proc_rst;
       if (!log) continue;
-      if (dut.u_quicklook.tap_valid && dut.u_quicklook.tap_sop)
+      if (dut.g_quicklook.u_quicklook.tap_valid && dut.g_quicklook.u_quicklook.tap_sop)
         note($sformatf("ql tap %0d", sample_at($time)));
-      if (dut.u_quicklook.line_taken) note($sformatf("ql take %0d", sample_at($time)));
-      if (dut.u_quicklook.line_skipped) note($sformatf("ql skip %0d", sample_at($time)));
-      if (dut.u_quicklook.engine_start) note($sformatf("ql start %0d", sample_at($time)));
-      if (dut.u_quicklook.line_done) note($sformatf("ql decimated %0d", sample_at($time)));
-      if (dut.u_quicklook.out_last) note($sformatf("ql engine done %0d", sample_at($time)));
+      if (dut.g_quicklook.u_quicklook.line_taken) note($sformatf("ql take %0d", sample_at($time)));
+      if (dut.g_quicklook.u_quicklook.line_skipped) note($sformatf("ql skip %0d", sample_at($time)));
+      if (dut.g_quicklook.u_quicklook.engine_start) note($sformatf("ql start %0d", sample_at($time)));
+      if (dut.g_quicklook.u_quicklook.line_done) note($sformatf("ql decimated %0d", sample_at($time)));
+      if (dut.g_quicklook.u_quicklook.out_last) note($sformatf("ql engine done %0d", sample_at($time)));
     end
   end
+`endif
 `endif
 
   task automatic wait_until(longint t);
