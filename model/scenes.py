@@ -69,6 +69,7 @@ A_SNAP_CTRL = 0x030
 A_SNAP_OFFSET = 0x034
 A_SNAP_STATUS = 0x038
 BUS_SPACING = 64
+QL_WINDOW = (0x300000, 0x30C000)   # quick-look registers and spectrum store of the upgrade
 TB_SAMPLE_NS = 33.6          # the testbench reference period, so that every derived clock is whole picoseconds
 TB_REF_OFFSET_PS = 16800     # the testbench's reference edge 0
 TB_SAMPLE_PS = 33600
@@ -798,6 +799,11 @@ def scene_snapshot(form):
     b.bus("wr", A_SNAP_CTRL, 0x1)
     b.trig(arm + pri // 2)
     b.bus("rd", A_SNAP_STATUS, at=arm + pri // 2 + start + line + 512)
+
+    # the quick-look window, which the shipping image answers with DECODE
+    b.bus("rd", QL_WINDOW[0])
+    b.bus("wr", QL_WINDOW[0], 1)
+    b.bus("rd", QL_WINDOW[1] - 4)
     return b
 
 
@@ -1101,9 +1107,14 @@ QL_DEFAULT = [(ql.QL_DEST_MAC_HI, 0x0200), (ql.QL_DEST_MAC_LO, 0x00000010), (ql.
 
 def with_quicklook(scene):
     scene = json.loads(json.dumps(scene))
-    events = scene["events"]
-    if any(e[1].startswith("ql_") for e in events):
+    if any(e[1].startswith("ql_") for e in scene["events"]):
         raise SceneError("scene already sets up the quick-look")
+
+    # Probes of the window that the shipping image leaves unanswered are dropped here, because the
+    # upgrade answers them.
+    scene["events"] = [e for e in scene["events"]
+                       if not (e[1] in ("wr", "rd") and QL_WINDOW[0] <= e[2] < QL_WINDOW[1])]
+    events = scene["events"]
     busy = [e[0] for e in events if e[1] in ("wr", "rd")] + resets.bus_samples(events)
     busy += [e[0] for e in events if e[1] in ("first", "cut")]
     down = [(e[0], e[0] + int(e[3])) for e in events if e[1] == "reset"]
