@@ -1995,7 +1995,8 @@ The image is configured from an SPI flash in master SPI mode. The map is:
 The golden image and the slot images are built from the same RTL. The golden
 image is built with the parameter ``GOLDEN`` of ``sweepsar_top`` set to 1 and
 packed with the launch sector as its next address. Slot images are built with
-``GOLDEN`` at 0 and packed with next address 0.
+``GOLDEN`` at 0 and packed with next address 0. The parameter ``QUICKLOOK`` is 0
+in the shipping slot image and in the golden image, and 1 in the field upgrade.
 
 The scheme rests on these features of the configuration engine (*assumed*, to
 be confirmed against the ECP5 and ECP5-5G sysCONFIG Usage Guide, sections
@@ -2299,7 +2300,10 @@ and frequency, so the LPF is unchanged. Each line record is taken from the
 record sequencer, decimated by four, correlated with the stored chirp spectrum,
 detected and summed over ``N`` lines and optionally over adjacent range bins.
 The sums are scaled to 16 bits and sent to the host as UDP datagrams. The
-processing runs in ``proc_clk`` and the sender in ``eth_clk``.
+processing runs in ``proc_clk`` and the sender in ``eth_clk``. The upgrade is
+``sweepsar_top`` built with ``QUICKLOOK`` set to 1. With it at 0 the quick-look
+is left out, its register window answers ``DECODE`` and the transmitter never
+sends a datagram.
 
 The bit-exact model is ``model/quicklook.py``. It takes the line and gap records
 at the tap with the register writes and resets of a scene, and gives the
