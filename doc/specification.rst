@@ -1152,21 +1152,32 @@ The budget for the rounding is half a sample, 16.7 ns:
 After alignment, every read checks that the entry at the head of the chip's
 FIFO carries exactly the expected frame count and a good frame word. A
 mismatch takes the chip out at once: its state changes on the cycle after the
-read, which is not a read cycle, and the FIFO is drained from then on. The frame-count check cannot see a
-converter that misses one sample-clock edge, because the converter keeps its
-frame pattern and its frame count sequence and only sends every later sample
-one sample late. The continuous re-measurement sees it instead: a measurement
-of an aligned chip whose rounded offset differs from the one in use, or that
-is not clean, is a slip. The chip is taken out, ``CHIP_PHASE`` bits 31:24
-count the slip, and every line the chip fed since its last clean measurement
-is flagged. A chip whose offset moved stays out for 32 samples and then
-realigns to the new offset at the next clean measurement. The hold is longer
-than ``D + 1`` samples, so the conversions that were in the converter pipeline
-at the slip, which still carry the old timing, have left the FIFO before the
-chip returns.
+read, which is not a read cycle, and the FIFO is drained from then on.
+
+The frame-count check cannot see a converter that loses one conversion. Its
+frame for that sample is missing at the pins, with the bit clock and the frame
+lane still for one sample, so its frames and its frame count run one sample
+behind while every later sample arrives at its own time. Every read still
+matches, and the chip gives each later sample one sample early. The
+continuous re-measurement sees the frames move: a measurement of an aligned
+chip whose rounded offset differs from the one in use, or that is not clean,
+is a slip. The chip is taken out, ``CHIP_PHASE`` bits 31:24 count the slip,
+and every line the chip fed since its last clean measurement is flagged. A
+chip whose offset moved stays out for 32 samples and then realigns to the new
+offset at the next clean measurement, which puts every later sample ``n``
+at ``n + D`` again. The hold is longer than ``D + 1`` samples, so the
+conversions that were in the converter pipeline at the slip, which still carry
+the old timing, have left the FIFO before the chip returns.
 
 A measurement is clean when all six marker edges were seen within three frames
 and the chip streamed throughout.
+
+Two other converter faults cannot be told from a lost conversion at the pins.
+A converter whose samples move by one frame while its frames stay where they
+were is not detected, and the chip's lines stay one sample late with no flag.
+A converter that holds its output for one frame without losing a conversion
+moves its frames by one sample, and the chip realigns one sample off, with
+sample ``n - 1`` where ``n`` belongs.
 
 Processing arithmetic
 ---------------------
@@ -1322,8 +1333,10 @@ The following points complete the rules above.
   ``min(WIN_CLOSE, LINE_SPAN)`` as the end of each. It never flags
   ``SKIPPED``.
 * Pulses of one page share one configuration, so their windows of one element
-  open in trigger order. ``SKIPPED`` can therefore only happen with a negative
-  ``TRIG_DELAY`` change or across a commit.
+  open in trigger order. Triggers are at least 300 samples apart, a
+  ``TRIG_DELAY`` change moves a stamp by at most 54 samples (-23 to 31) and a
+  page is written only while no pulse uses it, so no legal input reaches
+  ``SKIPPED``. The rule stays as a guard.
 * The gate tests each bound as the sign of a 22-bit difference of sample
   times. The elapsed time of a named pulse lies between -2**20 and 2**21,
   which a simulation assertion checks, and every bound is below 2**20, so no
@@ -1793,7 +1806,7 @@ Faults and gap records
      - ``CHIP_c`` on every line with a window of the chip open or due during the outage, and on every line still waiting for a clean measurement of the chip
    * - slip on chip c
      - re-measurement every 1,024 samples (the offset changes or the measurement is not clean)
-     - One-sample-late data until the measurement sees it, then the chip is out for at least 32 samples and realigns at the next clean measurement
+     - After a lost conversion each later sample is one sample early until the measurement sees it, then the chip is out for at least 32 samples and realigns at the next clean measurement
      - ``CHIP_c`` on every line the chip fed since its last clean measurement
    * - read check failure on chip c
      - wrong frame count or frame word at the head of an aligned chip's FIFO
@@ -1895,7 +1908,7 @@ model are built on them. Times are in samples of 33.3 ns.
    * - first trigger that can resume processing, from the start of the reference at power-up, with the testbench PLL lock time
      - 8,000
    * - resume after the reference returns, with the testbench PLL lock time
-     - no earlier than 3,000, certain by 12,000
+     - no earlier than 1,500, certain by 12,000
    * - frame-lock loss seen and the chip out
      - 64
    * - chip back in after its frame lane recovers or a slip is seen
