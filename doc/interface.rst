@@ -593,7 +593,7 @@ Base ``0x000200 + 0x40*c`` for chip c.
    * - 0x08 + 4l
      - ``LANE_DELAY`` l
      - 6:0
-     - 0
+     - 0 at configuration, kept through every reset
      - RO
      - delay taps chosen for lane l (0 to 7 data, 8 frame)
    * - 0x30
