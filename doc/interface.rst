@@ -188,7 +188,7 @@ their true (P) pin only. The complement pin is implied by the LVDS I/O type.
      - 4
      - 4
      - LVCMOS33
-     - processing running, recorder running, all chips aligned, Ethernet link
+     - bit 0 processing running, bit 1 recorder running, bit 2 all chips aligned, bit 3 Ethernet link, lit for 0.5 s after each accepted frame (40 us in a ``SIMULATION`` build)
 
 The ADCs are 14-bit octal converters with serial LVDS outputs. The figures
 below are assumed and are the ones the testbench ADC model uses.
@@ -241,8 +241,10 @@ Every access completes with a status.
      - 4
      - write value outside the field's legal range; nothing was written
 
-Access types: RO read only (writes give ``DECODE``), RW read and write, WO
-write only (reads return zero with ``OK``), W1P write one to act.
+Access types: RO read only (writes give ``DECODE``, also while the domain
+behind the register is in reset), RW read and write, WO write only (reads
+return zero with ``OK``), W1P write one to act (reads return zero with
+``OK``).
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -395,7 +397,7 @@ All are in ``eth_clk`` unless the domain column says otherwise.
      - 31
      - 1
      - RW
-     - auto: the first chip measured after this register's reset sets bits 7:0 and clears this bit
+     - auto: the first chip measured after this register's reset sets bits 7:0 and clears this bit. The learned anchor is right only for the phase given in Receive Image Specification, Chip alignment
    * - 0x000020
      - ``ADC_LATENCY``
      - 5:0
@@ -419,7 +421,7 @@ All are in ``eth_clk`` unless the domain column says otherwise.
      - 0
      - 0
      - W1P
-     - arm the calibration snapshot; it starts at the next trigger plus ``SNAP_OFFSET``
+     - arm the calibration snapshot; it starts at the stamp of the next trigger plus ``SNAP_OFFSET``, and a trigger refused while ``CONTROL`` bit 8 is clear starts it too
    * -
      -
      - 1
@@ -524,7 +526,7 @@ saturate.
    * - 0x000110 + 4c
      - ``CHIP_PHASE`` c
      - 15:0
-     - last measured frame phase of chip c in 1/256 sample, modulo 256 samples
+     - last measured frame phase of chip c: the time from reference edge n to the first bit at the pins of the frame the chip counts as n, in 1/256 sample, modulo 256 samples. The chip counts its frames from the start of its ADC domain
    * -
      -
      - 23:16
@@ -1051,7 +1053,7 @@ answers a spectrum write while the quick-look is not idle.
      - 0
      - 0
      - RO
-     - idle: the enable is clear, the processing domain has seen it, and no line is in decimation, in the engine or waiting to be scaled. Spectrum writes are accepted.
+     - idle: the enable is clear, the processing domain has seen it, and no line is in decimation, in the engine or waiting to be scaled. It is also set while the enable is clear and the processing domain is in reset. Spectrum writes are accepted while it is set.
    * -
      -
      - 1
@@ -1179,7 +1181,7 @@ Every field is big-endian. The header is ten 32-bit words:
      - lines skipped between the previous group's last line and this group's first (saturating)
    * - 5
      - 31:16
-     - group number, ``QL_GROUPS_SENT`` when the group was handed over, modulo 2\ :sup:`16`
+     - group number, ``QL_GROUPS_SENT`` before the group was handed over, modulo 2\ :sup:`16`, so the first group after an Ethernet reset is 0
    * -
      - 15:8
      - segment index, from 0
@@ -1300,7 +1302,38 @@ sent as two symbol pairs, bits 31:24 on lane 0 and 23:16 on lane 1 first, then
      - follows the CRC word
    * - abort
      - K30.7
-     - the record is cut off (drain flushed by a reset); the receiver discards it
+     - the record is cut off (drain flushed by a reset); the receiver discards it. While the recorder domain is held in reset, ``rec_clk`` and the lanes carry no valid code. After each release the link sends two idle pairs and then one abort pair, whether or not a record was cut
+
+The code of one symbol is formed by ``enc_8b10b`` (``rtl/link/``), which is
+combinational:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``data``
+     - 8
+     - in
+     - byte, bits HGFEDCBA in 7:0
+   * - ``k``
+     - 1
+     - in
+     - 1 for a control symbol
+   * - ``rd_in``
+     - 1
+     - in
+     - running disparity before the symbol, 0 negative, 1 positive
+   * - ``code``
+     - 10
+     - out
+     - symbol abcdei fghj, bit ``a`` in ``code[9]`` and sent first
+   * - ``rd_out``
+     - 1
+     - out
+     - running disparity after the symbol, coded as ``rd_in``
 
 A record is a header, a payload for line records, and a CRC-32 word. The CRC is
 the IEEE 802.3 CRC-32 (reflected, initial value 0xFFFFFFFF, final inversion,
@@ -1331,7 +1364,7 @@ Line record
      - sequence number
    * - 2
      - 31:0
-     - trigger time (sample time at the trigger, low 32 bits)
+     - trigger time, the pulse's stamp including ``TRIG_DELAY`` (Receive Image Specification, Sample timing), low 32 bits
    * - 3
      - 31:16
      - flags (below)

@@ -1122,8 +1122,13 @@ in samples, and the aligner reads the FIFO entry whose frame count is
 chips do, and sample ``n`` reaches ``n + D`` for every chip and after every
 reset, as long as every chip's frame phase lies within half a sample of the
 anchor. With bit 31 of ``ALIGN_ANCHOR`` set, the first chip measured after the
-register's reset sets the anchor to its own phase. The anchor is held in
-``eth_clk``, so it survives every reset except the Ethernet domain's own.
+register's reset sets the anchor to its own phase. The learned anchor takes
+that chip to start its frame of sample ``n`` 0 to 1 sample after reference
+edge ``n + ADC_LATENCY``. A chip whose frame starts just before that point
+(0.07 sample early, for example) teaches an anchor that puts every chip one
+sample off with no flag, so ``ADC_LATENCY`` must be chosen to make it true, or
+the anchor written by hand. The anchor is held in ``eth_clk``, so it survives
+every reset except the Ethernet domain's own.
 
 The budget for the rounding is half a sample, 16.7 ns:
 
