@@ -664,16 +664,21 @@ Training margin
 ~~~~~~~~~~~~~~~
 
 ``adc_train`` sweeps every lane from tap 0 to tap 127. At each tap it lets two
-frames settle and checks six (84 bits of a data lane), and it keeps the
-longest run of good taps per lane. The lane is then set to the start of that
-run plus half its length, rounded down, which the tap-size row above covers.
-A run shorter than ``MIN_EYE`` (8 taps, 0.2 ns) fails the training, which
-retries after 1,024 frames. The frame lane is swept first and then the data
-lanes on the converter's test pattern. A data word and the next differ in
-every bit, so a data lane taken one bit off the frame lane sees a repeated bit
-at the word boundary and fails. The run a data lane finds is therefore the eye
-of the bit that matches the frame lane, at the frame lane's tap plus the lane's
-skew against the frame lane.
+frames settle and checks six (84 bits of a data lane), and it keeps the longest
+run of good taps per lane. The lane is then set to the start of that run plus
+half its length, rounded down, which the tap-size row above covers. A run
+shorter than ``MIN_EYE`` (8 taps, 0.2 ns) fails the training, which retries
+after 1,024 frames. The frame lane is swept first and then the data lanes on
+the converter's test pattern. A data word and the next differ in every bit, so
+a data lane taken one bit off the frame lane sees a repeated bit at the word
+boundary and fails. The run a data lane finds is therefore the eye of the bit
+that matches the frame lane, at the frame lane's tap plus the lane's skew
+against the frame lane. A failed training puts the converter back on data
+output and keeps the chip out until a retry succeeds. A write of ``FE_CTRL``
+bit 0 while a training runs starts one more training after it, except that a
+write in the training's first 16 ``adc_sclk`` cycles joins that training. A
+training asked for by ``FE_CTRL`` takes at most 6,000 samples, and the second
+chance below adds about 2,000 samples for a third sweep.
 
 The 128 taps span 3.175 ns, 1.33 unit intervals, so every lane sees at least
 one whole bit, but a whole eye lies inside the range only when it is narrower
@@ -1437,15 +1442,18 @@ Configuration pages
 ~~~~~~~~~~~~~~~~~~~
 
 Schedules, line parameters and weight tables have two pages. The host writes
-the page that is neither current nor in use, then writes ``COMMIT``. The
-commit copies that page into the processing shadows and then makes it current,
-so triggers stamped from then on use it. It takes effect on a sample boundary
-within 256 samples, and ``STATUS`` bit 19 is set until then. Pulses already in
-flight keep the page stamped at their trigger. The line parameters and the
-enables of a page are registers of the shadow loader. Its element schedules
-(``WIN_OPEN``, ``WIN_CLOSE``, ``WT_START``, ``WT_STEP``) go on to the gate
-scheduler, which keeps them in LUT RAM, one memory per pointer lane and field,
-because each lane reads one element at a time.
+the page that is neither current nor in use, then writes ``COMMIT``. The commit
+copies that page into the processing shadows and then makes it current, so
+triggers stamped from then on use it. It takes effect on a sample boundary
+within 256 samples, and ``STATUS`` bit 19 is set until then. A commit still
+pending when the processing domain is reset completes at the reset (the page
+becomes current and bit 19 clears), and the shadows reload with that page after
+the release. Pulses already in flight keep the page stamped at their trigger.
+The line parameters and the enables of a page are registers of the shadow
+loader. Its element schedules (``WIN_OPEN``, ``WIN_CLOSE``, ``WT_START``,
+``WT_STEP``) go on to the gate scheduler, which keeps them in LUT RAM, one
+memory per pointer lane and field, because each lane reads one element at a
+time.
 
 A page is in use while a pulse stamped with it is in the pulse table, at most
 12.8 ms at 2.5 kHz. Writes to the current page, to a page in use, and to the
@@ -1612,9 +1620,9 @@ fabric net from a flop to the buffer) is not timed.
    * - ADC domain c
      - the chip's frame lock, gearbox state and sample FIFO (emptied from both ends)
      - lane delay taps and the trained flag (DELAYF is not reset), every other domain
-     - Frame lock is found again. The chip is out meanwhile, as under frame-lock loss, and rejoins after a clean measurement.
+     - Frame lock is found again. The chip is out meanwhile, as under frame-lock loss, and rejoins after a clean measurement. A reset during a training asked for by ``FE_CTRL`` bit 0 ends it, data output is restored and ``FE_STATUS`` bit 0 stays clear. With ``FE_CTRL`` bit 1 set the chip trains again. With it clear every lane keeps the tap its delay cell held at the reset, the chip rejoins once it finds frame lock, and the host asks for the training again.
    * - processing
-     - pulse table, lines in the buffers, the drain FIFO and the record on the link (cut with the abort symbol), chip alignment, equalizer history, sample time origin, processing counters, a running snapshot
+     - pulse table, lines in the buffers, the drain FIFO and the record on the link (cut with the abort symbol), chip alignment, equalizer history, sample time origin, processing counters, a running or armed snapshot and an arm still crossing at the reset
      - configuration and both pages, the current page, ``TRIG_COUNT``, ``RECORDED_COUNT``, the anchor, lane delays
      - Shadows reload, buffers clear, chips realign. Triggers are ignored until the resume token, and the first record is the gap record of Sequence numbers after a reset (reason ``PROC_RESET``).
    * - recorder
@@ -1782,8 +1790,9 @@ the token (the minimum pulse interval, 10 us, is far longer than the token's
 crossing). The processing domain numbers the next trigger it sees
 ``TRIG_COUNT`` as carried by the token, and its first record is a gap record
 naming every sequence number from ``RECORDED_COUNT`` up to that number. The
-reason is ``REFERENCE_LOSS`` if the reference was lost since the previous
-token, and ``PROC_RESET`` otherwise (power-up, host reset). At power-up this
+reason is ``REFERENCE_LOSS`` when the Ethernet domain saw the reference present
+and then missing since the previous token, or since its own reset when there
+is none, and ``PROC_RESET`` otherwise (power-up, host reset). At power-up this
 gap record names at least the first trigger after the image is running.
 
 From then on every trigger gets the next sequence number, whether it is
@@ -1831,7 +1840,7 @@ Faults and gap records
      - gap record ``TABLE_FULL``, shared by consecutive losses
    * - triggers disabled
      - ``CONTROL`` bit 8 clear
-     - The trigger is counted and numbered, and nothing else happens.
+     - The trigger is counted and numbered, and nothing else happens. It still starts an armed snapshot.
      - gap record ``DISABLED``, shared by consecutive losses
 
 A chip fault defines an interval of samples from the fault until the chip
