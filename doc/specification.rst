@@ -664,16 +664,21 @@ Training margin
 ~~~~~~~~~~~~~~~
 
 ``adc_train`` sweeps every lane from tap 0 to tap 127. At each tap it lets two
-frames settle and checks six (84 bits of a data lane), and it keeps the
-longest run of good taps per lane. The lane is then set to the start of that
-run plus half its length, rounded down, which the tap-size row above covers.
-A run shorter than ``MIN_EYE`` (8 taps, 0.2 ns) fails the training, which
-retries after 1,024 frames. The frame lane is swept first and then the data
-lanes on the converter's test pattern. A data word and the next differ in
-every bit, so a data lane taken one bit off the frame lane sees a repeated bit
-at the word boundary and fails. The run a data lane finds is therefore the eye
-of the bit that matches the frame lane, at the frame lane's tap plus the lane's
-skew against the frame lane.
+frames settle and checks six (84 bits of a data lane), and it keeps the longest
+run of good taps per lane. The lane is then set to the start of that run plus
+half its length, rounded down, which the tap-size row above covers. A run
+shorter than ``MIN_EYE`` (8 taps, 0.2 ns) fails the training, which retries
+after 1,024 frames. The frame lane is swept first and then the data lanes on
+the converter's test pattern. A data word and the next differ in every bit, so
+a data lane taken one bit off the frame lane sees a repeated bit at the word
+boundary and fails. The run a data lane finds is therefore the eye of the bit
+that matches the frame lane, at the frame lane's tap plus the lane's skew
+against the frame lane. A failed training puts the converter back on data
+output and keeps the chip out until a retry succeeds. A write of ``FE_CTRL``
+bit 0 while a training runs starts one more training after it, except that a
+write in the training's first 16 ``adc_sclk`` cycles joins that training. A
+training asked for by ``FE_CTRL`` takes at most 6,000 samples, and the second
+chance below adds about 2,000 samples for a third sweep.
 
 The 128 taps span 3.175 ns, 1.33 unit intervals, so every lane sees at least
 one whole bit, but a whole eye lies inside the range only when it is narrower
@@ -1122,8 +1127,13 @@ in samples, and the aligner reads the FIFO entry whose frame count is
 chips do, and sample ``n`` reaches ``n + D`` for every chip and after every
 reset, as long as every chip's frame phase lies within half a sample of the
 anchor. With bit 31 of ``ALIGN_ANCHOR`` set, the first chip measured after the
-register's reset sets the anchor to its own phase. The anchor is held in
-``eth_clk``, so it survives every reset except the Ethernet domain's own.
+register's reset sets the anchor to its own phase. The learned anchor takes
+that chip to start its frame of sample ``n`` 0 to 1 sample after reference
+edge ``n + ADC_LATENCY``. A chip whose frame starts just before that point
+(0.07 sample early, for example) teaches an anchor that puts every chip one
+sample off with no flag, so ``ADC_LATENCY`` must be chosen to make it true, or
+the anchor written by hand. The anchor is held in ``eth_clk``, so it survives
+every reset except the Ethernet domain's own.
 
 The budget for the rounding is half a sample, 16.7 ns:
 
@@ -1152,21 +1162,32 @@ The budget for the rounding is half a sample, 16.7 ns:
 After alignment, every read checks that the entry at the head of the chip's
 FIFO carries exactly the expected frame count and a good frame word. A
 mismatch takes the chip out at once: its state changes on the cycle after the
-read, which is not a read cycle, and the FIFO is drained from then on. The frame-count check cannot see a
-converter that misses one sample-clock edge, because the converter keeps its
-frame pattern and its frame count sequence and only sends every later sample
-one sample late. The continuous re-measurement sees it instead: a measurement
-of an aligned chip whose rounded offset differs from the one in use, or that
-is not clean, is a slip. The chip is taken out, ``CHIP_PHASE`` bits 31:24
-count the slip, and every line the chip fed since its last clean measurement
-is flagged. A chip whose offset moved stays out for 32 samples and then
-realigns to the new offset at the next clean measurement. The hold is longer
-than ``D + 1`` samples, so the conversions that were in the converter pipeline
-at the slip, which still carry the old timing, have left the FIFO before the
-chip returns.
+read, which is not a read cycle, and the FIFO is drained from then on.
+
+The frame-count check cannot see a converter that loses one conversion. Its
+frame for that sample is missing at the pins, with the bit clock and the frame
+lane still for one sample, so its frames and its frame count run one sample
+behind while every later sample arrives at its own time. Every read still
+matches, and the chip gives each later sample one sample early. The
+continuous re-measurement sees the frames move: a measurement of an aligned
+chip whose rounded offset differs from the one in use, or that is not clean,
+is a slip. The chip is taken out, ``CHIP_PHASE`` bits 31:24 count the slip,
+and every line the chip fed since its last clean measurement is flagged. A
+chip whose offset moved stays out for 32 samples and then realigns to the new
+offset at the next clean measurement, which puts every later sample ``n``
+at ``n + D`` again. The hold is longer than ``D + 1`` samples, so the
+conversions that were in the converter pipeline at the slip, which still carry
+the old timing, have left the FIFO before the chip returns.
 
 A measurement is clean when all six marker edges were seen within three frames
 and the chip streamed throughout.
+
+Two other converter faults cannot be told from a lost conversion at the pins.
+A converter whose samples move by one frame while its frames stay where they
+were is not detected, and the chip's lines stay one sample late with no flag.
+A converter that holds its output for one frame without losing a conversion
+moves its frames by one sample, and the chip realigns one sample off, with
+sample ``n - 1`` where ``n`` belongs.
 
 Processing arithmetic
 ---------------------
@@ -1322,8 +1343,10 @@ The following points complete the rules above.
   ``min(WIN_CLOSE, LINE_SPAN)`` as the end of each. It never flags
   ``SKIPPED``.
 * Pulses of one page share one configuration, so their windows of one element
-  open in trigger order. ``SKIPPED`` can therefore only happen with a negative
-  ``TRIG_DELAY`` change or across a commit.
+  open in trigger order. Triggers are at least 300 samples apart, a
+  ``TRIG_DELAY`` change moves a stamp by at most 54 samples (-23 to 31) and a
+  page is written only while no pulse uses it, so no legal input reaches
+  ``SKIPPED``. The rule stays as a guard.
 * The gate tests each bound as the sign of a 22-bit difference of sample
   times. The elapsed time of a named pulse lies between -2**20 and 2**21,
   which a simulation assertion checks, and every bound is below 2**20, so no
@@ -1419,15 +1442,18 @@ Configuration pages
 ~~~~~~~~~~~~~~~~~~~
 
 Schedules, line parameters and weight tables have two pages. The host writes
-the page that is neither current nor in use, then writes ``COMMIT``. The
-commit copies that page into the processing shadows and then makes it current,
-so triggers stamped from then on use it. It takes effect on a sample boundary
-within 256 samples, and ``STATUS`` bit 19 is set until then. Pulses already in
-flight keep the page stamped at their trigger. The line parameters and the
-enables of a page are registers of the shadow loader. Its element schedules
-(``WIN_OPEN``, ``WIN_CLOSE``, ``WT_START``, ``WT_STEP``) go on to the gate
-scheduler, which keeps them in LUT RAM, one memory per pointer lane and field,
-because each lane reads one element at a time.
+the page that is neither current nor in use, then writes ``COMMIT``. The commit
+copies that page into the processing shadows and then makes it current, so
+triggers stamped from then on use it. It takes effect on a sample boundary
+within 256 samples, and ``STATUS`` bit 19 is set until then. A commit still
+pending when the processing domain is reset completes at the reset (the page
+becomes current and bit 19 clears), and the shadows reload with that page after
+the release. Pulses already in flight keep the page stamped at their trigger.
+The line parameters and the enables of a page are registers of the shadow
+loader. Its element schedules (``WIN_OPEN``, ``WIN_CLOSE``, ``WT_START``,
+``WT_STEP``) go on to the gate scheduler, which keeps them in LUT RAM, one
+memory per pointer lane and field, because each lane reads one element at a
+time.
 
 A page is in use while a pulse stamped with it is in the pulse table, at most
 12.8 ms at 2.5 kHz. Writes to the current page, to a page in use, and to the
@@ -1594,9 +1620,9 @@ fabric net from a flop to the buffer) is not timed.
    * - ADC domain c
      - the chip's frame lock, gearbox state and sample FIFO (emptied from both ends)
      - lane delay taps and the trained flag (DELAYF is not reset), every other domain
-     - Frame lock is found again. The chip is out meanwhile, as under frame-lock loss, and rejoins after a clean measurement.
+     - Frame lock is found again. The chip is out meanwhile, as under frame-lock loss, and rejoins after a clean measurement. A reset during a training asked for by ``FE_CTRL`` bit 0 ends it, data output is restored and ``FE_STATUS`` bit 0 stays clear. With ``FE_CTRL`` bit 1 set the chip trains again. With it clear every lane keeps the tap its delay cell held at the reset, the chip rejoins once it finds frame lock, and the host asks for the training again.
    * - processing
-     - pulse table, lines in the buffers, the drain FIFO and the record on the link (cut with the abort symbol), chip alignment, equalizer history, sample time origin, processing counters, a running snapshot
+     - pulse table, lines in the buffers, the drain FIFO and the record on the link (cut with the abort symbol), chip alignment, equalizer history, sample time origin, processing counters, a running or armed snapshot and an arm still crossing at the reset
      - configuration and both pages, the current page, ``TRIG_COUNT``, ``RECORDED_COUNT``, the anchor, lane delays
      - Shadows reload, buffers clear, chips realign. Triggers are ignored until the resume token, and the first record is the gap record of Sequence numbers after a reset (reason ``PROC_RESET``).
    * - recorder
@@ -1764,8 +1790,9 @@ the token (the minimum pulse interval, 10 us, is far longer than the token's
 crossing). The processing domain numbers the next trigger it sees
 ``TRIG_COUNT`` as carried by the token, and its first record is a gap record
 naming every sequence number from ``RECORDED_COUNT`` up to that number. The
-reason is ``REFERENCE_LOSS`` if the reference was lost since the previous
-token, and ``PROC_RESET`` otherwise (power-up, host reset). At power-up this
+reason is ``REFERENCE_LOSS`` when the Ethernet domain saw the reference present
+and then missing since the previous token, or since its own reset when there
+is none, and ``PROC_RESET`` otherwise (power-up, host reset). At power-up this
 gap record names at least the first trigger after the image is running.
 
 From then on every trigger gets the next sequence number, whether it is
@@ -1793,7 +1820,7 @@ Faults and gap records
      - ``CHIP_c`` on every line with a window of the chip open or due during the outage, and on every line still waiting for a clean measurement of the chip
    * - slip on chip c
      - re-measurement every 1,024 samples (the offset changes or the measurement is not clean)
-     - One-sample-late data until the measurement sees it, then the chip is out for at least 32 samples and realigns at the next clean measurement
+     - After a lost conversion each later sample is one sample early until the measurement sees it, then the chip is out for at least 32 samples and realigns at the next clean measurement
      - ``CHIP_c`` on every line the chip fed since its last clean measurement
    * - read check failure on chip c
      - wrong frame count or frame word at the head of an aligned chip's FIFO
@@ -1813,7 +1840,7 @@ Faults and gap records
      - gap record ``TABLE_FULL``, shared by consecutive losses
    * - triggers disabled
      - ``CONTROL`` bit 8 clear
-     - The trigger is counted and numbered, and nothing else happens.
+     - The trigger is counted and numbered, and nothing else happens. It still starts an armed snapshot.
      - gap record ``DISABLED``, shared by consecutive losses
 
 A chip fault defines an interval of samples from the fault until the chip
@@ -1895,7 +1922,7 @@ model are built on them. Times are in samples of 33.3 ns.
    * - first trigger that can resume processing, from the start of the reference at power-up, with the testbench PLL lock time
      - 8,000
    * - resume after the reference returns, with the testbench PLL lock time
-     - no earlier than 3,000, certain by 12,000
+     - no earlier than 1,500, certain by 12,000
    * - frame-lock loss seen and the chip out
      - 64
    * - chip back in after its frame lane recovers or a slip is seen
