@@ -151,7 +151,7 @@ the plan against the routed shipping image, and their model tests are in
      - Run record *Pack-only run of the four edge-clock users*. ``make pack-frontends`` runs ``scripts/check_eclk.py`` as part of ``make pack`` in ``make ci`` (3ae7d3d), and ``test_eclk_collision_fails`` is its failing case in the flow tests (7ff1a1f). ``make pinplan`` keeps every ADC in the planned bank of its bit clock (``test_wrong_bank_fails``, ``test_adc_chip_over_two_banks_fails``, ``test_bit_clock_off_bank_pclk_fails``, flow tests, 7ff1a1f). The budget is in Receive Image Specification, ADC input timing. ``scripts/check_eclk.py --full`` reads the routed log and placed netlist in ``make pnr`` (``test_eclk_full_*`` in the flow tests; run H seeds 2 to 4 pass it).
    * - S1
      - The frame-count check cannot see a chip that slips by a whole sample
-     - A converter misses one sample-clock edge. It keeps its frame pattern and its frame count sequence, so every read matches while its elements sum one sample late into every line.
+     - A converter loses one conversion. Its frame for that sample is missing at the pins, so its frames and frame count run one sample behind while every later sample arrives at its own time. Every read still matches, and its elements sum one sample early into every line.
      - high
      - Re-measurement every 1,024 samples. The chip is taken out and realigned, every line it fed since the last clean measurement is flagged, and lines drain only after a clean measurement.
      - Scene ``slip`` in ``make sim`` (7ff1a1f) and ``make full-scenes`` (8ff77cb), with model test ``test_slip_flags_one_line`` (7ff1a1f).
