@@ -8,7 +8,7 @@ module cond_bank import sar_pkg::*; (
   input  logic       coef_we,              // coefficient word, at most one in three cycles
   input  logic [6:0] coef_index,           // 8 * element + word
   input  logic [31:0] coef_data,
-  input  logic       apply,                // written set live from the next phase-0 cycle after this one
+  input  logic       apply,                // written set live from a later phase-0 cycle
   output logic       applied,              // high in the cycle after the set became live
   output cond_beat_t cond
 );
@@ -131,7 +131,15 @@ module cond_bank import sar_pkg::*; (
   // slots read the new bank, taps 2 to 5 one cycle later, tap 1 one sample
   // later and tap 0 two samples later, as each tap reaches the first sample
   // of the set.
+  // A tap word that came in on the cycle before has two operand addresses
+  // still to register, which would take the bank after the switch, so the
+  // apply waits for the next sample. The last operand address is then
+  // registered with the switch and written a cycle before taps 2 to 5 first
+  // read the new bank. An apply that comes while one waits is merged with it.
   logic apply_pending, take;       // take: this phase-0 cycle is the first of the new set
+  logic settling;
+
+  assign settling = path_step[0][0] || path_step[1][0] || path_step[2][0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,8 +147,8 @@ module cond_bank import sar_pkg::*; (
       take          <= 1'b0;
       live_bank     <= UNITY_BANK;
     end else begin
-      take          <= dup_phase[0][2] && (apply || apply_pending);
-      apply_pending <= (apply || apply_pending) && !dup_phase[0][2];
+      take          <= dup_phase[0][2] && (apply || apply_pending) && !settling;
+      apply_pending <= (apply || apply_pending) && !(dup_phase[0][2] && !settling);
       if (take) live_bank <= write_bank;
     end
     applied <= !rst && take;
@@ -217,7 +225,7 @@ module cond_bank import sar_pkg::*; (
       if (rst_group[g])
         dc_addr[3:2] <= UNITY_BANK;
       else if (dup_phase[3*g][2] && (apply || apply_pending))
-        dc_addr[3:2] <= write_bank;
+        dc_addr[3:2] <= settling ? dc_addr[3:2] : write_bank;
       gain_addr <= dc_addr;
     end
 
@@ -531,6 +539,29 @@ module cond_bank import sar_pkg::*; (
     if (coef_we) written[coef_index] <= 1'b1;
     if (!rst && take)
       assert (&written) else $error("cond_bank: set made live before all its words were written");
+  end
+
+  // Every operand goes into the bank that was being written when its word
+  // came in, and no operand of a set is still to be addressed when the set
+  // goes live. The words of the next set wait for the switch.
+  logic [1:0] arrival_bank [3];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++)
+      if (path_hit[b]) arrival_bank[b] <= write_bank;
+    if (!rst) begin
+      for (int b = 0; b < 3; b++) begin
+        if (path_step[b] != '0)
+          assert (write_bank == arrival_bank[b])
+            else $error("cond_bank: operand of write path %0d addressed to bank %0d, its word came for bank %0d",
+                        b, write_bank, arrival_bank[b]);
+        if (take)
+          assert (path_step[b][1:0] == '0)
+            else $error("cond_bank: bank switched while write path %0d had operands to address", b);
+      end
+      if (coef_we)
+        assert (!(apply || apply_pending)) else $error("cond_bank: coefficient word while an apply waits");
+    end
   end
 `endif
 
