@@ -1469,9 +1469,11 @@ and not on a pulse. ``COND_APPLY`` copies the whole set into the conditioning
 unit, where it becomes live on one sample boundary within 256 samples. The
 unit holds every coefficient in LUT RAM with three banks. Banks 0 and 1 take
 turns. The copy writes all 96 words into the bank that is not live, and the
-apply makes that bank live from the first phase-0 cycle after it. Bank 2 holds
-the reset values (``BAL.G`` and ``EQ0.re`` at 1.0), is never written and is
-live after a processing reset until the reload's apply. Because an apply
+apply makes that bank live from the first phase-0 cycle after it. A tap word
+is stored as three operands over the next three cycles, so if one arrived two
+cycles before that phase-0 cycle, the bank goes live one sample later. Bank 2
+holds the reset values (``BAL.G`` and ``EQ0.re`` at 1.0), is never written and
+is live after a processing reset until the reload's apply. Because an apply
 switches banks as they stand, every apply follows a copy of the whole set,
 which the copy engine always sends. Tap 0 of the equalizer reads the bank it
 leaves for two more samples, so the shadow loader reads no further

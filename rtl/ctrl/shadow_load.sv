@@ -28,7 +28,7 @@ module shadow_load import sar_pkg::*; (
 
   // After an apply word the reads stop for eight cycles. The next set goes
   // into the bank of the conditioning unit just left, which its taps 0 read
-  // until at most ten cycles after cond_apply. Conditioning words follow one
+  // until at most eleven cycles after cond_apply. Conditioning words follow one
   // another as the copy engine sends them, in index order, which the bank
   // relies on (its tap write paths).
   logic [2:0] hold;
