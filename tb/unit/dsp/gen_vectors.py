@@ -23,6 +23,9 @@ REQUIRED = {
                "interpolation with f = 2**15 - 1", "interpolation tie", "interpolation step of 17 bits",
                "weighting tie", "weighting saturates high", "weighting with take held off by a chip out"],
     "router": ["partial sum at its most positive", "partial sum at its most negative"],
+    "cond_apply": ["apply {} cycles behind word 95 on phase {}".format(gap, phase)
+                   for gap in (1, 2, 3, 4) for phase in range(3)]
+                  + ["apply right behind word 95 on phase {} after a reset".format(phase) for phase in range(3)],
 }
 
 # spoil the stimulus, so that an assertion of the unit fires
@@ -36,6 +39,7 @@ CORRUPTIONS = {
     "cond": ["y", "meta", "timing", "count", "beat_phase", "phase_break", "apply_short", "write_live", "path_close"],
     "weight": ["z", "take", "meta", "timing", "count", "gate_time", "beat_phase", "phase_break"],
     "router": ["sum", "has", "meta", "timing", "count"],
+    "cond_apply": ["switch_mix"],
 }
 
 
@@ -178,6 +182,145 @@ def write_cond(rng, folder, corrupt):
         for b in expected:
             f.write("{} {}\n".format(b["index"], cond_beat_hex(b)))
     return len(samples), len(expected)
+
+
+# APPLY RIGHT BEHIND THE LAST WORD
+# Each set is written in index order at one word a cycle, and the apply comes
+# GAP cycles after word 95, on sample phase PHASE of the sample before the set
+# is due. Its take code in the stimulus is 100 + 10 * GAP + PHASE. The set can
+# go live up to SWITCH_CANDIDATES - 1 samples after the first phase-0 cycle
+# behind the apply, so each expected beat is given once for each possible
+# switch sample, with the number of the apply whose set it takes, and the
+# testbench keeps the switch samples that every beat of that apply matches.
+SWITCH_CANDIDATES = 4
+TIGHT_GAPS = (1, 2, 3, 4)
+LAST_ELEMENTS = (10, 11)    # words 80 to 95
+
+
+def tight_code(gap, phase):
+    return 100 + 10 * gap + phase
+
+
+def coef_fresh(rng, used):
+    """Random set whose fields of the last two elements take values no earlier set had."""
+    new = [coef_random(rng) for _ in range(ELEMENTS)]
+    for e in LAST_ELEMENTS:
+        c = new[e]
+        for field in ("dc_i", "dc_q", "bal_g", "bal_p"):
+            bits = 14 if field.startswith("dc") else 16
+            while (e, field, c[field]) in used:
+                c[field] = srand(rng, bits)
+            used.add((e, field, c[field]))
+        for field in ("eq_re", "eq_im"):
+            for k in range(6):
+                while (e, field, k, c[field][k]) in used:
+                    c[field][k] = srand(rng, 16)
+                used.add((e, field, k, c[field][k]))
+    return new
+
+
+def apply_samples(rng):
+    """Samples of the apply run and the switch sample of each apply."""
+    samples = []
+    switches = []
+    time = rng.randint(0, 1 << 32)
+    coef = [coef_default() for _ in range(ELEMENTS)]
+    used = set()
+    for e in LAST_ELEMENTS:
+        c = coef_default()
+        for field in ("dc_i", "dc_q", "bal_g", "bal_p"):
+            used.add((e, field, c[field]))
+        for field in ("eq_re", "eq_im"):
+            for k in range(6):
+                used.add((e, field, k, c[field][k]))
+
+    def add(count, take=0, rst=0, valid=True):
+        nonlocal time, coef
+        for n in range(count):
+            if take and n == 0:
+                coef = coef_fresh(rng, used)
+                switches.append(len(samples))
+            if rst:
+                coef = [coef_default() for _ in range(ELEMENTS)]
+            samples.append({"rst": rst, "junk": True, "take": take if n == 0 else 0, "valid": valid,
+                            "time": time & 0xFFFFFFFF, "chip_ok": 7,
+                            "x": [(srand(rng, 14), srand(rng, 14)) for _ in range(ELEMENTS)],
+                            "coef": [dict(c, eq_re=list(c["eq_re"]), eq_im=list(c["eq_im"])) for c in coef]})
+            time += 1
+
+    add(4, rst=7, valid=False)
+    add(SET_GAP)
+    for gap in TIGHT_GAPS:
+        for phase in range(3):
+            model.note("apply {} cycles behind word 95 on phase {}".format(gap, phase))
+            add(SET_GAP, take=tight_code(gap, phase))
+    # the reload after a processing reset, into the bank that held an older set
+    for phase in range(3):
+        add(1, rst=7)
+        add(SET_GAP)
+        model.note("apply right behind word 95 on phase {} after a reset".format(phase))
+        add(SET_GAP, take=tight_code(1, phase))
+    add(COND_LATENCY + 2, valid=False)
+    return samples, switches
+
+
+def write_cond_apply(rng, folder, corrupt):
+    samples, switches = apply_samples(rng)
+    streams = []
+    for late in range(SWITCH_CANDIDATES):
+        shifted = [dict(s) for s in samples]
+        for m in switches:
+            for n in range(m, m + late):
+                shifted[n]["coef"] = samples[m - 1]["coef"]
+        streams.append(model.condition_stream(shifted, COND_LATENCY))
+    expected = streams[0]
+    if any(len(stream) != len(expected) for stream in streams):
+        raise SystemExit("candidate streams differ in length")
+
+    # number of the apply whose set each sample takes, 0 for the unity set
+    numbers = []
+    number = 0
+    for n, s in enumerate(samples):
+        if s["rst"]:
+            number = 0
+        if n in switches:
+            number = switches.index(n) + 1
+        numbers.append(number)
+    reach = SWITCH_CANDIDATES - 1 + model.EQ_TAPS
+    window = {n for m in switches for n in range(m, m + reach)}
+    lines = []
+    for k, beat in enumerate(expected):
+        words = [cond_beat_hex(stream[k]) for stream in streams]
+        if beat["index"] not in window and len(set(words)) != 1:
+            raise SystemExit("sample {} depends on the switch sample outside its window".format(beat["index"]))
+        lines.append([beat["index"], numbers[beat["index"]], words])
+    for number in range(1, len(switches) + 1):
+        if len({tuple(line[2]) for line in lines if line[1] == number}) < 2:
+            raise SystemExit("apply {} gives the same beats for every switch sample".format(number))
+
+    if corrupt == "switch_mix":
+        # the first beat of one window as if the set were live at once, a later one as if it
+        # were live three samples late, so that no single switch sample fits both
+        number = len(switches) // 2
+        window = [line for line in lines if line[1] == number]
+        first, last = window[0], window[SWITCH_CANDIDATES - 1]
+        fits = [j for j in range(SWITCH_CANDIDATES)
+                if first[2][j] == first[2][0] and last[2][j] == last[2][-1]]
+        if fits:
+            raise SystemExit("switch_mix: switch samples {} still fit".format(fits))
+        first[2] = [first[2][0]] * SWITCH_CANDIDATES
+        last[2] = [last[2][-1]] * SWITCH_CANDIDATES
+    elif corrupt is not None:
+        raise SystemExit("unknown corruption " + corrupt)
+
+    with open(os.path.join(folder, "stim.txt"), "w") as f:
+        for s in samples:
+            f.write("{} {} {} {} {}\n".format(int(s["rst"]), int(s["junk"]), int(s["take"]), raw_hex(s),
+                                             " ".join(coef_hex(c) for c in s["coef"])))
+    with open(os.path.join(folder, "expected.txt"), "w") as f:
+        for index, number, words in lines:
+            f.write("{} {} {}\n".format(index, number, " ".join(words)))
+    return len(samples), len(lines)
 
 
 # WEIGHTING VECTORS
@@ -440,7 +583,8 @@ def main():
         parser.error("corruption {} does not apply to {}".format(args.corrupt, args.unit))
     os.makedirs(args.folder, exist_ok=True)
     rng = random.Random(args.seed)
-    writer = {"cond": write_cond, "weight": write_weight, "router": write_router}[args.unit]
+    writer = {"cond": write_cond, "cond_apply": write_cond_apply, "weight": write_weight,
+              "router": write_router}[args.unit]
     inputs, outputs = writer(rng, args.folder, args.corrupt)
     print("{}: {} input beats, {} expected beats in {}".format(args.unit, inputs, outputs, args.folder))
     missing = [event for event in REQUIRED[args.unit] if model.coverage[event] == 0]

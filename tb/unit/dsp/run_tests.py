@@ -105,17 +105,17 @@ def main():
         if code != 0:
             continue
 
-        def simulate(folder, corrupt):
+        def simulate(folder, corrupt, vectors=unit, options=()):
             os.makedirs(folder, exist_ok=True)
             generate_log = os.path.join(folder + ".gen.log")
-            command = [sys.executable, os.path.join(HERE, "gen_vectors.py"), unit, folder, "--seed", str(args.seed)]
+            command = [sys.executable, os.path.join(HERE, "gen_vectors.py"), vectors, folder, "--seed", str(args.seed)]
             if corrupt:
                 command += ["--corrupt", corrupt]
             if run(command, generate_log, 600) != 0:
                 return None, generate_log, {}
             sim_log = os.path.join(folder + ".sim.log")
             plusargs = ["+stim={}/stim.txt".format(folder), "+expected={}/expected.txt".format(folder)]
-            plusargs += [p.format(folder=folder) for p in extra]
+            plusargs += [p.format(folder=folder) for p in extra] + list(options)
             code = run([binary] + plusargs, sim_log, 600)
             return code, sim_log, categories(sim_log)
 
@@ -141,6 +141,26 @@ def main():
             else:
                 ok = code not in (0, None) and failing == [kind]
             record("fault {} in {}".format(kind, top), ok, "{} (failing checks: {})".format(log, ", ".join(failing) or "none"))
+
+        # APPLY RIGHT BEHIND THE LAST WORD
+        # The beats near each apply may follow any of the switch samples the
+        # generator allows, and the spoiled run gives two beats of one apply
+        # different switch samples.
+        if unit == "cond":
+            options = ["+candidates={}".format(gen_vectors.SWITCH_CANDIDATES)]
+            folder = os.path.join(args.build, unit, "apply")
+            code, log, found = simulate(folder, None, "cond_apply", options)
+            total = found.get(top)
+            ok = code == 0 and total is not None and total[0] > 0 and total[1] == 0
+            record("simulate {} apply behind word 95".format(top), ok,
+                   "{} ({})".format(log, "{} passed, {} failed".format(*total) if total else "no summary"))
+            for kind in gen_vectors.CORRUPTIONS["cond_apply"]:
+                folder = os.path.join(args.build, unit, "apply_" + kind)
+                code, log, found = simulate(folder, kind, "cond_apply", options)
+                failing = sorted(name for name, (_, failed) in found.items() if failed > 0 and name != top)
+                ok = code not in (0, None) and failing == ["y"]
+                record("fault {} in {} apply".format(kind, top), ok,
+                       "{} (failing checks: {})".format(log, ", ".join(failing) or "none"))
 
     # RTL FAULTS
     # Each mutant runs the clean vectors and must fail.

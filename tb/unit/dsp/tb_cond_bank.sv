@@ -45,7 +45,10 @@ module tb_cond_bank;
   // to one word a cycle, as the copy engine sends it, or in random order
   // three or four cycles apart. It is applied in a random phase of sample
   // m - 1. Junk values 2 and 3 on a sample, and 4 to 6 on a sample that
-  // takes a set, are stimulus faults for the unit's assertions.
+  // takes a set, are stimulus faults for the unit's assertions. A take value
+  // of 100 + 10 * gap + phase instead writes the set in index order at one
+  // word a cycle and applies it on that phase of sample m - 1, gap cycles
+  // after word 95.
   string stim_name, expected_name;
   int    stim_file, expected_file;
 
@@ -98,7 +101,18 @@ module tb_cond_bank;
     last_change = 0;
     for (int m = 0; m < count; m++) begin
       if (rst_q[m] != 0) last_change = m;
-      if (take_q[m] != 0) begin
+      if (take_q[m] >= 100) begin
+        int cycle, apply_at;
+        apply_at = 3 * (m - 1) + take_q[m] % 10;
+        cycle = apply_at - (take_q[m] / 10) % 10 - (ELEMENTS*8 - 1);
+        if (cycle < 3 * (last_change + 4)) $fatal(1, "tb_cond_bank: set of sample %0d written too early", m);
+        for (int i = 0; i < ELEMENTS*8; i++) begin
+          write_word[cycle + i] = i;
+          write_data[cycle + i] = coef_word(cond_coef_t'(coef_q[m][i / 8]), i % 8);
+        end
+        apply_cycle[apply_at] = 1'b1;
+        last_change = m;
+      end else if (take_q[m] != 0) begin
         int order [ELEMENTS*8];
         int cycle, apply_at;
         bit in_order;
@@ -174,15 +188,68 @@ module tb_cond_bank;
   end
 
   // MONITOR
+  // With +candidates=N each expected line holds an apply number and N beats,
+  // beat j for the set going live j samples after the first phase-0 cycle
+  // behind the apply. The switch samples that every beat of one apply matches
+  // are kept, and a beat that matches none of them fails.
+  localparam int MAX_CANDIDATES = 8;
+
   int received;
+  int candidates;
+  int apply_number = -1;
+  int misfits;                             // beats of this apply that fit no switch sample
+  logic [MAX_CANDIDATES-1:0] alive;
+
+  initial begin
+    if (!$value$plusargs("candidates=%d", candidates)) candidates = 0;
+    if (candidates > MAX_CANDIDATES) $fatal(1, "tb_cond_bank: at most %0d candidates", MAX_CANDIDATES);
+  end
+
+  function automatic bit same_y(cond_beat_t a, cond_beat_t b);
+    for (int e = 0; e < ELEMENTS; e++)
+      if (a.y[e] != b.y[e]) return 1'b0;
+    return 1'b1;
+  endfunction
 
   always @(negedge clk) if (expected_file != 0) begin
-    int           index, fields;
+    int           index, fields, number;
     logic [419:0] word;
+    logic [419:0] option [MAX_CANDIDATES];
+    logic [MAX_CANDIDATES-1:0] fit;
+    bit           y_done;
     cond_beat_t   want;
 
     if (cond.valid) begin
-      fields = $fscanf(expected_file, "%d %h", index, word);
+      y_done = 1'b0;
+      if (candidates == 0)
+        fields = $fscanf(expected_file, "%d %h", index, word);
+      else begin
+        fields = $fscanf(expected_file, "%d %d", index, number);
+        for (int j = 0; j < candidates; j++)
+          if ($fscanf(expected_file, "%h", option[j]) != 1) fields = 0;
+        if (fields == 2) begin
+          if (number != apply_number) begin
+            if (apply_number > 0)
+              $display("apply %0d: switch samples late that fit %b, %0d beats fit none", apply_number, alive, misfits);
+            apply_number = number;
+            misfits = 0;
+            alive = '0;
+            for (int j = 0; j < candidates; j++) alive[j] = 1'b1;
+          end
+          fit = '0;
+          for (int j = 0; j < candidates; j++) fit[j] = alive[j] && same_y(cond, cond_beat_t'(option[j]));
+          if (fit != '0) begin
+            alive = fit;
+            y_pass += 2 * ELEMENTS;
+            y_done = 1'b1;
+          end else begin
+            misfits++;
+            if (y_fail < 10) $display("y: sample %0d of apply %0d fits none of the switch samples left (%b)", index, number, alive);
+          end
+          word = option[0];
+          for (int j = candidates - 1; j >= 0; j--) if (alive[j]) word = option[j];
+        end
+      end
       if (fields != 2) begin
         count_fail++;
         if (count_fail < 5) $display("count: conditioned beat at cycle %0d has no expected beat", cycle);
@@ -205,7 +272,7 @@ module tb_cond_bank;
                      index, cond.time_, cond.chip_ok, want.time_, want.chip_ok);
         end
 
-        for (int e = 0; e < ELEMENTS; e++) begin
+        if (!y_done) for (int e = 0; e < ELEMENTS; e++) begin
           if (cond.y[e].i == want.y[e].i) y_pass++;
           else begin
             y_fail++;
@@ -227,6 +294,8 @@ module tb_cond_bank;
     logic [419:0] word;
 
     wait (stimulus_done);
+    if (apply_number > 0)
+      $display("apply %0d: switch samples late that fit %b, %0d beats fit none", apply_number, alive, misfits);
     if ($fscanf(expected_file, "%d %h", index, word) == 2) begin
       count_fail++;
       $display("count: expected beat of sample %0d never came out (%0d received)", index, received);
