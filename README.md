@@ -38,7 +38,7 @@ Other entry points:
 | `make four-state` | Icarus run of `sweepsar_top` from reset that fails on an unknown output, with its planted fault |
 | `make netlist-smoke` | `points_short` on the synthesized netlist with the ECP5 cell models, with a planted multiplier fault |
 | `make coverage` | line coverage of `rtl/` over the unit testbenches and short scenes, uncovered lines by file in `build/coverage/report.txt` (`COVERAGE_MIN=90` fails below the bar) |
-| `make pnr SEED=n [IMAGE=golden]`, `make seeds`, `make seeds-golden`, `make seeds-all`, `make ooc` | full place and route of the slot or golden image on one seed or four (each with `scripts/pnr_report.py`, `scripts/check_routed.py`, which fails a driven net left without routing, the routed marker check `scripts/marker_skew.py`, the reset-net check `scripts/reset_tree.py` and the edge-clock and divider check `scripts/check_eclk.py --full`; a seed passes only if all of them do, and the four seeds pass when the committed seed and one other do, `scripts/seed_verdict.py`), unit timing out of context |
+| `make pnr SEED=n [IMAGE=golden\|upgrade]`, `make seeds`, `make seeds-golden`, `make seeds-all`, `make seeds-upgrade`, `make ooc` | full place and route of the slot, golden or upgrade image on one seed or four (each with `scripts/pnr_report.py`, `scripts/check_routed.py`, which fails a driven net left without routing, the routed marker check `scripts/marker_skew.py`, the reset-net check `scripts/reset_tree.py` and the edge-clock and divider check `scripts/check_eclk.py --full`; a seed passes only if all of them do, and the four seeds pass when the committed seed and one other do, `scripts/seed_verdict.py`), unit timing out of context |
 | `make bitstreams`, `make flash-image` | pack the routed slot and golden configurations with compression, fast read at 38.8 MHz and next addresses 0 and 0xC20000 into `build/release/`, read those settings back (`scripts/check_bitstream.py`), write the production flash image and its manifest, and print each file's SHA-256 |
 | `make flash-image-sim`, `make flash-image-standin` | the golden build at top level on the full-size production image (about 40 minutes) or on an image of small stand-in parts (in CI): slot 1 boots with no flash write, only the launch sector is rewritten when it points at the golden image, and a corrupted slot 1 must fail |
 | `make release-summary` | writes `doc/resource_timing.rst` from the four seeds of both images |
@@ -57,7 +57,7 @@ Other entry points:
 
 ## Status
 
-Main carries the field upgrade: the shipping image of Release 1.0 with the quick-look range compression at its top level. The upgrade's figures below name their commits; it has not had a release run.
+The shipping slot image and the golden image are `sweepsar_top` with the parameter `QUICKLOOK` at 0, and the field upgrade is the slot image with `QUICKLOOK` at 1 (`make synth-upgrade`, `make pnr IMAGE=upgrade`, `make seeds-upgrade`, with the quick-look's fixed block sites). Without the quick-look its register window answers `DECODE`, which `snapshot_short` checks in CI (the same scene fails on the upgrade build). Scenes with the quick-look on run on an upgrade build of the testbench, every other scene on the shipping build. Main's shipping image differs from Release 1.0 by the register stores in LUT RAM (design review U25), the U23 fix and the `QUICKLOOK` parameter, and has not been placed and routed. Yosys gives it 27,524 LUT4, 117 DP16KD and 101 MULT18X18D, and the upgrade 32,535 LUT4, 149 DP16KD and 118 MULT18X18D with all 49 block sites found (synthesis of 8781f63). The upgrade's figures below name their commits; it has not had a release run.
 
 Release 1.0 is commit 42fb76f. Its release run (`runs/2026-12-27-release-run-42fb76f.md`, `make release` from a clean clone with an empty build folder, 2026-12-27) passed every stage, and both images meet the release bar: slot seeds 4 (committed), 2 and 3 and golden seeds 4 (committed), 1, 2 and 3 pass every check of `make pnr`. The release note is `doc/release_note.rst`, and the resource and timing summary of the run is `doc/resource_timing.rst`. Figures of the shipping image below come from that run unless another commit is named.
 
@@ -81,6 +81,7 @@ Met:
 
 Open:
 
+- Defects found in the shipping RTL and flow, not yet mended on main and not yet laid out: a `COND_APPLY` that reaches the conditioning unit on one of its three tap phases right behind the last coefficient word leaves element 11's EQ5 imaginary operand stale in the live bank; the order queue has no wrap bit and no bound, so 32 pulses each followed by a `DISABLED` trigger and a `TABLE_FULL` trigger overflow it and stop every later record; after an Ethernet reset the selection scan reads the flash while a cut erase still runs, which loses the record in force; a trial slot that fails its check leaves the golden image running instead of booting the last confirmed slot; pages in use cross to `eth_clk` as an unregistered OR of a count's bits; `scripts/pnr_report.py` prints the routed crossing delays without failing a row over its bound and gives pad rows no bound; and the four-state run does not check `supervisor_kick`. Each needs a test that fails before its mend, and the mends are to be laid out together on both images.
 - Slot seed 1 of the release run misses eth_clk at 118.8 MHz: the status crossing decides its request from the processing reset's synchronizer and a settle count through three to five LUTs in one cycle, and that seed placed the synchronizer 55 columns from the request logic (design review U24). The clock start-up's reset synchronizer can be drawn to its set's driver (U23, 5.45 ns against 5.00 on a seed of facee4f; no seed of 42fb76f is over its bound). The U23 fix is in main since Release 1.0 (with the upgrade); U24 is open. Router1 took up to 7,435 s.
 - eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die.
 - Router1's tail is slow: in the release run of 42fb76f router1 took 3,474 to 7,435 s, and in that of 4bf057c seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
@@ -90,7 +91,7 @@ Open:
 - The ECP5 PLL lock time is assumed (15 ms); ten-pulse recovery holds only for a lock time up to 3.0 ms. The specification gives the arithmetic.
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
-- Upgrade closure: on 0556f23, whose register block registers its address decode (the worst eth_clk path of every earlier routed seed), seed 3 routed with eth_clk at 130.4 MHz but missed proc_clk at 79.4 on the record sequencer (buffer flag, accumulator buffer state, settle logic and a header reset, 12.60 ns with hops of 1.6 to 3.4 ns), and seeds 1, 2 and 4 were stopped unfinished (4,573 arcs left on seed 4) when the work was landed, so the bar is met only on 9ab4ad0's netlist. The next change is to register the tap by the sequencer and take the sequencer's header and settle decisions from registers. The golden build of main still carries the quick-look; the branch `qlfield` (7058e2b) leaves it out of the golden build and runs the field update of the upgrade bitstream into slot 2 with the golden build at top level booting the trial, the confirmed and the unconfirmed slot (7 of 7 at full size), but it renames the quick-look's cells and so needs the block list changed and a new place and route before it merges. No release run of the upgrade has run, its golden image has not been placed, and the wide-swath lines are not built. The worst proc_clk path of both upgrade seeds runs through the record sequencer's line acknowledge (9.97 and 10.26 ns against 11.11), whose logic the quick-look's tap draws away from the sequencer. `ql_counters` repeats the request logic of the status crossing, which U24 is to change, so they are to share it.
+- Upgrade closure: on 0556f23, whose register block registers its address decode (the worst eth_clk path of every earlier routed seed), seed 3 routed with eth_clk at 130.4 MHz but missed proc_clk at 79.4 on the record sequencer (buffer flag, accumulator buffer state, settle logic and a header reset, 12.60 ns with hops of 1.6 to 3.4 ns), and seeds 1, 2 and 4 were stopped unfinished (4,573 arcs left on seed 4) when the work was landed, so the bar is met only on 9ab4ad0's netlist. The next change is to register the tap by the sequencer and take the sequencer's header and settle decisions from registers. The cell names of the quick-look now carry `g_quicklook.` (the block list follows), so the upgrade needs a new place and route. The field update of the upgrade bitstream into slot 2 with the golden build at top level is not in the tree. No release run of the upgrade has run, and the wide-swath lines are not built. The worst proc_clk path of both upgrade seeds runs through the record sequencer's line acknowledge (9.97 and 10.26 ns against 11.11), whose logic the quick-look's tap draws away from the sequencer. `ql_counters` repeats the request logic of the status crossing, which U24 is to change, so they are to share it.
 - nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
