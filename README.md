@@ -73,6 +73,7 @@ Met:
 - `points_short` passes on the synthesized netlist with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` in the release run). Line coverage of `rtl/` is 99.1 % (4,242 of 4,282 lines, bar 90 %, every uncovered line classified), and all 316 points of the full alignment sweep pass (release run).
 - A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 in the release run).
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
+- A `COND_APPLY` that reaches the conditioning unit on its third tap phase right behind the last coefficient word now waits one sample, until every tap operand of the set is written, so the live bank never keeps an operand of the set before. The unit bench applies right behind word 95 and 1 to 3 cycles later on every phase, at run time and after a reset, and fails on the earlier unit (element 11 I wrong on two of fifteen applies); `make unit-dsp` 33 of 33 on 4290d21. The conditioning change is not yet placed and routed.
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7), and its five units (decimator, transform engine, group unit, register block with the chirp spectrum store, datagram sender) each pass their own bench bit-exactly against the model with planted faults and one-line RTL faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). At top level the quick-look taps the drain FIFO's write port, answers the register window 0x300000 to 0x30BFFF and shares the transmitter with the register replies. The specification and the model give every proc_clk pass of the quick-look to the cycle, and the testbench checks each `line_done`, engine start, `out_last` and hand-over against the model. The scenes of design review Q1 to Q4 and a flagged group match every record, register outcome and datagram (`make sim-quicklook`, 11 of 11 with its plants, on 140a9b6), and so does every shipping short scene with the quick-look on, `commit_short` and `reset_eth_short` among them (`make sim-quicklook-on`, 24 of 24 with its plant, on 4d901ca; `runs/2026-12-27-quicklook-scenes.md`).
@@ -81,7 +82,7 @@ Met:
 
 Open:
 
-- Defects found in the shipping RTL and flow, not yet mended on main and not yet laid out: a `COND_APPLY` that reaches the conditioning unit on one of its three tap phases right behind the last coefficient word leaves element 11's EQ5 imaginary operand stale in the live bank; the order queue has no wrap bit and no bound, so 32 pulses each followed by a `DISABLED` trigger and a `TABLE_FULL` trigger overflow it and stop every later record; after an Ethernet reset the selection scan reads the flash while a cut erase still runs, which loses the record in force; a trial slot that fails its check leaves the golden image running instead of booting the last confirmed slot; pages in use cross to `eth_clk` as an unregistered OR of a count's bits; `scripts/pnr_report.py` prints the routed crossing delays without failing a row over its bound and gives pad rows no bound; and the four-state run does not check `supervisor_kick`. Each needs a test that fails before its mend, and the mends are to be laid out together on both images.
+- Defects found in the shipping RTL and flow, not yet mended and not yet laid out: the order queue has no wrap bit and no bound, so 32 pulses each followed by a `DISABLED` trigger and a `TABLE_FULL` trigger overflow it and stop every later record; after an Ethernet reset the selection scan reads the flash while a cut erase still runs, which loses the record in force; a trial slot that fails its check leaves the golden image running instead of booting the last confirmed slot; pages in use cross to `eth_clk` as an unregistered OR of a count's bits; `scripts/pnr_report.py` prints the routed crossing delays without failing a row over its bound and gives pad rows no bound; and the four-state run does not check `supervisor_kick`. Each needs a test that fails before its mend, and the mends are to be laid out together on both images.
 - Slot seed 1 of the release run misses eth_clk at 118.8 MHz: the status crossing decides its request from the processing reset's synchronizer and a settle count through three to five LUTs in one cycle, and that seed placed the synchronizer 55 columns from the request logic (design review U24). The clock start-up's reset synchronizer can be drawn to its set's driver (U23, 5.45 ns against 5.00 on a seed of facee4f; no seed of 42fb76f is over its bound). The U23 fix is in main since Release 1.0 (with the upgrade); U24 is open. Router1 took up to 7,435 s.
 - eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die.
 - Router1's tail is slow: in the release run of 42fb76f router1 took 3,474 to 7,435 s, and in that of 4bf057c seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
