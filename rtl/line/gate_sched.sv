@@ -30,7 +30,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
 );
 
   localparam int EL_W    = 22;     // signed elapsed time, LINE_SPAN plus lag
-  localparam int ORDER_W = 6;      // order queue of 64 entries
+  localparam int ORDER_W = 7;      // order queue of 128 entries
   localparam int GUARD   = 150;    // samples after resume in which a trigger is the counted one
   localparam int SETTLE  = 3;      // samples from COMPLETE until the line's flags are final
 
@@ -139,10 +139,12 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
 
   // A trigger is registered with the page current on its cycle, stage 0 of a beat, and
   // enters the table in stage 1. Whether it is numbered and accepted is decided on the
-  // way in, from the guard and the count that stage 1 will see.
+  // way in, from the guard and the count that stage 1 will see. A full table takes
+  // precedence over CONTROL bit 8, so the loss reason can only turn from TABLE_FULL to
+  // DISABLED between two accepted pulses, which bounds the order queue.
   logic [TIME_W-1:0] trig_time;
   logic [5:0]        trig_delay;
-  logic              trig_page, trig_enable_r, numbered, accept;
+  logic              trig_page, numbered, accept, lose_disabled;
   logic [5:0]        count_next;
 
   always_ff @(posedge clk) begin : trigger_in
@@ -151,9 +153,9 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
     trig_time     <= trig.time_;
     trig_delay    <= trig.delay;
     trig_page     <= current_page;
-    trig_enable_r <= trig_enable;
     numbered      <= counted;
     accept        <= counted && trig_enable && count_next != 6'(PULSES);
+    lose_disabled <= count_next != 6'(PULSES);
   end
 
   always_ff @(posedge clk)
@@ -271,9 +273,12 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   // in registers until a trigger with another outcome closes it, or until the sequencer
   // has taken everything before it. Later losses then start a new run, so a run of
   // disabled triggers is recorded without waiting for the next accepted one.
+  // A pulse leaves the table only after its entry is taken, and between two accepted
+  // pulses the losses close at most a TABLE_FULL run and a DISABLED run, so the queue
+  // holds at most 32 pulses, 2 x 33 runs and one flushed run, 99 entries.
   // LUT RAM, because an EBR read would add its 4.3 ns clock-to-output to the sequencer's path
   (* ram_style = "distributed" *) logic [70:0] order_mem [2**ORDER_W];
-  logic [ORDER_W-1:0] order_wr, order_rd, order_rd_next;
+  logic [ORDER_W:0]   order_wr, order_rd, order_fetch;    // top bit is the wrap bit
   logic               run_v, run_disabled;
   logic [31:0]        run_first, run_count;
   logic               pulse_push;
@@ -290,7 +295,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
     order_wdata = {1'b0, 1'b0, pulse_push_slot, 32'd0, 32'd0};
     if (pulse_push) begin
       order_we = 1'b1;
-    end else if ((numbered && run_v && (accept || run_disabled != !trig_enable_r)) || run_flush) begin
+    end else if ((numbered && run_v && (accept || run_disabled != lose_disabled)) || run_flush) begin
       order_we    = 1'b1;
       order_wdata = {1'b1, run_disabled, SLOT_W'(0), run_first, run_count};
     end
@@ -302,7 +307,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   always_ff @(posedge clk) begin
     order_we_r    <= !rst && order_we;
     order_wdata_r <= order_wdata;
-    if (order_we_r) order_mem[order_wr] <= order_wdata_r;
+    if (order_we_r) order_mem[order_wr[ORDER_W-1:0]] <= order_wdata_r;
   end
 
   always_ff @(posedge clk) begin
@@ -314,38 +319,61 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
       table_full_count <= '0;
     end else begin
       if (order_we_r) order_wr <= order_wr + 1'b1;
-      order_rd <= order_rd_next;
+      if (line_ack.pop && line_event.order.valid) order_rd <= order_rd + 1'b1;
       pulse_push      <= accept;
       pulse_push_slot <= tail;
       if (accept || run_flush) run_v <= 1'b0;
       if (lose) begin
-        if (run_v && run_disabled == !trig_enable_r)
+        if (run_v && run_disabled == lose_disabled)
           run_count <= run_count + 32'd1;
         else begin
           run_v        <= 1'b1;
-          run_disabled <= !trig_enable_r;
+          run_disabled <= lose_disabled;
           run_first    <= seq_next;
           run_count    <= 32'd1;
         end
-        if (trig_enable_r && table_full_count != '1) table_full_count <= table_full_count + 8'd1;
+        if (!lose_disabled && table_full_count != '1) table_full_count <= table_full_count + 8'd1;
       end
     end
   end
 
-  // The head entry is read into a register, so the sequencer sees no RAM output delay. A
-  // write to the entry being read goes around the RAM. The register is named kept_, because
-  // Yosys otherwise moves it to the LUT RAM's read address and the RAM read and the bypass
-  // come back in front of the sequencer (9.7 ns of routing into the record header on slot
-  // seed 4 of a934717).
-  logic [70:0] kept_order_head;
+  // HEAD AND SPARE
+  // The RAM is read ahead from its own fetch pointer into a head and a spare register,
+  // so a pop only selects between registers and the RAM read and its bank multiplexer
+  // stay off the path from the sequencer. A fetch waits while both are full. A write
+  // to the entry being fetched goes around the RAM. The registers are named kept_,
+  // because Yosys otherwise moves them to the LUT RAM's read address and the RAM read
+  // comes back in front of the sequencer (9.7 ns of routing into the record header on
+  // slot seed 4 of a934717).
+  logic        head_v, spare_v, fetch;
+  logic [70:0] kept_order_head, kept_order_spare, fetch_data;
 
-  assign order_rd_next = order_rd + ORDER_W'(line_ack.pop && order_rd != order_wr);
+  assign fetch      = (order_fetch != order_wr || order_we_r) && !(head_v && spare_v);
+  assign fetch_data = (order_fetch == order_wr) ? order_wdata_r : order_mem[order_fetch[ORDER_W-1:0]];
 
   always_ff @(posedge clk)
-    kept_order_head <= (order_we_r && order_wr == order_rd_next) ? order_wdata_r : order_mem[order_rd_next];
+    if (rst) begin
+      order_fetch <= '0;
+      head_v      <= 1'b0;
+      spare_v     <= 1'b0;
+    end else begin
+      if (fetch) order_fetch <= order_fetch + 1'b1;
+      if (!head_v || line_ack.pop) begin
+        head_v  <= spare_v || fetch;
+        spare_v <= 1'b0;
+      end else if (fetch) begin
+        spare_v <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (!head_v || line_ack.pop)
+      kept_order_head <= spare_v ? kept_order_spare : fetch_data;
+    else if (fetch)
+      kept_order_spare <= fetch_data;
 
   always_comb begin
-    line_event.order.valid    = order_rd != order_wr;
+    line_event.order.valid    = head_v;
     line_event.order.is_run   = kept_order_head[70];
     line_event.order.disabled = kept_order_head[69];
     line_event.order.slot     = kept_order_head[68:64];
@@ -1373,7 +1401,12 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
             else $error("gate_sched: SKIPPED of lane %0d overwritten", l);
         end
       if (order_we_r)
-        assert (order_wr + 1'b1 != order_rd) else $error("gate_sched: order queue overflow");
+        assert (order_wr != {!order_rd[ORDER_W], order_rd[ORDER_W-1:0]})
+          else $error("gate_sched: order queue overflow");
+      assert (head_v == (order_rd != order_wr))
+        else $error("gate_sched: order queue head out of step");
+      if (lose && !lose_disabled && run_v)
+        assert (!run_disabled) else $error("gate_sched: run closed while the pulse table is full");
       // window tests assume every named pulse inside the signed EL_W range
       if (a_active)
         for (int l = 0; l < PTR_LANES; l++) begin
