@@ -175,7 +175,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
   // PULSE TABLE
   logic [SLOT_W-1:0] head, tail;
   logic [5:0]        count;
-  logic [PAGES-1:0][5:0] page_count;
+  logic [PAGES-1:0][5:0] page_count, page_count_next;
   logic [PULSES-1:0] slot_page, opened, lost, recorded, skipped, next_v;
   logic [PULSES-1:0][SLOT_W-1:0] next_slot;
   logic [PULSES-1:0][1:0]        buf_of;
@@ -203,6 +203,11 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
 
   assign count_next = rst ? '0 : count + 6'(accept) - 6'(release_);
 
+  always_comb
+    for (int g = 0; g < PAGES; g++)
+      page_count_next[g] = page_count[g] + 6'(accept && trig_page == g[0])
+                                         - 6'(release_ && release_page == g[0]);
+
   always_ff @(posedge clk)
     if (accept) slot_mem[tail] <= {trig_time, seq_next};
 
@@ -218,6 +223,7 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
       tail <= '0;
       count <= '0;
       page_count <= '0;
+      page_in_use <= '0;
       last_v <= '0;
       recorded <= '0;
       release_ <= 1'b0;
@@ -228,9 +234,10 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
         tail <= tail + 1'b1;
         recorded[tail] <= 1'b0;
       end
+      // page_in_use crosses to eth_clk, so it leaves a flop, loaded with the count it follows
       for (int g = 0; g < PAGES; g++) begin
-        page_count[g] <= page_count[g] + 6'(accept && trig_page == g[0])
-                                       - 6'(release_ && release_page == g[0]);
+        page_count[g]  <= page_count_next[g];
+        page_in_use[g] <= page_count_next[g] != '0;
         if (release_ && release_page == g[0] && release_last[g]) last_v[g] <= 1'b0;
         if (accept && trig_page == g[0]) begin
           last_v[g]    <= 1'b1;
@@ -262,9 +269,6 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
       end
     if (engine_skip_write) skipped[engine_skip_slot] <= 1'b1;
   end
-
-  always_comb
-    for (int g = 0; g < PAGES; g++) page_in_use[g] = page_count[g] != '0;
 
   assign pulse_count = count;
 
@@ -1403,6 +1407,9 @@ module gate_sched import sar_pkg::*; import gate_pkg::*; (
       if (order_we_r)
         assert (order_wr != {!order_rd[ORDER_W], order_rd[ORDER_W-1:0]})
           else $error("gate_sched: order queue overflow");
+      for (int g = 0; g < PAGES; g++)
+        assert (page_in_use[g] == (page_count[g] != '0))
+          else $error("gate_sched: page %0d in use flag out of step", g);
       assert (head_v == (order_rd != order_wr))
         else $error("gate_sched: order queue head out of step");
       if (lose && !lose_disabled && run_v)
