@@ -298,11 +298,7 @@ class Model:
             self._resume(m, seq)
             return
 
-        if not self.accept:
-            info.fate = "disabled"
-            return
-
-        # pulse table
+        # pulse table, whose TABLE_FULL takes precedence over CONTROL bit 8
         certain = maybe = 0
         for p in list(self.table):
             early, late = self._exit_bounds(p)
@@ -318,6 +314,9 @@ class Model:
             return
         if certain + maybe >= PULSES:
             raise SceneError("pulse table may or may not be full at trigger %d" % m)
+        if not self.accept:
+            info.fate = "disabled"
+            return
 
         page = self.current_page
         pulse = Pulse(seq, m, m + self.trig_delay, page, self.shadows[page])

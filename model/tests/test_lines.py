@@ -94,6 +94,14 @@ def test_table_full_check_rejects_accepted_pulse():
         check_table_full(model)
 
 
+def test_full_table_takes_precedence_over_disable():
+    cfg = page(line_span=12000, windows=[(10, 50)] * ELEMENTS)
+    triggers = [8500 + 300 * k for k in range(33)] + [19300, 19600, 19900]
+    model = mini(cfg, triggers, extra=[[19000, "wr", 0x00C, 0]])
+    assert gaps(model)[-1] == (33, 3, GAP_TABLE_FULL)
+    assert model.table_full_count == 3
+
+
 def test_disabled_triggers_share_a_gap():
     cfg = page(line_span=1400, windows=[(10, 50)] * ELEMENTS)
     model = mini(cfg, [8500, 9000, 10000, 10300],
