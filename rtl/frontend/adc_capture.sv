@@ -253,8 +253,16 @@ module adc_capture #(
   );
 
   // STATUS TO PROC_CLK
+  // streaming is the AND of two flops, so it is registered again before it crosses, to
+  // keep a glitch of the gate out of the synchronizer.
+  logic streaming_sclk;
+
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst) streaming_sclk <= 1'b0;
+    else          streaming_sclk <= streaming;
+
   cdc_bit u_running_proc (.clk(proc_clk), .rst(proc_rst), .d(running_eth), .q(running_proc));
-  cdc_bit u_stream_proc (.clk(proc_clk), .rst(proc_rst), .d(streaming), .q(streaming_proc));
+  cdc_bit u_stream_proc (.clk(proc_clk), .rst(proc_rst), .d(streaming_sclk), .q(streaming_proc));
   cdc_bit u_loss_proc (.clk(proc_clk), .rst(proc_rst), .d(loss_toggle), .q(loss_toggle_proc));
 
   // STATUS TO ETH_CLK

@@ -517,7 +517,7 @@ module adc_train #(
       end
     end
 
-  // streaming crosses into proc_clk, so it is taken from flops and not from a
-  // decode of the state, which could pass through T_RUN between two others.
+  // streaming is taken from flops and not from a decode of the state, which
+  // could pass through T_RUN between two others.
   assign streaming = frame_locked && running;
 endmodule

@@ -128,8 +128,16 @@ module frontend import sar_pkg::*; (
     .dst_data(anchor_value)
   );
 
+  // ALIGNED FLAGS TO ETH_CLK
+  // The aligner decodes them from its state, so they are registered before they cross.
+  logic [2:0] chip_aligned_proc;
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) chip_aligned_proc <= '0;
+    else          chip_aligned_proc <= chip_aligned;
+
   for (genvar c = 0; c < 3; c++) begin : g_status
-    cdc_bit u_aligned (.clk(eth_clk), .rst(eth_rst), .d(chip_aligned[c]), .q(chip_aligned_eth[c]));
+    cdc_bit u_aligned (.clk(eth_clk), .rst(eth_rst), .d(chip_aligned_proc[c]), .q(chip_aligned_eth[c]));
   end
 
   // REGISTERS AND ADC SPI
