@@ -365,7 +365,7 @@ All are in ``eth_clk`` unless the domain column says otherwise.
      - 8
      - 0
      - RW
-     - accept triggers; while clear, every trigger is counted and lost with reason ``DISABLED``
+     - accept triggers; while clear, every trigger is counted and lost with reason ``DISABLED``, or ``TABLE_FULL`` if the pulse table is full
    * - 0x000010
      - ``COMMIT``
      - 0
@@ -540,7 +540,7 @@ saturate.
    * -
      -
      - 15:8
-     - pulses lost to a full pulse table
+     - triggers lost to a full pulse table (``TABLE_FULL``), whatever ``CONTROL`` bit 8 says
    * -
      -
      - 23:16
@@ -905,7 +905,7 @@ Requests that meet
    * - One window closing on the sample another opens, one element or two
      - windows are half-open, so the closing window does not take the sample and the opening one does
    * - Trigger while the pulse table is full
-     - the pulse is lost and named in a gap record with reason ``TABLE_FULL``
+     - the pulse is lost and named in a gap record with reason ``TABLE_FULL``, whatever ``CONTROL`` bit 8 says
    * - Window opening while three lines accumulate or no buffer is free
      - the pulse's line is lost and named in a gap record with reason ``NO_BUFFER``
    * - Snapshot armed while one is running

@@ -1411,9 +1411,16 @@ stays from its trigger until its record has been handed to the drain, which is
 2.5 kHz the 33rd trigger after a pulse finds the table full unless that pulse
 has left, so ``TABLE_FULL`` is avoided while ``LINE_SPAN`` + 2,100 + 8,203 +
 64 < 32 x 12,000 samples, that is ``LINE_SPAN`` below 373,600 samples
-(12.45 ms). The order queue behind the sequencer has 64 entries, one per
-accepted pulse and one per closed run of lost triggers, which covers 32 pulses
-with a run between every two.
+(12.45 ms).
+
+The order queue behind the sequencer has 128 entries, one per accepted pulse
+and one per closed run of lost triggers. A trigger that finds the table full is
+lost as ``TABLE_FULL`` whatever ``CONTROL`` bit 8 says, and only an accepted
+pulse fills the table, so between two accepted pulses the lost triggers form at
+most one ``TABLE_FULL`` run followed by one ``DISABLED`` run. A pulse leaves the
+table only after the sequencer has taken its entry. With one more run flushed
+while the queue is otherwise empty, the queue holds at most
+32 + 2 x 33 + 1 = 99 entries.
 
 Configuration pages
 ~~~~~~~~~~~~~~~~~~~
@@ -1511,8 +1518,8 @@ record is in for a short record, so it never finds the FIFO empty in mid-record
 (that would cut the record with the abort symbol). A record of ``W`` words then
 leaves about ``W`` + 64 samples after its first word is written, within the
 bound of the timing table. The level grows by three words per record (CRC,
-start and end, idles) while records follow each other, so a burst of the 64
-records the order queue can hold needs at most 64 + 3 x 64 = 256 words. 2,048 words in four EBRs of 2,048 x 9 leave the
+start and end, idles) while records follow each other, so a burst of the 128
+records the order queue can hold needs at most 64 + 3 x 128 = 448 words. 2,048 words in four EBRs of 2,048 x 9 leave the
 headroom for the prefill, the pointer crossing and the wide swath. The EBRs are
 read through their output registers, because the EBR clock-to-output alone
 (4.3 ns) takes most of a 150 MHz cycle. A read then answers two cycles after
@@ -1770,7 +1777,7 @@ gap record names at least the first trigger after the image is running.
 
 From then on every trigger gets the next sequence number, whether it is
 accepted, lost for a full pulse table (``TABLE_FULL``) or refused while
-``CONTROL`` bit 8 is clear (``DISABLED``).
+``CONTROL`` bit 8 is clear and the table has room (``DISABLED``).
 
 The token leaves 1 us after the counted edge. The processing domain sees that
 same trigger only after the stamping delay of ``D + TRIG_DELAY`` samples, so
@@ -1808,11 +1815,11 @@ Faults and gap records
      - The line is lost and its windows run on without contributing.
      - gap record of its own, ``NO_BUFFER``, once its span has ended
    * - full pulse table
-     - trigger with 32 pulses in the table
+     - trigger with 32 pulses in the table, whatever ``CONTROL`` bit 8 says
      - The pulse does not enter the table.
      - gap record ``TABLE_FULL``, shared by consecutive losses
    * - triggers disabled
-     - ``CONTROL`` bit 8 clear
+     - ``CONTROL`` bit 8 clear while the pulse table has room
      - The trigger is counted and numbered, and nothing else happens.
      - gap record ``DISABLED``, shared by consecutive losses
 
