@@ -8,7 +8,8 @@ import sys
 
 CASES = ["basic", "half_open", "straddle", "overlap", "commit_earlier", "late", "skipped",
          "empty", "no_buffer", "table_full", "saturation", "chip_fault", "slip",
-         "dropout", "cond_change", "resume", "resume_empty", "weight_pos", "stress", "full_line"]
+         "dropout", "cond_change", "resume", "resume_empty", "weight_pos", "stress", "full_line",
+         "order_queue", "order_queue_long"]
 
 # runs on bad input: case, plusargs, the assertion message that must appear
 NEGATIVE = [

@@ -522,6 +522,97 @@
     check_line(1, 1, 500, 0, 0, 'h88, LINE_MAX, 10, 150, 0, 100);
   endtask
 
+  // Records from index on must name seq, seq + 1, ... each exactly once. Returns the number
+  // after the last one named.
+  function automatic int walk_records(int index, int seq);
+    for (int k = index; k < records.size(); k++) begin
+      words_t r;
+      r = records[k];
+      if (r[0] == 32'h4701_0004) begin
+        check_word($sformatf("record %0d first", k), r[1], 32'(seq));
+        seq += int'(r[2]);
+      end else begin
+        check_word($sformatf("record %0d word 0", k), r[0], 32'h4C01_0008);
+        check_word($sformatf("record %0d seq", k), r[1], 32'(seq));
+        seq++;
+      end
+    end
+    return seq;
+  endfunction
+
+  // Once the table has drained, a trigger on page 1 with a short span is accepted again.
+  task automatic trigger_after_drain(int index, int seq);
+    int t;
+    wait_sample(int'(sample_time) + 100);
+    check_count("pulse_count after the span", int'(pulse_count), 0);
+    check_count("page_in_use after the span", int'(page_in_use), 0);
+    set_line(1, 0, 4, 40);
+    do_commit(1);
+    t = int'(sample_time) + 400;
+    trig_queue = '{t};
+    wait_records(index + 1, 2000);
+    payload_clear(4);
+    check_line(index, seq, t, F_EMPTY, 1, 0, 4, 0, 0, 0, 0);
+  endtask
+
+  // CONTROL bit 8 cleared for every second trigger while the table fills, then two triggers
+  // on the full table, the first with bit 8 set and the second with it clear. A trigger that
+  // finds the table full is lost as TABLE_FULL whatever bit 8 says, so sequence number 64,
+  // which comes with bit 8 clear after the 32nd pulse, opens the TABLE_FULL run. No pulse
+  // leaves before the last trigger, because LINE_SPAN is longer than the 66 triggers.
+  task automatic case_order_queue();
+    set_line(0, 0, 4, 22000);
+    start_image();
+    for (int k = 0; k < 66; k++) begin
+      if (k == 64) check_count("pulse_count with the table full", int'(pulse_count), 32);
+      trig_enable = !k[0];
+      trig_queue = '{500 + 320 * k};
+      wait_sample(500 + 320 * k + 10);
+    end
+    trig_enable = 1'b1;
+    wait_records(65, 25000);
+    check_gap(0, 0, 1, GAP_PROC_RESET);
+    payload_clear(4);
+    for (int s = 1; s <= 63; s++)
+      if (s % 2 == 1) check_line(s, s, 500 + 320 * (s - 1), F_EMPTY, 0, 0, 4, 0, 0, 0, 0);
+      else            check_gap(s, s, 1, GAP_DISABLED);
+    arm_mutation();
+    check_gap(64, 64, 3, GAP_TABLE_FULL);
+    check_count("table_full_count", int'(table_full_count), 3);
+    trigger_after_drain(65, 67);
+    check_count("records", records.size(), 66);
+    check_count("sequence numbers recorded", walk_records(1, 1) - 1, 67);
+    check_count("lines_sent", int'(lines_sent), 33);
+    check_count("gaps_sent", int'(gaps_sent), 33);
+  endtask
+
+  // The table stays full while 200 triggers come with CONTROL bit 8 set and clear in turn.
+  // Every one of them is TABLE_FULL, and all come before the sequencer reaches the first,
+  // so they share one gap record.
+  task automatic case_order_queue_long();
+    set_line(0, 0, 4, 80000);
+    start_image();
+    for (int k = 0; k < 32; k++) trig_queue.push_back(500 + 320 * k);
+    wait_sample(500 + 320 * 32);
+    for (int k = 0; k < 200; k++) begin
+      trig_enable = k[0];
+      trig_queue = '{10740 + 320 * k};
+      wait_sample(10740 + 320 * k + 10);
+    end
+    trig_enable = 1'b1;
+    check_count("pulse_count with the table full", int'(pulse_count), 32);
+    wait_records(34, 25000);
+    check_gap(0, 0, 1, GAP_PROC_RESET);
+    payload_clear(4);
+    for (int s = 1; s <= 32; s++) check_line(s, s, 500 + 320 * (s - 1), F_EMPTY, 0, 0, 4, 0, 0, 0, 0);
+    arm_mutation();
+    check_gap(33, 33, 200, GAP_TABLE_FULL);
+    check_count("table_full_count", int'(table_full_count), 200);
+    trigger_after_drain(34, 233);
+    check_count("records", records.size(), 35);
+    check_count("sequence numbers recorded", walk_records(1, 1) - 1, 233);
+  endtask
+
   // Runs that break an assumption of the design on purpose; each must trip its assertion.
   // Triggers one sample apart leave no time to look up the pulse after next.
   task automatic case_bad_refill();
@@ -583,6 +674,8 @@
       "weight_pos":     case_weight_pos();
       "stress":         case_stress();
       "full_line":      case_full_line();
+      "order_queue":    case_order_queue();
+      "order_queue_long": case_order_queue_long();
       "bad_refill":     case_bad_refill();
       "bad_skip":       case_bad_skip();
       "bad_order":      case_bad_order();
