@@ -322,7 +322,8 @@ module flash_ctrl import sar_pkg::*; #(
 
   // FLASH OPERATIONS
   // One SPI command with its data bytes. Program and erase are preceded by a
-  // write enable and followed by status polls until the flash is idle.
+  // write enable and followed by status polls until the flash is idle. A status
+  // command without data bytes is the polls alone.
   typedef enum logic [3:0] {
     F_IDLE, F_WREN, F_OPCODE, F_ADDRESS, F_DATA, F_POLL, F_POLL_READ, F_DESELECT, F_DONE
   } flash_state_t;
@@ -371,7 +372,12 @@ module flash_ctrl import sar_pkg::*; #(
             last_byte   <= op.count == 24'd1;
             writes      <= op.code == OP_PROG || op.code == OP_ERASE;
             sends       <= op.code == OP_PROG;
-            flash_state <= (op.code == OP_PROG || op.code == OP_ERASE) ? F_WREN : F_OPCODE;
+            if (op.code == OP_PROG || op.code == OP_ERASE)
+              flash_state <= F_WREN;
+            else if (op.code == OP_STATUS && op.count == '0)
+              flash_state <= F_POLL;
+            else
+              flash_state <= F_OPCODE;
           end
 
         F_WREN:
@@ -469,7 +475,7 @@ module flash_ctrl import sar_pkg::*; #(
   // Bytes move one at a time at least 16 cycles apart, so the transmit byte
   // is fetched into tx_next over two registered stages.
   typedef enum logic [4:0] {
-    T_SCAN, T_SCAN_CHECK, T_IDLE, T_HOST, T_CRC_DONE, T_REQUEST, T_FINISH,
+    T_SETTLE, T_SCAN, T_SCAN_CHECK, T_IDLE, T_HOST, T_CRC_DONE, T_REQUEST, T_FINISH,
     T_APPEND, T_ERASE_OTHER, T_BUILD, T_PROGRAM, T_READBACK, T_APPEND_CHECK,
     T_DECIDE, T_LENGTH, T_CHECK_SLOT, T_SLOT_CHECKED, T_LAUNCH_READ, T_LAUNCH_COMPARE, T_LAUNCH_ERASE,
     T_LAUNCH_WRITE, T_LAUNCH_VERIFY, T_LAUNCH_VERIFIED, T_STAY, T_REBOOT
@@ -611,6 +617,7 @@ module flash_ctrl import sar_pkg::*; #(
     op_next   = '{OP_READ, LAUNCH, LAUNCH_BYTES};
     port_next = PORT_LAUNCH;
     unique case (task_state)
+      T_SETTLE: op_next = '{OP_STATUS, 24'd0, 24'd0};
       T_SCAN: begin
         op_next   = '{OP_READ, (scan_sector ? SECTOR_B : SECTOR_A) | {8'd0, position, 5'd0}, 24'd32};
         port_next = PORT_RECORD;
@@ -653,7 +660,7 @@ module flash_ctrl import sar_pkg::*; #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      task_state      <= T_SCAN;
+      task_state      <= T_SETTLE;
       op              <= '0;
       port            <= PORT_NONE;
       op_start        <= 1'b0;
@@ -695,8 +702,8 @@ module flash_ctrl import sar_pkg::*; #(
       if (range_written) crc_checked <= 1'b0;
 
       // Commands
-      if (task_state inside {T_SCAN, T_HOST, T_ERASE_OTHER, T_PROGRAM, T_READBACK, T_LAUNCH_READ,
-                             T_LAUNCH_ERASE, T_LAUNCH_WRITE, T_LAUNCH_VERIFY} ||
+      if (task_state inside {T_SETTLE, T_SCAN, T_HOST, T_ERASE_OTHER, T_PROGRAM, T_READBACK,
+                             T_LAUNCH_READ, T_LAUNCH_ERASE, T_LAUNCH_WRITE, T_LAUNCH_VERIFY} ||
           (task_state == T_CHECK_SLOT && !length_bad)) begin
         op_start <= !issued;
         issued   <= !op_done;
@@ -704,6 +711,13 @@ module flash_ctrl import sar_pkg::*; #(
 
       unique case (task_state)
         // SCAN
+        // An Ethernet reset can cut a program or erase that the flash then
+        // finishes on its own (up to 2 s for a sector), and the flash ignores
+        // every command but a status read until then. The scan therefore waits
+        // for the flash to report idle.
+        T_SETTLE:
+          if (op_done) task_state <= T_SCAN;
+
         T_SCAN:
           if (op_done) task_state <= T_SCAN_CHECK;
 
@@ -848,24 +862,28 @@ module flash_ctrl import sar_pkg::*; #(
         T_LENGTH:
           task_state <= T_CHECK_SLOT;
 
+        // A trial that fails its check is rejected, and the rules then fall
+        // back to the last confirmed slot.
         T_CHECK_SLOT:
           if (length_bad) begin
             boot_failed <= 1'b1;
             failed      <= 1'b1;
-            task_state  <= T_STAY;
+            append_kind <= STATE_REJECTED;
+            task_state  <= boot_attempt ? T_APPEND : T_STAY;
           end else if (op_done) begin
             task_state <= T_SLOT_CHECKED;
           end
 
         T_SLOT_CHECKED: begin
-          flash_crc   <= ~crc;
-          append_kind <= STATE_ATTEMPTED;
+          flash_crc <= ~crc;
           if (!crc_match) begin
             boot_failed <= 1'b1;
             failed      <= 1'b1;
-            task_state  <= T_STAY;
+            append_kind <= STATE_REJECTED;
+            task_state  <= boot_attempt ? T_APPEND : T_STAY;
           end else begin
-            task_state <= boot_attempt ? T_APPEND : T_LAUNCH_READ;
+            append_kind <= STATE_ATTEMPTED;
+            task_state  <= boot_attempt ? T_APPEND : T_LAUNCH_READ;
           end
         end
 
