@@ -230,7 +230,7 @@ class Boot:
     image: int                             # 0 golden image stays, 1 or 2 slot configured
     trial: bool = False                    # the slot runs as an unconfirmed trial
     failed: bool = False                   # a slot failed its check or an append failed
-    check_failed: bool = False             # the slot to boot failed its check
+    check_failed: bool = False             # a slot failed its check
     actions: list = field(default_factory=list)
     appended: list = field(default_factory=list)
 
@@ -243,28 +243,46 @@ def golden_boot(flash):
 
     # attempted trial
     if record and record.trial and record.state == ATTEMPTED:
-        record = record.successor(state=REJECTED)
-        boot.actions.append("trial slot %d never confirmed, rejected" % record.trial)
-        if not append_for(boot, flash, record):
+        boot.actions.append("trial slot %d never confirmed" % record.trial)
+        record = reject(boot, flash, record)
+        if record is None:
             return stay(boot, flash)
 
-    # written trial, else the last confirmed slot
+    # written trial
     if record and record.trial and record.state == WRITTEN:
-        slot, length, crc = record.trial, record.trial_length, record.trial_crc
-    elif record and record.confirmed:
-        slot, length, crc = record.confirmed, record.confirmed_length, record.confirmed_crc
-    else:
+        if slot_good(flash, record.trial, record.trial_length, record.trial_crc):
+            record = record.successor(state=ATTEMPTED)
+            if not append_for(boot, flash, record):
+                return stay(boot, flash)
+            boot.trial = True
+            return launch(boot, flash, record.trial)
+        fail_check(boot, record.trial)
+        record = reject(boot, flash, record)
+        if record is None:
+            return stay(boot, flash)
+
+    # last confirmed slot
+    if not (record and record.confirmed):
         boot.actions.append("nothing to boot")
         return stay(boot, flash)
-    if not slot_good(flash, slot, length, crc):
-        boot.actions.append("slot %d fails its check" % slot)
-        boot.failed = boot.check_failed = True
+    if not slot_good(flash, record.confirmed, record.confirmed_length, record.confirmed_crc):
+        fail_check(boot, record.confirmed)
         return stay(boot, flash)
-    if slot == record.trial:
-        record = record.successor(state=ATTEMPTED)
-        if not append_for(boot, flash, record):
-            return stay(boot, flash)
-        boot.trial = True
+    return launch(boot, flash, record.confirmed)
+
+
+def fail_check(boot, slot):
+    boot.actions.append("slot %d fails its check" % slot)
+    boot.failed = boot.check_failed = True
+
+
+def reject(boot, flash, record):
+    record = record.successor(state=REJECTED)
+    boot.actions.append("trial slot %d rejected" % record.trial)
+    return record if append_for(boot, flash, record) else None
+
+
+def launch(boot, flash, slot):
     if write_launch(flash, slot):
         boot.actions.append("launch sector pointed at slot %d" % slot)
     boot.image = slot

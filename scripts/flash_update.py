@@ -593,12 +593,12 @@ def plan(runner):
     stage.append(Case("bad_crc_refuses_trial", bad_crc_script(settings, start, image, bytes(bad_image)).text(),
                       start, [f"+flash_guard={runner.guard(start)}"], check=bad_crc_check))
 
-    # trial slot changed after its record: the golden image does not boot it and stays
-    def corrupt_check(folder):
+    # trial slot changed after its record: the golden image rejects it and boots the last confirmed slot
+    def corrupt_check(folder, confirmed=boot.in_force(start).record.confirmed):
         flash = dump_of(folder)
         if boot.in_force(flash).record.state != boot.WRITTEN:
             return "no trial record in force"
-        return expect_settle(flash, [(0, False)])
+        return expect_settle(flash, [(confirmed, False)])
     # supervisor_kick of a confirmed image, and the same run against wrong expectations
     kick = kick_script(settings, start).text()
     guard = [f"+flash_guard={runner.guard(start)}"]

@@ -167,14 +167,49 @@ def test_confirm_fails_unless_the_running_slot_is_an_attempted_trial():
     assert boot.confirm(flash, 2) is not None
 
 
-def test_failed_trial_check_keeps_the_golden_image():
+def test_failed_trial_check_boots_the_last_confirmed():
     flash, trial = updated()
     corrupt(flash, SLOT_BASE[2] + 500)
-    for _ in range(2):
-        booted = boot.golden_boot(flash)
-        assert (booted.image, booted.check_failed, booted.appended) == (0, True, [])
-        assert boot.in_force(flash).record == trial
-        assert boot.launch_target(flash) == 0
+    booted = boot.golden_boot(flash)
+    assert (booted.image, booted.trial, booted.check_failed) == (1, False, True)
+    assert booted.appended == [trial.successor(state=REJECTED)]
+    assert boot.in_force(flash).record == trial.successor(state=REJECTED)
+    assert boot.launch_target(flash) == 1
+    again = boot.golden_boot(flash)
+    assert (again.image, again.check_failed, again.appended) == (1, False, [])
+
+
+def test_trial_of_length_zero_is_rejected():
+    flash = boot.start_flash()
+    trial = boot.in_force(flash).record.successor(trial=2, state=WRITTEN, trial_length=0, trial_crc=0)
+    boot.append(flash, trial)
+    booted = boot.golden_boot(flash)
+    assert (booted.image, booted.check_failed) == (1, True)
+    assert booted.appended == [trial.successor(state=REJECTED)]
+
+
+def test_failed_trial_and_confirmed_checks_keep_the_golden_image():
+    flash, trial = updated()
+    corrupt(flash, SLOT_BASE[2] + 500)
+    corrupt(flash, SLOT_BASE[1] + 3)
+    booted = boot.golden_boot(flash)
+    assert (booted.image, booted.check_failed) == (0, True)
+    assert booted.appended == [trial.successor(state=REJECTED)]
+    assert boot.launch_target(flash) == 0
+    again = boot.golden_boot(flash)
+    assert (again.image, again.check_failed, again.appended) == (0, True, [])
+
+
+def test_failed_trial_check_without_a_confirmed_slot_keeps_the_golden_image():
+    flash = boot.start_flash()
+    flash.erase(SECTOR_A)
+    flash.program(SECTOR_A, Record(1, 0, 0, 0).pack())
+    trial = boot.host_update(flash, IMAGE)
+    corrupt(flash, SLOT_BASE[trial.trial] + 10)
+    booted = boot.golden_boot(flash)
+    assert (booted.image, booted.check_failed) == (0, True)
+    assert boot.in_force(flash).record.state == REJECTED
+    assert boot.launch_target(flash) == 0
 
 
 def test_failed_confirmed_check_keeps_the_golden_image():
@@ -223,6 +258,16 @@ def test_failed_append_keeps_the_golden_image():
     stuck = StuckFlash(flash.data)
     booted = boot.golden_boot(stuck)
     assert (booted.image, booted.failed, booted.check_failed) == (0, True, False)
+    assert boot.in_force(stuck).record == trial
+
+
+def test_failed_reject_append_keeps_the_golden_image():
+    flash, trial = updated()
+    corrupt(flash, SLOT_BASE[2] + 500)
+    stuck = StuckFlash(flash.data)
+    booted = boot.golden_boot(stuck)
+    assert (booted.image, booted.failed, booted.check_failed) == (0, True, True)
+    assert booted.appended == [trial.successor(state=REJECTED)]
     assert boot.in_force(stuck).record == trial
 
 
