@@ -229,13 +229,20 @@ and boots the last confirmed slot after checking it. A trial is never booted
 twice. A host that finds the new image wrong can roll back at once by writing
 ``REBOOT`` instead of ``BOOT_CONFIRM``, which takes the same path.
 
+A trial slot that fails the golden image's check is never booted. The golden
+image appends the trial as rejected and boots the last confirmed slot after
+checking it, so the host finds bits 11:10 at 3 in the image it reaches and
+repeats the update from step 2. This also covers a slot written after its
+trial record, which the guard still allows.
+
 After a confirmation the records keep no older slot, so going back to the
 previous release is a new update that sends the old file.
 
-If the last confirmed slot fails its check, the golden image stays running
-with bits 1 and 13 set and points the launch sector at address 0. The host
-then updates from the golden image in the same way. Its ``REBOOT`` loads the
-golden image again, which boots the new trial.
+If the last confirmed slot fails its check, or a trial fails with no last
+confirmed slot, the golden image stays running with bits 1 and 13 set and
+points the launch sector at address 0. The host then updates from the golden
+image in the same way. Its ``REBOOT`` loads the golden image again, which boots
+the new trial.
 
 Supervisor
 ~~~~~~~~~~
@@ -305,5 +312,7 @@ Boot and Multi-Boot) or against a board:
 
 If the device can only reload a fixed address, the golden image cannot choose
 between two slots. A flash that never clears its busy bit holds the
-controller busy, because the status poll has no time limit. ``REBOOT`` still
-acts then, and a slot image that stops servicing the supervisor is reset.
+controller busy, because the status poll has no time limit. After an Ethernet
+reset the selection scan then never starts, so neither image services the
+supervisor, and the supervisor reconfigures the device every ``T_wd``.
+``REBOOT`` still acts.

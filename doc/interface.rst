@@ -779,7 +779,7 @@ are in the Receive Image Specification, Flash and boot.
      -
      - 13
      - RO
-     - golden image only: the slot to boot failed its check and the image stays running
+     - golden image only: a slot to boot failed its check. The image stays running unless the slot was a trial and the last confirmed slot boots instead.
    * -
      -
      - 23:16
@@ -819,9 +819,10 @@ are in the Receive Image Specification, Flash and boot.
 Writes to ``FLASH_CMD``, ``FLASH_ADDR``, ``FLASH_LEN``, ``FLASH_BUF``,
 ``BOOT_CONFIRM`` and ``BOOT_TRIAL`` while bit 0 is set return ``BUSY`` and
 change nothing. Bit 0 is set from the Ethernet reset until the selection scan
-is done, and in the golden image until its boot steps are done. Reads complete
-at any time. A write of 0 to ``BOOT_CONFIRM`` or ``BOOT_TRIAL`` does nothing.
-Bit 1 is cleared when the next command starts.
+is done, and in the golden image until its boot steps are done. The scan starts
+only when the flash reports idle, so a reset that cuts an erase delays it until
+the erase is done. Reads complete at any time. A write of 0 to ``BOOT_CONFIRM``
+or ``BOOT_TRIAL`` does nothing. Bit 1 is cleared when the next command starts.
 
 ``BOOT_TRIAL`` fails unless all of these hold:
 

@@ -2039,6 +2039,15 @@ position, or after the last position. A scan takes 10.3 us per position read,
 21 us for two empty sectors and 42 ms for two full ones. The controller is
 busy until the scan is done (Receive Image Interface, Flash).
 
+Before the scan the controller reads the flash status register until the
+flash reports idle. A reset can cut a program or erase, which the flash then
+finishes on its own, and until it is done the flash ignores every instruction
+but a status read. A 64 KB erase takes up to 2 s on the W25Q128JV (W25Q128JV
+data sheet, AC Electrical Characteristics). On an idle flash the first scan
+read starts 1.0 us after the reset is released. After every program or erase
+of its own the controller polls in the same way, so every later command finds
+the flash idle.
+
 An append works as follows:
 
 1. If the sector in force is full, the controller erases the other sector and
@@ -2107,8 +2116,10 @@ steps are:
 
 ``BOOT_TRIAL`` takes the length from ``FLASH_LEN`` and the CRC from
 ``FLASH_CRC``, so the record always describes what the flash held when it was
-checked. The host must wait for bit 0 to clear before ``REBOOT``, because a
-reconfiguration during a program or erase reads a busy flash.
+checked. A slot that changes after its trial record (the guard still allows
+writes to it) fails the golden image's check and is rejected. The host must
+wait for bit 0 to clear before ``REBOOT``, because a reconfiguration during a
+program or erase reads a busy flash.
 
 Boot
 ~~~~
@@ -2117,7 +2128,9 @@ After its scan the golden image applies these rules to the record in force:
 
 * With a trial in state written, the golden image checks the trial slot,
   appends the same record marked attempted, points the launch sector at the
-  trial slot and reboots.
+  trial slot and reboots. A trial slot that fails its check is appended as
+  rejected instead, and the rules are applied again, so the golden image boots
+  the last confirmed slot.
 * A trial in state attempted failed to confirm. The golden image appends it as
   rejected and applies the rules again, so it boots the last confirmed slot. A
   trial is never booted twice.
@@ -2129,9 +2142,11 @@ After its scan the golden image applies these rules to the record in force:
 The check of a slot is the CRC-32 over the length in the record from the slot
 base, compared with the record's CRC. It takes 35 ``eth_clk`` cycles a byte,
 1.2 s for 4 MB. A length of 0 or above 4 MB fails. A slot that fails its check
-is not booted. The golden image then stays running with ``FLASH_STATUS`` bits 1
-and 13 set and the computed CRC in ``FLASH_CRC``, so the host can repair the
-flash. A failed append leaves it running in the same way with bit 1 set.
+is not booted, and ``FLASH_STATUS`` bits 1 and 13 are set with the computed
+CRC in ``FLASH_CRC``. A failed trial is rejected as above. When the last
+confirmed slot fails, or a trial fails with no last confirmed slot, the golden
+image stays running, so the host can repair the flash. A failed append leaves
+it running in the same way with bit 1 set.
 
 The golden image reads the launch sector first and rewrites it only when it
 does not already hold the jump to the slot to boot. A rewrite is an erase, a
@@ -3865,8 +3880,9 @@ Known limitations
   ECP5 and ECP5-5G sysCONFIG Usage Guide. If the device can only reload a fixed
   address, the golden image cannot choose between two slots.
 * A flash that never clears its busy bit holds the controller busy, because
-  the status poll has no time limit. ``REBOOT`` still acts, and a slot image
-  that is not serviced is reset by the supervisor.
+  the status poll has no time limit. After an Ethernet reset the selection scan
+  then never starts, so neither image services the supervisor, and the
+  supervisor reconfigures the device every ``T_wd``. ``REBOOT`` still acts.
 * A register request whose reply would exceed 1,472 bytes is dropped without a
   reply.
 * A runt or oversize frame, a request over 1,400 bytes and an unknown op are
