@@ -18,7 +18,9 @@ module spi_flash_model #(
   logic [23:0] address;
   int          bit_count, byte_count;
   int          programs = 0, erases = 0, enables = 0;
+  int          busy_commands = 0;   // instructions other than a status read while busy
   bit          protocol_error = 0;
+  bit          ignored;
 
   function automatic logic [7:0] peek(input logic [23:0] a);
     return memory.exists(a) ? memory[a] : 8'hFF;
@@ -28,6 +30,10 @@ module spi_flash_model #(
     memory[a] = v;
   endtask
 
+  task automatic clear();
+    memory.delete();
+  endtask
+
   initial miso = 1'b0;
 
   // New frame
@@ -35,6 +41,7 @@ module spi_flash_model #(
     bit_count  = 0;
     byte_count = 0;
     opcode     = 8'h00;
+    ignored    = 0;
     for (int n = 0; n < 256; n++) page_loaded[n] = 0;
   end
 
@@ -58,12 +65,19 @@ module spi_flash_model #(
   end
 
   task automatic take_byte(input logic [7:0] value);
-    if (byte_count == 0) begin
+    // While it programs or erases, the part ignores every instruction but a
+    // status read and leaves its output released, which reads as ones.
+    if (ignored) begin
+      shift_out = 8'hFF;
+    end else if (byte_count == 0 && wip && value != 8'h05) begin
+      $display("[%0t] ERROR flash model: opcode %h while busy", $time, value);
+      opcode    = value;
+      ignored   = 1;
+      shift_out = 8'hFF;
+      busy_commands++;
+      protocol_error = 1;
+    end else if (byte_count == 0) begin
       opcode = value;
-      if (wip && value != 8'h05) begin
-        $display("[%0t] flash model: opcode %h while busy", $time, value);
-        protocol_error = 1;
-      end
       unique case (value)
         8'h06: begin wel = 1; enables++; end
         8'h05: shift_out = {6'd0, wel, wip};
@@ -100,7 +114,9 @@ module spi_flash_model #(
       $display("[%0t] flash model: select rose inside a byte", $time);
       protocol_error = 1;
     end
-    if (opcode == 8'h02 && byte_count >= 4 && wel && !wip) begin
+    if (ignored) begin
+      shift_out = 8'hFF;
+    end else if (opcode == 8'h02 && byte_count >= 4 && wel && !wip) begin
       for (int n = 0; n < 256; n++)
         if (page_loaded[n]) memory[{address[23:8], 8'(n)}] = peek({address[23:8], 8'(n)}) & page_data[n];
       programs++;
