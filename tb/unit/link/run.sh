@@ -51,6 +51,14 @@ verilator $flags --Mdir "$OUT/flash" --top-module tb_flash_ctrl $rtl rtl/link/fl
   timeout 300 "$OUT/flash/tb" > "$OUT/flash.log" 2>&1
 result "tb_flash_ctrl" $?
 
+for golden in 0 1; do
+  name=$([ $golden -eq 1 ] && echo golden || echo slot)
+  verilator $flags -GGOLDEN=$golden --Mdir "$OUT/boot_$name" --top-module tb_flash_boot $rtl rtl/link/flash_ctrl.sv \
+    $models tb/unit/link/spi_flash_model.sv tb/unit/link/tb_flash_boot.sv -o tb > "$OUT/build_boot_$name.log" 2>&1 &&
+    timeout 300 "$OUT/boot_$name/tb" > "$OUT/boot_$name.log" 2>&1
+  result "tb_flash_boot $name" $?
+done
+
 for top in rec_link snapshot flash_ctrl; do
   yosys -q -l "$OUT/synth_$top.log" -p "read_slang -v $cells $rtl rtl/link/enc_8b10b.sv rtl/link/table6.sv \
     rtl/link/rec_fifo.sv rtl/link/rec_framer.sv rtl/link/rec_link.sv rtl/link/snapshot.sv rtl/link/flash_ctrl.sv \
