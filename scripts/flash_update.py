@@ -253,6 +253,53 @@ def selection_only(flash, record):
     return flash
 
 
+# A written trial for slot 2 appended behind the record in force of a start with slot 1 confirmed.
+def written_trial(start, image, length):
+    flash = start.copy()
+    base = boot.SLOT_BASE[2]
+    for sector in range(base, base + len(image), boot.SECTOR):
+        flash.erase(sector)
+    flash.write_image(base, image)
+    current = boot.in_force(flash)
+    trial = current.record.successor(trial=2, state=boot.WRITTEN, trial_length=length,
+                                     trial_crc=boot.crc32(image))
+    flash.program(current.sector + boot.RECORD * (current.position + 1), trial.pack())
+    return flash
+
+
+# A written trial that fails its check is appended as rejected and slot 1 boots after its own
+# check. The outcome is written out here and not taken from the boot model.
+def rejected_trial_case(settings, name, flash):
+    current = boot.in_force(flash)
+    record = current.record
+    assert record.confirmed == 1 and record.trial == 2 and record.state == boot.WRITTEN
+    assert current.position + 1 < boot.RECORDS_PER_SECTOR
+    rejected = record.successor(state=boot.REJECTED)
+    expected = flash.copy()
+    expected.program(current.sector + boot.RECORD * (current.position + 1), rejected.pack())
+    slot_crc = flash.crc(boot.SLOT_BASE[1], record.confirmed_length)
+    script = Script(settings)
+    if slot_crc == record.confirmed_crc:
+        assert boot.launch_target(flash) == 1
+        script.lines.append("reconfig %d %d %d" % (settings["reboot_us"], *settings["reconfig_low_ps"]))
+        outcome = "slot 1 booted"
+    else:
+        expected.erase(boot.LAUNCH)
+        expected.program(boot.LAUNCH, boot.launch_jump(boot.GOLDEN_BASE))
+        script.ready()
+        script.lines.append("quiet %d" % settings["quiet_us"])
+        script.status(busy=0, failed=1, read=1, valid=1, running=0, confirmed=1, trial=2, state=boot.REJECTED,
+                      serviced=1, stays=1)
+        script.rd(FLASH_CRC, slot_crc)
+        script.record(rejected)
+        outcome = "golden image stays"
+
+    def check(folder):
+        problem = expect_same(dump_of(folder), expected, "golden image")
+        return problem or "= trial rejected at serial %d, %s" % (rejected.serial, outcome)
+    return Case(name, script.text(), flash, ["+flash_guard=7"], golden=True, check=check)
+
+
 # COMMAND LOGS
 @dataclass
 class Command:
@@ -593,12 +640,12 @@ def plan(runner):
     stage.append(Case("bad_crc_refuses_trial", bad_crc_script(settings, start, image, bytes(bad_image)).text(),
                       start, [f"+flash_guard={runner.guard(start)}"], check=bad_crc_check))
 
-    # trial slot changed after its record: the golden image does not boot it and stays
+    # trial slot changed after its record: the golden image rejects it and boots slot 1
     def corrupt_check(folder):
         flash = dump_of(folder)
         if boot.in_force(flash).record.state != boot.WRITTEN:
             return "no trial record in force"
-        return expect_settle(flash, [(0, False)])
+        return expect_settle(flash, [(boot.in_force(start).record.confirmed, False)])
     # supervisor_kick of a confirmed image, and the same run against wrong expectations
     kick = kick_script(settings, start).text()
     guard = [f"+flash_guard={runner.guard(start)}"]
@@ -626,6 +673,16 @@ def plan(runner):
                 return expect_same(dump_of(folder), expected, "golden image")
             stage.append(Case("golden_" + name, script.text(), flash, ["+flash_guard=7"], golden=True,
                               check=golden_check))
+
+        # written trials that fail their check: one bit of slot 2 flipped, the same with slot 1
+        # also flipped, and a trial length over a slot
+        changed = written_trial(start, image, len(image))
+        changed.data[boot.SLOT_BASE[2] + 300] ^= 0x10
+        both = changed.copy()
+        both.data[boot.SLOT_BASE[1] + 7] ^= 0x01
+        for name, flash in (("trial_bit_flipped", changed), ("trial_and_slot1_bit_flipped", both),
+                            ("trial_length_over_slot", written_trial(start, image, boot.SLOT_SIZE + 4))):
+            stage.append(rejected_trial_case(settings, "golden_rejects_" + name, flash))
     runner.run_all(stage)
 
     # TRIAL THAT NEVER CONFIRMS AND ONE THAT DOES
@@ -660,6 +717,15 @@ def plan(runner):
                 return expect_same(dump_of(folder), model, "after BOOT_CONFIRM")
             stage.append(Case("trial_confirms", slot_script(settings, after, True).text(), after,
                               ["+flash_guard=7"], check=confirm_check))
+
+        # the golden build on the flash the host left with slot 2 changed after its trial record
+        if runner.golden:
+            try:
+                changed = dump_of(runner.out / "trial_slot_changed_after_record")
+                stage.append(rejected_trial_case(settings, "golden_rejects_host_changed_trial", changed))
+            except ValueError:
+                runner.finish(Case("golden_rejects_host_changed_trial"), False,
+                              "no flash after trial_slot_changed_after_record")
 
         # the boot model fed a corrupted trial record
         bad = dumps["slot1"].copy()
