@@ -38,6 +38,8 @@ module tb_flash_boot;
 
   localparam logic [1:0] WRITTEN = 2'd1, ATTEMPTED = 2'd2, REJECTED = 2'd3;
 
+  string build = GOLDEN ? "golden" : "slot";
+
   int errors = 0;
   int checks = 0;
   int bad_at = -1;   // +bad=N corrupts the expectation of check N
@@ -212,8 +214,8 @@ module tb_flash_boot;
     string        where;
     int           pulses_then, busy_then, erases;
 
-    where  = $sformatf("%s reset %0d us into the %s for %0d us", GOLDEN ? "golden" : "slot",
-                       delay_ns / 1000, erase ? "erase" : "page program", width_ns / 1000);
+    where = erase ? "erase" : "page program";
+    where = $sformatf("%s reset %0d us into the %s for %0d us", build, delay_ns / 1000, where, width_ns / 1000);
     target = erase ? SLOT_2 : SLOT_2 + 24'h100;
 
     // power-up
@@ -329,7 +331,7 @@ module tb_flash_boot;
       trial_boot("trial length zero", WRITTEN, 0, 0, 32'h0);
     end
 
-    $display("flash_boot %s: %0d passed, %0d failed", GOLDEN ? "golden" : "slot", checks - errors, errors);
+    $display("flash_boot %s: %0d passed, %0d failed", build, checks - errors, errors);
     if (errors != 0) $fatal(1, "flash_boot failed");
     $finish;
   end
