@@ -5,9 +5,11 @@
 
 A seed is clean when its make pnr recipe ran to the end (nextpnr without an
 allow-fail option, pnr_report.py and marker_skew.py all passed), which leaves
-the file clean in its folder. Prints one line per seed and exits 1 unless the
-committed seed and at least one other are clean. A folder that is missing or
-has no nextpnr log counts as not run, never as clean.
+the file clean in its folder, and the result line of its summary.md reads
+clean. Prints one line per seed, with the summary's problems for a seed that
+is not clean, and exits 1 unless the committed seed and at least one other
+are clean. A folder that is missing or has no nextpnr log counts as not run,
+never as clean.
 """
 
 import argparse
@@ -23,10 +25,26 @@ def seed_of(folder):
     return int(found.group(1))
 
 
+def summary_result(folder):
+    """Result line of the folder's summary.md, or None when it predates the nextpnr log."""
+    summary, log = os.path.join(folder, "summary.md"), os.path.join(folder, "nextpnr.log")
+    if not os.path.isfile(summary) or os.path.getmtime(summary) < os.path.getmtime(log):
+        return None
+    for line in open(summary):
+        if line.startswith("Result: "):
+            return line[len("Result: "):].strip()
+    return None
+
+
 def state(folder):
     if not os.path.isfile(os.path.join(folder, "nextpnr.log")):
         return "not run"
-    return "clean" if os.path.isfile(os.path.join(folder, "clean")) else "missed or failed"
+    result = summary_result(folder)
+    if os.path.isfile(os.path.join(folder, "clean")) and result == "clean":
+        return "clean"
+    if result is None:
+        return "missed or failed (no summary from pnr_report.py)"
+    return "missed or failed" + ("" if result == "clean" else " (%s)" % result)
 
 
 def main(argv):

@@ -1,6 +1,8 @@
+import csv
 import importlib.util
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -267,19 +269,62 @@ def test_eclk_full_without_placed_netlist_fails(tmp_path):
     assert run_check_eclk_full(tmp_path, full_log(FULL_PLAN), None) != 0
 
 
-def write_run(tmp_path, achieved, sections=("utilization", "fmax"), hold_lines=""):
+# ROUTED CROSSINGS
+# The clock pairs of a full-design placement, written as nextpnr's cross-domain
+# path reports, and the trigger pad's net in the detailed net timings.
+CROSSING_PATHS = os.path.join(ROOT, "tests", "cases", "pnr_crossings", "paths.csv")
+
+
+def crossing_paths():
+    with open(CROSSING_PATHS) as handle:
+        return [(row["from"], row["to"], float(row["ns"]), row["source"]) for row in csv.DictReader(handle)]
+
+
+def path_report(start, end, delay, source):
+    launch, first = ("source", 0.0) if start == "<async>" else ("clk-to-q", 0.40)
+    return (f"Info: Critical path report for cross-domain path '{start}' -> '{end}':\n"
+            "Info:       type curr  total name\n"
+            f"Info: {launch:>10} {first:5.2f} {first:5.2f} Source {source}\n"
+            f"Info: {'routing':>10} {delay - first:5.2f} {delay:5.2f} Net sink_d (10,20) -> (30,40)\n"
+            "Info:                          Sink sink_TRELLIS_FF_Q.M\n"
+            f"Info: {'setup':>10}  0.00 {delay:5.2f} Source sink_TRELLIS_FF_Q.M\n"
+            f"Info: {first:.2f} ns logic, {delay - first:.2f} ns routing\n\n")
+
+
+def trigger_timing(delay):
+    endpoints = [{"cell": "u_frontend.u_timebase.trig_sampled_TRELLIS_FF_Q", "port": "M",
+                  "event": "posedge $glbnet$proc_clk", "delay": [delay, delay]},
+                 {"cell": "u_control.u_sequence.u_trig.chain_TRELLIS_FF_Q", "port": "M",
+                  "event": "posedge eth_clk", "delay": [3.10, 3.10]}]
+    return [{"driver": "prf_trigger$tr_io", "port": "O", "event": "<async>", "net": "prf_trigger$TRELLIS_IO_IN",
+             "endpoints": endpoints}]
+
+
+def run_report(tmp_path, achieved=95.0, sections=("utilization", "fmax"), hold_lines="", paths=None, trigger=5.52):
     report = {"critical_paths": []}
     if "utilization" in sections:
         report["utilization"] = {"TRELLIS_COMB": {"used": 10, "available": 83640}}
     if "fmax" in sections:
         report["fmax"] = {"$glbnet$proc_clk": {"achieved": achieved, "constraint": 90.0}}
+    if trigger is not None:
+        report["detailed_net_timings"] = trigger_timing(trigger)
     (tmp_path / "report.json").write_text(json.dumps(report))
+    paths = crossing_paths() if paths is None else paths
     (tmp_path / "nextpnr.log").write_text(
         "Info: Routing complete.\n"
         "Info: Critical path report for clock '$glbnet$proc_clk' (posedge -> posedge):\n"
-        + hold_lines + "Info: Program finished normally.\n")
-    return subprocess.call([sys.executable, os.path.join(ROOT, "scripts", "pnr_report.py"), str(tmp_path)],
-                           stdout=subprocess.DEVNULL)
+        + hold_lines + "".join(path_report(*path) for path in paths) + "Info: Program finished normally.\n")
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "pnr_report.py"), str(tmp_path)],
+                          capture_output=True, text=True)
+
+
+def write_run(tmp_path, achieved, sections=("utilization", "fmax"), hold_lines=""):
+    return run_report(tmp_path, achieved, sections, hold_lines).returncode
+
+
+def with_path(start, end, delay):
+    paths = [path for path in crossing_paths() if not (path[0] == start and path[1] == end)]
+    return paths + [(start, end, delay, "planted_TRELLIS_FF_Q.Q")]
 
 
 def test_pnr_report_met(tmp_path):
@@ -296,6 +341,79 @@ def test_pnr_report_hold_violation_fails(tmp_path):
 
 def test_pnr_report_missing_section_fails(tmp_path):
     assert write_run(tmp_path, 95.0, sections=("utilization",)) != 0
+
+
+def test_pnr_report_crossings_within_bounds(tmp_path):
+    result = run_report(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "| sample FIFO (x3) | 11.1, 9.5 | within on 6 clock pairs" in result.stdout
+    assert "prf_trigger route 5.52 ns" in result.stdout
+
+
+def test_pnr_report_crossing_over_bound_fails(tmp_path):
+    result = run_report(tmp_path, paths=with_path("posedge proc_clk", "posedge eth_clk", 8.30))
+    assert result.returncode == 1
+    assert "crossing proc_clk -> eth_clk 8.30 ns over its 8.0 ns bound" in result.stdout
+
+
+def test_pnr_report_trigger_pad_over_bound_fails(tmp_path):
+    result = run_report(tmp_path, paths=with_path("<async>", "posedge proc_clk", 14.60), trigger=14.60)
+    assert result.returncode == 1
+    assert "crossing <async> -> proc_clk 14.60 ns over its 14.0 ns bound" in result.stdout
+    assert "trigger pad into proc_clk: route 14.60 ns over its 14.0 ns bound" in result.stdout
+
+
+def test_pnr_report_trigger_route_over_bound_behind_another_pad_fails(tmp_path):
+    result = run_report(tmp_path, trigger=14.20)
+    assert result.returncode == 1 and "route 14.20 ns over its 14.0 ns bound" in result.stdout
+
+
+def test_pnr_report_bounded_crossing_missing_fails(tmp_path):
+    paths = [path for path in crossing_paths() if path[0] != "posedge eth_rxc_global"]
+    result = run_report(tmp_path, paths=paths)
+    assert result.returncode == 1
+    assert "no routed path eth_rxc_global -> eth_clk in the report (RGMII receive FIFO)" in result.stdout
+
+
+def test_pnr_report_trigger_route_missing_fails(tmp_path):
+    result = run_report(tmp_path, trigger=None)
+    assert result.returncode == 1 and "no detailed net timings" in result.stdout
+
+
+def test_pnr_report_unlisted_crossing_fails(tmp_path):
+    result = run_report(tmp_path, paths=with_path("posedge rec_sclk", "posedge u_frontend.g_chip[1].u_capture.sclk", 1.0))
+    assert result.returncode == 1
+    assert "rec_sclk -> u_frontend.g_chip[1].u_capture.sclk is in no row of the Crossings table" in result.stdout
+
+
+def test_pnr_report_unbounded_crossing_is_named(tmp_path):
+    result = run_report(tmp_path, paths=with_path("posedge u_frontend.g_chip[0].u_capture.sclk", "posedge eth_clk", 9.0))
+    assert result.returncode == 0
+    assert "| 9.00 |  | no bound (status bits, lane delay taps and bit slip, resets into crossings) |" in result.stdout
+
+
+# A routed two-clock case shows that the cross-domain reports and the trigger's
+# net timings of the installed nextpnr are read. The full design's other clock
+# pairs are missing from it, so the report must fail on them.
+def test_pnr_report_reads_a_routed_case(tmp_path):
+    case = os.path.join(ROOT, "tests", "cases", "pnr_crossings")
+    netlist = tmp_path / "crossing_case.json"
+    subprocess.run(["yosys", "-q", "-p", f"read_slang -v {CELLS_BB} {case}/crossing_case.sv --top crossing_case; "
+                    f"synth_ecp5 -top crossing_case -json {netlist}"], check=True)
+    run = tmp_path / "run"
+    run.mkdir()
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", str(netlist),
+                    "--lpf", f"{case}/crossing_case.lpf", "--lpf-allow-unconstrained",
+                    "--report", str(run / "report.json"), "--detailed-timing-report", "--log", str(run / "nextpnr.log")],
+                   check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "pnr_report.py"), str(run)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert re.search(r"\| posedge eth_clk \| posedge proc_clk \| \d+\.\d\d \| 11\.1 \| within \|", result.stdout)
+    assert re.search(r"\| <async> \| posedge proc_clk \| \d+\.\d\d \| 14\.0 \| within, from prf_trigger\$tr_io\.O \|",
+                     result.stdout)
+    assert re.search(r"prf_trigger route \d+\.\d\d ns", result.stdout)
+    assert "no routed path rec_sclk -> proc_clk in the report (drain FIFO)" in result.stdout
 
 
 # LOAD COUNT CHECK (scripts/check_fanout.py)
@@ -589,6 +707,7 @@ def seed_verdict(tmp_path, committed, seeds):
         if verdict != "not run":
             (folder / "nextpnr.log").write_text("Info: routed\n")
         if verdict == "clean":
+            (folder / "summary.md").write_text("Result: clean\n")
             (folder / "clean").write_text("")
         folders.append(str(folder))
     return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "seed_verdict.py"),
@@ -606,6 +725,19 @@ def test_committed_seed_missed_fails(tmp_path):
 
 def test_no_other_clean_seed_fails(tmp_path):
     assert seed_verdict(tmp_path, 4, {1: "missed", 2: "not run", 3: "missed", 4: "clean"}).returncode == 1
+
+
+def test_crossing_over_bound_in_summary_is_not_clean(tmp_path):
+    folder = tmp_path / "seed2"
+    folder.mkdir()
+    (folder / "nextpnr.log").write_text("Info: routed\n")
+    (folder / "summary.md").write_text("Result: crossing proc_clk -> eth_clk 8.30 ns over its 8.0 ns bound\n")
+    (folder / "clean").write_text("")
+    result = seed_verdict(tmp_path, 4, {1: "clean", 4: "clean"})
+    assert result.returncode == 0
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "seed_verdict.py"), "--committed", "2",
+                             str(folder), str(tmp_path / "seed1")], capture_output=True, text=True)
+    assert result.returncode == 1 and "seed 2 (committed): missed or failed (crossing proc_clk" in result.stdout
 
 
 def test_stale_clean_mark_without_log_is_not_run(tmp_path):

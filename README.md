@@ -38,7 +38,7 @@ Other entry points:
 | `make four-state` | Icarus run of `sweepsar_top` from reset that fails on an unknown output, with its planted fault |
 | `make netlist-smoke` | `points_short` on the synthesized netlist with the ECP5 cell models, with a planted multiplier fault |
 | `make coverage` | line coverage of `rtl/` over the unit testbenches and short scenes, uncovered lines by file in `build/coverage/report.txt` (`COVERAGE_MIN=90` fails below the bar) |
-| `make pnr SEED=n [IMAGE=golden]`, `make seeds`, `make seeds-golden`, `make seeds-all`, `make ooc` | full place and route of the slot or golden image on one seed or four (each with `scripts/pnr_report.py`, `scripts/check_routed.py`, which fails a driven net left without routing, the routed marker check `scripts/marker_skew.py`, the reset-net check `scripts/reset_tree.py` and the edge-clock and divider check `scripts/check_eclk.py --full`; a seed passes only if all of them do, and the four seeds pass when the committed seed and one other do, `scripts/seed_verdict.py`), unit timing out of context |
+| `make pnr SEED=n [IMAGE=golden]`, `make seeds`, `make seeds-golden`, `make seeds-all`, `make ooc` | full place and route of the slot or golden image on one seed or four (each with `scripts/pnr_report.py`, which also fails a crossing over its bound in the specification's Crossings table, a bounded crossing or trigger route missing from the report and a clock pair in no row of the table, `scripts/check_routed.py`, which fails a driven net left without routing, the routed marker check `scripts/marker_skew.py`, the reset-net check `scripts/reset_tree.py` and the edge-clock and divider check `scripts/check_eclk.py --full`; a seed passes only if all of them do, and the four seeds pass when the committed seed and one other do, `scripts/seed_verdict.py`), unit timing out of context |
 | `make bitstreams`, `make flash-image` | pack the routed slot and golden configurations with compression, fast read at 38.8 MHz and next addresses 0 and 0xC20000 into `build/release/`, read those settings back (`scripts/check_bitstream.py`), write the production flash image and its manifest, and print each file's SHA-256 |
 | `make flash-image-sim`, `make flash-image-standin` | the golden build at top level on the full-size production image (about 40 minutes) or on an image of small stand-in parts (in CI): slot 1 boots with no flash write, only the launch sector is rewritten when it points at the golden image, and a corrupted slot 1 must fail |
 | `make release-summary` | writes `doc/resource_timing.rst` from the four seeds of both images |
