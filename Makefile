@@ -34,12 +34,12 @@ FULL_SCENES  := $(sort $(wildcard tests/cases/*_full.json))
         unit-line unit-frontend unit-cdc unit-quicklook unit-quicklook-engine unit-quicklook-group unit-quicklook-regs unit-quicklook-sender \
         unit-quicklook-sender-long \
         scenes sim sim-planted sim-quicklook sim-quicklook-on flash-update four-state \
-        synth synth-upgrade fanout pack \
+        synth synth-upgrade sync-inputs fanout pack \
         pack-frontends mutants synth-golden pnr pnr-golden seeds seeds-golden seeds-all seeds-upgrade ooc full-scenes ref-lock flash-update-full netlist-smoke \
         coverage release release-summary align-full clean
 
 # CI
-ci: lint pinplan model-test unit sim sim-planted flash-update flash-image-standin four-state synth fanout pack mutants
+ci: lint pinplan model-test unit sim sim-planted flash-update flash-image-standin four-state synth sync-inputs fanout pack mutants
 
 lint:
 	verilator --lint-only -Wall $(WAIVERS) $(RTL) -v $(ECP5_CELLS) --top-module sweepsar_top
@@ -211,6 +211,9 @@ $(BUILD)/synth-upgrade/sweepsar_blocks.json: FORCE
 	  $(PYTHON) scripts/order_globals.py $(BUILD)/synth-upgrade/mapped.json $(BUILD)/synth-upgrade/sweepsar.json
 	$(STAGE) $(BUILD)/synth-upgrade/.stamp-blocks $(BUILD)/synth-upgrade/sweepsar.json $(BLOCKS) scripts/place_blocks.py -- \
 	  $(PYTHON) scripts/place_blocks.py $(BUILD)/synth-upgrade/sweepsar.json $(BLOCKS) $@
+
+sync-inputs: synth
+	$(PYTHON) scripts/check_sync_inputs.py $(BUILD)/synth/sweepsar.json
 
 fanout: synth
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/synth/sweepsar.json

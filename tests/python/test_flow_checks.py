@@ -465,6 +465,51 @@ def test_fanout_global_network_is_exempt(tmp_path):
     assert run_fanout(fanout_netlist(tmp_path, 500, "rst_cond")).returncode == 1
 
 
+# SYNCHRONIZER INPUTS (scripts/check_sync_inputs.py)
+def sync_case(tmp_path, feed):
+    case = os.path.join(ROOT, "tests", "cases", "sync_inputs", "sync_case.sv")
+    netlist = tmp_path / f"sync_case_{feed}.json"
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_slang -G FEED={feed} {os.path.join(ROOT, 'rtl', 'pkg', 'cdc_lib.sv')} {case} --top sync_case; "
+                    f"script {os.path.join(ROOT, 'flow', 'keep_copies.ys')}; "
+                    f"synth_ecp5 -top sync_case -nowidelut -json {netlist}"],
+                   check=True, env=dict(os.environ, TMPDIR="/tmp"))
+    return run_sync_inputs(netlist)
+
+
+def run_sync_inputs(path):
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_sync_inputs.py"), str(path)],
+                          capture_output=True, text=True)
+
+
+def test_sync_inputs_from_flops_pass(tmp_path):
+    result = sync_case(tmp_path, 0)
+    assert result.returncode == 0, result.stdout
+    assert "synchronizers: 3 level, 1 reset" in result.stdout
+    assert "exempt u_trig" in result.stdout and "offenders: 0" in result.stdout
+
+
+def test_sync_inputs_logic_in_front_fails(tmp_path):
+    result = sync_case(tmp_path, 1)
+    assert result.returncode == 1
+    assert "FAIL u_feed: first flop u_feed.chain_TRELLIS_FF_Q (dst_clk) fed by LUT4" in result.stdout
+    assert "offenders: 1" in result.stdout
+
+
+def test_sync_inputs_pad_not_in_documents_fails(tmp_path):
+    result = sync_case(tmp_path, 2)
+    assert result.returncode == 1 and "fed by pad spare_pad" in result.stdout
+
+
+def test_sync_inputs_without_synchronizer_fails(tmp_path):
+    path = tmp_path / "plain.json"
+    path.write_text(json.dumps({"modules": {"plain": {"attributes": {"top": "00000000000000000000000000000001"},
+                                                      "ports": {}, "cells": {}, "netnames": {}}}}))
+    assert run_sync_inputs(path).returncode == 2
+    path.write_text("{")
+    assert run_sync_inputs(path).returncode == 2
+
+
 # KEPT LUT RAM READ REGISTER
 # Yosys moves a register on a LUT RAM's read data to the read address. A
 # register named kept_ must stay on the data, and the same source with the

@@ -10,7 +10,7 @@ The test command is
 
     make ci
 
-It lints the RTL, checks the pin plan against the Trellis database, runs the model and flow unit tests (including a small place and route that must show hold violations), runs every unit testbench, runs the short scenes through the top-level testbench in Verilator (four of them over Ethernet, with fault frames, receive counters, an Ethernet-domain reset and snapshot readout, and `quicklook_short` with its datagrams compared at the PHY), runs the reset and set-up checks with planted wrong expectations, runs the flash update with power cuts, runs the golden build at top level on a production flash image made from small stand-in parts, checks in Icarus that no output of `sweepsar_top` is unknown after reset, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 and runs the planted-fault checks. `.ci/run` installs the Python packages and calls it.
+It lints the RTL, checks the pin plan against the Trellis database, runs the model and flow unit tests (including a small place and route that must show hold violations), runs every unit testbench, runs the short scenes through the top-level testbench in Verilator (four of them over Ethernet, with fault frames, receive counters, an Ethernet-domain reset and snapshot readout, and `quicklook_short` with its datagrams compared at the PHY), runs the reset and set-up checks with planted wrong expectations, runs the flash update with power cuts, runs the golden build at top level on a production flash image made from small stand-in parts, checks in Icarus that no output of `sweepsar_top` is unknown after reset, synthesizes the whole design with Yosys, checks that every synchronizer's first flop is fed straight from a flop, a documented pad or a PLL's lock output (`scripts/check_sync_inputs.py`), packs it with nextpnr-ecp5 and runs the planted-fault checks. `.ci/run` installs the Python packages and calls it.
 
 Full-size results are rebuilt from committed files by
 
