@@ -9,8 +9,16 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-PLANT_FILE = "rtl/eth/eth_top.sv"
-PLANT_TEXT = "      eth_rst_n       <= 1'b0;\n"
+# PLANTS
+# Each removes one output's reset assignment, so the run must report that output unknown.
+PLANTS = [
+    ("rtl/eth/eth_top.sv", "      eth_rst_n       <= 1'b0;\n", "eth_rst_n"),
+    ("rtl/link/flash_ctrl.sv", "      supervisor_kick <= 1'b0;\n", "supervisor_kick"),
+]
+
+# Receive Image Interface, pins: supervisor_kick toggles every 2**26 eth_clk cycles (0.54 s) in a build
+# without SIMULATION, which this run is.
+KICK_PERIOD = "2**26 eth_clk cycles (0.54 s)"
 
 
 def rtl_files(root):
@@ -36,25 +44,26 @@ def four_state(rtl_root, folder, args):
     script = (f"read_slang -v {datdir}/ecp5/cells_bb.v {' '.join(str(p) for p in rtl_files(rtl_root))} "
               f"--top sweepsar_top; proc; bmuxmap; demuxmap; bwmuxmap; write_verilog -noattr {elaborated}")
     if step(["yosys", "-q", "-p", script], folder / "yosys.log") != 0:
-        return False, f"yosys failed, see {folder / 'yosys.log'}", 0.0
+        return False, f"yosys failed, see {folder / 'yosys.log'}", 0.0, ""
 
     # COMPILE AND RUN
     binary = folder / "tb.vvp"
     sources = [elaborated] + sorted((ROOT / "tb/prims").glob("*.sv")) + [ROOT / "tb/four_state/tb_four_state.sv"]
     if step(["iverilog", "-g2012", "-s", "tb_four_state", "-o", str(binary)] + [str(p) for p in sources],
             folder / "iverilog.log") != 0:
-        return False, f"iverilog failed, see {folder / 'iverilog.log'}", 0.0
+        return False, f"iverilog failed, see {folder / 'iverilog.log'}", 0.0, ""
     log = folder / "sim.log"
     try:
         with open(log, "w") as out:
             subprocess.run(["vvp", "-n", str(binary), "+pll_lock_us=5", f"+run_us={args.run_us}"],
                            stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        return False, f"timed out after {args.timeout} s", time.monotonic() - start
-    verdicts = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("RESULT ")]
+        return False, f"timed out after {args.timeout} s", time.monotonic() - start, ""
+    text = log.read_text(errors="replace")
+    verdicts = [line for line in text.splitlines() if line.startswith("RESULT ")]
     if not verdicts:
-        return False, f"no RESULT line, see {log}", time.monotonic() - start
-    return verdicts[-1].startswith("RESULT PASS"), verdicts[-1][len("RESULT "):], time.monotonic() - start
+        return False, f"no RESULT line, see {log}", time.monotonic() - start, text
+    return verdicts[-1].startswith("RESULT PASS"), verdicts[-1][len("RESULT "):], time.monotonic() - start, text
 
 
 def main():
@@ -62,7 +71,7 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build/four_state")
     parser.add_argument("--run-us", type=int, default=40, help="simulated time in us")
     parser.add_argument("--timeout", type=int, default=1200, help="wall-clock seconds per run")
-    parser.add_argument("--plant", action="store_true", help="also run the planted uninitialised register")
+    parser.add_argument("--plant", action="store_true", help="also run the planted uninitialised registers")
     args = parser.parse_args()
     for tool in ("yosys", "iverilog", "vvp"):
         if shutil.which(tool) is None:
@@ -71,23 +80,37 @@ def main():
     build_dir = args.build.resolve()
     bad = 0
 
-    ok, verdict, seconds = four_state(ROOT, build_dir / "clean", args)
+    ok, verdict, seconds, log = four_state(ROOT, build_dir / "clean", args)
     print(f"{'PASS' if ok else 'FAIL'}  sweepsar_top outputs after reset ({seconds:.0f} s): {verdict}")
     bad += not ok
 
-    if args.plant:
-        copy = build_dir / "planted"
+    # The kick is checked for X and Z like every other output. Its toggles are only reported,
+    # because its period is far longer than the run.
+    kick = re.search(r"^KICK (\d+) toggles after reset, last value (\S+)", log, re.M)
+    if kick is None:
+        print("FAIL  supervisor_kick: no KICK line in the run")
+        bad += 1
+    else:
+        print(f"      supervisor_kick checked for X and Z from the reset release to {args.run_us} us: "
+              f"{kick.group(1)} toggles, last value {kick.group(2)} (its toggle period is {KICK_PERIOD}, "
+              "so toggling itself is not exercised here)")
+
+    for path, plant, output in PLANTS if args.plant else []:
+        copy = build_dir / f"planted_{output}"
         shutil.rmtree(copy, ignore_errors=True)
         shutil.copytree(ROOT / "rtl", copy / "rtl")
-        target = copy / PLANT_FILE
+        target = copy / path
         text = target.read_text()
-        if text.count(PLANT_TEXT) != 1:
-            print(f"FAIL  planted register: text not found once in {PLANT_FILE}")
-            return 1
-        target.write_text(text.replace(PLANT_TEXT, ""))
-        ok, verdict, seconds = four_state(copy, copy, args)
-        caught = not ok and re.match(r"FAIL \d+ unknown", verdict) is not None
-        print(f"{'PASS' if caught else 'FAIL'}  eth_rst_n left out of reset, should fail ({seconds:.0f} s): {verdict}")
+        if text.count(plant) != 1:
+            print(f"FAIL  planted {output}: text not found once in {path}")
+            bad += 1
+            continue
+        target.write_text(text.replace(plant, ""))
+        ok, verdict, seconds, log = four_state(copy, copy, args)
+        caught = (not ok and re.match(r"FAIL \d+ unknown", verdict) is not None
+                  and f"ERROR {output} is " in log)
+        print(f"{'PASS' if caught else 'FAIL'}  {output} left out of reset, should fail on {output} "
+              f"({seconds:.0f} s): {verdict}")
         bad += not caught
 
     print("all as expected" if bad == 0 else f"{bad} runs not as expected")

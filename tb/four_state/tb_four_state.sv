@@ -16,7 +16,7 @@ module tb_four_state;
   wire         eth_txc, eth_tx_ctl;
   wire  [3:0]  eth_txd;
   wire         eth_mdc, eth_mdio, eth_rst_n;
-  wire         flash_cs_n, flash_mosi, reconfig_n;
+  wire         flash_cs_n, flash_mosi, reconfig_n, supervisor_kick;
   wire  [3:0]  status_led;
 
   pullup (eth_mdio);
@@ -25,7 +25,7 @@ module tb_four_state;
     .ref_clk, .prf_trigger, .adc_dco, .adc_fco, .adc_lane, .adc_spi_sclk, .adc_spi_mosi, .adc_spi_miso,
     .adc_spi_cs_n, .rec_lane, .rec_clk, .clk_25m, .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl,
     .eth_txd, .eth_mdc, .eth_mdio, .eth_rst_n, .flash_cs_n, .flash_mosi, .flash_miso, .reconfig_n,
-    .status_led
+    .supervisor_kick, .status_led
   );
 
   // CLOCKS
@@ -73,11 +73,20 @@ module tb_four_state;
     check(11, "flash_mosi", {3'b0, flash_mosi});
     check(12, "reconfig_n", {3'b0, reconfig_n});
     check(13, "status_led", status_led);
+    check(14, "supervisor_kick", {3'b0, supervisor_kick});
   endtask
 
   always @(adc_spi_sclk, adc_spi_mosi, adc_spi_cs_n, rec_lane, rec_clk, eth_txc, eth_tx_ctl, eth_txd,
-           eth_mdc, eth_rst_n, flash_cs_n, flash_mosi, reconfig_n, status_led)
+           eth_mdc, eth_rst_n, flash_cs_n, flash_mosi, reconfig_n, supervisor_kick, status_led)
     if (released && release_time > 0) #1 check_all;
+
+  // SUPERVISOR KICK
+  // Without SIMULATION the kick toggles every 2**26 eth_clk cycles, far beyond a run, so the run
+  // mostly sees its reset value. Its toggles are counted for the report.
+  int kick_toggles = 0;
+
+  always @(supervisor_kick)
+    if (released && release_time > 0) kick_toggles++;
 
   // RUN
   initial begin
@@ -100,6 +109,7 @@ module tb_four_state;
     end
     #(run_us * 1_000_000 - $time);
     check_all;
+    $display("KICK %0d toggles after reset, last value %b", kick_toggles, supervisor_kick);
     if (unknowns == 0) $display("RESULT PASS outputs known from %0t ps to %0t ps", release_time, $time);
     else               $display("RESULT FAIL %0d unknown output values after reset", unknowns);
     $finish;
