@@ -52,6 +52,11 @@ def both_ways(first, second):
     return [unbounded(first, second), unbounded(second, first)]
 
 
+# nextpnr times a LUT RAM read from its read address only, never from the
+# write clock, so the sample FIFO's RAM write to read port has no routed path
+# to judge.
+UNTIMED = {"sample FIFO (x3)": "RAM write to read port not judged, nextpnr has no path from the write clock"}
+
 DOMAIN_RESETS = (both_ways(ETH, PROC) + both_ways(ETH, REC) + both_ways(ETH, RXC) + both_ways(PROC, REC)
                  + [pair for adc in ADC for pair in both_ways(ETH, adc) + both_ways(PROC, adc)])
 
@@ -243,6 +248,8 @@ def judge_crossings(paths, report):
                     notes.append(f"MISSING {TRIGGER_PORT} route")
                 else:
                     notes.append(f"{TRIGGER_PORT} route {trigger:.2f} ns" + (" OVER" if trigger >= TRIGGER_BOUND else ""))
+        if row in UNTIMED:
+            notes.append(UNTIMED[row])
         bound_text = ", ".join(f"{limit:.1f}" for limit in limits) if limits else "none"
         if any(bound == MARKER for _, _, bound in pairs):
             bound_text = f"{MARKER_SPREAD:.1f} between chips"

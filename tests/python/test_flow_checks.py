@@ -348,6 +348,7 @@ def test_pnr_report_crossings_within_bounds(tmp_path):
     assert result.returncode == 0, result.stdout
     assert "| sample FIFO (x3) | 11.1, 9.5 | within on 6 clock pairs" in result.stdout
     assert "prf_trigger route 5.52 ns" in result.stdout
+    assert "RAM write to read port not judged" in result.stdout
 
 
 def test_pnr_report_crossing_over_bound_fails(tmp_path):
