@@ -16,6 +16,7 @@ NEGATIVE = [
     ("bad_refill", [], "ended before its refill"),
     ("bad_skip", [], "SKIPPED of lane"),
     ("bad_order", [], "order queue overflow"),
+    ("bad_run", [], "run closed while the pulse table is full"),
     ("basic", ["+bad_beat_phase"], "beat off sample phase 0"),
     ("basic", ["+bad_trig_phase"], "trigger off the beat cycle"),
     ("basic", ["+bad_trig_age"], "out of elapsed range"),

@@ -212,22 +212,30 @@
     for (int k = 0; k < 34; k++) trig_queue.push_back(500 + 20 * k);
     wait_sample(500 + 20 * 34);
     check_count("pulse_count", int'(pulse_count), 32);
+    // A full table takes precedence over CONTROL bit 8: these two join the TABLE_FULL run.
     trig_enable = 1'b0;
     trig_queue = '{1300, 1320};
     wait_sample(1400);
-    trig_enable = 1'b1;
     stall_drain = 1'b0;
-    trig_queue = '{2100};
-    wait_records(36, 6000);
+    wait_sample(2850);
+    check_count("pulse_count after the drain", int'(pulse_count), 0);
+    // With room in the table, triggers with bit 8 clear are DISABLED. The sequencer has
+    // taken everything before each, so each has a gap record of its own.
+    trig_queue = '{2900, 2920};
+    wait_sample(2950);
+    trig_enable = 1'b1;
+    trig_queue = '{3100};
+    wait_records(37, 6000);
     check_gap(0, 0, 1, GAP_PROC_RESET);
     payload_clear(4);
     for (int k = 1; k <= 32; k++) check_line(k, k, 480 + 20 * k, F_EMPTY, 0, 0, 4, 0, 0, 0, 0);
     arm_mutation();
-    check_gap(33, 33, 2, GAP_TABLE_FULL);
-    check_gap(34, 35, 2, GAP_DISABLED);
-    check_line(35, 37, 2100, F_EMPTY, 0, 0, 4, 0, 0, 0, 0);
-    check_count("table_full_count", int'(table_full_count), 2);
-    check_count("gaps_sent", int'(gaps_sent), 5);
+    check_gap(33, 33, 4, GAP_TABLE_FULL);
+    check_gap(34, 37, 1, GAP_DISABLED);
+    check_gap(35, 38, 1, GAP_DISABLED);
+    check_line(36, 39, 3100, F_EMPTY, 0, 0, 4, 0, 0, 0, 0);
+    check_count("table_full_count", int'(table_full_count), 4);
+    check_count("gaps_sent", int'(gaps_sent), 7);
   endtask
 
   // Partial sums of +100,000, +60,000 and -50,000 give 110,000 with one saturation at the
@@ -583,7 +591,8 @@
     check_count("records", records.size(), 66);
     check_count("sequence numbers recorded", walk_records(1, 1) - 1, 67);
     check_count("lines_sent", int'(lines_sent), 33);
-    check_count("gaps_sent", int'(gaps_sent), 33);
+    // GAPS_SENT counts the sequence numbers named in gap records: 1 + 31 + 3
+    check_count("gaps_sent", int'(gaps_sent), 35);
   endtask
 
   // The table stays full while 200 triggers come with CONTROL bit 8 set and clear in turn.
@@ -593,7 +602,9 @@
     set_line(0, 0, 4, 80000);
     start_image();
     for (int k = 0; k < 32; k++) trig_queue.push_back(500 + 320 * k);
-    wait_sample(500 + 320 * 32);
+    // stop 20 samples before the first of the 200: the bench sends a trigger only when its
+    // time is still ahead of sample_time
+    wait_sample(500 + 320 * 32 - 20);
     for (int k = 0; k < 200; k++) begin
       trig_enable = k[0];
       trig_queue = '{10740 + 320 * k};
@@ -637,6 +648,8 @@
 
   // CONTROL bit 8 toggled on every trigger while the table is full: more runs than the order
   // queue holds.
+  // No legal trigger sequence fills the order queue (at most 99 of its 128 entries), so
+  // this run forces the queue's write enable on for 140 cycles with the sequencer stalled.
   task automatic case_bad_order();
     set_line(0, 0, 4, 10);
     start_image();
@@ -644,11 +657,28 @@
     stall_drain = 1'b1;
     for (int k = 0; k < 32; k++) trig_queue.push_back(500 + 20 * k);
     wait_sample(500 + 20 * 32);
-    for (int k = 0; k < 70; k++) begin
+    force dut.gate_sched.order_we = 1'b1;
+    repeat (140) @(posedge clk);
+    release dut.gate_sched.order_we;
+    check_count("records", records.size(), 0);
+  endtask
+
+  // The old rule, a loss reason following CONTROL bit 8 on a full table, forced on: a
+  // TABLE_FULL trigger then closes a DISABLED run, which the new rule never does.
+  task automatic case_bad_run();
+    set_line(0, 0, 4, 10);
+    start_image();
+    wait_sample(300);
+    stall_drain = 1'b1;
+    for (int k = 0; k < 32; k++) trig_queue.push_back(500 + 20 * k);
+    wait_sample(500 + 20 * 32);
+    for (int k = 0; k < 4; k++) begin
       trig_enable = k[0];
+      force dut.gate_sched.lose_disabled = !k[0];
       trig_queue = '{1300 + 20 * k};
       wait_sample(1300 + 20 * k + 10);
     end
+    release dut.gate_sched.lose_disabled;
     check_count("records", records.size(), 0);
   endtask
 
@@ -679,6 +709,7 @@
       "bad_refill":     case_bad_refill();
       "bad_skip":       case_bad_skip();
       "bad_order":      case_bad_order();
+      "bad_run":        case_bad_run();
       default: begin
         $display("ERROR: unknown case %s", name);
         errors++;
