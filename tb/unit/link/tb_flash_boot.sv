@@ -31,7 +31,8 @@ module tb_flash_boot;
   localparam logic [31:0] STATUS_MASK = 32'h0000_3FFF;
 
   // FLASH_STATUS fields
-  localparam logic [31:0] FAILED = 32'h2, READ = 32'h4, VALID = 32'h8, SERVICED = 32'h1000, STAYS = 32'h2000;
+  localparam logic [31:0] FAILED = 32'h2, READ = 32'h4, VALID = 32'h8, SERVICED = 32'h1000,
+                          SLOT_FAILED = 32'h2000;   // golden image: a slot to boot failed its check
   function automatic logic [31:0] fields(input int running, confirmed, trial, state);
     return {20'd0, 2'(state), 2'(trial), 2'(confirmed), 2'(running), 4'd0};
   endfunction
@@ -300,12 +301,14 @@ module tb_flash_boot;
     read(CRC, value);
     check(value == slot_crc, $sformatf("%s: FLASH_CRC %h, slot 1 holds %h", name, value, slot_crc));
     if (!slot_bad) begin
-      // bit 1 is not observable once the image reboots, so it is left open here
-      expect_status(status, READ | VALID | SERVICED | fields(0, 1, 2, REJECTED), STATUS_MASK & ~FAILED, name);
+      // bit 1 is not observable once the image reboots, so it is left open here; bit 13 says
+      // that the trial failed its check, also when the last confirmed slot boots instead
+      expect_status(status, READ | VALID | SERVICED | (state == WRITTEN ? SLOT_FAILED : 32'h0)
+                    | fields(0, 1, 2, REJECTED), STATUS_MASK & ~FAILED, name);
       expect_pulses(1, pulses_then, name);
       check(jumps_to(SLOT_1), {name, ": launch sector does not hold the jump to slot 1"});
     end else begin
-      expect_status(status, READ | VALID | SERVICED | FAILED | STAYS | fields(0, 1, 2, REJECTED), STATUS_MASK,
+      expect_status(status, READ | VALID | SERVICED | FAILED | SLOT_FAILED | fields(0, 1, 2, REJECTED), STATUS_MASK,
                     name);
       expect_pulses(0, pulses_then, name);
       check(jumps_to(24'h0), {name, ": launch sector does not hold the jump to the golden image"});
