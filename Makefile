@@ -3,7 +3,11 @@ SHELL := /bin/bash
 
 BUILD   ?= build
 PYTHON  ?= python3
-SEED    ?= 4
+# Committed seeds of the shipping images (the release packs these) and of the field upgrade
+SLOT_SEED    ?= 1
+GOLDEN_SEED  ?= 2
+UPGRADE_SEED ?= 4
+SEED    ?= $(SLOT_SEED)
 SEEDS   ?= 1 2 3 4
 STAGE   := $(PYTHON) scripts/stage.py
 
@@ -243,7 +247,6 @@ mutants:
 # full design took 1,450 to 5,100 s of router1 plus about 20 minutes to place, so 9,000 s bounds
 # the release run without stopping a seed that routes at the usual pace.
 IMAGE       ?= slot
-GOLDEN_SEED ?= 4
 PNR_TIMEOUT ?= 9000
 PNR_DIR     = $(BUILD)/pnr$(if $(filter-out slot,$(IMAGE)),-$(IMAGE))/seed$(SEED)
 NETLIST     = $(BUILD)/$(if $(filter golden,$(IMAGE)),synth-golden/sweepsar.json,$(if $(filter upgrade,$(IMAGE)),synth-upgrade/sweepsar_blocks.json,synth/sweepsar.json))
@@ -274,7 +277,7 @@ pnr-golden:
 # not stop the rest, and the verdict is taken over all four.
 seeds: synth
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),seed-$(s))
-	$(PYTHON) scripts/seed_verdict.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+	$(PYTHON) scripts/seed_verdict.py --committed $(SLOT_SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
 seeds-golden: synth-golden
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),golden-seed-$(s))
@@ -283,13 +286,13 @@ seeds-golden: synth-golden
 # Both images side by side, eight nextpnr processes
 seeds-all: synth synth-golden
 	-$(MAKE) -k -j8 $(foreach s,$(SEEDS),seed-$(s) golden-seed-$(s))
-	$(PYTHON) scripts/seed_verdict.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+	$(PYTHON) scripts/seed_verdict.py --committed $(SLOT_SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 	$(PYTHON) scripts/seed_verdict.py --committed $(GOLDEN_SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr-golden/seed$(s))
 
 # The field upgrade on four seeds (outside the release of the shipping images)
 seeds-upgrade: synth-upgrade
 	-$(MAKE) -k -j4 $(foreach s,$(SEEDS),upgrade-seed-$(s))
-	$(PYTHON) scripts/seed_verdict.py --committed $(SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr-upgrade/seed$(s))
+	$(PYTHON) scripts/seed_verdict.py --committed $(UPGRADE_SEED) $(foreach s,$(SEEDS),$(BUILD)/pnr-upgrade/seed$(s))
 
 seed-%:
 	$(MAKE) pnr SEED=$*
@@ -350,7 +353,7 @@ netlist-smoke:
 # BITSTREAMS AND FLASH IMAGE
 # Both images are packed for fast read at a 38.8 MHz master clock, and every setting is read back
 # from the packed file.
-SLOT_CONFIG   ?= $(BUILD)/pnr/seed$(SEED)/sweepsar.config
+SLOT_CONFIG   ?= $(BUILD)/pnr/seed$(SLOT_SEED)/sweepsar.config
 GOLDEN_CONFIG ?= $(BUILD)/pnr-golden/seed$(GOLDEN_SEED)/sweepsar.config
 RELEASE       := $(BUILD)/release
 SPI_MODE      := fast-read
@@ -400,7 +403,7 @@ release:
 
 # doc/resource_timing.rst from the four seeds of both images
 release-summary:
-	$(PYTHON) scripts/release_summary.py --build $(BUILD) --seed $(SEED)
+	$(PYTHON) scripts/release_summary.py --build $(BUILD) --seed $(SLOT_SEED) --golden-seed $(GOLDEN_SEED)
 
 align-full:
 	$(PYTHON) tb/unit/align/run.py --full --build $(BUILD)/unit/align-full

@@ -1805,3 +1805,15 @@ def test_place_blocks_sets_sites(tmp_path):
 def test_place_blocks_fails(tmp_path, lines, message):
     result, out = place_blocks(tmp_path, lines)
     assert result.returncode == 1 and message in result.stdout and not out.exists(), result.stdout
+
+
+def test_summary_names_a_committed_seed_per_image(tmp_path):
+    build = summary_build(tmp_path)
+    out = build / "resource_timing.rst"
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "release_summary.py"), "--build",
+                             str(build), "--commit", "0000000", "--out", str(out), "--seed", "4",
+                             "--golden-seed", "2"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    text = out.read_text()
+    assert "The committed seeds are slot seed 4 and golden seed 2." in text
+    assert "committed seed 2" in text and "committed seed 4" in text
