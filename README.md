@@ -35,10 +35,11 @@ Other entry points:
 | `make sim-quicklook-on` | every shipping short scene with the quick-look on, and the Ethernet reset of `reset_eth_short` planted away from the expectation, which must fail (release only, about 18 minutes) |
 | `make flash-update`, `make flash-update-full` | the flash update at top level, cut after one SPI command of each kind or after every one, with the boot model and the golden build on each cut and `supervisor_kick` checked at its pin (`--bus eth` on `scripts/flash_update.py` for the Ethernet path) |
 | `make ref-lock` | a reference loss at 2.5 kHz with the testbench and the assumed data-sheet PLL relock time (about 10 minutes) |
-| `make four-state` | Icarus run of `sweepsar_top` from reset that fails on an unknown output, with its planted fault |
+| `make four-state` | Icarus run of `sweepsar_top` from reset that fails on an unknown output, `supervisor_kick` included, with two planted faults (`eth_rst_n` and `supervisor_kick` left out of reset) that must fail on their output |
+| `make sync-inputs` | reads the synthesized netlist and fails when the first flop of a level, marker or reset synchronizer takes its D input from anything but a flop, the trigger pad, a constant or a PLL's lock output (`scripts/check_sync_inputs.py`; its flow tests include netlists that must fail). The asynchronous clear of a reset synchronizer is not checked: it may be an OR of reset requests, whose glitch can only assert the reset early or release it for less than a cycle, which the chain's synchronous release covers |
 | `make netlist-smoke` | `points_short` on the synthesized netlist with the ECP5 cell models, with a planted multiplier fault |
 | `make coverage` | line coverage of `rtl/` over the unit testbenches and short scenes, uncovered lines by file in `build/coverage/report.txt` (`COVERAGE_MIN=90` fails below the bar) |
-| `make pnr SEED=n [IMAGE=golden\|upgrade]`, `make seeds`, `make seeds-golden`, `make seeds-all`, `make seeds-upgrade`, `make ooc` | full place and route of the slot, golden or upgrade image on one seed or four (each with `scripts/pnr_report.py`, which also fails a crossing over its bound in the specification's Crossings table, a bounded crossing or trigger route missing from the report and a clock pair in no row of the table, `scripts/check_routed.py`, which fails a driven net left without routing, the routed marker check `scripts/marker_skew.py`, the reset-net check `scripts/reset_tree.py` and the edge-clock and divider check `scripts/check_eclk.py --full`; a seed passes only if all of them do, and the four seeds pass when the committed seed and one other do, `scripts/seed_verdict.py`), unit timing out of context |
+| `make pnr SEED=n [IMAGE=golden\|upgrade]`, `make seeds`, `make seeds-golden`, `make seeds-all`, `make seeds-upgrade`, `make ooc` | full place and route of the slot, golden or upgrade image on one seed or four (each with `scripts/pnr_report.py`, which also fails a crossing over its bound in the specification's Crossings table, a bounded crossing or trigger route missing from the report and a clock pair in no row of the table, `scripts/check_routed.py`, which fails a driven net left without routing, the routed marker check `scripts/marker_skew.py`, the reset-net check `scripts/reset_tree.py` and the edge-clock and divider check `scripts/check_eclk.py --full`; a seed passes only if all of them do, and the four seeds pass when the committed seed and one other do, `scripts/seed_verdict.py`; the committed seeds are `SLOT_SEED` 1, `GOLDEN_SEED` 2 and `UPGRADE_SEED` 4), unit timing out of context |
 | `make bitstreams`, `make flash-image` | pack the routed slot and golden configurations with compression, fast read at 38.8 MHz and next addresses 0 and 0xC20000 into `build/release/`, read those settings back (`scripts/check_bitstream.py`), write the production flash image and its manifest, and print each file's SHA-256 |
 | `make flash-image-sim`, `make flash-image-standin` | the golden build at top level on the full-size production image (about 40 minutes) or on an image of small stand-in parts (in CI): slot 1 boots with no flash write, only the launch sector is rewritten when it points at the golden image, and a corrupted slot 1 must fail |
 | `make release-summary` | writes `doc/resource_timing.rst` from the four seeds of both images |
@@ -57,23 +58,28 @@ Other entry points:
 
 ## Status
 
-The shipping slot image and the golden image are `sweepsar_top` with the parameter `QUICKLOOK` at 0, and the field upgrade is the slot image with `QUICKLOOK` at 1 (`make synth-upgrade`, `make pnr IMAGE=upgrade`, `make seeds-upgrade`, with the quick-look's fixed block sites). Without the quick-look its register window answers `DECODE`, which `snapshot_short` checks in CI (the same scene fails on the upgrade build). Scenes with the quick-look on run on an upgrade build of the testbench, every other scene on the shipping build. Main's shipping image differs from Release 1.0 by the register stores in LUT RAM (design review U25), the U23 fix and the `QUICKLOOK` parameter, and has not been placed and routed. Yosys gives it 27,524 LUT4, 117 DP16KD and 101 MULT18X18D, and the upgrade 32,535 LUT4, 149 DP16KD and 118 MULT18X18D with all 49 block sites found (synthesis of 8781f63). The upgrade's figures below name their commits; it has not had a release run.
+The shipping slot image and the golden image are `sweepsar_top` with the parameter `QUICKLOOK` at 0, and the field upgrade is the slot image with `QUICKLOOK` at 1 (`make synth-upgrade`, `make pnr IMAGE=upgrade`, `make seeds-upgrade`, with the quick-look's fixed block sites). Without the quick-look its register window answers `DECODE`, which `snapshot_short` checks in CI (the same scene fails on the upgrade build). Scenes with the quick-look on run on an upgrade build of the testbench, every other scene on the shipping build. Main's shipping images differ from Release 1.0 by the register stores in LUT RAM (design review U25), the U23 fix, the `QUICKLOOK` parameter and the mends listed under Met (conditioning apply hold, order queue, pages-in-use and front-end crossings, flash scan after a reset, failed trial boot). Both were synthesized from the RTL of d91adaa and placed and routed anew on four seeds each with every check of `make pnr` (`runs/2026-12-28-relayout-d91adaa.md`); no ECO was made. Yosys gives the slot image 28,043 LUT4, 117 DP16KD and 101 MULT18X18D. The upgrade gave 32,535 LUT4, 149 DP16KD and 118 MULT18X18D with all 49 block sites found (synthesis of 8781f63). The upgrade's figures below name their commits; it has not had a release run.
 
-Release 1.0 is commit 42fb76f. Its release run (`runs/2026-12-27-release-run-42fb76f.md`, `make release` from a clean clone with an empty build folder, 2026-12-27) passed every stage, and both images meet the release bar: slot seeds 4 (committed), 2 and 3 and golden seeds 4 (committed), 1, 2 and 3 pass every check of `make pnr`. The release note is `doc/release_note.rst`, and the resource and timing summary of the run is `doc/resource_timing.rst`. Figures of the shipping image below come from that run unless another commit is named.
+Release 1.0 is commit 42fb76f. Its release run (`runs/2026-12-27-release-run-42fb76f.md`, `make release` from a clean clone with an empty build folder, 2026-12-27) passed every stage, and both images meet the release bar: slot seeds 4 (committed), 2 and 3 and golden seeds 4 (committed), 1, 2 and 3 pass every check of `make pnr`. The release note is `doc/release_note.rst`, and the resource and timing summary of the run is `doc/resource_timing.rst`. Figures of the shipping images below come from the new layout of d91adaa unless another commit is named; the release note and its run record describe Release 1.0.
 
 Met:
 
 - Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (31,732 LUT4, 7,586 CCU2C, 52,478 registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 11 DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
 - Every clock and the three domain resets (`proc_rst`, `eth_rst`, `rec_rst`) reach their loads over ten global networks from DCCAs in the RTL, and `scripts/order_globals.py` names the buffers so that nextpnr 0.11 gives each one a network (design review U16, U17; `tests/cases/global_order` shows seven resets unrouted without it). Router1 now finishes in 1,405 to 5,076 s where run K took 8,191 s on its one clean seed and stalled on three. Every finished seed of runs L, M and N and of the release run routes every net, has no hold violation and keeps the marker spread within 0.01 to 0.91 ns of the 1.5 ns bound.
-- Both images meet the release bar in the release run of 42fb76f. Committed slot seed 4: proc_clk 97.6 MHz against 90, eth_clk 135.7 against 125, rec_sclk 189.1 against 150, ADC A, B and C 159.5, 169.9 and 153.6 against 105; committed golden seed 4: 104.5, 131.2, 152.8 and 172.2 / 171.1 / 168.1 MHz. Worst figures over the clean seeds: proc_clk 97.6, eth_clk 125.4, rec_sclk 151.7, ADC 143.4 MHz. Every seed of the run holds, routes every net and has no reset net over its bound; slot seed 1 misses eth_clk (below). Both bitstreams and the production flash image are packed from the committed seeds with their SHA-256 in the run record.
-- Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` in the release run, 21 of 21 units, the quick-look units among them).
-- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in the release run's CI stage), and the twenty-three full-length scenes pass (`make full-scenes` in the release run, 23 of 23). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
+- Both shipping images meet the release bar on the new layout of d91adaa (`make seeds-all`, 2026-12-28): slot seeds 1 (committed) and 3 and golden seeds 2 (committed) and 1 pass every check of `make pnr`. Committed slot seed 1: proc_clk 101.4 MHz against 90, eth_clk 149.9 against 125, rec_sclk 189.0 against 150, ADC A, B and C 165.5, 151.0 and 172.6 against 105; committed golden seed 2: 99.5, 145.8, 183.7 and 157.9 / 163.0 / 168.8 MHz. Worst figures over the clean seeds: proc_clk 99.5, eth_clk 128.9, rec_sclk 161.7, ADC 151.0 MHz. Every clean seed holds, routes every net, has no reset net over its bound and a marker spread of 0.35 to 1.13 ns. Seed 4, committed until now, did not finish router1 within 9,000 s on either image, nor did golden seed 3, and slot seed 2 misses eth_clk (below), so the Makefile now commits slot seed 1 and golden seed 2 (`SLOT_SEED`, `GOLDEN_SEED`). Both bitstreams and the production flash image are packed from the committed seeds with their SHA-256 in the run record, and `doc/resource_timing.rst` is written from this run.
+- Every routed crossing is judged: `scripts/pnr_report.py` fails a seed on a row of the specification's Crossings table over its bound, on a bounded crossing or the trigger route missing from the report and on a clock pair in no row, and `seed_verdict.py` counts a seed clean only when its summary reads clean; a planted crossing over its bound fails in the flow tests. On the four clean seeds of d91adaa no row is over its bound (least margin 3.09 ns, on the sample-phase sampler against 4.0), and the trigger's pad-to-flop route is 4.61 to 5.08 ns against 14.
+- Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` on d91adaa, 22 of 22 units, the quick-look units among them; gate_sched 152.2 MHz, record_seq 151.3 and cond_bank 188.0 against 120, flash_ctrl 195.8 against 167).
+- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in the release run's CI stage), and the twenty-three full-length scenes pass (`make full-scenes`, 23 of 23, on d91adaa). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
 - Registers, snapshots and fault frames over RGMII: four short scenes run over Ethernet through the PHY model with ARP, IPv4 and UDP at a clock offset, bit-exact; thirty-nine kinds of bad or odd frame are dropped or answered as the interface says, and the four receive counters match the count the testbench makes from the interface's rules, before and after the Ethernet-domain reset of `reset_eth` (a planted case that expects the counts to survive the reset fails).
-- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 777 of 777 cases in the release run. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image of the release run passed 4 of 4 in `make flash-image-sim`, with a corrupted slot and a planted write check failing).
+- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 777 of 777 cases in the release run. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image of the release run of 42fb76f passed 4 of 4 in `make flash-image-sim`, with a corrupted slot and a planted write check failing).
 - `points_short` passes on the synthesized netlist with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` in the release run). Line coverage of `rtl/` is 99.1 % (4,242 of 4,282 lines, bar 90 %, every uncovered line classified), and all 316 points of the full alignment sweep pass (release run).
-- A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 in the release run).
+- A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 on d91adaa), and all 316 points of the full alignment sweep pass (`make align-full` on d91adaa).
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
-- A `COND_APPLY` that reaches the conditioning unit on its third tap phase right behind the last coefficient word now waits one sample, until every tap operand of the set is written, so the live bank never keeps an operand of the set before. The unit bench applies right behind word 95 and 1 to 3 cycles later on every phase, at run time and after a reset, and fails on the earlier unit (element 11 I wrong on two of fifteen applies); `make unit-dsp` 33 of 33 on 4290d21. The conditioning change is not yet placed and routed.
+- A `COND_APPLY` that reaches the conditioning unit on its third tap phase right behind the last coefficient word now waits one sample, until every tap operand of the set is written, so the live bank never keeps an operand of the set before. The unit bench applies right behind word 95 and 1 to 3 cycles later on every phase, at run time and after a reset, and fails on the earlier unit (element 11 I wrong on two of fifteen applies); `make unit-dsp` 33 of 33.
+- The order queue has 128 entries with wrap bits, and a trigger that finds the pulse table full is lost as `TABLE_FULL` whatever `CONTROL` bit 8 says, so the queue holds at most 99 entries (specification, Pulse table). The line bench's `order_queue` (32 pulses each followed by a `DISABLED` trigger, then two on the full table) and `order_queue_long` (200 triggers alternating bit 8 on a full table) get every record in sequence order and a drained table, `table_full` follows the new rule, and `bad_order` (queue write forced on) and `bad_run` (the old loss rule forced) trip their assertions; on the earlier scheduler the first three fail (`make unit-line`, 34 of 34).
+- Pages in use, streaming and the aligned flags leave a flop before their synchronizers, and `make sync-inputs` (in CI) checks the first flop of all 208 synchronizers of the netlist: none is fed through logic (8 were on the earlier RTL).
+- After an Ethernet-domain reset the flash controller polls the flash's status until it is idle before the selection scan, and a trial slot that fails its check is appended as rejected and the golden image boots the last confirmed slot after checking it. `tb_flash_boot` (in `make unit-link`) resets the Ethernet domain 4 to 38 us into an erase and boots failed trials in the golden build: no instruction but a status read reaches the busy part, and the record in force and the boot follow; it fails 36 checks on the slot build and 69 on the golden build of the earlier controller. `make flash-update` 52 of 52.
+- The four-state run connects and checks `supervisor_kick`, and a plant that leaves it out of reset fails on that output (`make four-state`).
 - The status crossing's answer tag never decides a read in any sequence the design allows: SBY proves it with the Ethernet reset holding the processing side, for any clocks, in `make unit-ctrl`, and a planted stall case fails (`tb/unit/ctrl/README.md`).
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7), and its five units (decimator, transform engine, group unit, register block with the chirp spectrum store, datagram sender) each pass their own bench bit-exactly against the model with planted faults and one-line RTL faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). At top level the quick-look taps the drain FIFO's write port, answers the register window 0x300000 to 0x30BFFF and shares the transmitter with the register replies. The specification and the model give every proc_clk pass of the quick-look to the cycle, and the testbench checks each `line_done`, engine start, `out_last` and hand-over against the model. The scenes of design review Q1 to Q4 and a flagged group match every record, register outcome and datagram (`make sim-quicklook`, 11 of 11 with its plants, on 140a9b6), and so does every shipping short scene with the quick-look on, `commit_short` and `reset_eth_short` among them (`make sim-quicklook-on`, 24 of 24 with its plant, on 4d901ca; `runs/2026-12-27-quicklook-scenes.md`).
@@ -82,10 +88,11 @@ Met:
 
 Open:
 
-- Defects found in the shipping RTL and flow, not yet mended and not yet laid out: the order queue has no wrap bit and no bound, so 32 pulses each followed by a `DISABLED` trigger and a `TABLE_FULL` trigger overflow it and stop every later record; after an Ethernet reset the selection scan reads the flash while a cut erase still runs, which loses the record in force; a trial slot that fails its check leaves the golden image running instead of booting the last confirmed slot; pages in use cross to `eth_clk` as an unregistered OR of a count's bits; `scripts/pnr_report.py` prints the routed crossing delays without failing a row over its bound and gives pad rows no bound; and the four-state run does not check `supervisor_kick`. Each needs a test that fails before its mend, and the mends are to be laid out together on both images.
-- Slot seed 1 of the release run misses eth_clk at 118.8 MHz: the status crossing decides its request from the processing reset's synchronizer and a settle count through three to five LUTs in one cycle, and that seed placed the synchronizer 55 columns from the request logic (design review U24). The clock start-up's reset synchronizer can be drawn to its set's driver (U23, 5.45 ns against 5.00 on a seed of facee4f; no seed of 42fb76f is over its bound). The U23 fix is in main since Release 1.0 (with the upgrade); U24 is open. Router1 took up to 7,435 s.
+- `make coverage` fails on d91adaa: 73 uncovered lines are not classified, 69 of them in the quick-look units, for which no cause row has been written since the quick-look joined the tree, and four rows that named flash_ctrl text removed by the failed-trial change (dropped since; the run was not repeated). Line coverage of `rtl/` read 98.2 % (6,059 of 6,172 lines).
+- The record sequencer decides a buffer's drain from the scheduler's buffer state and the accumulator's in-flight flags in the same cycle as its header enables: golden seed 4 of 8781f63 missed proc_clk at 77.8 MHz on that path, and no seed of d91adaa is limited by it. A registered decision raised `line_core` alone from 105.0 to 125.8 MHz (seed 1, 120 MHz target) in a trial but is not in the tree, because it would need a new layout. Golden seed 2's worst proc_clk path is the sequencer's last-word compare (10.05 ns against 11.11).
+- Slot seed 2 of d91adaa misses eth_clk at 123.8 MHz in the register hub's request enables (8.08 ns against 8.00). Slot seed 1 of the Release 1.0 run missed eth_clk at 118.8 MHz: the status crossing decides its request from the processing reset's synchronizer and a settle count through three to five LUTs in one cycle, and that seed placed the synchronizer 55 columns from the request logic (design review U24). The clock start-up's reset synchronizer can be drawn to its set's driver (U23, 5.45 ns against 5.00 on a seed of facee4f; no seed of 42fb76f is over its bound). The U23 fix is in main since Release 1.0 (with the upgrade); U24 is open. Router1 took up to 7,435 s.
 - eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die.
-- Router1's tail is slow: in the release run of 42fb76f router1 took 3,474 to 7,435 s, and in that of 4bf057c seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
+- Router1's tail is slow: on d91adaa three of the eight seeds were stopped at the 9,000 s limit with 4,461 to 73,118 arcs left (both seeds 4 and golden seed 3) while the five that finished took 2,701 to 3,737 s; in the release run of 42fb76f router1 took 3,474 to 7,435 s, and in that of 4bf057c seven of the eight seeds spent their last hour on a few thousand arcs at 10 to 80 s per thousand iterations. The packer's single constant driver (about 3,000 loads, most of them carry-chain inputs) is the likely cause (`runs/2026-12-26-router-stall.md`) and is not split. A seed not finished after 9,000 s counts as not clean.
 - RGMII receive timing closes only for an `eth_rxc` insertion delay of 0.905 to 2.803 ns with the PHY strapped without receive delay; at the assumed 3.0 ns hold is 0.197 ns short (design review U15). The `eth_txc` duty cycle can leave the RGMII 45 to 55 % by 1.25 % on assumed PLL and driver figures. nextpnr models no clock insertion.
 - The reference reaches the processing PLL over general routing, so the jitter it adds is not bounded, and the trigger budget assumes 1.0 to 5.0 ns for that route. nextpnr does not report the route from a reset synchronizer into its global buffer as a reset path.
 - The boot scheme rests on an assumed configuration-engine jump and launch-sector layout (design review T5), the configuration engine is not simulated, and the 0.54 s supervisor period of the real build is not simulated.
