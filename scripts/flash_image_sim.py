@@ -133,9 +133,13 @@ def main():
         cases.append(Case("image_" + name, script, start, ["+flash_guard=7"], golden=True,
                           check=boot_check(expected, writes)))
 
-    # slot 1 with one bit cleared against the expectations of the intact image
+    # slot 1 with one bit inverted against the expectations of the intact image (inverted, not
+    # cleared, so the byte changes whatever the bitstream holds there)
     corrupt = flash.copy()
-    corrupt.data[boot.SLOT_BASE[1] + length // 2] &= 0xFE
+    corrupt.data[boot.SLOT_BASE[1] + length // 2] ^= 0x01
+    if bytes(corrupt.data) == bytes(flash.data):
+        print("FAIL  the corrupted image equals the intact one")
+        return 1
     cases.append(Case("image_check_catches_corrupt_slot", script, corrupt, ["+flash_guard=7"], golden=True,
                       expect="fail", reason="no pulse on reconfig_n", check=boot_check(flash, [])))
     runner.run_all(cases)
