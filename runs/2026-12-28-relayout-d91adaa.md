@@ -84,7 +84,10 @@ raised `line_core` alone out of context at 120 MHz from 105.0 to 125.8 MHz on se
 | `make full-scenes` | | 23 of 23 (2,396 s) |
 | `make align-full` | | pass (2,151 s) |
 | `make ref-lock` | | 2 of 2 (1,105 s) |
-| clean-clone `.ci/run`, empty HOME, on 575d4de | | pass |
+| `make flash-update-full` (`--jobs 6`) | | 781 of 781 cases, cut after every SPI command (3,433 s) |
+| `make netlist-smoke` | | `points_short` 11 of 11 on the netlist, planted multiplier fault fails (2,379 s) |
+| `make flash-image-sim` on the release flash image | | 4 of 4 on 4e13375: the golden build boots slot 1 with no flash write, rewrites only the launch sector when it points at the golden image, and the corrupted slot and the planted write check fail (2,456 s) |
+| clean-clone `.ci/run`, empty HOME | | pass on 575d4de, acfb7c6 and 4e13375 (about 27 min each beside the long runs) |
 
 ## Packed files
 
@@ -100,6 +103,12 @@ Placement by unit: `2026-12-28-relayout-d91adaa-slot1-units.png`,
 `2026-12-28-relayout-d91adaa-golden2-units.png`.
 
 ## Not run or not met
+
+- The first `make flash-image-sim` on these bitstreams failed its planted case
+  `image_check_catches_corrupt_slot`: the plant cleared bit 0 of the byte in the middle of slot 1,
+  which is 0x22 in this slot bitstream, so the image was unchanged and slot 1 booted as it
+  should. The plant now inverts the bit and fails when the image is unchanged (4e13375), and the
+  run above is the repeat.
 
 - `make coverage` fails: 73 uncovered lines are not classified, 69 of them in the quick-look
   units, whose lines no cause row has covered since the quick-look joined the tree, and four
