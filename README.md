@@ -60,16 +60,16 @@ Other entry points:
 
 The shipping slot image and the golden image are `sweepsar_top` with the parameter `QUICKLOOK` at 0, and the field upgrade is the slot image with `QUICKLOOK` at 1 (`make synth-upgrade`, `make pnr IMAGE=upgrade`, `make seeds-upgrade`, with the quick-look's fixed block sites). Without the quick-look its register window answers `DECODE`, which `snapshot_short` checks in CI (the same scene fails on the upgrade build). Scenes with the quick-look on run on an upgrade build of the testbench, every other scene on the shipping build. Main's shipping images differ from Release 1.0 by the register stores in LUT RAM (design review U25), the U23 fix, the `QUICKLOOK` parameter and the mends listed under Met (conditioning apply hold, order queue, pages-in-use and front-end crossings, flash scan after a reset, failed trial boot). Both were synthesized from the RTL of d91adaa and placed and routed anew on four seeds each with every check of `make pnr` (`runs/2026-12-28-relayout-d91adaa.md`); no ECO was made. Yosys gives the slot image 28,043 LUT4, 117 DP16KD and 101 MULT18X18D. The upgrade gave 32,535 LUT4, 149 DP16KD and 118 MULT18X18D with all 49 block sites found (synthesis of 8781f63). The upgrade's figures below name their commits; it has not had a release run.
 
-Release 1.0 is commit 42fb76f. Its release run (`runs/2026-12-27-release-run-42fb76f.md`, `make release` from a clean clone with an empty build folder, 2026-12-27) passed every stage, and both images meet the release bar: slot seeds 4 (committed), 2 and 3 and golden seeds 4 (committed), 1, 2 and 3 pass every check of `make pnr`. The release note is `doc/release_note.rst`, and the resource and timing summary of the run is `doc/resource_timing.rst`. Figures of the shipping images below come from the new layout of d91adaa unless another commit is named; the release note and its run record describe Release 1.0.
+Release 1.0 is commit 42fb76f. Its release run (`runs/2026-12-27-release-run-42fb76f.md`, `make release` from a clean clone with an empty build folder, 2026-12-27) passed every stage, and both images meet the release bar: slot seeds 4 (committed), 2 and 3 and golden seeds 4 (committed), 1, 2 and 3 pass every check of `make pnr`. The release note is `doc/release_note.rst`; `doc/resource_timing.rst` now holds the resource and timing summary of the new layout of d91adaa. Figures of the shipping images below come from the new layout of d91adaa unless another commit is named; the release note and its run record describe Release 1.0.
 
 Met:
 
-- Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (31,732 LUT4, 7,586 CCU2C, 52,478 registers, 605 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 11 DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
+- Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (slot image of d91adaa: 28,043 LUT4, 6,687 CCU2C, 42,608 registers, 1,273 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 11 DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
 - Every clock and the three domain resets (`proc_rst`, `eth_rst`, `rec_rst`) reach their loads over ten global networks from DCCAs in the RTL, and `scripts/order_globals.py` names the buffers so that nextpnr 0.11 gives each one a network (design review U16, U17; `tests/cases/global_order` shows seven resets unrouted without it). Router1 now finishes in 1,405 to 5,076 s where run K took 8,191 s on its one clean seed and stalled on three. Every finished seed of runs L, M and N and of the release run routes every net, has no hold violation and keeps the marker spread within 0.01 to 0.91 ns of the 1.5 ns bound.
 - Both shipping images meet the release bar on the new layout of d91adaa (`make seeds-all`, 2026-12-28): slot seeds 1 (committed) and 3 and golden seeds 2 (committed) and 1 pass every check of `make pnr`. Committed slot seed 1: proc_clk 101.4 MHz against 90, eth_clk 149.9 against 125, rec_sclk 189.0 against 150, ADC A, B and C 165.5, 151.0 and 172.6 against 105; committed golden seed 2: 99.5, 145.8, 183.7 and 157.9 / 163.0 / 168.8 MHz. Worst figures over the clean seeds: proc_clk 99.5, eth_clk 128.9, rec_sclk 161.7, ADC 151.0 MHz. Every clean seed holds, routes every net, has no reset net over its bound and a marker spread of 0.35 to 1.13 ns. Seed 4, committed until now, did not finish router1 within 9,000 s on either image, nor did golden seed 3, and slot seed 2 misses eth_clk (below), so the Makefile now commits slot seed 1 and golden seed 2 (`SLOT_SEED`, `GOLDEN_SEED`). Both bitstreams and the production flash image are packed from the committed seeds with their SHA-256 in the run record, and `doc/resource_timing.rst` is written from this run.
 - Every routed crossing is judged: `scripts/pnr_report.py` fails a seed on a row of the specification's Crossings table over its bound, on a bounded crossing or the trigger route missing from the report and on a clock pair in no row, and `seed_verdict.py` counts a seed clean only when its summary reads clean; a planted crossing over its bound fails in the flow tests. On the four clean seeds of d91adaa no row is over its bound (least margin 3.09 ns, on the sample-phase sampler against 4.0), and the trigger's pad-to-flop route is 4.61 to 5.08 ns against 14.
 - Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` on d91adaa, 22 of 22 units, the quick-look units among them; gate_sched 152.2 MHz, record_seq 151.3 and cond_bank 188.0 against 120, flash_ctrl 195.8 against 167).
-- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in the release run's CI stage), and the twenty-three full-length scenes pass (`make full-scenes`, 23 of 23, on d91adaa). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
+- The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in CI on 4e13375), and the twenty-three full-length scenes pass (`make full-scenes`, 23 of 23, on d91adaa). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
 - Registers, snapshots and fault frames over RGMII: four short scenes run over Ethernet through the PHY model with ARP, IPv4 and UDP at a clock offset, bit-exact; thirty-nine kinds of bad or odd frame are dropped or answered as the interface says, and the four receive counters match the count the testbench makes from the interface's rules, before and after the Ethernet-domain reset of `reset_eth` (a planted case that expects the counts to survive the reset fails).
 - Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 781 of 781 cases on d91adaa. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image packed from the committed seeds of d91adaa passed 4 of 4 in `make flash-image-sim` on 4e13375, with a corrupted slot and a planted write check failing).
 - `points_short` passes on the synthesized netlist with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` on d91adaa). In the release run of 42fb76f, before the quick-look joined the tree, line coverage of `rtl/` was 99.1 % (4,242 of 4,282 lines, bar 90 %, every uncovered line classified); on d91adaa it fails its classification (Open).
@@ -100,7 +100,7 @@ Open:
 - The marker check covers the marker route only; the left-right clock insertion in the same budget term is not read from the routed design.
 - Floorplanning by pre-place regions did not place in two attempts; no floorplan is committed.
 - Upgrade closure: on 0556f23, whose register block registers its address decode (the worst eth_clk path of every earlier routed seed), seed 3 routed with eth_clk at 130.4 MHz but missed proc_clk at 79.4 on the record sequencer (buffer flag, accumulator buffer state, settle logic and a header reset, 12.60 ns with hops of 1.6 to 3.4 ns), and seeds 1, 2 and 4 were stopped unfinished (4,573 arcs left on seed 4) when the work was landed, so the bar is met only on 9ab4ad0's netlist. The next change is to register the tap by the sequencer and take the sequencer's header and settle decisions from registers. The cell names of the quick-look now carry `g_quicklook.` (the block list follows), so the upgrade needs a new place and route. The field update of the upgrade bitstream into slot 2 with the golden build at top level is not in the tree. No release run of the upgrade has run, and the wide-swath lines are not built. The worst proc_clk path of both upgrade seeds runs through the record sequencer's line acknowledge (9.97 and 10.26 ns against 11.11), whose logic the quick-look's tap draws away from the sequencer. `ql_counters` repeats the request logic of the status crossing, which U24 is to change, so they are to share it.
-- nextpnr counts about 53,800 logic cells (64 %), above the customer's 42,600-LUT estimate.
+- nextpnr uses 51,877 of 83,640 logic cells (62 %; 49,055 LUT4 in use) in the slot image of d91adaa, above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
 - The mutation that drops the reference term of the recorder hold survives `tb_clock_reset`, because the PLL model drops its lock before the reference is declared lost.
