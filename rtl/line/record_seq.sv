@@ -69,6 +69,17 @@ module record_seq import sar_pkg::*; import gate_pkg::*; (
   // SEQUENCING
   wire pulse_buffered = line_event.pulse.opened && !line_event.pulse.lost;
 
+  // A buffer may be drained once the scheduler calls it drainable and the accumulator has no
+  // sample of it in flight. The decision is registered, so the buffer state, its settle
+  // count and the accumulator pipeline are one flop away from the header enables. Both
+  // conditions stay true until this sequencer starts the drain (asserted below), so the
+  // decision one cycle old is the decision now.
+  logic [BUFFERS-1:0] drain_ok;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < BUFFERS; b++)
+      drain_ok[b] <= !rst && line_event.buffer[b].drainable && accum_idle[b];
+
   always_ff @(posedge clk) begin
     line_ack.pop         <= 1'b0;
     line_ack.recorded    <= 1'b0;
@@ -161,7 +172,7 @@ module record_seq import sar_pkg::*; import gate_pkg::*; (
           end
 
         S_WAIT_BUF:
-          if (line_event.buffer[buffer].drainable && accum_idle[buffer]) begin
+          if (drain_ok[buffer]) begin
             header[3] <= {7'd0, 1'b0, line_event.pulse.skipped,
                           line_event.buffer[buffer].overlap, line_event.buffer[buffer].late_open,
                           sat_count[buffer] != '0, line_event.buffer[buffer].cond_change,
@@ -261,5 +272,14 @@ module record_seq import sar_pkg::*; import gate_pkg::*; (
   assign drain            = out_mem[out_rd];
   assign drain_trig_delay = out_delay[out_rd];
   assign drain_valid = out_count != '0;
+
+`ifndef SYNTHESIS
+  // The registered drain decision is taken one cycle late: the buffer must still be drainable
+  // and idle on the cycle the sequencer starts its drain.
+  always_ff @(posedge clk)
+    if (!rst && state == S_WAIT_BUF && drain_ok[buffer])
+      assert (line_event.buffer[buffer].drainable && accum_idle[buffer])
+        else $error("record_seq: buffer %0d drained on a decision no longer true", buffer);
+`endif
 
 endmodule

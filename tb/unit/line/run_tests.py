@@ -25,6 +25,7 @@ NEGATIVE = [
     ("basic", ["+bad_route_early"], "used before its reset clear"),
     ("basic", ["+bad_route_skip"], "does not follow"),
     ("basic", ["+bad_route_active"], "accumulates while it drains"),
+    ("basic", ["+bad_drain"], "drained on a decision no longer true"),
 ]
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))

@@ -412,6 +412,8 @@ module tb_line;
     bad_route_skip  = $test$plusargs("bad_route_skip");
     bad_route_active = $test$plusargs("bad_route_active");
     if ($test$plusargs("bad_trig_age")) trig_stamp_offset = -(2**21) - 100;
+    // every buffer called ready to drain by the sequencer's registered decision
+    if ($test$plusargs("bad_drain")) force dut.record_seq.drain_ok = '1;
     if (!$value$plusargs("case=%s", name)) name = "basic";
 
     repeat (10) @(posedge clk);
