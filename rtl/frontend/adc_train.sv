@@ -60,11 +60,12 @@ module adc_train #(
   logic [7:0] early_length;
   logic early_done, early_tried, use_early;
 
-  // The chosen taps and the trained flag follow the DELAYF cells, which no
-  // fabric reset clears, so they have no reset either. Both start at zero with
-  // the configuration, as DEL_VALUE does.
+  // The chosen taps and the trained and cells_away flags follow the DELAYF
+  // cells, which no fabric reset clears, so they have no reset either. They
+  // start with the configuration, when every cell is at DEL_VALUE 0.
   logic [8:0][6:0] chosen = '0;
   logic trained = 1'b0;
+  logic cells_away = 1'b0;             // a cell may hold a sweep or load tap instead of its chosen one
 
   // PER-FRAME CHECKS
   // A data lane must show one of the two alternating test words, each the
@@ -206,7 +207,7 @@ module adc_train #(
   // for the fourth, which decides.
   logic [6:0] target;
   logic [8:0] target_lane;
-  logic target_active, at_target, move_one;
+  logic target_active, at_target, move_one, lane_set;
 
   always_ff @(posedge clk) begin
     target        <= chosen[lane_index];
@@ -216,6 +217,7 @@ module adc_train #(
   end
 
   assign move_one = state == T_MOVE_TO && step[1:0] == 2'd1 && target_active && moved != target;
+  assign lane_set = state == T_MOVE_TO && step[1:0] == 2'd3 && (!target_active || at_target);
 
   always_comb begin
     load_now = '0;
@@ -244,6 +246,10 @@ module adc_train #(
     if (use_early) chosen[8] <= frame_early;
     if (state == T_LOAD)     trained <= 1'b0;
     else if (train_complete) trained <= 1'b1;
+
+    // Every cell is at its chosen tap once the data lanes have been moved
+    if (state == T_LOAD)                                       cells_away <= 1'b1;
+    else if (lane_set && lane_index == 4'd8 && to_pattern_off) cells_away <= 1'b0;
   end
 
   assign tap        = chosen;
@@ -279,12 +285,13 @@ module adc_train #(
       if (train_req) train_forced <= 1'b1;
 
       case (state)
-        // Without a training after reset the taps stay as the DELAYF cells hold them
+        // A reset that cut a training leaves cells on sweep taps, so the
+        // training runs again whatever auto_train says.
         T_START: begin
           step <= step + 1'b1;
           if (step == 4'd15) begin
             step <= '0;
-            if (auto_train || train_forced) begin
+            if (auto_train || train_forced || cells_away) begin
               state <= T_LOAD;
             end else begin
               lock_enable <= 1'b1;
@@ -382,7 +389,7 @@ module adc_train #(
         T_MOVE_TO: begin
           step <= step + 1'b1;
           if (move_one) moved <= moved + 1'b1;
-          if (step[1:0] == 2'd3 && (!target_active || at_target)) begin
+          if (lane_set) begin
             moved      <= '0;
             lane_index <= lane_index + 1'b1;
             if (lane_index == 4'd8) begin
