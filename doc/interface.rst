@@ -573,7 +573,7 @@ Base ``0x000200 + 0x40*c`` for chip c.
      - 1
      - 1
      - RW
-     - train automatically after the ADC domain leaves reset
+     - train automatically after the ADC domain leaves reset (a reset that cuts a training is followed by a training whatever this bit says)
    * - 0x04
      - ``FE_STATUS``
      - 0
@@ -597,7 +597,7 @@ Base ``0x000200 + 0x40*c`` for chip c.
      - 6:0
      - 0 at configuration, kept through every reset
      - RO
-     - delay taps chosen for lane l (0 to 7 data, 8 frame)
+     - delay taps chosen for lane l (0 to 7 data, 8 frame). The delay cell holds this tap whenever the chip is not training. During a training the cells are loaded and swept while this reads the last chosen tap.
    * - 0x30
      - ``SPI_CMD``
      - 23:0
