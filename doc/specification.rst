@@ -1692,7 +1692,9 @@ Crossings
 
 Every crossing is a Gray-pointer FIFO, a dual-clock EBR guarded by a protocol,
 a four-phase handshake on a held word, or a level synchronizer. The release
-checks every bound in the last column from the routed delays.
+checks every bound in the last column from the routed delays except the sample
+FIFO's RAM write to read port. That one is not checked, because nextpnr times a
+LUT RAM read from its read address only and has no path from the write clock.
 
 .. list-table::
    :header-rows: 1

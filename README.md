@@ -67,7 +67,7 @@ Met:
 - Every unit of the shipping image exists at full count and width, lint clean, and synthesizes with Yosys (slot image of d91adaa: 28,043 LUT4, 6,687 CCU2C, 42,608 registers, 1,273 DPR16X4, 117 DP16KD, 101 MULT18X18D, 3 EHXPLLL, 4 CLKDIVF, 11 DCCA). Every port has its pin, bank and I/O standard, and `make pinplan` checks the plan against the Trellis database, with a failing case for each rule, and keeps the generated pin and bank table `doc/pin_plan.rst` current.
 - Every clock and the three domain resets (`proc_rst`, `eth_rst`, `rec_rst`) reach their loads over ten global networks from DCCAs in the RTL, and `scripts/order_globals.py` names the buffers so that nextpnr 0.11 gives each one a network (design review U16, U17; `tests/cases/global_order` shows seven resets unrouted without it). Router1 now finishes in 1,405 to 5,076 s where run K took 8,191 s on its one clean seed and stalled on three. Every finished seed of runs L, M and N and of the release run routes every net, has no hold violation and keeps the marker spread within 0.01 to 0.91 ns of the 1.5 ns bound.
 - Both shipping images meet the release bar on the new layout of d91adaa (`make seeds-all`, 2026-12-28): slot seeds 1 (committed) and 3 and golden seeds 2 (committed) and 1 pass every check of `make pnr`. Committed slot seed 1: proc_clk 101.4 MHz against 90, eth_clk 149.9 against 125, rec_sclk 189.0 against 150, ADC A, B and C 165.5, 151.0 and 172.6 against 105; committed golden seed 2: 99.5, 145.8, 183.7 and 157.9 / 163.0 / 168.8 MHz. Worst figures over the clean seeds: proc_clk 99.5, eth_clk 128.9, rec_sclk 161.7, ADC 151.0 MHz. Every clean seed holds, routes every net, has no reset net over its bound and a marker spread of 0.35 to 1.13 ns. Seed 4, committed until now, did not finish router1 within 9,000 s on either image, nor did golden seed 3, and slot seed 2 misses eth_clk (below), so the Makefile now commits slot seed 1 and golden seed 2 (`SLOT_SEED`, `GOLDEN_SEED`). Both bitstreams and the production flash image are packed from the committed seeds with their SHA-256 in the run record, and `doc/resource_timing.rst` is written from this run.
-- Every routed crossing is judged: `scripts/pnr_report.py` fails a seed on a row of the specification's Crossings table over its bound, on a bounded crossing or the trigger route missing from the report and on a clock pair in no row, and `seed_verdict.py` counts a seed clean only when its summary reads clean; a planted crossing over its bound fails in the flow tests. On the four clean seeds of d91adaa no row is over its bound (least margin 3.09 ns, on the sample-phase sampler against 4.0), and the trigger's pad-to-flop route is 4.61 to 5.08 ns against 14.
+- Every routed crossing is judged except the sample FIFO's RAM write to read port, which is not checked from the routed delays because nextpnr has no timing path from a LUT RAM's write clock to its read output. `scripts/pnr_report.py` fails a seed on a row of the specification's Crossings table over its bound, on a bounded crossing or the trigger route missing from the report and on a clock pair in no row, and `seed_verdict.py` counts a seed clean only when its summary reads clean; a planted crossing over its bound fails in the flow tests. On the four clean seeds of d91adaa no row is over its bound (least margin 3.09 ns, on the sample-phase sampler against 4.0), and the trigger's pad-to-flop route is 4.61 to 5.08 ns against 14.
 - Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` on d91adaa, 22 of 22 units, the quick-look units among them; gate_sched 152.2 MHz, record_seq 151.3 and cond_bank 188.0 against 120, flash_ctrl 195.8 against 167).
 - The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in CI on 4e13375), and the twenty-three full-length scenes pass (`make full-scenes`, 23 of 23, on d91adaa). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
 - Registers, snapshots and fault frames over RGMII: four short scenes run over Ethernet through the PHY model with ARP, IPv4 and UDP at a clock offset, bit-exact; thirty-nine kinds of bad or odd frame are dropped or answered as the interface says, and the four receive counters match the count the testbench makes from the interface's rules, before and after the Ethernet-domain reset of `reset_eth` (a planted case that expects the counts to survive the reset fails).
