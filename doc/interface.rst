@@ -1502,8 +1502,8 @@ testbench reads.
      - address, data, expected status (hex)
      - register write, status compared; the testbench waits for it to complete before the next bus event
    * - ``rd``
-     - address, expected data, expected status (hex)
-     - register read, compared
+     - address, expected data, expected status, and optionally a mask (hex)
+     - register read, compared under the mask (all ones if absent). A ``LANE_DELAY`` read is also compared with the tap its delay cell holds, so a scene reads it only while the chip is not training
    * - ``ref_loss``
      - duration in samples
      - stop the reference and with it the sample clocks of the ADCs

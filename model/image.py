@@ -30,6 +30,8 @@ SNAP_DEPTH = 512
 ADC_LATENCY_MAX = 19           # D - 5 for D = 24
 INF = float("inf")
 FE_ACCESS_MAX = 4              # front-end register access, 15 eth_clk cycles from request to answer
+FE_BASE = 0x000200
+FE_STRIDE = 0x40
 
 OK, BUSY, NOT_READY, DECODE, RANGE = 0, 1, 2, 3, 4
 
@@ -205,6 +207,9 @@ class Model:
             elif kind == "reset" and args[0].startswith("adc_"):
                 chip = parse_chip(args[0])
                 wide, narrow = resets.adc_fault_bounds(t, sample, int(args[1]))
+            elif kind == "wr" and self._host_training(sample, *args[:2]):
+                chip = (int(args[0]) - FE_BASE) // FE_STRIDE
+                wide, narrow = train_fault_bounds(t, sample)
             else:
                 continue
             chosen = wide if self.variant == "wide" else narrow
@@ -674,13 +679,13 @@ class Model:
             chip, offset = divmod(address - 0x000200, 0x40)
             if offset == 0x00:
                 if data & 1:
+                    # a training while the domain runs is a chip fault of its own (train_fault_bounds)
                     domain = self._adc_domain(s, chip)
                     if domain == "held":
                         return NOT_READY
-                    if domain != "running" or not self._nothing_after(s):
+                    if domain != "running":
                         raise SceneError("lane training by the host at %d is modelled only while the "
-                                         "domain is held by a bit-clock stop or after the last record"
-                                         % s)
+                                         "domain is held by a bit-clock stop or certainly running" % s)
                 self.fe_ctrl[chip] = data & 0x2
                 return OK
             if offset == 0x30:
@@ -690,6 +695,13 @@ class Model:
             raise SceneError("flash commands are not modelled")
         return DECODE
 
+    def _host_training(self, s, address, data):
+        """True for an FE_CTRL write that starts a training while the chip's domain runs."""
+        chip, offset = divmod(int(address) - FE_BASE, FE_STRIDE)
+        if not (0 <= chip < 3 and offset == 0x00 and int(data) & 1):
+            return False
+        return self._adc_domain(s, chip) == "running"
+
     def _adc_domain(self, s, chip):
         """'held' or 'running' where the chip's ADC domain at s is certain, else None."""
         t = self.timing
@@ -698,7 +710,12 @@ class Model:
         for sample, kind, *args in self.events:
             if sample > s + t["edge_margin"]:
                 break
-            if kind == "ref_loss" or (kind == "reset" and args[0] in ("adc_" + "abc"[chip], "eth")):
+            if kind == "reset" and args[0] == "adc_" + "abc"[chip]:
+                wide, _ = resets.adc_fault_bounds(t, sample, int(args[1]))
+                if s < wide["rejoin"] + t["edge_margin"]:
+                    return None
+                continue
+            if kind == "ref_loss" or (kind == "reset" and args[0] == "eth"):
                 return None
             if kind == "sclk_stop" and parse_chip(args[0]) == chip:
                 low, high = sclk_hold_bounds(t, sample, int(args[1]))
@@ -709,14 +726,18 @@ class Model:
                     return None
         return "running"
 
-    def _nothing_after(self, s):
-        """No later event and no record or pulse still in flight, so no check sees the chip."""
+    def _settled_chip(self, s, chip):
+        """Raise unless training done and frame lock of the chip are certain at s, which they are
+        after start-up and outside the bands of the chip's faults."""
         t = self.timing
-        if any(e[0] > s and e[1] != "end" for e in self.events):
-            return False
-        if any(self._exit_bounds(p)[1] + t["edge_margin"] >= s for p in self.table):
-            return False
-        return all(done for _, done in self._certain_units(s))
+        margin = t["edge_margin"]
+        uncertain = s < t["startup_max"]
+        uncertain |= any(e[0] < s and (e[1] in ("ref_loss", "sclk_stop") or e[1:3] == ["reset", "eth"])
+                         for e in self.events)
+        uncertain |= any(f["chip"] == chip and f["band"][0] - margin <= s <= f["band"][1] + margin
+                         for f in self.faults)
+        if uncertain:
+            raise SceneError("front-end status of chip %s at %d cannot be predicted" % ("abc"[chip], s))
 
     def _control_change(self, s):
         t = self.timing
@@ -813,7 +834,10 @@ class Model:
             chip, offset = divmod(address - 0x000200, 0x40)
             if offset == 0x00:
                 return self.fe_ctrl[chip], OK
-            if offset in (0x04, 0x34) or 0x08 <= offset < 0x2C:
+            if offset == 0x04 or 0x08 <= offset < 0x2C:
+                self._settled_chip(s, chip)
+                return (0x3 if offset == 0x04 else 0), OK
+            if offset == 0x34:
                 raise SceneError("front-end status cannot be predicted")
             return 0, (OK if offset == 0x30 else DECODE)
         if 0x100000 <= address < 0x100000 + 0x800 * ELEMENTS:
@@ -1213,6 +1237,28 @@ def sclk_fault_bounds(timing, sample, duration):
     late = sample + timing["sclk_dead"] + timing["fco_detect_max"]
     narrow = dict(flag=late, stop=late, rejoin=back)
     return wide, narrow
+
+
+def train_fault_bounds(timing, sample):
+    """Wide and narrow chip-out intervals of a training that the host starts at sample while the
+    chip runs. The chip may go out at the write and is back at the latest after the training's
+    bound and a realignment. When during the training it goes out is not modelled, so the
+    narrow interval is turned inside out and flags only a window that spans the whole band."""
+    rejoin = sample + timing["bus_margin"] + timing["adc_restart_max"] + timing["realign_max"]
+    wide = dict(flag=sample, stop=sample, rejoin=rejoin)
+    narrow = dict(flag=rejoin, stop=rejoin, rejoin=sample)
+    return wide, narrow
+
+
+def read_mask(address):
+    """Bits of a register read that the testbench compares. LANE_DELAY is compared with the
+    tap of its delay cell instead."""
+    chip, offset = divmod(address - FE_BASE, FE_STRIDE)
+    if 0 <= chip < 3 and offset == 0x04:
+        return 0x3
+    if 0 <= chip < 3 and 0x08 <= offset < 0x2C:
+        return 0
+    return 0xFFFFFFFF
 
 
 def sclk_hold_bounds(timing, sample, duration):

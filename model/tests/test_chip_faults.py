@@ -1,8 +1,8 @@
 import pytest
 
 from model.gate import ELEMENTS
-from model.image import (FLAG_CHIP, NOT_READY, OK, TIMING, SceneError, compare, sclk_fault_bounds,
-                         sclk_hold_bounds)
+from model.image import (FLAG_CHIP, NOT_READY, OK, TIMING, SceneError, compare, read_mask, sclk_fault_bounds,
+                         sclk_hold_bounds, train_fault_bounds)
 
 from .util import flags, line_records, mini, page
 
@@ -80,7 +80,38 @@ def test_training_request_during_sclk_stop():
     statuses = [results[i][1] for i, e in enumerate(model.events) if e[1:3] == ["wr", 0x240]]
     assert statuses == [NOT_READY, NOT_READY, OK]
 
-    # just outside the hold, and after the chip is back with a trigger still to come
-    for sample, triggers in ((low - 1, [8500, 9000]), (high + 1, [8500, 9000]), (35000, [8500, 9000, 40000])):
+    # just outside the hold, and before the chip is certainly back
+    for sample in (low - 1, high + 1, 30000):
         with pytest.raises(SceneError, match="lane training"):
-            mini(cfg, triggers, extra=[stop, [sample, "wr", 0x240, 3]])
+            mini(cfg, [8500, 9000], extra=[stop, [sample, "wr", 0x240, 3]])
+
+
+def test_training_while_running_is_a_chip_fault():
+    cfg = page(line_start=0, line_samples=256, line_span=300, windows=[(10, 250)] * ELEMENTS)
+    wide, narrow = train_fault_bounds(TIMING, 20000)
+    assert wide["rejoin"] == 20000 + 64 + 6000 + 2400
+    assert narrow["stop"] > narrow["rejoin"]
+
+    # a line inside the training is flagged in the wide run only, so a scene with it is refused
+    request = [20000, "wr", 0x240, 1]
+    runs = [mini(cfg, [8500, 9000, 21000], extra=[request], variant=v) for v in ("wide", "narrow")]
+    assert [flags(line_records(model)[1]) for model in runs] == [CHIP_B, 0]
+    with pytest.raises(SceneError):
+        compare(*runs)
+
+    # lines before the request and after the bound are clean in both
+    runs = [mini(cfg, [8500, 9000, 30000], extra=[request], variant=v) for v in ("wide", "narrow")]
+    compare(*runs)
+    assert [flags(r) for r in line_records(runs[0])] == [0, 0]
+
+
+def test_front_end_status_after_the_training():
+    cfg = page(line_start=0, line_samples=256, line_span=300, windows=[(10, 250)] * ELEMENTS)
+    reads = [[30000, "rd", 0x244], [30064, "rd", 0x248], [30128, "rd", 0x268]]
+    model = mini(cfg, [8500, 9000], extra=[[20000, "wr", 0x240, 1]] + reads)
+    results = model.bus_results()
+    assert [results[i] for i, e in enumerate(model.events) if e[1] == "rd"] == [(0x3, OK), (0, OK), (0, OK)]
+    assert [read_mask(a) for a in (0x244, 0x248, 0x268, 0x208, 0x008)] == [0x3, 0, 0, 0, 0xFFFFFFFF]
+    for sample in (5000, 25000):
+        with pytest.raises(SceneError, match="front-end status"):
+            mini(cfg, [8500, 9000], extra=[[20000, "wr", 0x240, 1], [sample, "rd", 0x244]])

@@ -214,7 +214,7 @@ package tb_pkg;
     int          line;
     longint      cut_at;        // reset tied to the start of expected record cut_at (from 0), or -1
     longint      cut_wait;      // samples from that start to the reset
-    logic [31:0] mask;          // first-cycle read data compared
+    logic [31:0] mask;          // read data compared (rd, first and cut)
     bit          write;
     bit          at_start;      // first-cycle access on the edge that starts the reset (cut)
   } scene_event_t;
@@ -420,7 +420,8 @@ package tb_pkg;
           end
           "rd": begin
             ev.kind = EV_RD;
-            bad = tokens.size() != 5;
+            ev.mask = '1;
+            bad = tokens.size() < 5 || tokens.size() > 6;
             if (!bad) begin
               bad = !hex_value(tokens[2], hex);
               ev.addr = hex[23:0];
@@ -428,6 +429,10 @@ package tb_pkg;
               ev.data = hex[31:0];
               bad |= !hex_value(tokens[4], hex);
               ev.status = hex[2:0];
+              if (tokens.size() == 6) begin
+                bad |= !hex_value(tokens[5], hex);
+                ev.mask = hex[31:0];
+              end
             end
           end
           "ref_loss": begin

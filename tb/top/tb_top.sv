@@ -39,6 +39,7 @@ module tb_top;
   logic                probe_proc_rst, probe_rec_rst, probe_eth_rst;
   logic [2:0]          probe_domain_rst, probe_trained, probe_eclk;
   logic [2:0][8:0]     probe_delayed;
+  int                  probe_taps [3][9];
 
 `ifdef NETLIST_SIM
   assign probe_proc_rst   = 1'b0;
@@ -48,6 +49,11 @@ module tb_top;
   assign probe_trained    = '0;
   assign probe_eclk       = '0;
   assign probe_delayed    = '0;
+  for (genvar c = 0; c < 3; c++) begin : g_probe
+    for (genvar l = 0; l < 9; l++) begin : g_lane
+      assign probe_taps[c][l] = -1;
+    end
+  end
 `else
   assign probe_proc_rst = dut.proc_rst;
   assign probe_rec_rst  = dut.u_rec.rec_rst;
@@ -57,6 +63,9 @@ module tb_top;
     assign probe_trained[c]    = dut.u_frontend.g_chip[c].u_capture.u_train.trained;
     assign probe_eclk[c]       = dut.u_frontend.g_chip[c].u_capture.eclk;
     assign probe_delayed[c]    = dut.u_frontend.g_chip[c].u_capture.delayed;
+    for (genvar l = 0; l < 9; l++) begin : g_lane
+      assign probe_taps[c][l] = dut.u_frontend.g_chip[c].u_capture.g_lane[l].u_delay.taps;
+    end
   end
 `endif
 
@@ -260,6 +269,7 @@ module tb_top;
     logic [23:0] addr;
     logic [31:0] data;
     logic [2:0]  status;
+    logic [31:0] mask;          // read data compared
     int          line;
   } bus_op_t;
 
@@ -272,7 +282,7 @@ module tb_top;
     foreach (events[i]) begin
       bus_op_t op;
       op = '{sample: events[i].sample, kind: OP_WRITE, addr: events[i].addr, data: events[i].data,
-             status: events[i].status, line: events[i].line};
+             status: events[i].status, mask: events[i].mask, line: events[i].line};
       case (events[i].kind)
         EV_WR: ops.push_back(op);
         EV_RD: begin
@@ -282,7 +292,7 @@ module tb_top;
         EV_RESET: if (events[i].cut_at < 0) begin
           int at;
           op = '{sample: events[i].sample, kind: OP_SET, addr: sar_pkg::A_CONTROL, data: 32'(1) << events[i].chip,
-                 status: sar_pkg::RB_OK, line: events[i].line};
+                 status: sar_pkg::RB_OK, mask: '1, line: events[i].line};
           ops.push_back(op);
           op.sample = events[i].sample + events[i].duration;
           op.kind = OP_CLEAR;
@@ -311,13 +321,33 @@ module tb_top;
     end
   endfunction
 
+  // A scene reads LANE_DELAY only while the chip is not training, when its delay cell must hold
+  // the tap the register reads.
+  localparam logic [23:0] FE_BASE = 24'h000200;
+
+  function automatic void lane_delay_check(string what, logic [23:0] addr, logic [31:0] rdata);
+    int chip, offset, lane;
+    if (addr < FE_BASE || addr >= FE_BASE + 24'h0000C0) return;
+    chip = int'(addr - FE_BASE) / 'h40;
+    offset = int'(addr - FE_BASE) % 'h40;
+    if (offset < 'h08 || offset >= 'h2C) return;
+    lane = (offset - 'h08) / 4;
+    if (probe_taps[chip][lane] < 0)
+      fail($sformatf("%s: the delay cell of lane %0d is not visible in this build", what, lane));
+    else if (int'(rdata[6:0]) != probe_taps[chip][lane])
+      fail($sformatf("%s: LANE_DELAY %0d of chip %c reads %0d, its delay cell holds tap %0d", what, lane,
+                     8'h61 + 8'(chip), rdata[6:0], probe_taps[chip][lane]));
+  endfunction
+
   function automatic void completed(bus_op_t op, logic [31:0] data, logic [2:0] status, logic [31:0] rdata);
     string what;
     what = $sformatf("events.txt line %0d (%s %06h)", op.line, op.kind == OP_READ ? "rd" : "wr", op.addr);
     if (status != op.status)
       fail($sformatf("%s completed with status %0d, expected %0d", what, status, op.status));
-    else if (op.kind == OP_READ && rdata != op.data)
-      fail($sformatf("%s read %08h, expected %08h", what, rdata, op.data));
+    else if (op.kind == OP_READ && (rdata & op.mask) != (op.data & op.mask))
+      fail(op.mask == '1 ? $sformatf("%s read %08h, expected %08h", what, rdata, op.data)
+                         : $sformatf("%s read %08h, expected %08h under mask %08h", what, rdata, op.data, op.mask));
+    else if (op.kind == OP_READ && status == sar_pkg::RB_OK) lane_delay_check(what, op.addr, rdata);
     if (op.kind != OP_READ && op.addr == sar_pkg::A_CONTROL && !data[1] && rec_held) begin
       rec_held = 1'b0;
       rec_released = $time;
