@@ -46,8 +46,8 @@ import numpy as np
 from . import arith
 from . import quicklook as ql
 from .gate import ELEMENTS
-from .image import (ADC_LATENCY_MAX, TIMING, Model, SceneError, compare, parse_chip, sclk_fault_bounds,
-                    sclk_hold_bounds)
+from .image import (ADC_LATENCY_MAX, TIMING, Model, SceneError, compare, parse_chip, read_mask,
+                    sclk_fault_bounds, sclk_hold_bounds)
 from . import resets
 from .resets import first_mask
 
@@ -741,6 +741,77 @@ def scene_reset_adc(form, chip):
     return b
 
 
+# Samples from the FE_CTRL write that asks chip B for a training to the reset that cuts it. A run
+# with the resets moved past the training (probes on the delay cells and the converter's output
+# mode) gave, from the write: frame lane swept from 4 to 1,540 and moved to tap 89 by 1,660, test
+# pattern set at 1,767, data lanes swept from 1,818 to 3,340 (12 samples a tap, tap 18 at 2,023)
+# and moved to tap 89 from 3,345 to 3,449, data output at 4,253, training done at 4,291.
+TRAIN_CUTS = (
+    ("data lane sweep", 2030),             # data lanes at tap 18 or 19
+    ("frame lane sweep", 900),             # frame lane near tap 74, inside its eye, so frame lock returns
+    ("moves to the chosen taps", 3400),    # data lanes near tap 46 on their way to 89
+)
+TRAIN_CUT_HOLDS = (200, 120, 280)
+
+
+def scene_reset_adc_train(form, cuts=TRAIN_CUTS):
+    """Chip B trained at power-up is asked for a training by the host with automatic training
+    off, and an ADC domain reset cuts that training, once in each of its phases. The chip must
+    train again and rejoin only with its lanes on trained taps."""
+    b = Builder("reset_adc_train", form, 28)
+    if form == "short":
+        line, pri, start, step, width = 512, 1800, 2000, 36, 72
+    else:
+        line, pri, start, step, width = 8192, 12000, 24000, 600, 1200
+    chip = 1
+    first_open = start + (line - (11 * step + width)) // 2
+    cfg = sweep(start, line, first_open, step, width, start + line + 64, b.steer)
+    b.signal["beams"] = beams_of(cfg)
+    b.signal["chirp"]["length"] = form_sizes(form)["chirp"]
+    add_targets(b, [first_open + 0.3 * line, first_open + 0.55 * line], [1700, 1900])
+    b.adc["lane_spread_ps"] = 0
+    cursor = b.startup(cfg, random_conditioning(b.rng))
+    timing = timing_of(b)
+    fe_ctrl = 0x000200 + 0x40 * chip
+
+    # trained and locked again, with every delay cell on the tap its LANE_DELAY reads
+    status_reads = [fe_ctrl + 0x04] + [fe_ctrl + 0x08 + 4 * lane for lane in range(9)]
+
+    # One training request and reset per cut, each after three lines from the chip trained
+    # before it, which have had their clean measurements by then.
+    settled = start + line + timing["ready_wait"] + 2 * pri
+    bands, waiting = [], []
+    request = cursor + settled
+    for (_, offset), hold in zip(cuts, TRAIN_CUT_HOLDS):
+        b.bus("wr", fe_ctrl, 0x0, at=request - BUS_SPACING)
+        b.bus("wr", fe_ctrl, 0x1, at=request)
+        at = request + offset
+        b.event(at, "reset", "adc_" + "abc"[chip], hold)
+        back = at + hold + timing["adc_restart_max"] + timing["realign_max"]
+        bands.append((request, back))
+        waiting.append((request - timing["slip_lookback"], request))
+        b.cursor = back + 2 * BUS_SPACING
+        for address in status_reads:
+            b.bus("rd", address)
+        request = back + settled
+    last = request
+
+    margin = timing["edge_margin"] + 8
+    for k in range((last - cursor) // pri + 1):
+        trigger = cursor + k * pri
+        chip_windows = cfg["windows"][4 * chip:4 * chip + 4]
+        line_edges = [trigger + start, trigger + start + line]
+        edges = [trigger + edge for w in chip_windows for edge in w] + line_edges
+        ends = [trigger + w[1] for w in chip_windows] + line_edges[1:]
+        if all(clear_of_band(edges, band, margin) for band in bands) \
+                and all(clear_of_band(ends, band, margin) for band in waiting):
+            b.trig(trigger)
+
+    b.tail_reads = status_reads
+    b.drop_triggers = True
+    return b
+
+
 def scene_ref_lock(form, relock_us):
     """Reference loss at 2.5 kHz with the given PLL relock time. The radar keeps triggering,
     and the first trigger after the return comes as early as the recovery band allows."""
@@ -1378,6 +1449,7 @@ SCENES = {
     "reset_adc_a": lambda form: scene_reset_adc(form, "a"),
     "reset_adc_b": lambda form: scene_reset_adc(form, "b"),
     "reset_adc_c": lambda form: scene_reset_adc(form, "c"),
+    "reset_adc_train": scene_reset_adc_train,
     "snapshot": scene_snapshot,
     "slip_glitch": scene_slip_glitch,
     "sclk_stop": scene_sclk_stop,
@@ -1482,6 +1554,9 @@ def finish_once(builder):
     for address in tail:
         scene["events"].append([at, "rd", address])
         at += BUS_SPACING
+    for address in getattr(builder, "tail_reads", ()):
+        scene["events"].append([at, "rd", address])
+        at += BUS_SPACING
     for address, data in getattr(builder, "closing", ()):
         scene["events"].append([at, "wr", address, data])
         at += BUS_SPACING
@@ -1553,7 +1628,9 @@ def event_lines(scene, model, ql_results=None):
             lines.append("%d wr %06x %08x %x" % (sample, event[2], data, status))
         elif kind == "rd":
             data, status = results[index]
-            lines.append("%d rd %06x %08x %x" % (sample, event[2], data, status))
+            mask = read_mask(event[2])
+            lines.append("%d rd %06x %08x %x" % (sample, event[2], data, status)
+                         + ("" if mask == 0xFFFFFFFF else " %08x" % mask))
         elif kind == "fco_loss":
             lines.append("%d fco_loss %s %d" % (sample, "abc"[parse_chip(event[2])], int(event[3])))
         elif kind == "slip":
