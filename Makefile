@@ -123,14 +123,16 @@ sim: scenes
 	  --cases tests/cases/eth_runs.txt --scene-root $(BUILD)/scenes \
 	  $(foreach s,$(SHORT_SCENES),$(BUILD)/scenes/$(basename $(notdir $(s))))
 
-# Planted wrong expectations in the reset scenes, and the bit-clock start-up before its fix; each
-# run must fail on its own checks. The Ethernet reset plant runs over Ethernet.
+# Planted wrong expectations in the reset scenes, and the bit-clock start-up and the lane training
+# before their fixes; each run must fail on its own checks. The Ethernet reset plant runs over Ethernet.
 sim-planted: scenes
 	$(PYTHON) scripts/run_scene.py --build $(BUILD)/sim \
 	  --planted $(BUILD)/scenes/reset_proc_short:resume_reason,first_status,first_data,cut_status \
 	  --planted $(BUILD)/scenes/reset_adc_b_short:first_masked,chip_flag \
 	  --planted $(BUILD)/scenes/sclk_stop_short:other_chip \
 	  --planted $(BUILD)/scenes/sclk_stop_short:clock_start_c81d779 \
+	  --planted $(BUILD)/scenes/reset_adc_train_short:training_chip \
+	  --planted $(BUILD)/scenes/reset_adc_train_short:train_cut_4f3e43c \
 	  --planted $(BUILD)/scenes/adc_setup_short:eye_margin,setup_writes \
 	  --planted $(BUILD)/scenes/reset_eth_short:counts_kept
 

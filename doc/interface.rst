@@ -1519,6 +1519,9 @@ testbench reads.
    * - ``reset``
      - domain (``proc``, ``rec``, ``adc_a``, ``adc_b``, ``adc_c``, ``eth``), duration in samples, and optionally a record place and a wait in samples
      - hold that domain in reset through ``CONTROL`` for the duration; ``eth`` stops ``clk_25m`` instead, because only the Ethernet PLL resets that domain. With a record place ``k``, the reset is made the wait after the ``k``-th record (from 0) has started at the recorder, and ``sample`` is the earliest time that can be
+   * - ``training``
+     - chip (``a``, ``b`` or ``c``)
+     - check that the chip is inside a training, with at least one delay cell away from the tap its ``LANE_DELAY`` reads. A scene puts it beside a ``reset`` meant to cut a training, so that a change of the training's timing cannot move the reset out of it unnoticed
    * - ``first``
      - domain, ``rd`` or ``wr``, address, data, mask, expected status (hex)
      - a register access driven on the edge that ends the domain's own reset after the last ``reset`` event of that domain; read data is compared under the mask. The accesses of one reset follow each other in file order, and ``sample`` only orders them

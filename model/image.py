@@ -226,7 +226,7 @@ class Model:
     def run(self):
         # Quick-look accesses are answered by model.quicklook; they only take bus time here.
         order = dict(trig=0, ref_loss=2, reset=2, wr=3, rd=3, fco_loss=5, slip=5, sclk_stop=5, end=6,
-                     first=6, cut=6, ql_wr=3, ql_rd=3, ql_spectrum=3)
+                     first=6, cut=6, training=6, ql_wr=3, ql_rd=3, ql_spectrum=3)
         last = -1
         for index, event in enumerate(self.events):
             sample, kind = event[0], event[1]

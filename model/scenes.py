@@ -787,6 +787,7 @@ def scene_reset_adc_train(form, cuts=TRAIN_CUTS):
         b.bus("wr", fe_ctrl, 0x1, at=request)
         at = request + offset
         b.event(at, "reset", "adc_" + "abc"[chip], hold)
+        b.event(at, "training", "abc"[chip])
         back = at + hold + timing["adc_restart_max"] + timing["realign_max"]
         bands.append((request, back))
         waiting.append((request - timing["slip_lookback"], request))

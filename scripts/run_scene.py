@@ -335,16 +335,18 @@ def plant_chip_flag(folder):
     return None
 
 
-def plant_other_chip(folder):
-    """The testbench stops another chip's bit clock than the one the expected records were made for."""
+def plant_other_chip(folder, kind, signature):
+    """The first event of the kind names another chip than the one the scene was made for: the
+    testbench stops another chip's bit clock (sclk_stop), or checks a chip that is not training
+    for a training in progress (training)."""
     lines = (folder / "events.txt").read_text().splitlines()
     for i, line in enumerate(lines):
         words = line.split()
-        if words[1:2] == ["sclk_stop"]:
+        if words[1:2] == [kind]:
             words[2] = "a" if words[2] != "a" else "b"
             lines[i] = " ".join(words)
             (folder / "events.txt").write_text("\n".join(lines) + "\n")
-            return "word 3 is"
+            return signature
     return None
 
 
@@ -421,7 +423,8 @@ PLANTS = {
     "ql_engine_pass": lambda folder: plant_ql_timing(folder, "engine_extra", 1, "out_last of line"),
     "ql_handover": lambda folder: plant_ql_timing(folder, "scaling", 1, "hand-over of line"),
     "ql_eth_reset": plant_ql_eth_reset,
-    "other_chip": plant_other_chip,
+    "other_chip": lambda folder: plant_other_chip(folder, "sclk_stop", "word 3 is"),
+    "training_chip": lambda folder: plant_other_chip(folder, "training", "not inside a training"),
     "eye_margin": lambda folder: plant_plusarg(folder, "+eye_min_ps=1300", "below 1300 ps"),
     "setup_writes": lambda folder: plant_plusarg(folder, "+adc_setup_writes=2", "expected 2 and 00"),
     # over Ethernet, with the counts expected to survive the Ethernet reset
@@ -432,8 +435,12 @@ PLANTS = {
 
 # Each builds the testbench with one RTL file replaced by its copy from an earlier commit, kept in
 # tests/cases/plants, and the run stops at its first error. The clock start-up of c81d779 released the ADC domain at the end
-# of every watchdog restart, so a training request during a bit-clock stop was answered OK.
+# of every watchdog restart, so a training request during a bit-clock stop was answered OK. The lane
+# training of 4f3e43c went back to running after a reset that cut a training with automatic training
+# off, so the chip rejoined with its data lanes on sweep taps and FE_STATUS bit 0 clear.
 RTL_PLANTS = {
+    "train_cut_4f3e43c": ("rtl/frontend/adc_train.sv", "tests/cases/plants/adc_train_4f3e43c.sv",
+                          "(rd 000244) read"),
     "clock_start_c81d779": ("rtl/frontend/adc_clock_start.sv", "tests/cases/plants/adc_clock_start_c81d779.sv",
                             "(wr 000240) completed with status 0, expected 2"),
 }

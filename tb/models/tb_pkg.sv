@@ -200,7 +200,7 @@ package tb_pkg;
   int    adc_cfg[string];
 
   typedef enum int { EV_TRIG, EV_WR, EV_RD, EV_REF_LOSS, EV_FCO_LOSS, EV_SLIP, EV_SCLK_STOP, EV_RESET, EV_FIRST,
-                     EV_END } event_kind_t;
+                     EV_TRAINING, EV_END } event_kind_t;
 
   typedef struct {
     longint      sample;
@@ -455,8 +455,9 @@ package tb_pkg;
             end
             bad |= ev.chip < 0 || ev.duration <= 0 || phase < 0 || phase >= SAMPLE_BITS;
           end
-          "slip": begin
-            ev.kind = EV_SLIP;
+          // <sample> slip|training <chip>
+          "slip", "training": begin
+            ev.kind = tokens[1] == "slip" ? EV_SLIP : EV_TRAINING;
             bad = tokens.size() != 3;
             if (!bad) ev.chip = chip_index(tokens[2]);
             bad |= ev.chip < 0;

@@ -170,16 +170,48 @@
       end
   end
 
+  // TRAINING IN PROGRESS
+  // A reset meant to cut a training is checked to land inside one, so that a change of the
+  // training's timing cannot move it out unnoticed.
+  int trainings_seen = 0;
+
+  initial begin
+    wait (scene_loaded);
+    foreach (events[i])
+      if (events[i].kind == EV_TRAINING) begin
+        int away;
+        wait_until(edge_time(events[i].sample));
+        away = 0;
+        for (int l = 0; l < 9; l++) begin
+          if (probe_taps[events[i].chip][l] < 0 || probe_chosen[events[i].chip][l] < 0) away = -1;
+          else if (away >= 0 && probe_taps[events[i].chip][l] != probe_chosen[events[i].chip][l]) away++;
+        end
+        if (away < 0)
+          fail($sformatf("events.txt line %0d: the delay cells are not visible in this build", events[i].line));
+        else if (away == 0)
+          fail($sformatf("events.txt line %0d: chip %c not inside a training at sample %0d, every delay cell on its chosen tap",
+                         events[i].line, 8'h61 + 8'(events[i].chip), events[i].sample));
+        else
+          note($sformatf("chip %c inside a training at sample %0d, %0d delay cells away from their chosen taps",
+                         8'h61 + 8'(events[i].chip), events[i].sample, away));
+        trainings_seen++;
+      end
+  end
+
   function automatic void resets_final_check();
-    int wanted, accesses;
+    int wanted, accesses, trainings;
     wanted = 0;
     accesses = 0;
+    trainings = 0;
     foreach (events[i]) begin
       if (events[i].kind == EV_RESET) wanted++;
       if (events[i].kind == EV_FIRST) accesses++;
+      if (events[i].kind == EV_TRAINING) trainings++;
     end
     if (resets_made != wanted)
       fail($sformatf("%0d of %0d domain resets ran to their release", resets_made, wanted));
+    if (trainings_seen != trainings)
+      fail($sformatf("%0d of %0d training checks made", trainings_seen, trainings));
     if (first_done != accesses)
       fail($sformatf("%0d of %0d first-cycle accesses made", first_done, accesses));
   endfunction

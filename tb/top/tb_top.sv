@@ -39,7 +39,7 @@ module tb_top;
   logic                probe_proc_rst, probe_rec_rst, probe_eth_rst;
   logic [2:0]          probe_domain_rst, probe_trained, probe_eclk;
   logic [2:0][8:0]     probe_delayed;
-  int                  probe_taps [3][9];
+  int                  probe_taps [3][9], probe_chosen [3][9];
 
 `ifdef NETLIST_SIM
   assign probe_proc_rst   = 1'b0;
@@ -51,7 +51,8 @@ module tb_top;
   assign probe_delayed    = '0;
   for (genvar c = 0; c < 3; c++) begin : g_probe
     for (genvar l = 0; l < 9; l++) begin : g_lane
-      assign probe_taps[c][l] = -1;
+      assign probe_taps[c][l]   = -1;
+      assign probe_chosen[c][l] = -1;
     end
   end
 `else
@@ -64,7 +65,8 @@ module tb_top;
     assign probe_eclk[c]       = dut.u_frontend.g_chip[c].u_capture.eclk;
     assign probe_delayed[c]    = dut.u_frontend.g_chip[c].u_capture.delayed;
     for (genvar l = 0; l < 9; l++) begin : g_lane
-      assign probe_taps[c][l] = dut.u_frontend.g_chip[c].u_capture.g_lane[l].u_delay.taps;
+      assign probe_taps[c][l]   = dut.u_frontend.g_chip[c].u_capture.g_lane[l].u_delay.taps;
+      assign probe_chosen[c][l] = int'(dut.u_frontend.g_chip[c].u_capture.u_train.tap[l]);
     end
   end
 `endif
