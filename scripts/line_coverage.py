@@ -10,7 +10,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-UNITS = ["unit-link", "unit-eth", "unit-dsp", "unit-ctrl", "unit-align", "unit-line", "unit-frontend"]
+UNITS = ["unit-link", "unit-eth", "unit-dsp", "unit-ctrl", "unit-align", "unit-line", "unit-frontend", "unit-cdc",
+         "unit-quicklook", "unit-quicklook-engine", "unit-quicklook-group", "unit-quicklook-regs",
+         "unit-quicklook-sender"]
 
 # The unit runners build with the first verilator on PATH. For this run that is a stand-in which
 # adds --coverage-line and puts a launcher in front of each bench binary, so that every run
