@@ -72,7 +72,7 @@ Met:
 - The twenty-three short scenes and the Ethernet runs pass bit-exactly at top level (in CI on 4e13375), and the twenty-three full-length scenes pass (`make full-scenes`, 23 of 23, on d91adaa). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, and a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it.
 - Registers, snapshots and fault frames over RGMII: four short scenes run over Ethernet through the PHY model with ARP, IPv4 and UDP at a clock offset, bit-exact; thirty-nine kinds of bad or odd frame are dropped or answered as the interface says, and the four receive counters match the count the testbench makes from the interface's rules, before and after the Ethernet-domain reset of `reset_eth` (a planted case that expects the counts to survive the reset fails).
 - Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 781 of 781 cases on d91adaa. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image packed from the committed seeds of d91adaa passed 4 of 4 in `make flash-image-sim` on 4e13375, with a corrupted slot and a planted write check failing).
-- `points_short` passes on the synthesized netlist with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` on d91adaa). In the release run of 42fb76f, before the quick-look joined the tree, line coverage of `rtl/` was 99.1 % (4,242 of 4,282 lines, bar 90 %, every uncovered line classified); on d91adaa it fails its classification (Open).
+- `points_short` passes on the synthesized netlist with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` on d91adaa). Line coverage of `rtl/` over every unit bench of `make unit`, the short scenes and the flash update is 98.5 % on db788d4 (6,087 of 6,180 lines, bar 90 %), and every uncovered line has a cause row. Of the 93 uncovered lines 22 are misses that no test drives yet, six of them in the quick-look counters (a counter read cut by a processing reset, which no bench places in flight).
 - A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 on d91adaa), and all 316 points of the full alignment sweep pass (`make align-full` on d91adaa).
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
 - A `COND_APPLY` that reaches the conditioning unit on its third tap phase right behind the last coefficient word now waits one sample, until every tap operand of the set is written, so the live bank never keeps an operand of the set before. The unit bench applies right behind word 95 and 1 to 3 cycles later on every phase, at run time and after a reset, and fails on the earlier unit (element 11 I wrong on two of fifteen applies); `make unit-dsp` 33 of 33.
@@ -88,7 +88,6 @@ Met:
 
 Open:
 
-- `make coverage` fails on d91adaa: 73 uncovered lines are not classified, 69 of them in the quick-look units, for which no cause row has been written since the quick-look joined the tree, and four rows that named flash_ctrl text removed by the failed-trial change (dropped since; the run was not repeated). Line coverage of `rtl/` read 98.2 % (6,059 of 6,172 lines).
 - The record sequencer decides a buffer's drain from the scheduler's buffer state and the accumulator's in-flight flags in the same cycle as its header enables: golden seed 4 of 8781f63 missed proc_clk at 77.8 MHz on that path, and no seed of d91adaa is limited by it. A registered decision raised `line_core` alone from 105.0 to 125.8 MHz (seed 1, 120 MHz target) in a trial but is not in the tree, because it would need a new layout. Golden seed 2's worst proc_clk path is the sequencer's last-word compare (10.05 ns against 11.11).
 - Slot seed 2 of d91adaa misses eth_clk at 123.8 MHz in the register hub's request enables (8.08 ns against 8.00). Slot seed 1 of the Release 1.0 run missed eth_clk at 118.8 MHz: the status crossing decides its request from the processing reset's synchronizer and a settle count through three to five LUTs in one cycle, and that seed placed the synchronizer 55 columns from the request logic (design review U24). The clock start-up's reset synchronizer can be drawn to its set's driver (U23, 5.45 ns against 5.00 on a seed of facee4f; no seed of 42fb76f is over its bound). The U23 fix is in main since Release 1.0 (with the upgrade); U24 is open. Router1 took up to 7,435 s.
 - eth_clk and rec_sclk margins are thin on some seeds: a single net stretched towards a pad or a reader decides them (design review U18), and the field upgrade will add logic to the same die.
