@@ -4,8 +4,8 @@ SHELL := /bin/bash
 BUILD   ?= build
 PYTHON  ?= python3
 # Committed seeds of the shipping images (the release packs these) and of the field upgrade
-SLOT_SEED    ?= 1
-GOLDEN_SEED  ?= 2
+SLOT_SEED    ?= 2
+GOLDEN_SEED  ?= 3
 UPGRADE_SEED ?= 4
 SEED    ?= $(SLOT_SEED)
 SEEDS   ?= 1 2 3 4
