@@ -71,8 +71,8 @@ Met:
 - Every unit meets its out-of-context target, a third above each of its clocks (`make ooc` on d91adaa, 22 of 22 units, the quick-look units among them; gate_sched 152.2 MHz, record_seq 151.3 and cond_bank 188.0 against 120, flash_ctrl 195.8 against 167). On 649a5f4 the three units whose RTL changed were timed again and met: record_seq 161.9 MHz against 120, and adc_capture and the front end on every clock, the least margin being the front end's proc_clk at 139.7 MHz against 120.
 - The twenty-four short scenes and the Ethernet runs pass bit-exactly at top level (`make sim`, 32 of 32 on bd68561, and in CI), and the twenty-four full-length scenes pass (`make full-scenes`, 26 of 26 with three quick-look runs, on 649a5f4, and `reset_adc_train_full` on bd68561). They cover points at several angles, overlapping pulses, a close and open on one sample, windows straddling the line edge, three ADC start phases, a reference dropout, frame loss, a slip and a slip with a frame-lane failure, page commits, no free buffer, saturation, converter set-up with lane offsets over +-100 ps, calibration snapshots, a converter's bit clock stopping in mid-traffic, a reset of each of the six clock domains in mid-traffic with accesses in the first cycle after it, and ADC-domain resets that cut a lane training.
 - Registers, snapshots and fault frames over RGMII: four short scenes run over Ethernet through the PHY model with ARP, IPv4 and UDP at a clock offset, bit-exact; thirty-nine kinds of bad or odd frame are dropped or answered as the interface says, and the four receive counters match the count the testbench makes from the interface's rules, before and after the Ethernet-domain reset of `reset_eth` (a planted case that expects the counts to survive the reset fails).
-- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 781 of 781 cases on d91adaa. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image packed from the committed seeds of d91adaa passed 4 of 4 in `make flash-image-sim` on 4e13375, with a corrupted slot and a planted write check failing).
-- `points_short` passes on the synthesized netlist with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` on d91adaa). Line coverage of `rtl/` over every unit bench of `make unit`, the short scenes and the flash update is 98.5 % on e496241 (6,087 of 6,180 lines, bar 90 %), and every uncovered line has a cause row. Of the 93 uncovered lines 22 are misses that no test drives yet, six of them in the quick-look counters (a counter read cut by a processing reset, which no bench places in flight).
+- Flash update and boot: selection records in two alternating sectors, `BOOT_TRIAL`, `BOOT_CONFIRM`, `REBOOT` on `reconfig_n`, slot guards and a golden build that applies the boot rules. `make flash-update` cuts power after one SPI command of each kind (in CI); `make flash-update-full` passed 781 of 781 cases on d91adaa. Both images are packed for fast read at 38.8 MHz with next addresses 0 and 0xC20000, and `scripts/check_bitstream.py` reads the next address, SPI mode and master clock back from the packed file, with a planted wrong address that fails. The golden build at top level boots slot 1 from a production flash image without writing it (`make flash-image-standin` in CI; the full-size image packed from the committed seeds of 649a5f4 passed 4 of 4 in `make flash-image-sim`, with a corrupted slot and a planted write check failing).
+- `points_short` passes on the synthesized netlist with the ECP5 cell models (11 of 11 records), and its planted multiplier fault fails (`make netlist-smoke` on 649a5f4). Line coverage of `rtl/` over every unit bench of `make unit`, the short scenes and the flash update is 98.5 % (`make coverage COVERAGE_MIN=90` on dfe501d, 6,087 of 6,180 lines, bar 90 %), and every uncovered line has a cause row. Of the 93 uncovered lines 22 are misses that no test drives yet, six of them in the quick-look counters (a counter read cut by a processing reset, which no bench places in flight).
 - A reference loss at 2.5 kHz gives the first line at pulse 3 with the testbench relock time and at pulse 40 with the assumed 15 ms (`make ref-lock`, 2 of 2 on bd68561), and all 316 points of the full alignment sweep pass (`make align-full` on 649a5f4).
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
 - A `COND_APPLY` that reaches the conditioning unit on its third tap phase right behind the last coefficient word now waits one sample, until every tap operand of the set is written, so the live bank never keeps an operand of the set before. The unit bench applies right behind word 95 and 1 to 3 cycles later on every phase, at run time and after a reset, and fails on the earlier unit (element 11 I wrong on two of fifteen applies); `make unit-dsp` 33 of 33.
@@ -86,7 +86,7 @@ Met:
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7), and its five units (decimator, transform engine, group unit, register block with the chirp spectrum store, datagram sender) each pass their own bench bit-exactly against the model with planted faults and one-line RTL faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). At top level the quick-look taps the drain FIFO's write port, answers the register window 0x300000 to 0x30BFFF and shares the transmitter with the register replies. The specification and the model give every proc_clk pass of the quick-look to the cycle, and the testbench checks each `line_done`, engine start, `out_last` and hand-over against the model. The scenes of design review Q1 to Q4 and a flagged group match every record, register outcome and datagram (`make sim-quicklook`, 11 of 11 with its plants, on 140a9b6), and so does every shipping short scene with the quick-look on, `commit_short` and `reset_eth_short` among them (`make sim-quicklook-on`, 24 of 24 with its plant, on 4d901ca; `runs/2026-12-27-quicklook-scenes.md`).
 - The upgrade image places and routes with the LPF of Release 1.0 unchanged. With the quick-look's 32 EBRs and 17 multipliers at fixed sites (`constraints/quicklook_blocks.txt`, design review U26), both seeds run of 9ab4ad0's netlist pass every check of `make pnr`: committed seed 4 at proc_clk 100.3 MHz, eth_clk 129.3 and rec_sclk 215.5, seed 1 at 97.5, 127.7 and 157.4, ADC clocks 146.9 to 168.2 (`runs/2026-12-27-upgrade-place-route.md`). It packs to 59,652 logic cells (71 %), 149 DP16KD and 118 MULT18X18D. The shipping units' conditioning coefficients and element schedules and the quick-look's histories, accumulators and rings sit in LUT RAM (design review U25).
-- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. The CI stage of the release run of 42fb76f passed (72 min 25 s beside place and route and the long simulations); a clean-clone `.ci/run` with an empty HOME passed on 4e13375, with every mend of the new layout, in about 27 minutes beside the long simulations (later commits change only the README and the run record).
+- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. `make sim-planted` also builds in the lane training of 4f3e43c and sees the cut-training scene fail. The CI stage of the release run of 42fb76f passed (72 min 25 s beside place and route and the long simulations); a clean-clone `.ci/run` with an empty HOME passed on 4e13375, with every mend of the new layout, in about 27 minutes beside the long simulations (later commits change only the README and the run record).
 
 Open:
 

@@ -88,7 +88,8 @@ read address only. The specification's Crossings section and the README now say 
 | `make align-full` | | 316 of 316 |
 | `make ref-lock` | | 2 of 2 |
 | `make netlist-smoke` | | `points_short` 11 of 11 on the netlist, planted multiplier output register fails (10 errors, word 30 ffff0001 against ffff0000) |
-| `make flash-image-sim` on the release flash image | | FLASHIMG |
+| `make flash-image-sim` on the release flash image | | 4 of 4: the golden build boots slot 1 with no flash write, rewrites only the launch sector when it points at the golden image, and the corrupted slot and the planted write check fail (about 2,140 s) |
+| `make coverage COVERAGE_MIN=90` on dfe501d | | 6,087 of 6,180 lines of `rtl/` (98.5 %), every uncovered line classified (60 not counted, 11 unreachable, 22 misses), now with `unit-cdc` and the five quick-look unit benches in the run |
 | clean-clone `.ci/run`, empty HOME | | CIRUN |
 
 ## Packed files
@@ -111,4 +112,3 @@ Placement by unit: `2026-12-28-relayout-649a5f4-slot2-units.png`,
 - `make flash-update-full` was not run again; the flash controller's RTL is that of d91adaa,
   where it passed 781 of 781.
 - Slot seed 1, committed until now, misses rec_sclk (above).
-NOTRUN
