@@ -86,7 +86,7 @@ Met:
 - External timing budgets are in the specification in one form: recorder output, ADC lanes at 420 Mb/s, bit and frame clocks, RGMII transmit, flash through `USRMCLK`, trigger and reference. Each closes on data-sheet and assumed figures except the two listed under Open.
 - The quick-look path of the field upgrade is specified and modelled bit-exactly with a floating-point reference (`model/quicklook.py`, design review Q1 to Q5 and R7), and its five units (decimator, transform engine, group unit, register block with the chirp spectrum store, datagram sender) each pass their own bench bit-exactly against the model with planted faults and one-line RTL faults that fail (`make unit-quicklook`, `-engine`, `-group`, `-regs`, `-sender`, all in `make unit`). At top level the quick-look taps the drain FIFO's write port, answers the register window 0x300000 to 0x30BFFF and shares the transmitter with the register replies. The specification and the model give every proc_clk pass of the quick-look to the cycle, and the testbench checks each `line_done`, engine start, `out_last` and hand-over against the model. The scenes of design review Q1 to Q4 and a flagged group match every record, register outcome and datagram (`make sim-quicklook`, 11 of 11 with its plants, on 140a9b6), and so does every shipping short scene with the quick-look on, `commit_short` and `reset_eth_short` among them (`make sim-quicklook-on`, 24 of 24 with its plant, on 4d901ca; `runs/2026-12-27-quicklook-scenes.md`).
 - The upgrade image places and routes with the LPF of Release 1.0 unchanged. With the quick-look's 32 EBRs and 17 multipliers at fixed sites (`constraints/quicklook_blocks.txt`, design review U26), both seeds run of 9ab4ad0's netlist pass every check of `make pnr`: committed seed 4 at proc_clk 100.3 MHz, eth_clk 129.3 and rec_sclk 215.5, seed 1 at 97.5, 127.7 and 157.4, ADC clocks 146.9 to 168.2 (`runs/2026-12-27-upgrade-place-route.md`). It packs to 59,652 logic cells (71 %), 149 DP16KD and 118 MULT18X18D. The shipping units' conditioning coefficients and element schedules and the quick-look's histories, accumulators and rings sit in LUT RAM (design review U25).
-- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. `make sim-planted` also builds in the lane training of 4f3e43c and sees the cut-training scene fail. The CI stage of the release run of 42fb76f passed (72 min 25 s beside place and route and the long simulations); a clean-clone `.ci/run` with an empty HOME passed on 4e13375, with every mend of the new layout, in about 27 minutes beside the long simulations (later commits change only the README and the run record).
+- CI plants six faults (two in constraints, four in RTL) and catches each, and every check the project writes has a failing case in the flow tests or a planted run. `make sim-planted` also builds in the lane training of 4f3e43c and sees the cut-training scene fail. The CI stage of the release run of 42fb76f passed (72 min 25 s beside place and route and the long simulations); a clean-clone `.ci/run` with an empty HOME passed on f5b3e50, with every mend of the new layout, in about 20 minutes (later commits change only the README and the run record).
 
 Open:
 

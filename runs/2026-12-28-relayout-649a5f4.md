@@ -90,7 +90,7 @@ read address only. The specification's Crossings section and the README now say 
 | `make netlist-smoke` | | `points_short` 11 of 11 on the netlist, planted multiplier output register fails (10 errors, word 30 ffff0001 against ffff0000) |
 | `make flash-image-sim` on the release flash image | | 4 of 4: the golden build boots slot 1 with no flash write, rewrites only the launch sector when it points at the golden image, and the corrupted slot and the planted write check fail (about 2,140 s) |
 | `make coverage COVERAGE_MIN=90` on dfe501d | | 6,087 of 6,180 lines of `rtl/` (98.5 %), every uncovered line classified (60 not counted, 11 unreachable, 22 misses), now with `unit-cdc` and the five quick-look unit benches in the run |
-| clean-clone `.ci/run`, empty HOME | | CIRUN |
+| clean-clone `.ci/run`, empty HOME | | pass on f5b3e50 (about 20 min) |
 
 ## Packed files
 
