@@ -573,7 +573,7 @@ Base ``0x000200 + 0x40*c`` for chip c.
      - 1
      - 1
      - RW
-     - train automatically after the ADC domain leaves reset (a reset that cuts a training is followed by a training whatever this bit says)
+     - train automatically after the ADC domain leaves reset (a reset that cuts a training before every lane has been moved to its chosen tap is followed by a training whatever this bit says)
    * - 0x04
      - ``FE_STATUS``
      - 0

@@ -1629,7 +1629,7 @@ fabric net from a flop to the buffer) is not timed.
    * - ADC domain c
      - the chip's frame lock, gearbox state and sample FIFO (emptied from both ends)
      - lane delay taps and the trained flag (DELAYF is not reset), every other domain
-     - Frame lock is found again. The chip is out meanwhile, as under frame-lock loss, and rejoins after a clean measurement. A reset during a training ends it, data output is restored and ``FE_STATUS`` bit 0 stays clear. The delay cells are then left on load or sweep taps, so the chip trains again whatever ``FE_CTRL`` bit 1 says and rejoins only after that training. A reset outside a training trains again only with ``FE_CTRL`` bit 1 set. With it clear every lane keeps its trained tap and the chip rejoins once it finds frame lock.
+     - Frame lock is found again. The chip is out meanwhile, as under frame-lock loss, and rejoins after a clean measurement. A reset during a training ends it, data output is restored and ``FE_STATUS`` bit 0 stays clear. Until every lane has been moved to its chosen tap the delay cells are left on load or sweep taps, so a reset before then is followed by a training whatever ``FE_CTRL`` bit 1 says and the chip rejoins only after that training. A reset after that (while data output is set back and in the 32 frames after it), or outside a training, trains again only with ``FE_CTRL`` bit 1 set. With it clear every lane keeps its tap and the chip rejoins once it finds frame lock.
    * - processing
      - pulse table, lines in the buffers, the drain FIFO and the record on the link (cut with the abort symbol), chip alignment, equalizer history, sample time origin, processing counters, a running or armed snapshot and an arm still crossing at the reset
      - configuration and both pages, the current page, ``TRIG_COUNT``, ``RECORDED_COUNT``, the anchor, lane delays

@@ -77,7 +77,7 @@ Met:
 - The crossing FIFO takes a write on its first ready cycle (no listed miss in `make unit-cdc`). Each chip has its own marker flop beside its synchronizer. The measurement is decided on sample 16 of every 1,024 and its marker sent from sample 17, as the specification now says and the alignment bench sees.
 - A `COND_APPLY` that reaches the conditioning unit on its third tap phase right behind the last coefficient word now waits one sample, until every tap operand of the set is written, so the live bank never keeps an operand of the set before. The unit bench applies right behind word 95 and 1 to 3 cycles later on every phase, at run time and after a reset, and fails on the earlier unit (element 11 I wrong on two of fifteen applies); `make unit-dsp` 33 of 33.
 - The order queue has 128 entries with wrap bits, and a trigger that finds the pulse table full is lost as `TABLE_FULL` whatever `CONTROL` bit 8 says, so the queue holds at most 99 entries (specification, Pulse table). The line bench's `order_queue` (32 pulses each followed by a `DISABLED` trigger, then two on the full table) and `order_queue_long` (200 triggers alternating bit 8 on a full table) get every record in sequence order and a drained table, `table_full` follows the new rule, and `bad_order` (queue write forced on) and `bad_run` (the old loss rule forced) trip their assertions; on the earlier scheduler the first three fail (`make unit-line`, 34 of 34).
-- An ADC-domain reset that cuts a lane training leaves the delay cells on load or sweep taps, so the chip then trains again whatever `FE_CTRL` bit 1 says and rejoins only after that training (specification, Resets). `reset_adc_train` cuts a training of chip B in its data-lane sweep, its frame-lane sweep and its moves to the chosen taps, checks that each reset lands inside the training, and compares every line, `FE_STATUS` and `LANE_DELAY` against the delay cells; the lane training of 4f3e43c, kept as a planted RTL case in `make sim-planted`, fails it (13 line records wrong in 178 to 180 of 512 words with no chip flag, `FE_STATUS` bit 0 clear).
+- An ADC-domain reset that cuts a lane training before every lane has been moved to its chosen tap leaves the delay cells on load or sweep taps, so the chip then trains again whatever `FE_CTRL` bit 1 says and rejoins only after that training. A reset later in the training (while data output is set back and in the 32 frames after it) trains again only with `FE_CTRL` bit 1 set; with it clear the lanes keep the chosen taps and the chip rejoins once it finds frame lock (specification, Resets). `reset_adc_train` cuts a training of chip B in its data-lane sweep, its frame-lane sweep and its moves to the chosen taps, checks that each reset lands inside the training, and compares every line, `FE_STATUS` and `LANE_DELAY` against the delay cells; the lane training of 4f3e43c, kept as a planted RTL case in `make sim-planted`, fails it (13 line records wrong in 178 to 180 of 512 words with no chip flag, `FE_STATUS` bit 0 clear).
 - The record sequencer registers its drain decision, and an assertion in the line bench checks that the decision still holds when taken (`+bad_drain` trips it, `make unit-line` 35 of 35). No seed of 649a5f4 is limited by it; slot seed 2's worst proc_clk path is the sequencer's last-word compare into its line count (10.39 ns against 11.11).
 - Pages in use, streaming and the aligned flags leave a flop before their synchronizers, and `make sync-inputs` (in CI) checks the first flop of all 208 synchronizers of the netlist: none is fed through logic (8 were on the earlier RTL).
 - After an Ethernet-domain reset the flash controller polls the flash's status until it is idle before the selection scan, and a trial slot that fails its check is appended as rejected and the golden image boots the last confirmed slot after checking it. `tb_flash_boot` (in `make unit-link`) resets the Ethernet domain 4 to 38 us into an erase and boots failed trials in the golden build: no instruction but a status read reaches the busy part, and the record in force and the boot follow; it fails 36 checks on the slot build and 69 on the golden build of the earlier controller. `make flash-update` 52 of 52.
