@@ -103,4 +103,5 @@ Open:
 - nextpnr uses 51,883 of 83,640 logic cells (62 %) in the slot image of 649a5f4, above the customer's 42,600-LUT estimate.
 - Simulation uses the behavioural branches of the registered multiplier and the drain FIFO's DP16KD; their primitive settings are exercised only by the netlist smoke test. Icarus 13 does not read the RTL as written, so the four-state run uses the Yosys elaboration. Verilator line coverage counts procedural statements only.
 - A byte lost in the receive crossing is not reached, and the testbench does not predict which request finds the ring full. The MDIO line is held in tristate; the PHY is strapped.
+- `reset_adc_train` sends no trigger for chip B's lines from each training request to the bound by which the chip rejoins, so the chip flag during a training is not checked, and it cuts no training after the last lane has been moved to its chosen tap (while data output is set back and in the 32 frames after it); that part is read from `adc_train`, not simulated. The model predicts `FE_STATUS` bit 0 = 1 in the first cycle after an ADC-domain reset, which is wrong after a cut training; no scene reads it then.
 - The mutation that drops the reference term of the recorder hold survives `tb_clock_reset`, because the PLL model drops its lock before the reference is declared lost.
